@@ -1,0 +1,177 @@
+Interfaces
+==========
+
+The grid layer and the engine exchange files only. Every file is tab-separated text in UTF-8 with one record a line. The first line names the format and its version and gives the database units per micron, for example::
+
+    doily-grid	1	dbu	1000
+
+Every later line starts with a record keyword. Fields are separated by exactly one tab, names are taken verbatim from the database (they contain no tab or space), coordinates and lengths are integers in database units, and real numbers are written with up to nine significant digits. A line with an unknown keyword, a wrong field count or a field that does not parse is an error, never skipped. Every output file is written under a temporary name in its folder and renamed when complete.
+
+Export files
+------------
+
+The grid layer writes six files into one folder.
+
+tech
+~~~~
+
+============================================================================================================= =============================================================================================================
+record                                                                                                        meaning
+============================================================================================================= =============================================================================================================
+``manufacturing_grid <step>``                                                                                 manufacturing grid
+``routing <layer> <level> <H|V> <pitch> <offset> <width> <min_width> <max_width> <spacing> <ohm_per_square>`` routing layer, preferred direction, default track pitch and offset, widths, minimum spacing, sheet resistance
+``width_table <layer> <width> ...``                                                                           widths allowed on the layer, ascending; absent when any width on the manufacturing grid is allowed
+``spacing_table <layer> <width> <parallel_run> <spacing>``                                                    one entry of the parallel-run-length spacing table
+``eol <layer> <space> <eol_width> <within>``                                                                  end-of-line spacing
+``cut <layer> <level> <below> <above> <cut_width> <cut_length> <spacing> <ohm_per_cut>``                      cut layer between two routing layers, default cut size, cut spacing, resistance of one cut
+``cut_class <cut_layer> <class> <width> <length> <cuts>``                                                     cut class of the technology LEF; a cut shape of this size counts as ``cuts`` cuts
+``enclosure <cut_layer> <class> <below|above> <end> <side>``                                                  metal overhang beyond a cut of the class, along its long axis (end) and across it (side)
+``via <name> <below> <cut_layer> <above> <bx1> <by1> <bx2> <by2> <ax1> <ay1> <ax2> <ay2>``                    fixed via definition with its landing boxes relative to its origin
+``via_cut <name> <x1> <y1> <x2> <y2>``                                                                        one cut box of a fixed via, relative to its origin
+============================================================================================================= =============================================================================================================
+
+A cut shape belongs to the class whose width and length equal its short and long sides. A cut that matches no class counts as one cut. The technology digest is the SHA-256 of the tech file as written.
+
+grid
+~~~~
+
+====================================================================================================================================================== =======================================================================================================
+record                                                                                                                                                 meaning
+====================================================================================================================================================== =======================================================================================================
+``block <name>``                                                                                                                                       block name
+``die <x1> <y1> <x2> <y2>``                                                                                                                            die area
+``supply <net> <POWER|GROUND> <volts>``                                                                                                                supply net and its nominal voltage
+``wire <net> <layer> <x1> <y1> <x2> <y2> <kind>``                                                                                                      supply wire box; kind is the database's shape type (STRIPE, FOLLOWPIN, RING, COREWIRE, BLOCKWIRE, NONE)
+``via <net> <name> <cut_layer> <x> <y> <rows> <columns> <x_pitch> <y_pitch> <cut_width> <cut_height> <bx1> <by1> <bx2> <by2> <ax1> <ay1> <ax2> <ay2>`` supply via at origin (x, y) with a centred array of cuts and absolute landing boxes below and above
+``pin <net> <layer> <x1> <y1> <x2> <y2>``                                                                                                              supply pin box of the block
+``macro_pin <instance> <net> <layer> <x1> <y1> <x2> <y2>``                                                                                             supply pin box of a macro
+====================================================================================================================================================== =======================================================================================================
+
+A via stack is written as one ``via`` record for each cut layer.
+
+loads
+~~~~~
+
+======================================================================= ===================================================================
+record                                                                  meaning
+======================================================================= ===================================================================
+``corner <name> <volts>``                                               corner of the currents
+``annotation <annotated_pins> <total_pins>``                            pins whose activity came from the workload simulation
+``instance <name> <master> <x1> <y1> <x2> <y2> <amperes> <cell|macro>`` placed instance with its bounding box and its current at the corner
+``instance_pin <name> <net> <layer> <x1> <y1> <x2> <y2>``               supply pin box of the instance, absolute
+======================================================================= ===================================================================
+
+The current of an instance is drawn from the power net and returned to the ground net.
+
+shapes
+~~~~~~
+
+Every other shape on the layers that an edit can touch, each as a box on one layer (a via gives one box on each of its three layers).
+
+====================================================== ====================================================
+record                                                 meaning
+====================================================== ====================================================
+``wire <net> <layer> <x1> <y1> <x2> <y2> <flags>``     signal wire or via shape
+``pin <owner> <layer> <x1> <y1> <x2> <y2> <flags>``    block or instance signal pin shape; owner is the net
+``obstruction <instance> <layer> <x1> <y1> <x2> <y2>`` macro obstruction
+``blockage <layer> <x1> <y1> <x2> <y2>``               routing blockage
+====================================================== ====================================================
+
+Flags are ``-`` or a comma-separated list of ``dont_touch`` and ``clock``. The start digest is the SHA-256 of the grid file followed by the shapes file, each as written.
+
+nets
+~~~~
+
+======================================================== =================================================================================================================================
+record                                                   meaning
+======================================================== =================================================================================================================================
+``clock <name> <period_ns>``                             clock of the constraints
+``wns <setup|hold> <corner> <ns>``                       worst slack of the block
+``net <name> <setup_ns> <hold_ns> <clock> <dont_touch>`` signal net, worst setup slack at the slow corner, worst hold slack at the fast corner (``inf`` where unconstrained), flags 0 or 1
+======================================================== =================================================================================================================================
+
+tracks
+~~~~~~
+
+=============================================== ==============================================================
+record                                          meaning
+=============================================== ==============================================================
+``track <layer> <X|Y> <origin> <count> <step>`` track grid; X tracks are vertical lines at x = origin + k step
+=============================================== ==============================================================
+
+Change list
+-----------
+
+================================================================================================================================================================================= ================================
+record                                                                                                                                                                            meaning
+================================================================================================================================================================================= ================================
+``tool doily <version>``                                                                                                                                                          writer
+``block <name>``                                                                                                                                                                  block of the export
+``tech <sha256>``                                                                                                                                                                 technology digest
+``start <sha256>``                                                                                                                                                                start digest
+``target <net> <millivolts>``                                                                                                                                                     target level of each supply net
+``strap <id> <group> <net> <layer> <x1> <y1> <x2> <y2> <hot_spot> <gain_mv>``                                                                                                     strap box
+``via <id> <group> <net> <cut_layer> <x> <y> <rows> <columns> <x_pitch> <y_pitch> <cut_width> <cut_height> <bx1> <by1> <bx2> <by2> <ax1> <ay1> <ax2> <ay2> <hot_spot> <gain_mv>`` via, fields as in the grid file
+``end <rows> <sha256>``                                                                                                                                                           row count and digest of the rows
+================================================================================================================================================================================= ================================
+
+The identifiers are unique positive integers. The group ties a strap to the vias and stacks that join it, and an edit group is kept or dropped whole. The row digest is the SHA-256 of the ``strap`` and ``via`` lines, in file order, each followed by a newline. The hot spot is the instance whose drop the group was chosen for, and the gain is the drop reduction there that the converged solve confirmed when the group was kept.
+
+A banned list, given to the planner after timing pricing, holds one line ``banned <group>`` for each edit group that pricing dropped.
+
+Engine results
+--------------
+
+================ ======================================================================================================================================================
+file             records
+================ ======================================================================================================================================================
+summary.tsv      ``worst <net> <millivolts> <instance> <x> <y>``, ``solve <net> <iterations> <relative_residual>``, ``balance <net> <load_A> <pad_A> <relative_error>``
+drop_before.tsv  ``instance <name> <net> <x> <y> <millivolts>`` for every instance and net
+drop_after.tsv   the same after the kept edits
+tiles_before.tsv ``tile <net> <column> <row> <x1> <y1> <x2> <y2> <millivolts>``, worst drop in each 2 um tile
+tiles_after.tsv  the same after the kept edits
+unfixed.tsv      ``hot_spot <instance> <net> <x> <y> <before_mv> <after_mv> <no_free_track|blockage|critical_route>``
+changes.tsv      the change list
+edits.log        one line for each kept edit group, with its gain and its distance from its hot spot and from the nearest supply pin
+================ ======================================================================================================================================================
+
+Every result file has the first line of the export files, with its own format name (``doily-summary``, ``doily-drop``, ``doily-tiles``, ``doily-unfixed``). Pictures of the drop maps are PNG files named ``drop_before_<net>.png`` and ``drop_after_<net>.png``.
+
+Engine commands
+---------------
+
+====================================================== ===========================================================================================================================================================================
+command                                                action
+====================================================== ===========================================================================================================================================================================
+``doily check --export DIR``                           reads and checks the export, connectivity and load balance of a solve
+``doily solve --export DIR --out DIR``                 solves both nets and writes the summary, the drop maps and their pictures
+``doily plan --export DIR --out DIR [options]``        solves, plans edits, and writes every result file
+``doily replay --export DIR --changes FILE --out DIR`` puts every row of a list through the edit check and a converged solve against a changed export, and writes the kept rows as a new list with each dropped row and its reason
+``doily verify --export DIR --changes FILE``           checks a list's header and trailer against an export
+``doily digest --export DIR``                          prints the technology and start digests
+====================================================== ===========================================================================================================================================================================
+
+The options of ``plan`` are ``--policy greedy|baseline``, ``--pitch UM`` (baseline), ``--layers M5,M6,M7``, ``--baseline NET=MV,...``, ``--banned FILE``, ``--initial FILE`` (rows of a replayed list taken as already kept), ``--rules FILE`` (deck rules), ``--setup-margin NS``, ``--hold-margin NS``, ``--planning-margin MV`` and ``--threads N``.
+
+==== =================================================================================
+exit meaning
+==== =================================================================================
+0    done
+1    usage error
+2    bad input: unreadable file, format error, a digest or trailer that does not match
+3    a connected part of a supply net has no supply pin
+4    the solve did not converge or the supply-pin currents do not balance the load
+==== =================================================================================
+
+Grid layer commands
+-------------------
+
+The grid layer is sourced into an openroad session (``source grid/doily.tcl``) that has the database, Liberty, constraints and parasitics loaded.
+
+================================================================ ====================================================================================================================================================================================================================
+command                                                          action
+================================================================ ====================================================================================================================================================================================================================
+``doily::export -dir DIR [-layers LIST] -vcd FILE -scope SCOPE`` writes the six export files; stops unless 95% of pins are annotated, every placed instance has a current, every grid layer has a resistance and every supply pin box covers a node of its own net
+``doily::apply -changes FILE -output ODB``                       checks the list against the loaded database (block, technology digest, start digest, trailer, layers, nets, die) and writes the edited database to ODB by rename; the loaded database is left unchanged on any error
+``doily::digest``                                                returns the technology and start digests of the loaded database
+================================================================ ====================================================================================================================================================================================================================

@@ -1,0 +1,583 @@
+=========================
+doily-pdn specification
+=========================
+
+doily-pdn strengthens the supply grid of an ASAP7 block that the stock flow has placed, routed and extracted. It adds straps on free routing tracks of the upper layers, with the vias that join them to the existing grid, over the worst drop first. It moves or changes no cell. The block then goes back to the stock flow, which reroutes the signal nets that the new shapes disturb, extracts and times it again. The block owner receives a change list that replays on a fresh copy of the database, drop maps before and after, and a list of the hot spots that stay above the target, each with its reason.
+
+On every block the tool must bring the worst static drop on the power net and on the ground net to at least 20% below the start and to no more than the baseline, while setup and hold timing, DRC markers and signal connectivity stay as good as the start's. The start is the stock flow's routed block with its repair steps on. The baseline is the block owner's script, which puts a strap on every free track of the stock grid's upper layers at a fixed pitch.
+
+The tool has three parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - part
+     - language
+     - runs in
+     - job
+   * - grid layer
+     - Tcl
+     - openroad
+     - exports the supply wiring, pins, loads, tracks, rules, other shapes and net slacks of a database, and checks a change list and applies it to a copy
+   * - engine
+     - C++
+     - its own process, ``doily``
+     - builds and solves the conductance matrix of each supply net, finds hot spots, chooses and checks edits, replays a change list
+   * - flow
+     - make and Tcl
+     - openroad and the stock flow
+     - runs the rounds (price, apply, reroute, extract, time, analyse, accept) and the release runs
+
+The engine never opens the database, and the grid layer makes no choice. The parts exchange files only, so each step can be repeated from its inputs and tested alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - file
+     - written by
+     - read by
+   * - export folder (tech, grid, loads, shapes, nets, tracks)
+     - grid layer, ``doily::export``
+     - engine
+   * - ``changes.tsv``, the change list
+     - engine, ``doily plan`` or ``doily replay``
+     - the flow's pricing, then the grid layer's ``doily::apply``
+   * - banned list
+     - the flow's pricing
+     - engine, ``doily plan --banned``
+   * - ``summary.tsv``, drop maps, ``unfixed.tsv``, ``edits.log``
+     - engine
+     - the flow and the block owner
+   * - edited copy of the database
+     - grid layer
+     - the flow's reroute
+   * - SPEF at three corners, timing and marker reports
+     - the flow
+     - the flow's acceptance
+   * - grid analysis report
+     - the flow, ``analyze_power_grid``
+     - the flow's agreement check
+
+One round
+=========
+
+A round takes the start database to an edited, rerouted and judged copy.
+
+1. Export. The grid layer opens the routed database with its SPEF at the slow, typical and fast corners, the SDC and the Liberty of the threshold mix at each corner, and writes the six export files. Instance currents come from the timer's power report at the typical corner, computed with the typical SPEF and the activity of the block's workload simulation on its routed netlist. The export stops unless at least 95% of the pins take their activity from that simulation and every placed instance has a current.
+2. Plan. The engine checks the export, solves both supply nets, chooses edit groups and writes the change list, the drop maps and the unfixed hot spots.
+3. Price. Before anything is applied, the timer prices the list with the capacitance that each group adds to its neighbours (see Timing pricing). The groups that pricing rejects go back to the engine as banned groups, and steps 2 and 3 repeat until pricing rejects none.
+4. Check and apply. The grid layer checks the whole list against the database (block name, technology digest, start digest, trailer, layers, nets and die) and only then writes the edited database to a new file by rename. The input database file is never written.
+5. Reroute. The flow reroutes only the signal nets that the router marks after the edit, by an incremental global route, the destruction of those nets' wires and a detailed route. Dont-touch nets and clock nets are held as special wiring during the reroute and spliced back afterwards, because the detailed router rips up and moves the neighbours of marked nets and the clock trunks whatever their wire type. A round in which any shape of these nets differs from the start is rejected.
+6. Extract. The flow extracts parasitics at the slow corner with maximum RC, at the typical corner, and at the fast corner with minimum RC.
+7. Time. The slow and fast corners are timed with a 5% derate, early and late, on cells and nets, one corner loaded in a session. The flow records setup WNS and TNS, hold WNS and the endpoints with hold violations at each corner, the router's marker count and the open signal nets.
+8. Analyse. The flow runs ``analyze_power_grid`` on both supply nets with the export's instance currents and the block's supply pins as sources, and compares its worst drop on each net with the engine's, on the start and on the result (the agreement bar). A source warning (PSM-0071 to PSM-0073) fails the step, since the analysis then feeds the net from points that the engine does not use.
+9. Accept or roll back, by the rules below.
+
+Rounds and acceptance
+---------------------
+
+A round is accepted when all of these hold at each corner:
+
+- setup WNS and TNS are no worse than the start's by more than the noise band,
+- no endpoint has a hold violation that the start did not have,
+- the router's marker count is no higher than the start's,
+- no signal net is open,
+- no shape of a dont-touch or clock net has changed.
+
+A failing path is a setup path that fell below the start by more than the band, or an endpoint with a new hold violation. When a round fails, groups are removed from the list in this order of preference:
+
+- every group with a shape within coupling reach (see Derivations) of a wire of a failing path's nets is removed, and those nets are critical in the next plan,
+- where no group lies within reach, the groups whose reroute moved the failing nets are removed,
+- where neither applies, half of the list is removed, the groups with the smaller confirmed gains first.
+
+A new router marker, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place.
+
+Every round is planned from the start export and applied to a fresh copy of the start database, never to a rejected one. The removed groups go to the plan as banned groups. A run has at most three rounds and ends at the first accepted one, whose database and change list it hands back. When no round is accepted, the run hands back the start. A disagreement between the engine and the flow's grid analysis, or a source warning of the analysis, stops the run instead of starting another round, because the fault then lies in the model rather than in the edits.
+
+.. include:: interfaces.rst
+
+Make targets
+------------
+
+Every build output goes under ``build/``, and the full-size targets run outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - target
+     - action
+     - leaves
+   * - ``engine``
+     - builds the ``doily`` command and the engine's library
+     - ``build/engine/doily``, ``build/engine/libdoily.a``, objects in ``build/engine/obj/``
+   * - ``test-unit``
+     - builds and runs the engine's unit and command tests, one line a test and a closing ``N passed, N failed``
+     - ``build/engine/unit_tests``, work files in ``build/engine/tests/``
+   * - ``test-grid``
+     - runs the grid layer's openroad tests on the reduced block's database, with each bad input required to stop with an error and leave the database's digest unchanged
+     - ``build/tests/grid/``
+   * - ``test-flow``
+     - runs the pricing case of a path with many small additions
+     - ``build/tests/flow/``
+   * - ``lint``
+     - lints the test blocks' RTL with Verilator
+     - nothing
+   * - ``smoke``
+     - builds and runs every bench run of the test blocks, each of which must end with BENCH PASS
+     - ``build/smoke/``
+   * - ``floorplan-reduced``, ``floorplan-full``
+     - runs the stock flow to the floorplan and checks utilization between 60% and 70%, every macro placed and at least two supply pins on each net
+     - ``build/orfs/<variant>/``
+   * - ``start-reduced``, ``start-full``
+     - runs the stock flow from RTL to the routed, final database, keeping the database of every stage
+     - ``build/orfs/<variant>/``
+   * - ``signoff-start-reduced``, ``signoff-start-full``
+     - runs signoff on the start with ``--only timing,layout,decks,logic`` in a fresh process
+     - ``build/signoff-start-reduced/``, ``build/signoff-start-full/``
+   * - ``round-reduced``
+     - runs one round on the reduced block with the agreement on both nets at the start and the result, then a second run with one bump moved off its via, which must stop
+     - ``build/rounds/round-reduced/`` with ``summary.tsv``
+   * - ``noise-full``
+     - measures the noise band on the full-size start
+     - ``build/rounds/noise-full/`` with ``summary.tsv``
+   * - ``baseline-full``
+     - runs the owner's script at every pitch from 2.7 um down to the track pitch, each through apply, reroute, extraction and judging
+     - ``build/rounds/baseline-full/`` with ``summary.tsv``
+   * - ``run-full``
+     - runs the tool on the full-size start, up to three rounds, then signoff on the result in a fresh process
+     - ``build/rounds/run-full/`` with ``summary.tsv``
+   * - ``freeze-digest``
+     - writes the SHA-256 digest of each source and setting of a test block
+     - ``tests/cases/<block>/FROZEN.sha256``, a generated file that is committed
+   * - ``ci``
+     - runs ``engine``, ``test-unit``, ``test-grid``, ``test-flow``, ``lint``, ``smoke``, ``start-reduced``, ``round-reduced`` and the planted-fault check
+     - what its targets leave
+
+Electrical model and solver
+===========================
+
+Network
+-------
+
+Each supply net is a resistor network built from the export. Nodes stand at wire ends, at via sites and where a load attaches. A wire segment between two nodes has its layer's resistance per square times its length over its width. A via array has its cut layer's resistance per cut divided by its number of cuts. The resistances are the database's, as the flow's grid analysis reads them. The platform's RC script ($PLATFORM_DIR/setRC.tcl) sets them, and the export stops when a layer that carries the grid has none. After that script, the database holds these figures, which signoff's drop check uses as well.
+
+====== ================ ====== ===============
+layer  ohm per square   cut    ohm per cut
+====== ================ ====== ===============
+M1     1.268            V1-V3  17.2
+M2     0.832            V4-V5  11.8
+M5     0.463            V6-V7  8.2
+M6     0.380
+M7     0.401
+====== ================ ====== ===============
+
+A cut shape counts as many cuts as the cut class of its size in the technology LEF states, as the flow's analysis counts it, and a shape of no class counts as one cut. The stock M5 to M6 via (``via5_6_120_288_1_2``) has two V5 bars of 0.024 by 0.288 um. Each is of class ``Vx_0p864`` and counts 8 cuts, so the via has 16 cuts and 11.8 / 16 = 0.74 ohm. Counted as rows times columns it would read 2 cuts and 5.9 ohm, eight times too high, and every V4, V5 and V6 edit would be mispriced alike.
+
+Sources
+-------
+
+Each supply pin box of the block is an ideal source, and it must cover a node of its own net (a via or a wire end). The export stops on a box that covers none, because the flow's analysis drops such a source without an error. The nodes under a pin box are held at zero drop and eliminated. Each resistor of conductance g from a free node to a source node adds g to the free node's pad conductance and nothing to the right-hand side. The system left is
+
+.. math::
+
+   A x = b, \qquad A = L + \mathrm{diag}(g_{pad}),
+
+the form of the power grid analysis of Kozhaya, Nassif and Najm ("A multigrid-like technique for power grid analysis", IEEE Transactions on Computer-Aided Design 21(10), 2002). Here L is the weighted Laplacian of the resistors between free nodes, b holds the load currents, and x is the drop, which is VDD minus the node voltage on the power net and the node voltage itself on the ground net. A is symmetric and positive definite when each connected part of the net holds a source. Before any solve the engine finds the connected parts of each net, and a part with no supply pin stops the run with exit 3 and an error that lists each such part with its place and its load.
+
+Loads
+-----
+
+Each instance draws its typical-corner current from the power net and returns it to the ground net. A standard cell's current is split between the rail nodes on either side of its supply pin, in proportion to the conductance from the pin to each. A macro's current is spread over its supply pin boxes. An instance's drop is read at its own attachment, the nodes that carry its current, as the flow's analysis and signoff read it.
+
+Solver
+------
+
+The converged solve is a preconditioned conjugate gradient, warm-started from the previous solution. Its preconditioner is one symmetric V-cycle of a multigrid-like hierarchy after Kozhaya, Nassif and Najm. The row-and-column rule of that method does not fit a grid of several layers joined by vias and cut rails, so the coarse nodes are chosen from the matrix. Nodes are taken greedily, and a node becomes coarse unless one of its strong neighbours (a conductance of at least 0.25 of the row's largest) is coarse already. The nodes with the largest loads, the hot-spot nodes and the neighbours of supply pins are always coarse. A fine node takes the conductance-weighted mean of its coarse neighbours, so each row of the interpolation sums to one and the total load is the same on every level. The coarse operator is the Galerkin product, the smoother is a symmetric Gauss-Seidel sweep, and the coarsest level (2,000 nodes or fewer, at most 12 levels) is factored by the engine's own sparse Cholesky in a minimum-degree order. The engine links no sparse solver library.
+
+A solve has converged when the residual falls below 1e-10 of the load vector in the 2-norm, within 500 iterations. After every converged solve the supply-pin currents (the sum of g_pad times x) must equal the total load within one part per million. A solve that does not converge or does not balance stops the run with exit 4. ``summary.tsv`` records the iterations, the residual and the balance of each net.
+
+One-pass estimate
+~~~~~~~~~~~~~~~~~
+
+The same hierarchy gives a one-pass estimate, in which the load is restricted to the coarsest level, solved there and interpolated back once, with no smoothing. This answer is the best that the interpolation can give in the energy norm, so its load-weighted drop is never above the exact one and it reads low on average. It also misses peaks under heavily loaded nodes. The worked example of the reference page "Multigrid-like power grid analysis" (section Example) is a 5 by 5 mesh of 10 S wires with 50 S pads at the four corners, 0.1 A at the centre and 0.05 A at two nodes next to it. Its exact worst drop is 8.25 mV at the centre, and the one-pass answer there is 7.07 mV, 14% low. At a loaded node that the coarse grid drops it reads 3.97 mV against 6.02 mV, 34% low. The estimate may therefore rank candidates, but it decides nothing. Each kept edit and each figure that the engine writes comes from a converged solve.
+
+Differences from the flow's grid analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine and ``analyze_power_grid`` read the same resistances, count cuts the same way, and feed each net at the same pin boxes. They still build the network differently, as the table states. No run has measured the effect of any difference yet. Each effect is to be measured on a small grid built for that difference alone and compared with ``analyze_power_grid``, and the sum of them on the reduced block by ``make round-reduced``. The table carries the figures once those runs have been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 34 20
+
+   * - difference
+     - engine
+     - flow's analysis
+     - effect on the worst drop
+   * - shapes on one layer
+     - keeps each wire box and joins overlapping boxes at shared nodes
+     - merges the overlapping shapes of a layer into polygons and cuts them into rectangles
+     - not yet measured
+   * - nodes along a layer
+     - keeps a node at every wire end, via site and attachment
+     - keeps nodes no closer than a minimum node pitch on each layer and joins parallel connections into one
+     - not yet measured
+   * - load attachment
+     - splits a cell's current between the rail nodes on either side of its pin, in proportion to the conductance to each
+     - joins the instance's load node by ideal links to the centre of each of its supply pin shapes
+     - not yet measured
+   * - macro current
+     - spreads the current over the macro's supply pin boxes in fixed shares
+     - lets the ideal links divide the current by the grid's conductances
+     - not yet measured
+
+Edits
+=====
+
+A hot spot is an instance whose drop exceeds the target level of its net. Neighbouring hot spots are grouped into regions.
+
+Edit groups
+-----------
+
+The engine adds edits in groups. A group is a strap on one or more adjacent free tracks of an upper layer (M5, M6 and M7 unless ``--layers`` says otherwise), of a width from the layer's width table, together with:
+
+- every legal via to a crossing of its own net's grid on the layers above and below,
+- the via stacks down to its net's M2 rail (V2 to V4, with landing pads on M3 and M4) wherever every pad and cut clears every other shape,
+- the vias onto a macro's supply pin where the strap lies over one.
+
+A group is ranked, solved and kept or rejected as one, and the change list ties its rows by the group field. A strap that carries little current alone but feeds the rails through its stacks is judged by what the whole group does. A track taken by one net is gone for the other.
+
+Legality
+--------
+
+The engine checks each shape against the exported shapes with the technology LEF's rules: width and width table, spacing by width and parallel run length, end-of-line and corner spacing, cut spacing and enclosure by cut class, and the manufacturing grid. The rules that the LEF lacks come from a short table of the kit's deck rules (``engine/rules/asap7.tsv``, given with ``--rules``), each row naming its deck rule, for example V6.S.1-2-3 (45 nm between V6 cuts). No shape may overlap or come within spacing of a dont-touch net, a routing blockage or a macro obstruction.
+
+A shape that lies on a macro's supply pin of its own net is exempt from that macro's obstruction, as the stock macro grid's own vias are. This is what lets a V4 land on an SRAM's M4 supply bar under the obstruction that covers the macro on M1 to M4.
+
+Critical nets
+-------------
+
+A signal net is critical when its worst setup slack at the slow corner lies within the setup margin of the start's setup WNS, or its worst hold slack at the fast corner within the hold margin of the start's hold WNS. Clock nets are always critical. No shape of an edit may lie on a track next to a critical net's wire on the same layer. The margins are derived under Derivations. Many small additions along one path add up, so this rule is only a first filter, and the pricing of the whole list decides.
+
+Choosing and keeping
+--------------------
+
+Most of the drop at a hot spot can build up far from it, where current crowds near the supply pins, so candidates are taken from the whole net. For the worst hot spot h of a net, one adjoint solve
+
+.. math::
+
+   A \lambda = e_h
+
+(a unit current drawn at its node, with the same matrix and hierarchy since A is symmetric) gives the first-order change of its drop when a conductance Δg is added between nodes a and b:
+
+.. math::
+
+   \Delta x_h \approx -\Delta g \, (\lambda_a - \lambda_b)(x_a - x_b).
+
+A group's estimated gain is the sum of this over the conductances it adds between existing nodes, and candidates are ranked by that gain per unit of track length. The best few are added to the model and solved to convergence from the previous solution.
+
+A group is kept if it lowers the drop of the hot spot it serves and raises no instance above the target level or, where an instance is already above it, above its present drop. Otherwise it is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net. The loop repeats until every hot spot is below the target level or has no candidate left. The gain written in the change list is the one that the converged solve confirmed, and ``edits.log`` records each kept group with its gain and its distance from its hot spot and from the nearest supply pin.
+
+Target level
+------------
+
+The target level of each net is the lower of 80% of the start's worst drop and the baseline's worst drop, less the planning margin. Both drops are the engine's own solves, of the start export and of the baseline result's export, so that a systematic difference from the other tools acts on both alike. The planning margin is derived under Derivations and given to the plan with ``--planning-margin``.
+
+Unfixed hot spots
+-----------------
+
+Each hot spot left above the target is written to ``unfixed.tsv`` with its net, place, drop before and after, and one reason. The reason is the one that stopped the candidate with the largest estimated gain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reason
+     - meaning
+   * - ``no_free_track``
+     - the tracks that would help are taken by signal wires or by the other supply net
+   * - ``blockage``
+     - the candidates that would help are stopped by a routing blockage, a macro obstruction or a dont-touch net
+   * - ``critical_route``
+     - the candidates that would help lie beside a critical net or were banned by pricing
+
+Timing pricing
+==============
+
+The timer prices the list before it is applied. For every signal wire on the same layer within coupling reach of a new shape, the parallel run length times the kit's coupling per micron at their spacing ($PLATFORM_DIR/rcx_patterns.rules) is added to that net as capacitance, at both corners. Setup is then timed at the slow and fast corners and hold at the fast corner, with the 5% derate. Every group that adds capacitance to a path whose setup or hold slack would fall below the start's setup or hold WNS at that corner is returned to the engine as a banned group.
+
+The threshold is the start's WNS itself, not the start less the noise band. The band is kept for the check after the reroute, which adds noise of its own, and a list priced down to the band would leave nothing for it.
+
+The engine takes the banned groups out, removes whatever depended on them (a stack or a later group that joined the grid only through a banned strap), replans and solves to convergence again. Pricing then repeats on the new list until it bans nothing. The list, the drop maps and the unfixed hot spots that the round keeps are those of that last pass. Every kept edit was thus confirmed on a converged solve of the grid that is applied, and the list's trailer matches its rows.
+
+Replay
+======
+
+On a copy of the database whose start digest matches, ``doily::apply`` gives the same shapes as the first run, shape for shape.
+
+A changed database, such as the block after a netlist drop, has another start digest, so apply refuses the list. The explicit command ``doily replay`` then requires the same block name and technology digest and puts every row through the full edit check against the new export, with the layout rules, the critical and clock nets of the new block, and the rule that each group joins its own net's grid. A group is kept or dropped whole, the kept rows go through a converged solve, and each dropped row is reported with its reason. The kept rows are written as a new list for the new export.
+
+A run on the new start database takes the surviving rows as its initial edits (``doily plan --initial FILE``) and plans the rest against that start's own targets. The combined list goes through pricing, apply, reroute and acceptance like any other.
+
+Invariants
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - invariant
+     - how it is checked
+     - by
+   * - No cell moves or changes.
+     - ``doily::apply`` creates only special wires and vias, and the reroute changes only signal wiring. Signoff's frozen check compares placement and logic with the stock flow's database.
+     - signoff on each release database (``make run-full``)
+   * - Every added shape joins its own net's grid.
+     - The edit check requires each strap to end on vias to its own net's crossings, and the converged solve of the planned grid finds any part that reaches no supply pin. Signoff's grid check runs on the result.
+     - engine unit test on a pin-fed mesh (``make test-unit``) and signoff on each release database
+   * - Every connected part reaches a supply pin before any solve.
+     - The engine's connectivity check before each solve stops with exit 3 and lists each part with no supply pin, with its place and its load.
+     - engine unit test (``make test-unit``)
+   * - Supply-pin currents add up to the total load.
+     - After each converged solve, within one part per million, or exit 4. ``summary.tsv`` records the balance of each net.
+     - engine unit tests on load balance (``make test-unit``) and every solve
+   * - Bad input leaves the database untouched.
+     - ``doily::apply`` checks the whole list before it edits, writes its output by rename and never writes the input file. The engine exits 2 on bad input and writes its outputs by rename.
+     - grid-layer tests (``make test-grid``) and engine command tests (``make test-unit``)
+   * - The change list replays on a fresh copy.
+     - Apply on a fresh copy with a matching digest gives the same shapes. ``doily replay`` checks each row against a changed export.
+     - round test on the reduced block (``make round-reduced``)
+
+Bars
+====
+
+A release is judged by signoff in a fresh process, on the start, the baseline and the result, with ``--only timing,layout,decks,logic`` and a frozen section whose start is the stock flow's database. Signoff gives no TNS figure, so TNS and the hold endpoints come from the flow's own timing step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 16 24
+
+   * - bar
+     - judged by
+     - corner
+     - figure
+   * - Worst static drop on VDD and on VSS at least 20% below the start and no higher than the baseline.
+     - signoff, layout (ir)
+     - typical currents
+     - ``ir_drop_mv`` of each net
+   * - Setup WNS no worse than the start beyond the noise band.
+     - signoff, timing
+     - slow (max RC) and fast (min RC), 5% derate
+     - ``setup_slack_MODE_CORNER_ns``
+   * - Setup TNS no worse than the start beyond the noise band.
+     - the flow's timing step, one corner loaded
+     - slow and fast, 5% derate
+     - TNS in ns
+   * - No new hold violation.
+     - the flow's timing step, confirmed by signoff's hold items
+     - slow and fast, 5% derate
+     - endpoints with negative hold slack that the start lacks
+   * - DRC count does not rise.
+     - signoff, layout (routing) and decks
+     - none
+     - ``router_violations`` and the decks' marker counts
+   * - No open signal net.
+     - signoff, layout (routing)
+     - none
+     - ``opens``
+   * - Logic proved equal.
+     - signoff, logic (frozen)
+     - none
+     - pass
+   * - Agreement with ``analyze_power_grid`` within 2% of its worst drop, on each net, on the start and on the result.
+     - the flow's grid analysis step
+     - typical currents of the export
+     - worst drop in mV
+
+Results
+-------
+
+No full-size run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - image pipeline
+     - start
+     - baseline
+     - result
+   * - worst drop on VDD and VSS (mV)
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - setup WNS and TNS, slow and fast (ps)
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - hold violations, slow and fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - router and deck markers, open signal nets
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - agreement with the flow's analysis (%)
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Derivations
+===========
+
+The processing period
+---------------------
+
+The requirement asks for a start whose setup WNS at the slow corner is within 5 to 10% of the period. It is read as a positive slack between 5% and 10% of the processing clock's period, timed at the slow corner with maximum RC and a 5% derate early and late on cells and nets:
+
+.. math::
+
+   0.05\,T \le \mathrm{WNS}_{slow} \le 0.10\,T.
+
+A negative WNS would be a start that does not close, which no owner ships and signoff fails, so the figure is the slack and not a shortfall. The derate is the one that signoff demands, so the start holds this reading in signoff as well. At a period of 1,000 ps the start's WNS lies between +50 and +100 ps. The margin is small on purpose, since an owner's block closes with little to spare and the coupling that straps add must be felt. The test block's own chapter records its period and the run that set it.
+
+Setup and hold margins
+----------------------
+
+The margins bound the delay that the coupling capacitance of one strap can add to the net on the next track.
+
+The coupling per micron between a minimum-width strap and a signal wire at the layer's minimum spacing comes from the kit's extraction rules ($PLATFORM_DIR/rcx_patterns.rules, coupling column, interpolated linearly in spacing where the table has no entry).
+
+====== ============== ============================= ============================
+layer  spacing (um)   between the layers below and  largest over all contexts
+                      above (fF/um)                 (fF/um)
+====== ============== ============================= ============================
+M5     0.024          0.095                         0.113
+M6     0.032          0.091                         0.123
+M7     0.032          0.105                         0.123
+====== ============== ============================= ============================
+
+A wider strap must keep 0.072 um from a minimum-width wire by the LEF's spacing table and couples at most 0.062 fF/um there, so the minimum-width strap at minimum spacing is the worst case. The margins use the largest figure, 0.123 fF/um, on all three layers. A strap joins its own net's grid at both ends, so it spans at least one pitch of the crossing stripes of its net, 5.4 um in the stock grid. The margins allow for a parallel run of two pitches, 10.8 um, which gives
+
+.. math::
+
+   \Delta C = 0.123 \times 10.8 = 1.33 \text{ fF}.
+
+The delay sensitivity is the slope of the cell delay between loads of 1.44 and 5.76 fF at an input slew of 40 ps, from the NLDM tables in $PLATFORM_DIR/lib/NLDM, on the worst arc. The platform bars the ``*xp*`` and ``*x1p*`` cells, so the weakest drivers that the flow may use are the x1 AOI gates, and RVT is the slowest threshold of the mix.
+
+==================== ================================= =========
+cell                 corner                            ps/fF
+==================== ================================= =========
+AOI211x1_ASAP7_75t_R slow (SS, 0.63 V, 100 C)          9.6
+AOI221x1_ASAP7_75t_R slow                              9.5
+INVx1_ASAP7_75t_R    slow                              6.6
+AOI221x1_ASAP7_75t_R fast (FF, 0.77 V, 0 C)            4.4
+INVx1_ASAP7_75t_R    fast                              3.5
+==================== ================================= =========
+
+With the 5% derate on top, the margins are
+
+.. math::
+
+   \text{setup margin} = 1.33 \times 9.6 \times 1.05 = 13.4 \text{ ps},
+   \qquad
+   \text{hold margin} = 1.33 \times 4.4 \times 1.05 = 6.1 \text{ ps}.
+
+The plan takes them as ``--setup-margin 0.0134`` and ``--hold-margin 0.0061`` (ns).
+
+The hold margin covers the other direction of the same change. A net that the router moves off a track next to a signal wire can lose coupling of this size, and its path then gets faster by as much. FAx1 (30 ps/fF at the slow corner) is the one cell above these figures, and pricing covers its nets where it appears. The figures also show why the per-net margin cannot protect a path. Ten nets of one path with such a strap on each side lose 20 × 13.4 = 268 ps, more than the start's slack at any period near 1 ns.
+
+Coupling reach
+--------------
+
+In every context of M5, M6 and M7 the kit's extraction rules give no coupling at a spacing of 0.288 um, the last nonzero entry being at 0.24 um. A shape is therefore within coupling reach of a wire when it lies on the same layer within 0.288 um of it, edge to edge. Pricing and the removal of groups after a failed round use this reach.
+
+Planning margin
+---------------
+
+The engine plans each net below its target level by a margin, so that the drop judged by the flow's analysis and by signoff still meets the bar.
+
+- Agreement, 2%. The engine's worst drop may read up to 2% below the flow's analysis on the result.
+- Currents, 1%. The export's currents are the start's, while signoff's power is taken on the result, where the nets beside new straps carry more capacitance. Each micron of strap raises the total capacitance of its neighbours by at most 0.092 fF a side in the kit's rules, less than the coupling because the coupling replaces part of the wire's fringe to the layers above and below, so 0.18 fF for both sides. As an estimate of scale, a 48,000-cell block switching about 3 fF a cell has 144 pF, and 1% of that needs 8 mm of strap with signal wires at minimum spacing on both sides. The rise measured on the image pipeline is not yet measured.
+
+The start's figure comes from the same tools, and a difference common to the start and the result cancels in the 20% ratio, so one agreement tolerance is taken and not two. The planning margin is therefore 3% of the target level before the margin, on each net. A result that the engine reads at 0.97 of the level reads at most 0.97 / 0.98 × 1.01 = 0.9997 of it in signoff.
+
+The block's share of the supply drop
+------------------------------------
+
+The drops at the package, at the top grid and in the block add, so a block may take only a share of the supply's drop budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - item
+     - figure
+     - source
+   * - typical supply
+     - 0.70 V
+     - TT Liberty
+   * - slow-corner supply
+     - 0.63 V, 10% lower
+     - SS Liberty
+   * - signoff's limit on each supply net, from ideal bumps
+     - 5% (35 mV)
+     - signoff's manual, layout (ir)
+   * - ASAP7 top grid to M9, fed from bumps 50 um apart
+     - 2.7% with one source point a bump, 1.3% with points on the straps under a 16 um pad, at 1.6 W/mm2
+     - signoff's closing notes (asap7 at 20,000 cells and more)
+   * - the block's own share
+     - 2.3% (16.1 mV)
+     - 5% less 2.7%
+
+The slow corner's cells are characterized at 0.63 V, so timing already allows the supply at a cell to sag by 10%. The regulator's tolerance, the package and the die share that 10%. Signoff's drop check takes the die's static part, at most 5% of the supply on each net measured from ideal sources at the bumps, so the package lies outside it and is held in the other 5% with the regulator and dynamic droop. On the die, the top grid's drop from the bumps to the block's pins and the block's drop from its pins to its cells add. The block's pins are single points over vias, as the first of the two top-grid readings assumes, so the top grid takes 2.7% and the block's own share is 2.3% of the supply, 16.1 mV at 0.70 V, on each net.
+
+The block's drop is measured from its own pins and is reported beside this share. The share is not a bar of the tool, whose drop bar is relative to the start and the baseline. A block on the stock grid that ends on M6 is expected to stay above its share even after a 20% cut, since signoff's closing notes (Power) give such a grid 7% when fed at a 50 um pitch.
+
+The noise band
+--------------
+
+A reroute moves slack by itself, so the acceptance of a round allows the spread that reroutes of an unchanged block show. ``make noise-full`` measures it on each full-size block before the engine is tuned. It makes three reroutes of the start that add no shape but rip up and reroute as many signal nets as a round does (clock and dont-touch nets excepted), each with a different thread count of the detailed router, then extracts and times each as a round is timed. For each corner, the band of setup WNS and the band of setup TNS are the spread, the largest less the smallest figure, over the three reroutes. An empty change list would mark no net and measure a band of zero, so a band of zero is a failed measurement and fails the run. The figures are written to ``build/rounds/noise-full/summary.tsv``, which the rounds read, and recorded in the block's run record under ``runs/`` and in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 22 20
+
+   * - block
+     - corner
+     - setup WNS band (ps)
+     - setup TNS band (ps)
+     - nets rerouted
+   * - image pipeline
+     - slow
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - image pipeline
+     - fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - entropy coder
+     - slow
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - entropy coder
+     - fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Limits
+======
+
+The kit's SRAMs have no real power data. Their views give each memory a fixed energy on each clock edge (1.345 pJ for fakeram7_256x32 and fakeram7_64x21) and a fixed leakage (128.9 uW for fakeram7_256x32), whatever the memory does. The drop near the memories is judged with the currents that these views give, by the engine, the flow's analysis and signoff alike, and it describes no real memory.
+
+The drop is static. Dynamic drop and current density are not judged.
+
+The platform gives M8 and M9 no resistance, so edits stay on M5 to M7 and the export stops on a grid that uses those layers.

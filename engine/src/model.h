@@ -1,0 +1,188 @@
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+#include "export.h"
+#include "solver.h"
+
+namespace doily {
+
+struct ModelNode {
+    int level = 0;  // routing level of the metal the node lies on
+    std::int64_t x = 0, y = 0;
+    bool source = false;  // covered by a supply pin box, held at zero drop
+};
+
+struct LoadTap {
+    int node = 0;
+    double share = 0.0;  // of the instance's current; the taps of one instance sum to one
+};
+
+// one supply net as a resistor graph, before the source nodes are eliminated
+class NetModel {
+public:
+    std::string net;
+    bool power = true;
+    double volts = 0.0;
+
+    std::vector<ModelNode> nodes;
+    std::vector<Resistor> resistors;           // between model nodes
+    std::vector<std::vector<LoadTap>> taps;    // per instance, in the loads file's order; empty if the instance has no pin on this net
+    std::vector<double> instance_amperes;      // per instance
+
+    // node of this net on a routing level at (x, y), on an existing wire of the net; splits the wire's
+    // segment there if needed; -1 where no wire of the net covers the point
+    int node_at(int level, std::int64_t x, std::int64_t y);
+
+    // adds a strap or a via of this net; the strap joins every node of the net that it covers on its level
+    void add_strap(const Tech& tech, const std::string& layer, const Box& box);
+    void add_via(const Tech& tech, const SupplyVia& via);
+
+    // trial edits: checkpoint, then roll back everything added since
+    std::size_t checkpoint() const;
+    void rollback(std::size_t mark);
+
+    // eliminates the source nodes into pad conductances; index maps model nodes to network nodes (-1 for sources)
+    Network network(std::vector<int>& index) const;
+
+    // total current of the instances that have a tap on this net, in amperes
+    double total_load() const;
+
+private:
+    friend class ModelBuilder;
+
+    // one rectangle of metal, modelled along its long axis
+    struct Bar {
+        int level = 0;
+        bool horizontal = true;
+        Box box;
+        std::int64_t center = 0;  // of the short side, where the nodes lie
+        std::int64_t width = 0;
+        std::vector<std::int64_t> positions;  // of the nodes along the long axis, ascending
+        std::vector<int> nodes;
+        std::vector<int> segments;  // resistor between nodes k and k + 1
+        std::vector<int> taps;      // tap points, by position
+    };
+
+    // where one supply pin box of an instance draws its share of the current
+    struct TapPoint {
+        int bar = 0;
+        std::int64_t position = 0;
+        int instance = 0;
+        int slot = 0;  // the point owns taps[instance][slot] and [slot + 1]
+        double share = 0.0;
+    };
+
+    enum class ChangeKind { node, resistor, resistor_value, bar, bar_node, tap };
+    struct Change {
+        explicit Change(ChangeKind value) : kind(value) {}
+        ChangeKind kind;
+        int first = 0, second = 0, third = 0;
+        Resistor resistor{0, 0, 0.0};
+        LoadTap tap;
+    };
+
+    struct PointKey {
+        int level;
+        std::int64_t x, y;
+        bool operator==(const PointKey& other) const {
+            return level == other.level && x == other.x && y == other.y;
+        }
+    };
+    struct PointHash {
+        std::size_t operator()(const PointKey& key) const;
+    };
+
+    int find_node(int level, std::int64_t x, std::int64_t y) const;
+    int make_node(int level, std::int64_t x, std::int64_t y);
+    int add_resistor(int first, int second, double conductance);
+    int bar_at(int level, std::int64_t x, std::int64_t y) const;
+    std::vector<int> bars_touching(int level, const Box& box) const;
+    int insert_on_bar(int bar, std::int64_t position);
+    int add_bar(int level, const Box& box);
+    void join_bars(int first, int second);
+    void resolve_tap(int point, bool record);
+    void index_bar(int bar, bool insert);
+    std::int64_t bar_position(int bar, std::int64_t x, std::int64_t y) const;
+    void bar_point(int bar, std::int64_t position, std::int64_t& x, std::int64_t& y) const;
+    double sheet_resistance(int level) const;
+
+    std::vector<Bar> bars_;
+    std::vector<TapPoint> tap_points_;
+    std::unordered_map<PointKey, int, PointHash> node_by_point_;
+    std::unordered_map<std::uint64_t, std::vector<int>> bins_;
+    std::int64_t bin_size_ = 1;
+    std::vector<double> ohm_per_square_;  // by routing level, zero where the technology gives none
+    std::vector<std::string> level_names_;
+    std::vector<char> level_horizontal_;
+    std::vector<std::vector<Box>> source_boxes_;  // by routing level
+    std::vector<Change> changes_;
+};
+
+struct ModelOptions {
+    // taps nearer than this to a node are split between the nodes either side; negative takes the
+    // flow's analysis spacing, half of the smaller of 10 um and 10 routing pitches
+    double merge_um = -1.0;
+};
+
+// throws InputError where a pin box covers no node of its own net, or a grid layer has no resistance
+NetModel build_net_model(const Export& data, const std::string& net);
+NetModel build_net_model(const Export& data, const std::string& net, const ModelOptions& options);
+
+// drop at each model node in volts (zero at sources) from a network solution
+std::vector<double> node_drops(const NetModel& model, const std::vector<int>& index, const std::vector<double>& solution);
+
+// drop of each instance in millivolts, read at its own attachment; NaN where it has no pin on the net
+std::vector<double> instance_drops_mv(const NetModel& model, const std::vector<double>& node_drop);
+
+struct SolvedNet {
+    NetModel model;
+    std::vector<int> index;
+    SparseMatrix matrix;
+    SolveResult result;
+    std::vector<double> node_drop;      // volts
+    std::vector<double> instance_mv;
+    double worst_mv = 0.0;
+    int worst_instance = -1;
+    double load_amperes = 0.0, pad_amperes = 0.0;
+};
+
+// checks connectivity (throws ConnectivityError listing each part without a source, with its place and load),
+// solves to 1e-10, checks load balance within one part per million (throws SolveError); warm_start holds
+// node drops by model node as SolvedNet::node_drop does, and nodes added since it was taken start at zero
+SolvedNet solve_net(const Export& data, NetModel model, const std::vector<double>* warm_start);
+
+struct ConnectivityError : std::runtime_error {
+    using std::runtime_error::runtime_error;
+};
+struct SolveError : std::runtime_error {
+    using std::runtime_error::runtime_error;
+};
+
+// drop_<suffix>.tsv, tiles_<suffix>.tsv and drop_<suffix>_<net>.png in folder
+void write_drop_maps(const std::string& folder, const std::string& suffix, const Export& data,
+                     const std::map<std::string, SolvedNet>& nets);
+
+// the same with the pictures' full colour scale set by net, in millivolts, so maps before and after compare
+void write_drop_maps(const std::string& folder, const std::string& suffix, const Export& data,
+                     const std::map<std::string, SolvedNet>& nets, const std::map<std::string, double>& scale_mv);
+
+// worst drop of each 2 um tile in millivolts, by row then column from the die's lower left corner
+struct TileMap {
+    int columns = 0, rows = 0;
+    std::int64_t size = 0;  // database units
+    std::vector<double> worst_mv;
+};
+TileMap drop_tiles(const Export& data, const SolvedNet& solved);
+
+// PNG image of 8-bit RGB pixels, rows from the top, stored deflate blocks
+std::string encode_png(int width, int height, const std::vector<unsigned char>& rgb);
+
+// writes a file under a temporary name in its folder, then renames it
+void write_file_atomic(const std::string& path, const std::string& content);
+
+}  // namespace doily
