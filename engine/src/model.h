@@ -12,7 +12,7 @@
 namespace doily {
 
 struct ModelNode {
-    int level = 0;  // routing level of the metal the node lies on
+    int level = 0;  // routing level of the metal the node lies on; 0 for the own node of an instance with several pin boxes
     std::int64_t x = 0, y = 0;
     bool source = false;  // covered by a supply pin box, held at zero drop
 };

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <functional>
 #include <map>
 #include <set>
 #include <string>
@@ -7,6 +8,7 @@
 
 #include "export.h"
 #include "model.h"
+#include "rules.h"
 
 namespace doily {
 
@@ -16,6 +18,7 @@ struct PlanOptions {
     std::vector<std::string> layers{"M5", "M6", "M7"};
     std::map<std::string, double> baseline_mv;  // worst drop of the baseline by net, if known
     std::set<int> banned_groups;
+    const ChangeList* previous = nullptr;  // the list whose groups the banned list names
     const ChangeList* initial = nullptr;  // rows of a replayed list taken as already kept
     std::string rules_file;               // deck rules that the technology LEF lacks
     double setup_margin_ns = 0.0;
@@ -23,6 +26,7 @@ struct PlanOptions {
     double planning_margin_mv = 0.0;
     int threads = 1;
     std::string version;
+    double time_limit_s = 900.0;  // planning stops choosing edits after this and reports what is left
 };
 
 struct UnfixedHotSpot {
@@ -41,6 +45,9 @@ struct PlanResult {
 
 PlanResult plan_edits(const Export& data, const std::map<std::string, SolvedNet>& start, const PlanOptions& options);
 
+// the owner's script: straps at a fixed pitch on the upper grid layers, no timing rule
+PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedNet>& start, const PlanOptions& options);
+
 struct DroppedRow {
     int id = 0;
     std::string reason;
@@ -54,5 +61,30 @@ struct ReplayResult {
 
 ReplayResult replay_edits(const Export& data, const ChangeList& list, const std::map<std::string, SolvedNet>& start,
                           const PlanOptions& options);
+
+// shared by the planning policies and replay
+
+// signal nets that edits must keep a track away from: near the start's setup or hold WNS, and every clock
+std::set<std::string> critical_nets(const Export& data, const PlanOptions& options);
+
+// the deck rules of options.rules_file, none where it is empty
+DeckRules plan_deck_rules(const Export& data, const PlanOptions& options);
+
+// lower of 80% of the start's worst drop and the baseline's, less the planning margin, in millivolts
+double target_level(const std::string& net, const SolvedNet& start, const PlanOptions& options);
+
+// edit groups of a list by group id, rows in file order
+std::map<int, std::vector<Edit>> groups_of(const ChangeList& list);
+
+// adds the rows to a copy of the net's model and solves it from the current drops
+SolvedNet solve_with_rows(const Export& data, const SolvedNet& current, const std::vector<const Edit*>& rows);
+
+// hot spots above the target at the end, with before and after drops and the reason given
+std::vector<UnfixedHotSpot> unfixed_hot_spots(const Export& data, const std::string& net, const SolvedNet& start,
+                                              const SolvedNet& after, double target_mv,
+                                              const std::function<std::string(int)>& reason);
+
+// the line of edits.log for a kept group
+std::string edit_log_line(const Export& data, const std::vector<Edit>& rows, double gain_mv, int hot_spot);
 
 }  // namespace doily

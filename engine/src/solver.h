@@ -75,6 +75,7 @@ struct HierarchyOptions {
     int coarsest_size = 2000;      // factored directly at or below this size
     double strength = 0.25;        // a neighbour is strong if its conductance is at least this share of the row's largest
     std::vector<char> force_coarse;  // per fine node; empty means none
+    int max_interpolation = 4;       // largest weights kept in a row of the interpolation
 };
 
 struct Level {
@@ -104,8 +105,11 @@ public:
     const Level& level(int index) const { return levels_[index]; }
 
 private:
+    void finish();
+
     std::vector<Level> levels_;
     Cholesky coarsest_;
+    std::vector<std::vector<double>> inverse_diagonal_;  // per level above the coarsest, for the sweeps
 };
 
 struct SolveResult {

@@ -1,0 +1,174 @@
+#include <algorithm>
+#include <cmath>
+#include <limits>
+
+#include "planner.h"
+#include "tracks.h"
+
+namespace doily {
+
+namespace {
+
+// routing layers above the rails that carry the stock grid's stripes, lowest first
+std::vector<int> stripe_layers(const Export& data, const LayoutRules& rules) {
+    std::set<std::pair<int, int>> found;
+    for (const SupplyWire& wire : data.grid.wires) {
+        if (wire.kind != "STRIPE")
+            continue;
+        int layer = rules.layer_id(wire.layer);
+        if (layer < 0 || !rules.layer(layer).metal || rules.layer(layer).level < 3)
+            continue;
+        found.insert({rules.layer(layer).level, layer});
+    }
+    std::vector<int> layers;
+    for (const auto& [level, layer] : found)
+        layers.push_back(layer);
+    return layers;
+}
+
+}  // namespace
+
+PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedNet>& start, const PlanOptions& options) {
+    if (options.pitch_um <= 0.0)
+        throw InputError("the baseline needs a strap pitch");
+    DeckRules deck = plan_deck_rules(data, options);
+    LayoutRules rules(data, deck, {});
+    TrackFinder finder(data, rules);
+    std::int64_t pitch = std::llround(options.pitch_um * data.dbu);
+    constexpr std::int64_t long_run = std::numeric_limits<std::int64_t>::max() / 4;
+
+    PlanResult result;
+    ChangeList& changes = result.changes;
+    std::map<std::string, std::vector<Edit>> rows_by_net;
+    std::map<int, std::int64_t> length_by_group;
+    ReasonMap reasons;
+    int next_id = 1, next_group = 1;
+
+    for (int layer : stripe_layers(data, rules)) {
+        const RoutingLayer* metal = rules.layer(layer).metal;
+        bool horizontal = metal->horizontal;
+        std::vector<std::int64_t> lines = finder.positions(layer);
+        if (lines.empty())
+            continue;
+
+        // widths for which both nets fit in one pitch, widest first; a narrower one fills where the widest has no room
+        std::vector<std::int64_t> widths;
+        for (std::int64_t candidate : rules.strap_widths(layer))
+            if (2 * (candidate + rules.spacing(layer, candidate, candidate, long_run)) <= pitch)
+                widths.insert(widths.begin(), candidate);
+        if (widths.empty())
+            continue;
+
+        for (const auto& [name, solved] : start) {
+            int net = rules.net_id(name);
+            std::int64_t reference = std::numeric_limits<std::int64_t>::max();
+            for (const SupplyWire& wire : data.grid.wires)
+                if (wire.net == name && wire.layer == metal->name && wire.kind == "STRIPE") {
+                    Span span = across(wire.box, horizontal);
+                    reference = std::min(reference, (span.low + span.high) / 2);
+                }
+            if (net < 0 || reference == std::numeric_limits<std::int64_t>::max())
+                continue;
+
+            Span die_across = across(data.grid.die, horizontal);
+            std::int64_t first = reference - ((reference - die_across.low) / pitch) * pitch;
+            for (std::int64_t target = first; target < die_across.high; target += pitch) {
+                auto nearest = std::lower_bound(lines.begin(), lines.end(), target);
+                std::int64_t line;
+                if (nearest == lines.end())
+                    line = lines.back();
+                else if (nearest == lines.begin() || *nearest - target <= target - *(nearest - 1))
+                    line = *nearest;
+                else
+                    line = *(nearest - 1);
+                if (std::abs(line - target) > pitch / 2)
+                    continue;
+
+                for (std::size_t w = 0; w < widths.size(); ++w) {
+                    std::int64_t width = widths[w];
+                    std::vector<BlockedSpan> blocked;
+                    FreeTrack track = finder.free_track(layer, line, width, w + 1 == widths.size() ? &blocked : nullptr);
+                    if (w + 1 == widths.size())
+                        reasons.add(horizontal, line, std::move(blocked));
+                    for (const Span& span : track.free) {
+                        std::vector<Connection> joins = finder.connections(layer, line, width, span, net);
+                        if (joins.size() < 2)
+                            continue;
+                        Span reach = joins.front().reach;
+                        for (const Connection& join : joins) {
+                            reach.low = std::min(reach.low, join.reach.low);
+                            reach.high = std::max(reach.high, join.reach.high);
+                        }
+                        if (reach.low < span.low || reach.high > span.high)
+                            continue;
+                        Candidate candidate;
+                        candidate.net = net;
+                        candidate.layer = layer;
+                        candidate.position = line;
+                        candidate.width = width;
+                        candidate.strap = make_box(horizontal, reach, {line - width / 2, line - width / 2 + width});
+                        candidate.connections = std::move(joins);
+                        std::vector<Edit> rows = candidate_rows(candidate, rules);
+                        if (rules.check_group(rows))
+                            continue;
+                        rules.commit(rows);
+                        int group = next_group++;
+                        length_by_group[group] = reach.length();
+                        for (Edit& row : rows) {
+                            row.id = next_id++;
+                            row.group = group;
+                            rows_by_net[name].push_back(row);
+                        }
+                    }
+                }
+            }
+        }
+    }
+    reasons.seal();
+
+    for (const auto& [name, solved] : start) {
+        double target = target_level(name, solved, options);
+        changes.target_mv[name] = target;
+        SolvedNet after = solved;
+        auto found = rows_by_net.find(name);
+        if (found != rows_by_net.end()) {
+            std::vector<const Edit*> rows;
+            for (const Edit& row : found->second)
+                rows.push_back(&row);
+            after = solve_with_rows(data, solved, rows);
+
+            // the confirmed cut at the start's worst instance, shared by strap length
+            int worst = solved.worst_instance;
+            double confirmed = worst >= 0 ? solved.instance_mv[worst] - after.instance_mv[worst] : 0.0;
+            std::int64_t total = 0;
+            for (const Edit& row : found->second)
+                if (row.strap)
+                    total += length_by_group[row.group];
+            std::map<int, std::vector<Edit>> groups;
+            for (Edit row : found->second) {
+                row.hot_spot = worst >= 0 ? data.loads.instances[worst].name : std::string();
+                row.gain_mv = total > 0 ? confirmed * static_cast<double>(length_by_group[row.group]) / total : 0.0;
+                groups[row.group].push_back(row);
+                changes.edits.push_back(row);
+            }
+            for (const auto& [group, rows_of_group] : groups)
+                result.edit_log.push_back(edit_log_line(data, rows_of_group, rows_of_group.front().gain_mv, worst));
+        }
+        auto reason = [&](int instance) {
+            const Box& box = data.loads.instances[instance].box;
+            return reasons.reason(center_x(box), center_y(box), static_cast<std::int64_t>(2.7 * data.dbu));
+        };
+        std::vector<UnfixedHotSpot> left = unfixed_hot_spots(data, name, solved, after, target, reason);
+        result.unfixed.insert(result.unfixed.end(), left.begin(), left.end());
+        result.after.emplace(name, std::move(after));
+    }
+    std::sort(changes.edits.begin(), changes.edits.end(), [](const Edit& a, const Edit& b) { return a.id < b.id; });
+    changes.dbu = data.dbu;
+    changes.version = options.version;
+    changes.block = data.grid.block;
+    changes.tech_digest = data.tech_digest;
+    changes.start_digest = data.start_digest;
+    return result;
+}
+
+}  // namespace doily

@@ -1,0 +1,156 @@
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <set>
+#include <string>
+#include <tuple>
+#include <unordered_map>
+#include <vector>
+
+#include "export.h"
+#include "geometry.h"
+
+namespace doily {
+
+// one record of the deck rule table; values are in the export's database units
+struct DeckRecord {
+    std::string kind;
+    std::string layer;
+    std::string other;  // second layer or a keyword, where the record has one
+    std::vector<std::int64_t> values;
+    std::string rule;
+};
+
+struct DeckRules {
+    std::vector<DeckRecord> records;
+    std::vector<const DeckRecord*> find(const std::string& kind, const std::string& layer) const;
+};
+
+// throws InputError on any format fault; values are scaled to dbu, and must land on it exactly
+DeckRules read_deck_rules(const std::string& path, int dbu);
+
+// what stopped a shape, for the unfixed hot spots
+enum class Cause { none, shape, blockage, critical };
+
+struct Violation {
+    std::string rule;  // deck rule name, or the technology rule that failed
+    std::string detail;
+    Cause cause = Cause::none;
+    explicit operator bool() const { return cause != Cause::none; }
+    std::string text() const { return detail.empty() ? rule : rule + " (" + detail + ")"; }
+};
+
+// what a stored shape is, for the checks and for the reasons
+enum class Role : unsigned char { signal, pin, supply, supply_via, macro_pin, obstruction, blockage, edit, edit_via };
+
+struct StoredShape {
+    Role role = Role::signal;
+    int net = -1;       // net id of wires, pins, supply shapes and edits; -1 for obstructions and blockages
+    int instance = -1;  // owner of obstructions and macro pins
+    bool dont_touch = false;
+    bool critical = false;
+    bool clock = false;
+};
+
+struct LayerInfo {
+    std::string name;
+    bool routing = true;
+    int level = 0;
+    const RoutingLayer* metal = nullptr;
+    const CutLayer* cut = nullptr;
+};
+
+// metal and cut shapes of an edit group, flattened
+struct GroupShape {
+    int layer = -1;
+    Box box;
+    int via = -1;      // row of the via the shape comes from, -1 for a strap
+    bool cut = false;
+    bool below = false;  // landing box below the cut, else above
+};
+
+// layout legality of edits against an export and the edits kept so far
+class LayoutRules {
+public:
+    LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets);
+
+    const Tech& tech() const { return *tech_; }
+    const DeckRules& deck() const { return deck_; }
+    int layer_id(const std::string& name) const;
+    const LayerInfo& layer(int id) const { return layers_[id]; }
+    int net_id(const std::string& name) const;
+    const std::string& net_name(int id) const { return net_names_[id]; }
+    const BoxIndex& index(int layer) const { return indexes_[layer]; }
+    const StoredShape& shape(int payload) const { return shapes_[payload]; }
+    std::int64_t max_clearance(int layer) const;
+
+    // required spacing between two metal shapes of the given widths and parallel run on a layer
+    std::int64_t spacing(int layer, std::int64_t width, std::int64_t other_width, std::int64_t run) const;
+    std::int64_t end_of_line_space(int layer, std::int64_t edge) const;
+    std::int64_t end_space(int layer) const;   // deck spacing between facing line ends
+    std::int64_t side_space(int layer) const;  // deck spacing between facing sides
+    std::int64_t cut_space(int layer) const;   // largest cut spacing of the technology and the deck
+
+    // widths the layer allows for a strap, ascending, by the width table and the deck
+    std::vector<std::int64_t> strap_widths(int layer) const;
+    Violation check_width(int layer, const Box& box, bool horizontal) const;
+
+    // a strap box on its own against every stored shape; the keep-out beside critical nets included
+    Violation check_strap(int layer, const Box& box, int net) const;
+
+    // vias of a group, with the group's straps taken as already checked
+    Violation check_vias(const std::vector<SupplyVia>& vias, const std::vector<std::pair<int, Box>>& straps,
+                         int net) const;
+
+    // every row of a group: straps, vias, and that the group joins its own net's grid
+    Violation check_group(const std::vector<Edit>& rows) const;
+
+    // an identical via of the net stands at the place already
+    bool via_exists(const SupplyVia& via, int net) const;
+
+    // kept rows become shapes that later edits must clear
+    void commit(const std::vector<Edit>& rows);
+    int committed() const { return committed_; }
+
+    // cuts of a via as boxes
+    static std::vector<Box> cut_boxes(const SupplyVia& via);
+
+    // largest own-net shape at a level that contains the box, as an index item, -1 where none
+    int own_metal_containing(int layer, const Box& box, int net) const;
+
+    // the box lies on a supply pin of its own net of the macro
+    bool on_own_pin(int layer, const Box& box, int net, int instance) const;
+
+private:
+    const Tech* tech_;
+    DeckRules deck_;
+    std::vector<LayerInfo> layers_;
+    std::unordered_map<std::string, int> layer_ids_;
+    std::unordered_map<std::string, int> net_ids_;
+    std::vector<std::string> net_names_;
+    std::vector<BoxIndex> indexes_;
+    std::vector<StoredShape> shapes_;
+    std::vector<std::int64_t> clearance_;
+    std::map<std::tuple<int, std::int64_t, std::int64_t>, std::vector<int>> vias_at_;  // (cut layer, x, y) -> via shape ids
+    std::vector<SupplyVia> stored_vias_;
+    std::unordered_map<std::string, int> instance_ids_;
+    std::vector<std::vector<int>> instance_pins_;  // macro pin payloads per instance
+    std::unordered_map<int, std::pair<int, Box>> macro_pin_boxes_;  // payload -> layer and box
+    int committed_ = 0;
+
+    int add_layer(const std::string& name);
+    int intern_net(const std::string& name);
+    void store(int layer, const Box& box, const StoredShape& shape);
+
+    Violation check_metal(int layer, const Box& box, int net, const std::vector<GroupShape>& group,
+                          bool check_body) const;
+    Violation check_cut(int layer, const Box& box, int net, const std::vector<GroupShape>& group) const;
+    Violation check_deck_space(int layer, const Box& box, const Box& other) const;
+    Violation check_end_of_line(int layer, const Box& box, const Box& other) const;
+    Violation check_enclosure(const SupplyVia& via, int cut_layer, const Box& cut, const Box& below, const Box& above,
+                              int net, const std::vector<GroupShape>& group) const;
+    Box merged_metal(int layer, const Box& landing, int net, const std::vector<GroupShape>& group) const;
+};
+
+}  // namespace doily

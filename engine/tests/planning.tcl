@@ -1,0 +1,245 @@
+namespace eval planning {}
+
+proc planning::groups {list_path} {
+    set groups [dict create]
+    foreach row [dict get [changes::parse $list_path] rows] {
+        dict lappend groups [lindex $row 2] $row
+    }
+    return $groups
+}
+
+# boxes of a row: the strap, or both landings of a via
+proc planning::row_boxes {row} {
+    if {[lindex $row 0] eq "strap"} {return [list [lrange $row 5 8]]}
+    return [list [lrange $row 13 16] [lrange $row 17 20]]
+}
+
+proc planning::box_distance {first second} {
+    lassign $first ax1 ay1 ax2 ay2
+    lassign $second bx1 by1 bx2 by2
+    set dx [expr {max(0, max($bx1 - $ax2, $ax1 - $bx2))}]
+    set dy [expr {max(0, max($by1 - $ay2, $ay1 - $by2))}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+commands::test plan.pin_fed_mesh_cuts_worst_drop {
+    set out [commands::mesh_plan]
+    set before [commands::drops [file join $out drop_before.tsv]]
+    set after [commands::drops [file join $out drop_after.tsv]]
+    set faults {}
+    set figures {}
+    foreach net {VDD VSS} {
+        set start [commands::worst $before $net]
+        set result [commands::worst $after $net]
+        set cut [expr {100.0 * (1 - $result / $start)}]
+        lappend figures "$net [format %.3f $start] -> [format %.3f $result] mV ([format %.1f $cut]%)"
+        if {$cut < 20} {lappend faults "$net cut by [format %.1f $cut]%"}
+    }
+    commands::expect {[llength $faults] == 0} "worst drop cut below 20%: [join $faults {, }]; [join $figures {, }]"
+}
+
+# most kept groups of each net reach within 10 um of one of its pins, and edits.log has a line for each
+commands::test plan.kept_edits_near_pins {
+    set out [commands::mesh_plan]
+    set groups [planning::groups [file join $out changes.tsv]]
+    set pins [dict get $commands::mesh pins]
+    set near [dict create VDD 0 VSS 0]
+    set count [dict create VDD 0 VSS 0]
+    dict for {group rows} $groups {
+        set net [lindex $rows 0 3]
+        set closest 1e300
+        foreach row $rows {
+            foreach box [planning::row_boxes $row] {
+                foreach {pin_net pin_box} $pins {
+                    if {$pin_net ne $net} continue
+                    set closest [expr {min($closest, [planning::box_distance $box $pin_box])}]
+                }
+            }
+        }
+        dict incr count $net
+        if {$closest <= 40000} {dict incr near $net}
+    }
+    foreach net {VDD VSS} {
+        commands::expect {[dict get $count $net] > 0} "no edit kept on $net"
+        commands::expect {2 * [dict get $near $net] >= [dict get $count $net]} \
+            "$net: [dict get $near $net] of [dict get $count $net] kept groups come within 10 um of a pin"
+    }
+
+    set log [file join $out edits.log]
+    commands::expect {[file exists $log]} "edits.log was not written"
+    set lines 0
+    foreach line [split [changes::file_text $log] "\n"] {
+        if {[llength [regexp -all -inline {[0-9]*\.?[0-9]+} $line]] >= 2} {incr lines}
+    }
+    commands::expect {$lines >= [dict size $groups]} "edits.log has $lines lines with figures for [dict size $groups] kept groups"
+}
+
+commands::test plan.kept_edits_join_own_grid {
+    set out [commands::mesh_plan]
+    set list [file join $out changes.tsv]
+    commands::expect {[llength [dict get [changes::parse $list] rows]] > 0} "the plan kept no edit"
+    geometry::load [commands::mesh_export]
+    set faults [geometry::check_list $list]
+    commands::expect {[llength $faults] == 0} "[llength $faults] fault(s): [join [lrange $faults 0 5] {; }]"
+}
+
+# the kept rows written into the grid file as wires and vias, solved afresh
+commands::test plan.drop_after_confirmed_by_solve {
+    set out [commands::mesh_plan]
+    set edited [commands::folder mesh_edited]
+    changes::apply_to_export [commands::mesh_export] $edited [file join $out changes.tsv]
+    set solved [commands::folder mesh_edited_solve]
+    commands::expect_exit [commands::doily solve --export $edited --out $solved] 0 "doily solve of the edited mesh"
+    set planned [commands::drops [file join $out drop_after.tsv]]
+    set confirmed [commands::drops [file join $solved drop_before.tsv]]
+    foreach net {VDD VSS} {
+        set expected [commands::worst $confirmed $net]
+        set actual [commands::worst $planned $net]
+        commands::expect {[commands::relative_error $actual $expected] <= 1e-4} \
+            "$net: drop_after.tsv worst $actual mV, solve of the edited export $expected mV"
+    }
+}
+
+# completeness of result files
+
+proc planning::instances {export} {
+    set names {}
+    foreach line [split [changes::file_text [file join $export loads]] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "instance"} {lappend names [lindex $fields 1]}
+    }
+    return $names
+}
+
+proc planning::die {export} {
+    foreach line [split [changes::file_text [file join $export grid]] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "die"} {return [lrange $fields 1 4]}
+    }
+    error "no die record in [file join $export grid]"
+}
+
+proc planning::expect_drops_complete {export path} {
+    set drops [commands::drops $path]
+    set names [planning::instances $export]
+    foreach net {VDD VSS} {
+        commands::expect {[dict exists $drops $net]} "[file tail $path] has no drop on $net"
+        set listed [dict get $drops $net]
+        set missing {}
+        foreach name $names {
+            if {![dict exists $listed $name]} {lappend missing $name}
+        }
+        commands::expect {[llength $missing] == 0} \
+            "[file tail $path] lacks [llength $missing] of [llength $names] instances on $net, first [lindex $missing 0]"
+        commands::expect {[dict size $listed] == [llength $names]} \
+            "[file tail $path] lists [dict size $listed] instances on $net, the export has [llength $names]"
+        dict for {name millivolts} $listed {
+            commands::expect {$millivolts >= 0} "[file tail $path]: $name on $net has a drop of $millivolts mV"
+        }
+    }
+}
+
+# 2 um tiles in a full grid of columns and rows that covers the die without gap or overlap
+proc planning::expect_tiles_cover {export path} {
+    lassign [planning::die $export] die_x1 die_y1 die_x2 die_y2
+    set tiles [dict create]
+    foreach record [commands::records $path tiles] {
+        if {[lindex $record 0] ne "tile"} {error "[file tail $path]: unknown record '[lindex $record 0]'"}
+        lassign $record - net column row x1 y1 x2 y2 millivolts
+        commands::number $millivolts "[file tail $path] tile $column $row of $net"
+        commands::expect {![dict exists $tiles $net $column,$row]} "[file tail $path]: tile $column $row of $net listed twice"
+        dict set tiles $net $column,$row [list $x1 $y1 $x2 $y2]
+        dict set xs $net $column [list $x1 $x2]
+        dict set ys $net $row [list $y1 $y2]
+    }
+    foreach net {VDD VSS} {
+        commands::expect {[dict exists $tiles $net]} "[file tail $path] has no tile of $net"
+        set columns [lsort -integer [dict keys [dict get $xs $net]]]
+        set rows [lsort -integer [dict keys [dict get $ys $net]]]
+        commands::expect {[dict size [dict get $tiles $net]] == [llength $columns] * [llength $rows]} \
+            "[file tail $path]: $net has [dict size [dict get $tiles $net]] tiles, not [llength $columns] x [llength $rows]"
+        foreach {axis keys low high} [list x $columns $die_x1 $die_x2 y $rows $die_y1 $die_y2] {
+            set spans [dict get [expr {$axis eq "x" ? $xs : $ys}] $net]
+            set edge {}
+            foreach key $keys {
+                lassign [dict get $spans $key] first last
+                commands::expect {$last - $first > 0 && $last - $first <= 8000} "[file tail $path]: $net tile $axis span $first to $last"
+                if {$edge eq ""} {
+                    commands::expect {$first <= $low} "[file tail $path]: $net tiles start at $axis = $first, the die at $low"
+                } else {
+                    commands::expect {$first == $edge} "[file tail $path]: $net tiles leave a gap or overlap at $axis = $edge"
+                }
+                set edge $last
+            }
+            commands::expect {$edge >= $high} "[file tail $path]: $net tiles end at $axis = $edge, the die at $high"
+        }
+        dict for {key box} [dict get $tiles $net] {
+            lassign [split $key ,] column row
+            commands::expect {[lindex $box 0] == [lindex [dict get $xs $net $column] 0] && [lindex $box 1] == [lindex [dict get $ys $net $row] 0]} \
+                "[file tail $path]: $net tile $key is out of its column or row"
+        }
+    }
+}
+
+proc planning::expect_png {path} {
+    commands::expect {[file exists $path]} "[file tail $path] was not written"
+    set channel [open $path rb]
+    set head [read $channel 8]
+    close $channel
+    commands::expect {$head eq "\x89PNG\r\n\x1a\n"} "[file tail $path] does not start with the PNG signature"
+}
+
+commands::test results.solve_files_complete {
+    foreach {export out} [list [commands::l_export] [commands::folder l_solve] [commands::mesh_export] ""] {
+        if {$out eq ""} {
+            set out [commands::mesh_solve]
+        } else {
+            commands::expect_exit [commands::doily solve --export $export --out $out] 0 "doily solve of [file tail $export]"
+        }
+        commands::records [file join $out summary.tsv] summary
+        planning::expect_drops_complete $export [file join $out drop_before.tsv]
+        planning::expect_tiles_cover $export [file join $out tiles_before.tsv]
+        foreach net {VDD VSS} {planning::expect_png [file join $out drop_before_$net.png]}
+    }
+}
+
+commands::test results.plan_files_complete {
+    set export [commands::mesh_export]
+    set out [commands::mesh_plan]
+    commands::records [file join $out summary.tsv] summary
+    commands::records [file join $out unfixed.tsv] unfixed
+    commands::expect {[file exists [file join $out changes.tsv]]} "changes.tsv was not written"
+    commands::expect {[file exists [file join $out edits.log]]} "edits.log was not written"
+    foreach stage {before after} {
+        planning::expect_drops_complete $export [file join $out drop_$stage.tsv]
+        planning::expect_tiles_cover $export [file join $out tiles_$stage.tsv]
+        foreach net {VDD VSS} {planning::expect_png [file join $out drop_${stage}_$net.png]}
+    }
+    set stray [lsearch -all -inline -regexp [commands::output_files $out] {^\.|tmp|temp}]
+    commands::expect {[llength $stray] == 0} "temporary files left behind: [join $stray {, }]"
+}
+
+# the plan's list replayed on its own export keeps every row, shape for shape, and the same drops
+commands::test replay.plan_list_replays_whole {
+    set plan [commands::mesh_plan]
+    set out [commands::folder mesh_replay]
+    set result [commands::doily replay --export [commands::mesh_export] --changes [file join $plan changes.tsv] --out $out]
+    commands::expect_exit $result 0 "doily replay of the plan's list"
+    set planned [dict get [changes::parse [file join $plan changes.tsv]] rows]
+    set kept [dict get [changes::parse [file join $out changes.tsv]] rows]
+    commands::expect {[llength $planned] > 0} "the plan kept no edit"
+    set shapes {}
+    foreach rows [list $planned $kept] {
+        lappend shapes [lsort [lmap row $rows {lrange $row 3 end-2}]]
+    }
+    commands::expect {[lindex $shapes 0] eq [lindex $shapes 1]} \
+        "replay kept [llength $kept] of [llength $planned] rows or changed their shapes: [commands::brief $result]"
+    set after [commands::drops [file join $plan drop_after.tsv]]
+    set replayed [commands::drops [file join $out drop_after.tsv]]
+    foreach net {VDD VSS} {
+        set expected [commands::worst $after $net]
+        set actual [commands::worst $replayed $net]
+        commands::expect {[commands::relative_error $actual $expected] <= 1e-6} \
+            "$net: replay's worst drop $actual mV, the plan's $expected mV"
+    }
+}
