@@ -16,10 +16,8 @@ namespace {
 // a pivot this small against its own diagonal means a singular part (a net part with no pad)
 constexpr double singular_pivot_ratio = 1e-12;
 
-// Approximate minimum degree on the quotient graph: an eliminated pivot becomes an element that stands
-// for the clique of its neighbours, and elements met by a pivot are absorbed into it. The variables of
-// each new element are exactly the rows of the pivot's column in the factor, so the order also gives
-// the factor's pattern (in original numbering, appended to rows).
+// approximate minimum degree on the quotient graph; the variables of each new element are exactly the
+// rows of the pivot's column in the factor, so the order also gives the pattern (original numbering)
 void minimum_degree_order(const SparseMatrix& matrix, std::vector<int>& order, std::vector<int>& column_start,
                           std::vector<int>& rows) {
     const int size = matrix.size;

@@ -20,16 +20,28 @@ constexpr double stalled_share = 0.9;
 
 constexpr int galerkin_block = 4096;
 
+// a node that sends this share of its diagonal to the supply stays coarse, since a row of weights that
+// sums to one would give it its neighbours' drop instead of a much lower one
+constexpr double pad_share = 0.1;
+
+constexpr double singular_diagonal_ratio = 1e-12;
+
 // greedy coarse choice; returns the coarse index of each node, -1 for a fine node
 std::vector<int> choose_coarse(const SparseMatrix& matrix, double strength, const std::vector<char>& forced) {
     const int size = matrix.size;
     std::vector<double> threshold(size, 0.0);
+    std::vector<char> keep(size, 0);
     for (int row = 0; row < size; ++row) {
-        double largest = 0.0;
-        for (int k = matrix.row_start[row]; k < matrix.row_start[row + 1]; ++k)
-            if (matrix.column[k] != row)
+        double largest = 0.0, diagonal = 0.0, row_sum = 0.0;
+        for (int k = matrix.row_start[row]; k < matrix.row_start[row + 1]; ++k) {
+            row_sum += matrix.value[k];
+            if (matrix.column[k] == row)
+                diagonal = matrix.value[k];
+            else
                 largest = std::max(largest, -matrix.value[k]);
+        }
         threshold[row] = strength * largest;
+        keep[row] = (!forced.empty() && forced[row]) || row_sum >= pad_share * diagonal;
     }
     auto strong = [&](int row, int k) {
         return matrix.column[k] != row && -matrix.value[k] > 0.0 && -matrix.value[k] >= threshold[row];
@@ -41,30 +53,27 @@ std::vector<int> choose_coarse(const SparseMatrix& matrix, double strength, cons
             if (strong(row, k))
                 ++dependents[matrix.column[k]];
 
-    // forced nodes first, then by the number of nodes that depend strongly on each, ties by index
+    // kept nodes first, then by the number of nodes that depend strongly on each, ties by index
     std::vector<int> order(size);
     std::iota(order.begin(), order.end(), 0);
     std::stable_sort(order.begin(), order.end(), [&](int a, int b) {
-        bool forced_a = !forced.empty() && forced[a];
-        bool forced_b = !forced.empty() && forced[b];
-        if (forced_a != forced_b)
-            return forced_a;
+        if (keep[a] != keep[b])
+            return keep[a] > keep[b];
         return dependents[a] > dependents[b];
     });
 
     std::vector<char> coarse(size, 0);
     for (int node : order) {
         bool strong_coarse = false;
-        if (forced.empty() || !forced[node]) {
+        if (!keep[node]) {
             for (int k = matrix.row_start[node]; k < matrix.row_start[node + 1] && !strong_coarse; ++k)
                 strong_coarse = strong(node, k) && coarse[matrix.column[k]];
         }
         coarse[node] = !strong_coarse;
     }
 
-    // Two strongly joined fine nodes with no strong coarse neighbour in common would each interpolate from
-    // one side only, which is injection along a rail and slows the V-cycle about threefold. One of the two
-    // is made coarse.
+    // two strongly joined fine nodes with no common coarse neighbour would each interpolate from one side,
+    // which is injection along a rail and slows the V-cycle badly, so one of them is made coarse
     std::vector<int> stamp(size, -1);
     for (int node = 0; node < size; ++node) {
         if (coarse[node])
@@ -94,14 +103,11 @@ std::vector<int> choose_coarse(const SparseMatrix& matrix, double strength, cons
     return coarse_index;
 }
 
-// Fills the interpolation of level from its coarse nodes in rounds: a node next to a coarse node takes
-// the conductance-weighted mean of its coarse neighbours, and a node further out takes the weighted mean
-// of the rows of its neighbours from earlier rounds. A part with no coarse node gets its lowest node
-// made coarse, so every node ends with a row. Neighbours weaker than strength times the strongest one
-// are left out, and a row keeps at most max_entries of its largest weights (zero keeps all); both
-// bound the fill of the coarse operators. Returns the coarse size.
-int build_interpolation(const SparseMatrix& matrix, std::vector<int>& coarse_index, int coarse_count, double strength,
-                        int max_entries, Level& level) {
+// interpolation in rounds: a node next to a coarse node takes the conductance-weighted mean of its coarse
+// neighbours, a node further out the weighted mean of its neighbours' rows from earlier rounds, and a part
+// with no coarse node gets its lowest node made coarse; max_entries (zero for all) bounds the coarse fill
+int build_interpolation(const SparseMatrix& matrix, std::vector<int>& coarse_index, int coarse_count, int max_entries,
+                        Level& level) {
     const int size = matrix.size;
     std::vector<int> round(size, -1);
     std::vector<int> frontier;
@@ -148,20 +154,12 @@ int build_interpolation(const SparseMatrix& matrix, std::vector<int>& coarse_ind
         frontier.clear();
         for (int node : candidates) {
             queued[node] = 0;
-            double largest = 0.0;
-            for (int k = matrix.row_start[node]; k < matrix.row_start[node + 1]; ++k) {
-                int neighbour = matrix.column[k];
-                if (neighbour != node && round[neighbour] >= 0 && round[neighbour] < current)
-                    largest = std::max(largest, -matrix.value[k]);
-            }
-
             double total = 0.0;
             touched_list.clear();
             for (int k = matrix.row_start[node]; k < matrix.row_start[node + 1]; ++k) {
                 int neighbour = matrix.column[k];
                 double conductance = -matrix.value[k];
-                if (neighbour == node || conductance <= 0.0 || conductance < strength * largest || round[neighbour] < 0 ||
-                    round[neighbour] >= current)
+                if (neighbour == node || conductance <= 0.0 || round[neighbour] < 0 || round[neighbour] >= current)
                     continue;
                 total += conductance;
                 for (int m = 0; m < row_length[neighbour]; ++m) {
@@ -324,6 +322,23 @@ SparseMatrix galerkin(const SparseMatrix& matrix, const Level& level) {
         std::vector<int>().swap(block_column[block]);
         std::vector<double>().swap(block_value[block]);
     }
+
+    // the two triangles are summed in different orders, so they are averaged to be exactly symmetric
+    for (int row = 0; row < coarse_size; ++row) {
+        for (int k = coarse.row_start[row]; k < coarse.row_start[row + 1]; ++k) {
+            int column = coarse.column[k];
+            if (column <= row)
+                continue;
+            auto first = coarse.column.begin() + coarse.row_start[column];
+            auto last = coarse.column.begin() + coarse.row_start[column + 1];
+            auto mirror = std::lower_bound(first, last, row);
+            if (mirror != last && *mirror == row) {
+                double mean = 0.5 * (coarse.value[k] + coarse.value[mirror - coarse.column.begin()]);
+                coarse.value[k] = mean;
+                coarse.value[mirror - coarse.column.begin()] = mean;
+            }
+        }
+    }
     return coarse;
 }
 
@@ -394,6 +409,18 @@ std::vector<double> inverse_diagonal(const SparseMatrix& matrix) {
     return inverse;
 }
 
+// a part with no pad keeps a zero row sum on every level, and once it is down to one coarse node its
+// diagonal is zero up to rounding, which is caught here against the fine diagonals behind it
+void check_coarse_diagonal(const Level& level, const SparseMatrix& coarse) {
+    std::vector<double> fine_diagonal(level.matrix.size), scale;
+    for (int row = 0; row < level.matrix.size; ++row)
+        fine_diagonal[row] = level.matrix.diagonal(row);
+    restrict_to(level, fine_diagonal, scale);
+    for (int row = 0; row < coarse.size; ++row)
+        if (!(coarse.diagonal(row) > singular_diagonal_ratio * scale[row]))
+            throw std::runtime_error("hierarchy: coarse operator is singular, so a part of the network has no pad");
+}
+
 }  // namespace
 
 void Hierarchy::finish() {
@@ -423,9 +450,9 @@ Hierarchy Hierarchy::build(const SparseMatrix& matrix, const HierarchyOptions& o
                                                           [](int index) { return index >= 0; }));
         if (coarse_count > stalled_share * size)
             break;
-        coarse_count = build_interpolation(level.matrix, coarse_index, coarse_count, options.strength,
-                                           options.max_interpolation, level);
+        coarse_count = build_interpolation(level.matrix, coarse_index, coarse_count, options.max_interpolation, level);
         SparseMatrix coarse = galerkin(level.matrix, level);
+        check_coarse_diagonal(level, coarse);
 
         // forced nodes stay coarse on every level, so their loads reach the coarsest solve undivided
         std::vector<char> coarse_forced;
@@ -461,8 +488,9 @@ Hierarchy Hierarchy::build_with_coarse_nodes(const SparseMatrix& matrix, const s
     hierarchy.levels_.emplace_back();
     Level& level = hierarchy.levels_.back();
     level.matrix = matrix;
-    build_interpolation(level.matrix, coarse_index, coarse_count, 0.0, 0, level);
+    build_interpolation(level.matrix, coarse_index, coarse_count, 0, level);
     SparseMatrix coarse = galerkin(level.matrix, level);
+    check_coarse_diagonal(level, coarse);
     hierarchy.levels_.emplace_back();
     hierarchy.levels_.back().matrix = std::move(coarse);
     hierarchy.finish();

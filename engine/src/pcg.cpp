@@ -14,8 +14,8 @@ namespace doily {
 
 namespace {
 
-// A true residual that fails the tolerance restarts the iteration from it, at most this many times
-// without gaining a factor of two, so a residual held up by rounding ends the solve early.
+// a true residual that fails the tolerance restarts the iteration, at most this many times without a gain
+// of two, so a residual held up by rounding ends the solve early
 constexpr int stalled_restarts = 3;
 
 constexpr int dot_chunk = 16384;

@@ -172,6 +172,12 @@ bool near_any(const std::vector<std::pair<int, Box>>& a, const std::vector<std::
     return false;
 }
 
+using StrapKey = std::tuple<int, std::int64_t, std::int64_t, std::int64_t, std::int64_t>;
+
+StrapKey strap_key(const Candidate& candidate) {
+    return {candidate.layer, candidate.strap.x1, candidate.strap.y1, candidate.strap.x2, candidate.strap.y2};
+}
+
 struct Banned {
     std::vector<std::pair<std::string, Box>> straps;
     std::set<std::tuple<std::string, std::int64_t, std::int64_t>> vias;
@@ -228,7 +234,7 @@ private:
         SolvedNet solved;
         double target_mv = 0.0;
         Pool pool;
-        std::map<int, std::set<int>> tried;   // by representative hot spot
+        std::map<int, std::set<StrapKey>> tried;  // by representative hot spot, kept across regenerations
         std::map<int, int> failures;          // failed batches by representative hot spot
         std::vector<std::string> exhausted;   // reason by instance, empty while still served
         int batch = 4;
@@ -266,28 +272,38 @@ private:
 void GreedyPlanner::apply_initial() {
     if (!options_.initial)
         return;
+    std::map<std::string, int> instance_index;
+    for (std::size_t i = 0; i < data_.loads.instances.size(); ++i)
+        instance_index[data_.loads.instances[i].name] = static_cast<int>(i);
+
+    // each group is checked again, so one that lands on a banned or dropped group goes too
     std::map<std::string, std::vector<Edit>> kept_rows;
     for (const auto& [group, rows] : groups_of(*options_.initial)) {
         std::string reason;
         for (const Edit& row : rows)
             if ((row.strap && banned_.strap(row.layer, row.box)) || (!row.strap && banned_.via(row.via)))
-                reason = "banned";
+                reason = "banned by timing";
         if (reason.empty())
             if (Violation violation = rules_.check_group(rows))
                 reason = violation.text();
         if (!reason.empty()) {
-            log_.push_back("initial\t" + std::to_string(group) + "\tdropped\t" + reason);
+            for (const Edit& row : rows)
+                log_.push_back("dropped\t" + std::to_string(row.id) + "\tgroup " + std::to_string(group) + ": " + reason);
             continue;
         }
         rules_.commit(rows);
+        std::vector<Edit> renumbered;
         int new_group = next_group_++;
         for (Edit row : rows) {
             row.id = next_id_++;
             row.group = new_group;
             changes_.edits.push_back(row);
             kept_rows[row.net].push_back(row);
+            renumbered.push_back(row);
         }
-        log_.push_back("initial\t" + std::to_string(group) + "\tkept\tas group " + std::to_string(new_group));
+        auto spot = instance_index.find(rows.front().hot_spot);
+        log_.push_back(edit_log_line(data_, renumbered, rows.front().gain_mv,
+                                     spot == instance_index.end() ? -1 : spot->second));
     }
     for (NetState& net : nets_) {
         auto found = kept_rows.find(net.name);
@@ -371,7 +387,6 @@ void GreedyPlanner::generate() {
             pool.track_length_um[c] = length * std::max(1.0, tracks);
         }
         net.pool = std::move(pool);
-        net.tried.clear();
         net.failures.clear();
     }
     kept_since_generation_ = 0;
@@ -444,10 +459,8 @@ bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, con
         if (std::isnan(now) || now <= net.target_mv + tolerance_mv || now <= was + tolerance_mv)
             continue;
         double allowance = (net.exhausted[i].empty() ? rise_share : settled_rise_share) * gain;
-        if (now > was + allowance) {
-            if (getenv("DOILY_DEBUG")) std::printf("  reject: %s %.6f -> %.6f (hot %.6f -> %.6f)\n", data_.loads.instances[i].name.c_str(), was, now, before.instance_mv[hot_spot], after.instance_mv[hot_spot]);
+        if (now > was + allowance)
             return false;
-        }
     }
     return true;
 }
@@ -563,7 +576,7 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
 
     std::vector<double> estimates(pool.candidates.size(), 0.0);
     std::vector<double> scores(pool.candidates.size(), 0.0);
-    std::set<int>& tried = net.tried[hot_spot];
+    std::set<StrapKey>& tried = net.tried[hot_spot];
 #pragma omp parallel for schedule(dynamic, 256) num_threads(std::max(1, options_.threads))
     for (std::size_t c = 0; c < pool.candidates.size(); ++c) {
         if (!pool.alive[c])
@@ -576,7 +589,7 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
     }
     std::vector<int> order;
     for (std::size_t c = 0; c < pool.candidates.size(); ++c)
-        if (pool.alive[c] && estimates[c] > 0.0 && !tried.count(static_cast<int>(c)))
+        if (pool.alive[c] && estimates[c] > 0.0 && !tried.count(strap_key(pool.candidates[c])))
             order.push_back(static_cast<int>(c));
     std::sort(order.begin(), order.end(), [&](int a, int b) { return scores[a] != scores[b] ? scores[a] > scores[b] : a < b; });
 
@@ -610,7 +623,7 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
     std::vector<double> gains(pool.candidates.size(), 0.0);
     std::vector<int> kept = try_batch(net, batch, hot_spot, estimates, gains);
     for (int index : batch)
-        tried.insert(index);
+        tried.insert(strap_key(pool.candidates[index]));
     for (int index : kept)
         keep(net, index, gains[index], hot_spot);
 
@@ -618,7 +631,7 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
         net.batch = std::min(net.batch * 2, 32);
     else
         net.batch = std::max(net.batch / 2, 2);
-    std::printf("plan: net %s hot spot %s %.4f -> %.4f mV (target %.4f), %zu of %zu kept, %.0f s\n",
+    std::printf("net %s hot spot %s: %.4f to %.4f mV against %.4f, %zu of %zu groups kept, %.0f s\n",
                 net.name.c_str(), data_.loads.instances[hot_spot].name.c_str(), before_mv,
                 net.solved.instance_mv[hot_spot], net.target_mv, kept.size(), batch.size(), seconds());
     std::fflush(stdout);
@@ -650,7 +663,7 @@ PlanResult GreedyPlanner::run() {
     apply_initial();
     generate();
 
-    const int failure_limit = 3;
+    const int failure_limit = 6;
     while (seconds() < options_.time_limit_s) {
         NetState* chosen = nullptr;
         int hot_spot = -1;

@@ -652,7 +652,7 @@ bool LayoutRules::on_own_pin(int layer, const Box& box, int net, int instance) c
     return false;
 }
 
-Violation LayoutRules::check_cut(int layer, const Box& box, int net, const std::vector<GroupShape>& group) const {
+Violation LayoutRules::check_cut(int layer, const Box& box, const std::vector<GroupShape>& group) const {
     const LayerInfo& info = layers_[layer];
     int dbu = tech_->dbu;
     if (!on_grid(box, tech_->manufacturing_grid))
@@ -700,7 +700,6 @@ Violation LayoutRules::check_cut(int layer, const Box& box, int net, const std::
         if (Violation violation = against(shape.box, nullptr))
             return violation;
     }
-    (void)net;
     return {};
 }
 
@@ -720,8 +719,8 @@ Box LayoutRules::merged_metal(int layer, const Box& landing, int net, const std:
     return best;
 }
 
-Violation LayoutRules::check_enclosure(const SupplyVia& via, int cut_layer, const Box& cut, const Box& below,
-                                       const Box& above, int net, const std::vector<GroupShape>& group) const {
+Violation LayoutRules::check_enclosure(int cut_layer, const Box& cut, const Box& below, const Box& above, int net,
+                                       const std::vector<GroupShape>& group) const {
     const LayerInfo& info = layers_[cut_layer];
     int dbu = tech_->dbu;
     const CutLayer* layer = info.cut;
@@ -781,7 +780,6 @@ Violation LayoutRules::check_enclosure(const SupplyVia& via, int cut_layer, cons
         if (cut_across.low != metal_across.low || cut_across.high != metal_across.high)
             return fail(record->rule, where(cut, dbu));
     }
-    (void)via;
     return {};
 }
 
@@ -809,15 +807,14 @@ Violation LayoutRules::check_vias(const std::vector<SupplyVia>& vias, const std:
     int dbu = tech_->dbu;
     std::vector<GroupShape> group;
     for (const auto& [layer, box] : straps)
-        group.push_back({layer, box, -1, false, false});
+        group.push_back({layer, box, -1, false});
 
     // landing boxes and cuts
     struct Landing {
         int layer;
         Box box;
         int via;
-        bool below;
-        int owner = -1;  // group shape it merges into
+        int owner = -1;  // strap it merges into
         bool existing = false;
     };
     std::vector<Landing> landings;
@@ -828,9 +825,9 @@ Violation LayoutRules::check_vias(const std::vector<SupplyVia>& vias, const std:
             return fail("unknown cut layer", via.cut_layer);
         int cut_layer = layer_id(cut->name);
         for (const Box& box : cut_boxes(via))
-            group.push_back({cut_layer, box, static_cast<int>(v), true, false});
-        landings.push_back({layer_id(cut->below), via.below, static_cast<int>(v), true});
-        landings.push_back({layer_id(cut->above), via.above, static_cast<int>(v), false});
+            group.push_back({cut_layer, box, static_cast<int>(v), true});
+        landings.push_back({layer_id(cut->below), via.below, static_cast<int>(v)});
+        landings.push_back({layer_id(cut->above), via.above, static_cast<int>(v)});
     }
 
     // a landing merges into a strap, an existing shape of its net, or a larger landing; the rest are pads
@@ -863,7 +860,7 @@ Violation LayoutRules::check_vias(const std::vector<SupplyVia>& vias, const std:
     for (std::size_t a = 0; a < pads.size(); ++a)
         if (pad_owner[a] < 0) {
             standalone.push_back(a);
-            group.push_back({pads[a]->layer, pads[a]->box, pads[a]->via, false, pads[a]->below});
+            group.push_back({pads[a]->layer, pads[a]->box, pads[a]->via, false});
         }
 
     // pads as metal, before the joins, so that a pad on an obstruction is named as such
@@ -894,20 +891,18 @@ Violation LayoutRules::check_vias(const std::vector<SupplyVia>& vias, const std:
             }
         return existing_node;
     };
-    std::vector<int> pad_landed(pads.size() + straps.size() + 1, 0);
-    std::vector<int> pad_from_below(pads.size() + straps.size() + 1, 0);
+    // a pad needs a via onto it from below and one from it upwards
+    std::vector<int> sides(pads.size() + straps.size() + 1, 0);
     for (std::size_t v = 0; v < vias.size(); ++v) {
         int lower = node_of(landings[2 * v]);
         int upper = node_of(landings[2 * v + 1]);
         parent[root(lower)] = root(upper);
-        ++pad_landed[lower];
-        ++pad_landed[upper];
-        pad_from_below[upper] |= 1;
-        pad_from_below[lower] |= 2;
+        sides[upper] |= 1;
+        sides[lower] |= 2;
     }
     for (std::size_t a : standalone) {
         int node = static_cast<int>(straps.size() + a);
-        if (pad_from_below[node] != 3)
+        if (sides[node] != 3)
             return fail("dangling pad", layers_[pads[a]->layer].name + " " + where(pads[a]->box, dbu));
     }
     for (int node = 0; node < existing_node; ++node) {
@@ -916,15 +911,14 @@ Violation LayoutRules::check_vias(const std::vector<SupplyVia>& vias, const std:
             return fail("not joined", "edit does not reach its own net's grid");
     }
 
-
     // cuts and their enclosure
     for (std::size_t v = 0; v < vias.size(); ++v) {
         const SupplyVia& via = vias[v];
         int cut_layer = layer_id(via.cut_layer);
         for (const Box& box : cut_boxes(via)) {
-            if (Violation violation = check_cut(cut_layer, box, net, group))
+            if (Violation violation = check_cut(cut_layer, box, group))
                 return violation;
-            if (Violation violation = check_enclosure(via, cut_layer, box, via.below, via.above, net, group))
+            if (Violation violation = check_enclosure(cut_layer, box, via.below, via.above, net, group))
                 return violation;
         }
     }
@@ -958,7 +952,7 @@ Violation LayoutRules::check_group(const std::vector<Edit>& rows) const {
     }
     std::vector<GroupShape> group;
     for (const auto& [layer, box] : straps)
-        group.push_back({layer, box, -1, false, false});
+        group.push_back({layer, box, -1, false});
     for (const auto& [layer, box] : straps)
         if (Violation violation = check_metal(layer, box, net, group, true))
             return violation;

@@ -65,9 +65,8 @@ struct LayerInfo {
 struct GroupShape {
     int layer = -1;
     Box box;
-    int via = -1;      // row of the via the shape comes from, -1 for a strap
+    int via = -1;  // the via the shape comes from, -1 for a strap
     bool cut = false;
-    bool below = false;  // landing box below the cut, else above
 };
 
 // layout legality of edits against an export and the edits kept so far
@@ -132,7 +131,7 @@ private:
     std::vector<BoxIndex> indexes_;
     std::vector<StoredShape> shapes_;
     std::vector<std::int64_t> clearance_;
-    std::map<std::tuple<int, std::int64_t, std::int64_t>, std::vector<int>> vias_at_;  // (cut layer, x, y) -> via shape ids
+    std::map<std::tuple<int, std::int64_t, std::int64_t>, std::vector<int>> vias_at_;  // by cut layer and origin, into stored_vias_
     std::vector<SupplyVia> stored_vias_;
     std::unordered_map<std::string, int> instance_ids_;
     std::vector<std::vector<int>> instance_pins_;  // macro pin payloads per instance
@@ -145,11 +144,11 @@ private:
 
     Violation check_metal(int layer, const Box& box, int net, const std::vector<GroupShape>& group,
                           bool check_body) const;
-    Violation check_cut(int layer, const Box& box, int net, const std::vector<GroupShape>& group) const;
+    Violation check_cut(int layer, const Box& box, const std::vector<GroupShape>& group) const;
     Violation check_deck_space(int layer, const Box& box, const Box& other) const;
     Violation check_end_of_line(int layer, const Box& box, const Box& other) const;
-    Violation check_enclosure(const SupplyVia& via, int cut_layer, const Box& cut, const Box& below, const Box& above,
-                              int net, const std::vector<GroupShape>& group) const;
+    Violation check_enclosure(int cut_layer, const Box& cut, const Box& below, const Box& above, int net,
+                              const std::vector<GroupShape>& group) const;
     Box merged_metal(int layer, const Box& landing, int net, const std::vector<GroupShape>& group) const;
 };
 

@@ -93,6 +93,7 @@ public:
     static Hierarchy build(const SparseMatrix& matrix, const HierarchyOptions& options);
 
     // one level below the fine grid with the given coarse nodes, coarsest factored directly
+    // (coarse index q is coarse_nodes[q]; a part with no coarse node gets its lowest node appended)
     static Hierarchy build_with_coarse_nodes(const SparseMatrix& matrix, const std::vector<int>& coarse_nodes);
 
     // the one-pass estimate: restrict, solve coarsest, interpolate back, no smoothing

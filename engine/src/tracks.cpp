@@ -1,8 +1,6 @@
 #include "tracks.h"
 
 #include <cmath>
-#include <cstdio>
-#include <cstdlib>
 #include <limits>
 #include <set>
 
@@ -64,35 +62,43 @@ std::string ReasonMap::reason(std::int64_t x, std::int64_t y, std::int64_t half_
         }
         return total;
     };
+    auto before = [](const Track& track, const std::pair<bool, std::int64_t>& key) {
+        return std::make_pair(track.horizontal, track.position) < key;
+    };
+
+    // track length in the window blocked by each cause; a keep-out counts only where nothing else blocks
     std::int64_t critical = 0, blockage = 0, shape = 0;
-    for (const Track& track : tracks_) {
-        std::int64_t across_point = track.horizontal ? y : x;
-        std::int64_t along_point = track.horizontal ? x : y;
-        if (track.position < across_point - half_window || track.position > across_point + half_window)
-            continue;
+    for (bool horizontal : {false, true}) {
+        std::int64_t across_point = horizontal ? y : x;
+        std::int64_t along_point = horizontal ? x : y;
         Span window{along_point - half_window, along_point + half_window};
-        std::vector<Span> critical_spans, blockage_spans, shape_spans, other_spans;
-        for (const BlockedSpan& span : track.spans) {
-            Span clipped{std::max(span.along.low, window.low), std::min(span.along.high, window.high)};
-            if (clipped.length() <= 0)
-                continue;
-            if (span.cause == Cause::critical) {
-                critical_spans.push_back(clipped);
-            } else {
+        auto track = std::lower_bound(tracks_.begin(), tracks_.end(),
+                                      std::make_pair(horizontal, across_point - half_window), before);
+        for (; track != tracks_.end() && track->horizontal == horizontal &&
+               track->position <= across_point + half_window;
+             ++track) {
+            std::vector<Span> critical_spans, blockage_spans, other_spans;
+            for (const BlockedSpan& span : track->spans) {
+                Span clipped{std::max(span.along.low, window.low), std::min(span.along.high, window.high)};
+                if (clipped.length() <= 0)
+                    continue;
+                if (span.cause == Cause::critical) {
+                    critical_spans.push_back(clipped);
+                    continue;
+                }
                 other_spans.push_back(clipped);
-                (span.cause == Cause::blockage ? blockage_spans : shape_spans).push_back(clipped);
+                if (span.cause == Cause::blockage)
+                    blockage_spans.push_back(clipped);
             }
+            std::int64_t other = union_length(other_spans);
+            std::vector<Span> all = other_spans;
+            all.insert(all.end(), critical_spans.begin(), critical_spans.end());
+            critical += union_length(all) - other;
+            std::int64_t blocked = union_length(blockage_spans);
+            blockage += blocked;
+            shape += other - blocked;
         }
-        std::int64_t other = union_length(other_spans);
-        std::vector<Span> all = other_spans;
-        all.insert(all.end(), critical_spans.begin(), critical_spans.end());
-        critical += union_length(all) - other;
-        std::int64_t blocked = union_length(blockage_spans);
-        blockage += blocked;
-        shape += other - blocked;
     }
-    if (std::getenv("DOILY_DEBUG_REASON"))
-        std::fprintf(stderr, "reason at %lld,%lld: critical %lld blockage %lld shape %lld over %zu tracks\n", (long long)x, (long long)y, (long long)critical, (long long)blockage, (long long)shape, tracks_.size());
     if (critical > 0 && critical >= blockage && critical >= shape)
         return "critical_route";
     if (blockage > 0 && blockage >= shape)
@@ -401,7 +407,6 @@ std::vector<Connection> TrackFinder::rail_stacks(int strap_layer, std::int64_t p
     double ohm_2 = via_2->ohm_per_cut, ohm_3 = via_3->ohm_per_cut;
     double ohm_4 = via_4->ohm_per_cut / std::max(1, via_4->cuts_for(width, cut_4_along));
 
-    Box column{position - width / 2, rail_y - long_run / 4, position - width / 2 + width, rail_y + long_run / 4};
     for (int count = widest; count >= 1; count -= 2) {
         std::int64_t half_span = (count - 1) / 2 * pitch;
         std::int64_t pad_4_half = std::max({width / 2 + enclosure_4_below, half_span + cut_3_width / 2 + enclosure_3_above,
@@ -457,13 +462,9 @@ std::vector<Connection> TrackFinder::rail_stacks(int strap_layer, std::int64_t p
         connection.vias.push_back(top);
         connection.reach = along(top.above, strap_horizontal);
 
-        std::vector<std::pair<int, Box>> straps{{strap_layer, make_box(strap_horizontal, {top.above.y1, top.above.y2},
-                                                                        {column.x1, column.x2})}};
-        if (Violation violation = rules_->check_vias(connection.vias, straps, net)) {
-            if (std::getenv("DOILY_DEBUG_STACK"))
-                std::fprintf(stderr, "stack %lld,%lld w %lld: %s\n", (long long)position, (long long)rail_y, (long long)width, violation.text().c_str());
+        std::vector<std::pair<int, Box>> straps{{strap_layer, top.above}};
+        if (rules_->check_vias(connection.vias, straps, net))
             continue;
-        }
         connection.conductance = 1.0 / (ohm_2 / count + ohm_3 / count + ohm_4);
         bool present = true;
         for (const SupplyVia& via : connection.vias)
