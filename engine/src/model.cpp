@@ -2,6 +2,7 @@
 #include <cmath>
 #include <cstdio>
 #include <limits>
+#include <numeric>
 #include <string>
 #include <tuple>
 #include <unordered_map>
@@ -414,13 +415,43 @@ void NetModel::rollback(std::size_t mark) {
     }
 }
 
-Network NetModel::network(std::vector<int>& index) const {
+Network NetModel::network(std::vector<int>& index, double contraction_siemens) const {
     Network result;
+
+    // near-ideal links
+    std::vector<int> parent(nodes.size());
+    std::iota(parent.begin(), parent.end(), 0);
+    auto root = [&parent](int node) {
+        while (parent[node] != node) {
+            parent[node] = parent[parent[node]];
+            node = parent[node];
+        }
+        return node;
+    };
+    for (const Resistor& resistor : resistors) {
+        if (!(resistor.conductance >= contraction_siemens))
+            continue;
+        int first = root(resistor.first), second = root(resistor.second);
+        if (first != second)
+            parent[std::max(first, second)] = std::min(first, second);
+    }
+
+    // a group with a source node is a source
+    std::vector<char> held(nodes.size(), 0);
+    for (std::size_t i = 0; i < nodes.size(); ++i)
+        if (nodes[i].source)
+            held[root(static_cast<int>(i))] = 1;
+
     index.assign(nodes.size(), -1);
     int count = 0;
-    for (std::size_t i = 0; i < nodes.size(); ++i)
-        if (!nodes[i].source)
-            index[i] = count++;
+    for (std::size_t i = 0; i < nodes.size(); ++i) {
+        int group = root(static_cast<int>(i));
+        if (held[group])
+            continue;
+        if (index[group] < 0)
+            index[group] = count++;
+        index[i] = index[group];
+    }
     result.node_count = count;
     result.pad_conductance.assign(count, 0.0);
     result.load.assign(count, 0.0);

@@ -22,6 +22,11 @@ struct LoadTap {
     double share = 0.0;  // of the instance's current; the taps of one instance sum to one
 };
 
+// a resistor of this conductance or more (2 mOhm or less, such as the 1 mOhm link from a macro's own node
+// to each pin shape) joins its two nodes into one network node, since terms thousands of times the loads in
+// those rows would hold their residual above the solve tolerance by rounding alone
+constexpr double near_ideal_siemens = 500.0;
+
 // one supply net as a resistor graph, before the source nodes are eliminated
 class NetModel {
 public:
@@ -46,8 +51,9 @@ public:
     std::size_t checkpoint() const;
     void rollback(std::size_t mark);
 
-    // eliminates the source nodes into pad conductances; index maps model nodes to network nodes (-1 for sources)
-    Network network(std::vector<int>& index) const;
+    // eliminates the source nodes into pad conductances and joins the nodes of every resistor at or above
+    // contraction_siemens into one network node; index maps model nodes to network nodes (-1 for sources)
+    Network network(std::vector<int>& index, double contraction_siemens = near_ideal_siemens) const;
 
     // total current of the instances that have a tap on this net, in amperes
     double total_load() const;

@@ -44,13 +44,30 @@ double dot(const std::vector<double>& a, const std::vector<double>& b) {
     return total;
 }
 
+// each row is summed with error-free products and sums and rounded once, because its terms can be far larger
+// than its load, and a plain sum can then report a residual under the tolerance while the true one is over it
 void true_residual(const SparseMatrix& matrix, const std::vector<double>& rhs, const std::vector<double>& x,
                    std::vector<double>& residual) {
-    matrix.multiply(x, residual);
     const int size = matrix.size;
+    residual.resize(size);
+    const int* start = matrix.row_start.data();
+    const int* column = matrix.column.data();
+    const double* entry = matrix.value.data();
+    const double* input = x.data();
+
     PARALLEL_FOR
-    for (int i = 0; i < size; ++i)
-        residual[i] = rhs[i] - residual[i];
+    for (int row = 0; row < size; ++row) {
+        double sum = rhs[row], error = 0.0;
+        for (int k = start[row]; k < start[row + 1]; ++k) {
+            double product = -entry[k] * input[column[k]];
+            double product_error = std::fma(-entry[k], input[column[k]], -product);
+            double total = sum + product;
+            double part = total - sum;
+            error += (sum - (total - part)) + (product - part) + product_error;
+            sum = total;
+        }
+        residual[row] = sum + error;
+    }
 }
 
 }  // namespace
