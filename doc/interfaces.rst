@@ -15,9 +15,9 @@ The grid layer writes six files into one folder.
 tech
 ~~~~
 
-============================================================================================================= =============================================================================================================
+============================================================================================================= ================================================================================================================================
 record                                                                                                        meaning
-============================================================================================================= =============================================================================================================
+============================================================================================================= ================================================================================================================================
 ``manufacturing_grid <step>``                                                                                 manufacturing grid
 ``routing <layer> <level> <H|V> <pitch> <offset> <width> <min_width> <max_width> <spacing> <ohm_per_square>`` routing layer, preferred direction, default track pitch and offset, widths, minimum spacing, sheet resistance
 ``width_table <layer> <width> ...``                                                                           widths allowed on the layer, ascending; absent when any width on the manufacturing grid is allowed
@@ -25,27 +25,27 @@ record                                                                          
 ``eol <layer> <space> <eol_width> <within>``                                                                  end-of-line spacing
 ``cut <layer> <level> <below> <above> <cut_width> <cut_length> <spacing> <ohm_per_cut>``                      cut layer between two routing layers, default cut size, cut spacing, resistance of one cut
 ``cut_class <cut_layer> <class> <width> <length> <cuts>``                                                     cut class of the technology LEF; a cut shape of this size counts as ``cuts`` cuts
-``enclosure <cut_layer> <class> <below|above> <end> <side>``                                                  metal overhang beyond a cut of the class, along its long axis (end) and across it (side)
+``enclosure <cut_layer> <class> <below|above> <end> <side>``                                                  metal overhang beyond a cut of the class, along its long axis (end) and across it (side); class ``-`` for a rule that names none
 ``via <name> <below> <cut_layer> <above> <bx1> <by1> <bx2> <by2> <ax1> <ay1> <ax2> <ay2>``                    fixed via definition with its landing boxes relative to its origin
 ``via_cut <name> <x1> <y1> <x2> <y2>``                                                                        one cut box of a fixed via, relative to its origin
-============================================================================================================= =============================================================================================================
+============================================================================================================= ================================================================================================================================
 
 A cut shape belongs to the class whose width and length equal its short and long sides. A cut that matches no class counts as one cut. The technology digest is the SHA-256 of the tech file as written.
 
 grid
 ~~~~
 
-====================================================================================================================================================== =======================================================================================================
+====================================================================================================================================================== ================================================================================================================
 record                                                                                                                                                 meaning
-====================================================================================================================================================== =======================================================================================================
+====================================================================================================================================================== ================================================================================================================
 ``block <name>``                                                                                                                                       block name
 ``die <x1> <y1> <x2> <y2>``                                                                                                                            die area
 ``supply <net> <POWER|GROUND> <volts>``                                                                                                                supply net and its nominal voltage
-``wire <net> <layer> <x1> <y1> <x2> <y2> <kind>``                                                                                                      supply wire box; kind is the database's shape type (STRIPE, FOLLOWPIN, RING, COREWIRE, BLOCKWIRE, NONE)
-``via <net> <name> <cut_layer> <x> <y> <rows> <columns> <x_pitch> <y_pitch> <cut_width> <cut_height> <bx1> <by1> <bx2> <by2> <ax1> <ay1> <ax2> <ay2>`` supply via at origin (x, y) with a centred array of cuts and absolute landing boxes below and above
+``wire <net> <layer> <x1> <y1> <x2> <y2> <kind>``                                                                                                      supply wire box; kind is the database's shape type (STRIPE, FOLLOWPIN, RING, COREWIRE, BLOCKWIRE, DRCFILL, NONE)
+``via <net> <name> <cut_layer> <x> <y> <rows> <columns> <x_pitch> <y_pitch> <cut_width> <cut_height> <bx1> <by1> <bx2> <by2> <ax1> <ay1> <ax2> <ay2>`` supply via whose cut array is centred on (x, y) and absolute landing boxes below and above
 ``pin <net> <layer> <x1> <y1> <x2> <y2>``                                                                                                              supply pin box of the block
 ``macro_pin <instance> <net> <layer> <x1> <y1> <x2> <y2>``                                                                                             supply pin box of a macro
-====================================================================================================================================================== =======================================================================================================
+====================================================================================================================================================== ================================================================================================================
 
 A via stack is written as one ``via`` record for each cut layer.
 
@@ -68,27 +68,27 @@ shapes
 
 Every other shape on the layers that an edit can touch, each as a box on one layer (a via gives one box on each of its three layers).
 
-====================================================== ====================================================
+====================================================== ==================================================================================
 record                                                 meaning
-====================================================== ====================================================
+====================================================== ==================================================================================
 ``wire <net> <layer> <x1> <y1> <x2> <y2> <flags>``     signal wire or via shape
-``pin <owner> <layer> <x1> <y1> <x2> <y2> <flags>``    block or instance signal pin shape; owner is the net
-``obstruction <instance> <layer> <x1> <y1> <x2> <y2>`` macro obstruction
+``pin <owner> <layer> <x1> <y1> <x2> <y2> <flags>``    block or instance signal pin shape; owner is the net, ``-`` for an unconnected pin
+``obstruction <instance> <layer> <x1> <y1> <x2> <y2>`` obstruction of any instance's master
 ``blockage <layer> <x1> <y1> <x2> <y2>``               routing blockage
-====================================================== ====================================================
+====================================================== ==================================================================================
 
-Flags are ``-`` or a comma-separated list of ``dont_touch`` and ``clock``. The start digest is the SHA-256 of the grid file followed by the shapes file, each as written.
+Flags are ``-`` or a comma-separated list of ``dont_touch`` and ``clock``. The start digest is the SHA-256 of the grid file followed by the shapes file, each as written. The shapes file depends on the exported layers and the grid file on the supply voltage, so a digest is comparable only between exports with the same layer list and voltage.
 
 nets
 ~~~~
 
-======================================================== =================================================================================================================================
+======================================================== ========================================================================================================================
 record                                                   meaning
-======================================================== =================================================================================================================================
+======================================================== ========================================================================================================================
 ``clock <name> <period_ns>``                             clock of the constraints
 ``wns <setup|hold> <corner> <ns>``                       worst slack of the block
-``net <name> <setup_ns> <hold_ns> <clock> <dont_touch>`` signal net, worst setup slack at the slow corner, worst hold slack at the fast corner (``inf`` where unconstrained), flags 0 or 1
-======================================================== =================================================================================================================================
+``net <name> <setup_ns> <hold_ns> <clock> <dont_touch>`` signal net, worst setup slack and worst hold slack over the exported corners (``inf`` where unconstrained), flags 0 or 1
+======================================================== ========================================================================================================================
 
 tracks
 ~~~~~~
@@ -135,7 +135,31 @@ changes.tsv      the change list
 edits.log        one line for each kept edit group, with its gain and its distance from its hot spot and from the nearest supply pin
 ================ ======================================================================================================================================================
 
+A line of edits.log is ``group <group> <net> <layer> <width_um> <length_um> <vias> <gain_mv> <hot_spot> <um_to_hot_spot> <um_to_nearest_pin>`` for a kept group, or ``dropped <id> group <group>: <reason>`` for an initial or replayed row that was dropped.
+
 Every result file has the first line of the export files, with its own format name (``doily-summary``, ``doily-drop``, ``doily-tiles``, ``doily-unfixed``). Pictures of the drop maps are PNG files named ``drop_before_<net>.png`` and ``drop_after_<net>.png``.
+
+Deck rules
+----------
+
+The deck rules that the technology LEF lacks are given to the engine in a file whose first line is ``doily-rules 1 dbu N``. Lengths are in database units and areas in their square. Every record names the deck rule that it stands for.
+
+================================================================================= ===================================================================================
+record                                                                            meaning
+================================================================================= ===================================================================================
+``min_width <layer> <value> <rule>``                                              width across the layer's direction
+``max_width <layer> <value> <rule>``                                              largest width
+``width_multiple <layer> <step> <limit> <rule>``                                  widths that are multiples of step, up to limit, are barred
+``min_length <layer> <value> <rule>``                                             length along the layer
+``min_area <layer> <value> <rule>``                                               area of a standalone pad
+``space <layer> <side|end|any> <value> <shortest_edge> <longest_edge> <rule>``     facing edges whose lengths both lie in the range (0 for no upper bound)
+``corner_space <layer> <value> <rule>``                                           diagonal spacing, Euclidean
+``tip_space <layer> <space> <reach> <rule>``                                      line ends on neighbouring tracks
+``cut_space <cut_layer> <aligned|corner|any> <value> <rule>``                     spacing between cuts
+``enclosure <cut_layer> <metal> <value> <opposite|one> <rule>``                   metal enclosure of a cut on two opposite sides or on one
+``cut_width <cut_layer> <metal> <rule>``                                          the cut spans the metal's width
+``cut_inside <cut_layer> <rule>``                                                 the cut lies inside both metals
+================================================================================= ===================================================================================
 
 Engine commands
 ---------------
@@ -166,12 +190,16 @@ exit meaning
 Grid layer commands
 -------------------
 
-The grid layer is sourced into an openroad session (``source grid/doily.tcl``) that has the database, Liberty, constraints and parasitics loaded.
+The grid layer is sourced into an openroad session (``source grid/doily.tcl``).
 
-================================================================ ====================================================================================================================================================================================================================
-command                                                          action
-================================================================ ====================================================================================================================================================================================================================
-``doily::export -dir DIR [-layers LIST] -vcd FILE -scope SCOPE`` writes the six export files; stops unless 95% of pins are annotated, every placed instance has a current, every grid layer has a resistance and every supply pin box covers a node of its own net
-``doily::apply -changes FILE -output ODB``                       checks the list against the loaded database (block, technology digest, start digest, trailer, layers, nets, die) and writes the edited database to ODB by rename; the loaded database is left unchanged on any error
-``doily::digest``                                                returns the technology and start digests of the loaded database
-================================================================ ====================================================================================================================================================================================================================
+================================================================================================================================== ==============================================================================================================================================================================================================
+command                                                                                                                            action
+================================================================================================================================== ==============================================================================================================================================================================================================
+``doily::load_design -db ODB -sdc SDC -spef {slow F typical F fast F} -liberty {slow L typical L fast L} [-rc FILE] [-voltage V]`` reads the database, the three corners' Liberty and SPEF and the SDC, propagates the clocks and sets a 5% derate, early and late
+``doily::export -dir DIR [-layers LIST] -vcd FILE -scope SCOPE``                                                                   writes the six export files; stops unless 95% of pins are annotated, every placed instance with Liberty has a current, every grid layer has a resistance and every supply pin box covers a node of its own net
+``doily::apply -changes FILE -output ODB [-layers LIST] [-voltage V]``                                                             checks the list against the loaded database (block, technology digest, start digest, trailer, layers, nets, die) and writes the edited database to ODB by rename; on any error no file is written
+``doily::digest [-layers LIST] [-voltage V]``                                                                                      returns the technology and start digests of the loaded database
+``doily::marked_nets -changes FILE``                                                                                               returns the signal nets whose wires overlap a shape of the list or lie within the layer's largest spacing of one
+================================================================================================================================== ==============================================================================================================================================================================================================
+
+The nets file gives each net's worst slack over the loaded corners, because the timer has no per-corner pin slack in Tcl. Physical-only cells with no Liberty (taps, fill, decaps) are written with zero current, and the export says how many.
