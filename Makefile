@@ -9,6 +9,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include grid/grid.mk
 -include tests/grid/tests.mk
 -include flow/block.mk
+-include flow/workload.mk
 -include flow/rounds.mk
 
 .PHONY: help
