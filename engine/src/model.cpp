@@ -60,7 +60,46 @@ std::string box_text(const Box& box, int dbu) {
            microns(box.y2, dbu) + ") um";
 }
 
+// centre of one cut in a row of count cuts around origin
+std::int64_t cut_centre(std::int64_t origin, int index, int count, std::int64_t pitch) {
+    return origin + floor_div((2 * static_cast<std::int64_t>(index) - (count - 1)) * pitch, 2);
+}
+
+bool sorted_contains(const std::vector<std::int64_t>& list, std::int64_t value) {
+    return std::binary_search(list.begin(), list.end(), value);
+}
+
+void sorted_insert(std::vector<std::int64_t>& list, std::int64_t value) {
+    auto found = std::lower_bound(list.begin(), list.end(), value);
+    if (found == list.end() || *found != value)
+        list.insert(found, value);
+}
+
+std::vector<std::int64_t> unique_sorted(std::vector<std::int64_t> values) {
+    std::sort(values.begin(), values.end());
+    values.erase(std::unique(values.begin(), values.end()), values.end());
+    return values;
+}
+
 }  // namespace
+
+CutArray cut_array(const SupplyVia& via, std::int64_t below_pitch, std::int64_t above_pitch) {
+    const int rows = std::max(1, via.rows), columns = std::max(1, via.columns);
+    CutArray array;
+    for (int column = 0; column < columns; ++column)
+        array.x.push_back(cut_centre(via.x, column, columns, via.x_pitch));
+    for (int row = 0; row < rows; ++row)
+        array.y.push_back(cut_centre(via.y, row, rows, via.y_pitch));
+
+    Box bounds{array.x.front() - via.cut_width / 2, array.y.front() - via.cut_height / 2,
+               array.x.back() + via.cut_width - via.cut_width / 2, array.y.back() + via.cut_height - via.cut_height / 2};
+    for (const Box& landing : {via.below, via.above})
+        if (!empty(landing))
+            bounds = {std::min(bounds.x1, landing.x1), std::min(bounds.y1, landing.y1), std::max(bounds.x2, landing.x2),
+                      std::max(bounds.y2, landing.y2)};
+    array.split = std::max(bounds.width(), bounds.height()) >= std::min(below_pitch, above_pitch);
+    return array;
+}
 
 class ModelBuilder {
 public:
@@ -74,11 +113,26 @@ std::size_t NetModel::PointHash::operator()(const PointKey& key) const {
     return static_cast<std::size_t>(hash ^ (hash >> 31));
 }
 
+std::int64_t NetModel::node_pitch(int level) const {
+    if (level <= 0 || level >= static_cast<int>(node_pitch_.size()))
+        return 1;
+    return node_pitch_[level];
+}
+
 double NetModel::sheet_resistance(int level) const {
     if (level <= 0 || level >= static_cast<int>(ohm_per_square_.size()) || ohm_per_square_[level] <= 0.0)
         throw InputError("routing level " + std::to_string(level) + " has no resistance, so net " + net +
                          " cannot use it");
     return ohm_per_square_[level];
+}
+
+bool NetModel::in_source_box(int level, std::int64_t x, std::int64_t y) const {
+    if (level < 0 || level >= static_cast<int>(source_boxes_.size()))
+        return false;
+    for (const Box& box : source_boxes_[level])
+        if (contains(box, x, y))
+            return true;
+    return false;
 }
 
 int NetModel::find_node(int level, std::int64_t x, std::int64_t y) const {
@@ -95,9 +149,7 @@ int NetModel::make_node(int level, std::int64_t x, std::int64_t y) {
     node.level = level;
     node.x = x;
     node.y = y;
-    if (level < static_cast<int>(source_boxes_.size()))
-        for (const Box& box : source_boxes_[level])
-            node.source = node.source || contains(box, x, y);
+    node.source = in_source_box(level, x, y);
     nodes.push_back(node);
     changes_.push_back(Change(ChangeKind::node));
     return entry->second;
@@ -107,6 +159,17 @@ int NetModel::add_resistor(int first, int second, double conductance) {
     resistors.push_back({first, second, conductance});
     changes_.push_back(Change(ChangeKind::resistor));
     return static_cast<int>(resistors.size()) - 1;
+}
+
+void NetModel::set_resistor(int index, const Resistor& value) {
+    const Resistor& old = resistors[index];
+    if (old.first == value.first && old.second == value.second && old.conductance == value.conductance)
+        return;
+    Change change{ChangeKind::resistor_value};
+    change.first = index;
+    change.resistor = old;
+    changes_.push_back(change);
+    resistors[index] = value;
 }
 
 std::int64_t NetModel::bar_position(int bar, std::int64_t x, std::int64_t y) const {
@@ -158,6 +221,13 @@ int NetModel::bar_at(int level, std::int64_t x, std::int64_t y) const {
         }
     }
     return best;
+}
+
+// the bar of the previous cut of an array while it still holds the point, which spares a lookup per cut
+int NetModel::bar_near(int level, std::int64_t x, std::int64_t y, int hint) const {
+    if (hint >= 0 && bars_[hint].level == level && contains(bars_[hint].box, x, y))
+        return hint;
+    return bar_at(level, x, y);
 }
 
 std::vector<int> NetModel::bars_touching(int level, const Box& box) const {
@@ -256,25 +326,271 @@ int NetModel::insert_on_bar(int bar, std::int64_t position) {
         target.segments.push_back(resistor);
     } else {
         int segment = target.segments[k - 1];
-        Change old{ChangeKind::resistor_value};
-        old.first = segment;
-        old.resistor = resistors[segment];
-        changes_.push_back(old);
-        resistors[segment] = {target.nodes[k - 1], node, conductance(position - target.positions[k - 1])};
+        set_resistor(segment, {target.nodes[k - 1], node, conductance(position - target.positions[k - 1])});
         int resistor = add_resistor(node, target.nodes[k + 1], conductance(target.positions[k + 1] - position));
         target.segments.insert(target.segments.begin() + k, resistor);
 
         std::int64_t low = target.positions[k - 1], high = target.positions[k + 1];
-        auto first = std::lower_bound(target.taps.begin(), target.taps.end(), low,
-                                      [this](int point, std::int64_t value) { return tap_points_[point].position < value; });
         std::vector<int> affected;
-        for (auto it = first; it != target.taps.end() && tap_points_[*it].position <= high; ++it)
-            affected.push_back(*it);
+        for (int point : target.taps)
+            if (low <= tap_points_[point].position && tap_points_[point].position <= high)
+                affected.push_back(point);
         for (int point : affected)
             resolve_tap(point, true);
     }
     return node;
 }
+
+// merging
+
+void NetModel::save_merge(int bar) {
+    const Bar& item = bars_[bar];
+    saved_merges_.push_back({bar, item.candidates, item.owners, item.crossings, item.off_centre});
+    Change change{ChangeKind::merge};
+    change.first = bar;
+    changes_.push_back(change);
+}
+
+// the analysis merges the nodes on either centre line of a wire before those off them
+bool NetModel::centred(int bar, std::int64_t x, std::int64_t y) const {
+    const Bar& item = bars_[bar];
+    std::int64_t middle = item.horizontal ? item.box.x1 + item.box.width() / 2 : item.box.y1 + item.box.height() / 2;
+    return (item.horizontal ? y : x) == item.center || (item.horizontal ? x : y) == middle;
+}
+
+void NetModel::add_candidate(int bar, std::int64_t position, bool crossing, bool centred) {
+    Bar& item = bars_[bar];
+    auto found = std::lower_bound(item.candidates.begin(), item.candidates.end(), position);
+    bool added = found == item.candidates.end() || *found != position;
+    if (added) {
+        std::size_t k = found - item.candidates.begin();
+        item.candidates.insert(found, position);
+        item.owners.insert(item.owners.begin() + k, position);
+    }
+    if (crossing)
+        sorted_insert(item.crossings, position);
+    auto aside = std::lower_bound(item.off_centre.begin(), item.off_centre.end(), position);
+    bool listed = aside != item.off_centre.end() && *aside == position;
+    if ((centred || crossing) && listed)
+        item.off_centre.erase(aside);
+    else if (!centred && !crossing && added)
+        item.off_centre.insert(aside, position);
+}
+
+// a node every node pitch along the wires of the supply pin level, where the analysis puts them on its top
+// level; they stay here when an edit adds a higher level, as the pins do
+std::vector<std::int64_t> NetModel::fillers(const Bar& bar) const {
+    std::vector<std::int64_t> result;
+    if (bar.level >= static_cast<int>(filler_level_.size()) || !filler_level_[bar.level])
+        return result;
+    std::int64_t pitch = node_pitch(bar.level);
+    std::int64_t start = bar.horizontal ? bar.box.x1 : bar.box.y1, end = bar.horizontal ? bar.box.x2 : bar.box.y2;
+    for (std::int64_t position = start + pitch / 2; position <= end; position += pitch)
+        result.push_back(position);
+    return result;
+}
+
+// candidates of a bar from what lies on it, after its box has grown
+void NetModel::refresh_candidates(int bar) {
+    Bar& item = bars_[bar];
+    std::vector<std::int64_t> list = fillers(item), aside;
+    list.insert(list.end(), item.extras.begin(), item.extras.end());
+    list.push_back(item.horizontal ? item.box.x1 + item.box.width() / 2 : item.box.y1 + item.box.height() / 2);
+    list.insert(list.end(), item.crossings.begin(), item.crossings.end());
+    for (int point : item.taps)
+        (tap_points_[point].centred ? list : aside).push_back(tap_points_[point].at);
+    for (int link : item.links)
+        (links_[link].centred ? list : aside).push_back(links_[link].at);
+    for (int via : item.vias)
+        for (const ViaPoint& point : via_points(vias_[via]))
+            if (point.bar == bar)
+                (point.centred ? list : aside).push_back(point.position);
+    list = unique_sorted(std::move(list));
+    item.off_centre.clear();
+    for (std::int64_t position : unique_sorted(std::move(aside)))
+        if (!sorted_contains(list, position))
+            item.off_centre.push_back(position);
+    list.insert(list.end(), item.off_centre.begin(), item.off_centre.end());
+    item.candidates = unique_sorted(std::move(list));
+    item.owners = item.candidates;
+}
+
+// merging as the flow's analysis does it: each crossing keeps its node and takes the candidates within the
+// radius, then each candidate left, in order along the bar and those off the centre lines last, keeps its
+// node and takes the ones left within the radius. A pin span left with no node keeps its candidates, because
+// the analysis would drop that pin silently and the flow's source check is what must report it.
+std::vector<std::int64_t> NetModel::merged_owners(const Bar& bar) const {
+    const std::vector<std::int64_t>& list = bar.candidates;
+    const std::int64_t radius = merge_radius_[bar.level];
+    std::vector<std::int64_t> kept = bar.crossings;
+    std::vector<std::int64_t> owner(list.size());
+    for (std::size_t pass = 0; pass <= bar.held.size(); ++pass) {
+        std::vector<char> taken(list.size(), 0);
+        for (std::size_t k = 0; k < list.size(); ++k)
+            if (sorted_contains(kept, list[k])) {
+                owner[k] = list[k];
+                taken[k] = 1;
+            }
+        for (std::int64_t crossing : kept) {
+            auto first = std::lower_bound(list.begin(), list.end(), crossing - radius);
+            for (auto it = first; it != list.end() && *it <= crossing + radius; ++it) {
+                std::size_t k = it - list.begin();
+                if (!taken[k]) {
+                    owner[k] = crossing;
+                    taken[k] = 1;
+                }
+            }
+        }
+        for (bool aside : {false, true})
+            for (std::size_t k = 0; k < list.size(); ++k) {
+                if (taken[k] || sorted_contains(bar.off_centre, list[k]) != aside)
+                    continue;
+                auto first = std::lower_bound(list.begin(), list.end(), list[k] - radius);
+                for (auto it = first; it != list.end() && *it <= list[k] + radius; ++it) {
+                    std::size_t j = it - list.begin();
+                    if (!taken[j]) {
+                        owner[j] = list[k];
+                        taken[j] = 1;
+                    }
+                }
+            }
+
+        std::vector<std::int64_t> nodes = unique_sorted(owner);
+        bool changed = false;
+        for (const auto& [low, high] : bar.held) {
+            auto inside = std::lower_bound(nodes.begin(), nodes.end(), low);
+            if (inside != nodes.end() && *inside <= high)
+                continue;
+            for (auto it = std::lower_bound(list.begin(), list.end(), low); it != list.end() && *it <= high; ++it)
+                if (!sorted_contains(kept, *it)) {
+                    sorted_insert(kept, *it);
+                    changed = true;
+                }
+        }
+        if (!changed)
+            break;
+    }
+    return owner;
+}
+
+std::int64_t NetModel::owner_of(int bar, std::int64_t position) const {
+    const Bar& item = bars_[bar];
+    auto found = std::lower_bound(item.candidates.begin(), item.candidates.end(), position);
+    if (found == item.candidates.end() || *found != position)
+        return position;
+    return item.owners[found - item.candidates.begin()];
+}
+
+// node that a point of a via or a pin is merged into; a point on no bar gets a node of its own
+int NetModel::owner_node(int level, std::int64_t x, std::int64_t y, int& hint) {
+    int bar = bar_near(level, x, y, hint);
+    hint = bar;
+    if (bar < 0)
+        return make_node(level, x, y);
+    return insert_on_bar(bar, owner_of(bar, bar_position(bar, x, y)));
+}
+
+// a node that no longer stands for a candidate after an edit stays in the chain as a plain point of the
+// wire, holding no source, so that node numbers and warm starts stay valid
+void NetModel::remerge(const std::vector<int>& bars) {
+    for (int bar : bars) {
+        bars_[bar].owners = merged_owners(bars_[bar]);
+        std::vector<std::int64_t> kept = unique_sorted(bars_[bar].owners);
+        for (std::int64_t position : kept)
+            insert_on_bar(bar, position);
+
+        const Bar& item = bars_[bar];
+        for (std::size_t k = 0; k < item.positions.size(); ++k) {
+            ModelNode& node = nodes[item.nodes[k]];
+            bool source = sorted_contains(kept, item.positions[k]) && in_source_box(node.level, node.x, node.y);
+            if (node.source != source) {
+                Change change{ChangeKind::source};
+                change.first = item.nodes[k];
+                change.second = node.source ? 1 : 0;
+                changes_.push_back(change);
+                node.source = source;
+            }
+        }
+
+        for (int point : std::vector<int>(item.taps)) {
+            std::int64_t position = owner_of(bar, tap_points_[point].at);
+            if (position == tap_points_[point].position)
+                continue;
+            Change change{ChangeKind::tap_position};
+            change.first = point;
+            change.position = tap_points_[point].position;
+            changes_.push_back(change);
+            tap_points_[point].position = position;
+            resolve_tap(point, true);
+        }
+
+        for (int link : std::vector<int>(item.links)) {
+            const Link& entry = links_[link];
+            Resistor value = resistors[entry.resistor];
+            value.second = insert_on_bar(entry.bar, owner_of(entry.bar, entry.at));
+            set_resistor(entry.resistor, value);
+        }
+    }
+
+    std::vector<int> touched;
+    for (int bar : bars)
+        touched.insert(touched.end(), bars_[bar].vias.begin(), bars_[bar].vias.end());
+    std::sort(touched.begin(), touched.end());
+    touched.erase(std::unique(touched.begin(), touched.end()), touched.end());
+    for (int via : touched)
+        derive_via(via);
+}
+
+// the resistors of a via from the nodes that its cuts are merged into, the cuts between one pair of nodes in
+// one resistor; a via left with fewer pairs than resistors puts the spare ones in parallel with its first
+void NetModel::derive_via(int via) {
+    const ViaRecord& record = vias_[via];
+    std::vector<Resistor> wanted;
+    if (!record.split) {
+        int low_bar = -1, high_bar = -1;
+        int low = owner_node(record.below, record.x, record.y, low_bar);
+        int high = owner_node(record.above, record.x, record.y, high_bar);
+        wanted.push_back({low, high, static_cast<double>(record.rows) * record.columns * record.cut_siemens});
+    } else {
+        int low_bar = -1, high_bar = -1;
+        for (int column = 0; column < record.columns; ++column)
+            for (int row = 0; row < record.rows; ++row) {
+                std::int64_t x = cut_centre(record.x, column, record.columns, record.x_pitch);
+                std::int64_t y = cut_centre(record.y, row, record.rows, record.y_pitch);
+                int low = owner_node(record.below, x, y, low_bar);
+                int high = owner_node(record.above, x, y, high_bar);
+                if (!wanted.empty() && wanted.back().first == low && wanted.back().second == high)
+                    wanted.back().conductance += record.cut_siemens;
+                else
+                    wanted.push_back({low, high, record.cut_siemens});
+            }
+    }
+
+    std::size_t slots = vias_[via].resistors.size();
+    if (wanted.size() > slots) {
+        Change change{ChangeKind::via_slots};
+        change.first = via;
+        change.second = static_cast<int>(slots);
+        changes_.push_back(change);
+    }
+    for (std::size_t k = 0; k < wanted.size(); ++k) {
+        if (k < slots) {
+            set_resistor(vias_[via].resistors[k], wanted[k]);
+        } else {
+            int resistor = add_resistor(wanted[k].first, wanted[k].second, wanted[k].conductance);
+            vias_[via].resistors.push_back(resistor);
+        }
+    }
+    if (wanted.size() < slots) {
+        Resistor share = wanted.front();
+        share.conductance /= static_cast<double>(slots - wanted.size() + 1);
+        set_resistor(vias_[via].resistors[0], share);
+        for (std::size_t k = wanted.size(); k < slots; ++k)
+            set_resistor(vias_[via].resistors[k], share);
+    }
+}
+
+// edits
 
 void NetModel::join_bars(int first, int second) {
     Box overlap;
@@ -282,11 +598,17 @@ void NetModel::join_bars(int first, int second) {
         return;
     std::int64_t x = overlap.x1 + (overlap.x2 - overlap.x1) / 2;
     std::int64_t y = overlap.y1 + (overlap.y2 - overlap.y1) / 2;
-    int first_node = insert_on_bar(first, bar_position(first, x, y));
-    int second_node = insert_on_bar(second, bar_position(second, x, y));
+    std::int64_t first_position = bar_position(first, x, y), second_position = bar_position(second, x, y);
+    save_merge(first);
+    add_candidate(first, first_position, true, true);
+    save_merge(second);
+    add_candidate(second, second_position, true, true);
+    remerge({first, second});
+
+    int first_node = insert_on_bar(first, first_position);
+    int second_node = insert_on_bar(second, second_position);
     if (first_node == second_node)
         return;
-
     const ModelNode& a = nodes[first_node];
     const ModelNode& b = nodes[second_node];
     std::int64_t dx = std::abs(a.x - b.x), dy = std::abs(a.y - b.y);
@@ -302,6 +624,40 @@ int NetModel::add_bar(int level, const Box& box) {
         if (contains(bars_[bar].box, box))
             return bar;
 
+    // a piece in line with a bar of the same cross section lengthens it, as a build merges such pieces
+    bool horizontal = box.width() > box.height() ||
+                      (box.width() == box.height() && level < static_cast<int>(level_horizontal_.size()) &&
+                       level_horizontal_[level]);
+    for (int bar : bars_touching(level, box)) {
+        const Bar& item = bars_[bar];
+        bool in_line = item.horizontal == horizontal &&
+                       (horizontal ? item.box.y1 == box.y1 && item.box.y2 == box.y2
+                                   : item.box.x1 == box.x1 && item.box.x2 == box.x2);
+        if (!in_line)
+            continue;
+        Box old = item.box;
+        Box grown{std::min(old.x1, box.x1), std::min(old.y1, box.y1), std::max(old.x2, box.x2), std::max(old.y2, box.y2)};
+        std::vector<int> neighbours;
+        for (int other : bars_touching(level, grown)) {
+            Box overlap;
+            if (other != bar && !joins(old, bars_[other].box, overlap))
+                neighbours.push_back(other);
+        }
+        Change change{ChangeKind::bar_box};
+        change.first = bar;
+        change.box = old;
+        changes_.push_back(change);
+        index_bar(bar, false);
+        bars_[bar].box = grown;
+        index_bar(bar, true);
+        save_merge(bar);
+        refresh_candidates(bar);
+        remerge({bar});
+        for (int other : neighbours)
+            join_bars(other, bar);
+        return bar;
+    }
+
     Bar bar;
     bar.level = level;
     bar.box = box;
@@ -310,6 +666,10 @@ int NetModel::add_bar(int level, const Box& box) {
                       level_horizontal_[level]);
     bar.center = bar.horizontal ? box.y1 + box.height() / 2 : box.x1 + box.width() / 2;
     bar.width = bar.horizontal ? box.height() : box.width();
+    std::int64_t middle = bar.horizontal ? box.x1 + box.width() / 2 : box.y1 + box.height() / 2;
+    bar.candidates = fillers(bar);
+    sorted_insert(bar.candidates, middle);
+    bar.owners.assign(bar.candidates.size(), middle);
     sheet_resistance(level);
 
     std::vector<int> neighbours = bars_touching(level, box);
@@ -319,6 +679,8 @@ int NetModel::add_bar(int level, const Box& box) {
     change.first = index;
     changes_.push_back(change);
     index_bar(index, true);
+    insert_on_bar(index, middle);
+    remerge({index});
 
     for (int other : neighbours)
         join_bars(other, index);
@@ -344,6 +706,77 @@ void NetModel::add_strap(const Tech& tech, const std::string& layer, const Box& 
     add_bar(routing->level, box);
 }
 
+// bars and positions of the candidates of a via, one pair per cut of a split array and per layer
+std::vector<NetModel::ViaPoint> NetModel::via_points(const ViaRecord& record) const {
+    std::vector<ViaPoint> points;
+    int low_bar = -1, high_bar = -1;
+    auto collect = [&](std::int64_t x, std::int64_t y) {
+        low_bar = bar_near(record.below, x, y, low_bar);
+        if (low_bar >= 0)
+            points.push_back({low_bar, bar_position(low_bar, x, y), centred(low_bar, x, y)});
+        high_bar = bar_near(record.above, x, y, high_bar);
+        if (high_bar >= 0)
+            points.push_back({high_bar, bar_position(high_bar, x, y), centred(high_bar, x, y)});
+    };
+    if (!record.split) {
+        collect(record.x, record.y);
+        return points;
+    }
+    for (int column = 0; column < record.columns; ++column)
+        for (int row = 0; row < record.rows; ++row)
+            collect(cut_centre(record.x, column, record.columns, record.x_pitch),
+                    cut_centre(record.y, row, record.rows, record.y_pitch));
+    return points;
+}
+
+// during a build the nodes and resistors of all vias come later, once every bar is merged
+int NetModel::add_via_record(const Tech& tech, const SupplyVia& via, bool build) {
+    const CutLayer* cut = tech.cut_layer(via.cut_layer);
+    ViaRecord record;
+    record.below = tech.routing_layer(cut->below)->level;
+    record.above = tech.routing_layer(cut->above)->level;
+    record.x = via.x;
+    record.y = via.y;
+    record.rows = std::max(1, via.rows);
+    record.columns = std::max(1, via.columns);
+    record.x_pitch = via.x_pitch;
+    record.y_pitch = via.y_pitch;
+    record.split = cut_array(via, node_pitch(record.below), node_pitch(record.above)).split;
+    record.cut_siemens = cut->cuts_for(via.cut_width, via.cut_height) / cut->ohm_per_cut;
+
+    std::vector<ViaPoint> points = via_points(record);
+
+    int index = static_cast<int>(vias_.size());
+    for (const ViaPoint& point : points)
+        record.bars.push_back(point.bar);
+    std::sort(record.bars.begin(), record.bars.end());
+    record.bars.erase(std::unique(record.bars.begin(), record.bars.end()), record.bars.end());
+    for (int bar : record.bars)
+        bars_[bar].vias.push_back(index);
+    vias_.push_back(std::move(record));
+
+    if (build) {
+        for (const ViaPoint& point : points)
+            (point.centred ? bars_[point.bar].candidates : bars_[point.bar].off_centre).push_back(point.position);
+        return index;
+    }
+
+    Change change{ChangeKind::via};
+    change.first = index;
+    changes_.push_back(change);
+    std::vector<int> saved;
+    for (const ViaPoint& point : points) {
+        if (std::find(saved.begin(), saved.end(), point.bar) == saved.end()) {
+            save_merge(point.bar);
+            saved.push_back(point.bar);
+        }
+        add_candidate(point.bar, point.position, false, point.centred);
+    }
+    remerge(vias_[index].bars);
+    derive_via(index);
+    return index;
+}
+
 void NetModel::add_via(const Tech& tech, const SupplyVia& via) {
     const CutLayer* cut = tech.cut_layer(via.cut_layer);
     if (!cut)
@@ -357,15 +790,7 @@ void NetModel::add_via(const Tech& tech, const SupplyVia& via) {
         add_bar(below, via.below);
     if (!empty(via.above))
         add_bar(above, via.above);
-
-    int low = node_at(below, via.x, via.y);
-    if (low < 0)
-        low = make_node(below, via.x, via.y);
-    int high = node_at(above, via.x, via.y);
-    if (high < 0)
-        high = make_node(above, via.x, via.y);
-    double cuts = static_cast<double>(via.rows) * via.columns * cut->cuts_for(via.cut_width, via.cut_height);
-    add_resistor(low, high, cuts / cut->ohm_per_cut);
+    add_via_record(tech, via, false);
 }
 
 std::size_t NetModel::checkpoint() const {
@@ -393,6 +818,11 @@ void NetModel::rollback(std::size_t mark) {
             index_bar(change.first, false);
             bars_.pop_back();
             break;
+        case ChangeKind::bar_box:
+            index_bar(change.first, false);
+            bars_[change.first].box = change.box;
+            index_bar(change.first, true);
+            break;
         case ChangeKind::bar_node: {
             Bar& bar = bars_[change.first];
             std::size_t k = change.second, count = change.third;
@@ -410,6 +840,34 @@ void NetModel::rollback(std::size_t mark) {
         }
         case ChangeKind::tap:
             taps[change.first][change.second] = change.tap;
+            break;
+        case ChangeKind::tap_position:
+            tap_points_[change.first].position = change.position;
+            break;
+        case ChangeKind::source:
+            nodes[change.first].source = change.second != 0;
+            break;
+        case ChangeKind::merge: {
+            SavedMerge& saved = saved_merges_.back();
+            Bar& bar = bars_[saved.bar];
+            bar.candidates = std::move(saved.candidates);
+            bar.owners = std::move(saved.owners);
+            bar.crossings = std::move(saved.crossings);
+            bar.off_centre = std::move(saved.off_centre);
+            saved_merges_.pop_back();
+            break;
+        }
+        case ChangeKind::via:
+            for (int bar : vias_.back().bars) {
+                std::vector<int>& list = bars_[bar].vias;
+                auto found = std::find(list.begin(), list.end(), change.first);
+                if (found != list.end())
+                    list.erase(found);
+            }
+            vias_.pop_back();
+            break;
+        case ChangeKind::via_slots:
+            vias_[change.first].resistors.resize(change.second);
             break;
         }
     }
@@ -510,19 +968,18 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
     for (const RoutingLayer& layer : tech.routing)
         top = std::max(top, layer.level);
     model.ohm_per_square_.assign(top + 1, 0.0);
+    model.node_pitch_.assign(top + 1, 1);
+    model.merge_radius_.assign(top + 1, 0);
     model.level_names_.assign(top + 1, "");
     model.level_horizontal_.assign(top + 1, 1);
     model.source_boxes_.assign(top + 1, {});
-    std::vector<std::int64_t> merge(top + 1, 0), node_pitch(top + 1, 1);
     for (const RoutingLayer& layer : tech.routing) {
-        node_pitch[layer.level] = std::min<std::int64_t>(10LL * dbu, 10 * std::max<std::int64_t>(1, layer.pitch));
+        std::int64_t pitch = std::min<std::int64_t>(10LL * dbu, 10 * std::max<std::int64_t>(1, layer.pitch));
+        model.node_pitch_[layer.level] = pitch;
+        model.merge_radius_[layer.level] = options.merge_um >= 0.0 ? std::llround(options.merge_um * dbu) : pitch / 2;
         model.ohm_per_square_[layer.level] = layer.ohm_per_square;
         model.level_names_[layer.level] = layer.name;
         model.level_horizontal_[layer.level] = layer.horizontal;
-        if (options.merge_um >= 0.0)
-            merge[layer.level] = std::llround(options.merge_um * dbu);
-        else
-            merge[layer.level] = node_pitch[layer.level] / 2;
     }
     model.bin_size_ = std::max(1, 2 * dbu);
 
@@ -547,11 +1004,6 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
     for (const SupplyWire& wire : data.grid.wires)
         if (wire.net == net_name)
             pieces.push_back({level_of(wire.layer), wire.box});
-    struct ViaEnd {
-        int below, above;
-        double conductance;
-    };
-    std::vector<ViaEnd> via_ends;
     std::vector<const SupplyVia*> vias;
     for (const SupplyVia& via : data.grid.vias) {
         if (via.net != net_name)
@@ -566,8 +1018,6 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
             pieces.push_back({below, via.below});
         if (!empty(via.above))
             pieces.push_back({above, via.above});
-        double cuts = static_cast<double>(via.rows) * via.columns * cut->cuts_for(via.cut_width, via.cut_height);
-        via_ends.push_back({below, above, cuts / cut->ohm_per_cut});
         vias.push_back(&via);
     }
     for (const PinBox& pin : data.grid.macro_pins)
@@ -647,43 +1097,48 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
                          (box.width() == box.height() && model.level_horizontal_[bar.level]);
         bar.center = bar.horizontal ? box.y1 + box.height() / 2 : box.x1 + box.width() / 2;
         bar.width = bar.horizontal ? box.height() : box.width();
+        bar.candidates.push_back(bar.horizontal ? box.x1 + box.width() / 2 : box.y1 + box.height() / 2);
         model.bars_.push_back(bar);
     }
     corner_bins.clear();
     for (std::size_t bar = 0; bar < model.bars_.size(); ++bar)
         model.index_bar(static_cast<int>(bar), true);
 
-    // positions where a node must stand, by bar
+    // candidate nodes, where the flow's analysis places nodes before it merges them: each via, or each cut of a
+    // split array, each load pin, each supply pin's centre, the crossings and the middle of every bar
     const std::size_t bar_count = model.bars_.size();
-    std::vector<std::vector<std::int64_t>> fixed(bar_count);
+    for (const SupplyVia* via : vias)
+        model.add_via_record(tech, *via, true);
+
+    std::vector<char> pin_level(top + 1, 0);
+    for (const PinBox& pin : data.grid.pins)
+        if (pin.net == net_name)
+            pin_level[level_of(pin.layer)] = 1;
+    model.filler_level_ = pin_level;
+    for (NetModel::Bar& bar : model.bars_) {
+        std::vector<std::int64_t> fillers = model.fillers(bar);
+        bar.candidates.insert(bar.candidates.end(), fillers.begin(), fillers.end());
+    }
     struct Point {
         int level;
         std::int64_t x, y;
     };
-    std::vector<Point> anchors;  // vias, junctions and wire ends, for the supply pin check
-    auto attach = [&](int level, std::int64_t x, std::int64_t y) {
-        int bar = model.bar_at(level, x, y);
-        Point point{level, x, y};
-        if (bar >= 0) {
-            std::int64_t position = model.bar_position(bar, x, y);
-            fixed[bar].push_back(position);
-            model.bar_point(bar, position, point.x, point.y);
+    std::vector<Point> anchors;  // vias and crossings on supply pin levels, for the supply pin check
+    for (const NetModel::ViaRecord& record : model.vias_)
+        for (int level : {record.below, record.above}) {
+            if (!pin_level[level])
+                continue;
+            for (int column = 0; column < (record.split ? record.columns : 1); ++column)
+                for (int row = 0; row < (record.split ? record.rows : 1); ++row) {
+                    std::int64_t x = record.split ? cut_centre(record.x, column, record.columns, record.x_pitch) : record.x;
+                    std::int64_t y = record.split ? cut_centre(record.y, row, record.rows, record.y_pitch) : record.y;
+                    int bar = model.bar_at(level, x, y);
+                    Point point{level, x, y};
+                    if (bar >= 0)
+                        model.bar_point(bar, model.bar_position(bar, x, y), point.x, point.y);
+                    anchors.push_back(point);
+                }
         }
-        return point;
-    };
-
-    struct Link {
-        Point first, second;
-        double conductance;
-    };
-    std::vector<Link> links;
-    for (std::size_t i = 0; i < vias.size(); ++i) {
-        Point low = attach(via_ends[i].below, vias[i]->x, vias[i]->y);
-        Point high = attach(via_ends[i].above, vias[i]->x, vias[i]->y);
-        anchors.push_back(low);
-        anchors.push_back(high);
-        links.push_back({low, high, via_ends[i].conductance});
-    }
 
     struct Junction {
         int first, second;
@@ -702,46 +1157,44 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
             std::int64_t y = overlap.y1 + (overlap.y2 - overlap.y1) / 2;
             Junction junction{static_cast<int>(i), other, model.bar_position(static_cast<int>(i), x, y),
                               model.bar_position(other, x, y), overlap};
-            fixed[i].push_back(junction.first_position);
-            fixed[other].push_back(junction.second_position);
-            Point point{bar.level, 0, 0};
-            model.bar_point(static_cast<int>(i), junction.first_position, point.x, point.y);
-            anchors.push_back(point);
+            for (auto [index, position] : {std::pair{junction.first, junction.first_position},
+                                           std::pair{junction.second, junction.second_position}}) {
+                model.bars_[index].candidates.push_back(position);
+                model.bars_[index].crossings.push_back(position);
+            }
+            if (pin_level[bar.level]) {
+                Point point{bar.level, 0, 0};
+                model.bar_point(static_cast<int>(i), junction.first_position, point.x, point.y);
+                anchors.push_back(point);
+            }
             junctions.push_back(junction);
         }
     }
 
-    // supply pins: each must cover a via or a wire end of its own net and holds every node under it, with a
-    // node at its centre and one every node pitch along the wire, where the flow's analysis puts them on its
-    // top level
-    std::vector<std::vector<std::int64_t>> fillers(bar_count);
+    // supply pins: each must cover a via or a wire end of its own net and holds every node under it
     for (const PinBox& pin : data.grid.pins) {
         if (pin.net != net_name)
             continue;
         int level = level_of(pin.layer);
-        struct Held {
-            int bar;
-            std::int64_t low, high;
-            Box box;
-        };
-        std::vector<Held> held;
         bool covered = false;
+        std::vector<std::pair<int, Box>> held;
         for (int bar : model.bars_touching(level, pin.box)) {
-            const NetModel::Bar& item = model.bars_[bar];
+            NetModel::Bar& item = model.bars_[bar];
             std::int64_t start = item.horizontal ? item.box.x1 : item.box.y1;
             std::int64_t end = item.horizontal ? item.box.x2 : item.box.y2;
             std::int64_t low = std::max(start, item.horizontal ? pin.box.x1 : pin.box.y1);
             std::int64_t high = std::min(end, item.horizontal ? pin.box.x2 : pin.box.y2);
             Box box = item.horizontal ? Box{low, item.box.y1, high, item.box.y2} : Box{item.box.x1, low, item.box.x2, high};
-            held.push_back({bar, low, high, box});
+            held.emplace_back(bar, box);
+            item.held.emplace_back(low, high);
             if (low == start || high == end) {
-                fixed[bar].push_back(low == start ? start : end);
+                item.extras.push_back(low == start ? start : end);
                 covered = true;
             }
         }
-        for (const Point& anchor : anchors)
-            for (const Held& item : held)
-                covered = covered || (anchor.level == level && contains(item.box, anchor.x, anchor.y));
+        for (const Point& point : anchors)
+            for (const auto& [bar, box] : held)
+                covered = covered || (point.level == level && contains(box, point.x, point.y));
         if (!covered)
             throw InputError("supply pin of " + net_name + " on " + pin.layer + " at " + box_text(pin.box, dbu) +
                              " covers no via or wire end of its net");
@@ -749,26 +1202,19 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
         std::int64_t x = pin.box.x1 + pin.box.width() / 2, y = pin.box.y1 + pin.box.height() / 2;
         int center = model.bar_at(level, x, y);
         if (center >= 0)
-            fixed[center].push_back(model.bar_position(center, x, y));
-        for (const Held& item : held) {
-            model.source_boxes_[level].push_back(item.box);
-            const NetModel::Bar& bar = model.bars_[item.bar];
-            std::int64_t pitch = node_pitch[level];
-            for (std::int64_t position = (bar.horizontal ? bar.box.x1 : bar.box.y1) + pitch / 2;
-                 position <= item.high; position += pitch)
-                if (position >= item.low)
-                    fillers[item.bar].push_back(position);
-        }
+            model.bars_[center].extras.push_back(model.bar_position(center, x, y));
+        for (const auto& [bar, box] : held)
+            model.source_boxes_[level].push_back(box);
     }
 
-    // loads: a pin box draws its current where it sits on the metal
+    // loads: a pin box draws its current where the analysis merges its centre into a node of the wire
     const std::size_t instance_count = data.loads.instances.size();
     model.taps.assign(instance_count, {});
     model.instance_amperes.assign(instance_count, 0.0);
     struct Star {
         int instance;
         std::int64_t x, y;
-        std::vector<Point> pins;
+        std::vector<NetModel::ViaPoint> pins;
     };
     std::vector<Star> stars;
     for (std::size_t i = 0; i < instance_count; ++i) {
@@ -792,15 +1238,19 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
             int bar = model.bar_at(level, x, y);
             if (bar < 0)
                 throw InputError("pin of instance " + instance.name + " on " + pin.layer + " lies on no metal");
+            std::int64_t position = model.bar_position(bar, x, y);
+            bool centred = model.centred(bar, x, y);
+            (centred ? model.bars_[bar].candidates : model.bars_[bar].off_centre).push_back(position);
             star.x += x;
             star.y += y;
             if (count > 1) {
-                star.pins.push_back(attach(level, x, y));
+                star.pins.push_back({bar, position, centred});
                 continue;
             }
             NetModel::TapPoint point;
             point.bar = bar;
-            point.position = model.bar_position(bar, x, y);
+            point.at = position;
+            point.centred = centred;
             point.instance = static_cast<int>(i);
             point.slot = 0;
             point.share = 1.0;
@@ -815,50 +1265,24 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
         }
     }
 
-    // nodes along each bar: the fixed ones, and taps that lie at least the merge distance from a node
+    // merged nodes and the segments between them along each bar
     for (std::size_t b = 0; b < bar_count; ++b) {
         NetModel::Bar& bar = model.bars_[b];
-        std::vector<std::int64_t>& positions = fixed[b];
-        std::sort(bar.taps.begin(), bar.taps.end(), [&model](int a, int c) {
-            return model.tap_points_[a].position < model.tap_points_[c].position;
-        });
-        if (positions.empty() && bar.taps.empty())
-            positions.push_back(bar.horizontal ? bar.box.x1 + bar.box.width() / 2 : bar.box.y1 + bar.box.height() / 2);
-        std::sort(positions.begin(), positions.end());
-        positions.erase(std::unique(positions.begin(), positions.end()), positions.end());
+        bar.extras = unique_sorted(std::move(bar.extras));
+        bar.candidates.insert(bar.candidates.end(), bar.extras.begin(), bar.extras.end());
+        bar.candidates.insert(bar.candidates.end(), bar.crossings.begin(), bar.crossings.end());
+        bar.candidates = unique_sorted(std::move(bar.candidates));
+        std::vector<std::int64_t> aside = unique_sorted(std::move(bar.off_centre));
+        bar.off_centre.clear();
+        for (std::int64_t position : aside)
+            if (!sorted_contains(bar.candidates, position))
+                bar.off_centre.push_back(position);
+        bar.candidates.insert(bar.candidates.end(), bar.off_centre.begin(), bar.off_centre.end());
+        bar.candidates = unique_sorted(std::move(bar.candidates));
+        bar.crossings = unique_sorted(std::move(bar.crossings));
+        bar.owners = model.merged_owners(bar);
 
-        std::vector<std::int64_t> chosen;
-        const std::int64_t spacing = merge[bar.level];
-        std::size_t next = 0;
-        bool have_previous = false;
-        std::int64_t previous = 0;
-        for (int point : bar.taps) {
-            std::int64_t position = model.tap_points_[point].position;
-            while (next < positions.size() && positions[next] <= position) {
-                previous = have_previous ? std::max(previous, positions[next]) : positions[next];
-                have_previous = true;
-                ++next;
-            }
-            if (have_previous && previous == position)
-                continue;
-            bool room_after = next == positions.size() || positions[next] - position >= spacing;
-            if (!have_previous || (position - previous >= spacing && room_after)) {
-                chosen.push_back(position);
-                previous = position;
-                have_previous = true;
-            }
-        }
-        if (!bar.taps.empty()) {
-            std::int64_t last = model.tap_points_[bar.taps.back()].position;
-            if (positions.empty() || last > positions.back())
-                if (chosen.empty() || last > chosen.back())
-                    chosen.push_back(last);
-        }
-        positions.insert(positions.end(), chosen.begin(), chosen.end());
-        positions.insert(positions.end(), fillers[b].begin(), fillers[b].end());
-        std::sort(positions.begin(), positions.end());
-        positions.erase(std::unique(positions.begin(), positions.end()), positions.end());
-
+        std::vector<std::int64_t> positions = unique_sorted(bar.owners);
         double unit = static_cast<double>(bar.width) / model.ohm_per_square_[bar.level];
         bar.positions = positions;
         bar.nodes.resize(positions.size());
@@ -871,21 +1295,15 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
         for (std::size_t k = 0; k + 1 < positions.size(); ++k)
             bar.segments[k] = model.add_resistor(bar.nodes[k], bar.nodes[k + 1],
                                                  unit / static_cast<double>(positions[k + 1] - positions[k]));
-        std::vector<std::int64_t>().swap(positions);
     }
 
-    // vias and junctions
-    for (const Link& link : links) {
-        int low = model.make_node(link.first.level, link.first.x, link.first.y);
-        int high = model.make_node(link.second.level, link.second.x, link.second.y);
-        model.add_resistor(low, high, link.conductance);
-    }
+    // vias, crossings and loads
+    for (std::size_t via = 0; via < model.vias_.size(); ++via)
+        model.derive_via(static_cast<int>(via));
+
     for (const Junction& junction : junctions) {
-        std::int64_t x, y;
-        model.bar_point(junction.first, junction.first_position, x, y);
-        int first = model.find_node(model.bars_[junction.first].level, x, y);
-        model.bar_point(junction.second, junction.second_position, x, y);
-        int second = model.find_node(model.bars_[junction.second].level, x, y);
+        int first = model.insert_on_bar(junction.first, junction.first_position);
+        int second = model.insert_on_bar(junction.second, junction.second_position);
         if (first == second)
             continue;
         const ModelNode& a = model.nodes[first];
@@ -899,8 +1317,11 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
                                (model.ohm_per_square_[a.level] * static_cast<double>(dx + dy)));
     }
 
-    for (std::size_t point = 0; point < model.tap_points_.size(); ++point)
+    for (std::size_t point = 0; point < model.tap_points_.size(); ++point) {
+        NetModel::TapPoint& tap = model.tap_points_[point];
+        tap.position = model.owner_of(tap.bar, tap.at);
         model.resolve_tap(static_cast<int>(point), false);
+    }
 
     // an instance with several pin boxes on the net, such as a macro, draws its current at a node of its own
     // linked to each box as in the flow's analysis, so the grid shares the load out and a box that no via
@@ -911,12 +1332,17 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
         node.y = star.y;
         int center = static_cast<int>(model.nodes.size());
         model.nodes.push_back(node);
-        for (const Point& pin : star.pins)
-            model.add_resistor(center, model.make_node(pin.level, pin.x, pin.y), 1.0 / instance_link_ohms);
+        for (const NetModel::ViaPoint& pin : star.pins) {
+            int node = model.insert_on_bar(pin.bar, model.owner_of(pin.bar, pin.position));
+            int resistor = model.add_resistor(center, node, 1.0 / instance_link_ohms);
+            model.bars_[pin.bar].links.push_back(static_cast<int>(model.links_.size()));
+            model.links_.push_back({pin.bar, pin.position, pin.centred, resistor});
+        }
         model.taps[star.instance] = {LoadTap{center, 1.0}};
     }
 
     model.changes_.clear();
+    model.saved_merges_.clear();
     return model;
 }
 

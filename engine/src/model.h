@@ -43,7 +43,8 @@ public:
     // segment there if needed; -1 where no wire of the net covers the point
     int node_at(int level, std::int64_t x, std::int64_t y);
 
-    // adds a strap or a via of this net; the strap joins every node of the net that it covers on its level
+    // adds a strap or a via of this net; the strap joins every node of the net that it covers on its level,
+    // and the bars that either touches have their nodes merged again as a build of the edited export would
     void add_strap(const Tech& tech, const std::string& layer, const Box& box);
     void add_via(const Tech& tech, const SupplyVia& via);
 
@@ -72,24 +73,70 @@ private:
         std::vector<int> nodes;
         std::vector<int> segments;  // resistor between nodes k and k + 1
         std::vector<int> taps;      // tap points, by position
+
+        // where the flow's analysis places nodes before it merges them, ascending, with the position of the
+        // node that each one is merged into; crossings with other bars are never merged away
+        std::vector<std::int64_t> candidates, owners, crossings;
+        std::vector<std::pair<std::int64_t, std::int64_t>> held;  // spans under supply pins
+        std::vector<int> vias;   // via records with a cut on the bar
+        std::vector<int> links;  // instance links ending on the bar
+        std::vector<std::int64_t> extras;      // candidates that supply pins add
+        std::vector<std::int64_t> off_centre;  // candidates off both centre lines, which the analysis merges last
     };
 
     // where one supply pin box of an instance draws its share of the current
     struct TapPoint {
         int bar = 0;
-        std::int64_t position = 0;
+        std::int64_t at = 0;        // where the pin sits along the bar
+        std::int64_t position = 0;  // of the node that it is merged into
+        bool centred = true;
         int instance = 0;
         int slot = 0;  // the point owns taps[instance][slot] and [slot + 1]
         double share = 0.0;
     };
 
-    enum class ChangeKind { node, resistor, resistor_value, bar, bar_node, tap };
+    // a via of the net, with the resistors that stand for its cuts
+    struct ViaRecord {
+        int below = 0, above = 0;  // routing levels
+        std::int64_t x = 0, y = 0, x_pitch = 0, y_pitch = 0;
+        int rows = 1, columns = 1;
+        bool split = false;         // each cut is a candidate node on both bars
+        double cut_siemens = 0.0;   // of one cut shape, its cut class counted
+        std::vector<int> resistors;
+        std::vector<int> bars;
+    };
+
+    // the resistor from a macro's own node to one of its pin boxes
+    struct Link {
+        int bar = 0;
+        std::int64_t at = 0;
+        bool centred = true;
+        int resistor = 0;
+    };
+
+    struct ViaPoint {
+        int bar = 0;
+        std::int64_t position = 0;
+        bool centred = true;
+    };
+
+    enum class ChangeKind {
+        node, resistor, resistor_value, bar, bar_box, bar_node, tap, tap_position, source, merge, via, via_slots
+    };
     struct Change {
         explicit Change(ChangeKind value) : kind(value) {}
         ChangeKind kind;
         int first = 0, second = 0, third = 0;
+        std::int64_t position = 0;
         Resistor resistor{0, 0, 0.0};
         LoadTap tap;
+        Box box;
+    };
+
+    // candidates of a bar before an edit, to roll back to
+    struct SavedMerge {
+        int bar = 0;
+        std::vector<std::int64_t> candidates, owners, crossings, off_centre;
     };
 
     struct PointKey {
@@ -106,7 +153,9 @@ private:
     int find_node(int level, std::int64_t x, std::int64_t y) const;
     int make_node(int level, std::int64_t x, std::int64_t y);
     int add_resistor(int first, int second, double conductance);
+    void set_resistor(int index, const Resistor& value);
     int bar_at(int level, std::int64_t x, std::int64_t y) const;
+    int bar_near(int level, std::int64_t x, std::int64_t y, int hint) const;
     std::vector<int> bars_touching(int level, const Box& box) const;
     int insert_on_bar(int bar, std::int64_t position);
     int add_bar(int level, const Box& box);
@@ -116,24 +165,55 @@ private:
     std::int64_t bar_position(int bar, std::int64_t x, std::int64_t y) const;
     void bar_point(int bar, std::int64_t position, std::int64_t& x, std::int64_t& y) const;
     double sheet_resistance(int level) const;
+    std::int64_t node_pitch(int level) const;
+    bool in_source_box(int level, std::int64_t x, std::int64_t y) const;
+
+    // candidates and merging
+    void save_merge(int bar);
+    void refresh_candidates(int bar);
+    std::vector<std::int64_t> fillers(const Bar& bar) const;
+    std::vector<ViaPoint> via_points(const ViaRecord& record) const;
+    bool centred(int bar, std::int64_t x, std::int64_t y) const;
+    void add_candidate(int bar, std::int64_t position, bool crossing, bool centred);
+    std::vector<std::int64_t> merged_owners(const Bar& bar) const;
+    std::int64_t owner_of(int bar, std::int64_t position) const;
+    int owner_node(int level, std::int64_t x, std::int64_t y, int& hint);
+    void remerge(const std::vector<int>& bars);
+    void derive_via(int via);
+    int add_via_record(const Tech& tech, const SupplyVia& via, bool build);
 
     std::vector<Bar> bars_;
     std::vector<TapPoint> tap_points_;
+    std::vector<ViaRecord> vias_;
+    std::vector<Link> links_;
     std::unordered_map<PointKey, int, PointHash> node_by_point_;
     std::unordered_map<std::uint64_t, std::vector<int>> bins_;
     std::int64_t bin_size_ = 1;
-    std::vector<double> ohm_per_square_;  // by routing level, zero where the technology gives none
+    std::vector<double> ohm_per_square_;    // by routing level, zero where the technology gives none
+    std::vector<std::int64_t> node_pitch_;  // by routing level, the flow's analysis minimum node pitch
+    std::vector<std::int64_t> merge_radius_;  // by routing level
+    std::vector<char> filler_level_;          // by routing level, where supply pins sit
     std::vector<std::string> level_names_;
     std::vector<char> level_horizontal_;
     std::vector<std::vector<Box>> source_boxes_;  // by routing level
     std::vector<Change> changes_;
+    std::vector<SavedMerge> saved_merges_;
 };
 
 struct ModelOptions {
-    // taps nearer than this to a node are split between the nodes either side; negative takes the
-    // flow's analysis spacing, half of the smaller of 10 um and 10 routing pitches
+    // candidate nodes of a bar within this distance of a kept node are merged into it; negative takes the
+    // flow's analysis radius, half its node pitch (the smaller of 10 um and 10 routing pitches), and zero
+    // keeps every via cut, crossing and load at its own node
     double merge_um = -1.0;
 };
+
+// cut centres of a via array by column and row, ascending; split where the array spans at least the node
+// pitch of one of its layers, so that the flow's analysis gives each cut nodes of its own
+struct CutArray {
+    std::vector<std::int64_t> x, y;
+    bool split = false;
+};
+CutArray cut_array(const SupplyVia& via, std::int64_t below_pitch, std::int64_t above_pitch);
 
 // throws InputError where a pin box covers no node of its own net, or a grid layer has no resistance
 NetModel build_net_model(const Export& data, const std::string& net);
