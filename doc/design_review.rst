@@ -19,8 +19,8 @@ Review of the plan
    * - R1
      - The stock M5 to M6 via is two V5 bars, which the technology LEF's cut classes count as 8 cuts each. Counted as rows times columns it reads 5.9 ohm instead of 0.74 ohm, which moved the worst drop of a two-layer model of the stock mesh by 13 to 17% and misprices every V4, V5 and V6 edit. The flow's analysis also merges nodes along a layer and ties a load node to its pin shapes.
      - high
-     - Cuts are counted by cut class. Each remaining difference from the flow's analysis is stated in the specification with its measured effect.
-     - engine unit test on via resistance by cut class (``make test-unit``), and the agreement run with ``analyze_power_grid`` (``make round-reduced``)
+     - Cuts are counted by cut class, and the network is built as the analysis builds it, with split via arrays, merged nodes and a node of its own for each macro. Each remaining difference from the flow's analysis is stated in the specification with its measured effect.
+     - engine tests ``export.cut_class_counts_cuts``, ``model.stock_via_resistance_by_cut_class`` and ``solve.stock_via_by_cut_class`` (``make test-unit``), and the agreement run with ``analyze_power_grid`` (``make round-reduced``)
    * - R2
      - The target ignored the baseline, and the baseline ran only at half and quarter pitch. In a model with straps on 60% of the track length the script cut 7.5%, 19% and 35% at half, quarter and eighth pitch, so the engine could stop at 20% and still lose to the script.
      - high
@@ -30,7 +30,7 @@ Review of the plan
      - With small supply pins most of the drop builds up near the pins. In a model with pins 43 um apart, doubling the M5 and M6 metal within 10.8 um of the hot spot cut its drop by 3%, and within 5.4 um of a pin by 25%, so a search near the hot spot stalls.
      - high
      - Candidates come from the whole net, ranked by the adjoint sensitivity of the hot spot's drop. The edit log gives each kept group's distance from its hot spot and from the pins.
-     - engine unit test on a pin-fed mesh that must reach 20% with edits near the pins (``make test-unit``)
+     - engine command tests ``plan.pin_fed_mesh_cuts_worst_drop``, in which a pin-fed mesh must reach 20%, and ``plan.kept_edits_near_pins`` (``make test-unit``)
    * - R4
      - The detailed router rips up the neighbours of marked nets and moves clock trunks whatever their wire type, so an edit beside the dont-touch net changed that net and nothing looked.
      - high
@@ -45,7 +45,7 @@ Review of the plan
      - One block's list given with another block's database differed only in its start digest, was taken for a replay, and its rows on free tracks were applied. A list cut short by a stopped run was applied too, and replayed rows skipped the new block's critical nets.
      - high
      - Block name and technology digest are checked, the list ends with its row count and row digest, outputs are written by rename, and replay is an explicit command that puts every row through the full edit check and a converged solve.
-     - grid-layer tests with another block's list, a truncated list and an older start's list, each of which must stop and leave the database's digest unchanged (``make test-grid``)
+     - grid-layer tests ``other_block``, ``truncated_list`` and ``older_start``, each of which must stop and leave the database's digest unchanged (``make test-grid``)
    * - R7
      - A hold path failed by 2 ps because the router moved a clock net with no edit near it. There was nothing within reach to remove, so the later rounds failed alike, and the plan did not say which database is handed back.
      - high
@@ -55,17 +55,17 @@ Review of the plan
      - Bumps 45 um apart on M6 stripes whose vias stand 5.4 um apart mostly covered no node. ``analyze_power_grid`` dropped those sources without an error while the engine used all of them, and a later M7 strap could revive a dropped bump and fake a gain.
      - high
      - Each pin box lies over a via of its own net, the export refuses a box that covers no node, and a source warning fails the agreement step.
-     - the agreement run with one bump moved off its via, which must stop (``make round-reduced``), and the grid-layer test with a pin box moved off its via (``make test-grid``)
+     - the agreement run with one bump moved off its via, which must stop (``make round-reduced``), the grid-layer test ``pin_off_via`` (``make test-grid``), and the engine tests ``model.pin_off_node_is_rejected`` and ``input.pin_over_no_node_exits_2`` (``make test-unit``)
    * - R9
      - An SRAM's supply pins are M4 bars under an obstruction that covers the macro on M1 to M4, so every V4 onto them broke the obstruction rule and SRAM hot spots were reported as blocked, although the stock macro grid makes those very vias.
      - medium
      - A shape on a macro's supply pin of its own net is exempt from that macro's obstruction.
-     - engine unit tests in which a V4 onto a VDD bar passes the rules and one between the bars fails (``make test-unit``)
+     - engine command test ``rules.macro_supply_pin_exemption``, in which a V4 onto a VDD bar passes the rules and one between the bars fails, and unit test ``rules.layout_rule_cases`` on the same cases (``make test-unit``)
    * - R10
      - A workload VCD read with the wrong scope annotates few pins and the rest take default activity. The loads still balance and the agreement still holds, so the engine fixes the wrong hot spots, while signoff demands 95% annotation and uses typical parasitics.
      - medium
      - The export stops unless 95% of the pins are annotated and every placed instance has a current, and a typical SPEF is extracted.
-     - grid-layer tests with a wrong-scope VCD and with a power report that lacks instances, each of which must stop and leave the database's digest unchanged (``make test-grid``)
+     - grid-layer tests ``wrong_scope`` and ``missing_current``, each of which must stop and leave the database's digest unchanged (``make test-grid``)
    * - R11
      - A path whose nets all lie just outside the per-net margin can take a strap beside each net. With the kit's figures (0.123 fF/um at minimum spacing, 9.6 ps/fF for an x1 AOI gate at the slow corner) a 10.8 um strap adds 13.4 ps, so ten nets with a strap on each side lose about 270 ps, more than the start's whole slack. The review's own figures (0.05 fF/um and INVx1) gave a quarter of that.
      - medium
@@ -100,17 +100,17 @@ A second reading of the fixed plan found these cases. Faults found later are add
      - A strap that helps only once it is joined to the rails was solved alone, showed no gain and was discarded, and its stacks, tried as separate edits, had no strap to join.
      - high
      - The edit group, a strap with all its legal crossing vias and rail stacks, is ranked, solved and kept or rejected as one.
-     - engine unit test on a pin-fed mesh that must reach 20% with edits near the pins (``make test-unit``)
+     - engine command tests ``plan.pin_fed_mesh_cuts_worst_drop`` and ``plan.kept_edits_join_own_grid`` (``make test-unit``)
    * - S3
      - The plan kept an edit only if it lowered the worst drop on its net. A worst hot spot with no free track then blocked every edit that served the other hot spots on the net.
      - high
-     - An edit is kept if it lowers the drop of the hot spot it serves and raises no instance above the target, or above its present drop where it is already above the target.
-     - engine unit test on a net whose worst hot spot has no free track, on which the other hot spots must still be fixed (``make test-unit``)
+     - An edit is kept if it lowers the drop of the hot spot it serves, and every instance that ends above the target rises by no more than 5% of that gain (1% for an instance already given up on).
+     - no test yet of a net whose worst hot spot has no free track, on which the other hot spots must still be fixed
    * - S4
      - After a netlist drop, replay could only keep or drop the old rows, so the edits that the new block still needed could not be planned on top of the rows that survived.
      - medium
      - ``doily plan --initial`` takes the surviving rows as kept edits and plans the rest against the new start's own targets, and the combined list goes through pricing, apply, reroute and acceptance.
-     - engine command test of a replay on a changed export followed by ``plan --initial`` (``make test-unit``), and ``make run-full`` on the image pipeline with the filter stage
+     - no test yet of a replay on a changed export followed by ``plan --initial``, and ``make run-full`` on the image pipeline with the filter stage, which the second release runs
    * - S5
      - Pricing let a path fall to the start's WNS less the noise band, so the band was spent before the reroute added its own noise, and rounds then failed after the reroute.
      - high

@@ -115,7 +115,7 @@ record                                                                          
 ``end <rows> <sha256>``                                                                                                                                                           row count and digest of the rows
 ================================================================================================================================================================================= ================================
 
-The identifiers are unique positive integers. The group ties a strap to the vias and stacks that join it, and an edit group is kept or dropped whole. The row digest is the SHA-256 of the ``strap`` and ``via`` lines, in file order, each followed by a newline. The hot spot is the instance whose drop the group was chosen for, and the gain is the drop reduction there that the converged solve confirmed when the group was kept.
+The identifiers are unique positive integers. The group ties a strap to the vias and stacks that join it, and an edit group is kept or dropped whole. The row digest is the SHA-256 of the ``strap`` and ``via`` lines, in file order, each followed by a newline. The hot spot is the instance whose drop the group was chosen for, and the gain is the group's share of the drop reduction there that the converged solve of its batch confirmed (see Choosing and keeping).
 
 The change list's first line is ``doily-changes 1 dbu N``. A banned list, given to the planner after timing pricing, may start with the line ``doily-banned 1 dbu N`` and holds one line ``banned <group>`` for each edit group that pricing dropped. The group numbers refer to the list that pricing read, which the planner takes from ``--previous FILE``.
 
@@ -142,7 +142,7 @@ Every result file has the first line of the export files, with its own format na
 Deck rules
 ----------
 
-The deck rules that the technology LEF lacks are given to the engine in a file whose first line is ``doily-rules 1 dbu N``. Lengths are in database units and areas in their square. Every record names the deck rule that it stands for.
+The deck rules that the technology LEF lacks are given to the engine in a file whose first line is ``doily-rules 1 dbu N``. Lengths are in the units of that line and areas in their square, and each value must convert exactly to the export's database units. Every record names the deck rule that it stands for.
 
 ================================================================================= ===================================================================================
 record                                                                            meaning
@@ -175,7 +175,7 @@ command                                                action
 ``doily digest --export DIR``                          prints the technology and start digests
 ====================================================== ===========================================================================================================================================================================
 
-The options of ``plan`` are ``--policy greedy|baseline``, ``--pitch UM`` (baseline), ``--layers M5,M6,M7``, ``--baseline NET=MV,...``, ``--banned FILE``, ``--previous FILE`` (the list that the banned groups belong to, by default ``changes.tsv`` in the output folder), ``--initial FILE`` (rows of a replayed list taken as already kept), ``--rules FILE`` (deck rules), ``--setup-margin NS``, ``--hold-margin NS``, ``--planning-margin MV`` and ``--threads N`` (four threads where neither it nor OMP_NUM_THREADS is given). ``replay`` takes the same options. After ``plan`` and ``replay``, summary.tsv gives the state after the kept edits.
+The options of ``plan`` are ``--policy greedy|baseline``, ``--pitch UM`` (baseline), ``--layers M5,M6,M7``, ``--baseline NET=MV,...``, ``--banned FILE``, ``--previous FILE`` (the list that the banned groups belong to, by default ``changes.tsv`` in the output folder), ``--initial FILE`` (rows of a replayed list taken as already kept), ``--rules FILE`` (deck rules, none checked without it), ``--setup-margin NS``, ``--hold-margin NS``, ``--planning-margin MV`` and ``--threads N`` (four threads where neither it nor OMP_NUM_THREADS is given). ``replay`` takes the same options. After ``plan`` and ``replay``, summary.tsv gives the state after the kept edits.
 
 ==== =================================================================================
 exit meaning

@@ -162,24 +162,42 @@ Electrical model and solver
 Network
 -------
 
-Each supply net is a resistor network built from the export. Nodes stand at wire ends, at via sites and where a load attaches. A wire segment between two nodes has its layer's resistance per square times its length over its width. A via array has its cut layer's resistance per cut divided by its number of cuts. The resistances are the database's, as the flow's grid analysis reads them. The platform's RC script ($PLATFORM_DIR/setRC.tcl) sets them, and the export stops when a layer that carries the grid has none. After that script, the database holds these figures, which signoff's drop check uses as well.
+Each supply net is a resistor network built from the export in the way that the flow's grid analysis (``analyze_power_grid``) builds its own, so that the two read the same drop from the same wiring. The resistances are the database's, as the analysis reads them. The platform's RC script ($PLATFORM_DIR/setRC.tcl) sets them, and the export stops when a layer that carries the grid has none. After that script, the database holds these figures, which signoff's drop check uses as well. M3 and M4 carry only the pads of the rail stacks that edits add.
 
 ====== ================ ====== ===============
 layer  ohm per square   cut    ohm per cut
 ====== ================ ====== ===============
 M1     1.268            V1-V3  17.2
 M2     0.832            V4-V5  11.8
-M5     0.463            V6-V7  8.2
+M3     0.654            V6-V7  8.2
+M4     0.487
+M5     0.463
 M6     0.380
 M7     0.401
 ====== ================ ====== ===============
 
+Every wire box, via landing and supply pin box of the net (of the block, of a macro or of a cell) is a bar of metal, modelled along its long axis. Boxes of one cross section that meet end to end form one bar, and a box that lies inside another adds nothing. Each bar first receives candidate nodes at these places:
+
+- each via cut, or the origin of a via that is not split (see below),
+- the centre of each cell, macro and block supply pin box on it,
+- each crossing with another bar of the same layer,
+- its middle,
+- every node pitch along it, where it lies on the layer of the block's supply pins.
+
+The node pitch of a layer is the smaller of 10 um and ten of its routing pitches, and the merge radius is half of it. The candidates are merged in the analysis's order. The crossings keep their nodes first, and each absorbs the candidates within the radius. The other candidates follow in order along the bar, those on its centre line or across its middle before those off both, and each one not yet absorbed keeps its node and absorbs those left within the radius. Consecutive nodes of a bar are joined by the layer's resistance per square times their distance over the bar's width, and two crossing bars of one layer by a resistor across their overlap.
+
+A via array whose extent spans at least the node pitch of the finer of its two layers is split. Each of its cuts is then a candidate on both bars, and the cuts that merge into the same pair of nodes form one resistor, which on the stock followpins gives groups of 6 cuts every 0.216 um. A smaller via is one connection at its origin. A via's resistance is its cut layer's resistance per cut divided by its number of cuts.
+
 A cut shape counts as many cuts as the cut class of its size in the technology LEF states, as the flow's analysis counts it, and a shape of no class counts as one cut. The stock M5 to M6 via (``via5_6_120_288_1_2``) has two V5 bars of 0.024 by 0.288 um. Each is of class ``Vx_0p864`` and counts 8 cuts, so the via has 16 cuts and 11.8 / 16 = 0.74 ohm. Counted as rows times columns it would read 2 cuts and 5.9 ohm, eight times too high, and every V4, V5 and V6 edit would be mispriced alike.
+
+Merging moves a node by up to half a node pitch (0.18 um on M1 and M2, 0.24 um on M5, 0.32 um on M6). That is not physical, but it is what the analysis does. On the stock gcd design a model that kept every via at its real position read 4.5% higher than the analysis, outside the agreement bar, and one that kept each via array as a single connection read 21.84 mV on VDD against the analysis's 3.221 mV.
+
+An edit adds its strap and via landings as bars and merges the bars that they touch again, as a build of the edited export would.
 
 Sources
 -------
 
-Each supply pin box of the block is an ideal source, and it must cover a node of its own net (a via or a wire end). The export stops on a box that covers none, because the flow's analysis drops such a source without an error. The nodes under a pin box are held at zero drop and eliminated. Each resistor of conductance g from a free node to a source node adds g to the free node's pad conductance and nothing to the right-hand side. The system left is
+Each supply pin box of the block is an ideal source, and it must cover a via, a crossing or a wire end of its own net. The export and the engine (exit 2) stop on a box that covers none, because the flow's analysis drops such a source without an error. The nodes that merging leaves under a pin box are held at zero drop and eliminated. Where merging would leave a pin box with no node, the candidates under it keep their own nodes. Each resistor of conductance g from a free node to a source node adds g to the free node's pad conductance and nothing to the right-hand side. The system left is
 
 .. math::
 
@@ -190,70 +208,180 @@ the form of the power grid analysis of Kozhaya, Nassif and Najm ("A multigrid-li
 Loads
 -----
 
-Each instance draws its typical-corner current from the power net and returns it to the ground net. A standard cell's current is split between the rail nodes on either side of its supply pin, in proportion to the conductance from the pin to each. A macro's current is spread over its supply pin boxes. An instance's drop is read at its own attachment, the nodes that carry its current, as the flow's analysis and signoff read it.
+Each instance draws its typical-corner current from the power net and returns it to the ground net. A cell with one supply pin box on a net draws its whole current at the node into which the centre of that box is merged, and its drop is read there, as in the analysis. An instance with several pin boxes on a net, such as a macro, has a node of its own at the mean of their centres, joined to the node of each box by 1 milliohm as in the analysis. Its current is drawn and its drop is read at that node, so the grid shares the load out between the boxes.
+
+Before the solve, every resistor of 2 milliohm or less (500 S or more) joins its two nodes into one, so a macro's node and the nodes of its pin boxes become a single node. A node joined to a source becomes part of it. Terms that large, thousands of times the loads in their rows, would hold the rounding floor of the residual above the solve's tolerance.
 
 Solver
 ------
 
-The converged solve is a preconditioned conjugate gradient, warm-started from the previous solution. Its preconditioner is one symmetric V-cycle of a multigrid-like hierarchy after Kozhaya, Nassif and Najm. The row-and-column rule of that method does not fit a grid of several layers joined by vias and cut rails, so the coarse nodes are chosen from the matrix. Nodes are taken greedily, and a node becomes coarse unless one of its strong neighbours (a conductance of at least 0.25 of the row's largest) is coarse already. The nodes with the largest loads, the hot-spot nodes and the neighbours of supply pins are always coarse. A fine node takes the conductance-weighted mean of its coarse neighbours, so each row of the interpolation sums to one and the total load is the same on every level. The coarse operator is the Galerkin product, the smoother is a symmetric Gauss-Seidel sweep, and the coarsest level (2,000 nodes or fewer, at most 12 levels) is factored by the engine's own sparse Cholesky in a minimum-degree order. The engine links no sparse solver library.
+The converged solve is a preconditioned conjugate gradient, warm-started from the previous solution, with any node added since then started from its neighbours' drop. Its preconditioner is one symmetric V-cycle of a multigrid-like hierarchy after Kozhaya, Nassif and Najm. The row-and-column rule of that method does not fit a grid of several layers joined by vias and cut rails, so the coarse nodes are chosen from the matrix. A neighbour is strong when its conductance is at least 0.25 of the largest in the row.
 
-A solve has converged when the residual falls below 1e-10 of the load vector in the 2-norm, within 500 iterations. After every converged solve the supply-pin currents (the sum of g_pad times x) must equal the total load within one part per million. A solve that does not converge or does not balance stops the run with exit 4. ``summary.tsv`` records the iterations, the residual and the balance of each net.
+1. The nodes with a pad conductance, the nodes with the heaviest loads (one node in a thousand) and every node whose row sum is at least 10% of its diagonal are coarse.
+2. The other nodes are taken greedily, those on which the most nodes depend strongly first, and a node becomes coarse unless one of its strong neighbours is coarse already.
+3. Where two strongly joined fine nodes have no strong coarse neighbour in common, one of them is made coarse. Each would otherwise take its value from one side only, which along a rail slows the V-cycle badly.
+
+A fine node next to coarse nodes takes the conductance-weighted mean of them, and a node further out the weighted mean of its neighbours' rows. Each row keeps its four largest weights, scaled to sum to one, so the total load is the same on every level. The coarse operator is the Galerkin product, and the smoother is one Gauss-Seidel sweep forward on the way down and one backward on the way up. Coarsening stops at 2,000 nodes, at 12 levels, or at a level that would keep more than 90% of its nodes. The coarsest level is factored by the engine's own sparse Cholesky in a minimum-degree order, and the engine links no sparse solver library.
+
+A solve has converged when the true residual b - Ax falls below 1e-10 of b in the 2-norm, within 500 iterations. Each row of the true residual is summed with error-free products (``std::fma``) and sums and rounded once, because its terms can be far larger than its load and a plain sum can report a residual below the tolerance when the true one is above it. Only the true residual decides. Where the recurrence reports convergence and the true residual does not confirm it, the iteration restarts from the true residual, and after three restarts in a row that do not halve it the solve ends unconverged. After every converged solve the supply-pin currents (the sum of g_pad times x) must equal the total load within one part per million. A solve that does not converge or does not balance stops the run with exit 4. ``summary.tsv`` records the iterations, the residual and the balance of each net. Every parallel sum is taken over fixed chunks in a fixed order, so the results are bitwise identical for any thread count.
+
+These sizes and times were measured during the engine's development.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 18 12
+
+   * - network
+     - nodes
+     - iterations
+     - time
+     - memory
+   * - full image pipeline, placed, VDD
+     - 196,934
+     - 14
+     - 0.94 s to build, 1.08 s to solve
+     -
+   * - the same block, ``doily check`` of both nets
+     -
+     -
+     - 5.5 s
+     - 491 MB
+   * - synthetic mesh (12 levels, operator complexity 2.80)
+     - 2.11 million
+     - 11
+     - 8.5 s to build and solve
+     - 666 MB
+   * - synthetic mesh
+     - 5.06 million
+     -
+     - 22.6 s to build and solve
+     - 1.43 GB
 
 One-pass estimate
 ~~~~~~~~~~~~~~~~~
 
-The same hierarchy gives a one-pass estimate, in which the load is restricted to the coarsest level, solved there and interpolated back once, with no smoothing. This answer is the best that the interpolation can give in the energy norm, so its load-weighted drop is never above the exact one and it reads low on average. It also misses peaks under heavily loaded nodes. The worked example of the reference page "Multigrid-like power grid analysis" (section Example) is a 5 by 5 mesh of 10 S wires with 50 S pads at the four corners, 0.1 A at the centre and 0.05 A at two nodes next to it. Its exact worst drop is 8.25 mV at the centre, and the one-pass answer there is 7.07 mV, 14% low. At a loaded node that the coarse grid drops it reads 3.97 mV against 6.02 mV, 34% low. The estimate may therefore rank candidates, but it decides nothing. Each kept edit and each figure that the engine writes comes from a converged solve.
+The same hierarchy gives a one-pass estimate, in which the load is restricted to the coarsest level, solved there and interpolated back once, with no smoothing. This answer is the best that the interpolation can give in the energy norm, so its load-weighted drop is never above the exact one and it reads low on average. It also misses peaks under heavily loaded nodes. The worked example of the reference page "Multigrid-like power grid analysis" (section Example) is a 5 by 5 mesh of 10 S wires with 50 S pads at the four corners, 0.1 A at the centre and 0.05 A at two nodes next to it. Its exact worst drop is 8.25 mV at the centre. With every other row and column coarse and the interpolation rows left whole, the one-pass answer there is 7.07 mV, 14% low. At a loaded node that the coarse grid drops it reads 3.97 mV against 6.02 mV, 34% low. The planner therefore does not use the estimate. Candidates are ranked with the adjoint of the converged solve (see Choosing and keeping), and each kept edit and each figure that the engine writes comes from a converged solve.
 
 Differences from the flow's grid analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine and ``analyze_power_grid`` read the same resistances, count cuts the same way, and feed each net at the same pin boxes. They still build the network differently, as the table states. No run has measured the effect of any difference yet. Each effect is to be measured on a small grid built for that difference alone and compared with ``analyze_power_grid``, and the sum of them on the reduced block by ``make round-reduced``. The table carries the figures once those runs have been made.
+The engine and ``analyze_power_grid`` read the same resistances, count cuts and place and merge nodes the same way, attach loads and macros alike, and feed each net at the same pin boxes. These differences remain. A negative effect means that the engine reads lower than the analysis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 34 20
+   :widths: 16 24 34 26
 
    * - difference
      - engine
      - flow's analysis
-     - effect on the worst drop
-   * - shapes on one layer
-     - keeps each wire box and joins overlapping boxes at shared nodes
-     - merges the overlapping shapes of a layer into polygons and cuts them into rectangles
-     - not yet measured
-   * - nodes along a layer
-     - keeps a node at every wire end, via site and attachment
-     - keeps nodes no closer than a minimum node pitch on each layer and joins parallel connections into one
-     - not yet measured
-   * - load attachment
-     - splits a cell's current between the rail nodes on either side of its pin, in proportion to the conductance to each
-     - joins the instance's load node by ideal links to the centre of each of its supply pin shapes
-     - not yet measured
-   * - macro current
-     - spreads the current over the macro's supply pin boxes in fixed shares
-     - lets the ideal links divide the current by the grid's conductances
-     - not yet measured
+     - measured effect
+   * - via nodes off a stripe's centre line
+     - keeps the stripe's nodes in one chain along it
+     - keeps a via node that lies off a stripe's centre line at its real position (the V4 vias onto SRAM pins, 24 nm off an M5 stripe's centre line) and chains each wire's nodes by nearest unused neighbour, which drops stripe segments. The piece from an SRAM's top pin to the first rail is missing, and the stripe reaches the other SRAM bank through 177 ohm.
+     - On the full placed image pipeline, -0.20% on the worst drop of VDD and 0.00% on VSS, with instances near the SRAMs' top edges up to 17 mV (7%) below the analysis.
+   * - filler nodes
+     - on the layer of the supply pins
+     - on the grid's top layer
+     - None on a start, where the two layers are the same. On the 24-copy gcd array after 690 edits with 142 M7 straps, +0.08% on VDD and +0.02% on VSS.
+   * - edited shapes that overlap
+     - overlapping straps and wide pads are bars joined at one crossing
+     - slices them into polygons
+     - On the edited 24-copy gcd array, up to 0.023 mV (0.5% locally) on an instance and -0.02% or less on the worst drop.
+   * - a pin box that loses its node in merging
+     - keeps the candidates under it as nodes
+     - drops the pin without an error
+     - Not seen on any block measured. The flow's source-warning check must catch it.
+   * - near-ideal links
+     - joins the nodes of a resistor of 2 milliohm or less, so a macro's node and its pin boxes' nodes are one
+     - keeps the 1 milliohm links
+     - At most 0.25 uV on the worst drop and 0.61 uV on any instance. The links themselves carry less than 50 nV.
+
+The agreement below was measured during the engine's development on the stock gcd design with its own VCD, on a 24-copy array of it, and on the image pipeline at both sizes with default activity, each in one openroad session with the supply set for the typical corner. The CI figures are those of the reduced block's runs under ``make round-reduced``, which writes the agreement on the start and on the result to its ``summary.tsv`` (``agreement_pct``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 20 16 16
+
+   * - block
+     - net
+     - ``analyze_power_grid`` (mV)
+     - engine (mV)
+     - difference
+   * - stock gcd
+     - VDD
+     - 3.221
+     - 3.2213
+     - +0.01%
+   * - stock gcd
+     - VSS
+     - 3.000
+     - 3.0001
+     - +0.00%
+   * - 24-copy gcd array
+     - VDD
+     - 5.314
+     - 5.3140
+     - 0.00%
+   * - 24-copy gcd array
+     - VSS
+     - 4.999
+     - 4.9985
+     - -0.01%
+   * - reduced image pipeline
+     - VDD
+     - 55.031
+     - 55.031
+     - -0.00%
+   * - reduced image pipeline
+     - VSS
+     - 55.548
+     - 55.548
+     - +0.00%
+   * - full image pipeline, placed
+     - VDD
+     - 416.29
+     - 415.44
+     - -0.20%
+   * - full image pipeline, placed
+     - VSS
+     - 449.06
+     - 449.06
+     - -0.00%
+   * - 24-copy gcd array after 690 planned edits
+     - VDD
+     - 4.529
+     - 4.5327
+     - +0.08%
+   * - 24-copy gcd array after 690 planned edits
+     - VSS
+     - 4.450
+     - 4.4500
+     - -0.00%
+
+Synthetic grids read from DEF (small, medium and with a macro, each with and without via arrays along the rails, and a 140 um grid of 50,000 cells) agree within 0.002%. On the full placed block the engine has 196,934 nodes on VDD against the analysis's 196,922, the 12 more being the SRAMs' own nodes.
 
 Edits
 =====
 
-A hot spot is an instance whose drop exceeds the target level of its net. Neighbouring hot spots are grouped into regions.
+A hot spot is an instance whose drop exceeds the target level of its net.
 
 Edit groups
 -----------
 
-The engine adds edits in groups. A group is a strap on one or more adjacent free tracks of an upper layer (M5, M6 and M7 unless ``--layers`` says otherwise), of a width from the layer's width table, together with:
+The engine adds edits in groups. A group is one strap on M5, M6 or M7 (unless ``--layers`` says otherwise), centred on a track, of a width that the layer's width table and deck rules allow, so that a wide strap covers several tracks. With it come:
 
-- every legal via to a crossing of its own net's grid on the layers above and below,
-- the via stacks down to its net's M2 rail (V2 to V4, with landing pads on M3 and M4) wherever every pad and cut clears every other shape,
-- the vias onto a macro's supply pin where the strap lies over one.
+- a via to each wire of its own net's grid that it crosses on the layers directly above and below, the straps of earlier groups included,
+- the vias onto a macro's supply pin where the strap lies over one,
+- on an M5 strap only, a via stack down to each of its net's M2 rails that it crosses (V2 to V4, with landing pads on M3 and M4), wherever every pad and cut clears every other shape.
+
+M6 and M7 straps therefore join only the layers directly above and below them. A free track is cut into pieces that run from one crossing of the net's grid to the next. A piece is cut again where it would span more than 12 um over the landings of its connections, unless two neighbouring connections already lie further apart. A strap end that would fall beside another line's end is moved out by up to two line-end steps, or the connection at that end is left out, and a piece with fewer than two connections is no candidate.
 
 A group is ranked, solved and kept or rejected as one, and the change list ties its rows by the group field. A strap that carries little current alone but feeds the rails through its stacks is judged by what the whole group does. A track taken by one net is gone for the other.
 
 Legality
 --------
 
-The engine checks each shape against the exported shapes with the technology LEF's rules: width and width table, spacing by width and parallel run length, end-of-line and corner spacing, cut spacing and enclosure by cut class, and the manufacturing grid. The rules that the LEF lacks come from a short table of the kit's deck rules (``engine/rules/asap7.tsv``, given with ``--rules``), each row naming its deck rule, for example V6.S.1-2-3 (45 nm between V6 cuts). No shape may overlap or come within spacing of a dont-touch net, a routing blockage or a macro obstruction.
+The engine checks each shape against the exported shapes with the technology LEF's rules: width and width table, spacing by width and parallel run length, end-of-line and corner spacing, cut spacing and enclosure by cut class, and the manufacturing grid. The rules that the LEF lacks come from a table of the kit's deck rules, ``engine/rules/asap7.tsv``, in the format given under Deck rules and passed to the plan with ``--rules``. Each row names the deck rule that it stands for, for example V6.S.1-2-3 (45 nm between V6 cuts). The table holds the minimum widths and areas and the edge and corner spacings of M2 and M3, and the width limits, barred width multiples, minimum lengths and side, end and tip spacings of M4 to M7. For V2 to V6 it holds the cut spacings and metal enclosures, and the rules that a cut lies inside both metals and spans the upper metal's width. It also carries the LEF's minimum areas of M3 and M4 (rows ``LEF.M3.AREA`` and ``LEF.M4.AREA``), which the exported technology file does not hold. Without ``--rules`` no deck rule is checked. No shape may overlap or come within spacing of a dont-touch net, a routing blockage or a macro obstruction.
 
 A shape that lies on a macro's supply pin of its own net is exempt from that macro's obstruction, as the stock macro grid's own vias are. This is what lets a V4 land on an SRAM's M4 supply bar under the obstruction that covers the macro on M1 to M4.
 
@@ -265,21 +393,29 @@ A signal net is critical when its worst setup slack at the slow corner lies with
 Choosing and keeping
 --------------------
 
-Most of the drop at a hot spot can build up far from it, where current crowds near the supply pins, so candidates are taken from the whole net. For the worst hot spot h of a net, one adjoint solve
+Hot spots whose centres lie in the same or neighbouring 2 um cells form one region, and the worst instance of a region stands for it. The planner serves one region at a time, always the one, over both nets, whose worst drop lies furthest above its net's target in proportion to that target.
+
+Most of the drop at a hot spot can build up far from it, where current crowds near the supply pins, so candidates are taken from the whole net. For the hot spot h being served, one adjoint solve
 
 .. math::
 
    A \lambda = e_h
 
-(a unit current drawn at its node, with the same matrix and hierarchy since A is symmetric) gives the first-order change of its drop when a conductance Δg is added between nodes a and b:
+(a unit current drawn at its node, with the same matrix since A is symmetric) gives the first-order change of its drop when a strap is joined to grid points i through connections of conductance g_i:
 
 .. math::
 
-   \Delta x_h \approx -\Delta g \, (\lambda_a - \lambda_b)(x_a - x_b).
+   \Delta x_h \approx -\sum_i \lambda_i \, g_i \, (x_i - u_i).
 
-A group's estimated gain is the sum of this over the conductances it adds between existing nodes, and candidates are ranked by that gain per unit of track length. The best few are added to the model and solved to convergence from the previous solution.
+Here x_i and λ_i are the drop and the adjoint at point i, and u_i is the strap's own drop at connection i with the grid held at x, from a tridiagonal solve along the strap. Candidates are ranked by this estimated gain per unit of track length.
 
-A group is kept if it lowers the drop of the hot spot it serves and raises no instance above the target level or, where an instance is already above it, above its present drop. Otherwise it is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net. The loop repeats until every hot spot is below the target level or has no candidate left. The gain written in the change list is the one that the converged solve confirmed, and ``edits.log`` records each kept group with its gain and its distance from its hot spot and from the nearest supply pin.
+The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
+
+A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target has risen by no more than 5% of that gain, or by no more than 1% of it if the instance has already been given up on. Instances that end at or below the target are not limited. The allowance is needed because any edit draws current through other parts of the net and raises some instances slightly, and a rule that allowed no rise stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end slightly above its drop at the start. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
+
+A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. Planning ends when every hot spot is below the target or given up, or after 900 s, when what is left is reported as unfixed.
+
+Each kept group's gain is the drop reduction at its hot spot that the converged solve of its batch confirmed, shared between the batch's groups in proportion to their estimates. The change list carries that gain, and ``edits.log`` records each kept group with its gain and its distance from its hot spot and from the nearest supply pin.
 
 Target level
 ------------
@@ -289,7 +425,7 @@ The target level of each net is the lower of 80% of the start's worst drop and t
 Unfixed hot spots
 -----------------
 
-Each hot spot left above the target is written to ``unfixed.tsv`` with its net, place, drop before and after, and one reason. The reason is the one that stopped the candidate with the largest estimated gain.
+Each instance left above the target is written to ``unfixed.tsv`` with its net, place, drop before and after, and one reason. The reason is the cause that blocks the most track length on the planning layers within 2.7 um of the instance's centre, the keep-out beside a critical net counting only where nothing else blocks the track. An instance that was given up on keeps the reason found when it was given up.
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +434,11 @@ Each hot spot left above the target is written to ``unfixed.tsv`` with its net, 
    * - reason
      - meaning
    * - ``no_free_track``
-     - the tracks that would help are taken by signal wires or by the other supply net
+     - the tracks nearby are taken by signal wires or by the other supply net
    * - ``blockage``
-     - the candidates that would help are stopped by a routing blockage, a macro obstruction or a dont-touch net
+     - the tracks nearby are stopped by a routing blockage, a macro obstruction or a dont-touch net
    * - ``critical_route``
-     - the candidates that would help lie beside a critical net or were banned by pricing
+     - the tracks nearby are kept clear beside critical nets
 
 Timing pricing
 ==============
@@ -337,19 +473,19 @@ Invariants
      - signoff on each release database (``make run-full``)
    * - Every added shape joins its own net's grid.
      - The edit check requires each strap to end on vias to its own net's crossings, and the converged solve of the planned grid finds any part that reaches no supply pin. Signoff's grid check runs on the result.
-     - engine unit test on a pin-fed mesh (``make test-unit``) and signoff on each release database
+     - engine command test ``plan.kept_edits_join_own_grid`` (``make test-unit``) and signoff on each release database
    * - Every connected part reaches a supply pin before any solve.
      - The engine's connectivity check before each solve stops with exit 3 and lists each part with no supply pin, with its place and its load.
-     - engine unit test (``make test-unit``)
+     - engine command test ``check.floating_parts_exit_3`` (``make test-unit``)
    * - Supply-pin currents add up to the total load.
      - After each converged solve, within one part per million, or exit 4. ``summary.tsv`` records the balance of each net.
-     - engine unit tests on load balance (``make test-unit``) and every solve
+     - engine tests ``solver.load_balance_after_every_solve`` and ``solve.balance_lines_hold`` (``make test-unit``) and every solve
    * - Bad input leaves the database untouched.
      - ``doily::apply`` checks the whole list before it edits, writes its output by rename and never writes the input file. The engine exits 2 on bad input and writes its outputs by rename.
-     - grid-layer tests (``make test-grid``) and engine command tests (``make test-unit``)
+     - grid-layer tests (``make test-grid``) and the engine's ``input`` and ``verify`` command tests (``make test-unit``)
    * - The change list replays on a fresh copy.
      - Apply on a fresh copy with a matching digest gives the same shapes. ``doily replay`` checks each row against a changed export.
-     - round test on the reduced block (``make round-reduced``)
+     - grid-layer test ``replay`` on two fresh copies (``make test-grid``) and engine command test ``replay.plan_list_replays_whole`` (``make test-unit``)
 
 Bars
 ====

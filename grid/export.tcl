@@ -41,7 +41,7 @@ proc doily::digest {args} {
   set block [block $command]
   set volts [digest_voltage $command $option]
   set requested [expr {[dict exists $option -layers] ? [dict get $option -layers] : {}}]
-  return [start_digests $command $block [export_layers $command $block $requested] $volts]
+  return [start_digests $command $block [export_layers $command $block $requested] $volts 0]
 }
 
 proc doily::digest_voltage {command option} {
@@ -56,8 +56,8 @@ proc doily::digest_voltage {command option} {
 }
 
 # digests of the files as written
-proc doily::start_digests {command block layers volts} {
-  set texts [start_texts $command $block $layers $volts]
+proc doily::start_digests {command block layers volts {checked 1}} {
+  set texts [start_texts $command $block $layers $volts $checked]
   set base [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
   set folder [file join $base doily-digest-[pid]-[clock clicks]]
   file mkdir $folder
@@ -73,9 +73,12 @@ proc doily::start_digests {command block layers volts} {
   return [list $tech_digest $start_digest]
 }
 
-proc doily::start_texts {command block layers volts} {
-  set grid [grid_records $command $block $volts]
-  check_resistance $command $block [dict get $grid layers]
+# the digest describes whatever the database holds, so only an export checks it
+proc doily::start_texts {command block layers volts {checked 1}} {
+  set grid [grid_records $command $block $volts $checked]
+  if {$checked} {
+    check_resistance $command $block [dict get $grid layers]
+  }
   return [dict create \
     layers [lsort [dict get $grid layers]] \
     tech [file_text [header tech $block] [tech_records $command $block]] \
@@ -288,7 +291,7 @@ proc doily::shift {box x y} {
   return [list [expr {$x1 + $x}] [expr {$y1 + $y}] [expr {$x2 + $x}] [expr {$y2 + $y}]]
 }
 
-proc doily::grid_records {command block volts} {
+proc doily::grid_records {command block volts {checked 1}} {
   set die [box_of [$block getDieArea]]
   set supplies {}
   set wires {}
@@ -391,7 +394,7 @@ proc doily::grid_records {command block volts} {
       lappend uncovered "$name $layer ([format %.3f [expr {$x1 / double([$block getDbUnitsPerMicron])}]], [format %.3f [expr {$y1 / double([$block getDbUnitsPerMicron])}]])"
     }
   }
-  if {[llength $uncovered] > 0} {
+  if {$checked && [llength $uncovered] > 0} {
     fail $command "[llength $uncovered] supply pin boxes cover no via or wire end of their net: [join [lrange $uncovered 0 9] {; }]"
   }
 
