@@ -55,6 +55,21 @@ proc mutate {operator text comment} {
             }
         }
         deletion {
+            # only a whole statement, so that the copy still builds
+            set trimmed [string trim $text]
+            foreach pair [list [list \x28 \x29] [list \x7b \x7d] [list \x5b \x5d]] {
+                lassign $pair open close
+                if {[llength [split $trimmed $open]] != [llength [split $trimmed $close]]} {
+                    return ""
+                }
+            }
+            set last [string index $trimmed end]
+            if {$comment eq "//" && $last ne ";"} {
+                return ""
+            }
+            if {$last eq "\x5c" || $last eq "\x7b"} {
+                return ""
+            }
             return "$comment [string trimleft $text]"
         }
     }
