@@ -67,6 +67,12 @@ proc mutate {operator text comment} {
             if {$comment eq "//" && $last ne ";"} {
                 return ""
             }
+            if {$comment eq "//" && [regexp {^(const |static |auto |unsigned |std::|int |double |bool |char |[A-Z][A-Za-z0-9_:<>]* [a-z_])} $trimmed]} {
+                return ""
+            }
+            if {$comment eq "#" && [regexp {^(set|proc|variable|namespace) } $trimmed]} {
+                return ""
+            }
             if {$last eq "\x5c" || $last eq "\x7b"} {
                 return ""
             }
