@@ -430,6 +430,7 @@ commands::test input.malformed_field_exits_2 {
         grid_coordinate grid 40576x {lmap line $lines {regsub {^(wire\tVDD\tM5\t[0-9]+\t[0-9]+\t[0-9]+\t[0-9]+)} $line {\1x}}}
         loads_current loads 5mA {lmap line $lines {regsub {\t0\.005\t} $line "\t5mA\t"}}
         grid_extra_field grid wire {concat $lines [list "wire\tVDD\tM5\t0\t0\t480\t4000\tSTRIPE\textra"]}
+        loads_annotation_field loads annotation {lmap line $lines {regsub {^(annotation\t[0-9]+\t[0-9]+)$} $line "\\1\t1"}}
         tech_resistance tech fast {lmap line $lines {regsub {^(routing\tM5\t.*\t)0\.46$} $line {\1fast}}}
         grid_version grid 99 {lreplace $lines 0 0 "doily-grid\t99\tdbu\t4000"}
         loads_units loads 1000 {lreplace $lines 0 0 "doily-loads\t1\tdbu\t1000"}
