@@ -11,6 +11,23 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include flow/block.mk
 -include flow/workload.mk
 -include flow/rounds.mk
+-include flow/block_rounds.mk
+
+.PHONY: faults ci
+faults:
+	bash tests/faults/run.sh
+
+# one target a step, so that the first failure stops the run and names the step
+ci:
+	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory smoke
+	$(MAKE) --no-print-directory test-unit
+	$(MAKE) --no-print-directory start-reduced
+	$(MAKE) --no-print-directory signoff-start-reduced
+	$(MAKE) --no-print-directory test-grid
+	$(MAKE) --no-print-directory round-reduced
+	$(MAKE) --no-print-directory test-flow
+	$(MAKE) --no-print-directory faults
 
 .PHONY: help
 help:

@@ -1,0 +1,30 @@
+# the image pipeline's inputs to the rounds, by variant
+round_flow_print = $(shell cd $(IMAGE_PIPELINE_WORK)/$(1) 2>/dev/null && env MAKEFLAGS= MAKELEVEL= $(MAKE) -s \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(IMAGE_PIPELINE_WORK)/$(1)/inputs/flow/$(image_pipeline_config_$(1)) \
+  WORK_HOME=$(IMAGE_PIPELINE_WORK)/$(1) print-$(2) | sed -n 's/^$(2): //p')
+
+define round_block_settings
+ROUND_DB_$(1) = $(call image_pipeline_results,$(1))/6_final.odb
+ROUND_SDC_$(1) = $(call image_pipeline_results,$(1))/6_final.sdc
+ROUND_VCD_$(1) = $(call workload_vcd,$(1))
+ROUND_SCOPE_$(1) = $(WORKLOAD_SCOPE)
+ROUND_LIBS_SLOW_$(1) = $$(call round_flow_print,$(1),WC_NLDM_LIB_FILES) $$(call round_flow_print,$(1),ADDITIONAL_LIBS)
+ROUND_LIBS_TYPICAL_$(1) = $$(call round_flow_print,$(1),TC_NLDM_LIB_FILES) $$(call round_flow_print,$(1),ADDITIONAL_LIBS)
+ROUND_LIBS_FAST_$(1) = $$(call round_flow_print,$(1),BC_NLDM_LIB_FILES) $$(call round_flow_print,$(1),ADDITIONAL_LIBS)
+ROUND_RC_$(1) = $(PLATFORM_DIR)/setRC.tcl
+ROUND_RCX_SLOW_$(1) = $(PLATFORM_DIR)/rcx_patterns.rules
+ROUND_RCX_TYPICAL_$(1) = $(PLATFORM_DIR)/rcx_patterns.rules
+ROUND_RCX_FAST_$(1) = $(PLATFORM_DIR)/rcx_patterns.rules
+ROUND_SIGNAL_LAYERS_$(1) = M2-M7
+ROUND_CLOCK_LAYERS_$(1) = M4-M7
+ROUND_TYPICAL_ONLY_$(1) = $(image_pipeline_macro_$(1))
+endef
+
+image_pipeline_macro_full := fakeram7_256x32
+image_pipeline_macro_reduced := fakeram7_64x21
+$(eval $(call round_block_settings,full))
+$(eval $(call round_block_settings,reduced))
+
+round-reduced: start-reduced workload-reduced
+noise-reduced: start-reduced workload-reduced
+noise-full baseline-full run-full: start-full workload-full

@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] timer.tcl]
+
+set ns 1e-9
+set start_wns $::env(ROUND_START_WNS)
+
+# capacitance each net gains from the list, and the edit groups within coupling reach of it
+set added [dict create]
+set channel [open $::env(ROUND_ADDED) r]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] kind net femtofarads
+  if {$kind eq "added"} {
+    dict set added $net $femtofarads
+  }
+}
+close $channel
+set reach [dict create]
+set channel [open $::env(ROUND_REACH) r]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] kind group net
+  if {$kind eq "reach"} {
+    dict lappend reach $net $group
+  }
+}
+close $channel
+
+# every path the added load takes below the start's worst slack
+set floor [sta::time_sta_ui [expr {$start_wns * $ns}]]
+set path_ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 1000000 -endpoint_path_count 1]
+set report [open $::env(ROUND_OUT).paths w]
+set dropped {}
+set failing 0
+set unreached {}
+foreach path_end $path_ends {
+  set slack [expr {[$path_end slack] / $ns}]
+  if {$slack >= $start_wns - 1e-6} {
+    continue
+  }
+  incr failing
+  set loaded {}
+  set groups {}
+  foreach net [path_nets $path_end] {
+    if {[dict exists $added $net] && [dict get $added $net] > $::env(ROUND_PRICE_MIN_FF)} {
+      lappend loaded $net
+      if {[dict exists $reach $net]} {
+        lappend groups {*}[dict get $reach $net]
+      } else {
+        lappend unreached $net
+      }
+    }
+  }
+  set groups [lsort -unique -integer $groups]
+  lappend dropped {*}$groups
+  puts $report "[get_full_name [$path_end pin]]\t[format %.4f $slack]\tnets [join $loaded ,]\tgroups [join $groups ,]"
+}
+close $report
+
+set dropped [lsort -unique -integer $dropped]
+set channel [open $::env(ROUND_OUT).banned.tmp w]
+foreach group $dropped {
+  puts $channel "banned\t$group"
+}
+close $channel
+file rename -force $::env(ROUND_OUT).banned.tmp $::env(ROUND_OUT).banned
+
+# loaded nets with no group in reach, for a wider search by the caller
+set unreached [lsort -unique $unreached]
+set channel [open $::env(ROUND_OUT).unreached w]
+puts -nonewline $channel [join $unreached \n]
+close $channel
+
+set channel [open $::env(ROUND_OUT).tsv w]
+puts $channel "priced_wns\t[expr {[sta::worst_slack_cmd max] / $ns}]"
+puts $channel "failing_paths\t$failing"
+puts $channel "unreached_nets\t[llength $unreached]"
+puts $channel "dropped_groups\t[llength $dropped]"
+close $channel
+puts "pricing: $failing paths below [format %.4f $start_wns] ns, [llength $dropped] groups dropped, [llength $unreached] loaded nets with no group in reach"

@@ -1,0 +1,1005 @@
+set flow [file dirname [file normalize [info script]]]
+if {[llength $argv] != 2 || [lindex $argv 0] ni {run noise baseline bump}} {
+  puts stderr "usage: tclsh round.tcl run|noise|baseline|bump OUTPUT_DIR"
+  exit 1
+}
+lassign $argv mode out
+set out [file normalize $out]
+file mkdir $out
+file delete $out/summary.tsv
+set summary {}
+set corners {slow fast}
+
+proc setting {name args} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {[llength $args]} {
+    return [lindex $args 0]
+  }
+  error "setting $name is not given"
+}
+
+proc note {text} {
+  set line "[clock format [clock seconds] -format %H:%M:%S] $text"
+  puts $line
+  set channel [open $::out/round.log a]
+  puts $channel $line
+  close $channel
+}
+
+proc record {stage figure where value} {
+  lappend ::summary [list $stage $figure $where $value]
+  set channel [open $::out/progress.tsv.tmp w]
+  puts $channel "stage\tfigure\twhere\tvalue"
+  foreach row $::summary {
+    puts $channel [join $row \t]
+  }
+  close $channel
+  file rename -force $::out/progress.tsv.tmp $::out/progress.tsv
+}
+
+proc read_lines {path} {
+  set channel [open $path r]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  return [lsearch -all -inline -not $lines {}]
+}
+
+proc write_lines {path lines} {
+  set channel [open $path.tmp w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+  file rename -force $path.tmp $path
+}
+
+# two-column figure files as a dictionary
+proc figures {path} {
+  set result [dict create]
+  foreach line [read_lines $path] {
+    set fields [split $line \t]
+    if {[llength $fields] == 2} {
+      dict set result {*}$fields
+    }
+  }
+  return $result
+}
+
+# one tool run with its own log; the settings go in as environment variables
+proc run {stage step settings command} {
+  set log $stage/$step.log
+  set saved [dict create]
+  dict for {name value} $settings {
+    if {[info exists ::env($name)]} {
+      dict set saved $name $::env($name)
+    }
+    set ::env($name) $value
+  }
+  set limit [setting ROUND_TIMEOUT 14400]
+  set begin [clock milliseconds]
+  set failed [catch {exec timeout -k 60 $limit {*}$command >& $log} message]
+  dict for {name value} $settings {
+    if {[dict exists $saved $name]} {
+      set ::env($name) [dict get $saved $name]
+    } else {
+      unset ::env($name)
+    }
+  }
+  set seconds [expr {([clock milliseconds] - $begin) / 1000.0}]
+  record [stage_name $stage] time_$step - $seconds
+  note "[stage_name $stage] $step: [format %.0f $seconds] s"
+  if {$failed} {
+    error "[stage_name $stage] $step failed (see $log): [lindex [split $message \n] end]"
+  }
+  return $log
+}
+
+proc session {stage step script settings {threads 1}} {
+  return [run $stage $step $settings [list openroad -no_init -no_splash -threads $threads -exit $::flow/$script]]
+}
+
+proc engine {stage step args} {
+  return [run $stage $step {} [list [setting ROUND_ENGINE] {*}$args]]
+}
+
+proc libraries {corner} {
+  return [setting ROUND_LIBS_[string toupper $corner]]
+}
+
+proc design_settings {} {
+  return [dict create ROUND_SDC [setting ROUND_SDC] ROUND_RC [setting ROUND_RC {}] \
+    ROUND_GRID [setting ROUND_GRID] ROUND_LAYERS [setting ROUND_LAYERS {}] \
+    ROUND_TYPICAL_ONLY [setting ROUND_TYPICAL_ONLY {}]]
+}
+
+# extraction at each corner; corners that share a rule file share one run
+proc extract {stage db} {
+  set done [dict create]
+  foreach corner {slow typical fast} {
+    set rules [setting ROUND_RCX_[string toupper $corner]]
+    if {[dict exists $done $rules]} {
+      file delete $stage/$corner.spef
+      file link -symbolic $stage/$corner.spef [file tail [dict get $done $rules]]
+      continue
+    }
+    session $stage extract_$corner extract.tcl [dict create ROUND_DB $db ROUND_RCX_RULES $rules ROUND_SPEF $stage/$corner.spef]
+    dict set done $rules $stage/$corner.spef
+  }
+}
+
+# total capacitance of each net in a SPEF file, in fF
+proc spef_caps {path} {
+  set channel [open $path r]
+  set names [dict create]
+  set caps [dict create]
+  set scale 1.0
+  while {[gets $channel line] >= 0} {
+    if {[string match {\*C_UNIT*} $line]} {
+      lassign $line - value unit
+      set scale [expr {$value * [dict get {FF 1.0 PF 1e3 NF 1e6} [string toupper $unit]]}]
+    } elseif {[regexp {^\*(\d+) (\S+)$} $line - index name]} {
+      dict set names *$index $name
+    } elseif {[string match {\*D_NET *} $line]} {
+      lassign $line - name total
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      dict set caps $name [expr {$total * $scale}]
+    }
+  }
+  close $channel
+  if {![dict size $caps]} {
+    error "$path holds no net"
+  }
+  return $caps
+}
+
+proc held_nets {export} {
+  set held {}
+  foreach line [read_lines $export/nets] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "net" && ([lindex $fields 4] == 1 || [lindex $fields 5] == 1)} {
+      lappend held [lindex $fields 1]
+    }
+  }
+  return $held
+}
+
+proc supply_volts {export} {
+  set volts 0
+  foreach line [read_lines $export/grid] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "supply"} {
+      set volts [expr {max($volts, [lindex $fields 3])}]
+    }
+  }
+  return $volts
+}
+
+# worst drop of each net from the engine's summary or the flow's analysis
+proc worst_drops {path} {
+  set result [dict create]
+  foreach line [read_lines $path] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "worst"} {
+      dict set result [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  return $result
+}
+
+proc stage_name {stage} {
+  return [string range $stage [string length $::out]+1 end]
+}
+
+# everything the acceptance and the agreement need of one database
+proc measure {stage db {start ""}} {
+  file mkdir $stage
+  set name [stage_name $stage]
+  extract $stage $db
+
+  set settings [design_settings]
+  dict set settings ROUND_DB $db
+  foreach corner {slow typical fast} {
+    dict set settings ROUND_SPEF_[string toupper $corner] $stage/$corner.spef
+    dict set settings ROUND_LIBS_[string toupper $corner] [libraries $corner]
+  }
+  dict set settings ROUND_VCD [setting ROUND_VCD]
+  dict set settings ROUND_SCOPE [setting ROUND_SCOPE]
+  dict set settings ROUND_EXPORT $stage/export
+  dict set settings ROUND_UNITS $stage/units.lib
+  session $stage export export.tcl $settings
+  write_lines $stage/held.txt [held_nets $stage/export]
+
+  foreach corner $::corners {
+    set settings [design_settings]
+    dict set settings ROUND_DB $db
+    dict set settings ROUND_LIBS [libraries $corner]
+    dict set settings ROUND_SPEF $stage/$corner.spef
+    dict set settings ROUND_OUT $stage/timing_$corner
+    if {$start ne ""} {
+      dict set settings ROUND_SETUP_FLOOR [expr {max([dict get $start setup_wns $corner] - [band setup_wns $corner], 0.0)}]
+    } else {
+      dict set settings ROUND_SETUP_FLOOR 0.0
+    }
+    session $stage timing_$corner timing.tcl $settings
+    dict for {figure value} [figures $stage/timing_$corner.tsv] {
+      dict set result $figure $corner $value
+      record $name $figure $corner $value
+    }
+  }
+
+  set settings [dict create ROUND_DB $db ROUND_OUT $stage ROUND_HELD $stage/held.txt]
+  if {$start ne ""} {
+    dict set settings ROUND_START_DEF [dict get $start dir]/design.def
+  }
+  session $stage check check.tcl $settings [setting ROUND_THREADS 4]
+  dict for {figure value} [figures $stage/check.tsv] {
+    dict set result $figure $value
+    record $name $figure - $value
+  }
+
+  engine $stage solve solve --export $stage/export --out $stage/solve
+  set log [session $stage grid_analysis grid_analysis.tcl [dict create ROUND_DB $db ROUND_EXPORT $stage/export ROUND_OUT $stage \
+    ROUND_RC [setting ROUND_RC {}] ROUND_UNITS $stage/units.lib]]
+  set channel [open $log r]
+  set text [read $channel]
+  close $channel
+  if {[regexp {PSM-007[123][^\n]*} $text warning]} {
+    error "$name: the analysis made up its own sources: $warning"
+  }
+
+  # the analysis must carry the export's load; its report gives three digits
+  set load [dict get [figures $stage/analysis.tsv] load_amperes]
+  set volts [supply_volts $stage/export]
+  set reports [regexp -all -inline {Total power\s*:\s*(\S+) W} $text]
+  if {[llength $reports] != 4} {
+    error "$name: the analysis log gives [expr {[llength $reports] / 2}] power reports, not two"
+  }
+  foreach {- power} $reports {
+    if {abs($power / $volts - $load) > 0.01 * $load} {
+      error "$name: the analysis drew [expr {$power / $volts}] A, the export [set load] A"
+    }
+  }
+
+  set engine_drops [worst_drops $stage/solve/summary.tsv]
+  set analysis [worst_drops $stage/analysis.tsv]
+  set limit [setting ROUND_AGREEMENT 2.0]
+  dict for {net flow_mv} $analysis {
+    if {![dict exists $engine_drops $net]} {
+      error "$name: the engine gives no worst drop for $net"
+    }
+    set engine_mv [dict get $engine_drops $net]
+    set percent [expr {100.0 * abs($engine_mv - $flow_mv) / $flow_mv}]
+    dict set result drop $net $flow_mv
+    dict set result engine_drop $net $engine_mv
+    record $name drop_analysis $net $flow_mv
+    record $name drop_engine $net $engine_mv
+    record $name agreement_pct $net [format %.3f $percent]
+    if {$percent > $limit} {
+      error "$name: worst drop on $net is $engine_mv mV by the engine and $flow_mv mV by the analysis, [format %.2f $percent]% apart"
+    }
+  }
+  dict set result dir $stage
+  dict set result db $db
+  return $result
+}
+
+# noise band of one figure at one corner
+proc band {figure corner} {
+  return [dict get $::bands $figure $corner]
+}
+
+proc read_bands {} {
+  set ::bands [dict create]
+  foreach line [lrange [read_lines [setting ROUND_BAND]] 1 end] {
+    lassign [split $line \t] stage figure corner value
+    if {$stage eq "band"} {
+      dict set ::bands $figure $corner $value
+    }
+  }
+  foreach figure {setup_wns setup_tns} {
+    foreach corner $::corners {
+      if {![dict exists $::bands $figure $corner]} {
+        error "the noise band file gives no $figure band at the $corner corner"
+      }
+    }
+  }
+}
+
+# edit groups of a change list: gain and boxes on routing layers
+proc change_groups {path tech} {
+  set below [dict create]
+  set above [dict create]
+  foreach line [read_lines $tech] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "cut"} {
+      dict set below [lindex $fields 1] [lindex $fields 3]
+      dict set above [lindex $fields 1] [lindex $fields 4]
+    }
+  }
+  set groups [dict create]
+  foreach line [read_lines $path] {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+      strap {
+        lassign $fields - - group - layer x1 y1 x2 y2 - gain
+        set boxes [list [list $layer $x1 $y1 $x2 $y2]]
+      }
+      via {
+        set group [lindex $fields 2]
+        set cut [lindex $fields 4]
+        lassign [lrange $fields 13 20] bx1 by1 bx2 by2 ax1 ay1 ax2 ay2
+        set gain [lindex $fields 22]
+        set boxes [list [list [dict get $below $cut] $bx1 $by1 $bx2 $by2] [list [dict get $above $cut] $ax1 $ay1 $ax2 $ay2]]
+      }
+      default {
+        continue
+      }
+    }
+    set rows [list $line]
+    if {[dict exists $groups $group]} {
+      set boxes [concat [dict get $groups $group boxes] $boxes]
+      set rows [concat [dict get $groups $group rows] $rows]
+    }
+    dict set groups $group [dict create gain $gain boxes $boxes rows $rows]
+  }
+  return $groups
+}
+
+# signal shapes of an export, in tiles, for coupling reach
+proc index_shapes {export} {
+  set ::tile 2000
+  set ::levels [dict create]
+  set ::by_level [dict create]
+  set ::pitches [dict create]
+  foreach line [read_lines $export/tech] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "routing"} {
+      lassign $fields - layer level - pitch
+      dict set ::levels $layer $level
+      dict set ::by_level $level $layer
+      dict set ::pitches $layer $pitch
+    }
+  }
+  array unset ::tiles
+  array unset ::net_boxes
+  set channel [open $export/shapes r]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ni {wire pin}} {
+      continue
+    }
+    lassign $fields - net layer x1 y1 x2 y2
+    if {![dict exists $::levels $layer]} {
+      continue
+    }
+    lappend ::net_boxes($net) [list $layer $x1 $y1 $x2 $y2]
+    for {set tx [expr {$x1 / $::tile}]} {$tx <= $x2 / $::tile} {incr tx} {
+      for {set ty [expr {$y1 / $::tile}]} {$ty <= $y2 / $::tile} {incr ty} {
+        lappend ::tiles($layer,$tx,$ty) [list $net $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  close $channel
+}
+
+# nets within coupling reach of boxes: beside them on their own layer, or over and under them
+proc nets_near {boxes} {
+  set tracks [setting ROUND_COUPLING_TRACKS 2]
+  set found [dict create]
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    if {![dict exists $::levels $layer]} {
+      continue
+    }
+    set level [dict get $::levels $layer]
+    set targets [list $layer [expr {$tracks * [dict get $::pitches $layer]}]]
+    foreach step {-1 1} {
+      if {[dict exists $::by_level [expr {$level + $step}]]} {
+        set other [dict get $::by_level [expr {$level + $step}]]
+        lappend targets $other [dict get $::pitches $other]
+      }
+    }
+    foreach {target grow} $targets {
+      set gx1 [expr {$x1 - $grow}]
+      set gy1 [expr {$y1 - $grow}]
+      set gx2 [expr {$x2 + $grow}]
+      set gy2 [expr {$y2 + $grow}]
+      for {set tx [expr {$gx1 / $::tile}]} {$tx <= $gx2 / $::tile} {incr tx} {
+        for {set ty [expr {$gy1 / $::tile}]} {$ty <= $gy2 / $::tile} {incr ty} {
+          if {![info exists ::tiles($target,$tx,$ty)]} {
+            continue
+          }
+          foreach shape $::tiles($target,$tx,$ty) {
+            lassign $shape net sx1 sy1 sx2 sy2
+            if {$sx1 < $gx2 && $sx2 > $gx1 && $sy1 < $gy2 && $sy2 > $gy1} {
+              dict set found $net 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# reach of every group of a list, as group and net pairs
+proc group_reach {groups} {
+  set pairs {}
+  dict for {group entry} $groups {
+    foreach net [nets_near [dict get $entry boxes]] {
+      lappend pairs [list $group $net]
+    }
+  }
+  return $pairs
+}
+
+# groups nearest to a net that gained load with no group in reach; the search widens until it
+# finds one, since the extractor couples further than the reach of the first filter
+proc nearest_groups {groups net} {
+  if {![info exists ::net_boxes($net)]} {
+    return {}
+  }
+  set tracks [setting ROUND_COUPLING_TRACKS 2]
+  foreach factor {2 4 8 16 32} {
+    set found {}
+    dict for {group entry} $groups {
+      foreach box [dict get $entry boxes] {
+        lassign $box layer x1 y1 x2 y2
+        if {![dict exists $::pitches $layer]} {
+          continue
+        }
+        set grow [expr {$factor * $tracks * [dict get $::pitches $layer]}]
+        foreach shape $::net_boxes($net) {
+          lassign $shape - sx1 sy1 sx2 sy2
+          if {$sx1 < $x2 + $grow && $sx2 > $x1 - $grow && $sy1 < $y2 + $grow && $sy2 > $y1 - $grow} {
+            lappend found $group
+            break
+          }
+        }
+      }
+    }
+    if {[llength $found]} {
+      return [lsort -unique $found]
+    }
+  }
+  return {}
+}
+
+# groups that pricing or a rollback took out, as rows of the lists they came from
+set banned_rows [dict create]
+
+proc ban {changes groups numbers} {
+  if {![info exists ::banned_header]} {
+    set ::banned_header {}
+    foreach line [read_lines $changes] {
+      if {[lindex [split $line \t] 0] in {strap via end}} {
+        break
+      }
+      lappend ::banned_header $line
+    }
+  }
+  foreach group $numbers {
+    dict set ::banned_rows $changes,$group [dict get $groups $group rows]
+  }
+}
+
+# the engine takes banned groups as groups of one list, so the banned rows of every earlier list
+# are written out as a list of their own
+proc banned_list {stage} {
+  set rows {}
+  set numbers {}
+  set row_id 0
+  set group_id 0
+  dict for {key group_rows} $::banned_rows {
+    incr group_id
+    lappend numbers "banned\t$group_id"
+    foreach row $group_rows {
+      set fields [split $row \t]
+      lset fields 1 [incr row_id]
+      lset fields 2 $group_id
+      lappend rows [join $fields \t]
+    }
+  }
+  set digest [lindex [exec sha256sum << "[join $rows \n]\n"] 0]
+  write_lines $stage/banned_changes.tsv [concat $::banned_header $rows [list "end\t[llength $rows]\t$digest"]]
+  write_lines $stage/banned.tsv $numbers
+}
+
+proc plan {stage export} {
+  set options [list plan --export $export --out $stage/plan --threads [setting ROUND_THREADS 4]]
+  if {[dict size $::banned_rows]} {
+    banned_list $stage
+    lappend options --banned $stage/banned.tsv --previous $stage/banned_changes.tsv
+  }
+  if {[info exists ::baseline_option]} {
+    lappend options --baseline $::baseline_option
+  }
+  if {[info exists ::planning_margin]} {
+    lappend options --planning-margin $::planning_margin
+  }
+  engine $stage plan {*}$options {*}[setting ROUND_PLAN_ARGS {}]
+  return $stage/plan/changes.tsv
+}
+
+proc apply_list {stage step db changes output voltage} {
+  set settings [design_settings]
+  dict set settings ROUND_DB $db
+  dict set settings ROUND_CHANGES $changes
+  dict set settings ROUND_OUTPUT $output
+  dict set settings ROUND_VOLTAGE $voltage
+  dict set settings ROUND_MARKED [file rootname $output].marked
+  session $stage $step apply.tcl $settings
+  return [file rootname $output].marked
+}
+
+# plan, then price the list on the timer and replan without the dropped groups until none drops
+proc plan_and_price {stage start export} {
+  set start_caps [spef_caps [dict get $start dir]/slow.spef]
+  set voltage [supply_volts $export]
+  set limit [setting ROUND_PRICE_ITERATIONS 6]
+  for {set iteration 1} {$iteration <= $limit} {incr iteration} {
+    set step $stage/price$iteration
+    file mkdir $step
+    set changes [plan $step $export]
+    set groups [change_groups $changes $export/tech]
+    record [stage_name $stage] groups_planned price$iteration [dict size $groups]
+    if {![dict size $groups]} {
+      return [list $changes $groups {} ""]
+    }
+    set marked [apply_list $step apply [dict get $start db] $changes $step/priced.odb $voltage]
+    extract $step $step/priced.odb
+
+    set caps [spef_caps $step/slow.spef]
+    set added {}
+    dict for {net femtofarads} $caps {
+      if {[dict exists $start_caps $net]} {
+        set delta [expr {$femtofarads - [dict get $start_caps $net]}]
+        if {abs($delta) > 1e-6} {
+          lappend added "added\t$net\t$delta"
+        }
+      }
+    }
+    write_lines $step/added.tsv $added
+    write_lines $step/reach.tsv [lmap pair [group_reach $groups] { format "reach\t%s\t%s" {*}$pair }]
+    record [stage_name $stage] loaded_nets price$iteration [llength $added]
+
+    set dropped {}
+    foreach corner $::corners {
+      set settings [design_settings]
+      dict set settings ROUND_DB [dict get $start db]
+      dict set settings ROUND_LIBS [libraries $corner]
+      dict set settings ROUND_SPEF $step/$corner.spef
+      dict set settings ROUND_START_WNS [dict get $start setup_wns $corner]
+      dict set settings ROUND_ADDED $step/added.tsv
+      dict set settings ROUND_REACH $step/reach.tsv
+      dict set settings ROUND_PRICE_MIN_FF [setting ROUND_PRICE_MIN_FF 0.001]
+      dict set settings ROUND_OUT $step/price_$corner
+      session $step price_$corner price.tcl $settings
+      foreach line [read_lines $step/price_$corner.banned] {
+        lappend dropped [lindex [split $line \t] 1]
+      }
+      set priced [figures $step/price_$corner.tsv]
+      record [stage_name $stage] priced_wns $corner.price$iteration [dict get $priced priced_wns]
+
+      # a loaded net on a failing path with no group in reach goes to the nearest groups
+      foreach net [read_lines $step/price_$corner.unreached] {
+        set nearest [nearest_groups $groups $net]
+        if {![llength $nearest]} {
+          error "[stage_name $stage]: $net gains load on a failing path at $corner, and no group lies near it"
+        }
+        lappend dropped {*}$nearest
+      }
+    }
+    set dropped [lsort -unique -integer $dropped]
+    record [stage_name $stage] groups_dropped price$iteration [llength $dropped]
+    if {![llength $dropped]} {
+      return [list $changes $groups $marked $step/priced.odb]
+    }
+    ban $changes $groups $dropped
+  }
+  error "[stage_name $stage]: pricing still drops groups after $limit plans"
+}
+
+# reroute the nets that a list disturbs, with held nets kept as they are
+proc reroute {stage db nets_file held_file output threads} {
+  set work $stage/reroute
+  file mkdir $work
+  file delete $work/stuck_pins.txt
+  set base [dict create ROUND_WORK $work ROUND_HELD $held_file ROUND_DB $db ROUND_NETS $nets_file \
+    ROUND_OUTPUT $output ROUND_SIGNAL_LAYERS [setting ROUND_SIGNAL_LAYERS] \
+    ROUND_CLOCK_LAYERS [setting ROUND_CLOCK_LAYERS] ROUND_LAYER_ADJUSTMENT [setting ROUND_LAYER_ADJUSTMENT 0.25] \
+    ROUND_ROUTE_ARGS [setting ROUND_ROUTE_ARGS {-droute_end_iter 64}]]
+  session $stage reroute_prepare reroute.tcl [dict merge $base {ROUND_STEP prepare}] $threads
+  if {![llength [read_lines $work/rip.txt]]} {
+    file copy -force $db $output
+    write_lines $work/ripped.txt {}
+    write_lines $work/changed.txt {}
+    record [stage_name $stage] nets_ripped - 0
+    return {}
+  }
+
+  # a pin that loses its access stops the router; its net is ripped too and the route starts again
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {session $stage reroute_route$attempt reroute.tcl [dict merge $base {ROUND_STEP route}] $threads} message]
+    if {!$failed} {
+      break
+    }
+    set channel [open $stage/reroute_route$attempt.log r]
+    set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $stuck] || $attempt == 3} {
+      error $message
+    }
+    set pins [concat [expr {[file exists $work/stuck_pins.txt] ? [read_lines $work/stuck_pins.txt] : {}}] \
+      [lmap {- pin} $stuck { set pin }]]
+    write_lines $work/stuck_pins.txt [lsort -unique $pins]
+    note "[stage_name $stage]: [llength $pins] pins without access, their nets are rerouted too"
+  }
+  session $stage reroute_splice reroute.tcl [dict merge $base {ROUND_STEP splice}]
+  record [stage_name $stage] nets_ripped - [llength [read_lines $work/ripped.txt]]
+  record [stage_name $stage] nets_rewired - [llength [read_lines $work/changed.txt]]
+  record [stage_name $stage] held_flagged - [llength [read_lines $work/held_marked.txt]]
+  return [read_lines $work/ripped.txt]
+}
+
+# the acceptance bars; returns the failures and the nets behind them
+proc judge {stage start result} {
+  set failures {}
+  set nets {}
+  foreach corner $::corners {
+    set wns_floor [expr {[dict get $start setup_wns $corner] - [band setup_wns $corner]}]
+    set tns_floor [expr {[dict get $start setup_tns $corner] - [band setup_tns $corner]}]
+    set wns_fails [expr {[dict get $result setup_wns $corner] < $wns_floor}]
+    set tns_fails [expr {[dict get $result setup_tns $corner] < $tns_floor}]
+    if {$wns_fails} {
+      lappend failures "setup WNS at $corner [dict get $result setup_wns $corner] below [format %.4f $wns_floor] ns"
+    }
+    if {$tns_fails} {
+      lappend failures "setup TNS at $corner [dict get $result setup_tns $corner] below [format %.4f $tns_floor] ns"
+    }
+
+    # start slack of each endpoint that was below the floor already
+    set before [dict create]
+    foreach line [read_lines [dict get $start dir]/timing_$corner.paths] {
+      set fields [split $line \t]
+      dict set before [lindex $fields 0],[lindex $fields 1] [lindex $fields 2]
+    }
+    set new_hold 0
+    foreach line [read_lines [dict get $result dir]/timing_$corner.paths] {
+      set fields [split $line \t]
+      lassign $fields kind endpoint slack
+      set key $kind,$endpoint
+      if {$kind eq "hold"} {
+        if {![dict exists $before $key]} {
+          incr new_hold
+          lappend nets {*}[lrange $fields 3 end]
+        }
+        continue
+      }
+      set worse [expr {![dict exists $before $key] || $slack < [dict get $before $key] - [band setup_tns $corner]}]
+      if {($wns_fails && $slack < $wns_floor) || ($tns_fails && $slack < 0 && $worse)} {
+        lappend nets {*}[lrange $fields 3 end]
+      }
+    }
+    if {$new_hold} {
+      lappend failures "$new_hold endpoints miss hold at $corner that met it at the start"
+    }
+    if {[dict get $result unannotated $corner] > [dict get $start unannotated $corner]} {
+      lappend failures "[dict get $result unannotated $corner] drivers without parasitics at $corner"
+    }
+  }
+  if {[dict get $result markers] > [dict get $start markers]} {
+    lappend failures "[dict get $result markers] router markers, the start had [dict get $start markers]"
+    set channel [open [dict get $start dir]/markers.rpt r]
+    set known [regexp -all -inline {srcs: [^\n]*} [read $channel]]
+    close $channel
+    set channel [open [dict get $result dir]/markers.rpt r]
+    foreach sources [regexp -all -inline {srcs: [^\n]*} [read $channel]] {
+      if {$sources ni $known} {
+        foreach {- net} [regexp -all -inline {net:(\S+)} $sources] {
+          lappend nets $net
+        }
+      }
+    }
+    close $channel
+  }
+  if {[dict get $result opens] > 0} {
+    lappend failures "[dict get $result opens] open signal nets"
+    lappend nets {*}[read_lines [dict get $result dir]/opens.txt]
+  }
+  if {[dict get $result held_changed] > 0} {
+    lappend failures "[dict get $result held_changed] dont-touch or clock nets changed"
+    lappend nets {*}[read_lines [dict get $result dir]/held_changed.txt]
+  }
+  return [list $failures [lsort -unique $nets]]
+}
+
+# a copy of the start's export in which the given nets are critical
+proc critical_export {stage export nets start} {
+  set copy $stage/export
+  file delete -force $copy
+  file mkdir $copy
+  foreach name {tech grid loads shapes tracks} {
+    file link -symbolic $copy/$name [file normalize $export/$name]
+  }
+  set setup [dict get $start setup_wns slow]
+  set lines {}
+  set channel [open $export/nets r]
+  set header [gets $channel]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "net" && [lindex $fields 1] in $nets} {
+      lset fields 2 $setup
+      lset fields 3 0
+    }
+    lappend lines [join $fields \t]
+  }
+  close $channel
+  write_lines $copy/nets [linsert $lines 0 $header]
+  return $copy
+}
+
+proc measure_start {} {
+  set db [file normalize [setting ROUND_DB]]
+  note "start: $db"
+  set start [measure $::out/start $db]
+  index_shapes $::out/start/export
+  return $start
+}
+
+switch $mode {
+  run {
+    read_bands
+    set start [measure_start]
+    if {[setting ROUND_BASELINE {}] ne ""} {
+      set values {}
+      foreach line [read_lines [setting ROUND_BASELINE]] {
+        lassign [split $line \t] stage figure net value
+        if {$stage eq "baseline" && $figure eq "drop_engine"} {
+          lappend values $net=$value
+        }
+      }
+      if {[llength $values]} {
+        set baseline_option [join $values ,]
+      } else {
+        note "no baseline run kept the bars, so the target follows from the start alone"
+      }
+    }
+
+    # planning margin: 3% of the target level, the larger net's for both
+    set margin 0.0
+    dict for {net start_mv} [dict get $start engine_drop] {
+      set level [expr {0.8 * $start_mv}]
+      if {[info exists baseline_option]} {
+        foreach pair [split $baseline_option ,] {
+          lassign [split $pair =] name value
+          if {$name eq $net} {
+            set level [expr {min($level, $value)}]
+          }
+        }
+      }
+      set margin [expr {max($margin, 0.03 * $level)}]
+    }
+    set ::planning_margin [format %.4f $margin]
+    record plan planning_margin_mv - $::planning_margin
+
+    set critical {}
+    set handback $start
+    set handback_name start
+    for {set number 1} {$number <= [setting ROUND_ROUNDS 3]} {incr number} {
+      set stage $out/round$number
+      file mkdir $stage
+      set export [expr {[llength $critical] ? [critical_export $stage [dict get $start dir]/export $critical $start] : "[dict get $start dir]/export"}]
+      lassign [plan_and_price $stage $start $export] changes groups marked applied
+      if {![dict size $groups]} {
+        note "round$number: the plan holds no edit"
+        break
+      }
+      file copy -force $changes $stage/changes.tsv
+      reroute $stage $applied $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
+      set result [measure $stage/result $stage/result.odb $start]
+      lassign [judge $stage $start $result] failures nets
+      foreach failure $failures {
+        note "round$number: $failure"
+      }
+      record round$number accepted - [expr {![llength $failures]}]
+      if {![llength $failures]} {
+        set handback $result
+        set handback_name round$number
+        break
+      }
+
+      # roll back what lies near the failing nets, else what moved them, else half the list
+      set near [lsort -unique -integer [lmap pair [group_reach $groups] {
+        expr {[lindex $pair 1] in $nets ? [lindex $pair 0] : [continue]}
+      }]]
+      set how near
+      if {![llength $near]} {
+        set how moved
+        set changed [read_lines $stage/result/changed.txt]
+        set moved [lmap net $nets { expr {$net in $changed ? $net : [continue]} }]
+        set neighbours {}
+        foreach net $moved {
+          if {[info exists ::net_boxes($net)]} {
+            lappend neighbours {*}[nets_near $::net_boxes($net)]
+          }
+        }
+        set ripped [read_lines $stage/reroute/ripped.txt]
+        dict for {group entry} $groups {
+          foreach net [nets_near [dict get $entry boxes]] {
+            if {$net in $ripped && ($net in $moved || $net in $neighbours)} {
+              lappend near $group
+              break
+            }
+          }
+        }
+      }
+      if {![llength $near]} {
+        set how half
+        set ranked [lsort -real -index 1 [lmap group [dict keys $groups] { list $group [dict get $groups $group gain] }]]
+        set near [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] { lindex $entry 0 }]
+        if {![llength $near]} {
+          set near [dict keys $groups]
+        }
+      }
+      record round$number rollback $how [llength $near]
+      ban $changes $groups $near
+      set critical [lsort -unique [concat $critical $nets]]
+    }
+
+    record result handback - $handback_name
+    file delete $out/handback.odb
+    file link -symbolic $out/handback.odb [dict get $handback db]
+    foreach net [dict keys [dict get $start drop]] {
+      set before [dict get $start drop $net]
+      set after [dict get $handback drop $net]
+      record result drop_cut_pct $net [format %.2f [expr {100.0 * ($before - $after) / $before}]]
+    }
+    note "handed back: $handback_name"
+  }
+
+  noise {
+    set bands [dict create]
+    foreach figure {setup_wns setup_tns} {
+      foreach corner $corners {
+        dict set bands $figure $corner 0.0
+      }
+    }
+    set start [measure_start]
+
+    # the nets a round would reroute, from a plan that is applied to a scratch copy only
+    set stage $out/plan
+    file mkdir $stage
+    set changes [plan $stage [dict get $start dir]/export]
+    set marked [apply_list $stage apply [dict get $start db] $changes $stage/applied.odb [supply_volts [dict get $start dir]/export]]
+    set marked_nets [read_lines $marked]
+    set least [setting ROUND_NOISE_MIN_NETS 20]
+    set held [read_lines [dict get $start dir]/held.txt]
+    set routed {}
+    foreach line [read_lines [dict get $start dir]/export/nets] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] eq "net" && [lindex $fields 1] ni $held && [info exists ::net_boxes([lindex $fields 1])]} {
+        lappend routed [lindex $fields 1]
+      }
+    }
+    set count [expr {max($least, [llength $marked_nets])}]
+    record plan nets_to_reroute - $count
+
+    # each reroute rips a different set of as many nets as the round, since this router gives the
+    # same wiring for the same nets whatever its thread count
+    set runs [list $start]
+    set run 0
+    foreach threads [setting ROUND_NOISE_THREADS {4 3 2}] {
+      set stage $out/threads$threads
+      file mkdir $stage
+      set step [expr {max(1, [llength $routed] / $count)}]
+      set nets {}
+      for {set index $run} {[llength $nets] < $count && $index < [llength $routed]} {incr index $step} {
+        lappend nets [lindex $routed $index]
+      }
+      write_lines $stage/nets.txt [lsort -unique $nets]
+      reroute $stage [dict get $start db] $stage/nets.txt [dict get $start dir]/held.txt $stage/result.odb $threads
+      lappend runs [measure $stage/result $stage/result.odb $start]
+      incr run
+    }
+
+    # the band is the spread over the start and its reroutes; a band of zero measured nothing
+    set total 0.0
+    foreach corner $corners {
+      foreach figure {setup_wns setup_tns hold_wns} {
+        set values [lmap one $runs { dict get $one $figure $corner }]
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        record band $figure $corner $spread
+        if {$figure ne "hold_wns"} {
+          set total [expr {$total + $spread}]
+        }
+      }
+    }
+    if {$total <= 0.0} {
+      error "the noise band is zero at every corner: the reroutes moved no setup slack"
+    }
+  }
+
+  baseline {
+    read_bands
+    set start [measure_start]
+    set best [dict create]
+    set kept 0
+    foreach pitch [setting ROUND_PITCHES] {
+      set stage $out/pitch$pitch
+      file mkdir $stage
+      engine $stage plan plan --export [dict get $start dir]/export --out $stage/plan --policy baseline --pitch $pitch \
+        --threads [setting ROUND_THREADS 4]
+      set marked [apply_list $stage apply [dict get $start db] $stage/plan/changes.tsv $stage/applied.odb [supply_volts [dict get $start dir]/export]]
+      record pitch$pitch groups - [dict size [change_groups $stage/plan/changes.tsv [dict get $start dir]/export/tech]]
+
+      # a list the router cannot finish breaks the DRC bar; any other failure stops the run
+      if {[catch {
+        reroute $stage $stage/applied.odb $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
+      } message]} {
+        note "pitch$pitch: $message"
+        record pitch$pitch kept_bars - 0
+        continue
+      }
+      set result [measure $stage/result $stage/result.odb $start]
+      lassign [judge $stage $start $result] failures nets
+      foreach failure $failures {
+        note "pitch$pitch: $failure"
+      }
+      record pitch$pitch kept_bars - [expr {![llength $failures]}]
+      if {[llength $failures]} {
+        continue
+      }
+      incr kept
+      dict for {net mv} [dict get $result drop] {
+        if {![dict exists $best $net] || $mv < [dict get $best $net analysis]} {
+          dict set best $net analysis $mv
+          dict set best $net engine [dict get $result engine_drop $net]
+          dict set best $net pitch $pitch
+        }
+      }
+    }
+
+    # with no run inside the bars, the script ships nothing and the start is the baseline
+    record baseline kept_runs - $kept
+    dict for {net entry} $best {
+      record baseline drop_analysis $net [dict get $entry analysis]
+      record baseline drop_engine $net [dict get $entry engine]
+      record baseline pitch $net [dict get $entry pitch]
+    }
+  }
+
+  bump {
+    set db [file normalize [setting ROUND_DB]]
+    set stage $out/moved
+    file mkdir $stage
+    session $stage move_bump move_bump.tcl [dict create ROUND_DB $db ROUND_OUTPUT $stage/moved.odb]
+
+    # the round must stop at the export, and the analysis on its own must refuse the pin too
+    set stopped [catch {measure $stage/round $stage/moved.odb} message]
+    note "round on the moved bump: [expr {$stopped ? "stopped: $message" : "ran through"}]"
+    record bump round_stopped - $stopped
+    set export [setting ROUND_BUMP_EXPORT]
+    set settings [dict create ROUND_DB $stage/moved.odb ROUND_EXPORT $export ROUND_OUT $stage \
+      ROUND_RC [setting ROUND_RC {}] ROUND_UNITS [file dirname $export]/units.lib]
+    set refused 0
+    if {[catch {session $stage grid_analysis grid_analysis.tcl $settings}]} {
+      set channel [open $stage/grid_analysis.log r]
+      set refused [regexp {supply pin of \S+ on \S+ at [^\n]*(covers no via|feeds no node)} [read $channel]]
+      close $channel
+    }
+    note "analysis on the moved bump: [expr {$refused ? "refused the pin" : "did not refuse the pin"}]"
+    record bump analysis_refused - $refused
+    if {!$stopped || !$refused} {
+      exit 1
+    }
+  }
+}
+note "done"
+
+# the summary stands only for a run that went through
+file copy -force $out/progress.tsv $out/summary.tsv

@@ -1,0 +1,67 @@
+ROUNDS_DIR := $(CURDIR)/build/rounds
+ROUND_CORES := 4
+
+# what a block fragment gives for each variant, as ROUND_<SETTING>_<variant>
+round_required := DB SDC VCD SCOPE LIBS_SLOW LIBS_TYPICAL LIBS_FAST RCX_SLOW RCX_TYPICAL RCX_FAST \
+  SIGNAL_LAYERS CLOCK_LAYERS
+round_optional := RC TYPICAL_ONLY LAYERS PLAN_ARGS ROUTE_ARGS
+
+# the reroute stops after a few passes: the router's checker flags a few places in a stock
+# routed block that it cannot mend beside held nets, and more passes only churn
+ROUND_ROUTE_ARGS_reduced ?= -droute_end_iter 8
+ROUND_ROUTE_ARGS_full ?= -droute_end_iter 16
+
+# the kit's deck rules and the margins that the specification derives
+ROUND_PLAN_ARGS_reduced ?= --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061
+ROUND_PLAN_ARGS_full ?= $(ROUND_PLAN_ARGS_reduced)
+
+# a recorded band is used where one is given, else the band runs first
+ROUND_BAND_reduced ?= $(ROUNDS_DIR)/noise-reduced/summary.tsv
+ROUND_BAND_full ?= $(ROUNDS_DIR)/noise-full/summary.tsv
+
+# baseline pitches: half the stock stripe pitch, halved down to the track pitch, which is the last
+ROUND_STRIPE_PITCH ?= 5.4
+ROUND_TRACK_PITCH ?= 0.064
+ROUND_PITCHES ?= $(shell awk 'BEGIN { for (p = $(ROUND_STRIPE_PITCH) / 2; p > $(ROUND_TRACK_PITCH); p /= 2) printf "%g ", p; print $(ROUND_TRACK_PITCH) }')
+
+round_check = $(foreach setting,$(round_required),test -n "$(ROUND_$(setting)_$(1))" || \
+  { echo "ROUND_$(setting)_$(1) is not set by the block fragment"; exit 1; };)
+
+round_env = env $(foreach setting,$(round_required) $(round_optional),ROUND_$(setting)='$(ROUND_$(setting)_$(1))') \
+  ROUND_ENGINE=$(CURDIR)/$(ENGINE_BINARY) ROUND_GRID=$(CURDIR)/grid/doily.tcl ROUND_THREADS=$(ROUND_CORES) \
+  ROUND_NOISE_THREADS='4 3 2'
+
+round_run = $(call round_check,$(1)) $(call round_env,$(1)) $(2) tclsh flow/round.tcl $(3) $(ROUNDS_DIR)/$(4)
+
+.PHONY: round-reduced noise-reduced noise-full baseline-full run-full test-flow
+
+$(ROUNDS_DIR)/noise-reduced/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_reduced)
+	$(call round_run,reduced,,noise,noise-reduced)
+
+$(ROUNDS_DIR)/noise-full/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_full)
+	$(call round_run,full,,noise,noise-full)
+
+$(ROUNDS_DIR)/baseline-full/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_full) $(ROUND_BAND_full)
+	$(call round_run,full,ROUND_BAND=$(ROUND_BAND_full) ROUND_PITCHES='$(ROUND_PITCHES)',baseline,baseline-full)
+
+# one round, then a copy of the start with a bump moved off its via, which must stop
+round-reduced: $(ENGINE_BINARY) $(ROUND_VCD_reduced) $(ROUND_BAND_reduced)
+	$(call round_run,reduced,ROUND_BAND=$(ROUND_BAND_reduced) ROUND_ROUNDS=1,run,round-reduced)
+	$(call round_run,reduced,ROUND_BUMP_EXPORT=$(ROUNDS_DIR)/round-reduced/start/export,bump,round-reduced/bump)
+	grep -P '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv
+	test $$(grep -cP '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv) -eq 4
+
+noise-reduced noise-full: noise-%:
+	rm -f $(ROUNDS_DIR)/noise-$*/summary.tsv
+	$(MAKE) --no-print-directory $(ROUNDS_DIR)/noise-$*/summary.tsv
+
+baseline-full:
+	rm -f $(ROUNDS_DIR)/baseline-full/summary.tsv
+	$(MAKE) --no-print-directory $(ROUNDS_DIR)/baseline-full/summary.tsv
+
+run-full: $(ENGINE_BINARY) $(ROUND_VCD_full) $(ROUND_BAND_full) $(ROUNDS_DIR)/baseline-full/summary.tsv
+	$(call round_run,full,ROUND_BAND=$(ROUND_BAND_full) ROUND_BASELINE=$(ROUNDS_DIR)/baseline-full/summary.tsv \
+	  ROUND_ROUNDS=3,run,run-full)
+
+test-flow:
+	tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow
