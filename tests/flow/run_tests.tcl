@@ -137,7 +137,7 @@ proc run_script {script log settings} {
 }
 
 set design [list ROUND_LEFS [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef] \
-  ROUND_VERILOG $here/pricing/chain.v ROUND_TOP chain ROUND_SDC $here/pricing/chain.sdc \
+  ROUND_VERILOG $here/../cases/pricing_chain/chain.v ROUND_TOP chain ROUND_SDC $here/../cases/pricing_chain/chain.sdc \
   ROUND_LIBS [list $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]]
 
