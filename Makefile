@@ -13,6 +13,15 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include flow/rounds.mk
 -include flow/block_rounds.mk
 
+# every check of timing, layout, decks and logic but the drop, which is the tool's starting point,
+# and the frozen comparison, which needs an edited layout
+signoff_start_checks := size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,drc,lvs
+signoff_start_checks := $(signoff_start_checks),corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+.PHONY: signoff-ci-reduced
+signoff-ci-reduced: start-reduced
+	signoff run signoff/image_pipeline_reduced.toml --only $(signoff_start_checks) -j 4 --out build/signoff-ci-reduced
+
 .PHONY: faults ci
 faults:
 	bash tests/faults/run.sh
@@ -23,7 +32,7 @@ ci:
 	$(MAKE) --no-print-directory smoke
 	$(MAKE) --no-print-directory test-unit
 	$(MAKE) --no-print-directory start-reduced
-	$(MAKE) --no-print-directory signoff-start-reduced
+	$(MAKE) --no-print-directory signoff-ci-reduced
 	$(MAKE) --no-print-directory test-grid
 	$(MAKE) --no-print-directory round-reduced
 	$(MAKE) --no-print-directory test-flow

@@ -1,0 +1,413 @@
+module image_pipeline_tb;
+  import image_pipeline_config::*;
+
+  localparam int PIXEL_WIDTH = CHANNELS * PIXEL_BITS;
+  localparam int BEAT_BITS = LANES * PIXEL_WIDTH;
+  localparam int LINE_BEATS = 8;
+  localparam int FRAME_LINES = 6;
+  localparam int PIXEL_MAX = (1 << PIXEL_BITS) - 1;
+
+  // clocks: the processing period comes from +period_ns, the others are the specification's
+  real proc_period_ns = 1.36;
+  real sensor_period_ns = 1.25;
+  real reg_period_ns = 2.5;
+
+  logic sensor_clk = 1'b0, proc_clk = 1'b0, reg_clk = 1'b0;
+  logic sensor_rst_n = 1'b0, proc_rst_n = 1'b0, reg_rst_n = 1'b0;
+
+  logic                 pix_valid = 1'b0, pix_ready, pix_frame_start = 1'b0, pix_line_end = 1'b0;
+  logic [BEAT_BITS-1:0] pix_data = '0;
+  logic                 out_valid, out_ready = 1'b0, out_frame_start, out_line_end;
+  logic [BEAT_BITS-1:0] out_data;
+  logic                 reg_valid = 1'b0, reg_ready, reg_write = 1'b0, reg_resp_valid;
+  logic [3:0]           reg_addr = '0;
+  logic [15:0]          reg_wdata = '0, reg_rdata;
+
+  image_pipeline dut (.*);
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", proc_period_ns));
+    forever #(proc_period_ns / 2.0) proc_clk = !proc_clk;
+  end
+  initial forever #(sensor_period_ns / 2.0) sensor_clk = !sensor_clk;
+  initial forever #(reg_period_ns / 2.0) reg_clk = !reg_clk;
+
+  // reference model of the register file
+  logic       filter_enable = 1'b0, threshold_enable = 1'b0, line_overflow = 1'b0;
+  logic [3:0] shift = '0;
+  int         threshold = 0;
+  int         coef [9] = '{default: 0};
+  int         errors = 0;
+
+  task automatic fail(string what);
+    errors++;
+    $display("%0t: error: %s", $time, what);
+  endtask
+
+  function automatic int sign_extend(int value);
+    return (value & (1 << (COEF_BITS - 1))) != 0 ? value - (1 << COEF_BITS) : value;
+  endfunction
+
+  function automatic int model_read(int address);
+    if (address == 0) return {shift, 2'b00, threshold_enable, filter_enable};
+    if (address == 1) return threshold;
+    if (address >= 3 && address <= 11) return coef[address - 3] & 16'hffff;
+    return 0;
+  endfunction
+
+  function automatic void model_write(int address, int data);
+    if (address == 0) begin
+      filter_enable = data[0];
+      threshold_enable = data[1];
+      shift = data[7:4];
+    end
+    if (address == 1) threshold = data & PIXEL_MAX;
+    if (address == 2) line_overflow = 1'b0;
+    if (address >= 3 && address <= 11) coef[address - 3] = sign_extend(data & ((1 << COEF_BITS) - 1));
+  endfunction
+
+  function automatic void model_reset_registers();
+    filter_enable = 1'b0;
+    threshold_enable = 1'b0;
+    shift = '0;
+    threshold = 0;
+    line_overflow = 1'b0;
+    foreach (coef[tap]) coef[tap] = 0;
+  endfunction
+
+  // register port; an access abandoned by a reset never responds
+  int   register_epoch = 0;
+  logic register_busy = 1'b0;
+
+  task automatic register_access(input logic write, input int address, input int data, output int rdata,
+                                 output logic done);
+    int epoch = register_epoch;
+    done = 1'b0;
+    register_busy = 1'b1;
+    #0.01;
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_addr = 4'(address);
+    reg_wdata = 16'(data);
+    do @(posedge reg_clk); while (!(reg_ready && reg_rst_n) && epoch == register_epoch);
+    #0.01;
+    reg_valid = 1'b0;
+    if (epoch != register_epoch) begin
+      register_busy = 1'b0;
+      return;
+    end
+    do @(posedge reg_clk); while (!reg_resp_valid && epoch == register_epoch);
+    if (epoch == register_epoch) begin
+      rdata = reg_rdata;
+      done = 1'b1;
+      if (write) model_write(address, data);
+    end
+    register_busy = 1'b0;
+  endtask
+
+  task automatic register_write(int address, int data);
+    int   rdata;
+    logic done;
+    register_access(1'b1, address, data, rdata, done);
+    if (!done) fail($sformatf("write of register %0d abandoned", address));
+  endtask
+
+  task automatic register_check(int address);
+    int   rdata;
+    logic done;
+    register_access(1'b0, address, 0, rdata, done);
+    if (!done) fail($sformatf("read of register %0d abandoned", address));
+    else if (rdata != model_read(address))
+      fail($sformatf("register %0d reads %h, expected %h", address, rdata, model_read(address)));
+  endtask
+
+  task automatic program_filter(int variant);
+    register_write(0, {8'h00, 4'(variant == 0 ? 3 : 2), 2'b00, variant % 4 == 3, variant % 5 != 4});
+    register_write(1, $urandom_range(PIXEL_MAX));
+    for (int tap = 0; tap < 9; tap++)
+      register_write(tap + 3, variant == 0 ? (tap == 4 ? 4 : tap % 2) : $urandom_range(15) - 8);
+    for (int address = 0; address < 12; address++)
+      if (address != 2) register_check(address);
+  endtask
+
+  // reference model of the pipeline: the window's newest pixel is the one that enters
+  typedef struct {
+    logic [BEAT_BITS-1:0] data;
+    logic                 frame_start, line_end, frame_end;
+    int                   epoch;
+  } beat_t;
+
+  beat_t expected [$];
+  int    stream_epoch = 0;
+  logic  resync = 1'b0;
+  int    image [FRAME_LINES][LINE_BEATS * LANES][CHANNELS];
+  int    frames_started = 0, frames_finished = 0, beats_checked = 0, beats_sent = 0;
+
+  function automatic int window_pixel(int line, int column, int channel);
+    return line < 0 || column < 0 ? 0 : image[line][column][channel];
+  endfunction
+
+  function automatic void model_beat(int line, int beat, logic [BEAT_BITS-1:0] data, logic line_end);
+    beat_t result;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        image[line][beat * LANES + lane][channel] =
+          data[(lane * CHANNELS + channel) * PIXEL_BITS +: PIXEL_BITS];
+    result.data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        int column = beat * LANES + lane;
+        int value = image[line][column][channel];
+        if (filter_enable) begin
+          int sum = 0;
+          for (int row = 0; row < 3; row++)
+            for (int tap = 0; tap < 3; tap++)
+              sum += coef[3 * row + tap] * window_pixel(line - 2 + row, column - 2 + tap, channel);
+          value = sum >>> shift;
+        end
+        value = value < 0 ? 0 : value > PIXEL_MAX ? PIXEL_MAX : value;
+        if (threshold_enable) value = value >= threshold ? PIXEL_MAX : 0;
+        result.data[(lane * CHANNELS + channel) * PIXEL_BITS +: PIXEL_BITS] = PIXEL_BITS'(value);
+      end
+    end
+    result.frame_start = line == 0 && beat == 0;
+    result.line_end = line_end;
+    result.frame_end = line_end && line == FRAME_LINES - 1;
+    result.epoch = stream_epoch;
+    expected.push_back(result);
+  endfunction
+
+  // sensor: frames with random gaps; a reset leaves the frame's rest to be sent and dropped
+  int   busy_percent = 80;
+  logic hold_frames = 1'b0;
+
+  task automatic send_frame();
+    frames_started++;
+    for (int line = 0; line < FRAME_LINES; line++) begin
+      for (int beat = 0; beat < LINE_BEATS; beat++) begin
+        logic [BEAT_BITS-1:0] data;
+        for (int bit_index = 0; bit_index < BEAT_BITS; bit_index++) data[bit_index] = 1'($urandom);
+        while ($urandom_range(99) >= busy_percent) @(posedge sensor_clk);
+        #0.01;
+        pix_valid = 1'b1;
+        pix_data = data;
+        pix_frame_start = line == 0 && beat == 0;
+        pix_line_end = beat == LINE_BEATS - 1;
+        do @(posedge sensor_clk); while (!(pix_ready && sensor_rst_n && proc_rst_n));
+        model_beat(line, beat, data, beat == LINE_BEATS - 1);
+        beats_sent++;
+        #0.01;
+        pix_valid = 1'b0;
+      end
+    end
+  endtask
+
+  // with a resync pending, the rest of the queue is never sent
+  task automatic wait_drained();
+    while ((expected.size() != 0 && !resync) || register_busy) @(posedge proc_clk);
+    repeat (40) @(posedge proc_clk);
+  endtask
+
+  // output checker; after a stream reset the tail of the broken frame is skipped
+  always @(posedge proc_clk) begin
+    out_ready <= $urandom_range(99) < 90;
+    if (out_valid && out_ready) begin
+      beat_t want;
+      if (resync && out_frame_start) begin
+        while (expected.size() != 0 && !(expected[0].frame_start && expected[0].epoch == stream_epoch))
+          void'(expected.pop_front());
+        resync = 1'b0;
+      end
+      if (expected.size() == 0) begin
+        fail("output beat with none expected");
+      end else begin
+        want = expected.pop_front();
+        if (want.data != out_data || want.frame_start != out_frame_start || want.line_end != out_line_end)
+          fail($sformatf("output %h %b%b, expected %h %b%b", out_data, out_frame_start, out_line_end,
+                         want.data, want.frame_start, want.line_end));
+        beats_checked++;
+        if (want.frame_end) frames_finished++;
+      end
+    end
+  end
+
+  // no port takes a transfer while the logic behind it is in reset
+  always @(posedge sensor_clk)
+    if (pix_ready && !(sensor_rst_n && proc_rst_n)) fail("pix_ready high in reset");
+  always @(posedge reg_clk)
+    if (reg_ready && !(reg_rst_n && proc_rst_n)) fail("reg_ready high in reset");
+  always @(posedge proc_clk)
+    if (out_valid && !proc_rst_n) fail("out_valid high in reset");
+
+  // resets in mid-traffic, then an access in the first cycle after each ends
+  task automatic reset_sensor();
+    @(posedge sensor_clk);
+    #(sensor_period_ns * 0.3) sensor_rst_n = 1'b0;
+    resync = 1'b1;
+    repeat (5) @(posedge sensor_clk);
+    #(sensor_period_ns * 0.3) sensor_rst_n = 1'b1;
+    stream_epoch++;
+  endtask
+
+  task automatic reset_proc();
+    @(posedge proc_clk);
+    #(proc_period_ns * 0.3) proc_rst_n = 1'b0;
+    resync = 1'b1;
+    register_epoch++;
+    model_reset_registers();
+    repeat (5) @(posedge proc_clk);
+    #(proc_period_ns * 0.3) proc_rst_n = 1'b1;
+    stream_epoch++;
+    expected.delete();
+  endtask
+
+  task automatic reset_reg();
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.3) reg_rst_n = 1'b0;
+    register_epoch++;
+    repeat (5) @(posedge reg_clk);
+    #(reg_period_ns * 0.3) reg_rst_n = 1'b1;
+  endtask
+
+  logic polling = 1'b0;
+
+  task automatic poll_status();
+    int   rdata;
+    logic done;
+    while (polling) begin
+      register_access(1'b0, 2, 0, rdata, done);
+      if (done && (rdata[15:8] > frames_started % 256 || rdata[15:8] + 1 < frames_finished % 256))
+        fail($sformatf("frame count %0d outside %0d..%0d", rdata[15:8], frames_finished, frames_started));
+      repeat ($urandom_range(6)) @(posedge reg_clk);
+    end
+  endtask
+
+  string test = "workload";
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    #(reg_period_ns * 4.3);
+    sensor_rst_n = 1'b1;
+    proc_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    for (int address = 0; address < 12; address++) register_check(address);
+
+    if (test == "workload") begin
+      for (int frame = 0; frame < 8; frame++) begin
+        program_filter(frame);
+        send_frame();
+        wait_drained();
+      end
+      register_write(0, 16'h0000);
+      send_frame();
+      wait_drained();
+    end else if (test == "sensor_reset" || test == "proc_reset") begin
+      program_filter(1);
+      send_frame();
+      fork
+        send_frame();
+        begin
+          wait (beats_sent > LINE_BEATS * (FRAME_LINES + 2) + 3);
+          if (test == "sensor_reset") reset_sensor();
+          else reset_proc();
+        end
+      join
+      wait_drained();
+      if (test == "proc_reset") program_filter(2);
+      for (int frame = 0; frame < 2; frame++) send_frame();
+      wait_drained();
+    end else if (test == "sensor_reset_access" || test == "proc_reset_access") begin
+      // the reset comes while the sensor offers a beat, which is held into the first cycle after it
+      program_filter(3);
+      send_frame();
+      wait_drained();
+      fork
+        begin
+          wait (pix_valid);
+          if (test == "sensor_reset_access") reset_sensor();
+          else reset_proc();
+        end
+        begin
+          send_frame();
+          send_frame();
+        end
+        begin
+          // a write offered through the processing reset is taken once both sides are out of it
+          int   rdata;
+          logic done;
+          if (test == "proc_reset_access") begin
+            @(negedge proc_rst_n);
+            #0.001;
+            register_access(1'b1, 4, 5, rdata, done);
+            if (!done) fail("write offered through the reset was lost");
+          end
+        end
+      join
+      wait_drained();
+      for (int address = 0; address < 12; address++) if (address != 2) register_check(address);
+      send_frame();
+      wait_drained();
+    end else if (test == "reg_reset") begin
+      program_filter(4);
+      fork
+        begin
+          send_frame();
+          send_frame();
+        end
+        begin
+          polling = 1'b1;
+          poll_status();
+        end
+        begin
+          wait (beats_sent > LINE_BEATS * (FRAME_LINES + 3) + 5);
+          reset_reg();
+          polling = 1'b0;
+        end
+      join
+      // first cycle after the reset: the access waits for the synchronized reset, then completes
+      register_check(7);
+      wait_drained();
+      program_filter(5);
+      send_frame();
+      wait_drained();
+    end else if (test == "reg_reset_access") begin
+      program_filter(6);
+      send_frame();
+      fork
+        reset_reg();
+        begin
+          // a write offered through the reset, taken only once both sides are out of it
+          int   rdata;
+          logic done;
+          @(negedge reg_rst_n);
+          #0.001;
+          register_access(1'b1, 1, 77, rdata, done);
+          if (!done) fail("write offered through the reset was lost");
+        end
+      join
+      register_check(1);
+      register_write(1, 78);
+      register_check(1);
+      send_frame();
+      wait_drained();
+    end else begin
+      fail($sformatf("unknown test %s", test));
+    end
+
+    if (beats_checked == 0) fail("no output checked");
+    $display("FIGURE cycles %0d", int'($time / proc_period_ns));
+    $display("checked %0d beats of %0d frames", beats_checked, frames_started);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #(200000.0);
+    $display("BENCH FAIL");
+    $display("watchdog: no end after 200 us");
+    $finish;
+  end
+
+endmodule
