@@ -49,7 +49,7 @@ while IFS=$'\t' read -r group file line operator original faulty; do
             (cd "$copy" && make --no-print-directory test-grid) > "$log" 2>&1 ;;
         timing)
             ln -s "$root/build/orfs" "$copy/build/orfs"
-            (cd "$copy" && signoff run signoff/image_pipeline_reduced.toml --only timing \
+            (cd "$copy" && signoff run signoff/image_pipeline_reduced.toml --only timing,record \
                 --out build/faults-timing) > "$log" 2>&1 ;;
         floorplan)
             (cd "$copy" && make --no-print-directory floorplan-reduced) > "$log" 2>&1 ;;
