@@ -1,6 +1,10 @@
 ROUNDS_DIR := $(CURDIR)/build/rounds
 ROUND_CORES := 4
 
+# pricing returns its dropped groups to the engine until none is dropped; each plan costs about a minute
+# on the reduced block
+ROUND_PRICE_ITERATIONS ?= 12
+
 # what a block fragment gives for each variant, as ROUND_<SETTING>_<variant>
 round_required := DB SDC VCD SCOPE LIBS_SLOW LIBS_TYPICAL LIBS_FAST RCX_SLOW RCX_TYPICAL RCX_FAST \
   SIGNAL_LAYERS CLOCK_LAYERS
@@ -11,8 +15,10 @@ round_optional := RC TYPICAL_ONLY LAYERS PLAN_ARGS ROUTE_ARGS
 ROUND_ROUTE_ARGS_reduced ?= -droute_end_iter 8
 ROUND_ROUTE_ARGS_full ?= -droute_end_iter 16
 
-# the kit's deck rules and the margins that the specification derives
-ROUND_PLAN_ARGS_reduced ?= --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061
+# the kit's deck rules and the margins that the specification derives; edits stay below the supply
+# pins' layer, because the flow's analysis moves its sources to a layer that a net gains above them
+ROUND_PLAN_ARGS_reduced ?= --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061 \
+  --layers M5,M6
 ROUND_PLAN_ARGS_full ?= $(ROUND_PLAN_ARGS_reduced)
 
 # a recorded band is used where one is given, else the band runs first
@@ -29,7 +35,7 @@ round_check = $(foreach setting,$(round_required),test -n "$(ROUND_$(setting)_$(
 
 round_env = env $(foreach setting,$(round_required) $(round_optional),ROUND_$(setting)='$(ROUND_$(setting)_$(1))') \
   ROUND_ENGINE=$(CURDIR)/$(ENGINE_BINARY) ROUND_GRID=$(CURDIR)/grid/doily.tcl ROUND_THREADS=$(ROUND_CORES) \
-  ROUND_NOISE_THREADS='4 3 2'
+  ROUND_NOISE_THREADS='4 3 2' ROUND_PRICE_ITERATIONS=$(ROUND_PRICE_ITERATIONS)
 
 round_run = $(call round_check,$(1)) $(call round_env,$(1)) $(2) tclsh flow/round.tcl $(3) $(ROUNDS_DIR)/$(4)
 

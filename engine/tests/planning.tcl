@@ -243,3 +243,224 @@ commands::test replay.plan_list_replays_whole {
             "$net: replay's worst drop $actual mV, the plan's $expected mV"
     }
 }
+
+# a load of the given current at x, on the pair of a mesh's rails nearest y, with its pins on M1
+proc planning::add_load {mesh name x y amperes} {
+    set rails [dict get $mesh rails]
+    set best {}
+    for {set index 0} {$index + 3 < [llength $rails]} {incr index 2} {
+        set low [lindex $rails [expr {$index + 1}]]
+        if {$best eq "" || abs($low - $y) < abs([lindex $best 1] - $y)} {set best [list $index $low]}
+    }
+    lassign $best index low
+    set low_net [lindex $rails $index]
+    set high_net [lindex $rails [expr {$index + 2}]]
+    set high [lindex $rails [expr {$index + 3}]]
+    set x2 [expr {$x + 4320}]
+    testexport::instance $name DFFHQNx1_ASAP7_75t_R [list $x $low $x2 $high] $amperes cell [list \
+        [list $low_net M1 [list $x [expr {$low - 36}] $x2 [expr {$low + 36}]]] \
+        [list $high_net M1 [list $x [expr {$high - 36}] $x2 [expr {$high + 36}]]]]
+}
+
+proc planning::targets {list_path} {
+    set targets [dict create]
+    foreach line [dict get [changes::parse $list_path] header] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "target"} {
+            dict set targets [lindex $fields 1] [commands::number [lindex $fields 2] "target of [lindex $fields 1]"]
+        }
+    }
+    foreach net {VDD VSS} {
+        if {![dict exists $targets $net]} {error "[file tail $list_path] gives no target for $net"}
+    }
+    return $targets
+}
+
+proc planning::unfixed {path} {
+    set listed {}
+    foreach record [commands::records $path unfixed] {
+        if {[lindex $record 0] ne "hot_spot" || [llength $record] != 8} {
+            error "[file tail $path]: record '[join $record { }]' is not a hot spot line"
+        }
+        lappend listed $record
+    }
+    return $listed
+}
+
+# the worst hot spot of a net has no free track, and the other must still be fixed. A heavy load sits at
+# each end of a pin-fed mesh with two pins a net, and the left half, with its pins, lies under a routing
+# blockage on every planning layer
+commands::test plan.blocked_hot_spot_spares_the_other {
+    set export [commands::folder blocked_mesh_export]
+    testexport::mesh_grid blocked_mesh 80 40
+    planning::add_load $testexport::mesh blocked_load 32000 80000 0.00026
+    planning::add_load $testexport::mesh open_load 284000 80000 0.0002
+    foreach layer {M5 M6 M7} {
+        testexport::blockage $layer {0 0 156000 160000}
+    }
+    testexport::write $export
+    set out [commands::folder blocked_mesh_plan]
+    set result [commands::doily plan --export $export --out $out --threads 2]
+    commands::expect_exit $result 0 "doily plan of the half-blocked mesh"
+    set targets [planning::targets [file join $out changes.tsv]]
+    set before [commands::drops [file join $out drop_before.tsv]]
+    set after [commands::drops [file join $out drop_after.tsv]]
+    foreach net {VDD VSS} {
+        set target [dict get $targets $net]
+        commands::expect {[commands::worst $before $net] == [dict get $before $net blocked_load]} \
+            "$net: the blocked load is not the worst hot spot at the start"
+        set start [dict get $before $net open_load]
+        commands::expect {$start > $target} "$net: the open load starts at $start mV, not above the target of $target mV"
+        set result [dict get $after $net open_load]
+        commands::expect {$result < $target} \
+            "$net: the open load ends at $result mV (from $start mV), above the target of $target mV"
+    }
+
+    # only the blocked load is left, with a reason that names what covers it
+    set listed [planning::unfixed [file join $out unfixed.tsv]]
+    set seen {}
+    foreach record $listed {
+        lassign $record - name net x y - - reason
+        commands::expect {$name eq "blocked_load"} "unfixed.tsv lists $name on $net at x = $x ($reason)"
+        commands::expect {$reason in {blockage no_free_track}} "unfixed.tsv gives $name on $net the reason $reason"
+        lappend seen $net
+    }
+    commands::expect {[lsort $seen] eq {VDD VSS}} "unfixed.tsv lists blocked_load on '[join $seen { }]', not once on each net"
+}
+
+# the pin-fed mesh after a netlist change: a new net's wire over some straps of a list, and a new load
+proc planning::changed_export {source target covered} {
+    file delete -force $target
+    file copy $source $target
+    set channel [open [file join $target shapes] a]
+    fconfigure $channel -translation lf
+    foreach {layer box} $covered {
+        puts $channel [join [list wire filter_net $layer {*}$box -] "\t"]
+    }
+    close $channel
+    set channel [open [file join $target nets] a]
+    fconfigure $channel -translation lf
+    puts $channel [join {net filter_net 0.5 0.1 0 0} "\t"]
+    close $channel
+
+    # the filter stage's load, written after the mesh's own
+    set lines {}
+    foreach line [split [string trimright [changes::file_text [file join $target loads]] "\n"] "\n"] {
+        if {[string match "annotation\t*" $line]} {
+            lassign [split $line "\t"] - annotated total
+            set line [join [list annotation [incr annotated 2] [incr total 2]] "\t"]
+        }
+        lappend lines $line
+    }
+    set saved $testexport::records
+    testexport::start filter {0 0 1 1}
+    planning::add_load $commands::mesh filter_stage 200000 200000 0.0004
+    set lines [concat $lines [dict get $testexport::records loads]]
+    set testexport::records $saved
+    set channel [open [file join $target loads] w]
+    fconfigure $channel -translation lf
+    puts $channel [join $lines "\n"]
+    close $channel
+}
+
+# replay on a changed export drops the rows that no longer pass, then the plan keeps the survivors and adds
+# what the new block needs against its own targets
+commands::test replay.survivors_seed_new_plan {
+    set original [file join [commands::mesh_plan] changes.tsv]
+    set groups [planning::groups $original]
+
+    # straps on which no other group lands, every other one crossed by the new wire
+    set free {}
+    dict for {group rows} $groups {
+        set strap [lsearch -inline -index 0 $rows strap]
+        if {$strap eq ""} continue
+        set box [lrange $strap 5 8]
+        set landed 0
+        dict for {other other_rows} $groups {
+            if {$other eq $group} continue
+            foreach row $other_rows {
+                if {[lindex $row 0] ne "via"} continue
+                foreach landing [list [lrange $row 13 16] [lrange $row 17 20]] {
+                    if {[planning::box_distance $box $landing] == 0} {set landed 1}
+                }
+            }
+        }
+        if {$landed} continue
+
+        # the middle third of the strap, clear of the pieces that abut it on its track
+        lassign $box x1 y1 x2 y2
+        if {$x2 - $x1 > $y2 - $y1} {
+            set third [expr {($x2 - $x1) / 12 * 4}]
+            set box [list [expr {$x1 + $third}] $y1 [expr {$x2 - $third}] $y2]
+        } else {
+            set third [expr {($y2 - $y1) / 12 * 4}]
+            set box [list $x1 [expr {$y1 + $third}] $x2 [expr {$y2 - $third}]]
+        }
+        lappend free $group [list [lindex $strap 4] $box]
+    }
+    commands::expect {[llength $free] >= 4} "the plan has fewer than two straps on which no other group lands"
+    set covered {}
+    set boxes {}
+    foreach {group shape - -} [lrange $free 0 15] {
+        lappend covered $group
+        lappend boxes {*}$shape
+    }
+
+    set second [commands::folder mesh_changed_netlist]
+    planning::changed_export [commands::mesh_export] $second $boxes
+    set replay [commands::folder mesh_changed_replay]
+    set result [commands::doily replay --export $second --changes $original --out $replay --threads 2]
+    commands::expect_exit $result 0 "doily replay on the changed export"
+
+    # every row of a covered group dropped with its reason, every other row kept
+    set reasons [dict create]
+    foreach line [split [changes::file_text [file join $replay edits.log]] "\n"] {
+        if {[regexp {^dropped\s+(\S+)\s+group\s+(\S+):\s*(\S.*)$} $line - id group reason]} {
+            dict set reasons $id $reason
+        }
+    }
+    set kept [dict get [changes::parse [file join $replay changes.tsv]] rows]
+    set kept_shapes [lmap row $kept {lrange $row 3 end-2}]
+    dict for {group rows} $groups {
+        foreach row $rows {
+            set id [lindex $row 1]
+            set shape [lrange $row 3 end-2]
+            if {$group in $covered} {
+                commands::expect {[dict exists $reasons $id]} "row $id of covered group $group is not reported as dropped"
+                commands::expect {$shape ni $kept_shapes} "row $id of covered group $group is still in the replayed list"
+            } else {
+                commands::expect {![dict exists $reasons $id]} \
+                    "row $id of group $group was dropped: [expr {[dict exists $reasons $id] ? [dict get $reasons $id] : {}}]"
+                commands::expect {$shape in $kept_shapes} "row $id of group $group is missing from the replayed list"
+            }
+        }
+    }
+
+    # the survivors seed a plan of the changed export
+    set replayed [file join $replay changes.tsv]
+    set seeded [commands::folder mesh_changed_seeded_plan]
+    set result [commands::doily plan --export $second --out $seeded --initial $replayed --threads 2]
+    commands::expect_exit $result 0 "doily plan of the changed export with the replayed rows"
+    set list [file join $seeded changes.tsv]
+    set planned [dict get [changes::parse $list] rows]
+    set planned_shapes [lmap row $planned {lrange $row 3 end-2}]
+    foreach row $kept {
+        commands::expect {[lrange $row 3 end-2] in $planned_shapes} "replayed row [lindex $row 1] is missing from the new plan"
+    }
+    commands::expect {[llength $planned] > [llength $kept]} \
+        "the new plan adds no edit to the [llength $kept] replayed rows"
+
+    # the targets are the changed export's own, as a plain plan of it reads them
+    set plain [commands::folder mesh_changed_plan]
+    commands::expect_exit [commands::doily plan --export $second --out $plain --threads 2] 0 "doily plan of the changed export"
+    set own [planning::targets [file join $plain changes.tsv]]
+    set used [planning::targets $list]
+    set old [planning::targets $original]
+    foreach net {VDD VSS} {
+        commands::expect {[commands::relative_error [dict get $used $net] [dict get $own $net]] <= 1e-6} \
+            "$net: the seeded plan's target is [dict get $used $net] mV, the changed export's own is [dict get $own $net] mV"
+        commands::expect {[commands::relative_error [dict get $own $net] [dict get $old $net]] > 1e-3} \
+            "$net: the changed export's target [dict get $own $net] mV is the first export's"
+    }
+    commands::expect_exit [commands::doily verify --export $second --changes $list] 0 "doily verify of the new plan's list"
+}

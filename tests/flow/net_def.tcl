@@ -1,0 +1,2 @@
+read_db $::env(NET_DB)
+write_def $::env(NET_DEF)
