@@ -35,12 +35,12 @@ Review of the plan
      - The detailed router rips up the neighbours of marked nets and moves clock trunks whatever their wire type, so an edit beside the dont-touch net changed that net and nothing looked.
      - high
      - Dont-touch and clock nets are held as special wiring during the reroute and spliced back, and a round in which their shapes differ is rejected.
-     - round test on the reduced block in which an edit two tracks from the dont-touch net must leave its shapes unchanged (``make round-reduced``)
+     - round test ``held_net`` on the reduced block, with a strap over the dont-touch net, whose shapes must stay unchanged (``make test-rounds``); it fails its check that the round's reroute ripped a net, since no legal edit made the router mark one, so its reroute steps are also run on the three nets beside the held net
    * - R5
      - An empty change list marks no net, so a null round reroutes nothing and measures a band of 0 ps, while a real reroute moves slack by a few ps and every round fails.
      - high
-     - The band is the spread over three reroutes of the start that add no shape but rip up as many nets as a round, with the thread count changed. A band of zero fails the measurement.
-     - ``make noise-full``, with the band recorded in the specification and above zero
+     - The band is the spread over the start and three reroutes that add no shape but rip up as many nets as a round, each a different set of nets, with the thread count changed. A band of zero fails the measurement. This router gives the same wiring for the same nets at any thread count, so one net set gave a band of zero.
+     - ``make noise-reduced`` in CI (0.053 ps of setup WNS at the slow corner) and ``make noise-full``, with the band recorded in the specification and above zero
    * - R6
      - One block's list given with another block's database differed only in its start digest, was taken for a replay, and its rows on free tracks were applied. A list cut short by a stopped run was applied too, and replayed rows skipped the new block's critical nets.
      - high
@@ -50,7 +50,7 @@ Review of the plan
      - A hold path failed by 2 ps because the router moved a clock net with no edit near it. There was nothing within reach to remove, so the later rounds failed alike, and the plan did not say which database is handed back.
      - high
      - With no group in reach, the groups whose reroute moved the failing nets are removed, or else half of the list. Every round is planned from the start, and the run hands back the last accepted round or the start.
-     - round test on the reduced block in which a planted hold failure with no edit in reach must end on the start (``make round-reduced``)
+     - round test ``hold_rollback`` on the reduced block, in which a planted hold requirement fails every round and the run hands back the start database (``make test-rounds``)
    * - R8
      - Bumps 45 um apart on M6 stripes whose vias stand 5.4 um apart mostly covered no node. ``analyze_power_grid`` dropped those sources without an error while the engine used all of them, and a later M7 strap could revive a dropped bump and fake a gain.
      - high
@@ -105,14 +105,57 @@ A second reading of the fixed plan found these cases. Faults found later are add
      - The plan kept an edit only if it lowered the worst drop on its net. A worst hot spot with no free track then blocked every edit that served the other hot spots on the net.
      - high
      - An edit is kept if it lowers the drop of the hot spot it serves, and every instance that ends above the target rises by no more than 5% of that gain (1% for an instance already given up on).
-     - no test yet of a net whose worst hot spot has no free track, on which the other hot spots must still be fixed
+     - engine command test ``plan.blocked_hot_spot_spares_the_other`` (``make test-unit``)
    * - S4
      - After a netlist drop, replay could only keep or drop the old rows, so the edits that the new block still needed could not be planned on top of the rows that survived.
      - medium
      - ``doily plan --initial`` takes the surviving rows as kept edits and plans the rest against the new start's own targets, and the combined list goes through pricing, apply, reroute and acceptance.
-     - no test yet of a replay on a changed export followed by ``plan --initial``, and ``make run-full`` on the image pipeline with the filter stage, which the second release runs
+     - engine command test ``replay.survivors_seed_new_plan`` (``make test-unit``), and ``make run-full`` on the image pipeline with the filter stage, which the second release runs
    * - S5
      - Pricing let a path fall to the start's WNS less the noise band, so the band was spent before the reroute added its own noise, and rounds then failed after the reroute.
      - high
      - Pricing holds every path to the start's WNS itself, and the band is kept for the check after the reroute.
      - unit case for pricing on a path with many small additions (``make test-flow``)
+
+Faults found while building
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The engine joined each via array at its origin. The stock M1 to M2 followpin arrays are over 7 um long, so on the stock gcd design the engine read 21.84 mV where ``analyze_power_grid`` read 3.22 mV, and 4 to 40 times high on every block measured.
+     - high
+     - An array longer than a node pitch gets a node per cut, counted by cut class, and nodes along every bar are merged in the analysis's order. Agreement is now within 0.02% on gcd, a 24-copy array of it and the reduced image pipeline.
+     - the agreement steps of ``make round-reduced``
+   * - B2
+     - A macro's own node is linked to its pin shapes by 1 milliohm, which put the rounding floor of the residual above 1e-10 on grids with an SRAM, so the solve stopped as not converged, and one grid was reported converged at a residual that was really 1.13e-10.
+     - high
+     - Links of 2 milliohm or less are merged before the solve, and the residual that decides convergence is summed with fused products.
+     - every solve of ``make test-unit`` and ``make round-reduced``
+   * - B3
+     - A strap on M7 makes the flow's analysis move a net's sources to its new top layer, so the analysis read up to 2.69% above the engine on the reduced block's result and the round stopped.
+     - high
+     - The rounds plan on M5 and M6 only, below the supply pins' layer. The engine does not model the move, since it makes added metal raise the drop.
+     - the agreement steps of ``make round-reduced``
+   * - B4
+     - The kit's flip-flop models clock through timing-check nets that Verilator never drives, so no register of the routed netlist loaded and the workload failed.
+     - medium
+     - Own behavioural models of the library's flip-flops and latches; the workload run must end with BENCH PASS on the routed netlist.
+     - ``make workload-reduced``, run by ``make test-grid`` and ``make round-reduced``
+   * - B5
+     - Deleting the hold exception on the reset ports passed every timing check of signoff, because those ports carry no input delay.
+     - medium
+     - The reduced block's timing figures, the count of exceptions among them, are recorded, and the planted constraint faults are judged with the record check.
+     - ``make faults``
+   * - B6
+     - The flow's timing step counts hold endpoints from path searches that leave out paths under ``set_min_delay``, so a round with a hold WNS of -0.275 ns reported no hold endpoint and was accepted.
+     - high
+     - none yet; the block's constraints have no ``set_min_delay``
+     - round test ``hold_rollback`` checks that the count agrees with the WNS (``make test-rounds``)

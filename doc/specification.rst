@@ -67,7 +67,7 @@ A round takes the start database to an edited, rerouted and judged copy.
 
 1. Export. The grid layer opens the routed database with its SPEF at the slow, typical and fast corners, the SDC and the Liberty of the threshold mix at each corner, and writes the six export files. Instance currents come from the timer's power report at the typical corner, computed with the typical SPEF and the activity of the block's workload simulation on its routed netlist. The export stops unless at least 95% of the pins take their activity from that simulation and every placed instance has a current.
 2. Plan. The engine checks the export, solves both supply nets, chooses edit groups and writes the change list, the drop maps and the unfixed hot spots.
-3. Price. Before anything is applied, the timer prices the list with the capacitance that each group adds to its neighbours (see Timing pricing). The groups that pricing rejects go back to the engine as banned groups, and steps 2 and 3 repeat until pricing rejects none.
+3. Price. Before anything is applied, the timer prices the list with the capacitance that each group adds to its neighbours (see Timing pricing). The groups that pricing rejects go back to the engine as banned groups, and steps 2 and 3 repeat until pricing rejects none, at most twelve times (``ROUND_PRICE_ITERATIONS``); a round whose pricing still drops groups then stops.
 4. Check and apply. The grid layer checks the whole list against the database (block name, technology digest, start digest, trailer, layers, nets and die) and only then writes the edited database to a new file by rename. The input database file is never written.
 5. Reroute. The flow reroutes only the signal nets that the router marks after the edit, by an incremental global route, the destruction of those nets' wires and a detailed route. Dont-touch nets and clock nets are held as special wiring during the reroute and spliced back afterwards, because the detailed router rips up and moves the neighbours of marked nets and the clock trunks whatever their wire type. A round in which any shape of these nets differs from the start is rejected.
 6. Extract. The flow extracts parasitics at the slow corner with maximum RC, at the typical corner, and at the fast corner with minimum RC.
@@ -677,7 +677,7 @@ The block's drop is measured from its own pins and is reported beside this share
 The noise band
 --------------
 
-A reroute moves slack by itself, so the acceptance of a round allows the spread that reroutes of an unchanged block show. ``make noise-full`` measures it on each full-size block before the engine is tuned. It makes three reroutes of the start that add no shape but rip up and reroute as many signal nets as a round does (clock and dont-touch nets excepted), each with a different thread count of the detailed router, then extracts and times each as a round is timed. For each corner, the band of setup WNS and the band of setup TNS are the spread, the largest less the smallest figure, over the three reroutes. An empty change list would mark no net and measure a band of zero, so a band of zero is a failed measurement and fails the run. The figures are written to ``build/rounds/noise-full/summary.tsv``, which the rounds read, and recorded in the block's run record under ``runs/`` and in this table.
+A reroute moves slack by itself, so the acceptance of a round allows the spread that reroutes of an unchanged block show. ``make noise-full`` measures it on each full-size block before the engine is tuned. It makes three reroutes of the start that add no shape but rip up and reroute as many signal nets as a round does (clock and dont-touch nets excepted, at least 20), each a different set of nets and each with a different thread count of the detailed router, then extracts and times each as a round is timed. For each corner, the band of setup WNS and the band of setup TNS are the spread, the largest less the smallest figure, over the start and the three reroutes. The sets differ because this detailed router gives the same wiring for the same nets whatever its thread count, so three reroutes of one set measured a band of zero on the reduced block and on the stock gcd design. An empty change list would mark no net and measure a band of zero, so a band of zero is a failed measurement and fails the run. The figures are written to ``build/rounds/noise-full/summary.tsv``, which the rounds read, and recorded in the block's run record under ``runs/`` and in this table.
 
 .. list-table::
    :header-rows: 1
@@ -716,4 +716,4 @@ The kit's SRAMs have no real power data. Their views give each memory a fixed en
 
 The drop is static. Dynamic drop and current density are not judged.
 
-The platform gives M8 and M9 no resistance, so edits stay on M5 to M7 and the export stops on a grid that uses those layers.
+The platform gives M8 and M9 no resistance, so edits stay on M5 to M7 and the export stops on a grid that uses those layers. The rounds plan on M5 and M6 alone (``--layers M5,M6`` in the rounds' plan arguments): once a net has a strap on M7, above its supply pins on M6, the flow's analysis takes its sources from the new top layer, and on the reduced block it then read up to 2.69% above the engine on the result, beyond the agreement bar. The engine does not copy that behaviour, because in it added metal raises the drop.
