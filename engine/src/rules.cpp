@@ -234,6 +234,12 @@ void LayoutRules::store(int layer, const Box& box, const StoredShape& shape) {
 
 LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets)
     : tech_(&data.tech), deck_(deck) {
+    // the flow's grid analysis merges nodes near a supply pin and can move or drop its source, so no
+    // edit comes within a micron of a pin box and both tools keep the start's sources
+    std::int64_t keep_out = data.dbu;
+    for (const PinBox& pin : data.grid.pins)
+        supply_pins_.push_back({pin.box.x1 - keep_out, pin.box.y1 - keep_out, pin.box.x2 + keep_out, pin.box.y2 + keep_out});
+
     for (const RoutingLayer& layer : tech_->routing)
         add_layer(layer.name);
     for (const CutLayer& layer : tech_->cuts)
@@ -798,13 +804,26 @@ bool LayoutRules::via_exists(const SupplyVia& via, int net) const {
     return false;
 }
 
+Violation LayoutRules::near_supply_pin(const Box& box) const {
+    for (const Box& pin : supply_pins_)
+        if (box.x1 < pin.x2 && pin.x1 < box.x2 && box.y1 < pin.y2 && pin.y1 < box.y2)
+            return fail("supply pin keep-out", "", Cause::shape);
+    return {};
+}
+
 Violation LayoutRules::check_strap(int layer, const Box& box, int net) const {
+    if (Violation violation = near_supply_pin(box))
+        return violation;
     return check_metal(layer, box, net, {}, true);
 }
 
 Violation LayoutRules::check_vias(const std::vector<SupplyVia>& vias, const std::vector<std::pair<int, Box>>& straps,
                                   int net) const {
     int dbu = tech_->dbu;
+    for (const SupplyVia& via : vias)
+        for (const Box& box : {via.below, via.above})
+            if (Violation violation = near_supply_pin(box))
+                return violation;
     std::vector<GroupShape> group;
     for (const auto& [layer, box] : straps)
         group.push_back({layer, box, -1, false});
@@ -950,6 +969,13 @@ Violation LayoutRules::check_group(const std::vector<Edit>& rows) const {
             vias.push_back(via);
         }
     }
+    for (const auto& [layer, box] : straps)
+        if (Violation violation = near_supply_pin(box))
+            return violation;
+    for (const SupplyVia& via : vias)
+        for (const Box& box : {via.below, via.above})
+            if (Violation violation = near_supply_pin(box))
+                return violation;
     std::vector<GroupShape> group;
     for (const auto& [layer, box] : straps)
         group.push_back({layer, box, -1, false});

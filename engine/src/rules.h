@@ -137,6 +137,9 @@ private:
     std::vector<std::vector<int>> instance_pins_;  // macro pin payloads per instance
     std::unordered_map<int, std::pair<int, Box>> macro_pin_boxes_;  // payload -> layer and box
     int committed_ = 0;
+    std::vector<Box> supply_pins_;  // block supply pin boxes grown by the keep-out
+
+    Violation near_supply_pin(const Box& box) const;
 
     int add_layer(const std::string& name);
     int intern_net(const std::string& name);
