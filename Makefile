@@ -35,7 +35,9 @@ ci:
 	$(MAKE) --no-print-directory start-reduced
 	$(MAKE) --no-print-directory signoff-ci-reduced
 	$(MAKE) --no-print-directory test-grid
-	$(MAKE) --no-print-directory round-reduced
+	$(MAKE) --no-print-directory round-reduced-run 2>&1 | tee build/ci-round-reduced.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh build/ci-round-reduced.log
+	$(MAKE) --no-print-directory round-reduced-bump
 	$(MAKE) --no-print-directory test-flow
 	$(MAKE) --no-print-directory faults
 

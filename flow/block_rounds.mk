@@ -25,6 +25,6 @@ image_pipeline_macro_reduced := fakeram7_64x21
 $(eval $(call round_block_settings,full))
 $(eval $(call round_block_settings,reduced))
 
-round-reduced: start-reduced workload-reduced
+round-reduced-run round-reduced-bump: start-reduced workload-reduced
 noise-reduced: start-reduced workload-reduced
 noise-full baseline-full run-full: start-full workload-full

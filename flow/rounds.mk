@@ -39,7 +39,7 @@ round_env = env $(foreach setting,$(round_required) $(round_optional),ROUND_$(se
 
 round_run = $(call round_check,$(1)) $(call round_env,$(1)) $(2) tclsh flow/round.tcl $(3) $(ROUNDS_DIR)/$(4)
 
-.PHONY: round-reduced noise-reduced noise-full baseline-full run-full test-flow
+.PHONY: round-reduced round-reduced-run round-reduced-bump noise-reduced noise-full baseline-full run-full test-flow
 
 $(ROUNDS_DIR)/noise-reduced/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_reduced)
 	$(call round_run,reduced,,noise,noise-reduced)
@@ -51,11 +51,17 @@ $(ROUNDS_DIR)/baseline-full/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_full) $(RO
 	$(call round_run,full,ROUND_BAND=$(ROUND_BAND_full) ROUND_PITCHES='$(ROUND_PITCHES)',baseline,baseline-full)
 
 # one round, then a copy of the start with a bump moved off its via, which must stop
-round-reduced: $(ENGINE_BINARY) $(ROUND_VCD_reduced) $(ROUND_BAND_reduced)
+round-reduced: round-reduced-run round-reduced-bump
+
+round-reduced-run: $(ENGINE_BINARY) $(ROUND_VCD_reduced) $(ROUND_BAND_reduced)
 	$(call round_run,reduced,ROUND_BAND=$(ROUND_BAND_reduced) ROUND_ROUNDS=1,run,round-reduced)
-	$(call round_run,reduced,ROUND_BUMP_EXPORT=$(ROUNDS_DIR)/round-reduced/start/export,bump,round-reduced/bump)
 	grep -P '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv
 	test $$(grep -cP '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv) -eq 4
+
+# the bump check needs only the start's export, which the run writes first
+round-reduced-bump: $(ENGINE_BINARY) $(ROUND_VCD_reduced)
+	test -s $(ROUNDS_DIR)/round-reduced/start/export/grid
+	$(call round_run,reduced,ROUND_BUMP_EXPORT=$(ROUNDS_DIR)/round-reduced/start/export,bump,round-reduced/bump)
 
 noise-reduced noise-full: noise-%:
 	rm -f $(ROUNDS_DIR)/noise-$*/summary.tsv

@@ -33,6 +33,23 @@ FLOORPLAN CHECK FAIL
 
 **Reduced start at 1,360 ps.** `make start-reduced` (4 cores, 17 minutes) read +327.3 ps at the end of the flow, and `make signoff-start-reduced` passed every check of timing, layout, decks and logic but `ir`, where VSS drops 35.4 mV (5.06%), over the specification's 5%, and VDD 32.6 mV (4.65%). The reduced block is not tuned to the period, so its slack is wide.
 
+**Stopped in detailed routing, resumed.** The run above was ended at 17:48 in the first optimization pass of detailed routing, when the shell that had started it ended, and no process of it was left. The block's inputs were unchanged (the digests of its sources and flow settings matched the run's), so `make start-full` resumed from the global-route database: detailed routing started again and ended with no violation (`5_route_drc.rpt` empty), and the final report read a worst setup slack of +81.47 ps at the slow corner (6.0% of 1,360 ps) with no TNS, 53,855 instances and 62.6% utilization. `make signoff-start-full` then judged it in a fresh process (`build/signoff-start-full/report.json`). It failed `ir`, the tool's starting point, and `electrical`, where 6 pins at the slow corner (up to 0.325 ns), 3 at the typical and 8 at the fast one (up to 0.332 ns) exceed the 0.32 ns transition limit; that row is in `signoff/pending`, since the tool changes no cell. Every other check of timing, layout, decks and logic passed.
+
+| start figure (full size) | value |
+| --- | --- |
+| worst drop VDD | 51.7 mV (7.39%) at `clkbuf_leaf_24_sensor_clk` |
+| worst drop VSS | 81.4 mV (11.64%) at a line-buffer macro (125.41, 110.16) |
+| setup WNS at slow (SS) | +81.5 ps (6.0% of 1,360 ps); TNS 0 by the flow's report |
+| setup WNS at fast (FF) | +462.3 ps |
+| hold WNS at SS / FF | +49.1 / +15.2 ps, no violation |
+| router markers / judged deck markers | 0 / 0 (10,769 stock markers not judged) |
+| open signal nets | 0 |
+| cells after synthesis / placed | 48,905 / 49,230 |
+| utilization | 62.6% |
+| power | 31.5 mW |
+
+The free track length on M5, M6 and M7 was not measured.
+
 ## Report excerpts
 
 Repair after the clock tree at 1,250 ps (`logs/.../4_1_cts.log`; iteration, removed, resized, inserted, cloned, swapped, area, WNS, StTNS, EnTNS in ps, violating endpoints):

@@ -1,0 +1,51 @@
+# Reduced image pipeline: noise band and one round
+
+These runs take the reduced image pipeline's start (`make start-reduced`, 1,360 ps processing period) through `make round-reduced`: the noise band, then one round of export, plan, pricing, apply, held reroute, extraction, timing and the flow's grid analysis, then the same start with one bump moved off its via, which must stop. Figures are from `build/rounds/noise-reduced/summary.tsv` and `build/rounds/round-reduced/summary.tsv`.
+
+## Runs that decided something
+
+**Noise band of zero.** Three reroutes of one set of 20 nets with 4, 3 and 2 router threads gave the same wiring and the same slack to the last digit, so the band was zero. The detailed router is deterministic whatever its thread count. The band is now the spread over the start and three reroutes, each of a different set of as many nets as a round, and a band of zero stops the run. The next measurement gave 0.053 ps of setup WNS at the slow corner and 0.003 ps at the fast one, with no TNS on either.
+
+**Agreement over 2% with M7 straps.** The first round under make planned on M5 to M7 and was stopped after its result was measured:
+
+```
+round1/result: worst drop on VSS is 25.8127702 mV by the engine and 26.525 mV by the analysis, 2.69% apart
+```
+
+A net that gains an M7 strap above its M6 supply pins gets its sources moved to M7 in the flow's analysis. The rounds now plan on M5 and M6 alone.
+
+**Pricing that did not settle.** With M5 and M6 only, pricing dropped 2, 3, 5, 3, 2 and 2 groups in six plans and the round stopped at the limit of six. The priced slow-corner WNS sat 0.1 to 0.2 ps below the start's 327.249 ps each time, which pricing does not allow. With up to twelve plans it settled at the ninth (2, 3, 5, 3, 2, 2, 1, 1 and 0 groups dropped).
+
+**Agreement over 2% from an edit at a bump.** That round was stopped after its result was measured:
+
+```
+round1/result: worst drop on VSS is 25.7941749 mV by the engine and 26.788 mV by the analysis, 3.71% apart
+```
+
+The list held a VSS M5 strap whose V5 landed inside the VSS bump box at (7.25, 24.13) um. The engine took the new via as a source; the flow's analysis merged it with its neighbour and did not. The engine now keeps every edit shape a micron clear of the block's supply pin boxes. A plan of the same start then cut VDD from 32.53 to 24.32 mV (25.2%) and VSS from 35.39 to 26.72 mV (24.5%).
+
+## Result
+
+The last run (`make round-reduced`, plans on M5 and M6, edits a micron clear of the pins) settled pricing at the seventh plan (2, 2, 4, 3, 2, 1 and 0 groups dropped), with a planning margin of 0.849 mV. The final list has 9 straps and 26 vias; no signal net was marked, so the reroute changed no net. The round then stopped at the agreement step on the result's VSS:
+
+```
+round1/result: worst drop on VSS is 26.5311016 mV by the engine and 27.546999999999997 mV by the analysis, 3.69% apart
+```
+
+| figure | start | result |
+| --- | --- | --- |
+| worst drop VDD, analysis / engine | 32.532 / 32.532 mV (0.001%) | 24.912 / 24.911 mV (0.002%), 23.4% lower |
+| worst drop VSS, analysis / engine | 35.389 / 35.389 mV (0.001%) | 27.547 / 26.531 mV (3.69%), 22.2% lower by the analysis |
+| setup WNS slow / fast | 327.249 / 614.803 ps | 327.322 / 614.805 ps |
+| setup TNS slow / fast | 0 / 0 | 0 / 0 |
+| hold WNS slow / fast, violations | 52.228 / 19.685 ps, 0 | 52.240 / 19.685 ps, 0 |
+| router markers (bare checker) | 32 | 32 |
+| open nets, held nets changed | | 0, 0 |
+
+The drop fell by more than 20% on both nets by both tools, and timing, markers and opens held, but the VSS agreement misses the 2% bar, so the round is not accepted. Its cause is not found. It is not the M7 source move nor an edit at a bump; VDD, with the same kind of edits, agrees within 0.002%. CI lists this failure in `tests/known_misses.tsv` and fails on any other. The moved-bump run (`make round-reduced-bump`) stopped at the export and the flow's analysis refused the moved pin, as required.
+
+`placement_round1.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the final list's straps and vias (red).
+
+## Not checked here
+
+The result is judged by the flow's own steps, not by signoff in a fresh process with a `[frozen]` start, and its GDS is not streamed again, so drc and lvs do not see the new shapes.
