@@ -159,3 +159,13 @@ Faults found while building
      - high
      - none yet; the block's constraints have no ``set_min_delay``
      - round test ``hold_rollback`` checks that the count agrees with the WNS (``make test-rounds``)
+   * - B7
+     - A V5 of a new strap landed inside a VSS bump box. The engine took it as a source, while the flow's analysis merged it with its neighbour, so the reduced result's VSS read 3.71% apart.
+     - high
+     - Every edit shape stays a micron clear of the block's supply pin boxes.
+     - the agreement steps of ``make round-reduced``
+   * - B8
+     - With edits on M5 and M6 held clear of the pins, the reduced result's VSS still reads 3.69% apart (engine 26.53 mV, analysis 27.55 mV) while VDD agrees within 0.002%.
+     - high
+     - none yet; the cause is not found, and the round stops at the agreement step
+     - ``make round-reduced``, listed in ``tests/known_misses.tsv``
