@@ -167,5 +167,5 @@ Faults found while building
    * - B8
      - With edits on M5 and M6 held clear of the pins, the reduced result's VSS still reads 3.69% apart (engine 26.53 mV, analysis 27.55 mV) while VDD agrees within 0.002%.
      - high
-     - none yet; the cause is not found, and the round stops at the agreement step
+     - none yet; suspected, not checked: the list's V4s onto the SRAMs' M4 supply bars, beside which the analysis drops stripe segments; the round stops at the agreement step
      - ``make round-reduced``, listed in ``tests/known_misses.tsv``

@@ -61,7 +61,7 @@ Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduc
 Misses and open work:
 
 1. At full size only the start is judged. The free-track lengths on M5 to M7, the noise band, the baseline runs (`make noise-full`, `make baseline-full`) and the tool's run (`make run-full`) have not been run, so no bar is shown met at full size. The first full-size stock run was ended in detailed routing and resumed from its global-route database.
-2. The reduced round's VSS result reads 3.69% apart from analyze_power_grid (engine 26.53 mV, analysis 27.55 mV), against the 2% bar, while VDD agrees within 0.002%; the cause is not found, and the round is therefore not accepted. CI lists this one failure in `tests/known_misses.tsv`. The round's result is not judged by signoff with a `[frozen]` start, and its GDS is not streamed again, so drc and lvs do not see the new shapes.
+2. The reduced round's VSS result reads 3.69% apart from analyze_power_grid (engine 26.53 mV, analysis 27.55 mV), against the 2% bar, while VDD agrees within 0.002%; the cause is not proved. The list carries eleven V4s from a new M5 strap onto the SRAMs' M4 supply bars, where the flow's analysis is known to drop stripe segments beside off-centre via nodes (item 12), which would read high in the analysis; that is suspected and not checked. The round is therefore not accepted. CI lists this one failure in `tests/known_misses.tsv`. The round's result is not judged by signoff with a `[frozen]` start, and its GDS is not streamed again, so drc and lvs do not see the new shapes.
 3. The reduced block's slow-corner slack is 24% of the 1,360 ps period, outside the 5% to 10% window; it shares the full size's period and is not tuned to it.
 4. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count; with the plan's reading (three reroutes of one net set) the band was zero on the reduced block and on gcd.
 5. The planner's keep rule is looser than the plan's: an instance that ends above the target may rise by up to 5% of the gain at the served hot spot (1% once given up on), because the strict rule stalled on rises of 0.0001 to 0.008 mV. An unfixed instance can end slightly above its start drop.

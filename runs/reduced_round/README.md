@@ -42,7 +42,7 @@ round1/result: worst drop on VSS is 26.5311016 mV by the engine and 27.546999999
 | router markers (bare checker) | 32 | 32 |
 | open nets, held nets changed | | 0, 0 |
 
-The drop fell by more than 20% on both nets by both tools, and timing, markers and opens held, but the VSS agreement misses the 2% bar, so the round is not accepted. Its cause is not found. It is not the M7 source move nor an edit at a bump; VDD, with the same kind of edits, agrees within 0.002%. CI lists this failure in `tests/known_misses.tsv` and fails on any other. The moved-bump run (`make round-reduced-bump`) stopped at the export and the flow's analysis refused the moved pin, as required.
+The drop fell by more than 20% on both nets by both tools, and timing, markers and opens held, but the VSS agreement misses the 2% bar, so the round is not accepted. Its cause is not proved. The list carries eleven V4s from new M5 straps onto the SRAMs' M4 supply bars, where the flow's analysis drops stripe segments beside off-centre via nodes; that is suspected and not checked. It is not the M7 source move nor an edit at a bump; VDD, with the same kind of edits, agrees within 0.002%. CI lists this failure in `tests/known_misses.tsv` and fails on any other. The moved-bump run (`make round-reduced-bump`) stopped at the export and the flow's analysis refused the moved pin, as required.
 
 `placement_round1.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the final list's straps and vias (red).
 
