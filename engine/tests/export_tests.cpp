@@ -298,3 +298,27 @@ TEST("export.change_list_round_trip_and_trailer") {
     expect(refused, "a list without its end line was read");
     std::filesystem::remove_all(folder);
 }
+
+// a crossing that an edit adds under a supply pin box leaves the sources of a fresh build
+
+TEST("model.crossing_under_pin_matches_rebuild") {
+    doily::Export data = via_export(2, 1152);
+    data.grid.pins[0].box = {110000, 40000 - 576, 120000, 40000 + 576};
+    doily::Box strap{115100 - 64, 40000 - 2000, 115100 + 64, 40000 + 2000};
+
+    doily::NetModel edited = doily::build_net_model(data, "VDD");
+    edited.add_strap(data.tech, "M6", strap);
+
+    doily::Export rebuilt_data = data;
+    rebuilt_data.grid.wires.push_back({"VDD", "M6", "STRIPE", strap});
+    doily::NetModel rebuilt = doily::build_net_model(rebuilt_data, "VDD");
+
+    int edited_sources = 0, rebuilt_sources = 0;
+    for (const auto& node : edited.nodes) edited_sources += node.source ? 1 : 0;
+    for (const auto& node : rebuilt.nodes) rebuilt_sources += node.source ? 1 : 0;
+    expect(edited_sources == rebuilt_sources, "the edit leaves ", edited_sources, " source nodes, a fresh build ",
+           rebuilt_sources);
+    double edited_mv = doily::solve_net(data, edited, nullptr).worst_mv;
+    double rebuilt_mv = doily::solve_net(rebuilt_data, rebuilt, nullptr).worst_mv;
+    relative(edited_mv, rebuilt_mv, 1e-9, "worst drop after a crossing under the pin box, in mV");
+}
