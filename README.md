@@ -40,7 +40,7 @@ The figures below come from runs of commit bc3fd81 (engine, grid layer and round
 
 | requirement | state |
 |---|---|
-| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 62 passed, including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
+| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 63 passed, including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
 | via resistance by cut class (R1) | met: the stock M5 to M6 via counts 16 cuts (0.74 ohm), unit tests |
 | grid layer export, checked apply to a copy, bad inputs leave the database untouched (R6, R8, R10) | met: `make test-grid`, 10 passed on the reduced block |
 | agreement with `analyze_power_grid` within 2% | missed on the reduced result's VSS (3.69%, listed in `tests/known_misses.tsv`); met on its VDD (0.002%) and on the start (0.001%); within 0.02% on the stock gcd design and a 24-copy array of it during development; full size not run |
