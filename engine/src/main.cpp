@@ -17,6 +17,7 @@
 #include "export.h"
 #include "model.h"
 #include "planner.h"
+#include "tracks.h"
 
 namespace {
 
@@ -33,7 +34,9 @@ const char* const usage_text =
     "       doily replay --export DIR --changes FILE --out DIR [--rules FILE] [--layers M5,M6,M7]\n"
     "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--threads N]\n"
     "       doily verify --export DIR --changes FILE\n"
-    "       doily digest --export DIR\n";
+    "       doily digest --export DIR\n"
+    "       doily tracks --export DIR --out FILE [--rules FILE] [--layers M5,M6,M7] [--near UM]\n"
+    "                  [--setup-margin NS] [--hold-margin NS] [--threads N]\n";
 
 struct UsageError : std::runtime_error {
     using std::runtime_error::runtime_error;
@@ -144,6 +147,14 @@ void stamp(ChangeList& list, const Export& data) {
     list.start_digest = data.start_digest;
 }
 
+std::vector<std::string> layer_list(const Arguments& arguments) {
+    std::vector<std::string> layers = split(arguments.text("layers"), ',');
+    for (const std::string& layer : layers)
+        if (layer.empty())
+            throw UsageError("--layers takes a comma-separated list of layers");
+    return layers;
+}
+
 PlanOptions plan_options(const Arguments& arguments) {
     PlanOptions options;
     options.version = version;
@@ -159,12 +170,8 @@ PlanOptions plan_options(const Arguments& arguments) {
     }
     if (options.policy == "baseline" && options.pitch_um <= 0.0)
         throw UsageError("the baseline policy needs --pitch");
-    if (arguments.has("layers")) {
-        options.layers = split(arguments.text("layers"), ',');
-        for (const std::string& layer : options.layers)
-            if (layer.empty())
-                throw UsageError("--layers takes a comma-separated list of layers");
-    }
+    if (arguments.has("layers"))
+        options.layers = layer_list(arguments);
     if (arguments.has("baseline"))
         for (const std::string& entry : split(arguments.text("baseline"), ',')) {
             std::size_t equals = entry.find('=');
@@ -353,6 +360,76 @@ int replay(const Arguments& arguments) {
     return 0;
 }
 
+std::string microns_text(std::int64_t length, int dbu) {
+    std::int64_t thousandths = (length * 1000 + dbu / 2) / dbu;
+    char text[32];
+    std::snprintf(text, sizeof text, "%lld.%03lld", static_cast<long long>(thousandths / 1000),
+                  static_cast<long long>(thousandths % 1000));
+    return text;
+}
+
+int tracks(const Arguments& arguments) {
+    PlanOptions options;
+    if (arguments.has("layers"))
+        options.layers = layer_list(arguments);
+    if (options.layers.empty())
+        throw UsageError("--layers takes a comma-separated list of layers");
+    for (std::size_t i = 0; i < options.layers.size(); ++i)
+        if (std::count(options.layers.begin(), options.layers.begin() + i, options.layers[i]))
+            throw UsageError("--layers names " + options.layers[i] + " twice");
+    if (arguments.has("rules"))
+        options.rules_file = arguments.text("rules");
+    if (arguments.has("setup-margin"))
+        options.setup_margin_ns = arguments.number("setup-margin");
+    if (arguments.has("hold-margin"))
+        options.hold_margin_ns = arguments.number("hold-margin");
+    double near_um = arguments.has("near") ? arguments.number("near") : 10.0;
+    if (near_um < 0.0 || near_um > 1e6)
+        throw UsageError("--near takes a distance in um from 0 to 1e6");
+    if (arguments.has("threads")) {
+        double threads = arguments.number("threads");
+        if (threads < 1 || threads != std::floor(threads) || threads > 1024)
+            throw UsageError("--threads takes a positive whole number");
+#ifdef _OPENMP
+        omp_set_num_threads(static_cast<int>(threads));
+#endif
+    }
+
+    Export data = read_export(arguments.text("export"));
+    std::int64_t near = std::llround(near_um * data.dbu);
+    DeckRules deck = plan_deck_rules(data, options);
+    LayoutRules rules(data, deck, critical_nets(data, options));
+    TrackFinder finder(data, rules);
+    std::vector<LayerFreeLength> layers = free_track_lengths(data, rules, finder, options.layers, near);
+
+    auto columns = [&](const FreeLength& length) {
+        return microns_text(length.free, data.dbu) + "\t" + microns_text(length.near, data.dbu) + "\t" +
+               microns_text(length.free_timing, data.dbu) + "\t" + microns_text(length.near_timing, data.dbu);
+    };
+    std::string text = format_header("doily-free-tracks", data.dbu);
+    text += "near\t" + microns_text(near, data.dbu) + "\n";
+    for (const LayerFreeLength& layer : layers) {
+        text += "layer\t" + layer.layer + "\t" + (layer.horizontal ? "H" : "V") + "\t" + std::to_string(layer.tracks) +
+                "\t" + microns_text(layer.width, data.dbu) + "\t" + microns_text(layer.track_length, data.dbu) + "\n";
+        for (const auto& [net, length] : layer.nets)
+            text += "free\t" + layer.layer + "\t" + net + "\t" + columns(length) + "\n";
+        text += "union\t" + layer.layer + "\t" + columns(layer.all) + "\n";
+    }
+    write_file_atomic(arguments.text("out"), text);
+
+    for (const LayerFreeLength& layer : layers) {
+        std::printf("%s: %d tracks of %s um, %s um free and %s um beside no critical net, of %s um\n",
+                    layer.layer.c_str(), layer.tracks, microns_text(layer.width, data.dbu).c_str(),
+                    microns_text(layer.all.free, data.dbu).c_str(), microns_text(layer.all.free_timing, data.dbu).c_str(),
+                    microns_text(layer.track_length, data.dbu).c_str());
+        for (const auto& [net, length] : layer.nets)
+            std::printf("  %s within %s um of its pins: %s um free, %s um beside no critical net\n", net.c_str(),
+                        microns_text(near, data.dbu).c_str(), microns_text(length.near, data.dbu).c_str(),
+                        microns_text(length.near_timing, data.dbu).c_str());
+    }
+    return 0;
+}
+
 int verify(const Arguments& arguments) {
     ExportDigests digests = read_export_digests(arguments.text("export"));
     ChangeList list = read_change_list(arguments.text("changes"));
@@ -386,6 +463,7 @@ int main(int argc, char** argv) {
         {"replay", {{"export", "changes", "out"}, planning, replay}},
         {"verify", {{"export", "changes"}, {}, verify}},
         {"digest", {{"export"}, {}, digest}},
+        {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "threads"}, tracks}},
     };
 
 #ifdef _OPENMP

@@ -106,4 +106,26 @@ private:
     std::int64_t enclosure_along(int cut_layer, int metal_layer, std::int64_t cut_short, std::int64_t cut_long) const;
 };
 
+// free track length of one layer for one net, or for the union of the nets; database units
+struct FreeLength {
+    std::int64_t free = 0, near = 0;                // layout rules only
+    std::int64_t free_timing = 0, near_timing = 0;  // and the keep-outs beside critical nets
+};
+
+struct LayerFreeLength {
+    std::string layer;
+    bool horizontal = false;
+    int tracks = 0;
+    std::int64_t width = 0;         // narrowest strap width the layer allows
+    std::int64_t track_length = 0;  // tracks times the die's extent along them
+    std::vector<std::pair<std::string, FreeLength>> nets;  // supply nets in the grid file's order
+    FreeLength all;
+};
+
+// free length on each named layer, with the part whose centre line lies within near of a supply pin box of the
+// net; rules carry the planner's critical nets. Throws InputError for a layer the export does not hold.
+std::vector<LayerFreeLength> free_track_lengths(const Export& data, const LayoutRules& rules,
+                                                const TrackFinder& finder, const std::vector<std::string>& layers,
+                                                std::int64_t near);
+
 }  // namespace doily
