@@ -96,6 +96,8 @@ A new router marker, an open net or a changed dont-touch or clock net is handled
 
 Every round is planned from the start export and applied to a fresh copy of the start database, never to a rejected one. The removed groups go to the plan as banned groups. A run has at most three rounds and ends at the first accepted one, whose database and change list it hands back. When no round is accepted, the run hands back the start. A disagreement between the engine and the flow's grid analysis, or a source warning of the analysis, stops the run instead of starting another round, because the fault then lies in the model rather than in the edits.
 
+The start is measured once, by steps 1, 6, 7 and 8 on the unedited database (``make start-measure-<variant>``), and the noise band, the baseline runs and the tool's runs read that measurement back. Each of them first compares the SHA-256 digest of the start database with the one recorded at the measurement and stops if they differ. The baseline runs one pitch a run, so that they can go side by side. A run that starts before the noise band is written waits for it, up to ``ROUND_BAND_WAIT`` seconds, before it times its first result, since the band is needed only to judge a result. A tool's run that is started with ``ROUND_BASELINE_full`` empty plans to 80% of the start alone, and its result is then compared with the baseline afterwards.
+
 .. include:: interfaces.rst
 
 Make targets
@@ -137,18 +139,24 @@ Every build output goes under ``build/``, and the full-size targets run outside 
    * - ``signoff-start-reduced``, ``signoff-start-full``
      - runs signoff on the start with ``--only timing,layout,decks,logic`` in a fresh process
      - ``build/signoff-start-reduced/``, ``build/signoff-start-full/``
+   * - ``start-measure-reduced``, ``start-measure-full``
+     - measures the start once (extraction, export, timing at slow and fast, markers and opens, the engine's solve, the flow's analysis and the agreement) for the noise band, the baseline and the runs, which read it back and stop if the database's digest has changed
+     - ``build/rounds/start-<variant>/`` with ``summary.tsv`` and ``start/measured.dict``
    * - ``round-reduced``
      - runs one round on the reduced block with the agreement on both nets at the start and the result, then a second run with one bump moved off its via, which must stop
      - ``build/rounds/round-reduced/`` with ``summary.tsv``
-   * - ``noise-full``
-     - measures the noise band on the full-size start
-     - ``build/rounds/noise-full/`` with ``summary.tsv``
+   * - ``noise-reduced``, ``noise-full``
+     - measures the noise band on the start
+     - ``build/rounds/noise-<variant>/`` with ``summary.tsv``
    * - ``baseline-full``
-     - runs the owner's script at every pitch from 2.7 um down to the track pitch, each through apply, reroute, extraction and judging
-     - ``build/rounds/baseline-full/`` with ``summary.tsv``
+     - runs the owner's script at every pitch from 2.7 um down to the track pitch, one run a pitch (``make -j`` runs them side by side), each through apply, reroute, extraction and judging, then takes the baseline over the runs that kept the bars
+     - ``build/rounds/baseline-full/pitch<pitch>/`` and ``build/rounds/baseline-full/summary.tsv``
    * - ``run-full``
-     - runs the tool on the full-size start, up to three rounds, then signoff on the result in a fresh process
-     - ``build/rounds/run-full/`` with ``summary.tsv``
+     - runs the tool on the full-size start, up to three rounds, and hands back the last accepted round or the start
+     - ``build/rounds/run-full/`` with ``summary.tsv`` and ``handback.odb``
+   * - ``signoff-result-reduced``, ``signoff-result-full``
+     - takes the handed-back database (``RESULT_DB_<variant>``) through the flow's final report and GDS stream as the flow variant ``doily``, then runs signoff on it with ``--only timing,layout,decks,logic`` and a ``[frozen]`` start in a fresh process
+     - ``build/orfs/<variant>/results/.../doily/``, ``build/signoff-result-<variant>/``
    * - ``freeze-digest``
      - writes the SHA-256 digest of each source and setting of a test block
      - ``tests/cases/<block>/FROZEN.sha256``, a generated file that is committed
@@ -566,6 +574,53 @@ No full-size run has been made yet.
      - not yet measured
      - not yet measured
      - not yet measured
+
+Free track length of the start
+------------------------------
+
+The start figures of a block include the free track length on M5, M6 and M7, in total and within 10 um of the supply pins. ``doily tracks`` measures it on the start export, and ``make free-tracks-reduced`` and ``make free-tracks-full`` run it on the measured start's export, with the deck rules and the rounds' margins. The report's format is given under Engine commands.
+
+The length is that of a strap of the layer's narrowest allowed width, the first width of its width table that passes the width rules of the technology and the deck (0.024 um on M5 and 0.032 um on M6 and M7 in ASAP7). Such a strap is centred on every track of the layer's preferred direction in the tracks file (or, where the file gives none, on the technology's pitch from its offset) whose line lies strictly inside the die, and its body spans the width across the track from the line less half the width (rounded down to a database unit). A point of the line is free when the strap's body may cover it. Every shape of the layer in the export blocks the body, whatever its net: signal wires and via landings, pins, the supply wires, via landings and pins of both supply nets, macro supply pins, macro obstructions and routing blockages. The body may not come closer to a shape, along the track and from the shape's extent along it, than these distances:
+
+- where the body and the shape meet or overlap across the track, the largest of the technology's spacing at unlimited parallel run for the wider of the strap's width and the shape's short side, the deck's end spacing (its ``space`` rows for ``end`` or ``any``), the end-of-line spacing of the strap, and the end-of-line spacing of the shape where the shape is no wider across the track than it is long,
+- where a gap g across the track separates them and g is below the larger of that spacing and the deck's side spacing (rows for ``side`` or ``any``), the larger of one database unit and :math:`\lceil \sqrt{c^2 - g^2} \rceil` (one unit where g is not below c), with c the larger of that spacing and the deck's corner spacing.
+
+The body must also lie inside the die with its edges on the manufacturing grid, and it must keep out of every block supply pin box grown by 1 um on each side (their interiors may not overlap), as every edit must. Each free piece of a line has its ends moved inwards onto the manufacturing grid, and a piece shorter than the layer's shortest strap (the deck's minimum length, or its minimum area over the width rounded up where that is longer) is not counted. The rules that depend on where a strap ends are not applied, in particular the deck's tip spacing to a line end on a neighbouring track (0.040 um on M4 to M7 in the kit's table), so a piece may count up to that much at each end that no strap covers. Nor does the measure ask whether vias can join a strap to its net's grid, so the figure bounds the length that the planner can use and is not a count of candidates. The net's own shapes block like any other, which gives both supply nets the same free length.
+
+``free_um`` applies these layout rules alone. ``free_timing_um`` also applies the keep-out that the planner keeps beside critical nets. A wire or pin of a critical net (see Critical nets, with ``--setup-margin`` and ``--hold-margin``), of a clock net in the nets file, or flagged ``clock`` in the shapes file, blocks the body within the layer's minimum spacing of its extent along the track where the gap across the track is less than the layer's pitch. The difference between the two is the track length that timing alone withholds.
+
+The near part of a net's free length is the free length whose point on the line lies inside one of the net's block supply pin boxes grown by the near distance on each side, edges included. That is a distance of at most the near distance in each axis, whatever the layers of the track and the pin, and a point near several pins counts once. The near distance is 10 um (``--near``), rounded to the nearest database unit. The near part is taken from the free length, so the 1 um keep-out around each pin box is never part of it. The ``union`` line counts each point once over all supply nets. Its free lengths equal those of each net, and its near lengths are the free lengths within the near distance of any supply pin. Lengths are summed in database units and written in um rounded to the nearest 0.001 um (halves upwards), which is exact at 1,000 units per micron.
+
+On the reduced image pipeline's start, ``make free-tracks-reduced`` gave these lengths in 0.5 s. M7 carries no stock stripe and loses 3.3% of its tracks' length, while the stripes of M5 and M6 take most of the 10% and 15% that those layers lose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 18 18 16 16
+
+   * - layer
+     - tracks times die extent (um)
+     - free (um)
+     - free beside no critical net (um)
+     - free within 10 um of VDD pins (um)
+     - free within 10 um of VSS pins (um)
+   * - M5
+     - 26,069.901
+     - 23,505.253
+     - 23,288.306
+     - 14,207.516
+     - 13,846.647
+   * - M6
+     - 19,561.269
+     - 16,642.247
+     - 16,638.255
+     - 10,024.789
+     - 9,759.538
+   * - M7
+     - 19,561.269
+     - 18,912.225
+     - 18,910.713
+     - 11,326.510
+     - 11,100.113
 
 Derivations
 ===========

@@ -1,6 +1,6 @@
 set flow [file dirname [file normalize [info script]]]
-if {[llength $argv] != 2 || [lindex $argv 0] ni {run noise baseline bump}} {
-  puts stderr "usage: tclsh round.tcl run|noise|baseline|bump OUTPUT_DIR"
+if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise baseline collect bump}} {
+  puts stderr "usage: tclsh round.tcl start|run|noise|baseline|collect|bump OUTPUT_DIR"
   exit 1
 }
 lassign $argv mode out
@@ -284,17 +284,34 @@ proc measure {stage db {start ""}} {
   }
   dict set result dir $stage
   dict set result db $db
+  dict set result db_digest [lindex [exec sha256sum $db] 0]
+  dict set result records [lmap row $::summary { expr {[lindex $row 0] eq $name ? $row : [continue]} }]
+  set channel [open $stage/measured.dict w]
+  puts $channel $result
+  close $channel
   return $result
 }
 
-# noise band of one figure at one corner
+# noise band of one figure at one corner, read when first needed
 proc band {figure corner} {
+  if {![info exists ::bands]} {
+    read_bands
+  }
   return [dict get $::bands $figure $corner]
 }
 
+# a band that is measured alongside is waited for, up to ROUND_BAND_WAIT seconds
 proc read_bands {} {
+  set path [setting ROUND_BAND]
+  set deadline [expr {[clock seconds] + [setting ROUND_BAND_WAIT 0]}]
+  while {![file exists $path]} {
+    if {[clock seconds] >= $deadline} {
+      error "the noise band file $path is not there"
+    }
+    after 60000
+  }
   set ::bands [dict create]
-  foreach line [lrange [read_lines [setting ROUND_BAND]] 1 end] {
+  foreach line [lrange [read_lines $path] 1 end] {
     lassign [split $line \t] stage figure corner value
     if {$stage eq "band"} {
       dict set ::bands $figure $corner $value
@@ -743,17 +760,39 @@ proc critical_export {stage export nets start} {
   return $copy
 }
 
+# the start is measured once and shared by the runs that follow from it
 proc measure_start {} {
   set db [file normalize [setting ROUND_DB]]
-  note "start: $db"
-  set start [measure $::out/start $db]
-  index_shapes $::out/start/export
+  set from [setting ROUND_START_FROM {}]
+  if {$from eq ""} {
+    note "start: $db"
+    set start [measure $::out/start $db]
+  } else {
+    set path [file normalize $from]/start/measured.dict
+    if {![file exists $path]} {
+      error "no measured start in $from"
+    }
+    set channel [open $path r]
+    set start [read $channel]
+    close $channel
+    if {[dict get $start db] ne $db || [dict get $start db_digest] ne [lindex [exec sha256sum $db] 0]} {
+      error "the start in $from was measured on another database than $db"
+    }
+    note "start: $db, as measured in $from"
+    foreach row [dict get $start records] {
+      record {*}$row
+    }
+  }
+  index_shapes [dict get $start dir]/export
   return $start
 }
 
 switch $mode {
+  start {
+    measure_start
+  }
+
   run {
-    read_bands
     set start [measure_start]
     if {[setting ROUND_BASELINE {}] ne ""} {
       set values {}
@@ -925,7 +964,6 @@ switch $mode {
   }
 
   baseline {
-    read_bands
     set start [measure_start]
     set best [dict create]
     set kept 0
@@ -970,6 +1008,45 @@ switch $mode {
       record baseline drop_analysis $net [dict get $entry analysis]
       record baseline drop_engine $net [dict get $entry engine]
       record baseline pitch $net [dict get $entry pitch]
+    }
+  }
+
+  collect {
+    # the baseline over runs of one or more pitches each, which went through
+    set best [dict create]
+    set kept 0
+    set first 1
+    foreach part [setting ROUND_PARTS] {
+      set found [dict create]
+      foreach line [lrange [read_lines $part/summary.tsv] 1 end] {
+        lassign [split $line \t] stage figure where value
+        if {$stage eq "baseline"} {
+          dict set found $where $figure $value
+          continue
+        }
+        if {$stage eq "start" && !$first} {
+          continue
+        }
+        record $stage $figure $where $value
+        if {$figure eq "kept_bars" && $value == 1} {
+          incr kept
+        }
+      }
+      set first 0
+      dict for {net entry} $found {
+        if {![dict exists $entry drop_analysis]} {
+          continue
+        }
+        if {![dict exists $best $net] || [dict get $entry drop_analysis] < [dict get $best $net drop_analysis]} {
+          dict set best $net $entry
+        }
+      }
+    }
+    record baseline kept_runs - $kept
+    dict for {net entry} $best {
+      foreach figure {drop_analysis drop_engine pitch} {
+        record baseline $figure $net [dict get $entry $figure]
+      }
     }
   }
 

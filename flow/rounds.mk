@@ -1,5 +1,10 @@
 ROUNDS_DIR := $(CURDIR)/build/rounds
-ROUND_CORES := 4
+# threads of the engine and of the router's steps, and the thread counts of the noise band's three reroutes;
+# the full-size router needs about 10 GB at 8 threads
+ROUND_CORES_reduced ?= 4
+ROUND_CORES_full ?= 8
+ROUND_NOISE_THREADS_reduced ?= 4 3 2
+ROUND_NOISE_THREADS_full ?= 8 6 4
 
 # pricing returns its dropped groups to the engine until none is dropped; each plan costs about a minute
 # on the reduced block
@@ -34,46 +39,79 @@ round_check = $(foreach setting,$(round_required),test -n "$(ROUND_$(setting)_$(
   { echo "ROUND_$(setting)_$(1) is not set by the block fragment"; exit 1; };)
 
 round_env = env $(foreach setting,$(round_required) $(round_optional),ROUND_$(setting)='$(ROUND_$(setting)_$(1))') \
-  ROUND_ENGINE=$(CURDIR)/$(ENGINE_BINARY) ROUND_GRID=$(CURDIR)/grid/doily.tcl ROUND_THREADS=$(ROUND_CORES) \
-  ROUND_NOISE_THREADS='4 3 2' ROUND_PRICE_ITERATIONS=$(ROUND_PRICE_ITERATIONS)
+  ROUND_ENGINE=$(CURDIR)/$(ENGINE_BINARY) ROUND_GRID=$(CURDIR)/grid/doily.tcl ROUND_THREADS=$(ROUND_CORES_$(1)) \
+  ROUND_NOISE_THREADS='$(ROUND_NOISE_THREADS_$(1))' ROUND_PRICE_ITERATIONS=$(ROUND_PRICE_ITERATIONS)
 
 round_run = $(call round_check,$(1)) $(call round_env,$(1)) $(2) tclsh flow/round.tcl $(3) $(ROUNDS_DIR)/$(4)
 
-.PHONY: round-reduced round-reduced-run round-reduced-bump noise-reduced noise-full baseline-full run-full test-flow
+.PHONY: round-reduced round-reduced-run round-reduced-bump start-measure-reduced start-measure-full noise-reduced \
+  noise-full baseline-full run-full test-flow
 
-$(ROUNDS_DIR)/noise-reduced/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_reduced)
-	$(call round_run,reduced,,noise,noise-reduced)
+# the start is measured once for the noise band, the baseline and the runs
+$(ROUNDS_DIR)/start-reduced/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_reduced) $(ROUND_DB_reduced)
+	$(call round_run,reduced,,start,start-reduced)
 
-$(ROUNDS_DIR)/noise-full/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_full)
-	$(call round_run,full,,noise,noise-full)
+$(ROUNDS_DIR)/start-full/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_full) $(ROUND_DB_full)
+	$(call round_run,full,,start,start-full)
 
-$(ROUNDS_DIR)/baseline-full/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_full) $(ROUND_BAND_full)
-	$(call round_run,full,ROUND_BAND=$(ROUND_BAND_full) ROUND_PITCHES='$(ROUND_PITCHES)',baseline,baseline-full)
+$(ROUNDS_DIR)/noise-reduced/summary.tsv: $(ROUNDS_DIR)/start-reduced/summary.tsv
+	$(call round_run,reduced,ROUND_START_FROM=$(ROUNDS_DIR)/start-reduced,noise,noise-reduced)
+
+$(ROUNDS_DIR)/noise-full/summary.tsv: $(ROUNDS_DIR)/start-full/summary.tsv
+	$(call round_run,full,ROUND_START_FROM=$(ROUNDS_DIR)/start-full,noise,noise-full)
+
+# one run a pitch, so that make -j runs them side by side, and the baseline over those that went through;
+# ROUND_BAND_WAIT lets a pitch start while the band is still measured
+baseline_parts := $(foreach pitch,$(ROUND_PITCHES),$(ROUNDS_DIR)/baseline-full/pitch$(pitch))
+ROUND_BAND_WAIT ?= 0
+
+$(ROUNDS_DIR)/baseline-full/pitch%/summary.tsv: $(ROUNDS_DIR)/start-full/summary.tsv $(ROUND_BAND_full)
+	$(call round_run,full,ROUND_START_FROM=$(ROUNDS_DIR)/start-full ROUND_BAND=$(ROUND_BAND_full) \
+	  ROUND_BAND_WAIT=$(ROUND_BAND_WAIT) ROUND_PITCHES=$*,baseline,baseline-full/pitch$*)
+
+$(ROUNDS_DIR)/baseline-full/summary.tsv: $(addsuffix /summary.tsv,$(baseline_parts))
+	$(call round_run,full,ROUND_PARTS='$(baseline_parts)',collect,baseline-full)
 
 # one round, then a copy of the start with a bump moved off its via, which must stop
 round-reduced: round-reduced-run round-reduced-bump
 
-round-reduced-run: $(ENGINE_BINARY) $(ROUND_VCD_reduced) $(ROUND_BAND_reduced)
-	$(call round_run,reduced,ROUND_BAND=$(ROUND_BAND_reduced) ROUND_ROUNDS=1,run,round-reduced)
+round-reduced-run: $(ROUNDS_DIR)/start-reduced/summary.tsv $(ROUND_BAND_reduced)
+	$(call round_run,reduced,ROUND_START_FROM=$(ROUNDS_DIR)/start-reduced ROUND_BAND=$(ROUND_BAND_reduced) \
+	  ROUND_ROUNDS=1,run,round-reduced)
 	grep -P '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv
 	test $$(grep -cP '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv) -eq 4
 
-# the bump check needs only the start's export, which the run writes first
-round-reduced-bump: $(ENGINE_BINARY) $(ROUND_VCD_reduced)
-	test -s $(ROUNDS_DIR)/round-reduced/start/export/grid
-	$(call round_run,reduced,ROUND_BUMP_EXPORT=$(ROUNDS_DIR)/round-reduced/start/export,bump,round-reduced/bump)
+# the bump check needs only the start's export
+round-reduced-bump: $(ROUNDS_DIR)/start-reduced/summary.tsv
+	test -s $(ROUNDS_DIR)/start-reduced/start/export/grid
+	$(call round_run,reduced,ROUND_BUMP_EXPORT=$(ROUNDS_DIR)/start-reduced/start/export,bump,round-reduced/bump)
+
+start-measure-reduced start-measure-full: start-measure-%:
+	rm -f $(ROUNDS_DIR)/start-$*/summary.tsv
+	$(MAKE) --no-print-directory $(ROUNDS_DIR)/start-$*/summary.tsv
 
 noise-reduced noise-full: noise-%:
 	rm -f $(ROUNDS_DIR)/noise-$*/summary.tsv
 	$(MAKE) --no-print-directory $(ROUNDS_DIR)/noise-$*/summary.tsv
 
 baseline-full:
-	rm -f $(ROUNDS_DIR)/baseline-full/summary.tsv
+	rm -f $(ROUNDS_DIR)/baseline-full/summary.tsv $(addsuffix /summary.tsv,$(baseline_parts))
 	$(MAKE) --no-print-directory $(ROUNDS_DIR)/baseline-full/summary.tsv
 
-run-full: $(ENGINE_BINARY) $(ROUND_VCD_full) $(ROUND_BAND_full) $(ROUNDS_DIR)/baseline-full/summary.tsv
-	$(call round_run,full,ROUND_BAND=$(ROUND_BAND_full) ROUND_BASELINE=$(ROUNDS_DIR)/baseline-full/summary.tsv \
-	  ROUND_ROUNDS=3,run,run-full)
+# the run plans to the lower of 80% of the start and the baseline; ROUND_BASELINE_full= plans from the start alone
+ROUND_BASELINE_full ?= $(ROUNDS_DIR)/baseline-full/summary.tsv
+
+run-full: $(ROUNDS_DIR)/start-full/summary.tsv $(ROUND_BAND_full) $(ROUND_BASELINE_full)
+	$(call round_run,full,ROUND_START_FROM=$(ROUNDS_DIR)/start-full ROUND_BAND=$(ROUND_BAND_full) \
+	  ROUND_BAND_WAIT=$(ROUND_BAND_WAIT) ROUND_BASELINE=$(ROUND_BASELINE_full) ROUND_ROUNDS=3,run,run-full)
 
 test-flow:
 	tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow
+
+# free track length of the start on the strap layers, from the measured start's export; the timing columns
+# use the rounds' margins
+.PHONY: free-tracks-reduced free-tracks-full
+free-tracks-reduced free-tracks-full: free-tracks-%: $(ROUNDS_DIR)/start-%/summary.tsv
+	$(ENGINE_BINARY) tracks --export $(ROUNDS_DIR)/start-$*/start/export --out $(ROUNDS_DIR)/free-tracks-$*.tsv \
+	  --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061 --layers M5,M6,M7
+	cat $(ROUNDS_DIR)/free-tracks-$*.tsv
