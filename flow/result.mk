@@ -1,0 +1,34 @@
+# a round's result goes through the flow's last stage as a variant of its own, so that its GDS is streamed
+# from the edited database; signoff then judges it against the start
+RESULT_VARIANT := doily
+RESULT_DB_full ?= $(ROUNDS_DIR)/run-full/handback.odb
+RESULT_DB_reduced ?= $(ROUNDS_DIR)/round-reduced/round1/result.odb
+RESULT_CORES_full ?= 10
+RESULT_CORES_reduced ?= 4
+
+result_results = $(IMAGE_PIPELINE_WORK)/$(1)/results/asap7/$(image_pipeline_nickname_$(1))/$(RESULT_VARIANT)
+result_objects = $(IMAGE_PIPELINE_WORK)/$(1)/objects/asap7/$(image_pipeline_nickname_$(1))
+
+.PHONY: result-gds-full result-gds-reduced signoff-result-full signoff-result-reduced
+
+result-gds-full result-gds-reduced: result-gds-%:
+	test -s $(RESULT_DB_$*)
+	rm -rf $(call result_results,$*) $(call result_objects,$*)/$(RESULT_VARIANT)
+	mkdir -p $(call result_results,$*)
+	cp -r $(call result_objects,$*)/base $(call result_objects,$*)/$(RESULT_VARIANT)
+	cp $(RESULT_DB_$*) $(call result_results,$*)/6_1_fill.odb
+	cp $(call image_pipeline_results,$*)/6_1_fill.sdc $(call image_pipeline_results,$*)/6_final.sdc \
+	  $(call result_results,$*)/
+	$(call image_pipeline_flow,$*) FLOW_VARIANT=$(RESULT_VARIANT) do-6_report do-gds
+	test -s $(call result_results,$*)/6_final.gds
+
+signoff-result-full signoff-result-reduced: signoff-result-%: result-gds-%
+	signoff run signoff/result_$*.toml --only timing,layout,decks,logic -j $(RESULT_CORES_$*) \
+	  --out build/signoff-result-$*
+
+# signoff on a start fails on the drop, which is the tool's starting point; this passes it when nothing
+# else fails but the pending list's items
+.PHONY: judge-start-full judge-start-reduced
+judge-start-full judge-start-reduced: judge-start-%:
+	$(MAKE) --no-print-directory signoff-start-$* || true
+	python3 flow/start_verdict.py build/signoff-start-$*/report.json signoff/pending

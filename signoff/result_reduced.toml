@@ -1,0 +1,28 @@
+include = "signoff/image_pipeline.limits.toml"
+design = "tests/cases/image_pipeline/design_reduced.json"
+name = "image_pipeline_reduced"
+
+[files]
+synth = "build/orfs/reduced/results/asap7/image_pipeline_reduced/base/1_2_yosys.v"
+odb = "build/orfs/reduced/results/asap7/image_pipeline_reduced/doily/6_final.odb"
+gds = "build/orfs/reduced/results/asap7/image_pipeline_reduced/doily/6_final.gds"
+
+# no cell may move or change, and the rails stay as they were; wires above them may be rerouted
+[frozen]
+start = "build/orfs/reduced/results/asap7/image_pipeline_reduced/base/6_final.odb"
+keep = ["netlist", "placement", "base_layers", "pins", "outline"]
+layers = ["M1"]
+reason = "the tool adds supply straps and vias on free tracks and reroutes the signal nets beside them"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# the supply is fed at the bump boxes, which are the block's only supply pins
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+         "reg_wdata[14]", "reg_wdata[15]"]
+reason = "no register field lies above bit 7 of the write data"

@@ -46,6 +46,27 @@ The drop fell by more than 20% on both nets by both tools, and timing, markers a
 
 `placement_round1.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the final list's straps and vias (red).
 
-## Not checked here
+## Signoff on the result
 
-The result is judged by the flow's own steps, not by signoff in a fresh process with a `[frozen]` start, and its GDS is not streamed again, so drc and lvs do not see the new shapes.
+`make signoff-result-reduced` took that result (`build/rounds/round-reduced/round1/result.odb`) through the flow's final report and GDS stream as the flow variant `doily`, then ran `signoff run signoff/result_reduced.toml --only timing,layout,decks,logic` in a fresh process, with the stock start as the `[frozen]` start (netlist, placement, base layers, pins, outline and M1 kept). Every check passed but antenna, which the kit cannot judge:
+
+```
+PASS  frozen       6 of 6 items passed, 37 s
+PASS  slack        24 of 24 items passed, 26 s
+PASS  ir           2 of 2 items passed, 149 s
+PASS  drc          3 of 3 items passed, 201 s
+PASS  lvs          7 of 7 items passed, 50 s
+PASS  routing      4 of 4 items passed, 49 s
+SIGNOFF PARTIAL image_pipeline_reduced (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+```
+
+| figure (signoff) | start | result |
+| --- | --- | --- |
+| worst drop VDD | 32.6 mV (4.65%) | 24.9 mV (3.56%) |
+| worst drop VSS | 35.4 mV (5.06%, fails the 5% limit) | 27.6 mV (3.94%) |
+| setup slack SS / TT / FF | 327.249 / 521.149 / 614.683 ps | 327.322 / 521.020 / 614.699 ps |
+| hold slack SS / FF | 52.228 / 20.101 ps | 52.240 / 20.101 ps |
+| judged deck markers, stock-rule markers | 0, 3,571 | 0, 3,631 |
+| cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 2 |
+
+Signoff reads VSS 27.57 mV, with the flow's analysis (27.55 mV) and 3.9% above the engine (26.53 mV), so the engine is the one that is off on this result. All 60 new stock-rule markers are V5.M6.AUX.2, a rule that the stock V5s break too (175 markers at the start), by a count of `build/signoff-*-reduced/drc/violations.txt` by rule.
