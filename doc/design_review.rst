@@ -169,3 +169,13 @@ Faults found while building
      - high
      - none yet; suspected, not checked: the list's V4s onto the SRAMs' M4 supply bars, beside which the analysis drops stripe segments; the round stops at the agreement step
      - ``make round-reduced``, listed in ``tests/known_misses.tsv``
+   * - B9
+     - On the full-size start, every VSS group near the SRAM banks lowered the served hot spot by 1.6 to 2.8 mV and raised 830 to 920 instances that lay above the target (about 68 mV, against a target of 65 mV) by up to 2.2 mV, more than the 5% allowance, so the planner kept no VSS group in 15 minutes and VSS stayed at 81.3 mV.
+     - high
+     - An instance above the target may also rise up to the served hot spot's new drop, so that the net's worst drop never rises; a plan of the same start then cut VDD from 51.6 to 41.1 mV and VSS from 81.3 to 64.4 mV with 182 edits in 200 s.
+     - ``make run-full``; the unit tests of the keep rule (``make test-unit``)
+   * - B10
+     - The unit-test target linked its binary against ``build/engine`` whatever engine build folder make was given, so a run with another folder tested the engine of the last default build.
+     - medium
+     - The test target builds and runs in the folder that the engine target uses.
+     - ``make ENGINE_BUILD=... test-unit``

@@ -419,7 +419,7 @@ Here x_i and λ_i are the drop and the adjoint at point i, and u_i is the strap'
 
 The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
 
-A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target has risen by no more than 5% of that gain, or by no more than 1% of it if the instance has already been given up on. Instances that end at or below the target are not limited. The allowance is needed because any edit draws current through other parts of the net and raises some instances slightly, and a rule that allowed no rise stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end slightly above its drop at the start. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
+A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target either has risen by no more than 5% of that gain or ends no higher than the served hot spot's new drop. An instance that has already been given up on may rise by no more than 1% of the gain, whatever its level. Instances that end at or below the target are not limited. A strap that joins the hot spot to a cooler part of the net feeds the hot spot through that part and raises the drop there, by up to 80% of the gain at the full-size image pipeline's SRAM banks, where a few hundred instances lay between the target and the hot spot. A rule that allowed only the 5% share kept no group there in 15 minutes, while with the second clause the net's worst drop still never rises. A rule that allowed no rise at all stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end above its drop at the start, though not above the net's worst. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
 
 A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. Planning ends when every hot spot is below the target or given up, or after 900 s, when what is left is reported as unfixed.
 
@@ -580,7 +580,7 @@ Free track length of the start
 
 The start figures of a block include the free track length on M5, M6 and M7, in total and within 10 um of the supply pins. ``doily tracks`` measures it on the start export, and ``make free-tracks-reduced`` and ``make free-tracks-full`` run it on the measured start's export, with the deck rules and the rounds' margins. The report's format is given under Engine commands.
 
-The length is that of a strap of the layer's narrowest allowed width, the first width of its width table that passes the width rules of the technology and the deck (0.024 um on M5 and 0.032 um on M6 and M7 in ASAP7). Such a strap is centred on every track of the layer's preferred direction in the tracks file (or, where the file gives none, on the technology's pitch from its offset) whose line lies strictly inside the die, and its body spans the width across the track from the line less half the width (rounded down to a database unit). A point of the line is free when the strap's body may cover it. Every shape of the layer in the export blocks the body, whatever its net: signal wires and via landings, pins, the supply wires, via landings and pins of both supply nets, macro supply pins, macro obstructions and routing blockages. The body may not come closer to a shape, along the track and from the shape's extent along it, than these distances:
+The length is that of a strap of the layer's narrowest allowed width, the first width of its width table that passes the width rules of the technology and the deck (0.024 um on M5 and 0.032 um on M6 and M7 in ASAP7). Such a strap is centred on every track of the layer's preferred direction in the tracks file (or, where the file gives the layer no track at all, on the technology's pitch from its offset) whose line lies strictly inside the die; a layer whose tracks in the file all lie outside the die is bad input, and its body spans the width across the track from the line less half the width (rounded down to a database unit). A point of the line is free when the strap's body may cover it. Every shape of the layer in the export blocks the body, whatever its net: signal wires and via landings, pins, the supply wires, via landings and pins of both supply nets, macro supply pins, macro obstructions and routing blockages. The body may not come closer to a shape, along the track and from the shape's extent along it, than these distances:
 
 - where the body and the shape meet or overlap across the track, the largest of the technology's spacing at unlimited parallel run for the wider of the strap's width and the shape's short side, the deck's end spacing (its ``space`` rows for ``end`` or ``any``), the end-of-line spacing of the strap, and the end-of-line spacing of the shape where the shape is no wider across the track than it is long,
 - where a gap g across the track separates them and g is below the larger of that spacing and the deck's side spacing (rows for ``side`` or ``any``), the larger of one database unit and :math:`\lceil \sqrt{c^2 - g^2} \rceil` (one unit where g is not below c), with c the larger of that spacing and the deck's corner spacing.

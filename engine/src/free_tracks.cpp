@@ -120,6 +120,23 @@ std::vector<LayerFreeLength> free_track_lengths(const Export& data, const Layout
         if (lines.empty())
             throw InputError(name + " has no track inside the die");
 
+        // the technology's pitch stands in only where the tracks file gives the layer no track at all
+        bool listed = false;
+        for (const TrackGrid& grid : data.tracks)
+            listed = listed || (grid.layer == name && grid.vertical != metal->horizontal && grid.count > 0);
+        if (listed) {
+            Span range = across(data.grid.die, metal->horizontal);
+            bool inside = false;
+            for (const TrackGrid& grid : data.tracks)
+                if (grid.layer == name && grid.vertical != metal->horizontal)
+                    for (int k = 0; k < grid.count && !inside; ++k) {
+                        std::int64_t line = grid.origin + k * grid.step;
+                        inside = line > range.low && line < range.high;
+                    }
+            if (!inside)
+                throw InputError("the tracks file gives " + name + " no track inside the die");
+        }
+
         LayerFreeLength entry;
         entry.layer = name;
         entry.horizontal = metal->horizontal;

@@ -451,15 +451,17 @@ bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, con
     if (!(gain > tolerance_mv))
         return false;
 
-    // Any edit draws current through other parts of the net and raises some instances a little, so an instance
-    // that ends above the target may rise by a small share of the gain and is served in its turn; one already
-    // given up on may rise by less.
+    // A strap from the hot spot to a cooler part of the net feeds the hot spot through that part and raises
+    // it. An instance above the target may rise by a small share of the gain, or up to the served hot spot's
+    // new level, so that the net's worst drop never rises; one already given up on may rise by less.
+    double ceiling = after.instance_mv[hot_spot] + tolerance_mv;
     for (std::size_t i = 0; i < after.instance_mv.size(); ++i) {
         double now = after.instance_mv[i], was = before.instance_mv[i];
         if (std::isnan(now) || now <= net.target_mv + tolerance_mv || now <= was + tolerance_mv)
             continue;
-        double allowance = (net.exhausted[i].empty() ? rise_share : settled_rise_share) * gain;
-        if (now > was + allowance)
+        bool settled = !net.exhausted[i].empty();
+        double allowance = (settled ? settled_rise_share : rise_share) * gain;
+        if (now > was + allowance && (settled || now > ceiling))
             return false;
     }
     return true;
