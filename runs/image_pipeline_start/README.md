@@ -48,7 +48,17 @@ FLOORPLAN CHECK FAIL
 | utilization | 62.6% |
 | power | 31.5 mW |
 
-The free track length on M5, M6 and M7 was not measured.
+**Free track length.** `make free-tracks-full` ran `doily tracks` on the export of the measured start (`make start-measure-full`, `build/rounds/start-full/start/export`) with the deck rules and the rounds' margins, in 9 s. A track is free where a strap of the layer's narrowest width (0.024 um on M5, 0.032 um on M6 and M7) may lie by the layout rules; the second figure also keeps the planner's keep-out beside critical and clock nets. "Near" is within 10 um of a supply pin box of the net in each axis (`build/rounds/free-tracks-full.tsv`):
+
+| layer | tracks | track length | free | free beside no critical net | within 10 um of VDD pins | within 10 um of VSS pins |
+| --- | --- | --- | --- | --- | --- | --- |
+| M5 | 2,784 | 371,987 um | 311,030 um (83.6%) | 309,137 um | 37,465 um | 29,395 um |
+| M6 | 2,088 | 278,990 um | 205,386 um (73.6%) | 204,006 um | 24,128 um | 19,339 um |
+| M7 | 2,088 | 278,990 um | 275,079 um (98.6%) | 275,074 um | 32,804 um | 26,240 um |
+
+The lengths bound what the planner can use, since they do not ask whether vias can join a strap to its grid.
+
+The measured start (`build/rounds/start-full/summary.tsv`, the rounds' own steps) reads 51.686 mV on VDD and 81.340 mV on VSS by `analyze_power_grid`, and 51.620 and 81.340 mV by the engine (0.128% and 0.000% apart), with 612 markers from the router's checker run alone in a new session (`drt::check_drc`: 411 end-of-line keep-out, 110 metal spacing, 49 corner spacing, 36 end-of-line spacing, 6 minimum width; 557 of them name one signal net and none a supply net), where detailed routing ended with none. The rounds compare this count before and after; signoff does not judge these rules in the same way and found no router marker.
 
 ## Report excerpts
 
@@ -90,14 +100,12 @@ Signoff in a fresh process, `make signoff-start-reduced` (`signoff run signoff/i
 
 Signoff's verdict was FAIL on `ir` alone (VSS), which is the drop that the tool is to cut. Its other figures: power 4.89 mW in the workload run (4,239 ns), die 1,251 um2, core 972 um2, clock skew 5.4 ps, clock latency 132 ps.
 
-The full-size figures come from `make signoff-start-full` on the routed database of the 1,360 ps run, with the same script, once that run ends.
+The full-size figures above come from `make signoff-start-full` on the routed database of the 1,360 ps run.
 
 The picture `placement_full.png` shows the full-size placement after detailed placement (`3_place.odb` of the 1,360 ps run): the two banks of six line buffers along the bottom and top edges, each with its pin channel on the left, and the logic in the middle band and the channels.
 
 ## Not checked
 
-- The full-size start had not finished routing when this record was written, so its routed WNS reading and its signoff figures are still to be taken.
 - signoff's function group (bench, coverage, mutants, gate simulation) was not part of the start runs. The bench alone passed all seven runs at both sizes in `make smoke`, and `signoff run signoff/image_pipeline_reduced.toml --only design,bench` passed its 12 bench items.
 - The line buffer macros have no real power data, so their share of the drop is what their Liberty gives. The worst drop of the reduced start sits at a macro.
-- Free-track length is measured by the tool and not here.
 - The processing period was chosen at the slow corner only. Hold at the fast corner was left to the flow's repair with a 20 ps margin.
