@@ -79,7 +79,14 @@ proc run {stage step settings command} {
   }
   set limit [setting ROUND_TIMEOUT 14400]
   set begin [clock milliseconds]
-  set failed [catch {exec timeout -k 60 $limit {*}$command >& $log} message]
+
+  # the router's steps take up to 22 GB at full size, so runs that go side by side share a few slots for them
+  set command [list timeout -k 60 $limit {*}$command]
+  if {[regexp {^(reroute_|check$)} $step] && [setting ROUND_SLOTS 2] > 0} {
+    set command [list $::flow/slot.sh [setting ROUND_SLOT_DIR [file join [setting TMPDIR /tmp] doily-router-slots]] \
+      [setting ROUND_SLOTS 2] {*}$command]
+  }
+  set failed [catch {exec {*}$command >& $log} message]
   dict for {name value} $settings {
     if {[dict exists $saved $name]} {
       set ::env($name) [dict get $saved $name]
@@ -235,7 +242,7 @@ proc measure {stage db {start ""}} {
   if {$start ne ""} {
     dict set settings ROUND_START_DEF [dict get $start dir]/design.def
   }
-  session $stage check check.tcl $settings [setting ROUND_THREADS 4]
+  session $stage check check.tcl $settings [expr {min([setting ROUND_THREADS 4], 4)}]
   dict for {figure value} [figures $stage/check.tsv] {
     dict set result $figure $value
     record $name $figure - $value
@@ -630,7 +637,7 @@ proc reroute {stage db nets_file held_file output threads} {
     ROUND_OUTPUT $output ROUND_SIGNAL_LAYERS [setting ROUND_SIGNAL_LAYERS] \
     ROUND_CLOCK_LAYERS [setting ROUND_CLOCK_LAYERS] ROUND_LAYER_ADJUSTMENT [setting ROUND_LAYER_ADJUSTMENT 0.25] \
     ROUND_ROUTE_ARGS [setting ROUND_ROUTE_ARGS {-droute_end_iter 64}]]
-  session $stage reroute_prepare reroute.tcl [dict merge $base {ROUND_STEP prepare}] $threads
+  session $stage reroute_prepare reroute.tcl [dict merge $base {ROUND_STEP prepare}] [expr {min($threads, 4)}]
   if {![llength [read_lines $work/rip.txt]]} {
     file copy -force $db $output
     write_lines $work/ripped.txt {}

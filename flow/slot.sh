@@ -1,0 +1,18 @@
+#!/usr/bin/env bash
+# usage: flow/slot.sh DIR SLOTS COMMAND...; runs the command once it holds one of SLOTS lock files in DIR
+set -u
+dir=$1
+slots=$2
+shift 2
+mkdir -p "$dir"
+while :; do
+    for ((slot = 0; slot < slots; slot++)); do
+        exec {lock}>"$dir/slot$slot"
+        if flock -n "$lock"; then
+            "$@"
+            exit $?
+        fi
+        exec {lock}>&-
+    done
+    sleep 10
+done
