@@ -96,7 +96,7 @@ A new router marker, an open net or a changed dont-touch or clock net is handled
 
 Every round is planned from the start export and applied to a fresh copy of the start database, never to a rejected one. The removed groups go to the plan as banned groups. A run has at most three rounds and ends at the first accepted one, whose database and change list it hands back. When no round is accepted, the run hands back the start. A disagreement between the engine and the flow's grid analysis, or a source warning of the analysis, stops the run instead of starting another round, because the fault then lies in the model rather than in the edits.
 
-The start is measured once, by steps 1, 6, 7 and 8 on the unedited database (``make start-measure-<variant>``), and the noise band, the baseline runs and the tool's runs read that measurement back. Each of them first compares the SHA-256 digest of the start database with the one recorded at the measurement and stops if they differ. The baseline runs one pitch a run, so that they can go side by side. A run that starts before the noise band is written waits for it, up to ``ROUND_BAND_WAIT`` seconds, before it times its first result, since the band is needed only to judge a result. A tool's run that is started with ``ROUND_BASELINE_full`` empty plans to 80% of the start alone, and its result is then compared with the baseline afterwards.
+The start is measured once, by steps 1, 6, 7 and 8 on the unedited database (``make start-measure-<variant>``), and the noise band, the baseline runs and the tool's runs read that measurement back. Each of them first compares the SHA-256 digest of the start database with the one recorded at the measurement and stops if they differ. The baseline runs one pitch a run, so that they can go side by side. A run that starts before the noise band is written waits for it, up to ``ROUND_BAND_WAIT`` seconds, before it times its first result, since the band is needed only to judge a result. A tool's run that is started with ``ROUND_BASELINE_full`` empty plans to 80% of the start alone, and its result is then compared with the baseline afterwards. The router's checker over the whole full-size die took 38 GB, so the marker count and the reroute's marker step run it in tiles of at most 40 um (``ROUND_MARKER_TILE``) that overlap by 2 um (``ROUND_MARKER_HALO``), and a marker that two tiles report counts once. On the full-size start the tiles found the same 612 markers as one check of the whole die, at 7 GB; without the overlap they found 498. The reroute still takes about 14 GB, so every run on the machine takes one of ``ROUND_SLOTS`` lock slots (two by default, in ``ROUND_SLOT_DIR``) for each reroute and marker step, and the marker steps use at most four threads.
 
 .. include:: interfaces.rst
 
@@ -304,6 +304,8 @@ The engine and ``analyze_power_grid`` read the same resistances, count cuts and 
      - keeps the 1 milliohm links
      - At most 0.25 uV on the worst drop and 0.61 uV on any instance. The links themselves carry less than 50 nV.
 
+Edits never add a node of the first kind. A crossing via whose array is split gets an odd number of cuts across the lower wire, so that its middle cut lies on the centre lines of both wires. The outer cuts must lie within the lower layer's merge radius of the middle one, so that the analysis merges them into its node. A 0.544 um M6 strap over a 0.12 um M5 stripe therefore gets one V5 bar where two would fit. The planner also keeps no batch after which the model holds a node off both centre lines of its bar that it did not hold before. Without these rules, four V5s of 0.544 um VSS straps on the reduced block each put two bars across a stock M5 stripe, neither on its centre line. The analysis kept those nodes where they lay, linked the stripe's own nodes above and below them directly and hung the via nodes off one of them, so the straps' current reached the stripe below over 27.6 ohm instead of 9.8 ohm. It read 27.55 mV on the result where the engine read 26.53 mV (3.69%). Its own netlist (``write_pg_spice``), solved with those eleven stripe resistors replaced by the engine's, read 26.53 mV. The engine does not copy the analysis here, because the V5 sits on the stripe's metal and no piece of the stripe is missing.
+
 The agreement below was measured during the engine's development on the stock gcd design with its own VCD, on a 24-copy array of it, and on the image pipeline at both sizes with default activity, each in one openroad session with the supply set for the typical corner. The CI figures are those of the reduced block's runs under ``make round-reduced``, which writes the agreement on the start and on the result to its ``summary.tsv`` (``agreement_pct``).
 
 .. list-table::
@@ -382,7 +384,7 @@ The engine adds edits in groups. A group is one strap on M5, M6 or M7 (unless ``
 - the vias onto a macro's supply pin where the strap lies over one,
 - on an M5 strap only, a via stack down to each of its net's M2 rails that it crosses (V2 to V4, with landing pads on M3 and M4), wherever every pad and cut clears every other shape.
 
-M6 and M7 straps therefore join only the layers directly above and below them. A free track is cut into pieces that run from one crossing of the net's grid to the next. A piece is cut again where it would span more than 12 um over the landings of its connections, unless two neighbouring connections already lie further apart. A strap end that would fall beside another line's end is moved out by up to two line-end steps, or the connection at that end is left out, and a piece with fewer than two connections is no candidate.
+M6 and M7 straps therefore join only the layers directly above and below them. A free track is cut into pieces that run from one crossing of the net's grid to the next. A piece is cut again where it would span more than 12 um over the landings of its connections, unless two neighbouring connections already lie further apart. A strap end that would fall beside another line's end is moved out by up to two line-end steps, or the connection at that end is left out. A piece with fewer than two connections is no candidate, and neither is one whose every via stands already (a piece between the ends of two kept straps), since a group without a via of its own fails the edit check on replay.
 
 A group is ranked, solved and kept or rejected as one, and the change list ties its rows by the group field. A strap that carries little current alone but feeds the rails through its stacks is judged by what the whole group does. A track taken by one net is gone for the other.
 

@@ -1,3 +1,4 @@
+source [file join [file dirname [file normalize [info script]]] markers.tcl]
 set out $::env(ROUND_OUT)
 read_db $::env(ROUND_DB)
 set block [ord::get_db_block]
@@ -139,7 +140,7 @@ proc is_open {net} {
 set figures [open $out/check.tsv.tmp w]
 
 # router markers, by the router's own checker
-drt::check_drc -output_file $out/markers.rpt
+check_markers $out/markers.rpt
 set channel [open $out/markers.rpt r]
 set markers [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = [^\n]*} [read $channel]]
 close $channel

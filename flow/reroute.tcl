@@ -1,3 +1,4 @@
+source [file join [file dirname [file normalize [info script]]] markers.tcl]
 set step $::env(ROUND_STEP)
 set work $::env(ROUND_WORK)
 
@@ -51,7 +52,7 @@ switch $step {
     set block [ord::get_db_block]
 
     # nets that the router's checker flags against supply metal
-    drt::check_drc -output_file $work/markers.rpt
+    check_markers $work/markers.rpt
     set channel [open $work/markers.rpt r]
     set report [read $channel]
     close $channel
