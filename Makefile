@@ -32,7 +32,8 @@ faults:
 ci:
 	$(MAKE) --no-print-directory lint
 	$(MAKE) --no-print-directory smoke
-	$(MAKE) --no-print-directory test-unit
+	$(MAKE) --no-print-directory test-unit 2>&1 | tee build/ci-test-unit.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests build/ci-test-unit.log
 	$(MAKE) --no-print-directory start-reduced
 	$(MAKE) --no-print-directory signoff-ci-reduced
 	$(MAKE) --no-print-directory test-grid

@@ -165,10 +165,10 @@ Faults found while building
      - Every edit shape stays a micron clear of the block's supply pin boxes.
      - the agreement steps of ``make round-reduced``
    * - B8
-     - With edits on M5 and M6 held clear of the pins, the reduced result's VSS still reads 3.69% apart (engine 26.53 mV, analysis 27.55 mV) while VDD agrees within 0.002%.
+     - With edits on M5 and M6 held clear of the pins, the reduced result's VSS read 3.69% apart (engine 26.53 mV, analysis 27.55 mV) while VDD agreed within 0.002%. Four V5s of 0.544 um M6 straps each put two bars across a 0.12 um M5 stripe, neither on its centre line. The analysis kept those via nodes where they lay and linked the stripe around them by nearest neighbour, so the straps' current reached the stripe below over 27.6 ohm instead of 9.8 ohm. The V4s onto the SRAM supply bars were not the cause, since their nodes matched the analysis's one for one.
      - high
-     - none yet; suspected, not checked: the list's V4s onto the SRAMs' M4 supply bars, beside which the analysis drops stripe segments; the round stops at the agreement step
-     - ``make round-reduced``, listed in ``tests/known_misses.tsv``
+     - A split crossing via gets an odd cut count with its middle cut on both centre lines and the others within the merge radius, and the planner keeps no batch that leaves a new via node off a wire's centre lines. The round then read 0.002% apart on both nets and was accepted.
+     - engine test ``model.split_crossing_via_keeps_a_cut_on_the_centre_line`` (``make test-unit``) and the agreement steps of ``make round-reduced``
    * - B9
      - On the full-size start, every VSS group near the SRAM banks lowered the served hot spot by 1.6 to 2.8 mV and raised 830 to 920 instances that lay above the target (about 68 mV, against a target of 65 mV) by up to 2.2 mV, more than the 5% allowance, so the planner kept no VSS group in 15 minutes and VSS stayed at 81.3 mV.
      - high

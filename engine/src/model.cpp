@@ -974,7 +974,7 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
     model.level_horizontal_.assign(top + 1, 1);
     model.source_boxes_.assign(top + 1, {});
     for (const RoutingLayer& layer : tech.routing) {
-        std::int64_t pitch = std::min<std::int64_t>(10LL * dbu, 10 * std::max<std::int64_t>(1, layer.pitch));
+        std::int64_t pitch = analysis_node_pitch(layer, dbu);
         model.node_pitch_[layer.level] = pitch;
         model.merge_radius_[layer.level] = options.merge_um >= 0.0 ? std::llround(options.merge_um * dbu) : pitch / 2;
         model.ohm_per_square_[layer.level] = layer.ohm_per_square;
@@ -1373,6 +1373,19 @@ std::vector<double> instance_drops_mv(const NetModel& model, const std::vector<d
         drop[instance] = 1000.0 * total;
     }
     return drop;
+}
+
+std::int64_t analysis_node_pitch(const RoutingLayer& layer, int dbu) {
+    return std::min<std::int64_t>(10LL * dbu, 10 * std::max<std::int64_t>(1, layer.pitch));
+}
+
+std::vector<std::pair<int, std::int64_t>> NetModel::off_centre_nodes() const {
+    std::vector<std::pair<int, std::int64_t>> result;
+    for (std::size_t bar = 0; bar < bars_.size(); ++bar)
+        for (std::int64_t position : bars_[bar].off_centre)
+            if (owner_of(static_cast<int>(bar), position) == position)
+                result.emplace_back(static_cast<int>(bar), position);
+    return result;
 }
 
 }  // namespace doily

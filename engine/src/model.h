@@ -4,6 +4,7 @@
 #include <map>
 #include <string>
 #include <unordered_map>
+#include <utility>
 #include <vector>
 
 #include "export.h"
@@ -58,6 +59,11 @@ public:
 
     // total current of the instances that have a tap on this net, in amperes
     double total_load() const;
+
+    // via cuts, pins and links off both centre lines of their bar that keep a node of their own after merging,
+    // as bar and position along it, ascending; the flow's analysis keeps such a node where it lies and chains
+    // the bar's nodes around it by nearest neighbour, which leaves out a piece of the bar
+    std::vector<std::pair<int, std::int64_t>> off_centre_nodes() const;
 
 private:
     friend class ModelBuilder;
@@ -206,6 +212,10 @@ struct ModelOptions {
     // keeps every via cut, crossing and load at its own node
     double merge_um = -1.0;
 };
+
+// the flow's analysis's node pitch of a routing layer, the smaller of 10 um and ten routing pitches; it
+// merges the nodes of a wire within half of it
+std::int64_t analysis_node_pitch(const RoutingLayer& layer, int dbu);
 
 // cut centres of a via array by column and row, ascending; split where the array spans at least the node
 // pitch of one of its layers, so that the flow's analysis gives each cut nodes of its own

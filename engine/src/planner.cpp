@@ -178,6 +178,14 @@ StrapKey strap_key(const Candidate& candidate) {
     return {candidate.layer, candidate.strap.x1, candidate.strap.y1, candidate.strap.x2, candidate.strap.y2};
 }
 
+// the flow's analysis reads a wire with a node off its centre lines as if a piece of it were missing, so an
+// edit that leaves a new such node is not kept
+bool adds_off_centre_node(const NetModel& before, const NetModel& after) {
+    std::vector<std::pair<int, std::int64_t>> old_nodes = before.off_centre_nodes();
+    std::vector<std::pair<int, std::int64_t>> new_nodes = after.off_centre_nodes();
+    return !std::includes(old_nodes.begin(), old_nodes.end(), new_nodes.begin(), new_nodes.end());
+}
+
 struct Banned {
     std::vector<std::pair<std::string, Box>> straps;
     std::set<std::tuple<std::string, std::int64_t, std::int64_t>> vias;
@@ -435,7 +443,12 @@ bool GreedyPlanner::revalidate(NetState& net, int index) {
         kept.push_back(connection);
         located.push_back(pool.located[index][i]);
     }
-    if (kept.size() < 2) {
+
+    // a strap whose every via stands already, between the ends of two kept straps, would be a group without a
+    // via, which the edit check refuses on replay
+    bool adds_via =
+        std::any_of(kept.begin(), kept.end(), [](const Connection& connection) { return !connection.present; });
+    if (kept.size() < 2 || !adds_via) {
         pool.alive[index] = 0;
         return false;
     }
@@ -485,7 +498,9 @@ std::vector<int> GreedyPlanner::try_batch(NetState& net, const std::vector<int>&
     } catch (const ConnectivityError&) {
     } catch (const SolveError&) {
     }
-    if (solved && acceptable(net, net.solved, trial, hot_spot)) {
+    bool accepted = solved && acceptable(net, net.solved, trial, hot_spot) &&
+                    !adds_off_centre_node(net.solved.model, trial.model);
+    if (accepted) {
         double confirmed = net.solved.instance_mv[hot_spot] - trial.instance_mv[hot_spot];
         double total = 0.0;
         for (int index : batch)

@@ -4,6 +4,8 @@
 #include <limits>
 #include <set>
 
+#include "model.h"
+
 namespace doily {
 
 namespace {
@@ -294,44 +296,55 @@ bool TrackFinder::crossing_via(int cut_layer, const Box& lower, const Box& upper
 
     std::int64_t space = rules_->cut_space(cut_layer);
     std::int64_t count = (lower_width + space) / (cut_along + space);
-    std::int64_t pitch = cut_along + space;
-    while (count > 1) {
-        pitch = cut_along + space;
-        if (((count - 1) * pitch) % 2 != 0)
-            ++pitch;
-        if (count * cut_along + (count - 1) * (pitch - cut_along) <= lower_width)
-            break;
+    auto cut_pitch = [&](std::int64_t cuts) {
+        std::int64_t pitch = cut_along + space;
+        return ((cuts - 1) * pitch) % 2 != 0 ? pitch + 1 : pitch;
+    };
+    while (count > 1 && count * cut_along + (count - 1) * (cut_pitch(count) - cut_along) > lower_width)
         --count;
-    }
     if (count < 1)
         return false;
 
-    via = SupplyVia();
-    via.cut_layer = cut->name;
-    via.x = x;
-    via.y = y;
-    if (upper_horizontal) {
-        via.rows = 1;
-        via.columns = static_cast<int>(count);
-        via.x_pitch = count > 1 ? pitch : 0;
-        via.cut_width = cut_along;
-        via.cut_height = upper_width;
-    } else {
-        via.columns = 1;
-        via.rows = static_cast<int>(count);
-        via.y_pitch = count > 1 ? pitch : 0;
-        via.cut_width = upper_width;
-        via.cut_height = cut_along;
-    }
-    std::vector<Box> cuts = LayoutRules::cut_boxes(via);
-    Box array = cuts.front();
-    for (const Box& box : cuts)
-        array = bounding(array, box);
-    std::int64_t short_cut = std::min(via.cut_width, via.cut_height), long_cut = std::max(via.cut_width, via.cut_height);
+    std::int64_t short_cut = std::min(cut_along, upper_width), long_cut = std::max(cut_along, upper_width);
     std::int64_t lower_enclosure = enclosure_along(cut_layer, lower_layer, short_cut, long_cut);
     std::int64_t upper_enclosure = enclosure_along(cut_layer, upper_layer, short_cut, long_cut);
-    via.below = lower_horizontal ? expanded(array, lower_enclosure, 0) : expanded(array, 0, lower_enclosure);
-    via.above = upper_horizontal ? expanded(array, upper_enclosure, 0) : expanded(array, 0, upper_enclosure);
+    auto build = [&](std::int64_t cuts) {
+        std::int64_t pitch = cut_pitch(cuts);
+        via = SupplyVia();
+        via.cut_layer = cut->name;
+        via.x = x;
+        via.y = y;
+        if (upper_horizontal) {
+            via.rows = 1;
+            via.columns = static_cast<int>(cuts);
+            via.x_pitch = cuts > 1 ? pitch : 0;
+            via.cut_width = cut_along;
+            via.cut_height = upper_width;
+        } else {
+            via.columns = 1;
+            via.rows = static_cast<int>(cuts);
+            via.y_pitch = cuts > 1 ? pitch : 0;
+            via.cut_width = upper_width;
+            via.cut_height = cut_along;
+        }
+        std::vector<Box> boxes = LayoutRules::cut_boxes(via);
+        Box array = boxes.front();
+        for (const Box& box : boxes)
+            array = bounding(array, box);
+        via.below = lower_horizontal ? expanded(array, lower_enclosure, 0) : expanded(array, 0, lower_enclosure);
+        via.above = upper_horizontal ? expanded(array, upper_enclosure, 0) : expanded(array, 0, upper_enclosure);
+        return array;
+    };
+    Box array = build(count);
+
+    // the flow's analysis keeps a cut node of a split array that lies off the lower wire's centre line where it
+    // is and chains the wire's nodes around it, leaving out a piece of the wire; an odd count puts the middle
+    // cut on the line, and the others must lie within its merge radius
+    std::int64_t lower_pitch = analysis_node_pitch(*lower_metal, data_->dbu);
+    std::int64_t upper_pitch = analysis_node_pitch(*upper_metal, data_->dbu);
+    while (count > 1 && cut_array(via, lower_pitch, upper_pitch).split &&
+           (count % 2 == 0 || (count - 1) / 2 * cut_pitch(count) > lower_pitch / 2))
+        array = build(--count);
     return contains(lower, array) && contains(upper, array);
 }
 

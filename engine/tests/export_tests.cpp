@@ -7,6 +7,8 @@
 #include "check.h"
 #include "export.h"
 #include "model.h"
+#include "rules.h"
+#include "tracks.h"
 
 using check::expect;
 using check::near;
@@ -321,4 +323,34 @@ TEST("model.crossing_under_pin_matches_rebuild") {
     double edited_mv = doily::solve_net(data, edited, nullptr).worst_mv;
     double rebuilt_mv = doily::solve_net(rebuilt_data, rebuilt, nullptr).worst_mv;
     relative(edited_mv, rebuilt_mv, 1e-9, "worst drop after a crossing under the pin box, in mV");
+}
+
+// a wide M6 strap over a 0.12 um M5 stripe fits two V5 bars, neither on the stripe's centre line, and the
+// flow's analysis chains the stripe around their node
+
+TEST("model.split_crossing_via_keeps_a_cut_on_the_centre_line") {
+    doily::Export data = via_export(2, 1152);
+    doily::Box stripe = data.grid.wires[0].box;
+    doily::Box strap{70000, 20000 - 1088, 90000, 20000 + 1088};
+
+    doily::LayoutRules rules(data, doily::DeckRules{}, {});
+    doily::TrackFinder finder(data, rules);
+    doily::SupplyVia via;
+    expect(finder.crossing_via(rules.layer_id("V5"), stripe, strap, 80000, 20000, via), "no via across the crossing");
+    expect(via.columns == 1 && via.rows == 1 && via.x == 80000,
+           "the split via has ", via.columns, " columns at x ", via.x, ", not one cut on the stripe's centre line");
+
+    for (int columns : {1, 2}) {
+        doily::SupplyVia placed = via;
+        placed.net = "VDD";
+        placed.columns = columns;
+        placed.x_pitch = columns > 1 ? 232 : 0;
+        placed.below = {80000 - 164, strap.y1, 80000 + 164, strap.y2};
+        placed.above = placed.below;
+        doily::NetModel model = doily::build_net_model(data, "VDD");
+        model.add_strap(data.tech, "M6", strap);
+        model.add_via(data.tech, placed);
+        std::size_t off_centre = model.off_centre_nodes().size();
+        expect(off_centre == (columns == 2 ? 1u : 0u), columns, " column(s) leave ", off_centre, " nodes off the centre lines");
+    }
 }
