@@ -2,7 +2,7 @@
 # from the edited database; signoff then judges it against the start
 RESULT_VARIANT := doily
 RESULT_DB_full ?= $(ROUNDS_DIR)/run-full/handback.odb
-RESULT_DB_reduced ?= $(ROUNDS_DIR)/round-reduced/round1/result.odb
+RESULT_DB_reduced ?= $(ROUNDS_DIR)/round-reduced/handback.odb
 RESULT_CORES_full ?= 10
 RESULT_CORES_reduced ?= 4
 

@@ -43,7 +43,12 @@ while IFS=$'\t' read -r group file line operator original faulty; do
                 missed=$((missed + 1))
                 continue
             fi
-            (cd "$copy" && make --no-print-directory test-unit) >> "$log" 2>&1 ;;
+            # the listed misses fail with or without the fault, so only another failure catches it
+            if (cd "$copy" && make --no-print-directory test-unit) >> "$log" 2>&1; then
+                true
+            else
+                bash "$root/tests/known_misses.sh" --tests "$log" > "$log.misses" 2>&1
+            fi ;;
         grid)
             ln -s "$root/build/orfs" "$copy/build/orfs"
             (cd "$copy" && make --no-print-directory test-grid) > "$log" 2>&1 ;;

@@ -28,8 +28,12 @@ which installs the distribution packages that it uses, checks that the flow's to
 | `make test-flow` | the pricing case of many small additions along one path |
 | `make start-reduced`, `make start-full` | the stock flow to the routed database, every stage kept under `build/orfs/` |
 | `make signoff-start-reduced`, `make signoff-start-full` | signoff on the start, `--only timing,layout,decks,logic` |
-| `make round-reduced` | the noise band and one round on the reduced block |
-| `make noise-full`, `make baseline-full`, `make run-full` | the full-size noise band, the baseline runs and the tool's run |
+| `make judge-start-reduced`, `make judge-start-full` | the same, passing when only the drop and the pending items fail |
+| `make start-measure-reduced`, `make start-measure-full` | the start measured once by the rounds' own steps, read back by every run below |
+| `make free-tracks-reduced`, `make free-tracks-full` | free track length on M5 to M7 of the measured start |
+| `make round-reduced` | the noise band and one round on the reduced block, then the moved-bump run |
+| `make noise-full`, `make baseline-full`, `make run-full` | the full-size noise band, the baseline runs (one a pitch, `make -j`) and the tool's run |
+| `make signoff-result-reduced`, `make signoff-result-full` | the handed-back database through the flow's final report and GDS stream, then signoff with a `[frozen]` start |
 | `make faults` | the planted faults |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files by these targets.
@@ -61,10 +65,10 @@ Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduc
 Misses and open work:
 
 1. At full size only the start is judged. The free-track lengths on M5 to M7, the noise band, the baseline runs (`make noise-full`, `make baseline-full`) and the tool's run (`make run-full`) have not been run, so no bar is shown met at full size. The first full-size stock run was ended in detailed routing and resumed from its global-route database.
-2. The reduced round's VSS result reads 3.69% apart from analyze_power_grid (engine 26.53 mV, analysis 27.55 mV), against the 2% bar, while VDD agrees within 0.002%; the cause is not proved. The list carries eleven V4s from a new M5 strap onto the SRAMs' M4 supply bars, where the flow's analysis is known to drop stripe segments beside off-centre via nodes (item 12), which would read high in the analysis; that is suspected and not checked. The round is therefore not accepted. CI lists this one failure in `tests/known_misses.tsv`. The round's result is not judged by signoff with a `[frozen]` start, and its GDS is not streamed again, so drc and lvs do not see the new shapes.
+2. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 12) are still not modelled.
 3. The reduced block's slow-corner slack is 24% of the 1,360 ps period, outside the 5% to 10% window; it shares the full size's period and is not tuned to it.
 4. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count; with the plan's reading (three reroutes of one net set) the band was zero on the reduced block and on gcd.
-5. The planner's keep rule is looser than the plan's: an instance that ends above the target may rise by up to 5% of the gain at the served hot spot (1% once given up on), because the strict rule stalled on rises of 0.0001 to 0.008 mV. An unfixed instance can end slightly above its start drop.
+5. The keep rule lets an instance above the target rise by up to 5% of the served hot spot's gain, or up to the served hot spot's new drop, and one already given up on by up to 1% of the gain. Two command tests written from the specification fail and are listed in `tests/known_misses.tsv`: a given-up instance that is the net's worst rises (99.4103 to 99.4153 mV), against the sentence that the worst drop never rises, and a hot spot beside a given-up one is given up too, because its groups lift the given-up loads by 18 to 31% of their gain, against the sentence that one unfixable hot spot does not stop the others. The tests check only the plan's end state, since no file records each batch, and the 5% clause is not tested on its own.
 6. Each kept group's gain in the change list is its share, by first-order estimate, of the confirmed gain of its batch; only the batch is confirmed on a converged solve.
 7. No interface passes extra critical nets to the next plan after a failed round; the removed groups are banned instead.
 8. The nets file gives each net's worst slack over the three corners, not setup at slow and hold at fast, because the timer has no per-corner pin slack in Tcl.
@@ -95,5 +99,10 @@ Misses and open work:
 33. The flow's timing step counts hold endpoints from path searches that leave out paths under `set_min_delay`; the block's constraints have none.
 34. Pricing holds every path to the start's WNS exactly, so on the reduced block it took nine plans to settle; a round stops after twelve.
 35. The owner's script at the track pitch (0.064 um) plans nothing on the reduced block; at 0.128 um it plans 5,221 rows. On a tree-shaped grid the greedy planner kept no edit where the owner's script at 2 um cut the drop from 131.9 to 40.1 mV.
-36. `make signoff-start-reduced` and `make signoff-start-full` exit non-zero on the start's expected drop failure; CI runs `make signoff-ci-reduced`, which leaves the drop out.
+36. `make signoff-start-reduced` and `make signoff-start-full` exit non-zero on the start's expected drop failure. `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail; CI runs `make signoff-ci-reduced`, which leaves the drop out.
 37. Stage databases are kept under `build/orfs/`, and `stage_inputs.sh` digests every file of the block's flow folder, so editing any of them clears the runs from the floorplan on.
+38. `doily tracks` does not apply rules that depend on where a strap ends (the deck's 0.040 um tip spacing): a check of every counted piece of the reduced start against the full edit check failed 9 of 2,636 pieces on that rule alone, about 13 um in all. It does not ask whether vias can join a strap, so its figure bounds what the planner can use; the net's own shapes block like any other; the 1 um supply-pin keep-out is repeated in its source apart from the layout rules; and it needs a complete export, annotation check included. Its tests use only the 4,000-units-per-micron test technology and do not cover macro supply pins, supply via landings or dont-touch wires as blockers.
+39. `doily plan` and `doily replay` without `--threads` run on one thread. The baseline policy keeps clear of clock-flagged shapes, although the owner's script has no timing rule.
+40. The router's checker runs in 40 um tiles that overlap by 2 um; that this finds every marker of a whole-die check was shown on the full-size start only (612 markers each).
+41. Runs that go side by side share two lock slots for the router's steps (about 14 GB each at full size); a baseline pitch and the tool's run can wait there for each other.
+42. `make round-reduced-run` and the other run targets depend on the phony `start-*` and `workload-*` targets, so they cannot run in a second checkout that shares the stage databases without rebuilding them.

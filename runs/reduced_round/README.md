@@ -24,9 +24,9 @@ round1/result: worst drop on VSS is 25.7941749 mV by the engine and 26.788 mV by
 
 The list held a VSS M5 strap whose V5 landed inside the VSS bump box at (7.25, 24.13) um. The engine took the new via as a source; the flow's analysis merged it with its neighbour and did not. The engine now keeps every edit shape a micron clear of the block's supply pin boxes. A plan of the same start then cut VDD from 32.53 to 24.32 mV (25.2%) and VSS from 35.39 to 26.72 mV (24.5%).
 
-## Result
+## The run that stopped at the agreement
 
-The last run (`make round-reduced`, plans on M5 and M6, edits a micron clear of the pins) settled pricing at the seventh plan (2, 2, 4, 3, 2, 1 and 0 groups dropped), with a planning margin of 0.849 mV. The final list has 9 straps and 26 vias; no signal net was marked, so the reroute changed no net. The round then stopped at the agreement step on the result's VSS:
+The run of commit bc3fd81 (`make round-reduced`, plans on M5 and M6, edits a micron clear of the pins) settled pricing at the seventh plan (2, 2, 4, 3, 2, 1 and 0 groups dropped), with a planning margin of 0.849 mV. The final list has 9 straps and 26 vias; no signal net was marked, so the reroute changed no net. The round then stopped at the agreement step on the result's VSS:
 
 ```
 round1/result: worst drop on VSS is 26.5311016 mV by the engine and 27.546999999999997 mV by the analysis, 3.69% apart
@@ -44,11 +44,9 @@ round1/result: worst drop on VSS is 26.5311016 mV by the engine and 27.546999999
 
 The drop fell by more than 20% on both nets by both tools, and timing, markers and opens held, but the VSS agreement misses the 2% bar, so the round is not accepted. Its cause is not proved. The list carries eleven V4s from new M5 straps onto the SRAMs' M4 supply bars, where the flow's analysis drops stripe segments beside off-centre via nodes; that is suspected and not checked. It is not the M7 source move nor an edit at a bump; VDD, with the same kind of edits, agrees within 0.002%. CI lists this failure in `tests/known_misses.tsv` and fails on any other. The moved-bump run (`make round-reduced-bump`) stopped at the export and the flow's analysis refused the moved pin, as required.
 
-`placement_round1.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the final list's straps and vias (red).
+## Signoff on the result that stopped
 
-## Signoff on the result
-
-`make signoff-result-reduced` took that result (`build/rounds/round-reduced/round1/result.odb`) through the flow's final report and GDS stream as the flow variant `doily`, then ran `signoff run signoff/result_reduced.toml --only timing,layout,decks,logic` in a fresh process, with the stock start as the `[frozen]` start (netlist, placement, base layers, pins, outline and M1 kept). Every check passed but antenna, which the kit cannot judge:
+`make signoff-result-reduced` (commit 0e30b8c) took that result (`build/rounds/round-reduced/round1/result.odb`) through the flow's final report and GDS stream as the flow variant `doily`, then ran `signoff run signoff/result_reduced.toml --only timing,layout,decks,logic` in a fresh process, with the stock start as the `[frozen]` start (netlist, placement, base layers, pins, outline and M1 kept). Every check passed but antenna, which the kit cannot judge:
 
 ```
 PASS  frozen       6 of 6 items passed, 37 s
@@ -70,3 +68,46 @@ SIGNOFF PARTIAL image_pipeline_reduced (not signed off): 22 passed; not applicab
 | cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 2 |
 
 Signoff reads VSS 27.57 mV, with the flow's analysis (27.55 mV) and 3.9% above the engine (26.53 mV), so the engine is the one that is off on this result. All 60 new stock-rule markers are V5.M6.AUX.2, a rule that the stock V5s break too (175 markers at the start), by a count of `build/signoff-*-reduced/drc/violations.txt` by rule.
+
+## The cause of the VSS disagreement, and the accepted round
+
+The engine's resistor network of each export was compared, resistor by resistor, with the analysis's own netlist (`write_pg_spice`, `VSS.sp`), which a SPICE solve reproduced at 27.549 mV on the result and 35.392 mV on the start. On the start the two were identical. On the result, 11 resistors were the engine's alone and 12 the analysis's, all but one on two stock VSS M5 stripes under four V5s of 0.544 um M6 straps. Each V5 put two cut bars across the 0.12 um stripe, 29 nm either side of its centre line, and its array was wider than M5's node pitch, so it got a node per cut. The analysis kept those nodes off the line and chained the stripe's nodes around them by nearest neighbour, so the straps' current reached the stripe below over 27.6 ohm instead of 9.8 ohm. With the engine's 11 resistors put into the analysis's netlist it read 26.534 mV, against the engine's 26.531 mV. The SRAM V4s that were suspected matched the analysis node for node.
+
+A split crossing via now gets an odd cut count with its middle cut on both centre lines, and the planner keeps no batch that leaves a new via node off a wire's centre lines. The planner then chose 0.416 um VSS M6 straps, whose V5s are single nodes.
+
+`make round-reduced-run` (commit 4414760, the start measured once, the band from `noise-reduced`) settled pricing at the seventh plan (3, 3, 4, 3, 2, 1 and 0 groups dropped), with a planning margin of 0.849 mV, and was accepted. The list has 11 straps and 29 vias; no signal net was marked, so the reroute changed no net.
+
+| figure (the rounds' own steps) | start | result |
+| --- | --- | --- |
+| worst drop VDD, analysis / engine | 32.532 / 32.532 mV (0.001%) | 24.912 / 24.911 mV (0.002%), 23.42% lower |
+| worst drop VSS, analysis / engine | 35.389 / 35.389 mV (0.001%) | 25.886 / 25.885 mV (0.002%), 26.85% lower |
+| setup WNS slow / fast | 327.249 / 614.803 ps | 327.322 / 614.806 ps |
+| setup TNS slow / fast | 0 / 0 | 0 / 0 |
+| hold WNS slow / fast, violations | 52.228 / 19.685 ps, 0 | 52.240 / 19.696 ps, 0 |
+| router markers (the router's checker) | 32 | 32 |
+| open nets, held nets changed | | 0, 0 |
+
+`placement_round1.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the accepted list's straps and vias (red), drawn by `flow/picture.py` from the start's export and `build/rounds/round-reduced/round1/changes.tsv`.
+
+`make signoff-result-reduced` then judged the accepted result (`handback.odb`, streamed again as the flow variant `doily`) in a fresh process with the `[frozen]` start. Every check of timing, layout, decks and logic passed but antenna, which the kit cannot judge:
+
+```
+PASS  ir           2 of 2 items passed, 196 s
+PASS  drc          3 of 3 items passed, 243 s
+SIGNOFF PARTIAL image_pipeline_reduced (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+```
+
+| figure (signoff) | start | accepted result |
+| --- | --- | --- |
+| worst drop VDD | 32.6 mV (4.65%) | 24.9 mV (3.56%) |
+| worst drop VSS | 35.4 mV (5.06%, fails the 5% limit) | 25.9 mV (3.70%) |
+| setup slack SS / TT / FF | 327.249 / 521.149 / 614.683 ps | 327.322 / 521.023 / 614.701 ps |
+| hold slack SS / FF | 52.228 / 20.101 ps | 52.240 / 20.101 ps |
+| judged deck markers, stock-rule markers | 0, 3,571 | 0, 3,635 (V5.M6.AUX.2 175 to 239) |
+| cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 2 |
+
+The two nets that `frozen` counts as rerouted are VDD and VSS: a comparison of its start and final DEF finds every signal net's wiring unchanged and only the two special nets changed. The moved-bump run (`make round-reduced-bump`) then stopped at the export, and the flow's analysis refused the moved pin on its own.
+
+## Not checked here
+
+The noise band was not measured again after the start came to be measured once; the band file of the earlier measurement was used.
