@@ -16,9 +16,10 @@ round_required := DB SDC VCD SCOPE LIBS_SLOW LIBS_TYPICAL LIBS_FAST RCX_SLOW RCX
 round_optional := RC TYPICAL_ONLY LAYERS PLAN_ARGS ROUTE_ARGS
 
 # the reroute stops after a few passes: the router's checker flags a few places in a stock
-# routed block that it cannot mend beside held nets, and more passes only churn
+# routed block that it cannot mend beside held nets, and more passes only churn. At full size each pass
+# takes 3 to 10 minutes, and 29 violations stood from the second pass to the fifth of a noise reroute
 ROUND_ROUTE_ARGS_reduced ?= -droute_end_iter 8
-ROUND_ROUTE_ARGS_full ?= -droute_end_iter 16
+ROUND_ROUTE_ARGS_full ?= -droute_end_iter 3
 
 # the kit's deck rules and the margins that the specification derives; edits stay below the supply
 # pins' layer, because the flow's analysis moves its sources to a layer that a net gains above them
