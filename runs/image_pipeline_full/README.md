@@ -1,0 +1,13 @@
+# Full-size image pipeline: noise band, baseline and the tool's run
+
+These runs take the full-size image pipeline's start (`make start-full`, 1,360 ps processing period, 49,230 placed cells, its record in `runs/image_pipeline_start`) through `make noise-full`, `make baseline-full` and `make run-full`. The start is measured once by the rounds' own steps (`make start-measure-full`, 11 minutes): drop 51.686 mV on VDD and 81.340 mV on VSS by `analyze_power_grid`, 51.620 and 81.340 mV by the engine (0.128% and 0.000% apart), slow-corner setup WNS +81.47 ps, fast +462.45 ps, hold WNS +49.03 and +15.25 ps, 612 router markers, no open net. Figures below are from the `summary.tsv` or `progress.tsv` of each run folder under `build/rounds/`.
+
+## Runs that decided something
+
+**The planner kept no VSS group.** The first full-size plans (in the noise band's run and in the tool's first run, 21:55 and 22:01) served the VSS hot spot at a line-buffer SRAM (81.34 mV, target 65.07 mV) for 15 minutes and kept no group, while VDD fell from 51.62 to 48.64 mV. A build with the keep rule's reasons printed showed each candidate lowering the hot spot by 1.6 to 2.8 mV but raising 830 to 920 instances above the target (about 68 mV, beside the bank) by up to 2.2 mV, more than the 5% allowance. A strap from the hot spot to a cooler part of the net feeds the hot spot through that part. The keep rule now also lets an instance rise up to the served hot spot's new drop, so that the net's worst drop never rises. The same start then planned to VDD 41.06 mV and VSS 64.39 mV with 182 edits in 200 s.
+
+**Killed for memory.** The noise band's first reroute was killed twice in its prepare step (dmesg: `Out of memory: Killed process ... openroad.bin`, 22 GB and then 37.8 GB resident), while two baseline reroutes held 14 GB each. The router's checker over the whole die alone peaked at 38.5 GB (`/usr/bin/time -v`, 5 min 18 s). It now runs in 40 um tiles that overlap by 2 um: the same 612 markers on the start, at 7.1 GB; without the overlap the tiles found 498. Runs that go side by side now also take one of two lock slots for each reroute and marker step.
+
+**Baseline pitches and the tool's run restarted.** Both were stopped and started again at 23:02 on the engine of commit 4414760, whose split crossing vias keep a cut on the stripe's centre lines (the cause of the reduced block's VSS disagreement), since their plans of 22:31 had been made without it.
+
+**Router passes.** A noise reroute of 20 nets took 8 minutes for the router's first pass over the whole die and 3 to 10 minutes for each later one, with 29 violations standing from the second pass to the fifth (`threads8/reroute_route1.log`, 30 minutes in), so one reroute with the 16 passes then allowed would have taken over an hour. The full-size reroutes now stop after 3 passes (`ROUND_ROUTE_ARGS_full`), and every full-size run was started again at 23:45; the marker count of each result is still judged against the start's.
