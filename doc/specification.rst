@@ -582,7 +582,7 @@ Free track length of the start
 
 The start figures of a block include the free track length on M5, M6 and M7, in total and within 10 um of the supply pins. ``doily tracks`` measures it on the start export, and ``make free-tracks-reduced`` and ``make free-tracks-full`` run it on the measured start's export, with the deck rules and the rounds' margins. The report's format is given under Engine commands.
 
-The length is that of a strap of the layer's narrowest allowed width, the first width of its width table that passes the width rules of the technology and the deck (0.024 um on M5 and 0.032 um on M6 and M7 in ASAP7). Such a strap is centred on every track of the layer's preferred direction in the tracks file (or, where the file gives the layer no track at all, on the technology's pitch from its offset) whose line lies strictly inside the die; a layer whose tracks in the file all lie outside the die is bad input, and its body spans the width across the track from the line less half the width (rounded down to a database unit). A point of the line is free when the strap's body may cover it. Every shape of the layer in the export blocks the body, whatever its net: signal wires and via landings, pins, the supply wires, via landings and pins of both supply nets, macro supply pins, macro obstructions and routing blockages. The body may not come closer to a shape, along the track and from the shape's extent along it, than these distances:
+The length is that of a strap of the layer's narrowest allowed width, the first width of its width table that passes the width rules of the technology and the deck (0.024 um on M5 and 0.032 um on M6 and M7 in ASAP7). Such a strap is centred on every track of the layer's preferred direction in the tracks file (or, where the file gives the layer no track at all, on the technology's pitch from its offset) whose line lies strictly inside the die, and its body spans the width across the track from the line less half the width (rounded down to a database unit). A layer whose tracks in the file all lie outside the die is bad input. A point of the line is free when the strap's body may cover it. Every shape of the layer in the export blocks the body, whatever its net: signal wires and via landings, pins, the supply wires, via landings and pins of both supply nets, macro supply pins, macro obstructions and routing blockages. The body may not come closer to a shape, along the track and from the shape's extent along it, than these distances:
 
 - where the body and the shape meet or overlap across the track, the largest of the technology's spacing at unlimited parallel run for the wider of the strap's width and the shape's short side, the deck's end spacing (its ``space`` rows for ``end`` or ``any``), the end-of-line spacing of the strap, and the end-of-line spacing of the shape where the shape is no wider across the track than it is long,
 - where a gap g across the track separates them and g is below the larger of that spacing and the deck's side spacing (rows for ``side`` or ``any``), the larger of one database unit and :math:`\lceil \sqrt{c^2 - g^2} \rceil` (one unit where g is not below c), with c the larger of that spacing and the deck's corner spacing.
@@ -593,7 +593,7 @@ The body must also lie inside the die with its edges on the manufacturing grid, 
 
 The near part of a net's free length is the free length whose point on the line lies inside one of the net's block supply pin boxes grown by the near distance on each side, edges included. That is a distance of at most the near distance in each axis, whatever the layers of the track and the pin, and a point near several pins counts once. The near distance is 10 um (``--near``), rounded to the nearest database unit. The near part is taken from the free length, so the 1 um keep-out around each pin box is never part of it. The ``union`` line counts each point once over all supply nets. Its free lengths equal those of each net, and its near lengths are the free lengths within the near distance of any supply pin. Lengths are summed in database units and written in um rounded to the nearest 0.001 um (halves upwards), which is exact at 1,000 units per micron.
 
-On the reduced image pipeline's start, ``make free-tracks-reduced`` gave these lengths in 0.5 s. M7 carries no stock stripe and loses 3.3% of its tracks' length, while the stripes of M5 and M6 take most of the 10% and 15% that those layers lose.
+On the full-size image pipeline's start, ``make free-tracks-full`` gave 311,030 um free on M5 (83.6% of 371,987 um of track), 205,386 um on M6 (73.6%) and 275,079 um on M7 (98.6%) in 9 s, of which 37,465, 24,128 and 32,804 um lie within 10 um of a VDD pin and 29,395, 19,339 and 26,240 um within 10 um of a VSS pin. On the reduced image pipeline's start, ``make free-tracks-reduced`` gave these lengths in 0.5 s. M7 carries no stock stripe and loses 3.3% of its tracks' length, while the stripes of M5 and M6 take most of the 10% and 15% that those layers lose.
 
 .. list-table::
    :header-rows: 1
