@@ -179,3 +179,18 @@ Faults found while building
      - medium
      - The test target builds and runs in the folder that the engine target uses.
      - ``make ENGINE_BUILD=... test-unit``
+   * - B11
+     - The router's checker over the whole full-size die peaked at 38.5 GB, and the noise band's reroute was killed for memory twice beside two baseline reroutes.
+     - high
+     - The marker steps run the checker in 40 um tiles that overlap by 2 um, with each marker counted once (the same 612 markers on the full-size start, at 7.1 GB), and side-by-side runs share two lock slots for the router's steps.
+     - the marker counts of ``make start-measure-full`` and every full-size result
+   * - B12
+     - A full-size reroute of 20 nets took 3 to 10 minutes a router pass, with 29 violations standing from the second pass on, so the 16 passes allowed made one reroute last over an hour.
+     - medium
+     - Full-size reroutes stop after 3 passes; the result's markers are still judged against the start's.
+     - ``make noise-full``, ``make run-full``
+   * - B13
+     - ``doily tracks`` took a layer whose listed tracks all lay outside the die as a layer with no tracks and measured it on the technology's pitch, where its specification calls the export bad.
+     - low
+     - The command stops with exit 2 in that case.
+     - engine command test ``tracks.no_track_inside_die_exit_2`` (``make test-unit``)
