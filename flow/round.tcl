@@ -1,6 +1,6 @@
 set flow [file dirname [file normalize [info script]]]
-if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise baseline collect bump}} {
-  puts stderr "usage: tclsh round.tcl start|run|noise|baseline|collect|bump OUTPUT_DIR"
+if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise collect-noise baseline collect bump}} {
+  puts stderr "usage: tclsh round.tcl start|run|noise|collect-noise|baseline|collect|bump OUTPUT_DIR"
   exit 1
 }
 lassign $argv mode out
@@ -330,6 +330,25 @@ proc read_bands {} {
         error "the noise band file gives no $figure band at the $corner corner"
       }
     }
+  }
+}
+
+# the band is the spread over the start and its reroutes; a band of zero measured nothing
+proc noise_band {runs} {
+  set total 0.0
+  foreach corner $::corners {
+    foreach figure {setup_wns setup_tns hold_wns} {
+      set values [lmap one $runs { dict get $one $figure $corner }]
+      set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+      record band $figure $corner $spread
+      if {$figure ne "hold_wns"} {
+        set total [expr {$total + $spread}]
+      }
+    }
+  }
+  record band runs - [llength $runs]
+  if {$total <= 0.0} {
+    error "the noise band is zero at every corner: the reroutes moved no setup slack"
   }
 }
 
@@ -938,7 +957,7 @@ switch $mode {
     # each reroute rips a different set of as many nets as the round, since this router gives the
     # same wiring for the same nets whatever its thread count
     set runs [list $start]
-    set run 0
+    set run [setting ROUND_NOISE_FIRST 0]
     foreach threads [setting ROUND_NOISE_THREADS {4 3 2}] {
       set stage $out/threads$threads
       file mkdir $stage
@@ -953,21 +972,35 @@ switch $mode {
       incr run
     }
 
-    # the band is the spread over the start and its reroutes; a band of zero measured nothing
-    set total 0.0
-    foreach corner $corners {
-      foreach figure {setup_wns setup_tns hold_wns} {
-        set values [lmap one $runs { dict get $one $figure $corner }]
-        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-        record band $figure $corner $spread
-        if {$figure ne "hold_wns"} {
-          set total [expr {$total + $spread}]
+    # a part of a band measured side by side leaves the spread to the collect step
+    if {[setting ROUND_NOISE_PART 0]} {
+      note "done"
+      file copy -force $out/progress.tsv $out/summary.tsv
+      exit 0
+    }
+    noise_band $runs
+  }
+
+  collect-noise {
+    # the band over the start and the reroutes of every part
+    set runs {}
+    foreach part [setting ROUND_PARTS] {
+      set found [dict create]
+      foreach line [lrange [read_lines $part/summary.tsv] 1 end] {
+        lassign [split $line \t] stage figure where value
+        if {$stage eq "start" && [llength $runs]} {
+          continue
+        }
+        record $stage $figure $where $value
+        if {($stage eq "start" || [string match */result $stage]) && $figure in {setup_wns setup_tns hold_wns}} {
+          dict set found $stage $figure $where $value
         }
       }
+      dict for {stage figures} $found {
+        lappend runs $figures
+      }
     }
-    if {$total <= 0.0} {
-      error "the noise band is zero at every corner: the reroutes moved no setup slack"
-    }
+    noise_band $runs
   }
 
   baseline {

@@ -55,11 +55,24 @@ $(ROUNDS_DIR)/start-reduced/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_reduced) $
 $(ROUNDS_DIR)/start-full/summary.tsv: $(ENGINE_BINARY) $(ROUND_VCD_full) $(ROUND_DB_full)
 	$(call round_run,full,,start,start-full)
 
-$(ROUNDS_DIR)/noise-reduced/summary.tsv: $(ROUNDS_DIR)/start-reduced/summary.tsv
-	$(call round_run,reduced,ROUND_START_FROM=$(ROUNDS_DIR)/start-reduced,noise,noise-reduced)
+# the band's three reroutes are parts of their own, so that make -j runs them side by side; each rips its
+# own set of nets (ROUND_NOISE_FIRST) with its own thread count, and the band is the spread over them all
+define noise_part_rule
+$(ROUNDS_DIR)/noise-$(1)/part$(2)/summary.tsv: $(ROUNDS_DIR)/start-$(1)/summary.tsv
+	$$(call round_run,$(1),ROUND_START_FROM=$(ROUNDS_DIR)/start-$(1) ROUND_NOISE_THREADS=$(2) ROUND_NOISE_FIRST=$(3) \
+	  ROUND_NOISE_PART=1,noise,noise-$(1)/part$(2))
+endef
 
-$(ROUNDS_DIR)/noise-full/summary.tsv: $(ROUNDS_DIR)/start-full/summary.tsv
-	$(call round_run,full,ROUND_START_FROM=$(ROUNDS_DIR)/start-full,noise,noise-full)
+noise_parts = $(foreach threads,$(ROUND_NOISE_THREADS_$(1)),$(ROUNDS_DIR)/noise-$(1)/part$(threads))
+
+$(foreach variant,reduced full,$(foreach index,$(shell seq 1 $(words $(ROUND_NOISE_THREADS_$(variant)))),\
+  $(eval $(call noise_part_rule,$(variant),$(word $(index),$(ROUND_NOISE_THREADS_$(variant))),$(shell expr $(index) - 1)))))
+
+$(ROUNDS_DIR)/noise-reduced/summary.tsv: $(addsuffix /summary.tsv,$(call noise_parts,reduced))
+	$(call round_run,reduced,ROUND_PARTS='$(call noise_parts,reduced)',collect-noise,noise-reduced)
+
+$(ROUNDS_DIR)/noise-full/summary.tsv: $(addsuffix /summary.tsv,$(call noise_parts,full))
+	$(call round_run,full,ROUND_PARTS='$(call noise_parts,full)',collect-noise,noise-full)
 
 # one run a pitch, so that make -j runs them side by side, and the baseline over those that went through;
 # ROUND_BAND_WAIT lets a pitch start while the band is still measured
@@ -92,7 +105,7 @@ start-measure-reduced start-measure-full: start-measure-%:
 	$(MAKE) --no-print-directory $(ROUNDS_DIR)/start-$*/summary.tsv
 
 noise-reduced noise-full: noise-%:
-	rm -f $(ROUNDS_DIR)/noise-$*/summary.tsv
+	rm -f $(ROUNDS_DIR)/noise-$*/summary.tsv $(addsuffix /summary.tsv,$(call noise_parts,$*))
 	$(MAKE) --no-print-directory $(ROUNDS_DIR)/noise-$*/summary.tsv
 
 baseline-full:
