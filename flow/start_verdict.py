@@ -19,6 +19,9 @@ unexplained = []
 for check, entry in sorted(report["checks"].items()):
     if entry["status"] in ("pass", "n/a"):
         continue
+    if entry["status"] == "open":
+        print(f"pending by signoff's own list: {check}")
+        continue
     if check == "ir" and entry["status"] == "fail":
         print(f"start's drop fails, the tool's starting point: {[item['text'] for item in entry['items'] if item['status'] == 'fail']}")
         continue

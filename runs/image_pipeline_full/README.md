@@ -11,3 +11,7 @@ These runs take the full-size image pipeline's start (`make start-full`, 1,360 p
 **Baseline pitches and the tool's run restarted.** Both were stopped and started again at 23:02 on the engine of commit 4414760, whose split crossing vias keep a cut on the stripe's centre lines (the cause of the reduced block's VSS disagreement), since their plans of 22:31 had been made without it.
 
 **Router passes.** A noise reroute of 20 nets took 8 minutes for the router's first pass over the whole die and 3 to 10 minutes for each later one, with 29 violations standing from the second pass to the fifth (`threads8/reroute_route1.log`, 30 minutes in), so one reroute with the 16 passes then allowed would have taken over an hour. The full-size reroutes now stop after 3 passes (`ROUND_ROUTE_ARGS_full`), and every full-size run was started again at 23:45; the marker count of each result is still judged against the start's.
+
+**The band's reroutes side by side.** One full-size noise reroute with its measurement took 45 minutes (the 8-thread reroute of 23:49 to 00:33), so three in a row would have held the tool's run, which waits for the band before it judges its result, until after 02:00. The third reroute (4 threads, its own set of 20 nets) was started at 00:34 as a part of its own (`make .../noise-full/part4/summary.tsv`), while the first run went on with its 8- and 6-thread reroutes and was stopped once the second was measured; `collect-noise` then takes the spread over the start and the three results. `make noise-full` now runs the three as parts.
+
+**Baseline cut short for memory.** At 00:55 the machine had 1 GB free with two reroutes (the 1.35 um baseline pitch and the band's 6-thread part, 14 GB each), signoff on the tool's result and five run processes, while the band's 4-thread part waited for a router slot. The 1.35 um pitch was stopped, so that the band, which the tool's run waits for, could go on; the baseline run stopped starting new pitches with it.
