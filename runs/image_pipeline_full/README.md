@@ -15,3 +15,30 @@ These runs take the full-size image pipeline's start (`make start-full`, 1,360 p
 **The band's reroutes side by side.** One full-size noise reroute with its measurement took 45 minutes (the 8-thread reroute of 23:49 to 00:33), so three in a row would have held the tool's run, which waits for the band before it judges its result, until after 02:00. The third reroute (4 threads, its own set of 20 nets) was started at 00:34 as a part of its own (`make .../noise-full/part4/summary.tsv`), while the first run went on with its 8- and 6-thread reroutes and was stopped once the second was measured; `collect-noise` then takes the spread over the start and the three results. `make noise-full` now runs the three as parts.
 
 **Baseline cut short for memory.** At 00:55 the machine had 1 GB free with two reroutes (the 1.35 um baseline pitch and the band's 6-thread part, 14 GB each), signoff on the tool's result and five run processes, while the band's 4-thread part waited for a router slot. The 1.35 um pitch was stopped, so that the band, which the tool's run waits for, could go on; the baseline run stopped starting new pitches with it.
+
+## The tool's run
+
+`make run-full` with `ROUND_BASELINE_full` empty (the baseline was not yet known, so the run planned to 80% of the start, less a planning margin of 1.95 mV) and the band waited for. Pricing settled at the third plan: 49 groups and 9 dropped, 53 and 2 dropped, then 53 with none dropped, each plan about 3 minutes and each pricing pass about 7. The engine planned VDD from 51.62 to 39.16 mV and VSS from 81.34 to 63.02 mV with 53 straps and 202 vias on M5 and M6. The router's marker step flagged no signal net against the new shapes, so the reroute ripped no net, and the result was measured as applied. `placement_run.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the list's straps and vias (red), drawn by `flow/picture.py` from the start's export and `build/rounds/run-full/round1/changes.tsv`.
+
+Signoff judged the first round's result (`make RESULT_DB_full=build/rounds/run-full/round1/result.odb signoff-result-full`, the result streamed again through the flow's final report as the variant `doily`) in a fresh process with the `[frozen]` start, 17 minutes at 6 jobs:
+
+```
+FAIL  ir           0 of 2 items passed, 769 s
+        fail drop/VDD: 5.6306 % (at most 5), 39.4 mV at clkbuf_leaf_70_proc_clk_regs (75.06, 6.21)
+        fail drop/VSS: 9.0107 % (at most 5), 63.1 mV at clkbuf_leaf_80_proc_clk_regs (10.314, 10.8)
+PASS  drc          3 of 3 items passed, 1024 s
+SIGNOFF FAIL image_pipeline (not signed off): 20 passed; failed: ir; open: electrical; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+```
+
+| figure (signoff) | start | first round's result |
+| --- | --- | --- |
+| worst drop VDD | 51.7 mV (7.39%) | 39.4 mV (5.63%), 23.8% lower |
+| worst drop VSS | 81.4 mV (11.64%) | 63.1 mV (9.01%), 22.5% lower |
+| setup slack SS / TT / FF | 81.472 / 352.231 / 462.258 ps | 81.472 / 352.228 / 462.256 ps |
+| hold slack SS / TT / FF | 49.115 / 29.856 / 15.230 ps | 49.150 / 29.771 / 15.220 ps |
+| judged deck markers, stock-rule markers | 0, 10,769 | 0, 10,812 (V5.M6.AUX.2 1,689 to 1,732) |
+| router violations, open nets | 0, 0 | 0, 0 |
+| cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 2 (VDD and VSS) |
+| slew pins over 0.32 ns (pending) | 6 / 3 / 8 | 6 / 3 / 8 |
+
+The drop fell by more than 20% on both nets by signoff, and timing, decks and connectivity held, but `ir` still fails signoff's 5% limit on both nets, as the start did by more. That limit is the block's and not the tool's bar; a stock grid that ends on M6 is not expected to reach it with straps on M5 and M6 (specification, The block's share of the supply drop). `make judge-start-full`'s verdict script reads this report as failing on the drop and the pending slew items alone.
