@@ -546,7 +546,7 @@ A release is judged by signoff in a fresh process, on the start, the baseline an
 Results
 -------
 
-No full-size run has been made yet.
+The full-size image pipeline's start and the first round of its run are judged by signoff in a fresh process; the result with a ``[frozen]`` start (the run record ``runs/image_pipeline_full`` names each run). The baseline runs were not finished.
 
 .. list-table::
    :header-rows: 1
@@ -557,25 +557,25 @@ No full-size run has been made yet.
      - baseline
      - result
    * - worst drop on VDD and VSS (mV)
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - setup WNS and TNS, slow and fast (ps)
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - hold violations, slow and fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - router and deck markers, open signal nets
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 51.7 and 81.4
+     - not finished
+     - 39.4 and 63.1 (23.8% and 22.5% lower)
+   * - setup WNS, slow and fast (ps), TNS
+     - 81.472 and 462.258, no TNS
+     - not finished
+     - 81.472 and 462.256, no TNS
+   * - hold WNS, slow and fast (ps), violations
+     - 49.115 and 15.230, none
+     - not finished
+     - 49.150 and 15.220, none
+   * - router violations, judged deck markers, open signal nets
+     - 0, 0, 0
+     - not finished
+     - 0, 0, 0
    * - agreement with the flow's analysis (%)
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 0.128 (VDD) and 0.000 (VSS)
+     - not finished
+     - see the run record
 
 Free track length of the start
 ------------------------------
