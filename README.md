@@ -40,19 +40,19 @@ which installs the distribution packages that it uses, checks that the flow's to
 
 ## Status
 
-The reduced block's figures come from runs of commit 4414760 and the full-size start's from the start runs (`runs/image_pipeline_start`), on the test block whose sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`; `runs/` keeps the record of each run.
+The reduced block's figures come from runs of commit 4414760, the full-size start's from the start runs (`runs/image_pipeline_start`) and the full-size run's from runs of commits fa30c94 to dde991a (`runs/image_pipeline_full`, the engine of 4414760), on the test block whose sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`; `runs/` keeps the record of each run.
 
 | requirement | state |
 |---|---|
 | engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 105 passed and 2 failed (both keep-rule tests, listed in `tests/known_misses.tsv`), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
 | via resistance by cut class (R1) | met: the stock M5 to M6 via counts 16 cuts (0.74 ohm), unit tests |
 | grid layer export, checked apply to a copy, bad inputs leave the database untouched (R6, R8, R10) | met: `make test-grid`, 10 passed on the reduced block |
-| agreement with `analyze_power_grid` within 2% | met on the reduced start and result (0.001% and 0.002% on both nets) and on the full-size start (0.128% VDD, 0.000% VSS); within 0.02% on the stock gcd design and a 24-copy array of it during development |
+| agreement with `analyze_power_grid` within 2% | met on the reduced start and result (0.001% and 0.002% on both nets) on the full-size start (0.128% VDD, 0.000% VSS), its three noise reroutes (at most 0.129%) and the accepted full-size result (0.529% VDD, 0.001% VSS); within 0.02% on the stock gcd design and a 24-copy array of it during development |
 | one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round (`runs/reduced_round`); the moved-bump run stops as required |
-| worst drop at least 20% below the start on VDD and VSS | reduced block, by the flow's analysis: VDD 32.53 to 24.91 mV (23.4%), VSS 35.39 to 25.89 mV (26.9%); by signoff 32.6 to 24.9 mV and 35.4 to 25.9 mV; full size: open (`make run-full`) |
-| worst drop no higher than the baseline | open (`make baseline-full`) |
-| setup WNS and TNS within the noise band, no new hold violation, no rise in DRC markers, no open net | reduced round, by the flow's steps and by signoff with a `[frozen]` start: slow WNS 327.249 to 327.322 ps, TNS 0, no hold violation, 32 router markers before and after, no judged deck marker, no open net, no cell moved; full size: open |
-| noise band above zero (R5) | met on the reduced block (0.053 ps at the slow corner); full size: open (`make noise-full`) |
+| worst drop at least 20% below the start on VDD and VSS | reduced block, by the flow's analysis: VDD 32.53 to 24.91 mV (23.4%), VSS 35.39 to 25.89 mV (26.9%); by signoff 32.6 to 24.9 mV and 35.4 to 25.9 mV; full size, the accepted first round: VDD 51.69 to 39.37 mV (23.83%), VSS 81.34 to 63.02 mV (22.52%) by the flow's analysis, 51.7 to 39.4 mV and 81.4 to 63.1 mV by signoff with a `[frozen]` start |
+| worst drop no higher than the baseline | open: the full-size baseline runs were not finished (`runs/image_pipeline_full`), and the tool's run planned to 80% of the start alone |
+| setup WNS and TNS within the noise band, no new hold violation, no rise in DRC markers, no open net | reduced round, by the flow's steps and by signoff with a `[frozen]` start: slow WNS 327.249 to 327.322 ps, TNS 0, no hold violation, 32 router markers before and after, no judged deck marker, no open net, no cell moved; full size, accepted by the round's own steps (slow WNS unchanged at 81.472 ps, fast 0.0016 ps lower within the 0.030 ps band, 612 router markers before and after) and by signoff on the result: setup slack 81.472 / 462.256 ps (start 81.472 / 462.258), hold 49.150 / 15.220 ps (start 49.115 / 15.230), no judged deck marker, no router violation, no open net, no cell moved, only VDD and VSS rewired |
+| noise band above zero (R5) | met: 0.053 ps at the slow corner on the reduced block; 0.0014 ps at the slow corner and 0.030 ps at the fast one at full size, three reroutes of 20 nets |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught by `make faults`; an engine fault counts only if a test fails that is not a listed miss |
 | image pipeline at full size routed, start figures in `runs/` | met: routed with no marker, signoff in a fresh process gives +81.5 ps at the slow corner (6.0% of 1,360 ps), 51.7 mV (7.39%) on VDD and 81.4 mV (11.64%) on VSS; its slew excess on a few pins is pending; free track length M5 311,030 um, M6 205,386 um, M7 275,079 um (`runs/image_pipeline_start`) |
 | reduced start judged by signoff | met but the drop: every check of timing, layout, decks and logic passes, the drop fails (VSS 35.4 mV, 5.06%, against 5%), which is the tool's starting point |
@@ -64,7 +64,7 @@ Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduc
 
 Misses and open work:
 
-1. At full size the noise band, the baseline runs and the tool's run are open: they are under way in the runs recorded in `runs/image_pipeline_full`, started again after the full-size faults listed there (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each), so no tool bar is shown met at full size. The first full-size stock run was ended in detailed routing and resumed from its global-route database.
+1. At full size the baseline is open: of the owner's script's seven pitches, the runs of 2.7, 1.35 and 0.675 um were under way when this record was written and the others were not started, so the tool's run planned to 80% of the start alone and the bar "no higher than the baseline" is not judged. Full-size runs were started again after the faults listed in `runs/image_pipeline_full` (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each). The first full-size stock run was ended in detailed routing and resumed from its global-route database.
 2. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 12) are still not modelled.
 3. The reduced block's slow-corner slack is 24% of the 1,360 ps period, outside the 5% to 10% window; it shares the full size's period and is not tuned to it.
 4. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count; with the plan's reading (three reroutes of one net set) the band was zero on the reduced block and on gcd.

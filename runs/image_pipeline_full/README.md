@@ -16,9 +16,32 @@ These runs take the full-size image pipeline's start (`make start-full`, 1,360 p
 
 **Baseline cut short for memory.** At 00:55 the machine had 1 GB free with two reroutes (the 1.35 um baseline pitch and the band's 6-thread part, 14 GB each), signoff on the tool's result and five run processes, while the band's 4-thread part waited for a router slot. The 1.35 um pitch was stopped, so that the band, which the tool's run waits for, could go on; the baseline run stopped starting new pitches with it.
 
+## Noise band
+
+Three reroutes of the start, each of its own set of 20 signal nets (the plan of the start marked none, so the minimum of 20 applied) with 8, 6 and 4 router threads, each extracted, timed and measured as a round's result (`build/rounds/noise-full/summary.tsv`, collected from `part8_6` and `part4`):
+
+| run | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router markers | agreement VDD / VSS |
+| --- | --- | --- | --- | --- |
+| start | 81.47183 / 462.44764 | 49.0284 / 15.2505 | 612 | 0.128% / 0.000% |
+| 8 threads | 81.47172 / 462.45530 | 49.0284 / 15.2505 | 614 | 0.128% / 0.000% |
+| 6 threads | 81.47039 / 462.47778 | 49.0284 / 15.2505 | 618 | 0.129% / 0.000% |
+| 4 threads | 81.47183 / 462.44764 | 49.0284 / 15.2505 | 618 | 0.128% / 0.000% |
+
+The band is 0.0014 ps of setup WNS at the slow corner and 0.030 ps at the fast one, with no TNS and no hold spread. It is above zero, as required, but so small that a round's result may lose almost nothing. A reroute of 20 nets also left 2 to 6 router markers more than the start, which the acceptance, judging markers against the start alone, does not allow for.
+
 ## The tool's run
 
 `make run-full` with `ROUND_BASELINE_full` empty (the baseline was not yet known, so the run planned to 80% of the start, less a planning margin of 1.95 mV) and the band waited for. Pricing settled at the third plan: 49 groups and 9 dropped, 53 and 2 dropped, then 53 with none dropped, each plan about 3 minutes and each pricing pass about 7. The engine planned VDD from 51.62 to 39.16 mV and VSS from 81.34 to 63.02 mV with 53 straps and 202 vias on M5 and M6. The router's marker step flagged no signal net against the new shapes, so the reroute ripped no net, and the result was measured as applied. `placement_run.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the list's straps and vias (red), drawn by `flow/picture.py` from the start's export and `build/rounds/run-full/round1/changes.tsv`.
+
+The round's own steps then measured the result once the band was written (02:24): setup WNS 81.47183 ps at the slow corner (start 81.47183) and 462.44608 ps at the fast one (start 462.44764, 0.0016 ps lower, inside the 0.030 ps band), no TNS, hold WNS 49.0088 and 15.2381 ps with no violation, 612 router markers as at the start, no open net and no dont-touch or clock net changed. `analyze_power_grid` read VDD 39.371 mV and VSS 63.020 mV, the engine 39.163 and 63.019 mV (0.529% and 0.001% apart). The round was accepted and handed back: VDD 23.83% and VSS 22.52% below the start by the flow's analysis.
+
+```
+round1/result	agreement_pct	VDD	0.529
+round1/result	agreement_pct	VSS	0.001
+round1	accepted	-	1
+result	drop_cut_pct	VDD	23.83
+result	drop_cut_pct	VSS	22.52
+```
 
 Signoff judged the first round's result (`make RESULT_DB_full=build/rounds/run-full/round1/result.odb signoff-result-full`, the result streamed again through the flow's final report as the variant `doily`) in a fresh process with the `[frozen]` start, 17 minutes at 6 jobs:
 
