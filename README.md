@@ -106,3 +106,7 @@ Misses and open work:
 40. The router's checker runs in 40 um tiles that overlap by 2 um; that this finds every marker of a whole-die check was shown on the full-size start only (612 markers each).
 41. Runs that go side by side share two lock slots for the router's steps (about 14 GB each at full size); a baseline pitch and the tool's run can wait there for each other.
 42. `make round-reduced-run` and the other run targets depend on the phony `start-*` and `workload-*` targets, so they cannot run in a second checkout that shares the stage databases without rebuilding them.
+43. A full-size reroute of 20 nets left 2 to 6 router markers more than the start (612 to 614 and 618) in the noise band's runs; the acceptance judges markers against the start alone, so a round that reroutes nets at full size may be rolled back on that noise. The accepted full-size round rerouted no net.
+44. The full-size noise band (0.0014 ps slow, 0.030 ps fast) came from the 8- and 6-thread reroutes in one run and the 4-thread reroute in a second, started side by side and collected with `collect-noise`, before `make noise-full` was changed to run the three as parts; the reduced block's band (0.053 ps) is from the earlier, sequential form and was not measured again.
+45. The agreement on the accepted full-size result is 0.529% on VDD, against 0.128% on its start; the cause of the rise was not looked into.
+46. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes, and the grid layer's apply took 4 to 9 minutes for the baseline's lists of thousands of rows.
