@@ -546,7 +546,7 @@ A release is judged by signoff in a fresh process, on the start, the baseline an
 Results
 -------
 
-The full-size image pipeline's start and the accepted first round of its run are judged by signoff in a fresh process, the result with a ``[frozen]`` start; the agreement row is the rounds' own measurement (the run record ``runs/image_pipeline_full`` names each run). The baseline runs were not finished, and the run planned to 80% of the start alone.
+The full-size image pipeline's start and the accepted first round of its run are judged by signoff in a fresh process, the result with a ``[frozen]`` start; the agreement row is the rounds' own measurement (the run record ``runs/image_pipeline_full`` names each run). Of the baseline runs only the 2.7 um pitch went through, judged by the rounds' own steps and not by signoff; it kept neither the timing nor the marker bar, and the run planned to 80% of the start alone.
 
 .. list-table::
    :header-rows: 1
@@ -558,23 +558,23 @@ The full-size image pipeline's start and the accepted first round of its run are
      - result
    * - worst drop on VDD and VSS (mV)
      - 51.7 and 81.4
-     - not finished
+     - 2.7 um pitch only, by the flow's steps: 39.7 and 70.9
      - 39.4 and 63.1 (23.8% and 22.5% lower)
    * - setup WNS, slow and fast (ps), TNS
      - 81.472 and 462.258, no TNS
-     - not finished
+     - 82.167 and 460.872, no TNS
      - 81.472 and 462.256, no TNS
    * - hold WNS, slow and fast (ps), violations
      - 49.115 and 15.230, none
-     - not finished
+     - 49.111 and 15.264, none
      - 49.150 and 15.220, none
    * - router violations, judged deck markers, open signal nets
      - 0, 0, 0
-     - not finished
+     - 626 router markers by the router's checker (start 612), deck not judged, 0 open
      - 0, 0, 0
    * - agreement with the flow's analysis (%)
      - 0.128 (VDD) and 0.000 (VSS)
-     - not finished
+     - 1.144 (VDD) and 0.000 (VSS)
      - 0.529 (VDD) and 0.001 (VSS)
 
 Free track length of the start

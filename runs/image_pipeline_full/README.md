@@ -29,6 +29,21 @@ Three reroutes of the start, each of its own set of 20 signal nets (the plan of 
 
 The band is 0.0014 ps of setup WNS at the slow corner and 0.030 ps at the fast one, with no TNS and no hold spread. It is above zero, as required, but so small that a round's result may lose almost nothing. A reroute of 20 nets also left 2 to 6 router markers more than the start, which the acceptance, judging markers against the start alone, does not allow for.
 
+## Baseline
+
+The owner's script puts a strap on every free track of M5 and M6 at a fixed pitch, with every legal via, and no timing rule (`make baseline-full`, one run a pitch). Only the 2.7 um pitch, half the stock stripe pitch, went through in this session; the 1.35 and 0.675 um runs were under way when this record was written and the smaller pitches were not started.
+
+| pitch | list | nets rerouted | drop VDD / VSS, analysis (engine) | setup WNS slow / fast | router markers | bars |
+| --- | --- | --- | --- | --- | --- | --- |
+| 2.7 um | 452 straps, 1,908 vias | 90 ripped, 112 rewired | 39.71 (39.25) / 70.92 (70.92) mV | 82.167 / 460.872 ps | 626 | not kept: fast setup WNS 1.58 ps below the start, 14 markers more |
+
+```
+02:36:33 pitch2.7: setup WNS at fast 0.4608723402910186 below 0.4624 ns
+02:36:33 pitch2.7: 626 router markers, the start had 612
+```
+
+At 2.7 um the script's drop (VDD 39.71 mV, VSS 70.92 mV) is above the tool's result on both nets (39.37 and 63.02 mV), and it breaks the timing and marker bars that the tool's round kept. No baseline figure is chosen yet, since the finer pitches were not run; the engine read the 2.7 um result's VDD 1.14% below the analysis.
+
 ## The tool's run
 
 `make run-full` with `ROUND_BASELINE_full` empty (the baseline was not yet known, so the run planned to 80% of the start, less a planning margin of 1.95 mV) and the band waited for. Pricing settled at the third plan: 49 groups and 9 dropped, 53 and 2 dropped, then 53 with none dropped, each plan about 3 minutes and each pricing pass about 7. The engine planned VDD from 51.62 to 39.16 mV and VSS from 81.34 to 63.02 mV with 53 straps and 202 vias on M5 and M6. The router's marker step flagged no signal net against the new shapes, so the reroute ripped no net, and the result was measured as applied. `placement_run.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the list's straps and vias (red), drawn by `flow/picture.py` from the start's export and `build/rounds/run-full/round1/changes.tsv`.
