@@ -18,7 +18,7 @@ The test command is
 
     bash .ci/run
 
-which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) are present, and runs `make ci`. That target lints the test block's RTL, runs its smoke bench, builds the engine and runs its unit tests, takes the reduced image pipeline from RTL through the stock flow, judges it with signoff, runs the grid layer's openroad tests, runs one round on the reduced block with the agreement check and the moved-bump check, runs the flow tests, and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught.
+which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) are present, and runs `make ci`. That target lints the test block's RTL, runs its smoke bench, builds the engine and runs its unit tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, judges it with signoff, runs the grid layer's openroad tests, runs one round on the reduced block with the agreement check and the moved-bump check, runs the flow tests, and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught.
 
 | target | what it does |
 |---|---|
