@@ -546,7 +546,7 @@ A release is judged by signoff in a fresh process, on the start, the baseline an
 Results
 -------
 
-The full-size image pipeline's start and the accepted first round of its run are judged by signoff in a fresh process, the result with a ``[frozen]`` start; the agreement row is the rounds' own measurement (the run record ``runs/image_pipeline_full`` names each run). Of the baseline runs only the 2.7 um pitch went through, judged by the rounds' own steps and not by signoff; it kept neither the timing nor the marker bar, and the run planned to 80% of the start alone.
+The full-size image pipeline's start and the accepted first round of its run are judged by signoff in a fresh process, the result with a ``[frozen]`` start; the agreement row is the rounds' own measurement (the run record ``runs/image_pipeline_full`` names each run). Of the baseline runs the 2.7 um pitch (shown) and the 1.35 um pitch went through, judged by the rounds' own steps and not by signoff; neither kept the timing and marker bars (at 1.35 um: VDD 31.4 mV, VSS 62.4 mV, slow setup WNS 5.7 ps below the start, 637 router markers), and the run planned to 80% of the start alone.
 
 .. list-table::
    :header-rows: 1

@@ -50,7 +50,7 @@ The reduced block's figures come from runs of commit 4414760, the full-size star
 | agreement with `analyze_power_grid` within 2% | met on the reduced start and result (0.001% and 0.002% on both nets) on the full-size start (0.128% VDD, 0.000% VSS), its three noise reroutes (at most 0.129%) and the accepted full-size result (0.529% VDD, 0.001% VSS); within 0.02% on the stock gcd design and a 24-copy array of it during development |
 | one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round (`runs/reduced_round`); the moved-bump run stops as required |
 | worst drop at least 20% below the start on VDD and VSS | reduced block, by the flow's analysis: VDD 32.53 to 24.91 mV (23.4%), VSS 35.39 to 25.89 mV (26.9%); by signoff 32.6 to 24.9 mV and 35.4 to 25.9 mV; full size, the accepted first round: VDD 51.69 to 39.37 mV (23.83%), VSS 81.34 to 63.02 mV (22.52%) by the flow's analysis, 51.7 to 39.4 mV and 81.4 to 63.1 mV by signoff with a `[frozen]` start |
-| worst drop no higher than the baseline | open: of the baseline's pitches only 2.7 um went through at full size (VDD 39.71 mV, VSS 70.92 mV, above the tool's 39.37 and 63.02 mV, and failing the timing and marker bars); the finer pitches were not finished, so the tool's run planned to 80% of the start alone (`runs/image_pipeline_full`) |
+| worst drop no higher than the baseline | open: of the baseline's pitches 2.7 and 1.35 um went through at full size, and neither kept the timing and marker bars (VDD 39.71 and 31.39 mV, VSS 70.92 and 62.38 mV, against the tool's 39.37 and 63.02 mV; the 1.35 um run lost 5.71 ps of slow setup slack); the finer pitches were not finished, so the tool's run planned to 80% of the start alone (`runs/image_pipeline_full`) |
 | setup WNS and TNS within the noise band, no new hold violation, no rise in DRC markers, no open net | reduced round, by the flow's steps and by signoff with a `[frozen]` start: slow WNS 327.249 to 327.322 ps, TNS 0, no hold violation, 32 router markers before and after, no judged deck marker, no open net, no cell moved; full size, accepted by the round's own steps (slow WNS unchanged at 81.472 ps, fast 0.0016 ps lower within the 0.030 ps band, 612 router markers before and after) and by signoff on the result: setup slack 81.472 / 462.256 ps (start 81.472 / 462.258), hold 49.150 / 15.220 ps (start 49.115 / 15.230), no judged deck marker, no router violation, no open net, no cell moved, only VDD and VSS rewired |
 | noise band above zero (R5) | met: 0.053 ps at the slow corner on the reduced block; 0.0014 ps at the slow corner and 0.030 ps at the fast one at full size, three reroutes of 20 nets |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught by `make faults`; an engine fault counts only if a test fails that is not a listed miss |
@@ -64,7 +64,7 @@ Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduc
 
 Misses and open work:
 
-1. At full size the baseline is open: of the owner's script's seven pitches, 2.7 um went through (not keeping the bars), 1.35 and 0.675 um were under way when this record was written and the others were not started, so the tool's run planned to 80% of the start alone and the bar "no higher than the baseline" is not judged. Full-size runs were started again after the faults listed in `runs/image_pipeline_full` (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each). The first full-size stock run was ended in detailed routing and resumed from its global-route database.
+1. At full size the baseline is open: of the owner's script's seven pitches, 2.7 and 1.35 um went through (neither keeping the bars), 0.675 um was under way when this record was written and the others were not started, so the tool's run planned to 80% of the start alone and the bar "no higher than the baseline" is not judged. Full-size runs were started again after the faults listed in `runs/image_pipeline_full` (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each). The first full-size stock run was ended in detailed routing and resumed from its global-route database.
 2. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 12) are still not modelled.
 3. The reduced block's slow-corner slack is 24% of the 1,360 ps period, outside the 5% to 10% window; it shares the full size's period and is not tuned to it.
 4. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count; with the plan's reading (three reroutes of one net set) the band was zero on the reduced block and on gcd.

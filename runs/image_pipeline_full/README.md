@@ -31,18 +31,19 @@ The band is 0.0014 ps of setup WNS at the slow corner and 0.030 ps at the fast o
 
 ## Baseline
 
-The owner's script puts a strap on every free track of M5 and M6 at a fixed pitch, with every legal via, and no timing rule (`make baseline-full`, one run a pitch). Only the 2.7 um pitch, half the stock stripe pitch, went through in this session; the 1.35 and 0.675 um runs were under way when this record was written and the smaller pitches were not started.
+The owner's script puts a strap on every free track of M5 and M6 at a fixed pitch, with every legal via, and no timing rule (`make baseline-full`, one run a pitch). The 2.7 um pitch (half the stock stripe pitch) and the 1.35 um pitch went through in this session; the 0.675 um run was under way when this record was written and the smaller pitches were not started.
 
 | pitch | list | nets rerouted | drop VDD / VSS, analysis (engine) | setup WNS slow / fast | router markers | bars |
 | --- | --- | --- | --- | --- | --- | --- |
 | 2.7 um | 452 straps, 1,908 vias | 90 ripped, 112 rewired | 39.71 (39.25) / 70.92 (70.92) mV | 82.167 / 460.872 ps | 626 | not kept: fast setup WNS 1.58 ps below the start, 14 markers more |
+| 1.35 um | 1,251 groups | 252 ripped, 276 rewired | 31.39 (31.32) / 62.38 (62.37) mV | 75.765 / 460.264 ps | 637 | not kept: slow setup WNS 5.71 ps and fast 2.18 ps below the start, 25 markers more |
 
 ```
 02:36:33 pitch2.7: setup WNS at fast 0.4608723402910186 below 0.4624 ns
 02:36:33 pitch2.7: 626 router markers, the start had 612
 ```
 
-At 2.7 um the script's drop (VDD 39.71 mV, VSS 70.92 mV) is above the tool's result on both nets (39.37 and 63.02 mV), and it breaks the timing and marker bars that the tool's round kept. No baseline figure is chosen yet, since the finer pitches were not run; the engine read the 2.7 um result's VDD 1.14% below the analysis.
+At 2.7 um the script's drop (VDD 39.71 mV, VSS 70.92 mV) is above the tool's result on both nets (39.37 and 63.02 mV). At 1.35 um it is below it on both (31.39 and 62.38 mV), by 20% on VDD, but that run lost 5.71 ps of slow-corner setup slack. Neither pitch kept the timing and marker bars that the tool's round kept, so by the plan's rule neither is the baseline, which stays open until the finer pitches are run; if no pitch keeps the bars, the baseline is the start. The engine read the 2.7 um result's VDD 1.14% below the analysis.
 
 ## The tool's run
 
