@@ -52,14 +52,23 @@ proc doily::marked_nets {args} {
   set tech [$block getTech]
   set tables [lef_tables $command $tech]
 
-  # keep-out around new shapes
-  set zones [dict create]
+  # keep-out around new shapes, filed in square bins so that each wire box meets only the zones near it;
+  # a full-size list of tens of thousands of edits took most of an hour when every box met every zone
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  set zone_layers [dict create]
   foreach edit $edits {
     foreach box [edit_boxes $edit] {
       lassign $box layer x1 y1 x2 y2
       set spacing [layer_reach [$tech findLayer $layer] $tables]
-      dict lappend zones $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] \
-        [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+      set zone [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+      lassign $zone zx1 zy1 zx2 zy2
+      dict set zone_layers $layer 1
+      for {set bx [expr {$zx1 / $bin}]} {$bx <= ($zx2 - 1) / $bin} {incr bx} {
+        for {set by [expr {$zy1 / $bin}]} {$by <= ($zy2 - 1) / $bin} {incr by} {
+          dict lappend bins "$layer $bx $by" $zone
+        }
+      }
     }
   }
 
@@ -68,17 +77,26 @@ proc doily::marked_nets {args} {
     if {[supply_type [$net getSigType]]} {
       continue
     }
+    set hit 0
     foreach box [net_boxes $net] {
       lassign $box layer x1 y1 x2 y2
-      if {![dict exists $zones $layer]} {
+      if {![dict exists $zone_layers $layer]} {
         continue
       }
-      set hit 0
-      foreach zone [dict get $zones $layer] {
-        lassign $zone zx1 zy1 zx2 zy2
-        if {$x1 < $zx2 && $x2 > $zx1 && $y1 < $zy2 && $y2 > $zy1} {
-          set hit 1
-          break
+      # a box and a zone that overlap share the integer point at their lower left overlap corner,
+      # which lies in a bin that both are filed under
+      for {set bx [expr {$x1 / $bin}]} {!$hit && $bx <= ($x2 - 1) / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {!$hit && $by <= ($y2 - 1) / $bin} {incr by} {
+          if {![dict exists $bins "$layer $bx $by"]} {
+            continue
+          }
+          foreach zone [dict get $bins "$layer $bx $by"] {
+            lassign $zone zx1 zy1 zx2 zy2
+            if {$x1 < $zx2 && $x2 > $zx1 && $y1 < $zy2 && $y2 > $zy1} {
+              set hit 1
+              break
+            }
+          }
         }
       }
       if {$hit} {
