@@ -32,3 +32,19 @@ signoff-result-full signoff-result-reduced: signoff-result-%: result-gds-%
 judge-start-full judge-start-reduced: judge-start-%:
 	$(MAKE) --no-print-directory signoff-start-$* || true
 	python3 flow/start_verdict.py build/signoff-start-$*/report.json signoff/pending
+
+# each full-size baseline pitch's result goes through the same last stage, as a variant of its own, and is
+# judged by the same signoff with the start frozen; the pitch's signoff file is result_full.toml with the
+# variant's folder in place of the tool's (written by this rule into build/)
+BASELINE_SIGNOFF_DIR := build/signoff-baseline-full
+
+.PHONY: $(foreach pitch,$(ROUND_PITCHES),signoff-baseline-full-$(pitch))
+$(foreach pitch,$(ROUND_PITCHES),signoff-baseline-full-$(pitch)): signoff-baseline-full-%:
+	test -s $(ROUNDS_DIR)/baseline-full/pitch$*/summary.tsv
+	$(MAKE) --no-print-directory result-gds-full RESULT_VARIANT=baseline$* \
+	  RESULT_DB_full=$(ROUNDS_DIR)/baseline-full/pitch$*/pitch$*/result.odb
+	mkdir -p $(BASELINE_SIGNOFF_DIR)
+	grep -c '/$(RESULT_VARIANT)/' signoff/result_full.toml | grep -qx 2
+	sed 's#/$(RESULT_VARIANT)/#/baseline$*/#' signoff/result_full.toml > $(BASELINE_SIGNOFF_DIR)/pitch$*.toml
+	signoff run $(BASELINE_SIGNOFF_DIR)/pitch$*.toml --only timing,layout,decks,logic -j $(RESULT_CORES_full) \
+	  --out $(BASELINE_SIGNOFF_DIR)/pitch$*

@@ -1011,7 +1011,7 @@ switch $mode {
       set stage $out/pitch$pitch
       file mkdir $stage
       engine $stage plan plan --export [dict get $start dir]/export --out $stage/plan --policy baseline --pitch $pitch \
-        --threads [setting ROUND_THREADS 4]
+        --threads [setting ROUND_THREADS 4] {*}[setting ROUND_PLAN_ARGS {}]
       set marked [apply_list $stage apply [dict get $start db] $stage/plan/changes.tsv $stage/applied.odb [supply_volts [dict get $start dir]/export]]
       record pitch$pitch groups - [dict size [change_groups $stage/plan/changes.tsv [dict get $start dir]/export/tech]]
 

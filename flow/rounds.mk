@@ -31,10 +31,11 @@ ROUND_PLAN_ARGS_full ?= $(ROUND_PLAN_ARGS_reduced)
 ROUND_BAND_reduced ?= $(ROUNDS_DIR)/noise-reduced/summary.tsv
 ROUND_BAND_full ?= $(ROUNDS_DIR)/noise-full/summary.tsv
 
-# baseline pitches: half the stock stripe pitch, halved down to the track pitch, which is the last
+# baseline pitches, each net's: half the stock stripe pitch, halved while both nets still fit a track each
+# apart, and last the track pitch, at which the nets take turns on every track
 ROUND_STRIPE_PITCH ?= 5.4
 ROUND_TRACK_PITCH ?= 0.064
-ROUND_PITCHES ?= $(shell awk 'BEGIN { for (p = $(ROUND_STRIPE_PITCH) / 2; p > $(ROUND_TRACK_PITCH); p /= 2) printf "%g ", p; print $(ROUND_TRACK_PITCH) }')
+ROUND_PITCHES ?= $(shell awk 'BEGIN { for (p = $(ROUND_STRIPE_PITCH) / 2; p > 2 * $(ROUND_TRACK_PITCH); p /= 2) printf "%g ", p; print $(ROUND_TRACK_PITCH) }')
 
 round_check = $(foreach setting,$(round_required),test -n "$(ROUND_$(setting)_$(1))" || \
   { echo "ROUND_$(setting)_$(1) is not set by the block fragment"; exit 1; };)

@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <cmath>
 #include <limits>
+#include <set>
 
 #include "planner.h"
 #include "tracks.h"
@@ -44,6 +45,15 @@ PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedN
     ReasonMap reasons;
     int next_id = 1, next_group = 1;
 
+    // supply nets in name order; their lines take turns across the layer
+    std::vector<std::pair<std::string, int>> nets;
+    for (const auto& [name, solved] : start)
+        if (rules.net_id(name) >= 0)
+            nets.push_back({name, rules.net_id(name)});
+    if (nets.empty())
+        throw InputError("the baseline has no supply net of the export to place");
+    std::int64_t count = static_cast<std::int64_t>(nets.size());
+
     for (int layer : stripe_layers(data, rules)) {
         const RoutingLayer* metal = rules.layer(layer).metal;
         bool horizontal = metal->horizontal;
@@ -51,74 +61,82 @@ PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedN
         if (lines.empty())
             continue;
 
-        // widths for which both nets fit in one pitch, widest first; a narrower one fills where the widest has no room
+        // a pitch below one track for each net fills every track; neighbouring lines belong to different nets
+        std::int64_t net_pitch = std::max(pitch, count * std::max<std::int64_t>(metal->pitch, 1));
+        std::int64_t step = net_pitch / count;
+
+        // widths that fit between neighbouring lines, widest first; a narrower one fills where the widest has no room
         std::vector<std::int64_t> widths;
         for (std::int64_t candidate : rules.strap_widths(layer))
-            if (2 * (candidate + rules.spacing(layer, candidate, candidate, long_run)) <= pitch)
+            if (candidate + rules.spacing(layer, candidate, candidate, long_run) <= step)
                 widths.insert(widths.begin(), candidate);
         if (widths.empty())
             continue;
 
-        for (const auto& [name, solved] : start) {
-            int net = rules.net_id(name);
-            std::int64_t reference = std::numeric_limits<std::int64_t>::max();
+        // the first net's lowest stock stripe anchors the lines
+        std::int64_t reference = std::numeric_limits<std::int64_t>::max();
+        std::size_t anchor = nets.size();
+        for (std::size_t n = 0; n < nets.size() && anchor == nets.size(); ++n)
             for (const SupplyWire& wire : data.grid.wires)
-                if (wire.net == name && wire.layer == metal->name && wire.kind == "STRIPE") {
+                if (wire.net == nets[n].first && wire.layer == metal->name && wire.kind == "STRIPE") {
                     Span span = across(wire.box, horizontal);
                     reference = std::min(reference, (span.low + span.high) / 2);
+                    anchor = n;
                 }
-            if (net < 0 || reference == std::numeric_limits<std::int64_t>::max())
+        if (anchor == nets.size())
+            continue;
+
+        Span die_across = across(data.grid.die, horizontal);
+        std::int64_t below = (reference - die_across.low) / step;
+        std::set<std::int64_t> taken;
+        for (std::int64_t k = -below; reference + k * step < die_across.high; ++k) {
+            std::int64_t target = reference + k * step;
+            const auto& [name, net] = nets[static_cast<std::size_t>((anchor + ((k % count) + count) % count) % count)];
+            auto nearest = std::lower_bound(lines.begin(), lines.end(), target);
+            std::int64_t line;
+            if (nearest == lines.end())
+                line = lines.back();
+            else if (nearest == lines.begin() || *nearest - target <= target - *(nearest - 1))
+                line = *nearest;
+            else
+                line = *(nearest - 1);
+            if (2 * std::abs(line - target) > step || !taken.insert(line).second)
                 continue;
 
-            Span die_across = across(data.grid.die, horizontal);
-            std::int64_t first = reference - ((reference - die_across.low) / pitch) * pitch;
-            for (std::int64_t target = first; target < die_across.high; target += pitch) {
-                auto nearest = std::lower_bound(lines.begin(), lines.end(), target);
-                std::int64_t line;
-                if (nearest == lines.end())
-                    line = lines.back();
-                else if (nearest == lines.begin() || *nearest - target <= target - *(nearest - 1))
-                    line = *nearest;
-                else
-                    line = *(nearest - 1);
-                if (std::abs(line - target) > pitch / 2)
-                    continue;
-
-                for (std::size_t w = 0; w < widths.size(); ++w) {
-                    std::int64_t width = widths[w];
-                    std::vector<BlockedSpan> blocked;
-                    FreeTrack track = finder.free_track(layer, line, width, w + 1 == widths.size() ? &blocked : nullptr);
-                    if (w + 1 == widths.size())
-                        reasons.add(horizontal, line, std::move(blocked));
-                    for (const Span& span : track.free) {
-                        std::vector<Connection> joins = finder.connections(layer, line, width, span, net);
-                        if (joins.size() < 2)
-                            continue;
-                        Span reach = joins.front().reach;
-                        for (const Connection& join : joins) {
-                            reach.low = std::min(reach.low, join.reach.low);
-                            reach.high = std::max(reach.high, join.reach.high);
-                        }
-                        if (reach.low < span.low || reach.high > span.high)
-                            continue;
-                        Candidate candidate;
-                        candidate.net = net;
-                        candidate.layer = layer;
-                        candidate.position = line;
-                        candidate.width = width;
-                        candidate.strap = make_box(horizontal, reach, {line - width / 2, line - width / 2 + width});
-                        candidate.connections = std::move(joins);
-                        std::vector<Edit> rows = candidate_rows(candidate, rules);
-                        if (rules.check_group(rows))
-                            continue;
-                        rules.commit(rows);
-                        int group = next_group++;
-                        length_by_group[group] = reach.length();
-                        for (Edit& row : rows) {
-                            row.id = next_id++;
-                            row.group = group;
-                            rows_by_net[name].push_back(row);
-                        }
+            for (std::size_t w = 0; w < widths.size(); ++w) {
+                std::int64_t width = widths[w];
+                std::vector<BlockedSpan> blocked;
+                FreeTrack track = finder.free_track(layer, line, width, w + 1 == widths.size() ? &blocked : nullptr);
+                if (w + 1 == widths.size())
+                    reasons.add(horizontal, line, std::move(blocked));
+                for (const Span& span : track.free) {
+                    std::vector<Connection> joins = finder.connections(layer, line, width, span, net);
+                    if (joins.size() < 2)
+                        continue;
+                    Span reach = joins.front().reach;
+                    for (const Connection& join : joins) {
+                        reach.low = std::min(reach.low, join.reach.low);
+                        reach.high = std::max(reach.high, join.reach.high);
+                    }
+                    if (reach.low < span.low || reach.high > span.high)
+                        continue;
+                    Candidate candidate;
+                    candidate.net = net;
+                    candidate.layer = layer;
+                    candidate.position = line;
+                    candidate.width = width;
+                    candidate.strap = make_box(horizontal, reach, {line - width / 2, line - width / 2 + width});
+                    candidate.connections = std::move(joins);
+                    std::vector<Edit> rows = candidate_rows(candidate, rules);
+                    if (rules.check_group(rows))
+                        continue;
+                    rules.commit(rows);
+                    int group = next_group++;
+                    length_by_group[group] = reach.length();
+                    for (Edit& row : rows) {
+                        row.id = next_id++;
+                        row.group = group;
+                        rows_by_net[name].push_back(row);
                     }
                 }
             }
