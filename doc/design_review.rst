@@ -194,3 +194,13 @@ Faults found while building
      - low
      - The command stops with exit 2 in that case.
      - engine command test ``tracks.no_track_inside_die_exit_2`` (``make test-unit``)
+   * - B14
+     - The baseline laid each net's lines from its own stock stripe. The ground lines then sat 0.192 um (M5) or 0.384 um (M6) beside the power lines and lost their tracks to the power net's wide straps, so at 2.7 um the engine read VSS 70.9 mV where a fair script gives 46.5 mV. The script also read no deck rules (it drew M5 straps 0.984 um wide, over the deck's 0.48 um limit), and below 0.17 um it found no width for two nets in one pitch and placed nothing.
+     - high
+     - The nets take turns half a pitch apart, with the widths that fit between neighbouring lines, the deck-rule table applied, and every track filled at the track pitch. The 2.7 and 1.35 um runs of the earlier script were run again.
+     - engine command tests of the baseline policy (``make test-unit``) and ``make baseline-full``
+   * - B15
+     - The grid layer found the nets beside new shapes by testing every wire box against every new shape, which took 50 minutes for the 0.675 um baseline list of 47,142 rows.
+     - medium
+     - The new shapes' keep-out boxes are filed in 5 um bins; the same list gives the same 638 nets in 54 s.
+     - ``make test-grid``, and the apply step of every full-size run
