@@ -457,7 +457,7 @@ The baseline is the owner's script, run by the same engine (``doily plan --polic
 
 The pitch is the distance between two straps of the same net. The supply nets take turns across the layer in name order (VDD, then VSS), so that neighbouring lines belong to different nets and lie one step apart. The step is half the pitch, or the layer's routing pitch where that is larger, so at the smallest pitch the nets take turns on every track. The lines start at the centre of the first net's lowest stock stripe on the layer and are laid at every step in both directions across the die. Each line goes to the nearest track that lies no more than half a step from it, and a track is used once.
 
-The widths on a line are those of the layer's width table that pass the deck rules and for which the width plus the layer's spacing between two such wires is no more than the step. The widest is tried first along the whole line, and each narrower width then fills the free stretches that the wider left. On each free stretch the strap reaches from its first to its last connection and is kept when it has at least two connections and its group passes the edit check against the shapes placed before it. The tracks are visited from the lowest line up on each layer, M5 before M6.
+The widths on a line are those of the layer's width table that pass the deck rules and for which the width plus the layer's spacing between two such wires is no more than the step. The widest is tried first along the whole line, and each narrower width then fills the free stretches that the wider left. On each free stretch the strap reaches from its first to its last connection and is kept when it has at least two connections and its group passes the edit check against the shapes placed before it. The tracks are visited from the lowest line up on each layer, M5 before M6. A width that fits the step but admits no legal via keeps no strap, so in ASAP7 M6 gets none below a pitch of about 0.46 um, where only its 0.032 um width fits and no V5 landing on it is a width of the table.
 
 The pitches run from half the stock stripe pitch (2.7 um), halved as long as the pitch stays above twice the track pitch, and end at the track pitch (``ROUND_PITCHES``): 2.7, 1.35, 0.675, 0.3375, 0.16875 and 0.064 um. The last fills every free track. Each pitch goes through apply, reroute, extraction and the round's judging, and is judged again by signoff.
 
