@@ -80,9 +80,10 @@ proc run {stage step settings command} {
   set limit [setting ROUND_TIMEOUT 14400]
   set begin [clock milliseconds]
 
-  # the router's steps take up to 22 GB at full size, so runs that go side by side share a few slots for them
+  # the router's steps take up to 22 GB at full size, so runs that go side by side share a few slots for them;
+  # the splice reads DEF text and needs none
   set command [list timeout -k 60 $limit {*}$command]
-  if {[regexp {^(reroute_|check$)} $step] && [setting ROUND_SLOTS 2] > 0} {
+  if {[regexp {^(reroute_prepare|reroute_route[0-9]+|check)$} $step] && [setting ROUND_SLOTS 2] > 0} {
     set command [list $::flow/slot.sh [setting ROUND_SLOT_DIR [file join [setting TMPDIR /tmp] doily-router-slots]] \
       [setting ROUND_SLOTS 2] {*}$command]
   }
