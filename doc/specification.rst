@@ -82,7 +82,7 @@ A round is accepted when all of these hold at each corner:
 
 - setup WNS and TNS are no worse than the start's by more than the noise band,
 - no endpoint has a hold violation that the start did not have,
-- the router's marker count is no higher than the start's,
+- the router's marker count is no higher than the start's, and it reports no short that the start did not have (a short is judged by its nets and layer, since a reroute that mends old markers can hide new ones in the count),
 - no signal net is open,
 - no shape of a dont-touch or clock net has changed.
 
@@ -92,7 +92,7 @@ A failing path is a setup path that fell below the start by more than the band, 
 - where no group lies within reach, the groups whose reroute moved the failing nets are removed,
 - where neither applies, half of the list is removed, the groups with the smaller confirmed gains first.
 
-A new router marker, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place.
+A new router marker or short, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place.
 
 Every round is planned from the start export and applied to a fresh copy of the start database, never to a rejected one. The removed groups go to the plan as banned groups. A run has at most three rounds and ends at the first accepted one, whose database and change list it hands back. When no round is accepted, the run hands back the start. A disagreement between the engine and the flow's grid analysis, or a source warning of the analysis, stops the run instead of starting another round, because the fault then lies in the model rather than in the edits.
 

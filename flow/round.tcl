@@ -751,6 +751,28 @@ proc judge {stage start result} {
     }
     close $channel
   }
+  # a short joins two nets whatever the count does; at 0.675 um a reroute that mended old markers hid seven
+  set short_sets {}
+  foreach report [list [dict get $start dir]/markers.rpt [dict get $result dir]/markers.rpt] {
+    set channel [open $report r]
+    lappend short_sets [lmap {- sources layer} [regexp -all -inline \
+      {violation type: Short\s+srcs: ([^\n]*)\s+bbox = [^\n]* on Layer (\S+)} [read $channel]] { list $sources $layer }]
+    close $channel
+  }
+  set new_shorts {}
+  foreach short [lsort -unique [lindex $short_sets 1]] {
+    if {$short ni [lindex $short_sets 0]} {
+      lappend new_shorts $short
+    }
+  }
+  if {[llength $new_shorts]} {
+    lappend failures "[llength $new_shorts] router shorts that the start did not have"
+    foreach short $new_shorts {
+      foreach {- net} [regexp -all -inline {net:(\S+)} [lindex $short 0]] {
+        lappend nets $net
+      }
+    }
+  }
   if {[dict get $result opens] > 0} {
     lappend failures "[dict get $result opens] open signal nets"
     lappend nets {*}[read_lines [dict get $result dir]/opens.txt]

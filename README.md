@@ -90,7 +90,7 @@ Misses and open work:
 24. The kit's SRAMs have no real power data; drop near them is judged with the currents that their views give.
 25. The reduced block's worst drop sits at a line-buffer macro; the `ir` check of its start fails (VSS 5.06% against 5%), which is the tool's starting point and is left out of CI's start judgement.
 26. `make test-rounds` runs outside CI (about 40 minutes). Its held-net test fails one check: no legal edit made the router rip a signal net in any round, so the round's own held-net comparison was vacuous; the test therefore also runs the reroute steps on the three nets beside the dont-touch net, which leave it unchanged. The strap over the held net had to be let through pricing for that test.
-27. Rule tests use the test technology's values, not the kit's; critical and clock keep-outs, the deck-rule file, the baseline policy, `--banned` and `--initial` have no unit test.
+27. Rule tests use the test technology's values, not the kit's; critical and clock keep-outs, the deck-rule file, `--banned` and `--initial` have no unit test. The baseline policy's tests (written from its specification) have no rails, so its rail stacks are not tested, and they leave open which net takes a track that two lines share, whether the 12 um piece cut applies to its straps, and the strap extents at the track pitch. One of them fails and is listed in `tests/known_misses.tsv`: at the track pitch no M6 strap is kept, since a 0.032 um M6 strap has no legal V5 landing, against the sentence that the nets take turns on every track.
 28. The sensitivity of delay to coupling is larger than the plan's review assumed: 0.123 fF/um at minimum spacing and 9.6 ps/fF for AOI211x1 at the slow corner, so one 10.8 um strap costs about 13 ps; nets driven by FAx1 (30 ps/fF) are protected by pricing alone.
 29. The hold margin rests on a rerouted net losing coupling; the planning margin's 1% for a rise in currents is an estimate.
 30. The block's share of the supply drop (2.3%, 16.1 mV) is stated, not judged; a stock grid ending on M6 drops well above it.
@@ -98,7 +98,7 @@ Misses and open work:
 32. The rounds plan on M5 and M6 alone: a strap on M7, above the supply pins' layer, makes the flow's analysis move the net's sources, and the reduced result then read 2.69% apart.
 33. The flow's timing step counts hold endpoints from path searches that leave out paths under `set_min_delay`; the block's constraints have none.
 34. Pricing holds every path to the start's WNS exactly, so on the reduced block it took nine plans to settle; a round stops after twelve.
-35. The owner's script at the track pitch (0.064 um) plans nothing on the reduced block; at 0.128 um it plans 5,221 rows. On a tree-shaped grid the greedy planner kept no edit where the owner's script at 2 um cut the drop from 131.9 to 40.1 mV.
+35. The owner's script places no M6 strap below a pitch of about 0.46 um, since the only M6 width that then fits between neighbouring lines has no legal V5 landing. Its lines start from VDD's stock stripe, so at 2.7 um every other VDD line falls on a stock VDD stripe and is not drawn, while the VSS lines fall between the stock stripes, and VSS gets more new metal than VDD. On a tree-shaped grid the greedy planner kept no edit where the owner's script at 2 um cut the drop from 131.9 to 40.1 mV.
 36. `make signoff-start-reduced` and `make signoff-start-full` exit non-zero on the start's expected drop failure. `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail; CI runs `make signoff-ci-reduced`, which leaves the drop out.
 37. Stage databases are kept under `build/orfs/`, and `stage_inputs.sh` digests every file of the block's flow folder, so editing any of them clears the runs from the floorplan on.
 38. `doily tracks` does not apply rules that depend on where a strap ends (the deck's 0.040 um tip spacing): a check of every counted piece of the reduced start against the full edit check failed 9 of 2,636 pieces on that rule alone, about 13 um in all. It does not ask whether vias can join a strap, so its figure bounds what the planner can use; the net's own shapes block like any other; the 1 um supply-pin keep-out is repeated in its source apart from the layout rules; and it needs a complete export, annotation check included. Its tests use only the 4,000-units-per-micron test technology and do not cover macro supply pins, supply via landings or dont-touch wires as blockers.
@@ -109,4 +109,4 @@ Misses and open work:
 43. A full-size reroute of 20 nets left 2 to 6 router markers more than the start (612 to 614 and 618) in the noise band's runs; the acceptance judges markers against the start alone, so a round that reroutes nets at full size may be rolled back on that noise. The accepted full-size round rerouted no net.
 44. The full-size noise band (0.0014 ps slow, 0.030 ps fast) came from the 8- and 6-thread reroutes in one run and the 4-thread reroute in a second, started side by side and collected with `collect-noise`, before `make noise-full` was changed to run the three as parts; the reduced block's band (0.053 ps) is from the earlier, sequential form and was not measured again.
 45. The agreement on the accepted full-size result is 0.529% on VDD, against 0.128% on its start; the cause of the rise was not looked into.
-46. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes, and the grid layer's apply took 4 to 9 minutes for the baseline's lists of thousands of rows.
+46. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes. The grid layer's apply takes 1.5 to 4 minutes for the baseline's lists of 7,000 to 157,000 rows, the search for nets beside the new shapes included.
