@@ -557,36 +557,65 @@ A release is judged by signoff in a fresh process, on the start, the baseline an
 Results
 -------
 
-The full-size image pipeline's start and the accepted first round of its run are judged by signoff in a fresh process, the result with a ``[frozen]`` start; the agreement row is the rounds' own measurement (the run record ``runs/image_pipeline_full`` names each run). Of the baseline runs the 2.7 um pitch (shown) and the 1.35 um pitch went through, judged by the rounds' own steps and not by signoff; neither kept the timing and marker bars (at 1.35 um: VDD 31.4 mV, VSS 62.4 mV, slow setup WNS 5.7 ps below the start, 637 router markers), and the run planned to 80% of the start alone.
+The full-size image pipeline's start and the accepted first round of its run are judged by signoff in a fresh process, the result with a ``[frozen]`` start; the agreement row is the rounds' own measurement (the run record ``runs/image_pipeline_full`` names each run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - image pipeline
      - start
-     - baseline
      - result
    * - worst drop on VDD and VSS (mV)
      - 51.7 and 81.4
-     - 2.7 um pitch only, by the flow's steps: 39.7 and 70.9
      - 39.4 and 63.1 (23.8% and 22.5% lower)
    * - setup WNS, slow and fast (ps), TNS
      - 81.472 and 462.258, no TNS
-     - 82.167 and 460.872, no TNS
      - 81.472 and 462.256, no TNS
    * - hold WNS, slow and fast (ps), violations
      - 49.115 and 15.230, none
-     - 49.111 and 15.264, none
      - 49.150 and 15.220, none
    * - router violations, judged deck markers, open signal nets
      - 0, 0, 0
-     - 626 router markers by the router's checker (start 612), deck not judged, 0 open
      - 0, 0, 0
    * - agreement with the flow's analysis (%)
      - 0.128 (VDD) and 0.000 (VSS)
-     - 1.144 (VDD) and 0.000 (VSS)
      - 0.529 (VDD) and 0.001 (VSS)
+
+No pitch of the owner's script kept the timing bar, so the baseline is the start and the result's target was 80% of the start (``runs/image_pipeline_baseline``). Each pitch, by the rounds' own steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - pitch (um)
+     - worst drop VDD and VSS (mV)
+     - setup WNS slow and fast, against the start (ps)
+     - router markers (start 612), new shorts
+   * - 2.7
+     - 40.86 and 46.49
+     - 77.925 and 459.130 (3.55 and 3.32 below)
+     - 625, none
+   * - 1.35
+     - 30.71 and 32.72
+     - 54.420 and 456.845 (27.05 and 5.60 below)
+     - 622, 2
+   * - 0.675
+     - 25.97 and 30.79
+     - 76.150 and 454.688 (5.32 and 7.76 below)
+     - 599, 5
+   * - 0.3375
+     - 36.72 and 47.20
+     - 68.909 and 457.954 (12.56 and 4.49 below)
+     - 672, 7
+   * - 0.16875
+     - 32.08 and 40.19
+     - 76.786 and 460.285 (4.69 and 2.16 below)
+     - 650, 8
+   * - 0.064
+     - 28.74 and 34.53
+     - 72.980 and 472.937 (8.49 below, 10.49 above)
+     - 667, 8
 
 Free track length of the start
 ------------------------------

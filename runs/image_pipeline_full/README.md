@@ -31,21 +31,11 @@ The band is 0.0014 ps of setup WNS at the slow corner and 0.030 ps at the fast o
 
 ## Baseline
 
-The owner's script puts a strap on every free track of M5 and M6 at a fixed pitch, with every legal via, and no timing rule (`make baseline-full`, one run a pitch). The 2.7 um pitch (half the stock stripe pitch) and the 1.35 um pitch went through in this session; the 0.675 um run was under way when this record was written and the smaller pitches were not started.
-
-| pitch | list | nets rerouted | drop VDD / VSS, analysis (engine) | setup WNS slow / fast | router markers | bars |
-| --- | --- | --- | --- | --- | --- | --- |
-| 2.7 um | 452 straps, 1,908 vias | 90 ripped, 112 rewired | 39.71 (39.25) / 70.92 (70.92) mV | 82.167 / 460.872 ps | 626 | not kept: fast setup WNS 1.58 ps below the start, 14 markers more |
-| 1.35 um | 1,251 groups | 252 ripped, 276 rewired | 31.39 (31.32) / 62.38 (62.37) mV | 75.765 / 460.264 ps | 637 | not kept: slow setup WNS 5.71 ps and fast 2.18 ps below the start, 25 markers more |
-
-```
-02:36:33 pitch2.7: setup WNS at fast 0.4608723402910186 below 0.4624 ns
-02:36:33 pitch2.7: 626 router markers, the start had 612
-```
-
-At 2.7 um the script's drop (VDD 39.71 mV, VSS 70.92 mV) is above the tool's result on both nets (39.37 and 63.02 mV). At 1.35 um it is below it on both (31.39 and 62.38 mV), by 20% on VDD, but that run lost 5.71 ps of slow-corner setup slack. Neither pitch kept the timing and marker bars that the tool's round kept, so by the plan's rule neither is the baseline, which stays open until the finer pitches are run; if no pitch keeps the bars, the baseline is the start. The engine read the 2.7 um result's VDD 1.14% below the analysis.
+The baseline runs that this record first held (2.7 and 1.35 um) came from a script that was unfair to VSS and read no deck rules. They were run again at every pitch with the corrected policy; `runs/image_pipeline_baseline` holds them. No pitch kept the timing bar, so the baseline is the start.
 
 ## The tool's run
+
+The run below was planned before the baseline was known. It was repeated at 08:01 on commit cf81a68 with the baseline of the pitches from 2.7 to 0.16875 um (`ROUND_BASELINE_full`, none kept the bars, so the target again followed from the start alone): the same three pricing passes (9, 2 and 0 groups dropped), the same change list row for row, no net ripped, and the same figures to the last digit (setup WNS 81.47183 and 462.44608 ps, 612 markers, VDD 39.371 and VSS 63.020 mV, agreement 0.529% and 0.001%, accepted at round 1). The 0.064 um pitch, finished later, did not keep the bars either. The signoff below is of the first run's database; the repeated run's list is identical and was not judged again.
 
 `make run-full` with `ROUND_BASELINE_full` empty (the baseline was not yet known, so the run planned to 80% of the start, less a planning margin of 1.95 mV) and the band waited for. Pricing settled at the third plan: 49 groups and 9 dropped, 53 and 2 dropped, then 53 with none dropped, each plan about 3 minutes and each pricing pass about 7. The engine planned VDD from 51.62 to 39.16 mV and VSS from 81.34 to 63.02 mV with 53 straps and 202 vias on M5 and M6. The router's marker step flagged no signal net against the new shapes, so the reroute ripped no net, and the result was measured as applied. `placement_run.png` shows the cells (grey), the macros (blue outline), the stock M5 and M6 stripes, the bump boxes (green) and the list's straps and vias (red), drawn by `flow/picture.py` from the start's export and `build/rounds/run-full/round1/changes.tsv`.
 
