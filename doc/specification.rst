@@ -149,7 +149,7 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - measures the noise band on the start
      - ``build/rounds/noise-<variant>/`` with ``summary.tsv``
    * - ``baseline-full``
-     - runs the owner's script at every pitch from 2.7 um down to the track pitch, one run a pitch (``make -j`` runs them side by side), each through apply, reroute, extraction and judging, then takes the baseline over the runs that kept the bars
+     - runs the owner's script at every pitch from 2.7 um down to the track pitch (see Baseline), one run a pitch (``make -j`` runs them side by side), each through apply, reroute, extraction and judging, then takes the baseline over the runs that kept the bars
      - ``build/rounds/baseline-full/pitch<pitch>/`` and ``build/rounds/baseline-full/summary.tsv``
    * - ``run-full``
      - runs the tool on the full-size start, up to three rounds, and hands back the last accepted round or the start
@@ -157,6 +157,9 @@ Every build output goes under ``build/``, and the full-size targets run outside 
    * - ``signoff-result-reduced``, ``signoff-result-full``
      - takes the handed-back database (``RESULT_DB_<variant>``) through the flow's final report and GDS stream as the flow variant ``doily``, then runs signoff on it with ``--only timing,layout,decks,logic`` and a ``[frozen]`` start in a fresh process
      - ``build/orfs/<variant>/results/.../doily/``, ``build/signoff-result-<variant>/``
+   * - ``signoff-baseline-full-<pitch>``
+     - the same for one baseline pitch's result, as the flow variant ``baseline<pitch>``, with ``signoff/result_full.toml`` pointed at that variant's folder
+     - ``build/orfs/full/results/.../baseline<pitch>/``, ``build/signoff-baseline-full/pitch<pitch>/``
    * - ``freeze-digest``
      - writes the SHA-256 digest of each source and setting of a test block
      - ``tests/cases/<block>/FROZEN.sha256``, a generated file that is committed

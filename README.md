@@ -34,13 +34,14 @@ which installs the distribution packages that it uses, checks that the flow's to
 | `make round-reduced` | the noise band and one round on the reduced block, then the moved-bump run |
 | `make noise-full`, `make baseline-full`, `make run-full` | the full-size noise band, the baseline runs (one a pitch, `make -j`) and the tool's run |
 | `make signoff-result-reduced`, `make signoff-result-full` | the handed-back database through the flow's final report and GDS stream, then signoff with a `[frozen]` start |
+| `make signoff-baseline-full-<pitch>` | the same for one baseline pitch's result, as a flow variant of its own |
 | `make faults` | the planted faults |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files by these targets.
 
 ## Status
 
-The reduced block's figures come from runs of commit 4414760, the full-size start's from the start runs (`runs/image_pipeline_start`) and the full-size run's from runs of commits fa30c94 to dde991a (`runs/image_pipeline_full`, the engine of 4414760), on the test block whose sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`; `runs/` keeps the record of each run.
+The reduced block's figures come from runs of commit 4414760 (its round run again on cf81a68 with the same result), the full-size start's from the start runs (`runs/image_pipeline_start`), the full-size run's from runs of commits fa30c94 to dde991a (`runs/image_pipeline_full`, the engine of 4414760, repeated on cf81a68 with the same list and figures) and the full-size baseline's from runs of commits 3dd71b6 to 4ed1232 (`runs/image_pipeline_baseline`), on the test block whose sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`; `runs/` keeps the record of each run.
 
 | requirement | state |
 |---|---|
@@ -50,8 +51,9 @@ The reduced block's figures come from runs of commit 4414760, the full-size star
 | agreement with `analyze_power_grid` within 2% | met on the reduced start and result (0.001% and 0.002% on both nets) on the full-size start (0.128% VDD, 0.000% VSS), its three noise reroutes (at most 0.129%) and the accepted full-size result (0.529% VDD, 0.001% VSS); within 0.02% on the stock gcd design and a 24-copy array of it during development |
 | one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round (`runs/reduced_round`); the moved-bump run stops as required |
 | worst drop at least 20% below the start on VDD and VSS | reduced block, by the flow's analysis: VDD 32.53 to 24.91 mV (23.4%), VSS 35.39 to 25.89 mV (26.9%); by signoff 32.6 to 24.9 mV and 35.4 to 25.9 mV; full size, the accepted first round: VDD 51.69 to 39.37 mV (23.83%), VSS 81.34 to 63.02 mV (22.52%) by the flow's analysis, 51.7 to 39.4 mV and 81.4 to 63.1 mV by signoff with a `[frozen]` start |
-| worst drop no higher than the baseline | open: of the baseline's pitches 2.7 and 1.35 um went through at full size, and neither kept the timing and marker bars (VDD 39.71 and 31.39 mV, VSS 70.92 and 62.38 mV, against the tool's 39.37 and 63.02 mV; the 1.35 um run lost 5.71 ps of slow setup slack); the finer pitches were not finished, so the tool's run planned to 80% of the start alone (`runs/image_pipeline_full`) |
+| worst drop no higher than the baseline | met as the plan defines the baseline, not in drop: the owner's script ran at all six pitches from 2.7 to 0.064 um and no pitch kept the timing bar (each lost 3.3 to 27 ps of setup slack at a corner, against a band of 0.0014 and 0.030 ps), so the baseline is the start. The script's drops are well below the tool's, VSS 30.8 to 47.2 mV against the tool's 63.0 mV (`runs/image_pipeline_baseline`) |
 | setup WNS and TNS within the noise band, no new hold violation, no rise in DRC markers, no open net | reduced round, by the flow's steps and by signoff with a `[frozen]` start: slow WNS 327.249 to 327.322 ps, TNS 0, no hold violation, 32 router markers before and after, no judged deck marker, no open net, no cell moved; full size, accepted by the round's own steps (slow WNS unchanged at 81.472 ps, fast 0.0016 ps lower within the 0.030 ps band, 612 router markers before and after) and by signoff on the result: setup slack 81.472 / 462.256 ps (start 81.472 / 462.258), hold 49.150 / 15.220 ps (start 49.115 / 15.230), no judged deck marker, no router violation, no open net, no cell moved, only VDD and VSS rewired |
+| baseline at full size, every pitch recorded and judged by signoff (R2) | met: six pitches through apply, reroute, extraction, timing and the flow's analysis, each judged by the round's acceptance and by signoff with a `[frozen]` start; none keeps the bars |
 | noise band above zero (R5) | met: 0.053 ps at the slow corner on the reduced block; 0.0014 ps at the slow corner and 0.030 ps at the fast one at full size, three reroutes of 20 nets |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught by `make faults`; an engine fault counts only if a test fails that is not a listed miss |
 | image pipeline at full size routed, start figures in `runs/` | met: routed with no marker, signoff in a fresh process gives +81.5 ps at the slow corner (6.0% of 1,360 ps), 51.7 mV (7.39%) on VDD and 81.4 mV (11.64%) on VSS; its slew excess on a few pins is pending; free track length M5 311,030 um, M6 205,386 um, M7 275,079 um (`runs/image_pipeline_start`) |
@@ -64,49 +66,56 @@ Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduc
 
 Misses and open work:
 
-1. At full size the baseline is open: of the owner's script's seven pitches, 2.7 and 1.35 um went through (neither keeping the bars), 0.675 um was under way when this record was written and the others were not started, so the tool's run planned to 80% of the start alone and the bar "no higher than the baseline" is not judged. Full-size runs were started again after the faults listed in `runs/image_pipeline_full` (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each). The first full-size stock run was ended in detailed routing and resumed from its global-route database.
-2. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 12) are still not modelled.
-3. The reduced block's slow-corner slack is 24% of the 1,360 ps period, outside the 5% to 10% window; it shares the full size's period and is not tuned to it.
-4. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count; with the plan's reading (three reroutes of one net set) the band was zero on the reduced block and on gcd.
-5. The keep rule lets an instance above the target rise by up to 5% of the served hot spot's gain, or up to the served hot spot's new drop, and one already given up on by up to 1% of the gain. Two command tests written from the specification fail and are listed in `tests/known_misses.tsv`: a given-up instance that is the net's worst rises (99.4103 to 99.4153 mV), against the sentence that the worst drop never rises, and a hot spot beside a given-up one is given up too, because its groups lift the given-up loads by 18 to 31% of their gain, against the sentence that one unfixable hot spot does not stop the others. The tests check only the plan's end state, since no file records each batch, and the 5% clause is not tested on its own.
-6. Each kept group's gain in the change list is its share, by first-order estimate, of the confirmed gain of its batch; only the batch is confirmed on a converged solve.
-7. No interface passes extra critical nets to the next plan after a failed round; the removed groups are banned instead.
-8. The nets file gives each net's worst slack over the three corners, not setup at slow and hold at fast, because the timer has no per-corner pin slack in Tcl.
-9. The grid tests read the stock flow's single SPEF for all three corners.
-10. The export's supply-pin check ("covers a via or wire end") does not prove that analyze_power_grid keeps the source, because its node merging can move the node out of the box; the rounds check each pin through write_pg_spice, and the planner keeps every edit a micron clear of the supply pin boxes, because a via inside a bump box became a source in the engine and not in the analysis (3.71% apart on the reduced result).
-11. The engine reproduces the flow's analysis's node merging, which moves nodes by up to half a node pitch (0.18 um on M1 and M2); a model with the real via positions read 4.5% higher on gcd.
-12. The flow's analysis drops stripe segments beside off-centre V4 vias on SRAM pins; there the engine reads instances near the SRAM top edges up to 17 mV (7%) below it, and the full placed block's VDD worst drop 0.20% below.
-13. Filler nodes sit on the supply pin layer in the engine and on the top layer in the analysis; after 142 M7 straps on a 24-copy gcd array this moved the agreement by 0.08%.
-14. Links of 2 milliohm or less are merged before the solve (at most 0.25 uV on the worst drop); the threshold is absolute and a chain of such links is not handled.
-15. The 1e-10 residual can lie below the rounding floor for a very large mesh fed from one pad (a 1000 x 1000 mesh stalls at 1.25e-9); the solve then stops as not converged.
-16. Warm starts save little, because the hierarchy is rebuilt for each confirming solve; the Gauss-Seidel smoother is serial.
-17. Interpolation rows keep at most four weights on coarse levels, so there the rule is not the plain conductance-weighted mean.
-18. Rail stacks are made only under M5 straps; M6 and M7 straps join the layers directly above and below. Strap pieces are cut at about 12 um.
-19. The deck-rule table covers width, spacing, end and tip spacing, cut spacing and enclosure; notch and minimum-run rules (M*.S.4, M*.S.5), MINSIZE, end-of-line keep-out and corner spacing are not checked, and the tip rule is stricter than the deck. Each new V5 adds one V5.M6.AUX.2 deck marker, a rule that every stock V5 breaks and that signoff counts as stock.
-20. The technology export has no record for corner spacing, end-of-line keep-out or via generate rules, and loses the type of an enclosure rule; width and spacing tables are read back from `write_tech_lef`, and TWOWIDTHS tables stop the export.
-21. Supply voltage: one typical voltage serves every power net. analyze_power_grid with `-corner` needs the supply set for that corner, or its currents come out 11% high.
-22. After a failed apply that had begun creating shapes, via definitions stay in the session's memory (odb cannot destroy a via); no file is written.
-23. The workload run simulates every threshold flavour with its RVT cell model and own behavioural flip-flop models, since the kit's flop models clock through timing-check nets that Verilator never drives.
-24. The kit's SRAMs have no real power data; drop near them is judged with the currents that their views give.
-25. The reduced block's worst drop sits at a line-buffer macro; the `ir` check of its start fails (VSS 5.06% against 5%), which is the tool's starting point and is left out of CI's start judgement.
-26. `make test-rounds` runs outside CI (about 40 minutes). Its held-net test fails one check: no legal edit made the router rip a signal net in any round, so the round's own held-net comparison was vacuous; the test therefore also runs the reroute steps on the three nets beside the dont-touch net, which leave it unchanged. The strap over the held net had to be let through pricing for that test.
-27. Rule tests use the test technology's values, not the kit's; critical and clock keep-outs, the deck-rule file, `--banned` and `--initial` have no unit test. The baseline policy's tests (written from its specification) have no rails, so its rail stacks are not tested, and they leave open which net takes a track that two lines share, whether the 12 um piece cut applies to its straps, and the strap extents at the track pitch. One of them fails and is listed in `tests/known_misses.tsv`: at the track pitch no M6 strap is kept, since a 0.032 um M6 strap has no legal V5 landing, against the sentence that the nets take turns on every track.
-28. The sensitivity of delay to coupling is larger than the plan's review assumed: 0.123 fF/um at minimum spacing and 9.6 ps/fF for AOI211x1 at the slow corner, so one 10.8 um strap costs about 13 ps; nets driven by FAx1 (30 ps/fF) are protected by pricing alone.
-29. The hold margin rests on a rerouted net losing coupling; the planning margin's 1% for a rise in currents is an estimate.
-30. The block's share of the supply drop (2.3%, 16.1 mV) is stated, not judged; a stock grid ending on M6 drops well above it.
-31. The planted-fault draw skips deleting declarations; two engine rows left the table because they did not build.
-32. The rounds plan on M5 and M6 alone: a strap on M7, above the supply pins' layer, makes the flow's analysis move the net's sources, and the reduced result then read 2.69% apart.
-33. The flow's timing step counts hold endpoints from path searches that leave out paths under `set_min_delay`; the block's constraints have none.
-34. Pricing holds every path to the start's WNS exactly, so on the reduced block it took nine plans to settle; a round stops after twelve.
-35. The owner's script places no M6 strap below a pitch of about 0.46 um, since the only M6 width that then fits between neighbouring lines has no legal V5 landing. Its lines start from VDD's stock stripe, so at 2.7 um every other VDD line falls on a stock VDD stripe and is not drawn, while the VSS lines fall between the stock stripes, and VSS gets more new metal than VDD. On a tree-shaped grid the greedy planner kept no edit where the owner's script at 2 um cut the drop from 131.9 to 40.1 mV.
-36. `make signoff-start-reduced` and `make signoff-start-full` exit non-zero on the start's expected drop failure. `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail; CI runs `make signoff-ci-reduced`, which leaves the drop out.
-37. Stage databases are kept under `build/orfs/`, and `stage_inputs.sh` digests every file of the block's flow folder, so editing any of them clears the runs from the floorplan on.
-38. `doily tracks` does not apply rules that depend on where a strap ends (the deck's 0.040 um tip spacing): a check of every counted piece of the reduced start against the full edit check failed 9 of 2,636 pieces on that rule alone, about 13 um in all. It does not ask whether vias can join a strap, so its figure bounds what the planner can use; the net's own shapes block like any other; the 1 um supply-pin keep-out is repeated in its source apart from the layout rules; and it needs a complete export, annotation check included. Its tests use only the 4,000-units-per-micron test technology and do not cover macro supply pins, supply via landings or dont-touch wires as blockers.
-39. `doily plan` and `doily replay` without `--threads` run on one thread. The baseline policy keeps clear of clock-flagged shapes, although the owner's script has no timing rule.
-40. The router's checker runs in 40 um tiles that overlap by 2 um; that this finds every marker of a whole-die check was shown on the full-size start only (612 markers each).
-41. Runs that go side by side share two lock slots for the router's steps (about 14 GB each at full size); a baseline pitch and the tool's run can wait there for each other.
-42. `make round-reduced-run` and the other run targets depend on the phony `start-*` and `workload-*` targets, so they cannot run in a second checkout that shares the stage databases without rebuilding them.
-43. A full-size reroute of 20 nets left 2 to 6 router markers more than the start (612 to 614 and 618) in the noise band's runs; the acceptance judges markers against the start alone, so a round that reroutes nets at full size may be rolled back on that noise. The accepted full-size round rerouted no net.
-44. The full-size noise band (0.0014 ps slow, 0.030 ps fast) came from the 8- and 6-thread reroutes in one run and the 4-thread reroute in a second, started side by side and collected with `collect-noise`, before `make noise-full` was changed to run the three as parts; the reduced block's band (0.053 ps) is from the earlier, sequential form and was not measured again.
-45. The agreement on the accepted full-size result is 0.529% on VDD, against 0.128% on its start; the cause of the rise was not looked into.
-46. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes. The grid layer's apply takes 1.5 to 4 minutes for the baseline's lists of 7,000 to 157,000 rows, the search for nets beside the new shapes included.
+1. At full size no pitch of the owner's script kept the timing bar, so the baseline is the start and the tool's result meets "no higher than the baseline" only in that sense. An owner willing to give up 3.5 ps of slow-corner setup slack gets VDD 40.9 and VSS 46.5 mV from the script at 2.7 um, against the tool's 39.4 and 63.0 mV, and at 0.675 um 26.0 and 30.8 mV for 5.3 and 7.8 ps. The tool's run plans to 80% of the start and stops there; on the same start with a target of 44.6 mV on VSS (a plan alone, not applied) it kept 562 edits and reached VDD 38.7 and VSS 44.5 mV in 157 s, whose timing was not priced.
+2. The engine was changed on the full-size start (the keep rule, review B9) and the tool's full-size run was made before the baseline was recorded, against the plan's order; the baseline policy was then corrected (review B14) and all its pitches run again. The run was repeated afterwards with the recorded baseline and gave the same list and figures.
+3. Full-size runs were started again after the faults listed in `runs/image_pipeline_full` and `runs/image_pipeline_baseline` (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each, an unfair baseline script, a flow script edited under a running session). The first full-size stock run was ended in detailed routing and resumed from its global-route database. The 0.064 um baseline pitch was taken on from its routed DEF by an uncommitted copy of the round script that skipped the marker and route steps.
+4. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 14) are still not modelled.
+5. The reduced block's slow-corner slack is 24% of the 1,360 ps period, outside the 5% to 10% window; it shares the full size's period and is not tuned to it.
+6. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count; with the plan's reading (three reroutes of one net set) the band was zero on the reduced block and on gcd.
+7. The keep rule lets an instance above the target rise by up to 5% of the served hot spot's gain, or up to the served hot spot's new drop, and one already given up on by up to 1% of the gain. Two command tests written from the specification fail and are listed in `tests/known_misses.tsv`: a given-up instance that is the net's worst rises (99.4103 to 99.4153 mV), against the sentence that the worst drop never rises, and a hot spot beside a given-up one is given up too, because its groups lift the given-up loads by 18 to 31% of their gain, against the sentence that one unfixable hot spot does not stop the others. The tests check only the plan's end state, since no file records each batch, and the 5% clause is not tested on its own.
+8. Each kept group's gain in the change list is its share, by first-order estimate, of the confirmed gain of its batch; only the batch is confirmed on a converged solve.
+9. No interface passes extra critical nets to the next plan after a failed round; the removed groups are banned instead.
+10. The nets file gives each net's worst slack over the three corners, not setup at slow and hold at fast, because the timer has no per-corner pin slack in Tcl.
+11. The grid tests read the stock flow's single SPEF for all three corners.
+12. The export's supply-pin check ("covers a via or wire end") does not prove that analyze_power_grid keeps the source, because its node merging can move the node out of the box; the rounds check each pin through write_pg_spice, and the planner keeps every edit a micron clear of the supply pin boxes, because a via inside a bump box became a source in the engine and not in the analysis (3.71% apart on the reduced result).
+13. The engine reproduces the flow's analysis's node merging, which moves nodes by up to half a node pitch (0.18 um on M1 and M2); a model with the real via positions read 4.5% higher on gcd.
+14. The flow's analysis drops stripe segments beside off-centre V4 vias on SRAM pins; there the engine reads instances near the SRAM top edges up to 17 mV (7%) below it, and the full placed block's VDD worst drop 0.20% below.
+15. Filler nodes sit on the supply pin layer in the engine and on the top layer in the analysis; after 142 M7 straps on a 24-copy gcd array this moved the agreement by 0.08%.
+16. Links of 2 milliohm or less are merged before the solve (at most 0.25 uV on the worst drop); the threshold is absolute and a chain of such links is not handled.
+17. The 1e-10 residual can lie below the rounding floor for a very large mesh fed from one pad (a 1000 x 1000 mesh stalls at 1.25e-9); the solve then stops as not converged.
+18. Warm starts save little, because the hierarchy is rebuilt for each confirming solve; the Gauss-Seidel smoother is serial.
+19. Interpolation rows keep at most four weights on coarse levels, so there the rule is not the plain conductance-weighted mean.
+20. Rail stacks are made only under M5 straps; M6 and M7 straps join the layers directly above and below. Strap pieces are cut at about 12 um.
+21. The deck-rule table covers width, spacing, end and tip spacing, cut spacing and enclosure; notch and minimum-run rules (M*.S.4, M*.S.5), MINSIZE, end-of-line keep-out and corner spacing are not checked, and the tip rule is stricter than the deck. Each new V5 adds one V5.M6.AUX.2 deck marker, a rule that every stock V5 breaks and that signoff counts as stock.
+22. The technology export has no record for corner spacing, end-of-line keep-out or via generate rules, and loses the type of an enclosure rule; width and spacing tables are read back from `write_tech_lef`, and TWOWIDTHS tables stop the export.
+23. Supply voltage: one typical voltage serves every power net. analyze_power_grid with `-corner` needs the supply set for that corner, or its currents come out 11% high.
+24. After a failed apply that had begun creating shapes, via definitions stay in the session's memory (odb cannot destroy a via); no file is written.
+25. The workload run simulates every threshold flavour with its RVT cell model and own behavioural flip-flop models, since the kit's flop models clock through timing-check nets that Verilator never drives.
+26. The kit's SRAMs have no real power data; drop near them is judged with the currents that their views give.
+27. The reduced block's worst drop sits at a line-buffer macro; the `ir` check of its start fails (VSS 5.06% against 5%), which is the tool's starting point and is left out of CI's start judgement.
+28. `make test-rounds` runs outside CI (about 40 minutes). Its held-net test fails one check: no legal edit made the router rip a signal net in any round, so the round's own held-net comparison was vacuous; the test therefore also runs the reroute steps on the three nets beside the dont-touch net, which leave it unchanged. The strap over the held net had to be let through pricing for that test.
+29. Rule tests use the test technology's values, not the kit's; critical and clock keep-outs, the deck-rule file, `--banned` and `--initial` have no unit test. The baseline policy's tests (written from its specification) have no rails, so its rail stacks are not tested, and they leave open which net takes a track that two lines share, whether the 12 um piece cut applies to its straps, and the strap extents at the track pitch. One of them fails and is listed in `tests/known_misses.tsv`: at the track pitch no M6 strap is kept, since a 0.032 um M6 strap has no legal V5 landing, against the sentence that the nets take turns on every track.
+30. The sensitivity of delay to coupling is larger than the plan's review assumed: 0.123 fF/um at minimum spacing and 9.6 ps/fF for AOI211x1 at the slow corner, so one 10.8 um strap costs about 13 ps; nets driven by FAx1 (30 ps/fF) are protected by pricing alone.
+31. The hold margin rests on a rerouted net losing coupling; the planning margin's 1% for a rise in currents is an estimate.
+32. The block's share of the supply drop (2.3%, 16.1 mV) is stated, not judged; a stock grid ending on M6 drops well above it.
+33. The planted-fault draw skips deleting declarations; two engine rows left the table because they did not build.
+34. The rounds plan on M5 and M6 alone: a strap on M7, above the supply pins' layer, makes the flow's analysis move the net's sources, and the reduced result then read 2.69% apart.
+35. The flow's timing step counts hold endpoints from path searches that leave out paths under `set_min_delay`; the block's constraints have none.
+36. Pricing holds every path to the start's WNS exactly, so on the reduced block it took nine plans to settle; a round stops after twelve.
+37. The owner's script places no M6 strap below a pitch of about 0.46 um, since the only M6 width that then fits between neighbouring lines has no legal V5 landing. Its lines start from VDD's stock stripe, so at 2.7 um every other VDD line falls on a stock VDD stripe and is not drawn, while the VSS lines fall between the stock stripes, and VSS gets more new metal than VDD. On a tree-shaped grid the greedy planner kept no edit where the owner's script at 2 um cut the drop from 131.9 to 40.1 mV.
+38. `make signoff-start-reduced` and `make signoff-start-full` exit non-zero on the start's expected drop failure. `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail; CI runs `make signoff-ci-reduced`, which leaves the drop out.
+39. Stage databases are kept under `build/orfs/`, and `stage_inputs.sh` digests every file of the block's flow folder, so editing any of them clears the runs from the floorplan on.
+40. `doily tracks` does not apply rules that depend on where a strap ends (the deck's 0.040 um tip spacing): a check of every counted piece of the reduced start against the full edit check failed 9 of 2,636 pieces on that rule alone, about 13 um in all. It does not ask whether vias can join a strap, so its figure bounds what the planner can use; the net's own shapes block like any other; the 1 um supply-pin keep-out is repeated in its source apart from the layout rules; and it needs a complete export, annotation check included. Its tests use only the 4,000-units-per-micron test technology and do not cover macro supply pins, supply via landings or dont-touch wires as blockers.
+41. `doily plan` and `doily replay` without `--threads` run on one thread. The baseline policy keeps clear of clock-flagged shapes, although the owner's script has no timing rule.
+42. The router's checker runs in 40 um tiles that overlap by 2 um; that this finds every marker of a whole-die check was shown on the full-size start only (612 markers each).
+43. Runs that go side by side share two lock slots for the router's steps (about 14 GB each at full size); a baseline pitch and the tool's run can wait there for each other.
+44. `make round-reduced-run` and the other run targets depend on the phony `start-*` and `workload-*` targets, so they cannot run in a second checkout that shares the stage databases without rebuilding them.
+45. A full-size reroute of 20 nets left 2 to 6 router markers more than the start (612 to 614 and 618) in the noise band's runs; the acceptance judges markers against the start alone, so a round that reroutes nets at full size may be rolled back on that noise. The accepted full-size round rerouted no net.
+46. The full-size noise band (0.0014 ps slow, 0.030 ps fast) came from the 8- and 6-thread reroutes in one run and the 4-thread reroute in a second, started side by side and collected with `collect-noise`, before `make noise-full` was changed to run the three as parts; the reduced block's band (0.053 ps) is from the earlier, sequential form and was not measured again.
+47. The agreement on the accepted full-size result is 0.529% on VDD, against 0.128% on its start; the cause of the rise was not looked into.
+48. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes. The grid layer's apply takes 1.5 to 4 minutes for the baseline's lists of 7,000 to 157,000 rows, the search for nets beside the new shapes included.
+49. Every reroute gives the rerouted nets new M1 pin-access vias (VIA12), which signoff's `[frozen]` check of M1 counts as changes (108 to 1,632 on the baseline pitches). The tool's accepted rounds rerouted no net; a round that reroutes one would fail that check for this reason alone.
+50. Signoff's deck check ran on 40 of the full-size die's 196 windows on each database (its own note); the judged deck markers are from that sample.
+51. The baseline's reroutes stop after three router passes, as the tool's do; 7 to 41 router violations remained on its results. Its timing failures would stand with more passes.
+52. The acceptance's rule against new router shorts compares the checker's report text by nets and layer, so a short reported with its nets in another order counts as new. It was seen to fail on the 0.675 um baseline result (five new shorts) and to pass on the 2.7 um one, and has no unit test. Only the 0.064 um baseline run was judged with it.
+53. After a reroute the start's pending slew pins may no longer fail (the 0.3375 and 0.16875 um results), and signoff then fails `electrical`, asking for the pending row to be removed.
