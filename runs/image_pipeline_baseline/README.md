@@ -31,6 +31,9 @@ Each result judged by `signoff run --only timing,layout,decks,logic` with the `[
 | start | 51.7 / 81.4 mV | 81.472 / 352.231 / 462.258 ps | 49.115 / 29.856 / 15.230 ps | 0, 0 | |
 | 2.7 um | 40.9 / 46.5 mV | 77.925 / 348.407 / 459.734 ps | 49.273 / 29.839 / 15.278 ps | 7, 1 (V4.S.1-2-3 at a rerouted net's V4) | routing, drc, frozen (108 M1 pin-access vias of rerouted nets) |
 | 1.35 um | 30.7 / 32.8 mV (within signoff's 5%) | 54.420 / 344.625 / 457.152 ps | 49.664 / 30.044 / 15.497 ps | 12, 1 (M3.S.6) | routing (2 M2 shorts among them), drc, lvs (1 short: `_18633_` to `_18634_` to `net9884`), frozen (240 M1 vias) |
+| 0.675 um | 26.0 / 30.8 mV (within 5%) | 76.150 / 343.955 / 455.625 ps | 50.020 / 30.193 / 15.636 ps | 16, 1 (M3.S.6) | routing, drc, lvs (4 shorts, one joining VDD to `_26734_` and `window[0][226]`), frozen (543 M1 vias) |
+| 0.3375 um | 36.7 / 47.3 mV | 68.909 / 345.898 / 457.934 ps | 49.805 / 29.745 / 15.052 ps | 41, 1 (M3.S.6) | routing, drc, lvs (6 shorts, one to VDD), frozen (1,258 M1 vias), electrical (the start's pending slew pins no longer fail) |
+| 0.16875 um | 32.1 / 40.2 mV | 76.786 / 349.702 / 461.092 ps | 50.238 / 30.640 / 16.020 ps | 32, 3 (M3.S.6, M4.AUX.3) | routing, drc, lvs (8 shorts, to VDD and to VSS among them), frozen (1,632 M1 vias), electrical (as at 0.3375 um) |
 
 No cell was added, removed, resized or moved in any result.
 
