@@ -34,6 +34,7 @@ Each result judged by `signoff run --only timing,layout,decks,logic` with the `[
 | 0.675 um | 26.0 / 30.8 mV (within 5%) | 76.150 / 343.955 / 455.625 ps | 50.020 / 30.193 / 15.636 ps | 16, 1 (M3.S.6) | routing, drc, lvs (4 shorts, one joining VDD to `_26734_` and `window[0][226]`), frozen (543 M1 vias) |
 | 0.3375 um | 36.7 / 47.3 mV | 68.909 / 345.898 / 457.934 ps | 49.805 / 29.745 / 15.052 ps | 41, 1 (M3.S.6) | routing, drc, lvs (6 shorts, one to VDD), frozen (1,258 M1 vias), electrical (the start's pending slew pins no longer fail) |
 | 0.16875 um | 32.1 / 40.2 mV | 76.786 / 349.702 / 461.092 ps | 50.238 / 30.640 / 16.020 ps | 32, 3 (M3.S.6, M4.AUX.3) | routing, drc, lvs (8 shorts, to VDD and to VSS among them), frozen (1,632 M1 vias), electrical (as at 0.3375 um) |
+| 0.064 um | 28.8 / 34.6 mV (within 5%) | 72.980 / 359.370 / 473.946 ps | 49.611 / 29.950 / 15.444 ps | 33, 2 (M3.S.6) | routing, drc, lvs (7 shorts, one to VDD), frozen (2,089 M1 vias), electrical (as at 0.3375 um) |
 
 No cell was added, removed, resized or moved in any result.
 
