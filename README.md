@@ -114,8 +114,8 @@ Misses and open work:
 46. The full-size noise band (0.0014 ps slow, 0.030 ps fast) came from the 8- and 6-thread reroutes in one run and the 4-thread reroute in a second, started side by side and collected with `collect-noise`, before `make noise-full` was changed to run the three as parts; the reduced block's band (0.053 ps) is from the earlier, sequential form and was not measured again.
 47. The agreement on the accepted full-size result is 0.529% on VDD, against 0.128% on its start; the cause of the rise was not looked into.
 48. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes. The grid layer's apply takes 1.5 to 4 minutes for the baseline's lists of 7,000 to 157,000 rows, the search for nets beside the new shapes included.
-49. Every reroute gives the rerouted nets new M1 pin-access vias (VIA12), which signoff's `[frozen]` check of M1 counts as changes (108 to 1,632 on the baseline pitches). The tool's accepted rounds rerouted no net; a round that reroutes one would fail that check for this reason alone.
+49. Every reroute gives the rerouted nets new M1 pin-access vias (VIA12), which signoff's `[frozen]` check of M1 counts as changes (108 to 2,089 on the baseline pitches). The tool's accepted rounds rerouted no net; a round that reroutes one would fail that check for this reason alone.
 50. Signoff's deck check ran on 40 of the full-size die's 196 windows on each database (its own note); the judged deck markers are from that sample.
-51. The baseline's reroutes stop after three router passes, as the tool's do; 7 to 41 router violations remained on its results. Its timing failures would stand with more passes.
+51. The baseline's reroutes stop after three router passes, as the tool's do; 7 to 41 router violations remained on its results by signoff. Its timing failures would stand with more passes.
 52. The acceptance's rule against new router shorts compares the checker's report text by nets and layer, so a short reported with its nets in another order counts as new. It was seen to fail on the 0.675 um baseline result (five new shorts) and to pass on the 2.7 um one, and has no unit test. Only the 0.064 um baseline run was judged with it.
 53. After a reroute the start's pending slew pins may no longer fail (the 0.3375 and 0.16875 um results), and signoff then fails `electrical`, asking for the pending row to be removed.
