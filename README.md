@@ -66,7 +66,7 @@ Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduc
 
 Misses and open work:
 
-1. At full size no pitch of the owner's script kept the timing bar, so the baseline is the start and the tool's result meets "no higher than the baseline" only in that sense. An owner willing to give up 3.5 ps of slow-corner setup slack gets VDD 40.9 and VSS 46.5 mV from the script at 2.7 um, against the tool's 39.4 and 63.0 mV, and at 0.675 um 26.0 and 30.8 mV for 5.3 and 7.8 ps. The tool's run plans to 80% of the start and stops there; on the same start with a target of 44.6 mV on VSS (a plan alone, not applied) it kept 562 edits and reached VDD 38.7 and VSS 44.5 mV in 157 s, whose timing was not priced.
+1. At full size no pitch of the owner's script kept the timing bar, so the baseline is the start and the tool's result meets "no higher than the baseline" only in that sense. An owner willing to give up 3.5 ps of slow-corner setup slack gets VDD 40.9 and VSS 46.5 mV from the script at 2.7 um, against the tool's 39.4 and 63.0 mV, and at 0.675 um 26.0 and 30.8 mV for 5.3 and 7.8 ps. The tool's run plans to 80% of the start and stops there. A probe of one round planned to the script's 2.7 um drops (`runs/image_pipeline_full`) reached VSS 45.0 mV in its first two plans, but pricing dropped 18, 6, 2 and 3 groups in four passes, and from the third plan on the planner stopped at its 900 s limit with VSS at 51.0 and then 55.0 mV; it was stopped before pricing settled and was not applied.
 2. The engine was changed on the full-size start (the keep rule, review B9) and the tool's full-size run was made before the baseline was recorded, against the plan's order; the baseline policy was then corrected (review B14) and all its pitches run again. The run was repeated afterwards with the recorded baseline and gave the same list and figures.
 3. Full-size runs were started again after the faults listed in `runs/image_pipeline_full` and `runs/image_pipeline_baseline` (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each, an unfair baseline script, a flow script edited under a running session). The first full-size stock run was ended in detailed routing and resumed from its global-route database. The 0.064 um baseline pitch was taken on from its routed DEF by an uncommitted copy of the round script that skipped the marker and route steps.
 4. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 14) are still not modelled.

@@ -71,3 +71,16 @@ SIGNOFF FAIL image_pipeline (not signed off): 20 passed; failed: ir; open: elect
 | slew pins over 0.32 ns (pending) | 6 / 3 / 8 | 6 / 3 / 8 |
 
 The drop fell by more than 20% on both nets by signoff, and timing, decks and connectivity held, but `ir` still fails signoff's 5% limit on both nets, as the start did by more. That limit is the block's and not the tool's bar; a stock grid that ends on M6 is not expected to reach it with straps on M5 and M6 (specification, The block's share of the supply drop). `make judge-start-full`'s verdict script reads this report as failing on the drop and the pending slew items alone.
+
+## Probe: the tool's round planned to the script's drop
+
+To see how far the tool gets where the script does, one round was run at 08:52 with the script's 2.7 um engine drops given as the baseline (VDD 40.82, VSS 46.49 mV, although that pitch did not keep the bars; targets 39.42 and 45.09 mV with a planning margin of 1.39 mV), `ROUND_ROUNDS=1` and its own folder (`build/rounds/probe-script27`, not a make target).
+
+| pricing pass | groups planned | edits | planned drop VDD / VSS | groups dropped |
+| --- | --- | --- | --- | --- |
+| 1 | 135 | 526 | 39.42 / 44.99 mV | 18 |
+| 2 | 154 | 635 | 39.39 / 45.08 mV | 6 |
+| 3 | 118 | 488 | 42.08 / 50.98 mV, planner stopped at 900 s | 2 |
+| 4 | 93 | 386 | 44.99 / 54.95 mV, planner stopped at 900 s | 3 |
+
+The probe was stopped at 09:48, before pricing settled, and nothing was applied. Each banned group takes tracks near the SRAM hot spots out of the next plan, and the planner then spends its 900 s on VSS hot spots that no candidate lowers.
