@@ -83,4 +83,4 @@ To see how far the tool gets where the script does, one round was run at 08:52 w
 | 3 | 118 | 488 | 42.08 / 50.98 mV, planner stopped at 900 s | 2 |
 | 4 | 93 | 386 | 44.99 / 54.95 mV, planner stopped at 900 s | 3 |
 
-The probe was stopped at 09:48, before pricing settled, and nothing was applied. Each banned group takes tracks near the SRAM hot spots out of the next plan, and the planner then spends its 900 s on VSS hot spots that no candidate lowers.
+The probe was stopped at 09:48, before pricing settled, and nothing was applied. In the fourth plan the planner spent its last minutes on one VSS hot spot whose batches it kept rejecting (`FILLER_30_2155: 53.1128 to 53.1128 mV against 45.0943, 0 of 2 groups kept`, repeated to 809 s); why the banned groups left it there was not looked into.
