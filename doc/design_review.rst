@@ -25,7 +25,7 @@ Review of the plan
      - The target ignored the baseline, and the baseline ran only at half and quarter pitch. In a model with straps on 60% of the track length the script cut 7.5%, 19% and 35% at half, quarter and eighth pitch, so the engine could stop at 20% and still lose to the script.
      - high
      - The baseline runs from half the stripe pitch down to the track pitch, every run is recorded, and its figure is the lowest drop among the runs that keep the timing, DRC and open-net bars. The target is the lower of 80% of the start and the baseline, less the planning margin.
-     - ``make baseline-full``, recorded before the engine is tuned
+     - ``make baseline-full`` and ``make signoff-baseline-full-<pitch>``, six pitches recorded in ``runs/image_pipeline_baseline``; the keep rule was changed on the full-size start before they were recorded (README, known issues)
    * - R3
      - With small supply pins most of the drop builds up near the pins. In a model with pins 43 um apart, doubling the M5 and M6 metal within 10.8 um of the hot spot cut its drop by 3%, and within 5.4 um of a pin by 25%, so a search near the hot spot stalls.
      - high
