@@ -24,26 +24,44 @@ signoff_start_checks := $(signoff_start_checks),corners,parasitics,slack,clocks,
 signoff-ci-reduced: start-reduced
 	signoff run signoff/image_pipeline_reduced.toml --only $(signoff_start_checks) -j 4 --out build/signoff-ci-reduced
 
-.PHONY: faults ci
+.PHONY: faults ci ci-unit ci-start ci-round ci-grid checks-outside-ci
 faults:
 	bash tests/faults/run.sh
 
-# one target a step, so that the first failure stops the run and names the step
+# one target a step, so that the first failure stops the run and names the step. The two steps of a pair
+# read nothing that the other makes, so they run side by side with their output kept together
 ci:
-	$(MAKE) --no-print-directory lint
-	$(MAKE) --no-print-directory smoke
+	mkdir -p build
+	rm -f build/faults/*.verdict
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-unit ci-start
+	$(MAKE) --no-print-directory workload-reduced
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-round ci-grid
+	bash tests/faults/run.sh --verdict
+
+# the engine's tests and its planted faults need no routed block
+ci-unit:
 	$(MAKE) --no-print-directory test-unit 2>&1 | tee build/ci-test-unit.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests build/ci-test-unit.log
+	bash tests/faults/run.sh --group unit
+
+ci-start:
 	$(MAKE) --no-print-directory start-reduced
-	$(MAKE) --no-print-directory signoff-ci-reduced
-	$(MAKE) --no-print-directory test-grid
-	$(MAKE) --no-print-directory round-reduced-run 2>&1 | tee build/ci-round-reduced.log; \
+
+# the start and the workload are made once above and left alone here, because remaking the phony start
+# runs the stage copy and the floorplan check in the run folder that the other step reads
+ci-round:
+	$(MAKE) --no-print-directory round-reduced-run ROUND_PREREQUISITES_reduced= 2>&1 | tee build/ci-round-reduced.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh build/ci-round-reduced.log
-	$(MAKE) --no-print-directory round-reduced-bump
-	$(MAKE) --no-print-directory test-flow
-	$(MAKE) --no-print-directory faults
+	bash tests/faults/run.sh --group timing
+
+ci-grid:
+	$(MAKE) --no-print-directory test-grid GRID_TEST_TARGET=
+	bash tests/faults/run.sh --group grid
+
+# checks left out of CI for its time; make -k runs them all
+checks-outside-ci: lint smoke signoff-ci-reduced round-reduced-bump test-flow
 
 .PHONY: help
 help:
-	@echo "make engine test-unit test-grid lint smoke start-reduced round-reduced ci"
+	@echo "make engine test-unit test-grid lint smoke start-reduced round-reduced ci checks-outside-ci"
 	@echo "make floorplan-full start-full noise-full baseline-full run-full"

@@ -25,6 +25,7 @@ image_pipeline_macro_reduced := fakeram7_64x21
 $(eval $(call round_block_settings,full))
 $(eval $(call round_block_settings,reduced))
 
-round-reduced-run round-reduced-bump: start-reduced workload-reduced
-noise-reduced: start-reduced workload-reduced
+# a caller that has just made the start and the workload can leave them out (ROUND_PREREQUISITES_reduced=)
+ROUND_PREREQUISITES_reduced ?= start-reduced workload-reduced
+round-reduced-run round-reduced-bump noise-reduced noise-record-reduced: $(ROUND_PREREQUISITES_reduced)
 noise-full baseline-full run-full: start-full workload-full
