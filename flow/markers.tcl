@@ -46,3 +46,35 @@ proc setting_or {name default} {
   }
   return $default
 }
+
+# markers by identity: layer, rule, box and sources in sorted order. A count can fall while new shorts
+# appear, so reroutes are judged on this set against the start's
+proc marker_identities {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set identities [dict create]
+  set blocks [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $text]
+  if {[llength $blocks] != [regexp -all {violation type:} $text]} {
+    error "$path: a marker lacks its sources or box"
+  }
+  foreach block $blocks {
+    if {![regexp {^violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = (\([^\n]*\)) on Layer (\S+)\s*$} $block -> rule sources box layer]} {
+      error "$path: unreadable marker: $block"
+    }
+    dict set identities [list $layer [string trim $rule] $box [lsort [regexp -all -inline {\S+} $sources]]] 1
+  }
+  return [dict keys $identities]
+}
+
+# markers of the result that the start lacks
+proc new_markers {start result} {
+  set known [dict create]
+  foreach identity [marker_identities $start] {
+    dict set known $identity 1
+  }
+  return [lmap identity [marker_identities $result] {
+    if {[dict exists $known $identity]} continue
+    set identity
+  }]
+}

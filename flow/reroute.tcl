@@ -104,42 +104,32 @@ switch $step {
     foreach lef [lsort -dictionary [glob $work/cells*.lef]] {
       read_lef $lef
     }
-    read_def $work/before.def
-    set block [ord::get_db_block]
 
-    # held nets become special wiring, so the router can neither rip nor move them
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
+    # held nets are read as fixed wiring, which the router checks its rules against and never rips. As
+    # special wiring they hid end-of-line rules from it, and it moved their neighbours into new corner
+    # spacing markers to mend violations that were not there
+    set channel [open $work/before.def r]
+    set text [read $channel]
+    close $channel
+    set nets_at [string first "\nNETS " $text]
     foreach name $held {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
+      set begin [string first " - $name " $text $nets_at]
+      if {$begin < 0} {
         error "held net $name is not in the design"
       }
-      set wire [$net getWire]
-      if {$wire eq "NULL"} {
-        continue
+      set end [string first ";" $text $begin]
+      set routed [string first "+ ROUTED " $text $begin]
+      if {$routed >= 0 && $routed < $end} {
+        set text [string replace $text $routed [expr {$routed + 7}] "+ FIXED "]
       }
-      set special [odb::dbSWire_create $net ROUTED]
-      $iterator begin $wire
-      while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $shape]} {
-          set box [$shape cget -shape]
-          if {[$box isVia]} {
-            set via [$box getTechVia]
-            if {$via eq "NULL"} {
-              set via [$box getVia]
-            }
-            set point [$shape cget -point]
-            odb::dbSBox_create $special $via [$point x] [$point y] NONE
-          } else {
-            odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-          }
-        }
-      }
-      odb::dbWire_destroy $wire
-      $net setSpecial
     }
+    set channel [open $work/held_fixed.def w]
+    puts -nonewline $channel $text
+    close $channel
+    unset text
+    read_def $work/held_fixed.def
+    file delete $work/held_fixed.def
+    set block [ord::get_db_block]
 
     # nets whose pins the router found no access to in an earlier attempt
     set rip [read_list $work/rip.txt]
@@ -169,8 +159,42 @@ switch $step {
         odb::dbGuide_destroy $guide
       }
     }
-    detailed_route -output_drc $work/route_drc.rpt {*}$::env(ROUND_ROUTE_ARGS)
-    puts "router violations: [detailed_route_num_drvs]"
+
+    # the pass rule: the router's own schedule, one pass at a time, stopped once the violation count has
+    # not fallen below its value of two passes before, at zero, or at the cap. Its first three passes rip
+    # only unrouted nets, as the router does on a design that holds routing
+    set shape 8
+    set marker 32
+    set schedule [list \
+      [list 7 0 3 $shape 0 $shape 0.95 3 1] \
+      [list 7 -2 3 $shape $shape $shape 0.95 3 1] \
+      [list 7 -5 3 $shape $shape $shape 0.95 3 1]]
+    foreach {offset fixed} {0 2 -1 2 -2 2 -3 2 -4 2 -5 2 -6 2} {
+      lappend schedule [list 7 $offset 8 $shape $marker [expr {$fixed * $shape}] 0.95 0 0]
+    }
+    foreach {offset fixed} {0 3 -1 3 -2 3 -3 3 -4 3 -5 4 -6 4} {
+      lappend schedule [list 7 $offset 8 [expr {2 * $shape}] $marker [expr {$fixed * $shape}] 0.95 0 0]
+    }
+    set cap [expr {min([setting_or ROUND_ROUTE_PASSES 16], [llength $schedule])}]
+    set stall [setting_or ROUND_ROUTE_STALL 2]
+    detailed_route -single_step_dr -output_drc $work/route_drc.rpt {*}[setting_or ROUND_ROUTE_ARGS {}]
+    set counts {}
+    for {set pass 0} {$pass < $cap} {incr pass} {
+      drt::step_dr {*}[lindex $schedule $pass]
+      set count [detailed_route_num_drvs]
+      lappend counts $count
+      puts "router pass $pass: $count violations"
+      if {$count == 0} {
+        break
+      }
+      if {$stall > 0 && [llength $counts] > $stall
+          && [tcl::mathfunc::min {*}[lrange $counts end-[expr {$stall - 1}] end]] >= [lindex $counts end-$stall]} {
+        break
+      }
+    }
+    drt::step_end
+    puts "router violations: [detailed_route_num_drvs] after [llength $counts] passes: $counts"
+    write_list $work/passes.txt $counts
     write_def $work/routed.def
   }
 

@@ -1,4 +1,5 @@
 set flow [file dirname [file normalize [info script]]]
+source $flow/markers.tcl
 if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise collect-noise baseline collect bump}} {
   puts stderr "usage: tclsh round.tcl start|run|noise|collect-noise|baseline|collect|bump OUTPUT_DIR"
   exit 1
@@ -411,6 +412,7 @@ proc index_shapes {export} {
   array unset ::tiles
   array unset ::net_boxes
   set channel [open $export/shapes r]
+  set ::dbu [lindex [split [gets $channel] \t] 3]
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     if {[lindex $fields 0] ni {wire pin}} {
@@ -479,6 +481,35 @@ proc group_reach {groups} {
     }
   }
   return $pairs
+}
+
+# groups with a box within coupling reach of a marker's box, on its layer or the layers beside it
+proc groups_near_markers {groups identities} {
+  set tracks [setting ROUND_COUPLING_TRACKS 2]
+  set near {}
+  foreach identity $identities {
+    lassign $identity layer - box
+    if {![dict exists $::levels $layer]
+        || ![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
+      continue
+    }
+    set grow [expr {$tracks * [dict get $::pitches $layer]}]
+    lassign [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $::dbu)} }] x1 y1 x2 y2
+    set level [dict get $::levels $layer]
+    dict for {group entry} $groups {
+      foreach shape [dict get $entry boxes] {
+        lassign $shape shape_layer sx1 sy1 sx2 sy2
+        if {![dict exists $::levels $shape_layer] || abs([dict get $::levels $shape_layer] - $level) > 1} {
+          continue
+        }
+        if {$sx1 <= $x2 + $grow && $sx2 >= $x1 - $grow && $sy1 <= $y2 + $grow && $sy2 >= $y1 - $grow} {
+          lappend near $group
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique -integer $near]
 }
 
 # groups nearest to a net that gained load with no group in reach; the search widens until it
@@ -656,7 +687,8 @@ proc reroute {stage db nets_file held_file output threads} {
   set base [dict create ROUND_WORK $work ROUND_HELD $held_file ROUND_DB $db ROUND_NETS $nets_file \
     ROUND_OUTPUT $output ROUND_SIGNAL_LAYERS [setting ROUND_SIGNAL_LAYERS] \
     ROUND_CLOCK_LAYERS [setting ROUND_CLOCK_LAYERS] ROUND_LAYER_ADJUSTMENT [setting ROUND_LAYER_ADJUSTMENT 0.25] \
-    ROUND_ROUTE_ARGS [setting ROUND_ROUTE_ARGS {-droute_end_iter 64}]]
+    ROUND_ROUTE_ARGS [setting ROUND_ROUTE_ARGS {}] ROUND_ROUTE_PASSES [setting ROUND_ROUTE_PASSES 16] \
+    ROUND_ROUTE_STALL [setting ROUND_ROUTE_STALL 2]]
   session $stage reroute_prepare reroute.tcl [dict merge $base {ROUND_STEP prepare}] [expr {min($threads, 4)}]
   if {![llength [read_lines $work/rip.txt]]} {
     file copy -force $db $output
@@ -683,6 +715,10 @@ proc reroute {stage db nets_file held_file output threads} {
     write_lines $work/stuck_pins.txt [lsort -unique $pins]
     note "[stage_name $stage]: [llength $pins] pins without access, their nets are rerouted too"
   }
+  set passes [read_lines $work/passes.txt]
+  record [stage_name $stage] router_passes - [llength $passes]
+  record [stage_name $stage] router_violations - [lindex $passes end]
+  record [stage_name $stage] router_pass_counts - [join $passes ,]
   session $stage reroute_splice reroute.tcl [dict merge $base {ROUND_STEP splice}]
   record [stage_name $stage] nets_ripped - [llength [read_lines $work/ripped.txt]]
   record [stage_name $stage] nets_rewired - [llength [read_lines $work/changed.txt]]
@@ -736,40 +772,16 @@ proc judge {stage start result} {
       lappend failures "[dict get $result unannotated $corner] drivers without parasitics at $corner"
     }
   }
-  if {[dict get $result markers] > [dict get $start markers]} {
-    lappend failures "[dict get $result markers] router markers, the start had [dict get $start markers]"
-    set channel [open [dict get $start dir]/markers.rpt r]
-    set known [regexp -all -inline {srcs: [^\n]*} [read $channel]]
-    close $channel
-    set channel [open [dict get $result dir]/markers.rpt r]
-    foreach sources [regexp -all -inline {srcs: [^\n]*} [read $channel]] {
-      if {$sources ni $known} {
-        foreach {- net} [regexp -all -inline {net:(\S+)} $sources] {
+  set new [new_markers [dict get $start dir]/markers.rpt [dict get $result dir]/markers.rpt]
+  write_lines [dict get $result dir]/new_markers.txt [lmap identity $new { join $identity \t }]
+  if {[llength $new]} {
+    set shorts [llength [lsearch -all -index 1 $new Short]]
+    lappend failures "[llength $new] router markers that the start lacks, $shorts of them shorts"
+    foreach identity $new {
+      foreach source [lindex $identity 3] {
+        if {[regexp {^net:(\S+)$} $source -> net]} {
           lappend nets $net
         }
-      }
-    }
-    close $channel
-  }
-  # a short joins two nets whatever the count does; at 0.675 um a reroute that mended old markers hid seven
-  set short_sets {}
-  foreach report [list [dict get $start dir]/markers.rpt [dict get $result dir]/markers.rpt] {
-    set channel [open $report r]
-    lappend short_sets [lmap {- sources layer} [regexp -all -inline \
-      {violation type: Short\s+srcs: ([^\n]*)\s+bbox = [^\n]* on Layer (\S+)} [read $channel]] { list $sources $layer }]
-    close $channel
-  }
-  set new_shorts {}
-  foreach short [lsort -unique [lindex $short_sets 1]] {
-    if {$short ni [lindex $short_sets 0]} {
-      lappend new_shorts $short
-    }
-  }
-  if {[llength $new_shorts]} {
-    lappend failures "[llength $new_shorts] router shorts that the start did not have"
-    foreach short $new_shorts {
-      foreach {- net} [regexp -all -inline {net:(\S+)} [lindex $short 0]] {
-        lappend nets $net
       }
     }
   }
@@ -810,6 +822,48 @@ proc critical_export {stage export nets start} {
 }
 
 # the start is measured once and shared by the runs that follow from it
+# judged as an owner signs a block off: setup and hold slack non-negative at both corners, no router
+# marker that the start lacks, no open net
+proc owner_judge {start result} {
+  set failures {}
+  set repairable 1
+  foreach corner $::corners {
+    foreach figure {setup_wns hold_wns} {
+      if {[dict get $result $figure $corner] < 0.0} {
+        lappend failures "$figure at $corner [dict get $result $figure $corner] ns"
+        set repairable 0
+      }
+    }
+  }
+  set new [new_markers [dict get $start dir]/markers.rpt [dict get $result dir]/markers.rpt]
+  write_lines [dict get $result dir]/new_markers.txt [lmap identity $new { join $identity \t }]
+  if {[llength $new]} {
+    lappend failures "[llength $new] router markers that the start lacks, [llength [lsearch -all -index 1 $new Short]] of them shorts"
+  }
+  if {[dict get $result opens] > 0} {
+    lappend failures "[dict get $result opens] open signal nets"
+  }
+  return [dict create failures $failures repairable $repairable]
+}
+
+# a script's list applied to the start, rerouted, measured and judged as an owner would
+proc script_result {stage start changes name} {
+  set marked [apply_list $stage apply [dict get $start db] $changes $stage/applied.odb [supply_volts [dict get $start dir]/export]]
+  if {[catch {
+    reroute $stage $stage/applied.odb $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
+  } message]} {
+    note "$name: $message"
+    return [dict create failures [list "the reroute did not finish: $message"] repairable 0]
+  }
+  set result [measure $stage/result $stage/result.odb $start]
+  set verdict [owner_judge $start $result]
+  foreach failure [dict get $verdict failures] {
+    note "$name: $failure"
+  }
+  dict set verdict result $result
+  return $verdict
+}
+
 proc measure_start {} {
   set db [file normalize [setting ROUND_DB]]
   set from [setting ROUND_START_FROM {}]
@@ -901,10 +955,11 @@ switch $mode {
         break
       }
 
-      # roll back what lies near the failing nets, else what moved them, else half the list
-      set near [lsort -unique -integer [lmap pair [group_reach $groups] {
+      # roll back what lies near the failing nets or a new marker, else what moved them, else half the list
+      set markers_new [lmap line [read_lines $stage/result/new_markers.txt] { split $line \t }]
+      set near [lsort -unique -integer [concat [lmap pair [group_reach $groups] {
         expr {[lindex $pair 1] in $nets ? [lindex $pair 0] : [continue]}
-      }]]
+      }] [groups_near_markers $groups $markers_new]]]
       set how near
       if {![llength $near]} {
         set how moved
@@ -1028,87 +1083,98 @@ switch $mode {
 
   baseline {
     set start [measure_start]
-    set best [dict create]
-    set kept 0
+    set tech [dict get $start dir]/export/tech
     foreach pitch [setting ROUND_PITCHES] {
       set stage $out/pitch$pitch
       file mkdir $stage
       engine $stage plan plan --export [dict get $start dir]/export --out $stage/plan --policy baseline --pitch $pitch \
         --threads [setting ROUND_THREADS 4] {*}[setting ROUND_PLAN_ARGS {}]
-      set marked [apply_list $stage apply [dict get $start db] $stage/plan/changes.tsv $stage/applied.odb [supply_volts [dict get $start dir]/export]]
-      record pitch$pitch groups - [dict size [change_groups $stage/plan/changes.tsv [dict get $start dir]/export/tech]]
+      set groups [change_groups $stage/plan/changes.tsv $tech]
+      record pitch$pitch groups - [dict size $groups]
+      set verdict [script_result $stage $start $stage/plan/changes.tsv pitch$pitch]
+      record pitch$pitch owner_pass_first - [expr {![llength [dict get $verdict failures]]}]
+      set final $stage/result
 
-      # a list the router cannot finish breaks the DRC bar; any other failure stops the run
-      if {[catch {
-        reroute $stage $stage/applied.odb $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
-      } message]} {
-        note "pitch$pitch: $message"
-        record pitch$pitch kept_bars - 0
-        continue
+      # an owner mends new violations once: the straps within reach of each are taken out, the script is
+      # laid again without them, and the nets are rerouted
+      if {[llength [dict get $verdict failures]] && [dict get $verdict repairable]} {
+        set identities [lmap line [read_lines $stage/result/new_markers.txt] { split $line \t }]
+        set near [groups_near_markers $groups $identities]
+        record pitch$pitch repair_groups - [llength $near]
+        set repair $stage/repair
+        file mkdir $repair
+        write_lines $repair/banned.tsv [lmap group $near { string cat banned \t $group }]
+        engine $repair plan plan --export [dict get $start dir]/export --out $repair/plan --policy baseline \
+          --pitch $pitch --threads [setting ROUND_THREADS 4] --banned $repair/banned.tsv \
+          --previous $stage/plan/changes.tsv {*}[setting ROUND_PLAN_ARGS {}]
+        record pitch$pitch repair_groups_left - [dict size [change_groups $repair/plan/changes.tsv $tech]]
+        set verdict [script_result $repair $start $repair/plan/changes.tsv pitch$pitch/repair]
+        set final $repair/result
       }
-      set result [measure $stage/result $stage/result.odb $start]
-      lassign [judge $stage $start $result] failures nets
-      foreach failure $failures {
-        note "pitch$pitch: $failure"
-      }
-      record pitch$pitch kept_bars - [expr {![llength $failures]}]
-      if {[llength $failures]} {
-        continue
-      }
-      incr kept
-      dict for {net mv} [dict get $result drop] {
-        if {![dict exists $best $net] || $mv < [dict get $best $net analysis]} {
-          dict set best $net analysis $mv
-          dict set best $net engine [dict get $result engine_drop $net]
-          dict set best $net pitch $pitch
+      record pitch$pitch owner_pass - [expr {![llength [dict get $verdict failures]]}]
+      record pitch$pitch final - [file tail [file dirname $final]]/[file tail $final]
+      if {[dict exists $verdict result]} {
+        dict for {net mv} [dict get $verdict result drop] {
+          record pitch$pitch drop_analysis $net $mv
+          record pitch$pitch drop_engine $net [dict get $verdict result engine_drop $net]
         }
       }
-    }
-
-    # with no run inside the bars, the script ships nothing and the start is the baseline
-    record baseline kept_runs - $kept
-    dict for {net entry} $best {
-      record baseline drop_analysis $net [dict get $entry analysis]
-      record baseline drop_engine $net [dict get $entry engine]
-      record baseline pitch $net [dict get $entry pitch]
     }
   }
 
   collect {
-    # the baseline over runs of one or more pitches each, which went through
-    set best [dict create]
-    set kept 0
+    # the baseline over the pitches' runs: the passing pitch whose higher drop, as a share of the start's, is
+    # lowest, each net capped by the coarsest pitch; with none passing, the coarsest pitch
+    set pitches [dict create]
+    set start_drop [dict create]
     set first 1
     foreach part [setting ROUND_PARTS] {
-      set found [dict create]
       foreach line [lrange [read_lines $part/summary.tsv] 1 end] {
         lassign [split $line \t] stage figure where value
-        if {$stage eq "baseline"} {
-          dict set found $where $figure $value
-          continue
-        }
         if {$stage eq "start" && !$first} {
           continue
         }
         record $stage $figure $where $value
-        if {$figure eq "kept_bars" && $value == 1} {
-          incr kept
+        if {[regexp {^pitch([\d.]+)$} $stage -> pitch] && $figure in {owner_pass drop_analysis drop_engine}} {
+          dict set pitches $pitch $figure$where $value
+        }
+        if {$stage eq "start" && $figure eq "drop_engine"} {
+          dict set start_drop $where $value
         }
       }
       set first 0
-      dict for {net entry} $found {
-        if {![dict exists $entry drop_analysis]} {
-          continue
-        }
-        if {![dict exists $best $net] || [dict get $entry drop_analysis] < [dict get $best $net drop_analysis]} {
-          dict set best $net $entry
-        }
+    }
+    if {![dict size $pitches]} {
+      error "no pitch of the baseline went through"
+    }
+    set coarsest [tcl::mathfunc::max {*}[dict keys $pitches]]
+    set chosen ""
+    set chosen_share 0.0
+    dict for {pitch figures} $pitches {
+      if {![dict exists $figures owner_pass-] || ![dict get $figures owner_pass-]} {
+        continue
+      }
+      set share [tcl::mathfunc::max {*}[lmap net [dict keys $start_drop] {
+        expr {[dict get $figures drop_engine$net] / [dict get $start_drop $net]}
+      }]]
+      record baseline share_of_start pitch$pitch [format %.4f $share]
+      if {$chosen eq "" || $share < $chosen_share} {
+        set chosen $pitch
+        set chosen_share $share
       }
     }
-    record baseline kept_runs - $kept
-    dict for {net entry} $best {
-      foreach figure {drop_analysis drop_engine pitch} {
-        record baseline $figure $net [dict get $entry $figure]
+    if {$chosen eq ""} {
+      note "no pitch passes as an owner signs off, so the coarsest pitch ($coarsest um) is the baseline"
+      set chosen $coarsest
+    }
+    record baseline pitch - $chosen
+    record baseline coarsest - $coarsest
+    foreach net [dict keys $start_drop] {
+      foreach figure {drop_analysis drop_engine} {
+        if {![dict exists $pitches $chosen $figure$net] || ![dict exists $pitches $coarsest $figure$net]} {
+          error "pitch $chosen or $coarsest has no $figure for $net"
+        }
+        record baseline $figure $net [expr {min([dict get $pitches $chosen $figure$net], [dict get $pitches $coarsest $figure$net])}]
       }
     }
   }

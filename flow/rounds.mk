@@ -13,13 +13,14 @@ ROUND_PRICE_ITERATIONS ?= 12
 # what a block fragment gives for each variant, as ROUND_<SETTING>_<variant>
 round_required := DB SDC VCD SCOPE LIBS_SLOW LIBS_TYPICAL LIBS_FAST RCX_SLOW RCX_TYPICAL RCX_FAST \
   SIGNAL_LAYERS CLOCK_LAYERS
-round_optional := RC TYPICAL_ONLY LAYERS PLAN_ARGS ROUTE_ARGS
+round_optional := RC TYPICAL_ONLY LAYERS PLAN_ARGS ROUTE_ARGS ROUTE_PASSES ROUTE_STALL
 
-# the reroute stops after a few passes: the router's checker flags a few places in a stock
-# routed block that it cannot mend beside held nets, and more passes only churn. At full size each pass
-# takes 3 to 10 minutes, and 29 violations stood from the second pass to the fifth of a noise reroute
-ROUND_ROUTE_ARGS_reduced ?= -droute_end_iter 8
-ROUND_ROUTE_ARGS_full ?= -droute_end_iter 3
+# the pass rule: the router stops once its violation count has not fallen for ROUND_ROUTE_STALL passes,
+# or after ROUND_ROUTE_PASSES passes (the specification's Reroute section gives the measurement)
+ROUND_ROUTE_PASSES_reduced ?= 16
+ROUND_ROUTE_PASSES_full ?= 16
+ROUND_ROUTE_STALL_reduced ?= 2
+ROUND_ROUTE_STALL_full ?= 2
 
 # the kit's deck rules and the margins that the specification derives; edits stay below the supply
 # pins' layer, because the flow's analysis moves its sources to a layer that a net gains above them

@@ -27,6 +27,25 @@ std::vector<int> stripe_layers(const Export& data, const LayoutRules& rules) {
     return layers;
 }
 
+// straps of the groups that a repair took out: the script lays no strap of any width over them again
+std::vector<std::pair<std::string, Box>> removed_straps(const PlanOptions& options) {
+    std::vector<std::pair<std::string, Box>> straps;
+    if (options.banned_groups.empty())
+        return straps;
+    if (!options.previous)
+        throw InputError("a banned list names groups of a change list, and none was given with it");
+    std::map<int, std::vector<Edit>> groups = groups_of(*options.previous);
+    for (int group : options.banned_groups) {
+        auto found = groups.find(group);
+        if (found == groups.end())
+            throw InputError("banned group " + std::to_string(group) + " is not in the list it names");
+        for (const Edit& row : found->second)
+            if (row.strap)
+                straps.emplace_back(row.layer, row.box);
+    }
+    return straps;
+}
+
 }  // namespace
 
 PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedNet>& start, const PlanOptions& options) {
@@ -35,6 +54,7 @@ PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedN
     DeckRules deck = plan_deck_rules(data, options);
     LayoutRules rules(data, deck, {});
     TrackFinder finder(data, rules);
+    std::vector<std::pair<std::string, Box>> removed = removed_straps(options);
     std::int64_t pitch = std::llround(options.pitch_um * data.dbu);
     constexpr std::int64_t long_run = std::numeric_limits<std::int64_t>::max() / 4;
 
@@ -127,6 +147,11 @@ PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedN
                     candidate.width = width;
                     candidate.strap = make_box(horizontal, reach, {line - width / 2, line - width / 2 + width});
                     candidate.connections = std::move(joins);
+                    bool over_removed = false;
+                    for (const auto& [removed_layer, removed_box] : removed)
+                        over_removed = over_removed || (removed_layer == metal->name && touches(removed_box, candidate.strap));
+                    if (over_removed)
+                        continue;
                     std::vector<Edit> rows = candidate_rows(candidate, rules);
                     if (rules.check_group(rows))
                         continue;
