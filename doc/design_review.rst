@@ -117,6 +117,46 @@ A second reading of the fixed plan found these cases. Faults found later are add
      - Pricing holds every path to the start's WNS itself, and the band is kept for the check after the reroute.
      - unit case for pricing on a path with many small additions (``make test-flow``)
 
+Review of the revised plan
+==========================
+
+The plan was revised for the baseline, the target level, the rounds and the budgets, and the revision was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The stock limit is 64 router passes. A 20-net reroute at full size took 8 minutes for its first pass and 3 to 10 minutes for each later one, with 29 violations standing from the second pass to the fifth, so a reroute to the limit takes 3 to 10 hours and the baseline's and band's reroutes 16 to 53 hours.
+     - high
+     - One pass rule for every reroute: the router runs its schedule a pass at a time and stops when the count has not fallen for two passes, at zero, or after 16 passes. The 29 standing violations came from holding clock nets as special wiring; they are now held as fixed wiring.
+     - the pass-by-pass measurement on the full-size start (specification, Results), the reduced block's reroute compared with ``detailed_route``, and every full-size reroute's ``router_pass_counts``
+   * - T2
+     - Three noise reroutes that added nothing ended with 614, 618 and 618 markers against the start's 612, and the 0.675 um baseline result had 13 fewer markers than the start and five new shorts, so a count rule rejects reroutes that changed nothing and passes ones that broke something.
+     - high
+     - Markers are compared with the start's by layer, rule, box and sorted sources, one rule for the tool and the baseline, and a rollback removes the groups within reach of a new marker.
+     - flow tests of the marker comparison (``make test-flow``), seen to fail on the 0.675 um result (52 new markers, 7 shorts) and run on the noise reroutes under the new holding
+   * - T3
+     - The accepted round planned 255 rows in about 30 minutes, about one row a second, and the script lays about 6,800 rows at 2.7 um and 49,000 at 0.675 um, so a plan to the baseline would take 2 to 15 hours, and the 900 s limit caps a plan near 1,000 rows.
+     - high
+     - A bulk stage lays groups on free tracks away from critical nets region by region, each region's batch confirmed on one converged solve, and pricing passes the nets of every failing path to the replan as critical, so that it settles in two or three passes.
+     - the planner's rate on the full-size start, and the pricing passes in the run record (``runs/image_pipeline_full``)
+   * - T4
+     - With no pitch passing, the fallback was the start, while if only 0.3375 um had passed the baseline would have been 47.20 mV, looser than the coarsest pitch's 46.49 mV; and taking each net's lowest drop among passing pitches pairs figures that no single run gave.
+     - medium
+     - One pitch for both nets, the passing pitch whose higher drop as a share of the start's is lowest, each net capped by the coarsest pitch's drop; with no pitch passing, the coarsest pitch. A pitch that fails only on new violations is repaired once and judged again.
+     - the collect step's synthetic case and the baseline record with every pitch's verdict before and after repair (``runs/image_pipeline_baseline``)
+   * - T5
+     - A source file moves every source of the flow's analysis to the nearest top-layer node with only the info PSM-0015, so on an M7 result every source would move off the M6 pins that the engine feeds.
+     - medium
+     - The analysis stays on its default pin sources; the cause of the reduced block's 2.69% gap with M7 is found from its write_pg_spice netlist before M7 is planned on; every source must lie inside a pin box on the pin's layer, and PSM-0015 fails the step.
+     - the netlist check on an M7 result, seen to fail with a source file given
+
 Faults found while building
 ===========================
 

@@ -69,7 +69,7 @@ A round takes the start database to an edited, rerouted and judged copy.
 2. Plan. The engine checks the export, solves both supply nets, chooses edit groups and writes the change list, the drop maps and the unfixed hot spots.
 3. Price. Before anything is applied, the timer prices the list with the capacitance that each group adds to its neighbours (see Timing pricing). The groups that pricing rejects go back to the engine as banned groups, and steps 2 and 3 repeat until pricing rejects none, at most twelve times (``ROUND_PRICE_ITERATIONS``); a round whose pricing still drops groups then stops.
 4. Check and apply. The grid layer checks the whole list against the database (block name, technology digest, start digest, trailer, layers, nets and die) and only then writes the edited database to a new file by rename. The input database file is never written.
-5. Reroute. The flow reroutes only the signal nets that the router marks after the edit, by an incremental global route, the destruction of those nets' wires and a detailed route. Dont-touch nets and clock nets are held as special wiring during the reroute and spliced back afterwards, because the detailed router rips up and moves the neighbours of marked nets and the clock trunks whatever their wire type. A round in which any shape of these nets differs from the start is rejected.
+5. Reroute. The flow reroutes only the signal nets that the router marks after the edit, by a global route, the destruction of those nets' wires and a detailed route under the pass rule (see Reroute). Dont-touch nets and clock nets are held: they are read into the router's session as fixed wiring, which it checks its rules against and never rips, and their wiring in the result is that of the start. A round in which any shape of these nets differs from the start is rejected.
 6. Extract. The flow extracts parasitics at the slow corner with maximum RC, at the typical corner, and at the fast corner with minimum RC.
 7. Time. The slow and fast corners are timed with a 5% derate, early and late, on cells and nets, one corner loaded in a session. The flow records setup WNS and TNS, hold WNS and the endpoints with hold violations at each corner, the router's marker count and the open signal nets.
 8. Analyse. The flow runs ``analyze_power_grid`` on both supply nets with the export's instance currents and the block's supply pins as sources, and compares its worst drop on each net with the engine's, on the start and on the result (the agreement bar). A source warning (PSM-0071 to PSM-0073) fails the step, since the analysis then feeds the net from points that the engine does not use.
@@ -82,7 +82,7 @@ A round is accepted when all of these hold at each corner:
 
 - setup WNS and TNS are no worse than the start's by more than the noise band,
 - no endpoint has a hold violation that the start did not have,
-- the router's marker count is no higher than the start's, and it reports no short that the start did not have (a short is judged by its nets and layer, since a reroute that mends old markers can hide new ones in the count),
+- no router marker is new against the start's (see Reroute),
 - no signal net is open,
 - no shape of a dont-touch or clock net has changed.
 
@@ -92,11 +92,20 @@ A failing path is a setup path that fell below the start by more than the band, 
 - where no group lies within reach, the groups whose reroute moved the failing nets are removed,
 - where neither applies, half of the list is removed, the groups with the smaller confirmed gains first.
 
-A new router marker or short, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place.
+A new router marker, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place, and every group with a shape within coupling reach of a new marker's box, on its layer or the layers beside it, is removed as well.
 
 Every round is planned from the start export and applied to a fresh copy of the start database, never to a rejected one. The removed groups go to the plan as banned groups. A run has at most three rounds and ends at the first accepted one, whose database and change list it hands back. When no round is accepted, the run hands back the start. A disagreement between the engine and the flow's grid analysis, or a source warning of the analysis, stops the run instead of starting another round, because the fault then lies in the model rather than in the edits.
 
 The start is measured once, by steps 1, 6, 7 and 8 on the unedited database (``make start-measure-<variant>``), and the noise band, the baseline runs and the tool's runs read that measurement back. Each of them first compares the SHA-256 digest of the start database with the one recorded at the measurement and stops if they differ. The baseline runs one pitch a run, so that they can go side by side. A run that starts before the noise band is written waits for it, up to ``ROUND_BAND_WAIT`` seconds, before it times its first result, since the band is needed only to judge a result. A tool's run that is started with ``ROUND_BASELINE_full`` empty plans to 80% of the start alone, and its result is then compared with the baseline afterwards. The router's checker over the whole full-size die took 38 GB, so the marker count and the reroute's marker step run it in tiles of at most 40 um (``ROUND_MARKER_TILE``) that overlap by 2 um (``ROUND_MARKER_HALO``), and a marker that two tiles report counts once. On the full-size start the tiles found the same 612 markers as one check of the whole die, at 7 GB; without the overlap they found 498. The reroute still takes about 14 GB, so every run on the machine takes one of ``ROUND_SLOTS`` lock slots (two by default, in ``ROUND_SLOT_DIR``) for each step of the router (the reroute's marker check and routing, and the result's marker count), and the marker steps use at most four threads. The splice, which reads DEF text, takes no slot.
+
+Reroute
+-------
+
+The detailed router is run in a session of its own, read from DEF, with the marked nets' wires destroyed and the held nets read as fixed wiring. As special wiring the held nets hid end-of-line rules from the router: every full-size noise reroute then ended with 29 violations between clock nets and their neighbours that the full checker does not report, and the router moved those neighbours into six new corner-spacing markers.
+
+The pass rule. The router runs its own schedule of search-and-repair passes, one pass at a time (``detailed_route -single_step_dr`` and one ``step_dr`` a pass with that pass's settings), and stops after the first pass at which the violation count is zero, or at which the lowest count of the last two passes (``ROUND_ROUTE_STALL``) is not below the count before them, or after 16 passes (``ROUND_ROUTE_PASSES``). The first three passes rip only unrouted nets, as the router does of its own on a design that holds routing. The stock flow allows 64 passes, and one full-size reroute to that limit would take three to ten hours. On the reduced block a 20-net reroute by single passes gave the same routed DEF, byte for byte, as ``detailed_route`` to its end (7 violations after the first pass, none after the second); the router's growth of the clip size on congested workers, which ``step_dr`` does not reproduce, acts only from the fourth pass on. The rule's measurement on the full-size start is given under Results.
+
+Markers by identity. A router marker is identified by its layer, its rule, its box and its sources in sorted order, and a result's markers are compared with the start's as sets. A marker of the result that the start lacks is new, whatever the counts do: the 0.675 um baseline result had 13 markers fewer than the start and 52 new ones, seven of them shorts. The same rule judges the tool's rounds and the baseline's pitches.
 
 .. include:: interfaces.rst
 
@@ -462,7 +471,17 @@ The pitch is the distance between two straps of the same net. The supply nets ta
 
 The widths on a line are those of the layer's width table that pass the deck rules and for which the width plus the layer's spacing between two such wires is no more than the step. The widest is tried first along the whole line, and each narrower width then fills the free stretches that the wider left. On each free stretch the strap reaches from its first to its last connection and is kept when it has at least two connections and its group passes the edit check against the shapes placed before it. The tracks are visited from the lowest line up on each layer, M5 before M6. A width that fits the step but admits no legal via keeps no strap, so in ASAP7 M6 gets none below a pitch of about 0.46 um, where only its 0.032 um width fits and no V5 landing on it is a width of the table.
 
-The pitches run from half the stock stripe pitch (2.7 um), halved as long as the pitch stays above twice the track pitch, and end at the track pitch (``ROUND_PITCHES``): 2.7, 1.35, 0.675, 0.3375, 0.16875 and 0.064 um. The last fills every free track. Each pitch goes through apply, reroute, extraction and the round's judging, and is judged again by signoff.
+The pitches run from half the stock stripe pitch (2.7 um), halved as long as the pitch stays above twice the track pitch, and end at the track pitch (``ROUND_PITCHES``): 2.7, 1.35, 0.675, 0.3375, 0.16875 and 0.064 um. The last fills every free track. Each pitch goes through apply, the reroute under the pass rule, extraction, timing and the flow's analysis, and is judged again by signoff in a fresh process.
+
+Judging and repair
+------------------
+
+A pitch is judged as an owner signs a block off, not by the tool's bars: setup and hold slack are non-negative at the slow and fast corners with the 5% derate, no router marker is new against the start's (see Reroute), and no signal net is open; signoff adds the deck check and LVS in a fresh process. An owner ships a script's result that still meets timing, so the script is not held to the noise band. A pitch whose only failures are new markers is repaired once, as an owner would: every strap group with a shape within coupling reach of a new marker's box is taken out, the script is laid again with those straps barred (``doily plan --policy baseline --banned FILE --previous LIST``, which lays no strap of any width over a barred one), and the result is rerouted, measured and judged again. The run records each pitch's verdict before and after the repair (``owner_pass_first``, ``owner_pass``) and the drops of its final result.
+
+Choosing the baseline
+---------------------
+
+An owner runs one pitch, so the baseline is one pitch for both nets: the passing pitch whose higher drop, as a share of the start's drop on that net, is lowest. On each net the target then takes the lower of that pitch's drop and the coarsest pitch's drop, so that a finer pitch never loosens it. If no pitch passes, the coarsest pitch's drops are the baseline. ``make baseline-full`` collects the pitches' runs into ``build/rounds/baseline-full/summary.tsv`` with each passing pitch's share (``share_of_start``), the chosen pitch, the coarsest pitch and the resulting drops, which the tool's run reads as its baseline.
 
 Timing pricing
 ==============
@@ -515,6 +534,8 @@ Bars
 ====
 
 A release is judged by signoff in a fresh process, on the start, the baseline and the result, with ``--only timing,layout,decks,logic`` and a frozen section whose start is the stock flow's database. Signoff gives no TNS figure, so TNS and the hold endpoints come from the flow's own timing step.
+
+The frozen section holds what the tool promises and the router leaves alone: the netlist, the placement, the cell layers with fill, the pins and the outline. M1 is not frozen. Every rerouted signal net gets new pin-access vias on M1, which the router cannot keep (108 to 2,089 changed VIA12s on the baseline pitches), so a frozen M1 would fail any round that reroutes a net. The frozen check therefore no longer shows that the supply rails on M1 are untouched. The engine itself draws nothing on M1, since its straps lie on the layers that ``--layers`` names and its rail stacks start at V2 on the M2 rails, but the grid layer's check would apply a row on M1, so no check of the tool's own covers it. The rerouted nets are judged by signoff's routing check (no open and no short) and LVS.
 
 .. list-table::
    :header-rows: 1

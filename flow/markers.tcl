@@ -78,3 +78,18 @@ proc new_markers {start result} {
     set identity
   }]
 }
+
+# the pass rule: stop at zero violations, or once the lowest count of the last stall passes is not
+# below the count before them
+proc route_settled {counts stall} {
+  if {![llength $counts]} {
+    return 0
+  }
+  if {[lindex $counts end] == 0} {
+    return 1
+  }
+  if {$stall <= 0 || [llength $counts] <= $stall} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::min {*}[lrange $counts end-[expr {$stall - 1}] end]] >= [lindex $counts end-$stall]}]
+}

@@ -184,11 +184,7 @@ switch $step {
       set count [detailed_route_num_drvs]
       lappend counts $count
       puts "router pass $pass: $count violations"
-      if {$count == 0} {
-        break
-      }
-      if {$stall > 0 && [llength $counts] > $stall
-          && [tcl::mathfunc::min {*}[lrange $counts end-[expr {$stall - 1}] end]] >= [lindex $counts end-$stall]} {
+      if {[route_settled $counts $stall]} {
         break
       }
     }

@@ -42,7 +42,8 @@ BASELINE_SIGNOFF_DIR := build/signoff-baseline-full
 $(foreach pitch,$(ROUND_PITCHES),signoff-baseline-full-$(pitch)): signoff-baseline-full-%:
 	test -s $(ROUNDS_DIR)/baseline-full/pitch$*/summary.tsv
 	$(MAKE) --no-print-directory result-gds-full RESULT_VARIANT=baseline$* \
-	  RESULT_DB_full=$(ROUNDS_DIR)/baseline-full/pitch$*/pitch$*/result.odb
+	  RESULT_DB_full=$(ROUNDS_DIR)/baseline-full/pitch$*/pitch$*/$$(grep -qP '^pitch$*\tfinal\t-\t.*repair' \
+	  $(ROUNDS_DIR)/baseline-full/pitch$*/summary.tsv && echo repair/)result.odb
 	mkdir -p $(BASELINE_SIGNOFF_DIR)
 	grep -c '/$(RESULT_VARIANT)/' signoff/result_full.toml | grep -qx 2
 	sed 's#/$(RESULT_VARIANT)/#/baseline$*/#' signoff/result_full.toml > $(BASELINE_SIGNOFF_DIR)/pitch$*.toml

@@ -1112,7 +1112,7 @@ switch $mode {
         set final $repair/result
       }
       record pitch$pitch owner_pass - [expr {![llength [dict get $verdict failures]]}]
-      record pitch$pitch final - [file tail [file dirname $final]]/[file tail $final]
+      record pitch$pitch final - [string range $final [string length $stage]+1 end]
       if {[dict exists $verdict result]} {
         dict for {net mv} [dict get $verdict result drop] {
           record pitch$pitch drop_analysis $net $mv

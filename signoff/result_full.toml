@@ -11,7 +11,8 @@ gds = "build/orfs/full/results/asap7/image_pipeline/doily/6_final.gds"
 [frozen]
 start = "build/orfs/full/results/asap7/image_pipeline/base/6_final.odb"
 keep = ["netlist", "placement", "base_layers", "pins", "outline"]
-layers = ["M1"]
+# M1 is not frozen: a rerouted net gets new pin-access vias there, which the router cannot keep. The tool
+# writes nothing on M1, and the routing and LVS checks judge the rerouted nets
 reason = "the tool adds supply straps and vias on free tracks and reroutes the signal nets beside them"
 
 [[macro]]
