@@ -122,7 +122,8 @@ run-full: $(ROUNDS_DIR)/start-full/summary.tsv $(ROUND_BAND_full) $(ROUND_BASELI
 	  ROUND_BAND_WAIT=$(ROUND_BAND_WAIT) ROUND_BASELINE=$(ROUND_BASELINE_full) ROUND_ROUNDS=3,run,run-full)
 
 test-flow:
-	tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow
+	status=0; tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow || status=1; \
+	  tclsh tests/flow/rules_tests.tcl $(ROUNDS_DIR)/test-flow-rules || status=1; exit $$status
 
 # free track length of the start on the strap layers, from the measured start's export; the timing columns
 # use the rounds' margins

@@ -25,7 +25,7 @@ which installs the distribution packages that it uses, checks that the flow's to
 | `make engine` | builds `build/engine/doily` |
 | `make test-unit` | the engine's unit and command tests |
 | `make test-grid` | the grid layer's tests on the reduced block's routed database |
-| `make test-flow` | the pricing case of many small additions along one path |
+| `make test-flow` | the pricing case of many small additions along one path, and the reroute's pass rule, markers by identity and the baseline choice on small written reports and part summaries |
 | `make start-reduced`, `make start-full` | the stock flow to the routed database, every stage kept under `build/orfs/` |
 | `make signoff-start-reduced`, `make signoff-start-full` | signoff on the start, `--only timing,layout,decks,logic` |
 | `make judge-start-reduced`, `make judge-start-full` | the same, passing when only the drop and the pending items fail |
@@ -119,3 +119,4 @@ Misses and open work:
 51. The baseline's reroutes stop after three router passes, as the tool's do; 7 to 41 router violations remained on its results by signoff. Its timing failures would stand with more passes.
 52. The acceptance's rule against new router shorts compares the checker's report text by nets and layer, so a short reported with its nets in another order counts as new. It was seen to fail on the 0.675 um baseline result (five new shorts) and to pass on the 2.7 um one, and has no unit test. Only the 0.064 um baseline run was judged with it.
 53. After a reroute the start's pending slew pins may no longer fail (the 0.3375 and 0.16875 um results), and signoff then fails `electrical`, asking for the pending row to be removed.
+54. The tests of the pass rule, markers by identity and the baseline choice (`tests/flow/rules_tests.tcl`, written from the specification) fail 9 of 60 checks, each listed in `tests/known_misses.tsv`. The collect step of the baseline divides a pitch's drop by the start's with integer division when both are written as whole millivolts, so every share comes out 0 and the first passing part is chosen (six checks). The engine writes drops to nine significant digits, so a whole-millivolt start and pitch drop together are unlikely, and the recorded baselines were not checked for them. A part summary without its `owner_pass` row is taken as a failing pitch, and parts without the start's drop on one net give a baseline for the other net alone, both without an error. A marker report line outside the three-line marker blocks is ignored. `make test-flow` has no known-miss filter, so `make ci` stops there until these are fixed.
