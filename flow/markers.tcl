@@ -58,6 +58,10 @@ proc marker_identities {path} {
   if {[llength $blocks] != [regexp -all {violation type:} $text]} {
     error "$path: a marker lacks its sources or box"
   }
+  set lines [llength [lsearch -all -inline -not [split $text \n] {}]]
+  if {$lines != 3 * [llength $blocks]} {
+    error "$path: [expr {$lines - 3 * [llength $blocks]}] lines lie outside the marker blocks"
+  }
   foreach block $blocks {
     if {![regexp {^violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = (\([^\n]*\)) on Layer (\S+)\s*$} $block -> rule sources box layer]} {
       error "$path: unreadable marker: $block"

@@ -1150,12 +1150,24 @@ switch $mode {
     set coarsest [tcl::mathfunc::max {*}[dict keys $pitches]]
     set chosen ""
     set chosen_share 0.0
+    set nets [lsort [dict keys $start_drop]]
+    if {[llength $nets] < 2} {
+      error "the parts give the start's drop for [llength $nets] supply nets ([join $nets {, }]), not for both"
+    }
     dict for {pitch figures} $pitches {
-      if {![dict exists $figures owner_pass-] || ![dict get $figures owner_pass-]} {
+      if {![dict exists $figures owner_pass-]} {
+        error "pitch $pitch has no verdict (owner_pass)"
+      }
+      foreach net $nets {
+        if {![dict exists $figures drop_engine$net]} {
+          error "pitch $pitch has no engine drop for $net"
+        }
+      }
+      if {![dict get $figures owner_pass-]} {
         continue
       }
-      set share [tcl::mathfunc::max {*}[lmap net [dict keys $start_drop] {
-        expr {[dict get $figures drop_engine$net] / [dict get $start_drop $net]}
+      set share [tcl::mathfunc::max {*}[lmap net $nets {
+        expr {double([dict get $figures drop_engine$net]) / [dict get $start_drop $net]}
       }]]
       record baseline share_of_start pitch$pitch [format %.4f $share]
       if {$chosen eq "" || $share < $chosen_share} {
@@ -1169,7 +1181,7 @@ switch $mode {
     }
     record baseline pitch - $chosen
     record baseline coarsest - $coarsest
-    foreach net [dict keys $start_drop] {
+    foreach net $nets {
       foreach figure {drop_analysis drop_engine} {
         if {![dict exists $pitches $chosen $figure$net] || ![dict exists $pitches $coarsest $figure$net]} {
           error "pitch $chosen or $coarsest has no $figure for $net"

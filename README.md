@@ -119,4 +119,3 @@ Misses and open work:
 51. The baseline's reroutes stop after three router passes, as the tool's do; 7 to 41 router violations remained on its results by signoff. Its timing failures would stand with more passes.
 52. The acceptance's rule against new router shorts compares the checker's report text by nets and layer, so a short reported with its nets in another order counts as new. It was seen to fail on the 0.675 um baseline result (five new shorts) and to pass on the 2.7 um one, and has no unit test. Only the 0.064 um baseline run was judged with it.
 53. After a reroute the start's pending slew pins may no longer fail (the 0.3375 and 0.16875 um results), and signoff then fails `electrical`, asking for the pending row to be removed.
-54. The tests of the pass rule, markers by identity and the baseline choice (`tests/flow/rules_tests.tcl`, written from the specification) fail 9 of 60 checks, each listed in `tests/known_misses.tsv`. The collect step of the baseline divides a pitch's drop by the start's with integer division when both are written as whole millivolts, so every share comes out 0 and the first passing part is chosen (six checks). The engine writes drops to nine significant digits, so a whole-millivolt start and pitch drop together are unlikely, and the recorded baselines were not checked for them. A part summary without its `owner_pass` row is taken as a failing pitch, and parts without the start's drop on one net give a baseline for the other net alone, both without an error. A marker report line outside the three-line marker blocks is ignored. `make test-flow` has no known-miss filter, so `make ci` stops there until these are fixed.
