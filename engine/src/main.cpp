@@ -35,6 +35,7 @@ const char* const usage_text =
     "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--threads N]\n"
     "       doily verify --export DIR --changes FILE\n"
     "       doily digest --export DIR\n"
+    "       doily network --export DIR --out DIR\n"
     "       doily tracks --export DIR --out FILE [--rules FILE] [--layers M5,M6,M7] [--near UM]\n"
     "                  [--setup-margin NS] [--hold-margin NS] [--threads N]\n";
 
@@ -430,6 +431,56 @@ int tracks(const Arguments& arguments) {
     return 0;
 }
 
+// each net's model as a SPICE deck, named as the flow's analysis names its nodes, so the two netlists can be
+// compared node by node and solved alike
+std::string network_deck(const Export& data, const SolvedNet& solved) {
+    const NetModel& model = solved.model;
+    std::map<int, std::string> layers;
+    for (const RoutingLayer& layer : data.tech.routing)
+        layers[layer.level] = layer.name;
+    std::vector<std::string> names(model.nodes.size());
+    for (std::size_t i = 0; i < model.nodes.size(); ++i) {
+        const ModelNode& node = model.nodes[i];
+        std::string prefix = node.level > 0 ? "Node_" + layers[node.level] : "Instance";
+        names[i] = prefix + "_" + std::to_string(node.x) + "_" + std::to_string(node.y);
+    }
+
+    std::string text = "* doily network of " + model.net + " in block " + data.grid.block + "\n";
+    for (std::size_t i = 0; i < model.resistors.size(); ++i) {
+        const Resistor& resistor = model.resistors[i];
+        text += "R" + std::to_string(i) + " " + names[resistor.first] + " " + names[resistor.second] + " " +
+                format_real(1.0 / resistor.conductance) + "\n";
+    }
+    std::size_t count = 0;
+    for (std::size_t i = 0; i < model.nodes.size(); ++i)
+        if (model.nodes[i].source)
+            text += "V" + std::to_string(count++) + " " + names[i] + " 0 DC " + format_real(model.volts) + "\n";
+
+    // the ground net takes its current back, so its node voltages are the drop
+    count = 0;
+    for (std::size_t instance = 0; instance < model.taps.size(); ++instance)
+        for (const LoadTap& tap : model.taps[instance]) {
+            double amperes = model.instance_amperes[instance] * tap.share;
+            if (amperes <= 0.0)
+                continue;
+            text += "I" + std::to_string(count++) + " " + (model.power ? names[tap.node] + " 0" : "0 " + names[tap.node]) +
+                    " DC " + format_real(amperes) + "\n";
+        }
+    text += "* worst " + format_real(solved.worst_mv) + " mV\n.op\n.end\n";
+    return text;
+}
+
+int network(const Arguments& arguments) {
+    std::string folder = arguments.text("out");
+    Export data = read_export(arguments.text("export"));
+    std::map<std::string, SolvedNet> nets = solve_all(data);
+    make_folder(folder);
+    for (const auto& [name, solved] : nets)
+        write_file_atomic(out_path(folder, name + ".sp"), network_deck(data, solved));
+    report_nets(nets, data);
+    return 0;
+}
+
 int verify(const Arguments& arguments) {
     ExportDigests digests = read_export_digests(arguments.text("export"));
     ChangeList list = read_change_list(arguments.text("changes"));
@@ -463,6 +514,7 @@ int main(int argc, char** argv) {
         {"replay", {{"export", "changes", "out"}, planning, replay}},
         {"verify", {{"export", "changes"}, {}, verify}},
         {"digest", {{"export"}, {}, digest}},
+        {"network", {{"export", "out"}, {}, network}},
         {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "threads"}, tracks}},
     };
 
