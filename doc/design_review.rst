@@ -180,10 +180,10 @@ Faults found while building
      - Links of 2 milliohm or less are merged before the solve, and the residual that decides convergence is summed with fused products.
      - every solve of ``make test-unit`` and ``make round-reduced``
    * - B3
-     - A strap on M7 makes the flow's analysis move a net's sources to its new top layer, so the analysis read up to 2.69% above the engine on the reduced block's result and the round stopped.
+     - A round planned on M5 to M7 read 2.69% apart on the reduced block's VSS, and the rounds were held to M5 and M6. The sources were not moved: the analysis's netlist (``write_pg_spice``) kept them on the M6 pins. It places its filler nodes on a net's top layer alone, so an M7 strap took them off the M6 stripes and each pin was fed at its centre alone (2 source nodes on VSS where the engine had 4). With the engine of B8, an M7 result still read 0.62% apart on VDD and 1.24% on VSS.
      - high
-     - The rounds plan on M5 and M6 only, below the supply pins' layer. The engine does not model the move, since it makes added metal raise the drop.
-     - the agreement steps of ``make round-reduced``
+     - The engine puts the fillers on the net's top layer, also when an edit raises it, and the rounds plan on M5 to M7 again. The same result then read 23.885 and 27.507 mV against the analysis's 23.886 and 27.507 mV, node for node its netlist. Added metal can now raise the drop, which the analysis does too.
+     - engine test ``model.strap_above_the_pins_moves_the_fillers`` (``make test-unit``) and the agreement steps of ``make round-reduced``
    * - B4
      - The kit's flip-flop models clock through timing-check nets that Verilator never drives, so no register of the routed netlist loaded and the workload failed.
      - medium

@@ -202,7 +202,7 @@ Every wire box, via landing and supply pin box of the net (of the block, of a ma
 - the centre of each cell, macro and block supply pin box on it,
 - each crossing with another bar of the same layer,
 - its middle,
-- every node pitch along it, where it lies on the layer of the block's supply pins.
+- every node pitch along it, where it lies on the net's top layer, the highest layer that holds metal of the net.
 
 The node pitch of a layer is the smaller of 10 um and ten of its routing pitches, and the merge radius is half of it. The candidates are merged in the analysis's order. The crossings keep their nodes first, and each absorbs the candidates within the radius. The other candidates follow in order along the bar, those on its centre line or across its middle before those off both, and each one not yet absorbed keeps its node and absorbs those left within the radius. Consecutive nodes of a bar are joined by the layer's resistance per square times their distance over the bar's width, and two crossing bars of one layer by a resistor across their overlap.
 
@@ -212,7 +212,7 @@ A cut shape counts as many cuts as the cut class of its size in the technology L
 
 Merging moves a node by up to half a node pitch (0.18 um on M1 and M2, 0.24 um on M5, 0.32 um on M6). That is not physical, but it is what the analysis does. On the stock gcd design a model that kept every via at its real position read 4.5% higher than the analysis, outside the agreement bar, and one that kept each via array as a single connection read 21.84 mV on VDD against the analysis's 3.221 mV.
 
-An edit adds its strap and via landings as bars and merges the bars that they touch again, as a build of the edited export would.
+An edit adds its strap and via landings as bars and merges the bars that they touch again, as a build of the edited export would. An edit on a layer above the net's top layer makes that layer the top layer, so the filler candidates leave the bars of the old top layer and every node that only a filler held goes with them (see Differences from the flow's grid analysis).
 
 Sources
 -------
@@ -299,10 +299,6 @@ The engine and ``analyze_power_grid`` read the same resistances, count cuts and 
      - keeps the stripe's nodes in one chain along it
      - keeps a via node that lies off a stripe's centre line at its real position (the V4 vias onto SRAM pins, 24 nm off an M5 stripe's centre line) and chains each wire's nodes by nearest unused neighbour, which drops stripe segments. The piece from an SRAM's top pin to the first rail is missing, and the stripe reaches the other SRAM bank through 177 ohm.
      - On the full placed image pipeline, -0.20% on the worst drop of VDD and 0.00% on VSS, with instances near the SRAMs' top edges up to 17 mV (7%) below the analysis.
-   * - filler nodes
-     - on the layer of the supply pins
-     - on the grid's top layer
-     - None on a start, where the two layers are the same. On the 24-copy gcd array after 690 edits with 142 M7 straps, +0.08% on VDD and +0.02% on VSS.
    * - edited shapes that overlap
      - overlapping straps and wide pads are bars joined at one crossing
      - slices them into polygons
@@ -317,6 +313,8 @@ The engine and ``analyze_power_grid`` read the same resistances, count cuts and 
      - At most 0.25 uV on the worst drop and 0.61 uV on any instance. The links themselves carry less than 50 nV.
 
 Edits never add a node of the first kind. A crossing via whose array is split gets an odd number of cuts across the lower wire, so that its middle cut lies on the centre lines of both wires. The outer cuts must lie within the lower layer's merge radius of the middle one, so that the analysis merges them into its node. A 0.544 um M6 strap over a 0.12 um M5 stripe therefore gets one V5 bar where two would fit. The planner also keeps no batch after which the model holds a node off both centre lines of its bar that it did not hold before. Without these rules, four V5s of 0.544 um VSS straps on the reduced block each put two bars across a stock M5 stripe, neither on its centre line. The analysis kept those nodes where they lay, linked the stripe's own nodes above and below them directly and hung the via nodes off one of them, so the straps' current reached the stripe below over 27.6 ohm instead of 9.8 ohm. It read 27.55 mV on the result where the engine read 26.53 mV (3.69%). Its own netlist (``write_pg_spice``), solved with those eleven stripe resistors replaced by the engine's, read 26.53 mV. The engine does not copy the analysis here, because the V5 sits on the stripe's metal and no piece of the stripe is missing.
+
+The engine copies one simplification of the analysis that is not physical. The analysis places its filler nodes on a net's top layer alone and feeds each supply pin at the nodes that lie in the pin's box on the pin's layer. On a start the top layer is that of the pins (M6), and the reduced block's two pins of each net are fed at 3 nodes on VDD and 4 on VSS, 5 of them fillers 0.64 um apart. A strap on M7 makes M7 the top layer, so the fillers leave every M6 stripe of that net, and each pin is then fed at its own centre and at any via under it alone. Its metal is the same, but the analysis holds a shorter piece of it at the supply voltage, so added metal can raise the drop. On the reduced block's result of a round planned on M5 to M7 (one M7 strap on each net), the analysis fed each net from 2 nodes, the pins' centres, and kept 50 of the 303 M6 nodes of VSS. A model that left the fillers on the pins' layer read 23.738 mV on VDD and 27.165 mV on VSS, 0.62% and 1.24% below the analysis's 23.886 and 27.507 mV, and with the fillers on the net's top layer the engine read 23.885 and 27.507 mV, node for node the analysis's netlist. On the engine's test mesh an M7 strap between two stripes raises the load-weighted VDD drop from 0.194173 to 0.195074 mW for this reason. The engine follows the analysis here, because the flow's analysis and signoff judge the result, and the planner therefore sees what a first M7 strap costs at the pins.
 
 The agreement below was measured during the engine's development on the stock gcd design with its own VCD, on a 24-copy array of it, and on the image pipeline at both sizes with default activity, each in one openroad session with the supply set for the typical corner. The CI figures are those of the reduced block's runs under ``make round-reduced``, which writes the agreement on the start and on the result to its ``summary.tsv`` (``agreement_pct``).
 

@@ -377,11 +377,11 @@ void NetModel::add_candidate(int bar, std::int64_t position, bool crossing, bool
         item.off_centre.insert(aside, position);
 }
 
-// a node every node pitch along the wires of the supply pin level, where the analysis puts them on its top
-// level; they stay here when an edit adds a higher level, as the pins do
+// a node every node pitch along the wires of the net's top level, as the analysis places them; an edit on
+// a higher level moves them there
 std::vector<std::int64_t> NetModel::fillers(const Bar& bar) const {
     std::vector<std::int64_t> result;
-    if (bar.level >= static_cast<int>(filler_level_.size()) || !filler_level_[bar.level])
+    if (bar.level != filler_level_)
         return result;
     std::int64_t pitch = node_pitch(bar.level);
     std::int64_t start = bar.horizontal ? bar.box.x1 : bar.box.y1, end = bar.horizontal ? bar.box.x2 : bar.box.y2;
@@ -592,6 +592,25 @@ void NetModel::derive_via(int via) {
 
 // edits
 
+// an edit above the net's top level takes the fillers off the old top level, and with them every node
+// that only a filler held, the nodes under the supply pins too
+void NetModel::raise_filler_level(int level) {
+    Change change{ChangeKind::filler_level};
+    change.first = filler_level_;
+    changes_.push_back(change);
+    int old = filler_level_;
+    filler_level_ = level;
+
+    std::vector<int> lowered;
+    for (std::size_t bar = 0; bar < bars_.size(); ++bar)
+        if (bars_[bar].level == old) {
+            save_merge(static_cast<int>(bar));
+            refresh_candidates(static_cast<int>(bar));
+            lowered.push_back(static_cast<int>(bar));
+        }
+    remerge(lowered);
+}
+
 void NetModel::join_bars(int first, int second) {
     Box overlap;
     if (!joins(bars_[first].box, bars_[second].box, overlap))
@@ -623,6 +642,8 @@ int NetModel::add_bar(int level, const Box& box) {
     for (int bar : bars_touching(level, box))
         if (contains(bars_[bar].box, box))
             return bar;
+    if (level > filler_level_)
+        raise_filler_level(level);
 
     // a piece in line with a bar of the same cross section lengthens it, as a build merges such pieces
     bool horizontal = box.width() > box.height() ||
@@ -869,6 +890,9 @@ void NetModel::rollback(std::size_t mark) {
         case ChangeKind::via_slots:
             vias_[change.first].resistors.resize(change.second);
             break;
+        case ChangeKind::filler_level:
+            filler_level_ = change.first;
+            break;
         }
     }
 }
@@ -1114,7 +1138,8 @@ NetModel ModelBuilder::build(const Export& data, const std::string& net_name, co
     for (const PinBox& pin : data.grid.pins)
         if (pin.net == net_name)
             pin_level[level_of(pin.layer)] = 1;
-    model.filler_level_ = pin_level;
+    for (const NetModel::Bar& bar : model.bars_)
+        model.filler_level_ = std::max(model.filler_level_, bar.level);
     for (NetModel::Bar& bar : model.bars_) {
         std::vector<std::int64_t> fillers = model.fillers(bar);
         bar.candidates.insert(bar.candidates.end(), fillers.begin(), fillers.end());

@@ -127,7 +127,8 @@ private:
     };
 
     enum class ChangeKind {
-        node, resistor, resistor_value, bar, bar_box, bar_node, tap, tap_position, source, merge, via, via_slots
+        node, resistor, resistor_value, bar, bar_box, bar_node, tap, tap_position, source, merge, via, via_slots,
+        filler_level
     };
     struct Change {
         explicit Change(ChangeKind value) : kind(value) {}
@@ -178,6 +179,7 @@ private:
     void save_merge(int bar);
     void refresh_candidates(int bar);
     std::vector<std::int64_t> fillers(const Bar& bar) const;
+    void raise_filler_level(int level);
     std::vector<ViaPoint> via_points(const ViaRecord& record) const;
     bool centred(int bar, std::int64_t x, std::int64_t y) const;
     void add_candidate(int bar, std::int64_t position, bool crossing, bool centred);
@@ -198,7 +200,7 @@ private:
     std::vector<double> ohm_per_square_;    // by routing level, zero where the technology gives none
     std::vector<std::int64_t> node_pitch_;  // by routing level, the flow's analysis minimum node pitch
     std::vector<std::int64_t> merge_radius_;  // by routing level
-    std::vector<char> filler_level_;          // by routing level, where supply pins sit
+    int filler_level_ = 0;                    // the net's top routing level, where the analysis adds fillers
     std::vector<std::string> level_names_;
     std::vector<char> level_horizontal_;
     std::vector<std::vector<Box>> source_boxes_;  // by routing level

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cmath>
 #include <filesystem>
 #include <fstream>
@@ -353,4 +354,63 @@ TEST("model.split_crossing_via_keeps_a_cut_on_the_centre_line") {
         std::size_t off_centre = model.off_centre_nodes().size();
         expect(off_centre == (columns == 2 ? 1u : 0u), columns, " column(s) leave ", off_centre, " nodes off the centre lines");
     }
+}
+
+// the flow's analysis puts its filler nodes on the net's top layer only, so an M7 strap takes them off the
+// M6 stripe and leaves each M6 pin box with the nodes of its own centre and of what lies under it
+
+TEST("model.strap_above_the_pins_moves_the_fillers") {
+    doily::Export data = via_export(1, 128);
+    doily::RoutingLayer m7 = data.tech.routing[0];
+    m7.name = "M7";
+    m7.level = 7;
+    m7.pitch = 320;
+    m7.ohm_per_square = 0.4;
+    data.tech.routing.push_back(m7);
+    doily::CutLayer v6 = asap7_v5();
+    v6.name = "V6";
+    v6.level = 6;
+    v6.below = "M6";
+    v6.above = "M7";
+    v6.ohm_per_cut = 8.2;
+    data.tech.cuts.push_back(v6);
+    data.grid.pins[0].box = {116000, 40000 - 576, 120000, 40000 + 576};
+
+    doily::Box strap{100000 - 256, 36000, 100000 + 256, 44000};
+    doily::SupplyVia via = data.grid.vias[0];
+    via.name = "strap_via67";
+    via.cut_layer = "V6";
+    via.x = 100000;
+    via.below = {100000 - 256, 40000 - 576, 100000 + 256, 40000 + 576};
+    via.above = via.below;
+
+    auto sources = [](const doily::NetModel& model) {
+        std::vector<std::int64_t> found;
+        for (const auto& node : model.nodes)
+            if (node.source)
+                found.push_back(node.x);
+        std::sort(found.begin(), found.end());
+        return found;
+    };
+    doily::NetModel edited = doily::build_net_model(data, "VDD");
+    std::vector<std::int64_t> before = sources(edited);
+    double before_mv = doily::solve_net(data, edited, nullptr).worst_mv;
+    expect(before == std::vector<std::int64_t>{116880, 119440}, "the M6 fillers at 116880 and 119440 are not the sources");
+
+    std::size_t mark = edited.checkpoint();
+    edited.add_strap(data.tech, "M7", strap);
+    edited.add_via(data.tech, via);
+    doily::Export rebuilt_data = data;
+    rebuilt_data.grid.wires.push_back({"VDD", "M7", "STRIPE", strap});
+    rebuilt_data.grid.vias.push_back(via);
+    doily::NetModel rebuilt = doily::build_net_model(rebuilt_data, "VDD");
+    expect(sources(rebuilt) == std::vector<std::int64_t>{118000, 120000},
+           "a fresh build with the strap does not feed the pin at its centre and wire end");
+    expect(sources(edited) == sources(rebuilt), "the edit leaves other sources than a fresh build");
+    relative(doily::solve_net(rebuilt_data, edited, nullptr).worst_mv,
+             doily::solve_net(rebuilt_data, rebuilt, nullptr).worst_mv, 1e-9, "worst drop after the M7 strap, in mV");
+
+    edited.rollback(mark);
+    expect(sources(edited) == before, "the rollback does not give the M6 fillers their sources back");
+    relative(doily::solve_net(data, edited, nullptr).worst_mv, before_mv, 1e-12, "worst drop after the rollback, in mV");
 }
