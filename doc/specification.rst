@@ -72,7 +72,7 @@ A round takes the start database to an edited, rerouted and judged copy.
 5. Reroute. The flow reroutes only the signal nets that the router marks after the edit, by a global route, the destruction of those nets' wires and a detailed route under the pass rule (see Reroute). Dont-touch nets and clock nets are held: they are read into the router's session as fixed wiring, which it checks its rules against and never rips, and their wiring in the result is that of the start. A round in which any shape of these nets differs from the start is rejected.
 6. Extract. The flow extracts parasitics at the slow corner with maximum RC, at the typical corner, and at the fast corner with minimum RC.
 7. Time. The slow and fast corners are timed with a 5% derate, early and late, on cells and nets, one corner loaded in a session. The flow records setup WNS and TNS, hold WNS and the endpoints with hold violations at each corner, the router's marker count and the open signal nets.
-8. Analyse. The flow runs ``analyze_power_grid`` on both supply nets with the export's instance currents and the block's supply pins as sources, and compares its worst drop on each net with the engine's, on the start and on the result (the agreement bar). A source warning (PSM-0071 to PSM-0073) fails the step, since the analysis then feeds the net from points that the engine does not use.
+8. Analyse. The flow runs ``analyze_power_grid`` on both supply nets with the export's instance currents and the block's supply pins as sources, and compares its worst drop on each net with the engine's, on the start and on the result (the agreement bar). The analysis must take its sources from the supply pins' own shapes, which it does by default. A source file or a generated source pattern puts the sources on the net's top layer instead, which after an M7 edit lies off the pins, and the analysis reports either only as information. The step therefore fails on PSM-0015 (a source file was read) and on PSM-0071 to PSM-0073 (a pattern was made up), and the flow checks the analysis's own netlist (``write_pg_spice``) in both directions: every supply pin box must feed a source, and every source must lie inside a supply pin box of its net on the pin's layer.
 9. Accept or roll back, by the rules below.
 
 Rounds and acceptance
@@ -152,7 +152,7 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - measures the start once (extraction, export, timing at slow and fast, markers and opens, the engine's solve, the flow's analysis and the agreement) for the noise band, the baseline and the runs, which read it back and stop if the database's digest has changed
      - ``build/rounds/start-<variant>/`` with ``summary.tsv`` and ``start/measured.dict``
    * - ``round-reduced``
-     - runs one round on the reduced block with the agreement on both nets at the start and the result, then a second run with one bump moved off its via, which must stop
+     - runs one round on the reduced block with the agreement on both nets at the start and the result, then a second run with one bump moved off its via, which must stop, and the analysis given a source file at the pins, which must be flagged by PSM-0015 on the start and refused by the netlist check on an edit of M7 straps alone
      - ``build/rounds/round-reduced/`` with ``summary.tsv``
    * - ``noise-reduced``, ``noise-full``
      - measures the noise band on the start

@@ -104,14 +104,44 @@ dict for {name volts} $supplies {
   analyze_power_grid -net $name -voltage_file $out/$name.voltage.csv -error_file $out/$name.errors.rpt
   write_pg_spice -net $name $out/$name.sp
 
-  # the analysis drops a pin that maps to no node without an error, so each pin must feed a source
+  # sources of the analysis's own netlist
+  set sources {}
   set channel [open $out/$name.sp r]
-  set sources [regexp -all -inline -line {^V\S*\s+Node_(\S+)_(-?\d+)_(-?\d+)\s} [read $channel]]
+  while {[gets $channel line] >= 0} {
+    if {![string match V* $line]} {
+      continue
+    }
+    if {![regexp {^V\S*\s+Node_([^_\s]+)_(-?\d+)_(-?\d+)\s+0\s} $line - layer x y]} {
+      close $channel
+      error "source of $name in $out/$name.sp not understood: $line"
+    }
+    lappend sources [list $layer $x $y]
+  }
   close $channel
+
+  # a source file or a generated pattern puts the sources on the top layer, which after an edit above the
+  # pins lies off them, so each source must stand in a supply pin box of its net on the pin's layer
+  foreach source $sources {
+    lassign $source source_layer x y
+    set inside 0
+    foreach pin $pins {
+      lassign $pin layer x1 y1 x2 y2
+      if {$source_layer eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      error "source of $name on $source_layer at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) lies in no supply pin box of its net on that layer"
+    }
+  }
+
+  # the analysis drops a pin that maps to no node without an error, so each pin must feed a source
   foreach pin $pins {
     lassign $pin layer x1 y1 x2 y2
     set fed 0
-    foreach {- source_layer x y} $sources {
+    foreach source $sources {
+      lassign $source source_layer x y
       if {$source_layer eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
         set fed 1
         break
@@ -121,7 +151,7 @@ dict for {name volts} $supplies {
       error "supply pin of $name on $layer at ([expr {$x1 / double($dbu)}], [expr {$y1 / double($dbu)}]) feeds no node of the analysis"
     }
   }
-  puts $figures "sources\t$name\t[expr {[llength $sources] / 4}]\t[llength $pins]"
+  puts $figures "sources\t$name\t[llength $sources]\t[llength $pins]"
 
   # worst drop at an instance's own supply pin
   set channel [open $out/$name.voltage.csv r]

@@ -203,6 +203,15 @@ proc stage_name {stage} {
   return [string range $stage [string length $::out]+1 end]
 }
 
+# the analysis reports a source file it read (PSM-0015) or a pattern it made up for a net with no pin
+# (PSM-0071 to PSM-0073) only as information
+proc source_warning {text} {
+  if {[regexp {PSM-00(15|7[123])[^\n]*} $text warning]} {
+    return $warning
+  }
+  return ""
+}
+
 # everything the acceptance and the agreement need of one database
 proc measure {stage db {start ""}} {
   file mkdir $stage
@@ -256,8 +265,9 @@ proc measure {stage db {start ""}} {
   set channel [open $log r]
   set text [read $channel]
   close $channel
-  if {[regexp {PSM-007[123][^\n]*} $text warning]} {
-    error "$name: the analysis made up its own sources: $warning"
+  set warning [source_warning $text]
+  if {$warning ne ""} {
+    error "$name: the analysis did not take its sources from the supply pins: $warning"
   }
 
   # the analysis must carry the export's load; its report gives three digits
@@ -1212,7 +1222,50 @@ switch $mode {
     }
     note "analysis on the moved bump: [expr {$refused ? "refused the pin" : "did not refuse the pin"}]"
     record bump analysis_refused - $refused
-    if {!$stopped || !$refused} {
+
+    # the analysis with a source file at the pins: on the start its sources stay on the pins and only
+    # PSM-0015 tells, on an edit with M7 straps they move to M7 and the netlist check must refuse them
+    set stage $out/source_file
+    file mkdir $stage
+    set options {}
+    foreach {option value} [setting ROUND_PLAN_ARGS {}] {
+      if {$option ne "--layers"} {
+        lappend options $option $value
+      }
+    }
+    engine $stage plan plan --export $export --out $stage/plan --threads [setting ROUND_THREADS 4] {*}$options --layers M7
+    set straps 0
+    foreach line [read_lines $stage/plan/changes.tsv] {
+      set fields [split $line \t]
+      incr straps [expr {[lindex $fields 0] eq "strap" && [lindex $fields 4] eq "M7"}]
+    }
+    if {!$straps} {
+      error "the plan on M7 alone holds no strap, so the source file cannot be tried on an M7 edit"
+    }
+    record bump m7_straps - $straps
+    apply_list $stage apply $db $stage/plan/changes.tsv $stage/m7.odb [supply_volts $export]
+
+    set flagged 0
+    set refused_m7 0
+    foreach {case case_db} [list start $db m7 $stage/m7.odb] {
+      file mkdir $stage/$case
+      set settings [dict create ROUND_DB $case_db ROUND_EXPORT $export ROUND_OUT $stage/$case \
+        ROUND_RC [setting ROUND_RC {}] ROUND_UNITS [file dirname $export]/units.lib]
+      set failed [catch {session $stage source_file_$case source_file.tcl $settings}]
+      set channel [open $stage/source_file_$case.log r]
+      set text [read $channel]
+      close $channel
+      if {$case eq "start"} {
+        set flagged [expr {!$failed && [source_warning $text] ne ""}]
+      } else {
+        set refused_m7 [expr {$failed && [regexp {source of \S+ on M7 at [^\n]* lies in no supply pin box} $text]}]
+      }
+    }
+    note "source file on the start: [expr {$flagged ? "flagged by PSM-0015" : "not flagged"}]"
+    note "source file on the M7 edit: [expr {$refused_m7 ? "refused by the netlist check" : "not refused"}]"
+    record bump source_file_flagged - $flagged
+    record bump source_file_refused - $refused_m7
+    if {!$stopped || !$refused || !$flagged || !$refused_m7} {
       exit 1
     }
   }
