@@ -377,6 +377,28 @@ The agreement below was measured during the engine's development on the stock gc
      - 4.450
      - 4.4500
      - -0.00%
+   * - reduced image pipeline after a round on M5 to M7
+     - VDD
+     - 23.886
+     - 23.8849
+     - -0.00%
+   * - reduced image pipeline after a round on M5 to M7
+     - VSS
+     - 27.160
+     - 27.1597
+     - -0.00%
+   * - full image pipeline, start with a plan on M5 to M7 applied and not rerouted
+     - VDD
+     - 39.555
+     - 39.2843
+     - -0.68%
+   * - full image pipeline, start with a plan on M5 to M7 applied and not rerouted
+     - VSS
+     - 62.270
+     - 62.2694
+     - -0.00%
+
+The rows after 690 planned edits were measured while the engine still kept its fillers on the supply pins' layer. The full-size rows with a plan on M5 to M7 use the start's currents in both tools. There the two netlists differ only on the M5 stripes over the SRAM supply pins, the first difference in the table above: after series nodes and dangling pieces are taken out, 651 conductances are the analysis's alone on the start and as many after the edits, 8 of them new and on the same stripes.
 
 Synthetic grids read from DEF (small, medium and with a macro, each with and without via arrays along the rails, and a 140 um grid of 50,000 cells) agree within 0.002%. On the full placed block the engine has 196,934 nodes on VDD against the analysis's 196,922, the 12 more being the SRAMs' own nodes.
 
@@ -835,4 +857,4 @@ The kit's SRAMs have no real power data. Their views give each memory a fixed en
 
 The drop is static. Dynamic drop and current density are not judged.
 
-The platform gives M8 and M9 no resistance, so edits stay on M5 to M7 and the export stops on a grid that uses those layers. The rounds plan on M5 and M6 alone (``--layers M5,M6`` in the rounds' plan arguments): once a net has a strap on M7, above its supply pins on M6, the flow's analysis takes its sources from the new top layer, and on the reduced block it then read up to 2.69% above the engine on the result, beyond the agreement bar. The engine does not copy that behaviour, because in it added metal raises the drop.
+The platform gives M8 and M9 no resistance, so edits stay on M5 to M7 and the export stops on a grid that uses those layers. The rounds plan on M5 to M7 (``--layers M5,M6,M7`` in the rounds' plan arguments).

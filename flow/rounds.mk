@@ -22,10 +22,9 @@ ROUND_ROUTE_PASSES_full ?= 16
 ROUND_ROUTE_STALL_reduced ?= 2
 ROUND_ROUTE_STALL_full ?= 2
 
-# the kit's deck rules and the margins that the specification derives; edits stay below the supply
-# pins' layer, because the flow's analysis moves its sources to a layer that a net gains above them
+# the kit's deck rules and the margins that the specification derives
 ROUND_PLAN_ARGS_reduced ?= --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061 \
-  --layers M5,M6
+  --layers M5,M6,M7
 ROUND_PLAN_ARGS_full ?= $(ROUND_PLAN_ARGS_reduced)
 
 # a recorded band is used where one is given, else the band runs first
@@ -88,7 +87,8 @@ $(ROUNDS_DIR)/baseline-full/pitch%/summary.tsv: $(ROUNDS_DIR)/start-full/summary
 $(ROUNDS_DIR)/baseline-full/summary.tsv: $(addsuffix /summary.tsv,$(baseline_parts))
 	$(call round_run,full,ROUND_PARTS='$(baseline_parts)',collect,baseline-full)
 
-# one round, then a copy of the start with a bump moved off its via, which must stop
+# one round, then the bad inputs of the source checks: a copy of the start with a bump moved off its via,
+# and the analysis given a source file on the start and on an edit with M7 straps
 round-reduced: round-reduced-run round-reduced-bump
 
 round-reduced-run: $(ROUNDS_DIR)/start-reduced/summary.tsv $(ROUND_BAND_reduced)
@@ -97,7 +97,7 @@ round-reduced-run: $(ROUNDS_DIR)/start-reduced/summary.tsv $(ROUND_BAND_reduced)
 	grep -P '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv
 	test $$(grep -cP '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv) -eq 4
 
-# the bump check needs only the start's export
+# the source checks need only the start's export
 round-reduced-bump: $(ROUNDS_DIR)/start-reduced/summary.tsv
 	test -s $(ROUNDS_DIR)/start-reduced/start/export/grid
 	$(call round_run,reduced,ROUND_BUMP_EXPORT=$(ROUNDS_DIR)/start-reduced/start/export,bump,round-reduced/bump)

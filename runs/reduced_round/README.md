@@ -12,7 +12,7 @@ These runs take the reduced image pipeline's start (`make start-reduced`, 1,360 
 round1/result: worst drop on VSS is 25.8127702 mV by the engine and 26.525 mV by the analysis, 2.69% apart
 ```
 
-A net that gains an M7 strap above its M6 supply pins gets its sources moved to M7 in the flow's analysis. The rounds now plan on M5 and M6 alone.
+A net that gains an M7 strap above its M6 supply pins gets its sources moved to M7 in the flow's analysis. The rounds now plan on M5 and M6 alone. (That reading was wrong, see the last sections: the sources stayed on the pins.)
 
 **Pricing that did not settle.** With M5 and M6 only, pricing dropped 2, 3, 5, 3, 2 and 2 groups in six plans and the round stopped at the limit of six. The priced slow-corner WNS sat 0.1 to 0.2 ps below the start's 327.249 ps each time, which pricing does not allow. With up to twelve plans it settled at the ninth (2, 3, 5, 3, 2, 2, 1, 1 and 0 groups dropped).
 
@@ -111,3 +111,64 @@ The two nets that `frozen` counts as rerouted are VDD and VSS: a comparison of i
 ## Not checked here
 
 The noise band was not measured again after the start came to be measured once; the band file of the earlier measurement was used.
+
+## M7 straps: the cause of the disagreement
+
+A round planned on M5 to M7 was run again from the measured start with the engine of 76f3baa (the rounds' plan arguments with `--layers M5,M6,M7`, the band of `noise-reduced`). Pricing settled at the third plan (1, 1 and 0 groups dropped), the list had one M7 strap on each net, no signal net was marked, and the round was accepted, but the agreement was far wider than on M5 and M6:
+
+```
+round1/result	agreement_pct	VDD	0.619
+round1/result	agreement_pct	VSS	1.243
+```
+
+The analysis's own netlists of that result (`VDD.sp`, `VSS.sp` from `write_pg_spice`) were compared with the engine's (`doily network`). The sources had not moved: every voltage source of the analysis stood on M6 inside a pin box. But the analysis fed each net from 2 nodes, the centres of the two pin boxes, where the engine fed VDD from 3 and VSS from 4, and its M6 and M7 nodes differed:
+
+| VSS netlist of the M7 result | analysis | engine before | engine after |
+| --- | --- | --- | --- |
+| source nodes | 2 | 4 | 2 |
+| M6 nodes | 50 | 303 | 50 |
+| M7 nodes | 27 | 6 | 27 |
+| conductances between nodes that the other lacks | | 89 / 321 | 0 / 0 |
+| worst drop | 27.507 mV | 27.165 mV (1.24%) | 27.507 mV (0.001%) |
+| VDD worst drop | 23.886 mV | 23.738 mV (0.62%) | 23.885 mV (0.005%) |
+
+The analysis puts its filler nodes, one every node pitch (0.64 um on M6), on a net's top layer alone. On the start that is M6, and 5 of the 7 source nodes were fillers inside the pin boxes. An M7 strap makes M7 the top layer: the fillers leave the M6 stripes, and each pin is then fed at its own centre alone. The engine kept its fillers on the pins' layer. The earlier 2.69% was measured before the off-centre V5 bars were found (see above), and its list is gone, so how much of it each cause gave is not known.
+
+The engine now puts its fillers on the net's top layer, for a fresh build and for an edit that raises it, and rolls that back with the edit. With it, every conductance between nodes of the two netlists matches (25,160 on VDD and 24,995 on VSS, within the netlist's six digits), and the planner's model after the list matches a fresh build of the result within 0.0003%. The start is unchanged (engine 32.5316 and 35.3886 mV, as before). The added metal can now raise the drop, since a pin is held over a shorter piece of its stripe. The engine's command test `solve.added_metal_lowers_load_weighted_drop` fails for that reason (0.194173 to 0.195074 mW) and is listed in `tests/known_misses.tsv`.
+
+## A round on M5 to M7 with the corrected engine
+
+The start was measured again by the rounds' own steps (agreement 0.001% on both nets, as before), and `round.tcl run` was run on it with the rounds' plan arguments on M5 to M7 and the band of `noise-reduced`. Pricing settled at the third plan (1, 2 and 0 groups dropped), with a planning margin of 0.849 mV. The list has 9 straps, 4 of them on M7 (1 on VDD, 3 on VSS), and 31 vias. No signal net was marked, so the reroute changed no net, and the round was accepted.
+
+| figure (the rounds' own steps) | start | result |
+| --- | --- | --- |
+| worst drop VDD, analysis / engine | 32.532 / 32.532 mV (0.001%) | 23.886 / 23.885 mV (0.005%), 26.58% lower |
+| worst drop VSS, analysis / engine | 35.389 / 35.389 mV (0.001%) | 27.160 / 27.160 mV (0.001%), 23.25% lower |
+| setup WNS slow / fast | 327.249 / 614.803 ps | 327.258 / 614.803 ps |
+| setup TNS slow / fast | 0 / 0 | 0 / 0 |
+| hold WNS slow / fast, violations | 52.228 / 19.685 ps, 0 | 52.228 / 19.685 ps, 0 |
+| router markers | 32 | 32 |
+| open nets, held nets changed | | 0, 0 |
+
+The round on M5 and M6 alone cut VSS further (25.886 mV), because the planner stops at the target, 80% of the start less the margin, which both lists reach.
+
+## The source checks
+
+The flow's analysis step now also checks, through its own netlist, that every voltage source lies inside a supply pin box of its net on the pin's layer, and the step fails on PSM-0015 as on PSM-0071 to PSM-0073. The bump run (`round.tcl bump`) gives the analysis a source file at the pin centres (`flow/source_file.tcl`), once on the start and once on the start with a plan on M7 alone applied (13 M7 straps):
+
+```
+source file on the start: flagged by PSM-0015
+source file on the M7 edit: refused by the netlist check
+Error: source_file.tcl, 51 source of VDD on M7 at (22.352, 19.257) lies in no supply pin box of its net on that layer
+```
+
+On the first M7 round's result the same script put VDD's sources on M7 at (28.624, 13.857) and (28.624, 19.164) um, 5 um and more from the pins, and that analysis read 32.108 mV on VDD against 23.886 mV from the pins. The moved-bump part of the same run stopped at the export and the analysis refused the moved pin, as before.
+
+## At full size, without a reroute
+
+A plan on M5 to M7 of the full-size start (the run's planning margin of 1.952 mV, no pricing) took 270 s and 3.4 GB and laid 23 M7 straps among 31. Applied to a copy of the start and analysed with the start's currents, the analysis read VDD 39.555 mV and VSS 62.270 mV against the engine's 39.284 and 62.269 mV (0.68% and 0.001%). After series nodes and dangling pieces are taken out, the netlists differ only on the M5 stripes over the SRAM supply pins, where the analysis chains a stripe around the off-centre V4 nodes (651 conductances on the start and as many after the edits, 8 of them new).
+
+## Not checked here
+
+The noise band was not measured again; the band file of the earlier measurement was used. Signoff was not run on the M7 result. No full-size round with M7 (pricing, reroute, extraction) was run, so the full-size agreement above is on an applied plan with the start's currents. `make ci` was not run as a whole; the engine's tests, the start measurement, the round and the bump run were run one by one.
+
