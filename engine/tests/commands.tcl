@@ -242,6 +242,56 @@ commands::test solve.added_metal_lowers_load_weighted_drop {
     }
 }
 
+# the network deck is the model that the solve used, with its worst drop, sources and loads
+
+commands::test network.deck_matches_solve {
+    set out [folder network_deck]
+    set result [doily network --export [mesh_export] --out $out]
+    expect_exit $result 0 "doily network of the pin-fed mesh"
+    set worst [dict create]
+    set load [dict create]
+    foreach record [records [file join [mesh_solve] summary.tsv] summary] {
+        switch [lindex $record 0] {
+            worst {dict set worst [lindex $record 1] [lindex $record 2]}
+            balance {dict set load [lindex $record 1] [lindex $record 2]}
+        }
+    }
+    expect {[dict size $worst] == 2} "the solve's summary names [dict size $worst] nets, not two"
+    dict for {net millivolts} $worst {
+        expect {[regexp "net $net: \\d+ nodes, \\d+ resistors, (\\d+) source nodes" [dict get $result stdout] - sources]} \
+            "doily network reports no source count for $net"
+        set path [file join $out $net.sp]
+        expect {[file exists $path]} "no deck for $net"
+        set lines [split [string trimright [changes::file_text $path] "\n"] "\n"]
+        expect {[string match "\\* doily network of $net in block *" [lindex $lines 0]]} "$net deck starts with '[lindex $lines 0]'"
+        expect {[lindex $lines end] eq ".end"} "$net deck ends with '[lindex $lines end]'"
+        set voltages 0
+        set amperes 0.0
+        set listed ""
+        foreach line [lrange $lines 1 end-1] {
+            set fields [split $line " "]
+            if {[string match R* $line]} {
+                lassign $fields - first second ohms
+                foreach name [list $first $second] {
+                    expect {[regexp {^(Node_M[0-9]+|Instance)_-?[0-9]+_-?[0-9]+$} $name]} "$net deck names a node '$name'"
+                }
+                expect {[string is double -strict $ohms] && $ohms > 0} "$net deck line '$line' has no positive resistance"
+            } elseif {[string match V* $line]} {
+                incr voltages
+            } elseif {[string match I* $line]} {
+                set amperes [expr {$amperes + [number [lindex $fields 4] "$net deck current of '$line'"]}]
+            } elseif {[string match {\* worst *} $line]} {
+                set listed [lindex $fields 2]
+            } elseif {$line ne ".op"} {
+                error "$net deck line not understood: $line"
+            }
+        }
+        expect {$voltages == $sources} "$net deck holds $voltages voltage sources, the model $sources source nodes"
+        expect {$listed ne "" && [relative_error $listed $millivolts] <= 1e-8} "$net deck gives worst '$listed' mV, the solve $millivolts mV"
+        expect {[relative_error $amperes [dict get $load $net]] <= 1e-6} "$net deck draws $amperes A, the solve [dict get $load $net] A"
+    }
+}
+
 # a part with no supply pin
 
 commands::test check.floating_parts_exit_3 {
