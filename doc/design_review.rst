@@ -154,8 +154,8 @@ The plan was revised for the baseline, the target level, the rounds and the budg
    * - T5
      - A source file moves every source of the flow's analysis to the nearest top-layer node with only the info PSM-0015, so on an M7 result every source would move off the M6 pins that the engine feeds.
      - medium
-     - The analysis stays on its default pin sources; the cause of the reduced block's 2.69% gap with M7 is found from its write_pg_spice netlist before M7 is planned on; every source must lie inside a pin box on the pin's layer, and PSM-0015 fails the step.
-     - the netlist check on an M7 result, seen to fail with a source file given
+     - The analysis stays on its default pin sources. Its ``write_pg_spice`` netlist of an M7 result showed its sources on the M6 pins and the cause of the gap in its filler nodes (B3). Every source must lie inside a pin box of its net on the pin's layer, and PSM-0015 fails the step.
+     - ``make round-reduced-bump``: a source file on the start is flagged by PSM-0015, and on the start with 13 M7 straps the netlist check refuses a VDD source on M7 at (22.352, 19.257) um
 
 Faults found while building
 ===========================
