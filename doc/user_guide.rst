@@ -1,0 +1,445 @@
+=====================
+doily-pdn user guide
+=====================
+
+doily-pdn strengthens the supply grid of an ASAP7 block that the stock ORFS flow has placed, routed and extracted. It adds straps on free tracks of M5 and M6, with the vias that join them to the grid of their own net, where the static drop is worst, and it leaves every cell where it is. The flow then reroutes the signal nets that the new shapes disturb, extracts and times the block again, and keeps the edit only if timing, router markers and connectivity are as good as at the start. The block owner gets the edited database, a change list that replays on a fresh copy of the start, drop maps before and after, and the hot spots that could not be fixed, each with its reason.
+
+A run is made of rounds, which ``flow/round.tcl`` drives under make. Each round exports the grid, loads and shapes of the start database, plans edits in the engine (``doily``), prices the edit list on the timer and replans without the groups that would cost slack, applies the list to a copy, reroutes, extracts at three corners, times the slow and fast corners, and runs the flow's own grid analysis beside the engine's solve. A round is accepted when setup WNS and TNS stay within the noise band of the start, no new hold violation or router marker appears, no signal net is open and no dont-touch or clock net has changed. A rejected round's groups near the failing nets are removed and the next round is planned from the start again. A run has at most three rounds and hands back the first accepted one, or the start when none is accepted.
+
+Inputs
+======
+
+The tool reads the block as the stock flow leaves it, and the settings below name each file. The round extracts its own parasitics, so the stock flow's SPEF is not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - input
+     - setting
+     - what it must be
+   * - routed database
+     - ``ROUND_DB``
+     - the stock flow's final database (``6_final.odb``), placed and routed, with its supply grid, supply pins and the layer resistances that the platform's RC script sets during the flow
+   * - constraints
+     - ``ROUND_SDC``
+     - the final SDC of the stock flow (``6_final.sdc``)
+   * - Liberty
+     - ``ROUND_LIBS_SLOW``, ``ROUND_LIBS_TYPICAL``, ``ROUND_LIBS_FAST``
+     - every Liberty file of the threshold mix that timing repair left, at the SS, TT and FF corners, with the macros' Liberty in each list. The TT files give the supply voltage.
+   * - extraction rules
+     - ``ROUND_RCX_SLOW``, ``ROUND_RCX_TYPICAL``, ``ROUND_RCX_FAST``
+     - the OpenRCX rules of each corner. Corners that name the same file share one extraction, and the kit ships one file (``rcx_patterns.rules``).
+   * - workload
+     - ``ROUND_VCD``, ``ROUND_SCOPE``
+     - a VCD of a simulation of the routed netlist (``6_final.v``) and the instance path of the block in it
+   * - RC script
+     - ``ROUND_RC`` (optional)
+     - the platform's ``setRC.tcl``, whose resistances must equal those in the database
+
+Instance currents are not read from a file. The export computes each instance's power with the timer at the typical corner, from the typical SPEF and the activity of the VCD, and divides it by the supply voltage. It stops unless at least 95% of the pins take their activity from the VCD, so the names in the VCD must be those of the routed netlist, and the scope must point at the block's instance. Physical-only cells (taps, fill, decaps) draw no current, and every other placed instance must have Liberty power.
+
+The block itself must meet these conditions, or the export stops with an error (see Errors).
+
+- The supply grid lies on M1 to M7. The platform gives M8 and M9 no resistance.
+- Each supply pin box of the block covers a via or a wire end of its own net. The drop is measured from these pins, so they should stand where the supply enters the block (at bumps, or at the vias of the parent's grid). A pin drawn along a whole stripe feeds the grid everywhere and hides the drop.
+- Every connected part of each supply net reaches a supply pin, and every macro supply pin is connected.
+- Supply nets carry special wiring only, with rectangular wires and regular via arrays.
+
+Dont-touch nets and routing blockages are read from the database. No edit comes within spacing of them, and dont-touch and clock nets are held during the reroute.
+
+Tools
+-----
+
+The flow needs openroad, yosys and ORFS (``FLOW_HOME``, ``/opt/orfs/flow`` by default, with the platform in ``PLATFORM_DIR``), and the engine needs g++ with OpenMP. The scripts use make, tclsh, python3, ``sha256sum``, ``timeout`` and ``flock``. Verilator is needed only to simulate the test block's workload. Every command below is run from the top folder of the checkout, and its results go under ``build/``.
+
+The engine is built with
+
+::
+
+    make engine
+
+which leaves ``build/engine/doily``. ``make test-unit`` builds and runs the engine's unit and command tests and fails on any failed test, including the known misses that ``tests/known_misses.tsv`` lists. With its output saved to a log, ``bash tests/known_misses.sh --tests LOG`` passes when every failure is a listed miss.
+
+Describing a block
+==================
+
+The tool knows no block by name. A block is described to the flow by a make fragment that gives each setting as ``ROUND_<SETTING>_<variant>``, where the variant is a name that the owner chooses. The fragment also names the runs. Each run is a call of ``round_run`` (``flow/rounds.mk``), which checks that every required setting is given, passes the settings to ``flow/round.tcl`` in its environment without the variant suffix, and writes the run's results to ``build/rounds/<folder>``. ``flow/block_rounds.mk`` is the fragment of the image pipeline, with the variants ``reduced`` and ``full``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - setting
+     - required
+     - meaning
+   * - ``ROUND_DB``, ``ROUND_SDC``, ``ROUND_VCD``, ``ROUND_SCOPE``, ``ROUND_LIBS_<corner>``, ``ROUND_RCX_<corner>``, ``ROUND_RC``
+     - all but ``ROUND_RC``
+     - the inputs above
+   * - ``ROUND_SIGNAL_LAYERS``, ``ROUND_CLOCK_LAYERS``
+     - yes
+     - the routing layers of signal and clock nets in the reroute, as in the stock flow (``M2-M7`` and ``M4-M7`` in ASAP7)
+   * - ``ROUND_TYPICAL_ONLY``
+     - no
+     - Liberty cells whose library has one view for every corner, such as the kit's memories, which are timed with a 10% derate where other cells get 5%
+   * - ``ROUND_LAYERS``
+     - no
+     - the layers that the export writes, by default those of the grid and one above. A change list applies only with the layer list that it was planned with.
+   * - ``ROUND_PLAN_ARGS``
+     - no
+     - options of ``doily plan`` (see below)
+   * - ``ROUND_ROUTE_PASSES``
+     - no
+     - the most detailed-router passes of a reroute, 16 by default
+   * - ``ROUND_ROUTE_STALL``
+     - no
+     - the router stops when its violation count has not fallen for this many passes, 2 by default
+   * - ``ROUND_ROUTE_ARGS``
+     - no
+     - further options of ``detailed_route`` in the reroute
+   * - ``ROUND_CORES``
+     - no
+     - threads of the engine and the router, 4 by default
+   * - ``ROUND_NOISE_THREADS``
+     - no
+     - the router's thread counts in the three reroutes of the noise band, ``4 3 2`` by default
+
+The plan options that the rounds use on ASAP7 are ``--rules engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061 --layers M5,M6``. The rules file holds the kit's deck rules that the technology LEF lacks, and the margins (in ns) keep edits off the tracks beside nets whose slack lies within 13.4 ps of the setup WNS or 6.1 ps of the hold WNS. The specification derives both margins (Derivations). Edits are kept on M5 and M6, below the supply pins on M6 (see Limits).
+
+A fragment for a block ``mine`` whose ORFS design configuration is ``/proj/mine/config.mk``, saved as ``/proj/mine/rounds.mk``, reads as below. It takes the Liberty lists from the block's own ORFS settings, as ``flow/block_rounds.mk`` does.
+
+.. code-block:: make
+
+    mine_config := /proj/mine/config.mk
+    mine_work := /proj/mine/work
+    mine_results := $(mine_work)/results/asap7/mine/base
+    mine_flow = $(shell env MAKEFLAGS= MAKELEVEL= $(MAKE) -s -f $(FLOW_HOME)/Makefile \
+      DESIGN_CONFIG=$(mine_config) WORK_HOME=$(mine_work) print-$(1) | sed -n 's/^$(1): //p')
+
+    ROUND_DB_mine = $(mine_results)/6_final.odb
+    ROUND_SDC_mine = $(mine_results)/6_final.sdc
+    ROUND_VCD_mine = /proj/mine/sim/workload.vcd
+    ROUND_SCOPE_mine = testbench/dut
+    ROUND_LIBS_SLOW_mine = $(call mine_flow,WC_NLDM_LIB_FILES) $(call mine_flow,ADDITIONAL_LIBS)
+    ROUND_LIBS_TYPICAL_mine = $(call mine_flow,TC_NLDM_LIB_FILES) $(call mine_flow,ADDITIONAL_LIBS)
+    ROUND_LIBS_FAST_mine = $(call mine_flow,BC_NLDM_LIB_FILES) $(call mine_flow,ADDITIONAL_LIBS)
+    ROUND_RC_mine = $(PLATFORM_DIR)/setRC.tcl
+    ROUND_RCX_SLOW_mine = $(PLATFORM_DIR)/rcx_patterns.rules
+    ROUND_RCX_TYPICAL_mine = $(PLATFORM_DIR)/rcx_patterns.rules
+    ROUND_RCX_FAST_mine = $(PLATFORM_DIR)/rcx_patterns.rules
+    ROUND_SIGNAL_LAYERS_mine = M2-M7
+    ROUND_CLOCK_LAYERS_mine = M4-M7
+    ROUND_TYPICAL_ONLY_mine = fakeram7_256x32
+    ROUND_PLAN_ARGS_mine = --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 \
+      --hold-margin 0.0061 --layers M5,M6
+
+    .PHONY: start-mine noise-mine run-mine
+    start-mine: $(ENGINE_BINARY) ; $(call round_run,mine,,start,start-mine)
+    noise-mine: $(ENGINE_BINARY) ; $(call round_run,mine,ROUND_START_FROM=$(ROUNDS_DIR)/start-mine,noise,noise-mine)
+    run-mine: $(ENGINE_BINARY) ; $(call round_run,mine,ROUND_START_FROM=$(ROUNDS_DIR)/start-mine \
+      ROUND_BAND=$(ROUNDS_DIR)/noise-mine/summary.tsv ROUND_ROUNDS=3,run,run-mine)
+
+The second argument of ``round_run`` holds settings of the run itself, the third is the mode of ``flow/round.tcl`` and the fourth the folder under ``build/rounds``. Each recipe follows a semicolon on its rule's line, so the fragment needs no tab and survives being copied from a rendered page.
+
+Running
+=======
+
+The fragment is given to make after the repository's Makefile, and the three runs follow one another.
+
+::
+
+    make -f Makefile -f /proj/mine/rounds.mk start-mine
+    make -f Makefile -f /proj/mine/rounds.mk noise-mine
+    make -f Makefile -f /proj/mine/rounds.mk run-mine
+
+``start`` measures the start once. It extracts the database, exports it, times both corners, counts router markers, solves both nets in the engine and runs the flow's grid analysis, which must agree with the engine within 2% on each net. The noise band and every run read this measurement back and stop if the database's digest has changed since.
+
+``noise`` measures the noise band, the spread of setup WNS and TNS over the start and three reroutes that add no shape but rip up as many signal nets as a round would (at least 20), each with its own net set and thread count. The band is measured once for each start. A band of zero stops the run, because it measured nothing.
+
+``run`` plans, prices and applies the edits and judges up to ``ROUND_ROUNDS`` rounds. Without ``ROUND_BASELINE`` each net's target is 80% of its drop at the start, less a planning margin of 3% of the higher of the two nets' levels. Given the summary of a baseline run (``baseline`` mode, the owner's fixed-pitch script at ``ROUND_PITCHES``), the target is the lower of that and the baseline's drop.
+
+These settings of a run are read from the environment, or given in the second argument of ``round_run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - setting
+     - default
+     - meaning
+   * - ``ROUND_START_FROM``
+     - none
+     - folder of the measured start, without which the run measures the start itself
+   * - ``ROUND_BAND``
+     - none
+     - the noise band's ``summary.tsv``, needed by ``run``
+   * - ``ROUND_BAND_WAIT``
+     - 0 s
+     - how long a run waits for a band that is still being measured
+   * - ``ROUND_ROUNDS``
+     - 3
+     - rounds of a run
+   * - ``ROUND_PRICE_ITERATIONS``
+     - 12
+     - plans that pricing may take in a round before the round stops
+   * - ``ROUND_TIMEOUT``
+     - 14,400 s
+     - limit of each tool step
+   * - ``ROUND_SLOTS``, ``ROUND_SLOT_DIR``
+     - 2, ``$TMPDIR/doily-router-slots``
+     - lock slots that the router's steps of all runs on the machine share, because a full-size reroute takes about 14 GB. A small block can use a folder of its own to avoid waiting behind full-size routes.
+   * - ``ROUND_MARKER_TILE``, ``ROUND_MARKER_HALO``
+     - 40 um, 2 um
+     - tiles of the router's marker check, which over a whole full-size die took 38 GB
+   * - ``ROUND_NOISE_MIN_NETS``
+     - 20
+     - the fewest nets that each reroute of the noise band rips up
+
+make echoes each run's whole command with its settings before ``flow/round.tcl`` starts (``make -s`` leaves it out), and ``round.log`` then gives one line a step. On the reduced image pipeline (3,614 cells) the start took 2 minutes to measure, the noise band 32 and one round 10, with pricing settling at the seventh plan. The full-size start (49,230 cells) took 11 minutes, and its accepted round 45 minutes with no net to reroute. A full-size reroute adds 3 to 10 minutes a router pass and about 14 GB.
+
+The image pipeline has ready targets: ``make start-reduced`` runs the stock flow, ``make workload-reduced`` simulates the workload on the routed netlist, ``make start-measure-reduced`` and ``make noise-reduced`` measure the start and the band, and ``make round-reduced-run`` runs one round. The ``full`` variant has the same targets, with ``make run-full`` for the full run.
+
+Results
+=======
+
+Every run writes ``round.log``, one line a step with its time, and ``progress.tsv`` as it goes. ``summary.tsv`` is written only when the run went through, so a run that stopped has none. The folder of a run holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``summary.tsv``
+     - one figure a line, as stage, figure, where and value (see below)
+   * - ``handback.odb``
+     - a link to the database that the run hands back, the accepted round's ``result.odb`` or the start
+   * - ``round<n>/changes.tsv``
+     - the change list of round n, as pricing left it
+   * - ``round<n>/price<k>/plan/``
+     - the engine's results for the k-th plan of round n, of which the last is the plan that the round kept
+   * - ``round<n>/price<k>/plan/drop_before.tsv``, ``drop_after.tsv``
+     - the drop of every instance on each net before and after the edits, in mV
+   * - ``round<n>/price<k>/plan/tiles_before.tsv``, ``tiles_after.tsv``
+     - the worst drop in each 2 um tile
+   * - ``round<n>/price<k>/plan/drop_before_<net>.png``, ``drop_after_<net>.png``
+     - pictures of the tile maps, each tile coloured from dark blue at no drop through cyan and yellow to red at the net's worst drop at the start, so before and after share one scale (no scale is drawn)
+   * - ``round<n>/price<k>/plan/unfixed.tsv``
+     - every hot spot left above the target, with its net, place, drop before and after, and reason (only the header line when none is left)
+   * - ``round<n>/price<k>/plan/edits.log``
+     - each kept group with its layer, width, length, vias, gain, hot spot and distances to the hot spot and the nearest supply pin
+   * - ``round<n>/reroute/ripped.txt``
+     - the signal nets that the reroute ripped up, empty when the new shapes disturbed none
+   * - ``round<n>/result.odb``
+     - the edited and rerouted database
+   * - ``round<n>/result/``
+     - the result's measurement: SPEF at each corner, the export, timing figures and paths, router markers (``markers.rpt``, with those that the start lacks in ``new_markers.txt``), ``opens.txt``, ``changed.txt``, the engine's solve and the flow's analysis (``analysis.tsv``, ``<net>.sp``, ``<net>.voltage.csv``)
+   * - ``start/`` (in the start's folder)
+     - the same measurement of the start, with the engine's drop maps in ``start/solve/``
+
+The reasons of an unfixed hot spot are ``no_free_track`` (the tracks nearby are taken by signal wires or the other supply net), ``blockage`` (a routing blockage, a macro obstruction or a dont-touch net) and ``critical_route`` (the tracks are kept clear beside critical nets). The file formats are given in the specification (Interfaces).
+
+The figures of ``summary.tsv`` that an owner reads first are these. Times are in ns and drops in mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - stage
+     - figure
+     - meaning
+   * - ``start``, ``round<n>/result``
+     - ``setup_wns``, ``setup_tns``, ``hold_wns``, ``hold_violations``
+     - timing at the ``slow`` and ``fast`` corners, with a 5% derate
+   * - ``start``, ``round<n>/result``
+     - ``markers``, ``opens``, ``held_changed``
+     - router markers, open signal nets, changed dont-touch and clock nets
+   * - ``start``, ``round<n>/result``
+     - ``drop_analysis``, ``drop_engine``, ``agreement_pct``
+     - worst drop of each net by the flow's analysis and by the engine, and their difference
+   * - ``plan``
+     - ``planning_margin_mv``
+     - the margin below the target level
+   * - ``round<n>``
+     - ``groups_planned``, ``groups_dropped``
+     - edit groups of each plan, and those that pricing dropped
+   * - ``round<n>``
+     - ``nets_ripped``, ``router_passes``, ``router_violations``
+     - nets of the reroute, and the router's passes and remaining violations under the pass rule
+   * - ``round<n>``
+     - ``accepted``, ``rollback``
+     - 1 for an accepted round, and for a rejected one how its groups were chosen for removal (``near``, ``moved`` or ``half``) and how many
+   * - ``result``
+     - ``handback``, ``drop_cut_pct``
+     - the round handed back, and each net's drop cut against the start by the flow's analysis
+
+``round.log`` also names each reason for rejecting a round: setup WNS or TNS below the start less the band, endpoints that newly miss hold, router markers that the start lacks (with the count of shorts among them), open signal nets, or changed dont-touch or clock nets.
+
+The handed-back database goes back to the stock flow's last stage (report and GDS) and to signoff. For the image pipeline, ``make signoff-result-reduced`` does both and judges the result against the start.
+
+Replay
+======
+
+A change list applies to a fresh copy of the start database in an openroad session. The script below, saved as ``replay.tcl``, is run from the top folder of the checkout with ``openroad -no_init -no_splash -exit replay.tcl``.
+
+::
+
+    source grid/doily.tcl
+    read_db /proj/mine/copy/6_final.odb
+    doily::apply -changes build/rounds/run-mine/round1/changes.tsv \
+      -output /proj/mine/copy/6_edited.odb -voltage 0.7
+
+``-voltage`` is the supply voltage of the export (the ``supply`` records of ``start/export/grid``, 0.7 V in ASAP7), and ``-layers`` must be given when ``ROUND_LAYERS`` was. Apply checks the whole list against the database first (block, technology digest, start digest, trailer, layers, nets and die), then writes the edited database to the output by rename. The input file is never written, and on any error no file is written. The copy then holds the same shapes as the round's applied database (``round<n>/price<k>/priced.odb`` of the last plan), and ``write_def`` of the two gives the same text. Its signal wiring is the start's. Where the reroute ripped no net, the copy equals the round's ``result.odb``, and otherwise the nets in ``round<n>/reroute/ripped.txt`` must still be rerouted in the owner's flow.
+
+A changed database, such as the block after a netlist change, has another start digest, and apply refuses the list. The start of the new database is measured first (``start`` mode). ``doily replay`` then puts every row of the old list through the edit check against the new export and through a converged solve, keeps or drops each group whole, and writes the kept rows as a new list with each dropped row and its reason in ``edits.log``.
+
+::
+
+    build/engine/doily replay --export build/rounds/start-new/start/export \
+      --changes build/rounds/run-mine/round1/changes.tsv --out build/rounds/replay-new \
+      --rules engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061 --layers M5,M6 --threads 4
+
+The block name and technology digest must match. A run on the new start takes the kept rows as edits already made when ``--initial build/rounds/replay-new/changes.tsv`` is added to its ``ROUND_PLAN_ARGS``, and plans the rest to the new start's own targets.
+
+Errors
+======
+
+A step that fails stops the run, and make prints ``<stage> <step> failed (see <log>): <last line>``, where the log in the run's folder holds the tool's own message. A failed run writes no ``summary.tsv`` and leaves every input database as it was, since each edit is written to a new file.
+
+Engine
+------
+
+The engine prints its message on standard error after ``doily:`` and exits with the code of its class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - exit
+     - message
+     - action
+   * - 1
+     - ``unknown option``, ``option --X is required``, ``--X takes ...``
+     - Correct the command line. The usage follows the message.
+   * - 2
+     - ``bad input: <file>:<line>: ...``
+     - An export or list file does not parse. Export again rather than edit it.
+   * - 2
+     - ``bad input: change list start digest ... differs from the export's``
+     - The list belongs to another start. Use ``doily replay`` against the new export.
+   * - 2
+     - ``bad input: supply pin of <net> on <layer> at ... covers no via or wire end of its net``
+     - Move the pin onto a via of its net.
+   * - 2
+     - ``bad input: routing level N has no resistance`` or ``cut layer ... has no resistance``
+     - The grid uses a layer without resistance (M8, M9). Keep the grid on M1 to M7.
+   * - 2
+     - ``bad input: no end line, so the list is cut short``
+     - The list was cut short. Take it from the run again.
+   * - 3
+     - ``connectivity: net <net> has N parts with no supply pin ...``
+     - Each listed part (place and load) is cut off from every supply pin. Mend the grid in the stock flow.
+   * - 4
+     - ``solve: net <net> did not converge`` or ``supply pins deliver ...``
+     - A solver fault. Keep the export and report it with the message.
+
+Grid layer
+----------
+
+The grid layer's commands (``doily::load_design``, ``doily::export``, ``doily::apply``) stop with the command's name before the message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - message
+     - action
+   * - ``a database is already loaded, start a fresh session``
+     - Run each command in a new openroad session.
+   * - ``cannot read <path>``, ``-spef must give exactly the corners slow typical fast``
+     - Correct the file settings.
+   * - ``no typical library states an operating voltage, give -voltage``, ``typical libraries disagree on the supply``
+     - Check ``ROUND_LIBS_TYPICAL``. Libraries at different voltages are not supported.
+   * - ``no resistance on <layers>, which carry the grid``, ``layer resistances of the timer's typical corner differ from the database's``
+     - Set ``ROUND_RC`` to the platform's RC script that the stock flow used.
+   * - ``the workload annotates A of B pins (P%), below 95% (check -scope S)``
+     - Correct ``ROUND_SCOPE``, or simulate the routed netlist rather than the RTL.
+   * - ``instance <name> has no Liberty power``, ``instance <name> is not placed``, ``supply pin <pin> of <instance> is not connected``
+     - Add the missing library to the three Liberty lists, or repair the database in the stock flow.
+   * - ``N supply pin boxes cover no via or wire end of their net``
+     - Move each listed pin onto a via of its net, since the flow's analysis would drop it without a warning.
+   * - ``supply net <net> has ordinary routing``, ``an octilinear wire``, ``supply via <via> has ...``, ``a TWOWIDTHS spacing table``
+     - The grid or the technology uses a form that the export does not read.
+   * - ``the list is for block <a>, the database holds <b>``, ``the technology digest of the list does not match the database``
+     - Apply the list only to the block and kit that it was planned for.
+   * - ``the start digest of the list does not match the database (a list from another start)``
+     - The database is not the start, or ``-voltage`` or ``-layers`` differ from the run's. Use a fresh copy of the start, or ``doily replay`` for a changed database.
+   * - ``<file> has no end record (a list cut short?)``, ``the row digest does not match the rows``, ``line N: ...``
+     - The list was cut or edited. Take it from the run again.
+   * - ``the output must not overwrite the loaded database``, ``folder <dir> does not exist``
+     - Name a new output file in an existing folder.
+
+A failed apply that had begun creating shapes leaves via definitions in the session's memory, so the session must be closed without writing the database.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - message
+     - action
+   * - ``ROUND_<SETTING>_<variant> is not set by the block fragment``
+     - Give the setting in the fragment.
+   * - ``setting <name> is not given``
+     - The mode needs it (``ROUND_BAND`` for ``run``).
+   * - ``no measured start in <dir>``, ``the start in <dir> was measured on another database than <db>``
+     - The database has changed since it was measured. Measure the start again (``start`` mode).
+   * - ``the noise band file <path> is not there``, ``gives no setup_wns band at the slow corner``
+     - Measure the band (``noise`` mode) before the run, or set ``ROUND_BAND_WAIT`` while it is measured beside the run.
+   * - ``the noise band is zero at every corner``
+     - The reroutes moved no slack. Measure again with more nets (``ROUND_NOISE_MIN_NETS``).
+   * - ``worst drop on <net> is X mV by the engine and Y mV by the analysis, Z% apart``
+     - The engine and the flow's analysis disagree by more than 2%. The run stops rather than start another round, because the fault lies in the model and not in the edits. Keep the folder and report it.
+   * - ``the analysis made up its own sources: PSM-007x``, ``supply pin ... covers no via of its net``, ``feeds no node of the analysis``
+     - The analysis fed the net from points that the engine does not use. Move the named pin onto a via of its net.
+   * - ``the analysis drew X A, the export Y A``, ``the analysis log gives N power reports, not two``
+     - The analysis did not carry the export's currents. Check its log.
+   * - ``pricing still drops groups after N plans``
+     - Pricing did not settle. Raise ``ROUND_PRICE_ITERATIONS``.
+   * - ``<net> gains load on a failing path at <corner>, and no group lies near it``
+     - The extraction loaded a net that no edit lies near. Report it with the round's folder.
+   * - ``held net <net> is not in the design``, ``N rerouted nets were not read back``
+     - The reroute lost nets. Report it with the reroute's logs.
+   * - ``<stage> reroute_route3 failed``, after ``pins without access``
+     - The router found no access to some pins in three attempts. See the route logs.
+
+Limits
+======
+
+The kit's SRAMs have no real power data. Their views give each memory a fixed energy on each clock edge and a fixed leakage whatever it does, so the drop near the memories is judged with those currents by the engine, the flow's analysis and signoff alike, and describes no real memory. On the test block the worst drop sits at a line-buffer macro.
+
+The drop is static. Dynamic drop and current density are not judged.
+
+The rounds plan on M5 and M6 only. A strap on M7, above the supply pins on M6, makes the flow's analysis take its sources from the new top layer, and on the reduced block the two then read 2.69% apart. Edits also keep a micron clear of the supply pin boxes.
+
+In the full-size runs recorded so far, no pitch of the owner's fixed-pitch script kept the timing bar, so the baseline there is the start and the tool plans to 80% of the start. The script reaches a lower drop than the tool for a few ps of setup slack.
+
+Pricing holds every path to the start's WNS exactly, so it can take several plans to settle (seven on the reduced block), and a round stops after twelve. The nets file gives each net's worst slack over the three corners, not per corner, because the timer has no per-corner pin slack in Tcl.
+
+The three corners share one extraction, because the kit ships one rules file.
+
+A reroute gives the rerouted nets new M1 pin-access vias, which a frozen check of M1 in signoff counts as changes. Full-size reroutes of 20 nets left a few router markers more than the start, and the acceptance judges markers against the start alone, so a full-size round that reroutes nets can be rolled back on that noise. The accepted rounds so far rerouted no net.
+
+An instance left unfixed may end above its own drop at the start, though never above the net's worst, because the planner lets instances rise a little to serve the hot spot in hand. The gain of each group in the change list is its estimated share of its batch's confirmed gain, and only the batch is confirmed on a converged solve.
+
+The engine reproduces the flow's analysis, including its node merging, rather than the physical via positions. Where the analysis drops stripe segments beside off-centre vias on SRAM pins, the engine reads instances near the SRAMs' top edges up to 7% lower locally.
+
+The deck-rule table does not check notch, minimum-run, MINSIZE, end-of-line keep-out or corner spacing rules. Each new V5 adds one V5.M6.AUX.2 deck marker, a rule that every stock V5 breaks.
+
+One supply voltage serves every power net. The test block's workload simulates every threshold flavour with its RVT cell model.
+
+At full size each run process holds about 1.7 GB for its index of shapes, and apply takes minutes for lists of many thousands of rows. ``doily plan`` and ``doily replay`` run on one thread unless ``--threads`` is given. ``--initial`` has no unit test.
+
+The Known issues section of the README gives each of these with its figures, and the rest.
