@@ -70,7 +70,7 @@ A round takes the start database to an edited, rerouted and judged copy.
 3. Price. Before anything is applied, the timer prices the list with the capacitance that each group adds to its neighbours (see Timing pricing). The groups that pricing rejects go back to the engine as banned groups, and steps 2 and 3 repeat until pricing rejects none, at most twelve times (``ROUND_PRICE_ITERATIONS``); a round whose pricing still drops groups then stops.
 4. Check and apply. The grid layer checks the whole list against the database (block name, technology digest, start digest, trailer, layers, nets and die) and only then writes the edited database to a new file by rename. The input database file is never written.
 5. Reroute. The flow reroutes only the signal nets that the router marks after the edit, by a global route, the destruction of those nets' wires and a detailed route under the pass rule (see Reroute). Dont-touch nets and clock nets are held: they are read into the router's session as fixed wiring, which it checks its rules against and never rips, and their wiring in the result is that of the start. A round in which any shape of these nets differs from the start is rejected.
-6. Extract. The flow extracts parasitics at the slow corner with maximum RC, at the typical corner, and at the fast corner with minimum RC.
+6. Extract. The flow extracts parasitics for the slow, typical and fast corners. The kit gives one extraction rule file (``rcx_patterns.rules``), so the three SPEF files are the same extraction, and the corners differ in their Liberty and derate only; a corner whose rule file equals another's is linked to that one's SPEF.
 7. Time. The slow and fast corners are timed with a 5% derate, early and late, on cells and nets, one corner loaded in a session. The flow records setup WNS and TNS, hold WNS and the endpoints with hold violations at each corner, the router's marker count and the open signal nets.
 8. Analyse. The flow runs ``analyze_power_grid`` on both supply nets with the export's instance currents and the block's supply pins as sources, and compares its worst drop on each net with the engine's, on the start and on the result (the agreement bar). The analysis must take its sources from the supply pins' own shapes, which it does by default. A source file or a generated source pattern puts the sources on the net's top layer instead, which after an M7 edit lies off the pins, and the analysis reports either only as information. The step therefore fails on PSM-0015 (a source file was read) and on PSM-0071 to PSM-0073 (a pattern was made up), and the flow checks the analysis's own netlist (``write_pg_spice``) in both directions: every supply pin box must feed a source, and every source must lie inside a supply pin box of its net on the pin's layer.
 9. Accept or roll back, by the rules below.

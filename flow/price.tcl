@@ -30,6 +30,7 @@ set report [open $::env(ROUND_OUT).paths w]
 set dropped {}
 set failing 0
 set unreached {}
+set path_nets_all {}
 foreach path_end $path_ends {
   set slack [expr {[$path_end slack] / $ns}]
   if {$slack >= $start_wns - 1e-6} {
@@ -39,6 +40,7 @@ foreach path_end $path_ends {
   set loaded {}
   set groups {}
   foreach net [path_nets $path_end] {
+    lappend path_nets_all $net
     if {[dict exists $added $net] && [dict get $added $net] > $::env(ROUND_PRICE_MIN_FF)} {
       lappend loaded $net
       if {[dict exists $reach $net]} {
@@ -61,6 +63,11 @@ foreach group $dropped {
 }
 close $channel
 file rename -force $::env(ROUND_OUT).banned.tmp $::env(ROUND_OUT).banned
+
+# every net of a failing path, which the next plan keeps clear of
+set channel [open $::env(ROUND_OUT).critical w]
+puts -nonewline $channel [join [lsort -unique $path_nets_all] \n]
+close $channel
 
 # loaded nets with no group in reach, for a wider search by the caller
 set unreached [lsort -unique $unreached]

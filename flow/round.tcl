@@ -625,7 +625,7 @@ proc apply_list {stage step db changes output voltage} {
 proc plan_and_price {stage start export} {
   set start_caps [spef_caps [dict get $start dir]/slow.spef]
   set voltage [supply_volts $export]
-  set limit [setting ROUND_PRICE_ITERATIONS 6]
+  set limit [setting ROUND_PRICE_ITERATIONS 12]
   for {set iteration 1} {$iteration <= $limit} {incr iteration} {
     set step $stage/price$iteration
     file mkdir $step
