@@ -82,7 +82,7 @@ A round is accepted when all of these hold at each corner:
 
 - setup WNS and TNS are no worse than the start's by more than the noise band,
 - no endpoint has a hold violation that the start did not have,
-- no router marker is new against the start's (see Reroute),
+- no router violation is new against the start's (see Reroute),
 - no signal net is open,
 - no shape of a dont-touch or clock net has changed.
 
@@ -92,7 +92,7 @@ A failing path is a setup path that fell below the start by more than the band, 
 - where no group lies within reach, the groups whose reroute moved the failing nets are removed,
 - where neither applies, half of the list is removed, the groups with the smaller confirmed gains first.
 
-A new router marker, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place, and every group with a shape within coupling reach of a new marker's box, on its layer or the layers beside it, is removed as well.
+A new router violation, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place, and every group with a shape within coupling reach of a new violation's place, on its layer or the layers beside it, is removed as well.
 
 Every round is planned from the start export and applied to a fresh copy of the start database, never to a rejected one. The removed groups go to the plan as banned groups. A run has at most three rounds and ends at the first accepted one, whose database and change list it hands back. When no round is accepted, the run hands back the start. A disagreement between the engine and the flow's grid analysis, or a source warning of the analysis, stops the run instead of starting another round, because the fault then lies in the model rather than in the edits.
 
@@ -105,7 +105,9 @@ The detailed router is run in a session of its own, read from DEF, with the mark
 
 The pass rule. The router runs its own schedule of search-and-repair passes, one pass at a time (``detailed_route -single_step_dr`` and one ``step_dr`` a pass with that pass's settings), and stops after the first pass at which the violation count is zero, or at which the lowest count of the last two passes (``ROUND_ROUTE_STALL``) is not below the count before them, or after 16 passes (``ROUND_ROUTE_PASSES``). The first three passes rip only unrouted nets, as the router does of its own on a design that holds routing. The stock flow allows 64 passes, and one full-size reroute to that limit would take three to ten hours. On the reduced block a 20-net reroute by single passes gave the same routed DEF, byte for byte, as ``detailed_route`` to its end (7 violations after the first pass, none after the second); the router's growth of the clip size on congested workers, which ``step_dr`` does not reproduce, acts only from the fourth pass on. The rule's measurement on the full-size start is given under Results.
 
-Markers by identity. A router marker is identified by its layer, its rule, its box and its sources in sorted order, and a result's markers are compared with the start's as sets. A marker of the result that the start lacks is new, whatever the counts do: the 0.675 um baseline result had 13 markers fewer than the start and 52 new ones, seven of them shorts. The same rule judges the tool's rounds and the baseline's pitches.
+Router violations. The router's violations of a result are those of signoff's own routing check (``signoff run --only routing``), run on the database in a process of its own with the block's signoff file (``ROUND_SIGNOFF``) pointed at it. The router's checker run by hand over the die in tiles reports false markers where a worker's edge parts a via from its wire: it gave 612 markers on the stock start, which signoff's check passes with none, and six new ones on a noise reroute of 650 nets, all on global-routing cell edges, which signoff also passes. Signoff checks each tile at three sizes and keeps only the markers that every size shows. The check takes about six minutes at full size, against ten for the tiled markers, which the reroute still uses to find the nets that the router flags against supply metal.
+
+Violations by identity. A violation is identified by its layer, its rule, its place and its nets in sorted order, and a result's violations are compared with the start's as sets; a failing routing item other than the rules (an open or a short) counts as one violation. A violation of the result that the start lacks is new, whatever the counts do: the 0.675 um baseline result of the earlier reroute had 13 markers fewer than the start and 52 new ones, seven of them shorts. The same rule judges the tool's rounds and the baseline's pitches. The start's routing check joins its measurement, and a start measured before that gets it once when a run first reads it back.
 
 .. include:: interfaces.rst
 
@@ -496,7 +498,7 @@ The pitches run from half the stock stripe pitch (2.7 um), halved as long as the
 Judging and repair
 ------------------
 
-A pitch is judged as an owner signs a block off, not by the tool's bars: setup and hold slack are non-negative at the slow and fast corners with the 5% derate, no router marker is new against the start's (see Reroute), and no signal net is open; signoff adds the deck check and LVS in a fresh process. An owner ships a script's result that still meets timing, so the script is not held to the noise band. A pitch whose only failures are new markers is repaired once, as an owner would: every strap group with a shape within coupling reach of a new marker's box is taken out, the script is laid again with those straps barred (``doily plan --policy baseline --banned FILE --previous LIST``, which lays no strap of any width over a barred one), and the result is rerouted, measured and judged again. The run records each pitch's verdict before and after the repair (``owner_pass_first``, ``owner_pass``) and the drops of its final result.
+A pitch is judged as an owner signs a block off, not by the tool's bars: setup and hold slack are non-negative at the slow and fast corners with the 5% derate, no router violation is new against the start's (see Reroute), and no signal net is open; signoff adds the deck check and LVS in a fresh process. An owner ships a script's result that still meets timing, so the script is not held to the noise band. A pitch whose only failures are new violations is repaired once, as an owner would: every strap group with a shape within coupling reach of a new violation's place is taken out, the script is laid again with those straps barred (``doily plan --policy baseline --banned FILE --previous LIST``, which lays no strap of any width over a barred one), and the result is rerouted, measured and judged again. The run records each pitch's verdict before and after the repair (``owner_pass_first``, ``owner_pass``) and the drops of its final result.
 
 Choosing the baseline
 ---------------------

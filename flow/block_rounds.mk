@@ -18,10 +18,13 @@ ROUND_RCX_FAST_$(1) = $(PLATFORM_DIR)/rcx_patterns.rules
 ROUND_SIGNAL_LAYERS_$(1) = M2-M7
 ROUND_CLOCK_LAYERS_$(1) = M4-M7
 ROUND_TYPICAL_ONLY_$(1) = $(image_pipeline_macro_$(1))
+ROUND_SIGNOFF_$(1) = $(image_pipeline_signoff_$(1))
 endef
 
 image_pipeline_macro_full := fakeram7_256x32
 image_pipeline_macro_reduced := fakeram7_64x21
+image_pipeline_signoff_full := signoff/image_pipeline.toml
+image_pipeline_signoff_reduced := signoff/image_pipeline_reduced.toml
 $(eval $(call round_block_settings,full))
 $(eval $(call round_block_settings,reduced))
 

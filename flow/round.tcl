@@ -1,7 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/markers.tcl
-if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise collect-noise baseline collect bump}} {
-  puts stderr "usage: tclsh round.tcl start|run|noise|collect-noise|baseline|collect|bump OUTPUT_DIR"
+if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise collect-noise baseline collect bump violations}} {
+  puts stderr "usage: tclsh round.tcl start|run|noise|collect-noise|baseline|collect|bump|violations OUTPUT_DIR"
   exit 1
 }
 lassign $argv mode out
@@ -200,6 +200,9 @@ proc worst_drops {path} {
 }
 
 proc stage_name {stage} {
+  if {[string first $::out/ $stage] != 0} {
+    return [file tail [file dirname $stage]]/[file tail $stage]
+  }
   return [string range $stage [string length $::out]+1 end]
 }
 
@@ -210,6 +213,68 @@ proc source_warning {text} {
     return $warning
   }
   return ""
+}
+
+# router violations of a database by signoff's own routing check, in a process of its own. The router's
+# checker run by hand in tiles reports false markers where a worker's edge parts a via from its wire
+# (612 on the stock start, which signoff passes); signoff keeps only the markers that every tile size shows
+proc routing_check {stage db} {
+  set config [setting ROUND_SIGNOFF]
+  set channel [open $config r]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^odb\s*=\s*"[^"]*"} $text "odb = \"[file normalize $db]\"" text]} {
+    error "$config gives no odb under \[files\]"
+  }
+  regsub {\n\[frozen\][^\[]*} $text "\n" text
+  set out $stage/routing
+  write_lines $stage/routing.toml [list $text]
+  file delete -force $out
+  catch {run $stage routing {} [list signoff run $stage/routing.toml --only routing -j [expr {min([setting ROUND_THREADS 4], 8)}] --out $out]}
+  if {![file exists $out/report.json]} {
+    error "[stage_name $stage]: signoff's routing check wrote no report (see $stage/routing.log)"
+  }
+  package require json
+  set channel [open $out/report.json r]
+  set report [json::json2dict [read $channel]]
+  close $channel
+  if {![dict exists $report checks routing items] || [dict get $report checks routing status] ni {pass fail}} {
+    error "[stage_name $stage]: signoff's routing check did not run (see $stage/routing.log)"
+  }
+  if {![file exists $out/routing/violations.txt]} {
+    error "[stage_name $stage]: signoff's routing check left no list of violations"
+  }
+
+  # each violation as layer, rule, box and sources; a failing item other than the rules stands as one
+  set identities {}
+  foreach line [read_lines $out/routing/violations.txt] {
+    if {![regexp {^(.+)/(\S+): (.*) at (-?[\d.]+) (-?[\d.]+) um$} $line -> rule layer names x y]} {
+      error "[stage_name $stage]: unreadable line of signoff's violations: $line"
+    }
+    lappend identities [list $layer $rule "($x, $y) - ($x, $y)" [lsort [lmap name [split $names] {
+      expr {$name eq "and" ? [continue] : "net:$name"}
+    }]]]
+  }
+  foreach item [dict get $report checks routing items] {
+    if {[dict get $item status] ne "pass" && ![string match rules* [dict get $item name]]} {
+      lappend identities [list - [dict get $item name] - [list [dict get $item text]]]
+    }
+  }
+  write_lines $stage/violations.tsv [lmap identity $identities { join $identity \t }]
+  return $identities
+}
+
+# violations of the result that the start lacks
+proc new_violations {start result} {
+  set known [lmap line [read_lines [dict get $start dir]/violations.tsv] { split $line \t }]
+  set new {}
+  foreach line [read_lines [dict get $result dir]/violations.tsv] {
+    set identity [split $line \t]
+    if {$identity ni $known} {
+      lappend new $identity
+    }
+  }
+  return $new
 }
 
 # everything the acceptance and the agreement need of one database
@@ -258,6 +323,9 @@ proc measure {stage db {start ""}} {
     dict set result $figure $value
     record $name $figure - $value
   }
+  set violations [routing_check $stage $db]
+  dict set result violations [llength $violations]
+  record $name router_violations - [llength $violations]
 
   engine $stage solve solve --export $stage/export --out $stage/solve
   set log [session $stage grid_analysis grid_analysis.tcl [dict create ROUND_DB $db ROUND_EXPORT $stage/export ROUND_OUT $stage \
@@ -782,11 +850,11 @@ proc judge {stage start result} {
       lappend failures "[dict get $result unannotated $corner] drivers without parasitics at $corner"
     }
   }
-  set new [new_markers [dict get $start dir]/markers.rpt [dict get $result dir]/markers.rpt]
+  set new [new_violations $start $result]
   write_lines [dict get $result dir]/new_markers.txt [lmap identity $new { join $identity \t }]
   if {[llength $new]} {
     set shorts [llength [lsearch -all -index 1 $new Short]]
-    lappend failures "[llength $new] router markers that the start lacks, $shorts of them shorts"
+    lappend failures "[llength $new] router violations that the start lacks, $shorts of them shorts"
     foreach identity $new {
       foreach source [lindex $identity 3] {
         if {[regexp {^net:(\S+)$} $source -> net]} {
@@ -845,10 +913,10 @@ proc owner_judge {start result} {
       }
     }
   }
-  set new [new_markers [dict get $start dir]/markers.rpt [dict get $result dir]/markers.rpt]
+  set new [new_violations $start $result]
   write_lines [dict get $result dir]/new_markers.txt [lmap identity $new { join $identity \t }]
   if {[llength $new]} {
-    lappend failures "[llength $new] router markers that the start lacks, [llength [lsearch -all -index 1 $new Short]] of them shorts"
+    lappend failures "[llength $new] router violations that the start lacks, [llength [lsearch -all -index 1 $new Short]] of them shorts"
   }
   if {[dict get $result opens] > 0} {
     lappend failures "[dict get $result opens] open signal nets"
@@ -858,12 +926,26 @@ proc owner_judge {start result} {
 
 # a script's list applied to the start, rerouted, measured and judged as an owner would
 proc script_result {stage start changes name} {
-  set marked [apply_list $stage apply [dict get $start db] $changes $stage/applied.odb [supply_volts [dict get $start dir]/export]]
-  if {[catch {
-    reroute $stage $stage/applied.odb $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
-  } message]} {
-    note "$name: $message"
-    return [dict create failures [list "the reroute did not finish: $message"] repairable 0]
+  # with ROUND_REUSE, a result that an earlier run routed from the same list is measured again as it is
+  set digest [lindex [exec sha256sum $changes] 0]
+  set record $stage/result.changes.sha256
+  if {[setting ROUND_REUSE 0] && [file exists $stage/result.odb] && [file exists $record]
+      && [lindex [read_lines $record] 0] eq $digest} {
+    note "$name: the result routed from this list by an earlier run is measured again"
+    record $name reused - 1
+    set passes [read_lines $stage/reroute/passes.txt]
+    record $name router_passes - [llength $passes]
+    record $name router_pass_counts - [join $passes ,]
+  } else {
+    file delete $record
+    set marked [apply_list $stage apply [dict get $start db] $changes $stage/applied.odb [supply_volts [dict get $start dir]/export]]
+    if {[catch {
+      reroute $stage $stage/applied.odb $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
+    } message]} {
+      note "$name: $message"
+      return [dict create failures [list "the reroute did not finish: $message"] repairable 0]
+    }
+    write_lines $record [list $digest]
   }
   set result [measure $stage/result $stage/result.odb $start]
   set verdict [owner_judge $start $result]
@@ -895,6 +977,12 @@ proc measure_start {} {
     foreach row [dict get $start records] {
       record {*}$row
     }
+
+    # a start measured before the routing check joined the measurement gets it now, once
+    if {![file exists [dict get $start dir]/violations.tsv]} {
+      set violations [routing_check [dict get $start dir] $db]
+      record start router_violations - [llength $violations]
+    }
   }
   index_shapes [dict get $start dir]/export
   return $start
@@ -903,6 +991,12 @@ proc measure_start {} {
 switch $mode {
   start {
     measure_start
+  }
+
+  violations {
+    # signoff's routing check of one database (ROUND_DB), for a result measured before it joined the steps
+    set violations [routing_check $out [file normalize [setting ROUND_DB]]]
+    record violations router_violations - [llength $violations]
   }
 
   run {

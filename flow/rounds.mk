@@ -12,7 +12,7 @@ ROUND_PRICE_ITERATIONS ?= 12
 
 # what a block fragment gives for each variant, as ROUND_<SETTING>_<variant>
 round_required := DB SDC VCD SCOPE LIBS_SLOW LIBS_TYPICAL LIBS_FAST RCX_SLOW RCX_TYPICAL RCX_FAST \
-  SIGNAL_LAYERS CLOCK_LAYERS
+  SIGNAL_LAYERS CLOCK_LAYERS SIGNOFF
 round_optional := RC TYPICAL_ONLY LAYERS PLAN_ARGS ROUTE_ARGS ROUTE_PASSES ROUTE_STALL
 
 # the pass rule: the router stops once its violation count has not fallen for ROUND_ROUTE_STALL passes,
