@@ -20,6 +20,7 @@ using Clock = std::chrono::steady_clock;
 constexpr double tolerance_mv = 1e-6;
 constexpr double rise_share = 0.05;
 constexpr double settled_rise_share = 0.01;
+constexpr std::size_t guarded_regions = 8;
 
 double corner_wns(const std::map<std::string, double>& table, const std::string& preferred) {
     auto found = table.find(preferred);
@@ -266,7 +267,8 @@ private:
 
     void apply_initial();
     void generate();
-    std::vector<double> adjoint(const NetState& net, int instance) const;
+    std::vector<double> adjoint(const NetState& net, int instance, const Hierarchy& hierarchy) const;
+    std::vector<int> given_up_representatives(const NetState& net) const;
     bool revalidate(NetState& net, int candidate);
     bool serve(NetState& net, int hot_spot);
     std::vector<int> try_batch(NetState& net, const std::vector<int>& batch, int hot_spot,
@@ -274,6 +276,8 @@ private:
     bool acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, int hot_spot) const;
     void keep(NetState& net, int candidate, double gain_mv, int hot_spot);
     std::vector<int> representatives(const NetState& net) const;
+    std::vector<int> region_worst(const std::vector<int>& hot, const std::vector<double>& drop,
+                                  const std::function<bool(int)>& eligible) const;
     double seconds() const { return std::chrono::duration<double>(Clock::now() - started_).count(); }
 };
 
@@ -400,7 +404,7 @@ void GreedyPlanner::generate() {
     kept_since_generation_ = 0;
 }
 
-std::vector<double> GreedyPlanner::adjoint(const NetState& net, int instance) const {
+std::vector<double> GreedyPlanner::adjoint(const NetState& net, int instance, const Hierarchy& hierarchy) const {
     const SolvedNet& solved = net.solved;
     std::vector<double> unit(solved.matrix.size, 0.0);
     for (const LoadTap& tap : solved.model.taps[instance]) {
@@ -411,7 +415,6 @@ std::vector<double> GreedyPlanner::adjoint(const NetState& net, int instance) co
     std::vector<double> result(solved.model.nodes.size(), 0.0);
     if (std::all_of(unit.begin(), unit.end(), [](double value) { return value == 0.0; }))
         return result;
-    Hierarchy hierarchy = Hierarchy::build(solved.matrix, HierarchyOptions());
     SolveResult solution = solve_pcg(solved.matrix, hierarchy, unit, nullptr, 1e-8, 500);
     for (std::size_t node = 0; node < result.size(); ++node)
         if (solved.index[node] >= 0)
@@ -466,7 +469,11 @@ bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, con
 
     // A strap from the hot spot to a cooler part of the net feeds the hot spot through that part and raises
     // it. An instance above the target may rise by a small share of the gain, or up to the served hot spot's
-    // new level, so that the net's worst drop never rises; one already given up on may rise by less.
+    // new level; one already given up on may rise by less.
+    // The net's worst is held without tolerance, since the worst can be a given-up instance that rises a
+    // little with every batch.
+    if (after.worst_mv > before.worst_mv)
+        return false;
     double ceiling = after.instance_mv[hot_spot] + tolerance_mv;
     for (std::size_t i = 0; i < after.instance_mv.size(); ++i) {
         double now = after.instance_mv[i], was = before.instance_mv[i];
@@ -540,14 +547,31 @@ void GreedyPlanner::keep(NetState& net, int index, double gain_mv, int hot_spot)
     ++kept_since_generation_;
 }
 
+std::vector<int> GreedyPlanner::given_up_representatives(const NetState& net) const {
+    const std::vector<double>& drop = net.solved.instance_mv;
+    std::vector<int> given_up;
+    for (std::size_t i = 0; i < drop.size(); ++i)
+        if (!net.exhausted[i].empty() && !std::isnan(drop[i]) && drop[i] > net.target_mv + tolerance_mv)
+            given_up.push_back(static_cast<int>(i));
+    std::vector<int> result = region_worst(given_up, drop, [](int) { return true; });
+    if (result.size() > guarded_regions)
+        result.resize(guarded_regions);
+    return result;
+}
+
 std::vector<int> GreedyPlanner::representatives(const NetState& net) const {
     const std::vector<double>& drop = net.solved.instance_mv;
-    std::int64_t cell = 2 * static_cast<std::int64_t>(data_.dbu);
-    std::unordered_map<std::uint64_t, int> cells;
     std::vector<int> hot;
     for (std::size_t i = 0; i < drop.size(); ++i)
         if (!std::isnan(drop[i]) && drop[i] > net.target_mv + tolerance_mv)
             hot.push_back(static_cast<int>(i));
+    return region_worst(hot, drop, [&](int instance) { return net.exhausted[instance].empty(); });
+}
+
+std::vector<int> GreedyPlanner::region_worst(const std::vector<int>& hot, const std::vector<double>& drop,
+                                             const std::function<bool(int)>& eligible) const {
+    std::int64_t cell = 2 * static_cast<std::int64_t>(data_.dbu);
+    std::unordered_map<std::uint64_t, int> cells;
     auto cell_key = [](std::int64_t column, std::int64_t row) {
         return (static_cast<std::uint64_t>(column + (1 << 30)) << 32) | static_cast<std::uint64_t>(row + (1 << 30));
     };
@@ -572,7 +596,7 @@ std::vector<int> GreedyPlanner::representatives(const NetState& net) const {
     std::map<int, int> best;
     for (std::size_t h = 0; h < hot.size(); ++h) {
         int instance = hot[h];
-        if (!net.exhausted[instance].empty())
+        if (!eligible(instance))
             continue;
         int region = root(static_cast<int>(h));
         auto found = best.find(region);
@@ -588,11 +612,24 @@ std::vector<int> GreedyPlanner::representatives(const NetState& net) const {
 
 bool GreedyPlanner::serve(NetState& net, int hot_spot) {
     Pool& pool = net.pool;
-    std::vector<double> lambda = adjoint(net, hot_spot);
+    Hierarchy hierarchy = Hierarchy::build(net.solved.matrix, HierarchyOptions());
+    std::vector<double> lambda = adjoint(net, hot_spot, hierarchy);
     const std::vector<double>& drop = net.solved.node_drop;
+
+    // The keep rule lets a given-up instance rise by little or nothing, so a candidate whose first-order rise
+    // there already breaks it is not tried. Otherwise its failures use up the hot spot's tries and the hot
+    // spot is given up as well.
+    std::vector<int> guarded = given_up_representatives(net);
+    std::vector<std::vector<double>> guard_lambda;
+    std::vector<double> headroom_mv;
+    for (int instance : guarded) {
+        guard_lambda.push_back(adjoint(net, instance, hierarchy));
+        headroom_mv.push_back(net.solved.worst_mv - net.solved.instance_mv[instance]);
+    }
 
     std::vector<double> estimates(pool.candidates.size(), 0.0);
     std::vector<double> scores(pool.candidates.size(), 0.0);
+    std::vector<char> screened(pool.candidates.size(), 0);
     std::set<StrapKey>& tried = net.tried[hot_spot];
 #pragma omp parallel for schedule(dynamic, 256) num_threads(std::max(1, options_.threads))
     for (std::size_t c = 0; c < pool.candidates.size(); ++c) {
@@ -603,10 +640,17 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
         double unit = static_cast<double>(candidate.width) / std::max(metal->ohm_per_square, 1e-12);
         estimates[c] = estimate_gain(candidate, pool.located[c], drop, lambda, unit);
         scores[c] = estimates[c] / std::max(pool.track_length_um[c], 1e-6);
+        if (estimates[c] <= 0.0)
+            continue;
+        for (std::size_t k = 0; k < guarded.size() && !screened[c]; ++k) {
+            double rise_mv = -1000.0 * estimate_gain(candidate, pool.located[c], drop, guard_lambda[k], unit);
+            double allowance_mv = std::min(settled_rise_share * 1000.0 * estimates[c], headroom_mv[k]);
+            screened[c] = rise_mv > allowance_mv;
+        }
     }
     std::vector<int> order;
     for (std::size_t c = 0; c < pool.candidates.size(); ++c)
-        if (pool.alive[c] && estimates[c] > 0.0 && !tried.count(strap_key(pool.candidates[c])))
+        if (pool.alive[c] && estimates[c] > 0.0 && !screened[c] && !tried.count(strap_key(pool.candidates[c])))
             order.push_back(static_cast<int>(c));
     std::sort(order.begin(), order.end(), [&](int a, int b) { return scores[a] != scores[b] ? scores[a] > scores[b] : a < b; });
 
@@ -620,7 +664,7 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
         if (!batch.empty() && sum_mv >= 1.5 * needed)
             break;
         if (1000.0 * estimates[index] < 1e-3 * needed)
-            break;
+            continue;
         if (!revalidate(net, index))
             continue;
         std::vector<std::pair<int, Box>> print = footprint(pool.candidates[index], rules_);
