@@ -119,6 +119,8 @@ The identifiers are unique positive integers. The group ties a strap to the vias
 
 The change list's first line is ``doily-changes 1 dbu N``. A banned list, given to the planner after timing pricing, may start with the line ``doily-banned 1 dbu N`` and holds one line ``banned <group>`` for each edit group that pricing dropped. The group numbers refer to the list that pricing read, which the planner takes from ``--previous FILE``.
 
+A critical list, given to the planner with ``--critical FILE``, may start with the line ``doily-critical 1 dbu N`` and holds one line ``critical <net>`` for each signal net that the plan must hold critical whatever its slack. A name that is not a ``net`` record of the nets file (a supply net, for example) is bad input, as is any other record.
+
 Engine results
 --------------
 
@@ -177,11 +179,11 @@ command                                                action
 ``doily tracks --export DIR --out FILE [options]``     measures the free track length of each layer and supply net (see Free track length of the start) and writes the free track report
 ====================================================== ===========================================================================================================================================================================
 
-The options of ``plan`` are ``--policy greedy|baseline``, ``--pitch UM`` (baseline), ``--layers M5,M6,M7``, ``--baseline NET=MV,...``, ``--banned FILE``, ``--previous FILE`` (the list that the banned groups belong to, by default ``changes.tsv`` in the output folder), ``--initial FILE`` (rows of a replayed list taken as already kept), ``--rules FILE`` (deck rules, none checked without it), ``--setup-margin NS``, ``--hold-margin NS``, ``--planning-margin MV`` and ``--threads N`` (four threads where neither it nor OMP_NUM_THREADS is given). ``replay`` takes the same options. After ``plan`` and ``replay``, summary.tsv gives the state after the kept edits.
+The options of ``plan`` are ``--policy greedy|baseline``, ``--pitch UM`` (baseline), ``--layers M5,M6,M7``, ``--baseline NET=MV,...``, ``--banned FILE``, ``--previous FILE`` (the list that the banned groups belong to, by default ``changes.tsv`` in the output folder), ``--initial FILE`` (rows of a replayed list taken as already kept), ``--rules FILE`` (deck rules, none checked without it), ``--setup-margin NS``, ``--hold-margin NS``, ``--planning-margin MV``, ``--critical FILE`` (a critical list) and ``--threads N`` (four threads where neither it nor OMP_NUM_THREADS is given). ``replay`` takes the same options. After ``plan`` and ``replay``, summary.tsv gives the state after the kept edits.
 
 The deck of ``network`` is ``<net>.sp`` in the output folder. It holds the model that the solve used, before the source nodes are eliminated and the near-ideal links joined, and names each node as the flow's analysis names it in its own netlist (``write_pg_spice``), ``Node_<layer>_<x>_<y>`` in database units, so that the two netlists can be compared node by node. The own node of an instance with several pin boxes is ``Instance_<x>_<y>``. Resistors are in ohms, each source node has a voltage source at the net's voltage, and each load is a current source at the node or nodes that carry it, drawn from the power net and returned to the ground net. A comment line before ``.op`` gives the engine's worst drop.
 
-The options of ``tracks`` are ``--rules FILE`` (deck rules, none checked without it), ``--layers`` (M5,M6,M7 by default), ``--near UM`` (the distance of the near columns, 10 by default, from 0 to 1,000,000), ``--setup-margin NS`` and ``--hold-margin NS`` (which choose the critical nets of the timing columns, as for ``plan``, 0 by default) and ``--threads N`` (four where neither it nor OMP_NUM_THREADS is given). It reads and checks the whole export like the other commands but solves nothing, so it ends with exit 0, 1 or 2. A layer of ``--layers`` that the export does not hold is bad input (exit 2), never a zero. That is a layer that the tech file does not give as a routing layer, or on which neither the grid file nor the shapes file has a shape, since the export files name no layer list and an export leaves out the shapes of the layers it was not asked for. A layer with no allowed strap width or no track inside the die is bad input as well. The free track report is written to FILE by rename. Its first line is ``doily-free-tracks 1 dbu N``, and its lengths are in um with three decimals.
+The options of ``tracks`` are ``--rules FILE`` (deck rules, none checked without it), ``--layers`` (M5,M6,M7 by default), ``--near UM`` (the distance of the near columns, 10 by default, from 0 to 1,000,000), ``--setup-margin NS``, ``--hold-margin NS`` and ``--critical FILE`` (which choose the critical nets of the timing columns, as for ``plan``, with margins of 0 by default) and ``--threads N`` (four where neither it nor OMP_NUM_THREADS is given). It reads and checks the whole export like the other commands but solves nothing, so it ends with exit 0, 1 or 2. A layer of ``--layers`` that the export does not hold is bad input (exit 2), never a zero. That is a layer that the tech file does not give as a routing layer, or on which neither the grid file nor the shapes file has a shape, since the export files name no layer list and an export leaves out the shapes of the layers it was not asked for. A layer with no allowed strap width or no track inside the die is bad input as well. The free track report is written to FILE by rename. Its first line is ``doily-free-tracks 1 dbu N``, and its lengths are in um with three decimals.
 
 ============================================================================ ========================================================================================================================================================================
 record                                                                       meaning

@@ -430,7 +430,7 @@ A shape that lies on a macro's supply pin of its own net is exempt from that mac
 Critical nets
 -------------
 
-A signal net is critical when its worst setup slack at the slow corner lies within the setup margin of the start's setup WNS, or its worst hold slack at the fast corner within the hold margin of the start's hold WNS. Clock nets are always critical. No shape of an edit may lie on a track next to a critical net's wire on the same layer. The margins are derived under Derivations. Many small additions along one path add up, so this rule is only a first filter, and the pricing of the whole list decides.
+A signal net is critical when its worst setup slack at the slow corner lies within the setup margin of the start's setup WNS, or its worst hold slack at the fast corner within the hold margin of the start's hold WNS. Clock nets are always critical, and so is every net named in the critical list (``--critical FILE``) whatever its slack. After a failed pricing pass or round the flow names there the nets of every failing path, so that the next plan keeps clear of all of them at once. No shape of an edit may lie on a track next to a critical net's wire on the same layer. The margins are derived under Derivations. Many small additions along one path add up, so this rule is only a first filter, and the pricing of the whole list decides.
 
 Choosing and keeping
 --------------------

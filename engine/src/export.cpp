@@ -1055,4 +1055,24 @@ std::set<int> read_banned_list(const std::string& path) {
     return groups;
 }
 
+std::set<std::string> read_critical_list(const std::string& path) {
+    TableReader reader(path);
+    std::set<std::string> nets;
+    bool first = true;
+    while (reader.next()) {
+        if (first && reader.keyword() == "doily-critical") {
+            reader.rewind();
+            reader.header("doily-critical");
+            first = false;
+            continue;
+        }
+        first = false;
+        if (reader.keyword() != "critical")
+            reader.fail("unknown record " + std::string(reader.keyword()));
+        reader.expect(2);
+        nets.insert(reader.text(1));
+    }
+    return nets;
+}
+
 }  // namespace doily

@@ -235,4 +235,7 @@ void check_change_list(const ChangeList& list, const ExportDigests& digests, boo
 // group ids of a banned list
 std::set<int> read_banned_list(const std::string& path);
 
+// net names of a list of extra critical nets
+std::set<std::string> read_critical_list(const std::string& path);
+
 }  // namespace doily

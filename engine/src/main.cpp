@@ -30,14 +30,14 @@ const char* const usage_text =
     "       doily solve --export DIR --out DIR\n"
     "       doily plan --export DIR --out DIR [--policy greedy|baseline] [--pitch UM] [--layers M5,M6,M7]\n"
     "                  [--baseline NET=MV,...] [--banned FILE [--previous FILE]] [--initial FILE] [--rules FILE]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--threads N]\n"
+    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE] [--threads N]\n"
     "       doily replay --export DIR --changes FILE --out DIR [--rules FILE] [--layers M5,M6,M7]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--threads N]\n"
+    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE] [--threads N]\n"
     "       doily verify --export DIR --changes FILE\n"
     "       doily digest --export DIR\n"
     "       doily network --export DIR --out DIR\n"
     "       doily tracks --export DIR --out FILE [--rules FILE] [--layers M5,M6,M7] [--near UM]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--threads N]\n";
+    "                  [--setup-margin NS] [--hold-margin NS] [--critical FILE] [--threads N]\n";
 
 struct UsageError : std::runtime_error {
     using std::runtime_error::runtime_error;
@@ -191,6 +191,8 @@ PlanOptions plan_options(const Arguments& arguments) {
         options.hold_margin_ns = arguments.number("hold-margin");
     if (arguments.has("planning-margin"))
         options.planning_margin_mv = arguments.number("planning-margin");
+    if (arguments.has("critical"))
+        options.critical = read_critical_list(arguments.text("critical"));
     if (arguments.has("threads")) {
         double threads = arguments.number("threads");
         if (threads < 1 || threads != std::floor(threads) || threads > 1024)
@@ -384,6 +386,8 @@ int tracks(const Arguments& arguments) {
         options.setup_margin_ns = arguments.number("setup-margin");
     if (arguments.has("hold-margin"))
         options.hold_margin_ns = arguments.number("hold-margin");
+    if (arguments.has("critical"))
+        options.critical = read_critical_list(arguments.text("critical"));
     double near_um = arguments.has("near") ? arguments.number("near") : 10.0;
     if (near_um < 0.0 || near_um > 1e6)
         throw UsageError("--near takes a distance in um from 0 to 1e6");
@@ -504,7 +508,7 @@ int main(int argc, char** argv) {
         int (*run)(const Arguments&);
     };
     const std::set<std::string> planning = {"rules", "layers", "setup-margin", "hold-margin", "planning-margin",
-                                            "threads"};
+                                            "critical", "threads"};
     std::set<std::string> plan_names = planning;
     plan_names.insert({"policy", "pitch", "baseline", "banned", "previous", "initial"});
     const std::map<std::string, Command> commands = {
@@ -515,7 +519,7 @@ int main(int argc, char** argv) {
         {"verify", {{"export", "changes"}, {}, verify}},
         {"digest", {{"export"}, {}, digest}},
         {"network", {{"export", "out"}, {}, network}},
-        {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "threads"}, tracks}},
+        {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "critical", "threads"}, tracks}},
     };
 
 #ifdef _OPENMP

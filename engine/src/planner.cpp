@@ -802,9 +802,13 @@ std::set<std::string> critical_nets(const Export& data, const PlanOptions& optio
                      net.setup_slack <= setup_wns + options.setup_margin_ns;
         bool hold = std::isfinite(net.hold_slack) && std::isfinite(hold_wns) &&
                     net.hold_slack <= hold_wns + options.hold_margin_ns;
-        if (net.clock || setup || hold)
+        if (net.clock || setup || hold || options.critical.count(net.name))
             critical.insert(net.name);
     }
+    for (const std::string& name : options.critical)
+        if (!std::any_of(data.timing.nets.begin(), data.timing.nets.end(),
+                         [&](const SignalNet& net) { return net.name == name; }))
+            throw InputError("critical net " + name + " is not a signal net of the export");
     return critical;
 }
 

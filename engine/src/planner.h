@@ -18,6 +18,7 @@ struct PlanOptions {
     std::vector<std::string> layers{"M5", "M6", "M7"};
     std::map<std::string, double> baseline_mv;  // worst drop of the baseline by net, if known
     std::set<int> banned_groups;
+    std::set<std::string> critical;  // signal nets held critical whatever their slack
     const ChangeList* previous = nullptr;  // the list whose groups the banned list names
     const ChangeList* initial = nullptr;  // rows of a replayed list taken as already kept
     std::string rules_file;               // deck rules that the technology LEF lacks
@@ -64,7 +65,8 @@ ReplayResult replay_edits(const Export& data, const ChangeList& list, const std:
 
 // shared by the planning policies and replay
 
-// signal nets that edits must keep a track away from: near the start's setup or hold WNS, and every clock
+// signal nets that edits must keep a track away from: near the start's setup or hold WNS, every clock, and
+// those named in options.critical; throws InputError for a named net that is not a signal net of the export
 std::set<std::string> critical_nets(const Export& data, const PlanOptions& options);
 
 // the deck rules of options.rules_file, none where it is empty
