@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <cmath>
 #include <limits>
+#include <map>
 #include <set>
 
 #include "planner.h"
@@ -48,6 +49,102 @@ std::vector<std::pair<std::string, Box>> removed_straps(const PlanOptions& optio
 
 }  // namespace
 
+std::vector<LayoutLine> layout_lines(const Export& data, const LayoutRules& rules, const TrackFinder& finder, int layer,
+                                     const std::vector<std::string>& nets, std::int64_t pitch, int levels) {
+    std::vector<LayoutLine> result;
+    const RoutingLayer* metal = rules.layer(layer).metal;
+    std::vector<std::int64_t> tracks = finder.positions(layer);
+    if (!metal || tracks.empty() || nets.empty() || pitch <= 0)
+        return result;
+    bool horizontal = metal->horizontal;
+    std::int64_t count = static_cast<std::int64_t>(nets.size());
+
+    // a pitch below one track for each net fills every track; neighbouring lines belong to different nets
+    std::int64_t step = std::max(pitch, count * std::max<std::int64_t>(metal->pitch, 1)) / count;
+
+    // the first net's lowest stock stripe anchors the lines
+    std::int64_t reference = std::numeric_limits<std::int64_t>::max();
+    std::size_t anchor = nets.size();
+    for (std::size_t n = 0; n < nets.size() && anchor == nets.size(); ++n)
+        for (const SupplyWire& wire : data.grid.wires)
+            if (wire.net == nets[n] && wire.layer == metal->name && wire.kind == "STRIPE") {
+                Span span = across(wire.box, horizontal);
+                reference = std::min(reference, (span.low + span.high) / 2);
+                anchor = n;
+            }
+    if (anchor == nets.size()) {
+        reference = tracks.front();
+        anchor = 0;
+    }
+
+    Span die_across = across(data.grid.die, horizontal);
+    std::set<std::int64_t> taken;
+    for (int level = 0; level < levels; ++level) {
+        std::int64_t split = std::int64_t{1} << level;
+        std::int64_t fine = step / split;
+        if (fine <= 0)
+            break;
+        std::int64_t below = (reference - die_across.low) / fine;
+        for (std::int64_t m = -below; reference + m * fine < die_across.high; ++m) {
+            if (level > 0 && m % 2 == 0)
+                continue;
+            std::int64_t cell = m >= 0 ? m / split : -((-m + split - 1) / split);
+            std::size_t net = static_cast<std::size_t>((static_cast<std::int64_t>(anchor) + (cell % count + count) % count) % count);
+            std::int64_t target = reference + m * fine;
+            auto nearest = std::lower_bound(tracks.begin(), tracks.end(), target);
+            std::int64_t track;
+            if (nearest == tracks.end())
+                track = tracks.back();
+            else if (nearest == tracks.begin() || *nearest - target <= target - *(nearest - 1))
+                track = *nearest;
+            else
+                track = *(nearest - 1);
+            if (2 * std::abs(track - target) > fine || !taken.insert(track).second)
+                continue;
+            result.push_back({track, net, level, fine});
+        }
+    }
+    std::stable_sort(result.begin(), result.end(), [](const LayoutLine& a, const LayoutLine& b) {
+        return a.level != b.level ? a.level < b.level : a.track < b.track;
+    });
+    return result;
+}
+
+std::int64_t stripe_pitch(const Export& data, const std::string& layer) {
+    std::map<std::int64_t, int> counts;
+    for (const SupplyNet& supply : data.grid.supplies) {
+        std::vector<std::int64_t> centres;
+        for (const SupplyWire& wire : data.grid.wires) {
+            if (wire.net != supply.name || wire.layer != layer || wire.kind != "STRIPE")
+                continue;
+            bool horizontal = wire.box.width() >= wire.box.height();
+            Span span = across(wire.box, horizontal);
+            centres.push_back((span.low + span.high) / 2);
+        }
+        std::sort(centres.begin(), centres.end());
+        centres.erase(std::unique(centres.begin(), centres.end()), centres.end());
+        for (std::size_t i = 1; i < centres.size(); ++i)
+            ++counts[centres[i] - centres[i - 1]];
+    }
+    std::int64_t best = 0;
+    int seen = 0;
+    for (const auto& [distance, times] : counts)
+        if (times > seen) {
+            best = distance;
+            seen = times;
+        }
+    return best;
+}
+
+std::vector<std::int64_t> layout_widths(const LayoutRules& rules, int layer, std::int64_t step) {
+    constexpr std::int64_t long_run = std::numeric_limits<std::int64_t>::max() / 4;
+    std::vector<std::int64_t> widths;
+    for (std::int64_t candidate : rules.strap_widths(layer))
+        if (candidate + rules.spacing(layer, candidate, candidate, long_run) <= step)
+            widths.insert(widths.begin(), candidate);
+    return widths;
+}
+
 PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedNet>& start, const PlanOptions& options) {
     if (options.pitch_um <= 0.0)
         throw InputError("the baseline needs a strap pitch");
@@ -56,7 +153,6 @@ PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedN
     TrackFinder finder(data, rules);
     std::vector<std::pair<std::string, Box>> removed = removed_straps(options);
     std::int64_t pitch = std::llround(options.pitch_um * data.dbu);
-    constexpr std::int64_t long_run = std::numeric_limits<std::int64_t>::max() / 4;
 
     PlanResult result;
     ChangeList& changes = result.changes;
@@ -66,71 +162,39 @@ PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedN
     int next_id = 1, next_group = 1;
 
     // supply nets in name order; their lines take turns across the layer
-    std::vector<std::pair<std::string, int>> nets;
+    std::vector<std::string> names;
+    std::vector<int> ids;
     for (const auto& [name, solved] : start)
-        if (rules.net_id(name) >= 0)
-            nets.push_back({name, rules.net_id(name)});
-    if (nets.empty())
+        if (rules.net_id(name) >= 0) {
+            names.push_back(name);
+            ids.push_back(rules.net_id(name));
+        }
+    if (names.empty())
         throw InputError("the baseline has no supply net of the export to place");
-    std::int64_t count = static_cast<std::int64_t>(nets.size());
 
     for (int layer : stripe_layers(data, rules)) {
         const RoutingLayer* metal = rules.layer(layer).metal;
         bool horizontal = metal->horizontal;
-        std::vector<std::int64_t> lines = finder.positions(layer);
-        if (lines.empty())
+        bool anchored = false;
+        for (const SupplyWire& wire : data.grid.wires)
+            anchored = anchored || (wire.layer == metal->name && wire.kind == "STRIPE" &&
+                                    std::find(names.begin(), names.end(), wire.net) != names.end());
+        if (!anchored)
             continue;
+        for (const LayoutLine& line : layout_lines(data, rules, finder, layer, names, pitch, 1)) {
+            const std::string& name = names[line.net];
+            int net = ids[line.net];
 
-        // a pitch below one track for each net fills every track; neighbouring lines belong to different nets
-        std::int64_t net_pitch = std::max(pitch, count * std::max<std::int64_t>(metal->pitch, 1));
-        std::int64_t step = net_pitch / count;
-
-        // widths that fit between neighbouring lines, widest first; a narrower one fills where the widest has no room
-        std::vector<std::int64_t> widths;
-        for (std::int64_t candidate : rules.strap_widths(layer))
-            if (candidate + rules.spacing(layer, candidate, candidate, long_run) <= step)
-                widths.insert(widths.begin(), candidate);
-        if (widths.empty())
-            continue;
-
-        // the first net's lowest stock stripe anchors the lines
-        std::int64_t reference = std::numeric_limits<std::int64_t>::max();
-        std::size_t anchor = nets.size();
-        for (std::size_t n = 0; n < nets.size() && anchor == nets.size(); ++n)
-            for (const SupplyWire& wire : data.grid.wires)
-                if (wire.net == nets[n].first && wire.layer == metal->name && wire.kind == "STRIPE") {
-                    Span span = across(wire.box, horizontal);
-                    reference = std::min(reference, (span.low + span.high) / 2);
-                    anchor = n;
-                }
-        if (anchor == nets.size())
-            continue;
-
-        Span die_across = across(data.grid.die, horizontal);
-        std::int64_t below = (reference - die_across.low) / step;
-        std::set<std::int64_t> taken;
-        for (std::int64_t k = -below; reference + k * step < die_across.high; ++k) {
-            std::int64_t target = reference + k * step;
-            const auto& [name, net] = nets[static_cast<std::size_t>((anchor + ((k % count) + count) % count) % count)];
-            auto nearest = std::lower_bound(lines.begin(), lines.end(), target);
-            std::int64_t line;
-            if (nearest == lines.end())
-                line = lines.back();
-            else if (nearest == lines.begin() || *nearest - target <= target - *(nearest - 1))
-                line = *nearest;
-            else
-                line = *(nearest - 1);
-            if (2 * std::abs(line - target) > step || !taken.insert(line).second)
-                continue;
-
+            // a narrower width fills where the widest has no room
+            std::vector<std::int64_t> widths = layout_widths(rules, layer, line.step);
             for (std::size_t w = 0; w < widths.size(); ++w) {
                 std::int64_t width = widths[w];
                 std::vector<BlockedSpan> blocked;
-                FreeTrack track = finder.free_track(layer, line, width, w + 1 == widths.size() ? &blocked : nullptr);
+                FreeTrack track = finder.free_track(layer, line.track, width, w + 1 == widths.size() ? &blocked : nullptr);
                 if (w + 1 == widths.size())
-                    reasons.add(horizontal, line, std::move(blocked));
+                    reasons.add(horizontal, line.track, std::move(blocked));
                 for (const Span& span : track.free) {
-                    std::vector<Connection> joins = finder.connections(layer, line, width, span, net);
+                    std::vector<Connection> joins = finder.connections(layer, line.track, width, span, net);
                     if (joins.size() < 2)
                         continue;
                     Span reach = joins.front().reach;
@@ -143,9 +207,9 @@ PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedN
                     Candidate candidate;
                     candidate.net = net;
                     candidate.layer = layer;
-                    candidate.position = line;
+                    candidate.position = line.track;
                     candidate.width = width;
-                    candidate.strap = make_box(horizontal, reach, {line - width / 2, line - width / 2 + width});
+                    candidate.strap = make_box(horizontal, reach, {line.track - width / 2, line.track - width / 2 + width});
                     candidate.connections = std::move(joins);
                     bool over_removed = false;
                     for (const auto& [removed_layer, removed_box] : removed)

@@ -9,6 +9,7 @@
 #include "export.h"
 #include "model.h"
 #include "rules.h"
+#include "tracks.h"
 
 namespace doily {
 
@@ -48,6 +49,29 @@ PlanResult plan_edits(const Export& data, const std::map<std::string, SolvedNet>
 
 // the owner's script: straps at a fixed pitch on the upper grid layers, no timing rule
 PlanResult plan_baseline(const Export& data, const std::map<std::string, SolvedNet>& start, const PlanOptions& options);
+
+// one line of the owner's layout on a routing layer
+struct LayoutLine {
+    std::int64_t track = 0;  // across the layer
+    std::size_t net = 0;     // index into the nets of the layout
+    int level = 0;
+    std::int64_t step = 0;   // between neighbouring lines of its level, across
+};
+
+// The supply nets take turns across the layer at pitch / nets from the centre of the first net's lowest stock
+// stripe on it, or from its lowest track where it has none. Level 0 holds those lines; each further level adds
+// a line halfway between two lines of the one before, of the net of the lower of the two. A line goes to the
+// nearest track within half its step, and a track is used once, coarser levels first. Lines ascending by level
+// and then by track.
+std::vector<LayoutLine> layout_lines(const Export& data, const LayoutRules& rules, const TrackFinder& finder, int layer,
+                                     const std::vector<std::string>& nets, std::int64_t pitch, int levels);
+
+// distance between neighbouring stock stripes of one supply net on the layer, the most common one; 0 where the
+// layer has no two stripes of a net
+std::int64_t stripe_pitch(const Export& data, const std::string& layer);
+
+// widths of the layer's width table that pass the deck rules and fit a line at the step, widest first
+std::vector<std::int64_t> layout_widths(const LayoutRules& rules, int layer, std::int64_t step);
 
 struct DroppedRow {
     int id = 0;

@@ -226,10 +226,10 @@ int LayoutRules::net_id(const std::string& name) const {
     return found == net_ids_.end() ? -1 : found->second;
 }
 
-void LayoutRules::store(int layer, const Box& box, const StoredShape& shape) {
+int LayoutRules::store(int layer, const Box& box, const StoredShape& shape) {
     int payload = static_cast<int>(shapes_.size());
     shapes_.push_back(shape);
-    indexes_[layer].insert(box, payload);
+    return indexes_[layer].insert(box, payload);
 }
 
 LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets)
@@ -992,8 +992,9 @@ void LayoutRules::commit(const std::vector<Edit>& rows) {
         StoredShape shape;
         shape.role = Role::edit;
         shape.net = intern_net(row.net);
+        auto keep = [&](int layer, const Box& box) { journal_.emplace_back(layer, store(layer, box, shape)); };
         if (row.strap) {
-            store(layer_id(row.layer), row.box, shape);
+            keep(layer_id(row.layer), row.box);
             continue;
         }
         const CutLayer* cut = tech_->cut_layer(row.layer);
@@ -1005,11 +1006,28 @@ void LayoutRules::commit(const std::vector<Edit>& rows) {
         shape.role = Role::edit_via;
         int cut_layer = layer_id(cut->name);
         for (const Box& box : cut_boxes(via))
-            store(cut_layer, box, shape);
-        store(layer_id(cut->below), via.below, shape);
-        store(layer_id(cut->above), via.above, shape);
+            keep(cut_layer, box);
+        keep(layer_id(cut->below), via.below);
+        keep(layer_id(cut->above), via.above);
         vias_at_[{cut_layer, via.x, via.y}].push_back(static_cast<int>(stored_vias_.size()));
+        via_journal_.emplace_back(cut_layer, via.x, via.y);
         stored_vias_.push_back(via);
+    }
+    ++committed_;
+}
+
+void LayoutRules::rollback(const Mark& mark) {
+    while (journal_.size() > mark.items) {
+        indexes_[journal_.back().first].disable(journal_.back().second);
+        journal_.pop_back();
+    }
+    while (via_journal_.size() > mark.vias) {
+        auto found = vias_at_.find(via_journal_.back());
+        found->second.pop_back();
+        if (found->second.empty())
+            vias_at_.erase(found);
+        stored_vias_.pop_back();
+        via_journal_.pop_back();
     }
     ++committed_;
 }

@@ -112,6 +112,13 @@ public:
     void commit(const std::vector<Edit>& rows);
     int committed() const { return committed_; }
 
+    // the rows committed since a mark are taken out again by a rollback to it
+    struct Mark {
+        std::size_t items = 0, vias = 0;
+    };
+    Mark mark() const { return {journal_.size(), via_journal_.size()}; }
+    void rollback(const Mark& mark);
+
     // cuts of a via as boxes
     static std::vector<Box> cut_boxes(const SupplyVia& via);
 
@@ -137,13 +144,15 @@ private:
     std::vector<std::vector<int>> instance_pins_;  // macro pin payloads per instance
     std::unordered_map<int, std::pair<int, Box>> macro_pin_boxes_;  // payload -> layer and box
     int committed_ = 0;
+    std::vector<std::pair<int, int>> journal_;  // layer and index item of every committed shape
+    std::vector<std::tuple<int, std::int64_t, std::int64_t>> via_journal_;
     std::vector<Box> supply_pins_;  // block supply pin boxes grown by the keep-out
 
     Violation near_supply_pin(const Box& box) const;
 
     int add_layer(const std::string& name);
     int intern_net(const std::string& name);
-    void store(int layer, const Box& box, const StoredShape& shape);
+    int store(int layer, const Box& box, const StoredShape& shape);
 
     Violation check_metal(int layer, const Box& box, int net, const std::vector<GroupShape>& group,
                           bool check_body) const;
