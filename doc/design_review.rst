@@ -244,3 +244,13 @@ Faults found while building
      - medium
      - The new shapes' keep-out boxes are filed in 5 um bins; the same list gives the same 638 nets in 54 s.
      - ``make test-grid``, and the apply step of every full-size run
+   * - B16
+     - The keep rule let an instance that had been given up on rise by 1% of each batch's gain even where it was the net's worst, so the plan's worst drop rose (99.4103 to 99.4153 mV in its command test). The hot spot beside it was given up too: the best-ranked candidates lifted the given-up loads by 18 to 31% of their gain, each refusal counted against the hot spot, and the first candidate below the estimate cut-off ended the scan before the candidates further down that the rule allows.
+     - medium
+     - A given-up instance never ends above the net's worst drop before the batch. Candidates whose first-order rise at the eight worst given-up regions breaks the rule are not tried, and a candidate below the cut-off is passed over. The VSS hot spot of the test is still given up, since every candidate above the cut-off lifts the given-up worst by 0.2 to 0.8% of its gain.
+     - engine command tests ``keep.worst_drop_never_rises_past_given_up`` and ``keep.unfixable_hot_spot_spares_others``, the latter a listed miss (``make test-unit``)
+   * - B17
+     - The planner confirms a few groups at a time at about one row a second, so a plan to the owner's 2.7 um drops stopped at 900 s near 1,000 rows. A bulk stage in 20 um tiles then refused 13 of its first 27 tile batches on the full-size start, because a tile between a supply pin and a hotter tile carried that tile's current once it had straps.
+     - high
+     - The bulk stage lays the baseline's lines in 40 um tiles, about the pin pitch, hottest first, one solve a tile. On the full-size start 6 of the 30 level-0 batches were refused, and the plan reached the targets of the script's 0.675 um drops with 27,774 rows in 5 min 41 s.
+     - engine command tests ``bulk.*`` (``make test-unit``) and ``runs/image_pipeline_planner``

@@ -453,11 +453,28 @@ Here x_i and λ_i are the drop and the adjoint at point i, and u_i is the strap'
 
 The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. A candidate whose estimate is below 0.1% of that excess is passed over, and the scan goes on down the ranking. Where instances of the net that were given up on still lie above the target, the given-up instances are grouped into regions as hot spots are, and the adjoint of the worst instance of each of the eight worst such regions is solved as well. The same formula with that adjoint gives a candidate's first-order change there, and a candidate is not tried for the hot spot when that change is a rise of more than 1% of its estimated gain, or more than the instance lies below the net's worst drop. Without this screen the candidates that the keep rule must refuse there take up the hot spot's failures, and the hot spot is given up as well. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
 
-A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target either has risen by no more than 5% of that gain or ends no higher than the served hot spot's new drop. An instance that has already been given up on may rise by no more than 1% of the gain, whatever its level. The net's worst drop after the batch may not exceed its worst drop before it at all. Instances that end at or below the target are not limited. The other comparisons of the rule allow 1e-6 mV, so a drop lowered or raised by less counts as unchanged. A strap that joins the hot spot to a cooler part of the net feeds the hot spot through that part and raises the drop there, by up to 80% of the gain at the full-size image pipeline's SRAM banks, where a few hundred instances lay between the target and the hot spot. A rule that allowed only the 5% share kept no group there in 15 minutes, while with the second clause the net's worst drop still never rises. The clause on the net's worst drop holds where the worst instance was given up, since the 1% allowance would otherwise let it rise. A rule that allowed no rise at all stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end above its drop at the start, though not above the net's worst. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
+A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target either has risen by no more than 5% of that gain or ends no higher than the served hot spot's new drop. An instance that has already been given up on may rise by no more than 1% of the gain, whatever its level, and never to above the net's worst drop before the batch. That last limit has no tolerance, because nothing serves a given-up instance again and the small rises of many batches would add up. Instances that end at or below the target are not limited. The rule's other comparisons allow 1e-6 mV, so a drop lowered or raised by less counts as unchanged. A strap that joins the hot spot to a cooler part of the net feeds the hot spot through that part and raises the drop there, by up to 80% of the gain at the full-size image pipeline's SRAM banks, where a few hundred instances lay between the target and the hot spot. A rule that allowed only the 5% share kept no group there in 15 minutes, while with the second clause the net's worst drop still never rises. A rule that allowed no rise at all stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end above its drop at the start, though not above the net's worst. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
 
-A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. Planning ends when every hot spot is below the target or given up, or after 900 s, when what is left is reported as unfixed.
+A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. Planning ends when every hot spot is below the target or given up, or after 900 s of planning, the bulk stage's time included, when what is left is reported as unfixed.
 
 Each kept group's gain is the drop reduction at its hot spot that the converged solve of its batch confirmed, shared between the batch's groups in proportion to their estimates. The change list carries that gain, and ``edits.log`` records each kept group with its gain and its distance from its hot spot and from the nearest supply pin.
+
+When planning ends, every kept row of each net is added to the start's model at once and solved to convergence again, as a build of the edited export gives the grid. The drop maps, the summary and the unfixed hot spots are those of this last solve.
+
+Bulk stage
+----------
+
+A target far below the start needs more metal than the search above can confirm in its time, because it confirms a few groups at a time (about one row a second on the full-size image pipeline). A net whose target level lies below 75% of its start's worst drop therefore first gets the bulk stage, which lays the baseline's lines tile by tile, hottest tiles first, and confirms each tile's batch on one converged solve. The search above then goes on from the grid that the bulk stage leaves, with candidates generated on it.
+
+The lines are those of the baseline (see Baseline) on each planning layer, at a coarse pitch of half the layer's stock stripe pitch, the most common distance between neighbouring stripes of one net. A layer with no stripes takes the smallest coarse pitch of the other planning layers, and its lines start from its lowest track. Level 0 holds the baseline's lines at the coarse pitch. Levels 1 and 2 each add a line halfway between two neighbouring lines of the level before, of the net of the lower one, so that each level halves the step between lines. A line goes to the nearest track within half its level's step, and each track is used once, coarser levels first. The widths of a line are the baseline's for its level's step, widest first. On the full-size image pipeline the stripe pitch is 5.4 um, so the three levels hold the lines of the baseline's 2.7, 1.35 and 0.675 um pitches.
+
+The die is cut into square tiles of 40 um from its lower left corner, the last row and column narrower, and each instance belongs to the tile of its centre. A tile is about as large as the pitch of the supply pins (43 um at full size), so that it holds a pin and the loads around it. With 20 um tiles, the metal of a tile that lay between a pin and a hotter tile carried that tile's current, lifting the hotter tile or the tile's own instances, and 13 of the first 27 tile batches on the full-size start failed the keep rule, against 6 of the 30 batches of level 0 with 40 um tiles.
+
+The stage makes one pass for each level, level 0 first. A pass lists every tile and bulk net whose worst instance lies above the net's target, in order of that excess as a share of the target, over both nets, highest first. At its turn a tile that still lies above the target gets a batch.
+
+The batch of a tile, a net and a level holds a group for every free stretch of every line of the net, of that level or a coarser one, whose track lies in the tile across its direction, its lower edge included and its upper edge not. Each free stretch is clipped to the tile along the track, less half the layer's largest spacing at each edge (rounded up to the manufacturing grid), so that the straps of neighbouring tiles on one track keep the whole spacing. On each stretch the strap reaches from its first to its last connection, with the connections of an edit group, and its group joins the batch when it has at least two connections and passes the edit check against every shape placed before it, the groups of the batch laid before it and the keep-out beside critical nets included. Banned straps and vias are left out as they are for the search. A line that carries straps already finds no free stretch, so the coarse lines of a tile whose earlier batch failed are tried again with the finer ones.
+
+The batch is added to the model and solved to convergence. It is kept by the keep rule with the tile standing for the served hot spot: the gain is the fall of the tile's worst drop, and an instance above the target may rise by 5% of that gain or up to the tile's new worst drop. It must also add no node off a wire's centre lines. A batch that fails is taken out again, and the tile's two halves, split across its longer side (across x for a square tile), are laid and tried in the same way, each with the instances of its own half. A half that fails is dropped. Each kept group's gain is the fall of the tile's worst drop shared in proportion to strap length, and its hot spot is the tile's worst instance before the batch. The stage ends after the pass of level 2, or at the plan's time limit.
 
 Target level
 ------------

@@ -22,6 +22,12 @@ constexpr double rise_share = 0.05;
 constexpr double settled_rise_share = 0.01;
 constexpr std::size_t guarded_regions = 8;
 
+// the bulk stage serves a net whose target lies below this share of its start's worst drop, in square tiles
+// of this side, with this many levels of the owner's layout
+constexpr double bulk_depth = 0.75;
+constexpr double bulk_tile_um = 40.0;
+constexpr int bulk_levels = 3;
+
 double corner_wns(const std::map<std::string, double>& table, const std::string& preferred) {
     auto found = table.find(preferred);
     if (found != table.end())
@@ -265,7 +271,22 @@ private:
     int kept_since_generation_ = 0;
     Clock::time_point started_;
 
+    struct BulkLayer {
+        int layer = -1;
+        std::vector<LayoutLine> lines;
+    };
+    struct BulkBatch {
+        std::vector<std::vector<Edit>> groups;
+        std::vector<std::int64_t> lengths;  // of each group's strap
+    };
+
     void apply_initial();
+    void bulk();
+    BulkBatch lay(const NetState& net, std::size_t net_index, const std::vector<BulkLayer>& layouts, const Box& area,
+                  int level);
+    bool try_bulk(NetState& net, BulkBatch& batch, const std::vector<int>& region, const LayoutRules::Mark& mark,
+                  const std::string& label);
+    void solve_final();
     void generate();
     std::vector<double> adjoint(const NetState& net, int instance, const Hierarchy& hierarchy) const;
     std::vector<int> given_up_representatives(const NetState& net) const;
@@ -273,7 +294,8 @@ private:
     bool serve(NetState& net, int hot_spot);
     std::vector<int> try_batch(NetState& net, const std::vector<int>& batch, int hot_spot,
                                const std::vector<double>& estimates, std::vector<double>& gains);
-    bool acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, int hot_spot) const;
+    bool acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, double gain,
+                    double served_mv) const;
     void keep(NetState& net, int candidate, double gain_mv, int hot_spot);
     std::vector<int> representatives(const NetState& net) const;
     std::vector<int> region_worst(const std::vector<int>& hot, const std::vector<double>& drop,
@@ -325,6 +347,254 @@ void GreedyPlanner::apply_initial() {
         for (const Edit& row : found->second)
             rows.push_back(&row);
         net.solved = solve_with_rows(data_, net.solved, rows);
+    }
+}
+
+void GreedyPlanner::bulk() {
+    std::vector<std::size_t> deep;
+    for (std::size_t n = 0; n < nets_.size(); ++n)
+        if (nets_[n].target_mv < bulk_depth * start_.at(nets_[n].name).worst_mv)
+            deep.push_back(n);
+    if (deep.empty())
+        return;
+
+    // the coarse pitch is half the stock stripe pitch, that of another planning layer where a layer has none
+    std::vector<std::string> names;
+    for (const NetState& net : nets_)
+        names.push_back(net.name);
+    std::map<int, std::int64_t> pitches;
+    std::int64_t fallback = 0;
+    for (int layer : layers_) {
+        std::int64_t pitch = stripe_pitch(data_, rules_.layer(layer).name) / 2;
+        pitches[layer] = pitch;
+        if (pitch > 0 && (fallback == 0 || pitch < fallback))
+            fallback = pitch;
+    }
+    std::vector<BulkLayer> layouts;
+    for (int layer : layers_) {
+        std::int64_t pitch = pitches[layer] > 0 ? pitches[layer] : fallback;
+        if (pitch > 0)
+            layouts.push_back({layer, layout_lines(data_, rules_, finder_, layer, names, pitch, bulk_levels)});
+    }
+    if (layouts.empty())
+        return;
+
+    // tiles from the die's lower left corner, each instance in the tile of its centre
+    const Box& die = data_.grid.die;
+    std::int64_t side = std::llround(bulk_tile_um * data_.dbu);
+    int columns = static_cast<int>((die.width() + side - 1) / side);
+    int rows = static_cast<int>((die.height() + side - 1) / side);
+    std::vector<std::vector<int>> members(static_cast<std::size_t>(columns) * rows);
+    for (std::size_t i = 0; i < data_.loads.instances.size(); ++i) {
+        const Box& box = data_.loads.instances[i].box;
+        std::int64_t column = std::clamp<std::int64_t>((center_x(box) - die.x1) / side, 0, columns - 1);
+        std::int64_t row = std::clamp<std::int64_t>((center_y(box) - die.y1) / side, 0, rows - 1);
+        members[static_cast<std::size_t>(row * columns + column)].push_back(static_cast<int>(i));
+    }
+    auto tile_box = [&](int tile) {
+        std::int64_t x = die.x1 + (tile % columns) * side, y = die.y1 + (tile / columns) * side;
+        return Box{x, y, std::min(x + side, die.x2), std::min(y + side, die.y2)};
+    };
+    auto worst_of = [&](const NetState& net, const std::vector<int>& region) {
+        double worst = -1.0;
+        for (int instance : region) {
+            double drop = net.solved.instance_mv[instance];
+            if (!std::isnan(drop))
+                worst = std::max(worst, drop);
+        }
+        return worst;
+    };
+
+    for (int level = 0; level < bulk_levels; ++level) {
+        std::vector<std::tuple<double, std::size_t, int>> queue;
+        for (std::size_t n : deep)
+            for (int tile = 0; tile < columns * rows; ++tile) {
+                double worst = worst_of(nets_[n], members[tile]);
+                if (worst > nets_[n].target_mv + tolerance_mv)
+                    queue.emplace_back((worst - nets_[n].target_mv) / std::max(nets_[n].target_mv, 1e-9), n, tile);
+            }
+        std::stable_sort(queue.begin(), queue.end(),
+                         [](const auto& a, const auto& b) { return std::get<0>(a) > std::get<0>(b); });
+
+        for (const auto& [excess, n, tile] : queue) {
+            if (seconds() >= options_.time_limit_s)
+                return;
+            NetState& net = nets_[n];
+            if (worst_of(net, members[tile]) <= net.target_mv + tolerance_mv)
+                continue;
+            Box area = tile_box(tile);
+            std::string label = "tile " + std::to_string(tile % columns) + "," + std::to_string(tile / columns) +
+                                " level " + std::to_string(level);
+            LayoutRules::Mark mark = rules_.mark();
+            BulkBatch batch = lay(net, n, layouts, area, level);
+            if (batch.groups.empty() || try_bulk(net, batch, members[tile], mark, label))
+                continue;
+
+            // a batch that fails is laid again in the tile's two halves, each tried on its own
+            bool horizontal_split = area.width() < area.height();
+            std::int64_t middle = horizontal_split ? (area.y1 + area.y2) / 2 : (area.x1 + area.x2) / 2;
+            for (int half = 0; half < 2; ++half) {
+                Box part = area;
+                if (horizontal_split)
+                    (half == 0 ? part.y2 : part.y1) = middle;
+                else
+                    (half == 0 ? part.x2 : part.x1) = middle;
+                std::vector<int> region;
+                for (int instance : members[tile]) {
+                    const Box& box = data_.loads.instances[instance].box;
+                    std::int64_t at = horizontal_split ? center_y(box) : center_x(box);
+                    if ((half == 0) == (at < middle))
+                        region.push_back(instance);
+                }
+                if (worst_of(net, region) <= net.target_mv + tolerance_mv)
+                    continue;
+                LayoutRules::Mark part_mark = rules_.mark();
+                BulkBatch part_batch = lay(net, n, layouts, part, level);
+                if (!part_batch.groups.empty())
+                    try_bulk(net, part_batch, region, part_mark, label + (half == 0 ? " low half" : " high half"));
+            }
+        }
+    }
+}
+
+GreedyPlanner::BulkBatch GreedyPlanner::lay(const NetState& net, std::size_t net_index,
+                                            const std::vector<BulkLayer>& layouts, const Box& area, int level) {
+    BulkBatch batch;
+    for (const BulkLayer& layout : layouts) {
+        int layer = layout.layer;
+        const RoutingLayer* metal = rules_.layer(layer).metal;
+        bool horizontal = metal->horizontal;
+        Span across_area = across(area, horizontal), along_area = along(area, horizontal);
+
+        // strap ends keep half the layer's largest clearance from the area's edges, so that the pieces of
+        // neighbouring areas on one track keep the whole of it
+        std::int64_t grid = std::max<std::int64_t>(data_.tech.manufacturing_grid, 1);
+        std::int64_t margin = (rules_.max_clearance(layer) / 2 + grid - 1) / grid * grid;
+        Span inside{along_area.low + margin, along_area.high - margin};
+
+        for (const LayoutLine& line : layout.lines) {
+            if (line.level > level || line.net != net_index || line.track < across_area.low ||
+                line.track >= across_area.high)
+                continue;
+            for (std::int64_t width : layout_widths(rules_, layer, line.step)) {
+                FreeTrack track = finder_.free_track(layer, line.track, width, nullptr);
+                for (const Span& free : track.free) {
+                    Span span{std::max(free.low, inside.low), std::min(free.high, inside.high)};
+                    if (span.length() <= 0)
+                        continue;
+                    std::vector<Connection> joins;
+                    for (Connection& join : finder_.connections(layer, line.track, width, span, net.id)) {
+                        bool hit = false;
+                        for (const SupplyVia& via : join.vias)
+                            hit = hit || banned_.via(via);
+                        if (!hit)
+                            joins.push_back(std::move(join));
+                    }
+                    if (joins.size() < 2)
+                        continue;
+                    Span reach = joins.front().reach;
+                    for (const Connection& join : joins) {
+                        reach.low = std::min(reach.low, join.reach.low);
+                        reach.high = std::max(reach.high, join.reach.high);
+                    }
+                    if (reach.low < span.low || reach.high > span.high)
+                        continue;
+                    Candidate candidate;
+                    candidate.net = net.id;
+                    candidate.layer = layer;
+                    candidate.position = line.track;
+                    candidate.width = width;
+                    candidate.strap = make_box(horizontal, reach, {line.track - width / 2, line.track - width / 2 + width});
+                    candidate.connections = std::move(joins);
+                    if (banned_.strap(metal->name, candidate.strap))
+                        continue;
+                    std::vector<Edit> rows = candidate_rows(candidate, rules_);
+                    if (rules_.check_group(rows))
+                        continue;
+                    rules_.commit(rows);
+                    batch.groups.push_back(std::move(rows));
+                    batch.lengths.push_back(reach.length());
+                }
+            }
+        }
+    }
+    return batch;
+}
+
+bool GreedyPlanner::try_bulk(NetState& net, BulkBatch& batch, const std::vector<int>& region,
+                             const LayoutRules::Mark& mark, const std::string& label) {
+    int served = -1;
+    for (int instance : region)
+        if (!std::isnan(net.solved.instance_mv[instance]) &&
+            (served < 0 || net.solved.instance_mv[instance] > net.solved.instance_mv[served]))
+            served = instance;
+    double before_mv = served >= 0 ? net.solved.instance_mv[served] : 0.0;
+
+    std::vector<const Edit*> pointers;
+    for (const std::vector<Edit>& group : batch.groups)
+        for (const Edit& row : group)
+            pointers.push_back(&row);
+    bool solved = false;
+    SolvedNet trial;
+    try {
+        trial = solve_with_rows(data_, net.solved, pointers);
+        solved = true;
+    } catch (const ConnectivityError&) {
+    } catch (const SolveError&) {
+    }
+    double after_mv = before_mv;
+    if (solved) {
+        after_mv = 0.0;
+        for (int instance : region)
+            if (!std::isnan(trial.instance_mv[instance]))
+                after_mv = std::max(after_mv, trial.instance_mv[instance]);
+    }
+    bool accepted = solved && served >= 0 && acceptable(net, net.solved, trial, before_mv - after_mv, after_mv) &&
+                    !adds_off_centre_node(net.solved.model, trial.model);
+    std::printf("net %s %s: %.4f to %.4f mV against %.4f, %zu groups %s, %.0f s\n", net.name.c_str(), label.c_str(),
+                before_mv, solved ? after_mv : before_mv, net.target_mv, batch.groups.size(),
+                accepted ? "kept" : "not kept", seconds());
+    std::fflush(stdout);
+    if (!accepted) {
+        rules_.rollback(mark);
+        return false;
+    }
+
+    // the confirmed cut is shared by strap length
+    double gain = before_mv - after_mv;
+    std::int64_t total = 0;
+    for (std::int64_t length : batch.lengths)
+        total += length;
+    for (std::size_t g = 0; g < batch.groups.size(); ++g) {
+        double share = total > 0 ? gain * static_cast<double>(batch.lengths[g]) / static_cast<double>(total)
+                                 : gain / static_cast<double>(batch.groups.size());
+        int group = next_group_++;
+        for (Edit& row : batch.groups[g]) {
+            row.id = next_id_++;
+            row.group = group;
+            row.hot_spot = data_.loads.instances[served].name;
+            row.gain_mv = share;
+            changes_.edits.push_back(row);
+        }
+        log_.push_back(edit_log_line(data_, batch.groups[g], share, served));
+    }
+    net.solved = std::move(trial);
+    return true;
+}
+
+// every kept row is solved once more on the start's model, as a build of the edited export gives it
+void GreedyPlanner::solve_final() {
+    for (NetState& net : nets_) {
+        std::vector<const Edit*> rows;
+        for (const Edit& row : changes_.edits)
+            if (row.net == net.name)
+                rows.push_back(&row);
+        if (rows.empty())
+            continue;
+        SolvedNet final_solve = solve_with_rows(data_, start_.at(net.name), rows);
+        std::printf("net %s: final solve of %zu rows, worst %s mV, %s mV before it\n", net.name.c_str(), rows.size(),
+                    format_real(final_solve.worst_mv).c_str(), format_real(net.solved.worst_mv).c_str());
+        net.solved = std::move(final_solve);
     }
 }
 
@@ -461,25 +731,25 @@ bool GreedyPlanner::revalidate(NetState& net, int index) {
     return true;
 }
 
-bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after,
-                               int hot_spot) const {
-    double gain = before.instance_mv[hot_spot] - after.instance_mv[hot_spot];
+bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, double gain,
+                               double served_mv) const {
     if (!(gain > tolerance_mv))
         return false;
 
     // A strap from the hot spot to a cooler part of the net feeds the hot spot through that part and raises
     // it. An instance above the target may rise by a small share of the gain, or up to the served hot spot's
-    // new level; one already given up on may rise by less.
-    // The net's worst is held without tolerance, since the worst can be a given-up instance that rises a
-    // little with every batch.
-    if (after.worst_mv > before.worst_mv)
-        return false;
-    double ceiling = after.instance_mv[hot_spot] + tolerance_mv;
+    // new level; one already given up on may rise by less, and never past the net's worst, since nothing
+    // serves it again. That limit has no tolerance, or the rises of many batches would add up.
+    double ceiling = served_mv + tolerance_mv;
     for (std::size_t i = 0; i < after.instance_mv.size(); ++i) {
         double now = after.instance_mv[i], was = before.instance_mv[i];
-        if (std::isnan(now) || now <= net.target_mv + tolerance_mv || now <= was + tolerance_mv)
+        if (std::isnan(now))
             continue;
         bool settled = !net.exhausted[i].empty();
+        if (settled && now > was && now > before.worst_mv)
+            return false;
+        if (now <= net.target_mv + tolerance_mv || now <= was + tolerance_mv)
+            continue;
         double allowance = (settled ? settled_rise_share : rise_share) * gain;
         if (now > was + allowance && (settled || now > ceiling))
             return false;
@@ -505,7 +775,9 @@ std::vector<int> GreedyPlanner::try_batch(NetState& net, const std::vector<int>&
     } catch (const ConnectivityError&) {
     } catch (const SolveError&) {
     }
-    bool accepted = solved && acceptable(net, net.solved, trial, hot_spot) &&
+    bool accepted = solved &&
+                    acceptable(net, net.solved, trial, net.solved.instance_mv[hot_spot] - trial.instance_mv[hot_spot],
+                               trial.instance_mv[hot_spot]) &&
                     !adds_off_centre_node(net.solved.model, trial.model);
     if (accepted) {
         double confirmed = net.solved.instance_mv[hot_spot] - trial.instance_mv[hot_spot];
@@ -722,6 +994,7 @@ PlanResult GreedyPlanner::run() {
         nets_.push_back(std::move(net));
     }
     apply_initial();
+    bulk();
     generate();
 
     const int failure_limit = 6;
@@ -768,6 +1041,7 @@ PlanResult GreedyPlanner::run() {
         net.exhausted[hot_spot] = reason;
     }
 
+    solve_final();
     PlanResult result;
     for (NetState& net : nets_) {
         const SolvedNet& start = start_.at(net.name);
