@@ -472,9 +472,11 @@ The die is cut into square tiles of 40 um from its lower left corner, the last r
 
 The stage makes one pass for each level, level 0 first. A pass lists every tile and bulk net whose worst instance lies above the net's target, in order of that excess as a share of the target, over both nets, highest first. At its turn a tile that still lies above the target gets a batch.
 
-The batch of a tile, a net and a level holds a group for every free stretch of every line of the net, of that level or a coarser one, whose track lies in the tile across its direction, its lower edge included and its upper edge not. Each free stretch is clipped to the tile along the track, less half the layer's largest spacing at each edge (rounded up to the manufacturing grid), so that the straps of neighbouring tiles on one track keep the whole spacing. On each stretch the strap reaches from its first to its last connection, with the connections of an edit group, and its group joins the batch when it has at least two connections and passes the edit check against every shape placed before it, the groups of the batch laid before it and the keep-out beside critical nets included. Banned straps and vias are left out as they are for the search. A line that carries straps already finds no free stretch, so the coarse lines of a tile whose earlier batch failed are tried again with the finer ones.
+The batch of a tile, a net and a level holds a group for every free stretch of every line of the net, of that level or a coarser one, whose track lies in the tile across its direction, its lower edge included and its upper edge not. Each free stretch is clipped to the tile along the track, less at each edge half the largest distance that a spacing rule of the layer reaches (rounded up to the manufacturing grid), so that the straps of neighbouring tiles on one track keep the whole of it. On each stretch the strap reaches from its first to its last connection, with the connections of an edit group, and its group joins the batch when it has at least two connections and passes the edit check against every shape placed before it, the groups of the batch laid before it and the keep-out beside critical nets included. Banned straps and vias are left out as they are for the search. A line that carries straps already finds no free stretch, so the coarse lines of a tile whose earlier batch failed are tried again with the finer ones.
 
-The batch is added to the model and solved to convergence. It is kept by the keep rule with the tile standing for the served hot spot: the gain is the fall of the tile's worst drop, and an instance above the target may rise by 5% of that gain or up to the tile's new worst drop. It must also add no node off a wire's centre lines. A batch that fails is taken out again, and the tile's two halves, split across its longer side (across x for a square tile), are laid and tried in the same way, each with the instances of its own half. A half that fails is dropped. Each kept group's gain is the fall of the tile's worst drop shared in proportion to strap length, and its hot spot is the tile's worst instance before the batch. The stage ends after the pass of level 2, or at the plan's time limit.
+The batch is added to the model and solved to convergence. It is kept by the keep rule with the tile standing for the served hot spot: the gain is the fall of the tile's worst drop, and an instance above the target may rise by 5% of that gain or up to the tile's new worst drop. It must also add no node off a wire's centre lines. A batch that fails is taken out again, and the tile's two halves, cut at the middle of its longer side (of its width for a square tile), are laid and tried in the same way, each with the instances of its own half. A half that fails is dropped. Each kept group's gain is the fall of the tile's worst drop shared in proportion to strap length, and its hot spot is the tile's worst instance before the batch. The stage ends after the pass of level 2, or at the plan's time limit.
+
+On the full-size image pipeline's start, with the targets that the script's 0.675 um drops give (25.04 mV on VDD and 29.87 mV on VSS after the planning margin), the stage laid 26,358 rows in 216 s, and the plan met both targets with 27,774 rows in 5 min 41 s at a peak of 2.2 GB on 6 threads. The script itself lays 49,159 rows at that pitch and ends at 25.93 and 30.76 mV by the engine.
 
 Target level
 ------------

@@ -23,6 +23,8 @@ Both nets reach their targets in the first three runs, below the script's own 25
 
 No run reached 50,000 rows, because the plan lays what its targets need: the script's 49,159 rows at 0.675 um put a strap on every line, while the bulk stage stops serving a tile once it lies below the target and keeps clear of critical nets. The bulk stage laid 89 to 123 rows a second, so 50,000 rows would take 7 to 10 minutes of it; the plan as a whole stops choosing at 900 s, well inside the 30 minutes that the round's budget allows it.
 
+The rounds' usual plan, to 80% of the start with the margin of 1.95 mV that the accepted full-size round used, is not deep enough for the bulk stage. It gave the same 233 rows as that round's first plan, byte for byte, in 114 s on 6 threads at 2.27 GB, and its final solve read VDD 0.014 uV above the last batch's solve (39.21848 mV).
+
 ## Not checked
 
 None of these lists went through pricing, apply, reroute or the flow's grid analysis, so their timing cost, their marker count and the agreement of the engine's drops with `analyze_power_grid` on them are not known; the M7 list in particular meets the issue of the analysis moving its sources to a new top layer (specification, Limits). The rounds do not yet pass `--critical`, so the pricing passes that such a list needs were not counted.
