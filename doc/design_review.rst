@@ -145,7 +145,7 @@ The plan was revised for the baseline, the target level, the rounds and the budg
      - The accepted round planned 255 rows in about 30 minutes, about one row a second, and the script lays about 6,800 rows at 2.7 um and 49,000 at 0.675 um, so a plan to the baseline would take 2 to 15 hours, and the 900 s limit caps a plan near 1,000 rows.
      - high
      - A bulk stage lays groups on free tracks away from critical nets region by region, each region's batch confirmed on one converged solve, and pricing passes the nets of every failing path to the replan as critical, so that it settles in two or three passes.
-     - the planner's rate on the full-size start, and the pricing passes in the run record (``runs/image_pipeline_full``)
+     - engine command tests ``bulk.*`` and ``critical.*`` (``make test-unit``), the planner's rate on the full-size start (``runs/image_pipeline_planner``: the targets of the script's 0.675 um drops met with 27,774 rows in 5 min 41 s), and the pricing passes in the run record (``runs/image_pipeline_full``)
    * - T4
      - With no pitch passing, the fallback was the start, while if only 0.3375 um had passed the baseline would have been 47.20 mV, looser than the coarsest pitch's 46.49 mV; and taking each net's lowest drop among passing pitches pairs figures that no single run gave.
      - medium
@@ -250,7 +250,7 @@ Faults found while building
      - A given-up instance never ends above the net's worst drop before the batch. Candidates whose first-order rise at the eight worst given-up regions breaks the rule are not tried, and a candidate below the cut-off is passed over. The VSS hot spot of the test is still given up, since every candidate above the cut-off lifts the given-up worst by 0.2 to 0.8% of its gain.
      - engine command tests ``keep.worst_drop_never_rises_past_given_up`` and ``keep.unfixable_hot_spot_spares_others``, the latter a listed miss (``make test-unit``)
    * - B17
-     - The planner confirms a few groups at a time at about one row a second, so a plan to the owner's 2.7 um drops stopped at 900 s near 1,000 rows. A bulk stage in 20 um tiles then refused 13 of its first 27 tile batches on the full-size start, because a tile between a supply pin and a hotter tile carried that tile's current once it had straps.
-     - high
-     - The bulk stage lays the baseline's lines in 40 um tiles, about the pin pitch, hottest first, one solve a tile. On the full-size start 6 of the 30 level-0 batches were refused, and the plan reached the targets of the script's 0.675 um drops with 27,774 rows in 5 min 41 s.
-     - engine command tests ``bulk.*`` (``make test-unit``) and ``runs/image_pipeline_planner``
+     - The bulk stage (T3) in 20 um tiles refused 13 of its first 27 tile batches on the full-size start, because a tile between a supply pin and a hotter tile carried that tile's current once it had straps and lifted it or its own instances.
+     - medium
+     - 40 um tiles, about the pin pitch; 6 of the 30 level-0 batches were then refused.
+     - ``runs/image_pipeline_planner``
