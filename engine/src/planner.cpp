@@ -20,6 +20,13 @@ using Clock = std::chrono::steady_clock;
 constexpr double tolerance_mv = 1e-6;
 constexpr double rise_share = 0.05;
 constexpr double settled_rise_share = 0.01;
+constexpr std::size_t guarded_regions = 8;
+
+// the bulk stage serves a net whose target lies below this share of its start's worst drop, in square tiles
+// of this side, with this many levels of the owner's layout
+constexpr double bulk_depth = 0.75;
+constexpr double bulk_tile_um = 40.0;
+constexpr int bulk_levels = 3;
 
 double corner_wns(const std::map<std::string, double>& table, const std::string& preferred) {
     auto found = table.find(preferred);
@@ -264,16 +271,35 @@ private:
     int kept_since_generation_ = 0;
     Clock::time_point started_;
 
+    struct BulkLayer {
+        int layer = -1;
+        std::vector<LayoutLine> lines;
+    };
+    struct BulkBatch {
+        std::vector<std::vector<Edit>> groups;
+        std::vector<std::int64_t> lengths;  // of each group's strap
+    };
+
     void apply_initial();
+    void bulk();
+    BulkBatch lay(const NetState& net, std::size_t net_index, const std::vector<BulkLayer>& layouts, const Box& area,
+                  int level);
+    bool try_bulk(NetState& net, BulkBatch& batch, const std::vector<int>& region, const LayoutRules::Mark& mark,
+                  const std::string& label);
+    void solve_final();
     void generate();
-    std::vector<double> adjoint(const NetState& net, int instance) const;
+    std::vector<double> adjoint(const NetState& net, int instance, const Hierarchy& hierarchy) const;
+    std::vector<int> given_up_representatives(const NetState& net) const;
     bool revalidate(NetState& net, int candidate);
     bool serve(NetState& net, int hot_spot);
     std::vector<int> try_batch(NetState& net, const std::vector<int>& batch, int hot_spot,
                                const std::vector<double>& estimates, std::vector<double>& gains);
-    bool acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, int hot_spot) const;
+    bool acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, double gain,
+                    double served_mv) const;
     void keep(NetState& net, int candidate, double gain_mv, int hot_spot);
     std::vector<int> representatives(const NetState& net) const;
+    std::vector<int> region_worst(const std::vector<int>& hot, const std::vector<double>& drop,
+                                  const std::function<bool(int)>& eligible) const;
     double seconds() const { return std::chrono::duration<double>(Clock::now() - started_).count(); }
 };
 
@@ -321,6 +347,254 @@ void GreedyPlanner::apply_initial() {
         for (const Edit& row : found->second)
             rows.push_back(&row);
         net.solved = solve_with_rows(data_, net.solved, rows);
+    }
+}
+
+void GreedyPlanner::bulk() {
+    std::vector<std::size_t> deep;
+    for (std::size_t n = 0; n < nets_.size(); ++n)
+        if (nets_[n].target_mv < bulk_depth * start_.at(nets_[n].name).worst_mv)
+            deep.push_back(n);
+    if (deep.empty())
+        return;
+
+    // the coarse pitch is half the stock stripe pitch, that of another planning layer where a layer has none
+    std::vector<std::string> names;
+    for (const NetState& net : nets_)
+        names.push_back(net.name);
+    std::map<int, std::int64_t> pitches;
+    std::int64_t fallback = 0;
+    for (int layer : layers_) {
+        std::int64_t pitch = stripe_pitch(data_, rules_.layer(layer).name) / 2;
+        pitches[layer] = pitch;
+        if (pitch > 0 && (fallback == 0 || pitch < fallback))
+            fallback = pitch;
+    }
+    std::vector<BulkLayer> layouts;
+    for (int layer : layers_) {
+        std::int64_t pitch = pitches[layer] > 0 ? pitches[layer] : fallback;
+        if (pitch > 0)
+            layouts.push_back({layer, layout_lines(data_, rules_, finder_, layer, names, pitch, bulk_levels)});
+    }
+    if (layouts.empty())
+        return;
+
+    // tiles from the die's lower left corner, each instance in the tile of its centre
+    const Box& die = data_.grid.die;
+    std::int64_t side = std::llround(bulk_tile_um * data_.dbu);
+    int columns = static_cast<int>((die.width() + side - 1) / side);
+    int rows = static_cast<int>((die.height() + side - 1) / side);
+    std::vector<std::vector<int>> members(static_cast<std::size_t>(columns) * rows);
+    for (std::size_t i = 0; i < data_.loads.instances.size(); ++i) {
+        const Box& box = data_.loads.instances[i].box;
+        std::int64_t column = std::clamp<std::int64_t>((center_x(box) - die.x1) / side, 0, columns - 1);
+        std::int64_t row = std::clamp<std::int64_t>((center_y(box) - die.y1) / side, 0, rows - 1);
+        members[static_cast<std::size_t>(row * columns + column)].push_back(static_cast<int>(i));
+    }
+    auto tile_box = [&](int tile) {
+        std::int64_t x = die.x1 + (tile % columns) * side, y = die.y1 + (tile / columns) * side;
+        return Box{x, y, std::min(x + side, die.x2), std::min(y + side, die.y2)};
+    };
+    auto worst_of = [&](const NetState& net, const std::vector<int>& region) {
+        double worst = -1.0;
+        for (int instance : region) {
+            double drop = net.solved.instance_mv[instance];
+            if (!std::isnan(drop))
+                worst = std::max(worst, drop);
+        }
+        return worst;
+    };
+
+    for (int level = 0; level < bulk_levels; ++level) {
+        std::vector<std::tuple<double, std::size_t, int>> queue;
+        for (std::size_t n : deep)
+            for (int tile = 0; tile < columns * rows; ++tile) {
+                double worst = worst_of(nets_[n], members[tile]);
+                if (worst > nets_[n].target_mv + tolerance_mv)
+                    queue.emplace_back((worst - nets_[n].target_mv) / std::max(nets_[n].target_mv, 1e-9), n, tile);
+            }
+        std::stable_sort(queue.begin(), queue.end(),
+                         [](const auto& a, const auto& b) { return std::get<0>(a) > std::get<0>(b); });
+
+        for (const auto& [excess, n, tile] : queue) {
+            if (seconds() >= options_.time_limit_s)
+                return;
+            NetState& net = nets_[n];
+            if (worst_of(net, members[tile]) <= net.target_mv + tolerance_mv)
+                continue;
+            Box area = tile_box(tile);
+            std::string label = "tile " + std::to_string(tile % columns) + "," + std::to_string(tile / columns) +
+                                " level " + std::to_string(level);
+            LayoutRules::Mark mark = rules_.mark();
+            BulkBatch batch = lay(net, n, layouts, area, level);
+            if (batch.groups.empty() || try_bulk(net, batch, members[tile], mark, label))
+                continue;
+
+            // a batch that fails is laid again in the tile's two halves, each tried on its own
+            bool horizontal_split = area.width() < area.height();
+            std::int64_t middle = horizontal_split ? (area.y1 + area.y2) / 2 : (area.x1 + area.x2) / 2;
+            for (int half = 0; half < 2; ++half) {
+                Box part = area;
+                if (horizontal_split)
+                    (half == 0 ? part.y2 : part.y1) = middle;
+                else
+                    (half == 0 ? part.x2 : part.x1) = middle;
+                std::vector<int> region;
+                for (int instance : members[tile]) {
+                    const Box& box = data_.loads.instances[instance].box;
+                    std::int64_t at = horizontal_split ? center_y(box) : center_x(box);
+                    if ((half == 0) == (at < middle))
+                        region.push_back(instance);
+                }
+                if (worst_of(net, region) <= net.target_mv + tolerance_mv)
+                    continue;
+                LayoutRules::Mark part_mark = rules_.mark();
+                BulkBatch part_batch = lay(net, n, layouts, part, level);
+                if (!part_batch.groups.empty())
+                    try_bulk(net, part_batch, region, part_mark, label + (half == 0 ? " low half" : " high half"));
+            }
+        }
+    }
+}
+
+GreedyPlanner::BulkBatch GreedyPlanner::lay(const NetState& net, std::size_t net_index,
+                                            const std::vector<BulkLayer>& layouts, const Box& area, int level) {
+    BulkBatch batch;
+    for (const BulkLayer& layout : layouts) {
+        int layer = layout.layer;
+        const RoutingLayer* metal = rules_.layer(layer).metal;
+        bool horizontal = metal->horizontal;
+        Span across_area = across(area, horizontal), along_area = along(area, horizontal);
+
+        // strap ends keep half the layer's largest clearance from the area's edges, so that the pieces of
+        // neighbouring areas on one track keep the whole of it
+        std::int64_t grid = std::max<std::int64_t>(data_.tech.manufacturing_grid, 1);
+        std::int64_t margin = (rules_.max_clearance(layer) / 2 + grid - 1) / grid * grid;
+        Span inside{along_area.low + margin, along_area.high - margin};
+
+        for (const LayoutLine& line : layout.lines) {
+            if (line.level > level || line.net != net_index || line.track < across_area.low ||
+                line.track >= across_area.high)
+                continue;
+            for (std::int64_t width : layout_widths(rules_, layer, line.step)) {
+                FreeTrack track = finder_.free_track(layer, line.track, width, nullptr);
+                for (const Span& free : track.free) {
+                    Span span{std::max(free.low, inside.low), std::min(free.high, inside.high)};
+                    if (span.length() <= 0)
+                        continue;
+                    std::vector<Connection> joins;
+                    for (Connection& join : finder_.connections(layer, line.track, width, span, net.id)) {
+                        bool hit = false;
+                        for (const SupplyVia& via : join.vias)
+                            hit = hit || banned_.via(via);
+                        if (!hit)
+                            joins.push_back(std::move(join));
+                    }
+                    if (joins.size() < 2)
+                        continue;
+                    Span reach = joins.front().reach;
+                    for (const Connection& join : joins) {
+                        reach.low = std::min(reach.low, join.reach.low);
+                        reach.high = std::max(reach.high, join.reach.high);
+                    }
+                    if (reach.low < span.low || reach.high > span.high)
+                        continue;
+                    Candidate candidate;
+                    candidate.net = net.id;
+                    candidate.layer = layer;
+                    candidate.position = line.track;
+                    candidate.width = width;
+                    candidate.strap = make_box(horizontal, reach, {line.track - width / 2, line.track - width / 2 + width});
+                    candidate.connections = std::move(joins);
+                    if (banned_.strap(metal->name, candidate.strap))
+                        continue;
+                    std::vector<Edit> rows = candidate_rows(candidate, rules_);
+                    if (rules_.check_group(rows))
+                        continue;
+                    rules_.commit(rows);
+                    batch.groups.push_back(std::move(rows));
+                    batch.lengths.push_back(reach.length());
+                }
+            }
+        }
+    }
+    return batch;
+}
+
+bool GreedyPlanner::try_bulk(NetState& net, BulkBatch& batch, const std::vector<int>& region,
+                             const LayoutRules::Mark& mark, const std::string& label) {
+    int served = -1;
+    for (int instance : region)
+        if (!std::isnan(net.solved.instance_mv[instance]) &&
+            (served < 0 || net.solved.instance_mv[instance] > net.solved.instance_mv[served]))
+            served = instance;
+    double before_mv = served >= 0 ? net.solved.instance_mv[served] : 0.0;
+
+    std::vector<const Edit*> pointers;
+    for (const std::vector<Edit>& group : batch.groups)
+        for (const Edit& row : group)
+            pointers.push_back(&row);
+    bool solved = false;
+    SolvedNet trial;
+    try {
+        trial = solve_with_rows(data_, net.solved, pointers);
+        solved = true;
+    } catch (const ConnectivityError&) {
+    } catch (const SolveError&) {
+    }
+    double after_mv = before_mv;
+    if (solved) {
+        after_mv = 0.0;
+        for (int instance : region)
+            if (!std::isnan(trial.instance_mv[instance]))
+                after_mv = std::max(after_mv, trial.instance_mv[instance]);
+    }
+    bool accepted = solved && served >= 0 && acceptable(net, net.solved, trial, before_mv - after_mv, after_mv) &&
+                    !adds_off_centre_node(net.solved.model, trial.model);
+    std::printf("net %s %s: %.4f to %.4f mV against %.4f, %zu groups %s, %.0f s\n", net.name.c_str(), label.c_str(),
+                before_mv, solved ? after_mv : before_mv, net.target_mv, batch.groups.size(),
+                accepted ? "kept" : "not kept", seconds());
+    std::fflush(stdout);
+    if (!accepted) {
+        rules_.rollback(mark);
+        return false;
+    }
+
+    // the confirmed cut is shared by strap length
+    double gain = before_mv - after_mv;
+    std::int64_t total = 0;
+    for (std::int64_t length : batch.lengths)
+        total += length;
+    for (std::size_t g = 0; g < batch.groups.size(); ++g) {
+        double share = total > 0 ? gain * static_cast<double>(batch.lengths[g]) / static_cast<double>(total)
+                                 : gain / static_cast<double>(batch.groups.size());
+        int group = next_group_++;
+        for (Edit& row : batch.groups[g]) {
+            row.id = next_id_++;
+            row.group = group;
+            row.hot_spot = data_.loads.instances[served].name;
+            row.gain_mv = share;
+            changes_.edits.push_back(row);
+        }
+        log_.push_back(edit_log_line(data_, batch.groups[g], share, served));
+    }
+    net.solved = std::move(trial);
+    return true;
+}
+
+// every kept row is solved once more on the start's model, as a build of the edited export gives it
+void GreedyPlanner::solve_final() {
+    for (NetState& net : nets_) {
+        std::vector<const Edit*> rows;
+        for (const Edit& row : changes_.edits)
+            if (row.net == net.name)
+                rows.push_back(&row);
+        if (rows.empty())
+            continue;
+        SolvedNet final_solve = solve_with_rows(data_, start_.at(net.name), rows);
+        std::printf("net %s: final solve of %zu rows, worst %s mV, %s mV before it\n", net.name.c_str(), rows.size(),
+                    format_real(final_solve.worst_mv).c_str(), format_real(net.solved.worst_mv).c_str());
+        net.solved = std::move(final_solve);
     }
 }
 
@@ -400,7 +674,7 @@ void GreedyPlanner::generate() {
     kept_since_generation_ = 0;
 }
 
-std::vector<double> GreedyPlanner::adjoint(const NetState& net, int instance) const {
+std::vector<double> GreedyPlanner::adjoint(const NetState& net, int instance, const Hierarchy& hierarchy) const {
     const SolvedNet& solved = net.solved;
     std::vector<double> unit(solved.matrix.size, 0.0);
     for (const LoadTap& tap : solved.model.taps[instance]) {
@@ -411,7 +685,6 @@ std::vector<double> GreedyPlanner::adjoint(const NetState& net, int instance) co
     std::vector<double> result(solved.model.nodes.size(), 0.0);
     if (std::all_of(unit.begin(), unit.end(), [](double value) { return value == 0.0; }))
         return result;
-    Hierarchy hierarchy = Hierarchy::build(solved.matrix, HierarchyOptions());
     SolveResult solution = solve_pcg(solved.matrix, hierarchy, unit, nullptr, 1e-8, 500);
     for (std::size_t node = 0; node < result.size(); ++node)
         if (solved.index[node] >= 0)
@@ -458,21 +731,25 @@ bool GreedyPlanner::revalidate(NetState& net, int index) {
     return true;
 }
 
-bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after,
-                               int hot_spot) const {
-    double gain = before.instance_mv[hot_spot] - after.instance_mv[hot_spot];
+bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, double gain,
+                               double served_mv) const {
     if (!(gain > tolerance_mv))
         return false;
 
     // A strap from the hot spot to a cooler part of the net feeds the hot spot through that part and raises
     // it. An instance above the target may rise by a small share of the gain, or up to the served hot spot's
-    // new level, so that the net's worst drop never rises; one already given up on may rise by less.
-    double ceiling = after.instance_mv[hot_spot] + tolerance_mv;
+    // new level; one already given up on may rise by less, and never past the net's worst, since nothing
+    // serves it again. That limit has no tolerance, or the rises of many batches would add up.
+    double ceiling = served_mv + tolerance_mv;
     for (std::size_t i = 0; i < after.instance_mv.size(); ++i) {
         double now = after.instance_mv[i], was = before.instance_mv[i];
-        if (std::isnan(now) || now <= net.target_mv + tolerance_mv || now <= was + tolerance_mv)
+        if (std::isnan(now))
             continue;
         bool settled = !net.exhausted[i].empty();
+        if (settled && now > was && now > before.worst_mv)
+            return false;
+        if (now <= net.target_mv + tolerance_mv || now <= was + tolerance_mv)
+            continue;
         double allowance = (settled ? settled_rise_share : rise_share) * gain;
         if (now > was + allowance && (settled || now > ceiling))
             return false;
@@ -498,7 +775,9 @@ std::vector<int> GreedyPlanner::try_batch(NetState& net, const std::vector<int>&
     } catch (const ConnectivityError&) {
     } catch (const SolveError&) {
     }
-    bool accepted = solved && acceptable(net, net.solved, trial, hot_spot) &&
+    bool accepted = solved &&
+                    acceptable(net, net.solved, trial, net.solved.instance_mv[hot_spot] - trial.instance_mv[hot_spot],
+                               trial.instance_mv[hot_spot]) &&
                     !adds_off_centre_node(net.solved.model, trial.model);
     if (accepted) {
         double confirmed = net.solved.instance_mv[hot_spot] - trial.instance_mv[hot_spot];
@@ -540,14 +819,31 @@ void GreedyPlanner::keep(NetState& net, int index, double gain_mv, int hot_spot)
     ++kept_since_generation_;
 }
 
+std::vector<int> GreedyPlanner::given_up_representatives(const NetState& net) const {
+    const std::vector<double>& drop = net.solved.instance_mv;
+    std::vector<int> given_up;
+    for (std::size_t i = 0; i < drop.size(); ++i)
+        if (!net.exhausted[i].empty() && !std::isnan(drop[i]) && drop[i] > net.target_mv + tolerance_mv)
+            given_up.push_back(static_cast<int>(i));
+    std::vector<int> result = region_worst(given_up, drop, [](int) { return true; });
+    if (result.size() > guarded_regions)
+        result.resize(guarded_regions);
+    return result;
+}
+
 std::vector<int> GreedyPlanner::representatives(const NetState& net) const {
     const std::vector<double>& drop = net.solved.instance_mv;
-    std::int64_t cell = 2 * static_cast<std::int64_t>(data_.dbu);
-    std::unordered_map<std::uint64_t, int> cells;
     std::vector<int> hot;
     for (std::size_t i = 0; i < drop.size(); ++i)
         if (!std::isnan(drop[i]) && drop[i] > net.target_mv + tolerance_mv)
             hot.push_back(static_cast<int>(i));
+    return region_worst(hot, drop, [&](int instance) { return net.exhausted[instance].empty(); });
+}
+
+std::vector<int> GreedyPlanner::region_worst(const std::vector<int>& hot, const std::vector<double>& drop,
+                                             const std::function<bool(int)>& eligible) const {
+    std::int64_t cell = 2 * static_cast<std::int64_t>(data_.dbu);
+    std::unordered_map<std::uint64_t, int> cells;
     auto cell_key = [](std::int64_t column, std::int64_t row) {
         return (static_cast<std::uint64_t>(column + (1 << 30)) << 32) | static_cast<std::uint64_t>(row + (1 << 30));
     };
@@ -572,7 +868,7 @@ std::vector<int> GreedyPlanner::representatives(const NetState& net) const {
     std::map<int, int> best;
     for (std::size_t h = 0; h < hot.size(); ++h) {
         int instance = hot[h];
-        if (!net.exhausted[instance].empty())
+        if (!eligible(instance))
             continue;
         int region = root(static_cast<int>(h));
         auto found = best.find(region);
@@ -588,11 +884,24 @@ std::vector<int> GreedyPlanner::representatives(const NetState& net) const {
 
 bool GreedyPlanner::serve(NetState& net, int hot_spot) {
     Pool& pool = net.pool;
-    std::vector<double> lambda = adjoint(net, hot_spot);
+    Hierarchy hierarchy = Hierarchy::build(net.solved.matrix, HierarchyOptions());
+    std::vector<double> lambda = adjoint(net, hot_spot, hierarchy);
     const std::vector<double>& drop = net.solved.node_drop;
+
+    // The keep rule lets a given-up instance rise by little or nothing, so a candidate whose first-order rise
+    // there already breaks it is not tried. Otherwise its failures use up the hot spot's tries and the hot
+    // spot is given up as well.
+    std::vector<int> guarded = given_up_representatives(net);
+    std::vector<std::vector<double>> guard_lambda;
+    std::vector<double> headroom_mv;
+    for (int instance : guarded) {
+        guard_lambda.push_back(adjoint(net, instance, hierarchy));
+        headroom_mv.push_back(net.solved.worst_mv - net.solved.instance_mv[instance]);
+    }
 
     std::vector<double> estimates(pool.candidates.size(), 0.0);
     std::vector<double> scores(pool.candidates.size(), 0.0);
+    std::vector<char> screened(pool.candidates.size(), 0);
     std::set<StrapKey>& tried = net.tried[hot_spot];
 #pragma omp parallel for schedule(dynamic, 256) num_threads(std::max(1, options_.threads))
     for (std::size_t c = 0; c < pool.candidates.size(); ++c) {
@@ -603,10 +912,17 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
         double unit = static_cast<double>(candidate.width) / std::max(metal->ohm_per_square, 1e-12);
         estimates[c] = estimate_gain(candidate, pool.located[c], drop, lambda, unit);
         scores[c] = estimates[c] / std::max(pool.track_length_um[c], 1e-6);
+        if (estimates[c] <= 0.0)
+            continue;
+        for (std::size_t k = 0; k < guarded.size() && !screened[c]; ++k) {
+            double rise_mv = -1000.0 * estimate_gain(candidate, pool.located[c], drop, guard_lambda[k], unit);
+            double allowance_mv = std::min(settled_rise_share * 1000.0 * estimates[c], headroom_mv[k]);
+            screened[c] = rise_mv > allowance_mv;
+        }
     }
     std::vector<int> order;
     for (std::size_t c = 0; c < pool.candidates.size(); ++c)
-        if (pool.alive[c] && estimates[c] > 0.0 && !tried.count(strap_key(pool.candidates[c])))
+        if (pool.alive[c] && estimates[c] > 0.0 && !screened[c] && !tried.count(strap_key(pool.candidates[c])))
             order.push_back(static_cast<int>(c));
     std::sort(order.begin(), order.end(), [&](int a, int b) { return scores[a] != scores[b] ? scores[a] > scores[b] : a < b; });
 
@@ -620,7 +936,7 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
         if (!batch.empty() && sum_mv >= 1.5 * needed)
             break;
         if (1000.0 * estimates[index] < 1e-3 * needed)
-            break;
+            continue;
         if (!revalidate(net, index))
             continue;
         std::vector<std::pair<int, Box>> print = footprint(pool.candidates[index], rules_);
@@ -678,6 +994,7 @@ PlanResult GreedyPlanner::run() {
         nets_.push_back(std::move(net));
     }
     apply_initial();
+    bulk();
     generate();
 
     const int failure_limit = 6;
@@ -724,6 +1041,7 @@ PlanResult GreedyPlanner::run() {
         net.exhausted[hot_spot] = reason;
     }
 
+    solve_final();
     PlanResult result;
     for (NetState& net : nets_) {
         const SolvedNet& start = start_.at(net.name);
@@ -758,9 +1076,13 @@ std::set<std::string> critical_nets(const Export& data, const PlanOptions& optio
                      net.setup_slack <= setup_wns + options.setup_margin_ns;
         bool hold = std::isfinite(net.hold_slack) && std::isfinite(hold_wns) &&
                     net.hold_slack <= hold_wns + options.hold_margin_ns;
-        if (net.clock || setup || hold)
+        if (net.clock || setup || hold || options.critical.count(net.name))
             critical.insert(net.name);
     }
+    for (const std::string& name : options.critical)
+        if (!std::any_of(data.timing.nets.begin(), data.timing.nets.end(),
+                         [&](const SignalNet& net) { return net.name == name; }))
+            throw InputError("critical net " + name + " is not a signal net of the export");
     return critical;
 }
 
