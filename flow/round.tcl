@@ -624,6 +624,8 @@ proc nearest_groups {groups net} {
 
 # groups that pricing or a rollback took out, as rows of the lists they came from
 set banned_rows [dict create]
+# signal nets of every failing path that pricing has seen, held critical by the plans that follow
+set critical_nets [dict create]
 
 proc ban {changes groups numbers} {
   if {![info exists ::banned_header]} {
@@ -671,6 +673,10 @@ proc plan {stage export} {
   if {[info exists ::baseline_option]} {
     lappend options --baseline $::baseline_option
   }
+  if {[dict size $::critical_nets]} {
+    write_lines $stage/critical.txt [lmap net [lsort [dict keys $::critical_nets]] { string cat "critical\t" $net }]
+    lappend options --critical $stage/critical.txt
+  }
   if {[info exists ::planning_margin]} {
     lappend options --planning-margin $::planning_margin
   }
@@ -687,6 +693,34 @@ proc apply_list {stage step db changes output voltage} {
   dict set settings ROUND_MARKED [file rootname $output].marked
   session $stage $step apply.tcl $settings
   return [file rootname $output].marked
+}
+
+# every signal net of a failing path is held critical by the plans that follow, so that one pricing pass
+# keeps the next plan clear of all of them. The timer names nets as the export does; a name that the
+# export lacks is counted, and a list of which no name is found stops the round
+proc hold_critical {stage iteration export names} {
+  if {![info exists ::export_nets]} {
+    set ::export_nets [dict create]
+    foreach line [read_lines $export/nets] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] eq "net"} {
+        dict set ::export_nets [lindex $fields 1] 1
+      }
+    }
+  }
+  set unknown 0
+  foreach name $names {
+    if {[dict exists $::export_nets $name]} {
+      dict set ::critical_nets $name 1
+    } else {
+      incr unknown
+    }
+  }
+  record [stage_name $stage] critical_nets price$iteration [dict size $::critical_nets]
+  record [stage_name $stage] critical_unknown price$iteration $unknown
+  if {[llength $names] && $unknown == [llength $names]} {
+    error "[stage_name $stage]: none of the [llength $names] nets of the failing paths is a net of the export"
+  }
 }
 
 # plan, then price the list on the timer and replan without the dropped groups until none drops
@@ -721,6 +755,7 @@ proc plan_and_price {stage start export} {
     record [stage_name $stage] loaded_nets price$iteration [llength $added]
 
     set dropped {}
+    set critical {}
     foreach corner $::corners {
       set settings [design_settings]
       dict set settings ROUND_DB [dict get $start db]
@@ -737,6 +772,7 @@ proc plan_and_price {stage start export} {
       }
       set priced [figures $step/price_$corner.tsv]
       record [stage_name $stage] priced_wns $corner.price$iteration [dict get $priced priced_wns]
+      lappend critical {*}[read_lines $step/price_$corner.critical]
 
       # a loaded net on a failing path with no group in reach goes to the nearest groups
       foreach net [read_lines $step/price_$corner.unreached] {
@@ -749,6 +785,7 @@ proc plan_and_price {stage start export} {
     }
     set dropped [lsort -unique -integer $dropped]
     record [stage_name $stage] groups_dropped price$iteration [llength $dropped]
+    hold_critical $stage $iteration $export [lsort -unique $critical]
     if {![llength $dropped]} {
       return [list $changes $groups $marked $step/priced.odb]
     }
