@@ -117,6 +117,46 @@ A second reading of the fixed plan found these cases. Faults found later are add
      - Pricing holds every path to the start's WNS itself, and the band is kept for the check after the reroute.
      - unit case for pricing on a path with many small additions (``make test-flow``)
 
+Review of the revised plan
+==========================
+
+The plan was revised for the baseline, the target level, the rounds and the budgets, and the revision was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The stock limit is 64 router passes. A 20-net reroute at full size took 8 minutes for its first pass and 3 to 10 minutes for each later one, with 29 violations standing from the second pass to the fifth, so a reroute to the limit takes 3 to 10 hours and the baseline's and band's reroutes 16 to 53 hours.
+     - high
+     - One pass rule for every reroute: the router runs its schedule a pass at a time and stops when the count has not fallen for two passes, at zero, or after 16 passes. The 29 standing violations came from holding clock nets as special wiring; they are now held as fixed wiring.
+     - the pass-by-pass measurement on the full-size start (specification, Results), the reduced block's reroute compared with ``detailed_route``, and every full-size reroute's ``router_pass_counts``
+   * - T2
+     - Three noise reroutes that added nothing ended with 614, 618 and 618 markers against the start's 612, and the 0.675 um baseline result had 13 fewer markers than the start and five new shorts, so a count rule rejects reroutes that changed nothing and passes ones that broke something.
+     - high
+     - Markers are compared with the start's by layer, rule, box and sorted sources, one rule for the tool and the baseline, and a rollback removes the groups within reach of a new marker.
+     - flow tests of the marker comparison (``make test-flow``), seen to fail on the 0.675 um result (52 new markers, 7 shorts) and run on the noise reroutes under the new holding
+   * - T3
+     - The accepted round planned 255 rows in about 30 minutes, about one row a second, and the script lays about 6,800 rows at 2.7 um and 49,000 at 0.675 um, so a plan to the baseline would take 2 to 15 hours, and the 900 s limit caps a plan near 1,000 rows.
+     - high
+     - A bulk stage lays groups on free tracks away from critical nets region by region, each region's batch confirmed on one converged solve, and pricing passes the nets of every failing path to the replan as critical, so that it settles in two or three passes.
+     - engine command tests ``bulk.*`` and ``critical.*`` (``make test-unit``), the planner's rate on the full-size start (``runs/image_pipeline_planner``: the targets of the script's 0.675 um drops met with 27,774 rows in 5 min 41 s), and the pricing passes in the run record (``runs/image_pipeline_full``)
+   * - T4
+     - With no pitch passing, the fallback was the start, while if only 0.3375 um had passed the baseline would have been 47.20 mV, looser than the coarsest pitch's 46.49 mV; and taking each net's lowest drop among passing pitches pairs figures that no single run gave.
+     - medium
+     - One pitch for both nets, the passing pitch whose higher drop as a share of the start's is lowest, each net capped by the coarsest pitch's drop; with no pitch passing, the coarsest pitch. A pitch that fails only on new violations is repaired once and judged again.
+     - the collect step's synthetic case and the baseline record with every pitch's verdict before and after repair (``runs/image_pipeline_baseline``)
+   * - T5
+     - A source file moves every source of the flow's analysis to the nearest top-layer node with only the info PSM-0015, so on an M7 result every source would move off the M6 pins that the engine feeds.
+     - medium
+     - The analysis stays on its default pin sources. Its ``write_pg_spice`` netlist of an M7 result showed its sources on the M6 pins and the cause of the gap in its filler nodes (B3). Every source must lie inside a pin box of its net on the pin's layer, and PSM-0015 fails the step.
+     - ``make round-reduced-bump``: a source file on the start is flagged by PSM-0015, and on the start with 13 M7 straps the netlist check refuses a VDD source on M7 at (22.352, 19.257) um
+
 Faults found while building
 ===========================
 
@@ -140,10 +180,10 @@ Faults found while building
      - Links of 2 milliohm or less are merged before the solve, and the residual that decides convergence is summed with fused products.
      - every solve of ``make test-unit`` and ``make round-reduced``
    * - B3
-     - A strap on M7 makes the flow's analysis move a net's sources to its new top layer, so the analysis read up to 2.69% above the engine on the reduced block's result and the round stopped.
+     - A round planned on M5 to M7 read 2.69% apart on the reduced block's VSS, and the rounds were held to M5 and M6. The sources were not moved: the analysis's netlist (``write_pg_spice``) kept them on the M6 pins. It places its filler nodes on a net's top layer alone, so an M7 strap took them off the M6 stripes and each pin was fed at its centre alone (2 source nodes on VSS where the engine had 4). With the engine of B8, an M7 result still read 0.62% apart on VDD and 1.24% on VSS.
      - high
-     - The rounds plan on M5 and M6 only, below the supply pins' layer. The engine does not model the move, since it makes added metal raise the drop.
-     - the agreement steps of ``make round-reduced``
+     - The engine puts the fillers on the net's top layer, also when an edit raises it, and the rounds plan on M5 to M7 again. The same result then read 23.885 and 27.507 mV against the analysis's 23.886 and 27.507 mV, node for node its netlist. Added metal can now raise the drop, which the analysis does too.
+     - engine test ``model.strap_above_the_pins_moves_the_fillers`` (``make test-unit``) and the agreement steps of ``make round-reduced``
    * - B4
      - The kit's flip-flop models clock through timing-check nets that Verilator never drives, so no register of the routed netlist loaded and the workload failed.
      - medium
@@ -204,3 +244,13 @@ Faults found while building
      - medium
      - The new shapes' keep-out boxes are filed in 5 um bins; the same list gives the same 638 nets in 54 s.
      - ``make test-grid``, and the apply step of every full-size run
+   * - B16
+     - The keep rule let an instance that had been given up on rise by 1% of each batch's gain even where it was the net's worst, so the plan's worst drop rose (99.4103 to 99.4153 mV in its command test). The hot spot beside it was given up too: the best-ranked candidates lifted the given-up loads by 18 to 31% of their gain, each refusal counted against the hot spot, and the first candidate below the estimate cut-off ended the scan before the candidates further down that the rule allows.
+     - medium
+     - A given-up instance never ends above the net's worst drop before the batch. Candidates whose first-order rise at the eight worst given-up regions breaks the rule are not tried, and a candidate below the cut-off is passed over. The VSS hot spot of the test is still given up, since every candidate above the cut-off lifts the given-up worst by 0.2 to 0.8% of its gain.
+     - engine command tests ``keep.worst_drop_never_rises_past_given_up`` and ``keep.unfixable_hot_spot_spares_others``, the latter a listed miss (``make test-unit``)
+   * - B17
+     - The bulk stage (T3) in 20 um tiles refused 13 of its first 27 tile batches on the full-size start, because a tile between a supply pin and a hotter tile carried that tile's current once it had straps and lifted it or its own instances.
+     - medium
+     - 40 um tiles, about the pin pitch; 6 of the 30 level-0 batches were then refused.
+     - ``runs/image_pipeline_planner``

@@ -69,10 +69,10 @@ A round takes the start database to an edited, rerouted and judged copy.
 2. Plan. The engine checks the export, solves both supply nets, chooses edit groups and writes the change list, the drop maps and the unfixed hot spots.
 3. Price. Before anything is applied, the timer prices the list with the capacitance that each group adds to its neighbours (see Timing pricing). The groups that pricing rejects go back to the engine as banned groups, and steps 2 and 3 repeat until pricing rejects none, at most twelve times (``ROUND_PRICE_ITERATIONS``); a round whose pricing still drops groups then stops.
 4. Check and apply. The grid layer checks the whole list against the database (block name, technology digest, start digest, trailer, layers, nets and die) and only then writes the edited database to a new file by rename. The input database file is never written.
-5. Reroute. The flow reroutes only the signal nets that the router marks after the edit, by an incremental global route, the destruction of those nets' wires and a detailed route. Dont-touch nets and clock nets are held as special wiring during the reroute and spliced back afterwards, because the detailed router rips up and moves the neighbours of marked nets and the clock trunks whatever their wire type. A round in which any shape of these nets differs from the start is rejected.
-6. Extract. The flow extracts parasitics at the slow corner with maximum RC, at the typical corner, and at the fast corner with minimum RC.
+5. Reroute. The flow reroutes only the signal nets that the router marks after the edit, by a global route, the destruction of those nets' wires and a detailed route under the pass rule (see Reroute). Dont-touch nets and clock nets are held: they are read into the router's session as fixed wiring, which it checks its rules against and never rips, and their wiring in the result is that of the start. A round in which any shape of these nets differs from the start is rejected.
+6. Extract. The flow extracts parasitics for the slow, typical and fast corners. The kit gives one extraction rule file (``rcx_patterns.rules``), so the three SPEF files are the same extraction, and the corners differ in their Liberty and derate only; a corner whose rule file equals another's is linked to that one's SPEF.
 7. Time. The slow and fast corners are timed with a 5% derate, early and late, on cells and nets, one corner loaded in a session. The flow records setup WNS and TNS, hold WNS and the endpoints with hold violations at each corner, the router's marker count and the open signal nets.
-8. Analyse. The flow runs ``analyze_power_grid`` on both supply nets with the export's instance currents and the block's supply pins as sources, and compares its worst drop on each net with the engine's, on the start and on the result (the agreement bar). A source warning (PSM-0071 to PSM-0073) fails the step, since the analysis then feeds the net from points that the engine does not use.
+8. Analyse. The flow runs ``analyze_power_grid`` on both supply nets with the export's instance currents and the block's supply pins as sources, and compares its worst drop on each net with the engine's, on the start and on the result (the agreement bar). The analysis must take its sources from the supply pins' own shapes, which it does by default. A source file or a generated source pattern puts the sources on the net's top layer instead, which after an M7 edit lies off the pins, and the analysis reports either only as information. The step therefore fails on PSM-0015 (a source file was read) and on PSM-0071 to PSM-0073 (a pattern was made up), and the flow checks the analysis's own netlist (``write_pg_spice``) in both directions: every supply pin box must feed a source, and every source must lie inside a supply pin box of its net on the pin's layer.
 9. Accept or roll back, by the rules below.
 
 Rounds and acceptance
@@ -82,7 +82,7 @@ A round is accepted when all of these hold at each corner:
 
 - setup WNS and TNS are no worse than the start's by more than the noise band,
 - no endpoint has a hold violation that the start did not have,
-- the router's marker count is no higher than the start's, and it reports no short that the start did not have (a short is judged by its nets and layer, since a reroute that mends old markers can hide new ones in the count),
+- no router violation is new against the start's (see Reroute),
 - no signal net is open,
 - no shape of a dont-touch or clock net has changed.
 
@@ -92,11 +92,22 @@ A failing path is a setup path that fell below the start by more than the band, 
 - where no group lies within reach, the groups whose reroute moved the failing nets are removed,
 - where neither applies, half of the list is removed, the groups with the smaller confirmed gains first.
 
-A new router marker or short, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place.
+A new router violation, an open net or a changed dont-touch or clock net is handled as a failing path through the nets at its place, and every group with a shape within coupling reach of a new violation's place, on its layer or the layers beside it, is removed as well.
 
 Every round is planned from the start export and applied to a fresh copy of the start database, never to a rejected one. The removed groups go to the plan as banned groups. A run has at most three rounds and ends at the first accepted one, whose database and change list it hands back. When no round is accepted, the run hands back the start. A disagreement between the engine and the flow's grid analysis, or a source warning of the analysis, stops the run instead of starting another round, because the fault then lies in the model rather than in the edits.
 
 The start is measured once, by steps 1, 6, 7 and 8 on the unedited database (``make start-measure-<variant>``), and the noise band, the baseline runs and the tool's runs read that measurement back. Each of them first compares the SHA-256 digest of the start database with the one recorded at the measurement and stops if they differ. The baseline runs one pitch a run, so that they can go side by side. A run that starts before the noise band is written waits for it, up to ``ROUND_BAND_WAIT`` seconds, before it times its first result, since the band is needed only to judge a result. A tool's run that is started with ``ROUND_BASELINE_full`` empty plans to 80% of the start alone, and its result is then compared with the baseline afterwards. The router's checker over the whole full-size die took 38 GB, so the marker count and the reroute's marker step run it in tiles of at most 40 um (``ROUND_MARKER_TILE``) that overlap by 2 um (``ROUND_MARKER_HALO``), and a marker that two tiles report counts once. On the full-size start the tiles found the same 612 markers as one check of the whole die, at 7 GB; without the overlap they found 498. The reroute still takes about 14 GB, so every run on the machine takes one of ``ROUND_SLOTS`` lock slots (two by default, in ``ROUND_SLOT_DIR``) for each step of the router (the reroute's marker check and routing, and the result's marker count), and the marker steps use at most four threads. The splice, which reads DEF text, takes no slot.
+
+Reroute
+-------
+
+The detailed router is run in a session of its own, read from DEF, with the marked nets' wires destroyed and the held nets read as fixed wiring. As special wiring the held nets hid end-of-line rules from the router: every full-size noise reroute then ended with 29 violations between clock nets and their neighbours that the full checker does not report, and the router moved those neighbours into six new corner-spacing markers.
+
+The pass rule. The router runs its own schedule of search-and-repair passes, one pass at a time (``detailed_route -single_step_dr`` and one ``step_dr`` a pass with that pass's settings), and stops after the first pass at which the violation count is zero, or at which the lowest count of the last two passes (``ROUND_ROUTE_STALL``) is not below the count before them, or after 16 passes (``ROUND_ROUTE_PASSES``). The first three passes rip only unrouted nets, as the router does of its own on a design that holds routing. The stock flow allows 64 passes, and one full-size reroute to that limit would take three to ten hours. On the reduced block a 20-net reroute by single passes gave the same routed DEF, byte for byte, as ``detailed_route`` to its end (7 violations after the first pass, none after the second); the router's growth of the clip size on congested workers, which ``step_dr`` does not reproduce, acts only from the fourth pass on. The rule's measurement on the full-size start is given under Results.
+
+Router violations. The router's violations of a result are those of signoff's own routing check (``signoff run --only routing``), run on the database in a process of its own with the block's signoff file (``ROUND_SIGNOFF``) pointed at it. The router's checker run by hand over the die in tiles reports false markers where a worker's edge parts a via from its wire: it gave 612 markers on the stock start, which signoff's check passes with none, and six new ones on a noise reroute of 650 nets, all on global-routing cell edges, which signoff also passes. Signoff checks each tile at three sizes and keeps only the markers that every size shows. The check takes about six minutes at full size, against ten for the tiled markers, which the reroute still uses to find the nets that the router flags against supply metal.
+
+Violations by identity. A violation is identified by its layer, its rule, its place and its nets in sorted order, and a result's violations are compared with the start's as sets; a failing routing item other than the rules (an open or a short) counts as one violation. A violation of the result that the start lacks is new, whatever the counts do: the 0.675 um baseline result of the earlier reroute had 13 markers fewer than the start and 52 new ones, seven of them shorts. The same rule judges the tool's rounds and the baseline's pitches. The start's routing check joins its measurement, and a start measured before that gets it once when a run first reads it back.
 
 .. include:: interfaces.rst
 
@@ -143,7 +154,7 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - measures the start once (extraction, export, timing at slow and fast, markers and opens, the engine's solve, the flow's analysis and the agreement) for the noise band, the baseline and the runs, which read it back and stop if the database's digest has changed
      - ``build/rounds/start-<variant>/`` with ``summary.tsv`` and ``start/measured.dict``
    * - ``round-reduced``
-     - runs one round on the reduced block with the agreement on both nets at the start and the result, then a second run with one bump moved off its via, which must stop
+     - runs one round on the reduced block with the agreement on both nets at the start and the result, then a second run with one bump moved off its via, which must stop, and the analysis given a source file at the pins, which must be flagged by PSM-0015 on the start and refused by the netlist check on an edit of M7 straps alone
      - ``build/rounds/round-reduced/`` with ``summary.tsv``
    * - ``noise-reduced``, ``noise-full``
      - measures the noise band on the start
@@ -193,7 +204,7 @@ Every wire box, via landing and supply pin box of the net (of the block, of a ma
 - the centre of each cell, macro and block supply pin box on it,
 - each crossing with another bar of the same layer,
 - its middle,
-- every node pitch along it, where it lies on the layer of the block's supply pins.
+- every node pitch along it, where it lies on the net's top layer, the highest layer that holds metal of the net.
 
 The node pitch of a layer is the smaller of 10 um and ten of its routing pitches, and the merge radius is half of it. The candidates are merged in the analysis's order. The crossings keep their nodes first, and each absorbs the candidates within the radius. The other candidates follow in order along the bar, those on its centre line or across its middle before those off both, and each one not yet absorbed keeps its node and absorbs those left within the radius. Consecutive nodes of a bar are joined by the layer's resistance per square times their distance over the bar's width, and two crossing bars of one layer by a resistor across their overlap.
 
@@ -203,7 +214,7 @@ A cut shape counts as many cuts as the cut class of its size in the technology L
 
 Merging moves a node by up to half a node pitch (0.18 um on M1 and M2, 0.24 um on M5, 0.32 um on M6). That is not physical, but it is what the analysis does. On the stock gcd design a model that kept every via at its real position read 4.5% higher than the analysis, outside the agreement bar, and one that kept each via array as a single connection read 21.84 mV on VDD against the analysis's 3.221 mV.
 
-An edit adds its strap and via landings as bars and merges the bars that they touch again, as a build of the edited export would.
+An edit adds its strap and via landings as bars and merges the bars that they touch again, as a build of the edited export would. An edit on a layer above the net's top layer makes that layer the top layer, so the filler candidates leave the bars of the old top layer and every node that only a filler held goes with them (see Differences from the flow's grid analysis).
 
 Sources
 -------
@@ -290,10 +301,6 @@ The engine and ``analyze_power_grid`` read the same resistances, count cuts and 
      - keeps the stripe's nodes in one chain along it
      - keeps a via node that lies off a stripe's centre line at its real position (the V4 vias onto SRAM pins, 24 nm off an M5 stripe's centre line) and chains each wire's nodes by nearest unused neighbour, which drops stripe segments. The piece from an SRAM's top pin to the first rail is missing, and the stripe reaches the other SRAM bank through 177 ohm.
      - On the full placed image pipeline, -0.20% on the worst drop of VDD and 0.00% on VSS, with instances near the SRAMs' top edges up to 17 mV (7%) below the analysis.
-   * - filler nodes
-     - on the layer of the supply pins
-     - on the grid's top layer
-     - None on a start, where the two layers are the same. On the 24-copy gcd array after 690 edits with 142 M7 straps, +0.08% on VDD and +0.02% on VSS.
    * - edited shapes that overlap
      - overlapping straps and wide pads are bars joined at one crossing
      - slices them into polygons
@@ -308,6 +315,8 @@ The engine and ``analyze_power_grid`` read the same resistances, count cuts and 
      - At most 0.25 uV on the worst drop and 0.61 uV on any instance. The links themselves carry less than 50 nV.
 
 Edits never add a node of the first kind. A crossing via whose array is split gets an odd number of cuts across the lower wire, so that its middle cut lies on the centre lines of both wires. The outer cuts must lie within the lower layer's merge radius of the middle one, so that the analysis merges them into its node. A 0.544 um M6 strap over a 0.12 um M5 stripe therefore gets one V5 bar where two would fit. The planner also keeps no batch after which the model holds a node off both centre lines of its bar that it did not hold before. Without these rules, four V5s of 0.544 um VSS straps on the reduced block each put two bars across a stock M5 stripe, neither on its centre line. The analysis kept those nodes where they lay, linked the stripe's own nodes above and below them directly and hung the via nodes off one of them, so the straps' current reached the stripe below over 27.6 ohm instead of 9.8 ohm. It read 27.55 mV on the result where the engine read 26.53 mV (3.69%). Its own netlist (``write_pg_spice``), solved with those eleven stripe resistors replaced by the engine's, read 26.53 mV. The engine does not copy the analysis here, because the V5 sits on the stripe's metal and no piece of the stripe is missing.
+
+The engine copies one simplification of the analysis that is not physical. The analysis places its filler nodes on a net's top layer alone and feeds each supply pin at the nodes that lie in the pin's box on the pin's layer. On a start the top layer is that of the pins (M6), and the reduced block's two pins of each net are fed at 3 nodes on VDD and 4 on VSS, 5 of them fillers 0.64 um apart. A strap on M7 makes M7 the top layer, so the fillers leave every M6 stripe of that net, and each pin is then fed at its own centre and at any via under it alone. Its metal is the same, but the analysis holds a shorter piece of it at the supply voltage, so added metal can raise the drop. On the reduced block's result of a round planned on M5 to M7 (one M7 strap on each net), the analysis fed each net from 2 nodes, the pins' centres, and kept 50 of the 303 M6 nodes of VSS. A model that left the fillers on the pins' layer read 23.738 mV on VDD and 27.165 mV on VSS, 0.62% and 1.24% below the analysis's 23.886 and 27.507 mV, and with the fillers on the net's top layer the engine read 23.885 and 27.507 mV, node for node the analysis's netlist. On the engine's test mesh an M7 strap between two stripes raises the load-weighted VDD drop from 0.194173 to 0.195074 mW for this reason. The engine follows the analysis here, because the flow's analysis and signoff judge the result, and the planner therefore sees what a first M7 strap costs at the pins.
 
 The agreement below was measured during the engine's development on the stock gcd design with its own VCD, on a 24-copy array of it, and on the image pipeline at both sizes with default activity, each in one openroad session with the supply set for the typical corner. The CI figures are those of the reduced block's runs under ``make round-reduced``, which writes the agreement on the start and on the result to its ``summary.tsv`` (``agreement_pct``).
 
@@ -370,6 +379,28 @@ The agreement below was measured during the engine's development on the stock gc
      - 4.450
      - 4.4500
      - -0.00%
+   * - reduced image pipeline after a round on M5 to M7
+     - VDD
+     - 23.886
+     - 23.8849
+     - -0.00%
+   * - reduced image pipeline after a round on M5 to M7
+     - VSS
+     - 27.160
+     - 27.1597
+     - -0.00%
+   * - full image pipeline, start with a plan on M5 to M7 applied and not rerouted
+     - VDD
+     - 39.555
+     - 39.2843
+     - -0.68%
+   * - full image pipeline, start with a plan on M5 to M7 applied and not rerouted
+     - VSS
+     - 62.270
+     - 62.2694
+     - -0.00%
+
+The rows after 690 planned edits were measured while the engine still kept its fillers on the supply pins' layer. The full-size rows with a plan on M5 to M7 use the start's currents in both tools. There the two netlists differ only on the M5 stripes over the SRAM supply pins, the first difference in the table above: after series nodes and dangling pieces are taken out, 651 conductances are the analysis's alone on the start and as many after the edits, 8 of them new and on the same stripes.
 
 Synthetic grids read from DEF (small, medium and with a macro, each with and without via arrays along the rails, and a 140 um grid of 50,000 cells) agree within 0.002%. On the full placed block the engine has 196,934 nodes on VDD against the analysis's 196,922, the 12 more being the SRAMs' own nodes.
 
@@ -401,7 +432,7 @@ A shape that lies on a macro's supply pin of its own net is exempt from that mac
 Critical nets
 -------------
 
-A signal net is critical when its worst setup slack at the slow corner lies within the setup margin of the start's setup WNS, or its worst hold slack at the fast corner within the hold margin of the start's hold WNS. Clock nets are always critical. No shape of an edit may lie on a track next to a critical net's wire on the same layer. The margins are derived under Derivations. Many small additions along one path add up, so this rule is only a first filter, and the pricing of the whole list decides.
+A signal net is critical when its worst setup slack at the slow corner lies within the setup margin of the start's setup WNS, or its worst hold slack at the fast corner within the hold margin of the start's hold WNS. Clock nets are always critical, and so is every net named in the critical list (``--critical FILE``) whatever its slack. After a failed pricing pass or round the flow names there the nets of every failing path, so that the next plan keeps clear of all of them at once. No shape of an edit may lie on a track next to a critical net's wire on the same layer. The margins are derived under Derivations. Many small additions along one path add up, so this rule is only a first filter, and the pricing of the whole list decides.
 
 Choosing and keeping
 --------------------
@@ -422,13 +453,32 @@ Most of the drop at a hot spot can build up far from it, where current crowds ne
 
 Here x_i and λ_i are the drop and the adjoint at point i, and u_i is the strap's own drop at connection i with the grid held at x, from a tridiagonal solve along the strap. Candidates are ranked by this estimated gain per unit of track length.
 
-The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
+The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. A candidate whose estimate is below 0.1% of that excess is passed over, and the scan goes on down the ranking. Where instances of the net that were given up on still lie above the target, the given-up instances are grouped into regions as hot spots are, and the adjoint of the worst instance of each of the eight worst such regions is solved as well. The same formula with that adjoint gives a candidate's first-order change there, and a candidate is not tried for the hot spot when that change is a rise of more than 1% of its estimated gain, or more than the instance lies below the net's worst drop. Without this screen the candidates that the keep rule must refuse there take up the hot spot's failures, and the hot spot is given up as well. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
 
-A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target either has risen by no more than 5% of that gain or ends no higher than the served hot spot's new drop. An instance that has already been given up on may rise by no more than 1% of the gain, whatever its level. Instances that end at or below the target are not limited. A strap that joins the hot spot to a cooler part of the net feeds the hot spot through that part and raises the drop there, by up to 80% of the gain at the full-size image pipeline's SRAM banks, where a few hundred instances lay between the target and the hot spot. A rule that allowed only the 5% share kept no group there in 15 minutes, while with the second clause the net's worst drop still never rises. A rule that allowed no rise at all stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end above its drop at the start, though not above the net's worst. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
+A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target either has risen by no more than 5% of that gain or ends no higher than the served hot spot's new drop. An instance that has already been given up on may rise by no more than 1% of the gain, whatever its level, and never to above the net's worst drop before the batch. That last limit has no tolerance, because nothing serves a given-up instance again and the small rises of many batches would add up. Instances that end at or below the target are not limited. The rule's other comparisons allow 1e-6 mV, so a drop lowered or raised by less counts as unchanged. A strap that joins the hot spot to a cooler part of the net feeds the hot spot through that part and raises the drop there, by up to 80% of the gain at the full-size image pipeline's SRAM banks, where a few hundred instances lay between the target and the hot spot. A rule that allowed only the 5% share kept no group there in 15 minutes, while with the second clause the net's worst drop still never rises. A rule that allowed no rise at all stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end above its drop at the start, though not above the net's worst. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
 
-A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. Planning ends when every hot spot is below the target or given up, or after 900 s, when what is left is reported as unfixed.
+A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. Planning ends when every hot spot is below the target or given up, or after 900 s of planning, the bulk stage's time included, when what is left is reported as unfixed.
 
 Each kept group's gain is the drop reduction at its hot spot that the converged solve of its batch confirmed, shared between the batch's groups in proportion to their estimates. The change list carries that gain, and ``edits.log`` records each kept group with its gain and its distance from its hot spot and from the nearest supply pin.
+
+When planning ends, every kept row of each net is added to the start's model at once and solved to convergence again, as a build of the edited export gives the grid. The drop maps, the summary and the unfixed hot spots are those of this last solve.
+
+Bulk stage
+----------
+
+A target far below the start needs more metal than the search above can confirm in its time, because it confirms a few groups at a time (about one row a second on the full-size image pipeline). A net whose target level lies below 75% of its start's worst drop therefore first gets the bulk stage, which lays the baseline's lines tile by tile, hottest tiles first, and confirms each tile's batch on one converged solve. The search above then goes on from the grid that the bulk stage leaves, with candidates generated on it.
+
+The lines are those of the baseline (see Baseline) on each planning layer, at a coarse pitch of half the layer's stock stripe pitch, the most common distance between neighbouring stripes of one net. A layer with no stripes takes the smallest coarse pitch of the other planning layers, and its lines start from its lowest track. Level 0 holds the baseline's lines at the coarse pitch. Levels 1 and 2 each add a line halfway between two neighbouring lines of the level before, of the net of the lower one, so that each level halves the step between lines. A line goes to the nearest track within half its level's step, and each track is used once, coarser levels first. The widths of a line are the baseline's for its level's step, widest first. On the full-size image pipeline the stripe pitch is 5.4 um, so the three levels hold the lines of the baseline's 2.7, 1.35 and 0.675 um pitches.
+
+The die is cut into square tiles of 40 um from its lower left corner, the last row and column narrower, and each instance belongs to the tile of its centre. A tile is about as large as the pitch of the supply pins (43 um at full size), so that it holds a pin and the loads around it. With 20 um tiles, the metal of a tile that lay between a pin and a hotter tile carried that tile's current, lifting the hotter tile or the tile's own instances, and 13 of the first 27 tile batches on the full-size start failed the keep rule, against 6 of the 30 batches of level 0 with 40 um tiles.
+
+The stage makes one pass for each level, level 0 first. A pass lists every tile and bulk net whose worst instance lies above the net's target, in order of that excess as a share of the target, over both nets, highest first. At its turn a tile that still lies above the target gets a batch.
+
+The batch of a tile, a net and a level holds a group for every free stretch of every line of the net, of that level or a coarser one, whose track lies in the tile across its direction, its lower edge included and its upper edge not. Each free stretch is clipped to the tile along the track, less at each edge half the largest distance that a spacing rule of the layer reaches (rounded up to the manufacturing grid), so that the straps of neighbouring tiles on one track keep the whole of it. On each stretch the strap reaches from its first to its last connection, with the connections of an edit group, and its group joins the batch when it has at least two connections and passes the edit check against every shape placed before it, the groups of the batch laid before it and the keep-out beside critical nets included. Banned straps and vias are left out as they are for the search. A line that carries straps already finds no free stretch, so the coarse lines of a tile whose earlier batch failed are tried again with the finer ones.
+
+The batch is added to the model and solved to convergence. It is kept by the keep rule with the tile standing for the served hot spot: the gain is the fall of the tile's worst drop, and an instance above the target may rise by 5% of that gain or up to the tile's new worst drop. It must also add no node off a wire's centre lines. A batch that fails is taken out again, and the tile's two halves, cut at the middle of its longer side (of its width for a square tile), are laid and tried in the same way, each with the instances of its own half. A half that fails is dropped. Each kept group's gain is the fall of the tile's worst drop shared in proportion to strap length, and its hot spot is the tile's worst instance before the batch. The stage ends after the pass of level 2, or at the plan's time limit.
+
+On the full-size image pipeline's start, with the targets that the script's 0.675 um drops give (25.04 mV on VDD and 29.87 mV on VSS after the planning margin), the stage laid 26,358 rows in 216 s, and the plan met both targets with 27,774 rows in 5 min 41 s at a peak of 2.2 GB on 6 threads. The script itself lays 49,159 rows at that pitch and ends at 25.93 and 30.76 mV by the engine.
 
 Target level
 ------------
@@ -462,7 +512,17 @@ The pitch is the distance between two straps of the same net. The supply nets ta
 
 The widths on a line are those of the layer's width table that pass the deck rules and for which the width plus the layer's spacing between two such wires is no more than the step. The widest is tried first along the whole line, and each narrower width then fills the free stretches that the wider left. On each free stretch the strap reaches from its first to its last connection and is kept when it has at least two connections and its group passes the edit check against the shapes placed before it. The tracks are visited from the lowest line up on each layer, M5 before M6. A width that fits the step but admits no legal via keeps no strap, so in ASAP7 M6 gets none below a pitch of about 0.46 um, where only its 0.032 um width fits and no V5 landing on it is a width of the table.
 
-The pitches run from half the stock stripe pitch (2.7 um), halved as long as the pitch stays above twice the track pitch, and end at the track pitch (``ROUND_PITCHES``): 2.7, 1.35, 0.675, 0.3375, 0.16875 and 0.064 um. The last fills every free track. Each pitch goes through apply, reroute, extraction and the round's judging, and is judged again by signoff.
+The pitches run from half the stock stripe pitch (2.7 um), halved as long as the pitch stays above twice the track pitch, and end at the track pitch (``ROUND_PITCHES``): 2.7, 1.35, 0.675, 0.3375, 0.16875 and 0.064 um. The last fills every free track. Each pitch goes through apply, the reroute under the pass rule, extraction, timing and the flow's analysis, and is judged again by signoff in a fresh process.
+
+Judging and repair
+------------------
+
+A pitch is judged as an owner signs a block off, not by the tool's bars: setup and hold slack are non-negative at the slow and fast corners with the 5% derate, no router violation is new against the start's (see Reroute), and no signal net is open; signoff adds the deck check and LVS in a fresh process. An owner ships a script's result that still meets timing, so the script is not held to the noise band. A pitch whose only failures are new violations is repaired once, as an owner would: every strap group with a shape within coupling reach of a new violation's place is taken out, the script is laid again with those straps barred (``doily plan --policy baseline --banned FILE --previous LIST``, which lays no strap of any width over a barred one), and the result is rerouted, measured and judged again. The run records each pitch's verdict before and after the repair (``owner_pass_first``, ``owner_pass``) and the drops of its final result.
+
+Choosing the baseline
+---------------------
+
+An owner runs one pitch, so the baseline is one pitch for both nets: the passing pitch whose higher drop, as a share of the start's drop on that net, is lowest. On each net the target then takes the lower of that pitch's drop and the coarsest pitch's drop, so that a finer pitch never loosens it. If no pitch passes, the coarsest pitch's drops are the baseline. ``make baseline-full`` collects the pitches' runs into ``build/rounds/baseline-full/summary.tsv`` with each passing pitch's share (``share_of_start``), the chosen pitch, the coarsest pitch and the resulting drops, which the tool's run reads as its baseline.
 
 Timing pricing
 ==============
@@ -515,6 +575,8 @@ Bars
 ====
 
 A release is judged by signoff in a fresh process, on the start, the baseline and the result, with ``--only timing,layout,decks,logic`` and a frozen section whose start is the stock flow's database. Signoff gives no TNS figure, so TNS and the hold endpoints come from the flow's own timing step.
+
+The frozen section holds what the tool promises and the router leaves alone: the netlist, the placement, the cell layers with fill, the pins and the outline. M1 is not frozen. Every rerouted signal net gets new pin-access vias on M1, which the router cannot keep (108 to 2,089 changed VIA12s on the baseline pitches), so a frozen M1 would fail any round that reroutes a net. The frozen check therefore no longer shows that the supply rails on M1 are untouched. The engine itself draws nothing on M1, since its straps lie on the layers that ``--layers`` names and its rail stacks start at V2 on the M2 rails, but the grid layer's check would apply a row on M1, so no check of the tool's own covers it. The rerouted nets are judged by signoff's routing check (no open and no short) and LVS.
 
 .. list-table::
    :header-rows: 1
@@ -816,4 +878,4 @@ The kit's SRAMs have no real power data. Their views give each memory a fixed en
 
 The drop is static. Dynamic drop and current density are not judged.
 
-The platform gives M8 and M9 no resistance, so edits stay on M5 to M7 and the export stops on a grid that uses those layers. The rounds plan on M5 and M6 alone (``--layers M5,M6`` in the rounds' plan arguments): once a net has a strap on M7, above its supply pins on M6, the flow's analysis takes its sources from the new top layer, and on the reduced block it then read up to 2.69% above the engine on the result, beyond the agreement bar. The engine does not copy that behaviour, because in it added metal raises the drop.
+The platform gives M8 and M9 no resistance, so edits stay on M5 to M7 and the export stops on a grid that uses those layers. The rounds plan on M5 to M7 (``--layers M5,M6,M7`` in the rounds' plan arguments).

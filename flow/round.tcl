@@ -1,6 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
-if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise collect-noise baseline collect bump}} {
-  puts stderr "usage: tclsh round.tcl start|run|noise|collect-noise|baseline|collect|bump OUTPUT_DIR"
+source $flow/markers.tcl
+if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise collect-noise baseline collect bump violations}} {
+  puts stderr "usage: tclsh round.tcl start|run|noise|collect-noise|baseline|collect|bump|violations OUTPUT_DIR"
   exit 1
 }
 lassign $argv mode out
@@ -199,7 +200,81 @@ proc worst_drops {path} {
 }
 
 proc stage_name {stage} {
+  if {[string first $::out/ $stage] != 0} {
+    return [file tail [file dirname $stage]]/[file tail $stage]
+  }
   return [string range $stage [string length $::out]+1 end]
+}
+
+# the analysis reports a source file it read (PSM-0015) or a pattern it made up for a net with no pin
+# (PSM-0071 to PSM-0073) only as information
+proc source_warning {text} {
+  if {[regexp {PSM-00(15|7[123])[^\n]*} $text warning]} {
+    return $warning
+  }
+  return ""
+}
+
+# router violations of a database by signoff's own routing check, in a process of its own. The router's
+# checker run by hand in tiles reports false markers where a worker's edge parts a via from its wire
+# (612 on the stock start, which signoff passes); signoff keeps only the markers that every tile size shows
+proc routing_check {stage db} {
+  set config [setting ROUND_SIGNOFF]
+  set channel [open $config r]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^odb\s*=\s*"[^"]*"} $text "odb = \"[file normalize $db]\"" text]} {
+    error "$config gives no odb under \[files\]"
+  }
+  regsub {\n\[frozen\][^\[]*} $text "\n" text
+  set out $stage/routing
+  write_lines $stage/routing.toml [list $text]
+  file delete -force $out
+  catch {run $stage routing {} [list signoff run $stage/routing.toml --only routing -j [expr {min([setting ROUND_THREADS 4], 8)}] --out $out]}
+  if {![file exists $out/report.json]} {
+    error "[stage_name $stage]: signoff's routing check wrote no report (see $stage/routing.log)"
+  }
+  package require json
+  set channel [open $out/report.json r]
+  set report [json::json2dict [read $channel]]
+  close $channel
+  if {![dict exists $report checks routing items] || [dict get $report checks routing status] ni {pass fail}} {
+    error "[stage_name $stage]: signoff's routing check did not run (see $stage/routing.log)"
+  }
+  if {![file exists $out/routing/violations.txt]} {
+    error "[stage_name $stage]: signoff's routing check left no list of violations"
+  }
+
+  # each violation as layer, rule, box and sources; a failing item other than the rules stands as one
+  set identities {}
+  foreach line [read_lines $out/routing/violations.txt] {
+    if {![regexp {^(.+)/(\S+): (.*) at (-?[\d.]+) (-?[\d.]+) um$} $line -> rule layer names x y]} {
+      error "[stage_name $stage]: unreadable line of signoff's violations: $line"
+    }
+    lappend identities [list $layer $rule "($x, $y) - ($x, $y)" [lsort [lmap name [split $names] {
+      expr {$name eq "and" ? [continue] : "net:$name"}
+    }]]]
+  }
+  foreach item [dict get $report checks routing items] {
+    if {[dict get $item status] ne "pass" && ![string match rules* [dict get $item name]]} {
+      lappend identities [list - [dict get $item name] - [list [dict get $item text]]]
+    }
+  }
+  write_lines $stage/violations.tsv [lmap identity $identities { join $identity \t }]
+  return $identities
+}
+
+# violations of the result that the start lacks
+proc new_violations {start result} {
+  set known [lmap line [read_lines [dict get $start dir]/violations.tsv] { split $line \t }]
+  set new {}
+  foreach line [read_lines [dict get $result dir]/violations.tsv] {
+    set identity [split $line \t]
+    if {$identity ni $known} {
+      lappend new $identity
+    }
+  }
+  return $new
 }
 
 # everything the acceptance and the agreement need of one database
@@ -248,6 +323,9 @@ proc measure {stage db {start ""}} {
     dict set result $figure $value
     record $name $figure - $value
   }
+  set violations [routing_check $stage $db]
+  dict set result violations [llength $violations]
+  record $name router_violations - [llength $violations]
 
   engine $stage solve solve --export $stage/export --out $stage/solve
   set log [session $stage grid_analysis grid_analysis.tcl [dict create ROUND_DB $db ROUND_EXPORT $stage/export ROUND_OUT $stage \
@@ -255,8 +333,9 @@ proc measure {stage db {start ""}} {
   set channel [open $log r]
   set text [read $channel]
   close $channel
-  if {[regexp {PSM-007[123][^\n]*} $text warning]} {
-    error "$name: the analysis made up its own sources: $warning"
+  set warning [source_warning $text]
+  if {$warning ne ""} {
+    error "$name: the analysis did not take its sources from the supply pins: $warning"
   }
 
   # the analysis must carry the export's load; its report gives three digits
@@ -411,6 +490,7 @@ proc index_shapes {export} {
   array unset ::tiles
   array unset ::net_boxes
   set channel [open $export/shapes r]
+  set ::dbu [lindex [split [gets $channel] \t] 3]
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     if {[lindex $fields 0] ni {wire pin}} {
@@ -481,6 +561,35 @@ proc group_reach {groups} {
   return $pairs
 }
 
+# groups with a box within coupling reach of a marker's box, on its layer or the layers beside it
+proc groups_near_markers {groups identities} {
+  set tracks [setting ROUND_COUPLING_TRACKS 2]
+  set near {}
+  foreach identity $identities {
+    lassign $identity layer - box
+    if {![dict exists $::levels $layer]
+        || ![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box -> x1 y1 x2 y2]} {
+      continue
+    }
+    set grow [expr {$tracks * [dict get $::pitches $layer]}]
+    lassign [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $::dbu)} }] x1 y1 x2 y2
+    set level [dict get $::levels $layer]
+    dict for {group entry} $groups {
+      foreach shape [dict get $entry boxes] {
+        lassign $shape shape_layer sx1 sy1 sx2 sy2
+        if {![dict exists $::levels $shape_layer] || abs([dict get $::levels $shape_layer] - $level) > 1} {
+          continue
+        }
+        if {$sx1 <= $x2 + $grow && $sx2 >= $x1 - $grow && $sy1 <= $y2 + $grow && $sy2 >= $y1 - $grow} {
+          lappend near $group
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique -integer $near]
+}
+
 # groups nearest to a net that gained load with no group in reach; the search widens until it
 # finds one, since the extractor couples further than the reach of the first filter
 proc nearest_groups {groups net} {
@@ -515,6 +624,8 @@ proc nearest_groups {groups net} {
 
 # groups that pricing or a rollback took out, as rows of the lists they came from
 set banned_rows [dict create]
+# signal nets of every failing path that pricing has seen, held critical by the plans that follow
+set critical_nets [dict create]
 
 proc ban {changes groups numbers} {
   if {![info exists ::banned_header]} {
@@ -562,6 +673,10 @@ proc plan {stage export} {
   if {[info exists ::baseline_option]} {
     lappend options --baseline $::baseline_option
   }
+  if {[dict size $::critical_nets]} {
+    write_lines $stage/critical.txt [lmap net [lsort [dict keys $::critical_nets]] { string cat "critical\t" $net }]
+    lappend options --critical $stage/critical.txt
+  }
   if {[info exists ::planning_margin]} {
     lappend options --planning-margin $::planning_margin
   }
@@ -580,11 +695,39 @@ proc apply_list {stage step db changes output voltage} {
   return [file rootname $output].marked
 }
 
+# every signal net of a failing path is held critical by the plans that follow, so that one pricing pass
+# keeps the next plan clear of all of them. The timer names nets as the export does; a name that the
+# export lacks is counted, and a list of which no name is found stops the round
+proc hold_critical {stage iteration export names} {
+  if {![info exists ::export_nets]} {
+    set ::export_nets [dict create]
+    foreach line [read_lines $export/nets] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] eq "net"} {
+        dict set ::export_nets [lindex $fields 1] 1
+      }
+    }
+  }
+  set unknown 0
+  foreach name $names {
+    if {[dict exists $::export_nets $name]} {
+      dict set ::critical_nets $name 1
+    } else {
+      incr unknown
+    }
+  }
+  record [stage_name $stage] critical_nets price$iteration [dict size $::critical_nets]
+  record [stage_name $stage] critical_unknown price$iteration $unknown
+  if {[llength $names] && $unknown == [llength $names]} {
+    error "[stage_name $stage]: none of the [llength $names] nets of the failing paths is a net of the export"
+  }
+}
+
 # plan, then price the list on the timer and replan without the dropped groups until none drops
 proc plan_and_price {stage start export} {
   set start_caps [spef_caps [dict get $start dir]/slow.spef]
   set voltage [supply_volts $export]
-  set limit [setting ROUND_PRICE_ITERATIONS 6]
+  set limit [setting ROUND_PRICE_ITERATIONS 12]
   for {set iteration 1} {$iteration <= $limit} {incr iteration} {
     set step $stage/price$iteration
     file mkdir $step
@@ -612,6 +755,7 @@ proc plan_and_price {stage start export} {
     record [stage_name $stage] loaded_nets price$iteration [llength $added]
 
     set dropped {}
+    set critical {}
     foreach corner $::corners {
       set settings [design_settings]
       dict set settings ROUND_DB [dict get $start db]
@@ -628,6 +772,7 @@ proc plan_and_price {stage start export} {
       }
       set priced [figures $step/price_$corner.tsv]
       record [stage_name $stage] priced_wns $corner.price$iteration [dict get $priced priced_wns]
+      lappend critical {*}[read_lines $step/price_$corner.critical]
 
       # a loaded net on a failing path with no group in reach goes to the nearest groups
       foreach net [read_lines $step/price_$corner.unreached] {
@@ -640,6 +785,7 @@ proc plan_and_price {stage start export} {
     }
     set dropped [lsort -unique -integer $dropped]
     record [stage_name $stage] groups_dropped price$iteration [llength $dropped]
+    hold_critical $stage $iteration $export [lsort -unique $critical]
     if {![llength $dropped]} {
       return [list $changes $groups $marked $step/priced.odb]
     }
@@ -656,7 +802,8 @@ proc reroute {stage db nets_file held_file output threads} {
   set base [dict create ROUND_WORK $work ROUND_HELD $held_file ROUND_DB $db ROUND_NETS $nets_file \
     ROUND_OUTPUT $output ROUND_SIGNAL_LAYERS [setting ROUND_SIGNAL_LAYERS] \
     ROUND_CLOCK_LAYERS [setting ROUND_CLOCK_LAYERS] ROUND_LAYER_ADJUSTMENT [setting ROUND_LAYER_ADJUSTMENT 0.25] \
-    ROUND_ROUTE_ARGS [setting ROUND_ROUTE_ARGS {-droute_end_iter 64}]]
+    ROUND_ROUTE_ARGS [setting ROUND_ROUTE_ARGS {}] ROUND_ROUTE_PASSES [setting ROUND_ROUTE_PASSES 16] \
+    ROUND_ROUTE_STALL [setting ROUND_ROUTE_STALL 2]]
   session $stage reroute_prepare reroute.tcl [dict merge $base {ROUND_STEP prepare}] [expr {min($threads, 4)}]
   if {![llength [read_lines $work/rip.txt]]} {
     file copy -force $db $output
@@ -683,6 +830,10 @@ proc reroute {stage db nets_file held_file output threads} {
     write_lines $work/stuck_pins.txt [lsort -unique $pins]
     note "[stage_name $stage]: [llength $pins] pins without access, their nets are rerouted too"
   }
+  set passes [read_lines $work/passes.txt]
+  record [stage_name $stage] router_passes - [llength $passes]
+  record [stage_name $stage] router_violations - [lindex $passes end]
+  record [stage_name $stage] router_pass_counts - [join $passes ,]
   session $stage reroute_splice reroute.tcl [dict merge $base {ROUND_STEP splice}]
   record [stage_name $stage] nets_ripped - [llength [read_lines $work/ripped.txt]]
   record [stage_name $stage] nets_rewired - [llength [read_lines $work/changed.txt]]
@@ -736,40 +887,16 @@ proc judge {stage start result} {
       lappend failures "[dict get $result unannotated $corner] drivers without parasitics at $corner"
     }
   }
-  if {[dict get $result markers] > [dict get $start markers]} {
-    lappend failures "[dict get $result markers] router markers, the start had [dict get $start markers]"
-    set channel [open [dict get $start dir]/markers.rpt r]
-    set known [regexp -all -inline {srcs: [^\n]*} [read $channel]]
-    close $channel
-    set channel [open [dict get $result dir]/markers.rpt r]
-    foreach sources [regexp -all -inline {srcs: [^\n]*} [read $channel]] {
-      if {$sources ni $known} {
-        foreach {- net} [regexp -all -inline {net:(\S+)} $sources] {
+  set new [new_violations $start $result]
+  write_lines [dict get $result dir]/new_markers.txt [lmap identity $new { join $identity \t }]
+  if {[llength $new]} {
+    set shorts [llength [lsearch -all -index 1 $new Short]]
+    lappend failures "[llength $new] router violations that the start lacks, $shorts of them shorts"
+    foreach identity $new {
+      foreach source [lindex $identity 3] {
+        if {[regexp {^net:(\S+)$} $source -> net]} {
           lappend nets $net
         }
-      }
-    }
-    close $channel
-  }
-  # a short joins two nets whatever the count does; at 0.675 um a reroute that mended old markers hid seven
-  set short_sets {}
-  foreach report [list [dict get $start dir]/markers.rpt [dict get $result dir]/markers.rpt] {
-    set channel [open $report r]
-    lappend short_sets [lmap {- sources layer} [regexp -all -inline \
-      {violation type: Short\s+srcs: ([^\n]*)\s+bbox = [^\n]* on Layer (\S+)} [read $channel]] { list $sources $layer }]
-    close $channel
-  }
-  set new_shorts {}
-  foreach short [lsort -unique [lindex $short_sets 1]] {
-    if {$short ni [lindex $short_sets 0]} {
-      lappend new_shorts $short
-    }
-  }
-  if {[llength $new_shorts]} {
-    lappend failures "[llength $new_shorts] router shorts that the start did not have"
-    foreach short $new_shorts {
-      foreach {- net} [regexp -all -inline {net:(\S+)} [lindex $short 0]] {
-        lappend nets $net
       }
     }
   }
@@ -810,6 +937,62 @@ proc critical_export {stage export nets start} {
 }
 
 # the start is measured once and shared by the runs that follow from it
+# judged as an owner signs a block off: setup and hold slack non-negative at both corners, no router
+# marker that the start lacks, no open net
+proc owner_judge {start result} {
+  set failures {}
+  set repairable 1
+  foreach corner $::corners {
+    foreach figure {setup_wns hold_wns} {
+      if {[dict get $result $figure $corner] < 0.0} {
+        lappend failures "$figure at $corner [dict get $result $figure $corner] ns"
+        set repairable 0
+      }
+    }
+  }
+  set new [new_violations $start $result]
+  write_lines [dict get $result dir]/new_markers.txt [lmap identity $new { join $identity \t }]
+  if {[llength $new]} {
+    lappend failures "[llength $new] router violations that the start lacks, [llength [lsearch -all -index 1 $new Short]] of them shorts"
+  }
+  if {[dict get $result opens] > 0} {
+    lappend failures "[dict get $result opens] open signal nets"
+  }
+  return [dict create failures $failures repairable $repairable]
+}
+
+# a script's list applied to the start, rerouted, measured and judged as an owner would
+proc script_result {stage start changes name} {
+  # with ROUND_REUSE, a result that an earlier run routed from the same list is measured again as it is
+  set digest [lindex [exec sha256sum $changes] 0]
+  set record $stage/result.changes.sha256
+  if {[setting ROUND_REUSE 0] && [file exists $stage/result.odb] && [file exists $record]
+      && [lindex [read_lines $record] 0] eq $digest} {
+    note "$name: the result routed from this list by an earlier run is measured again"
+    record $name reused - 1
+    set passes [read_lines $stage/reroute/passes.txt]
+    record $name router_passes - [llength $passes]
+    record $name router_pass_counts - [join $passes ,]
+  } else {
+    file delete $record
+    set marked [apply_list $stage apply [dict get $start db] $changes $stage/applied.odb [supply_volts [dict get $start dir]/export]]
+    if {[catch {
+      reroute $stage $stage/applied.odb $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
+    } message]} {
+      note "$name: $message"
+      return [dict create failures [list "the reroute did not finish: $message"] repairable 0]
+    }
+    write_lines $record [list $digest]
+  }
+  set result [measure $stage/result $stage/result.odb $start]
+  set verdict [owner_judge $start $result]
+  foreach failure [dict get $verdict failures] {
+    note "$name: $failure"
+  }
+  dict set verdict result $result
+  return $verdict
+}
+
 proc measure_start {} {
   set db [file normalize [setting ROUND_DB]]
   set from [setting ROUND_START_FROM {}]
@@ -831,6 +1014,12 @@ proc measure_start {} {
     foreach row [dict get $start records] {
       record {*}$row
     }
+
+    # a start measured before the routing check joined the measurement gets it now, once
+    if {![file exists [dict get $start dir]/violations.tsv]} {
+      set violations [routing_check [dict get $start dir] $db]
+      record start router_violations - [llength $violations]
+    }
   }
   index_shapes [dict get $start dir]/export
   return $start
@@ -839,6 +1028,12 @@ proc measure_start {} {
 switch $mode {
   start {
     measure_start
+  }
+
+  violations {
+    # signoff's routing check of one database (ROUND_DB), for a result measured before it joined the steps
+    set violations [routing_check $out [file normalize [setting ROUND_DB]]]
+    record violations router_violations - [llength $violations]
   }
 
   run {
@@ -901,10 +1096,11 @@ switch $mode {
         break
       }
 
-      # roll back what lies near the failing nets, else what moved them, else half the list
-      set near [lsort -unique -integer [lmap pair [group_reach $groups] {
+      # roll back what lies near the failing nets or a new marker, else what moved them, else half the list
+      set markers_new [lmap line [read_lines $stage/result/new_markers.txt] { split $line \t }]
+      set near [lsort -unique -integer [concat [lmap pair [group_reach $groups] {
         expr {[lindex $pair 1] in $nets ? [lindex $pair 0] : [continue]}
-      }]]
+      }] [groups_near_markers $groups $markers_new]]]
       set how near
       if {![llength $near]} {
         set how moved
@@ -1028,87 +1224,110 @@ switch $mode {
 
   baseline {
     set start [measure_start]
-    set best [dict create]
-    set kept 0
+    set tech [dict get $start dir]/export/tech
     foreach pitch [setting ROUND_PITCHES] {
       set stage $out/pitch$pitch
       file mkdir $stage
       engine $stage plan plan --export [dict get $start dir]/export --out $stage/plan --policy baseline --pitch $pitch \
         --threads [setting ROUND_THREADS 4] {*}[setting ROUND_PLAN_ARGS {}]
-      set marked [apply_list $stage apply [dict get $start db] $stage/plan/changes.tsv $stage/applied.odb [supply_volts [dict get $start dir]/export]]
-      record pitch$pitch groups - [dict size [change_groups $stage/plan/changes.tsv [dict get $start dir]/export/tech]]
+      set groups [change_groups $stage/plan/changes.tsv $tech]
+      record pitch$pitch groups - [dict size $groups]
+      set verdict [script_result $stage $start $stage/plan/changes.tsv pitch$pitch]
+      record pitch$pitch owner_pass_first - [expr {![llength [dict get $verdict failures]]}]
+      set final $stage/result
 
-      # a list the router cannot finish breaks the DRC bar; any other failure stops the run
-      if {[catch {
-        reroute $stage $stage/applied.odb $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
-      } message]} {
-        note "pitch$pitch: $message"
-        record pitch$pitch kept_bars - 0
-        continue
+      # an owner mends new violations once: the straps within reach of each are taken out, the script is
+      # laid again without them, and the nets are rerouted
+      if {[llength [dict get $verdict failures]] && [dict get $verdict repairable]} {
+        set identities [lmap line [read_lines $stage/result/new_markers.txt] { split $line \t }]
+        set near [groups_near_markers $groups $identities]
+        record pitch$pitch repair_groups - [llength $near]
+        set repair $stage/repair
+        file mkdir $repair
+        write_lines $repair/banned.tsv [lmap group $near { string cat banned \t $group }]
+        engine $repair plan plan --export [dict get $start dir]/export --out $repair/plan --policy baseline \
+          --pitch $pitch --threads [setting ROUND_THREADS 4] --banned $repair/banned.tsv \
+          --previous $stage/plan/changes.tsv {*}[setting ROUND_PLAN_ARGS {}]
+        record pitch$pitch repair_groups_left - [dict size [change_groups $repair/plan/changes.tsv $tech]]
+        set verdict [script_result $repair $start $repair/plan/changes.tsv pitch$pitch/repair]
+        set final $repair/result
       }
-      set result [measure $stage/result $stage/result.odb $start]
-      lassign [judge $stage $start $result] failures nets
-      foreach failure $failures {
-        note "pitch$pitch: $failure"
-      }
-      record pitch$pitch kept_bars - [expr {![llength $failures]}]
-      if {[llength $failures]} {
-        continue
-      }
-      incr kept
-      dict for {net mv} [dict get $result drop] {
-        if {![dict exists $best $net] || $mv < [dict get $best $net analysis]} {
-          dict set best $net analysis $mv
-          dict set best $net engine [dict get $result engine_drop $net]
-          dict set best $net pitch $pitch
+      record pitch$pitch owner_pass - [expr {![llength [dict get $verdict failures]]}]
+      record pitch$pitch final - [string range $final [string length $stage]+1 end]
+      if {[dict exists $verdict result]} {
+        dict for {net mv} [dict get $verdict result drop] {
+          record pitch$pitch drop_analysis $net $mv
+          record pitch$pitch drop_engine $net [dict get $verdict result engine_drop $net]
         }
       }
-    }
-
-    # with no run inside the bars, the script ships nothing and the start is the baseline
-    record baseline kept_runs - $kept
-    dict for {net entry} $best {
-      record baseline drop_analysis $net [dict get $entry analysis]
-      record baseline drop_engine $net [dict get $entry engine]
-      record baseline pitch $net [dict get $entry pitch]
     }
   }
 
   collect {
-    # the baseline over runs of one or more pitches each, which went through
-    set best [dict create]
-    set kept 0
+    # the baseline over the pitches' runs: the passing pitch whose higher drop, as a share of the start's, is
+    # lowest, each net capped by the coarsest pitch; with none passing, the coarsest pitch
+    set pitches [dict create]
+    set start_drop [dict create]
     set first 1
     foreach part [setting ROUND_PARTS] {
-      set found [dict create]
       foreach line [lrange [read_lines $part/summary.tsv] 1 end] {
         lassign [split $line \t] stage figure where value
-        if {$stage eq "baseline"} {
-          dict set found $where $figure $value
-          continue
-        }
         if {$stage eq "start" && !$first} {
           continue
         }
         record $stage $figure $where $value
-        if {$figure eq "kept_bars" && $value == 1} {
-          incr kept
+        if {[regexp {^pitch([\d.]+)$} $stage -> pitch] && $figure in {owner_pass drop_analysis drop_engine}} {
+          dict set pitches $pitch $figure$where $value
+        }
+        if {$stage eq "start" && $figure eq "drop_engine"} {
+          dict set start_drop $where $value
         }
       }
       set first 0
-      dict for {net entry} $found {
-        if {![dict exists $entry drop_analysis]} {
-          continue
-        }
-        if {![dict exists $best $net] || [dict get $entry drop_analysis] < [dict get $best $net drop_analysis]} {
-          dict set best $net $entry
+    }
+    if {![dict size $pitches]} {
+      error "no pitch of the baseline went through"
+    }
+    set coarsest [tcl::mathfunc::max {*}[dict keys $pitches]]
+    set chosen ""
+    set chosen_share 0.0
+    set nets [lsort [dict keys $start_drop]]
+    if {[llength $nets] < 2} {
+      error "the parts give the start's drop for [llength $nets] supply nets ([join $nets {, }]), not for both"
+    }
+    dict for {pitch figures} $pitches {
+      if {![dict exists $figures owner_pass-]} {
+        error "pitch $pitch has no verdict (owner_pass)"
+      }
+      foreach net $nets {
+        if {![dict exists $figures drop_engine$net]} {
+          error "pitch $pitch has no engine drop for $net"
         }
       }
+      if {![dict get $figures owner_pass-]} {
+        continue
+      }
+      set share [tcl::mathfunc::max {*}[lmap net $nets {
+        expr {double([dict get $figures drop_engine$net]) / [dict get $start_drop $net]}
+      }]]
+      record baseline share_of_start pitch$pitch [format %.4f $share]
+      if {$chosen eq "" || $share < $chosen_share} {
+        set chosen $pitch
+        set chosen_share $share
+      }
     }
-    record baseline kept_runs - $kept
-    dict for {net entry} $best {
-      foreach figure {drop_analysis drop_engine pitch} {
-        record baseline $figure $net [dict get $entry $figure]
+    if {$chosen eq ""} {
+      note "no pitch passes as an owner signs off, so the coarsest pitch ($coarsest um) is the baseline"
+      set chosen $coarsest
+    }
+    record baseline pitch - $chosen
+    record baseline coarsest - $coarsest
+    foreach net $nets {
+      foreach figure {drop_analysis drop_engine} {
+        if {![dict exists $pitches $chosen $figure$net] || ![dict exists $pitches $coarsest $figure$net]} {
+          error "pitch $chosen or $coarsest has no $figure for $net"
+        }
+        record baseline $figure $net [expr {min([dict get $pitches $chosen $figure$net], [dict get $pitches $coarsest $figure$net])}]
       }
     }
   }
@@ -1134,7 +1353,50 @@ switch $mode {
     }
     note "analysis on the moved bump: [expr {$refused ? "refused the pin" : "did not refuse the pin"}]"
     record bump analysis_refused - $refused
-    if {!$stopped || !$refused} {
+
+    # the analysis with a source file at the pins: on the start its sources stay on the pins and only
+    # PSM-0015 tells, on an edit with M7 straps they move to M7 and the netlist check must refuse them
+    set stage $out/source_file
+    file mkdir $stage
+    set options {}
+    foreach {option value} [setting ROUND_PLAN_ARGS {}] {
+      if {$option ne "--layers"} {
+        lappend options $option $value
+      }
+    }
+    engine $stage plan plan --export $export --out $stage/plan --threads [setting ROUND_THREADS 4] {*}$options --layers M7
+    set straps 0
+    foreach line [read_lines $stage/plan/changes.tsv] {
+      set fields [split $line \t]
+      incr straps [expr {[lindex $fields 0] eq "strap" && [lindex $fields 4] eq "M7"}]
+    }
+    if {!$straps} {
+      error "the plan on M7 alone holds no strap, so the source file cannot be tried on an M7 edit"
+    }
+    record bump m7_straps - $straps
+    apply_list $stage apply $db $stage/plan/changes.tsv $stage/m7.odb [supply_volts $export]
+
+    set flagged 0
+    set refused_m7 0
+    foreach {case case_db} [list start $db m7 $stage/m7.odb] {
+      file mkdir $stage/$case
+      set settings [dict create ROUND_DB $case_db ROUND_EXPORT $export ROUND_OUT $stage/$case \
+        ROUND_RC [setting ROUND_RC {}] ROUND_UNITS [file dirname $export]/units.lib]
+      set failed [catch {session $stage source_file_$case source_file.tcl $settings}]
+      set channel [open $stage/source_file_$case.log r]
+      set text [read $channel]
+      close $channel
+      if {$case eq "start"} {
+        set flagged [expr {!$failed && [source_warning $text] ne ""}]
+      } else {
+        set refused_m7 [expr {$failed && [regexp {source of \S+ on M7 at [^\n]* lies in no supply pin box} $text]}]
+      }
+    }
+    note "source file on the start: [expr {$flagged ? "flagged by PSM-0015" : "not flagged"}]"
+    note "source file on the M7 edit: [expr {$refused_m7 ? "refused by the netlist check" : "not refused"}]"
+    record bump source_file_flagged - $flagged
+    record bump source_file_refused - $refused_m7
+    if {!$stopped || !$refused || !$flagged || !$refused_m7} {
       exit 1
     }
   }

@@ -12,23 +12,23 @@ ROUND_PRICE_ITERATIONS ?= 12
 
 # what a block fragment gives for each variant, as ROUND_<SETTING>_<variant>
 round_required := DB SDC VCD SCOPE LIBS_SLOW LIBS_TYPICAL LIBS_FAST RCX_SLOW RCX_TYPICAL RCX_FAST \
-  SIGNAL_LAYERS CLOCK_LAYERS
-round_optional := RC TYPICAL_ONLY LAYERS PLAN_ARGS ROUTE_ARGS SLOT_DIR
+  SIGNAL_LAYERS CLOCK_LAYERS SIGNOFF
+round_optional := RC TYPICAL_ONLY LAYERS PLAN_ARGS ROUTE_ARGS ROUTE_PASSES ROUTE_STALL SLOT_DIR
 
-# the reroute stops after a few passes: the router's checker flags a few places in a stock
-# routed block that it cannot mend beside held nets, and more passes only churn. At full size each pass
-# takes 3 to 10 minutes, and 29 violations stood from the second pass to the fifth of a noise reroute
-ROUND_ROUTE_ARGS_reduced ?= -droute_end_iter 8
-ROUND_ROUTE_ARGS_full ?= -droute_end_iter 3
+# the pass rule: the router stops once its violation count has not fallen for ROUND_ROUTE_STALL passes,
+# or after ROUND_ROUTE_PASSES passes (the specification's Reroute section gives the measurement)
+ROUND_ROUTE_PASSES_reduced ?= 16
+ROUND_ROUTE_PASSES_full ?= 16
+ROUND_ROUTE_STALL_reduced ?= 2
+ROUND_ROUTE_STALL_full ?= 2
 
-# the kit's deck rules and the margins that the specification derives; edits stay below the supply
-# pins' layer, because the flow's analysis moves its sources to a layer that a net gains above them
+# the kit's deck rules and the margins that the specification derives
 ROUND_PLAN_ARGS_reduced ?= --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061 \
-  --layers M5,M6
+  --layers M5,M6,M7
 ROUND_PLAN_ARGS_full ?= $(ROUND_PLAN_ARGS_reduced)
 
-# a recorded band is used where one is given, else the band runs first. The reduced start is the same
-# database on every clean checkout, so its band is recorded once and holds for the start that it names
+# the full-size band is measured by make noise-full; the reduced one is recorded with its start's sha256
+# by make noise-record-reduced
 ROUND_BAND_RECORDED_reduced := $(CURDIR)/tests/cases/image_pipeline/noise_band_reduced.tsv
 ROUND_BAND_reduced ?= $(ROUND_BAND_RECORDED_reduced)
 ROUND_BAND_full ?= $(ROUNDS_DIR)/noise-full/summary.tsv
@@ -112,7 +112,8 @@ $(ROUNDS_DIR)/baseline-full/pitch%/summary.tsv: $(ROUNDS_DIR)/start-full/summary
 $(ROUNDS_DIR)/baseline-full/summary.tsv: $(addsuffix /summary.tsv,$(baseline_parts))
 	$(call round_run,full,ROUND_PARTS='$(baseline_parts)',collect,baseline-full)
 
-# one round, then a copy of the start with a bump moved off its via, which must stop
+# one round, then the bad inputs of the source checks: a copy of the start with a bump moved off its via,
+# and the analysis given a source file on the start and on an edit with M7 straps
 round-reduced: round-reduced-run round-reduced-bump
 
 round-reduced-run: $(ROUNDS_DIR)/start-reduced/summary.tsv
@@ -122,7 +123,7 @@ round-reduced-run: $(ROUNDS_DIR)/start-reduced/summary.tsv
 	grep -P '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv
 	test $$(grep -cP '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv) -eq 4
 
-# the bump check needs only the start's export
+# the source checks need only the start's export
 round-reduced-bump: $(ROUNDS_DIR)/start-reduced/summary.tsv
 	test -s $(ROUNDS_DIR)/start-reduced/start/export/grid
 	$(call round_run,reduced,ROUND_BUMP_EXPORT=$(ROUNDS_DIR)/start-reduced/start/export,bump,round-reduced/bump)
@@ -156,7 +157,8 @@ run-full: $(ROUNDS_DIR)/start-full/summary.tsv $(ROUND_BAND_full) $(ROUND_BASELI
 	  ROUND_BAND_WAIT=$(ROUND_BAND_WAIT) ROUND_BASELINE=$(ROUND_BASELINE_full) ROUND_ROUNDS=3,run,run-full)
 
 test-flow:
-	tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow
+	status=0; tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow || status=1; \
+	  tclsh tests/flow/rules_tests.tcl $(ROUNDS_DIR)/test-flow-rules || status=1; exit $$status
 
 # free track length of the start on the strap layers, from the measured start's export; the timing columns
 # use the rounds' margins

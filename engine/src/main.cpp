@@ -30,13 +30,14 @@ const char* const usage_text =
     "       doily solve --export DIR --out DIR\n"
     "       doily plan --export DIR --out DIR [--policy greedy|baseline] [--pitch UM] [--layers M5,M6,M7]\n"
     "                  [--baseline NET=MV,...] [--banned FILE [--previous FILE]] [--initial FILE] [--rules FILE]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--threads N]\n"
+    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE] [--threads N]\n"
     "       doily replay --export DIR --changes FILE --out DIR [--rules FILE] [--layers M5,M6,M7]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--threads N]\n"
+    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE] [--threads N]\n"
     "       doily verify --export DIR --changes FILE\n"
     "       doily digest --export DIR\n"
+    "       doily network --export DIR --out DIR\n"
     "       doily tracks --export DIR --out FILE [--rules FILE] [--layers M5,M6,M7] [--near UM]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--threads N]\n";
+    "                  [--setup-margin NS] [--hold-margin NS] [--critical FILE] [--threads N]\n";
 
 struct UsageError : std::runtime_error {
     using std::runtime_error::runtime_error;
@@ -190,6 +191,8 @@ PlanOptions plan_options(const Arguments& arguments) {
         options.hold_margin_ns = arguments.number("hold-margin");
     if (arguments.has("planning-margin"))
         options.planning_margin_mv = arguments.number("planning-margin");
+    if (arguments.has("critical"))
+        options.critical = read_critical_list(arguments.text("critical"));
     if (arguments.has("threads")) {
         double threads = arguments.number("threads");
         if (threads < 1 || threads != std::floor(threads) || threads > 1024)
@@ -383,6 +386,8 @@ int tracks(const Arguments& arguments) {
         options.setup_margin_ns = arguments.number("setup-margin");
     if (arguments.has("hold-margin"))
         options.hold_margin_ns = arguments.number("hold-margin");
+    if (arguments.has("critical"))
+        options.critical = read_critical_list(arguments.text("critical"));
     double near_um = arguments.has("near") ? arguments.number("near") : 10.0;
     if (near_um < 0.0 || near_um > 1e6)
         throw UsageError("--near takes a distance in um from 0 to 1e6");
@@ -430,6 +435,56 @@ int tracks(const Arguments& arguments) {
     return 0;
 }
 
+// each net's model as a SPICE deck, named as the flow's analysis names its nodes, so the two netlists can be
+// compared node by node and solved alike
+std::string network_deck(const Export& data, const SolvedNet& solved) {
+    const NetModel& model = solved.model;
+    std::map<int, std::string> layers;
+    for (const RoutingLayer& layer : data.tech.routing)
+        layers[layer.level] = layer.name;
+    std::vector<std::string> names(model.nodes.size());
+    for (std::size_t i = 0; i < model.nodes.size(); ++i) {
+        const ModelNode& node = model.nodes[i];
+        std::string prefix = node.level > 0 ? "Node_" + layers[node.level] : "Instance";
+        names[i] = prefix + "_" + std::to_string(node.x) + "_" + std::to_string(node.y);
+    }
+
+    std::string text = "* doily network of " + model.net + " in block " + data.grid.block + "\n";
+    for (std::size_t i = 0; i < model.resistors.size(); ++i) {
+        const Resistor& resistor = model.resistors[i];
+        text += "R" + std::to_string(i) + " " + names[resistor.first] + " " + names[resistor.second] + " " +
+                format_real(1.0 / resistor.conductance) + "\n";
+    }
+    std::size_t count = 0;
+    for (std::size_t i = 0; i < model.nodes.size(); ++i)
+        if (model.nodes[i].source)
+            text += "V" + std::to_string(count++) + " " + names[i] + " 0 DC " + format_real(model.volts) + "\n";
+
+    // the ground net takes its current back, so its node voltages are the drop
+    count = 0;
+    for (std::size_t instance = 0; instance < model.taps.size(); ++instance)
+        for (const LoadTap& tap : model.taps[instance]) {
+            double amperes = model.instance_amperes[instance] * tap.share;
+            if (amperes <= 0.0)
+                continue;
+            text += "I" + std::to_string(count++) + " " + (model.power ? names[tap.node] + " 0" : "0 " + names[tap.node]) +
+                    " DC " + format_real(amperes) + "\n";
+        }
+    text += "* worst " + format_real(solved.worst_mv) + " mV\n.op\n.end\n";
+    return text;
+}
+
+int network(const Arguments& arguments) {
+    std::string folder = arguments.text("out");
+    Export data = read_export(arguments.text("export"));
+    std::map<std::string, SolvedNet> nets = solve_all(data);
+    make_folder(folder);
+    for (const auto& [name, solved] : nets)
+        write_file_atomic(out_path(folder, name + ".sp"), network_deck(data, solved));
+    report_nets(nets, data);
+    return 0;
+}
+
 int verify(const Arguments& arguments) {
     ExportDigests digests = read_export_digests(arguments.text("export"));
     ChangeList list = read_change_list(arguments.text("changes"));
@@ -453,7 +508,7 @@ int main(int argc, char** argv) {
         int (*run)(const Arguments&);
     };
     const std::set<std::string> planning = {"rules", "layers", "setup-margin", "hold-margin", "planning-margin",
-                                            "threads"};
+                                            "critical", "threads"};
     std::set<std::string> plan_names = planning;
     plan_names.insert({"policy", "pitch", "baseline", "banned", "previous", "initial"});
     const std::map<std::string, Command> commands = {
@@ -463,7 +518,8 @@ int main(int argc, char** argv) {
         {"replay", {{"export", "changes", "out"}, planning, replay}},
         {"verify", {{"export", "changes"}, {}, verify}},
         {"digest", {{"export"}, {}, digest}},
-        {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "threads"}, tracks}},
+        {"network", {{"export", "out"}, {}, network}},
+        {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "critical", "threads"}, tracks}},
     };
 
 #ifdef _OPENMP

@@ -25,7 +25,7 @@ which installs the distribution packages that it uses, checks that the flow's to
 | `make engine` | builds `build/engine/doily` |
 | `make test-unit` | the engine's unit and command tests |
 | `make test-grid` | the grid layer's tests on the reduced block's routed database |
-| `make test-flow` | the pricing case of many small additions along one path |
+| `make test-flow` | the pricing case of many small additions along one path, and the reroute's pass rule, markers by identity and the baseline choice on small written reports and part summaries |
 | `make start-reduced`, `make start-full` | the stock flow to the routed database, every stage kept under `build/orfs/` |
 | `make signoff-start-reduced`, `make signoff-start-full` | signoff on the start, `--only timing,layout,decks,logic` |
 | `make judge-start-reduced`, `make judge-start-full` | the same, passing when only the drop and the pending items fail |
