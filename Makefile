@@ -24,24 +24,26 @@ signoff_start_checks := $(signoff_start_checks),corners,parasitics,slack,clocks,
 signoff-ci-reduced: start-reduced
 	signoff run signoff/image_pipeline_reduced.toml --only $(signoff_start_checks) -j 4 --out build/signoff-ci-reduced
 
-.PHONY: faults ci ci-unit ci-start ci-round ci-grid checks-outside-ci
+.PHONY: faults ci ci-unit ci-unit-faults ci-start ci-round ci-grid checks-outside-ci
 faults:
 	bash tests/faults/run.sh
 
-# one target a step, so that the first failure stops the run and names the step. The two steps of a pair
-# read nothing that the other makes, so they run side by side with their output kept together
+# one target a step, so that the first failure stops the run and names the step. The steps of a group
+# read nothing that the others make, so they run side by side with their output kept together
 ci:
 	mkdir -p build
 	rm -f build/faults/*.verdict
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-unit ci-start
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-unit ci-unit-faults ci-start
 	$(MAKE) --no-print-directory workload-reduced
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-round ci-grid
 	bash tests/faults/run.sh --verdict
 
-# the engine's tests and its planted faults need no routed block
+# the engine's tests and its planted faults need no routed block, and each fault builds its own engine
 ci-unit:
 	$(MAKE) --no-print-directory test-unit 2>&1 | tee build/ci-test-unit.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests build/ci-test-unit.log
+
+ci-unit-faults:
 	bash tests/faults/run.sh --group unit
 
 ci-start:
