@@ -45,10 +45,13 @@ end=$(date +%s)
 kill "$sampler"
 echo "begin $begin end $end minutes $(( (end - begin) / 60 )) status $status" | tee "$out/total.txt"
 
-# the checkout's own make calls down to the steps of ci, in order of their start, and the load over the run
+# the checkout's own make calls down to the steps of ci and the band, and those of the planted faults' copies,
+# in order of their start; then the load over the run
 sort -t$'\t' -k3,3n "$out/calls.tsv" \
-  | gawk -F'\t' -v clone="$clone" -v zero="$begin" '$8 == clone && $2 <= 2 {
-      printf "%d\t%6.1f\t%6.1f\t%s\t%s\n", $2, ($3 - zero) / 60, ($4 - $3) / 60, $5, $9 }' > "$out/steps.tsv"
+  | gawk -F'\t' -v clone="$clone" -v zero="$begin" \
+    '($8 == clone && $2 <= 3) || (index($8, clone "/build/faults/") == 1 && $2 == 0) {
+      printf "%d\t%6.1f\t%6.1f\t%s\t%s\t%s\n", $2, ($3 - zero) / 60, ($4 - $3) / 60, $5, substr($8, length(clone) + 2), $9 }' \
+  > "$out/steps.tsv"
 gawk '{ sum += $2; if ($2 > peak) peak = $2; count++ }
   END { if (count) printf "load over %d samples: mean %.1f, peak %.1f\n", count, sum / count, peak }' "$out/load.txt" \
   | tee -a "$out/total.txt"
