@@ -18,7 +18,25 @@ The test command is
 
     bash .ci/run
 
-which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) are present, and runs `make ci`. That target lints the test block's RTL, runs its smoke bench, builds the engine and runs its unit tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, judges it with signoff, runs the grid layer's openroad tests, runs one round on the reduced block with the agreement check and the moved-bump check, runs the flow tests, and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught.
+which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) are present, and runs `make ci`. That target builds the engine and runs its unit and command tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, runs the grid layer's openroad tests on it, runs one round on the reduced block with its invariants and the agreement check on the start and the result, and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught. Steps that do not read each other's results run side by side. The round reads the noise band from `tests/cases/image_pipeline/noise_band_reduced.tsv` where the start's sha256 matches the one recorded there, and otherwise measures it first with `make noise-reduced` and says so in its log.
+
+On a clean clone of c5195ba, with a full-size stock flow on 10 of the 15 cores (load average 13.8 on the mean), `bash .ci/run` passed in 26.0 minutes (`runs/ci_budget`). The reduced stock flow alone takes 17.9 of them, 90% of the 20-minute aim, so CI cannot reach that aim while it builds its start from RTL.
+
+| step | minutes | what it runs |
+|---|---|---|
+| engine tests | 7.3 | `make test-unit` |
+| engine faults | 16.2 | the two `unit` rows of the fault table, each building its own engine |
+| reduced stock flow | 17.9 | `make start-reduced` |
+| first group, side by side | 17.9 | the three steps above |
+| workload | 0.7 | `make workload-reduced` |
+| round | 6.6 | `make round-reduced-run`: the start measured (1.7), the recorded band read and one round (4.6) |
+| timing fault | 0.7 | the SDC row, judged by signoff's timing checks |
+| grid tests | 4.8 | `make test-grid` |
+| grid fault | 2.7 | the grid layer's row |
+| second group, side by side | 7.5 | the round and the grid tests, each with its fault |
+| total | 26.0 | |
+
+Where the band must be measured, `make noise-reduced` adds 14.5 minutes to the round (46.7 minutes in all on a clean clone of 5c0cd7d). The checks that CI leaves out for its time are run by `make -k checks-outside-ci`: `make lint`, `make smoke`, `make signoff-ci-reduced`, `make round-reduced-bump` and `make test-flow`. `make test-rounds` also runs outside CI.
 
 | target | what it does |
 |---|---|
@@ -26,16 +44,21 @@ which installs the distribution packages that it uses, checks that the flow's to
 | `make test-unit` | the engine's unit and command tests |
 | `make test-grid` | the grid layer's tests on the reduced block's routed database |
 | `make test-flow` | the pricing case of many small additions along one path, and the reroute's pass rule, markers by identity and the baseline choice on small written reports and part summaries |
+| `make test-rounds` | the held-net and hold-rollback rounds on the reduced block |
+| `make lint`, `make smoke` | Verilator lint of the test block's RTL and its smoke benches, full and reduced |
 | `make start-reduced`, `make start-full` | the stock flow to the routed database, every stage kept under `build/orfs/` |
 | `make signoff-start-reduced`, `make signoff-start-full` | signoff on the start, `--only timing,layout,decks,logic` |
 | `make judge-start-reduced`, `make judge-start-full` | the same, passing when only the drop and the pending items fail |
+| `make signoff-ci-reduced` | signoff on the reduced start, every check of timing, layout, decks and logic but the drop |
 | `make start-measure-reduced`, `make start-measure-full` | the start measured once by the rounds' own steps, read back by every run below |
 | `make free-tracks-reduced`, `make free-tracks-full` | free track length on M5 to M7 of the measured start |
-| `make round-reduced` | the noise band and one round on the reduced block, then the moved-bump run |
+| `make noise-reduced`, `make noise-record-reduced` | the reduced noise band, and its record with the start's sha256 in `tests/cases/image_pipeline/noise_band_reduced.tsv` |
+| `make round-reduced` | one round on the reduced block, then the moved-bump and source-file runs (`make round-reduced-run`, `make round-reduced-bump`) |
 | `make noise-full`, `make baseline-full`, `make run-full` | the full-size noise band, the baseline runs (one a pitch, `make -j`) and the tool's run |
 | `make signoff-result-reduced`, `make signoff-result-full` | the handed-back database through the flow's final report and GDS stream, then signoff with a `[frozen]` start |
 | `make signoff-baseline-full-<pitch>` | the same for one baseline pitch's result, as a flow variant of its own |
 | `make faults` | the planted faults |
+| `make checks-outside-ci` | lint, smoke benches, signoff of the reduced start, the moved-bump run and the flow tests |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files by these targets.
 
