@@ -23,10 +23,11 @@ namespace {
 
 using namespace doily;
 
-const char* const version = "0.1.0";
+const char* const version = "1.0";
 
 const char* const usage_text =
-    "usage: doily check --export DIR\n"
+    "usage: doily --version\n"
+    "       doily check --export DIR\n"
     "       doily solve --export DIR --out DIR\n"
     "       doily plan --export DIR --out DIR [--policy greedy|baseline] [--pitch UM] [--layers M5,M6,M7]\n"
     "                  [--baseline NET=MV,...] [--banned FILE [--previous FILE]] [--initial FILE] [--rules FILE]\n"
@@ -532,6 +533,10 @@ int main(int argc, char** argv) {
     try {
         if (argc < 2)
             throw UsageError("no command");
+        if (argc == 2 && std::string(argv[1]) == "--version") {
+            std::printf("doily %s\n", version);
+            return 0;
+        }
         auto command = commands.find(argv[1]);
         if (command == commands.end())
             throw UsageError(std::string("unknown command ") + argv[1]);

@@ -290,7 +290,7 @@ proc gridtest::list_header {export} {
     lassign [export_digests [dict get $export folder]] tech start
     set dbu [lindex [dict get $export first grid] 3]
     set block [lindex [lindex [records $export grid block] 0] 1]
-    set header [list [list doily-changes 1 dbu $dbu] [list tool doily 0.1.0] [list block $block] \
+    set header [list [list doily-changes 1 dbu $dbu] [list tool doily 1.0] [list block $block] \
         [list tech $tech] [list start $start]]
     foreach supply [records $export grid supply] {
         lappend header [list target [lindex $supply 1] 10]
