@@ -13,6 +13,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include flow/rounds.mk
 -include flow/block_rounds.mk
 -include flow/result.mk
+-include flow/release.mk
 -include tests/flow/rounds_tests.mk
 
 # every check of timing, layout, decks and logic but the drop, which is the tool's starting point,

@@ -1,7 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/markers.tcl
-if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise collect-noise baseline collect bump violations}} {
-  puts stderr "usage: tclsh round.tcl start|run|noise|collect-noise|baseline|collect|bump|violations OUTPUT_DIR"
+if {[llength $argv] != 2 || [lindex $argv 0] ni {start run noise collect-noise baseline collect bump violations replay}} {
+  puts stderr "usage: tclsh round.tcl start|run|noise|collect-noise|baseline|collect|bump|violations|replay OUTPUT_DIR"
   exit 1
 }
 lassign $argv mode out
@@ -1034,6 +1034,55 @@ switch $mode {
     # signoff's routing check of one database (ROUND_DB), for a result measured before it joined the steps
     set violations [routing_check $out [file normalize [setting ROUND_DB]]]
     record violations router_violations - [llength $violations]
+  }
+
+  replay {
+    # the handed-back list of a run (ROUND_RUN) on a fresh copy of the start, set against the run's own
+    # database with that list applied, before its reroute
+    set run [file normalize [setting ROUND_RUN]]
+    set handback ""
+    foreach line [lrange [read_lines $run/summary.tsv] 1 end] {
+      lassign [split $line \t] stage figure where value
+      if {$stage eq "result" && $figure eq "handback"} {
+        set handback $value
+      }
+    }
+    if {$handback eq ""} {
+      error "$run/summary.tsv names no handed-back result"
+    }
+    if {$handback eq "start"} {
+      error "the run handed back its start, so there is no list to replay"
+    }
+    set prices [lsort -dictionary [glob -nocomplain -directory $run/$handback -type d price*]]
+    set reference [lindex $prices end]/priced.odb
+    if {![file exists $reference]} {
+      error "no applied database of $handback in $run"
+    }
+    record replay list - $run/$handback/changes.tsv
+
+    set db [file normalize [setting ROUND_DB]]
+    file copy -force $db $out/copy.odb
+    set before [lindex [exec sha256sum $out/copy.odb] 0]
+    record replay start_odb_sha256 - $before
+    set voltage [supply_volts [file normalize [setting ROUND_START_FROM]]/start/export]
+    apply_list $out apply $out/copy.odb $run/$handback/changes.tsv $out/replayed.odb $voltage
+    if {[lindex [exec sha256sum $out/copy.odb] 0] ne $before} {
+      error "apply wrote its input database"
+    }
+
+    set digests [dict create]
+    foreach {name path} [list replayed $out/replayed.odb run $reference] {
+      session $out def_$name write_def.tcl [dict create ROUND_DB $path ROUND_DEF $out/$name.def]
+      dict set digests $name [lindex [exec sha256sum $out/$name.def] 0]
+      record replay ${name}_def_sha256 - [dict get $digests $name]
+      record replay ${name}_odb_sha256 - [lindex [exec sha256sum $path] 0]
+    }
+    set same [expr {[dict get $digests replayed] eq [dict get $digests run]}]
+    record replay same_def - $same
+    if {!$same} {
+      error "the replayed copy differs from the run's applied database (see $out/replayed.def and $out/run.def)"
+    }
+    note "replay: the copy's DEF equals the run's"
   }
 
   run {

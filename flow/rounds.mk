@@ -121,6 +121,14 @@ run-full: $(ROUNDS_DIR)/start-full/summary.tsv $(ROUND_BAND_full) $(ROUND_BASELI
 	$(call round_run,full,ROUND_START_FROM=$(ROUNDS_DIR)/start-full ROUND_BAND=$(ROUND_BAND_full) \
 	  ROUND_BAND_WAIT=$(ROUND_BAND_WAIT) ROUND_BASELINE=$(ROUND_BASELINE_full) ROUND_ROUNDS=3,run,run-full)
 
+# the handed-back list replayed on a fresh copy of the start and set against the run's applied database
+replay_run_full := run-full
+replay_run_reduced := round-reduced
+.PHONY: replay-full replay-reduced
+replay-full replay-reduced: replay-%:
+	test -s $(ROUNDS_DIR)/$(replay_run_$*)/summary.tsv
+	$(call round_run,$*,ROUND_START_FROM=$(ROUNDS_DIR)/start-$* ROUND_RUN=$(ROUNDS_DIR)/$(replay_run_$*),replay,replay-$*)
+
 test-flow:
 	status=0; tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow || status=1; \
 	  tclsh tests/flow/rules_tests.tcl $(ROUNDS_DIR)/test-flow-rules || status=1; exit $$status
