@@ -171,6 +171,15 @@ Every build output goes under ``build/``, and the full-size targets run outside 
    * - ``signoff-baseline-full-<pitch>``
      - the same for one baseline pitch's result, as the flow variant ``baseline<pitch>``, with ``signoff/result_full.toml`` pointed at that variant's folder
      - ``build/orfs/full/results/.../baseline<pitch>/``, ``build/signoff-baseline-full/pitch<pitch>/``
+   * - ``replay-reduced``, ``replay-full``
+     - applies the handed-back list of ``round-reduced`` or ``run-full`` to a fresh copy of the start and compares the DEF digests with the run's applied database (see Replay)
+     - ``build/rounds/replay-<variant>/`` with ``summary.tsv``
+   * - ``release-full``
+     - runs the full-size release from an empty ``build/``: the stock flow, signoff on the start, the workload and the measured start, the noise band, the baseline pitches of ``RELEASE_PITCHES`` (0.675 and 2.7 um by default, the pitch that sets the figure and the coarsest), the tool's run, the replay, signoff on the result and on the chosen baseline pitch, and ``release-summary``. A step whose summary is already there is not run again
+     - what its targets leave, and ``build/release/summary.md``
+   * - ``release-summary``
+     - writes the table of the release run's figures (start, band, every baseline pitch's verdict and drops, the chosen baseline, the result, the replay and the three signoff runs) beside the figures that the README gives (``runs/release/readme_figures.tsv``); a missing summary, row or report section stops it
+     - ``build/release/summary.md``
    * - ``freeze-digest``
      - writes the SHA-256 digest of each source and setting of a test block
      - ``tests/cases/<block>/FROZEN.sha256``, a generated file that is committed
@@ -531,6 +540,8 @@ The timer prices the list before it is applied. For every signal wire on the sam
 
 The threshold is the start's WNS itself, not the start less the noise band. The band is kept for the check after the reroute, which adds noise of its own, and a list priced down to the band would leave nothing for it.
 
+Every signal net of a path that fails at either corner, loaded or not, is held critical in every plan that follows within the run (``doily plan --critical FILE``), so the next plan keeps clear of all of them at once and pricing settles in a few passes instead of one path at a time. A net name that the export does not hold is counted (``critical_unknown``), and a pass whose failing paths name no net of the export stops the round, since the timer and the export then disagree on names.
+
 The engine takes the banned groups out, removes whatever depended on them (a stack or a later group that joined the grid only through a banned strap), replans and solves to convergence again. Pricing then repeats on the new list until it bans nothing. The list, the drop maps and the unfixed hot spots that the round keeps are those of that last pass. Every kept edit was thus confirmed on a converged solve of the grid that is applied, and the list's trailer matches its rows.
 
 Replay
@@ -539,6 +550,8 @@ Replay
 On a copy of the database whose start digest matches, ``doily::apply`` gives the same shapes as the first run, shape for shape.
 
 A changed database, such as the block after a netlist drop, has another start digest, so apply refuses the list. The explicit command ``doily replay`` then requires the same block name and technology digest and puts every row through the full edit check against the new export, with the layout rules, the critical and clock nets of the new block, and the rule that each group joins its own net's grid. A group is kept or dropped whole, the kept rows go through a converged solve, and each dropped row is reported with its reason. The kept rows are written as a new list for the new export.
+
+``make replay-reduced`` and ``make replay-full`` check the first case on a run. They copy the start database, apply the handed-back round's list to the copy, check that the copy itself was not written, and write the DEF of the replayed database and of the run's own applied database (the last pricing pass's, before the reroute). The two DEF texts must have the same SHA-256 digest; ``build/rounds/replay-<variant>/summary.tsv`` records both digests and those of the two databases. A run that handed back its start has no list to replay, and the target fails.
 
 A run on the new start database takes the surviving rows as its initial edits (``doily plan --initial FILE``) and plans the rest against that start's own targets. The combined list goes through pricing, apply, reroute and acceptance like any other.
 
