@@ -10,8 +10,9 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include tests/grid/tests.mk
 -include flow/block.mk
 -include flow/workload.mk
--include flow/rounds.mk
+# the block fragment goes first, because the rounds' rules name its files as prerequisites
 -include flow/block_rounds.mk
+-include flow/rounds.mk
 -include flow/result.mk
 -include flow/release.mk
 -include tests/flow/rounds_tests.mk

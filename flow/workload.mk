@@ -30,3 +30,7 @@ build/workload/full/workload.vcd build/workload/reduced/workload.vcd: flow/workl
 	grep -qx "BENCH PASS" $(@D)/run.log || { echo "workload run on the routed netlist failed: $(@D)/run.log"; exit 1; }
 	! grep -q "BENCH FAIL" $(@D)/run.log
 	mv $@.partial $@
+
+# the rounds name the trace by its absolute path
+$(call workload_vcd,full): build/workload/full/workload.vcd ;
+$(call workload_vcd,reduced): build/workload/reduced/workload.vcd ;
