@@ -74,13 +74,13 @@ Misses and open work:
 6. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count; with the plan's reading (three reroutes of one net set) the band was zero on the reduced block and on gcd.
 7. The keep rule lets an instance above the target rise by up to 5% of the served hot spot's gain, or up to the served hot spot's new drop, and one already given up on by up to 1% of the gain. Two command tests written from the specification fail and are listed in `tests/known_misses.tsv`: a given-up instance that is the net's worst rises (99.4103 to 99.4153 mV), against the sentence that the worst drop never rises, and a hot spot beside a given-up one is given up too, because its groups lift the given-up loads by 18 to 31% of their gain, against the sentence that one unfixable hot spot does not stop the others. The tests check only the plan's end state, since no file records each batch, and the 5% clause is not tested on its own.
 8. Each kept group's gain in the change list is its share, by first-order estimate, of the confirmed gain of its batch; only the batch is confirmed on a converged solve.
-9. No interface passes extra critical nets to the next plan after a failed round; the removed groups are banned instead.
+9. Pricing holds every signal net of a failing path critical in the plans that follow (`--critical`), and a failed round's nets go to the next round through a copy of the export in which they are critical. The timer's net names are matched to the export's by text; a name that the export lacks is counted (`critical_unknown`) and left out. The full-size pricing passes under this rule are in the run record; the reduced round's pricing needed them too.
 10. The nets file gives each net's worst slack over the three corners, not setup at slow and hold at fast, because the timer has no per-corner pin slack in Tcl.
 11. The grid tests read the stock flow's single SPEF for all three corners.
 12. The export's supply-pin check ("covers a via or wire end") does not prove that analyze_power_grid keeps the source, because its node merging can move the node out of the box; the rounds check each pin through write_pg_spice, and the planner keeps every edit a micron clear of the supply pin boxes, because a via inside a bump box became a source in the engine and not in the analysis (3.71% apart on the reduced result).
 13. The engine reproduces the flow's analysis's node merging, which moves nodes by up to half a node pitch (0.18 um on M1 and M2); a model with the real via positions read 4.5% higher on gcd.
 14. The flow's analysis drops stripe segments beside off-centre V4 vias on SRAM pins; there the engine reads instances near the SRAM top edges up to 17 mV (7%) below it, and the full placed block's VDD worst drop 0.20% below.
-15. Filler nodes sit on the supply pin layer in the engine and on the top layer in the analysis; after 142 M7 straps on a 24-copy gcd array this moved the agreement by 0.08%.
+15. The engine puts its filler nodes on a net's top layer, as the flow's analysis does. An M7 strap therefore takes the fillers off the M6 pins and feeds each pin at its centre alone, and one command test written from the specification fails for it: on its test mesh an M7 strap raises the load-weighted drop from 0.194173 to 0.195074 mW (listed in `tests/known_misses.tsv`).
 16. Links of 2 milliohm or less are merged before the solve (at most 0.25 uV on the worst drop); the threshold is absolute and a chain of such links is not handled.
 17. The 1e-10 residual can lie below the rounding floor for a very large mesh fed from one pad (a 1000 x 1000 mesh stalls at 1.25e-9); the solve then stops as not converged.
 18. Warm starts save little, because the hierarchy is rebuilt for each confirming solve; the Gauss-Seidel smoother is serial.
@@ -99,23 +99,25 @@ Misses and open work:
 31. The hold margin rests on a rerouted net losing coupling; the planning margin's 1% for a rise in currents is an estimate.
 32. The block's share of the supply drop (2.3%, 16.1 mV) is stated, not judged; a stock grid ending on M6 drops well above it.
 33. The planted-fault draw skips deleting declarations; two engine rows left the table because they did not build.
-34. The rounds plan on M5 and M6 alone: a strap on M7, above the supply pins' layer, makes the flow's analysis move the net's sources, and the reduced result then read 2.69% apart.
+34. The rounds plan on M5, M6 and M7. The reduced block's M7 disagreement (2.69%) came from the filler nodes (item 15); with them on the top layer the reduced M7 round agrees within 0.005%. The analysis stays on its default pin sources, and every round checks through its `write_pg_spice` netlist that each source lies inside a pin box of its net on the pin's layer; PSM-0015 fails the step.
 35. The flow's timing step counts hold endpoints from path searches that leave out paths under `set_min_delay`; the block's constraints have none.
-36. Pricing holds every path to the start's WNS exactly, so on the reduced block it took nine plans to settle; a round stops after twelve.
+36. Pricing holds every path to the start's WNS exactly. Before failing paths' nets were held critical, the reduced block took nine plans to settle; a round stops after twelve.
 37. The owner's script places no M6 strap below a pitch of about 0.46 um, since the only M6 width that then fits between neighbouring lines has no legal V5 landing. Its lines start from VDD's stock stripe, so at 2.7 um every other VDD line falls on a stock VDD stripe and is not drawn, while the VSS lines fall between the stock stripes, and VSS gets more new metal than VDD. On a tree-shaped grid the greedy planner kept no edit where the owner's script at 2 um cut the drop from 131.9 to 40.1 mV.
 38. `make signoff-start-reduced` and `make signoff-start-full` exit non-zero on the start's expected drop failure. `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail; CI runs `make signoff-ci-reduced`, which leaves the drop out.
 39. Stage databases are kept under `build/orfs/`, and `stage_inputs.sh` digests every file of the block's flow folder, so editing any of them clears the runs from the floorplan on.
 40. `doily tracks` does not apply rules that depend on where a strap ends (the deck's 0.040 um tip spacing): a check of every counted piece of the reduced start against the full edit check failed 9 of 2,636 pieces on that rule alone, about 13 um in all. It does not ask whether vias can join a strap, so its figure bounds what the planner can use; the net's own shapes block like any other; the 1 um supply-pin keep-out is repeated in its source apart from the layout rules; and it needs a complete export, annotation check included. Its tests use only the 4,000-units-per-micron test technology and do not cover macro supply pins, supply via landings or dont-touch wires as blockers.
 41. `doily plan` and `doily replay` without `--threads` run on one thread. The baseline policy keeps clear of clock-flagged shapes, although the owner's script has no timing rule.
-42. The router's checker runs in 40 um tiles that overlap by 2 um; that this finds every marker of a whole-die check was shown on the full-size start only (612 markers each).
+42. Router violations are judged by signoff's own routing check, which takes 5 to 6 minutes on each full-size result. The router's checker run in 40 um tiles, which the rounds used before, reported 612 markers on the start and 6 new ones on a noise reroute at global-routing cell edges, where signoff finds none (`runs/reroute_pass_rule`).
 43. Runs that go side by side share two lock slots for the router's steps (about 14 GB each at full size); a baseline pitch and the tool's run can wait there for each other.
 44. `make round-reduced-run` and the other run targets depend on the phony `start-*` and `workload-*` targets, so they cannot run in a second checkout that shares the stage databases without rebuilding them.
-45. A full-size reroute of 20 nets left 2 to 6 router markers more than the start (612 to 614 and 618) in the noise band's runs; the acceptance judges markers against the start alone, so a round that reroutes nets at full size may be rolled back on that noise. The accepted full-size round rerouted no net.
-46. The full-size noise band (0.0014 ps slow, 0.030 ps fast) came from the 8- and 6-thread reroutes in one run and the 4-thread reroute in a second, started side by side and collected with `collect-noise`, before `make noise-full` was changed to run the three as parts; the reduced block's band (0.053 ps) is from the earlier, sequential form and was not measured again.
+45. Violations are compared with the start's by identity (layer, rule, box and sorted nets), so a reported violation whose box moves by a database unit counts as new. Under the pass rule with held nets as fixed wiring, the 650-net noise reroute and the 0.675 um pitch both ended with no violation by signoff's routing check.
+46. The full-size noise band was measured with three reroutes of 20 nets before the pass rule (0.0014 ps slow, 0.030 ps fast). Under the pass rule one 650-net reroute of the start moved the slow-corner WNS by +0.155 ps and the fast one by -0.712 ps (`runs/reroute_pass_rule`); the band of three such reroutes has not been measured, and the reduced block's band is measured again in each CI run.
 47. The agreement on the accepted full-size result is 0.529% on VDD, against 0.128% on its start; the cause of the rise was not looked into.
 48. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes. The grid layer's apply takes 1.5 to 4 minutes for the baseline's lists of 7,000 to 157,000 rows, the search for nets beside the new shapes included.
-49. Every reroute gives the rerouted nets new M1 pin-access vias (VIA12), which signoff's `[frozen]` check of M1 counts as changes (108 to 2,089 on the baseline pitches). The tool's accepted rounds rerouted no net; a round that reroutes one would fail that check for this reason alone.
+49. Every reroute gives the rerouted nets new M1 pin-access vias (VIA12). Signoff's `[frozen]` check therefore no longer holds M1, so a round that rips signal nets can pass it; the engine draws nothing on M1, and the signoff grid-layer check and the round's own comparison of cells and supply wiring cover what the frozen M1 check covered, except an M1 supply row that the grid-layer check would accept.
 50. Signoff's deck check ran on 40 of the full-size die's 196 windows on each database (its own note); the judged deck markers are from that sample.
-51. The baseline's reroutes stop after three router passes, as the tool's do; 7 to 41 router violations remained on its results by signoff. Its timing failures would stand with more passes.
-52. The acceptance's rule against new router shorts compares the checker's report text by nets and layer, so a short reported with its nets in another order counts as new. It was seen to fail on the 0.675 um baseline result (five new shorts) and to pass on the 2.7 um one, and has no unit test. Only the 0.064 um baseline run was judged with it.
+51. Every reroute follows one pass rule (specification, Reroute): the router's schedule a pass at a time, stopping at zero violations, when the count has not fallen for two passes, or after 16 passes. The single-pass loop gave DEFs identical to `detailed_route` on the reduced block only, and the router's growth of its clip size on congested workers is not reproduced by single passes.
+52. The baseline pitches of the earlier three-pass reroutes (2.7 to 0.064 um, figures in `runs/image_pipeline_baseline`) were not rerouted under the pass rule but for 0.675 um; their figures stand as recorded then, and only 0.675 um's verdict sets the baseline (specification, Choosing the baseline).
 53. After a reroute the start's pending slew pins may no longer fail (the 0.3375 and 0.16875 um results), and signoff then fails `electrical`, asking for the pending row to be removed.
+54. The keep rule and the bulk stage were tuned on the full-size start's export, which the machine that made it no longer has; the engine's full-size figures of the bulk stage (`runs/image_pipeline_planner`) were not measured again on the rebuilt start.
+55. The tool has no mode that replays a list on a fresh copy and reroutes it; `make replay-<variant>` compares the applied copy with the run's database before the reroute, and the owner reroutes the ripped nets in their own flow. The handed-back database is an absolute symbolic link into the run folder. The drop-map pictures have no colour legend.
