@@ -202,6 +202,28 @@ write_inputs short [lrange $couplings end-26 end]
 set banned [price short]
 check "the short path's additions drop nothing (got $banned)" {$banned eq {}}
 
+# load on the first four nets of the long path alone: every net of the failing path goes to the next plan
+set front {}
+foreach k {0 1 2 3} {
+  lappend front [expr {$k + 1}] long$k 1.0
+}
+write_inputs front $front
+set banned [price front]
+set held {}
+if {[file exists $work/front.critical]} {
+  set channel [open $work/front.critical r]
+  set held [lsort [lsearch -all -inline -not [split [read $channel] \n] {}]]
+  close $channel
+}
+set missing {}
+for {set k 0} {$k <= 8} {incr k} {
+  if {"long$k" ni $held} {
+    lappend missing long$k
+  }
+}
+check "pricing names every net of the failing path, loaded or not, and no other signal net (got $held)" \
+  {$banned eq {1 2 3 4} && ![llength $missing] && ![llength [lsearch -all -regexp $held {^(crit|short|q_|d_)}]]}
+
 # missing parasitics stop the pricing
 write_inputs broken $couplings
 file delete $work/broken.spef
