@@ -1,0 +1,701 @@
+set here [file dirname [file normalize [info script]]]
+set flow [file normalize $here/../../flow]
+set work [file normalize [lindex $argv 0]]
+set doily [file normalize [lindex $argv 1]]
+file delete -force $work
+file mkdir $work
+set passed 0
+set failed 0
+
+# a check whose condition or message cannot be evaluated fails
+proc check {name condition message} {
+  set held [expr {![catch {uplevel 1 [list expr $condition]} result] && $result}]
+  if {$held} {
+    incr ::passed
+    puts "pass $name"
+    return
+  }
+  if {[catch {uplevel 1 [list subst $message]} text]} {
+    set text "$message ($text)"
+  }
+  if {![string is boolean -strict $result]} {
+    append text " (the condition gave: $result)"
+  }
+  incr ::failed
+  puts "FAIL $name: [string map {\n " | "} $text]"
+}
+
+proc write_file {path text} {
+  file mkdir [file dirname $path]
+  set channel [open $path w]
+  fconfigure $channel -translation lf
+  puts -nonewline $channel $text
+  close $channel
+  return $path
+}
+
+proc read_file {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc lines {path} {
+  return [lsearch -all -inline -not [split [string trimright [read_file $path] \n] \n] {}]
+}
+
+proc sha256 {path} {
+  return [lindex [exec sha256sum $path] 0]
+}
+
+proc executable {path text} {
+  write_file $path $text
+  file attributes $path -permissions 0755
+  return $path
+}
+
+source [file normalize $here/../../engine/tests/exports.tcl]
+
+# held critical nets
+
+# an export with four signal nets and a clock net; VDD and ghost are names that it does not hold
+set export $work/critical/export
+testexport::l_grid critical_block
+foreach net {n1 n2 n3 n4} {
+  testexport::signal_net $net 0.5 0.5
+}
+testexport::signal_net clk 0.5 0.5 1
+testexport::signal_wire n1 M7 {40000 8000 40128 30000}
+testexport::write $export
+
+# an engine stand-in that writes one strap group a plan and notes the critical list of each call
+set fake_engine [executable $work/critical/fake_doily {#!/usr/bin/env tclsh
+set options [dict create]
+foreach {name value} [lrange $argv 1 end] {
+  dict set options $name $value
+}
+set critical none
+if {[dict exists $options --critical]} {
+  set channel [open [dict get $options --critical] r]
+  set critical [read $channel]
+  close $channel
+}
+set channel [open $env(FAKE_ENGINE_LOG) a]
+puts $channel [list $critical]
+close $channel
+set out [dict get $options --out]
+file mkdir $out
+set row "strap\t1\t1\tVDD\tM7\t20000\t8000\t20128\t30000\tload0\t0.1"
+set digest [lindex [exec sha256sum << "$row\n"] 0]
+set channel [open $out/changes.tsv w]
+puts $channel "doily-changes\t1\tdbu\t4000\ntool\tdoily\t1.0\nblock\tcritical_block\n$row\nend\t1\t$digest"
+close $channel
+}]
+
+set start_dir $work/critical/start
+write_file $start_dir/slow.spef "*SPEF \"IEEE 1481-1998\"\n*C_UNIT 1 FF\n*D_NET n1 1.0\n*END\n*D_NET n2 1.0\n*END\n"
+write_file $start_dir/start.odb "start\n"
+set start [dict create dir $start_dir db $start_dir/start.odb setup_wns {slow 0.05 fast 0.2}]
+foreach name {ROUND_SDC ROUND_GRID ROUND_LIBS_SLOW ROUND_LIBS_FAST ROUND_RCX_SLOW ROUND_RCX_TYPICAL ROUND_RCX_FAST} {
+  set env($name) $work/critical/unused
+}
+set env(ROUND_SLOTS) 0
+set env(ROUND_THREADS) 1
+set env(ROUND_PLAN_ARGS) ""
+
+# round.tcl's procs up to its mode switch, in an interpreter of their own, with the tool sessions answered
+# from a script of failing-path nets and banned groups, keyed by pass and corner
+proc round_procs {name scenario} {
+  set out $::work/critical/$name
+  file mkdir $out
+  set text [read_file $::flow/round.tcl]
+  set child [interp create]
+  $child eval [list set argv [list start $out]]
+  $child eval [list info script $::flow/round.tcl]
+  $child eval [string range $text 0 [string first "\nswitch \$mode" $text]]
+  $child eval [list set scenario $scenario]
+  $child eval [list set start_spef $::start_dir/slow.spef]
+  $child eval {
+    proc note {text} {
+      set channel [open $::out/round.log a]
+      puts $channel $text
+      close $channel
+    }
+
+    proc session {stage step script settings {threads 1}} {
+      switch $script {
+        apply.tcl {
+          write_lines [dict get $settings ROUND_OUTPUT] {applied}
+          write_lines [dict get $settings ROUND_MARKED] {}
+        }
+        extract.tcl {
+          file copy -force $::start_spef [dict get $settings ROUND_SPEF]
+        }
+        price.tcl {
+          set key "[file tail [file dirname $stage]] [file tail $stage] [string range $step 6 end]"
+          set critical {}
+          set banned {}
+          if {[dict exists $::scenario $key]} {
+            lassign [dict get $::scenario $key] critical banned
+          }
+          set base [dict get $settings ROUND_OUT]
+          write_lines $base.critical $critical
+          write_lines $base.banned [lmap group $banned { string cat "banned\t" $group }]
+          write_lines $base.unreached {}
+          write_lines $base.tsv [list "priced_wns\t0.05"]
+        }
+        default {
+          error "no stand-in for $script"
+        }
+      }
+    }
+  }
+  $child eval [list index_shapes $::export]
+  return $child
+}
+
+# the critical list of each plan, in order; none for a plan without --critical
+proc plans {name} {
+  set path $::work/critical/$name.plans
+  if {![file exists $path]} {
+    return {}
+  }
+  return [read_file $path]
+}
+
+proc list_nets {text} {
+  set nets {}
+  foreach line [split [string trim $text] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "critical"} {
+      lappend nets [lindex $fields 1]
+    }
+  }
+  return [lsort $nets]
+}
+
+# every line is a critical record of one signal net of the export, after an optional header
+proc list_format_errors {text} {
+  set signal {}
+  foreach line [lines $::export/nets] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "net"} {
+      lappend signal [lindex $fields 1]
+    }
+  }
+  set errors {}
+  set number 0
+  foreach line [split [string trimright $text \n] \n] {
+    incr number
+    if {$number == 1 && [regexp {^doily-critical\t1\tdbu\t[0-9]+$} $line]} {
+      continue
+    }
+    if {![regexp {^critical\t([^\t ]+)$} $line - net] || $net ni $signal} {
+      lappend errors "line $number '$line'"
+    }
+  }
+  return $errors
+}
+
+proc figures_of {name figure} {
+  set values {}
+  foreach line [lrange [lines $::work/critical/$name/progress.tsv] 1 end] {
+    lassign [split $line \t] stage found where value
+    if {$found eq $figure} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+proc price_run {name scenario rounds} {
+  set ::env(FAKE_ENGINE_LOG) $::work/critical/$name.plans
+  set ::env(ROUND_ENGINE) $::fake_engine
+  set child [round_procs $name $scenario]
+  set outcome ok
+  foreach round $rounds {
+    if {[catch {$child eval [list plan_and_price $::work/critical/$name/$round $::start $::export]} message]} {
+      set outcome "error: $message"
+      break
+    }
+  }
+  interp delete $child
+  return $outcome
+}
+
+# three passes, then a second round. The first pass names a supply net among its failing-path nets, and
+# the second a name of no net at all
+set scenario {
+  {round1 price1 slow} {{n1 n2 VDD} {1}}
+  {round1 price1 fast} {{n3} {}}
+  {round1 price2 slow} {{n4 ghost} {1}}
+}
+set outcome [price_run accumulate $scenario {round1 round2}]
+set plans [plans accumulate]
+check critical.runs {$outcome eq "ok" && [llength $plans] == 4} \
+  {two rounds of three and one plans gave $outcome after [llength $plans] plans}
+check critical.first_plan_free {[lindex $plans 0] eq "none"} \
+  {the first plan was given a critical list before any pricing ([lindex $plans 0])}
+check critical.second_plan {[list_nets [lindex $plans 1]] eq {n1 n2 n3}} \
+  {the plan after the first pass held [list_nets [lindex $plans 1]], not the failing-path nets n1 n2 n3 of both corners}
+check critical.accumulates {[list_nets [lindex $plans 2]] eq {n1 n2 n3 n4}} \
+  {the plan after the second pass held [list_nets [lindex $plans 2]], not n1 to n4 of both passes}
+check critical.next_round {[list_nets [lindex $plans 3]] eq {n1 n2 n3 n4}} \
+  {the first plan of the next round held [list_nets [lindex $plans 3]], not n1 to n4}
+set errors {}
+foreach text [lrange $plans 1 end] {
+  lappend errors {*}[list_format_errors $text]
+}
+check critical.format {![llength $errors]} {critical lists break the format: [join $errors {, }]}
+set unknown [figures_of accumulate critical_unknown]
+check critical.unknown_counted {$unknown eq {1 1 0 0}} \
+  {critical_unknown of the four passes is '$unknown', not 1, 1, 0 and 0}
+
+# the written list goes to the engine itself, which refuses any name that is not a signal net of the export
+set env(ROUND_ENGINE) $doily
+set child [round_procs engine {}]
+set accepted [expr {![catch {
+  $child eval [list hold_critical $work/critical/engine/round1/price1 1 $export {n2 VDD ghost n4}]
+  file mkdir $work/critical/engine/round1/price2
+  $child eval [list plan $work/critical/engine/round1/price2 $export]
+} message]}]
+interp delete $child
+check critical.engine_reads_list {$accepted} {the engine did not take the list that the flow wrote: $message}
+
+# failing paths that name no net of the export stop the round; at one corner alone they do not
+set scenario {
+  {round1 price1 slow} {{n1} {1}}
+  {round1 price2 slow} {{VDD ghost} {1}}
+  {round1 price2 fast} {{ghost2} {}}
+}
+set outcome [price_run unknown_only $scenario {round1}]
+set plans [plans unknown_only]
+check critical.all_unknown_stops {[string match error* $outcome] && [llength $plans] == 2} \
+  {a pass whose failing paths name only VDD, ghost and ghost2 gave '$outcome' after [llength $plans] plans}
+
+set scenario {
+  {round1 price1 slow} {{ghost} {1}}
+  {round1 price1 fast} {{n2} {}}
+}
+set outcome [price_run one_corner $scenario {round1}]
+set plans [plans one_corner]
+check critical.known_at_other_corner {$outcome eq "ok" && [list_nets [lindex $plans 1]] eq {n2}} \
+  {unknown names at one corner and n2 at the other gave '$outcome' and a list of [list_nets [lindex $plans 1]]}
+
+set outcome [price_run clean {} {round1}]
+check critical.no_failing_path {$outcome eq "ok" && [llength [plans clean]] == 1 && [lindex [plans clean] 0] eq "none"} \
+  {a pass with no failing path gave '$outcome' with plans [plans clean]}
+
+# release summary
+
+# a release run in small: each figure has a value of its own, so that a row shows where it came from. Times
+# are in ns and drops in mV, as the rounds write them
+set release_rows {
+  start-full {
+    {start drop_analysis VDD 51.686} {start drop_analysis VSS 81.340} {start drop_engine VDD 51.702}
+    {start setup_wns slow 0.081472} {start setup_wns fast 0.462448} {start hold_wns slow 0.049115}
+    {start hold_wns fast 0.015230}
+  }
+  noise-full {
+    {band setup_wns slow 0.0000014} {band setup_wns fast 0.000030}
+  }
+  baseline-full {
+    {pitch2.7 owner_pass_first - 1} {pitch2.7 owner_pass - 1} {pitch2.7 drop_analysis VDD 40.911}
+    {pitch2.7 drop_analysis VSS 46.522} {pitch1.35 owner_pass_first - 0} {pitch1.35 owner_pass - 1}
+    {pitch1.35 drop_analysis VDD 33.104} {pitch1.35 drop_analysis VSS 38.207} {pitch0.675 owner_pass_first - 0}
+    {pitch0.675 owner_pass - 0} {pitch0.675 drop_analysis VDD 26.013} {pitch0.675 drop_analysis VSS 30.806}
+    {baseline pitch - 1.35} {baseline drop_analysis VDD 33.104} {baseline drop_analysis VSS 38.207}
+  }
+  run-full {
+    {round1/result drop_analysis VDD 45.125} {round1/result drop_analysis VSS 70.031}
+    {round1/result setup_wns slow 0.070012} {round1/result setup_wns fast 0.450011}
+    {round1/result hold_wns slow 0.049001} {round1/result hold_wns fast 0.015001} {round1/result router_violations - 7}
+    {round1 accepted - 0} {round2/result drop_analysis VDD 39.402} {round2/result drop_analysis VSS 63.017}
+    {round2/result setup_wns slow 0.081469} {round2/result setup_wns fast 0.462256}
+    {round2/result hold_wns slow 0.049150} {round2/result hold_wns fast 0.015220}
+    {round2/result router_violations - 0} {round2 accepted - 1} {result handback - round2}
+    {result drop_cut_pct VDD 23.767} {result drop_cut_pct VSS 22.526}
+  }
+  replay-full {
+    {replay same_def - 1} {replay replayed_def_sha256 - 0123abcd} {replay run_def_sha256 - 0123abcd}
+  }
+}
+
+# signoff reports, each with its checks and the ir check's drop items
+set release_reports {
+  signoff-start-full {timing pass drc pass ir {pass {{drop/VDD 51.7 mV} {drop/VSS 81.4 mV}}}}
+  signoff-baseline-full/pitch1.35 {timing fail drc pass ir {pass {{drop/VDD 33.2 mV} {drop/VSS 38.3 mV}}}}
+  signoff-result-full {timing pass drc n/a ir {pass {{drop/VDD 39.5 mV} {drop/VSS 63.1 mV}}}}
+}
+
+proc json_text {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc write_report {path checks} {
+  set entries {}
+  dict for {name entry} $checks {
+    lassign $entry status items
+    set item_texts [lmap item $items {
+      set item_name [lindex $item 0]
+      set text [lrange $item 1 end]
+      string cat "{\"name\": [json_text $item_name], \"status\": \"pass\", \"text\": [json_text $text]}"
+    }]
+    lappend entries "[json_text $name]: {\"status\": [json_text $status], \"items\": \[[join $item_texts {, }]\]}"
+  }
+  write_file $path "{\"verdict\": \"SIGNOFF PARTIAL\", \"checks\": {[join $entries {, }]}}\n"
+}
+
+# runs the summary script on the run in small after an edit of its rows and reports. Returns whether it
+# ran, and its table as label, this run's figure and the README's
+proc release_summary {name {edit {}}} {
+  set rows $::release_rows
+  set reports $::release_reports
+  set extra {}
+  set headless {}
+  eval $edit
+  set build $::work/summary/$name
+  file delete -force $build
+  dict for {folder folder_rows} $rows {
+    if {$folder_rows eq "absent"} {
+      continue
+    }
+    set text [expr {$folder in $headless ? "" : "stage\tfigure\twhere\tvalue\n"}]
+    foreach row $folder_rows {
+      append text [join $row \t] \n
+    }
+    if {[dict exists $extra $folder]} {
+      append text [dict get $extra $folder]
+    }
+    write_file $build/rounds/$folder/summary.tsv $text
+  }
+  dict for {folder checks} $reports {
+    if {$checks ne "absent"} {
+      write_report $build/$folder/report.json $checks
+    }
+  }
+  set ran [expr {![catch {exec python3 $::flow/release_summary.py $build $::here/../../runs/release/readme_figures.tsv \
+    2> $build/stderr.txt} output]}]
+  set table {}
+  if {$ran} {
+    foreach line [split $output \n] {
+      set cells [lmap cell [lrange [split $line |] 1 end-1] { string trim $cell }]
+      if {[llength $cells] == 3 && [lindex $cells 0] ni {figure ---}} {
+        lappend table $cells
+      }
+    }
+  }
+  return [dict create ran $ran table $table output $output]
+}
+
+proc without {rows stage figure where} {
+  return [lsearch -all -inline -not -exact $rows [lsearch -inline -glob $rows [list $stage $figure $where *]]]
+}
+
+# the rows whose labels hold every one of the words
+proc rows_with {outcome args} {
+  set found {}
+  foreach row [dict get $outcome table] {
+    set label [string tolower [lindex $row 0]]
+    set all 1
+    foreach word $args {
+      if {![regexp "(^|\[^a-z0-9.\])[string tolower $word](\[^a-z0-9.\]|$)" $label]} {
+        set all 0
+      }
+    }
+    if {$all} {
+      lappend found $row
+    }
+  }
+  return $found
+}
+
+# the figure of the one row with these words, or missing
+proc figure_with {outcome args} {
+  set found [rows_with $outcome {*}$args]
+  if {[llength $found] != 1} {
+    return missing
+  }
+  return [lindex $found 0 1]
+}
+
+proc same_number {text value} {
+  return [expr {[string is double -strict $text] && abs($text - $value) <= 1e-9 + 1e-6 * abs($value)}]
+}
+
+# a time in ns against a row's figure, read in the unit its label names
+proc same_time {row ns} {
+  if {![regexp {\((ps|ns)\)} [lindex $row 0] - unit]} {
+    return 0
+  }
+  return [same_number [lindex $row 1] [expr {$unit eq "ps" ? $ns * 1000.0 : $ns}]]
+}
+
+set outcome [release_summary complete]
+check summary.runs {[dict get $outcome ran] && [llength [dict get $outcome table]] > 0} \
+  {the summary of a complete run did not run or gave no table: [read_file $work/summary/complete/stderr.txt]}
+
+set wrong {}
+foreach {net value} {VDD 51.686 VSS 81.340} {
+  if {![same_number [figure_with $outcome start drop $net] $value]} {
+    lappend wrong "start $net [figure_with $outcome start drop $net]"
+  }
+}
+check summary.start_drops {![llength $wrong]} {start drop rows are wrong: $wrong}
+
+# every timing row is there once, in ns or ps as its label says
+set times {
+  {start setup slow} 0.081472 {start setup fast} 0.462448 {start hold slow} 0.049115 {start hold fast} 0.015230
+  {band setup slow} 0.0000014 {band setup fast} 0.000030 {result setup slow} 0.081469
+  {result setup fast} 0.462256 {result hold slow} 0.049150 {result hold fast} 0.015220
+}
+set missing {}
+set wrong {}
+foreach {words ns} $times {
+  set found [rows_with $outcome {*}$words]
+  if {[llength $found] != 1} {
+    lappend missing $words
+  } elseif {![same_time [lindex $found 0] $ns]} {
+    lappend wrong "[lindex $found 0 0] gives [lindex $found 0 1] for $ns ns"
+  }
+}
+check summary.timing_rows {![llength $missing]} {no single row for: [join $missing {, }]}
+check summary.timing_units {![llength $wrong]} {[join $wrong {; }]}
+
+set wrong {}
+foreach {pitch verdict vdd vss} {0.675 fail 26.013 30.806 1.35 pass 33.104 38.207 2.7 pass 40.911 46.522} {
+  set figure [figure_with $outcome pitch $pitch]
+  if {![regexp "\\m$verdict\\M" $figure] || [string first $vdd $figure] < 0 || [string first $vss $figure] < 0} {
+    lappend wrong "$pitch um: '$figure'"
+  }
+}
+check summary.pitches {![llength $wrong]} \
+  {pitch rows do not give the final verdict and both drops: [join $wrong {; }]}
+
+set pitch [figure_with $outcome baseline pitch]
+set vdd [figure_with $outcome baseline drop VDD]
+set vss [figure_with $outcome baseline drop VSS]
+check summary.baseline {[same_number $pitch 1.35] && [same_number $vdd 33.104] && [same_number $vss 38.207]} \
+  {the chosen baseline reads pitch $pitch, VDD $vdd, VSS $vss}
+
+set handback [figure_with $outcome handed back]
+set drops [list [figure_with $outcome result drop VDD] [figure_with $outcome result drop VSS]]
+set cuts [list [figure_with $outcome result cut VDD] [figure_with $outcome result cut VSS]]
+set violations [figure_with $outcome result router violations]
+check summary.result {$handback eq "round2" && [same_number [lindex $drops 0] 39.402] &&
+  [same_number [lindex $drops 1] 63.017] && [same_number [lindex $cuts 0] 23.767] &&
+  [same_number [lindex $cuts 1] 22.526] && [same_number $violations 0]} \
+  {the result reads handback $handback, drops $drops, cuts $cuts, violations $violations}
+
+set replay [rows_with $outcome replay]
+check summary.replay {[llength $replay] == 1 && [lindex $replay 0 1] in {yes 1}} {the replay rows are $replay}
+set differs [release_summary replay_differs {
+  dict set rows replay-full {{replay same_def - 0} {replay replayed_def_sha256 - 0123abcd} {replay run_def_sha256 - 4567}}
+}]
+set replay [rows_with $differs replay]
+check summary.replay_differs {[llength $replay] != 1 || [lindex $replay 0 1] ni {yes 1}} \
+  {a replay whose DEF differs reads $replay}
+
+set wrong {}
+foreach {words failing drops} {{signoff start} none {51.7 81.4} {signoff baseline} timing {33.2 38.3}
+                                {signoff result} none {39.5 63.1}} {
+  set found [rows_with $outcome {*}$words]
+  set text [join [lmap row $found { lindex $row 1 }] |]
+  if {[llength $found] < 2 || ![regexp "\\m$failing\\M" $text] || [string first [lindex $drops 0] $text] < 0 ||
+      [string first [lindex $drops 1] $text] < 0 || ($failing eq "none" && [regexp {\mtiming\M} $text])} {
+    lappend wrong "$words: '$text'"
+  }
+}
+check summary.signoff {![llength $wrong]} {signoff rows are wrong: [join $wrong {; }]}
+
+# the README's column holds every figure of the README's list, on the row of the same label
+set wrong {}
+set given 0
+foreach line [lines $here/../../runs/release/readme_figures.tsv] {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign [split $line \t] label figure
+  incr given
+  set found [lsearch -inline -index 0 -exact [dict get $outcome table] $label]
+  if {$found eq "" || [lindex $found 2] ne $figure} {
+    lappend wrong "$label: '$found'"
+  }
+}
+check summary.readme_column {$given > 0 && ![llength $wrong]} {README figures not beside their rows: [join $wrong {; }]}
+
+# inputs that must stop the summary with an error that names the input
+proc stops {name edit names} {
+  set outcome [release_summary $name $edit]
+  set ::error_text [string map {\n " | "} [string trim [read_file $::work/summary/$name/stderr.txt]]]
+  return [expr {![dict get $outcome ran] && [string first $names $::error_text] >= 0}]
+}
+
+foreach folder {start-full noise-full baseline-full run-full replay-full} {
+  check summary.missing_$folder {[stops missing_$folder [list dict set rows $folder absent] $folder/summary.tsv]} \
+    {without $folder/summary.tsv the summary did not stop naming it: $error_text}
+}
+foreach folder {signoff-start-full signoff-baseline-full/pitch1.35 signoff-result-full} {
+  set label [string map {/ _} $folder]
+  check summary.missing_$label {[stops missing_$label [list dict set reports $folder absent] $folder/report.json]} \
+    {without $folder/report.json the summary did not stop naming it: $error_text}
+}
+
+foreach {label folder stage figure where} {
+  start_drop start-full start drop_analysis VSS
+  start_setup start-full start setup_wns fast
+  band noise-full band setup_wns slow
+  chosen_pitch baseline-full baseline pitch -
+  pitch_verdict baseline-full pitch0.675 owner_pass -
+  pitch_drop baseline-full pitch2.7 drop_analysis VSS
+  baseline_drop baseline-full baseline drop_analysis VDD
+  handback run-full result handback -
+  result_drop run-full round2/result drop_analysis VDD
+  result_cut run-full result drop_cut_pct VSS
+  result_hold run-full round2/result hold_wns fast
+  result_violations run-full round2/result router_violations -
+  replay replay-full replay same_def -
+} {
+  set edit [list dict set rows $folder [without [dict get $release_rows $folder] $stage $figure $where]]
+  check summary.missing_row_$label {[stops missing_row_$label $edit "$stage $figure"]} \
+    {without the $stage $figure $where row of $folder the summary did not stop naming it: $error_text}
+}
+
+check summary.no_drop_item {[stops no_drop_item {
+  dict set reports signoff-result-full {timing pass ir {pass {{power/total 1.2 mW}}}}
+} signoff-result-full]} {a result report with no drop item under ir did not stop the summary: $error_text}
+check summary.no_ir_check {[stops no_ir_check {dict set reports signoff-start-full {timing pass drc pass}} \
+  signoff-start-full]} {a start report with no ir check did not stop the summary: $error_text}
+check summary.three_fields {[stops three_fields {dict set extra run-full "result\tnote\tround2\n"} run-full]} \
+  {a line of three fields did not stop the summary: $error_text}
+check summary.five_fields {[stops five_fields {dict set extra start-full "start\tmarkers\t-\t612\textra\n"} start-full]} \
+  {a line of five fields did not stop the summary: $error_text}
+check summary.no_header {[stops no_header {lappend headless noise-full} noise-full]} \
+  {a noise-full/summary.tsv without its header line did not stop the summary: $error_text}
+
+# replay
+
+# an openroad stand-in first on the path: apply writes a database that names the list, the input database and
+# the voltage by digest, and write_def writes the database's text as its DEF. FAKE_APPLY_WRITES_INPUT makes
+# apply write its input as well
+set tools $work/replay/tools
+executable $tools/openroad {#!/bin/bash
+script=$(basename "${@: -1}")
+echo "$script" >> "$FAKE_TOOL_LOG"
+case $script in
+  apply.tcl)
+    echo "applied $(sha256sum < "$ROUND_CHANGES" | cut -d' ' -f1) $(sha256sum < "$ROUND_DB" | cut -d' ' -f1) $ROUND_VOLTAGE" \
+      > "$ROUND_OUTPUT"
+    [ -n "${FAKE_APPLY_WRITES_INPUT:-}" ] && echo "written" >> "$ROUND_DB"
+    : > "$ROUND_MARKED" ;;
+  write_def.tcl)
+    { echo "DESIGN replay_block ;"; cat "$ROUND_DB"; } > "$ROUND_DEF" ;;
+  *)
+    echo "no stand-in for $script" >&2
+    exit 1 ;;
+esac
+}
+
+proc applied_text {changes db voltage} {
+  return "applied [lindex [exec sha256sum < $changes] 0] [lindex [exec sha256sum < $db] 0] $voltage\n"
+}
+
+# a run that handed back its second round, whose last pricing pass is price10; price2 and the first round
+# hold other databases, so that only the last pass of the handed-back round matches the replay
+proc replay_case {name {edit {}}} {
+  set case $::work/replay/$name
+  file delete -force $case
+  set start_db [write_file $case/stock/6_final.odb "stock database\n"]
+  write_file $case/start-full/start/export/grid "doily-grid\t1\tdbu\t4000\nsupply\tVDD\tPOWER\t0.7\nsupply\tVSS\tGROUND\t0\n"
+  set run $case/run-full
+  write_file $run/round1/changes.tsv "first list\n"
+  write_file $run/round2/changes.tsv "second list\n"
+  write_file $run/round1/price1/priced.odb [applied_text $run/round1/changes.tsv $start_db 0.7]
+  write_file $run/round2/price2/priced.odb "an earlier pass\n"
+  write_file $run/round2/price10/priced.odb [applied_text $run/round2/changes.tsv $start_db 0.7]
+  set summary "stage\tfigure\twhere\tvalue\nround1\taccepted\t-\t0\nround2\taccepted\t-\t1\nresult\thandback\t-\tround2\n"
+  eval $edit
+  if {$summary ne "absent"} {
+    write_file $run/summary.tsv $summary
+  }
+
+  set before [sha256 $start_db]
+  set saved_path $::env(PATH)
+  set ::env(PATH) $::tools:$saved_path
+  set ::env(FAKE_TOOL_LOG) $case/tools.log
+  set ::env(ROUND_RUN) $run
+  set ::env(ROUND_DB) $start_db
+  set ::env(ROUND_START_FROM) $case/start-full
+  set ran [expr {![catch {exec tclsh $::flow/round.tcl replay $case/out >& $case/replay.log}]}]
+  set ::env(PATH) $saved_path
+  foreach name {FAKE_TOOL_LOG ROUND_RUN ROUND_DB ROUND_START_FROM FAKE_APPLY_WRITES_INPUT} {
+    unset -nocomplain ::env($name)
+  }
+  set values {}
+  if {[file exists $case/out/summary.tsv]} {
+    foreach line [lrange [lines $case/out/summary.tsv] 1 end] {
+      lappend values [lindex [split $line \t] 3]
+    }
+  }
+  return [dict create ran $ran values $values tools [file exists $case/tools.log] \
+    start_kept [expr {[sha256 $start_db] eq $before}] case $case]
+}
+
+# refused before any tool runs, with no summary and the start database as it was
+proc refused {outcome} {
+  return [expr {![dict get $outcome ran] && ![dict get $outcome tools] && ![llength [dict get $outcome values]] &&
+    [dict get $outcome start_kept]}]
+}
+
+proc replay_log {outcome} {
+  return [string map {\n " | "} [string trim [read_file [dict get $outcome case]/replay.log]]]
+}
+
+set outcome [replay_case matches]
+set case [dict get $outcome case]
+set def_digest [expr {[file exists $case/out/run.def] ? [sha256 $case/out/run.def] : "none"}]
+set run_digest [sha256 $case/run-full/round2/price10/priced.odb]
+check replay.matches {[dict get $outcome ran] && [llength [lsearch -all [dict get $outcome values] $def_digest]] >= 2 &&
+  $run_digest in [dict get $outcome values]} \
+  {the replay of the second round's list against its last pass gave [dict get $outcome values]: [replay_log $outcome]}
+check replay.start_kept {[dict get $outcome start_kept]} {the replay wrote the start database}
+
+set outcome [replay_case differs {
+  write_file $run/round2/price10/priced.odb "another database\n"
+}]
+check replay.differs {![dict get $outcome ran] && ![llength [dict get $outcome values]]} \
+  {a run database that differs from the replayed copy gave a summary of [dict get $outcome values]}
+
+set ::env(FAKE_APPLY_WRITES_INPUT) 1
+set outcome [replay_case copy_written]
+check replay.copy_written {![dict get $outcome ran] && ![llength [dict get $outcome values]] &&
+  [dict get $outcome start_kept]} {an apply that wrote its input copy gave a summary of [dict get $outcome values]}
+
+set outcome [replay_case no_handback {
+  set summary "stage\tfigure\twhere\tvalue\nround1\taccepted\t-\t0\nround2\taccepted\t-\t1\n"
+}]
+check replay.no_handback {[refused $outcome]} {a run summary that names no handed-back result was not refused: [replay_log $outcome]}
+
+set outcome [replay_case handback_start {
+  set summary "stage\tfigure\twhere\tvalue\nround1\taccepted\t-\t0\nresult\thandback\t-\tstart\n"
+}]
+check replay.handback_start {[refused $outcome]} {a run that handed back its start was not refused: [replay_log $outcome]}
+
+set outcome [replay_case no_priced_database {
+  file delete $run/round2/price2/priced.odb $run/round2/price10/priced.odb
+}]
+check replay.no_priced_database {[refused $outcome]} \
+  {a handed-back round without a priced database was not refused: [replay_log $outcome]}
+
+set outcome [replay_case last_pass_without_database {
+  file delete $run/round2/price10/priced.odb
+}]
+check replay.last_pass_without_database {[refused $outcome]} \
+  {a handed-back round whose last pass has no priced database was not refused: [replay_log $outcome]}
+
+set outcome [replay_case no_run_summary {set summary absent}]
+check replay.no_run_summary {[refused $outcome]} {a run with no summary was not refused: [replay_log $outcome]}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
