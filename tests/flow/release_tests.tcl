@@ -602,13 +602,16 @@ proc applied_text {changes db voltage} {
 }
 
 # a run that handed back its second round, whose last pricing pass is price10; price2 and the first round
-# hold other databases, so that only the last pass of the handed-back round matches the replay
-proc replay_case {name {edit {}}} {
+# hold other databases, so that only the last pass of the handed-back round matches the replay. The folders
+# are named as the reduced block's targets leave them, and the replay is run by the script or by make
+proc replay_case {name {edit {}} {by script}} {
   set case $::work/replay/$name
   file delete -force $case
+  set rounds $case/rounds
   set start_db [write_file $case/stock/6_final.odb "stock database\n"]
-  write_file $case/start-full/start/export/grid "doily-grid\t1\tdbu\t4000\nsupply\tVDD\tPOWER\t0.7\nsupply\tVSS\tGROUND\t0\n"
-  set run $case/run-full
+  write_file $rounds/start-reduced/start/export/grid \
+    "doily-grid\t1\tdbu\t4000\nsupply\tVDD\tPOWER\t0.7\nsupply\tVSS\tGROUND\t0\n"
+  set run $rounds/round-reduced
   write_file $run/round1/changes.tsv "first list\n"
   write_file $run/round2/changes.tsv "second list\n"
   write_file $run/round1/price1/priced.odb [applied_text $run/round1/changes.tsv $start_db 0.7]
@@ -621,25 +624,27 @@ proc replay_case {name {edit {}}} {
   }
 
   set before [sha256 $start_db]
-  set saved_path $::env(PATH)
-  set ::env(PATH) $::tools:$saved_path
-  set ::env(FAKE_TOOL_LOG) $case/tools.log
-  set ::env(ROUND_RUN) $run
-  set ::env(ROUND_DB) $start_db
-  set ::env(ROUND_START_FROM) $case/start-full
-  set ran [expr {![catch {exec tclsh $::flow/round.tcl replay $case/out >& $case/replay.log}]}]
-  set ::env(PATH) $saved_path
-  foreach name {FAKE_TOOL_LOG ROUND_RUN ROUND_DB ROUND_START_FROM FAKE_APPLY_WRITES_INPUT} {
-    unset -nocomplain ::env($name)
+  set out $rounds/replay-reduced
+  set settings [list PATH $::tools:$::env(PATH) FAKE_TOOL_LOG $case/tools.log]
+  if {$by eq "script"} {
+    lappend settings ROUND_RUN $run ROUND_DB $start_db ROUND_START_FROM $rounds/start-reduced
+    set command [list tclsh $::flow/round.tcl replay $out]
+  } else {
+    lappend settings MAKEFLAGS {} MAKELEVEL {}
+    set command [list make -C $::here/../.. --no-print-directory replay-reduced ROUNDS_DIR=$rounds \
+      ROUND_DB_reduced=$start_db ROUND_LIBS_SLOW_reduced=unused ROUND_LIBS_TYPICAL_reduced=unused \
+      ROUND_LIBS_FAST_reduced=unused]
   }
+  set ran [expr {![catch {exec env {*}[lmap {key value} $settings { string cat $key = $value }] {*}$command \
+    >& $case/replay.log}]}]
   set values {}
-  if {[file exists $case/out/summary.tsv]} {
-    foreach line [lrange [lines $case/out/summary.tsv] 1 end] {
+  if {[file exists $out/summary.tsv]} {
+    foreach line [lrange [lines $out/summary.tsv] 1 end] {
       lappend values [lindex [split $line \t] 3]
     }
   }
   return [dict create ran $ran values $values tools [file exists $case/tools.log] \
-    start_kept [expr {[sha256 $start_db] eq $before}] case $case]
+    start_kept [expr {[sha256 $start_db] eq $before}] case $case out $out run $run]
 }
 
 # refused before any tool runs, with no summary and the start database as it was
@@ -652,12 +657,19 @@ proc replay_log {outcome} {
   return [string map {\n " | "} [string trim [read_file [dict get $outcome case]/replay.log]]]
 }
 
+# the digests of both DEF texts and of both databases are recorded
+proc replay_matches {outcome} {
+  set out [dict get $outcome out]
+  if {![dict get $outcome ran] || ![file exists $out/run.def] || ![file exists $out/replayed.odb]} {
+    return 0
+  }
+  set values [dict get $outcome values]
+  return [expr {[llength [lsearch -all $values [sha256 $out/run.def]]] >= 2 && [sha256 $out/replayed.odb] in $values &&
+    [sha256 [dict get $outcome run]/round2/price10/priced.odb] in $values}]
+}
+
 set outcome [replay_case matches]
-set case [dict get $outcome case]
-set def_digest [expr {[file exists $case/out/run.def] ? [sha256 $case/out/run.def] : "none"}]
-set run_digest [sha256 $case/run-full/round2/price10/priced.odb]
-check replay.matches {[dict get $outcome ran] && [llength [lsearch -all [dict get $outcome values] $def_digest]] >= 2 &&
-  $run_digest in [dict get $outcome values]} \
+check replay.matches {[replay_matches $outcome]} \
   {the replay of the second round's list against its last pass gave [dict get $outcome values]: [replay_log $outcome]}
 check replay.start_kept {[dict get $outcome start_kept]} {the replay wrote the start database}
 
@@ -667,8 +679,9 @@ set outcome [replay_case differs {
 check replay.differs {![dict get $outcome ran] && ![llength [dict get $outcome values]]} \
   {a run database that differs from the replayed copy gave a summary of [dict get $outcome values]}
 
-set ::env(FAKE_APPLY_WRITES_INPUT) 1
+set env(FAKE_APPLY_WRITES_INPUT) 1
 set outcome [replay_case copy_written]
+unset env(FAKE_APPLY_WRITES_INPUT)
 check replay.copy_written {![dict get $outcome ran] && ![llength [dict get $outcome values]] &&
   [dict get $outcome start_kept]} {an apply that wrote its input copy gave a summary of [dict get $outcome values]}
 
@@ -696,6 +709,74 @@ check replay.last_pass_without_database {[refused $outcome]} \
 
 set outcome [replay_case no_run_summary {set summary absent}]
 check replay.no_run_summary {[refused $outcome]} {a run with no summary was not refused: [replay_log $outcome]}
+
+# the make target on the reduced block's folders
+set outcome [replay_case make_target {} make]
+check replay.make_target {[replay_matches $outcome]} \
+  {make replay-reduced gave [dict get $outcome values]: [replay_log $outcome]}
+
+set outcome [replay_case make_handback_start {
+  set summary "stage\tfigure\twhere\tvalue\nround1\taccepted\t-\t0\nresult\thandback\t-\tstart\n"
+} make]
+check replay.make_handback_start {[refused $outcome]} \
+  {make replay-reduced on a run that handed back its start did not fail: [replay_log $outcome]}
+
+set outcome [replay_case make_no_run {set summary absent} make]
+check replay.make_no_run {[refused $outcome]} {make replay-reduced with no run summary did not fail: [replay_log $outcome]}
+
+# release run
+
+# the steps that make release-full takes, each as its target and settings. Make only prints the recipe and
+# runs the lines that call make, with make itself replaced by echo, so that no step runs
+proc release_steps {name present args} {
+  set rounds $::work/release/$name/rounds
+  file delete -force $rounds
+  foreach folder $present {
+    set text "stage\tfigure\twhere\tvalue\n"
+    if {$folder eq "baseline-full"} {
+      append text "baseline\tpitch\t-\t2.7\n"
+    }
+    write_file $rounds/$folder/summary.tsv $text
+  }
+  if {[catch {exec env MAKEFLAGS= MAKELEVEL= make -n -C $::here/../.. --no-print-directory release-full "MAKE=echo MAKE" \
+      ROUNDS_DIR=$rounds {*}$args 2>@1} output]} {
+    return error
+  }
+  set steps {}
+  foreach line [split $output \n] {
+    if {[regexp {^MAKE (.*)$} $line - words]} {
+      lappend steps [lsearch -all -inline -not -glob $words -*]
+    }
+  }
+  return $steps
+}
+
+proc targets {steps} {
+  return [lmap step $steps { lindex $step 0 }]
+}
+
+set steps [release_steps empty {}]
+set expected [list start-full judge-start-full workload-full noise-full baseline-full run-full replay-full \
+  signoff-result-full signoff-baseline-full- release-summary]
+check release.order {[targets $steps] eq $expected} {release-full from an empty build takes [targets $steps]}
+set baseline [lsearch -inline -index 0 $steps baseline-full]
+check release.default_pitches {[lrange $baseline 1 end] eq {ROUND_PITCHES=0.675 2.7}} \
+  {the baseline step is '$baseline', not the pitches 0.675 and 2.7}
+set baseline [lsearch -inline -index 0 [release_steps pitches {} RELEASE_PITCHES=1.35] baseline-full]
+check release.pitches_setting {[lrange $baseline 1 end] eq {ROUND_PITCHES=1.35}} \
+  {with RELEASE_PITCHES=1.35 the baseline step is '$baseline'}
+
+set steps [release_steps done {start-full noise-full baseline-full run-full replay-full}]
+check release.chosen_pitch {"signoff-baseline-full-2.7" in [targets $steps]} \
+  {with 2.7 um chosen the steps are [targets $steps]}
+set again {}
+foreach target {noise-full baseline-full run-full replay-full} {
+  if {$target in [targets $steps]} {
+    lappend again $target
+  }
+}
+check release.summaries_not_rerun {$steps ne "error" && ![llength $again]} \
+  {with the summaries of the band, the baseline, the run and the replay there, release-full runs [join $again {, }] again}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
