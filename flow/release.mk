@@ -13,10 +13,11 @@ release-full:
 	test -s $(ROUNDS_DIR)/baseline-full/summary.tsv || \
 	  $(MAKE) --no-print-directory -j2 baseline-full ROUND_PITCHES='$(RELEASE_PITCHES)'
 	test -s $(ROUNDS_DIR)/run-full/summary.tsv || $(MAKE) --no-print-directory run-full
-	$(MAKE) --no-print-directory replay-full
-	$(MAKE) --no-print-directory signoff-result-full
-	$(MAKE) --no-print-directory signoff-baseline-full-$$(grep -P '^baseline\tpitch\t' \
-	  $(ROUNDS_DIR)/baseline-full/summary.tsv | cut -f4) ROUND_PITCHES='$(RELEASE_PITCHES)'
+	test -s $(ROUNDS_DIR)/replay-full/summary.tsv || $(MAKE) --no-print-directory replay-full
+	test -s build/signoff-result-full/report.json || $(MAKE) --no-print-directory signoff-result-full
+	pitch=$$(grep -P '^baseline\tpitch\t' $(ROUNDS_DIR)/baseline-full/summary.tsv | cut -f4); \
+	  test -s $(BASELINE_SIGNOFF_DIR)/pitch$$pitch/report.json || \
+	  $(MAKE) --no-print-directory signoff-baseline-full-$$pitch ROUND_PITCHES='$(RELEASE_PITCHES)'
 	$(MAKE) --no-print-directory release-summary
 
 release-summary:

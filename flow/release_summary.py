@@ -32,6 +32,11 @@ def value(rows, name, stage, figure, where="-"):
     return rows[key]
 
 
+def picoseconds(text):
+    # the rounds record slack in ns
+    return f"{float(text) * 1000.0:.6g}"
+
+
 def signoff(folder):
     path = build / folder / "report.json"
     if not path.exists():
@@ -66,10 +71,10 @@ rows = []
 for net in ("VDD", "VSS"):
     rows.append((f"start drop {net} (mV)", value(start, "start", "start", "drop_analysis", net)))
 for corner in ("slow", "fast"):
-    rows.append((f"start setup WNS {corner} (ps)", value(start, "start", "start", "setup_wns", corner)))
-    rows.append((f"start hold WNS {corner} (ps)", value(start, "start", "start", "hold_wns", corner)))
+    rows.append((f"start setup WNS {corner} (ps)", picoseconds(value(start, "start", "start", "setup_wns", corner))))
+    rows.append((f"start hold WNS {corner} (ps)", picoseconds(value(start, "start", "start", "hold_wns", corner))))
 for corner in ("slow", "fast"):
-    rows.append((f"noise band setup WNS {corner} (ps)", value(band, "band", "band", "setup_wns", corner)))
+    rows.append((f"noise band setup WNS {corner} (ps)", picoseconds(value(band, "band", "band", "setup_wns", corner))))
 rows.append(("baseline pitch (um)", pitch))
 for candidate in sorted({key[0][5:] for key in baseline if key[0].startswith("pitch")}, key=float):
     stage = f"pitch{candidate}"
@@ -84,8 +89,8 @@ if handback != "start":
         rows.append((f"result drop {net} (mV)", value(run, "run", result, "drop_analysis", net)))
         rows.append((f"result cut {net} (%)", value(run, "run", "result", "drop_cut_pct", net)))
     for corner in ("slow", "fast"):
-        rows.append((f"result setup WNS {corner} (ps)", value(run, "run", result, "setup_wns", corner)))
-        rows.append((f"result hold WNS {corner} (ps)", value(run, "run", result, "hold_wns", corner)))
+        rows.append((f"result setup WNS {corner} (ps)", picoseconds(value(run, "run", result, "setup_wns", corner))))
+        rows.append((f"result hold WNS {corner} (ps)", picoseconds(value(run, "run", result, "hold_wns", corner))))
     rows.append(("result router violations", value(run, "run", result, "router_violations")))
 rows.append(("replay: copy's DEF equals the run's", "yes" if value(replay, "replay", "replay", "same_def") == "1" else "no"))
 for label, folder in (("start", "signoff-start-full"), (f"baseline {pitch} um", f"signoff-baseline-full/pitch{pitch}"),
