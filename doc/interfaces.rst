@@ -169,6 +169,7 @@ Engine commands
 ====================================================== ===========================================================================================================================================================================
 command                                                action
 ====================================================== ===========================================================================================================================================================================
+``doily --version``                                    prints ``doily 1.0``, the release that change lists name in their ``tool`` record
 ``doily check --export DIR``                           reads and checks the export, connectivity and load balance of a solve
 ``doily solve --export DIR --out DIR``                 solves both nets and writes the summary, the drop maps and their pictures
 ``doily plan --export DIR --out DIR [options]``        solves, plans edits, and writes every result file

@@ -291,6 +291,8 @@ A change list applies to a fresh copy of the start database in an openroad sessi
 
 ``-voltage`` is the supply voltage of the export (the ``supply`` records of ``start/export/grid``, 0.7 V in ASAP7), and ``-layers`` must be given when ``ROUND_LAYERS`` was. Apply checks the whole list against the database first (block, technology digest, start digest, trailer, layers, nets and die), then writes the edited database to the output by rename. The input file is never written, and on any error no file is written. The copy then holds the same shapes as the round's applied database (``round<n>/price<k>/priced.odb`` of the last plan), and ``write_def`` of the two gives the same text. Its signal wiring is the start's. Where the reroute ripped no net, the copy equals the round's ``result.odb``, and otherwise the nets in ``round<n>/reroute/ripped.txt`` must still be rerouted in the owner's flow.
 
+For the image pipeline, ``make replay-reduced`` (or ``replay-full``) does this for the run's handed-back list and compares the DEF of the copy with that of the round's applied database by SHA-256 digest (``build/rounds/replay-<variant>/summary.tsv``, row ``same_def``).
+
 A changed database, such as the block after a netlist change, has another start digest, and apply refuses the list. The start of the new database is measured first (``start`` mode). ``doily replay`` then puts every row of the old list through the edit check against the new export and through a converged solve, keeps or drops each group whole, and writes the kept rows as a new list with each dropped row and its reason in ``edits.log``.
 
 ::
