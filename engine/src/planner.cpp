@@ -21,6 +21,9 @@ constexpr double tolerance_mv = 1e-6;
 constexpr double rise_share = 0.05;
 constexpr double settled_rise_share = 0.01;
 constexpr std::size_t guarded_regions = 8;
+constexpr std::size_t learned_guards = 4;
+constexpr int failure_limit = 6;
+constexpr int weak_batch = 4;
 
 // the bulk stage serves a net whose target lies below this share of its start's worst drop, in square tiles
 // of this side, with this many levels of the owner's layout
@@ -252,6 +255,9 @@ private:
         std::map<int, std::set<StrapKey>> tried;  // by representative hot spot, kept across regenerations
         std::map<int, int> failures;          // failed batches by representative hot spot
         std::vector<std::string> exhausted;   // reason by instance, empty while still served
+        std::vector<int> watched;             // given-up instances that broke their share in a batch
+        std::set<int> held_back;              // hot spots whose last batch the screen alone left empty
+        std::set<int> weak_served;            // hot spots that had their batch below the estimate cut-off
         int batch = 4;
     };
 
@@ -291,11 +297,12 @@ private:
     std::vector<double> adjoint(const NetState& net, int instance, const Hierarchy& hierarchy) const;
     std::vector<int> given_up_representatives(const NetState& net) const;
     bool revalidate(NetState& net, int candidate);
-    bool serve(NetState& net, int hot_spot);
+    bool serve(NetState& net, int hot_spot, bool weak);
     std::vector<int> try_batch(NetState& net, const std::vector<int>& batch, int hot_spot,
-                               const std::vector<double>& estimates, std::vector<double>& gains);
+                               const std::vector<double>& estimates, std::vector<double>& gains,
+                               std::vector<int>& breakers);
     bool acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, double gain,
-                    double served_mv) const;
+                    double served_mv, int* breaker = nullptr) const;
     void keep(NetState& net, int candidate, double gain_mv, int hot_spot);
     std::vector<int> representatives(const NetState& net) const;
     std::vector<int> region_worst(const std::vector<int>& hot, const std::vector<double>& drop,
@@ -732,7 +739,9 @@ bool GreedyPlanner::revalidate(NetState& net, int index) {
 }
 
 bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, const SolvedNet& after, double gain,
-                               double served_mv) const {
+                               double served_mv, int* breaker) const {
+    if (breaker)
+        *breaker = -1;
     if (!(gain > tolerance_mv))
         return false;
 
@@ -741,24 +750,36 @@ bool GreedyPlanner::acceptable(const NetState& net, const SolvedNet& before, con
     // new level; one already given up on may rise by less, and never past the net's worst, since nothing
     // serves it again. That limit has no tolerance, or the rises of many batches would add up.
     double ceiling = served_mv + tolerance_mv;
+    bool kept = true;
+    double worst_excess = 0.0;
     for (std::size_t i = 0; i < after.instance_mv.size(); ++i) {
         double now = after.instance_mv[i], was = before.instance_mv[i];
         if (std::isnan(now))
             continue;
         bool settled = !net.exhausted[i].empty();
         if (settled && now > was && now > before.worst_mv)
-            return false;
-        if (now <= net.target_mv + tolerance_mv || now <= was + tolerance_mv)
-            continue;
-        double allowance = (settled ? settled_rise_share : rise_share) * gain;
-        if (now > was + allowance && (settled || now > ceiling))
+            kept = false;
+        if (now > net.target_mv + tolerance_mv && now > was + tolerance_mv) {
+            double allowance = (settled ? settled_rise_share : rise_share) * gain;
+            if (now > was + allowance && (settled || now > ceiling)) {
+                kept = false;
+
+                // the given-up instance furthest past its share
+                if (settled && breaker && now - was - allowance > worst_excess) {
+                    worst_excess = now - was - allowance;
+                    *breaker = static_cast<int>(i);
+                }
+            }
+        }
+        if (!kept && !breaker)
             return false;
     }
-    return true;
+    return kept;
 }
 
 std::vector<int> GreedyPlanner::try_batch(NetState& net, const std::vector<int>& batch, int hot_spot,
-                                          const std::vector<double>& estimates, std::vector<double>& gains) {
+                                          const std::vector<double>& estimates, std::vector<double>& gains,
+                                          std::vector<int>& breakers) {
     std::vector<std::vector<Edit>> rows;
     std::vector<const Edit*> pointers;
     for (int index : batch)
@@ -775,10 +796,13 @@ std::vector<int> GreedyPlanner::try_batch(NetState& net, const std::vector<int>&
     } catch (const ConnectivityError&) {
     } catch (const SolveError&) {
     }
+    int breaker = -1;
     bool accepted = solved &&
                     acceptable(net, net.solved, trial, net.solved.instance_mv[hot_spot] - trial.instance_mv[hot_spot],
-                               trial.instance_mv[hot_spot]) &&
+                               trial.instance_mv[hot_spot], &breaker) &&
                     !adds_off_centre_node(net.solved.model, trial.model);
+    if (!accepted && breaker >= 0)
+        breakers.push_back(breaker);
     if (accepted) {
         double confirmed = net.solved.instance_mv[hot_spot] - trial.instance_mv[hot_spot];
         double total = 0.0;
@@ -795,8 +819,8 @@ std::vector<int> GreedyPlanner::try_batch(NetState& net, const std::vector<int>&
     std::size_t half = batch.size() / 2;
     std::vector<int> first(batch.begin(), batch.begin() + static_cast<std::ptrdiff_t>(half));
     std::vector<int> second(batch.begin() + static_cast<std::ptrdiff_t>(half), batch.end());
-    std::vector<int> kept = try_batch(net, first, hot_spot, estimates, gains);
-    std::vector<int> more = try_batch(net, second, hot_spot, estimates, gains);
+    std::vector<int> kept = try_batch(net, first, hot_spot, estimates, gains, breakers);
+    std::vector<int> more = try_batch(net, second, hot_spot, estimates, gains, breakers);
     kept.insert(kept.end(), more.begin(), more.end());
     return kept;
 }
@@ -828,6 +852,13 @@ std::vector<int> GreedyPlanner::given_up_representatives(const NetState& net) co
     std::vector<int> result = region_worst(given_up, drop, [](int) { return true; });
     if (result.size() > guarded_regions)
         result.resize(guarded_regions);
+
+    // the worst of a region can lie where a candidate lowers the drop while another instance of it rises, so
+    // each instance that has broken its share is screened on its own as well
+    for (int instance : net.watched)
+        if (drop[instance] > net.target_mv + tolerance_mv &&
+            std::find(result.begin(), result.end(), instance) == result.end())
+            result.push_back(instance);
     return result;
 }
 
@@ -882,7 +913,9 @@ std::vector<int> GreedyPlanner::region_worst(const std::vector<int>& hot, const 
     return result;
 }
 
-bool GreedyPlanner::serve(NetState& net, int hot_spot) {
+bool GreedyPlanner::serve(NetState& net, int hot_spot, bool weak) {
+    if (weak && (!net.held_back.count(hot_spot) || net.weak_served.count(hot_spot)))
+        return false;
     Pool& pool = net.pool;
     Hierarchy hierarchy = Hierarchy::build(net.solved.matrix, HierarchyOptions());
     std::vector<double> lambda = adjoint(net, hot_spot, hierarchy);
@@ -927,15 +960,17 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
     std::sort(order.begin(), order.end(), [&](int a, int b) { return scores[a] != scores[b] ? scores[a] > scores[b] : a < b; });
 
     double needed = net.solved.instance_mv[hot_spot] - net.target_mv;
+    double cut_off_mv = 1e-3 * needed;
+    int size = weak ? std::min(net.batch, weak_batch) : net.batch;
     std::vector<int> batch;
     std::vector<std::vector<std::pair<int, Box>>> prints;
     double sum_mv = 0.0;
     for (int index : order) {
-        if (static_cast<int>(batch.size()) >= net.batch)
+        if (static_cast<int>(batch.size()) >= size)
             break;
         if (!batch.empty() && sum_mv >= 1.5 * needed)
             break;
-        if (1000.0 * estimates[index] < 1e-3 * needed)
+        if ((1000.0 * estimates[index] < cut_off_mv) != weak)
             continue;
         if (!revalidate(net, index))
             continue;
@@ -949,24 +984,44 @@ bool GreedyPlanner::serve(NetState& net, int hot_spot) {
         prints.push_back(std::move(print));
         sum_mv += 1000.0 * estimates[index];
     }
-    if (batch.empty())
+    net.held_back.erase(hot_spot);
+    if (batch.empty()) {
+        for (std::size_t c = 0; c < pool.candidates.size(); ++c)
+            if (pool.alive[c] && screened[c] && 1000.0 * estimates[c] >= cut_off_mv) {
+                net.held_back.insert(hot_spot);
+                break;
+            }
         return false;
+    }
+    if (weak)
+        net.weak_served.insert(hot_spot);
 
     double before_mv = net.solved.instance_mv[hot_spot];
     std::vector<double> gains(pool.candidates.size(), 0.0);
-    std::vector<int> kept = try_batch(net, batch, hot_spot, estimates, gains);
+    std::vector<int> breakers;
+    std::vector<int> kept = try_batch(net, batch, hot_spot, estimates, gains, breakers);
     for (int index : batch)
         tried.insert(strap_key(pool.candidates[index]));
     for (int index : kept)
         keep(net, index, gains[index], hot_spot);
+    for (int instance : breakers) {
+        bool known = std::find(guarded.begin(), guarded.end(), instance) != guarded.end() ||
+                     std::find(net.watched.begin(), net.watched.end(), instance) != net.watched.end();
+        if (known)
+            continue;
+        if (net.watched.size() >= learned_guards)
+            net.watched.erase(net.watched.begin());
+        net.watched.push_back(instance);
+    }
 
     if (kept.size() == batch.size())
         net.batch = std::min(net.batch * 2, 32);
     else
         net.batch = std::max(net.batch / 2, 2);
-    std::printf("net %s hot spot %s: %.4f to %.4f mV against %.4f, %zu of %zu groups kept, %.0f s\n",
+    std::printf("net %s hot spot %s: %.4f to %.4f mV against %.4f, %zu of %zu groups kept%s, %.0f s\n",
                 net.name.c_str(), data_.loads.instances[hot_spot].name.c_str(), before_mv,
-                net.solved.instance_mv[hot_spot], net.target_mv, kept.size(), batch.size(), seconds());
+                net.solved.instance_mv[hot_spot], net.target_mv, kept.size(), batch.size(),
+                weak ? " below the cut-off" : "", seconds());
     std::fflush(stdout);
     if (kept.empty())
         ++net.failures[hot_spot];
@@ -997,7 +1052,6 @@ PlanResult GreedyPlanner::run() {
     bulk();
     generate();
 
-    const int failure_limit = 6;
     while (seconds() < options_.time_limit_s) {
         NetState* chosen = nullptr;
         int hot_spot = -1;
@@ -1017,13 +1071,19 @@ PlanResult GreedyPlanner::run() {
             break;
         NetState& net = *chosen;
 
-        bool served = net.failures[hot_spot] < failure_limit && serve(net, hot_spot);
+        bool served = net.failures[hot_spot] < failure_limit && serve(net, hot_spot, false);
         if (served)
             continue;
         if (kept_since_generation_ > 0) {
             generate();
             continue;
         }
+
+        // A hot spot whose candidates above the estimate cut-off were all held back by the screen is stopped by
+        // the given-up instances, not by its tracks, so it gets one batch of the weaker candidates first.
+        if (serve(net, hot_spot, true))
+            continue;
+
         // nothing left for this hot spot, so every instance around it stays as it is
         std::string reason = reasons_.reason(center_x(data_.loads.instances[hot_spot].box),
                                              center_y(data_.loads.instances[hot_spot].box),
