@@ -247,8 +247,8 @@ Faults found while building
    * - B16
      - The keep rule let an instance that had been given up on rise by 1% of each batch's gain even where it was the net's worst, so the plan's worst drop rose (99.4103 to 99.4153 mV in its command test). The hot spot beside it was given up too: the best-ranked candidates lifted the given-up loads by 18 to 31% of their gain, each refusal counted against the hot spot, and the first candidate below the estimate cut-off ended the scan before the candidates further down that the rule allows.
      - medium
-     - A given-up instance never ends above the net's worst drop before the batch. Candidates whose first-order rise at the eight worst given-up regions breaks the rule are not tried, and a candidate below the cut-off is passed over. The VSS hot spot of the test is still given up, since every candidate above the cut-off lifts the given-up worst by 0.2 to 0.8% of its gain.
-     - engine command tests ``keep.worst_drop_never_rises_past_given_up`` and ``keep.unfixable_hot_spot_spares_others``, the latter a listed miss (``make test-unit``)
+     - A given-up instance never ends above the net's worst drop before the batch. Candidates whose first-order rise at the eight worst given-up regions, or at a given-up instance that has broken its 1% limit, breaks the rule are not tried, and a candidate below the cut-off is passed over. A hot spot whose candidates above the cut-off the screen has all held back gets one batch below the cut-off before it is given up, so the test's VSS hot spot falls from 93.9261 to 93.9196 mV.
+     - engine command tests ``keep.worst_drop_never_rises_past_given_up`` and ``keep.unfixable_hot_spot_spares_others`` (``make test-unit``), ``runs/keep_given_up_case``
    * - B17
      - The bulk stage (T3) in 20 um tiles refused 13 of its first 27 tile batches on the full-size start, because a tile between a supply pin and a hotter tile carried that tile's current once it had straps and lifted it or its own instances.
      - medium

@@ -462,11 +462,11 @@ Most of the drop at a hot spot can build up far from it, where current crowds ne
 
 Here x_i and λ_i are the drop and the adjoint at point i, and u_i is the strap's own drop at connection i with the grid held at x, from a tridiagonal solve along the strap. Candidates are ranked by this estimated gain per unit of track length.
 
-The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. A candidate whose estimate is below 0.1% of that excess is passed over, and the scan goes on down the ranking. Where instances of the net that were given up on still lie above the target, the given-up instances are grouped into regions as hot spots are, and the adjoint of the worst instance of each of the eight worst such regions is solved as well. The same formula with that adjoint gives a candidate's first-order change there, and a candidate is not tried for the hot spot when that change is a rise of more than 1% of its estimated gain, or more than the instance lies below the net's worst drop. Without this screen the candidates that the keep rule must refuse there take up the hot spot's failures, and the hot spot is given up as well. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
+The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. A candidate whose estimate is below 0.1% of that excess is passed over, and the scan goes on down the ranking. Where instances of the net that were given up on still lie above the target, the given-up instances are grouped into regions as hot spots are, and the adjoint of the worst instance of each of the eight worst such regions is solved as well. The same formula with that adjoint gives a candidate's first-order change there, and a candidate is not tried for the hot spot when that change is a rise of more than 1% of its estimated gain, or more than the instance lies below the net's worst drop. Without this screen the candidates that the keep rule must refuse there take up the hot spot's failures, and the hot spot is given up as well. The worst instance of a region does not stand for the rest of it, because one candidate can lower it and lift an instance beside it. The given-up instance that lies furthest past its 1% limit in a refused batch is therefore screened on its own in every later scan of its net, the four most recent such instances at most. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
 
 A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target either has risen by no more than 5% of that gain or ends no higher than the served hot spot's new drop. An instance that has already been given up on may rise by no more than 1% of the gain, whatever its level, and never to above the net's worst drop before the batch. That last limit has no tolerance, because nothing serves a given-up instance again and the small rises of many batches would add up. Instances that end at or below the target are not limited. The rule's other comparisons allow 1e-6 mV, so a drop lowered or raised by less counts as unchanged. A strap that joins the hot spot to a cooler part of the net feeds the hot spot through that part and raises the drop there, by up to 80% of the gain at the full-size image pipeline's SRAM banks, where a few hundred instances lay between the target and the hot spot. A rule that allowed only the 5% share kept no group there in 15 minutes, while with the second clause the net's worst drop still never rises. A rule that allowed no rise at all stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end above its drop at the start, though not above the net's worst. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
 
-A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. Planning ends when every hot spot is below the target or given up, or after 900 s of planning, the bulk stage's time included, when what is left is reported as unfixed.
+A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. A hot spot whose last scan found no candidate only because the screen held back every one above the cut-off first gets a single batch of the best candidates below the cut-off, at most four, since the given-up instances stop it and its tracks do not. In the command test of a hot spot beside an unfixable load, the best VSS candidates that lower that hot spot without lifting the given-up loads have estimates of 0.002 to 0.006 mV against a cut-off of 0.011 mV, and confirmed gains of 0.006 to 0.014 mV (``runs/keep_given_up_case``). Planning ends when every hot spot is below the target or given up, or after 900 s of planning, the bulk stage's time included, when what is left is reported as unfixed.
 
 Each kept group's gain is the drop reduction at its hot spot that the converged solve of its batch confirmed, shared between the batch's groups in proportion to their estimates. The change list carries that gain, and ``edits.log`` records each kept group with its gain and its distance from its hot spot and from the nearest supply pin.
 
