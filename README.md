@@ -72,7 +72,7 @@ Misses and open work:
 4. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 14) are still not modelled.
 5. The reduced block's slow-corner slack is 24% of the 1,360 ps period, outside the 5% to 10% window; it shares the full size's period and is not tuned to it.
 6. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count; with the plan's reading (three reroutes of one net set) the band was zero on the reduced block and on gcd.
-7. The keep rule lets an instance above the target rise by up to 5% of the served hot spot's gain, or up to the served hot spot's new drop, and one already given up on by up to 1% of the gain. Two command tests written from the specification fail and are listed in `tests/known_misses.tsv`: a given-up instance that is the net's worst rises (99.4103 to 99.4153 mV), against the sentence that the worst drop never rises, and a hot spot beside a given-up one is given up too, because its groups lift the given-up loads by 18 to 31% of their gain, against the sentence that one unfixable hot spot does not stop the others. The tests check only the plan's end state, since no file records each batch, and the 5% clause is not tested on its own.
+7. The keep rule lets an instance above the target rise by up to 5% of the served hot spot's gain, or up to the served hot spot's new drop, and one already given up on by up to 1% of the gain and never above the net's worst drop. The screen against rises at given-up instances is first order and cannot see the analysis's node merging: on the command test of a hot spot beside a given-up one, an M5 strap predicted to lower the given-up worst by 0.002 to 0.003 mV raised it by 0.0017 to 0.0023 mV when solved. The estimate of such weak candidates is 2 to 6 times too low, so the cut-off is judged on a poor figure; the hot spot is now served, but by 0.0065 mV against an 11.4 mV excess, and stays unfixed (`runs/keep_given_up_case`). Near-copies of one strap each cost a failure of the hot spot, and VDD, served first, can take tracks that would serve a VSS hot spot better. The tests check only the plan's end state, and the 5% clause is not tested on its own.
 8. Each kept group's gain in the change list is its share, by first-order estimate, of the confirmed gain of its batch; only the batch is confirmed on a converged solve.
 9. Pricing holds every signal net of a failing path critical in the plans that follow (`--critical`), and a failed round's nets go to the next round through a copy of the export in which they are critical. The timer's net names are matched to the export's by text; a name that the export lacks is counted (`critical_unknown`) and left out. The full-size pricing passes under this rule are in the run record; the reduced round's pricing needed them too.
 10. The nets file gives each net's worst slack over the three corners, not setup at slow and hold at fast, because the timer has no per-corner pin slack in Tcl.
