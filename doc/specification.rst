@@ -133,8 +133,8 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - runs the grid layer's openroad tests on the reduced block's database, with each bad input required to stop with an error and leave the database's digest unchanged
      - ``build/tests/grid/``
    * - ``test-flow``
-     - runs the pricing case of a path with many small additions
-     - ``build/tests/flow/``
+     - runs the pricing case of a path with many small additions, and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, the release summary, the replay check and the release target's steps
+     - ``build/rounds/test-flow/`` and work folders under ``build/rounds/``
    * - ``lint``
      - lints the test blocks' RTL with Verilator
      - nothing
@@ -171,6 +171,15 @@ Every build output goes under ``build/``, and the full-size targets run outside 
    * - ``signoff-baseline-full-<pitch>``
      - the same for one baseline pitch's result, as the flow variant ``baseline<pitch>``, with ``signoff/result_full.toml`` pointed at that variant's folder
      - ``build/orfs/full/results/.../baseline<pitch>/``, ``build/signoff-baseline-full/pitch<pitch>/``
+   * - ``replay-reduced``, ``replay-full``
+     - applies the handed-back list of ``round-reduced`` or ``run-full`` to a fresh copy of the start and compares the DEF digests with the run's applied database (see Replay)
+     - ``build/rounds/replay-<variant>/`` with ``summary.tsv``
+   * - ``release-full``
+     - runs the full-size release from an empty ``build/``: the stock flow, signoff on the start, the workload and the measured start, the noise band, the baseline pitches of ``RELEASE_PITCHES`` (0.675 and 2.7 um by default, the pitch that sets the figure and the coarsest), the tool's run, the replay, signoff on the result and on the chosen baseline pitch, and ``release-summary``. A step whose summary is already there is not run again
+     - what its targets leave, and ``build/release/summary.md``
+   * - ``release-summary``
+     - writes the table of the release run's figures (start, band, every baseline pitch's verdict and drops, the chosen baseline, the result, the replay and the three signoff runs) beside the figures that the README gives (``runs/release/readme_figures.tsv``); a missing summary, row or report section stops it
+     - ``build/release/summary.md``
    * - ``freeze-digest``
      - writes the SHA-256 digest of each source and setting of a test block
      - ``tests/cases/<block>/FROZEN.sha256``, a generated file that is committed
@@ -453,11 +462,11 @@ Most of the drop at a hot spot can build up far from it, where current crowds ne
 
 Here x_i and λ_i are the drop and the adjoint at point i, and u_i is the strap's own drop at connection i with the grid held at x, from a tridiagonal solve along the strap. Candidates are ranked by this estimated gain per unit of track length.
 
-The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. A candidate whose estimate is below 0.1% of that excess is passed over, and the scan goes on down the ranking. Where instances of the net that were given up on still lie above the target, the given-up instances are grouped into regions as hot spots are, and the adjoint of the worst instance of each of the eight worst such regions is solved as well. The same formula with that adjoint gives a candidate's first-order change there, and a candidate is not tried for the hot spot when that change is a rise of more than 1% of its estimated gain, or more than the instance lies below the net's worst drop. Without this screen the candidates that the keep rule must refuse there take up the hot spot's failures, and the hot spot is given up as well. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
+The best candidates that lie clear of each other are tried as a batch, up to the batch size and only until their estimates add up to 1.5 times the hot spot's excess over the target. A candidate whose estimate is below 0.1% of that excess is passed over, and the scan goes on down the ranking. Where instances of the net that were given up on still lie above the target, the given-up instances are grouped into regions as hot spots are, and the adjoint of the worst instance of each of the eight worst such regions is solved as well. The same formula with that adjoint gives a candidate's first-order change there, and a candidate is not tried for the hot spot when that change is a rise of more than 1% of its estimated gain, or more than the instance lies below the net's worst drop. Without this screen the candidates that the keep rule must refuse there take up the hot spot's failures, and the hot spot is given up as well. The worst instance of a region does not stand for the rest of it, because one candidate can lower it and lift an instance beside it. The given-up instance that lies furthest past its 1% limit in a refused batch is therefore screened on its own in every later scan of its net, the four most recent such instances at most. The batch is added to the model and solved to convergence from the previous solution. A batch that fails the keep rule is split in halves and each half is tried again, down to single groups. The batch size starts at four, doubles after a batch that was kept whole, up to 32, and halves after one that was not, down to two.
 
 A batch is kept when the converged solve lowers the drop of the hot spot that it serves, and every instance that ends above the target either has risen by no more than 5% of that gain or ends no higher than the served hot spot's new drop. An instance that has already been given up on may rise by no more than 1% of the gain, whatever its level, and never to above the net's worst drop before the batch. That last limit has no tolerance, because nothing serves a given-up instance again and the small rises of many batches would add up. Instances that end at or below the target are not limited. The rule's other comparisons allow 1e-6 mV, so a drop lowered or raised by less counts as unchanged. A strap that joins the hot spot to a cooler part of the net feeds the hot spot through that part and raises the drop there, by up to 80% of the gain at the full-size image pipeline's SRAM banks, where a few hundred instances lay between the target and the hot spot. A rule that allowed only the 5% share kept no group there in 15 minutes, while with the second clause the net's worst drop still never rises. A rule that allowed no rise at all stalled the planner on rises of 0.0001 to 0.008 mV. An instance left unfixed can therefore end above its drop at the start, though not above the net's worst. A batch that fails is taken out of the model again. The rule looks at the served hot spot, so one hot spot that cannot be fixed does not stop the others on its net.
 
-A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. Planning ends when every hot spot is below the target or given up, or after 900 s of planning, the bulk stage's time included, when what is left is reported as unfixed.
+A batch in which no group is kept counts as a failure of its hot spot. After six failures, or when no candidate is left for the hot spot, the candidates are generated afresh if any group has been kept since they were last generated, which clears the count. Otherwise the hot spot is given up, and it and every instance above the target within 2 um of it are served no more. A hot spot whose last scan found no candidate only because the screen held back every one above the cut-off first gets a single batch of the best candidates below the cut-off, at most four, since the given-up instances stop it and its tracks do not. In the command test of a hot spot beside an unfixable load, the best VSS candidates that lower that hot spot without lifting the given-up loads have estimates of 0.002 to 0.006 mV against a cut-off of 0.011 mV, and confirmed gains of 0.006 to 0.014 mV (``runs/keep_given_up_case``). Planning ends when every hot spot is below the target or given up, or after 900 s of planning, the bulk stage's time included, when what is left is reported as unfixed.
 
 Each kept group's gain is the drop reduction at its hot spot that the converged solve of its batch confirmed, shared between the batch's groups in proportion to their estimates. The change list carries that gain, and ``edits.log`` records each kept group with its gain and its distance from its hot spot and from the nearest supply pin.
 
@@ -531,6 +540,8 @@ The timer prices the list before it is applied. For every signal wire on the sam
 
 The threshold is the start's WNS itself, not the start less the noise band. The band is kept for the check after the reroute, which adds noise of its own, and a list priced down to the band would leave nothing for it.
 
+Every signal net of a path that fails at either corner, loaded or not, is held critical in every plan that follows within the run (``doily plan --critical FILE``), so the next plan keeps clear of all of them at once and pricing settles in a few passes instead of one path at a time. A net name that the export does not hold is counted (``critical_unknown``), and a pass whose failing paths name no net of the export stops the round, since the timer and the export then disagree on names.
+
 The engine takes the banned groups out, removes whatever depended on them (a stack or a later group that joined the grid only through a banned strap), replans and solves to convergence again. Pricing then repeats on the new list until it bans nothing. The list, the drop maps and the unfixed hot spots that the round keeps are those of that last pass. Every kept edit was thus confirmed on a converged solve of the grid that is applied, and the list's trailer matches its rows.
 
 Replay
@@ -539,6 +550,8 @@ Replay
 On a copy of the database whose start digest matches, ``doily::apply`` gives the same shapes as the first run, shape for shape.
 
 A changed database, such as the block after a netlist drop, has another start digest, so apply refuses the list. The explicit command ``doily replay`` then requires the same block name and technology digest and puts every row through the full edit check against the new export, with the layout rules, the critical and clock nets of the new block, and the rule that each group joins its own net's grid. A group is kept or dropped whole, the kept rows go through a converged solve, and each dropped row is reported with its reason. The kept rows are written as a new list for the new export.
+
+``make replay-reduced`` and ``make replay-full`` check the first case on a run. They copy the start database, apply the handed-back round's list to the copy, check that the copy itself was not written, and write the DEF of the replayed database and of the run's own applied database (the last pricing pass's, before the reroute). The two DEF texts must have the same SHA-256 digest; ``build/rounds/replay-<variant>/summary.tsv`` records both digests and those of the two databases. A run that handed back its start has no list to replay, and the target fails.
 
 A run on the new start database takes the surviving rows as its initial edits (``doily plan --initial FILE``) and plans the rest against that start's own targets. The combined list goes through pricing, apply, reroute and acceptance like any other.
 
