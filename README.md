@@ -20,23 +20,23 @@ The test command is
 
 which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) are present, and runs `make ci`. That target builds the engine and runs its unit and command tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, runs the grid layer's openroad tests on it, runs one round on the reduced block with its invariants and the agreement check on the start and the result, and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught. Steps that do not read each other's results run side by side. The round reads the noise band from `tests/cases/image_pipeline/noise_band_reduced.tsv` where the start's sha256 matches the one recorded there, and otherwise measures it first with `make noise-reduced` and says so in its log.
 
-On a clean clone of c5195ba, with a full-size stock flow on 10 of the 15 cores (load average 13.8 on the mean), `bash .ci/run` passed in 26.0 minutes (`runs/ci_budget`). The reduced stock flow alone takes 17.9 of them, 90% of the 20-minute aim, so CI cannot reach that aim while it builds its start from RTL.
+On a clean clone of 77ea207, with full-size rounds running beside it on the same 15 cores (load average 8.2 on the mean, 14.8 at the peak), `bash .ci/run` passed in 23.1 minutes (`runs/ci_budget`). The reduced stock flow alone takes 15.1 of them, three quarters of the 20-minute aim, so CI cannot reach that aim while it builds its start from RTL.
 
 | step | minutes | what it runs |
 |---|---|---|
-| engine tests | 7.3 | `make test-unit` |
-| engine faults | 16.2 | the two `unit` rows of the fault table, each building its own engine |
-| reduced stock flow | 17.9 | `make start-reduced` |
-| first group, side by side | 17.9 | the three steps above |
+| engine tests | 7.1 | `make test-unit` |
+| engine faults | 13.1 | the two `unit` rows of the fault table, each building its own engine |
+| reduced stock flow | 15.1 | `make start-reduced` |
+| first group, side by side | 15.1 | the three steps above |
 | workload | 0.7 | `make workload-reduced` |
-| round | 6.6 | `make round-reduced-run`: the start measured (1.7), the recorded band read and one round (4.6) |
-| timing fault | 0.7 | the SDC row, judged by signoff's timing checks |
-| grid tests | 4.8 | `make test-grid` |
+| round | 6.2 | `make round-reduced-run`: the start measured (1.8), the recorded band read and one round (4.1) |
+| timing fault | 0.5 | the SDC row, judged by signoff's timing checks |
+| grid tests | 4.7 | `make test-grid` |
 | grid fault | 2.7 | the grid layer's row |
-| second group, side by side | 7.5 | the round and the grid tests, each with its fault |
-| total | 26.0 | |
+| second group, side by side | 7.4 | the round and the grid tests, each with its fault |
+| total | 23.1 | |
 
-Where the band must be measured, `make noise-reduced` adds 14.5 minutes to the round (46.7 minutes in all on a clean clone of 5c0cd7d). The checks that CI leaves out for its time are run by `make -k checks-outside-ci`: `make lint`, `make smoke`, `make signoff-ci-reduced`, `make round-reduced-bump` and `make test-flow`. `make test-rounds` also runs outside CI.
+Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to the round (46.7 minutes in all on a clean clone of 5c0cd7d, beside a full-size stock flow). The checks that CI leaves out for its time are run by `make -k checks-outside-ci`: `make lint`, `make smoke`, `make signoff-ci-reduced`, `make round-reduced-bump` and `make test-flow`. `make test-rounds` also runs outside CI.
 
 | target | what it does |
 |---|---|

@@ -23,32 +23,32 @@ noise band: the recorded band is for start 0000000000000000000000000000000000000
 noise band: recorded for start 25dd9c969a8fa9173ee96f3d0b4623fcd383436501b28fa81f97caccd224f814, read from .../tests/cases/image_pipeline/noise_band_reduced.tsv
 ```
 
-The reduced stock flow is byte-deterministic on this machine. Its `6_final.odb` had the sha256 `25dd9c969a8fa9173ee96f3d0b4623fcd383436501b28fa81f97caccd224f814` in three runs from the same frozen sources: a run in another checkout (14:17 to 14:37 UTC) and the two CI runs below. The SPEF of those runs differs only in its `*DATE` line. The recorded band is the one that the run of 5c0cd7d measured (0.053 ps of setup WNS at the slow corner and 0.003 ps at the fast one, no TNS, over the start and three reroutes), written by `make noise-record-reduced` in that clone.
+The reduced stock flow is byte-deterministic on this machine. Its `6_final.odb` had the sha256 `25dd9c969a8fa9173ee96f3d0b4623fcd383436501b28fa81f97caccd224f814` in four runs from the same frozen sources: a run in another checkout (14:17 to 14:37 UTC) and the three CI runs below. The SPEF of those runs differs only in its `*DATE` line. The recorded band is the one that the run of 5c0cd7d measured (0.053 ps of setup WNS at the slow corner and 0.003 ps at the fast one, no TNS, over the start and three reroutes), written by `make noise-record-reduced` in that clone. In the same clone, a recorded file with a digest of zeros made `make round-reduced-run` measure the band again (17 minutes in all, the first log line above), which gave the same band to the last digit, and the round passed.
 
 ## Measured runs
 
-Each run cloned the branch into an empty folder and ran `runs/ci_budget/measure.sh`, which runs `bash .ci/run` with an empty HOME and puts a make in front of the real one on PATH that times every make call (`calls.tsv`) and samples the load every 30 s. A full-size stock flow ran on 10 of the machine's 15 cores throughout both runs, so the minutes are those of a loaded machine. Both runs passed.
+Each run cloned the branch into an empty folder and ran `runs/ci_budget/measure.sh`, which runs `bash .ci/run` with an empty HOME and puts a make in front of the real one on PATH that times every make call (`calls.tsv`) and samples the load every 30 s. The machine has 15 cores. During the runs of 5c0cd7d and c5195ba a full-size stock flow ran on 10 threads (clock tree synthesis and routing), with reduced runs and engine tests of other checkouts beside it. During the run of 77ea207 that flow had ended and full-size rounds ran beside CI (plans on up to 8 threads, apply, a reroute on 4). The minutes are therefore those of a loaded machine. Every run passed.
 
-| step | 5c0cd7d, minutes | c5195ba, minutes | what it runs |
-|---|---|---|---|
-| engine tests | 8.5 | 7.3 | `make test-unit`, 128 passed and 3 listed misses |
-| engine faults | 16.0 | 16.2 | two `unit` rows, each an engine build (1.5 to 1.8 min) and the engine's tests (5.7 to 7.3 min) |
-| reduced stock flow | 20.3 | 17.9 | `make start-reduced` |
-| group 1 | 24.5 | 17.9 | the faults ran after the tests in 5c0cd7d and beside them in c5195ba |
-| workload | 0.8 | 0.7 | `make workload-reduced` |
-| start measurement | 2.3 | 1.7 | export, extraction, timing and the flow's grid analysis of the start |
-| noise band | 14.5 | | `make noise-reduced`, run because 5c0cd7d had no recorded band; c5195ba read it |
-| round | 3.7 | 4.6 | one round, accepted at the first |
-| timing fault | 0.8 | 0.7 | signoff's timing checks on a copy with the SDC row applied |
-| grid tests | 5.6 | 4.8 | `make test-grid`, 10 passed |
-| grid fault | 3.4 | 2.7 | the grid tests on a copy with the grid layer's row applied |
-| group 3 | 21.3 | 7.5 | the round with its fault beside the grid tests with theirs |
-| total | 46.7 | 26.0 | from the start of `bash .ci/run` to its end |
-| load average, mean / peak | 13.8 / 20.1 | 13.8 / 16.9 | 94 and 53 samples |
+| step | 5c0cd7d | c5195ba | 77ea207 | what it runs |
+|---|---|---|---|---|
+| engine tests | 8.5 | 7.3 | 7.1 | `make test-unit`, 128 passed and 3 listed misses (130 and 2 on 77ea207) |
+| engine faults | 16.0 | 16.2 | 13.1 | two `unit` rows, each an engine build (1.4 to 1.8 min) and the engine's tests (4.4 to 7.3 min) |
+| reduced stock flow | 20.3 | 17.9 | 15.1 | `make start-reduced` |
+| group 1 | 24.5 | 17.9 | 15.1 | the faults ran after the tests in 5c0cd7d and beside them afterwards |
+| workload | 0.8 | 0.7 | 0.7 | `make workload-reduced` |
+| start measurement | 2.3 | 1.7 | 1.8 | export, extraction, timing, the router's check and the flow's grid analysis of the start |
+| noise band | 14.5 | | | `make noise-reduced`, run because 5c0cd7d had no recorded band; the later runs read it |
+| round | 3.7 | 4.6 | 4.1 | one round, accepted at the first |
+| timing fault | 0.8 | 0.7 | 0.5 | signoff's timing checks on a copy with the SDC row applied |
+| grid tests | 5.6 | 4.8 | 4.7 | `make test-grid`, 10 passed |
+| grid fault | 3.4 | 2.7 | 2.7 | the grid tests on a copy with the grid layer's row applied |
+| group 3 | 21.3 | 7.5 | 7.4 | the round with its fault beside the grid tests with theirs |
+| total | 46.7 | 26.0 | 23.1 | minutes from the start of `bash .ci/run` to its end |
+| load average, mean / peak | 13.8 / 20.1 | 13.8 / 16.9 | 8.2 / 14.8 | 94, 53 and 47 samples |
 
-Group 1 of c5195ba took 17.9 minutes, the time of the reduced stock flow alone, which is 69% of the run and 90% of CI's 20-minute aim. CI cannot reach that aim while it builds its start from RTL. The engine faults (16.2 minutes) come next, since each copy rebuilds the engine and runs every engine test, and the round and the grid tests then take 7.5 minutes side by side.
+The reduced stock flow sets the length of group 1 and takes 15.1 of the 23.1 minutes of the run of 77ea207 (65%), which is three quarters of CI's 20-minute aim on its own. CI cannot reach that aim while it builds its start from RTL. The engine faults (13.1 to 16.2 minutes) come next, since each copy rebuilds the engine and runs every engine test, and the round and the grid tests then take 7.4 minutes side by side.
 
-Both rounds gave the same result. Pricing settled at the third plan (1, 2 and 0 groups dropped), the marker step flagged no signal net, so the reroute ripped none, and the round was accepted:
+The three rounds gave the same result. Pricing settled at the third plan (1, 2 and 0 groups dropped), the marker step flagged no signal net, so the reroute ripped none, and the round was accepted:
 
 | figure (the rounds' own steps) | start | result |
 |---|---|---|
@@ -74,7 +74,7 @@ Both rounds gave the same result. Pricing settled at the third plan (1, 2 and 0 
 
 ## Not measured or not covered
 
-The runs were made on a loaded machine only; no run on an idle machine was measured. Every distribution package was present, so the install step did not run. The time of `make checks-outside-ci` is not part of these runs.
+The runs were made on a loaded machine only; no run on an idle machine was measured. Every distribution package was present, so the install step did not run. `make -k checks-outside-ci` passed in 5 minutes in the clone of c5195ba after its CI run, on the start that CI had built, and was not timed step by step.
 
 The recorded band is keyed by the start's digest alone. A change to the reroute, extraction or timing steps, or to the number of nets that the plan marks, does not invalidate it, so `make noise-record-reduced` must be run again after such a change.
 
