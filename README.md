@@ -36,7 +36,7 @@ On a clean clone of 77ea207, with full-size rounds running beside it on the same
 | second group, side by side | 7.4 | the round and the grid tests, each with its fault |
 | total | 23.1 | |
 
-Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to the round (46.7 minutes in all on a clean clone of 5c0cd7d, beside a full-size stock flow). The checks that CI leaves out for its time are run by `make -k checks-outside-ci`: `make lint`, `make smoke`, `make signoff-ci-reduced`, `make round-reduced-bump` and `make test-flow`. `make test-rounds` also runs outside CI.
+Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to the round (46.7 minutes in all on a clean clone of 5c0cd7d, beside a full-size stock flow). The checks that CI leaves out for its time are run by `make -k checks-outside-ci`: `make lint`, `make smoke`, `make signoff-ci-reduced`, `make round-reduced-bump` and `make test-flow` (6.4 minutes on the start that CI had built in the clone of 77ea207). `make test-rounds` also runs outside CI.
 
 | target | what it does |
 |---|---|

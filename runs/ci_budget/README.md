@@ -74,7 +74,7 @@ The three rounds gave the same result. Pricing settled at the third plan (1, 2 a
 
 ## Not measured or not covered
 
-The runs were made on a loaded machine only; no run on an idle machine was measured. Every distribution package was present, so the install step did not run. `make -k checks-outside-ci` passed in 5 minutes in the clone of c5195ba after its CI run, on the start that CI had built, and was not timed step by step.
+The runs were made on a loaded machine only; no run on an idle machine was measured. Every distribution package was present, so the install step did not run. `make -k checks-outside-ci` passed after the CI runs of c5195ba and 77ea207 in their clones, on the start that CI had built, in 5 and 6.4 minutes; it was not timed step by step.
 
 The recorded band is keyed by the start's digest alone. A change to the reroute, extraction or timing steps, or to the number of nets that the plan marks, does not invalidate it, so `make noise-record-reduced` must be run again after such a change.
 
