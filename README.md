@@ -43,7 +43,7 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 | `make engine` | builds `build/engine/doily` |
 | `make test-unit` | the engine's unit and command tests |
 | `make test-grid` | the grid layer's tests on the reduced block's routed database |
-| `make test-flow` | the pricing case of many small additions along one path, and the reroute's pass rule, markers by identity and the baseline choice on small written reports and part summaries |
+| `make test-flow` | the pricing case of many small additions along one path, and on small written inputs the reroute's pass rule, violations by identity, the baseline choice, critical holding in pricing, the release summary, the replay check and the release target's steps |
 | `make test-rounds` | the held-net and hold-rollback rounds on the reduced block |
 | `make lint`, `make smoke` | Verilator lint of the test block's RTL and its smoke benches, full and reduced |
 | `make start-reduced`, `make start-full` | the stock flow to the routed database, every stage kept under `build/orfs/` |
@@ -57,6 +57,8 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 | `make noise-full`, `make baseline-full`, `make run-full` | the full-size noise band, the baseline runs (one a pitch, `make -j`) and the tool's run |
 | `make signoff-result-reduced`, `make signoff-result-full` | the handed-back database through the flow's final report and GDS stream, then signoff with a `[frozen]` start |
 | `make signoff-baseline-full-<pitch>` | the same for one baseline pitch's result, as a flow variant of its own |
+| `make replay-reduced`, `make replay-full` | the handed-back list applied to a fresh copy of the start, its DEF compared by digest with the run's applied database |
+| `make release-full` | the full-size release from an empty `build/`: stock flow, signoff on the start, measured start, noise band, baseline pitches 0.675 and 2.7 um, the tool's run, replay, signoff on the result and on the chosen pitch, and `make release-summary`, a table against `runs/release/readme_figures.tsv` |
 | `make faults` | the planted faults |
 | `make checks-outside-ci` | lint, smoke benches, signoff of the reduced start, the moved-bump run and the flow tests |
 
