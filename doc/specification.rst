@@ -533,6 +533,43 @@ Choosing the baseline
 
 An owner runs one pitch, so the baseline is one pitch for both nets: the passing pitch whose higher drop, as a share of the start's drop on that net, is lowest. On each net the target then takes the lower of that pitch's drop and the coarsest pitch's drop, so that a finer pitch never loosens it. If no pitch passes, the coarsest pitch's drops are the baseline. ``make baseline-full`` collects the pitches' runs into ``build/rounds/baseline-full/summary.tsv`` with each passing pitch's share (``share_of_start``), the chosen pitch, the coarsest pitch and the resulting drops, which the tool's run reads as its baseline.
 
+On the full-size image pipeline the shares are these, from the engine's drops of each pitch's result (VDD and VSS share of the start's 51.620 and 81.340 mV, the higher one in bold):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - pitch (um)
+     - drop VDD and VSS (mV)
+     - shares of the start
+     - verdict as an owner signs off
+   * - 0.675
+     - 25.96 and 30.79
+     - **0.503** and 0.379
+     - passes under the pass rule (see below)
+   * - 0.064
+     - 28.74 and 34.53
+     - **0.557** and 0.425
+     - not judged under the pass rule
+   * - 1.35
+     - 30.70 and 32.72
+     - **0.595** and 0.402
+     - not judged under the pass rule
+   * - 0.16875
+     - 32.07 and 40.19
+     - **0.621** and 0.494
+     - not judged under the pass rule
+   * - 0.3375
+     - 36.71 and 47.20
+     - **0.711** and 0.580
+     - not judged under the pass rule
+   * - 2.7, the coarsest
+     - 40.82 and 46.49
+     - **0.791** and 0.572
+     - not judged under the pass rule
+
+The 0.675 um pitch has the lowest share, so it is the baseline whenever it passes, whatever the verdicts of the others, and the coarsest pitch's drops lie above its own on both nets and cap nothing. Under the pass rule its result kept setup slack of +80.486 ps at the slow corner and +458.305 ps at the fast one, hold slack of +50.02 and +15.86 ps, no router violation by signoff's routing check and no open net, so it passes without repair (runs of the first start, ``runs/reroute_pass_rule``; its run on the rebuilt start is in ``runs/image_pipeline_release``). The baseline is then 25.96 mV on VDD and 30.79 mV on VSS. The planning margin is 3% of the larger target level, 0.924 mV, so the tool's targets are 25.04 mV on VDD and 29.87 mV on VSS, 51.5% and 63.3% below the start. Signoff's deck check and LVS have not been run on the pitch's result under the pass rule.
+
 Timing pricing
 ==============
 
