@@ -172,3 +172,7 @@ A plan on M5 to M7 of the full-size start (the run's planning margin of 1.952 mV
 
 The noise band was not measured again; the band file of the earlier measurement was used. Signoff was not run on the M7 result. No full-size round with M7 (pricing, reroute, extraction) was run, so the full-size agreement above is on an applied plan with the start's currents. `make ci` was not run as a whole; the engine's tests, the start measurement, the round and the bump run were run one by one.
 
+
+## The round with critical holding in pricing
+
+After pricing began to hold every net of a failing path critical in the plans that follow, `make round-reduced-run` was run again on the reduced start rebuilt on a new machine (commit 51f7f75, the start's database byte for byte the one that CI builds). Pricing settled in three passes (5, 7 and 9 groups planned, 1, 2 and 0 dropped, 29 and then 40 critical nets, none unknown to the export), against nine passes before. The round was accepted at the first round with no net ripped: VDD 32.53 to 23.89 mV (26.58%), VSS 35.39 to 27.16 mV (23.25%), agreement 0.005% and 0.001%, slow setup WNS +327.249 to +327.258 ps and fast +614.803 ps unchanged, hold unchanged, no router violation and no open net. `make replay-reduced` then applied the round's 40-row list to a fresh copy of the start: the copy's DEF and database had the same SHA-256 digests as the round's applied database (a5237e9c and 8b608ecf), and the start was not written.
