@@ -197,7 +197,7 @@ record                                                                       mea
 ``union <layer> <free_um> <near_um> <free_timing_um> <near_timing_um>``      the same lengths over all supply nets together, after the layer's nets
 ============================================================================ ========================================================================================================================================================================
 
-``free_um`` is the free length under the layout rules and ``near_um`` its part within the near distance of a supply pin box of the net. ``free_timing_um`` and ``near_timing_um`` are the same with the keep-out beside critical and clock nets applied as well.
+``free_um`` is the free length under the layout rules and ``near_um`` its part within the near distance of a supply pin box of the net. ``free_timing_um`` and ``near_timing_um`` are the same with the keep-out beside critical and clock nets and the crossing rule of the critical list (see Critical nets) applied as well.
 
 ==== =================================================================================
 exit meaning

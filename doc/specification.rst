@@ -443,6 +443,8 @@ Critical nets
 
 A signal net is critical when its worst setup slack at the slow corner lies within the setup margin of the start's setup WNS, or its worst hold slack at the fast corner within the hold margin of the start's hold WNS. Clock nets are always critical, and so is every net named in the critical list (``--critical FILE``) whatever its slack. After a failed pricing pass or round the flow names there the nets of every failing path, so that the next plan keeps clear of all of them at once. No shape of an edit may lie on a track next to a critical net's wire on the same layer. The margins are derived under Derivations. Many small additions along one path add up, so this rule is only a first filter, and the pricing of the whole list decides.
 
+Pricing also counts the coupling of a shape that crosses a wire on the layer directly above or below (see Coupling reach), so a net of the critical list is kept clear on those layers as well. No metal shape of an edit, strap or via landing, may overlap in plan view a wire, via landing or pin of a listed net on the routing layer one level below or above it, grown on every side by the pitch of that layer. A shape that only touches the grown box is clear. A via landing counts even where it lies inside its own net's metal and adds no coupling, because pricing counts every landing of a group. This crossing rule holds for the nets of the critical list alone, and not for clock nets or for nets that are critical by their slack only. Clock nets run over the whole die, and the nets within the margins are many, so the rule applied to every critical net would take several times the free track length that the nets which pricing has seen fail take (see Free track length of the start). Without the rule the full-size run's replans kept laying groups across the listed nets, and its pricing dropped 429, 104, 61, 102 and 128 groups in five passes while the same 51 nets stayed critical (``runs/crossing_keep_out``). The plan, ``doily tracks`` in its timing columns and ``doily replay`` apply the same rule with the same list.
+
 Choosing and keeping
 --------------------
 
@@ -483,7 +485,7 @@ The die is cut into square tiles of 40 um from its lower left corner, the last r
 
 The stage makes one pass for each level, level 0 first. A pass lists every tile and bulk net whose worst instance lies above the net's target, in order of that excess as a share of the target, over both nets, highest first. At its turn a tile that still lies above the target gets a batch.
 
-The batch of a tile, a net and a level holds a group for every free stretch of every line of the net, of that level or a coarser one, whose track lies in the tile across its direction, its lower edge included and its upper edge not. Each free stretch is clipped to the tile along the track, less at each edge half the largest distance that a spacing rule of the layer reaches (rounded up to the manufacturing grid), so that the straps of neighbouring tiles on one track keep the whole of it. On each stretch the strap reaches from its first to its last connection, with the connections of an edit group, and its group joins the batch when it has at least two connections and passes the edit check against every shape placed before it, the groups of the batch laid before it and the keep-out beside critical nets included. Banned straps and vias are left out as they are for the search. A line that carries straps already finds no free stretch, so the coarse lines of a tile whose earlier batch failed are tried again with the finer ones.
+The batch of a tile, a net and a level holds a group for every free stretch of every line of the net, of that level or a coarser one, whose track lies in the tile across its direction, its lower edge included and its upper edge not. Each free stretch is clipped to the tile along the track, less at each edge half the largest distance that a spacing rule of the layer reaches (rounded up to the manufacturing grid), so that the straps of neighbouring tiles on one track keep the whole of it. On each stretch the strap reaches from its first to its last connection, with the connections of an edit group, and its group joins the batch when it has at least two connections and passes the edit check against every shape placed before it, the groups of the batch laid before it and the keep-outs of critical nets included. Banned straps and vias are left out as they are for the search. A line that carries straps already finds no free stretch, so the coarse lines of a tile whose earlier batch failed are tried again with the finer ones.
 
 The batch is added to the model and solved to convergence. It is kept by the keep rule with the tile standing for the served hot spot: the gain is the fall of the tile's worst drop, and an instance above the target may rise by 5% of that gain or up to the tile's new worst drop. It must also add no node off a wire's centre lines. A batch that fails is taken out again, and the tile's two halves, cut at the middle of its longer side (of its width for a square tile), are laid and tried in the same way, each with the instances of its own half. A half that fails is dropped. Each kept group's gain is the fall of the tile's worst drop shared in proportion to strap length, and its hot spot is the tile's worst instance before the batch. The stage ends after the pass of level 2, or at the plan's time limit.
 
@@ -510,7 +512,7 @@ Each instance left above the target is written to ``unfixed.tsv`` with its net, 
    * - ``blockage``
      - the tracks nearby are stopped by a routing blockage, a macro obstruction or a dont-touch net
    * - ``critical_route``
-     - the tracks nearby are kept clear beside critical nets
+     - the tracks nearby are kept clear beside critical nets or across listed ones
 
 Baseline
 ========
@@ -744,7 +746,7 @@ The length is that of a strap of the layer's narrowest allowed width, the first 
 
 The body must also lie inside the die with its edges on the manufacturing grid, and it must keep out of every block supply pin box grown by 1 um on each side (their interiors may not overlap), as every edit must. Each free piece of a line has its ends moved inwards onto the manufacturing grid, and a piece shorter than the layer's shortest strap (the deck's minimum length, or its minimum area over the width rounded up where that is longer) is not counted. The rules that depend on where a strap ends are not applied, in particular the deck's tip spacing to a line end on a neighbouring track (0.040 um on M4 to M7 in the kit's table), so a piece may count up to that much at each end that no strap covers. Nor does the measure ask whether vias can join a strap to its net's grid, so the figure bounds the length that the planner can use and is not a count of candidates. The net's own shapes block like any other, which gives both supply nets the same free length.
 
-``free_um`` applies these layout rules alone. ``free_timing_um`` also applies the keep-out that the planner keeps beside critical nets. A wire or pin of a critical net (see Critical nets, with ``--setup-margin`` and ``--hold-margin``), of a clock net in the nets file, or flagged ``clock`` in the shapes file, blocks the body within the layer's minimum spacing of its extent along the track where the gap across the track is less than the layer's pitch. The difference between the two is the track length that timing alone withholds.
+``free_um`` applies these layout rules alone. ``free_timing_um`` also applies the keep-outs that the planner keeps for critical nets. A wire or pin of a critical net (see Critical nets, with ``--setup-margin`` and ``--hold-margin``), of a clock net in the nets file, or flagged ``clock`` in the shapes file, blocks the body within the layer's minimum spacing of its extent along the track where the gap across the track is less than the layer's pitch. A wire or pin of a net of the critical list on the routing layer one level below or above, grown by that layer's pitch, blocks the body where the two overlap. The difference between the two columns is the track length that timing alone withholds.
 
 The near part of a net's free length is the free length whose point on the line lies inside one of the net's block supply pin boxes grown by the near distance on each side, edges included. That is a distance of at most the near distance in each axis, whatever the layers of the track and the pin, and a point near several pins counts once. The near distance is 10 um (``--near``), rounded to the nearest database unit. The near part is taken from the free length, so the 1 um keep-out around each pin box is never part of it. The ``union`` line counts each point once over all supply nets. Its free lengths equal those of each net, and its near lengths are the free lengths within the near distance of any supply pin. Lengths are summed in database units and written in um rounded to the nearest 0.001 um (halves upwards), which is exact at 1,000 units per micron.
 
@@ -778,6 +780,27 @@ On the full-size image pipeline's start, ``make free-tracks-full`` gave 311,030 
      - 18,910.713
      - 11,326.510
      - 11,100.113
+
+The crossing rule's cost was measured with ``doily tracks`` on the same full-size and reduced start exports, with the deck rules and the rounds' margins (``runs/crossing_keep_out``). The lists were the 51 nets that the full-size run's pricing held critical from its second pass on, the 40 nets of the reduced round's third pass, and, for the choice that the rule does not take, every critical net of each export (clock and slack-critical nets and the list, 639 and 423 nets). Lengths are the ``free_timing_um`` sums over M5, M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - start
+     - beside critical nets only (um)
+     - crossing rule on the list (um)
+     - crossing rule on every critical net (um)
+   * - full size
+     - 788,074.474
+     - 786,330.946 (-0.22%)
+     - 778,303.770 (-1.24%)
+   * - reduced
+     - 58,837.274
+     - 58,565.289 (-0.46%)
+     - 58,028.412 (-1.37%)
+
+At full size the rule on the list costs half as much as the keep-out beside critical nets (3,421 um), and on every critical net three times as much. Within 10 um of the supply pins the full-size losses are 561 um (0.33%) and 2,618 um (1.55%).
 
 Derivations
 ===========
@@ -842,7 +865,7 @@ The hold margin covers the other direction of the same change. A net that the ro
 Coupling reach
 --------------
 
-In every context of M5, M6 and M7 the kit's extraction rules give no coupling at a spacing of 0.288 um, the last nonzero entry being at 0.24 um. A shape is therefore within coupling reach of a wire when it lies on the same layer within 0.288 um of it, edge to edge. Pricing and the removal of groups after a failed round use this reach.
+In every context of M5, M6 and M7 the kit's extraction rules give no coupling at a spacing of 0.288 um, the last nonzero entry being at 0.24 um. A shape is therefore within coupling reach of a wire when it lies on the same layer within 0.288 um of it, edge to edge. Pricing and the removal of groups after a failed round use this reach. They count a wire on the routing layer directly above or below as well when it overlaps the shape grown by that layer's pitch, because the extraction couples the two where they cross.
 
 Planning margin
 ---------------
