@@ -404,7 +404,7 @@ int tracks(const Arguments& arguments) {
     Export data = read_export(arguments.text("export"));
     std::int64_t near = std::llround(near_um * data.dbu);
     DeckRules deck = plan_deck_rules(data, options);
-    LayoutRules rules(data, deck, critical_nets(data, options));
+    LayoutRules rules(data, deck, critical_nets(data, options), options.critical);
     TrackFinder finder(data, rules);
     std::vector<LayerFreeLength> layers = free_track_lengths(data, rules, finder, options.layers, near);
 

@@ -1,6 +1,7 @@
 #include "rules.h"
 
 #include <cmath>
+#include <cstdlib>
 #include <fstream>
 #include <numeric>
 #include <sstream>
@@ -232,7 +233,8 @@ int LayoutRules::store(int layer, const Box& box, const StoredShape& shape) {
     return indexes_[layer].insert(box, payload);
 }
 
-LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets)
+LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets,
+                         const std::set<std::string>& crossing_nets)
     : tech_(&data.tech), deck_(deck) {
     // the flow's grid analysis merges nodes near a supply pin and can move or drop its source, so no
     // edit comes within a micron of a pin box and both tools keep the start's sources
@@ -250,6 +252,14 @@ LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::s
         extent = {0, 0, 1, 1};
     std::int64_t bin = std::max<std::int64_t>(data.dbu, 1);
     indexes_.assign(layers_.size(), BoxIndex(extent, bin));
+    crossing_.assign(layers_.size(), BoxIndex(extent, bin));
+
+    adjacent_.assign(layers_.size(), {});
+    for (std::size_t id = 0; id < layers_.size(); ++id)
+        for (std::size_t other = 0; other < layers_.size(); ++other)
+            if (layers_[id].metal && layers_[other].metal &&
+                std::abs(layers_[id].level - layers_[other].level) == 1)
+                adjacent_[id].push_back(static_cast<int>(other));
 
     for (const SupplyNet& supply : data.grid.supplies)
         intern_net(supply.name);
@@ -268,6 +278,10 @@ LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::s
             shape.dont_touch = item.dont_touch;
             shape.clock = item.clock;
             shape.critical = item.clock || critical_nets.count(item.owner) > 0;
+            if (crossing_nets.count(item.owner) && layers_[layer].metal) {
+                std::int64_t pitch = layers_[layer].metal->pitch;
+                crossing_[layer].insert(expanded(item.box, pitch), shape.net);
+            }
             break;
         case ShapeKind::obstruction: {
             shape.role = Role::obstruction;
@@ -621,6 +635,10 @@ Violation LayoutRules::check_metal(int layer, const Box& box, int net, const std
         }
     }
 
+    if (check_body)
+        if (Violation crossing = check_crossing(layer, box))
+            return crossing;
+
     if (Violation width = check_width(layer, box, horizontal))
         return width;
 
@@ -641,6 +659,22 @@ Violation LayoutRules::check_metal(int layer, const Box& box, int net, const std
             continue;
         if (Violation violation = against(shape.box, nullptr))
             return violation;
+    }
+    return {};
+}
+
+Violation LayoutRules::check_crossing(int layer, const Box& box) const {
+    std::vector<int> found;
+    for (int other : adjacent_[layer]) {
+        const BoxIndex& index = crossing_[other];
+        if (index.size() == 0)
+            continue;
+        index.query(box, found);
+        for (int item : found)
+            if (overlaps(box, index.box(item)))
+                return fail("critical_route", "across net " + net_names_[index.payload(item)] + " on " +
+                                                  layers_[other].name + " " + where(box, tech_->dbu),
+                            Cause::critical);
     }
     return {};
 }
@@ -859,7 +893,10 @@ Violation LayoutRules::check_vias(const std::vector<SupplyVia>& vias, const std:
                 landing.owner = static_cast<int>(s);
         if (landing.owner >= 0)
             continue;
+        // a landing inside its net's metal adds no coupling, but pricing counts every landing of a group
         if (own_metal_containing(landing.layer, landing.box, net) >= 0) {
+            if (Violation crossing = check_crossing(landing.layer, landing.box))
+                return crossing;
             landing.existing = true;
             continue;
         }

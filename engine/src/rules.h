@@ -72,7 +72,9 @@ struct GroupShape {
 // layout legality of edits against an export and the edits kept so far
 class LayoutRules {
 public:
-    LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets);
+    // critical_nets get the keep-out beside their wires; crossing_nets also the keep-out over and under them
+    LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets,
+                const std::set<std::string>& crossing_nets = {});
 
     const Tech& tech() const { return *tech_; }
     const DeckRules& deck() const { return deck_; }
@@ -81,6 +83,8 @@ public:
     int net_id(const std::string& name) const;
     const std::string& net_name(int id) const { return net_names_[id]; }
     const BoxIndex& index(int layer) const { return indexes_[layer]; }
+    const BoxIndex& crossing_index(int layer) const { return crossing_[layer]; }  // grown by the layer's pitch
+    const std::vector<int>& adjacent_metal(int layer) const { return adjacent_[layer]; }
     const StoredShape& shape(int payload) const { return shapes_[payload]; }
     std::int64_t max_clearance(int layer) const;
 
@@ -136,6 +140,8 @@ private:
     std::unordered_map<std::string, int> net_ids_;
     std::vector<std::string> net_names_;
     std::vector<BoxIndex> indexes_;
+    std::vector<BoxIndex> crossing_;  // wires and pins of the crossing nets, payload the net id
+    std::vector<std::vector<int>> adjacent_;  // routing layers a level below and above
     std::vector<StoredShape> shapes_;
     std::vector<std::int64_t> clearance_;
     std::map<std::tuple<int, std::int64_t, std::int64_t>, std::vector<int>> vias_at_;  // by cut layer and origin, into stored_vias_
@@ -157,6 +163,7 @@ private:
     Violation check_metal(int layer, const Box& box, int net, const std::vector<GroupShape>& group,
                           bool check_body) const;
     Violation check_cut(int layer, const Box& box, const std::vector<GroupShape>& group) const;
+    Violation check_crossing(int layer, const Box& box) const;
     Violation check_deck_space(int layer, const Box& box, const Box& other) const;
     Violation check_end_of_line(int layer, const Box& box, const Box& other) const;
     Violation check_enclosure(int cut_layer, const Box& cut, const Box& below, const Box& above, int net,

@@ -246,6 +246,21 @@ FreeTrack TrackFinder::free_track(int layer, std::int64_t position, std::int64_t
             forbidden.push_back({{other_along.low - metal->spacing, other_along.high + metal->spacing}, Cause::critical});
     }
 
+    // crossings of critical nets on the layers below and above
+    Box column_box = make_box(horizontal, die_along, column);
+    for (int other : rules_->adjacent_metal(layer)) {
+        const BoxIndex& crossing = rules_->crossing_index(other);
+        if (crossing.size() == 0)
+            continue;
+        crossing.query(column_box, found);
+        for (int item : found) {
+            const Box& reach_box = crossing.box(item);
+            Span reach_across = across(reach_box, horizontal);
+            if (reach_across.low < column.high && column.low < reach_across.high)
+                forbidden.push_back({along(reach_box, horizontal), Cause::critical});
+        }
+    }
+
     std::sort(forbidden.begin(), forbidden.end(),
               [](const BlockedSpan& a, const BlockedSpan& b) { return a.along.low < b.along.low; });
     std::int64_t cursor = die_along.low;
