@@ -237,7 +237,7 @@ Every run writes ``round.log``, one line a step with its time, and ``progress.ts
    * - ``start/`` (in the start's folder)
      - the same measurement of the start, with the engine's drop maps in ``start/solve/``
 
-The reasons of an unfixed hot spot are ``no_free_track`` (the tracks nearby are taken by signal wires or the other supply net), ``blockage`` (a routing blockage, a macro obstruction or a dont-touch net) and ``critical_route`` (the tracks are kept clear beside critical nets). The file formats are given in the specification (Interfaces).
+The reasons of an unfixed hot spot are ``no_free_track`` (the tracks nearby are taken by signal wires or the other supply net), ``blockage`` (a routing blockage, a macro obstruction or a dont-touch net) and ``critical_route`` (the tracks are kept clear beside critical nets, or over and under the nets of the critical list). The file formats are given in the specification (Interfaces).
 
 The figures of ``summary.tsv`` that an owner reads first are these. Times are in ns and drops in mV.
 
