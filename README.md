@@ -128,15 +128,15 @@ Misses and open work:
 35. The flow's timing step counts hold endpoints from path searches that leave out paths under `set_min_delay`; the block's constraints have none.
 36. Pricing holds every path to the start's WNS exactly. Before failing paths' nets were held critical, the reduced block took nine plans to settle; a round stops after twelve.
 37. The owner's script places no M6 strap below a pitch of about 0.46 um, since the only M6 width that then fits between neighbouring lines has no legal V5 landing. Its lines start from VDD's stock stripe, so at 2.7 um every other VDD line falls on a stock VDD stripe and is not drawn, while the VSS lines fall between the stock stripes, and VSS gets more new metal than VDD. On a tree-shaped grid the greedy planner kept no edit where the owner's script at 2 um cut the drop from 131.9 to 40.1 mV.
-38. `make signoff-start-reduced` and `make signoff-start-full` exit non-zero on the start's expected drop failure. `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail; CI runs `make signoff-ci-reduced`, which leaves the drop out.
+38. `make signoff-start-reduced` and `make signoff-start-full` exit non-zero on the start's expected drop failure. `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail; `make signoff-ci-reduced`, which leaves the drop out, now runs outside CI with the other checks of `make checks-outside-ci`.
 39. Stage databases are kept under `build/orfs/`, and `stage_inputs.sh` digests every file of the block's flow folder, so editing any of them clears the runs from the floorplan on.
 40. `doily tracks` does not apply rules that depend on where a strap ends (the deck's 0.040 um tip spacing): a check of every counted piece of the reduced start against the full edit check failed 9 of 2,636 pieces on that rule alone, about 13 um in all. It does not ask whether vias can join a strap, so its figure bounds what the planner can use; the net's own shapes block like any other; the 1 um supply-pin keep-out is repeated in its source apart from the layout rules; and it needs a complete export, annotation check included. Its tests use only the 4,000-units-per-micron test technology and do not cover macro supply pins, supply via landings or dont-touch wires as blockers.
 41. `doily plan` and `doily replay` without `--threads` run on one thread. The baseline policy keeps clear of clock-flagged shapes, although the owner's script has no timing rule.
 42. Router violations are judged by signoff's own routing check, which takes 5 to 6 minutes on each full-size result. The router's checker run in 40 um tiles, which the rounds used before, reported 612 markers on the start and 6 new ones on a noise reroute at global-routing cell edges, where signoff finds none (`runs/reroute_pass_rule`).
 43. Runs that go side by side share two lock slots for the router's steps (about 14 GB each at full size); a baseline pitch and the tool's run can wait there for each other.
-44. `make round-reduced-run` and the other run targets depend on the phony `start-*` and `workload-*` targets, so they cannot run in a second checkout that shares the stage databases without rebuilding them.
+44. `make round-reduced-run` and the other run targets depend on the phony `start-*` and `workload-*` targets, so in a second checkout that shares the stage databases they must be called with `-o start-full -o workload-full` (or `ROUND_PREREQUISITES_reduced=` for the reduced round), or they rerun the flow's stage copy and floorplan check.
 45. Violations are compared with the start's by identity (layer, rule, box and sorted nets), so a reported violation whose box moves by a database unit counts as new. Under the pass rule with held nets as fixed wiring, the 650-net noise reroute and the 0.675 um pitch both ended with no violation by signoff's routing check.
-46. The full-size noise band was measured with three reroutes of 20 nets before the pass rule (0.0014 ps slow, 0.030 ps fast). Under the pass rule one 650-net reroute of the start moved the slow-corner WNS by +0.155 ps and the fast one by -0.712 ps (`runs/reroute_pass_rule`); the band of three such reroutes has not been measured, and the reduced block's band is measured again in each CI run.
+46. The full-size noise band was measured with three reroutes of 20 nets before the pass rule (0.0014 ps slow, 0.030 ps fast). Under the pass rule one 650-net reroute of the start moved the slow-corner WNS by +0.155 ps and the fast one by -0.712 ps (`runs/reroute_pass_rule`); the band of three such reroutes has not been measured, and the runs on the rebuilt start were given that single reroute's spread as their band. The reduced band (0.053 ps) is read from a file keyed by the start's sha256 alone, so a change to the reroute, extraction or timing steps does not invalidate it and `make noise-record-reduced` must be run again by hand after one; CI measures it itself (about 14.5 minutes more) only when the digest differs.
 47. The agreement on the accepted full-size result is 0.529% on VDD, against 0.128% on its start; the cause of the rise was not looked into.
 48. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes. The grid layer's apply takes 1.5 to 4 minutes for the baseline's lists of 7,000 to 157,000 rows, the search for nets beside the new shapes included.
 49. Every reroute gives the rerouted nets new M1 pin-access vias (VIA12). Signoff's `[frozen]` check therefore no longer holds M1, so a round that rips signal nets can pass it; the engine draws nothing on M1, and the signoff grid-layer check and the round's own comparison of cells and supply wiring cover what the frozen M1 check covered, except an M1 supply row that the grid-layer check would accept.
@@ -146,3 +146,7 @@ Misses and open work:
 53. After a reroute the start's pending slew pins may no longer fail (the 0.3375 and 0.16875 um results), and signoff then fails `electrical`, asking for the pending row to be removed.
 54. The keep rule and the bulk stage were tuned on the full-size start's export, which the machine that made it no longer has; the engine's full-size figures of the bulk stage (`runs/image_pipeline_planner`) were not measured again on the rebuilt start.
 55. The tool has no mode that replays a list on a fresh copy and reroutes it; `make replay-<variant>` compares the applied copy with the run's database before the reroute, and the owner reroutes the ripped nets in their own flow. The handed-back database is an absolute symbolic link into the run folder. The drop-map pictures have no colour legend.
+56. The CI round rips no net, so with the band read from its file no detailed routing runs in CI; the held reroute runs in `make noise-reduced` and `make test-rounds`. Each planted engine fault rebuilds the engine and runs every engine test, so one more engine row would make the first CI group longer than the reduced stock flow.
+57. At full size, pricing of a plan to the 0.675 um baseline did not settle: six passes dropped 429, 104, 61, 102, 128 and 207 groups while the same 51 nets stayed critical, because the planner kept clear of critical nets on their own layer only and its replans crossed them on the layers above and below (`runs/image_pipeline_release`). The planner now keeps the listed critical nets' wires on the adjacent layers clear by pricing's reach (`runs/crossing_keep_out`). The rule covers the `--critical` list only: nets that a failed round makes critical reach the next round through a copy of the export and get the same-layer keep-out alone, and a slack-critical net that no failing path has named can still be crossed. The same-layer keep-out reaches one pitch where pricing reaches two tracks (one to seven groups a pass fell in that gap), and via landings inside the net's own metal are refused near listed nets although they add no coupling.
+58. Pricing times setup paths at the slow and fast corners; hold is not priced, although the specification says so, and is judged only after the reroute.
+59. The replay check compares two applies of the same list on the same start; it does not show that the reroute leaves the edited shapes as they were. The release target's tests run `make -n` with make replaced, so a recipe line that does real work without calling make would not be seen.
