@@ -699,7 +699,7 @@ The full-size image pipeline's start and the accepted first round of its run are
      - 0.128 (VDD) and 0.000 (VSS)
      - 0.529 (VDD) and 0.001 (VSS)
 
-No pitch of the owner's script kept the timing bar, so the baseline is the start and the result's target was 80% of the start (``runs/image_pipeline_baseline``). Each pitch, by the rounds' own steps:
+That result was planned to 80% of the start, under the earlier rule that held the owner's script to the tool's own bars, by which no pitch passed and the baseline was the start. Judged as an owner signs off, the 0.675 um pitch passes and is the baseline (see Choosing the baseline), so this result lies above the baseline on both nets. The tool's run to the new targets (25.04 and 29.87 mV) has not yet given a result (``runs/image_pipeline_release``). Each pitch under the earlier three-pass reroute, by the rounds' own steps (``runs/image_pipeline_baseline``):
 
 .. list-table::
    :header-rows: 1
