@@ -4,6 +4,8 @@ The baseline is the block owner's script run by the engine's baseline policy (sp
 
 The runs below are those of commit 3dd71b6 (engine and flow) and cf81a68 (the splice outside the router slots, used by the runs started after it).
 
+The verdicts below are those of the earlier rule, which held the script to the tool's own bars. The baseline is now judged as an owner signs a block off, with every reroute under the pass rule (specification, Baseline). Under that rule the 0.675 um pitch passes on both starts (`runs/reroute_pass_rule`, `runs/image_pipeline_release`) and, having the lowest share of the start's drop of all six pitches, is the baseline whatever the others' verdicts: 25.97 mV on VDD and 30.79 mV on VSS. The other pitches were not rerouted under the pass rule.
+
 ## Runs by the round's own steps
 
 | pitch | list | nets ripped / rewired | drop VDD / VSS, analysis (engine) | setup WNS slow / fast | hold WNS slow / fast | markers | bars |
