@@ -1,0 +1,65 @@
+# Full-size image pipeline on a new machine: the release steps
+
+The machine that held every earlier full-size database was replaced, and `build/` came back empty. The full-size block was therefore taken again from RTL by the committed targets, and the release steps were run on it as far as the session allowed. The stock flow ran from `/work/main` at commit 6d3b72b (its inputs are the frozen sources, unchanged since the start record), and the rounds from a second checkout of commit 17713b6 that shares the stage databases; `make release-full` itself was not run as one target from a clean clone.
+
+## Stock flow from an empty build folder
+
+`make start-full` (10 cores) started at 14:17 and ended at 16:21, 2 h 4 min, beside a reduced stock flow, the reduced round and CI measurements on the same 15 cores. Stage times from the flow's own logs:
+
+| stage | wall time | peak memory |
+| --- | --- | --- |
+| synthesis | 5 min 33 s | 0.5 GB |
+| floorplan | 2 min 11 s | 0.9 GB |
+| global placement, resizing, detailed placement | 14 min 60 s | 1.5 GB |
+| clock tree and its repair | 33 min 20 s | 1.5 GB |
+| global route and its repair | 19 min 19 s | 2.2 GB |
+| detailed route | 37 min 57 s | 16.7 GB |
+| final report | 3 min 59 s | 2.1 GB |
+
+Detailed routing gave the same violation counts pass by pass as the first start (10,360, 1,605, 1,043, 12, 0), and the final report reads the same worst setup slack, +81.47 ps at the slow corner. The routed database's SHA-256 digest begins df541fbd; the earlier start's digest was not recorded, so byte identity with it is not shown. The reduced stock flow gave the same database byte for byte in two runs on this machine (digest 25dd9c96, one of them in the clean-clone CI measurement).
+
+## The measured start and signoff on it
+
+`make judge-start-full` (signoff in a fresh process, `--only timing,layout,decks,logic`, 10 minutes) passed the start on everything but `ir` (VDD 51.7 mV, 7.39%, at `clkbuf_leaf_24_sensor_clk`; VSS 11.64%) and `electrical`, which is pending as before. The rounds' own measurement of the start (`build/rounds/start-full/summary.tsv`, 18 minutes, 5 min 23 s of it signoff's routing check) gave the same figures as the first start to the last digit printed:
+
+| figure | first start (`runs/image_pipeline_full`) | this start |
+| --- | --- | --- |
+| drop VDD / VSS, flow's analysis | 51.686 / 81.340 mV | 51.686 / 81.340 mV |
+| drop VDD / VSS, engine | 51.620 / 81.340 mV | 51.620 / 81.340 mV |
+| setup WNS slow / fast | +81.472 / +462.448 ps | +81.472 / +462.448 ps |
+| hold WNS slow / fast | +49.028 / +15.251 ps | +49.028 / +15.250 ps |
+| router violations (signoff's routing check) | 0 | 0 |
+
+## The 0.675 um pitch as an owner signs off
+
+The pitch that sets the baseline (specification, Choosing the baseline) was run again on this start with `make .../baseline-full/pitch0.675/summary.tsv` (16:52 to 18:02, the band file below given for the timing step's floor only). The script laid 2,670 groups. The reroute under the pass rule ripped 647 nets and ended at zero violations after five passes (9,584, 427, 233, 5, 0), the same counts as on the first start. The owner's judgement passed at the first try, so no repair ran:
+
+| figure | start | 0.675 um pitch |
+| --- | --- | --- |
+| drop VDD / VSS, flow's analysis (engine) | 51.686 (51.620) / 81.340 (81.340) mV | 25.972 (25.964) / 30.789 (30.789) mV |
+| setup WNS slow / fast, TNS | +81.472 / +462.448 ps, none | +80.486 / +458.305 ps, none |
+| hold WNS slow / fast, violations | +49.028 / +15.250 ps, none | +50.016 / +15.861 ps, none |
+| router violations (signoff's routing check), new | 0 | 0, none new |
+| open signal nets | 0 | 0 |
+| agreement VDD / VSS | 0.128% / 0.000% | 0.030% / 0.001% |
+
+The figures equal those of the pitch's run on the first start (`runs/reroute_pass_rule`). `make signoff-baseline-full-0.675` then judged the pitch's result in a fresh process with a `[frozen]` start (18:16 to 18:36). Every check of timing, layout, decks and logic passed, the deck check (258 rules) and LVS included, and `frozen` held with M1 left out of it. `ir` passed, with 26.0 mV (3.71%) on VDD and 30.8 mV (4.40%) on VSS against signoff's 5%. `electrical` stayed open on the start's pending slew pins (5, 3 and 7 pins over 0.32 ns at SS, TT and FF, against the start's 6, 3 and 8). Setup slack by signoff: +80.486 ps at SS, hold +49.369 ps. The pitch therefore passes as an owner signs off, and its drops are the baseline.
+
+## The tool's run to the new target: pricing did not settle
+
+`make run-full` was started at 16:52 beside the 0.675 um pitch, with the baseline and band given as files, because neither had been measured on this start yet (`ROUND_BASELINE_full` with the 0.675 um pitch's engine drops, 25.967 and 30.792 mV, and `ROUND_BAND_full` with the spread of the 650-net noise reroute of `runs/reroute_pass_rule`, 0.155 ps slow and 0.712 ps fast). With the planning margin of 0.924 mV the targets were 25.043 mV on VDD and 29.868 mV on VSS.
+
+The planner met the targets from its second plan on, but pricing did not settle. Every pass found one failing path at each corner: into `s_sum[1][39]` at the slow corner, through the processing clock's root and three of its tree nets and four data nets, and into the chip enable of a line-buffer SRAM at the fast one. The priced slack stayed 0.2 to 1 ps below the start's WNS, which pricing holds exactly.
+
+| pass | groups planned (rows) | engine worst VDD / VSS after the plan | priced setup WNS slow / fast | groups dropped | nets held critical | plan time |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1 | 3,030 (25,609) | 25.225 / 30.561 mV | 79.292 / 458.130 ps | 429 | 51 | 609 s |
+| 2 | 3,106 (23,457) | 25.011 / 29.866 mV | 81.080 / 461.310 ps | 104 | 51 | 319 s |
+| 3 | 3,231 (23,004) | 25.024 / 29.849 mV | 81.251 / 461.527 ps | 61 | 51 | 341 s |
+| 4 | 3,174 (22,835) | 25.034 / 29.827 mV | 81.280 / 461.705 ps | 102 | 51 | 369 s |
+| 5 | 3,502 (25,513) | 25.036 / 29.210 mV | 80.433 / 462.033 ps | 128 | 51 | 250 s |
+| 6 | 3,382 (23,662) | 25.027 / 29.818 mV | 81.395 / 462.083 ps | 207 | 51 | 306 s |
+
+Start: 81.472 / 462.448 ps. The run was stopped by hand at 18:00 in the seventh plan, since the dropped counts were not falling and the round stops with an error after twelve passes; nothing was applied, rerouted or measured. Each pass took 8 to 9 minutes: the replan, the apply of 23,000 to 26,000 rows (97 to 132 s), one extraction and the two pricing timers (about 50 s each). The first plan's list is drawn in `placement_plan.png` (red, over the cells, macros, stock M5 and M6 stripes and bump boxes), by `flow/picture.py` from the start's export.
+
+The critical list worked as written: the 51 nets of the first pass's failing paths were held critical in every later plan, and no name was unknown to the export. It did not stop the replans from loading the same nets, because the planner's keep-out beside a critical net is on its own layer only (specification, Critical nets), while pricing and the extractor also count the coupling of a strap that crosses the net's wire on the layer above or below. The clock nets on the path run over most of the die, so each replan laid other groups across them. Pricing with the start's own parasitics and no added load gave the start's WNS exactly (+81.472 ps at the slow corner, no failing path), so the loss is the list's and not the pricing step's.
