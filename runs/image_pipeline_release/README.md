@@ -63,3 +63,21 @@ The planner met the targets from its second plan on, but pricing did not settle.
 Start: 81.472 / 462.448 ps. The run was stopped by hand at 18:00 in the seventh plan, since the dropped counts were not falling and the round stops with an error after twelve passes; nothing was applied, rerouted or measured. Each pass took 8 to 9 minutes: the replan, the apply of 23,000 to 26,000 rows (97 to 132 s), one extraction and the two pricing timers (about 50 s each). The first plan's list is drawn in `placement_plan.png` (red, over the cells, macros, stock M5 and M6 stripes and bump boxes), by `flow/picture.py` from the start's export.
 
 The critical list worked as written: the 51 nets of the first pass's failing paths were held critical in every later plan, and no name was unknown to the export. It did not stop the replans from loading the same nets, because the planner's keep-out beside a critical net is on its own layer only (specification, Critical nets), while pricing and the extractor also count the coupling of a strap that crosses the net's wire on the layer above or below. The clock nets on the path run over most of the die, so each replan laid other groups across them. Pricing with the start's own parasitics and no added load gave the start's WNS exactly (+81.472 ps at the slow corner, no failing path), so the loss is the list's and not the pricing step's.
+
+## Second attempt: the crossing rule, and loads from beyond pricing's reach
+
+The planner was given the rule that keeps every shape of an edit clear of the listed critical nets' wires on the layers above and below, by pricing's reach (`runs/crossing_keep_out`), and `make run-full` was started again at 18:15 from commit e0a565b with the same band and the 0.675 um pitch's engine drops from this start (25.964 and 30.789 mV). Pricing still did not settle, and the run was stopped by hand at 18:59 after three passes:
+
+| pass | groups planned (rows) | engine worst VDD / VSS | priced setup WNS slow / fast | groups dropped | plan time |
+| --- | --- | --- | --- | --- | --- |
+| 1 | 3,028 (25,603) | 25.225 / 30.897 mV | 79.292 / 458.131 ps | 429 | 928 s |
+| 2 | 3,213 (23,741) | 24.973 / 29.860 mV | 81.279 / 461.841 ps | 271 | 188 s |
+| 3 | 3,474 (25,549) | 25.034 / 29.848 mV | 81.256 / 462.193 ps | 201 | 468 s |
+
+The rule did what it states: from the second pass on no group lay within pricing's reach of a listed net, so every loaded net on the failing paths was reported as having no group in reach (`price_slow.unreached`: `proc_clk`, three `clknet_*` nets and seven data nets in the third pass), and pricing fell back to the groups nearest to each such net, which is where the dropped counts come from. The extractor still gave those nets 0.005 to 0.11 fF more than at the start (`proc_clk` 0.110 fF, `net9988` 0.073 fF in the second pass), from straps beyond two tracks on the same layer or beyond the adjacent layers, which pricing's reach does not look at. At the path's sensitivity that is enough to hold the slow-corner slack about 0.2 ps below the start's WNS, which pricing holds exactly.
+
+So the cause of the second failure is the reach model, not the keep-out: the coupling that the extractor counts reaches further than the two tracks and one adjacent layer that both pricing and the planner use. The next attempt has to take the reach from the extractor itself, either by attributing each failing net's added capacitance to the groups that caused it (a per-group extraction of the candidates near the net, or the extractor's coupling capacitances to the new shapes read from the SPEF), or by widening the keep-out for the listed nets to the extractor's context depth. That attempt was not made in this session.
+
+## Not run
+
+`make release-full` was not run as one target, and the noise band of three reroutes under the pass rule, the 2.7 um pitch under the pass rule, the replay and signoff on a tool result at the new target were not run on this start. No tool result below the baseline exists yet.
