@@ -66,22 +66,39 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 
 ## Status
 
-The reduced block's figures come from runs of commit 4414760 (its round run again on cf81a68 with the same result), the full-size start's from the start runs (`runs/image_pipeline_start`), the full-size run's from runs of commits fa30c94 to dde991a (`runs/image_pipeline_full`, the engine of 4414760, repeated on cf81a68 with the same list and figures) and the full-size baseline's from runs of commits 3dd71b6 to 4ed1232 (`runs/image_pipeline_baseline`), on the test block whose sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`; `runs/` keeps the record of each run.
+This is release 1.0 (`doily --version`). Its figures come from these runs: the reduced block's round and replay from commit 51f7f75, and CI's clean-clone runs of 77ea207 (measured, `runs/ci_budget`) and e0a565b (the code of this release, passed in 30.9 minutes beside two full-size runs); the full-size start, rebuilt from RTL on a new machine, from commit 6d3b72b, and the runs on it from 17713b6 (the 0.675 um pitch, its signoff and the first run to the new targets) and e0a565b (the second run) (`runs/image_pipeline_release`); the earlier full-size runs from commits fa30c94 to af3ab86 (`runs/image_pipeline_full`, `runs/image_pipeline_baseline`, `runs/reroute_pass_rule`, `runs/image_pipeline_planner`). The test block's sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`.
+
+Met on the full-size block: a 20% cut on both nets with timing held (the accepted 80% round), the agreement, the start and its signoff. Not met on it: a result no higher than the baseline. Under the owner's judgement the baseline is now the script's 0.675 um pitch (VDD 25.96, VSS 30.79 mV), and the tool's only accepted full-size result (39.37 and 63.02 mV) lies above it. The run to the new target is open: two runs planned to those targets (25.04 and 29.87 mV) on the rebuilt start, and the planner met them from its second plan on, in 3 to 8 minutes a plan, but pricing did not settle in six and three passes, first because the replans crossed the critical nets on the adjacent layers and then because the extractor loads those nets from beyond pricing's reach (`runs/image_pipeline_release`). Nothing was applied, so there is no full-size result below the baseline, and the release run (`make release-full`) was not made as one target.
+
+The tool's accepted full-size result against every pitch of the owner's script (drop by the flow's analysis; slack by the rounds' steps; router violations by signoff; 0.675 um under the pass rule, the other pitches under the earlier three-pass reroute):
+
+| run | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations |
+|---|---|---|---|---|
+| start | 51.69 / 81.34 | 81.472 / 462.448 | 49.028 / 15.250 | 0 |
+| tool, 80% round | 39.37 / 63.02 | 81.472 / 462.446 | 49.150 / 15.220 (signoff) | 0 |
+| script 2.7 um | 40.86 / 46.49 | 77.925 / 459.130 | 49.129 / 15.226 | 7 |
+| script 1.35 um | 30.71 / 32.72 | 54.420 / 456.845 | 50.333 / 15.995 | 12 |
+| script 0.675 um, the baseline | 25.97 / 30.79 | 80.486 / 458.305 | 50.016 / 15.861 | 0 |
+| script 0.3375 um | 36.72 / 47.20 | 68.909 / 457.954 | 50.101 / 15.390 | 41 |
+| script 0.16875 um | 32.08 / 40.19 | 76.786 / 460.285 | 50.431 / 16.222 | 32 |
+| script 0.064 um | 28.74 / 34.53 | 72.980 / 472.937 | 50.602 / 16.133 | 33 |
 
 | requirement | state |
 |---|---|
-| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 114 passed and 3 failed (two keep-rule tests and one baseline-policy test, listed in `tests/known_misses.tsv`), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
+| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 133 passed and 2 failed (one baseline-policy test and one M7 solve test, listed in `tests/known_misses.tsv`), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
 | via resistance by cut class (R1) | met: the stock M5 to M6 via counts 16 cuts (0.74 ohm), unit tests |
 | grid layer export, checked apply to a copy, bad inputs leave the database untouched (R6, R8, R10) | met: `make test-grid`, 10 passed on the reduced block |
-| agreement with `analyze_power_grid` within 2% | met on the reduced start and result (0.001% and 0.002% on both nets) on the full-size start (0.128% VDD, 0.000% VSS), its three noise reroutes (at most 0.129%) and the accepted full-size result (0.529% VDD, 0.001% VSS); within 0.02% on the stock gcd design and a 24-copy array of it during development |
-| one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round (`runs/reduced_round`); the moved-bump run stops as required |
-| worst drop at least 20% below the start on VDD and VSS | reduced block, by the flow's analysis: VDD 32.53 to 24.91 mV (23.4%), VSS 35.39 to 25.89 mV (26.9%); by signoff 32.6 to 24.9 mV and 35.4 to 25.9 mV; full size, the accepted first round: VDD 51.69 to 39.37 mV (23.83%), VSS 81.34 to 63.02 mV (22.52%) by the flow's analysis, 51.7 to 39.4 mV and 81.4 to 63.1 mV by signoff with a `[frozen]` start |
-| worst drop no higher than the baseline | met as the plan defines the baseline, not in drop: the owner's script ran at all six pitches from 2.7 to 0.064 um and no pitch kept the timing bar (each lost 3.3 to 27 ps of setup slack at a corner, against a band of 0.0014 and 0.030 ps), so the baseline is the start. The script's drops are well below the tool's, VSS 30.8 to 47.2 mV against the tool's 63.0 mV (`runs/image_pipeline_baseline`) |
-| setup WNS and TNS within the noise band, no new hold violation, no rise in DRC markers, no open net | reduced round, by the flow's steps and by signoff with a `[frozen]` start: slow WNS 327.249 to 327.322 ps, TNS 0, no hold violation, 32 router markers before and after, no judged deck marker, no open net, no cell moved; full size, accepted by the round's own steps (slow WNS unchanged at 81.472 ps, fast 0.0016 ps lower within the 0.030 ps band, 612 router markers before and after) and by signoff on the result: setup slack 81.472 / 462.256 ps (start 81.472 / 462.258), hold 49.150 / 15.220 ps (start 49.115 / 15.230), no judged deck marker, no router violation, no open net, no cell moved, only VDD and VSS rewired |
-| baseline at full size, every pitch recorded and judged by signoff (R2) | met: six pitches through apply, reroute, extraction, timing and the flow's analysis, each judged by the round's acceptance and by signoff with a `[frozen]` start; none keeps the bars |
-| noise band above zero (R5) | met: 0.053 ps at the slow corner on the reduced block; 0.0014 ps at the slow corner and 0.030 ps at the fast one at full size, three reroutes of 20 nets |
-| planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught by `make faults`; an engine fault counts only if a test fails that is not a listed miss |
-| image pipeline at full size routed, start figures in `runs/` | met: routed with no marker, signoff in a fresh process gives +81.5 ps at the slow corner (6.0% of 1,360 ps), 51.7 mV (7.39%) on VDD and 81.4 mV (11.64%) on VSS; its slew excess on a few pins is pending; free track length M5 311,030 um, M6 205,386 um, M7 275,079 um (`runs/image_pipeline_start`) |
+| agreement with `analyze_power_grid` within 2% | met: reduced start and result 0.001% to 0.005% on both nets (M5 to M7 planning); full-size start 0.128% (VDD) and 0.000% (VSS), the 0.675 um pitch 0.030% and 0.001%, the accepted full-size round 0.529% and 0.001% |
+| one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round, pricing settled in three passes with critical holding, the replayed list gives the round's database byte for byte (`runs/reduced_round`); the moved-bump run runs outside CI |
+| worst drop at least 20% below the start on VDD and VSS | met. Reduced block, by the flow's analysis: VDD 32.53 to 23.89 mV (26.58%), VSS 35.39 to 27.16 mV (23.25%). Full size, the accepted round planned to 80% of the start: VDD 51.69 to 39.37 mV (23.83%), VSS 81.34 to 63.02 mV (22.52%), by signoff 51.7 to 39.4 and 81.4 to 63.1 mV (`runs/image_pipeline_full`) |
+| worst drop no higher than the baseline | not met at full size. The baseline is the owner's script at 0.675 um, which passes as an owner signs off: VDD 25.97 and VSS 30.79 mV, setup slack +80.486 and +458.305 ps, hold +50.016 and +15.861 ps, no router violation, no open net (`runs/image_pipeline_release`). The tool's accepted result (39.37 and 63.02 mV) is above it; the run to the new targets (25.04 and 29.87 mV) is open (above) |
+| setup WNS and TNS within the noise band, no new hold violation, no new router violation, no open net | met for the accepted rounds: reduced round slow WNS +327.249 to +327.258 ps, fast unchanged, TNS 0, no hold violation, no router violation, no open net; full-size 80% round accepted by the round's steps and by signoff on the result (setup 81.472 / 462.256 ps against 81.472 / 462.258, hold 49.150 / 15.220 ps, no judged deck marker, no router violation, no open net, no cell moved). Not shown for a result below the baseline |
+| baseline at full size judged as an owner signs off (R2) | met for the pitch that sets the figure: 0.675 um passes by the round's steps and signoff's routing check, and has the lowest share of the start of all six pitches, so no other pitch's verdict can change the baseline (specification, Choosing the baseline). Signoff with a `[frozen]` start passed it on every check of timing, layout, decks and logic, the deck check and LVS included, with its drop within signoff's 5% (3.71% and 4.40%); only the start's pending slew pins stay open. The other five pitches were judged only under the earlier three-pass reroute (`runs/image_pipeline_baseline`) |
+| noise band above zero (R5) | met: 0.053 ps at the slow corner on the reduced block (recorded for its start's digest, `tests/cases/image_pipeline/noise_band_reduced.tsv`); full size 0.0014 ps slow and 0.030 ps fast over three 20-net reroutes before the pass rule, and 0.155 and 0.712 ps from one 650-net reroute under it (`runs/reroute_pass_rule`). The three-reroute band under the pass rule is not measured |
+| planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI beside the check it plants into |
+| CI within its budget | not met: 23.1 minutes on a clean clone against the 20-minute aim, 15.1 of them the reduced stock flow (`runs/ci_budget`) |
+| image pipeline at full size routed, start figures in `runs/` | met: rebuilt from RTL on a new machine in 2 h 4 min with the same figures as the first start; signoff in a fresh process gives +81.5 ps at the slow corner (6.0% of 1,360 ps), 51.7 mV (7.39%) on VDD and 81.4 mV (11.64%) on VSS; its slew excess on a few pins is pending (`runs/image_pipeline_start`, `runs/image_pipeline_release`) |
+| release 1.0 from an empty `build/` by one target | partly met: `make release-full` and `make release-summary` are written and their steps tested on written inputs; the release run was not made as one target from a clean clone. Its steps were run up to the tool's run, whose pricing did not settle (`runs/image_pipeline_release`) |
 | reduced start judged by signoff | met but the drop: every check of timing, layout, decks and logic passes, the drop fails (VSS 35.4 mV, 5.06%, against 5%), which is the tool's starting point |
 | entropy coder and the filter-stage netlist drop | not built: these belong to the second release |
 
@@ -91,7 +108,7 @@ Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduc
 
 Misses and open work:
 
-1. At full size no pitch of the owner's script kept the timing bar, so the baseline is the start and the tool's result meets "no higher than the baseline" only in that sense. An owner willing to give up 3.5 ps of slow-corner setup slack gets VDD 40.9 and VSS 46.5 mV from the script at 2.7 um, against the tool's 39.4 and 63.0 mV, and at 0.675 um 26.0 and 30.8 mV for 5.3 and 7.8 ps. The tool's run plans to 80% of the start and stops there. A probe of one round planned to the script's 2.7 um drops (`runs/image_pipeline_full`) reached VSS 45.0 mV in its first two plans, but pricing dropped 18, 6, 2 and 3 groups in four passes, and from the third plan on the planner stopped at its 900 s limit with VSS at 51.0 and then 55.0 mV; it was stopped before pricing settled and was not applied.
+1. No full-size result of the tool lies below the baseline. Judged as an owner signs off, the owner's script at 0.675 um passes (signoff's decks and LVS included) and gives VDD 25.97 and VSS 30.79 mV; the tool's accepted result, planned to 80% of the start, gives 39.37 and 63.02 mV. Two runs to the new targets (25.04 and 29.87 mV) were made; the planner met the targets from its second plan, but pricing, which holds every path to the start's WNS exactly, did not settle. The first run's replans crossed the critical nets on the adjacent layers; with the planner kept clear of them there, the second run's failing nets were still loaded by 0.005 to 0.11 fF from straps beyond pricing's reach of two tracks and one adjacent layer, which held the slow-corner WNS about 0.2 ps below the start's (`runs/image_pipeline_release`). A third attempt, with the reach taken from the extractor, was not made. The best full-size figure is still the 80% round's.
 2. The engine was changed on the full-size start (the keep rule, review B9) and the tool's full-size run was made before the baseline was recorded, against the plan's order; the baseline policy was then corrected (review B14) and all its pitches run again. The run was repeated afterwards with the recorded baseline and gave the same list and figures.
 3. Full-size runs were started again after the faults listed in `runs/image_pipeline_full` and `runs/image_pipeline_baseline` (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each, an unfair baseline script, a flow script edited under a running session). The first full-size stock run was ended in detailed routing and resumed from its global-route database. The 0.064 um baseline pitch was taken on from its routed DEF by an uncommitted copy of the round script that skipped the marker and route steps.
 4. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 14) are still not modelled.
@@ -144,7 +161,7 @@ Misses and open work:
 51. Every reroute follows one pass rule (specification, Reroute): the router's schedule a pass at a time, stopping at zero violations, when the count has not fallen for two passes, or after 16 passes. The single-pass loop gave DEFs identical to `detailed_route` on the reduced block only, and the router's growth of its clip size on congested workers is not reproduced by single passes.
 52. The baseline pitches of the earlier three-pass reroutes (2.7 to 0.064 um, figures in `runs/image_pipeline_baseline`) were not rerouted under the pass rule but for 0.675 um; their figures stand as recorded then, and only 0.675 um's verdict sets the baseline (specification, Choosing the baseline).
 53. After a reroute the start's pending slew pins may no longer fail (the 0.3375 and 0.16875 um results), and signoff then fails `electrical`, asking for the pending row to be removed.
-54. The keep rule and the bulk stage were tuned on the full-size start's export, which the machine that made it no longer has; the engine's full-size figures of the bulk stage (`runs/image_pipeline_planner`) were not measured again on the rebuilt start.
+54. The keep rule and the bulk stage were tuned on the first full-size start's export. The rebuilt start gives the same figures to the last digit printed, but its database's byte identity with the first one is not shown, since the first digest was not recorded.
 55. The tool has no mode that replays a list on a fresh copy and reroutes it; `make replay-<variant>` compares the applied copy with the run's database before the reroute, and the owner reroutes the ripped nets in their own flow. The handed-back database is an absolute symbolic link into the run folder. The drop-map pictures have no colour legend.
 56. The CI round rips no net, so with the band read from its file no detailed routing runs in CI; the held reroute runs in `make noise-reduced` and `make test-rounds`. Each planted engine fault rebuilds the engine and runs every engine test, so one more engine row would make the first CI group longer than the reduced stock flow.
 57. At full size, pricing of a plan to the 0.675 um baseline did not settle: six passes dropped 429, 104, 61, 102, 128 and 207 groups while the same 51 nets stayed critical, because the planner kept clear of critical nets on their own layer only and its replans crossed them on the layers above and below (`runs/image_pipeline_release`). The planner now keeps the listed critical nets' wires on the adjacent layers clear by pricing's reach (`runs/crossing_keep_out`). The rule covers the `--critical` list only: nets that a failed round makes critical reach the next round through a copy of the export and get the same-layer keep-out alone, and a slack-critical net that no failing path has named can still be crossed. The same-layer keep-out reaches one pitch where pricing reaches two tracks (one to seven groups a pass fell in that gap), and via landings inside the net's own metal are refused near listed nets although they add no coupling.
