@@ -1,6 +1,6 @@
 # Full-size image pipeline on a new machine: the release steps
 
-The machine that held every earlier full-size database was replaced, and `build/` came back empty. The full-size block was therefore taken again from RTL by the committed targets, and the release steps were run on it as far as the session allowed. The stock flow ran from `/work/main` at commit 6d3b72b (its inputs are the frozen sources, unchanged since the start record), and the rounds from a second checkout of commit 17713b6 that shares the stage databases; `make release-full` itself was not run as one target from a clean clone.
+The machine that held every earlier full-size database was replaced, and `build/` came back empty. The full-size block was therefore taken again from RTL by the committed targets, and the release steps were run on it as far as the time allowed. The stock flow ran from the main checkout at commit 6d3b72b (its inputs are the frozen sources, unchanged since the start record), and the rounds from a second checkout of commit 17713b6 that shares the stage databases; `make release-full` itself was not run as one target from a clean clone.
 
 ## Stock flow from an empty build folder
 
@@ -76,7 +76,7 @@ The planner was given the rule that keeps every shape of an edit clear of the li
 
 The rule did what it states: from the second pass on no group lay within pricing's reach of a listed net, so every loaded net on the failing paths was reported as having no group in reach (`price_slow.unreached`: `proc_clk`, three `clknet_*` nets and seven data nets in the third pass), and pricing fell back to the groups nearest to each such net, which is where the dropped counts come from. The extractor still gave those nets 0.005 to 0.11 fF more than at the start (`proc_clk` 0.110 fF, `net9988` 0.073 fF in the second pass), from straps beyond two tracks on the same layer or beyond the adjacent layers, which pricing's reach does not look at. At the path's sensitivity that is enough to hold the slow-corner slack about 0.2 ps below the start's WNS, which pricing holds exactly.
 
-So the cause of the second failure is the reach model, not the keep-out: the coupling that the extractor counts reaches further than the two tracks and one adjacent layer that both pricing and the planner use. The next attempt has to take the reach from the extractor itself, either by attributing each failing net's added capacitance to the groups that caused it (a per-group extraction of the candidates near the net, or the extractor's coupling capacitances to the new shapes read from the SPEF), or by widening the keep-out for the listed nets to the extractor's context depth. That attempt was not made in this session.
+So the cause of the second failure is the reach model, not the keep-out: the coupling that the extractor counts reaches further than the two tracks and one adjacent layer that both pricing and the planner use. The next attempt has to take the reach from the extractor itself, either by attributing each failing net's added capacitance to the groups that caused it (a per-group extraction of the candidates near the net, or the extractor's coupling capacitances to the new shapes read from the SPEF), or by widening the keep-out for the listed nets to the extractor's context depth. That attempt has not been made.
 
 ## Not run
 

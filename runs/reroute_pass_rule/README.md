@@ -1,6 +1,6 @@
 # Reroute pass rule and router violations, full-size image pipeline
 
-Every reroute now runs the router's own schedule one pass at a time and stops after the first pass at which the violation count is zero, or at which the lowest count of the last two passes is not below the count before them, or after 16 passes (specification, Reroute). The figures below are from commit c252f2e (flow) on the measured full-size start, with runs side by side on the machine (two full-size routes and the helpers' reduced flows), so the times are those of a loaded machine.
+Every reroute now runs the router's own schedule one pass at a time and stops after the first pass at which the violation count is zero, or at which the lowest count of the last two passes is not below the count before them, or after 16 passes (specification, Reroute). The figures below are from commit c252f2e (flow) on the measured full-size start, with runs side by side on the machine (two full-size routes and reduced flows), so the times are those of a loaded machine.
 
 ## Violations pass by pass
 
