@@ -570,7 +570,7 @@ On the full-size image pipeline the shares are these, from the engine's drops of
      - **0.791** and 0.572
      - not judged under the pass rule
 
-The 0.675 um pitch has the lowest share, so it is the baseline whenever it passes, whatever the verdicts of the others, and the coarsest pitch's drops lie above its own on both nets and cap nothing. Under the pass rule its result kept setup slack of +80.486 ps at the slow corner and +458.305 ps at the fast one, hold slack of +50.02 and +15.86 ps, no router violation by signoff's routing check and no open net, so it passes without repair (runs of the first start, ``runs/reroute_pass_rule``; its run on the rebuilt start is in ``runs/image_pipeline_release``). The baseline is then 25.96 mV on VDD and 30.79 mV on VSS. The planning margin is 3% of the larger target level, 0.924 mV, so the tool's targets are 25.04 mV on VDD and 29.87 mV on VSS, 51.5% and 63.3% below the start. Signoff's deck check and LVS have not been run on the pitch's result under the pass rule.
+The 0.675 um pitch has the lowest share, so it is the baseline whenever it passes, whatever the verdicts of the others, and the coarsest pitch's drops lie above its own on both nets and cap nothing. Under the pass rule its result kept setup slack of +80.486 ps at the slow corner and +458.305 ps at the fast one, hold slack of +50.02 and +15.86 ps, no router violation by signoff's routing check and no open net, so it passes without repair (on the first start, ``runs/reroute_pass_rule``, and with the same figures on the rebuilt start, ``runs/image_pipeline_release``). The baseline is then 25.96 mV on VDD and 30.79 mV on VSS. The planning margin is 3% of the larger target level, 0.924 mV, so the tool's targets are 25.04 mV on VDD and 29.87 mV on VSS, 51.5% and 63.3% below the start. Signoff in a fresh process with a ``[frozen]`` start passed the pitch's result on every check of timing, layout, decks and logic, the deck check and LVS included, with only the start's pending slew pins open.
 
 Timing pricing
 ==============
