@@ -443,7 +443,7 @@ Critical nets
 
 A signal net is critical when its worst setup slack at the slow corner lies within the setup margin of the start's setup WNS, or its worst hold slack at the fast corner within the hold margin of the start's hold WNS. Clock nets are always critical, and so is every net named in the critical list (``--critical FILE``) whatever its slack. After a failed pricing pass or round the flow names there the nets of every failing path, so that the next plan keeps clear of all of them at once. No shape of an edit may lie on a track next to a critical net's wire on the same layer. The margins are derived under Derivations. Many small additions along one path add up, so this rule is only a first filter, and the pricing of the whole list decides.
 
-Pricing also counts the coupling of a shape that crosses a wire on the layer directly above or below (see Coupling reach), so a net of the critical list is kept clear on those layers as well. No metal shape of an edit, strap or via landing, may overlap in plan view a wire, via landing or pin of a listed net on the routing layer one level below or above it, grown on every side by the pitch of that layer. A shape that only touches the grown box is clear. A via landing counts even where it lies inside its own net's metal and adds no coupling, because pricing counts every landing of a group. This crossing rule holds for the nets of the critical list alone, and not for clock nets or for nets that are critical by their slack only. Clock nets run over the whole die, and the nets within the margins are many, so the rule applied to every critical net would take several times the free track length that the nets which pricing has seen fail take (see Free track length of the start). Without the rule the full-size run's replans kept laying groups across the listed nets, and its pricing dropped 429, 104, 61, 102 and 128 groups in five passes while the same 51 nets stayed critical (``runs/crossing_keep_out``). The plan, ``doily tracks`` in its timing columns and ``doily replay`` apply the same rule with the same list.
+Pricing counts a net as loaded by a group within the extractor's reach of it (see Coupling reach), so a net of the critical list is kept clear within that reach as well. No metal shape of an edit, strap or via landing, may overlap in plan view a wire, via landing or pin of a listed net on a routing layer from one to ``--critical-levels`` levels below or above it (5 by default), grown on every side by the pitch of that layer; and none may overlap such a wire, landing or pin on its own layer grown on every side by ``--critical-tracks`` pitches of that layer (10 by default). A shape that only touches a grown box is clear. A via landing counts even where it lies inside its own net's metal and adds no coupling, because pricing counts every landing of a group. This crossing rule holds for the nets of the critical list alone, and not for clock nets or for nets that are critical by their slack only. Clock nets run over the whole die, and the nets within the margins are many, so the rule applied to every critical net would take several times the free track length that the nets which pricing has seen fail take (see Free track length of the start). Without the rule the full-size run's replans kept laying groups across the listed nets, and its pricing dropped 429, 104, 61, 102 and 128 groups in five passes while the same 51 nets stayed critical (``runs/crossing_keep_out``). With the rule on the adjacent layers alone, the next run's pricing still dropped 429, 271 and 201 groups: the extractor loaded the listed nets from two to five levels away, out of that reach (``runs/image_pipeline_release``, second and third attempts). The plan, ``doily tracks`` in its timing columns and ``doily replay`` apply the same rule with the same list and reach; the flow passes the reach that its extraction uses. ``--critical-levels`` takes a whole number from 1 to 64 and ``--critical-tracks`` one from 0 to 1000; any other value is a usage error.
 
 Choosing and keeping
 --------------------
@@ -575,7 +575,7 @@ The 0.675 um pitch has the lowest share, so it is the baseline whenever it passe
 Timing pricing
 ==============
 
-The timer prices the list before it is applied. For every signal wire on the same layer within coupling reach of a new shape, the parallel run length times the kit's coupling per micron at their spacing ($PLATFORM_DIR/rcx_patterns.rules) is added to that net as capacitance, at both corners. Setup is then timed at the slow and fast corners and hold at the fast corner, with the 5% derate. Every group that adds capacitance to a path whose setup or hold slack would fall below the start's setup or hold WNS at that corner is returned to the engine as a banned group.
+The timer prices the list before it is routed. The flow applies the list to a copy of the start, extracts the copy with the flow's own extraction (see Coupling reach) and sets each signal net's total capacitance against the start's extraction; a net whose capacitance moved by more than 1e-6 fF is loaded. Setup is then timed at the slow and fast corners on the new parasitics, with the 5% derate. Every group within coupling reach of a net that gains more than 0.001 fF (``ROUND_PRICE_MIN_FF``) on a path whose setup slack falls below the start's setup WNS at that corner is returned to the engine as a banned group. A loaded net of a failing path that no group reaches gets the groups nearest to it, the search widened from twice the reach of the router markers' rule until it finds one. Hold is not priced: the final check after the reroute judges it (see the README's known issues).
 
 The threshold is the start's WNS itself, not the start less the noise band. The band is kept for the check after the reroute, which adds noise of its own, and a list priced down to the band would leave nothing for it.
 
@@ -746,7 +746,7 @@ The length is that of a strap of the layer's narrowest allowed width, the first 
 
 The body must also lie inside the die with its edges on the manufacturing grid, and it must keep out of every block supply pin box grown by 1 um on each side (their interiors may not overlap), as every edit must. Each free piece of a line has its ends moved inwards onto the manufacturing grid, and a piece shorter than the layer's shortest strap (the deck's minimum length, or its minimum area over the width rounded up where that is longer) is not counted. The rules that depend on where a strap ends are not applied, in particular the deck's tip spacing to a line end on a neighbouring track (0.040 um on M4 to M7 in the kit's table), so a piece may count up to that much at each end that no strap covers. Nor does the measure ask whether vias can join a strap to its net's grid, so the figure bounds the length that the planner can use and is not a count of candidates. The net's own shapes block like any other, which gives both supply nets the same free length.
 
-``free_um`` applies these layout rules alone. ``free_timing_um`` also applies the keep-outs that the planner keeps for critical nets. A wire or pin of a critical net (see Critical nets, with ``--setup-margin`` and ``--hold-margin``), of a clock net in the nets file, or flagged ``clock`` in the shapes file, blocks the body within the layer's minimum spacing of its extent along the track where the gap across the track is less than the layer's pitch. A wire or pin of a net of the critical list on the routing layer one level below or above, grown by that layer's pitch, blocks the body where the two overlap. The difference between the two columns is the track length that timing alone withholds.
+``free_um`` applies these layout rules alone. ``free_timing_um`` also applies the keep-outs that the planner keeps for critical nets. A wire or pin of a critical net (see Critical nets, with ``--setup-margin`` and ``--hold-margin``), of a clock net in the nets file, or flagged ``clock`` in the shapes file, blocks the body within the layer's minimum spacing of its extent along the track where the gap across the track is less than the layer's pitch. A wire or pin of a net of the critical list on a routing layer within ``--critical-levels`` levels below or above, grown by that layer's pitch, or on the track's own layer grown by ``--critical-tracks`` of its pitches, blocks the body where the two overlap. The difference between the two columns is the track length that timing alone withholds.
 
 The near part of a net's free length is the free length whose point on the line lies inside one of the net's block supply pin boxes grown by the near distance on each side, edges included. That is a distance of at most the near distance in each axis, whatever the layers of the track and the pin, and a point near several pins counts once. The near distance is 10 um (``--near``), rounded to the nearest database unit. The near part is taken from the free length, so the 1 um keep-out around each pin box is never part of it. The ``union`` line counts each point once over all supply nets. Its free lengths equal those of each net, and its near lengths are the free lengths within the near distance of any supply pin. Lengths are summed in database units and written in um rounded to the nearest 0.001 um (halves upwards), which is exact at 1,000 units per micron.
 
@@ -865,7 +865,11 @@ The hold margin covers the other direction of the same change. A net that the ro
 Coupling reach
 --------------
 
-In every context of M5, M6 and M7 the kit's extraction rules give no coupling at a spacing of 0.288 um, the last nonzero entry being at 0.24 um. A shape is therefore within coupling reach of a wire when it lies on the same layer within 0.288 um of it, edge to edge. Pricing and the removal of groups after a failed round use this reach. They count a wire on the routing layer directly above or below as well when it overlaps the shape grown by that layer's pitch, because the extraction couples the two where they cross.
+The flow extracts with OpenRCX, which takes a wire's capacitance from the nearest wire on its own layer within ten tracks (its lateral context, ``-cc_model``) and from the nearest wires over and under it within five routing levels (its vertical context, ``-context_depth``); both are the extractor's defaults, and the flow names them in its extraction (``ROUND_EXTRACT_TRACKS`` and ``ROUND_EXTRACT_LEVELS``), which gives the same parasitics byte for byte on the reduced start. A new supply shape changes the capacitance of a wire that it lies beside within that lateral context, or over or under within that vertical context where no other wire lies between them. A shape is therefore within coupling reach of a wire when it lies on the same layer within ``ROUND_EXTRACT_TRACKS`` pitches of the wire, edge to edge, or on a routing layer within ``ROUND_EXTRACT_LEVELS`` levels above or below and overlaps the wire grown by the wire's layer pitch. The reach ignores shielding by wires between, so it may name more groups than load a net, and never fewer within the extractor's own context. Pricing uses this reach, and the planner's keep-out of listed nets takes the same one.
+
+The reach was measured on the full-size run's third priced list (``runs/image_pipeline_release``, second attempt): of the 17 nets that loaded its two failing paths, none lay within reach of a group when the reach was two tracks on the same layer and one level above or below, and all did with five levels, at two tracks as at ten. Of 300 nets drawn at random from those that gained more than 0.001 fF, 210 had no group within ten tracks and one level, 108 none within two levels, 7 none within three, and none within five. The vertical context is what reaches them: a strap over a wire with the levels between empty changes the wire's context and so its capacitance to ground.
+
+After a failed round, the groups within this reach of a failing path's nets are removed. Router markers use a narrower reach: a group is removed for a new marker when one of its shapes lies on the marker's layer, or a layer directly above or below, within ``ROUND_COUPLING_TRACKS`` pitches (2 by default) of the marker's box.
 
 Planning margin
 ---------------

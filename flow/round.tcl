@@ -133,7 +133,8 @@ proc extract {stage db} {
       file link -symbolic $stage/$corner.spef [file tail [dict get $done $rules]]
       continue
     }
-    session $stage extract_$corner extract.tcl [dict create ROUND_DB $db ROUND_RCX_RULES $rules ROUND_SPEF $stage/$corner.spef]
+    session $stage extract_$corner extract.tcl [dict create ROUND_DB $db ROUND_RCX_RULES $rules ROUND_SPEF $stage/$corner.spef \
+      ROUND_EXTRACT_TRACKS [setting ROUND_EXTRACT_TRACKS 10] ROUND_EXTRACT_LEVELS [setting ROUND_EXTRACT_LEVELS 5]]
     dict set done $rules $stage/$corner.spef
   }
 }
@@ -510,9 +511,13 @@ proc index_shapes {export} {
   close $channel
 }
 
-# nets within coupling reach of boxes: beside them on their own layer, or over and under them
+# nets within the extractor's reach of boxes: ROUND_EXTRACT_TRACKS tracks beside them on their own layer (the
+# extractor's lateral context), and over or under them on the layers within ROUND_EXTRACT_LEVELS levels (its
+# vertical context), grown by the other layer's pitch for the fringe. The planner's keep-out of listed nets takes
+# the same reach (--critical-tracks, --critical-levels)
 proc nets_near {boxes} {
-  set tracks [setting ROUND_COUPLING_TRACKS 2]
+  set tracks [setting ROUND_EXTRACT_TRACKS 10]
+  set depth [setting ROUND_EXTRACT_LEVELS 5]
   set found [dict create]
   foreach box $boxes {
     lassign $box layer x1 y1 x2 y2
@@ -521,10 +526,12 @@ proc nets_near {boxes} {
     }
     set level [dict get $::levels $layer]
     set targets [list $layer [expr {$tracks * [dict get $::pitches $layer]}]]
-    foreach step {-1 1} {
-      if {[dict exists $::by_level [expr {$level + $step}]]} {
-        set other [dict get $::by_level [expr {$level + $step}]]
-        lappend targets $other [dict get $::pitches $other]
+    for {set step 1} {$step <= $depth} {incr step} {
+      foreach other_level [list [expr {$level - $step}] [expr {$level + $step}]] {
+        if {[dict exists $::by_level $other_level]} {
+          set other [dict get $::by_level $other_level]
+          lappend targets $other [dict get $::pitches $other]
+        }
       }
     }
     foreach {target grow} $targets {
@@ -675,7 +682,8 @@ proc plan {stage export} {
   }
   if {[dict size $::critical_nets]} {
     write_lines $stage/critical.txt [lmap net [lsort [dict keys $::critical_nets]] { string cat "critical\t" $net }]
-    lappend options --critical $stage/critical.txt
+    lappend options --critical $stage/critical.txt --critical-levels [setting ROUND_EXTRACT_LEVELS 5] \
+      --critical-tracks [setting ROUND_EXTRACT_TRACKS 10]
   }
   if {[info exists ::planning_margin]} {
     lappend options --planning-margin $::planning_margin

@@ -31,14 +31,17 @@ const char* const usage_text =
     "       doily solve --export DIR --out DIR\n"
     "       doily plan --export DIR --out DIR [--policy greedy|baseline] [--pitch UM] [--layers M5,M6,M7]\n"
     "                  [--baseline NET=MV,...] [--banned FILE [--previous FILE]] [--initial FILE] [--rules FILE]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE] [--threads N]\n"
+    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE]\n"
+    "                  [--critical-levels N] [--critical-tracks N] [--threads N]\n"
     "       doily replay --export DIR --changes FILE --out DIR [--rules FILE] [--layers M5,M6,M7]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE] [--threads N]\n"
+    "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE]\n"
+    "                  [--critical-levels N] [--critical-tracks N] [--threads N]\n"
     "       doily verify --export DIR --changes FILE\n"
     "       doily digest --export DIR\n"
     "       doily network --export DIR --out DIR\n"
     "       doily tracks --export DIR --out FILE [--rules FILE] [--layers M5,M6,M7] [--near UM]\n"
-    "                  [--setup-margin NS] [--hold-margin NS] [--critical FILE] [--threads N]\n";
+    "                  [--setup-margin NS] [--hold-margin NS] [--critical FILE] [--critical-levels N]\n"
+    "                  [--critical-tracks N] [--threads N]\n";
 
 struct UsageError : std::runtime_error {
     using std::runtime_error::runtime_error;
@@ -82,6 +85,22 @@ public:
 private:
     std::map<std::string, std::string> values_;
 };
+
+// the reach of the critical list's keep-out; its defaults are the extractor's context
+void read_reach(const Arguments& arguments, CrossingReach& reach) {
+    if (arguments.has("critical-levels")) {
+        double levels = arguments.number("critical-levels");
+        if (levels < 1 || levels > 64 || levels != std::floor(levels))
+            throw UsageError("--critical-levels takes a whole number of routing levels from 1 to 64");
+        reach.levels = static_cast<int>(levels);
+    }
+    if (arguments.has("critical-tracks")) {
+        double tracks = arguments.number("critical-tracks");
+        if (tracks < 0 || tracks > 1000 || tracks != std::floor(tracks))
+            throw UsageError("--critical-tracks takes a whole number of tracks from 0 to 1000");
+        reach.tracks = static_cast<int>(tracks);
+    }
+}
 
 std::vector<std::string> split(const std::string& text, char separator) {
     std::vector<std::string> parts;
@@ -194,6 +213,7 @@ PlanOptions plan_options(const Arguments& arguments) {
         options.planning_margin_mv = arguments.number("planning-margin");
     if (arguments.has("critical"))
         options.critical = read_critical_list(arguments.text("critical"));
+    read_reach(arguments, options.reach);
     if (arguments.has("threads")) {
         double threads = arguments.number("threads");
         if (threads < 1 || threads != std::floor(threads) || threads > 1024)
@@ -389,6 +409,7 @@ int tracks(const Arguments& arguments) {
         options.hold_margin_ns = arguments.number("hold-margin");
     if (arguments.has("critical"))
         options.critical = read_critical_list(arguments.text("critical"));
+    read_reach(arguments, options.reach);
     double near_um = arguments.has("near") ? arguments.number("near") : 10.0;
     if (near_um < 0.0 || near_um > 1e6)
         throw UsageError("--near takes a distance in um from 0 to 1e6");
@@ -404,7 +425,7 @@ int tracks(const Arguments& arguments) {
     Export data = read_export(arguments.text("export"));
     std::int64_t near = std::llround(near_um * data.dbu);
     DeckRules deck = plan_deck_rules(data, options);
-    LayoutRules rules(data, deck, critical_nets(data, options), options.critical);
+    LayoutRules rules(data, deck, critical_nets(data, options), options.critical, options.reach);
     TrackFinder finder(data, rules);
     std::vector<LayerFreeLength> layers = free_track_lengths(data, rules, finder, options.layers, near);
 
@@ -509,7 +530,7 @@ int main(int argc, char** argv) {
         int (*run)(const Arguments&);
     };
     const std::set<std::string> planning = {"rules", "layers", "setup-margin", "hold-margin", "planning-margin",
-                                            "critical", "threads"};
+                                            "critical", "critical-levels", "critical-tracks", "threads"};
     std::set<std::string> plan_names = planning;
     plan_names.insert({"policy", "pitch", "baseline", "banned", "previous", "initial"});
     const std::map<std::string, Command> commands = {
@@ -520,7 +541,8 @@ int main(int argc, char** argv) {
         {"verify", {{"export", "changes"}, {}, verify}},
         {"digest", {{"export"}, {}, digest}},
         {"network", {{"export", "out"}, {}, network}},
-        {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "critical", "threads"}, tracks}},
+        {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "critical", "critical-levels",
+                               "critical-tracks", "threads"}, tracks}},
     };
 
 #ifdef _OPENMP

@@ -20,6 +20,7 @@ struct PlanOptions {
     std::map<std::string, double> baseline_mv;  // worst drop of the baseline by net, if known
     std::set<int> banned_groups;
     std::set<std::string> critical;  // signal nets held critical whatever their slack
+    CrossingReach reach;             // how far the keep-out of the critical list reaches
     const ChangeList* previous = nullptr;  // the list whose groups the banned list names
     const ChangeList* initial = nullptr;  // rows of a replayed list taken as already kept
     std::string rules_file;               // deck rules that the technology LEF lacks

@@ -15,7 +15,7 @@ ReplayResult replay_edits(const Export& data, const ChangeList& list, const std:
                          data.tech_digest);
 
     DeckRules deck = plan_deck_rules(data, options);
-    LayoutRules rules(data, deck, critical_nets(data, options), options.critical);
+    LayoutRules rules(data, deck, critical_nets(data, options), options.critical, options.reach);
 
     // every group goes through the full edit check against this export, in the list's order
     ReplayResult result;

@@ -234,8 +234,10 @@ int LayoutRules::store(int layer, const Box& box, const StoredShape& shape) {
 }
 
 LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets,
-                         const std::set<std::string>& crossing_nets)
+                         const std::set<std::string>& crossing_nets, CrossingReach reach)
     : tech_(&data.tech), deck_(deck) {
+    if (reach.levels < 1 || reach.tracks < 0)
+        throw InputError("the reach of listed nets needs at least one level and no negative track count");
     // the flow's grid analysis merges nodes near a supply pin and can move or drop its source, so no
     // edit comes within a micron of a pin box and both tools keep the start's sources
     std::int64_t keep_out = data.dbu;
@@ -253,13 +255,15 @@ LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::s
     std::int64_t bin = std::max<std::int64_t>(data.dbu, 1);
     indexes_.assign(layers_.size(), BoxIndex(extent, bin));
     crossing_.assign(layers_.size(), BoxIndex(extent, bin));
+    beside_.assign(layers_.size(), BoxIndex(extent, bin));
 
-    adjacent_.assign(layers_.size(), {});
+    crossing_layers_.assign(layers_.size(), {});
     for (std::size_t id = 0; id < layers_.size(); ++id)
         for (std::size_t other = 0; other < layers_.size(); ++other)
-            if (layers_[id].metal && layers_[other].metal &&
-                std::abs(layers_[id].level - layers_[other].level) == 1)
-                adjacent_[id].push_back(static_cast<int>(other));
+            if (layers_[id].metal && layers_[other].metal && other != id &&
+                std::abs(layers_[id].level - layers_[other].level) >= 1 &&
+                std::abs(layers_[id].level - layers_[other].level) <= reach.levels)
+                crossing_layers_[id].push_back(static_cast<int>(other));
 
     for (const SupplyNet& supply : data.grid.supplies)
         intern_net(supply.name);
@@ -281,6 +285,8 @@ LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::s
             if (crossing_nets.count(item.owner) && layers_[layer].metal) {
                 std::int64_t pitch = layers_[layer].metal->pitch;
                 crossing_[layer].insert(expanded(item.box, pitch), shape.net);
+                if (reach.tracks > 0)
+                    beside_[layer].insert(expanded(item.box, reach.tracks * pitch), shape.net);
             }
             break;
         case ShapeKind::obstruction: {
@@ -665,7 +671,15 @@ Violation LayoutRules::check_metal(int layer, const Box& box, int net, const std
 
 Violation LayoutRules::check_crossing(int layer, const Box& box) const {
     std::vector<int> found;
-    for (int other : adjacent_[layer]) {
+    if (beside_[layer].size() > 0) {
+        beside_[layer].query(box, found);
+        for (int item : found)
+            if (overlaps(box, beside_[layer].box(item)))
+                return fail("critical_route", "beside listed net " + net_names_[beside_[layer].payload(item)] + " on " +
+                                                  layers_[layer].name + " " + where(box, tech_->dbu),
+                            Cause::critical);
+    }
+    for (int other : crossing_layers_[layer]) {
         const BoxIndex& index = crossing_[other];
         if (index.size() == 0)
             continue;

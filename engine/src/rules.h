@@ -69,12 +69,21 @@ struct GroupShape {
     bool cut = false;
 };
 
+// how far the keep-out of a listed net reaches: the extractor's context. OpenRCX takes up to ten tracks of
+// lateral context on a wire's own layer and five levels of vertical context by default (its extract_parasitics
+// -cc_model and -context_depth), so an edit inside that reach can change the net's extracted capacitance
+struct CrossingReach {
+    int levels = 5;  // routing levels below and above a listed wire whose edits may not overlap it in plan view
+    int tracks = 10;  // tracks of the wire's own layer on either side that its edits keep clear of
+};
+
 // layout legality of edits against an export and the edits kept so far
 class LayoutRules {
 public:
-    // critical_nets get the keep-out beside their wires; crossing_nets also the keep-out over and under them
+    // critical_nets get the keep-out beside their wires; crossing_nets the keep-out of the extractor's reach:
+    // over and under them within reach.levels, and reach.tracks beside them on their own layer
     LayoutRules(const Export& data, const DeckRules& deck, const std::set<std::string>& critical_nets,
-                const std::set<std::string>& crossing_nets = {});
+                const std::set<std::string>& crossing_nets = {}, CrossingReach reach = {});
 
     const Tech& tech() const { return *tech_; }
     const DeckRules& deck() const { return deck_; }
@@ -84,7 +93,8 @@ public:
     const std::string& net_name(int id) const { return net_names_[id]; }
     const BoxIndex& index(int layer) const { return indexes_[layer]; }
     const BoxIndex& crossing_index(int layer) const { return crossing_[layer]; }  // grown by the layer's pitch
-    const std::vector<int>& adjacent_metal(int layer) const { return adjacent_[layer]; }
+    const BoxIndex& beside_index(int layer) const { return beside_[layer]; }  // grown by reach.tracks pitches
+    const std::vector<int>& crossing_layers(int layer) const { return crossing_layers_[layer]; }
     const StoredShape& shape(int payload) const { return shapes_[payload]; }
     std::int64_t max_clearance(int layer) const;
 
@@ -141,7 +151,8 @@ private:
     std::vector<std::string> net_names_;
     std::vector<BoxIndex> indexes_;
     std::vector<BoxIndex> crossing_;  // wires and pins of the crossing nets, payload the net id
-    std::vector<std::vector<int>> adjacent_;  // routing layers a level below and above
+    std::vector<BoxIndex> beside_;    // the same, grown by the lateral reach, for edits on their own layer
+    std::vector<std::vector<int>> crossing_layers_;  // routing layers within the vertical reach below and above
     std::vector<StoredShape> shapes_;
     std::vector<std::int64_t> clearance_;
     std::map<std::tuple<int, std::int64_t, std::int64_t>, std::vector<int>> vias_at_;  // by cut layer and origin, into stored_vias_

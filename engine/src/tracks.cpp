@@ -246,10 +246,13 @@ FreeTrack TrackFinder::free_track(int layer, std::int64_t position, std::int64_t
             forbidden.push_back({{other_along.low - metal->spacing, other_along.high + metal->spacing}, Cause::critical});
     }
 
-    // crossings of critical nets on the layers below and above
+    // listed nets within the extractor's reach: beside them on this layer, over and under them on the others
     Box column_box = make_box(horizontal, die_along, column);
-    for (int other : rules_->adjacent_metal(layer)) {
-        const BoxIndex& crossing = rules_->crossing_index(other);
+    std::vector<std::pair<int, bool>> reach_layers = {{layer, true}};
+    for (int other : rules_->crossing_layers(layer))
+        reach_layers.push_back({other, false});
+    for (auto [other, beside] : reach_layers) {
+        const BoxIndex& crossing = beside ? rules_->beside_index(other) : rules_->crossing_index(other);
         if (crossing.size() == 0)
             continue;
         crossing.query(column_box, found);
