@@ -180,13 +180,13 @@ command                                                action
 ``doily tracks --export DIR --out FILE [options]``     measures the free track length of each layer and supply net (see Free track length of the start) and writes the free track report
 ====================================================== ===========================================================================================================================================================================
 
-The options of ``plan`` are ``--policy greedy|baseline``, ``--pitch UM`` (baseline), ``--layers M5,M6,M7``, ``--baseline NET=MV,...``, ``--banned FILE``, ``--previous FILE`` (the list that the banned groups belong to, by default ``changes.tsv`` in the output folder), ``--initial FILE`` (rows of a replayed list taken as already kept), ``--rules FILE`` (deck rules, none checked without it), ``--setup-margin NS``, ``--hold-margin NS``, ``--planning-margin MV``, ``--critical FILE`` (a critical list) and ``--threads N`` (four threads where neither it nor OMP_NUM_THREADS is given). ``replay`` takes the same options. After ``plan`` and ``replay``, summary.tsv gives the state after the kept edits.
+The options of ``plan`` are ``--policy greedy|baseline``, ``--pitch UM`` (baseline), ``--layers M5,M6,M7``, ``--baseline NET=MV,...``, ``--banned FILE``, ``--previous FILE`` (the list that the banned groups belong to, by default ``changes.tsv`` in the output folder), ``--initial FILE`` (rows of a replayed list taken as already kept), ``--rules FILE`` (deck rules, none checked without it), ``--setup-margin NS``, ``--hold-margin NS``, ``--planning-margin MV``, ``--critical FILE`` (a critical list), ``--critical-levels N`` and ``--critical-tracks N`` (the reach of the critical list's keep-out, 5 levels and 10 tracks by default, see Critical nets) and ``--threads N`` (four threads where neither it nor OMP_NUM_THREADS is given). ``replay`` takes the same options. After ``plan`` and ``replay``, summary.tsv gives the state after the kept edits.
 
 ``plan`` prints a line to its standard output for each batch that it solves. A batch of the bulk stage gives ``net <net> tile <column>,<row> level <level>: <before> to <after> mV against <target>, <groups> groups kept, <seconds> s``, with ``not kept`` for a batch that fails, and with ``low half`` or ``high half`` after the level for a half of a tile. The drops are the tile's worst before and after the batch's solve, to 0.1 uV, and the column and row count tiles from the die's lower left corner.
 
 The deck of ``network`` is ``<net>.sp`` in the output folder. It holds the model that the solve used, before the source nodes are eliminated and the near-ideal links joined, and names each node as the flow's analysis names it in its own netlist (``write_pg_spice``), ``Node_<layer>_<x>_<y>`` in database units, so that the two netlists can be compared node by node. The own node of an instance with several pin boxes is ``Instance_<x>_<y>``. Resistors are in ohms, each source node has a voltage source at the net's voltage, and each load is a current source at the node or nodes that carry it, drawn from the power net and returned to the ground net. A comment line before ``.op`` gives the engine's worst drop.
 
-The options of ``tracks`` are ``--rules FILE`` (deck rules, none checked without it), ``--layers`` (M5,M6,M7 by default), ``--near UM`` (the distance of the near columns, 10 by default, from 0 to 1,000,000), ``--setup-margin NS``, ``--hold-margin NS`` and ``--critical FILE`` (which choose the critical nets of the timing columns, as for ``plan``, with margins of 0 by default) and ``--threads N`` (four where neither it nor OMP_NUM_THREADS is given). It reads and checks the whole export like the other commands but solves nothing, so it ends with exit 0, 1 or 2. A layer of ``--layers`` that the export does not hold is bad input (exit 2), never a zero. That is a layer that the tech file does not give as a routing layer, or on which neither the grid file nor the shapes file has a shape, since the export files name no layer list and an export leaves out the shapes of the layers it was not asked for. A layer with no allowed strap width or no track inside the die is bad input as well. The free track report is written to FILE by rename. Its first line is ``doily-free-tracks 1 dbu N``, and its lengths are in um with three decimals.
+The options of ``tracks`` are ``--rules FILE`` (deck rules, none checked without it), ``--layers`` (M5,M6,M7 by default), ``--near UM`` (the distance of the near columns, 10 by default, from 0 to 1,000,000), ``--setup-margin NS``, ``--hold-margin NS`` and ``--critical FILE`` (which choose the critical nets of the timing columns, as for ``plan``, with margins of 0 by default), ``--critical-levels N`` and ``--critical-tracks N`` (as for ``plan``) and ``--threads N`` (four where neither it nor OMP_NUM_THREADS is given). It reads and checks the whole export like the other commands but solves nothing, so it ends with exit 0, 1 or 2. A layer of ``--layers`` that the export does not hold is bad input (exit 2), never a zero. That is a layer that the tech file does not give as a routing layer, or on which neither the grid file nor the shapes file has a shape, since the export files name no layer list and an export leaves out the shapes of the layers it was not asked for. A layer with no allowed strap width or no track inside the die is bad input as well. The free track report is written to FILE by rename. Its first line is ``doily-free-tracks 1 dbu N``, and its lengths are in um with three decimals.
 
 ============================================================================ ========================================================================================================================================================================
 record                                                                       meaning

@@ -192,7 +192,7 @@ These settings of a run are read from the environment, or given in the second ar
      - 40 um, 2 um
      - tiles of the router's marker check, which over a whole full-size die took 38 GB
    * - ``ROUND_NOISE_MIN_NETS``
-     - 20
+     - 20 (reduced), 650 (full)
      - the fewest nets that each reroute of the noise band rips up
 
 make echoes each run's whole command with its settings before ``flow/round.tcl`` starts (``make -s`` leaves it out), and ``round.log`` then gives one line a step. On the reduced image pipeline (3,614 cells) the start took 2 minutes to measure, the noise band 32 and one round 10, with pricing settling at the seventh plan. The full-size start (49,230 cells) took 11 minutes, and its accepted round 45 minutes with no net to reroute. A full-size reroute adds 3 to 10 minutes a router pass and about 14 GB.
@@ -237,7 +237,7 @@ Every run writes ``round.log``, one line a step with its time, and ``progress.ts
    * - ``start/`` (in the start's folder)
      - the same measurement of the start, with the engine's drop maps in ``start/solve/``
 
-The reasons of an unfixed hot spot are ``no_free_track`` (the tracks nearby are taken by signal wires or the other supply net), ``blockage`` (a routing blockage, a macro obstruction or a dont-touch net) and ``critical_route`` (the tracks are kept clear beside critical nets, or over and under the nets of the critical list). The file formats are given in the specification (Interfaces).
+The reasons of an unfixed hot spot are ``no_free_track`` (the tracks nearby are taken by signal wires or the other supply net), ``blockage`` (a routing blockage, a macro obstruction or a dont-touch net) and ``critical_route`` (the tracks are kept clear beside critical nets, or over, under and beside the nets of the critical list within the extractor's reach). The file formats are given in the specification (Interfaces).
 
 The figures of ``summary.tsv`` that an owner reads first are these. Times are in ns and drops in mV.
 
@@ -424,15 +424,15 @@ The kit's SRAMs have no real power data. Their views give each memory a fixed en
 
 The drop is static. Dynamic drop and current density are not judged.
 
-The rounds plan on M5 and M6 only. A strap on M7, above the supply pins on M6, makes the flow's analysis take its sources from the new top layer, and on the reduced block the two then read 2.69% apart. Edits also keep a micron clear of the supply pin boxes.
+The rounds plan on M5, M6 and M7. Edits keep a micron clear of the supply pin boxes, and every round checks through the analysis's own SPICE netlist that each source lies inside a pin box of its net.
 
-In the full-size runs recorded so far, no pitch of the owner's fixed-pitch script kept the timing bar, so the baseline there is the start and the tool plans to 80% of the start. The script reaches a lower drop than the tool for a few ps of setup slack.
+The baseline is the owner's fixed-pitch script, judged as an owner signs a block off (setup and hold slack non-negative, no new router violation, no short, no open net). On the full-size test block the 0.675 um pitch passes and sets the baseline, which lies well below 80% of the start, so a run there plans to that baseline less the planning margin.
 
-Pricing holds every path to the start's WNS exactly, so it can take several plans to settle (seven on the reduced block), and a round stops after twelve. The nets file gives each net's worst slack over the three corners, not per corner, because the timer has no per-corner pin slack in Tcl.
+Pricing holds every path to the start's WNS exactly. Every net of a failing path is then held critical, and the next plan keeps clear of it within the extractor's reach: five routing levels over and under its wires and ten tracks beside them on their own layer. On the reduced block pricing settles in three passes; a round stops after twelve. Hold is not priced and is judged after the reroute. The nets file gives each net's worst slack over the three corners, not per corner, because the timer has no per-corner pin slack in Tcl.
 
 The three corners share one extraction, because the kit ships one rules file.
 
-A reroute gives the rerouted nets new M1 pin-access vias, which a frozen check of M1 in signoff counts as changes. Full-size reroutes of 20 nets left a few router markers more than the start, and the acceptance judges markers against the start alone, so a full-size round that reroutes nets can be rolled back on that noise. The accepted rounds so far rerouted no net.
+A reroute gives the rerouted nets new M1 pin-access vias, which a frozen check of M1 in signoff counts as changes, so the frozen check leaves M1 out. Every reroute follows one pass rule (the router stops at zero violations, when the count has not fallen for two passes, or after 16), and router violations are judged by signoff's routing check against the start's, by identity.
 
 An instance left unfixed may end above its own drop at the start, though never above the net's worst, because the planner lets instances rise a little to serve the hot spot in hand. The gain of each group in the change list is its estimated share of its batch's confirmed gain, and only the batch is confirmed on a converged solve.
 

@@ -6,6 +6,11 @@ ROUND_CORES_full ?= 8
 ROUND_NOISE_THREADS_reduced ?= 4 3 2
 ROUND_NOISE_THREADS_full ?= 8 6 4
 
+# each reroute of the noise band rips at least as many nets as a round does; at full size the 0.675 um pitch
+# ripped 647 and the run to its baseline marks about 600
+ROUND_NOISE_MIN_NETS_reduced ?= 20
+ROUND_NOISE_MIN_NETS_full ?= 650
+
 # pricing returns its dropped groups to the engine until none is dropped; each plan costs about a minute
 # on the reduced block
 ROUND_PRICE_ITERATIONS ?= 12
@@ -48,7 +53,8 @@ round_check = $(foreach setting,$(round_required),test -n "$(ROUND_$(setting)_$(
 
 round_env = env $(foreach setting,$(round_required) $(round_optional),ROUND_$(setting)='$(ROUND_$(setting)_$(1))') \
   ROUND_ENGINE=$(CURDIR)/$(ENGINE_BINARY) ROUND_GRID=$(CURDIR)/grid/doily.tcl ROUND_THREADS=$(ROUND_CORES_$(1)) \
-  ROUND_NOISE_THREADS='$(ROUND_NOISE_THREADS_$(1))' ROUND_PRICE_ITERATIONS=$(ROUND_PRICE_ITERATIONS)
+  ROUND_NOISE_THREADS='$(ROUND_NOISE_THREADS_$(1))' ROUND_NOISE_MIN_NETS=$(ROUND_NOISE_MIN_NETS_$(1)) \
+  ROUND_PRICE_ITERATIONS=$(ROUND_PRICE_ITERATIONS)
 
 round_run = $(call round_check,$(1)) $(call round_env,$(1)) $(2) tclsh flow/round.tcl $(3) $(ROUNDS_DIR)/$(4)
 
