@@ -7,6 +7,7 @@ source [file join $here planning.tcl]
 source [file join $here free_tracks.tcl]
 source [file join $here keep_rule.tcl]
 source [file join $here critical.tcl]
+source [file join $here reach.tcl]
 source [file join $here bulk.tcl]
 source [file join $here baseline.tcl]
 
