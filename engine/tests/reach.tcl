@@ -93,18 +93,21 @@ proc reach::list_file {name net} {
 }
 
 # a 40 um mesh with deep_bus on M4 under the hot corner, one wire across the M6 straps and one across the M7
-# straps, and a clock net beside it on M4. M4 lies two levels under M6 and three under M7, out of reach of the
-# adjacent layers alone. The M7 wire of far_bus in a corner only gives the free track report an M7 shape
+# straps, and beside it on M4 a clock net and a net critical by its setup slack, which equals the WNS. M4 lies
+# two levels under M6 and three under M7, out of reach of the adjacent layers alone. The M7 wire of far_bus in
+# a corner only gives the free track report an M7 shape
 proc reach::levels_export {} {
     return [commands::shared reach_levels_export {
         set path [commands::folder reach_levels_export]
         testexport::mesh_grid reach_levels 40 40
         testexport::signal_net deep_bus 0.5 0.5
         testexport::signal_net clock_bus 0.5 0.5 1
+        testexport::signal_net slow_bus 0.06 0.5
         testexport::signal_net far_bus 0.5 0.5
         testexport::signal_wire deep_bus M4 {80016 0 80112 160000}
         testexport::signal_wire deep_bus M4 {0 79836 160000 79932}
         testexport::signal_wire clock_bus M4 {71376 0 71472 160000}
+        testexport::signal_wire slow_bus M4 {88656 0 88752 160000}
         testexport::signal_wire far_bus M7 {960 1024 1088 5024}
         testexport::write $path
         set path
@@ -179,10 +182,14 @@ commands::test critical.reach_levels_kept_clear {
     commands::expect {[llength [reach::groups_on $one M6]] > 0} \
         "with --critical-levels 1, no M6 strap crosses deep_bus two levels up again"
 
-    # the rule holds for the list alone: the clock net beside deep_bus is still crossed
-    set clock [reach::within $export [reach::levels_plan named --critical $list] clock_bus 5 0]
-    commands::expect {[llength [reach::groups_on $clock {M6 M7}]] > 0} \
-        "no shape of the plan with deep_bus listed lies over clock_bus, which is a clock net and not listed"
+    # the rule holds for the list alone: the clock net and the net critical by its slack are still crossed
+    set clear {}
+    foreach net {clock_bus slow_bus} {
+        set crossed [reach::within $export [reach::levels_plan named --critical $list] $net 5 0]
+        if {![llength [reach::groups_on $crossed {M6 M7}]]} {lappend clear $net}
+    }
+    commands::expect {[llength $clear] == 0} \
+        "no M6 or M7 shape of the plan with deep_bus listed lies over the unlisted [join $clear { or }]"
 }
 
 # "None may overlap such a wire on its own layer grown on every side by --critical-tracks pitches." The M5
