@@ -176,3 +176,7 @@ The noise band was not measured again; the band file of the earlier measurement 
 ## The round with critical holding in pricing
 
 After pricing began to hold every net of a failing path critical in the plans that follow, `make round-reduced-run` was run again on the reduced start rebuilt on a new machine (commit 51f7f75, the start's database byte for byte the one that CI builds). Pricing settled in three passes (5, 7 and 9 groups planned, 1, 2 and 0 dropped, 29 and then 40 critical nets, none unknown to the export), against nine passes before. The round was accepted at the first round with no net ripped: VDD 32.53 to 23.89 mV (26.58%), VSS 35.39 to 27.16 mV (23.25%), agreement 0.005% and 0.001%, slow setup WNS +327.249 to +327.258 ps and fast +614.803 ps unchanged, hold unchanged, no router violation and no open net. `make replay-reduced` then applied the round's 40-row list to a fresh copy of the start: the copy's DEF and database had the same SHA-256 digests as the round's applied database (a5237e9c and 8b608ecf), and the start was not written.
+
+## The round with the extractor's reach
+
+With pricing's reach and the planner's keep-out of listed nets taken from the extractor's context (five levels over and under, ten tracks beside; specification, Coupling reach), `make round-reduced-run` was run again at commit 752c27b on the same start (digest 25dd9c96). Pricing settled in two passes instead of three: 5 groups planned and 1 dropped, then 10 planned and none dropped, with 29 nets held critical. The round was accepted at the first round with no net ripped: VDD 32.53 to 24.58 mV (24.44%), VSS 35.39 to 27.22 mV (23.08%), agreement 0.005% and 0.001%, slow setup WNS +327.249 ps unchanged, fast +614.803 ps unchanged, hold unchanged, no router violation and no open net. The wider keep-out costs the reduced round 0.70 mV on VDD and 0.06 mV on VSS against the round before it, both still more than 20% below the start. `make replay-reduced` applied the 48-row list to a fresh copy of the start, and the copy's DEF and database had the same digests as the round's applied database (5ceb7e74 and af38d5f1).
