@@ -85,12 +85,12 @@ The tool's accepted full-size result against every pitch of the owner's script (
 
 | requirement | state |
 |---|---|
-| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 133 passed and 2 failed (one baseline-policy test and one M7 solve test, listed in `tests/known_misses.tsv`), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
+| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 138 passed and 2 failed (one baseline-policy test and one M7 solve test, listed in `tests/known_misses.tsv`), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
 | via resistance by cut class (R1) | met: the stock M5 to M6 via counts 16 cuts (0.74 ohm), unit tests |
 | grid layer export, checked apply to a copy, bad inputs leave the database untouched (R6, R8, R10) | met: `make test-grid`, 10 passed on the reduced block |
 | agreement with `analyze_power_grid` within 2% | met: reduced start and result 0.001% to 0.005% on both nets (M5 to M7 planning); full-size start 0.128% (VDD) and 0.000% (VSS), the 0.675 um pitch 0.030% and 0.001%, the accepted full-size round 0.529% and 0.001% |
-| one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round, pricing settled in three passes with critical holding, the replayed list gives the round's database byte for byte (`runs/reduced_round`); the moved-bump run runs outside CI |
-| worst drop at least 20% below the start on VDD and VSS | met. Reduced block, by the flow's analysis: VDD 32.53 to 23.89 mV (26.58%), VSS 35.39 to 27.16 mV (23.25%). Full size, the accepted round planned to 80% of the start: VDD 51.69 to 39.37 mV (23.83%), VSS 81.34 to 63.02 mV (22.52%), by signoff 51.7 to 39.4 and 81.4 to 63.1 mV (`runs/image_pipeline_full`) |
+| one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round, pricing settled in two passes with critical holding and the extractor's reach, the replayed list gives the round's database byte for byte (`runs/reduced_round`); the moved-bump run runs outside CI |
+| worst drop at least 20% below the start on VDD and VSS | met. Reduced block, by the flow's analysis (commit 752c27b): VDD 32.53 to 24.58 mV (24.44%), VSS 35.39 to 27.22 mV (23.08%). Full size, the accepted round planned to 80% of the start: VDD 51.69 to 39.37 mV (23.83%), VSS 81.34 to 63.02 mV (22.52%), by signoff 51.7 to 39.4 and 81.4 to 63.1 mV (`runs/image_pipeline_full`) |
 | worst drop no higher than the baseline | not met at full size. The baseline is the owner's script at 0.675 um, which passes as an owner signs off: VDD 25.97 and VSS 30.79 mV, setup slack +80.486 and +458.305 ps, hold +50.016 and +15.861 ps, no router violation, no open net (`runs/image_pipeline_release`). The tool's accepted result (39.37 and 63.02 mV) is above it; the run to the new targets (25.04 and 29.87 mV) is open (above) |
 | setup WNS and TNS within the noise band, no new hold violation, no new router violation, no open net | met for the accepted rounds: reduced round slow WNS +327.249 to +327.258 ps, fast unchanged, TNS 0, no hold violation, no router violation, no open net; full-size 80% round accepted by the round's steps and by signoff on the result (setup 81.472 / 462.256 ps against 81.472 / 462.258, hold 49.150 / 15.220 ps, no judged deck marker, no router violation, no open net, no cell moved). Not shown for a result below the baseline |
 | baseline at full size judged as an owner signs off (R2) | met for the pitch that sets the figure: 0.675 um passes by the round's steps and signoff's routing check, and has the lowest share of the start of all six pitches, so no other pitch's verdict can change the baseline (specification, Choosing the baseline). Signoff with a `[frozen]` start passed it on every check of timing, layout, decks and logic, the deck check and LVS included, with its drop within signoff's 5% (3.71% and 4.40%); only the start's pending slew pins stay open. The other five pitches were judged only under the earlier three-pass reroute (`runs/image_pipeline_baseline`) |
@@ -164,6 +164,6 @@ Misses and open work:
 54. The keep rule and the bulk stage were tuned on the first full-size start's export. The rebuilt start gives the same figures to the last digit printed, but its database's byte identity with the first one is not shown, since the first digest was not recorded.
 55. The tool has no mode that replays a list on a fresh copy and reroutes it; `make replay-<variant>` compares the applied copy with the run's database before the reroute, and the owner reroutes the ripped nets in their own flow. The handed-back database is an absolute symbolic link into the run folder. The drop-map pictures have no colour legend.
 56. The CI round rips no net, so with the band read from its file no detailed routing runs in CI; the held reroute runs in `make noise-reduced` and `make test-rounds`. Each planted engine fault rebuilds the engine and runs every engine test, so one more engine row would make the first CI group longer than the reduced stock flow.
-57. At full size, pricing of a plan to the 0.675 um baseline did not settle: six passes dropped 429, 104, 61, 102, 128 and 207 groups while the same 51 nets stayed critical, because the planner kept clear of critical nets on their own layer only and its replans crossed them on the layers above and below (`runs/image_pipeline_release`). The planner now keeps the listed critical nets' wires on the adjacent layers clear by pricing's reach (`runs/crossing_keep_out`). The rule covers the `--critical` list only: nets that a failed round makes critical reach the next round through a copy of the export and get the same-layer keep-out alone, and a slack-critical net that no failing path has named can still be crossed. The same-layer keep-out reaches one pitch where pricing reaches two tracks (one to seven groups a pass fell in that gap), and via landings inside the net's own metal are refused near listed nets although they add no coupling.
-58. Pricing times setup paths at the slow and fast corners; hold is not priced, although the specification says so, and is judged only after the reroute.
+57. At full size, pricing of a plan to the 0.675 um baseline did not settle in two runs: six passes dropped 429, 104, 61, 102, 128 and 207 groups while the same 51 nets stayed critical, because the planner's replans crossed them on the layers above and below, and with a keep-out on the adjacent layers three passes still dropped 429, 271 and 201, because the extractor loaded the listed nets from two to five levels away (`runs/image_pipeline_release`). Pricing's reach and the planner's keep-out of listed nets now take the extractor's own context: five levels over and under a listed wire and ten tracks beside it on its own layer (specification, Coupling reach). The reach ignores shielding by wires between, so it keeps more metal away than the extractor would load, and the same-layer ten tracks rest on the extractor's documented context, not on a measurement (two tracks reached every sampled loaded net). The rule covers the `--critical` list only: nets that a failed round makes critical reach the next round through a copy of the export and get the same-layer one-pitch keep-out alone, and a slack-critical net that no failing path has named can still be crossed. Via landings inside the net's own metal are refused near listed nets although they add no coupling. The flow does not check `ROUND_EXTRACT_LEVELS` and `ROUND_EXTRACT_TRACKS` itself: a value that the engine refuses fails only at the first plan with a critical list. No engine test puts a shape exactly on the edge of a grown box at the new reach, and a landing inside its own net's metal more than one level from a listed net is not tested on its own.
+58. Pricing times setup paths at the slow and fast corners; hold is not priced (specification, Timing pricing) and is judged only after the reroute.
 59. The replay check compares two applies of the same list on the same start; it does not show that the reroute leaves the edited shapes as they were. The release target's tests run `make -n` with make replaced, so a recipe line that does real work without calling make would not be seen.
