@@ -101,7 +101,7 @@ The start is measured once, by steps 1, 6, 7 and 8 on the unedited database (``m
 Reroute
 -------
 
-The detailed router is run in a session of its own, read from DEF, with the marked nets' wires destroyed and the held nets read as fixed wiring. As special wiring the held nets hid end-of-line rules from the router: every full-size noise reroute then ended with 29 violations between clock nets and their neighbours that the full checker does not report, and the router moved those neighbours into six new corner-spacing markers.
+The detailed router is run in a session of its own, read from DEF, with the marked nets' wires destroyed and the held nets read as fixed wiring. A marked net is one with a shape on a layer of the list within that layer's spacing reach of a new shape (``doily::marked_nets``), or one that the router's checker flags against supply metal on the applied database. In a run, a marked net that lies within coupling reach (see Coupling reach) of a net held critical, or is one, is left as it is unless the checker flags it: its wires already clear the new shapes by the engine's rules, and rerouting it moves the coupling of the critical net itself, which pricing on the applied list cannot see. The run records the count as ``nets_guarded``. The full-size run that found this ripped 583 marked nets, of which the checker flagged one; the slow corner's critical path, whose 51 nets were kept clear of every edit and priced 0.32 ps above the start, came out 0.30 ps below it, with 0.23 to 0.47 fF more or less on four of its nets, and 36 to 132 of the ripped nets lay within reach of each of them (``runs/image_pipeline_release``, third attempt). The noise band and the baseline pitches hold no critical list, so every marked net is rerouted there. As special wiring the held nets hid end-of-line rules from the router: every full-size noise reroute then ended with 29 violations between clock nets and their neighbours that the full checker does not report, and the router moved those neighbours into six new corner-spacing markers.
 
 The pass rule. The router runs its own schedule of search-and-repair passes, one pass at a time (``detailed_route -single_step_dr`` and one ``step_dr`` a pass with that pass's settings), and stops after the first pass at which the violation count is zero, or at which the lowest count of the last two passes (``ROUND_ROUTE_STALL``) is not below the count before them, or after 16 passes (``ROUND_ROUTE_PASSES``). The first three passes rip only unrouted nets, as the router does of its own on a design that holds routing. The stock flow allows 64 passes, and one full-size reroute to that limit would take three to ten hours. On the reduced block a 20-net reroute by single passes gave the same routed DEF, byte for byte, as ``detailed_route`` to its end (7 violations after the first pass, none after the second); the router's growth of the clip size on congested workers, which ``step_dr`` does not reproduce, acts only from the fourth pass on. The rule's measurement on the full-size start is given under Results.
 

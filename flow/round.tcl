@@ -802,6 +802,35 @@ proc plan_and_price {stage start export} {
   error "[stage_name $stage]: pricing still drops groups after $limit plans"
 }
 
+# marked nets within coupling reach of the critical nets are left to the router's checker, which rips those
+# that it flags against supply metal. Ripping every marked net beside them moved the coupling of the critical
+# paths by up to 0.5 fF a net, which pricing on the applied list cannot see
+proc reroute_nets {stage marked names} {
+  set boxes {}
+  foreach net $names {
+    if {[info exists ::net_boxes($net)]} {
+      lappend boxes {*}$::net_boxes($net)
+    }
+  }
+  set guarded [dict create]
+  foreach net [concat $names [nets_near $boxes]] {
+    dict set guarded $net 1
+  }
+  set rip {}
+  set left {}
+  foreach net [read_lines $marked] {
+    if {[dict exists $guarded $net]} {
+      lappend left $net
+    } else {
+      lappend rip $net
+    }
+  }
+  write_lines $stage/reroute_nets.txt $rip
+  write_lines $stage/guarded_nets.txt $left
+  record [stage_name $stage] nets_guarded - [llength $left]
+  return $stage/reroute_nets.txt
+}
+
 # reroute the nets that a list disturbs, with held nets kept as they are
 proc reroute {stage db nets_file held_file output threads} {
   set work $stage/reroute
@@ -1140,7 +1169,8 @@ switch $mode {
         break
       }
       file copy -force $changes $stage/changes.tsv
-      reroute $stage $applied $marked [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
+      set reroute_list [reroute_nets $stage $marked [lsort -unique [concat [dict keys $::critical_nets] $critical]]]
+      reroute $stage $applied $reroute_list [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
       set result [measure $stage/result $stage/result.odb $start]
       lassign [judge $stage $start $result] failures nets
       foreach failure $failures {
