@@ -78,6 +78,33 @@ The rule did what it states: from the second pass on no group lay within pricing
 
 So the cause of the second failure is the reach model, not the keep-out: the coupling that the extractor counts reaches further than the two tracks and one adjacent layer that both pricing and the planner use. The next attempt has to take the reach from the extractor itself, either by attributing each failing net's added capacitance to the groups that caused it (a per-group extraction of the candidates near the net, or the extractor's coupling capacitances to the new shapes read from the SPEF), or by widening the keep-out for the listed nets to the extractor's context depth. That attempt has not been made.
 
+## Third attempt: the extractor's reach, and a reroute that moved the critical path
+
+The cause of the second failure was checked on its third priced list before anything was changed. For each net that loaded a failing path, the groups within a given reach of its wires were counted from the start's export and the list (scratch script, not committed). With two tracks on the same layer and one level above or below, none of the 17 nets had a group in reach; with the extractor's five levels of vertical context (OpenRCX's default `-context_depth`) all of them had, at two tracks as at ten. Of 300 nets drawn at random from those that gained more than 0.001 fF, 210 had no group within ten tracks and one level, 108 none within two levels, 7 none within three and none within five. The extractor's defaults are ten tracks and five levels; extracting the reduced start with `-cc_model 10 -context_depth 5` given explicitly gave the same SPEF byte for byte. Pricing's reach and the planner's keep-out of the listed nets were set to that context (commit 752c27b, specification, Coupling reach), and `make run-full` was started at 19:46 with the same band and baseline files.
+
+Pricing settled in two passes:
+
+| pass | groups planned (rows) | engine worst VDD / VSS after the plan | priced setup WNS slow / fast | groups dropped | nets held critical | plan time |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1 | 3,030 (25,609) | 25.225 / 30.561 mV | 79.292 / 458.130 ps | 671 | 51 | 576 s |
+| 2 | 4,196 (29,169) | 25.039 / 29.863 mV | 81.796 / 462.988 ps | 0 | 51 | 289 s |
+
+Start: 81.472 / 462.448 ps; targets 25.041 and 29.865 mV. The second list was applied to a fresh copy of the start and its 585 marked nets went to the reroute (583 ripped and 2 held, the pass rule's counts 7,910, 265, 132, 7, 1, 1, 0, in 38 minutes). The result met every bar but one:
+
+| figure | start | result of the third attempt | bar |
+| --- | --- | --- | --- |
+| worst drop VDD / VSS, flow's analysis | 51.686 / 81.340 mV | 25.091 / 29.890 mV | baseline 25.97 / 30.79 mV |
+| agreement VDD / VSS | 0.128% / 0.000% | 0.113% / 0.011% | 2% |
+| setup WNS slow / fast | 81.472 / 462.448 ps | **81.170** / 462.183 ps | start less the band (0.155 / 0.712 ps) |
+| setup TNS slow / fast | 0 / 0 | 0 / 0 | |
+| hold WNS slow / fast | 49.028 / 15.250 ps | 49.092 / 15.376 ps | no new violation |
+| router violations (signoff's routing check) | 0 | 0 | none new |
+| open nets | 0 | 0 | none |
+
+The slow corner's WNS fell 0.302 ps, against a band of 0.155 ps, on the same path into `s_sum[1][39]`. None of its 40 nets had been ripped, and pricing of the applied list had put the path 0.32 ps above the start, so the loss came with the reroute. Set against the start's SPEF, four of the path's nets gained or lost more than 0.2 fF after it (`_12332_` +0.47 fF, `proc_clk` +0.28, `clknet_3_6_0_proc_clk_regs` +0.23, `net9988` -0.23), where the applied list had changed them by less than 0.04 fF. Of the 583 ripped nets, 36 to 132 lay within two tracks and one level of each of those four, and the router's checker had flagged only one of the 583 against supply metal: the rest were ripped because they lay within a layer's spacing reach of a new shape. The run was stopped by hand at 21:21, after the round's verdict and before the rollback, since the rollback of a second round would have ripped the same kind of neighbours again.
+
+The fix (commit 03dafaa): in a run, a marked net within coupling reach of a net held critical is left as it is unless the router's checker flags it against supply metal (specification, Reroute). On the same list, 348 of the 585 marked nets are then left alone and 237 go to the reroute.
+
 ## Not run
 
 `make release-full` was not run as one target, and the noise band of three reroutes under the pass rule, the 2.7 um pitch under the pass rule, the replay and signoff on a tool result at the new target were not run on this start. No tool result below the baseline exists yet.
