@@ -45,6 +45,8 @@ ci-unit:
 	$(MAKE) --no-print-directory test-unit 2>&1 | tee build/ci-test-unit.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests build/ci-test-unit.log
 	tclsh tests/flow/reach_tests.tcl build/ci-flow-reach
+	tclsh tests/flow/guard_tests.tcl build/ci-flow-guard 2>&1 | tee build/ci-flow-guard.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests build/ci-flow-guard.log
 
 ci-unit-faults:
 	bash tests/faults/run.sh --group unit

@@ -170,7 +170,7 @@ replay-full replay-reduced: replay-%:
 	test -s $(ROUNDS_DIR)/$(replay_run_$*)/summary.tsv
 	$(call round_run,$*,ROUND_START_FROM=$(ROUNDS_DIR)/start-$* ROUND_RUN=$(ROUNDS_DIR)/$(replay_run_$*),replay,replay-$*)
 
-# the release and reach tests print one line a test, so that a failure listed in tests/known_misses.tsv passes as a known miss
+# the release, reach and guard tests print one line a test, so that a failure listed in tests/known_misses.tsv passes as a known miss
 test-flow: $(ENGINE_BINARY)
 	mkdir -p $(ROUNDS_DIR); status=0; tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow || status=1; \
 	  tclsh tests/flow/rules_tests.tcl $(ROUNDS_DIR)/test-flow-rules || status=1; \
@@ -179,6 +179,8 @@ test-flow: $(ENGINE_BINARY)
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-release.log || status=1; \
 	  tclsh tests/flow/reach_tests.tcl $(ROUNDS_DIR)/test-flow-reach 2>&1 | tee $(ROUNDS_DIR)/test-flow-reach.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-reach.log || status=1; \
+	  tclsh tests/flow/guard_tests.tcl $(ROUNDS_DIR)/test-flow-guard 2>&1 | tee $(ROUNDS_DIR)/test-flow-guard.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-guard.log || status=1; \
 	  exit $$status
 
 # free track length of the start on the strap layers, from the measured start's export; the timing columns
