@@ -133,7 +133,7 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - runs the grid layer's openroad tests on the reduced block's database, with each bad input required to stop with an error and leave the database's digest unchanged
      - ``build/tests/grid/``
    * - ``test-flow``
-     - runs the pricing case of a path with many small additions, and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, the release summary, the replay check and the release target's steps
+     - runs the pricing case of a path with many small additions, and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, coupling reach, the marked nets that the reroute leaves to the router's checker, the release summary, the replay check and the release target's steps
      - ``build/rounds/test-flow/`` and work folders under ``build/rounds/``
    * - ``lint``
      - lints the test blocks' RTL with Verilator
