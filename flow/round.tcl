@@ -515,7 +515,7 @@ proc index_shapes {export} {
 # extractor's lateral context), and over or under them on the layers within ROUND_EXTRACT_LEVELS levels (its
 # vertical context), grown by the other layer's pitch for the fringe. The planner's keep-out of listed nets takes
 # the same reach (--critical-tracks, --critical-levels)
-proc nets_near {boxes} {
+proc nets_near {boxes {grown target}} {
   set tracks [setting ROUND_EXTRACT_TRACKS 10]
   set depth [setting ROUND_EXTRACT_LEVELS 5]
   set found [dict create]
@@ -530,7 +530,7 @@ proc nets_near {boxes} {
       foreach other_level [list [expr {$level - $step}] [expr {$level + $step}]] {
         if {[dict exists $::by_level $other_level]} {
           set other [dict get $::by_level $other_level]
-          lappend targets $other [dict get $::pitches $other]
+          lappend targets $other [dict get $::pitches [expr {$grown eq "target" ? $other : $layer}]]
         }
       }
     }
@@ -813,7 +813,8 @@ proc reroute_nets {stage marked names} {
     }
   }
   set guarded [dict create]
-  foreach net [concat $names [nets_near $boxes]] {
+  # here the critical wires are the wires of the reach, so they grow by their own layer's pitch
+  foreach net [concat $names [nets_near $boxes source]] {
     dict set guarded $net 1
   }
   set rip {}

@@ -114,7 +114,7 @@ check reach.levels_four {"m3_net" in $nets && "m2_net" ni $nets} \
   {with ROUND_EXTRACT_LEVELS 4 the M7 box reaches $nets, not m3_net alone of m3_net and m2_net}
 
 # "on the same layer within ROUND_EXTRACT_TRACKS pitches of the wire, edge to edge", ten by default. The
-# wire nine tracks away lies 1.632 um from the box edge to edge, the one eleven tracks away 2.016 um
+# wire nine tracks away lies 1632 units (0.408 um) from the box edge to edge, the one eleven tracks away 2016 units (0.504 um)
 set nets [reached {} $side_box]
 check reach.nine_tracks {"nine_tracks" in $nets} {the M5 box reaches $nets, not the M5 wire nine tracks away}
 check reach.eleven_tracks {"eleven_tracks" ni $nets} {the M5 box reaches the M5 wire eleven tracks away ($nets)}
