@@ -43,7 +43,7 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 | `make engine` | builds `build/engine/doily` |
 | `make test-unit` | the engine's unit and command tests |
 | `make test-grid` | the grid layer's tests on the reduced block's routed database |
-| `make test-flow` | the pricing case of many small additions along one path, and on small written inputs the reroute's pass rule, violations by identity, the baseline choice, critical holding in pricing, the release summary, the replay check and the release target's steps |
+| `make test-flow` | the pricing case of many small additions along one path, and on small written inputs the reroute's pass rule, violations by identity, the baseline choice, critical holding in pricing, the release summary, the replay check, the release target's steps, the coupling reach and the reroute's guarded nets (the last two also in CI's unit step) |
 | `make test-rounds` | the held-net and hold-rollback rounds on the reduced block |
 | `make lint`, `make smoke` | Verilator lint of the test block's RTL and its smoke benches, full and reduced |
 | `make start-reduced`, `make start-full` | the stock flow to the routed database, every stage kept under `build/orfs/` |
@@ -66,16 +66,17 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 
 ## Status
 
-This is release 1.0 (`doily --version`). Its figures come from these runs: the reduced block's round and replay from commit 51f7f75, and CI's clean-clone runs of 77ea207 (measured, `runs/ci_budget`) and e0a565b (the code of this release, passed in 30.9 minutes beside two full-size runs); the full-size start, rebuilt from RTL on a new machine, from commit 6d3b72b, and the runs on it from 17713b6 (the 0.675 um pitch, its signoff and the first run to the new targets) and e0a565b (the second run) (`runs/image_pipeline_release`); the earlier full-size runs from commits fa30c94 to af3ab86 (`runs/image_pipeline_full`, `runs/image_pipeline_baseline`, `runs/reroute_pass_rule`, `runs/image_pipeline_planner`). The test block's sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`.
+This is release 1.0 (`doily --version`). Its figures come from these runs: the tool's full-size result from commit 03dafaa (the fourth run to the baseline, `runs/image_pipeline_release`), with pricing's reach taken from the extractor since 752c27b; the reduced block's round and replay from 752c27b (`runs/reduced_round`); CI's clean-clone runs of 77ea207 (measured step by step, `runs/ci_budget`) and 497a2c7 (the code of this release, passed in 35.4 minutes beside the release run and a full-size signoff); the full-size start, rebuilt from RTL on a new machine, from 6d3b72b and again byte for byte by the release run (`runs/release`); the 0.675 um pitch and its signoff from 17713b6; the earlier full-size runs from commits fa30c94 to af3ab86 (`runs/image_pipeline_full`, `runs/image_pipeline_baseline`, `runs/reroute_pass_rule`, `runs/image_pipeline_planner`). The test block's sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`.
 
-Met on the full-size block: a 20% cut on both nets with timing held (the accepted 80% round), the agreement, the start and its signoff. Not met on it: a result no higher than the baseline. Under the owner's judgement the baseline is now the script's 0.675 um pitch (VDD 25.96, VSS 30.79 mV), and the tool's only accepted full-size result (39.37 and 63.02 mV) lies above it. The run to the new target is open: two runs planned to those targets (25.04 and 29.87 mV) on the rebuilt start, and the planner met them from its second plan on, in 3 to 8 minutes a plan, but pricing did not settle in six and three passes, first because the replans crossed the critical nets on the adjacent layers and then because the extractor loads those nets from beyond pricing's reach (`runs/image_pipeline_release`). Nothing was applied, so there is no full-size result below the baseline, and the release run (`make release-full`) was not made as one target.
+Met on the full-size block: a result below the baseline with timing held, by the round's own steps. Judged as an owner signs off, the baseline is the owner's script at 0.675 um (VDD 25.97, VSS 30.79 mV); the tool's run to it, less the planning margin, was accepted at its first round with VDD 51.69 to 25.09 mV (51.45% below the start) and VSS 81.34 to 29.89 mV (63.25%), setup WNS +81.843 and +462.986 ps against the start's +81.472 and +462.448, hold +49.337 and +15.346 ps, no router violation by signoff's routing check, no open net, agreement 0.114% and 0.013%, and its list replays on a fresh copy of the start byte for byte. It took four runs: the first three did not settle or missed the slow corner by 0.30 ps, for causes found and fixed in turn (the keep-out of critical nets on the layers above and below, pricing's reach set to the extractor's context, and a reroute that no longer rips the critical nets' neighbours that the router's checker does not flag). Open: the noise band of three reroutes under the pass rule and the release run as one target, both under way in the release run (`runs/release`).
 
-The tool's accepted full-size result against every pitch of the owner's script (drop by the flow's analysis; slack by the rounds' steps; router violations by signoff; 0.675 um under the pass rule, the other pitches under the earlier three-pass reroute):
+The tool's accepted full-size results against every pitch of the owner's script (drop by the flow's analysis; slack by the rounds' steps; router violations by signoff; 0.675 um under the pass rule, the other pitches under the earlier three-pass reroute):
 
 | run | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations |
 |---|---|---|---|---|
 | start | 51.69 / 81.34 | 81.472 / 462.448 | 49.028 / 15.250 | 0 |
-| tool, 80% round | 39.37 / 63.02 | 81.472 / 462.446 | 49.150 / 15.220 (signoff) | 0 |
+| tool, run to the baseline | **25.09 / 29.89** | 81.843 / 462.986 | 49.337 / 15.346 | 0 |
+| tool, 80% round (earlier) | 39.37 / 63.02 | 81.472 / 462.446 | 49.150 / 15.220 (signoff) | 0 |
 | script 2.7 um | 40.86 / 46.49 | 77.925 / 459.130 | 49.129 / 15.226 | 7 |
 | script 1.35 um | 30.71 / 32.72 | 54.420 / 456.845 | 50.333 / 15.995 | 12 |
 | script 0.675 um, the baseline | 25.97 / 30.79 | 80.486 / 458.305 | 50.016 / 15.861 | 0 |
@@ -108,7 +109,7 @@ Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduc
 
 Misses and open work:
 
-1. No full-size result of the tool lies below the baseline. Judged as an owner signs off, the owner's script at 0.675 um passes (signoff's decks and LVS included) and gives VDD 25.97 and VSS 30.79 mV; the tool's accepted result, planned to 80% of the start, gives 39.37 and 63.02 mV. Two runs to the new targets (25.04 and 29.87 mV) were made; the planner met the targets from its second plan, but pricing, which holds every path to the start's WNS exactly, did not settle. The first run's replans crossed the critical nets on the adjacent layers; with the planner kept clear of them there, the second run's failing nets were still loaded by 0.005 to 0.11 fF from straps beyond pricing's reach of two tracks and one adjacent layer, which held the slow-corner WNS about 0.2 ps below the start's (`runs/image_pipeline_release`). A third attempt, with the reach taken from the extractor, was not made. The best full-size figure is still the 80% round's.
+1. The full-size result below the baseline came from the fourth run to it; the first three are recorded with their causes (`runs/image_pipeline_release`). The band that judged it is the spread of one 650-net reroute (0.155 and 0.712 ps), not of three reroutes under the pass rule; the result's setup slack lies above the start's at both corners, so any band of zero or more accepts it. The third run's miss shows how thin the margin of a held reroute is: rerouting the 583 marked nets cost the slow corner's critical path 0.63 ps against its priced slack, with none of its own nets ripped.
 2. The engine was changed on the full-size start (the keep rule, review B9) and the tool's full-size run was made before the baseline was recorded, against the plan's order; the baseline policy was then corrected (review B14) and all its pitches run again. The run was repeated afterwards with the recorded baseline and gave the same list and figures.
 3. Full-size runs were started again after the faults listed in `runs/image_pipeline_full` and `runs/image_pipeline_baseline` (a keep rule that kept no VSS group, the router's checker at 38 GB, router passes of up to 10 minutes each, an unfair baseline script, a flow script edited under a running session). The first full-size stock run was ended in detailed routing and resumed from its global-route database. The 0.064 um baseline pitch was taken on from its routed DEF by an uncommitted copy of the round script that skipped the marker and route steps.
 4. The reduced round's VSS disagreement (3.69%) came from V5s whose two cut bars lay off an M5 stripe's centre line, which the flow's analysis chains around by nearest neighbour. The planner now gives a split crossing via an odd cut count and keeps no batch that leaves a new node off a wire's centre lines. The check runs after a batch's confirming solve, so a batch that breaks it costs a solve; it judges centring against the engine's merged bar where the analysis uses each shape's own centre, which can differ where an edit lengthens a wire in line (not seen); it rejects a batch that adds an off-centre node even if it removes another; a 0.544 um M6 strap over a 0.12 um stripe now gets one V5 bar (0.74 ohm) where two would fit (0.37 ohm); and off-centre nodes of the stock grid (item 14) are still not modelled.
@@ -167,3 +168,4 @@ Misses and open work:
 57. At full size, pricing of a plan to the 0.675 um baseline did not settle in two runs: six passes dropped 429, 104, 61, 102, 128 and 207 groups while the same 51 nets stayed critical, because the planner's replans crossed them on the layers above and below, and with a keep-out on the adjacent layers three passes still dropped 429, 271 and 201, because the extractor loaded the listed nets from two to five levels away (`runs/image_pipeline_release`). Pricing's reach and the planner's keep-out of listed nets now take the extractor's own context: five levels over and under a listed wire and ten tracks beside it on its own layer (specification, Coupling reach). The reach ignores shielding by wires between, so it keeps more metal away than the extractor would load, and the same-layer ten tracks rest on the extractor's documented context, not on a measurement (two tracks reached every sampled loaded net). The rule covers the `--critical` list only: nets that a failed round makes critical reach the next round through a copy of the export and get the same-layer one-pitch keep-out alone, and a slack-critical net that no failing path has named can still be crossed. Via landings inside the net's own metal are refused near listed nets although they add no coupling. The flow does not check `ROUND_EXTRACT_LEVELS` and `ROUND_EXTRACT_TRACKS` itself: a value that the engine refuses fails only at the first plan with a critical list. No engine test puts a shape exactly on the edge of a grown box at the new reach, and a landing inside its own net's metal more than one level from a listed net is not tested on its own.
 58. Pricing times setup paths at the slow and fast corners; hold is not priced (specification, Timing pricing) and is judged only after the reroute.
 59. The replay check compares two applies of the same list on the same start; it does not show that the reroute leaves the edited shapes as they were. The release target's tests run `make -n` with make replaced, so a recipe line that does real work without calling make would not be seen.
+60. In a run, a marked net within coupling reach of a net held critical is left in its start wiring unless the router's checker flags it against supply metal (348 of 585 on the full-size list). Such a net then stands beside new metal at the spacing that the engine's rules allow, and the engine's deck-rule table lacks some rules (item 21); the checker runs in tiles and is known to report false markers, and a fault that it misses would show only in signoff's routing check of the result and fail the round. The rule covers the critical list only, so the neighbours of a path that is near-critical but not listed are ripped. The noise band and the baseline pitches rip every marked net, so the band measures more reroute noise than a run with a critical list makes.

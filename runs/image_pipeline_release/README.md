@@ -105,6 +105,25 @@ The slow corner's WNS fell 0.302 ps, against a band of 0.155 ps, on the same pat
 
 The fix (commit 03dafaa): in a run, a marked net within coupling reach of a net held critical is left as it is unless the router's checker flags it against supply metal (specification, Reroute). On the same list, 348 of the 585 marked nets are then left alone and 237 go to the reroute.
 
+## Fourth attempt: accepted below the baseline
+
+`make run-full` was started again at 21:21 from commit 03dafaa with the same band and baseline files. Planning and pricing gave the same two passes and the same list as the third attempt, byte for byte (4,196 groups: 1,678 M5, 1,605 M6 and 913 M7 straps, 35,347 um in all, and 24,973 vias). Of its 585 marked nets, 348 lay within coupling reach of the 51 critical nets and were left to the router's checker, which flagged one more; 238 nets were ripped, and the pass rule ended at zero after six passes (2,499, 105, 41, 2, 2, 0, in 28 minutes). The round was accepted at the first round and handed back at 23:15, 1 h 54 min after the start of the run, of which 20 minutes were spent waiting for a router slot behind the release run's noise reroutes.
+
+| figure | start | 0.675 um pitch, the baseline | tool, fourth attempt | bar |
+| --- | --- | --- | --- | --- |
+| worst drop VDD, flow's analysis | 51.686 mV | 25.972 mV | **25.092 mV** (51.45% below the start) | 25.041 mV planned, baseline 25.97 mV |
+| worst drop VSS, flow's analysis | 81.340 mV | 30.789 mV | **29.891 mV** (63.25% below the start) | 29.865 mV planned, baseline 30.79 mV |
+| agreement VDD / VSS | 0.128% / 0.000% | 0.030% / 0.001% | 0.114% / 0.013% | 2% |
+| setup WNS slow / fast | 81.472 / 462.448 ps | 80.486 / 458.305 ps | 81.843 / 462.986 ps | start less the band |
+| setup TNS slow / fast | 0 / 0 | 0 / 0 | 0 / 0 | |
+| hold WNS slow / fast | 49.028 / 15.250 ps | 50.016 / 15.861 ps | 49.337 / 15.346 ps | no new violation |
+| router violations (signoff's routing check) | 0 | 0 | 0 | none new |
+| open nets, changed held or clock nets | 0 | 0 | 0 / 0 | none |
+| nets ripped | | 647 | 238 | |
+| new strap length | | 51,543 um (M5, M6) | 35,347 um (M5, M6, M7) | |
+
+The result's setup slack is above the start's at both corners, so it passes with any band of zero or more; the band that judged it was the single 650-net reroute's spread (0.155 and 0.712 ps), since the band of three reroutes under the pass rule was still being measured by the release run. The engine read 25.063 and 29.887 mV on the result, the flow's analysis 25.092 and 29.891 mV: the planning margin of 0.924 mV left 0.88 and 0.90 mV of it unused. The added shapes are drawn in `placement_result.png` (red, over the cells, macros, stock M5 and M6 stripes and bump boxes), by `flow/picture.py` from the start's export and the handed-back list.
+
 ## Not run
 
 `make release-full` was not run as one target, and the noise band of three reroutes under the pass rule, the 2.7 um pitch under the pass rule, the replay and signoff on a tool result at the new target were not run on this start. No tool result below the baseline exists yet.
