@@ -145,7 +145,7 @@ The plan was revised for the baseline, the target level, the rounds and the budg
      - The accepted round planned 255 rows in about 30 minutes, about one row a second, and the script lays about 6,800 rows at 2.7 um and 49,000 at 0.675 um, so a plan to the baseline would take 2 to 15 hours, and the 900 s limit caps a plan near 1,000 rows.
      - high
      - A bulk stage lays groups on free tracks away from critical nets region by region, each region's batch confirmed on one converged solve, and pricing passes the nets of every failing path to the replan as critical, so that it settles in two or three passes.
-     - engine command tests ``bulk.*`` and ``critical.*`` (``make test-unit``), the planner's rate on the full-size start (``runs/image_pipeline_planner``: the targets of the script's 0.675 um drops met with 27,774 rows in 5 min 41 s), and the pricing passes in the run record (``runs/image_pipeline_release``: on the rebuilt start six passes did not settle, because replans crossed the critical nets on the adjacent layers; the planner now keeps the listed nets clear there by pricing's reach, ``critical.crossing_*`` and ``runs/crossing_keep_out``)
+     - engine command tests ``bulk.*`` and ``critical.*`` (``make test-unit``), the planner's rate on the full-size start (``runs/image_pipeline_planner``: the targets of the script's 0.675 um drops met with 27,774 rows in 5 min 41 s), and the pricing passes in the run record (``runs/image_pipeline_release``: on the rebuilt start six passes did not settle, because replans crossed the critical nets on the adjacent layers; the planner now keeps the listed nets clear there by pricing's reach, ``critical.crossing_*`` and ``runs/crossing_keep_out``; with that reach and the keep-out taken from the extractor's context, ``critical.reach_*``, the fourth run settled in two passes, plans of 576 and 289 s and 29,169 rows, and was accepted below the baseline)
    * - T4
      - With no pitch passing, the fallback was the start, while if only 0.3375 um had passed the baseline would have been 47.20 mV, looser than the coarsest pitch's 46.49 mV; and taking each net's lowest drop among passing pitches pairs figures that no single run gave.
      - medium

@@ -124,6 +124,26 @@ The fix (commit 03dafaa): in a run, a marked net within coupling reach of a net 
 
 The result's setup slack is above the start's at both corners, so it passes with any band of zero or more; the band that judged it was the single 650-net reroute's spread (0.155 and 0.712 ps), since the band of three reroutes under the pass rule was still being measured by the release run. The engine read 25.063 and 29.887 mV on the result, the flow's analysis 25.092 and 29.891 mV: the planning margin of 0.924 mV left 0.88 and 0.90 mV of it unused. The added shapes are drawn in `placement_result.png` (red, over the cells, macros, stock M5 and M6 stripes and bump boxes), by `flow/picture.py` from the start's export and the handed-back list.
 
-## Not run
+## Signoff and replay of the result
 
-`make release-full` was not run as one target, and the noise band of three reroutes under the pass rule, the 2.7 um pitch under the pass rule, the replay and signoff on a tool result at the new target were not run on this start. No tool result below the baseline exists yet.
+`make replay-full` applied the handed-back list to a fresh copy of the start (digest df541fbd): the copy's DEF had the same digest as the run's applied database (763eb3fd), and so had the databases (08a8ffa6). `make signoff-result-full` (23:17 to 23:52) took the handed-back database through the flow's final report and GDS stream as a variant of its own and judged it in a fresh process with a `[frozen]` start:
+
+```
+PASS  slack        24 of 24 items passed
+OPEN  electrical   4 of 7 items passed
+PASS  frozen       5 of 5 items passed
+PASS  lvs          7 of 7 items passed
+PASS  routing      4 of 4 items passed
+PASS  ir           2 of 2 items passed
+PASS  drc          3 of 3 items passed
+SIGNOFF PARTIAL image_pipeline (not signed off): 21 passed; open: electrical; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+    drop/VDD pass 3.5876 % (at most 5), 25.1 mV at clkbuf_leaf_24_sensor_clk (75.06, 119.07)
+    drop/VSS pass 4.2753 % (at most 5), 29.9 mV at clkbuf_leaf_1_proc_clk (111.24, 130.68)
+    deck pass ran 258 rules
+```
+
+Signoff's figures: setup slack +81.843 ps at SS, +352.512 at TT and +463.119 at FF, hold +49.594, +29.890 and +15.433 ps; no cell added, removed, resized or moved; 241 nets rerouted; 0 router violations and 0 judged deck markers. `electrical` is open on the start's pending slew pins (6, 3 and 8 pins over 0.32 ns at SS, TT and FF, as at the start, the worst `_61121_/B` at 0.3252 ns at SS). The drop sits within signoff's 5% on both nets for the first time on this block (the start reads 7.39% and 11.64%).
+
+## Not run here
+
+The band that judged the fourth attempt was the single 650-net reroute's spread; the band of three reroutes under the pass rule and the 2.7 um pitch under the pass rule are steps of the release run (`runs/release`). No pitch other than 0.675 um was rerouted under the pass rule.
