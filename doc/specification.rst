@@ -699,7 +699,7 @@ The full-size image pipeline's start and the accepted first round of its run are
      - 0.128 (VDD) and 0.000 (VSS)
      - 0.529 (VDD) and 0.001 (VSS)
 
-That result was planned to 80% of the start, under the earlier rule that held the owner's script to the tool's own bars, by which no pitch passed and the baseline was the start. Judged as an owner signs off, the 0.675 um pitch passes and is the baseline (see Choosing the baseline), so this result lies above the baseline on both nets. The tool's run to the new targets (25.04 and 29.87 mV) has not yet given a result (``runs/image_pipeline_release``). Each pitch under the earlier three-pass reroute, by the rounds' own steps (``runs/image_pipeline_baseline``):
+That result was planned to 80% of the start, under the earlier rule that held the owner's script to the tool's own bars, by which no pitch passed and the baseline was the start. Judged as an owner signs off, the 0.675 um pitch passes and is the baseline (see Choosing the baseline), so this result lies above the baseline on both nets. The tool's run to the new targets (25.04 and 29.87 mV) is given after this table. Each pitch under the earlier three-pass reroute, by the rounds' own steps (``runs/image_pipeline_baseline``):
 
 .. list-table::
    :header-rows: 1
@@ -733,6 +733,37 @@ That result was planned to 80% of the start, under the earlier rule that held th
      - 28.74 and 34.53
      - 72.980 and 472.937 (8.49 below, 10.49 above)
      - 667, 8
+
+The tool's run to the baseline less the planning margin (targets 25.04 and 29.87 mV) was accepted at its first round in the fourth run (``runs/image_pipeline_release``), after the keep-out and pricing's reach had been taken from the extractor's context (see Coupling reach) and the reroute had stopped ripping the critical nets' neighbours (see Reroute). Signoff judged it in a fresh process with a ``[frozen]`` start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - image pipeline
+     - start
+     - run to the baseline
+   * - worst drop on VDD and VSS (mV), signoff
+     - 51.7 and 81.4
+     - 25.1 and 29.9 (3.59% and 4.28% of the supply)
+   * - worst drop on VDD and VSS (mV), flow's analysis
+     - 51.686 and 81.340
+     - 25.092 and 29.891 (51.45% and 63.25% lower)
+   * - setup WNS, slow and fast (ps), TNS, rounds' steps
+     - 81.472 and 462.448, no TNS
+     - 81.843 and 462.986, no TNS
+   * - hold WNS, slow and fast (ps), violations, rounds' steps
+     - 49.028 and 15.250, none
+     - 49.337 and 15.346, none
+   * - router violations, judged deck markers, open signal nets
+     - 0, 0, 0
+     - 0, 0, 0
+   * - agreement with the flow's analysis (%)
+     - 0.128 (VDD) and 0.000 (VSS)
+     - 0.114 (VDD) and 0.013 (VSS)
+   * - new strap length, nets ripped
+     - 
+     - 35,347 um on M5, M6 and M7, 238 nets
 
 Free track length of the start
 ------------------------------
