@@ -762,7 +762,7 @@ The tool's run to the baseline less the planning margin (targets 25.04 and 29.87
      - 0.128 (VDD) and 0.000 (VSS)
      - 0.114 (VDD) and 0.013 (VSS)
    * - new strap length, nets ripped
-     - 
+     - none, none
      - 35,347 um on M5, M6 and M7, 238 nets
 
 Free track length of the start
