@@ -126,7 +126,7 @@ The result's setup slack is above the start's at both corners, so it passes with
 
 ## Signoff and replay of the result
 
-`make replay-full` applied the handed-back list to a fresh copy of the start (digest df541fbd): the copy's DEF had the same digest as the run's applied database (763eb3fd), and so had the databases (08a8ffa6). `make signoff-result-full` (23:17 to 23:52) took the handed-back database through the flow's final report and GDS stream as a variant of its own and judged it in a fresh process with a `[frozen]` start:
+`make replay-full` applied the handed-back list to a fresh copy of the start (digest df541fbd): the copy's DEF had the same digest as the run's applied database (763eb3fd), and so had the databases (08a8ffa6). `make signoff-result-full` (23:17 to 23:31) took the handed-back database through the flow's final report and GDS stream as a variant of its own and judged it in a fresh process with a `[frozen]` start:
 
 ```
 PASS  slack        24 of 24 items passed
