@@ -169,3 +169,4 @@ Misses and open work:
 58. Pricing times setup paths at the slow and fast corners; hold is not priced (specification, Timing pricing) and is judged only after the reroute.
 59. The replay check compares two applies of the same list on the same start; it does not show that the reroute leaves the edited shapes as they were. The release target's tests run `make -n` with make replaced, so a recipe line that does real work without calling make would not be seen.
 60. In a run, a marked net within coupling reach of a net held critical is left in its start wiring unless the router's checker flags it against supply metal (348 of 585 on the full-size list). Such a net then stands beside new metal at the spacing that the engine's rules allow, and the engine's deck-rule table lacks some rules (item 21); the checker runs in tiles and is known to report false markers, and a fault that it misses would show only in signoff's routing check of the result and fail the round. The rule covers the critical list only, so the neighbours of a path that is near-critical but not listed are ripped. The noise band and the baseline pitches rip every marked net, so the band measures more reroute noise than a run with a critical list makes.
+61. A reroute under the pass rule can end short of zero: the release run's 6-thread noise reroute of 650 nets stalled at 4 router violations for three passes, and signoff's routing check kept one (`runs/release`). A round that ended so would be rejected and rolled back; the noise band still counts such a reroute, since it judges slack alone.
