@@ -947,7 +947,7 @@ The block's drop is measured from its own pins and is reported beside this share
 The noise band
 --------------
 
-A reroute moves slack by itself, so the acceptance of a round allows the spread that reroutes of an unchanged block show. ``make noise-full`` measures it on each full-size block before the engine is tuned. It makes three reroutes of the start that add no shape but rip up and reroute as many signal nets as a round does (clock and dont-touch nets excepted, at least ``ROUND_NOISE_MIN_NETS``: 20 on the reduced block and 650 at full size, where the 0.675 um pitch ripped 647), each a different set of nets and each with a different thread count of the detailed router, then extracts and times each as a round is timed. For each corner, the band of setup WNS and the band of setup TNS are the spread, the largest less the smallest figure, over the start and the three reroutes. The sets differ because this detailed router gives the same wiring for the same nets whatever its thread count, so three reroutes of one set measured a band of zero on the reduced block and on the stock gcd design. An empty change list would mark no net and measure a band of zero, so a band of zero is a failed measurement and fails the run. The figures are written to ``build/rounds/noise-full/summary.tsv``, which the rounds read, and recorded in the block's run record under ``runs/`` and in this table. On the reduced image pipeline (``make noise-reduced``, at least 20 nets a reroute) the band came out 0.053 ps of setup WNS at the slow corner and 0.003 ps at the fast one, with no TNS at either, so the acceptance of a reduced round allows almost no loss. On the full-size image pipeline (three reroutes of 20 nets with 8, 6 and 4 router threads, run side by side as parts) the band came out 0.0014 ps at the slow corner and 0.030 ps at the fast one, with no TNS; the reroutes also raised the router's marker count from 612 to 614 and 618, which is noise that the acceptance does not allow for.
+A reroute moves slack by itself, so the acceptance of a round allows the spread that reroutes of an unchanged block show. ``make noise-full`` measures it on each full-size block before the engine is tuned. It makes three reroutes of the start that add no shape but rip up and reroute as many signal nets as a round does (clock and dont-touch nets excepted, at least ``ROUND_NOISE_MIN_NETS``: 20 on the reduced block and 650 at full size, where the 0.675 um pitch ripped 647), each a different set of nets and each with a different thread count of the detailed router, then extracts and times each as a round is timed. For each corner, the band of setup WNS and the band of setup TNS are the spread, the largest less the smallest figure, over the start and the three reroutes. The sets differ because this detailed router gives the same wiring for the same nets whatever its thread count, so three reroutes of one set measured a band of zero on the reduced block and on the stock gcd design. An empty change list would mark no net and measure a band of zero, so a band of zero is a failed measurement and fails the run. The figures are written to ``build/rounds/noise-full/summary.tsv``, which the rounds read, and recorded in the block's run record under ``runs/`` and in this table. On the reduced image pipeline (``make noise-reduced``, at least 20 nets a reroute) the band came out 0.053 ps of setup WNS at the slow corner and 0.003 ps at the fast one, with no TNS at either, so the acceptance of a reduced round allows almost no loss. On the full-size image pipeline (three reroutes of 20 nets with 8, 6 and 4 router threads, run side by side as parts) the band came out 0.0014 ps at the slow corner and 0.030 ps at the fast one, with no TNS; the reroutes also raised the router's marker count from 612 to 614 and 618, which is noise that the acceptance does not allow for. Under the pass rule, with three reroutes of 650 nets each on 8, 6 and 4 threads (the release run, ``runs/release``), the band came out 0.209 ps at the slow corner and 0.711 ps at the fast one, with no TNS; one of the three stalled at four router violations, of which signoff's routing check kept one.
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,7 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 
 This is release 1.0 (`doily --version`). Its figures come from these runs: the tool's full-size result from commit 03dafaa (the fourth run to the baseline, `runs/image_pipeline_release`), with pricing's reach taken from the extractor since 752c27b; the reduced block's round and replay from 752c27b (`runs/reduced_round`); CI's clean-clone runs of 77ea207 (measured step by step, `runs/ci_budget`) and 497a2c7 (the code of this release, passed in 35.4 minutes beside the release run and a full-size signoff); the full-size start, rebuilt from RTL on a new machine, from 6d3b72b and again byte for byte by the release run (`runs/release`); the 0.675 um pitch and its signoff from 17713b6; the earlier full-size runs from commits fa30c94 to af3ab86 (`runs/image_pipeline_full`, `runs/image_pipeline_baseline`, `runs/reroute_pass_rule`, `runs/image_pipeline_planner`). The test block's sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`.
 
-Met on the full-size block: a result below the baseline with timing held, by the round's own steps and by signoff in a fresh process. Judged as an owner signs off, the baseline is the owner's script at 0.675 um (VDD 25.97, VSS 30.79 mV); the tool's run to it, less the planning margin, was accepted at its first round with VDD 51.69 to 25.09 mV (51.45% below the start) and VSS 81.34 to 29.89 mV (63.25%), setup WNS +81.843 and +462.986 ps against the start's +81.472 and +462.448, hold +49.337 and +15.346 ps, no router violation by signoff's routing check, no open net, agreement 0.114% and 0.013%, and its list replays on a fresh copy of the start byte for byte. It took four runs: the first three did not settle or missed the slow corner by 0.30 ps, for causes found and fixed in turn (the keep-out of critical nets on the layers above and below, pricing's reach set to the extractor's context, and a reroute that no longer rips the critical nets' neighbours that the router's checker does not flag). Open: the noise band of three reroutes under the pass rule and the release run as one target, both under way in the release run (`runs/release`).
+Met on the full-size block: a result below the baseline with timing held, by the round's own steps and by signoff in a fresh process. Judged as an owner signs off, the baseline is the owner's script at 0.675 um (VDD 25.97, VSS 30.79 mV); the tool's run to it, less the planning margin, was accepted at its first round with VDD 51.69 to 25.09 mV (51.45% below the start) and VSS 81.34 to 29.89 mV (63.25%), setup WNS +81.843 and +462.986 ps against the start's +81.472 and +462.448, hold +49.337 and +15.346 ps, no router violation by signoff's routing check, no open net, agreement 0.114% and 0.013%, and its list replays on a fresh copy of the start byte for byte. It took four runs: the first three did not settle or missed the slow corner by 0.30 ps, for causes found and fixed in turn (the keep-out of critical nets on the layers above and below, pricing's reach set to the extractor's context, and a reroute that no longer rips the critical nets' neighbours that the router's checker does not flag). Open: the release run as one target, which rebuilt the start byte for byte and measured the noise band of three reroutes under the pass rule (0.209 and 0.711 ps), and had reached the baseline pitches when the session ended (`runs/release`).
 
 The tool's accepted full-size results against every pitch of the owner's script (drop by the flow's analysis; slack by the rounds' steps; router violations by signoff; 0.675 um under the pass rule, the other pitches under the earlier three-pass reroute):
 
@@ -95,11 +95,11 @@ The tool's accepted full-size results against every pitch of the owner's script 
 | worst drop no higher than the baseline | met at full size by the round's steps: the baseline is the owner's script at 0.675 um, which passes as an owner signs off (VDD 25.97 and VSS 30.79 mV, setup slack +80.486 and +458.305 ps, hold +50.016 and +15.861 ps, no router violation, no open net), and the tool's result reads 25.09 and 29.89 mV by the flow's analysis and 25.06 and 29.89 mV by the engine; signoff in a fresh process with a `[frozen]` start passed the result on every check of timing, layout, decks and logic, the deck check (258 rules), LVS and `ir` included (25.1 mV, 3.59%, and 29.9 mV, 4.28%, within its 5%), with only the start's pending slew pins open (6, 3 and 8 pins at SS, TT and FF, as at the start) (`runs/image_pipeline_release`) |
 | setup WNS and TNS within the noise band, no new hold violation, no new router violation, no open net | met for the accepted rounds: reduced round slow WNS +327.249 ps unchanged, fast unchanged, TNS 0, no hold violation, no router violation, no open net; full-size run to the baseline setup +81.843 / +462.986 ps against the start's +81.472 / +462.448, TNS 0, hold +49.337 / +15.346 ps against +49.028 / +15.250, no router violation by signoff's routing check, no open net, no held or clock net changed; the earlier full-size 80% round accepted by the round's steps and by signoff on the result |
 | baseline at full size judged as an owner signs off (R2) | met for the pitch that sets the figure: 0.675 um passes by the round's steps and signoff's routing check, and has the lowest share of the start of all six pitches, so no other pitch's verdict can change the baseline (specification, Choosing the baseline). Signoff with a `[frozen]` start passed it on every check of timing, layout, decks and logic, the deck check and LVS included, with its drop within signoff's 5% (3.71% and 4.40%); only the start's pending slew pins stay open. The other five pitches were judged only under the earlier three-pass reroute (`runs/image_pipeline_baseline`) |
-| noise band above zero (R5) | met: 0.053 ps at the slow corner on the reduced block (recorded for its start's digest, `tests/cases/image_pipeline/noise_band_reduced.tsv`); full size 0.0014 ps slow and 0.030 ps fast over three 20-net reroutes before the pass rule, and 0.155 and 0.712 ps from one 650-net reroute under it (`runs/reroute_pass_rule`). NOISE_STATE |
+| noise band above zero (R5) | met: 0.053 ps at the slow corner on the reduced block (recorded for its start's digest, `tests/cases/image_pipeline/noise_band_reduced.tsv`); full size 0.0014 ps slow and 0.030 ps fast over three 20-net reroutes before the pass rule, and 0.155 and 0.712 ps from one 650-net reroute under it (`runs/reroute_pass_rule`). Under the pass rule, three reroutes of 650 nets each (the release run, `runs/release`): 0.209 ps slow and 0.711 ps fast, no TNS; this band was measured after the tool's run to the baseline, which was judged with the single reroute's spread and passes either, its slack being above the start's |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI beside the check it plants into |
 | CI within its budget | not met: 23.1 minutes on a clean clone of 77ea207 against the 20-minute aim, 15.1 of them the reduced stock flow (`runs/ci_budget`); 35.4 minutes for 497a2c7 beside two full-size runs |
 | image pipeline at full size routed, start figures in `runs/` | met: rebuilt from RTL on a new machine in 2 h 4 min with the same figures as the first start; signoff in a fresh process gives +81.5 ps at the slow corner (6.0% of 1,360 ps), 51.7 mV (7.39%) on VDD and 81.4 mV (11.64%) on VSS; its slew excess on a few pins is pending (`runs/image_pipeline_start`, `runs/image_pipeline_release`) |
-| release 1.0 from an empty `build/` by one target | RELEASE_STATE |
+| release 1.0 from an empty `build/` by one target | partly met: `make release-full` was started from a clean clone with an empty `build/` (`runs/release`). In 5 h it rebuilt the start byte for byte (2 h 2 min), passed signoff on it, measured it with the same figures to the last digit and measured the noise band of three reroutes; the baseline pitches, the tool's run, the replay, signoff on the result and the summary were not reached when the session ended. The target skips finished steps, so it goes on from there on the same `build/` |
 | reduced start judged by signoff | met but the drop: every check of timing, layout, decks and logic passes, the drop fails (VSS 35.4 mV, 5.06%, against 5%), which is the tool's starting point |
 | entropy coder and the filter-stage netlist drop | not built: these belong to the second release |
 
@@ -154,7 +154,7 @@ Misses and open work:
 43. Runs that go side by side share two lock slots for the router's steps (about 14 GB each at full size); a baseline pitch and the tool's run can wait there for each other.
 44. `make round-reduced-run` and the other run targets depend on the phony `start-*` and `workload-*` targets, so in a second checkout that shares the stage databases they must be called with `-o start-full -o workload-full` (or `ROUND_PREREQUISITES_reduced=` for the reduced round), or they rerun the flow's stage copy and floorplan check.
 45. Violations are compared with the start's by identity (layer, rule, box and sorted nets), so a reported violation whose box moves by a database unit counts as new. Under the pass rule with held nets as fixed wiring, the 650-net noise reroute and the 0.675 um pitch both ended with no violation by signoff's routing check.
-46. The full-size noise band was measured with three reroutes of 20 nets before the pass rule (0.0014 ps slow, 0.030 ps fast). Under the pass rule one 650-net reroute of the start moved the slow-corner WNS by +0.155 ps and the fast one by -0.712 ps (`runs/reroute_pass_rule`); the band of three such reroutes has not been measured, and the runs on the rebuilt start were given that single reroute's spread as their band. The reduced band (0.053 ps) is read from a file keyed by the start's sha256 alone, so a change to the reroute, extraction or timing steps does not invalidate it and `make noise-record-reduced` must be run again by hand after one; CI measures it itself (about 14.5 minutes more) only when the digest differs.
+46. The full-size noise band was measured with three reroutes of 20 nets before the pass rule (0.0014 ps slow, 0.030 ps fast), and under it with three reroutes of 650 nets by the release run (0.209 and 0.711 ps, `runs/release`), after the tool's runs to the baseline; those runs were judged with one 650-net reroute's spread (0.155 and 0.712 ps). The reduced band (0.053 ps) is read from a file keyed by the start's sha256 alone, so a change to the reroute, extraction or timing steps does not invalidate it and `make noise-record-reduced` must be run again by hand after one; CI measures it itself (about 14.5 minutes more) only when the digest differs.
 47. The agreement on the accepted full-size result is 0.529% on VDD, against 0.128% on its start; the cause of the rise was not looked into.
 48. At full size each run process holds about 1.7 GB in Tcl for its index of the export's shapes. The grid layer's apply takes 1.5 to 4 minutes for the baseline's lists of 7,000 to 157,000 rows, the search for nets beside the new shapes included.
 49. Every reroute gives the rerouted nets new M1 pin-access vias (VIA12). Signoff's `[frozen]` check therefore no longer holds M1, so a round that rips signal nets can pass it; the engine draws nothing on M1, and the signoff grid-layer check and the round's own comparison of cells and supply wiring cover what the frozen M1 check covered, except an M1 supply row that the grid-layer check would accept.
