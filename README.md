@@ -68,7 +68,7 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 
 This is release 1.0 (`doily --version`). Its figures come from these runs: the tool's full-size result from commit 03dafaa (the fourth run to the baseline, `runs/image_pipeline_release`), with pricing's reach taken from the extractor since 752c27b; the reduced block's round and replay from 752c27b (`runs/reduced_round`); CI's clean-clone runs of 77ea207 (measured step by step, `runs/ci_budget`) and 497a2c7 (the code of this release, passed in 35.4 minutes beside the release run and a full-size signoff); the full-size start, rebuilt from RTL on a new machine, from 6d3b72b and again byte for byte by the release run (`runs/release`); the 0.675 um pitch and its signoff from 17713b6; the earlier full-size runs from commits fa30c94 to af3ab86 (`runs/image_pipeline_full`, `runs/image_pipeline_baseline`, `runs/reroute_pass_rule`, `runs/image_pipeline_planner`). The test block's sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`.
 
-Met on the full-size block: a result below the baseline with timing held, by the round's own steps and by signoff in a fresh process. Judged as an owner signs off, the baseline is the owner's script at 0.675 um (VDD 25.97, VSS 30.79 mV); the tool's run to it, less the planning margin, was accepted at its first round with VDD 51.69 to 25.09 mV (51.45% below the start) and VSS 81.34 to 29.89 mV (63.25%), setup WNS +81.843 and +462.986 ps against the start's +81.472 and +462.448, hold +49.337 and +15.346 ps, no router violation by signoff's routing check, no open net, agreement 0.114% and 0.013%, and its list replays on a fresh copy of the start byte for byte. It took four runs: the first three did not settle or missed the slow corner by 0.30 ps, for causes found and fixed in turn (the keep-out of critical nets on the layers above and below, pricing's reach set to the extractor's context, and a reroute that no longer rips the critical nets' neighbours that the router's checker does not flag). Open: the release run as one target, which rebuilt the start byte for byte and measured the noise band of three reroutes under the pass rule (0.209 and 0.711 ps), and had reached the baseline pitches when the session ended (`runs/release`).
+Met on the full-size block: a result below the baseline with timing held, by the round's own steps and by signoff in a fresh process. Judged as an owner signs off, the baseline is the owner's script at 0.675 um (VDD 25.97, VSS 30.79 mV); the tool's run to it, less the planning margin, was accepted at its first round with VDD 51.69 to 25.09 mV (51.45% below the start) and VSS 81.34 to 29.89 mV (63.25%), setup WNS +81.843 and +462.986 ps against the start's +81.472 and +462.448, hold +49.337 and +15.346 ps, no router violation by signoff's routing check, no open net, agreement 0.114% and 0.013%, and its list replays on a fresh copy of the start byte for byte. It took four runs: the first three did not settle or missed the slow corner by 0.30 ps, for causes found and fixed in turn (the keep-out of critical nets on the layers above and below, pricing's reach set to the extractor's context, and a reroute that no longer rips the critical nets' neighbours that the router's checker does not flag). Open: the release run as one target, which rebuilt the start byte for byte and measured the noise band of three reroutes under the pass rule (0.209 and 0.711 ps), and had reached the baseline pitches when it was stopped (`runs/release`).
 
 The tool's accepted full-size results against every pitch of the owner's script (drop by the flow's analysis; slack by the rounds' steps; router violations by signoff; 0.675 um under the pass rule, the other pitches under the earlier three-pass reroute):
 
@@ -99,7 +99,7 @@ The tool's accepted full-size results against every pitch of the owner's script 
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI beside the check it plants into |
 | CI within its budget | not met: 23.1 minutes on a clean clone of 77ea207 against the 20-minute aim, 15.1 of them the reduced stock flow (`runs/ci_budget`); 35.4 minutes for 497a2c7 beside two full-size runs |
 | image pipeline at full size routed, start figures in `runs/` | met: rebuilt from RTL on a new machine in 2 h 4 min with the same figures as the first start; signoff in a fresh process gives +81.5 ps at the slow corner (6.0% of 1,360 ps), 51.7 mV (7.39%) on VDD and 81.4 mV (11.64%) on VSS; its slew excess on a few pins is pending (`runs/image_pipeline_start`, `runs/image_pipeline_release`) |
-| release 1.0 from an empty `build/` by one target | partly met: `make release-full` was started from a clean clone with an empty `build/` (`runs/release`). In 5 h it rebuilt the start byte for byte (2 h 2 min), passed signoff on it, measured it with the same figures to the last digit and measured the noise band of three reroutes; the baseline pitches, the tool's run, the replay, signoff on the result and the summary were not reached when the session ended. The target skips finished steps, so it goes on from there on the same `build/` |
+| release 1.0 from an empty `build/` by one target | partly met: `make release-full` was started from a clean clone with an empty `build/` (`runs/release`). In 5 h it rebuilt the start byte for byte (2 h 2 min), passed signoff on it, measured it with the same figures to the last digit and measured the noise band of three reroutes; the baseline pitches, the tool's run, the replay, signoff on the result and the summary were not reached when the run was stopped, about 5 h 15 min in. The target skips finished steps, so it goes on from there on the same `build/` |
 | reduced start judged by signoff | met but the drop: every check of timing, layout, decks and logic passes, the drop fails (VSS 35.4 mV, 5.06%, against 5%), which is the tool's starting point |
 | entropy coder and the filter-stage netlist drop | not built: these belong to the second release |
 

@@ -2,7 +2,7 @@
 
 `make release-full` was started at 19:31 from a clean clone of commit 42fafd2, with `build/` a link to an empty folder. While its stock flow ran, the clone was moved forward to commit 03dafaa (21:23) and then 497a2c7 (21:33). Those commits change the engine, the rounds' scripts, their tests and the documents, and no file that the stock flow reads, so every step after the stock flow ran the code of 497a2c7, the code of the tool's accepted run to the baseline apart from the guarded nets' pitch fix (`runs/image_pipeline_release`). Beside it ran the tool's third and fourth full-size runs, a signoff of their result and two CI runs, on the same 15 cores.
 
-The session that started it ended before the run did. `make release-full` skips every step whose summary or report is there, so it goes on from the last finished step when it is started again on the same `build/`.
+The run was stopped at about 00:45, in its baseline step, before it finished. `make release-full` skips every step whose summary or report is there, so it goes on from the last finished step when it is started again on the same `build/`.
 
 ## Steps
 
@@ -13,7 +13,7 @@ The session that started it ended before the run did. `make release-full` skips 
 | workload | 21:47 to 21:58 | |
 | measured start | 22:00 to 22:20 | VDD 51.686 and VSS 81.340 mV, agreement 0.128% and 0.000%, setup WNS +81.472 and +462.448 ps, hold +49.028 and +15.250 ps, no router violation: the same figures as before, to the last digit |
 | noise band, three reroutes of 650 nets, two side by side | 22:20 to 00:31 | setup WNS band 0.209 ps at the slow corner and 0.711 ps at the fast one, no TNS |
-| baseline pitches 0.675 and 2.7 um, side by side | from 00:31 | running when the session ended |
+| baseline pitches 0.675 and 2.7 um, side by side | from 00:31 | stopped while running |
 | the tool's run, replay, signoff on the result and on the chosen pitch, summary | | not reached |
 
 ## The noise band
@@ -32,4 +32,4 @@ The band replaces the single reroute's spread (0.155 and 0.712 ps) that judged t
 
 ## Differences from the earlier runs
 
-None in the figures that were reached, 5 h of the run. The stock flow gave the same database byte for byte, and the 8-thread noise reroute, which rips the same first set of 650 nets as the earlier 650-net reroute of `runs/reroute_pass_rule`, gave the same slack to the last digit (+81.627 and +461.736 ps). The 6-thread reroute is the first under the pass rule to stall short of zero: the router's count stayed at 4 for three passes, and signoff's routing check kept one violation. A round that ended so would be rejected, and a noise reroute that did is still counted in the band, since the band judges slack alone.
+None in the figures that were reached. The stock flow gave the same database byte for byte, and the 8-thread noise reroute, which rips the same first set of 650 nets as the earlier 650-net reroute of `runs/reroute_pass_rule`, gave the same slack to the last digit (+81.627 and +461.736 ps). The 6-thread reroute is the first under the pass rule to stall short of zero: the router's count stayed at 4 for three passes, and signoff's routing check kept one violation. A round that ended so would be rejected, and a noise reroute that did is still counted in the band, since the band judges slack alone.
