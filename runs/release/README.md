@@ -1,6 +1,6 @@
 # Release run of the full-size image pipeline
 
-`make release-full` was started at 19:31 from a clean clone of commit 42fafd2, with `build/` a link to an empty folder. While its stock flow ran, the clone was moved forward to commit 03dafaa (21:23) and then 497a2c7 (21:33). Those commits change the engine, the rounds' scripts, their tests and the documents, and no file that the stock flow reads, so every step after the stock flow ran the code of 497a2c7, the code of the tool's accepted run to the baseline apart from the guarded nets' pitch fix (`runs/image_pipeline_release`). Beside it ran the tool's third and fourth full-size runs, a signoff of their result and two CI runs, on the same 15 cores.
+`make release-full` was started at 19:31 from a clean clone of commit 42fafd2, with `build/` a link to an empty folder. While its stock flow ran, the clone was moved forward to commit 03dafaa (21:23) and then 497a2c7 (21:33). Those commits change the engine, the rounds' scripts, their tests and the documents, and no file that the stock flow reads, so every step after the stock flow ran the code of 497a2c7, the code of the tool's accepted run to the baseline apart from the guarded nets' pitch fix (`runs/image_pipeline_release`). Beside it ran the tool's third and fourth full-size runs, the signoff of the accepted result, the reduced round and one CI run on a clean clone, on the same 15 cores.
 
 The run was stopped at about 00:45, in its baseline step, before it finished. `make release-full` skips every step whose summary or report is there, so it goes on from the last finished step when it is started again on the same `build/`.
 
