@@ -766,6 +766,25 @@ set baseline [lsearch -inline -index 0 [release_steps pitches {} RELEASE_PITCHES
 check release.pitches_setting {[lrange $baseline 1 end] eq {ROUND_PITCHES=1.35}} \
   {with RELEASE_PITCHES=1.35 the baseline step is '$baseline'}
 
+# the run's baseline summary depends on one part a pitch, so every step from the baseline on must be given
+# the release's pitches: one with the default pitches would first run the pitches that the release leaves out
+proc pitch_setting {steps target} {
+  set step [lsearch -inline -index 0 $steps $target]
+  set at [lsearch -glob $step ROUND_PITCHES=*]
+  if {$at < 0} {
+    return {}
+  }
+  set words [lrange $step $at end]
+  return [string range [join $words] [string length ROUND_PITCHES=] end]
+}
+set steps [release_steps empty {}]
+set pitches [release_steps pitches {} RELEASE_PITCHES=1.35]
+foreach target {run-full replay-full signoff-result-full signoff-baseline-full-} {
+  check release.pitches_passed.$target {[pitch_setting $steps $target] eq {0.675 2.7} \
+      && [pitch_setting $pitches $target] eq {1.35}} \
+    {the step $target gets pitches '[pitch_setting $steps $target]', and '[pitch_setting $pitches $target]' with RELEASE_PITCHES=1.35}
+}
+
 set steps [release_steps done {start-full noise-full baseline-full run-full replay-full}]
 check release.chosen_pitch {"signoff-baseline-full-2.7" in [targets $steps]} \
   {with 2.7 um chosen the steps are [targets $steps]}
