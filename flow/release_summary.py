@@ -1,6 +1,7 @@
 """Summary table of a full-size release run, set against the figures that the README gives."""
 
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -76,7 +77,10 @@ for corner in ("slow", "fast"):
 for corner in ("slow", "fast"):
     rows.append((f"noise band setup WNS {corner} (ps)", picoseconds(value(band, "band", "band", "setup_wns", corner))))
 rows.append(("baseline pitch (um)", pitch))
-for candidate in sorted({key[0][5:] for key in baseline if key[0].startswith("pitch")}, key=float):
+# a pitch's own rows have the stage pitchP; its result and repair rows (pitchP/result, pitchP/repair) are not
+# candidates of their own
+candidates = {match.group(1) for key in baseline for match in [re.fullmatch(r"pitch([0-9.]+)", key[0])] if match}
+for candidate in sorted(candidates, key=float):
     stage = f"pitch{candidate}"
     verdict = value(baseline, "baseline", stage, "owner_pass")
     drops = " / ".join(value(baseline, "baseline", stage, "drop_analysis", net) for net in ("VDD", "VSS"))

@@ -306,6 +306,8 @@ set release_rows {
     {pitch1.35 drop_analysis VDD 33.104} {pitch1.35 drop_analysis VSS 38.207} {pitch0.675 owner_pass_first - 0}
     {pitch0.675 owner_pass - 0} {pitch0.675 drop_analysis VDD 26.013} {pitch0.675 drop_analysis VSS 30.806}
     {baseline pitch - 1.35} {baseline drop_analysis VDD 33.104} {baseline drop_analysis VSS 38.207}
+    {pitch2.7/result drop_analysis VDD 40.911} {pitch1.35/result setup_wns slow 0.071}
+    {pitch1.35/repair setup_wns slow 0.072}
   }
   run-full {
     {round1/result drop_analysis VDD 45.125} {round1/result drop_analysis VSS 70.031}
