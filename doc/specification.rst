@@ -175,7 +175,7 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - applies the handed-back list of ``round-reduced`` or ``run-full`` to a fresh copy of the start and compares the DEF digests with the run's applied database (see Replay)
      - ``build/rounds/replay-<variant>/`` with ``summary.tsv``
    * - ``release-full``
-     - runs the full-size release from an empty ``build/``: the stock flow, signoff on the start, the workload and the measured start, the noise band, the baseline pitches of ``RELEASE_PITCHES`` (0.675 and 2.7 um by default, the pitch that sets the figure and the coarsest), the tool's run, the replay, signoff on the result and on the chosen baseline pitch, and ``release-summary``. A step whose summary is already there is not run again
+     - runs the full-size release from an empty ``build/``: the stock flow, signoff on the start, the workload and the measured start, the noise band, the baseline pitches of ``RELEASE_PITCHES`` (0.675 and 2.7 um by default, the pitch that sets the figure and the coarsest), the tool's run, the replay, signoff on the result and on the chosen baseline pitch, and ``release-summary``. Every step from the baseline on is given the same pitches, since the run's baseline summary depends on one part a pitch. A step whose summary or report is already there is not run again, except signoff on the start, which runs each time
      - what its targets leave, and ``build/release/summary.md``
    * - ``release-summary``
      - writes the table of the release run's figures (start, band, every baseline pitch's verdict and drops, the chosen baseline, the result, the replay and the three signoff runs) beside the figures that the README gives (``runs/release/readme_figures.tsv``); a missing summary, row or report section stops it

@@ -66,11 +66,11 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 
 ## Status
 
-This is release 1.0 (`doily --version`). Its figures come from these runs: the tool's full-size result from commit 03dafaa (the fourth run to the baseline, `runs/image_pipeline_release`), with pricing's reach taken from the extractor since 752c27b; the reduced block's round and replay from 752c27b (`runs/reduced_round`); CI's clean-clone runs of 77ea207 (measured step by step, `runs/ci_budget`) and 497a2c7 (the code of this release, passed in 35.4 minutes beside the release run and a full-size signoff); the full-size start, rebuilt from RTL on a new machine, from 6d3b72b and again byte for byte by the release run (`runs/release`); the 0.675 um pitch and its signoff from 17713b6; the earlier full-size runs from commits fa30c94 to af3ab86 (`runs/image_pipeline_full`, `runs/image_pipeline_baseline`, `runs/reroute_pass_rule`, `runs/image_pipeline_planner`). The test block's sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`.
+This is release 1.0 (`doily --version`). Its figures come from these runs: the tool's full-size result from commit 03dafaa (the fourth run to the baseline, `runs/image_pipeline_release`), with pricing's reach taken from the extractor since 752c27b; the reduced block's round and replay from 752c27b (`runs/reduced_round`); CI's clean-clone runs of 77ea207 (measured step by step, `runs/ci_budget`), 497a2c7 (35.4 minutes beside the release run and a full-size signoff), 1aefdc7 (35.2 minutes beside the release run's tool step) and 31994a1 (the code of this release, passed in 30.9 minutes, beside the release run's last start for its first 10); the release run, `make release-full` from a clean clone with an empty `build/`, started at 42fafd2 and finished at 31994a1, which gave every full-size figure below again to the last digit and the tool's handed-back database byte for byte (`runs/release`); the full-size start, rebuilt from RTL on a new machine, from 6d3b72b and again byte for byte by the release run; the 0.675 um pitch and its signoff from 17713b6; the earlier full-size runs from commits fa30c94 to af3ab86 (`runs/image_pipeline_full`, `runs/image_pipeline_baseline`, `runs/reroute_pass_rule`, `runs/image_pipeline_planner`). The test block's sources and settings match `tests/cases/image_pipeline/FROZEN.sha256`.
 
-Met on the full-size block: a result below the baseline with timing held, by the round's own steps and by signoff in a fresh process. Judged as an owner signs off, the baseline is the owner's script at 0.675 um (VDD 25.97, VSS 30.79 mV); the tool's run to it, less the planning margin, was accepted at its first round with VDD 51.69 to 25.09 mV (51.45% below the start) and VSS 81.34 to 29.89 mV (63.25%), setup WNS +81.843 and +462.986 ps against the start's +81.472 and +462.448, hold +49.337 and +15.346 ps, no router violation by signoff's routing check, no open net, agreement 0.114% and 0.013%, and its list replays on a fresh copy of the start byte for byte. It took four runs: the first three did not settle or missed the slow corner by 0.30 ps, for causes found and fixed in turn (the keep-out of critical nets on the layers above and below, pricing's reach set to the extractor's context, and a reroute that no longer rips the critical nets' neighbours that the router's checker does not flag). Open: the release run as one target, which rebuilt the start byte for byte and measured the noise band of three reroutes under the pass rule (0.209 and 0.711 ps), and had reached the baseline pitches when it was stopped (`runs/release`).
+Met on the full-size block: a result below the baseline with timing held, by the round's own steps and by signoff in a fresh process. Judged as an owner signs off, the baseline is the owner's script at 0.675 um (VDD 25.97, VSS 30.79 mV); the tool's run to it, less the planning margin, was accepted at its first round with VDD 51.69 to 25.09 mV (51.45% below the start) and VSS 81.34 to 29.89 mV (63.25%), setup WNS +81.843 and +462.986 ps against the start's +81.472 and +462.448, hold +49.337 and +15.346 ps, no router violation by signoff's routing check, no open net, agreement 0.114% and 0.013%, and its list replays on a fresh copy of the start byte for byte. It took four runs: the first three did not settle or missed the slow corner by 0.30 ps, for causes found and fixed in turn (the keep-out of critical nets on the layers above and below, pricing's reach set to the extractor's context, and a reroute that no longer rips the critical nets' neighbours that the router's checker does not flag). The release run took the full-size block from an empty `build/` to the summary table by `make release-full`: the stock flow (the same database byte for byte), signoff on the start, the measured start, the noise band of three reroutes under the pass rule (0.209 and 0.711 ps), the baseline pitches 0.675 and 2.7 um, the tool's run (the same list, result and digests as the fourth run), the replay and signoff on the result and on the 0.675 um pitch, with every figure equal to this README's (`runs/release`). It stopped twice on faults of the release target itself, which were fixed and tested (a tool step that ran the pitches the release leaves out, and a summary script that read a pitch's result rows as a pitch). Open: CI is above its 20-minute aim.
 
-The tool's accepted full-size results against every pitch of the owner's script (drop by the flow's analysis; slack by the rounds' steps; router violations by signoff; 0.675 um under the pass rule, the other pitches under the earlier three-pass reroute):
+The tool's accepted full-size results against every pitch of the owner's script (drop by the flow's analysis; slack by the rounds' steps; router violations by signoff; 0.675 um under the pass rule, 2.7 um under both, the other pitches under the earlier three-pass reroute):
 
 | run | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations |
 |---|---|---|---|---|
@@ -78,6 +78,7 @@ The tool's accepted full-size results against every pitch of the owner's script 
 | tool, run to the baseline | **25.09 / 29.89** | 81.843 / 462.986 | 49.337 / 15.346 | 0 |
 | tool, 80% round (earlier) | 39.37 / 63.02 | 81.472 / 462.446 | 49.150 / 15.220 (signoff) | 0 |
 | script 2.7 um | 40.86 / 46.49 | 77.925 / 459.130 | 49.129 / 15.226 | 7 |
+| script 2.7 um, pass rule (release run) | 40.86 / 46.49 | 74.030 / 461.719 | 49.147 / 15.234 | 0 |
 | script 1.35 um | 30.71 / 32.72 | 54.420 / 456.845 | 50.333 / 15.995 | 12 |
 | script 0.675 um, the baseline | 25.97 / 30.79 | 80.486 / 458.305 | 50.016 / 15.861 | 0 |
 | script 0.3375 um | 36.72 / 47.20 | 68.909 / 457.954 | 50.101 / 15.390 | 41 |
@@ -89,17 +90,17 @@ The tool's accepted full-size results against every pitch of the owner's script 
 | engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 138 passed and 2 failed (one baseline-policy test and one M7 solve test, listed in `tests/known_misses.tsv`), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
 | via resistance by cut class (R1) | met: the stock M5 to M6 via counts 16 cuts (0.74 ohm), unit tests |
 | grid layer export, checked apply to a copy, bad inputs leave the database untouched (R6, R8, R10) | met: `make test-grid`, 10 passed on the reduced block |
-| agreement with `analyze_power_grid` within 2% | met: reduced start and result 0.001% to 0.005% on both nets (M5 to M7 planning); full-size start 0.128% (VDD) and 0.000% (VSS), the 0.675 um pitch 0.030% and 0.001%, the accepted full-size round 0.529% and 0.001% |
+| agreement with `analyze_power_grid` within 2% | met: reduced start and result 0.001% to 0.005% on both nets (M5 to M7 planning); full-size start 0.128% (VDD) and 0.000% (VSS), the 0.675 um pitch 0.030% and 0.001%, the run to the baseline 0.114% and 0.013%, the earlier 80% round 0.529% and 0.001% |
 | one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round, pricing settled in two passes with critical holding and the extractor's reach, the replayed list gives the round's database byte for byte (`runs/reduced_round`); the moved-bump run runs outside CI |
 | worst drop at least 20% below the start on VDD and VSS | met. Reduced block, by the flow's analysis (commit 752c27b): VDD 32.53 to 24.58 mV (24.44%), VSS 35.39 to 27.22 mV (23.08%). Full size, the run to the baseline (03dafaa): VDD 51.69 to 25.09 mV (51.45%), VSS 81.34 to 29.89 mV (63.25%), by signoff 25.1 and 29.9 mV (3.59% and 4.28% of the supply) (`runs/image_pipeline_release`); the earlier round planned to 80% of the start gave 39.37 and 63.02 mV (`runs/image_pipeline_full`) |
 | worst drop no higher than the baseline | met at full size by the round's steps: the baseline is the owner's script at 0.675 um, which passes as an owner signs off (VDD 25.97 and VSS 30.79 mV, setup slack +80.486 and +458.305 ps, hold +50.016 and +15.861 ps, no router violation, no open net), and the tool's result reads 25.09 and 29.89 mV by the flow's analysis and 25.06 and 29.89 mV by the engine; signoff in a fresh process with a `[frozen]` start passed the result on every check of timing, layout, decks and logic, the deck check (258 rules), LVS and `ir` included (25.1 mV, 3.59%, and 29.9 mV, 4.28%, within its 5%), with only the start's pending slew pins open (6, 3 and 8 pins at SS, TT and FF, as at the start) (`runs/image_pipeline_release`) |
 | setup WNS and TNS within the noise band, no new hold violation, no new router violation, no open net | met for the accepted rounds: reduced round slow WNS +327.249 ps unchanged, fast unchanged, TNS 0, no hold violation, no router violation, no open net; full-size run to the baseline setup +81.843 / +462.986 ps against the start's +81.472 / +462.448, TNS 0, hold +49.337 / +15.346 ps against +49.028 / +15.250, no router violation by signoff's routing check, no open net, no held or clock net changed; the earlier full-size 80% round accepted by the round's steps and by signoff on the result |
-| baseline at full size judged as an owner signs off (R2) | met for the pitch that sets the figure: 0.675 um passes by the round's steps and signoff's routing check, and has the lowest share of the start of all six pitches, so no other pitch's verdict can change the baseline (specification, Choosing the baseline). Signoff with a `[frozen]` start passed it on every check of timing, layout, decks and logic, the deck check and LVS included, with its drop within signoff's 5% (3.71% and 4.40%); only the start's pending slew pins stay open. The other five pitches were judged only under the earlier three-pass reroute (`runs/image_pipeline_baseline`) |
+| baseline at full size judged as an owner signs off (R2) | met for the pitch that sets the figure: 0.675 um passes by the round's steps and signoff's routing check, and has the lowest share of the start of all six pitches, so no other pitch's verdict can change the baseline (specification, Choosing the baseline). Signoff with a `[frozen]` start passed it on every check of timing, layout, decks and logic, the deck check and LVS included, with its drop within signoff's 5% (3.71% and 4.40%); only the start's pending slew pins stay open. The release run judged 2.7 um under the pass rule too (passes, 40.86 and 46.49 mV, no router violation, `runs/release`); the other four pitches were judged only under the earlier three-pass reroute (`runs/image_pipeline_baseline`) |
 | noise band above zero (R5) | met: 0.053 ps at the slow corner on the reduced block (recorded for its start's digest, `tests/cases/image_pipeline/noise_band_reduced.tsv`); full size 0.0014 ps slow and 0.030 ps fast over three 20-net reroutes before the pass rule, and 0.155 and 0.712 ps from one 650-net reroute under it (`runs/reroute_pass_rule`). Under the pass rule, three reroutes of 650 nets each (the release run, `runs/release`): 0.209 ps slow and 0.711 ps fast, no TNS; this band was measured after the tool's run to the baseline, which was judged with the single reroute's spread and passes either, its slack being above the start's |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI beside the check it plants into |
-| CI within its budget | not met: 23.1 minutes on a clean clone of 77ea207 against the 20-minute aim, 15.1 of them the reduced stock flow (`runs/ci_budget`); 35.4 minutes for 497a2c7 beside two full-size runs |
+| CI within its budget | not met: 23.1 minutes on a clean clone of 77ea207 against the 20-minute aim, 15.1 of them the reduced stock flow (`runs/ci_budget`); 35.4 minutes for 497a2c7 beside two full-size runs, 35.2 for 1aefdc7 beside the release run's tool step, 30.9 for 31994a1, the code of this release |
 | image pipeline at full size routed, start figures in `runs/` | met: rebuilt from RTL on a new machine in 2 h 4 min with the same figures as the first start; signoff in a fresh process gives +81.5 ps at the slow corner (6.0% of 1,360 ps), 51.7 mV (7.39%) on VDD and 81.4 mV (11.64%) on VSS; its slew excess on a few pins is pending (`runs/image_pipeline_start`, `runs/image_pipeline_release`) |
-| release 1.0 from an empty `build/` by one target | partly met: `make release-full` was started from a clean clone with an empty `build/` (`runs/release`). In 5 h it rebuilt the start byte for byte (2 h 2 min), passed signoff on it, measured it with the same figures to the last digit and measured the noise band of three reroutes; the baseline pitches, the tool's run, the replay, signoff on the result and the summary were not reached when the run was stopped, about 5 h 15 min in. The target skips finished steps, so it goes on from there on the same `build/` |
+| release 1.0 from an empty `build/` by one target | met: `make release-full` from a clean clone with an empty `build/` ran every step to its summary table, and every figure that this README gives came out the same (`runs/release`). Its steps took 8 h 18 min counted once each (stock flow 2 h 2 min, noise band 2 h 11 min, baseline pitches 1 h 14 min, the tool's run 1 h 28 min, signoff on the result 18 min); from the first start to the summary took 9 h 58 min, with a stop by hand in the baseline step, and two stops on faults of the target that were fixed on the way (a tool step that ran pitches the release leaves out, a summary script that stopped on the pitches' result rows); on each start the target runs signoff on the start again |
 | reduced start judged by signoff | met but the drop: every check of timing, layout, decks and logic passes, the drop fails (VSS 35.4 mV, 5.06%, against 5%), which is the tool's starting point |
 | entropy coder and the filter-stage netlist drop | not built: these belong to the second release |
 
@@ -167,6 +168,7 @@ Misses and open work:
 56. The CI round rips no net, so with the band read from its file no detailed routing runs in CI; the held reroute runs in `make noise-reduced` and `make test-rounds`. Each planted engine fault rebuilds the engine and runs every engine test, so one more engine row would make the first CI group longer than the reduced stock flow.
 57. At full size, pricing of a plan to the 0.675 um baseline did not settle in two runs: six passes dropped 429, 104, 61, 102, 128 and 207 groups while the same 51 nets stayed critical, because the planner's replans crossed them on the layers above and below, and with a keep-out on the adjacent layers three passes still dropped 429, 271 and 201, because the extractor loaded the listed nets from two to five levels away (`runs/image_pipeline_release`). Pricing's reach and the planner's keep-out of listed nets now take the extractor's own context: five levels over and under a listed wire and ten tracks beside it on its own layer (specification, Coupling reach). The reach ignores shielding by wires between, so it keeps more metal away than the extractor would load, and the same-layer ten tracks rest on the extractor's documented context, not on a measurement (two tracks reached every sampled loaded net). The rule covers the `--critical` list only: nets that a failed round makes critical reach the next round through a copy of the export and get the same-layer one-pitch keep-out alone, and a slack-critical net that no failing path has named can still be crossed. Via landings inside the net's own metal are refused near listed nets although they add no coupling. The flow does not check `ROUND_EXTRACT_LEVELS` and `ROUND_EXTRACT_TRACKS` itself: a value that the engine refuses fails only at the first plan with a critical list. No engine test puts a shape exactly on the edge of a grown box at the new reach, and a landing inside its own net's metal more than one level from a listed net is not tested on its own.
 58. Pricing times setup paths at the slow and fast corners; hold is not priced (specification, Timing pricing) and is judged only after the reroute.
-59. The replay check compares two applies of the same list on the same start; it does not show that the reroute leaves the edited shapes as they were. The release target's tests run `make -n` with make replaced, so a recipe line that does real work without calling make would not be seen.
+59. The replay check compares two applies of the same list on the same start; it does not show that the reroute leaves the edited shapes as they were. The release target's tests run `make -n` with make replaced, so a recipe line that does real work without calling make would not be seen, and the prerequisites of the steps' own targets are not followed: that is how the release run's tool step came to run the default pitches before the fix, and the test that now covers it checks the setting that each step is given, not what make then schedules.
 60. In a run, a marked net within coupling reach of a net held critical is left in its start wiring unless the router's checker flags it against supply metal (348 of 585 on the full-size list). Such a net then stands beside new metal at the spacing that the engine's rules allow, and the engine's deck-rule table lacks some rules (item 21); the checker runs in tiles and is known to report false markers, and a fault that it misses would show only in signoff's routing check of the result and fail the round. The rule covers the critical list only, so the neighbours of a path that is near-critical but not listed are ripped. The noise band and the baseline pitches rip every marked net, so the band measures more reroute noise than a run with a critical list makes.
 61. A reroute under the pass rule can end short of zero: the release run's 6-thread noise reroute of 650 nets stalled at 4 router violations for three passes, and signoff's routing check kept one (`runs/release`). A round that ended so would be rejected and rolled back; the noise band still counts such a reroute, since it judges slack alone.
+62. `make release-full` runs signoff on the start each time it is started, even when that check's report is there (10 to 14 minutes at full size), because `make judge-start-full` always runs it; it skips every other finished step. The release summary sets this run's figures against `runs/release/readme_figures.tsv`, which is written by hand from the README, so a README figure changed without that file is not caught.

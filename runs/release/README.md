@@ -1,19 +1,20 @@
 # Release run of the full-size image pipeline
 
-`make release-full` was started at 19:31 on 2026-12-21 from a clean clone of commit 42fafd2, with `build/` a link to an empty folder, and ended at @END@ on 2026-12-22 with the summary table below. It ran in three parts on the same `build/`:
+`make release-full` was started at 19:31 on 2026-12-21 from a clean clone of commit 42fafd2, with `build/` a link to an empty folder, and ended at 05:29 on 2026-12-22 with the summary table below. It ran in four parts on the same `build/`:
 
-1. 19:31 to about 00:45. While the stock flow ran, the clone was moved forward to commit 03dafaa (21:23) and then 497a2c7 (21:33). Those commits change the engine, the rounds' scripts, their tests and the documents, and no file that the stock flow reads, so every later step ran the code of 497a2c7 or later. The run was stopped at about 00:45, in its baseline step, when the session that watched it ended; the two pitches' part-made folders (plans only) were removed before it went on.
+1. 19:31 to about 00:45. While the stock flow ran, the clone was moved forward to commit 03dafaa (21:23) and then 497a2c7 (21:33). Those commits change the engine, the rounds' scripts, their tests and the documents, and no file that the stock flow reads, so every later step ran the code of 497a2c7 or later. The run was stopped at about 00:45, in its baseline step, and started again later; the two pitches' part-made folders (plans only) were removed before it went on.
 2. 01:04 to 02:56, from commit c632472 (documents only since 497a2c7). The baseline step ended at 02:28, and the next step, `make run-full`, began by running the baseline at pitch 1.35 um, a pitch that the release leaves out. The cause: the release target passed its pitches (`RELEASE_PITCHES`, 0.675 and 2.7 um) to the baseline step only, and the run's baseline summary depends on one part a pitch, so `make run-full` with the default pitches (2.7 down to 0.064 um, six in all) found four parts missing and would have run them one after the other, about an hour each, and then collected the baseline again over six pitches. It was stopped at 02:56, with the 1.35 um pitch in its reroute, and that pitch's folder was removed; the baseline summary of the two pitches had not been touched.
-3. 02:56 to @END@, from commit 94e1902, which gives the release's pitches to every step from the baseline on (`flow/release.mk`). Commit 1aefdc7 adds four flow tests that check every such step for the setting; three of them fail on the target before the fix, and the fourth (the baseline pitch's signoff) already had it.
+3. 02:56 to 05:15, from commit 94e1902, which gives the release's pitches to every step from the baseline on (`flow/release.mk`). Commit 1aefdc7 adds four flow tests that check every such step for the setting; three of them fail on the target before the fix, and the fourth (the baseline pitch's signoff) already had it. Every step then ran to the end but the last: the summary script stopped with a Python error, since it took every stage of the baseline summary that begins with `pitch` for a pitch, the pitches' result rows (`pitch0.675/result`) too. The summary test's written baseline had no such rows; with them added it fails the same way.
+4. 05:18 to 05:29, from commit 31994a1, whose summary script reads only the stages `pitch<number>` as pitches. Every finished step was skipped but the start's signoff, and the summary was written.
 
-`make release-full` skips every step whose summary or report is there, but it runs signoff on the start each time it is started (`make judge-start-full` always runs it), so that check ran three times (14, 10 and 13 minutes), each with the same verdict. Beside the run were, in its first part, the tool's third and fourth full-size runs, the signoff of the accepted result, the reduced round and a CI run on a clean clone, and in its third part one CI run on a clean clone of 1aefdc7 (03:09 to 03:44, passed in 35.2 minutes), on the same 15 cores.
+`make release-full` skips every step whose summary or report is there, but it runs signoff on the start each time it is started (`make judge-start-full` always runs it), so that check ran four times (14, 10, 13 and 11 minutes), each with the same verdict. Beside the run were, in its first part, the tool's third and fourth full-size runs, the signoff of the accepted result, the reduced round and a CI run on a clean clone, in its third part one CI run on a clean clone of 1aefdc7 (03:09 to 03:44, passed in 35.2 minutes), and in its fourth part the first 10 minutes of a CI run on a clean clone of 31994a1 (05:19 to 05:50, passed in 30.9 minutes), on the same 15 cores.
 
 ## Steps
 
 | step | time | outcome |
 | --- | --- | --- |
 | stock flow (`make start-full`, 10 cores) | 19:31 to 21:33, 2 h 2 min | router counts 10,360, 1,605, 1,043, 12, 0; `6_final.odb` with SHA-256 df541fbd, byte for byte the rebuilt start of `runs/image_pipeline_release` |
-| signoff on the start (`make judge-start-full`) | 21:33 to 21:47, again 01:04 to 01:14 and 02:56 to 03:09 | start verdict PASS each time: only `ir` fails (7.39% and 11.64%, the tool's starting point) and `electrical` is pending |
+| signoff on the start (`make judge-start-full`) | 21:33 to 21:47, again 01:04 to 01:14, 02:56 to 03:09 and 05:18 to 05:29 | start verdict PASS each time: only `ir` fails (7.39% and 11.64%, the tool's starting point) and `electrical` is pending |
 | workload | 21:47 to 21:58 | |
 | measured start | 22:00 to 22:20 | VDD 51.686 and VSS 81.340 mV, agreement 0.128% and 0.000%, setup WNS +81.472 and +462.448 ps, hold +49.028 and +15.250 ps, no router violation: the same figures as before, to the last digit |
 | noise band, three reroutes of 650 nets, two side by side | 22:20 to 00:31 | setup WNS band 0.209 ps at the slow corner and 0.711 ps at the fast one, no TNS |
@@ -22,16 +23,47 @@
 | the tool's run (`make run-full`) | 03:09 to 04:37, 1 h 28 min | accepted at round 1, VDD 25.092 and VSS 29.891 mV; the handed-back database byte for byte that of the fourth attempt |
 | replay on a fresh copy of the start | 04:37 to 04:40 | the copy's DEF equals the run's (763eb3fd), databases 08a8ffa6 both |
 | signoff on the result (`make signoff-result-full`) | 04:40 to 04:58 | every check of timing, layout, decks and logic passes, `ir` 3.59% and 4.28%; `electrical` open on the start's pending slew pins |
-| signoff on the 0.675 um pitch (`make signoff-baseline-full-0.675`) | @BSTART@ to @BEND@ | @BOUTCOME@ |
-| summary (`make release-summary`) | @END@ | every figure equals the README's (table below) |
+| signoff on the 0.675 um pitch (`make signoff-baseline-full-0.675`) | 04:58 to 05:15 | every check of timing, layout, decks and logic passes, `ir` 3.71% and 4.40%; `electrical` open on the start's pending slew pins |
+| summary (`make release-summary`) | 05:29 | every figure equals the README's (table below) |
 
-Time in steps, each counted once: @STEPSUM@. Elapsed from the first start to the end, with the stops: @ELAPSED@.
+Time in steps, each counted once: 8 h 18 min. Elapsed from the first start to the end, with the stops: 9 h 58 min.
 
 ## Summary table
 
-`build/release/summary.md` as `make release-summary` wrote it (the README's figures are `runs/release/readme_figures.tsv`):
+`build/release/summary.md` as `make release-summary` wrote it (the README's figures are `runs/release/readme_figures.tsv`; this run's column prints the rounds' values in full, so 51.68600000000001 stands for 51.686). Every figure that the README gives is equal; the rows marked 'not given' are the pitches' verdicts and signoff's rows, which the README states in words:
 
-@SUMMARY@
+| figure | this run | README |
+| --- | --- | --- |
+| start drop VDD (mV) | 51.68600000000001 | 51.686 |
+| start drop VSS (mV) | 81.33999999999999 | 81.340 |
+| start setup WNS slow (ps) | 81.4718 | 81.472 |
+| start hold WNS slow (ps) | 49.0284 | 49.028 |
+| start setup WNS fast (ps) | 462.448 | 462.448 |
+| start hold WNS fast (ps) | 15.2505 | 15.25 |
+| noise band setup WNS slow (ps) | 0.209277 | 0.209277 |
+| noise band setup WNS fast (ps) | 0.71132 | 0.71132 |
+| baseline pitch (um) | 0.675 | 0.675 |
+| pitch 0.675 um: owner's verdict, drop VDD / VSS (mV) | pass, 25.971999999999994 / 30.789 | not given |
+| pitch 2.7 um: owner's verdict, drop VDD / VSS (mV) | pass, 40.85899999999998 / 46.488 | not given |
+| baseline drop VDD (mV) | 25.971999999999994 | 25.972 |
+| baseline drop VSS (mV) | 30.789 | 30.789 |
+| handed back | round1 | round1 |
+| result drop VDD (mV) | 25.092000000000002 | 25.092 |
+| result cut VDD (%) | 51.45 | 51.45 |
+| result drop VSS (mV) | 29.891000000000002 | 29.891 |
+| result cut VSS (%) | 63.25 | 63.25 |
+| result setup WNS slow (ps) | 81.8428 | 81.8428 |
+| result hold WNS slow (ps) | 49.3369 | 49.3369 |
+| result setup WNS fast (ps) | 462.986 | 462.986 |
+| result hold WNS fast (ps) | 15.3461 | 15.3461 |
+| result router violations | 0 | 0 |
+| replay: copy's DEF equals the run's | yes | yes |
+| signoff start: checks not passed | electrical, ir | not given |
+| signoff start: drop | VDD 7.3899 % (at most 5), 51.7 mV at clkbuf_leaf_24_sensor_clk (75.06, 119.07); VSS 11.635 % (at most 5), 81.4 mV at u_line_buffer.gen_bank[1].gen_lane[5].gen_256x32.u_ram (125.41, 110.16) | not given |
+| signoff baseline 0.675 um: checks not passed | electrical | not given |
+| signoff baseline 0.675 um: drop | VDD 3.7133 % (at most 5), 26 mV at clkbuf_leaf_0_proc_clk (46.494, 130.95); VSS 4.4036 % (at most 5), 30.8 mV at clkbuf_leaf_1_proc_clk (111.24, 130.68) | not given |
+| signoff result: checks not passed | electrical | not given |
+| signoff result: drop | VDD 3.5876 % (at most 5), 25.1 mV at clkbuf_leaf_24_sensor_clk (75.06, 119.07); VSS 4.2753 % (at most 5), 29.9 mV at clkbuf_leaf_1_proc_clk (111.24, 130.68) | not given |
 
 ## The noise band
 
@@ -79,7 +111,7 @@ Pricing settled in two passes, as in the fourth attempt of `runs/image_pipeline_
 | router violations (signoff's routing check) | 0 | 0 | none new |
 | open nets, changed held nets | 0 | 0 / 0 | none |
 
-The handed-back database has the SHA-256 of the fourth attempt's (1b515255), and so has the result's DEF (962d9fd7): on the same start and list, the run is deterministic from plan to reroute. The pitch fix of the guarded nets (commit 497a2c7, after the fourth attempt) changed no guarded net on this list.
+The handed-back database has the SHA-256 of the fourth attempt's (1b515255), and so has the result's DEF (962d9fd7): on the same start and list, the run is deterministic from plan to reroute. The added shapes are therefore those drawn in `runs/image_pipeline_release/placement_result.png`. The pitch fix of the guarded nets (commit 497a2c7, after the fourth attempt) changed no guarded net on this list.
 
 Signoff on the result in a fresh process, with the start `[frozen]`:
 
@@ -97,7 +129,7 @@ SIGNOFF PARTIAL image_pipeline (not signed off): 21 passed; open: electrical; no
     deck pass ran 258 rules
 ```
 
-@BASELINESIGNOFF@
+Signoff on the 0.675 um pitch's result, the same way (its own flow variant, the start `[frozen]`): every check of timing, layout, decks (258 rules) and logic passed, LVS and `frozen` included; `ir` passed with 26.0 mV (3.71%) on VDD and 30.8 mV (4.40%) on VSS; `electrical` stayed open on the start's pending slew pins (5, 3 and 7 pins at SS, TT and FF, against the start's 6, 3 and 8); setup slack +80.486 ps at SS. These are the figures of the pitch's earlier signoff (`runs/image_pipeline_release`).
 
 ## Differences from the earlier runs
 
