@@ -175,17 +175,17 @@ The plan for the entropy coder and the netlist drop was read against the built p
      - Replay checked layout and joining only and kept every group that passed. On the 1.0 start, groups at an SRAM bank lowered the VSS hot spot by 1.6 to 2.8 mV while raising 830 to 920 cells beside it by up to 2.2 mV. If the drop puts the new stage there, those cells are the new worst before planning starts, and their gains were read at old instance names that synthesis renumbers.
      - high
      - The surviving groups pass the keep rule in list order on converged solves, and a group that raises its net's worst drop is dropped with the reason ``raises_worst``. Gains and hot spots are read at the new block's instances.
-     - engine command tests ``replay.harmful_group_dropped`` and ``replay.hot_spots_of_new_block`` (``make test-unit``); the drop's replay report by reason (not yet run)
+     - engine command tests ``replay.harmful_group_dropped`` and ``replay.hot_spots_of_new_block`` (``make test-unit``); the netlist drop's replay of release 1.0's full-size list (``make replay-list-filter``, ``runs/image_pipeline_filter_drop``), in which 30 groups (285 rows) were dropped as ``raises_worst`` and 14 (43 rows) as ``no_gain``
    * - U2
      - Groups were kept or dropped whole. A new wire under one rail-stack pad dropped a whole M5 group, then each M6 group with a V5 onto that strap and each M7 group on those, so most of the 1.0 list could fall while M5 to M7 stay 74% to 99% free.
      - high
      - A group is trimmed: failing connections and connections onto a dropped or cut strap are removed, the strap is cut back to its outermost remaining connection, and the group stays if it still joins its grid at two points and passes the check again. The cut cascades up the via stack, and every removed row is reported with its reason.
-     - engine command tests ``replay.trimmed_group_cut_back`` and ``replay.cascade_up_the_stack`` (``make test-unit``); the drop's replay report of rows kept, trimmed and dropped (not yet run)
+     - engine command tests ``replay.trimmed_group_cut_back`` and ``replay.cascade_up_the_stack`` (``make test-unit``); the same full-size replay: of 4,196 groups 1,326 kept, 813 trimmed and 2,057 dropped, of 29,169 rows 15,651 kept, 278 cut back and 13,240 removed, 4,829 of them as ``dropped_strap``
    * - U3
      - The technology digest that replay checked was the SHA-256 of the grid layer's own tech file. A record added to that file, or an openroad update that prints a rule differently, changes it with the same kit and refuses the committed 1.0 list whole.
      - medium
      - Replay checks a digest of the technology's inputs (the technology LEF as openroad writes it, and the layer resistances). A 1.0 list, which has no such digest, is replayed with ``--origin``, an export of the database that it was made on, whose start digest must equal the list's. Apply keeps its own check.
-     - engine command tests ``replay.same_technology_new_tech_text``, ``replay.other_technology_refused`` and ``replay.origin_for_list_without_tech_inputs`` (``make test-unit``); ``make replay-release1-reduced`` in CI, which replays a list written by release 1.0 against today's export
+     - engine command tests ``replay.same_technology_new_tech_text``, ``replay.other_technology_refused`` and ``replay.origin_for_list_without_tech_inputs`` (``make test-unit``); ``make replay-release1-reduced`` in CI, which replays a list written by release 1.0 against today's export; the full-size list of release 1.0 replayed on the netlist drop with the image pipeline's start as origin
    * - U4
      - A release step whose report existed was skipped, so a baseline made at one commit and a tool run at a later one with other rules could end in one summary that no clean checkout gives.
      - medium
@@ -294,3 +294,8 @@ Faults found while building
      - medium
      - 40 um tiles, about the pin pitch; 6 of the 30 level-0 batches were then refused.
      - ``runs/image_pipeline_planner``
+   * - B18
+     - On the netlist drop, five fast-corner paths from the port ``out_ready``, whose input delay is timed against a register's clock pin, lost 0.7 ps to 0.44 and 1.71 fF on two nets of that register's clock tree. Pricing read only the nets that the timer lists for a path, which leave out that clock tree and every capturing clock tree, so it banned nothing, and the result missed the band by 0.238 ps.
+     - high
+     - Not fixed in this release. Pricing that reads both clock trees and holds their nets critical was tried and taken out again: the image pipeline's pricing then still dropped groups after twelve passes, and the drop's result missed its baseline, because the clock nets' keep-out took the tracks over the clock buffers. The README lists the gap.
+     - flow test ``tests/flow/clock_pricing_tests.tcl`` (CI's unit step), whose three clock-tree checks fail and are listed misses; ``runs/image_pipeline_filter_drop``, ``runs/image_pipeline_final``

@@ -109,6 +109,8 @@ Router violations. The router's violations of a result are those of signoff's ow
 
 Violations by identity. A violation is identified by its layer, its rule, its place and its nets in sorted order, and a result's violations are compared with the start's as sets; a failing routing item other than the rules (an open or a short) counts as one violation. A violation of the result that the start lacks is new, whatever the counts do: the 0.675 um baseline result of the earlier reroute had 13 markers fewer than the start and 52 new ones, seven of them shorts. The same rule judges the tool's rounds and the baseline's pitches. The start's routing check joins its measurement, and a start measured before that gets it once when a run first reads it back.
 
+Supply wiring. The reroute must leave the supply nets exactly as the applied database holds them, since the router and the splice rewrite only signal nets. After the splice, ``flow/supply_check.tcl`` reads the applied database and the result into one session (``ROUND_APPLIED_DB``, ``ROUND_RESULT_DB``) and lists each power and ground net's special wires, vias and block pins in both. A wire is listed by its layer, box, shape type and wire type, a via by its name, origin, shape type and wire type, and a pin by its terminal, layer or via, box and placement status, all in database units. The boxes of every via definition that these shapes use are listed as well, so that a via redefined under its old name is caught. Ordinary wiring on a supply net is listed shape by shape. The two sorted lists are compared as multisets, because two equal boxes on one net are legal, and a supply net that is missing from either database or has changed its type is a difference. The check prints the first 20 differences (``ROUND_SUPPLY_SHOWN``) and their count, and ends with ``SUPPLY SHAPES MATCH`` or with ``SUPPLY SHAPES DIFFER`` and exit 1. A database that cannot be read stops the check with an error. Either failure fails the reroute, because it is a fault of the flow and not a verdict on the list. A round's run then stops, and a baseline pitch is recorded as a reroute that did not finish. The rounds call the check in every reroute that rips a net: the tool's rounds, the noise band's reroutes and the baseline's pitches, and record ``supply_shapes match`` for the stage. The Replay check compares two applies of the list and never sees the router's output, so this check is what ties the result's supply metal to the list. A reroute that rips no net copies the applied database as the result and is not checked.
+
 .. include:: interfaces.rst
 
 Make targets
@@ -133,7 +135,7 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - runs the grid layer's openroad tests on the reduced block's database, with each bad input required to stop with an error and leave the database's digest unchanged
      - ``build/tests/grid/``
    * - ``test-flow``
-     - runs the pricing case of a path with many small additions, and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, coupling reach, the marked nets that the reroute leaves to the router's checker, the release summary, the replay check, the release target's steps and step records, and the baseline search (its order, its stop rule, the coarsest pitch in the first batch, a search in which no pitch passes, the make target with stand-in steps and the measurement before the reroute with stand-in tools)
+     - runs the pricing case of a path with many small additions and the pricing of load on a path's clock trees (also in CI's unit step; three of its checks are listed misses), and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, coupling reach, the marked nets that the reroute leaves to the router's checker, the release summary, the replay check, the release target's steps and step records, and the baseline search (its order, its stop rule, the coarsest pitch in the first batch, a search in which no pitch passes, the make target with stand-in steps and the measurement before the reroute with stand-in tools)
      - ``build/rounds/test-flow/`` and work folders under ``build/rounds/``
    * - ``lint``
      - lints the test blocks' RTL with Verilator
@@ -687,10 +689,54 @@ On the entropy coder the search ran at full size (``make -j2 baseline-coder``, s
 
 The first batch was 2.7 um and 0.675 um. After it 0.675 um passed at 0.4318, no higher than the 0.4573 of 1.35 um, the lowest pitch left, so the search stopped. The baseline is 0.675 um, VDD 18.014 and VSS 23.237 mV, which lie below the coarsest pitch's 23.408 and 29.766 mV on both nets. The target takes the lower of 80% of the start (33.95 and 43.05 mV) and the baseline, less the planning margin of 3% of the higher level (0.697 mV): 17.317 mV on VDD and 22.540 mV on VSS. On both rerouted pitches the share after the reroute came out slightly above the share before it, as the stop rule assumes.
 
+On the image pipeline's netlist drop the search ran at full size as well (``make -j2 baseline-filter``, start 52.561 and 81.940 mV by the flow's analysis, 52.487 and 81.940 mV by the engine), every pitch measured before its reroute:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 16 16 26
+
+   * - pitch (um)
+     - drop VDD and VSS before the reroute (mV)
+     - share before
+     - share after
+     - verdict as an owner signs off
+   * - 0.675
+     - 28.264 and 30.685
+     - 0.5384
+     - 0.5396
+     - passes (693 nets ripped, 0 violations, setup +100.90 and +524.94 ps, hold +54.64 and +19.35 ps)
+   * - 0.064
+     - 29.998 and 35.977
+     - 0.5715
+     -
+     - not rerouted
+   * - 1.35
+     - 31.254 and 36.388
+     - 0.5950
+     -
+     - not rerouted
+   * - 0.16875
+     - 33.684 and 41.273
+     - 0.6417
+     -
+     - not rerouted
+   * - 0.3375
+     - 37.912 and 48.994
+     - 0.7221
+     -
+     - not rerouted
+   * - 2.7, the coarsest
+     - 40.341 and 46.097
+     - 0.7676
+     - 0.7680
+     - passes (132 nets ripped, 0 violations, setup +101.07 and +531.71 ps, hold +53.13 and +19.03 ps)
+
+The first batch was 2.7 um and 0.675 um, and 0.675 um passed at 0.5396, below the 0.5715 of 0.064 um, so the search stopped. The baseline is 0.675 um, VDD 28.327 and VSS 30.733 mV by the flow's analysis (28.323 and 30.732 mV by the engine), below the coarsest pitch's 40.365 and 46.129 mV. The target takes the lower of 80% of the start (41.99 and 65.55 mV by the engine) and the baseline, less the planning margin of 3% of the higher level (0.922 mV): 27.401 mV on VDD and 29.810 mV on VSS. Signoff in a fresh process with a ``[frozen]`` start passed the pitch's result on every check, ``ir`` 4.04% and 4.38%.
+
 Timing pricing
 ==============
 
-The timer prices the list before it is routed. The flow applies the list to a copy of the start, extracts the copy with the flow's own extraction (see Coupling reach) and sets each signal net's total capacitance against the start's extraction; a net whose capacitance moved by more than 1e-6 fF is loaded. Setup is then timed at the slow and fast corners on the new parasitics, with the 5% derate. Every group within coupling reach of a net that gains more than 0.001 fF (``ROUND_PRICE_MIN_FF``) on a path whose setup slack falls below the start's setup WNS at that corner is returned to the engine as a banned group. A loaded net of a failing path that no group reaches gets the groups nearest to it, the search widened from twice the reach of the router markers' rule until it finds one. Hold is not priced: the final check after the reroute judges it (see the README's known issues).
+The timer prices the list before it is routed. The flow applies the list to a copy of the start, extracts the copy with the flow's own extraction (see Coupling reach) and sets each signal net's total capacitance against the start's extraction; a net whose capacitance moved by more than 1e-6 fF is loaded. Setup is then timed at the slow and fast corners on the new parasitics, with the 5% derate. Every group within coupling reach of a net that gains more than 0.001 fF (``ROUND_PRICE_MIN_FF``) on a path whose setup slack falls below the start's setup WNS at that corner is returned to the engine as a banned group. A path's nets are those that the timer lists for it, which for a path launched by a register include its launching clock tree, but not the capturing register's clock tree, and not the clock tree of a register pin that an input delay is timed against (``set_input_delay -reference_pin``). A strap beside a clock buffer's net moves the clock's arrival at every register below it, so such a path can fall with no load on the nets that pricing reads: on the netlist drop five paths from the port ``out_ready`` lost 0.7 ps at the fast corner to 0.44 and 1.71 fF on two nets of that clock tree, and the round's result missed the band (``runs/image_pipeline_filter_drop``). Pricing that read both clock trees and held their nets critical was tried and is not in this release: its plans took four to five times as long, the netlist drop's result then missed its baseline, and the image pipeline's pricing still dropped groups after twelve passes (see the README's known issues). A loaded net of a failing path that no group reaches gets the groups nearest to it, the search widened from twice the reach of the router markers' rule until it finds one. Hold is not priced: the final check after the reroute judges it (see the README's known issues).
 
 The threshold is the start's WNS itself, not the start less the noise band. The band is kept for the check after the reroute, which adds noise of its own, and a list priced down to the band would leave nothing for it.
 
@@ -794,6 +840,8 @@ Replay writes into its output folder the kept list (``changes.tsv``), the replay
 
 A run on the new start database takes the kept list as its initial edits (``doily plan --initial FILE``) and plans the rest against that start's own targets. The combined list goes through pricing, apply, reroute and acceptance like any other, and a replayed group is an edit like any other in pricing and rollback.
 
+A block whose settings name a list made on another database (``ROUND_REPLAY_LIST_<variant>``, with ``ROUND_REPLAY_ORIGIN_<variant>`` naming the origin export where the list carries no technology inputs digest) gets ``make replay-list-<variant>``. It replays the list on the measured start, records the groups and rows kept, trimmed and dropped and each reason's counts (``replay_list`` rows of ``build/rounds/replay-list-<variant>/summary.tsv``), applies the kept list to a copy of the start and measures that copy with no reroute, by the engine and by the flow's analysis, as a baseline pitch is measured before its reroute (see Baseline, Drop before the reroute). ``make run-<variant>`` then plans from the kept list (``ROUND_INITIAL_<variant>``, which defaults to that folder's ``changes.tsv``); the baseline's plans never read it. The image pipeline's netlist drop replays release 1.0's full-size list with the image pipeline's measured start as origin (``tests/cases/release1/release1.mk``).
+
 Release runs
 ============
 
@@ -824,9 +872,12 @@ A block's release is one make target, ``release-<variant>``, which takes the blo
    * - baseline
      - ``build/rounds/baseline-<variant>/summary.tsv``
      - the records of the measured start and the band, the block's files, the code, the plan files and the release's pitches
+   * - replayed list, where the block names one
+     - ``build/rounds/replay-list-<variant>/summary.tsv``
+     - the measured start's record, the records that the origin needs (``RELEASE_REPLAY_AFTER_<variant>``), the list, the block's files, the code and the plan files
    * - tool's run
      - ``build/rounds/run-<variant>/summary.tsv``
-     - the records of the measured start, the band and the baseline, the block's files, the code and the plan files
+     - the records of the measured start, the band, the baseline and the replayed list where there is one, the block's files, the code and the plan files
    * - replay
      - ``build/rounds/replay-<variant>/summary.tsv``
      - the records of the measured start and the run, the block's files and the code
@@ -843,7 +894,7 @@ A stock flow whose record differs is run again from RTL: its results and objects
 
 Steps that read nothing of each other run side by side. The release runs its steps under ``make -j2`` (``RELEASE_JOBS``), so signoff on the start runs beside the workload and the measured start, signoff on the chosen pitch beside the tool's run, and the replay beside signoff on the result. The band's three reroutes run at once (``RELEASE_NOISE_JOBS``, 3), with three of the machine's router slots, and the baseline search reroutes two pitches at a time (``RELEASE_BASELINE_JOBS``, 2). At full size each reroute takes about 14 GB, so the band alone takes about 42 GB. Every step from the baseline on is given the release's pitches, ``RELEASE_PITCHES_<variant>``, which is every pitch of the block unless its fragment names fewer; for the image pipeline it is ``RELEASE_PITCHES``, 0.675 and 2.7 um.
 
-``release-summary-<variant>`` writes the table of the run's figures: the start's drops and slack, the band, each pitch's verdict and drops (a pitch that the baseline search did not reroute reads "not rerouted", with its drops before a reroute), the chosen baseline, the result, the replay and the three signoff runs. It then names the one commit that every step ran. The summary fails, naming the steps, when a step's recorded files or earlier records differ from the checkout, and it fails, naming the files, when the checkout differs from its commit in a file that a step read, or when the checkout is not a git checkout. Steps that were made at an earlier commit with the same inputs, or on changes that were committed after them, are listed with that commit.
+``release-summary-<variant>`` writes the table of the run's figures: the start's drops and slack, the band, each pitch's verdict and drops (a pitch that the baseline search did not reroute reads "not rerouted", with its drops before a reroute), the chosen baseline, for a block with a replayed list its groups and rows kept, trimmed and dropped and the drop of the replay alone by the flow's analysis, the result, the replay and the three signoff runs. It then names the one commit that every step ran. The summary fails, naming the steps, when a step's recorded files or earlier records differ from the checkout, and it fails, naming the files, when the checkout differs from its commit in a file that a step read, or when the checkout is not a git checkout. Steps that were made at an earlier commit with the same inputs, or on changes that were committed after them, are listed with that commit.
 
 The README gives the figures that the summary is set against, in one table for each block, headed by the label column and the release target:
 

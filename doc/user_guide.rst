@@ -488,7 +488,16 @@ Without ``-j`` the band's three reroutes run one after another, and with ``-j3``
 Replaying the old list
 ----------------------
 
-The list to replay is the old run's handed-back list, ``round<n>/changes.tsv`` of the round that its ``summary.tsv`` names (row ``result handback``). The flow has no target for a replay on a changed database, so the engine is called directly, from the top of the checkout, with the plan options of the rounds.
+The list to replay is the old run's handed-back list, ``round<n>/changes.tsv`` of the round that its ``summary.tsv`` names (row ``result handback``). A fragment can name the list in its settings, and ``make replay-list-<variant>`` then replays it on the measured start, applies the kept rows to a copy of the start and measures that copy with no reroute, by the engine and by the flow's analysis:
+
+::
+
+    ROUND_REPLAY_LIST_new = /proj/old/changes.tsv
+    ROUND_REPLAY_ORIGIN_new = $(ROUNDS_DIR)/start-mine/start/export
+
+``ROUND_REPLAY_ORIGIN_<variant>`` is needed only for a list written by release 1.0 (see below). The settings go before the fragment's ``round_block`` line, and ``make -f Makefile -f /proj/new/block.mk $PWD/build/rounds/replay-list-new/summary.tsv`` is the call from an outside fragment (see Running). The summary's ``replay_list`` rows give the counts by outcome and by reason, and its ``applied`` rows the drop of the replay alone. ``run-<variant>`` then plans from the kept rows by itself (``ROUND_INITIAL_<variant>``, which defaults to that folder's ``changes.tsv``), and the release target runs the replay between the measured start and the run. The image pipeline's netlist drop is set up so, in ``tests/cases/release1/release1.mk``.
+
+Without those settings the engine is called directly, from the top of the checkout, with the plan options of the rounds.
 
 ::
 
@@ -531,7 +540,7 @@ A group is kept when every row is kept unchanged, trimmed when a row was removed
 Running from the replayed list
 ------------------------------
 
-The run on the new start takes the kept list through ``--initial`` in its plan options. The option is given on the run's command line, because the baseline's plans read the same options and must not start from the list.
+Where the fragment names the list (above), ``run-<variant>`` takes the kept rows by itself. Otherwise the run on the new start takes the kept list through ``--initial`` in its plan options. The option is given on the run's command line, because the baseline's plans read the same options and must not start from the list.
 
 ::
 

@@ -34,8 +34,8 @@ release_record_workload = $(dir $(ROUND_VCD_$(1)))digest.tsv
 release_record = $(ROUNDS_DIR)/$(2)-$(1)/digest.tsv
 release_record_result = build/signoff-result-$(1)/digest.tsv
 release_records = $(call release_record_start,$(1)) $(call release_record_judge,$(1)) \
-  $(call release_record_workload,$(1)) $(foreach step,start noise baseline run replay,$(call release_record,$(1),$(step))) \
-  $(call release_record_result,$(1))
+  $(call release_record_workload,$(1)) $(foreach step,start noise baseline $(if $(ROUND_REPLAY_LIST_$(1)),replay-list) \
+  run replay,$(call release_record,$(1),$(step))) $(call release_record_result,$(1))
 
 # every step from the baseline on gets the release's pitches
 release_pitches = ROUND_PITCHES_$(1)='$(RELEASE_PITCHES_$(1))'
@@ -45,7 +45,7 @@ define round_block_release
 RELEASE_PITCHES_$(1) ?= $$(ROUND_PITCHES_$(1))
 
 .PHONY: release-$(1) release-summary-$(1) release-steps-$(1)
-.PHONY: $(addprefix release-$(1)-,start judge-start workload start-measure noise baseline run replay)
+.PHONY: $(addprefix release-$(1)-,start judge-start workload start-measure noise baseline replay-list run replay)
 .PHONY: $(addprefix release-$(1)-,signoff-result signoff-baseline)
 
 release-$(1):
@@ -60,6 +60,8 @@ release-$(1)-noise: release-$(1)-start-measure
 release-$(1)-baseline: release-$(1)-noise
 release-$(1)-run release-$(1)-signoff-baseline: release-$(1)-baseline
 release-$(1)-replay release-$(1)-signoff-result: release-$(1)-run
+$(if $(ROUND_REPLAY_LIST_$(1)),release-$(1)-run: release-$(1)-replay-list)
+release-$(1)-replay-list: release-$(1)-start-measure
 
 # the stock flow's own make sees only the dates of its staged inputs, so a start whose record differs is
 # made again from RTL
@@ -101,10 +103,21 @@ release-$(1)-baseline:
 	  $$(RELEASE_MAKE) -j$$(RELEASE_BASELINE_JOBS) baseline-$(1) $$(call release_pitches,$(1)) \
 	  $$(call release_round_settings,$(1)))
 
+# a list made on another database, replayed on the start, where the block's settings name one; what the
+# origin export needs comes from RELEASE_REPLAY_AFTER_<variant>
+release-$(1)-replay-list:
+	@$$(call release_step,replay-list-$(1),$$(call release_record,$(1),replay-list),\
+	  $(ROUNDS_DIR)/replay-list-$(1)/summary.tsv,--after $$(call release_record,$(1),start) \
+	  $$(RELEASE_REPLAY_AFTER_$(1)) $$(ROUND_REPLAY_LIST_$(1)) $$(BLOCK_INPUTS_$(1)) $$(release_code) \
+	  $$(call release_plan_files,$(1)),$(ROUNDS_DIR)/replay-list-$(1)/summary.tsv,\
+	  $$(RELEASE_MAKE) $(ROUNDS_DIR)/replay-list-$(1)/summary.tsv $$(call release_round_settings,$(1)))
+
 release-$(1)-run:
 	@$$(call release_step,run-$(1),$$(call release_record,$(1),run),$(ROUNDS_DIR)/run-$(1)/summary.tsv,\
 	  --after $$(call release_record,$(1),start) --after $$(call release_record,$(1),noise) \
-	  --after $$(call release_record,$(1),baseline) $$(BLOCK_INPUTS_$(1)) $$(release_code) \
+	  --after $$(call release_record,$(1),baseline) \
+	  $(if $(ROUND_REPLAY_LIST_$(1)),--after $$(call release_record,$(1),replay-list)) \
+	  $$(BLOCK_INPUTS_$(1)) $$(release_code) \
 	  $$(call release_plan_files,$(1)),$(ROUNDS_DIR)/run-$(1)/summary.tsv,\
 	  $$(RELEASE_MAKE) run-$(1) $$(call release_pitches,$(1)) $$(call release_round_settings,$(1)))
 

@@ -191,6 +191,15 @@ for candidate in sorted(candidates, key=float):
     rows.append((label, f"{'pass' if verdict == '1' else 'fail'}, {drops}"))
 for net in ("VDD", "VSS"):
     rows.append((f"baseline drop {net} (mV)", value(baseline, "baseline", "baseline", "drop_analysis", net)))
+# a block that replays a list made on another database gives the replay's outcome and its drop alone
+if any(record.endswith(f"replay-list-{variant}/digest.tsv") for record in records):
+    listed = summary("replay-list")
+    for figure, label in (("replay_groups", "groups"), ("replay_rows", "rows")):
+        counts = " / ".join(value(listed, "replay-list", "replay_list", figure, outcome)
+                            for outcome in ("kept", "trimmed", "dropped"))
+        rows.append((f"replayed list {label} kept / trimmed / dropped", counts))
+    for net in ("VDD", "VSS"):
+        rows.append((f"replay alone drop {net} (mV)", value(listed, "replay-list", "applied", "drop_analysis", net)))
 rows.append(("handed back", handback))
 if handback != "start":
     for net in ("VDD", "VSS"):

@@ -1,6 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/markers.tcl
-set modes {start run noise collect-noise baseline-applied baseline-search baseline collect bump violations replay}
+set modes {start run noise collect-noise baseline-applied baseline-search baseline collect bump violations replay
+  replay-list}
 if {[llength $argv] != 2 || [lindex $argv 0] ni $modes} {
   puts stderr "usage: tclsh round.tcl [join $modes |] OUTPUT_DIR"
   exit 1
@@ -689,6 +690,10 @@ proc plan {stage export} {
   if {[info exists ::planning_margin]} {
     lappend options --planning-margin $::planning_margin
   }
+  # a replayed list that the plan checks again and then plans on top of
+  if {[setting ROUND_INITIAL {}] ne ""} {
+    lappend options --initial [file normalize [setting ROUND_INITIAL]]
+  }
   engine $stage plan {*}$options {*}[setting ROUND_PLAN_ARGS {}]
   return $stage/plan/changes.tsv
 }
@@ -874,6 +879,10 @@ proc reroute {stage db nets_file held_file output threads} {
   record [stage_name $stage] router_violations - [lindex $passes end]
   record [stage_name $stage] router_pass_counts - [join $passes ,]
   session $stage reroute_splice reroute.tcl [dict merge $base {ROUND_STEP splice}]
+  # the router and the splice rewrite signal nets only, so the result's supply shapes must be the applied
+  # database's, shape by shape; a difference is a fault of the flow and stops the reroute
+  session $stage supply_check supply_check.tcl [dict create ROUND_APPLIED_DB $db ROUND_RESULT_DB $output]
+  record [stage_name $stage] supply_shapes - match
   record [stage_name $stage] nets_ripped - [llength [read_lines $work/ripped.txt]]
   record [stage_name $stage] nets_rewired - [llength [read_lines $work/changed.txt]]
   record [stage_name $stage] held_flagged - [llength [read_lines $work/held_marked.txt]]
@@ -1309,6 +1318,50 @@ switch $mode {
       error "the replayed copy differs from the run's applied database (see $out/replayed.def and $out/run.def)"
     }
     note "replay: the copy's DEF equals the run's"
+  }
+
+  replay-list {
+    # a list written on another database (ROUND_LIST) replayed on this start by the engine, with ROUND_ORIGIN
+    # naming an export of the list's own database where the list carries no technology inputs digest. The kept
+    # rows are applied to a copy of the start and measured with no reroute, so that the drop of the replay
+    # alone is read by the engine and by the flow's analysis
+    set start [measure_start]
+    set list [file normalize [setting ROUND_LIST]]
+    record replay_list list - $list
+    record replay_list list_sha256 - [lindex [exec sha256sum $list] 0]
+    set options [list replay --export [dict get $start dir]/export --changes $list --out $out/replay \
+      --threads [setting ROUND_THREADS 4]]
+    if {[setting ROUND_ORIGIN {}] ne ""} {
+      lappend options --origin [file normalize [setting ROUND_ORIGIN]]
+    }
+    engine $out replay {*}$options {*}[setting ROUND_PLAN_ARGS {}]
+    foreach line [read_lines $out/replay/summary.tsv] {
+      set fields [split $line \t]
+      switch [lindex $fields 0] {
+        replay_groups - replay_rows {
+          lassign $fields figure kept trimmed dropped
+          foreach outcome {kept trimmed dropped} {
+            record replay_list $figure $outcome [set $outcome]
+          }
+        }
+        replay_reason {
+          lassign $fields - reason groups rows
+          record replay_list reason_groups $reason $groups
+          record replay_list reason_rows $reason $rows
+        }
+      }
+    }
+    file copy -force $out/replay/changes.tsv $out/changes.tsv
+    record replay_list kept_sha256 - [lindex [exec sha256sum $out/changes.tsv] 0]
+    set stage $out/applied
+    file mkdir $stage
+    apply_list $stage apply [dict get $start db] $out/changes.tsv $stage/applied.odb \
+      [supply_volts [dict get $start dir]/export]
+    set drops [applied_drops $stage $stage/applied.odb $start]
+    dict for {net mv} $drops {
+      set before [dict get $start engine_drop $net]
+      record replay_list drop_cut_pct $net [format %.2f [expr {100.0 * ($before - $mv) / $before}]]
+    }
   }
 
   run {

@@ -113,6 +113,9 @@ ROUND_BAND_$(1) ?= $(ROUNDS_DIR)/noise-$(1)/summary.tsv
 ROUND_BASELINE_$(1) ?= $(ROUNDS_DIR)/baseline-$(1)/summary.tsv
 ROUND_PREREQUISITES_$(1) ?= start-$(1) workload-$(1)
 replay_run_$(1) ?= run-$(1)
+ROUND_REPLAY_LIST_$(1) ?=
+ROUND_REPLAY_ORIGIN_$(1) ?=
+ROUND_INITIAL_$(1) ?= $$(if $$(ROUND_REPLAY_LIST_$(1)),$(ROUNDS_DIR)/replay-list-$(1)/changes.tsv)
 endef
 
 # the start measured once, the noise band and the replay
@@ -165,9 +168,25 @@ $(ROUNDS_DIR)/baseline-$(1)/summary.tsv: $$(if $$(value baseline_search),$$(call
 baseline-$(1):
 	$$(if $$(value baseline_search),$$(call baseline_search,$(1)),$$(call round_baseline_all,$(1)))
 
-run-$(1): $$(call round_dated,$(ROUNDS_DIR)/start-$(1)/summary.tsv $$(ROUND_BAND_$(1)) $$(ROUND_BASELINE_$(1)))
+run-$(1): $$(call round_dated,$(ROUNDS_DIR)/start-$(1)/summary.tsv $$(ROUND_BAND_$(1)) $$(ROUND_BASELINE_$(1)) \
+    $$(if $$(ROUND_REPLAY_LIST_$(1)),$(ROUNDS_DIR)/replay-list-$(1)/summary.tsv))
 	$$(call round_run,$(1),ROUND_START_FROM=$(ROUNDS_DIR)/start-$(1) ROUND_BAND=$$(ROUND_BAND_$(1)) \
-	  ROUND_BAND_WAIT=$$(ROUND_BAND_WAIT) ROUND_BASELINE=$$(ROUND_BASELINE_$(1)) ROUND_ROUNDS=3,run,run-$(1))
+	  ROUND_BAND_WAIT=$$(ROUND_BAND_WAIT) ROUND_BASELINE=$$(ROUND_BASELINE_$(1)) \
+	  ROUND_INITIAL='$$(ROUND_INITIAL_$(1))' ROUND_ROUNDS=3,run,run-$(1))
+
+# a list made on another database (ROUND_REPLAY_LIST_<variant>, with ROUND_REPLAY_ORIGIN_<variant> naming an
+# export of that database where the list carries no technology inputs digest) replayed on the start; the run
+# then starts from the kept rows (ROUND_INITIAL_<variant>)
+$(ROUNDS_DIR)/replay-list-$(1)/summary.tsv: $$(call round_dated,$(ROUNDS_DIR)/start-$(1)/summary.tsv \
+    $$(ROUND_REPLAY_LIST_$(1)))
+	test -n "$$(ROUND_REPLAY_LIST_$(1))" || { echo "ROUND_REPLAY_LIST_$(1) names no list to replay"; exit 1; }
+	$$(call round_run,$(1),ROUND_START_FROM=$(ROUNDS_DIR)/start-$(1) ROUND_LIST=$$(ROUND_REPLAY_LIST_$(1)) \
+	  ROUND_ORIGIN='$$(ROUND_REPLAY_ORIGIN_$(1))',replay-list,replay-list-$(1))
+
+.PHONY: replay-list-$(1)
+replay-list-$(1):
+	rm -f $(ROUNDS_DIR)/replay-list-$(1)/summary.tsv
+	$$(MAKE) --no-print-directory $(ROUNDS_DIR)/replay-list-$(1)/summary.tsv
 
 noise-$(1) baseline-$(1) run-$(1): $(ROUND_PREREQUISITES_$(1))
 endef
@@ -208,6 +227,8 @@ replay_run_reduced := round-reduced
 test-flow: $(ENGINE_BINARY)
 	mkdir -p $(ROUNDS_DIR); status=0; tclsh tests/flow/run_tests.tcl $(ROUNDS_DIR)/test-flow || status=1; \
 	  tclsh tests/flow/rules_tests.tcl $(ROUNDS_DIR)/test-flow-rules || status=1; \
+	  tclsh tests/flow/clock_pricing_tests.tcl $(ROUNDS_DIR)/test-flow-clock-pricing 2>&1 | tee $(ROUNDS_DIR)/test-flow-clock-pricing.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-clock-pricing.log || status=1; \
 	  tclsh tests/flow/release_tests.tcl $(ROUNDS_DIR)/test-flow-release $(CURDIR)/$(ENGINE_BINARY) \
 	    2>&1 | tee $(ROUNDS_DIR)/test-flow-release.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-release.log || status=1; \

@@ -23,7 +23,7 @@ namespace {
 
 using namespace doily;
 
-const char* const version = "1.0";
+const char* const version = "2.0";
 
 const char* const usage_text =
     "usage: doily --version\n"

@@ -297,8 +297,8 @@ commands::test network.deck_matches_solve {
 commands::test usage.version_is_release {
     set result [commands::doily --version]
     commands::expect_exit $result 0 "doily --version"
-    commands::expect {[string trim [dict get $result stdout]] eq "doily 1.0"} \
-        "doily --version printed '[string trim [dict get $result stdout]]', expected 'doily 1.0'"
+    commands::expect {[string trim [dict get $result stdout]] eq "doily 2.0"} \
+        "doily --version printed '[string trim [dict get $result stdout]]', expected 'doily 2.0'"
     set result [commands::doily --version extra]
     commands::expect_exit $result 1 "doily --version with a stray argument"
 }

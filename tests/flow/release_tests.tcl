@@ -1005,7 +1005,7 @@ for target in "${targets[@]}"; do
     start-full) report=build/orfs/full/results/asap7/image_pipeline/base/6_final.odb ;;
     signoff-start-full|judge-start-full) report=build/signoff-start-full/report.json ;;
     workload-full) report=build/workload/full/workload.vcd ;;
-    */start-full/summary.tsv) report=$target ;;
+    */start-full/summary.tsv|*/replay-list-full/summary.tsv) report=$target ;;
     noise-full|run-full|replay-full) report=build/rounds/$target/summary.tsv ;;
     baseline-full) report=build/rounds/baseline-full/summary.tsv ;;
     signoff-result-full) report=build/signoff-result-full/report.json ;;
@@ -1173,6 +1173,22 @@ file delete $copy/build/rounds/replay-full/summary.tsv
 set report [release_run $copy RELEASE_PITCHES=1.35]
 check release.missing_report {[release_targets $report] eq {replay-full}} \
   {with the replay's summary gone release-full ran [release_targets $report]}
+
+# a block that names a list made on another database replays it after the measured start and before the run,
+# and a changed list runs the replay again and every step after it, the baseline's not
+set listed [release_copy replay_list]
+write_file $listed/old_changes.tsv "old list\n"
+set listed_measure $listed/build/rounds/start-full/summary.tsv
+set replay_summary $listed/build/rounds/replay-list-full/summary.tsv
+set first [release_run $listed ROUND_REPLAY_LIST_full=$listed/old_changes.tsv]
+check release.replay_list_order {[dict get $first passed] && $replay_summary in [release_targets $first] &&
+  [after_all $first $replay_summary [list $listed_measure]] && [after_all $first run-full [list $replay_summary]]} \
+  {with a list to replay release-full ran [release_targets $first]: [string range [dict get $first log] end-600 end]}
+write_file $listed/old_changes.tsv "another old list\n"
+set changed [release_run $listed ROUND_REPLAY_LIST_full=$listed/old_changes.tsv]
+set expected [lsort [list $replay_summary run-full replay-full signoff-result-full]]
+check release.replay_list_change {[dict get $changed passed] && [release_targets $changed] eq $expected} \
+  {after a change of the list to replay release-full ran [release_targets $changed], not $expected}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
