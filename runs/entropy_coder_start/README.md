@@ -80,4 +80,16 @@ baseline  pitch       0.675   drop_analysis VDD 18.014   VSS 23.237
 | 0.675 | 114 | 3 new, none a short | +59.982 / +259.723 | +44.359 / +14.233 | 18.014 / 23.237 | fails on the new violations |
 | 0.675, repaired once | 114 | 0 | +59.982 / +259.723 | +44.359 / +14.233 | 18.014 / 23.237 | passes |
 
-The baseline is the 0.675 um pitch, 18.014 and 23.237 mV, and the coder's targets are 17.317 and 22.540 mV (specification, Baseline). Signoff on the chosen pitch in a fresh process and the tool's run on the coder, as released and after, have not been made.
+The baseline is the 0.675 um pitch, 18.014 and 23.237 mV, and the coder's targets are 17.317 and 22.540 mV (specification, Baseline). The tool's run at release 1.0's code is recorded in `runs/entropy_coder_release1`.
+
+## Signoff on the chosen pitch
+
+`make signoff-baseline-coder-0.675` took the repaired 0.675 um result through the flow's last stage as a variant of its own and ran signoff on it in a fresh process with the start `[frozen]`, finishing at 21:29 beside the tool's runs. 21 checks pass, the deck check (258 rules), LVS, routing and `ir` among them (VDD 2.5806%, 18.1 mV; VSS 3.3277%, 23.3 mV; at most 5%), and `electrical` fails on the FF slew of three pins:
+
+```
+FAIL  electrical   6 of 7 items passed
+        fail slew/func/FF: 3 pins over; worst _45345_/A2 0.3201 ns (at most 0.32), _46600_/A2 0.3201 ns (at most 0.32)
+SIGNOFF FAIL entropy_coder (not signed off): 21 passed; failed: electrical; not applicable: antenna
+```
+
+On the start the same pin reads 0.3173 ns at FF and no pin is over. The rounds' owner judgement (specification, Baseline, Judging and repair) does not run the slew check, so the search took this pitch as passing. An owner who signs off with the slew check would repair it or take the next pitch, 1.35 um, whose share of the start is higher (0.457 against 0.432 before the reroute), so its drop and the targets that follow from it would be higher. The baseline stays at 0.675 um, the stricter target for the tool; the README lists the gap.

@@ -1,0 +1,15 @@
+# The entropy coder's release from a clean clone: first part, stopped
+
+`make release-coder RELEASE_NOISE_JOBS=2` was started at 22:24 UTC on 22 December 2026 in a clean clone of commit e366d54 with an empty `build/` (a link to an empty folder), beside the image pipeline's and the coder's runs at the current code and the netlist drop's run. The band was given two reroutes at a time instead of three, since the drop's full-size reroutes shared the machine's memory. It was stopped by hand at 00:00 in its noise band, to give the router slots to the tool's runs at the final code (the pricing fix of the netlist drop's first run came after e366d54, so every step from the band on would have run again anyway). It is not finished; the next part starts from its records.
+
+| step | time | result |
+|---|---|---|
+| stock flow (`start-coder`) | 22:24 to 23:13 | 39,894 cells after synthesis; `6_final.odb` SHA-256 80c2abac, not the frozen start's 50a31520 (below) |
+| signoff on the start, beside the workload | to 23:21 | PASS: every check but `ir` passes, as on the frozen start |
+| workload | to 23:24 | BENCH PASS on the routed netlist |
+| measured start | to 23:33 | VDD 42.432 and VSS 53.815 mV, setup WNS +68.808 and +261.258 ps, hold +44.169 and +13.098 ps: the frozen start's figures to the last digit |
+| noise band, two reroutes at a time | 23:33 to 00:00 | stopped with the 8- and 6-thread reroutes in progress; no record written |
+
+Each finished step left its record (`digest.tsv` beside its report): the stock flow, the start's signoff, the workload and the measured start.
+
+The stock flow's databases are those of the frozen start byte for byte up to clock tree synthesis (`1_synth.odb` to `4_cts.odb`), and so is the final netlist (`6_final.v`); the synthesized netlist differs only in its `src` attributes, which name the checkout's path. The first database that differs is global routing's (`5_1_grt.odb`), made from the same `4_cts.odb`, and the routed and final databases differ from there on while every measured figure is the same. The coder's start is therefore not rebuilt byte for byte by a clean clone, so a change list made on the frozen start does not apply to a rebuilt one without replay (its start digest differs); the image pipeline's start, by contrast, was rebuilt byte for byte on this machine (`runs/second_release`).
