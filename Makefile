@@ -52,6 +52,7 @@ ci-unit:
 	tclsh tests/flow/reach_tests.tcl build/ci-flow-reach
 	tclsh tests/flow/clock_pricing_tests.tcl build/ci-flow-clock-pricing 2>&1 | tee build/ci-flow-clock-pricing.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests build/ci-flow-clock-pricing.log
+	tclsh tests/flow/clock_load_tests.tcl build/ci-flow-clock-load
 	tclsh tests/flow/guard_tests.tcl build/ci-flow-guard 2>&1 | tee build/ci-flow-guard.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests build/ci-flow-guard.log
 

@@ -89,6 +89,7 @@ A round is accepted when all of these hold at each corner:
 A failing path is a setup path that fell below the start by more than the band, or an endpoint with a new hold violation. When a round fails, groups are removed from the list in this order of preference:
 
 - every group with a shape within coupling reach (see Derivations) of a wire of a failing path's nets is removed, and those nets are critical in the next plan,
+- for each clock net that takes slack from a failing path without being among its nets, and that gained more than ``ROUND_PRICE_MIN_FF`` (0.001 fF) against the start in that corner's extraction, the groups nearest to it are removed (the search of Timing pricing for a loaded net that no group reaches), and pricing watches the net in every later plan of the run. Such nets are a hold path's capturing clock tree, and a setup path's clock tree up to the register pin that its input delay is timed against (``set_input_delay -reference_pin``), which the timer reports with the clock expanded but does not list among the path's pins. A setup path launched by a register lists its launching tree among its own nets already. The check writes every such net of a failing path with its gain to ``clock_load.tsv`` in the result's folder; a clock net that the extraction does not hold stops the check. These nets are not made critical, since a clock net spans much of the die and the critical list keeps the planner clear of the extractor's whole reach around it,
 - where no group lies within reach, the groups whose reroute moved the failing nets are removed,
 - where neither applies, half of the list is removed, the groups with the smaller confirmed gains first.
 
@@ -135,7 +136,7 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - runs the grid layer's openroad tests on the reduced block's database, with each bad input required to stop with an error and leave the database's digest unchanged
      - ``build/tests/grid/``
    * - ``test-flow``
-     - runs the pricing case of a path with many small additions and the pricing of load on a path's clock trees (also in CI's unit step; three of its checks are listed misses), and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, coupling reach, the marked nets that the reroute leaves to the router's checker, the release summary, the replay check, the release target's steps and step records, and the baseline search (its order, its stop rule, the coarsest pitch in the first batch, a search in which no pitch passes, the make target with stand-in steps and the measurement before the reroute with stand-in tools)
+     - runs the pricing case of a path with many small additions and the pricing of load on a path's clock trees (also in CI's unit step; three of its checks are listed misses), the acceptance check's clock nets of a failing path with their load, the rollback and the watch that follow from them (also in CI's unit step), and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, coupling reach, the marked nets that the reroute leaves to the router's checker, the release summary, the replay check, the release target's steps and step records, and the baseline search (its order, its stop rule, the coarsest pitch in the first batch, a search in which no pitch passes, the make target with stand-in steps and the measurement before the reroute with stand-in tools)
      - ``build/rounds/test-flow/`` and work folders under ``build/rounds/``
    * - ``lint``
      - lints the test blocks' RTL with Verilator
@@ -736,7 +737,7 @@ The first batch was 2.7 um and 0.675 um, and 0.675 um passed at 0.5396, below th
 Timing pricing
 ==============
 
-The timer prices the list before it is routed. The flow applies the list to a copy of the start, extracts the copy with the flow's own extraction (see Coupling reach) and sets each signal net's total capacitance against the start's extraction; a net whose capacitance moved by more than 1e-6 fF is loaded. Setup is then timed at the slow and fast corners on the new parasitics, with the 5% derate. Every group within coupling reach of a net that gains more than 0.001 fF (``ROUND_PRICE_MIN_FF``) on a path whose setup slack falls below the start's setup WNS at that corner is returned to the engine as a banned group. A path's nets are those that the timer lists for it, which for a path launched by a register include its launching clock tree, but not the capturing register's clock tree, and not the clock tree of a register pin that an input delay is timed against (``set_input_delay -reference_pin``). A strap beside a clock buffer's net moves the clock's arrival at every register below it, so such a path can fall with no load on the nets that pricing reads: on the netlist drop five paths from the port ``out_ready`` lost 0.7 ps at the fast corner to 0.44 and 1.71 fF on two nets of that clock tree, and the round's result missed the band (``runs/image_pipeline_filter_drop``). Pricing that read both clock trees and held their nets critical was tried and is not in this release: its plans took four to five times as long, the netlist drop's result then missed its baseline, and the image pipeline's pricing still dropped groups after twelve passes (see the README's known issues). A loaded net of a failing path that no group reaches gets the groups nearest to it, the search widened from twice the reach of the router markers' rule until it finds one. Hold is not priced: the final check after the reroute judges it (see the README's known issues).
+The timer prices the list before it is routed. The flow applies the list to a copy of the start, extracts the copy with the flow's own extraction (see Coupling reach) and sets each signal net's total capacitance against the start's extraction; a net whose capacitance moved by more than 1e-6 fF is loaded. Setup is then timed at the slow and fast corners on the new parasitics, with the 5% derate. Every group within coupling reach of a net that gains more than 0.001 fF (``ROUND_PRICE_MIN_FF``) on a path whose setup slack falls below the start's setup WNS at that corner is returned to the engine as a banned group. A path's nets are those that the timer lists for it, which for a path launched by a register include its launching clock tree, but not the capturing register's clock tree, and not the clock tree of a register pin that an input delay is timed against (``set_input_delay -reference_pin``). A strap beside a clock buffer's net moves the clock's arrival at every register below it, so such a path can fall with no load on the nets that pricing reads: on the netlist drop five paths from the port ``out_ready`` lost 0.7 ps at the fast corner to 0.44 and 1.71 fF on two nets of that clock tree, and the round's result missed the band (``runs/image_pipeline_filter_drop``). Pricing that read both clock trees and held their nets critical was tried and is not in this release: its plans took four to five times as long, the netlist drop's result then missed its baseline, and the image pipeline's pricing still dropped groups after twelve passes (see the README's known issues). Such load is instead caught after the reroute: the acceptance check finds the clock nets that took the slack, and from the next round on pricing watches them (see below, and One round). A watched clock net that the list loads by more than ``ROUND_PRICE_MIN_FF`` takes the groups nearest to it out of the list, found as for a loaded net that no group reaches, whether or not a path fails; a watched net that the extraction does not hold, or that gains load with no group near it, stops the round. A loaded net of a failing path that no group reaches gets the groups nearest to it, the search widened from twice the reach of the router markers' rule until it finds one. Hold is not priced: the final check after the reroute judges it (see the README's known issues).
 
 The threshold is the start's WNS itself, not the start less the noise band. The band is kept for the check after the reroute, which adds noise of its own, and a list priced down to the band would leave nothing for it.
 

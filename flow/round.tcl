@@ -635,6 +635,40 @@ proc nearest_groups {groups net} {
 set banned_rows [dict create]
 # signal nets of every failing path that pricing has seen, held critical by the plans that follow
 set critical_nets [dict create]
+# clock nets that a rejected round found loaded on a failing path's clock tree, watched by pricing from then on
+set watched_clock_nets [dict create]
+
+# the groups nearest to each clock net that a rejected round found loaded on a failing path's clock tree; the
+# nets are watched by pricing from then on
+proc clock_rollback {groups clocks} {
+  set found {}
+  dict for {net gain} $clocks {
+    lappend found {*}[nearest_groups $groups $net]
+    dict set ::watched_clock_nets $net 1
+  }
+  return [lsort -unique -integer $found]
+}
+
+# the watched clock nets that a priced list loads by more than ROUND_PRICE_MIN_FF, and the groups nearest to
+# each of them
+proc watched_drops {stage groups caps start_caps} {
+  set loaded 0
+  set found {}
+  foreach net [dict keys $::watched_clock_nets] {
+    if {![dict exists $caps $net] || ![dict exists $start_caps $net]} {
+      error "[stage_name $stage]: watched clock net $net has no capacitance in the extraction"
+    }
+    if {[dict get $caps $net] - [dict get $start_caps $net] > [setting ROUND_PRICE_MIN_FF 0.001]} {
+      set nearest [nearest_groups $groups $net]
+      if {![llength $nearest]} {
+        error "[stage_name $stage]: watched clock net $net gains load, and no group lies near it"
+      }
+      lappend found {*}$nearest
+      incr loaded
+    }
+  }
+  return [list $loaded [lsort -unique -integer $found]]
+}
 
 proc ban {changes groups numbers} {
   if {![info exists ::banned_header]} {
@@ -797,6 +831,13 @@ proc plan_and_price {stage start export} {
         lappend dropped {*}$nearest
       }
     }
+    # a clock net that an earlier round of the run found loaded on a failing path's clock tree is watched:
+    # whenever the list loads it again, the groups nearest to it go
+    lassign [watched_drops $stage $groups $caps $start_caps] watched_loaded watched_groups
+    lappend dropped {*}$watched_groups
+    if {[dict size $::watched_clock_nets]} {
+      record [stage_name $stage] watched_clock_nets_loaded price$iteration $watched_loaded
+    }
     set dropped [lsort -unique -integer $dropped]
     record [stage_name $stage] groups_dropped price$iteration [llength $dropped]
     hold_critical $stage $iteration $export [lsort -unique $critical]
@@ -893,6 +934,8 @@ proc reroute {stage db nets_file held_file output threads} {
 proc judge {stage start result} {
   set failures {}
   set nets {}
+  set clocks [dict create]
+  set clock_rows {}
   foreach corner $::corners {
     set wns_floor [expr {[dict get $start setup_wns $corner] - [band setup_wns $corner]}]
     set tns_floor [expr {[dict get $start setup_tns $corner] - [band setup_tns $corner]}]
@@ -912,6 +955,7 @@ proc judge {stage start result} {
       dict set before [lindex $fields 0],[lindex $fields 1] [lindex $fields 2]
     }
     set new_hold 0
+    set failing [dict create]
     foreach line [read_lines [dict get $result dir]/timing_$corner.paths] {
       set fields [split $line \t]
       lassign $fields kind endpoint slack
@@ -920,12 +964,39 @@ proc judge {stage start result} {
         if {![dict exists $before $key]} {
           incr new_hold
           lappend nets {*}[lrange $fields 3 end]
+          dict set failing $key 1
         }
         continue
       }
       set worse [expr {![dict exists $before $key] || $slack < [dict get $before $key] - [band setup_tns $corner]}]
       if {($wns_fails && $slack < $wns_floor) || ($tns_fails && $slack < 0 && $worse)} {
         lappend nets {*}[lrange $fields 3 end]
+        dict set failing $key 1
+      }
+    }
+
+    # clock nets that take slack from a failing path without being among its nets (a hold path's capturing
+    # tree, a setup path's tree up to the register pin that its input delay is timed against), where they
+    # gained load against the start at this corner
+    if {[dict size $failing]} {
+      set start_caps [spef_caps [dict get $start dir]/$corner.spef]
+      set result_caps [spef_caps [dict get $result dir]/$corner.spef]
+      foreach line [read_lines [dict get $result dir]/timing_$corner.clocks] {
+        set fields [split $line \t]
+        lassign $fields kind endpoint
+        if {![dict exists $failing $kind,$endpoint]} {
+          continue
+        }
+        foreach net [lsearch -all -inline -not [lrange $fields 3 end] {}] {
+          if {![dict exists $start_caps $net] || ![dict exists $result_caps $net]} {
+            error "[stage_name $stage]: clock net $net of the path to $endpoint has no capacitance in the extraction at $corner"
+          }
+          set gain [expr {[dict get $result_caps $net] - [dict get $start_caps $net]}]
+          lappend clock_rows [join [list $corner $kind $endpoint $net [format %.4f $gain]] \t]
+          if {$gain > [setting ROUND_PRICE_MIN_FF 0.001]} {
+            dict set clocks $net [expr {max($gain, [dict exists $clocks $net] ? [dict get $clocks $net] : 0.0)}]
+          }
+        }
       }
     }
     if {$new_hold} {
@@ -956,7 +1027,8 @@ proc judge {stage start result} {
     lappend failures "[dict get $result held_changed] dont-touch or clock nets changed"
     lappend nets {*}[read_lines [dict get $result dir]/held_changed.txt]
   }
-  return [list $failures [lsort -unique $nets]]
+  write_lines [dict get $result dir]/clock_load.tsv [linsert $clock_rows 0 "corner\tkind\tendpoint\tnet\tgain_ff"]
+  return [list $failures [lsort -unique $nets] $clocks]
 }
 
 # a copy of the start's export in which the given nets are critical
@@ -1414,7 +1486,7 @@ switch $mode {
       set reroute_list [reroute_nets $stage $marked [lsort -unique [concat [dict keys $::critical_nets] $critical]]]
       reroute $stage $applied $reroute_list [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
       set result [measure $stage/result $stage/result.odb $start]
-      lassign [judge $stage $start $result] failures nets
+      lassign [judge $stage $start $result] failures nets clocks
       foreach failure $failures {
         note "round$number: $failure"
       }
@@ -1430,6 +1502,13 @@ switch $mode {
       set near [lsort -unique -integer [concat [lmap pair [group_reach $groups] {
         expr {[lindex $pair 1] in $nets ? [lindex $pair 0] : [continue]}
       }] [groups_near_markers $groups $markers_new]]]
+
+      # a clock net that a failing path's timing reads and that gained load takes the groups nearest to it,
+      # not every group in the extractor's reach of a net that spans the die, and pricing watches it from here
+      set clock_groups [clock_rollback $groups $clocks]
+      record round$number clock_nets_loaded - [dict size $clocks]
+      record round$number clock_groups - [llength $clock_groups]
+      set near [lsort -unique -integer [concat $near $clock_groups]]
       set how near
       if {![llength $near]} {
         set how moved

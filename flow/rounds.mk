@@ -229,6 +229,7 @@ test-flow: $(ENGINE_BINARY)
 	  tclsh tests/flow/rules_tests.tcl $(ROUNDS_DIR)/test-flow-rules || status=1; \
 	  tclsh tests/flow/clock_pricing_tests.tcl $(ROUNDS_DIR)/test-flow-clock-pricing 2>&1 | tee $(ROUNDS_DIR)/test-flow-clock-pricing.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-clock-pricing.log || status=1; \
+	  tclsh tests/flow/clock_load_tests.tcl $(ROUNDS_DIR)/test-flow-clock-load || status=1; \
 	  tclsh tests/flow/release_tests.tcl $(ROUNDS_DIR)/test-flow-release $(CURDIR)/$(ENGINE_BINARY) \
 	    2>&1 | tee $(ROUNDS_DIR)/test-flow-release.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-release.log || status=1; \

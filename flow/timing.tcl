@@ -9,11 +9,15 @@ puts $figures "setup_tns\t[expr {[sta::total_negative_slack_cmd max] / $ns}]"
 puts $figures "hold_wns\t[expr {[sta::worst_slack_cmd min] / $ns}]"
 puts $figures "hold_tns\t[expr {[sta::total_negative_slack_cmd min] / $ns}]"
 
-# endpoints that miss hold, and the paths below the floor with their nets
+# endpoints that miss hold, and the paths below the floor with their nets; beside them the clock nets that
+# can take slack from such a path without being among its nets: a hold path's capturing tree, and a setup
+# path's tree up to the register pin that its input delay is timed against
 set paths [open $out.paths.tmp w]
+set clocks [open $out.clocks.tmp w]
 set hold_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
 foreach path_end $hold_ends {
   puts $paths "hold\t[get_full_name [$path_end pin]]\t[expr {[$path_end slack] / $ns}]\t[join [path_nets $path_end] \t]"
+  puts $clocks "hold\t[get_full_name [$path_end pin]]\t[expr {[$path_end slack] / $ns}]\t[join [capture_clock_nets $path_end] \t]"
 }
 puts $figures "hold_violations\t[llength $hold_ends]"
 if {[info exists ::env(ROUND_SETUP_FLOOR)] && $::env(ROUND_SETUP_FLOOR) ne ""} {
@@ -21,10 +25,13 @@ if {[info exists ::env(ROUND_SETUP_FLOOR)] && $::env(ROUND_SETUP_FLOOR) ne ""} {
   set setup_ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 1000000 -endpoint_path_count 1]
   foreach path_end $setup_ends {
     puts $paths "setup\t[get_full_name [$path_end pin]]\t[expr {[$path_end slack] / $ns}]\t[join [path_nets $path_end] \t]"
+    puts $clocks "setup\t[get_full_name [$path_end pin]]\t[expr {[$path_end slack] / $ns}]\t[join [reference_clock_nets $path_end] \t]"
   }
   puts $figures "setup_below_floor\t[llength $setup_ends]"
 }
 close $paths
+close $clocks
 close $figures
 file rename -force $out.paths.tmp $out.paths
+file rename -force $out.clocks.tmp $out.clocks
 file rename -force $out.tsv.tmp $out.tsv
