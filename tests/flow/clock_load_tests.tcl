@@ -228,7 +228,9 @@ set groups [dict create \
   2 [dict create gain 2.0 boxes {{M5 39000 40500 41000 40596}}]]
 set child [round_procs $work/rollback]
 set status [catch {$child eval [list clock_rollback $groups {clk_launch 2.0}]} removed]
-set watched [$child eval {dict keys $::watched_clock_nets}]
+if {[catch {$child eval {dict keys $::watched_clock_nets}} watched]} {
+  set watched "none ($watched)"
+}
 check clockload.rollback_nearest {$status == 0 && $removed eq {1}} \
   {the rollback for clk_launch removed '$removed', not the group across it alone}
 check clockload.rollback_watched {$watched eq {clk_launch}} {the watched clock nets are '$watched', not clk_launch}

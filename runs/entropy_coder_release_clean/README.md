@@ -1,4 +1,6 @@
-# The entropy coder's release from a clean clone: first part, stopped
+# The entropy coder's release from a clean clone
+
+## First run, stopped in its band (e366d54)
 
 `make release-coder RELEASE_NOISE_JOBS=2` was started at 22:24 UTC on 22 December 2026 in a clean clone of commit e366d54 with an empty `build/` (a link to an empty folder), beside the image pipeline's and the coder's runs at the current code and the netlist drop's run. The band was given two reroutes at a time instead of three, since the drop's full-size reroutes shared the machine's memory. It was stopped by hand at 00:00 in its noise band, to give the router slots to the tool's runs at the final code (the pricing fix of the netlist drop's first run came after e366d54, so every step from the band on would have run again anyway). It is not finished; the next part starts from its records.
 
@@ -13,3 +15,23 @@
 Each finished step left its record (`digest.tsv` beside its report): the stock flow, the start's signoff, the workload and the measured start.
 
 The stock flow's databases are those of the frozen start byte for byte up to clock tree synthesis (`1_synth.odb` to `4_cts.odb`), and so is the final netlist (`6_final.v`); the synthesized netlist differs only in its `src` attributes, which name the checkout's path. The first database that differs is global routing's (`5_1_grt.odb`), made from the same `4_cts.odb`, and the routed and final databases differ from there on while every measured figure is the same. The coder's start is therefore not rebuilt byte for byte by a clean clone, so a change list made on the frozen start does not apply to a rebuilt one without replay (its start digest differs); the image pipeline's start, by contrast, was rebuilt byte for byte on this machine (`runs/second_release`).
+
+## Second run, from a clean clone of 4e466a3 on a new machine
+
+The machine of the first run was replaced before its work was pushed, and none of its databases came with the new one. `make release-coder` was started again from a clean clone of commit 4e466a3 with an empty `build/`, in two parts so that the band's three reroutes would not meet the image pipeline's detailed route in memory:
+
+- 02:57 to 05:36 UTC on 23 December 2026: `make -j2 release-coder-judge-start release-coder-start-measure` (stock flow, signoff on the start, workload, measured start), beside the drop's and the image pipeline's stock flows (`runs/image_pipeline_filter_release_clean`) and two CI runs;
+- from 05:36: `make release-coder` with its defaults (the band's three reroutes at once, two pitches at a time), which found the first part's four steps current by their records and did not run them again.
+
+| step | time (UTC) | result |
+|---|---|---|
+| stock flow (`start-coder`, 6 cores) | 02:57 to 04:52 | 39,894 cells after synthesis; `6_final.odb` SHA-256 80c2abac, the same database as the first run's rebuild on the other machine, and not the frozen start's 50a31520 |
+| signoff on the start | to 05:04 | PASS: every check of timing, layout, decks and logic passes but `ir` (42.5 and 54.1 mV), as on the frozen start |
+| workload | to 05:13 | BENCH PASS on the routed netlist |
+| measured start | to 05:36 | VDD 42.432 and VSS 53.815 mV, setup WNS +68.808 and +261.258 ps, hold +44.169 and +13.098 ps: the frozen start's figures to the last digit |
+| noise band, three reroutes at once | 05:36 to 06:54 | 1.328 ps at the slow corner and 0.050 ps at the fast one, no TNS: the frozen band's figures (`runs/entropy_coder_start`) |
+| baseline search | from 06:54 | every pitch measured before its reroute, then the first batch; see below |
+
+BASELINE_STATE
+
+A clean clone builds the coder's start byte for byte on both machines (80c2abac), while the frozen start (50a31520) was made in a checkout at another path; the first databases that differ are global routing's, as the first run found. Every figure that the rounds measure on the two starts is the same.

@@ -122,6 +122,16 @@ Signoff on this result in a fresh process with the start `[frozen]` (`make signo
 
 Not made for want of time: a third attempt, whose well-founded change would be to hold a clock net critical only near the wires that gained load, or with the reach of pricing's own measured coupling rather than the extractor's full context, so that straps can still reach the clock buffers. The added shapes of the second attempt are drawn in `placement_result.png` (red, over the cells, macros, stock M5 and M6 stripes and bump boxes), by `flow/picture.py` from the start's export and the handed-back list.
 
+## The third attempt: clock load read after the reroute (4e466a3), started
+
+Cause, from the first attempt: five fast-corner paths from the port `out_ready`, whose input delay is timed against a register's clock pin, lost slack to load on that register's clock tree (`clknet_2_2_0_proc_clk_regs` +0.44 fF, `clknet_3_5_0_proc_clk_regs` +1.71 fF), which neither pricing nor the rollback read, so the rollback fell to banning the lower-gain half of the list and round 2 failed for the same cause. The second attempt read every failing path's clock trees in pricing and held them critical, which cost the drop its baseline.
+
+Fix (commit 4e466a3, specification, One round and Timing pricing): the timer now writes, beside each failing path's own nets, the clock nets that take slack from it without being among them (a setup path's tree up to the register pin that its input delay is timed against, read from the path's report with the clock expanded; a hold path's capturing tree). The acceptance check keeps those that gained more than 0.001 fF against the start in that corner's extraction and writes them with their gains to `clock_load.tsv`; the rollback removes the groups nearest to each (not every group in the extractor's reach of a net that spans the die), and pricing watches those nets in every later plan of the run, dropping the groups nearest to one whenever the list loads it again. A round that is accepted at once runs as before, so the image pipeline's and the coder's runs, each accepted at round 1, do not reach the change. The flow test `tests/flow/clock_load_tests.tcl` (16 checks, in CI's unit step and `make test-flow`) fails 11 of its 16 checks on the previous code, where the timer writes no clock nets and the round has no rollback or watch of them.
+
+The run: `make replay-list-filter` and `make run-filter` in a checkout of 4e466a3, on the drop's start and the image pipeline's start as the clean clone's release built them (`runs/image_pipeline_filter_release_clean`, whose measured drop start equals the frozen start's figures to the last digit), with the band and the baseline given from their recorded figures since the clone had not measured them yet: 0.5155 and 0.4885 ps, and 28.3225 and 30.7315 mV by the engine, each the recorded figure (0.516, 0.489, 28.323, 30.732) moved half a unit of its last digit towards the stricter bar. The replay of release 1.0's list gave the same table as above, and the kept list has the same SHA-256 4e164c3c (06:50 to 07:05).
+
+ATTEMPT3_STATE
+
 ## Where the drop stands
 
 With the release's code (5c10654, whose pricing is 21b0b87's) the drop's run misses the fast-corner band by 0.238 ps (first attempt); with the clock-tree pricing it holds timing and misses the baseline by 1.09 and 1.45 mV (second attempt), and the same pricing left the image pipeline's run unsettled after twelve pricing passes (`runs/image_pipeline_final`), so it was not kept. Two of the three attempts that the requirements ask for were made; the drop's bars are not met, and the README lists the gap with what limits it.
