@@ -130,8 +130,10 @@ Fix (commit 4e466a3, specification, One round and Timing pricing): the timer now
 
 The run: `make replay-list-filter` and `make run-filter` in a checkout of 4e466a3, on the drop's start and the image pipeline's start as the clean clone's release built them (`runs/image_pipeline_filter_release_clean`, whose measured drop start equals the frozen start's figures to the last digit), with the band and the baseline given from their recorded figures since the clone had not measured them yet: 0.5155 and 0.4885 ps, and 28.3225 and 30.7315 mV by the engine, each the recorded figure (0.516, 0.489, 28.323, 30.732) moved half a unit of its last digit towards the stricter bar. The replay of release 1.0's list gave the same table as above, and the kept list has the same SHA-256 4e164c3c (06:50 to 07:05).
 
-ATTEMPT3_STATE
+`make run-filter` started at 07:05. Round 1's pricing settled in two passes, as in the first attempt: 3,270 groups with 502 dropped for 64 nets held critical, then 4,010 groups (4,009 in the first attempt) with none dropped, priced setup WNS +102.923 ps slow and +533.283 ps fast, the first attempt's figures to the digits that its record gives. The extra group comes from the rounded baseline, whose target is 0.0005 mV lower, or from the rebuilt start; which one was not looked into. The round's reroute then waited for a router slot behind the coder's two baseline reroutes, and at 07:29 the run was stopped by hand before its first reroute: its round could not end before the work was handed in, and its waiting would have delayed the coder's baseline.
+
+The third attempt therefore has its code, its flow test and the first half of its first round, but no result: whether the rollback finds the two clock nets of the first attempt, how many groups it removes, and what round 2 gives are not known. The drop's release from the clean clone of 4e466a3 runs this code in its own run step, from its own band and baseline.
 
 ## Where the drop stands
 
-With the release's code (5c10654, whose pricing is 21b0b87's) the drop's run misses the fast-corner band by 0.238 ps (first attempt); with the clock-tree pricing it holds timing and misses the baseline by 1.09 and 1.45 mV (second attempt), and the same pricing left the image pipeline's run unsettled after twelve pricing passes (`runs/image_pipeline_final`), so it was not kept. Two of the three attempts that the requirements ask for were made; the drop's bars are not met, and the README lists the gap with what limits it.
+With the code of 5c10654 (whose pricing is 21b0b87's) the drop's run misses the fast-corner band by 0.238 ps (first attempt); with the clock-tree pricing it holds timing and misses the baseline by 1.09 and 1.45 mV (second attempt), and the same pricing left the image pipeline's run unsettled after twelve pricing passes (`runs/image_pipeline_final`), so it was not kept. Two of the three attempts that the requirements ask for were made to a result; the third, at the release's code 4e466a3, was stopped in its first round without one (above); the drop's bars are not met, and the README lists the gap with what limits it.
