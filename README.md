@@ -90,7 +90,7 @@ What is met and what is open:
 - Image pipeline (tuned on): every bar, by the rounds' steps and by signoff; the run at the release's code gives release 1.0's list row for row and its handed-back database byte for byte.
 - Entropy coder (not tuned on, frozen with its start, band and baseline first): every bar at release 1.0's code as released and at the release's code, with the same database byte for byte at both; VDD and VSS 59.15% and 58.26% below the start and 0.68 and 0.78 mV below the owner's script at 0.675 um; signoff passes every check on the result, `ir` included (2.48% and 3.23%). The owner's script at 0.675 um itself fails signoff's slew check on three pins (known issue 1).
 - Netlist drop (not tuned on): release 1.0's list replayed with trimming and the keep rule (1,326 groups kept, 813 trimmed, 2,057 dropped; 36.3% and 54.7% below the new start alone), the baseline by the search, and two runs from the replayed list, neither meeting every bar (below). The third attempt's fix, the clock load of a rejected round's failing paths read after the reroute, is in the release's code with its flow test; its full-size run was stopped in its first round before the reroute, so it has no result. Open.
-- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps; at full size only release 1.0's `make release-full` has run from a clean clone. On this machine, from clean clones of 4e466a3, the coder's ran through its start, signoff on it, workload, measured start and band, every figure equal to the frozen ones, and CODER_BASELINE_STATE; the drop's ran through both stock flows, signoff on its start, the workloads and both measured starts (`runs/entropy_coder_release_clean`, `runs/image_pipeline_filter_release_clean`). Neither has reached its summary. Open.
+- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps; at full size only release 1.0's `make release-full` has run from a clean clone. On this machine, from clean clones of 4e466a3, the coder's ran through its start, signoff on it, workload, measured start and band, every figure equal to the frozen ones, and its baseline search to the repair of 0.675 um, the first batch's figures equal to the frozen ones, where it was stopped; the drop's ran through both stock flows, signoff on its start, the workloads and both measured starts (`runs/entropy_coder_release_clean`, `runs/image_pipeline_filter_release_clean`). Neither has reached its summary. Open.
 - `doily --version` prints 2.0 and every change list names it; replay keeps what still applies (design review U1 to U3); every reroute ends with the supply-shape check.
 
 Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; router violations by signoff's routing check; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`.

@@ -32,6 +32,13 @@ The machine of the first run was replaced before its work was pushed, and none o
 | noise band, three reroutes at once | 05:36 to 06:54 | 1.328 ps at the slow corner and 0.050 ps at the fast one, no TNS: the frozen band's figures (`runs/entropy_coder_start`) |
 | baseline search | from 06:54 | every pitch measured before its reroute, then the first batch; see below |
 
-BASELINE_STATE
+The baseline search (`release-coder-baseline`, from 06:54) measured every pitch on an applied copy of the start and took the first batch, 2.7 um (the coarsest) and 0.675 um (the lowest share), side by side from 07:18, as on the frozen start. Both reroutes gave the frozen start's figures to the last digit shown in `runs/entropy_coder_start`:
+
+| pitch | router violations the start lacks | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | drop VDD / VSS (mV) | verdict |
+|---|---|---|---|---|---|
+| 2.7 | 0 | +66.186 / +260.352 | +44.223 / +14.256 | 23.408 / 29.766 | passes |
+| 0.675 | 3, none a short | +59.982 / +259.723 | +44.359 / +14.233 | 18.014 / 23.237 | fails on the new violations; its one repair started at 08:06 |
+
+The run was stopped by hand at 08:12, in the repair of 0.675 um, since the repair, the tool's run and the signoffs could not end before the work was handed in. The baseline step therefore has no record, and a later run of the target runs the whole search again. Not run from this clone: the tool's run, its replay, and signoff on the result and on the chosen pitch, so the target's summary table was not written.
 
 A clean clone builds the coder's start byte for byte on both machines (80c2abac), while the frozen start (50a31520) was made in a checkout at another path; the first databases that differ are global routing's, as the first run found. Every figure that the rounds measure on the two starts is the same.
