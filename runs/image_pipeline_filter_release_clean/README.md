@@ -3,7 +3,7 @@
 `make release-filter` was run from a clean clone of commit 4e466a3 with an empty `build/` (a link to an empty folder under `/var/cache`), on a machine that had just replaced the one of the earlier runs and held none of their databases. It was run in two parts so that the machine's memory could be shared with the coder's release (`runs/entropy_coder_release_clean`) and the drop's third attempt (`runs/image_pipeline_filter_drop`):
 
 - first part, 02:57 to 06:49 UTC on 23 December 2026: `make -j3 release-filter-judge-start release-filter-start-measure release-full-start-measure`, that is the drop's stock flow, signoff on its start, its workload and its measured start, and beside them the image pipeline's stock flow, workload and measured start, which the replay of release 1.0's list needs as its origin (known issue 23);
-- second part, from the band on (`make release-filter RELEASE_NOISE_JOBS=2`): not started in this session, since three full-size reroutes of this block at once would not fit beside the coder's baseline and the third attempt's round. The records of the first part's steps stand, so a later run of the target starts at the band if the checkout's code is that of 4e466a3.
+- second part, from the band on (`make release-filter RELEASE_NOISE_JOBS=2`): not started, since three full-size reroutes of this block at once would not fit beside the coder's baseline and the third attempt's round. The records of the first part's steps stand, so a later run of the target starts at the band if the checkout's code is that of 4e466a3.
 
 | step | time (UTC) | result |
 |---|---|---|
