@@ -20,7 +20,7 @@ The test command is
 
 which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) are present, and runs `make ci`. That target builds the engine and runs its unit and command tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, runs the grid layer's openroad tests on it, runs one round on the reduced block with its invariants and the agreement check on the start and the result, replays a list that release 1.0 wrote on the reduced start against today's export (`make replay-release1-reduced`), lints the entropy coder and runs its bench (`make lint-coder smoke-coder`, about a minute), and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught. Steps that do not read each other's results run side by side. The round reads the noise band from `tests/cases/image_pipeline/noise_band_reduced.tsv` where the start's sha256 matches the one recorded there, and otherwise measures it first with `make noise-reduced` and says so in its log.
 
-On the machine that runs the project now, clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes, each beside three full-size stock flows. On the machine before it, which was replaced, clean clones passed in 17.5 (59448ee), 20.3 (bbfd21c), 16.6 (432766c), 16.3 (4ffe22d), 17.6 (dd32931) and 15.2 minutes (5c10654), each beside full-size runs. The step table below is of a clean clone of 77ea207 on the older machine beside full-size rounds (load average 8.2 on the mean), where `bash .ci/run` took 23.1 minutes (`runs/ci_budget`); its reduced stock flow alone took 15.1 of them.
+On the machine that runs the project now, clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes, each beside three full-size stock flows, and d1bb35d in 26.9 minutes beside the coder's baseline reroutes. On the machine before it, which was replaced, clean clones passed in 17.5 (59448ee), 20.3 (bbfd21c), 16.6 (432766c), 16.3 (4ffe22d), 17.6 (dd32931) and 15.2 minutes (5c10654), each beside full-size runs. The step table below is of a clean clone of 77ea207 on the older machine beside full-size rounds (load average 8.2 on the mean), where `bash .ci/run` took 23.1 minutes (`runs/ci_budget`); its reduced stock flow alone took 15.1 of them.
 
 | step | minutes | what it runs |
 |---|---|---|
@@ -81,7 +81,7 @@ The commits 21b0b87, e366d54, 4ffe22d, 280b01c, dd32931 and 5c10654 that the run
 - the image pipeline from its start, band and baseline at 21b0b87 (`runs/image_pipeline_final`), set against release 1.0's run (`runs/release`, `runs/release1_full_list`), and its unsettled run with the tried pricing;
 - the entropy coder's start, band and baseline from 7b5647f to 9787e9f (`runs/entropy_coder_start`), the tool at release 1.0's code 31994a1 (`runs/entropy_coder_release1`), at 21b0b87 and at dd32931 (`runs/entropy_coder_final`), its release from a clean clone to its band at e366d54 on the earlier machine, and again from a clean clone of 4e466a3 on this one (`runs/entropy_coder_release_clean`);
 - the netlist drop's start from 5c0a31e (`runs/image_pipeline_filter_start`), its band, replay, baseline and first run at 21b0b87, its second run with the tried pricing of dd32931 and its third at 4e466a3 (`runs/image_pipeline_filter_drop`), and its release from a clean clone of 4e466a3 to its measured start (`runs/image_pipeline_filter_release_clean`);
-- CI on clean clones (`bash .ci/run`, with an empty home): on this machine e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the machine before it 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
+- CI on clean clones (`bash .ci/run`, with an empty home): on this machine e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows, and d1bb35d in 26.9 minutes beside two full-size reroutes; on the machine before it 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
 
 The test blocks' sources and settings match their digest files (`tests/cases/image_pipeline/FROZEN.sha256`, `tests/cases/entropy_coder/FROZEN.sha256`, `tests/cases/image_pipeline_filter/FROZEN.sha256`), each written before the tool first ran on the block.
 
