@@ -29,6 +29,7 @@ set path_ends [find_timing_paths -path_delay max -slack_max $floor -group_path_c
 set report [open $::env(ROUND_OUT).paths w]
 set dropped {}
 set failing 0
+set failing_ends {}
 set unreached {}
 set path_nets_all {}
 foreach path_end $path_ends {
@@ -37,6 +38,7 @@ foreach path_end $path_ends {
     continue
   }
   incr failing
+  lappend failing_ends $path_end
   set loaded {}
   set groups {}
   foreach net [path_nets $path_end] {
@@ -74,6 +76,16 @@ set unreached [lsort -unique $unreached]
 set channel [open $::env(ROUND_OUT).unreached w]
 puts -nonewline $channel [join $unreached \n]
 close $channel
+
+# clock nets of the failing paths, read only when their own nets explain none of the loss
+set channel [open $::env(ROUND_OUT).clocks.tmp w]
+if {![llength $dropped] && ![llength $unreached]} {
+  foreach path_end $failing_ends {
+    puts $channel "setup\t[get_full_name [$path_end pin]]\t[expr {[$path_end slack] / $ns}]\t[join [reference_clock_nets $path_end] \t]"
+  }
+}
+close $channel
+file rename -force $::env(ROUND_OUT).clocks.tmp $::env(ROUND_OUT).clocks
 
 set channel [open $::env(ROUND_OUT).tsv w]
 puts $channel "priced_wns\t[expr {[sta::worst_slack_cmd max] / $ns}]"

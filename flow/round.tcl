@@ -670,6 +670,64 @@ proc watched_drops {stage groups caps start_caps} {
   return [list $loaded [lsort -unique -integer $found]]
 }
 
+# the clock nets of failing paths in the given pricing files that the list loads by more than
+# ROUND_PRICE_MIN_FF, and the groups nearest to each; such nets are watched from then on
+proc priced_clock_drops {stage groups caps start_caps files} {
+  set nets {}
+  foreach path $files {
+    if {![file exists $path]} {
+      error "[stage_name $stage]: pricing wrote no clock file $path"
+    }
+    foreach line [read_lines $path] {
+      lappend nets {*}[lsearch -all -inline -not [lrange [split $line \t] 3 end] {}]
+    }
+  }
+  set loaded 0
+  set found {}
+  foreach net [lsort -unique $nets] {
+    if {![dict exists $caps $net] || ![dict exists $start_caps $net]} {
+      error "[stage_name $stage]: clock net $net of a failing path has no capacitance in the extraction"
+    }
+    set gain [expr {[dict get $caps $net] - [dict get $start_caps $net]}]
+    if {$gain > [setting ROUND_PRICE_MIN_FF 0.001]} {
+      set nearest [nearest_groups $groups $net]
+      if {![llength $nearest]} {
+        error "[stage_name $stage]: clock net $net of a failing path gains load, and no group lies near it"
+      }
+      lappend found {*}$nearest
+      dict set ::watched_clock_nets $net 1
+      incr loaded
+    }
+  }
+  return [list $loaded [lsort -unique -integer $found]]
+}
+
+# clock load in a priced list counts only while a corner is priced below the start's setup WNS. The watch
+# acts first; the failing paths' own clock trees are read when neither their nets nor the watch drop a group
+proc clock_drops {stage step groups caps start_caps start_wns priced_wns data_dropped} {
+  set result [dict create watched_loaded 0 clock_loaded 0 groups {}]
+  set below {}
+  dict for {corner wns} $priced_wns {
+    if {$wns < [dict get $start_wns $corner]} {
+      lappend below $corner
+    }
+  }
+  if {![llength $below]} {
+    return $result
+  }
+  lassign [watched_drops $stage $groups $caps $start_caps] watched_loaded watched_groups
+  dict set result watched_loaded $watched_loaded
+  dict set result groups $watched_groups
+  if {[llength $data_dropped] || [llength $watched_groups]} {
+    return $result
+  }
+  set files [lmap corner $below { file join $step price_$corner.clocks }]
+  lassign [priced_clock_drops $stage $groups $caps $start_caps $files] clock_loaded clock_groups
+  dict set result clock_loaded $clock_loaded
+  dict set result groups $clock_groups
+  return $result
+}
+
 proc ban {changes groups numbers} {
   if {![info exists ::banned_header]} {
     set ::banned_header {}
@@ -804,6 +862,7 @@ proc plan_and_price {stage start export} {
 
     set dropped {}
     set critical {}
+    set priced_wns [dict create]
     foreach corner $::corners {
       set settings [design_settings]
       dict set settings ROUND_DB [dict get $start db]
@@ -820,6 +879,7 @@ proc plan_and_price {stage start export} {
       }
       set priced [figures $step/price_$corner.tsv]
       record [stage_name $stage] priced_wns $corner.price$iteration [dict get $priced priced_wns]
+      dict set priced_wns $corner [dict get $priced priced_wns]
       lappend critical {*}[read_lines $step/price_$corner.critical]
 
       # a loaded net on a failing path with no group in reach goes to the nearest groups
@@ -831,13 +891,13 @@ proc plan_and_price {stage start export} {
         lappend dropped {*}$nearest
       }
     }
-    # a clock net that an earlier round of the run found loaded on a failing path's clock tree is watched:
-    # whenever the list loads it again, the groups nearest to it go
-    lassign [watched_drops $stage $groups $caps $start_caps] watched_loaded watched_groups
-    lappend dropped {*}$watched_groups
-    if {[dict size $::watched_clock_nets]} {
-      record [stage_name $stage] watched_clock_nets_loaded price$iteration $watched_loaded
+    set watched [dict size $::watched_clock_nets]
+    set clock_found [clock_drops $stage $step $groups $caps $start_caps [dict get $start setup_wns] $priced_wns $dropped]
+    lappend dropped {*}[dict get $clock_found groups]
+    if {$watched} {
+      record [stage_name $stage] watched_clock_nets_loaded price$iteration [dict get $clock_found watched_loaded]
     }
+    record [stage_name $stage] clock_nets_loaded price$iteration [dict get $clock_found clock_loaded]
     set dropped [lsort -unique -integer $dropped]
     record [stage_name $stage] groups_dropped price$iteration [llength $dropped]
     hold_critical $stage $iteration $export [lsort -unique $critical]
