@@ -737,7 +737,7 @@ The first batch was 2.7 um and 0.675 um, and 0.675 um passed at 0.5396, below th
 Timing pricing
 ==============
 
-The timer prices the list before it is routed. The flow applies the list to a copy of the start, extracts the copy with the flow's own extraction (see Coupling reach) and sets each signal net's total capacitance against the start's extraction; a net whose capacitance moved by more than 1e-6 fF is loaded. Setup is then timed at the slow and fast corners on the new parasitics, with the 5% derate. Every group within coupling reach of a net that gains more than 0.001 fF (``ROUND_PRICE_MIN_FF``) on a path whose setup slack falls below the start's setup WNS at that corner is returned to the engine as a banned group. A path's nets are those that the timer lists for it, which for a path launched by a register include its launching clock tree, but not the capturing register's clock tree, and not the clock tree of a register pin that an input delay is timed against (``set_input_delay -reference_pin``). A strap beside a clock buffer's net moves the clock's arrival at every register below it, so such a path can fall with no load on the nets that pricing reads: on the netlist drop five paths from the port ``out_ready`` lost 0.7 ps at the fast corner to 0.44 and 1.71 fF on two nets of that clock tree, and the round's result missed the band (``runs/image_pipeline_filter_drop``). Pricing that read both clock trees and held their nets critical was tried and is not in this release: its plans took four to five times as long, the netlist drop's result then missed its baseline, and the image pipeline's pricing still dropped groups after twelve passes (see the README's known issues). Such load is instead caught after the reroute: the acceptance check finds the clock nets that took the slack, and from the next round on pricing watches them (see below, and One round). A watched clock net that the list loads by more than ``ROUND_PRICE_MIN_FF`` takes the groups nearest to it out of the list, found as for a loaded net that no group reaches, whether or not a path fails; a watched net that the extraction does not hold, or that gains load with no group near it, stops the round. A loaded net of a failing path that no group reaches gets the groups nearest to it, the search widened from twice the reach of the router markers' rule until it finds one. Hold is not priced: the final check after the reroute judges it (see the README's known issues).
+The timer prices the list before it is routed. The flow applies the list to a copy of the start, extracts the copy with the flow's own extraction (see Coupling reach) and sets each signal net's total capacitance against the start's extraction; a net whose capacitance moved by more than 1e-6 fF is loaded. Setup is then timed at the slow and fast corners on the new parasitics, with the 5% derate. Every group within coupling reach of a net that gains more than 0.001 fF (``ROUND_PRICE_MIN_FF``) on a path whose setup slack falls below the start's setup WNS at that corner is returned to the engine as a banned group. A path's nets are those that the timer lists for it, which for a path launched by a register include its launching clock tree, but not the capturing register's clock tree, and not the clock tree of a register pin that an input delay is timed against (``set_input_delay -reference_pin``). A strap beside a clock buffer's net moves the clock's arrival at every register below it, so such a path can fall with no load on the nets that pricing reads: on the netlist drop five paths from the port ``out_ready`` lost 0.7 ps at the fast corner to 0.44 and 1.71 fF on two nets of that clock tree, and the round's result missed the band (``runs/image_pipeline_filter_drop``). Pricing that read both clock trees and held their nets critical was tried and is not in this release: its plans took four to five times as long, the netlist drop's result then missed its baseline, and the image pipeline's pricing still dropped groups after twelve passes (see the README's known issues). Pricing reads such load only when the paths' own nets explain none of the loss. When a pass drops no group on the nets of a failing path and leaves no loaded net unreached, yet a corner is still priced below the start's setup WNS, the timer lists for each failing path at that corner the clock nets of its tree up to the register pin that its input delay is timed against (``price_<corner>.clocks``). Every such net that gained more than ``ROUND_PRICE_MIN_FF`` takes the groups nearest to it out of the list, found as for a loaded net that no group reaches, and is watched from then on. The clock nets are not made critical, so the planner may still place straps beside the clock buffers elsewhere. Load that pricing does not see is caught after the reroute, where the acceptance check finds the clock nets that took the slack and pricing watches them from the next round on (see below, and One round). A watched clock net that the list loads by more than ``ROUND_PRICE_MIN_FF`` takes the groups nearest to it out of the list, but only in a pass where a corner is priced below the start's setup WNS, since a watch that acted on any load chased the planner's new groups for as long as pricing was allowed to run. A clock net that the extraction does not hold, or that gains load with no group near it, stops the round. A loaded net of a failing path that no group reaches gets the groups nearest to it, the search widened from twice the reach of the router markers' rule until it finds one. Hold is not priced: the final check after the reroute judges it (see the README's known issues).
 
 The threshold is the start's WNS itself, not the start less the noise band. The band is kept for the check after the reroute, which adds noise of its own, and a list priced down to the band would leave nothing for it.
 

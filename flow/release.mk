@@ -28,6 +28,11 @@ release_step = if $(release_digest) check $(2) --step $(1) --report $(3) $(4); t
     $(release_digest) record $(2) --step $(1) --report $(3) $(4); \
   fi
 
+# a signoff that fails gives the release a figure, so the step goes on; a report without a verdict stops it.
+# $(1) the signoff's command, $(2) its report
+release_signoff = { $(1) || true; }; python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+  print(f"{sys.argv[1]}: signoff verdict {verdict}"); sys.exit(verdict not in ("PASS", "FAIL"))' $(2)
+
 release_record_start = $(BLOCK_RESULTS_$(1))/digest.tsv
 release_record_judge = build/signoff-start-$(1)/digest.tsv
 release_record_workload = $(dir $(ROUND_VCD_$(1)))digest.tsv
@@ -131,7 +136,8 @@ release-$(1)-signoff-result:
 	@$$(call release_step,signoff-result-$(1),$$(call release_record_result,$(1)),build/signoff-result-$(1)/report.json,\
 	  --after $$(call release_record,$(1),run) $$(BLOCK_INPUTS_$(1)) $$(release_code),\
 	  build/signoff-result-$(1)/report.json,\
-	  $$(RELEASE_MAKE) signoff-result-$(1) $$(call release_pitches,$(1)) $$(call release_round_settings,$(1)))
+	  $$(call release_signoff,$$(RELEASE_MAKE) signoff-result-$(1) $$(call release_pitches,$(1)) \
+	  $$(call release_round_settings,$(1)),build/signoff-result-$(1)/report.json))
 
 # the chosen pitch is known once the baseline is there
 release-$(1)-signoff-baseline:
@@ -140,7 +146,8 @@ release-$(1)-signoff-baseline:
 	  $$(call release_step,signoff-baseline-$(1)-$$$$pitch,build/signoff-baseline-$(1)/pitch$$$$pitch/digest.tsv,\
 	  build/signoff-baseline-$(1)/pitch$$$$pitch/report.json,--after $$(call release_record,$(1),baseline) \
 	  $$(BLOCK_INPUTS_$(1)) $$(release_code),build/signoff-baseline-$(1)/pitch$$$$pitch/report.json,\
-	  $$(RELEASE_MAKE) signoff-baseline-$(1)-$$$$pitch $$(call release_pitches,$(1)) $$(call release_round_settings,$(1)))
+	  $$(call release_signoff,$$(RELEASE_MAKE) signoff-baseline-$(1)-$$$$pitch $$(call release_pitches,$(1)) \
+	  $$(call release_round_settings,$(1)),build/signoff-baseline-$(1)/pitch$$$$pitch/report.json))
 
 release-summary-$(1):
 	mkdir -p $(RELEASE_DIR)
