@@ -28,10 +28,11 @@ release_step = if $(release_digest) check $(2) --step $(1) --report $(3) $(4); t
     $(release_digest) record $(2) --step $(1) --report $(3) $(4); \
   fi
 
-# a signoff that fails gives the release a figure, so the step goes on; a report without a verdict stops it.
+# a signoff that fails gives the release a figure, so the step goes on; a report without a verdict, or with
+# signoff's ERROR for a configuration it cannot read, stops it.
 # $(1) the signoff's command, $(2) its report
 release_signoff = { $(1) || true; }; python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
-  print(f"{sys.argv[1]}: signoff verdict {verdict}"); sys.exit(verdict not in ("PASS", "FAIL"))' $(2)
+  print(f"{sys.argv[1]}: signoff verdict {verdict}"); sys.exit(verdict not in ("PASS", "OPEN", "PARTIAL", "FAIL"))' $(2)
 
 release_record_start = $(BLOCK_RESULTS_$(1))/digest.tsv
 release_record_judge = build/signoff-start-$(1)/digest.tsv
