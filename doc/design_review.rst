@@ -297,5 +297,5 @@ Faults found while building
    * - B18
      - On the netlist drop, five fast-corner paths from the port ``out_ready``, whose input delay is timed against a register's clock pin, lost 0.7 ps to 0.44 and 1.71 fF on two nets of that register's clock tree. Pricing read only the nets that the timer lists for a path, which leave out that clock tree and every capturing clock tree, so it banned nothing, and the result missed the band by 0.238 ps.
      - high
-     - Partly fixed. Pricing that reads both clock trees and holds their nets critical was tried and taken out again: the image pipeline's pricing then still dropped groups after twelve passes, and the drop's result missed its baseline, because the clock nets' keep-out took the tracks over the clock buffers. The release reads such load after the reroute instead: the acceptance check lists the clock nets that took a failing path's slack and gained load, the rollback removes the groups nearest to them, and pricing watches them in later plans (specification, One round). Pricing itself still does not read them, and the drop's run with this code was stopped before a result. The README lists the gap.
-     - flow tests ``tests/flow/clock_pricing_tests.tcl`` (three clock-tree checks fail and are listed misses) and ``tests/flow/clock_load_tests.tcl`` (16 checks, 11 of which fail on the code before the change), both in CI's unit step; ``runs/image_pipeline_filter_drop``, ``runs/image_pipeline_final``
+     - Fixed for the reference-pin tree. Pricing that reads both clock trees and holds their nets critical was tried and taken out again: the image pipeline's pricing then still dropped groups after twelve passes, and the drop's result missed its baseline, because the clock nets' keep-out took the tracks over the clock buffers. A rollback after the reroute with a watch that acted on any load found the two nets but left round 2's pricing unsettled. Pricing now reads the clock nets of the failing paths' reference-pin trees when their own nets explain none of the loss and a corner stays below the start, removes the groups nearest to the loaded ones and watches them while a corner is below the start (specification, Timing pricing); the drop's run was then accepted at round 1 and meets every bar by the rounds' steps. A setup path's capturing tree is still read only after a rejected round. The README lists the gap.
+     - flow tests ``tests/flow/clock_pricing_tests.tcl`` (three clock-tree checks fail and are listed misses) and ``tests/flow/clock_load_tests.tcl`` (38 checks; 11 of the first 16 fail on the code before the rollback, and 17 of the 22 on pricing's clock load fail on the code before it, the other 5 being their set-up), both in CI's unit step; ``runs/image_pipeline_filter_drop``, ``runs/image_pipeline_final``

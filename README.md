@@ -77,20 +77,20 @@ This is release 2.0 (`doily --version`; every change list it writes names it). I
 
 The commits 21b0b87, e366d54, 4ffe22d, 280b01c, dd32931 and 5c10654 that the run records name were made on a machine that was replaced before they were pushed, so they are not in this history. Their files came back with the checkout: the release's code landed as e9f94a1, with the files of 5c10654 (engine, grid layer and flow those of 21b0b87, on which the image pipeline's, the coder's and the drop's runs were made); the records and this README landed after it. 280b01c and dd32931, the clock-tree pricing that was tried and taken out again, are described in the run records only.
 
-- the code of the release: 4e466a3, which is e9f94a1 (5c10654 before the machine was replaced, with the engine, grid layer and flow of 21b0b87) with the drop's third fix: after a rejected round, the clock nets that took slack from a failing path and gained load are rolled back and watched by pricing (`runs/image_pipeline_filter_drop`). A round accepted at once does not reach that code, and the image pipeline's and the coder's runs below, made at 21b0b87, were each accepted at round 1; neither was made again at 4e466a3. Commits 280b01c and dd32931 tried a pricing of clock trees after the netlist drop's first run missed, and 5c10654 took it out again (`runs/image_pipeline_filter_drop`, `runs/image_pipeline_final`);
-- the image pipeline from its start, band and baseline at 21b0b87 (`runs/image_pipeline_final`), set against release 1.0's run (`runs/release`, `runs/release1_full_list`), and its unsettled run with the tried pricing;
-- the entropy coder's start, band and baseline from 7b5647f to 9787e9f (`runs/entropy_coder_start`), the tool at release 1.0's code 31994a1 (`runs/entropy_coder_release1`), at 21b0b87 and at dd32931 (`runs/entropy_coder_final`), its release from a clean clone to its band at e366d54 on the earlier machine, and again from a clean clone of 4e466a3 on this one (`runs/entropy_coder_release_clean`);
-- the netlist drop's start from 5c0a31e (`runs/image_pipeline_filter_start`), its band, replay, baseline and first run at 21b0b87, its second run with the tried pricing of dd32931 and its third at 4e466a3 (`runs/image_pipeline_filter_drop`), and its release from a clean clone of 4e466a3 to its measured start (`runs/image_pipeline_filter_release_clean`);
-- CI on clean clones (`bash .ci/run`, with an empty home): on this machine e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows, and d1bb35d in 26.9 minutes beside two full-size reroutes; on the machine before it 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
+- the code of the release: d0a644b, whose engine and grid layer are those of 21b0b87 and whose flow adds to 4e466a3 the drop's fourth fix, 5da6727: pricing reads the clock load of failing paths that their own nets do not explain, and watches the loaded clock nets only while a corner is priced below the start (`runs/image_pipeline_filter_drop`), and release targets that record a failing signoff's verdict (01292d6, d0a644b). 4e466a3 added the clock-load rollback after a rejected round. The image pipeline's and the coder's pricing reach neither change, since each is accepted at round 1 with its second pricing pass above the start at both corners; the image pipeline's run was made again at 4e466a3 with release 1.0's database byte for byte and again at 5da6727 with the same database (`runs/image_pipeline_final`), and the coder's release ran at 4e466a3. Commits 280b01c and dd32931 tried a pricing of clock trees after the netlist drop's first run missed, and 5c10654 took it out again (`runs/image_pipeline_filter_drop`, `runs/image_pipeline_final`);
+- the image pipeline from its start, band and baseline at 21b0b87, 4e466a3 and 5da6727 (`runs/image_pipeline_final`), set against release 1.0's run (`runs/release`, `runs/release1_full_list`), and its unsettled run with the tried pricing;
+- the entropy coder's start, band and baseline from 7b5647f to 9787e9f (`runs/entropy_coder_start`), the tool at release 1.0's code 31994a1 (`runs/entropy_coder_release1`), at 21b0b87 and at dd32931 (`runs/entropy_coder_final`), its release from a clean clone to its band at e366d54 on the earlier machine, and again from a clean clone of 4e466a3 on this one, where `make release-coder` reached its summary with every step at 4e466a3 and all 31 of this README's coder figures equal (`runs/entropy_coder_release_clean`);
+- the netlist drop's start from 5c0a31e (`runs/image_pipeline_filter_start`), its band, replay, baseline and first run at 21b0b87, its second run with the tried pricing of dd32931, its third at 4e466a3 and its fourth at 5da6727 (`runs/image_pipeline_filter_drop`), and its release from a clean clone of 4e466a3 to its measured start (`runs/image_pipeline_filter_release_clean`);
+- CI on clean clones (`bash .ci/run`, with an empty home): on this machine e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows, d1bb35d in 26.9 minutes beside two full-size reroutes, and 749ab4c in 34.1 minutes beside two full-size runs and the coder's release, and d0a644b in 25.6 minutes; on the machine before it 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
 
 The test blocks' sources and settings match their digest files (`tests/cases/image_pipeline/FROZEN.sha256`, `tests/cases/entropy_coder/FROZEN.sha256`, `tests/cases/image_pipeline_filter/FROZEN.sha256`), each written before the tool first ran on the block.
 
 What is met and what is open:
 
 - Image pipeline (tuned on): every bar, by the rounds' steps and by signoff; the run at the release's code gives release 1.0's list row for row and its handed-back database byte for byte.
-- Entropy coder (not tuned on, frozen with its start, band and baseline first): every bar at release 1.0's code as released and at the release's code, with the same database byte for byte at both; VDD and VSS 59.15% and 58.26% below the start and 0.68 and 0.78 mV below the owner's script at 0.675 um; signoff passes every check on the result, `ir` included (2.48% and 3.23%). The owner's script at 0.675 um itself fails signoff's slew check on three pins (known issue 1).
-- Netlist drop (not tuned on): release 1.0's list replayed with trimming and the keep rule (1,326 groups kept, 813 trimmed, 2,057 dropped; 36.3% and 54.7% below the new start alone), the baseline by the search, and two runs from the replayed list, neither meeting every bar (below). The third attempt's fix, the clock load of a rejected round's failing paths read after the reroute, is in the release's code with its flow test; its full-size run was stopped in its first round before the reroute, so it has no result. Open.
-- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps; at full size only release 1.0's `make release-full` has run from a clean clone. On this machine, from clean clones of 4e466a3, the coder's ran through its start, signoff on it, workload, measured start and band, every figure equal to the frozen ones, and its baseline search to the repair of 0.675 um, the first batch's figures equal to the frozen ones, where it was stopped; the drop's ran through both stock flows, signoff on its start, the workloads and both measured starts (`runs/entropy_coder_release_clean`, `runs/image_pipeline_filter_release_clean`). Neither has reached its summary. Open.
+- Entropy coder (not tuned on, frozen with its start, band and baseline first): every bar at release 1.0's code as released and at the release's code, with the same database byte for byte at both; VDD and VSS 59.15% and 58.26% below the start and 0.68 and 0.78 mV below the owner's script at 0.675 um; signoff passes every check on the result, `ir` included (2.48% and 3.23%). The owner's script at 0.675 um itself fails signoff's slew check on three pins (known issue 1). Its release target ran from a clean clone of 4e466a3 with an empty build folder to its summary, every figure equal to the ones below.
+- Netlist drop (not tuned on): release 1.0's list replayed with trimming and the keep rule (1,326 groups kept, 813 trimmed, 2,057 dropped; 36.3% and 54.7% below the new start alone), the baseline by the search, and four runs from the replayed list. The fourth, at 5da6727, meets every bar by the rounds' own steps (VDD 27.536 and VSS 29.806 mV, 47.61% and 63.62% below the start and under the baseline, setup above the start at both corners), and signoff passes every check on its result (`ir` 3.93% and 4.26%), with its band and baseline given from their recorded figures. Its release target from a clean clone, which measures them itself, has not run past its measured start. Open.
+- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps. At full size release 1.0's `make release-full` ran from a clean clone, and on this machine `make release-coder` ran from a clean clone of 4e466a3 with an empty build folder to its summary, in two sessions, with every step at 4e466a3 and every figure equal to the frozen ones. It stopped twice on signoff verdicts that the target did not take (the chosen pitch's FAIL and the result's PARTIAL), which 01292d6 and d0a644b fix (`runs/entropy_coder_release_clean`). The drop's release from a clean clone of 4e466a3 ran through both stock flows, signoff on its start, the workloads and both measured starts, and has not reached its band (`runs/image_pipeline_filter_release_clean`). Open for the drop.
 - `doily --version` prints 2.0 and every change list names it; replay keeps what still applies (design review U1 to U3); every reroute ends with the supply-shape check.
 
 Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; router violations by signoff's routing check; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`.
@@ -160,17 +160,18 @@ The coder's baseline is the owner's script at 0.675 um by the baseline search (s
 | script 0.064 um | 29.998 / 35.977 before a reroute | - | - | - | not rerouted (share 0.572) |
 | tool, first run (21b0b87) | 27.525 / 29.867 | +102.916 / **+533.271** | +52.379 / +18.777 | 0 | rejected at round 1: fast setup 0.238 ps below the band, through load on the launching clock tree that pricing did not read; stopped in round 2 |
 | tool, second run with the clock-tree pricing (dd32931, not kept) | 29.419 / 32.185 | +101.624 / +533.988 | +53.038 / +17.742 | 0 | accepted by the rounds' checks, but above the baseline on both nets; signoff passes every check, `ir` 4.20% and 4.60% |
-| tool, third run with the clock load read after the reroute (4e466a3) | - | priced +102.923 / +533.283 | - | - | stopped by hand in round 1 before its reroute; pricing as in the first run (4,010 groups against 4,009); no result |
-| bar: at least 20% below the start | first run 47.63% / 63.55%, second 44.03% / 60.72% | | | | met by both |
-| bar: no higher than the baseline | first run 27.525 < 28.327, 29.867 < 30.733; second 29.419 and 32.185, above | | | | met by the first run, which was rejected on timing; **missed** by the second |
-| bar: setup WNS and TNS within the band | | first run fast 0.727 ps below the start (band 0.489); second within it | | | **missed** by the first run, met by the second |
-| bar: no new hold violation | | | none in either run | | met |
-| bar: no new router or deck violation, no open net | | | | 0 | met by both; signoff's routing and deck checks pass on the second |
-| bar: no cell moved or changed | | | | | met: signoff's `[frozen]` check passes on the second run's result |
-| bar: engine within 2% of the flow's analysis | start 0.140% / 0.000%, replay alone 0.071% / 0.004%, results 0.409% / 0.015% and 0.186% / 0.000% | | | | met |
-| bar: the list replays byte for byte | | | | | met for the second run (DEF 362eed91); the first was stopped before its replay |
+| tool, third run with the clock load read after the reroute (4e466a3) | 27.525 / 29.867 (round 1) | +102.916 / **+533.271** (round 1) | +52.379 / +18.777 | 0 | round 1 as the first run's, rejected; the rollback found the two clock nets (155 groups removed), and round 2's pricing had not settled after eleven passes when it was stopped; no result |
+| tool, fourth run with pricing that reads the clock load (5da6727) | **27.536 / 29.806** | +102.577 / +534.179 | +52.346 / +18.757 | 0 | accepted at round 1 after four pricing passes (the second dropped 155 groups for four loaded clock nets); signoff passes every check, `ir` 27.5 mV (3.93%) and 29.8 mV (4.26%) |
+| bar: at least 20% below the start | first run 47.63% / 63.55%, second 44.03% / 60.72%, fourth 47.61% / 63.62% | | | | met |
+| bar: no higher than the baseline | fourth run 27.536 < 28.327, 29.806 < 30.733; first run 27.525 and 29.867, below; second 29.419 and 32.185, above | | | | met by the fourth run; **missed** by the second |
+| bar: setup WNS and TNS within the band | | fourth run above the start at both corners, TNS 0; first run fast 0.727 ps below the start (band 0.489); second within it | | | met by the fourth run; **missed** by the first |
+| bar: no new hold violation | | | none in any run | | met |
+| bar: no new router or deck violation, no open net | | | | 0 | met by every run; signoff's routing and deck checks pass on the fourth and the second |
+| bar: no cell moved or changed | | | | | met: signoff's `[frozen]` check passes on the fourth and the second run's results |
+| bar: engine within 2% of the flow's analysis | start 0.140% / 0.000%, replay alone 0.071% / 0.004%, results 0.409% / 0.015%, 0.186% / 0.000% and (fourth) 0.438% / 0.017% | | | | met |
+| bar: the list replays byte for byte | | | | | met for the fourth run (DEF 8a075865) and the second (DEF 362eed91); the first was stopped before its replay |
 
-No run on the drop meets every bar. The first, at 21b0b87, lost 0.727 ps at the fast corner through load on a clock tree that pricing does not read (known issue 20); the second, with pricing that reads clock trees, held timing and stopped above the baseline, its worst drops at clock buffers whose tracks that pricing keeps clear. The third, at the release's code, reads that load after the reroute and rolls back the groups nearest to the loaded clock nets; it was stopped before its first reroute. Two of the three attempts were made to a result (`runs/image_pipeline_filter_drop`).
+The fourth run meets every bar by the rounds' steps and by signoff in a fresh process. The first, at 21b0b87, lost 0.727 ps at the fast corner through load on a clock tree that pricing did not read; the second, with pricing that holds clock trees critical, held timing and stopped above the baseline. The third, at 4e466a3, found that load after its rejected first round and rolled it back, but its watch of the loaded clock nets acted on any load and round 2's pricing did not settle. The fourth reads the load in pricing, where it was already visible (the third attempt's second pass was priced 0.715 ps below the start at the fast corner with nothing dropped), and was accepted at once. Its band and baseline are the recorded figures given as files; the drop's release target, which measures them in its own steps, has not yet run the tool (`runs/image_pipeline_filter_drop`).
 
 ### Other requirements
 
@@ -182,7 +183,7 @@ No run on the drop meets every bar. The first, at 21b0b87, lost 0.727 ps at the 
 | one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round, VDD 32.53 to 24.58 mV (24.44%), VSS 35.39 to 27.22 mV (23.08%), the replayed list gives the round's database byte for byte (`runs/reduced_round`) |
 | replay of a list on a changed block (trimming, cascade, keep rule, technology by its inputs) | met: seven engine tests written from the specification; CI replays release 1.0's reduced list on today's export (48 of 48 rows); at full size release 1.0's list replayed on the netlist drop (above) |
 | supply shapes after each reroute | met: every reroute that rips a net compares the result's supply shapes with the applied database's (`flow/supply_check.tcl`), seen to fail on a strap removed, a via moved, a doubled strap, a lost net and a changed net type (`tests/flow/supply_check_tests.tcl`, in CI) |
-| one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`); the coder's and the drop's releases from clean clones of 4e466a3 have run part of their steps, neither to its summary (`runs/entropy_coder_release_clean`, `runs/image_pipeline_filter_release_clean`): open |
+| one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); the drop's release from a clean clone of 4e466a3 has run to its measured starts only (`runs/image_pipeline_filter_release_clean`): open for the drop |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI |
 | CI within its budget | met: on this machine clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the machine before it in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
 | noise band above zero | met on every block: reduced 0.053 ps (recorded for its start's digest), image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps, each from three 650-net reroutes under the pass rule |
@@ -317,7 +318,7 @@ Engine and model
 Timing pricing
 
 19. Pricing holds every signal net of a failing path critical in the plans that follow, matched to the export's names by text (a name that the export lacks is counted as `critical_unknown` and left out). Its reach is the extractor's context, five levels over and under and ten tracks beside, ignoring shielding by wires between, so it keeps more metal away than the extractor would load; the same-layer ten tracks rest on the extractor's documented context, not on a measurement. Nets made critical by a failed round get the same-layer keep-out alone in the next round. A round stops after twelve pricing passes. Effect: near a critical path the tool uses less track than it could.
-20. Pricing reads the nets that the timer lists for a failing path. For a path launched by a register they include its launching clock tree, but not the capturing register's clock tree, and not the clock tree of a register pin that an input delay is timed against (`set_input_delay -reference_pin`). A strap beside such a clock net can move a path below the band with no group banned, and the rollback then finds no group near the failing nets and bans the lower-gain half of the list. On the netlist drop this rejected the run at the fast corner by 0.238 ps (`runs/image_pipeline_filter_drop`); three checks of the clock-tree pricing test fail for it and are listed in `tests/known_misses.tsv`. Reading both clock trees and holding their nets critical was tried (commits 280b01c and dd32931) and not kept: plans took four to five times as long, the image pipeline's pricing still dropped groups after twelve passes, and the drop's result missed its baseline by 1.09 and 1.45 mV, because the clock nets' keep-out took the tracks over the clock buffers where the worst drops lie. The release instead reads such load after the reroute: a rejected round's failing paths give the clock nets that took their slack, the rollback removes the groups nearest to those that gained load, and pricing watches them from then on (`tests/flow/clock_load_tests.tcl`). That costs at least one rejected round, the watch drops groups at any gain above 0.001 fF however little delay it adds, and its full-size run on the drop was stopped before a result, so whether it meets the drop's bars is not known. Effect: on a block whose ports are timed against register clock pins, or whose worst drops sit at clock buffers, the tool has not yet been seen to hand back a result that meets every bar; the netlist drop is such a block.
+20. Pricing reads the nets that the timer lists for a failing path. For a path launched by a register they include its launching clock tree, but not the capturing register's clock tree, and not the clock tree of a register pin that an input delay is timed against (`set_input_delay -reference_pin`). Pricing reads the latter only when a pass drops nothing on the failing paths' own nets and a corner stays priced below the start: the loaded nets of that tree then lose their nearest groups and are watched, and the watch acts only while a corner is priced below the start. The capturing clock tree of a setup path is not read in pricing, and hold is not priced (item 2); after a rejected round the acceptance check reads both kinds and rolls back the groups nearest to the loaded clock nets. On the netlist drop this took four pricing passes and one round (`runs/image_pipeline_filter_drop`); on the image pipeline and the coder it is not reached. Three checks of the clock-tree pricing test, written for the pricing that held clock trees critical, fail and are listed in `tests/known_misses.tsv`. The gate is the start's setup WNS to the last digit (the drop's third pass was priced 0.0016 ps below it and dropped 50 groups), and a clock net that spans the die can lose groups far from the wires that load it. Effect: on a block whose ports are timed against register clock pins the tool gives up some track near clock nets in the passes where pricing is below the start; a loss through a capturing clock tree costs a rejected round.
 21. The nets file gives each net's worst slack over the three corners, not setup at slow and hold at fast, since the timer has no per-corner pin slack in Tcl. The sensitivity of delay to coupling is 0.123 fF/um at minimum spacing and 9.6 ps/fF for AOI211x1 at the slow corner, so one 10.8 um strap costs about 13 ps; nets driven by FAx1 (30 ps/fF) are protected by pricing alone. The flow's timing step counts hold endpoints from path searches that leave out paths under `set_min_delay`; the test blocks' constraints have none.
 
 Replay

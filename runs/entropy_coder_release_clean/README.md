@@ -39,6 +39,33 @@ The baseline search (`release-coder-baseline`, from 06:54) measured every pitch 
 | 2.7 | 0 | +66.186 / +260.352 | +44.223 / +14.256 | 23.408 / 29.766 | passes |
 | 0.675 | 3, none a short | +59.982 / +259.723 | +44.359 / +14.233 | 18.014 / 23.237 | fails on the new violations; its one repair started at 08:06 |
 
-The run was stopped by hand at 08:12, in the repair of 0.675 um, since the repair, the tool's run and the signoffs could not end before the work was handed in. The baseline step therefore has no record, and a later run of the target runs the whole search again. Not run from this clone: the tool's run, its replay, and signoff on the result and on the chosen pitch, so the target's summary table was not written.
+The run was stopped by hand at 08:12, in the repair of 0.675 um, since the repair, the tool's run and the signoffs could not end before the work was handed in. The baseline step therefore has no record, and a later run of the target runs the whole search again. Not run in that part: the tool's run, its replay, and signoff on the result and on the chosen pitch, so the target's summary table was not written.
+
+### Third part: baseline to summary
+
+The same clone and build folder were kept, and `make release-coder` was started again at 09:00 on 23 December. It found the start, signoff on it, the workload, the measured start and the band current by their records and ran the baseline step again from its beginning, beside the drop's third attempt and the image pipeline's run at 4e466a3:
+
+| step | time (UTC) | result |
+|---|---|---|
+| baseline search | 09:00 to 11:04 | every pitch measured on an applied copy (to 09:18), then 2.7 and 0.675 um side by side: 2.7 um passes (23.408 / 29.766 mV); 0.675 um has 3 new router violations, none a short, and passes after one repair (1 group of 1,046 removed, 0 violations, 18.014 / 23.237 mV); chosen pitch 0.675 um, every figure the frozen search's |
+| tool's run | 11:04 to 11:55 | accepted at round 1: pricing 907 groups with 207 dropped, then 1,347 with none; 70 nets ripped; VDD 17.333 and VSS 22.461 mV, setup WNS +69.105 / +261.399 ps, hold +44.177 / +13.472 ps, 0 router violations |
+| signoff on the chosen pitch, beside the run | to 11:55 | FAIL on `electrical` (three FF slew pins at 0.3201 ns, limit 0.32), as on the frozen start; `ir` 2.58% and 3.33% |
+| replay, signoff on the result, summary | 12:08 to 13:07 | replay: the copy's DEF equals the run's; signoff on the result: all 22 checks pass (verdict PARTIAL, since `--only` leaves the other groups out), `ir` 2.48% and 3.23% |
+
+The target stopped twice before its summary. At 11:55 the chosen pitch's signoff failed, as the frozen pitch's does (known issue 1), and the target treated a failing verdict as a failed step, so the replay and signoff on the result did not start. The release targets now record a signoff's verdict and go on (commit 01292d6); at 12:37 the result's signoff ended PARTIAL with every check passed, a verdict that the first version of that fix did not take, and d0a644b takes signoff's OPEN and PARTIAL too. Both times `flow/release.mk` was replaced in the clone by the fixed version; the target's step records do not read that file, so no step became stale, and every step ran at 4e466a3.
+
+The summary (`build/release/summary-coder.md`, excerpt):
+
+    | result drop VDD (mV) | 17.33299999999993 | 17.333 | yes |
+    | result drop VSS (mV) | 22.461 | 22.461 | yes |
+    | replay: copy's DEF equals the run's | yes | yes | yes |
+    | signoff baseline 0.675 um: checks not passed | electrical | electrical | yes |
+    | signoff result: checks not passed | none | none | yes |
+    | commit of every step | 4e466a36fac6c3f9c7c53068194611915a763e5c | not given | |
+
+    Every one of the README's 31 figures is this run's.
+
+Wall time from the empty build folder: 5 h 15 min in the first session (02:57 to 08:12, of which the baseline's 1 h 18 min was lost at its stop) and 4 h 7 min in this one (09:00 to 13:07), so 8 h 4 min of steps that were kept. The stock flow took 1 h 55 min, the band 1 h 18 min, the baseline search 2 h 4 min and the tool's run 51 min, every step beside other full-size runs. The handed-back database differs from the frozen start's run by its bytes (`result.odb` SHA-256 f7bb42e7 against 754c786b), since the clean clone's start is 80c2abac and not 50a31520; every figure is the same.
+
 
 A clean clone builds the coder's start byte for byte on both machines (80c2abac), while the frozen start (50a31520) was made in a checkout at another path; the first databases that differ are global routing's, as the first run found. Every figure that the rounds measure on the two starts is the same.

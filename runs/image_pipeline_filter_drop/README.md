@@ -120,9 +120,9 @@ Cause. The last plan left 24,017 hot spots unfixed, the worst of each net at the
 
 Signoff on this result in a fresh process with the start `[frozen]` (`make signoff-result-filter` with the second attempt's handed-back database, 01:29 to 01:42): all 22 checks pass (antenna not applicable), the frozen netlist and placement, routing (0 of 55,614 signal nets open), the deck check and LVS among them, and `ir` passes with 29.4 mV (4.1951%) on VDD and 32.2 mV (4.5959%) on VSS, within signoff's 5% but above the owner's baseline.
 
-Not made for want of time: a third attempt, whose well-founded change would be to hold a clock net critical only near the wires that gained load, or with the reach of pricing's own measured coupling rather than the extractor's full context, so that straps can still reach the clock buffers. The added shapes of the second attempt are drawn in `placement_result.png` (red, over the cells, macros, stock M5 and M6 stripes and bump boxes), by `flow/picture.py` from the start's export and the handed-back list.
+When this attempt was recorded, a third was planned whose change would be to hold a clock net critical only near the wires that gained load, or with the reach of pricing's own measured coupling rather than the extractor's full context, so that straps can still reach the clock buffers. The picture of the second attempt's added shapes was replaced by the fourth attempt's (below).
 
-## The third attempt: clock load read after the reroute (4e466a3), started
+## The third attempt: clock load read after the reroute (4e466a3)
 
 Cause, from the first attempt: five fast-corner paths from the port `out_ready`, whose input delay is timed against a register's clock pin, lost slack to load on that register's clock tree (`clknet_2_2_0_proc_clk_regs` +0.44 fF, `clknet_3_5_0_proc_clk_regs` +1.71 fF), which neither pricing nor the rollback read, so the rollback fell to banning the lower-gain half of the list and round 2 failed for the same cause. The second attempt read every failing path's clock trees in pricing and held them critical, which cost the drop its baseline.
 
@@ -130,10 +130,62 @@ Fix (commit 4e466a3, specification, One round and Timing pricing): the timer now
 
 The run: `make replay-list-filter` and `make run-filter` in a checkout of 4e466a3, on the drop's start and the image pipeline's start as the clean clone's release built them (`runs/image_pipeline_filter_release_clean`, whose measured drop start equals the frozen start's figures to the last digit), with the band and the baseline given from their recorded figures since the clone had not measured them yet: 0.5155 and 0.4885 ps, and 28.3225 and 30.7315 mV by the engine, each the recorded figure (0.516, 0.489, 28.323, 30.732) moved half a unit of its last digit towards the stricter bar. The replay of release 1.0's list gave the same table as above, and the kept list has the same SHA-256 4e164c3c (06:50 to 07:05).
 
-`make run-filter` started at 07:05. Round 1's pricing settled in two passes, as in the first attempt: 3,270 groups with 502 dropped for 64 nets held critical, then 4,010 groups (4,009 in the first attempt) with none dropped, priced setup WNS +102.923 ps slow and +533.283 ps fast, the first attempt's figures to the digits that its record gives. The extra group comes from the rounded baseline, whose target is 0.0005 mV lower, or from the rebuilt start; which one was not looked into. The round's reroute then waited for a router slot behind the coder's two baseline reroutes, and at 07:29 the run was stopped by hand before its first reroute: its round could not end before the work was handed in, and its waiting would have delayed the coder's baseline.
+The first start of `make run-filter` (07:05) was stopped by hand at 07:29 before its first reroute, since the router slots were the coder baseline's. It was started again from the same replayed list at 09:00 on 23 December and ran as follows.
 
-The third attempt therefore has its code, its flow test and the first half of its first round, but no result: whether the rollback finds the two clock nets of the first attempt, how many groups it removes, and what round 2 gives are not known. The drop's release from the clean clone of 4e466a3 runs this code in its own run step, from its own band and baseline.
+Round 1's pricing settled in two passes, as in the first attempt: 3,270 groups with 502 dropped for 64 nets held critical, then 4,010 groups (4,009 in the first attempt) with none dropped, priced setup WNS +102.923 ps slow and +533.283 ps fast. The reroute ripped 227 nets and ended with no violation (2,181, 84, 42, 1, 1, 0), and the supply-shape check passed. The result gave the first attempt's figures: VDD 27.525 and VSS 29.867 mV, setup WNS fast +533.271 ps, and the round was rejected at 10:23 (`setup WNS at fast 0.5332710939498497 below 0.5335 ns`). The acceptance check's `clock_load.tsv` named the two nets of the first attempt's cause for the failing fast paths (endpoints such as `window[0][91]$_SDFFCE_PN0P_/D`), with two smaller ones:
+
+| clock net | gain (fF) |
+|---|---|
+| `clknet_3_5_0_proc_clk_regs` | 1.7201 |
+| `clknet_2_2_0_proc_clk_regs` | 0.4467 |
+| `clknet_leaf_78_proc_clk_regs` | 0.0873 |
+| `proc_clk` | 0.0021 |
+
+The rollback removed the 155 groups nearest to those four nets (`clock_nets_loaded 4`, `clock_groups 155`), and round 2 priced the replanned list with the four nets watched. The watch cut their load to a tenth (`clknet_3_5_0` 0.05 to 0.53 fF, `clknet_2_2_0` 0.04 to 0.06 fF), and every pass was priced above the start at both corners from the second on (fast +534.03 to +534.19 ps against the start's +533.998), yet pricing did not settle:
+
+| round 2 pass | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| groups planned | 4,502 | 4,497 | 4,483 | 4,592 | 4,681 | 4,701 | 4,815 | 4,872 | 4,962 | 4,956 | 4,995 |
+| groups dropped | 67 | 26 | 24 | 37 | 35 | 43 | 39 | 35 | 39 | 19 | 16 |
+| watched nets loaded | 3 | 3 | 3 | 2 | 3 | 3 | 3 | 2 | 2 | 2 | 3 |
+| priced setup WNS fast (ps) | +533.979 | +534.155 | +534.163 | +534.138 | +534.031 | +534.140 | +534.123 | +534.180 | +534.181 | +534.190 | +534.101 |
+
+Every dropped group came from the watch; no failing path dropped one. The watch acts on any gain above 0.001 fF, and each plan places new groups on other tracks near the same long clock nets, so it chased the planner with no timing reason. The run was stopped by hand at 12:33 in the twelfth pass's plan, one pass before the pricing limit would have stopped it, to give the machine to the fourth attempt; it handed back nothing. Its engine planned the eleventh pass's list to 27.381 and 29.794 mV, under the targets.
+
+## The fourth attempt: pricing reads the clock load (5da6727)
+
+Cause, from the third attempt: the loss that rejected round 1 was visible before the reroute. Pricing's second pass timed the list at +533.283 ps fast, 0.715 ps below the start's +533.998 ps and 0.012 ps from the result's +533.271 ps, but dropped nothing, because no loaded net lay on the failing paths. And the watch of round 2 acted on any load, with no timing reason, so it never settled.
+
+Fix (commit 5da6727, specification, Timing pricing): when a pass drops no group on a failing path's own nets and leaves no loaded net unreached, yet a corner is still priced below the start's setup WNS, the timer lists each failing path's clock nets up to the register pin that its input delay is timed against. The nets that gained more than 0.001 fF lose their nearest groups and are watched. The watch now acts only in a pass where a corner is priced below the start. The image pipeline's and the coder's pricing never reach the change: each drops data-net groups in its first pass and is priced above the start at both corners in its second. `tests/flow/clock_load_tests.tcl` gained 22 checks, written from the specification by another hand (38 in all). On the code before the change, 17 of the new checks fail and the other 5 are their set-up.
+
+The run: `make run-filter` in a checkout of 5da6727, on the same start, replayed list (4e164c3c), band and baseline as the third attempt, 12:06 to 13:51 on 23 December, beside the coder's release and CI:
+
+| pass | groups planned | groups dropped | why | priced setup WNS slow / fast (ps) |
+|---|---|---|---|---|
+| 1 | 3,270 | 502 | 64 nets of failing paths | +101.520 / +532.599 |
+| 2 | 4,010 | 155 | fast below the start with nothing dropped: 4 clock nets loaded (the third attempt's four) | +102.923 / +533.283 |
+| 3 | 4,357 | 50 | fast 0.0016 ps below the start: the watch, 3 nets loaded | +102.608 / +533.997 |
+| 4 | 4,484 | 0 | both corners above the start | +102.615 / +534.145 |
+
+The fourth pass's record gives `watched_clock_nets_loaded 0` because the watch did not act in that pass, not because no watched net gained load. The engine planned the list to 27.394 and 29.801 mV. The reroute ripped 280 nets and ended with no violation (2,834, 78, 43, 3, 3, 0), and the supply-shape check passed. The round was accepted at round 1 (handed back `round1`, `result.odb` SHA-256 8e7125ee; the list has 28,777 lines).
+
+| figure | start | third attempt, round 1 (rejected) | fourth attempt (accepted) | bar |
+|---|---|---|---|---|
+| worst drop VDD / VSS, flow's analysis (mV) | 52.561 / 81.940 | 27.525 / 29.867 | **27.536 / 29.806** | at most 42.049 / 65.552 and below the baseline 28.327 / 30.733: met |
+| cut VDD / VSS | | 47.63% / 63.55% | 47.61% / 63.62% | at least 20%: met |
+| engine drop VDD / VSS (mV), agreement | 52.487 / 81.940, 0.140% / 0.000% | 27.412 / 29.862 | 27.415 / 29.801, 0.438% / 0.017% | within 2%: met |
+| setup WNS slow / fast (ps) | +101.723 / +533.998 | +102.916 / +533.271 | +102.577 / +534.179 | within the band (0.516 / 0.489) of the start: met, above the start at both |
+| setup TNS | 0 / 0 | 0 / 0 | 0 / 0 | met |
+| hold WNS slow / fast (ps) | +53.019 / +18.116 | +52.379 / +18.777 | +52.346 / +18.757 | no new hold violation: met |
+| router violations, open nets, held nets changed | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | met |
+| replay on a fresh copy (DEF SHA-256) | | | 8a075865, equal to the run's | met |
+
+The band and the baseline in this run are the recorded figures given as files (as in the third attempt), not measured by the drop's own release target, whose run step has not yet been made; the bars above are set against the figures that the band and baseline sections of this record give.
+
+Signoff on the handed-back database in a fresh process with the start `[frozen]` (`make signoff-result-filter`, to 14:09): all 22 checks of timing, layout, decks and logic pass (antenna not applicable; verdict PARTIAL, since `--only` leaves the other groups out), the frozen netlist, placement and pins, routing, the deck check and LVS among them; `ir` reads 27.5 mV (3.93%) on VDD and 29.8 mV (4.26%) on VSS, at most 5%.
+
+The added shapes are drawn in `placement_result.png` (red, over the cells, macros, stock M5 and M6 stripes and bump boxes), by `flow/picture.py` from the start's export and this run's list.
 
 ## Where the drop stands
 
-With the code of 5c10654 (whose pricing is 21b0b87's) the drop's run misses the fast-corner band by 0.238 ps (first attempt); with the clock-tree pricing it holds timing and misses the baseline by 1.09 and 1.45 mV (second attempt), and the same pricing left the image pipeline's run unsettled after twelve pricing passes (`runs/image_pipeline_final`), so it was not kept. Two of the three attempts that the requirements ask for were made to a result; the third, at the release's code 4e466a3, was stopped in its first round without one (above); the drop's bars are not met, and the README lists the gap with what limits it.
+The first attempt (21b0b87's pricing) missed the fast-corner band by 0.238 ps, and the second (clock-tree pricing, not kept) held timing and missed the baseline by 1.09 and 1.45 mV. The third (4e466a3, clock load read after the reroute) repeated the first attempt's round 1 and was stopped with its round 2 pricing unsettled after eleven passes. The fourth (5da6727, pricing reads the clock load) was accepted at round 1 and meets every bar by the rounds' own steps, with band and baseline given from their records. DROP_Signoff on the handed-back database in a fresh process with the start `[frozen]` (`make signoff-result-filter`, to 14:09): all 22 checks of timing, layout, decks and logic pass (antenna not applicable; verdict PARTIAL, since `--only` leaves the other groups out), the frozen netlist, placement and pins, routing, the deck check and LVS among them; `ir` reads 27.5 mV (3.93%) on VDD and 29.8 mV (4.26%) on VSS, at most 5%. The drop's release target, which measures its own band and baseline and runs this code from a clean clone, has not been run past its measured start.
