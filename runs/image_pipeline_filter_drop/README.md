@@ -156,7 +156,7 @@ Every dropped group came from the watch; no failing path dropped one. The watch 
 
 Cause, from the third attempt: the loss that rejected round 1 was visible before the reroute. Pricing's second pass timed the list at +533.283 ps fast, 0.715 ps below the start's +533.998 ps and 0.012 ps from the result's +533.271 ps, but dropped nothing, because no loaded net lay on the failing paths. And the watch of round 2 acted on any load, with no timing reason, so it never settled.
 
-Fix (commit 5da6727, specification, Timing pricing): when a pass drops no group on a failing path's own nets and leaves no loaded net unreached, yet a corner is still priced below the start's setup WNS, the timer lists each failing path's clock nets up to the register pin that its input delay is timed against. The nets that gained more than 0.001 fF lose their nearest groups and are watched. The watch now acts only in a pass where a corner is priced below the start. The image pipeline's and the coder's pricing never reach the change: each drops data-net groups in its first pass and is priced above the start at both corners in its second. `tests/flow/clock_load_tests.tcl` gained 22 checks, written from the specification by another hand (38 in all). On the code before the change, 17 of the new checks fail and the other 5 are their set-up.
+Fix (commit 5da6727, specification, Timing pricing): when a pass drops no group on a failing path's own nets and leaves no loaded net unreached, yet a corner is still priced below the start's setup WNS, the timer lists each failing path's clock nets up to the register pin that its input delay is timed against. The nets that gained more than 0.001 fF lose their nearest groups and are watched. The watch now acts only in a pass where a corner is priced below the start. The image pipeline's and the coder's pricing never reach the change: each drops data-net groups in its first pass and is priced above the start at both corners in its second. `tests/flow/clock_load_tests.tcl` gained 22 checks, written from the specification without reading the new procedures (38 in all). On the code before the change, 17 of the new checks fail and the other 5 are their set-up.
 
 The run: `make run-filter` in a checkout of 5da6727, on the same start, replayed list (4e164c3c), band and baseline as the third attempt, 12:06 to 13:51 on 23 December, beside the coder's release and CI:
 
