@@ -258,7 +258,7 @@ The entropy coder's, from the runs of `runs/entropy_coder_start` and `runs/entro
 | signoff baseline 0.675 um: checks not passed | electrical |
 | signoff result: checks not passed | none |
 
-The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `runs/image_pipeline_filter_drop`; `make release-filter` has run from a clean clone only to its measured start, and the tool's result is not given until a run at the release's code is accepted:
+The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `runs/image_pipeline_filter_drop`, the tool's result from the fourth run (5da6727, whose flow is the release's), with its band and baseline given as the recorded figures above; `make release-filter` has not yet run from a clean clone to its summary (`runs/image_pipeline_filter_release_clean`):
 
 | figure | `make release-filter` |
 |---|---|
@@ -283,8 +283,20 @@ The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `run
 | replayed list rows kept / trimmed / dropped | 15651 / 278 / 13240 |
 | replay alone drop VDD (mV) | 33.448 |
 | replay alone drop VSS (mV) | 37.150 |
+| handed back | round1 |
+| result drop VDD (mV) | 27.536 |
+| result cut VDD (%) | 47.61 |
+| result drop VSS (mV) | 29.806 |
+| result cut VSS (%) | 63.62 |
+| result setup WNS slow (ps) | 102.577 |
+| result hold WNS slow (ps) | 52.3456 |
+| result setup WNS fast (ps) | 534.179 |
+| result hold WNS fast (ps) | 18.7568 |
+| result router violations | 0 |
+| replay: copy's DEF equals the run's | yes |
 | signoff start: checks not passed | ir |
 | signoff baseline 0.675 um: checks not passed | none |
+| signoff result: checks not passed | none |
 
 
 ## Known issues
