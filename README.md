@@ -258,7 +258,7 @@ The entropy coder's, from the runs of `runs/entropy_coder_start` and `runs/entro
 | signoff baseline 0.675 um: checks not passed | electrical |
 | signoff result: checks not passed | none |
 
-The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `runs/image_pipeline_filter_drop`, the tool's result from the fourth run (5da6727, whose flow is the release's), with its band and baseline given as the recorded figures above; `make release-filter` has not yet run from a clean clone to its summary (`runs/image_pipeline_filter_release_clean`):
+The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `runs/image_pipeline_filter_drop`, the tool's result from the fourth run (5da6727, whose flow is the release's), with its band and baseline given as the recorded figures above; `make release-filter` has not yet run from a clean clone to its summary (`runs/image_pipeline_filter_release_clean`). The release's baseline search takes the pitches 0.675 and 2.7 um only (the drop's settings), so the other four pitches of the drop's table above are not among its figures:
 
 | figure | `make release-filter` |
 |---|---|
@@ -271,11 +271,7 @@ The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `run
 | noise band setup WNS slow (ps) | 0.515921 |
 | noise band setup WNS fast (ps) | 0.489386 |
 | baseline pitch (um) | 0.675 |
-| pitch 0.064 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 29.998 / 35.977 |
-| pitch 0.16875 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 33.684 / 41.273 |
-| pitch 0.3375 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 37.912 / 48.994 |
 | pitch 0.675 um: owner's verdict, drop VDD / VSS (mV) | pass, 28.327 / 30.733 |
-| pitch 1.35 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 31.254 / 36.388 |
 | pitch 2.7 um: owner's verdict, drop VDD / VSS (mV) | pass, 40.365 / 46.129 |
 | baseline drop VDD (mV) | 28.327 |
 | baseline drop VSS (mV) | 30.733 |
