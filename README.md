@@ -80,8 +80,8 @@ The commits 21b0b87, e366d54, 4ffe22d, 280b01c, dd32931 and 5c10654 that the run
 - the code of the release: d0a644b, whose engine and grid layer are those of 21b0b87 and whose flow adds to 4e466a3 the drop's fourth fix, 5da6727: pricing reads the clock load of failing paths that their own nets do not explain, and watches the loaded clock nets only while a corner is priced below the start (`runs/image_pipeline_filter_drop`), and release targets that record a failing signoff's verdict (01292d6, d0a644b). 4e466a3 added the clock-load rollback after a rejected round. The image pipeline's and the coder's pricing reach neither change, since each is accepted at round 1 with its second pricing pass above the start at both corners; the image pipeline's run was made again at 4e466a3 with release 1.0's database byte for byte and again at 5da6727 with the same database (`runs/image_pipeline_final`), and the coder's release ran at 4e466a3. Commits 280b01c and dd32931 tried a pricing of clock trees after the netlist drop's first run missed, and 5c10654 took it out again (`runs/image_pipeline_filter_drop`, `runs/image_pipeline_final`);
 - the image pipeline from its start, band and baseline at 21b0b87, 4e466a3 and 5da6727 (`runs/image_pipeline_final`), set against release 1.0's run (`runs/release`, `runs/release1_full_list`), and its unsettled run with the tried pricing;
 - the entropy coder's start, band and baseline from 7b5647f to 9787e9f (`runs/entropy_coder_start`), the tool at release 1.0's code 31994a1 (`runs/entropy_coder_release1`), at 21b0b87 and at dd32931 (`runs/entropy_coder_final`), its release from a clean clone to its band at e366d54 on the earlier machine, and again from a clean clone of 4e466a3 on this one, where `make release-coder` reached its summary with every step at 4e466a3 and all 31 of this README's coder figures equal (`runs/entropy_coder_release_clean`);
-- the netlist drop's start from 5c0a31e (`runs/image_pipeline_filter_start`), its band, replay, baseline and first run at 21b0b87, its second run with the tried pricing of dd32931, its third at 4e466a3 and its fourth at 5da6727 (`runs/image_pipeline_filter_drop`), and its release from a clean clone of 4e466a3 to its measured start (`runs/image_pipeline_filter_release_clean`);
-- CI on clean clones (`bash .ci/run`, with an empty home): on this machine e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows, d1bb35d in 26.9 minutes beside two full-size reroutes, and 749ab4c in 34.1 minutes beside two full-size runs and the coder's release, and d0a644b in 25.6 minutes; on the machine before it 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
+- the netlist drop's start from 5c0a31e (`runs/image_pipeline_filter_start`), its band, replay, baseline and first run at 21b0b87, its second run with the tried pricing of dd32931, its third at 4e466a3 and its fourth at 5da6727 (`runs/image_pipeline_filter_drop`), and its release target run to its summary from a clean clone of 0771b01 (the code of d0a644b) with an empty build folder, on the machine that replaced the earlier one, which measured its own start, band, replay, baseline and result (`runs/image_pipeline_filter_release_clean`);
+- CI on clean clones (`bash .ci/run`, with an empty home): on this machine 0771b01 passed in 13.8 minutes beside the start of the drop's release; on the machine before it e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows, d1bb35d in 26.9 minutes beside two full-size reroutes, and 749ab4c in 34.1 minutes beside two full-size runs and the coder's release, and d0a644b in 25.6 minutes; on the one before that 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
 
 The test blocks' sources and settings match their digest files (`tests/cases/image_pipeline/FROZEN.sha256`, `tests/cases/entropy_coder/FROZEN.sha256`, `tests/cases/image_pipeline_filter/FROZEN.sha256`), each written before the tool first ran on the block.
 
@@ -89,8 +89,8 @@ What is met and what is open:
 
 - Image pipeline (tuned on): every bar, by the rounds' steps and by signoff; the run at the release's code gives release 1.0's list row for row and its handed-back database byte for byte.
 - Entropy coder (not tuned on, frozen with its start, band and baseline first): every bar at release 1.0's code as released and at the release's code, with the same database byte for byte at both; VDD and VSS 59.15% and 58.26% below the start and 0.68 and 0.78 mV below the owner's script at 0.675 um; signoff passes every check on the result, `ir` included (2.48% and 3.23%). The owner's script at 0.675 um itself fails signoff's slew check on three pins (known issue 1). Its release target ran from a clean clone of 4e466a3 with an empty build folder to its summary, every figure equal to the ones below.
-- Netlist drop (not tuned on): release 1.0's list replayed with trimming and the keep rule (1,326 groups kept, 813 trimmed, 2,057 dropped; 36.3% and 54.7% below the new start alone), the baseline by the search, and four runs from the replayed list. The fourth, at 5da6727, meets every bar by the rounds' own steps (VDD 27.536 and VSS 29.806 mV, 47.61% and 63.62% below the start and under the baseline, setup above the start at both corners), and signoff passes every check on its result (`ir` 3.93% and 4.26%), with its band and baseline given from their recorded figures. Its release target from a clean clone, which measures them itself, has not run past its measured start. Open.
-- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps. At full size release 1.0's `make release-full` ran from a clean clone, and on this machine `make release-coder` ran from a clean clone of 4e466a3 with an empty build folder to its summary, in two sessions, with every step at 4e466a3 and every figure equal to the frozen ones. It stopped twice on signoff verdicts that the target did not take (the chosen pitch's FAIL and the result's PARTIAL), which 01292d6 and d0a644b fix (`runs/entropy_coder_release_clean`). The drop's release from a clean clone of 4e466a3 ran through both stock flows, signoff on its start, the workloads and both measured starts, and has not reached its band (`runs/image_pipeline_filter_release_clean`). Open for the drop.
+- Netlist drop (not tuned on): release 1.0's list replayed with trimming and the keep rule (1,326 groups kept, 813 trimmed, 2,057 dropped; 36.3% and 54.7% below the new start alone), the baseline by the search, and four runs from the replayed list, the fourth (5da6727) meeting every bar with its band and baseline given from their records. Its release target, run from a clean clone of 0771b01 with an empty build folder, measured start, band, replay and baseline itself and meets every bar by the rounds' own steps and by signoff in a fresh process: VDD 27.532 and VSS 29.844 mV, 47.62% and 63.58% below the start and under the baseline (28.327 and 30.733 mV), setup above the start at both corners, no hold violation, no router violation or open net, no cell changed, the list replaying byte for byte; signoff passes every check on the result (`ir` 3.93% and 4.26%).
+- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps. At full size release 1.0's `make release-full` ran from a clean clone, and on this machine `make release-coder` ran from a clean clone of 4e466a3 with an empty build folder to its summary, in two sessions, with every step at 4e466a3 and every figure equal to the frozen ones. It stopped twice on signoff verdicts that the target did not take (the chosen pitch's FAIL and the result's PARTIAL), which 01292d6 and d0a644b fix (`runs/entropy_coder_release_clean`). `make release-filter` ran from a clean clone of 0771b01 with an empty build folder in one go of 4 h 35 min, every step at that commit; its summary matched 23 of the README's 31 figures and differed on the 8 result figures, which were the fourth run's (made with band and baseline given half a digit stricter); the README now gives the release's own result, and the summary run again matches all 31 (`runs/image_pipeline_filter_release_clean`). Its first try from a clean clone of 4e466a3 was lost with its machine after the band had started.
 - `doily --version` prints 2.0 and every change list names it; replay keeps what still applies (design review U1 to U3); every reroute ends with the supply-shape check.
 
 Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; router violations by signoff's routing check; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`.
@@ -161,17 +161,18 @@ The coder's baseline is the owner's script at 0.675 um by the baseline search (s
 | tool, first run (21b0b87) | 27.525 / 29.867 | +102.916 / **+533.271** | +52.379 / +18.777 | 0 | rejected at round 1: fast setup 0.238 ps below the band, through load on the launching clock tree that pricing did not read; stopped in round 2 |
 | tool, second run with the clock-tree pricing (dd32931, not kept) | 29.419 / 32.185 | +101.624 / +533.988 | +53.038 / +17.742 | 0 | accepted by the rounds' checks, but above the baseline on both nets; signoff passes every check, `ir` 4.20% and 4.60% |
 | tool, third run with the clock load read after the reroute (4e466a3) | 27.525 / 29.867 (round 1) | +102.916 / **+533.271** (round 1) | +52.379 / +18.777 | 0 | round 1 as the first run's, rejected; the rollback found the two clock nets (155 groups removed), and round 2's pricing had not settled after eleven passes when it was stopped; no result |
-| tool, fourth run with pricing that reads the clock load (5da6727) | **27.536 / 29.806** | +102.577 / +534.179 | +52.346 / +18.757 | 0 | accepted at round 1 after four pricing passes (the second dropped 155 groups for four loaded clock nets); signoff passes every check, `ir` 27.5 mV (3.93%) and 29.8 mV (4.26%) |
-| bar: at least 20% below the start | first run 47.63% / 63.55%, second 44.03% / 60.72%, fourth 47.61% / 63.62% | | | | met |
-| bar: no higher than the baseline | fourth run 27.536 < 28.327, 29.806 < 30.733; first run 27.525 and 29.867, below; second 29.419 and 32.185, above | | | | met by the fourth run; **missed** by the second |
-| bar: setup WNS and TNS within the band | | fourth run above the start at both corners, TNS 0; first run fast 0.727 ps below the start (band 0.489); second within it | | | met by the fourth run; **missed** by the first |
+| tool, fourth run with pricing that reads the clock load (5da6727) | 27.536 / 29.806 | +102.577 / +534.179 | +52.346 / +18.757 | 0 | accepted at round 1 after four pricing passes (the second dropped 155 groups for four loaded clock nets); signoff passes every check, `ir` 27.5 mV (3.93%) and 29.8 mV (4.26%) |
+| tool, `make release-filter` from a clean clone (0771b01, code of d0a644b), band and baseline measured by the release | **27.532 / 29.844** | +102.576 / +534.188 | +52.346 / +18.757 | 0 | accepted at round 1 after four pricing passes (the second dropped 155 groups for four loaded clock nets); 284 nets ripped; signoff passes every check, `ir` 27.5 mV (3.93%) and 29.8 mV (4.26%) |
+| bar: at least 20% below the start | release 47.62% / 63.58%; first run 47.63% / 63.55%, second 44.03% / 60.72%, fourth 47.61% / 63.62% | | | | met |
+| bar: no higher than the baseline | release 27.532 < 28.327, 29.844 < 30.733; fourth run 27.536 and 29.806; first run 27.525 and 29.867, below; second 29.419 and 32.185, above | | | | met by the release and the fourth run; **missed** by the second |
+| bar: setup WNS and TNS within the band | | release and fourth run above the start at both corners, TNS 0; first run fast 0.727 ps below the start (band 0.489); second within it | | | met by the release and the fourth run; **missed** by the first |
 | bar: no new hold violation | | | none in any run | | met |
-| bar: no new router or deck violation, no open net | | | | 0 | met by every run; signoff's routing and deck checks pass on the fourth and the second |
-| bar: no cell moved or changed | | | | | met: signoff's `[frozen]` check passes on the fourth and the second run's results |
-| bar: engine within 2% of the flow's analysis | start 0.140% / 0.000%, replay alone 0.071% / 0.004%, results 0.409% / 0.015%, 0.186% / 0.000% and (fourth) 0.438% / 0.017% | | | | met |
-| bar: the list replays byte for byte | | | | | met for the fourth run (DEF 8a075865) and the second (DEF 362eed91); the first was stopped before its replay |
+| bar: no new router or deck violation, no open net | | | | 0 | met by every run; signoff's routing and deck checks pass on the release's result, the fourth and the second (0 of 55,614 signal nets open) |
+| bar: no cell moved or changed | | | | | met: signoff's `[frozen]` check passes on the release's, the fourth and the second run's results |
+| bar: engine within 2% of the flow's analysis | start 0.140% / 0.000%, replay alone 0.071% / 0.004%, results 0.409% / 0.015%, 0.186% / 0.000% (fourth) 0.438% / 0.017% and (release) 0.448% / 0.016% | | | | met |
+| bar: the list replays byte for byte | | | | | met for the release (DEF 8d9581ab), the fourth run (DEF 8a075865) and the second (DEF 362eed91); the first was stopped before its replay |
 
-The fourth run meets every bar by the rounds' steps and by signoff in a fresh process. The first, at 21b0b87, lost 0.727 ps at the fast corner through load on a clock tree that pricing did not read; the second, with pricing that holds clock trees critical, held timing and stopped above the baseline. The third, at 4e466a3, found that load after its rejected first round and rolled it back, but its watch of the loaded clock nets acted on any load and round 2's pricing did not settle. The fourth reads the load in pricing, where it was already visible (the third attempt's second pass was priced 0.715 ps below the start at the fast corner with nothing dropped), and was accepted at once. Its band and baseline are the recorded figures given as files; the drop's release target, which measures them in its own steps, has not yet run the tool (`runs/image_pipeline_filter_drop`).
+The release target's run and the fourth run meet every bar by the rounds' steps and by signoff in a fresh process. The first, at 21b0b87, lost 0.727 ps at the fast corner through load on a clock tree that pricing did not read; the second, with pricing that holds clock trees critical, held timing and stopped above the baseline. The third, at 4e466a3, found that load after its rejected first round and rolled it back, but its watch of the loaded clock nets acted on any load and round 2's pricing did not settle. The fourth reads the load in pricing, where it was already visible (the third attempt's second pass was priced 0.715 ps below the start at the fast corner with nothing dropped), and was accepted at once, with its band and baseline given as files, the recorded figures moved half a unit of their last digit towards the stricter bar (`runs/image_pipeline_filter_drop`). The release target measured them itself at full precision, so its planning targets lay about 0.001 mV higher; its first pricing pass is the fourth run's to the last digit and its second plans one group fewer, and its result differs from the fourth run's by 0.004 and 0.038 mV (`runs/image_pipeline_filter_release_clean`).
 
 ### Other requirements
 
@@ -183,7 +184,7 @@ The fourth run meets every bar by the rounds' steps and by signoff in a fresh pr
 | one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round, VDD 32.53 to 24.58 mV (24.44%), VSS 35.39 to 27.22 mV (23.08%), the replayed list gives the round's database byte for byte (`runs/reduced_round`) |
 | replay of a list on a changed block (trimming, cascade, keep rule, technology by its inputs) | met: seven engine tests written from the specification; CI replays release 1.0's reduced list on today's export (48 of 48 rows); at full size release 1.0's list replayed on the netlist drop (above) |
 | supply shapes after each reroute | met: every reroute that rips a net compares the result's supply shapes with the applied database's (`flow/supply_check.tcl`), seen to fail on a strap removed, a via moved, a doubled strap, a lost net and a changed net type (`tests/flow/supply_check_tests.tcl`, in CI) |
-| one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); the drop's release from a clean clone of 4e466a3 has run to its measured starts only (`runs/image_pipeline_filter_release_clean`): open for the drop |
+| one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); and `make release-filter` from a clean clone of 0771b01 to its summary, 23 of 31 figures equal at first and all 31 once the README gave the release's own result (`runs/image_pipeline_filter_release_clean`) |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI |
 | CI within its budget | met: on this machine clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the machine before it in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
 | noise band above zero | met on every block: reduced 0.053 ps (recorded for its start's digest), image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps, each from three 650-net reroutes under the pass rule |
@@ -258,7 +259,7 @@ The entropy coder's, from the runs of `runs/entropy_coder_start` and `runs/entro
 | signoff baseline 0.675 um: checks not passed | electrical |
 | signoff result: checks not passed | none |
 
-The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `runs/image_pipeline_filter_drop`, the tool's result from the fourth run (5da6727, whose flow is the release's), with its band and baseline given as the recorded figures above; `make release-filter` has not yet run from a clean clone to its summary (`runs/image_pipeline_filter_release_clean`). The release's baseline search takes the pitches 0.675 and 2.7 um only (the drop's settings), so the other four pitches of the drop's table above are not among its figures:
+The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `runs/image_pipeline_filter_drop`, and the tool's result from `make release-filter` itself, run from a clean clone of 0771b01 (`runs/image_pipeline_filter_release_clean`); against the fourth run's result, which these rows gave before, its first summary differed on the eight result rows. The release's baseline search takes the pitches 0.675 and 2.7 um only (the drop's settings), so the other four pitches of the drop's table above are not among its figures:
 
 | figure | `make release-filter` |
 |---|---|
@@ -280,14 +281,14 @@ The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `run
 | replay alone drop VDD (mV) | 33.448 |
 | replay alone drop VSS (mV) | 37.150 |
 | handed back | round1 |
-| result drop VDD (mV) | 27.536 |
-| result cut VDD (%) | 47.61 |
-| result drop VSS (mV) | 29.806 |
-| result cut VSS (%) | 63.62 |
-| result setup WNS slow (ps) | 102.577 |
-| result hold WNS slow (ps) | 52.3456 |
-| result setup WNS fast (ps) | 534.179 |
-| result hold WNS fast (ps) | 18.7568 |
+| result drop VDD (mV) | 27.532 |
+| result cut VDD (%) | 47.62 |
+| result drop VSS (mV) | 29.844 |
+| result cut VSS (%) | 63.58 |
+| result setup WNS slow (ps) | 102.576 |
+| result hold WNS slow (ps) | 52.3463 |
+| result setup WNS fast (ps) | 534.188 |
+| result hold WNS fast (ps) | 18.7572 |
 | result router violations | 0 |
 | replay: copy's DEF equals the run's | yes |
 | signoff start: checks not passed | ir |
