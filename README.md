@@ -333,7 +333,7 @@ Timing pricing
 Replay
 
 22. `doily replay` judges survivors in runs of consecutive groups of one net that named the same hot spot in the old list, split in halves down to single groups where a run fails, not strictly one group at a time. A group that lowers no instance of the new block is dropped (`no_gain`), `--layers` has no effect on replay, and a failing via stack is removed whole with its first failure's reason on every row. Effect: a replay keeps slightly fewer rows than a group-by-group judgement might.
-23. A release 1.0 list is replayed with `--origin`, an export of the database it was made on, so that database must exist or be rebuilt byte for byte; the netlist drop's release therefore builds and measures the image pipeline's start too. The technology inputs digest takes the technology LEF as openroad prints it, so an openroad update that prints it differently refuses every older list.
+23. A release 1.0 list is replayed with `--origin`, an export of the database it was made on, so that database must exist or be rebuilt byte for byte; the netlist drop's release therefore builds and measures the image pipeline's start too. The image pipeline's stock flow has given its start byte for byte in every rebuild, while the drop's gave two digests from the same inputs (6dd92001 and eff88838) with the same figures to the last digit; whether their layouts differ was not checked. Effect: a list made on a block whose stock flow is not byte-repeatable must be replayed against an export of the database it was made on, kept by the owner, not against a rebuild. The technology inputs digest takes the technology LEF as openroad prints it, so an openroad update that prints it differently refuses every older list.
 24. Replay keeps a via landing that lies inside its own net's metal where a new routing blockage or macro obstruction now covers it; the specification's legality rule names only the macro supply pin exemption, and which is right is not decided. Effect: such a via passes replay and would be caught only by signoff.
 25. The tool has no mode that replays a list on a fresh copy and reroutes it; `make replay-<variant>` compares the applied copy with the run's database before the reroute, and the owner reroutes the ripped nets in their own flow.
 
