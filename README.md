@@ -223,7 +223,7 @@ The image pipeline's, which `make release-full` gave from a clean clone at relea
 | result router violations | 0 |
 | replay: copy's DEF equals the run's | yes |
 
-The entropy coder's, from the runs of `runs/entropy_coder_start` and `runs/entropy_coder_final`, which `make release-coder` has not yet given from a clean clone in full (see the release runs above):
+The entropy coder's, from the runs of `runs/entropy_coder_start` and `runs/entropy_coder_final`, which `make release-coder` gave again from a clean clone of 4e466a3, all 31 equal (`runs/entropy_coder_release_clean`):
 
 | figure | `make release-coder` |
 |---|---|

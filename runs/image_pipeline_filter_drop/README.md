@@ -189,3 +189,5 @@ The added shapes are drawn in `placement_result.png` (red, over the cells, macro
 ## Where the drop stands
 
 The first attempt (21b0b87's pricing) missed the fast-corner band by 0.238 ps, and the second (clock-tree pricing, not kept) held timing and missed the baseline by 1.09 and 1.45 mV. The third (4e466a3, clock load read after the reroute) repeated the first attempt's round 1 and was stopped with its round 2 pricing unsettled after eleven passes. The fourth (5da6727, pricing reads the clock load) was accepted at round 1 and meets every bar by the rounds' own steps, with band and baseline given from their records. DROP_Signoff on the handed-back database in a fresh process with the start `[frozen]` (`make signoff-result-filter`, to 14:09): all 22 checks of timing, layout, decks and logic pass (antenna not applicable; verdict PARTIAL, since `--only` leaves the other groups out), the frozen netlist, placement and pins, routing, the deck check and LVS among them; `ir` reads 27.5 mV (3.93%) on VDD and 29.8 mV (4.26%) on VSS, at most 5%. The drop's release target, which measures its own band and baseline and runs this code from a clean clone, has not been run past its measured start.
+
+After these attempts, the drop's release target ran from a clean clone of 0771b01 (the fourth attempt's code with the release targets of d0a644b) with an empty build folder and measured the band and the baseline itself; its run was accepted at round 1 with 27.532 and 29.844 mV and meets every bar, by the rounds' steps and by signoff (`runs/image_pipeline_filter_release_clean`).
