@@ -90,7 +90,7 @@ What is met and what is open:
 - Image pipeline (tuned on): every bar, by the rounds' steps and by signoff; the run at the release's code gives release 1.0's list row for row and its handed-back database byte for byte.
 - Entropy coder (not tuned on, frozen with its start, band and baseline first): every bar at release 1.0's code as released and at the release's code, with the same database byte for byte at both; VDD and VSS 59.15% and 58.26% below the start and 0.68 and 0.78 mV below the owner's script at 0.675 um; signoff passes every check on the result, `ir` included (2.48% and 3.23%). The owner's script at 0.675 um itself fails signoff's slew check on three pins (known issue 1). Its release target ran from a clean clone of 4e466a3 with an empty build folder to its summary, every figure equal to the ones below.
 - Netlist drop (not tuned on): release 1.0's list replayed with trimming and the keep rule (1,326 groups kept, 813 trimmed, 2,057 dropped; 36.3% and 54.7% below the new start alone), the baseline by the search, and four runs from the replayed list, the fourth (5da6727) meeting every bar with its band and baseline given from their records. Its release target, run from a clean clone of 0771b01 with an empty build folder, measured start, band, replay and baseline itself and meets every bar by the rounds' own steps and by signoff in a fresh process: VDD 27.532 and VSS 29.844 mV, 47.62% and 63.58% below the start and under the baseline (28.327 and 30.733 mV), setup above the start at both corners, no hold violation, no router violation or open net, no cell changed, the list replaying byte for byte; signoff passes every check on the result (`ir` 3.93% and 4.26%).
-- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps. At full size release 1.0's `make release-full` ran from a clean clone, and on this machine `make release-coder` ran from a clean clone of 4e466a3 with an empty build folder to its summary, in two sessions, with every step at 4e466a3 and every figure equal to the frozen ones. It stopped twice on signoff verdicts that the target did not take (the chosen pitch's FAIL and the result's PARTIAL), which 01292d6 and d0a644b fix (`runs/entropy_coder_release_clean`). `make release-filter` ran from a clean clone of 0771b01 with an empty build folder in one go of 4 h 35 min, every step at that commit; its summary matched 23 of the README's 31 figures and differed on the 8 result figures, which were the fourth run's (made with band and baseline given half a digit stricter); the README now gives the release's own result, and the summary run again matches all 31 (`runs/image_pipeline_filter_release_clean`). Its first try from a clean clone of 4e466a3 was lost with its machine after the band had started.
+- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps. At full size release 1.0's `make release-full` ran from a clean clone, and on the machine before this one `make release-coder` ran from a clean clone of 4e466a3 with an empty build folder to its summary, in two sessions, with every step at 4e466a3 and every figure equal to the frozen ones. It stopped twice on signoff verdicts that the target did not take (the chosen pitch's FAIL and the result's PARTIAL), which 01292d6 and d0a644b fix (`runs/entropy_coder_release_clean`). `make release-filter` ran from a clean clone of 0771b01 with an empty build folder in one go of 4 h 35 min, every step at that commit; its summary matched 23 of the README's 31 figures and differed on the 8 result figures, which were the fourth run's (made with band and baseline given half a digit stricter); the README now gives the release's own result, and the summary run again matches all 31 (`runs/image_pipeline_filter_release_clean`). Its first try from a clean clone of 4e466a3 was lost with its machine after the band had started.
 - `doily --version` prints 2.0 and every change list names it; replay keeps what still applies (design review U1 to U3); every reroute ends with the supply-shape check.
 
 Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; router violations by signoff's routing check; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`.
@@ -169,7 +169,7 @@ The coder's baseline is the owner's script at 0.675 um by the baseline search (s
 | bar: no new hold violation | | | none in any run | | met |
 | bar: no new router or deck violation, no open net | | | | 0 | met by every run; signoff's routing and deck checks pass on the release's result, the fourth and the second (0 of 55,614 signal nets open) |
 | bar: no cell moved or changed | | | | | met: signoff's `[frozen]` check passes on the release's, the fourth and the second run's results |
-| bar: engine within 2% of the flow's analysis | start 0.140% / 0.000%, replay alone 0.071% / 0.004%, results 0.409% / 0.015%, 0.186% / 0.000% (fourth) 0.438% / 0.017% and (release) 0.448% / 0.016% | | | | met |
+| bar: engine within 2% of the flow's analysis | start 0.140% / 0.000%, replay alone 0.071% / 0.004%, results 0.409% / 0.015%, 0.186% / 0.000%, (fourth) 0.438% / 0.017% and (release) 0.448% / 0.016% | | | | met |
 | bar: the list replays byte for byte | | | | | met for the release (DEF 8d9581ab), the fourth run (DEF 8a075865) and the second (DEF 362eed91); the first was stopped before its replay |
 
 The release target's run and the fourth run meet every bar by the rounds' steps and by signoff in a fresh process. The first, at 21b0b87, lost 0.727 ps at the fast corner through load on a clock tree that pricing did not read; the second, with pricing that holds clock trees critical, held timing and stopped above the baseline. The third, at 4e466a3, found that load after its rejected first round and rolled it back, but its watch of the loaded clock nets acted on any load and round 2's pricing did not settle. The fourth reads the load in pricing, where it was already visible (the third attempt's second pass was priced 0.715 ps below the start at the fast corner with nothing dropped), and was accepted at once, with its band and baseline given as files, the recorded figures moved half a unit of their last digit towards the stricter bar (`runs/image_pipeline_filter_drop`). The release target measured them itself at full precision, so its planning targets lay about 0.001 mV higher; its first pricing pass is the fourth run's to the last digit and its second plans one group fewer, and its result differs from the fourth run's by 0.004 and 0.038 mV (`runs/image_pipeline_filter_release_clean`).
@@ -186,7 +186,7 @@ The release target's run and the fourth run meet every bar by the rounds' steps 
 | supply shapes after each reroute | met: every reroute that rips a net compares the result's supply shapes with the applied database's (`flow/supply_check.tcl`), seen to fail on a strap removed, a via moved, a doubled strap, a lost net and a changed net type (`tests/flow/supply_check_tests.tcl`, in CI) |
 | one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); and `make release-filter` from a clean clone of 0771b01 to its summary, 23 of 31 figures equal at first and all 31 once the README gave the release's own result (`runs/image_pipeline_filter_release_clean`) |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI |
-| CI within its budget | met: on this machine clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the machine before it in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
+| CI within its budget | met: on this machine a clean clone of 0771b01 passed in 13.8 minutes beside two full-size stock flows; on the machine before it clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the one before that in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
 | noise band above zero | met on every block: reduced 0.053 ps (recorded for its start's digest), image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps, each from three 650-net reroutes under the pass rule |
 | the user guide's netlist-drop procedure followed as a new user | met on the reduced block with a netlist change of its own (`runs/user_guide_netlist_drop`); the limits it found are known issue 30 |
 
