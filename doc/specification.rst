@@ -451,7 +451,7 @@ A group is ranked, solved and kept or rejected as one, and the change list ties 
 Legality
 --------
 
-The engine checks each shape against the exported shapes with the technology LEF's rules: width and width table, spacing by width and parallel run length, end-of-line and corner spacing, cut spacing and enclosure by cut class, and the manufacturing grid. The rules that the LEF lacks come from a table of the kit's deck rules, ``engine/rules/asap7.tsv``, in the format given under Deck rules and passed to the plan with ``--rules``. Each row names the deck rule that it stands for, for example V6.S.1-2-3 (45 nm between V6 cuts). The table holds the minimum widths and areas and the edge and corner spacings of M2 and M3, and the width limits, barred width multiples, minimum lengths and side, end and tip spacings of M4 to M7. For V2 to V6 it holds the cut spacings and metal enclosures, and the rules that a cut lies inside both metals and spans the upper metal's width. It also carries the LEF's minimum areas of M3 and M4 (rows ``LEF.M3.AREA`` and ``LEF.M4.AREA``), which the exported technology file does not hold. Without ``--rules`` no deck rule is checked. No shape may overlap or come within spacing of a dont-touch net, a routing blockage or a macro obstruction.
+The engine checks each shape against the exported shapes with the technology LEF's rules: width and width table, spacing by width and parallel run length, end-of-line and corner spacing, cut spacing and enclosure by cut class, and the manufacturing grid. The rules that the LEF lacks come from a table of the kit's deck rules, ``engine/rules/asap7.tsv``, in the format given under Deck rules and passed to the plan with ``--rules``. Each row names the deck rule that it stands for, for example V6.S.1-2-3 (45 nm between V6 cuts). The table holds the minimum widths and areas and the edge and corner spacings of M2 and M3, and the width limits, barred width multiples, minimum lengths and side, end and tip spacings of M4 to M7. For V2 to V6 it holds the cut spacings and metal enclosures, and the rules that a cut lies inside both metals and spans the upper metal's width. It also carries the LEF's minimum areas of M3 and M4 (rows ``LEF.M3.AREA`` and ``LEF.M4.AREA``), which the exported technology file does not hold. Without ``--rules`` no deck rule is checked. No shape may overlap or come within spacing of a dont-touch net, a routing blockage or a macro obstruction. This holds for a via landing that lies inside its own net's metal too, such as a landing on a stock stripe that runs through a routing blockage, in the plan and in replay, except on a macro's supply pin of its own net under that macro's obstruction (below). The baseline policy keeps such landings, because the owner's script is recorded as it was first run.
 
 A shape that lies on a macro's supply pin of its own net is exempt from that macro's obstruction, as the stock macro grid's own vias are. This is what lets a V4 land on an SRAM's M4 supply bar under the obstruction that covers the macro on M1 to M4.
 
@@ -772,6 +772,8 @@ The groups are taken in list order, which is the order of each group's first row
 
 A connection with a landing on the strap of an earlier group of the list is removed with reason ``dropped_strap`` where that strap was dropped, or cut back so that it no longer covers the landing, and no other metal of the net covers it. A connection that does not join the strap is removed as ``not_joined``. Every other connection is checked on its own, with the strap as listed, by the full edit check: the layout rules and deck rules, the keep-outs beside critical and clock nets and across the nets of the critical list, dont-touch nets, routing blockages, macro obstructions, the supply-pin keep-out, and that it reaches its own net's grid. A connection that fails is removed whole, and each of its rows is given the reason of its first failure.
 
+Routing blockages must stay as they are, so in planning and in replay a via's landings on the layers below and above its cut are held to the routing blockages and macro obstructions of their layers even where they lie inside metal of their own net, such as a landing on a stock stripe that a routing blockage of the new block now covers. A shape lies inside its own net's metal where one shape of its net's grid, one supply pin of its net on a macro or one edit kept before it contains it whole. A shape meets a blockage or obstruction where it overlaps it or lies closer to it than the spacing that the layer requires between the two by their widths and parallel run, which is the clearance that the edit check applies to every blockage. A shape on a supply pin of its own net of a macro is exempt from that macro's obstruction (see Legality), but not from a routing blockage. A connection with a landing inside its own net's metal that meets one is removed with reason ``under_blockage``, and one with a pad that meets one keeps the reason ``blockage``. The strap is held to the same rule when it is checked after the cut-back below, and one that meets a blockage or obstruction is handled as a strap that fails any other rule, with reason ``under_blockage`` where it lies inside its own net's metal and ``blockage`` otherwise.
+
 A group with fewer than two connections left is dropped. Otherwise the strap is cut back. An end whose outermost connection was removed moves in to the outer edge of the outermost connection left, which is its landing on the strap's layer or its overlap with the other metal. An end whose outermost connection is left keeps its place. A strap shorter than the deck's minimum length for its layer is grown equally at both ends, each end stopping at its listed place. If the strap then fails the edit check, its ends are moved out by line-end steps, as the planner moves strap ends, never past the listed ends. A line-end step is the layer's wire width plus the larger of its spacing and the deck's end spacing. The steps are tried with the lower end moved by 0, 1 and 2 steps in turn, and for each of these the upper end by 0, 1 and 2, and the first strap that passes is taken.
 
 The trimmed group, its strap and the rows left, then passes the full edit check once more as one group, and it is dropped with the reason of a failure. A group that passes is added to the layout, so later groups must clear it.
@@ -812,7 +814,9 @@ Every row that is removed, and every group that is dropped, has one reason keywo
    * - ``layout_rule``
      - a layout or deck rule, an overlap with another shape, or the supply-pin keep-out fails
    * - ``blockage``
-     - a shape meets a routing blockage, a macro obstruction or a dont-touch net
+     - a shape outside its own net's metal meets a routing blockage or a macro obstruction, or a shape meets a dont-touch net
+   * - ``under_blockage``
+     - a shape lies inside its own net's metal where a routing blockage or a macro obstruction of its layer covers it
    * - ``critical_net``
      - a shape lies in the keep-out beside a critical or clock net, or across a net of the critical list
    * - ``not_joined``
@@ -830,7 +834,7 @@ Every row that is removed, and every group that is dropped, has one reason keywo
    * - ``solve_failed``
      - the solve finds a part with no supply pin, does not converge or does not balance
 
-``layout_rule``, ``blockage`` and ``critical_net`` name the cause of a failed edit check. A row removed with its connection carries the connection's reason. When a group is dropped, each row that it still held carries the group's reason.
+``layout_rule``, ``blockage``, ``under_blockage`` and ``critical_net`` name the cause of a failed edit check. A row removed with its connection carries the connection's reason. When a group is dropped, each row that it still held carries the group's reason.
 
 A group is kept when every row is kept unchanged, trimmed when it is kept with a row removed or its strap cut back, and dropped when no row is left. A strap that is cut back is a trimmed row, and the kept list holds its new box.
 

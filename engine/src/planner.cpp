@@ -226,7 +226,9 @@ class GreedyPlanner {
 public:
     GreedyPlanner(const Export& data, const std::map<std::string, SolvedNet>& start, const PlanOptions& options)
         : data_(data), start_(start), options_(options), deck_(plan_deck_rules(data, options)),
-          rules_(data, deck_, critical_nets(data, options), options.critical, options.reach), finder_(data, rules_), banned_(banned_geometry(options)) {}
+          rules_(data, deck_, critical_nets(data, options), options.critical, options.reach), finder_(data, rules_), banned_(banned_geometry(options)) {
+        rules_.set_blockages_over_own_metal(true);
+    }
 
     PlanResult run();
 

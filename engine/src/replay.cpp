@@ -17,7 +17,7 @@ std::string reason_of(const Violation& violation) {
     if (violation.rule == "dangling pad" || violation.rule == "not joined")
         return "not_joined";
     if (violation.cause == Cause::blockage)
-        return "blockage";
+        return violation.own_metal ? "under_blockage" : "blockage";
     if (violation.cause == Cause::critical)
         return "critical_net";
     return "layout_rule";
@@ -80,7 +80,9 @@ public:
     Replayer(const Export& data, const ChangeList& list, const std::map<std::string, SolvedNet>& start,
              const PlanOptions& options)
         : data_(data), list_(list), start_(start), options_(options), deck_(plan_deck_rules(data, options)),
-          rules_(data, deck_, critical_nets(data, options), options.critical, options.reach), current_(start) {}
+          rules_(data, deck_, critical_nets(data, options), options.critical, options.reach), current_(start) {
+        rules_.set_blockages_over_own_metal(true);
+    }
 
     ReplayResult run();
 
@@ -609,8 +611,9 @@ ReplayResult Replayer::run() {
 
 const std::vector<std::string>& replay_reasons() {
     static const std::vector<std::string> reasons = {
-        "not_supply_net", "not_one_strap", "layout_rule", "blockage",     "critical_net", "not_joined",
-        "dropped_strap",  "too_few_joins", "no_gain",     "raises_worst", "off_centre",   "solve_failed"};
+        "not_supply_net", "not_one_strap", "layout_rule",  "blockage",     "under_blockage", "critical_net",
+        "not_joined",     "dropped_strap", "too_few_joins", "no_gain",     "raises_worst",   "off_centre",
+        "solve_failed"};
     return reasons;
 }
 

@@ -621,13 +621,9 @@ Violation LayoutRules::check_metal(int layer, const Box& box, int net, const std
         const Box& other = indexes_[layer].box(item);
         const StoredShape& stored = shapes_[indexes_[layer].payload(item)];
         if (stored.role == Role::obstruction || stored.role == Role::blockage) {
-            std::int64_t required = spacing(layer, box_width, short_side(other), parallel_run(box, other));
-            if (!overlaps(box, other) && distance(box, other) >= static_cast<double>(required))
-                continue;
-            if (stored.role == Role::obstruction && on_own_pin(layer, box, net, stored.instance))
-                continue;
-            return fail(stored.role == Role::obstruction ? "macro obstruction" : "routing blockage",
-                        info.name + " " + where(box, dbu), Cause::blockage);
+            if (stopped_by(layer, box, net, item))
+                return blocked(layer, box, net, stored);
+            continue;
         }
         if (stored.critical && (stored.role == Role::signal || stored.role == Role::pin)) {
             Span wire_across = across(other, horizontal), wire_along = along(other, horizontal);
@@ -689,6 +685,37 @@ Violation LayoutRules::check_crossing(int layer, const Box& box) const {
                 return fail("critical_route", "across net " + net_names_[index.payload(item)] + " on " +
                                                   layers_[other].name + " " + where(box, tech_->dbu),
                             Cause::critical);
+    }
+    return {};
+}
+
+bool LayoutRules::stopped_by(int layer, const Box& box, int net, int item) const {
+    const Box& other = indexes_[layer].box(item);
+    const StoredShape& stored = shapes_[indexes_[layer].payload(item)];
+    std::int64_t required = spacing(layer, short_side(box), short_side(other), parallel_run(box, other));
+    if (!overlaps(box, other) && distance(box, other) >= static_cast<double>(required))
+        return false;
+    return !(stored.role == Role::obstruction && on_own_pin(layer, box, net, stored.instance));
+}
+
+Violation LayoutRules::blocked(int layer, const Box& box, int net, const StoredShape& stored) const {
+    bool inside = blockages_over_own_metal_ && own_metal_containing(layer, box, net) >= 0;
+    std::string detail = layers_[layer].name + " " + where(box, tech_->dbu);
+    if (inside)
+        detail += " inside its own net's metal";
+    Violation violation =
+        fail(stored.role == Role::obstruction ? "macro obstruction" : "routing blockage", detail, Cause::blockage);
+    violation.own_metal = inside;
+    return violation;
+}
+
+Violation LayoutRules::check_blockages(int layer, const Box& box, int net) const {
+    std::vector<int> found;
+    indexes_[layer].query(expanded(box, clearance_[layer]), found);
+    for (int item : found) {
+        const StoredShape& stored = shapes_[indexes_[layer].payload(item)];
+        if ((stored.role == Role::obstruction || stored.role == Role::blockage) && stopped_by(layer, box, net, item))
+            return blocked(layer, box, net, stored);
     }
     return {};
 }
@@ -909,6 +936,9 @@ Violation LayoutRules::check_vias(const std::vector<SupplyVia>& vias, const std:
             continue;
         // a landing inside its net's metal adds no coupling, but pricing counts every landing of a group
         if (own_metal_containing(landing.layer, landing.box, net) >= 0) {
+            if (blockages_over_own_metal_)
+                if (Violation covered = check_blockages(landing.layer, landing.box, net))
+                    return covered;
             if (Violation crossing = check_crossing(landing.layer, landing.box))
                 return crossing;
             landing.existing = true;

@@ -37,6 +37,7 @@ struct Violation {
     std::string rule;  // deck rule name, or the technology rule that failed
     std::string detail;
     Cause cause = Cause::none;
+    bool own_metal = false;  // a blockage or obstruction over a shape that lies inside its own net's metal
     explicit operator bool() const { return cause != Cause::none; }
     std::string text() const { return detail.empty() ? rule : rule + " (" + detail + ")"; }
 };
@@ -142,6 +143,12 @@ public:
     // the box lies on a supply pin of its own net of the macro
     bool on_own_pin(int layer, const Box& box, int net, int instance) const;
 
+    // Via landings inside their own net's metal are held to routing blockages and macro obstructions as well,
+    // and a blockage failure says whether its shape lay inside that metal. The planner and replay set this, so
+    // that a list replayed on its own export keeps every row. The baseline policy does not, since the owner's
+    // script is recorded as it was first run
+    void set_blockages_over_own_metal(bool on) { blockages_over_own_metal_ = on; }
+
 private:
     const Tech* tech_;
     DeckRules deck_;
@@ -164,8 +171,12 @@ private:
     std::vector<std::pair<int, int>> journal_;  // layer and index item of every committed shape
     std::vector<std::tuple<int, std::int64_t, std::int64_t>> via_journal_;
     std::vector<Box> supply_pins_;  // block supply pin boxes grown by the keep-out
+    bool blockages_over_own_metal_ = false;
 
     Violation near_supply_pin(const Box& box) const;
+    bool stopped_by(int layer, const Box& box, int net, int item) const;
+    Violation blocked(int layer, const Box& box, int net, const StoredShape& stored) const;
+    Violation check_blockages(int layer, const Box& box, int net) const;
 
     int add_layer(const std::string& name);
     int intern_net(const std::string& name);

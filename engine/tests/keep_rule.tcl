@@ -31,6 +31,22 @@ proc keep::drop_columns {low high} {
     dict set testexport::records grid $lines
 }
 
+# the parts of a layer's supply stripes that lie in a box, each grown by a gap too narrow for a strap, so that
+# vias can land on the stripes there while the layer's tracks stay closed
+proc keep::stripe_windows {layer box gap} {
+    lassign $box bx1 by1 bx2 by2
+    set windows {}
+    foreach line [dict get $testexport::records grid] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] ne "wire" || [lindex $fields 2] ne $layer} continue
+        lassign [lrange $fields 3 6] x1 y1 x2 y2
+        if {$x2 <= $bx1 || $x1 >= $bx2 || $y2 <= $by1 || $y1 >= $by2} continue
+        lappend windows [list [expr {max($x1 - $gap, $bx1)}] [expr {max($y1, $by1)}] [expr {min($x2 + $gap, $bx2)}] \
+            [expr {min($y2, $by2)}]]
+    }
+    return $windows
+}
+
 # routing blockages over the whole die but the given boxes, on each layer
 proc keep::open_only {layers die windows} {
     lassign $die die_x1 die_y1 die_x2 die_y2
@@ -161,7 +177,8 @@ proc keep::cooler_export {} {
         foreach {name y} {cool_a 80000 cool_b 84000 cool_c 76000} {
             planning::add_load $testexport::mesh $name 304000 $y 0.0002
         }
-        keep::open_only {M5 M7} {0 0 400000 160000} {}
+        keep::open_only M7 {0 0 400000 160000} {}
+        keep::open_only M5 {0 0 400000 160000} [keep::stripe_windows M5 {304000 64000 358000 96000} 60]
         keep::open_only M6 {0 0 400000 160000} {{304000 64000 358000 96000}}
         testexport::write $path
         set path

@@ -101,8 +101,8 @@ proc replay::branch_block {block left_amperes} {
 }
 
 # reason keywords in the order of the specification's table
-set replay::reasons {not_supply_net not_one_strap layout_rule blockage critical_net not_joined dropped_strap too_few_joins
-    no_gain raises_worst off_centre solve_failed}
+set replay::reasons {not_supply_net not_one_strap layout_rule blockage under_blockage critical_net not_joined dropped_strap
+    too_few_joins no_gain raises_worst off_centre solve_failed}
 
 proc replay::critical_file {name nets} {
     set path [file join [commands::folder $name] critical.tsv]

@@ -4,6 +4,7 @@ source [file join $here changes.tcl]
 source [file join $here commands.tcl]
 source [file join $here rules.tcl]
 source [file join $here planning.tcl]
+source [file join $here planning_blockage.tcl]
 source [file join $here free_tracks.tcl]
 source [file join $here keep_rule.tcl]
 source [file join $here critical.tcl]
@@ -11,6 +12,7 @@ source [file join $here reach.tcl]
 source [file join $here bulk.tcl]
 source [file join $here baseline.tcl]
 source [file join $here replay.tcl]
+source [file join $here replay_blockage.tcl]
 
 array set option {-unit build/engine/unit_tests -doily build/engine/doily -work build/engine/tests/work -only *}
 array set option $argv
