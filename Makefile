@@ -21,6 +21,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # the second release's test blocks, each described by a fragment of its own as the user guide says
 -include tests/cases/entropy_coder/block.mk
 -include tests/cases/image_pipeline_filter/block.mk
+-include flow/install.mk
 
 # every check of timing, layout, decks and logic but the drop, which is the tool's starting point,
 # and the frozen comparison, which needs an edited layout

@@ -138,6 +138,12 @@ Every build output goes under ``build/``, and the full-size targets run outside 
    * - ``test-flow``
      - runs the pricing case of a path with many small additions and the pricing of load on a path's clock trees (also in CI's unit step; three of its checks are listed misses), the acceptance check's clock nets of a failing path with their load, the rollback and the watch that follow from them (also in CI's unit step), and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, coupling reach, the marked nets that the reroute leaves to the router's checker, the release summary, the replay check, the release target's steps and step records, and the baseline search (its order, its stop rule, the coarsest pitch in the first batch, a search in which no pitch passes, the make target with stand-in steps and the measurement before the reroute with stand-in tools)
      - ``build/rounds/test-flow/`` and work folders under ``build/rounds/``
+   * - ``install``
+     - installs the engine, the driver ``doily-flow``, the flow scripts, the grid layer and the rules table into ``PREFIX`` (see the user guide, An owner's block)
+     - ``PREFIX/bin/``, ``PREFIX/share/doily-pdn/``
+   * - ``test-driver``
+     - runs the driver's checks on written configurations of the reduced block, each bad one required to stop both ``check`` and ``start`` with its own message and exit status 2 and no run folder
+     - ``build/test-driver/``
    * - ``lint``
      - lints the test blocks' RTL with Verilator
      - nothing

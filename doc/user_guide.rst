@@ -554,6 +554,265 @@ The drop of the new block is then read at four points: the old start (``build/ro
 
 On the reduced image pipeline with one more output register (3,759 cells against 3,601) on 4 threads, the stock flow took 8 minutes, the start 1 minute to measure, the band 12 minutes with its reroutes one after another, the replay 1 second and the run from the replayed list 2 minutes.
 
+An owner's block
+================
+
+A block that lives outside this repository is run by ``doily-flow``, which takes one configuration file that names the block's inputs and the round settings, checks all of it, and calls the rounds' own steps (``flow/round.tcl``) from the installed tool. It runs from any folder and writes only into the run folder that ``--out`` names. It needs no make fragment, and it reads nothing of a checkout.
+
+Installing
+----------
+
+The tool is installed into one folder with
+
+::
+
+    make install PREFIX=/tools/doily-pdn
+
+which builds the engine if needed and leaves the engine as ``bin/doily``, the driver as ``bin/doily-flow``, and the flow scripts, the grid layer and the rules table under ``share/doily-pdn/`` (``flow/``, ``grid/`` and ``rules/``). ``doily-flow --version`` prints the engine's version. Run from a checkout (``bin/doily-flow``), the driver takes the checkout's scripts and the engine in ``build/engine/doily`` or in ``DOILY_ENGINE``. The driver needs openroad, signoff, tclsh, ``timeout``, ``flock``, ``sha256sum`` and ``zgrep`` on the path.
+
+Configuration
+-------------
+
+The file holds one setting a line, a key followed by its values, which are read as a Tcl list (a value with spaces is braced). A line whose first character other than a blank is ``#`` is a comment, and comments take whole lines. Every key must be one of the table below, and a key may be given once. Relative paths are taken from the folder of the configuration file, and a Liberty value may be a glob pattern (``asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2[0-2]*.lib*``). The driver sets every round setting from the file and clears any ``ROUND_`` variable of the caller's environment, so the file alone decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 14 22 37
+
+   * - key
+     - required
+     - default
+     - round setting
+     - meaning
+   * - ``database``
+     - yes
+     -
+     - ``ROUND_DB``
+     - the stock flow's routed, final database (``6_final.odb``)
+   * - ``constraints``
+     - yes
+     -
+     - ``ROUND_SDC``
+     - its final SDC
+   * - ``liberty_slow``, ``liberty_typical``, ``liberty_fast``
+     - yes
+     -
+     - ``ROUND_LIBS_SLOW``, ``ROUND_LIBS_TYPICAL``, ``ROUND_LIBS_FAST``
+     - the Liberty files of the threshold mix at SS, TT and FF, the macros' Liberty included
+   * - ``extraction_slow``, ``extraction_typical``, ``extraction_fast``
+     - yes
+     -
+     - ``ROUND_RCX_SLOW``, ``ROUND_RCX_TYPICAL``, ``ROUND_RCX_FAST``
+     - the OpenRCX rules of each corner
+   * - ``rc_script``
+     - no
+     - none
+     - ``ROUND_RC``
+     - the platform's ``setRC.tcl``
+   * - ``vcd``, ``scope``
+     - yes
+     -
+     - ``ROUND_VCD``, ``ROUND_SCOPE``
+     - the workload's VCD on the routed netlist and the block's scope in it, separated by ``/``
+   * - ``power_report``
+     - no
+     -
+     -
+     - refused: the export takes its activity from a VCD alone
+   * - ``signoff``
+     - yes
+     -
+     - ``ROUND_SIGNOFF``
+     - the start's signoff file, whose routing check gives each database's router violations
+   * - ``signoff_root``
+     - no
+     - the configuration's folder
+     -
+     - the folder from which the signoff file's own paths are read; every step runs there
+   * - ``supply_nets``
+     - yes
+     -
+     -
+     - the power and ground nets, checked against the database (see Checks)
+   * - ``strap_layers``
+     - yes
+     -
+     - ``--layers`` of ``ROUND_PLAN_ARGS``
+     - the layers that may take straps (``M5 M6 M7``)
+   * - ``export_layers``
+     - no
+     - the grid's layers and one above
+     - ``ROUND_LAYERS``
+     - the layers that the export writes
+   * - ``signal_layers``, ``clock_layers``
+     - yes
+     -
+     - ``ROUND_SIGNAL_LAYERS``, ``ROUND_CLOCK_LAYERS``
+     - the routing layers of signal and clock nets in a reroute (``M2-M7`` and ``M4-M7``)
+   * - ``typical_only``
+     - no
+     - none
+     - ``ROUND_TYPICAL_ONLY``
+     - cells with one Liberty view for every corner, such as the kit's memories
+   * - ``rules``
+     - no
+     - the installed ``rules/asap7.tsv``
+     - ``--rules`` of ``ROUND_PLAN_ARGS``
+     - the deck rules that the technology LEF lacks
+   * - ``setup_margin``, ``hold_margin``
+     - no
+     - 0.0134, 0.0061
+     - ``--setup-margin``, ``--hold-margin`` of ``ROUND_PLAN_ARGS``
+     - the critical-net margins in ns
+   * - ``plan_options``
+     - no
+     - none
+     - added to ``ROUND_PLAN_ARGS``
+     - further options of ``doily plan``
+   * - ``threads``
+     - no
+     - 4
+     - ``ROUND_THREADS``
+     - threads of the engine and the router
+   * - ``rounds``
+     - no
+     - 3
+     - ``ROUND_ROUNDS``
+     - rounds of a run
+   * - ``price_iterations``
+     - no
+     - 12
+     - ``ROUND_PRICE_ITERATIONS``
+     - plans that pricing may take in a round
+   * - ``noise_threads``
+     - no
+     - 4 3 2
+     - ``ROUND_NOISE_THREADS``
+     - the router's threads in each reroute of the noise band, one reroute a value
+   * - ``noise_min_nets``
+     - no
+     - 20
+     - ``ROUND_NOISE_MIN_NETS``
+     - the fewest nets that each of those reroutes rips up
+   * - ``noise_jobs``
+     - no
+     - 3
+     -
+     - reroutes of the band run side by side
+   * - ``route_passes``, ``route_stall``
+     - no
+     - 16, 2
+     - ``ROUND_ROUTE_PASSES``, ``ROUND_ROUTE_STALL``
+     - the reroute's pass rule
+   * - ``route_options``
+     - no
+     - none
+     - ``ROUND_ROUTE_ARGS``
+     - further options of ``detailed_route``
+   * - ``stripe_pitch``, ``track_pitch``
+     - no
+     - 5.4, 0.064
+     -
+     - the stock stripe pitch and the strap layers' track pitch in um, from which the baseline pitches follow
+   * - ``pitches``
+     - no
+     - from the two above (2.7 down to 0.064)
+     - ``ROUND_PITCHES``
+     - the baseline's pitches in um
+   * - ``baseline_batch``, ``baseline_jobs``
+     - no
+     - 2, 2
+     - ``ROUND_BATCH``
+     - pitches that the baseline search reroutes a batch, and pitch steps run side by side
+   * - ``replay_list``, ``replay_origin``
+     - no
+     - none
+     - ``ROUND_LIST``, ``ROUND_ORIGIN``
+     - a list made on another database, replayed on the start before a run starts from its kept rows (``ROUND_INITIAL``), and the export of the list's own database
+   * - ``timeout``
+     - no
+     - 14,400 s
+     - ``ROUND_TIMEOUT``
+     - limit of each tool step
+   * - ``slots``, ``slot_folder``
+     - no
+     - 2, ``$TMPDIR/doily-router-slots``
+     - ``ROUND_SLOTS``, ``ROUND_SLOT_DIR``
+     - the router's lock slots on the machine
+   * - ``marker_tile``, ``marker_halo``
+     - no
+     - 40, 2 um
+     - ``ROUND_MARKER_TILE``, ``ROUND_MARKER_HALO``
+     - tiles of the router's marker check
+   * - ``stock_flow``, ``stock_results``, ``stock_objects``
+     - no
+     - none
+     -
+     - the command that runs the owner's ORFS make, and its results and objects folders, for streaming a result's GDS as the flow variant ``doily`` (``do-6_report do-gds``). The driver checks the folders but has no command that streams yet, so a result is streamed by the owner's flow or by ``make result-gds-<variant>``
+
+The engine and the grid layer (``ROUND_ENGINE``, ``ROUND_GRID``) are the installed tool's own. The run settings that tie steps together (``ROUND_START_FROM``, ``ROUND_BAND``, ``ROUND_BASELINE``, ``ROUND_RUN``, ``ROUND_PARTS``, ``ROUND_APPLIED`` and the noise band's part settings) are set by the driver from the run folder. The rounds' fixed figures (the 2% agreement, the extractor's reach, the coupling tracks, the layer adjustment and pricing's smallest load) have no key.
+
+The reduced image pipeline's configuration is ``tests/cases/image_pipeline/doily_flow_reduced.cfg``. Its first lines read:
+
+::
+
+    database ../../../build/orfs/reduced/results/asap7/image_pipeline_reduced/base/6_final.odb
+    constraints ../../../build/orfs/reduced/results/asap7/image_pipeline_reduced/base/6_final.sdc
+    vcd ../../../build/workload/reduced/workload.vcd
+    scope workload_top/bench/dut
+    signoff ../../../signoff/image_pipeline_reduced.toml
+    signoff_root ../../..
+    supply_nets VDD VSS
+    strap_layers M5 M6 M7
+    signal_layers M2-M7
+    clock_layers M4-M7
+
+Commands
+--------
+
+Every command but ``check`` takes ``--out DIR``, the run folder, and each step reads the steps before it from that folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - command
+     - what it does
+   * - ``doily-flow check CONFIG``
+     - runs every check below, prints the round settings and writes nothing
+   * - ``doily-flow start CONFIG --out DIR``
+     - measures the start (``DIR/start``), as ``make start-measure-<variant>`` does
+   * - ``doily-flow noise CONFIG --out DIR``
+     - measures the noise band, one reroute a value of ``noise_threads`` (``DIR/noise/part<threads>``, then ``DIR/noise``)
+   * - ``doily-flow baseline CONFIG --out DIR``
+     - measures every pitch before its reroute (``DIR/baseline/applied-<pitch>``), reroutes the pitches that the baseline search names (``DIR/baseline/pitch<pitch>``) and chooses the baseline (``DIR/baseline``)
+   * - ``doily-flow run CONFIG --out DIR``
+     - replays ``replay_list`` where it is given (``DIR/replay-list``), then runs the tool (``DIR/run``, with ``handback.odb``); ``--no-baseline`` plans to 80% of the start alone
+   * - ``doily-flow replay CONFIG --out DIR``
+     - applies the run's handed-back list to a fresh copy of the start and compares it with the run's applied database (``DIR/replay``)
+   * - ``doily-flow summary CONFIG --out DIR``
+     - writes ``DIR/summary.md``, the start's figures beside the baseline's and the handed-back result's, with the band, the result's cut and the replay's verdict
+
+Each step folder gets ``settings.tsv``, the round settings that the step was given, beside the files that ``flow/round.tcl`` writes (see Results). A step that fails exits with 1 and names its folder. Every command runs its step again, whatever the folder already holds.
+
+On the reduced image pipeline with 4 threads, from the installed folder, the start took 1.5 minutes and gave the same ``summary.tsv`` as ``make start-measure-reduced`` but for the step times. The band took 12.5 minutes with its reroutes one after another and gave the recorded band to the last digit, one round (``rounds 1``, ``--no-baseline``) 5 minutes, the baseline at 2.7 and 0.675 um 6 minutes and the replay 15 seconds.
+
+Checks
+------
+
+Before any step, the driver checks the whole configuration and stops with exit status 2 and one message a fault, writing nothing, when
+
+- a line is not a key and a Tcl list, a key is unknown or given twice, a required key is missing, or a value is not of its kind (one file, a positive number, a whole number of at least 1),
+- a file is missing or unreadable, or a Liberty pattern matches no file,
+- a corner has no Liberty, its Liberty lacks a cell that an instance of the database uses (physical-only cells aside), or one cell is in two of its files, since the timer would take either,
+- the VCD has no scope of that name, or the signoff file gives no ``odb`` under ``[files]``,
+- openroad cannot read the database, or the database holds no signal wire, so it is not routed,
+- a supply net is missing from the database or is a signal net there, or a power or ground net of the database is not named,
+- a layer of ``strap_layers``, ``export_layers``, ``signal_layers`` or ``clock_layers`` is not a routing layer of the database, or a ``typical_only`` cell is no instance's master,
+- a tool is not on the path or the engine is missing.
+
+A message names the file and line of the setting where the fault lies in the file, and otherwise the key, for example ``doily-flow: supply_nets: the database has no net VDDX``. The export takes every power and ground net of the database, so ``supply_nets`` selects nothing and must name them all. The database's checks take one openroad session, about 3 seconds on the reduced block. ``make test-driver`` tries each of these faults on a written configuration of the reduced block and requires ``check`` and ``start`` to stop with its message and leave no run folder.
+
 Errors
 ======
 
