@@ -21,6 +21,8 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # the second release's test blocks, each described by a fragment of its own as the user guide says
 -include tests/cases/entropy_coder/block.mk
 -include tests/cases/image_pipeline_filter/block.mk
+# the deck's targets name every variant's results, so they follow the fragments
+-include flow/deck.mk
 -include flow/install.mk
 
 # every check of timing, layout, decks and logic but the drop, which is the tool's starting point,
@@ -56,6 +58,8 @@ ci-unit:
 	tclsh tests/flow/clock_load_tests.tcl build/ci-flow-clock-load
 	tclsh tests/flow/guard_tests.tcl build/ci-flow-guard 2>&1 | tee build/ci-flow-guard.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests build/ci-flow-guard.log
+	tclsh tests/flow/electrical_tests.tcl build/ci-flow-electrical
+	tclsh tests/flow/signoff_pending_tests.tcl build/ci-flow-signoff-pending
 
 # the entropy coder's lint and bench take about a minute together
 ci-coder:

@@ -207,13 +207,15 @@ command                                                action
 ``doily solve --export DIR --out DIR``                 solves both nets and writes the summary, the drop maps and their pictures
 ``doily plan --export DIR --out DIR [options]``        solves, plans edits, and writes every result file
 ``doily replay --export DIR --changes FILE --out DIR`` takes a list to a changed export: checks its block and technology, trims each group to what passes the edit check, judges the rest by the keep rule on converged solves, and writes the kept list, the replay report and every result file but ``unfixed.tsv`` (see Replay)
-``doily verify --export DIR --changes FILE``           checks a list's header and trailer against an export
+``doily verify --export DIR --changes FILE``           checks a list's header and trailer against an export, and with ``--rules FILE`` every group by the edit check
 ``doily digest --export DIR``                          prints the technology and start digests, each on a line of its own (``tech <sha256>``, ``start <sha256>``), and ``tech_inputs <sha256>`` where the export has a technology inputs digest
 ``doily network --export DIR --out DIR``               solves both nets and writes each net's resistor network as a SPICE deck (see below)
 ``doily tracks --export DIR --out FILE [options]``     measures the free track length of each layer and supply net (see Free track length of the start) and writes the free track report
 ====================================================== ===========================================================================================================================================================================
 
 The options of ``plan`` are ``--policy greedy|baseline``, ``--pitch UM`` (baseline), ``--layers M5,M6,M7``, ``--baseline NET=MV,...``, ``--banned FILE``, ``--previous FILE`` (the list that the banned groups belong to, by default ``changes.tsv`` in the output folder), ``--initial FILE`` (rows of a replayed list taken as already kept), ``--rules FILE`` (deck rules, none checked without it), ``--setup-margin NS``, ``--hold-margin NS``, ``--planning-margin MV``, ``--critical FILE`` (a critical list), ``--critical-levels N`` and ``--critical-tracks N`` (the reach of the critical list's keep-out, 5 levels and 10 tracks by default, see Critical nets) and ``--threads N`` (four threads where neither it nor OMP_NUM_THREADS is given). ``replay`` takes ``--rules``, ``--layers``, the three margins, ``--critical``, ``--critical-levels``, ``--critical-tracks`` and ``--threads`` as ``plan`` does, and ``--origin DIR``, an export of the database that a list without a technology inputs digest was made on (see Replay). It checks every group of the list, whatever its layer, and takes the planning margin for the targets of the kept list. After ``plan`` and ``replay``, summary.tsv gives the state after the kept edits.
+
+``verify`` with ``--rules FILE`` reads the whole export and checks every group of the list, in the order of its group numbers, against the export and the groups before it, with the layout rules of ``plan`` and no keep-out of critical nets. It prints each group that fails with its rows and reason, checks the rest as well, and then ends with exit 2. Every group that fails stays in place for the groups after it, as the plan laid them.
 
 ``plan`` prints a line to its standard output for each batch that it solves. A batch of the bulk stage gives ``net <net> tile <column>,<row> level <level>: <before> to <after> mV against <target>, <groups> groups kept, <seconds> s``, with ``not kept`` for a batch that fails, and with ``low half`` or ``high half`` after the level for a half of a tile. The drops are the tile's worst before and after the batch's solve, to 0.1 uV, and the column and row count tiles from the die's lower left corner.
 
@@ -260,3 +262,50 @@ command                                                                         
 ``doily::apply`` reads the ``tech_inputs`` record of a list and checks only its form, since the technology digest covers the tech file that holds the export's own record.
 
 The nets file gives each net's worst slack over the loaded corners, because the timer has no per-corner pin slack in Tcl. Physical-only cells with no Liberty (taps, fill, decaps) are written with zero current, and the export says how many.
+
+Electrical files
+----------------
+
+The flow's own files on the electrical limits are tab-separated with a header line that names their columns. Values are in ns for slew, fF for capacitance and loads for fanout, with six significant digits, and the limits are those that the timer applies to the pin. A net is ``-`` for a pin on no net.
+
+====================================== ===================================================================================================================================
+file                                   columns
+====================================== ===================================================================================================================================
+``timing_<corner>.electrical``         ``kind pin net value limit status``: every pin over its limit (``over``) or within ``ROUND_ELECTRICAL_MARGIN`` of it (``near``), kind ``slew``, ``capacitance`` or ``fanout``
+``price_<corner>.electrical``          ``kind pin net start value limit groups``: every pin of a loaded net that pricing fails, its start value or ``-``, and the groups that it drops, comma-separated
+``electrical.tsv``                     ``corner kind pin net start value limit band verdict``: every pin over its limit in a judged result or at the start, verdict ``new``, ``worse``, ``held`` or ``cleared``
+``pins.tsv``                           ``item pin value start verdict``: in a signoff working folder, every pin over its limit in a failing item of signoff's electrical check, verdict ``start`` or ``new``
+====================================== ===================================================================================================================================
+
+``timing_<corner>.tsv`` gives ``<kind>_violators`` and ``<kind>_checked`` for each kind, the pins over the limit and the pins that the timer checks against one. A noise band file gives ``band <kind>_pin <corner> <spread>`` and ``band <kind>_pins <corner> <count>`` for each kind and timed corner. The summary of each part of a noise band gives ``start measured_in - <folder>``, the start's folder, whose electrical files the band's collect step reads. The generated ``signoff/pending`` of a working folder gives a row ``<name>:electrical:<item> <reason>`` for each item whose pins all failed at the start, after the committed lines that it keeps.
+
+Layout deck files
+-----------------
+
+The deck's steps (``flow/deck.py``, ``flow/deck_pins.tcl``) write these files into a step's folder. The pin and net files start with a line of the usual form (``doily-deck-pins 1 dbu N``, ``doily-deck-nets 1 dbu N``) and give coordinates in the database's units.
+
+================================================================ ======================================================================================================
+record                                                           meaning
+================================================================ ======================================================================================================
+``pin <instance> <master> <pin> <layer> <x1> <y1> <x2> <y2>``    one shape of a pin of a placed macro instance, every pin and supply pin, as placed (``pins.tsv``)
+``shape <net> <layer> <x1> <y1> <x2> <y2>``                      one wire, via or cut box of a rerouted net (``start_nets.tsv``, ``result_nets.tsv``)
+================================================================ ======================================================================================================
+
+A marker file holds no first line and one marker a row, in the row form of the routing check's ``violations.tsv``: ``<layer> <rule> (<x1>, <y1>) - (<x2>, <y2>) <sources>``, with the box in um as the deck reports it, to 0.25 nm. The layer is the rule's layer, or for a cut layer V1 to V9 the metal below it, so that the round finds the edits within reach of the marker on its landing metals. The sources are ``-``. The file lists each marker once, sorted.
+
+========================= ==============================================================================================================================================================================================================================================================================
+file                      contents
+========================= ==============================================================================================================================================================================================================================================================================
+``markers.tsv``           the markers of one run that are kept
+``discarded.tsv``         the markers of one run that lie inside a black-box pin on the pin's own layer
+``rules.tsv``             ``rule markers``, after a header line, for every rule that the run's copy of the deck records, zeros included
+``summary.tsv`` (run)     ``gds``, ``database``, ``deck``, ``threads``, ``rules``, ``markers_reported``, ``markers_joined``, ``markers``, ``discarded_on_pins``, ``pin_shapes_drawn``, ``black_boxes``, ``wall_s``, ``cpu_s``
+``windows.tsv``           ``window<n> (<x1>, <y1>) - (<x2>, <y2>)``, one window of a round a row, in um
+``summary.tsv`` (windows) ``windows``, ``window_um2``, ``die_um2``, ``changed_shapes``, ``rerouted_shapes``
+``new.tsv``               every new marker of a comparison: the marker row, then its class and ``fails`` or ``counted``; the sources give ``class:<class>``, ``edit:strap:<id>`` or ``edit:via:<id>`` for each change-list row that it touches, and ``net:<net>`` for each rerouted net
+``failing.tsv``           the rows of ``new.tsv`` whose class fails, in the marker row form with those sources
+``counts.tsv``            ``rule stock before after new`` and one column a class, after a header line, for every rule with a marker at either side
+``summary.tsv`` (compare) ``before``, ``after``, ``outside_windows_before``, ``outside_windows_after`` (markers of the cuts' rims, which are not compared), ``new``, ``new_<class>`` for each class, ``rerouted_own_before``, ``rerouted_own_after``, ``failing`` and ``verdict`` (``pass`` or ``fail``)
+========================= ==============================================================================================================================================================================================================================================================================
+
+``deck.py compare`` exits 0 when no new marker fails, 1 when one does and 2 when the comparison could not run (a file that does not parse, a change list whose last line does not match its rows, signoff's stock class that cannot be read). ``deck.py run`` and ``deck.py windows`` exit 2 on any failure.

@@ -84,7 +84,8 @@ A round is accepted when all of these hold at each corner:
 - no endpoint has a hold violation that the start did not have,
 - no router violation is new against the start's (see Reroute),
 - no signal net is open,
-- no shape of a dont-touch or clock net has changed.
+- no shape of a dont-touch or clock net has changed,
+- no pin breaks its max slew, max capacitance or max fanout limit unless it broke it at the start, and none of those rises by more than its limit's band (see Electrical limits).
 
 A failing path is a setup path that fell below the start by more than the band, or an endpoint with a new hold violation. When a round fails, groups are removed from the list in this order of preference:
 
@@ -99,6 +100,29 @@ Every round is planned from the start export and applied to a fresh copy of the 
 
 The start is measured once, by steps 1, 6, 7 and 8 on the unedited database (``make start-measure-<variant>``), and the noise band, the baseline runs and the tool's runs read that measurement back. Each of them first compares the SHA-256 digest of the start database with the one recorded at the measurement and stops if they differ. The baseline runs one pitch a run, so that they can go side by side. A run that starts before the noise band is written waits for it, up to ``ROUND_BAND_WAIT`` seconds, before it times its first result, since the band is needed only to judge a result. A tool's run that is started with ``ROUND_BASELINE_full`` empty plans to 80% of the start alone, and its result is then compared with the baseline afterwards. The router's checker over the whole full-size die took 38 GB, so the marker count and the reroute's marker step run it in tiles of at most 40 um (``ROUND_MARKER_TILE``) that overlap by 2 um (``ROUND_MARKER_HALO``), and a marker that two tiles report counts once. On the full-size start the tiles found the same 612 markers as one check of the whole die, at 7 GB; without the overlap they found 498. The reroute still takes about 14 GB, so every run on the machine takes one of ``ROUND_SLOTS`` lock slots (two by default, in ``ROUND_SLOT_DIR``) for each step of the router (the reroute's marker check and routing, and the result's marker count), and the marker steps use at most four threads. The splice, which reads DEF text, takes no slot.
 
+Electrical limits
+~~~~~~~~~~~~~~~~~
+
+Signoff's electrical check fails a database with any pin over its max slew, max capacitance or max fanout limit, so the round judges these limits pin by pin against the start. The limits are read as signoff reads them, from Liberty and the SDC through the timer's limit checks (``report_check_types``), one limit a call. A pin is over its limit when the timer's report of violators lists it, and the report's count must equal the timer's own count of violators. The full report of every pin also marks some pins violated that the violators' report passes (54 capacitance pins on the reduced block under a 5 fF limit), and signoff counts the violators, so such a pin counts as near its limit. The kit's Liberty limits transition to 0.32 ns and each output's load, and the blocks' SDC files set no limit, so fanout is not limited. On the reduced block's start, with set_max_transition 150 ps, set_max_capacitance 5 fF and set_max_fanout 12 added to its SDC, the flow found 273, 231 and 76 pins over at the slow corner and 0, 270 and 76 at the fast one, the same pins as signoff's items at SS and FF. On the full-size image pipeline's start, with its own limits, it found 6 pins over 0.32 ns at the slow corner and 8 at the fast one, all on one net, the same pins and values to 0.1 ps as signoff's ``slew/func/SS`` and ``slew/func/FF``. Signoff's third corner, TT (3 pins), is not timed by the round.
+
+At each timed corner the timing step lists every pin that is over its limit or within ``ROUND_ELECTRICAL_MARGIN`` (10%) below it, in ``timing_<corner>.electrical``. The band below compares one pin over four runs, so a pin near its limit must be listed in every run. A margin of 10% is 32 ps of slew, so a pin that is over its limit in one run is missing from another run's list only if its value moved by more than 32 ps between them.
+
+The result of a round is judged against the start at each corner:
+
+- a pin that met its limit at the start and is over it in the result fails the round,
+- a pin that was over its limit at the start fails the round if its value rose by more than its limit's band at that corner,
+- a pin that was over its limit at the start and rose less, fell or was cleared passes.
+
+Each failing pin gives one failure line, and its net is handled as a net of a failing path: every group within coupling reach of it is removed and it is critical in later plans. The check writes every pin that is over its limit in the result or was over it at the start, with its verdict (``new``, ``worse``, ``held`` or ``cleared``), to ``electrical.tsv`` in the result's folder.
+
+The band of a limit at a corner is the largest spread of one pin's value over the noise band's runs (the start and its three reroutes), taken over the pins that every run lists. It is recorded beside the timing bands as ``band slew_pin``, ``band capacitance_pin`` and ``band fanout_pin``, with the number of pins that it was taken over as ``band slew_pins`` and so on. A band file without these rows stops the round, so a band recorded before them must be measured again. A pin's fanout does not change in a reroute, so the fanout band is zero. On the reduced block's start no pin comes within 10% of a limit (the worst slew at the slow corner is 0.181 ns against 0.32 ns, the worst load 7.18 fF against 23.04 fF), so its bands are taken over no pin. Under the tightened limits above, its band's three reroutes of 20 nets gave a slew band of 0.76 ps over 484 pins at the slow corner and a capacitance band of 0.113 fF over 310 and 354 pins at the slow and fast corners, far inside the margin.
+
+Pricing reads the same limits at the pins of the nets that the list loads by more than ``ROUND_PRICE_MIN_FF``, so that a miss is seen before the reroute. A pin that met its limit at the start and is over it on the priced parasitics, or that was over it and rises at all, drops the groups within coupling reach of its net, and the net is held critical. The band is left to the reroute, as it is for slack (see Timing pricing). A net with no group in reach gets the nearest groups. The pins go to ``price_<corner>.electrical``.
+
+The baseline's owner judgement leaves the electrical limits out, as an owner's script does, but every rerouted pitch records the pins over each limit at each corner and the pins that the round's rule fails against the start, with ``electrical_pass``. The chosen pitch's verdict is recorded as ``baseline electrical_pass``, and ``baseline electrical_in_choice 0`` states that it did not take part in the choice, since a pitch that breaks the rule still gives the stricter target.
+
+Signoff reads its open items from ``signoff/pending`` under its working folder only. A row shared by every database of a block would fail a database on which its pins were cleared, since a row under which nothing fails is an error, and would hide a new failing pin on another. Signoff on the start, on a result and on each baseline pitch (``make signoff-start-<variant>``, ``signoff-result-<variant>`` and ``signoff-baseline-<variant>-<pitch>``) therefore runs in a working folder of its own, ``build/signoff-work/<target>``, which ``flow/signoff_pending.py`` makes of links to the checkout and a pending list of that database's own. The generator first runs signoff's electrical check on the database with no open item. An item of it (``slew/func/SS``, ``capacitance/func/FF`` and so on, one a limit, mode and corner) gets a row, with every pin and its value in the reason, only if each of its pins over the limit is over it in the same item at the start. A pin that is new against the start leaves its item without a row, so that signoff fails it. The committed rows are kept but for those of the configuration's own electrical check. The report goes to ``build/<target>`` as before.
+
 Reroute
 -------
 
@@ -111,6 +135,114 @@ Router violations. The router's violations of a result are those of signoff's ow
 Violations by identity. A violation is identified by its layer, its rule, its place and its nets in sorted order, and a result's violations are compared with the start's as sets; a failing routing item other than the rules (an open or a short) counts as one violation. A violation of the result that the start lacks is new, whatever the counts do: the 0.675 um baseline result of the earlier reroute had 13 markers fewer than the start and 52 new ones, seven of them shorts. The same rule judges the tool's rounds and the baseline's pitches. The start's routing check joins its measurement, and a start measured before that gets it once when a run first reads it back.
 
 Supply wiring. The reroute must leave the supply nets exactly as the applied database holds them, since the router and the splice rewrite only signal nets. After the splice, ``flow/supply_check.tcl`` reads the applied database and the result into one session (``ROUND_APPLIED_DB``, ``ROUND_RESULT_DB``) and lists each power and ground net's special wires, vias and block pins in both. A wire is listed by its layer, box, shape type and wire type, a via by its name, origin, shape type and wire type, and a pin by its terminal, layer or via, box and placement status, all in database units. The boxes of every via definition that these shapes use are listed as well, so that a via redefined under its old name is caught. Ordinary wiring on a supply net is listed shape by shape. The two sorted lists are compared as multisets, because two equal boxes on one net are legal, and a supply net that is missing from either database or has changed its type is a difference. The check prints the first 20 differences (``ROUND_SUPPLY_SHOWN``) and their count, and ends with ``SUPPLY SHAPES MATCH`` or with ``SUPPLY SHAPES DIFFER`` and exit 1. A database that cannot be read stops the check with an error. Either failure fails the reroute, because it is a fault of the flow and not a verdict on the list. A round's run then stops, and a baseline pitch is recorded as a reroute that did not finish. The rounds call the check in every reroute that rips a net: the tool's rounds, the noise band's reroutes and the baseline's pitches, and record ``supply_shapes match`` for the stage. The Replay check compares two applies of the list and never sees the router's output, so this check is what ties the result's supply metal to the list. A reroute that rips no net copies the applied database as the result and is not checked.
+
+Layout deck
+-----------
+
+The DRC bar is judged with the platform's KLayout deck (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``), the deck that signoff's ``drc`` check runs on ASAP7. Signoff runs it on 36 windows of 10 um or on a fifth of the die, whichever is more, so the flow runs it itself: over the whole die on the start, on a baseline pitch and on the handed-back result, and inside a round on windows around the round's edits and rerouted nets, against the same windows of the start.
+
+Run-time copies. The deck is read where it lies, and ``flow/deck.py generate`` writes a copy of it under ``build/deck/`` (``whole.drc``) and a second copy that holds only the metal and via sections from M1 up (``m1.drc``, M1 to M9 and V1 to V9). The windows use the second, because the cells never move and the device rules (wells to V0) see nothing else. A copy starts with a line that names the deck and its SHA-256, a line that gives its tiling and a line that records every rule that it runs, and it ends by printing ``DECK FINISHED <n> rules``. The deck's own ``deep``, ``threads(8)``, ``tiles(1000.um)``, ``tile_borders(1.um)`` and ``verbose(true)`` are replaced. The copy runs flat, because KLayout's tiles and deep mode exclude each other, and it takes its thread count from the caller (``-rd threads=N``) and stops if none is given. A run fails when the finishing line is missing, when the report does not declare exactly the recorded rules, when a marker names another rule, and when a marker is reported inside a cell instead of placed in the top cell.
+
+Tiles. In one piece the deck uses one thread and reports some markers inside via cells at the cell's own coordinates, where no placement can be read (three V5.M6.AUX.2 markers in two via cells of the reduced start). Tiled, it reports every marker in the top cell. KLayout centres the tiles of each operation on the extent of that operation's input, so tile edges move with the data (``tile_origin`` has no effect in this version), and a marker across a tile edge comes out in pieces. The pieces of one rule whose boxes touch are therefore joined into one marker. Joined, tiles of 5, 10, 20 and 40 um gave the same 2,322 markers of the M1-up copy on the reduced start. The measurements below were taken on that start (a 35.4 um die) with four threads, beside full-size flows on the same machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - tiles of the metal and via rules
+     - wall (s)
+     - CPU (s)
+     - peak (MB)
+     - markers
+   * - none, one piece
+     - 216
+     - 211
+     - 659
+     - some placed in via cells
+   * - 40 um (one tile)
+     - 220
+     - 214
+     - 996
+     - 2,322
+   * - 20 um
+     - 98
+     - 236
+     - 678
+     - 2,322
+   * - 10 um
+     - 105
+     - 253
+     - 581
+     - 2,322
+   * - 5 um
+     - 87
+     - 275
+     - 551
+     - 2,322
+
+The metal and via rules run in tiles of 20 um, which keep the threads busy at about a tenth more CPU than one tile and give the full-size die 49 tiles. Their border is 1 um, the largest reach of a metal rule (M8.S.8 and M9.S.8). KLayout widens the border of a sizing or distance operation to that operation's own reach. That is why the device rules run in one tile of 1 mm (the deck's own size): GATE.AUX.2 extends every gate by 1 mm, ACTIVE.AUX.3 looks for notches up to 1 mm and ACTIVE.LUP.1 grows devices by 30 um, so every tile of those operations reads the whole die. In tiles of 20 um the device rules had not passed GATE.AUX.2 after several minutes on the reduced start, and the whole copy had used 105 CPU minutes when it was stopped, against 170 s for the device rules in one tile.
+
+Black boxes. The flow streams the SRAM macros as empty cells. ``flow/deck_pins.tcl`` writes every pin shape of every macro instance as placed, supply pins included, and ``deck.py run`` draws those of each instance whose cell the GDS leaves empty into a copy of the GDS, on the GDS layer of the pin's metal with the drawn datatype, so that the deck sees a via landed on a pin. A marker whose rule lies on a pin's layer and whose box lies inside one pin shape of a black box (grown by one GDS unit) is the abstract's own and is discarded, and the run reports how many. Signoff discards a marker inside the bounding box of all of an instance's pins on the layer, which also takes in markers between the pins.
+
+Markers. A marker is identified by its rule, its layer and its box in um, to the GDS unit. It is written in the row form of the routing check's violations (see Layout deck files), with the rule's layer, or for a cut layer the metal below it, so that a round can pass the rows to its search for edits near new markers (``groups_near_markers``). The deck leaves one rule name blank (M1.S.2) and runs several into their text, and each is named by its rule.
+
+Comparison. ``deck.py compare`` compares a result's markers with the start's by identity. A marker of the result that the start lacks is new and takes exactly one class, the first of this table that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - class
+     - new marker
+     - verdict
+   * - ``outside_stock``
+     - of a rule outside signoff's stock class, wherever it lies. The class is the ``STOCK`` set of signoff's ASAP7 module, read from it at every run so that the two agree, and a comparison that cannot read it does not run
+     - fails
+   * - ``via_under_strap``
+     - of V<n>.M<n+1>.AUX.2 on a via of the change list whose cut array lies inside metal of M<n+1> that reaches beyond the array. The rule wants the cut exactly as wide as that metal, so every stock via array under a wider strap breaks it, and on V5 the deck measures along M6, so every V5 under a longer M6 does
+     - counted apart
+   * - ``change_list``
+     - touching a shape of the change list (a strap, a via's cut array or one of its landing boxes)
+     - fails
+   * - ``rerouted``
+     - touching a wire or via of a rerouted net as the result holds it, the router's own
+     - counted
+   * - ``other``
+     - any other
+     - fails
+
+A marker touches a shape when its box, grown by the reach of its layer's rules, meets the shape on the rule's layer, or for a cut rule on the cut layer or either of its metals. The reach is 136 nm on M1 to M7 (the 40 nm tip rules between two ends that are each extended by 48 nm) and 1 um on M8 and M9. It is needed because a rule that outputs edges keeps each side of a pair as a marker of its own: a strap that ends beside a stripe's end on the next track gives one M5.S.5 marker on the strap's edge and one on the stripe's. The comparison also counts the stock markers that touch the rerouted nets at the start and in the result, and writes every rule's markers before and after, its new markers and their classes. Nothing new is left out of a class.
+
+Windows. In a round the deck runs on windows: every change-list shape and every wire and via of the rerouted nets, in the start and in the result, grown by 1 um (the largest reach of a rule) and merged, each merged part giving its bounding box as a window. The windows are cut from the start's GDS and from the result's: every shape on the metal and cut layers that touches the windows grown by another 1 um is written whole, joined with the shapes that it touches, so that no cut edge reads as a fault, and only markers that touch a window are compared. The result of a round is a database that has not been streamed. ``flow/deck_pins.tcl`` writes its DEF and the database's own technology and library LEFs, and ``deck.py windows`` reads the DEF through the platform's reader settings (``asap7.lyt``) with those LEFs by absolute path, and takes every cell's layout from the start's GDS, as the flow's own stream takes it from the kit's GDS. Streamed this way, the reduced start's database equals its ``6_final.gds`` on every metal and cut layer. A DEF that is read without its LEFs loses its vias with only a warning, so the two cuts must be equal everywhere but on the changed shapes and the rerouted nets, or the step stops. ``deck_round`` in ``flow/deck.tcl`` runs the whole step from a round's stage folder, start and result databases, change list and ripped nets, and returns the failing markers in the routing check's row form.
+
+Cost. The measurements are in ``runs/layout_deck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - run
+     - wall
+     - CPU
+     - peak
+     - markers
+   * - whole copy, reduced start, 4 threads
+     - 228 s
+     - 324 s
+     - 0.98 GB
+     - 3,511 kept, 198 on pins
+   * - windows of a reduced round (2,939 rows, 16 ripped nets, 94% of the die), 4 threads
+     - 96 s
+     - 279 s
+     - 0.6 GB
+     - 1,793 new, 4 failing
+   * - windows of release 1.0's full-size list drawn into the full-size start (97% of the die), 4 threads
+     - 21 min
+     - 71 min
+     - 1.9 GB
+     - 32,024 new, 8 failing
+
+A full-size list covers nearly the whole die with its windows, so a round's deck costs about 21 minutes at full size. The whole copy's device rules run on one thread and grow faster than the die's area.
 
 .. include:: interfaces.rst
 
@@ -136,7 +268,7 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - runs the grid layer's openroad tests on the reduced block's database, with each bad input required to stop with an error and leave the database's digest unchanged
      - ``build/tests/grid/``
    * - ``test-flow``
-     - runs the pricing case of a path with many small additions and the pricing of load on a path's clock trees (also in CI's unit step; three of its checks are listed misses), the acceptance check's clock nets of a failing path with their load, the rollback and the watch that follow from them (also in CI's unit step), and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, coupling reach, the marked nets that the reroute leaves to the router's checker, the release summary, the replay check, the release target's steps and step records, and the baseline search (its order, its stop rule, the coarsest pitch in the first batch, a search in which no pitch passes, the make target with stand-in steps and the measurement before the reroute with stand-in tools)
+     - runs the pricing case of a path with many small additions and the pricing of load on a path's clock trees (also in CI's unit step; three of its checks are listed misses), the acceptance check's clock nets of a failing path with their load, the rollback and the watch that follow from them (also in CI's unit step), and the round's rules on small written inputs: the pass rule, violations by identity, the baseline choice, critical holding, coupling reach, the marked nets that the reroute leaves to the router's checker, the release summary, the replay check, the release target's steps and step records, and the baseline search (its order, its stop rule, the coarsest pitch in the first batch, a search in which no pitch passes, the make target with stand-in steps and the measurement before the reroute with stand-in tools), and the electrical limits (the timer's limits on the pricing case, pricing, the acceptance check and the band on written pins, and the signoff working folder's open items on written signoff reports, also in CI's unit step)
      - ``build/rounds/test-flow/`` and work folders under ``build/rounds/``
    * - ``install``
      - installs the engine, the driver ``doily-flow``, the flow scripts, the grid layer and the rules table into ``PREFIX`` (see the user guide, An owner's block)
@@ -157,14 +289,14 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - runs the stock flow from RTL to the routed, final database, keeping the database of every stage
      - ``build/orfs/<variant>/``
    * - ``signoff-start-reduced``, ``signoff-start-full``
-     - runs signoff on the start with ``--only timing,layout,decks,logic`` in a fresh process
+     - runs signoff on the start with ``--only timing,layout,decks,logic`` in a fresh process, in the working folder ``build/signoff-work/signoff-start-<variant>`` with the start's own open electrical items (see Electrical limits)
      - ``build/signoff-start-reduced/``, ``build/signoff-start-full/``
    * - ``start-measure-<variant>``
      - measures the start once (extraction, export, timing at slow and fast, markers and opens, the engine's solve, the flow's analysis and the agreement) for the noise band, the baseline and the runs, which read it back and stop if the database's digest has changed
      - ``build/rounds/start-<variant>/`` with ``summary.tsv`` and ``start/measured.dict``
    * - ``round-reduced``
-     - runs one round on the reduced block with the agreement on both nets at the start and the result, then a second run with one bump moved off its via, which must stop, and the analysis given a source file at the pins, which must be flagged by PSM-0015 on the start and refused by the netlist check on an edit of M7 straps alone
-     - ``build/rounds/round-reduced/`` with ``summary.tsv``
+     - runs one round on the reduced block (``round-reduced-run``, described below), which must rip signal nets and be accepted, with the agreement on both nets at the start and the result, then a second run with one bump moved off its via, which must stop, and the analysis given a source file at the pins, which must be flagged by PSM-0015 on the start and refused by the netlist check on an edit of M7 straps alone
+     - ``build/rounds/round-reduced/`` with ``summary.tsv``, and its target in ``build/rounds/round-reduced-target/``
    * - ``noise-<variant>``
      - measures the noise band on the start, one part a reroute, which ``make -j3`` runs side by side
      - ``build/rounds/noise-<variant>/`` with ``summary.tsv``
@@ -184,11 +316,23 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - takes the handed-back database (``RESULT_DB_<variant>``) through the flow's final report and GDS stream as the flow variant ``doily``, then runs signoff on it with ``--only timing,layout,decks,logic`` and a ``[frozen]`` start in a fresh process
      - ``build/orfs/<variant>/results/.../doily/``, ``build/signoff-result-<variant>/``
    * - ``signoff-baseline-<variant>-<pitch>``
-     - the same for one baseline pitch's result, as the flow variant ``baseline<pitch>``, with the block's result signoff file pointed at that variant's folder
+     - the same for one baseline pitch's result, as the flow variant ``baseline<pitch>``, with the block's result signoff file pointed at that variant's folder. Both run in a working folder under ``build/signoff-work/`` whose open electrical items are the database's own pins that failed at the start too
      - ``build/orfs/<variant>/results/.../baseline<pitch>/``, ``build/signoff-baseline-<variant>/pitch<pitch>/``
    * - ``judge-start-<variant>``
      - runs signoff on the start and passes when nothing fails but the drop and the items of the block's pending list
      - ``build/signoff-start-<variant>/``
+   * - ``deck-start-<variant>``
+     - runs the whole deck over the start's ``6_final.gds``, its black-box pins drawn in (see Layout deck); ``DECK_THREADS`` (4) sets the threads
+     - ``build/deck/whole.drc``, ``build/deck/start-<variant>/``
+   * - ``deck-result-<variant>``, ``deck-baseline-<variant>-<pitch>``
+     - the same on a streamed result, by default the one of ``result-gds-<variant>`` (``DECK_RESULT_GDS_<variant>`` and ``DECK_RESULT_DB_<variant>`` give another), or on the pitch that ``signoff-baseline-<variant>-<pitch>`` streamed
+     - ``build/deck/result-<variant>/``, ``build/deck/baseline-<variant>/pitch<pitch>/``
+   * - ``deck-compare-<variant>``
+     - compares the markers of ``DECK_COMPARED_<variant>`` (the result's by default) with the start's, with the change list and ripped nets of the round that made them (``DECK_CHANGES_<variant>``, ``DECK_RIPPED_<variant>``, by default those beside ``RESULT_DB_<variant>``), and fails on a failing class
+     - ``build/deck/compare-<variant>/``
+   * - ``test-deck``
+     - runs the deck's steps on small layouts that the tests draw, and the round's windows on two edits of the reduced start
+     - ``build/deck/tests/``, ``build/deck/round-tests/``
    * - ``release-<variant>``
      - runs the block's release from an empty ``build/`` (see Release runs): the stock flow, signoff on the start, the workload, the measured start, the noise band, the baseline at ``RELEASE_PITCHES_<variant>``, the tool's run, the replay, signoff on the result and on the chosen baseline pitch, then ``release-summary-<variant>``. A step runs only where the record of what it read differs from the checkout
      - what its steps leave, each step's ``digest.tsv`` beside its report, and ``build/release/summary-<variant>.md``
@@ -209,6 +353,8 @@ Every build output goes under ``build/``, and the full-size targets run outside 
      - what its targets leave
 
 Every variant of a block fragment has these targets, the image pipeline's ``full`` among them. The reduced image pipeline has the measurement, band, replay, result and judging targets but no baseline, run or release of its own.
+
+The reduced round is the round that CI runs. It plans to the drop of the owner's script at its coarsest pitch (``ROUND_REDUCED_PITCH``, 2.7 um), which the baseline search's own step measures on the start before any reroute (``baseline-applied``). A run's baseline is never higher than that pitch's drop on either net (see Baseline), so no run of the reduced block plans to a shallower target. The round may also strap M4 (``ROUND_REDUCED_PLAN_ARGS``, with ``--layers M4,M5,M6,M7``), because the reduced block keeps nearly all of its signal wiring below M5 (1,297 um on M4 against 268, 19 and 111 um on M5, M6 and M7 in its start's export). When the round plans to 80% of its start, the only hot spots are the two SRAMs, whose drops lie above every standard cell's, and the few straps that serve them mark no net. With these settings the round marks about 50 nets and rips the 16 of them that lie beyond coupling reach of its critical nets. ``round-reduced-run`` fails unless the round ripped a signal net, recorded its router passes, their violation counts and a matching supply check, recorded setup WNS and TNS, hold WNS and hold violations at both corners with the result's router violations, open nets and changed held nets, and was accepted (``tests/flow/rerouted_round.sh``).
 
 Electrical model and solver
 ===========================
@@ -460,6 +606,8 @@ Legality
 The engine checks each shape against the exported shapes with the technology LEF's rules: width and width table, spacing by width and parallel run length, end-of-line and corner spacing, cut spacing and enclosure by cut class, and the manufacturing grid. The rules that the LEF lacks come from a table of the kit's deck rules, ``engine/rules/asap7.tsv``, in the format given under Deck rules and passed to the plan with ``--rules``. Each row names the deck rule that it stands for, for example V6.S.1-2-3 (45 nm between V6 cuts). The table holds the minimum widths and areas and the edge and corner spacings of M2 and M3, and the width limits, barred width multiples, minimum lengths and side, end and tip spacings of M4 to M7. For V2 to V6 it holds the cut spacings and metal enclosures, and the rules that a cut lies inside both metals and spans the upper metal's width. It also carries the LEF's minimum areas of M3 and M4 (rows ``LEF.M3.AREA`` and ``LEF.M4.AREA``), which the exported technology file does not hold. Without ``--rules`` no deck rule is checked. No shape may overlap or come within spacing of a dont-touch net, a routing blockage or a macro obstruction. This holds for a via landing that lies inside its own net's metal too, such as a landing on a stock stripe that runs through a routing blockage, in the plan and in replay, except on a macro's supply pin of its own net under that macro's obstruction (below). The baseline policy keeps such landings, because the owner's script is recorded as it was first run.
 
 A shape that lies on a macro's supply pin of its own net is exempt from that macro's obstruction, as the stock macro grid's own vias are. This is what lets a V4 land on an SRAM's M4 supply bar under the obstruction that covers the macro on M1 to M4.
+
+The deck measures the spacing of V4 to V7 cuts in every direction (Euclidean), whatever via or group the two cuts belong to, and the table's cut spacing rows with the keyword ``any`` are applied in the same way. The vias of a group are checked together, so the connections of one strap must clear each other as well as the shapes around them. A strap that crosses wires of its net on neighbouring tracks is the common case. Its bar cuts span the strap's width and lie one track space apart (0.024 um on M4, where V4.S.1-2-3 asks for 0.033 um). Where a connection fails beside one kept before it along the strap, it is left out and the strap keeps the rest, so every subset of a strap's connections that the planner offers also passes as one group. The baseline policy offers the connections unchecked against each other, as the owner's script was first run, and refuses such a strap whole when it checks the group.
 
 Critical nets
 -------------
@@ -1184,12 +1332,13 @@ The coupling per micron between a minimum-width strap and a signal wire at the l
 layer  spacing (um)   between the layers below and  largest over all contexts
                       above (fF/um)                 (fF/um)
 ====== ============== ============================= ============================
+M4     0.024          0.093                         0.113
 M5     0.024          0.095                         0.113
 M6     0.032          0.091                         0.123
 M7     0.032          0.105                         0.123
 ====== ============== ============================= ============================
 
-A wider strap must keep 0.072 um from a minimum-width wire by the LEF's spacing table and couples at most 0.062 fF/um there, so the minimum-width strap at minimum spacing is the worst case. The margins use the largest figure, 0.123 fF/um, on all three layers. A strap joins its own net's grid at both ends, so it spans at least one pitch of the crossing stripes of its net, 5.4 um in the stock grid. The margins allow for a parallel run of two pitches, 10.8 um, which gives
+A wider strap must keep 0.072 um from a minimum-width wire by the LEF's spacing table and couples at most 0.062 fF/um there, so the minimum-width strap at minimum spacing is the worst case. The margins use the largest figure, 0.123 fF/um, on every strap layer. M4 is listed because the reduced round straps it (see Make targets). A strap joins its own net's grid at both ends, so it spans at least one pitch of the crossing stripes of its net, 5.4 um in the stock grid. The margins allow for a parallel run of two pitches, 10.8 um, which gives
 
 .. math::
 
@@ -1312,4 +1461,4 @@ The kit's SRAMs have no real power data. Their views give each memory a fixed en
 
 The drop is static. Dynamic drop and current density are not judged.
 
-The platform gives M8 and M9 no resistance, so edits stay on M5 to M7 and the export stops on a grid that uses those layers. The rounds plan on M5 to M7 (``--layers M5,M6,M7`` in the rounds' plan arguments).
+The platform gives M8 and M9 no resistance, so edits stay below M8 and the export stops on a grid that uses those layers. The rounds plan on M5 to M7 (``--layers M5,M6,M7`` in the rounds' plan arguments), except the reduced round, which also straps M4.

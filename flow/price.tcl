@@ -58,6 +58,49 @@ foreach path_end $path_ends {
 }
 close $report
 
+# pins of the loaded nets over their electrical limits. A pin that met its limit at the start must meet it,
+# and one that failed may not rise; the band is left to the reroute, as it is for slack
+set start_pins [dict create]
+set channel [open $::env(ROUND_START_ELECTRICAL) r]
+if {[gets $channel] ne "kind\tpin\tnet\tvalue\tlimit\tstatus"} {
+  error "$::env(ROUND_START_ELECTRICAL) is no electrical file of the timer"
+}
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] kind pin net value limit status
+  dict set start_pins $kind,$pin [list $value $status]
+}
+close $channel
+lassign [electrical_pins 0.0] rows -
+set report [open $::env(ROUND_OUT).electrical.tmp w]
+puts $report "kind\tpin\tnet\tstart\tvalue\tlimit\tgroups"
+set electrical_failing 0
+foreach row $rows {
+  lassign $row kind pin net value limit status
+  if {$status ne "over" || $net eq "-" || ![dict exists $added $net] || [dict get $added $net] <= $::env(ROUND_PRICE_MIN_FF)} {
+    continue
+  }
+  set value [format %.6g $value]
+  set old -
+  if {[dict exists $start_pins $kind,$pin]} {
+    lassign [dict get $start_pins $kind,$pin] old old_status
+    if {$old_status eq "over" && $value <= $old} {
+      continue
+    }
+  }
+  incr electrical_failing
+  lappend path_nets_all $net
+  set groups {}
+  if {[dict exists $reach $net]} {
+    set groups [lsort -unique -integer [dict get $reach $net]]
+    lappend dropped {*}$groups
+  } else {
+    lappend unreached $net
+  }
+  puts $report [join [list $kind $pin $net $old $value [format %.6g $limit] [join $groups ,]] \t]
+}
+close $report
+file rename -force $::env(ROUND_OUT).electrical.tmp $::env(ROUND_OUT).electrical
+
 set dropped [lsort -unique -integer $dropped]
 set channel [open $::env(ROUND_OUT).banned.tmp w]
 foreach group $dropped {
@@ -92,5 +135,6 @@ puts $channel "priced_wns\t[expr {[sta::worst_slack_cmd max] / $ns}]"
 puts $channel "failing_paths\t$failing"
 puts $channel "unreached_nets\t[llength $unreached]"
 puts $channel "dropped_groups\t[llength $dropped]"
+puts $channel "electrical_failing\t$electrical_failing"
 close $channel
-puts "pricing: $failing paths below [format %.4f $start_wns] ns, [llength $dropped] groups dropped, [llength $unreached] loaded nets with no group in reach"
+puts "pricing: $failing paths below [format %.4f $start_wns] ns, [llength $dropped] groups dropped, [llength $unreached] loaded nets with no group in reach, $electrical_failing pins over their limits"

@@ -75,11 +75,12 @@ release-$(1)-start:
 	@$$(call release_step,start-$(1),$$(call release_record_start,$(1)),$(BLOCK_RESULTS_$(1))/6_final.odb,\
 	  $$(BLOCK_INPUTS_$(1)),$(BLOCK_RESULTS_$(1)) $(BLOCK_OBJECTS_$(1))/base,$$(RELEASE_MAKE) start-$(1))
 
-# the verdict is read again each time, while signoff runs only where its record differs
+# the verdict is read again each time, while signoff runs only where its record differs; the start's own open
+# items are written by the generator that flow/result.mk calls
 release-$(1)-judge-start:
 	@$$(call release_step,signoff-start-$(1),$$(call release_record_judge,$(1)),build/signoff-start-$(1)/report.json,\
-	  --after $$(call release_record_start,$(1)) $$(BLOCK_INPUTS_$(1)),build/signoff-start-$(1)/report.json,\
-	  { $$(RELEASE_MAKE) signoff-start-$(1) || true; })
+	  --after $$(call release_record_start,$(1)) $$(BLOCK_INPUTS_$(1)) flow/result.mk flow/signoff_pending.py,\
+	  build/signoff-start-$(1)/report.json,{ $$(RELEASE_MAKE) signoff-start-own-$(1) || true; })
 	python3 flow/start_verdict.py build/signoff-start-$(1)/report.json $(BLOCK_PENDING_$(1))
 
 release-$(1)-workload:

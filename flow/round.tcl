@@ -12,6 +12,7 @@ file mkdir $out
 file delete $out/summary.tsv
 set summary {}
 set corners {slow fast}
+set electrical_kinds {slew capacitance fanout}
 
 proc setting {name args} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -305,6 +306,7 @@ proc measure {stage db {start ""}} {
     dict set settings ROUND_LIBS [libraries $corner]
     dict set settings ROUND_SPEF $stage/$corner.spef
     dict set settings ROUND_OUT $stage/timing_$corner
+    dict set settings ROUND_ELECTRICAL_MARGIN [setting ROUND_ELECTRICAL_MARGIN 0.1]
     if {$start ne ""} {
       dict set settings ROUND_SETUP_FLOOR [expr {max([dict get $start setup_wns $corner] - [band setup_wns $corner], 0.0)}]
     } else {
@@ -414,6 +416,14 @@ proc read_bands {} {
       }
     }
   }
+  foreach kind $::electrical_kinds {
+    foreach corner $::corners {
+      if {![dict exists $::bands ${kind}_pin $corner]} {
+        error "the noise band file gives no ${kind}_pin band at the $corner corner, which the electrical limits\
+          are judged by; the band must be measured again"
+      }
+    }
+  }
 }
 
 # the band is the spread over the start and its reroutes; a band of zero measured nothing
@@ -430,6 +440,31 @@ proc noise_band {runs} {
     }
   }
   record band runs - [llength $runs]
+
+  # each limit's band is the largest spread of one pin's value, over the pins that every run lists
+  foreach corner $::corners {
+    set values [dict create]
+    foreach one $runs {
+      if {![dict exists $one dir]} {
+        error "a run of the noise band names no folder, so its electrical pins cannot be read"
+      }
+      dict for {key row} [electrical_rows [dict get $one dir]/timing_$corner.electrical] {
+        dict lappend values $key [lindex $row 1]
+      }
+    }
+    foreach kind $::electrical_kinds {
+      set spread 0.0
+      set pins 0
+      dict for {key list} $values {
+        if {[string match $kind,* $key] && [llength $list] == [llength $runs]} {
+          incr pins
+          set spread [expr {max($spread, [tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list])}]
+        }
+      }
+      record band ${kind}_pin $corner [format %.6g $spread]
+      record band ${kind}_pins $corner $pins
+    }
+  }
   if {$total <= 0.0} {
     error "the noise band is zero at every corner: the reroutes moved no setup slack"
   }
@@ -873,12 +908,14 @@ proc plan_and_price {stage start export} {
       dict set settings ROUND_REACH $step/reach.tsv
       dict set settings ROUND_PRICE_MIN_FF [setting ROUND_PRICE_MIN_FF 0.001]
       dict set settings ROUND_OUT $step/price_$corner
+      dict set settings ROUND_START_ELECTRICAL [dict get $start dir]/timing_$corner.electrical
       session $step price_$corner price.tcl $settings
       foreach line [read_lines $step/price_$corner.banned] {
         lappend dropped [lindex [split $line \t] 1]
       }
       set priced [figures $step/price_$corner.tsv]
       record [stage_name $stage] priced_wns $corner.price$iteration [dict get $priced priced_wns]
+      record [stage_name $stage] electrical_failing $corner.price$iteration [dict get $priced electrical_failing]
       dict set priced_wns $corner [dict get $priced priced_wns]
       lappend critical {*}[read_lines $step/price_$corner.critical]
 
@@ -990,6 +1027,62 @@ proc reroute {stage db nets_file held_file output threads} {
   return [read_lines $work/ripped.txt]
 }
 
+# pins of a timer's electrical file by kind and pin, each as net, value, limit and whether it is over
+proc electrical_rows {path} {
+  set lines [read_lines $path]
+  if {[lindex $lines 0] ne "kind\tpin\tnet\tvalue\tlimit\tstatus"} {
+    error "$path is no electrical file of the timer"
+  }
+  set rows [dict create]
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    lassign $fields kind pin net value limit status
+    if {[llength $fields] != 6 || $kind ni $::electrical_kinds || ![string is double -strict $value]
+        || ![string is double -strict $limit] || $status ni {over near}} {
+      error "unreadable line of $path: $line"
+    }
+    dict set rows $kind,$pin [list $net $value $limit [expr {$status eq "over"}]]
+  }
+  return $rows
+}
+
+# every pin over its limit in the result or at the start, at each corner, against the start: new (it met
+# its limit at the start), worse (it rose by more than its limit's band), held or cleared
+proc electrical_judged {start result} {
+  set judged {}
+  foreach corner $::corners {
+    set before [electrical_rows [dict get $start dir]/timing_$corner.electrical]
+    set after [electrical_rows [dict get $result dir]/timing_$corner.electrical]
+    foreach key [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+      lassign [split $key ,] kind pin
+      set failed_before [expr {[dict exists $before $key] && [lindex [dict get $before $key] 3]}]
+      set fails [expr {[dict exists $after $key] && [lindex [dict get $after $key] 3]}]
+      if {!$failed_before && !$fails} {
+        continue
+      }
+      set allowed [band ${kind}_pin $corner]
+      lassign [expr {[dict exists $after $key] ? [dict get $after $key] : [dict get $before $key]}] net value limit -
+      set old [expr {[dict exists $before $key] ? [lindex [dict get $before $key] 1] : "-"}]
+      if {!$fails} {
+        set verdict cleared
+        set value [expr {[dict exists $after $key] ? $value : "-"}]
+      } elseif {!$failed_before} {
+        set verdict new
+      } elseif {$value > $old + $allowed} {
+        set verdict worse
+      } else {
+        set verdict held
+      }
+      lappend judged [list $corner $kind $pin $net $old $value $limit $allowed $verdict]
+    }
+  }
+  return $judged
+}
+
+proc write_electrical_judged {path judged} {
+  write_lines $path [linsert [lmap row $judged { join $row \t }] 0 "corner\tkind\tpin\tnet\tstart\tvalue\tlimit\tband\tverdict"]
+}
+
 # the acceptance bars; returns the failures and the nets behind them
 proc judge {stage start result} {
   set failures {}
@@ -1066,6 +1159,23 @@ proc judge {stage start result} {
       lappend failures "[dict get $result unannotated $corner] drivers without parasitics at $corner"
     }
   }
+
+  # electrical limits, pin by pin against the start
+  set judged [electrical_judged $start $result]
+  write_electrical_judged [dict get $result dir]/electrical.tsv $judged
+  foreach row $judged {
+    lassign $row corner kind pin net old value limit allowed verdict
+    if {$verdict eq "new"} {
+      lappend failures "max $kind at $corner on $pin ($net) $value over its limit of $limit, which it met at the start"
+    } elseif {$verdict eq "worse"} {
+      lappend failures "max $kind at $corner on $pin ($net) $value over its limit of $limit, up from $old by more than the band of $allowed"
+    } else {
+      continue
+    }
+    if {$net ne "-"} {
+      lappend nets $net
+    }
+  }
   set new [new_violations $start $result]
   write_lines [dict get $result dir]/new_markers.txt [lmap identity $new { join $identity \t }]
   if {[llength $new]} {
@@ -1138,7 +1248,11 @@ proc owner_judge {start result} {
   if {[dict get $result opens] > 0} {
     lappend failures "[dict get $result opens] open signal nets"
   }
-  return [dict create failures $failures repairable $repairable]
+
+  # the round's electrical rule is recorded beside the verdict and does not change it
+  set judged [electrical_judged $start $result]
+  write_electrical_judged [dict get $result dir]/electrical.tsv $judged
+  return [dict create failures $failures repairable $repairable electrical $judged]
 }
 
 # a script's list applied to the start, rerouted, measured and judged as an owner would
@@ -1169,6 +1283,21 @@ proc script_result {stage start changes name} {
   foreach failure [dict get $verdict failures] {
     note "$name: $failure"
   }
+  set failing 0
+  foreach corner $::corners {
+    foreach kind $::electrical_kinds {
+      record $name ${kind}_over $corner [dict get $result ${kind}_violators $corner]
+    }
+    set pins [lmap row [dict get $verdict electrical] {
+      expr {[lindex $row 0] eq $corner && [lindex $row end] in {new worse} ? [lindex $row 2] : [continue]}
+    }]
+    record $name electrical_fails $corner [llength $pins]
+    incr failing [llength $pins]
+    if {[llength $pins]} {
+      note "$name: [llength $pins] pins at $corner fail the round's electrical rule: [join [lrange $pins 0 4] {, }]"
+    }
+  }
+  dict set verdict electrical_pass [expr {!$failing}]
   dict set verdict result $result
   return $verdict
 }
@@ -1622,6 +1751,8 @@ switch $mode {
       }
     }
     set start [measure_start]
+    # the band's collect step reads the start's electrical pins from here
+    record start measured_in - [dict get $start dir]
 
     # the nets a round would reroute, from a plan that is applied to a scratch copy only
     set stage $out/plan
@@ -1681,6 +1812,11 @@ switch $mode {
         record $stage $figure $where $value
         if {($stage eq "start" || [string match */result $stage]) && $figure in {setup_wns setup_tns hold_wns}} {
           dict set found $stage $figure $where $value
+        }
+        if {$stage eq "start" && $figure eq "measured_in"} {
+          dict set found start dir $value
+        } elseif {[string match */result $stage] && [dict exists $found $stage]} {
+          dict set found $stage dir $part/$stage
         }
       }
       dict for {stage figures} $found {
@@ -1760,6 +1896,9 @@ switch $mode {
         set final $repair/result
       }
       record pitch$pitch owner_pass - [expr {![llength [dict get $verdict failures]]}]
+      if {[dict exists $verdict electrical_pass]} {
+        record pitch$pitch electrical_pass - [dict get $verdict electrical_pass]
+      }
       record pitch$pitch final - [string range $final [string length $stage]+1 end]
       if {[dict exists $verdict result]} {
         dict for {net mv} [dict get $verdict result drop] {
@@ -1789,7 +1928,7 @@ switch $mode {
           continue
         }
         record $stage $figure $where $value
-        if {[regexp {^pitch([\d.]+)$} $stage -> pitch] && $figure in {owner_pass drop_analysis drop_engine}} {
+        if {[regexp {^pitch([\d.]+)$} $stage -> pitch] && $figure in {owner_pass electrical_pass drop_analysis drop_engine}} {
           dict set pitches $pitch $figure$where $value
         }
         if {$stage eq "start" && $figure eq "drop_engine"} {
@@ -1876,6 +2015,16 @@ switch $mode {
     }
     record baseline pitch - $chosen
     record baseline coarsest - $coarsest
+
+    # an owner's pitch may break the round's electrical rule; it stays the baseline, as the stricter target.
+    # A pitch rerouted before the rule was recorded, or whose reroute did not finish, is left unjudged
+    if {[dict exists $pitches $chosen electrical_pass-]} {
+      record baseline electrical_pass - [dict get $pitches $chosen electrical_pass-]
+    } else {
+      note "pitch $chosen has no electrical verdict"
+      record baseline electrical_pass - unjudged
+    }
+    record baseline electrical_in_choice - 0
     foreach net $nets {
       foreach figure {drop_analysis drop_engine} {
         if {![dict exists $pitches $chosen $figure$net] || ![dict exists $pitches $coarsest $figure$net]} {

@@ -28,8 +28,8 @@ ROUND_ROUTE_STALL_reduced ?= 2
 ROUND_ROUTE_STALL_full ?= 2
 
 # the kit's deck rules and the margins that the specification derives
-ROUND_PLAN_ARGS_reduced ?= --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061 \
-  --layers M5,M6,M7
+ROUND_PLAN_RULES ?= --rules $(CURDIR)/engine/rules/asap7.tsv --setup-margin 0.0134 --hold-margin 0.0061
+ROUND_PLAN_ARGS_reduced ?= $(ROUND_PLAN_RULES) --layers M5,M6,M7
 ROUND_PLAN_ARGS_full ?= $(ROUND_PLAN_ARGS_reduced)
 
 # the full-size band is measured by make noise-full; the reduced one is recorded with its start's sha256
@@ -199,12 +199,26 @@ round_block = $(eval $(call round_block_settings,$(1)))$(eval $(call round_block
 # and the analysis given a source file on the start and on an edit with M7 straps
 round-reduced: round-reduced-run round-reduced-bump
 
+# the reduced round plans to the owner's script at its coarsest pitch, which caps a run's baseline, and may
+# strap M4 as well, because the reduced block keeps on M2 to M4 the signal wiring that M5 and M6 carry at full
+# size. Planned to 80% of its start on M5 to M7 it puts a few straps over the SRAMs and rips no net
+ROUND_REDUCED_PITCH ?= $(firstword $(ROUND_PITCHES))
+ROUND_REDUCED_PLAN_ARGS ?= $(ROUND_PLAN_RULES) --layers M4,M5,M6,M7
+
 round-reduced-run: $(ROUNDS_DIR)/start-reduced/summary.tsv
 	$(call round_band_reduced,$(ROUNDS_DIR)/round-reduced.band)
 	$(call round_run,reduced,ROUND_START_FROM=$(ROUNDS_DIR)/start-reduced \
-	  ROUND_BAND=$$(cat $(ROUNDS_DIR)/round-reduced.band) ROUND_ROUNDS=1,run,round-reduced)
+	  ROUND_PITCHES=$(ROUND_REDUCED_PITCH),baseline-applied,round-reduced-target)
+	awk -F'\t' -v OFS='\t' 'NR == 1 { print } $$1 ~ /^pitch.*\/applied$$/ && $$2 == "drop_engine" { $$1 = "baseline"; print }' \
+	  $(ROUNDS_DIR)/round-reduced-target/summary.tsv > $(ROUNDS_DIR)/round-reduced-target/baseline.tsv
+	nets=$$(grep -c '^baseline' $(ROUNDS_DIR)/round-reduced-target/baseline.tsv); test $$nets -gt 0 && \
+	  test $$nets -eq $$(grep -cP '^start\tdrop_engine\t' $(ROUNDS_DIR)/round-reduced-target/summary.tsv)
+	$(call round_run,reduced,ROUND_START_FROM=$(ROUNDS_DIR)/start-reduced \
+	  ROUND_BAND=$$(cat $(ROUNDS_DIR)/round-reduced.band) ROUND_BASELINE=$(ROUNDS_DIR)/round-reduced-target/baseline.tsv \
+	  ROUND_PLAN_ARGS='$(ROUND_REDUCED_PLAN_ARGS)' ROUND_ROUNDS=1,run,round-reduced)
 	grep -P '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv
 	test $$(grep -cP '^(start|round1/result)\tagreement_pct\t' $(ROUNDS_DIR)/round-reduced/summary.tsv) -eq 4
+	bash tests/flow/rerouted_round.sh $(ROUNDS_DIR)/round-reduced/summary.tsv
 
 # the source checks need only the start's export
 round-reduced-bump: $(ROUNDS_DIR)/start-reduced/summary.tsv
@@ -239,6 +253,8 @@ test-flow: $(ENGINE_BINARY)
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-guard.log || status=1; \
 	  tclsh tests/flow/baseline_search_tests.tcl $(ROUNDS_DIR)/test-flow-search 2>&1 | tee $(ROUNDS_DIR)/test-flow-search.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh --tests $(ROUNDS_DIR)/test-flow-search.log || status=1; \
+	  tclsh tests/flow/electrical_tests.tcl $(ROUNDS_DIR)/test-flow-electrical || status=1; \
+	  tclsh tests/flow/signoff_pending_tests.tcl $(ROUNDS_DIR)/test-flow-signoff-pending || status=1; \
 	  exit $$status
 
 # free track length of the start on the strap layers, from the measured start's export; the timing columns

@@ -31,6 +31,14 @@ if {[info exists ::env(ROUND_SETUP_FLOOR)] && $::env(ROUND_SETUP_FLOOR) ne ""} {
 }
 close $paths
 close $clocks
+
+# pins over their electrical limits, and those near them, which the noise band follows from run to run
+lassign [electrical_pins [expr {[info exists ::env(ROUND_ELECTRICAL_MARGIN)] ? $::env(ROUND_ELECTRICAL_MARGIN) : 0.1}]] \
+  electrical counts
+write_electrical $out.electrical $electrical
+dict for {figure value} $counts {
+  puts $figures "$figure\t$value"
+}
 close $figures
 file rename -force $out.paths.tmp $out.paths
 file rename -force $out.clocks.tmp $out.clocks

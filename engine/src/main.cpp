@@ -36,7 +36,7 @@ const char* const usage_text =
     "       doily replay --export DIR --changes FILE --out DIR [--origin DIR] [--rules FILE] [--layers M5,M6,M7]\n"
     "                  [--setup-margin NS] [--hold-margin NS] [--planning-margin MV] [--critical FILE]\n"
     "                  [--critical-levels N] [--critical-tracks N] [--threads N]\n"
-    "       doily verify --export DIR --changes FILE\n"
+    "       doily verify --export DIR --changes FILE [--rules FILE]\n"
     "       doily digest --export DIR\n"
     "       doily network --export DIR --out DIR\n"
     "       doily tracks --export DIR --out FILE [--rules FILE] [--layers M5,M6,M7] [--near UM]\n"
@@ -567,6 +567,27 @@ int verify(const Arguments& arguments) {
     check_change_list(list, digests, true);
     std::printf("change list of %zu rows matches block %s, technology and start\n", list.edits.size(),
                 digests.block.c_str());
+    if (!arguments.has("rules"))
+        return 0;
+
+    // every group against the export and the groups before it, as the plan laid them
+    Export data = read_export(arguments.text("export"));
+    LayoutRules rules(data, read_deck_rules(arguments.text("rules"), data.dbu), {});
+    rules.set_blockages_over_own_metal(true);
+    int failed = 0;
+    std::map<int, std::vector<Edit>> groups = groups_of(list);
+    for (const auto& [group, rows] : groups) {
+        if (Violation violation = rules.check_group(rows)) {
+            std::printf("group %d (rows %d to %d) fails the edit check: %s\n", group, rows.front().id, rows.back().id,
+                        violation.text().c_str());
+            ++failed;
+        }
+        rules.commit(rows);
+    }
+    if (failed > 0)
+        throw InputError(std::to_string(failed) + " of " + std::to_string(groups.size()) +
+                         " groups fail the edit check");
+    std::printf("every one of %zu groups passes the edit check\n", groups.size());
     return 0;
 }
 
@@ -596,7 +617,7 @@ int main(int argc, char** argv) {
         {"solve", {{"export", "out"}, {}, solve}},
         {"plan", {{"export", "out"}, plan_names, plan}},
         {"replay", {{"export", "changes", "out"}, replay_names, replay}},
-        {"verify", {{"export", "changes"}, {}, verify}},
+        {"verify", {{"export", "changes"}, {"rules"}, verify}},
         {"digest", {{"export"}, {}, digest}},
         {"network", {{"export", "out"}, {}, network}},
         {"tracks", {{"export", "out"}, {"rules", "layers", "near", "setup-margin", "hold-margin", "critical", "critical-levels",

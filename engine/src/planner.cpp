@@ -228,6 +228,7 @@ public:
         : data_(data), start_(start), options_(options), deck_(plan_deck_rules(data, options)),
           rules_(data, deck_, critical_nets(data, options), options.critical, options.reach), finder_(data, rules_), banned_(banned_geometry(options)) {
         rules_.set_blockages_over_own_metal(true);
+        finder_.set_joint_connections(true);
     }
 
     PlanResult run();

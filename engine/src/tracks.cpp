@@ -591,7 +591,39 @@ std::vector<Connection> TrackFinder::connections(int layer, std::int64_t positio
     }
 
     std::sort(result.begin(), result.end(), [](const Connection& a, const Connection& b) { return a.at < b.at; });
-    return result;
+
+    // Each connection above was checked alone, so two of them can break the spacing between each other, as bar
+    // cuts onto wires on neighbouring tracks do. A connection that fails beside the ones kept before it is
+    // left out, so any subset of the result passes as one group
+    if (!joint_connections_)
+        return result;
+    std::vector<Box> reaches;
+    std::vector<Connection> clear;
+    for (Connection& connection : result) {
+        Box reach = connection.vias.front().below;
+        std::int64_t margin = 0;
+        for (const SupplyVia& via : connection.vias) {
+            reach = bounding(reach, bounding(via.below, via.above));
+            const CutLayer* cut = rules_->tech().cut_layer(via.cut_layer);
+            for (const std::string& name : {cut->name, cut->below, cut->above})
+                margin = std::max(margin, rules_->max_clearance(rules_->layer_id(name)));
+        }
+        reach = expanded(reach, margin);
+        if (!connection.present) {
+            std::vector<SupplyVia> vias;
+            for (std::size_t k = 0; k < clear.size(); ++k)
+                if (!clear[k].present && touches(reach, reaches[k]))
+                    vias.insert(vias.end(), clear[k].vias.begin(), clear[k].vias.end());
+            if (!vias.empty()) {
+                vias.insert(vias.end(), connection.vias.begin(), connection.vias.end());
+                if (rules_->check_vias(vias, {{layer, column}}, net))
+                    continue;
+            }
+        }
+        reaches.push_back(reach);
+        clear.push_back(std::move(connection));
+    }
+    return clear;
 }
 
 std::vector<Candidate> TrackFinder::candidates(int layer, std::int64_t position, std::int64_t width, const Span& free,

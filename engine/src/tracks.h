@@ -96,7 +96,12 @@ public:
     double via_conductance(const SupplyVia& via) const;
     const Box& die() const { return die_; }
 
+    // The connections of one strap are checked against each other as well. The planner sets this; the baseline
+    // policy does not, since the owner's script is recorded as it was first run and refuses such a strap whole
+    void set_joint_connections(bool on) { joint_connections_ = on; }
+
 private:
+    bool joint_connections_ = false;
     const Export* data_;
     const LayoutRules* rules_;
     Box die_;

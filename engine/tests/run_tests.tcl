@@ -13,6 +13,7 @@ source [file join $here bulk.tcl]
 source [file join $here baseline.tcl]
 source [file join $here replay.tcl]
 source [file join $here replay_blockage.tcl]
+source [file join $here cut_spacing.tcl]
 
 array set option {-unit build/engine/unit_tests -doily build/engine/doily -work build/engine/tests/work -only *}
 array set option $argv

@@ -168,7 +168,8 @@ proc round_procs {out} {
       return {}
     }
     set ::corners slow
-    set ::bands [dict create setup_wns [dict create slow 0.0005] setup_tns [dict create slow 0.0005]]
+    set ::bands [dict create setup_wns [dict create slow 0.0005] setup_tns [dict create slow 0.0005] \
+      slew_pin [dict create slow 0.0] capacitance_pin [dict create slow 0.0] fanout_pin [dict create slow 0.0]]
   }
   return $child
 }
@@ -183,6 +184,9 @@ set result_dir $work/judge/result
 file mkdir $start_dir $result_dir
 write_spef $start_dir/slow.spef {}
 write_text $start_dir/timing_slow.paths ""
+foreach dir [list $start_dir $result_dir] {
+  write_text $dir/timing_slow.electrical "kind\tpin\tnet\tvalue\tlimit\tstatus\n"
+}
 # clk_launch gains 2 fF and clk 0.0005 fF, below the 0.001 fF at which pricing counts a net as loaded; the
 # capturing branch of a path that stays above the floor gains 3 fF
 write_spef $result_dir/slow.spef {clk_launch 2.0 clk 0.0005 clk_capture 3.0}
@@ -266,7 +270,8 @@ proc price {name added reach} {
   write_text $::work/$name.added [join [lmap {net femtofarads} $added {string cat added\t$net\t$femtofarads}] \n]\n
   write_text $::work/$name.reach [join [lmap {group net} $reach {string cat reach\t$group\t$net}] \n]\n
   return [run_script price.tcl $name [concat $::design ROUND_SPEF $::work/$name.spef ROUND_START_WNS $::start_wns \
-    ROUND_ADDED $::work/$name.added ROUND_REACH $::work/$name.reach ROUND_PRICE_MIN_FF 0.001 ROUND_OUT $::work/$name]]
+    ROUND_ADDED $::work/$name.added ROUND_REACH $::work/$name.reach ROUND_PRICE_MIN_FF 0.001 ROUND_OUT $::work/$name \
+    ROUND_START_ELECTRICAL $::work/priced_start.electrical]]
 }
 
 set ran [price priced_clock {clk_launch 2.0} {5 clk_launch}]

@@ -96,6 +96,9 @@ close $channel
 set start_dir $work/critical/start
 write_file $start_dir/slow.spef "*SPEF \"IEEE 1481-1998\"\n*C_UNIT 1 FF\n*D_NET n1 1.0\n*END\n*D_NET n2 1.0\n*END\n"
 write_file $start_dir/start.odb "start\n"
+foreach corner {slow fast} {
+  write_file $start_dir/timing_$corner.electrical "kind\tpin\tnet\tvalue\tlimit\tstatus\n"
+}
 set start [dict create dir $start_dir db $start_dir/start.odb setup_wns {slow 0.05 fast 0.2}]
 foreach name {ROUND_SDC ROUND_GRID ROUND_LIBS_SLOW ROUND_LIBS_FAST ROUND_RCX_SLOW ROUND_RCX_TYPICAL ROUND_RCX_FAST} {
   set env($name) $work/critical/unused
@@ -139,11 +142,20 @@ proc round_procs {name scenario} {
           if {[dict exists $::scenario $key]} {
             lassign [dict get $::scenario $key] critical banned
           }
+          set start_electrical [dict get $settings ROUND_START_ELECTRICAL]
+          if {[lindex [read_lines $start_electrical] 0] ne "kind\tpin\tnet\tvalue\tlimit\tstatus"} {
+            error "$start_electrical is no electrical file of the timer"
+          }
+
+          # a scenario entry is one failing path with no clock net and no pin over a limit
           set base [dict get $settings ROUND_OUT]
           write_lines $base.critical $critical
           write_lines $base.banned [lmap group $banned { string cat "banned\t" $group }]
           write_lines $base.unreached {}
-          write_lines $base.tsv [list "priced_wns\t0.05"]
+          write_lines $base.clocks {}
+          write_lines $base.electrical [list "kind\tpin\tnet\tstart\tvalue\tlimit\tgroups"]
+          write_lines $base.tsv [list "priced_wns\t0.05" "failing_paths\t[expr {[llength $critical] > 0}]" \
+            "unreached_nets\t0" "dropped_groups\t[llength $banned]" "electrical_failing\t0"]
         }
         default {
           error "no stand-in for $script"
@@ -346,7 +358,7 @@ proc write_report {path checks} {
     }]
     lappend entries "[json_text $name]: {\"status\": [json_text $status], \"items\": \[[join $item_texts {, }]\]}"
   }
-  write_file $path "{\"verdict\": \"SIGNOFF PARTIAL\", \"checks\": {[join $entries {, }]}}\n"
+  write_file $path "{\"verdict\": \"PARTIAL\", \"checks\": {[join $entries {, }]}}\n"
 }
 
 # the figures that the README of the run in small gives, each equal to the run's at the places given
@@ -978,7 +990,8 @@ check replay.make_no_run {[refused $outcome]} {make replay-reduced with no run s
 
 # make release-full in a copy of the checkout, with make's step targets answered by a stand-in that logs
 # each target with its options and settings, begin and end, and writes the report that the step would
-# write; the release's own targets go on to make itself. RELEASE_STUB_FAIL names a target that fails
+# write; the release's own targets go on to make itself. RELEASE_STUB_FAIL names a target that fails, and
+# RELEASE_STUB_NO_VERDICT one whose signoff report has no verdict
 set checkout [file normalize $here/../..]
 set stub [executable $work/release/make_stand_in {#!/bin/bash
 targets=()
@@ -1003,7 +1016,7 @@ for target in "${targets[@]}"; do
   fi
   case $target in
     start-full) report=build/orfs/full/results/asap7/image_pipeline/base/6_final.odb ;;
-    signoff-start-full|judge-start-full) report=build/signoff-start-full/report.json ;;
+    signoff-start-own-full|judge-start-full) report=build/signoff-start-full/report.json ;;
     workload-full) report=build/workload/full/workload.vcd ;;
     */start-full/summary.tsv|*/replay-list-full/summary.tsv) report=$target ;;
     noise-full|run-full|replay-full) report=build/rounds/$target/summary.tsv ;;
@@ -1014,7 +1027,12 @@ for target in "${targets[@]}"; do
   esac
   mkdir -p "$(dirname "$report")"
   case $report in
-    *.json) echo '{"name": "image_pipeline", "checks": {"timing": {"status": "pass", "items": []}}}' > "$report" ;;
+    *.json)
+      # signoff run --only leaves checks out, so its verdict is PARTIAL
+      verdict='"verdict": "PARTIAL", '
+      [ "$target" = "${RELEASE_STUB_NO_VERDICT:-}" ] && verdict=
+      checks='"checks": {"timing": {"status": "pass", "items": []}}'
+      echo "{\"name\": \"image_pipeline\", $verdict$checks}" > "$report" ;;
     *baseline-full/summary.tsv) printf 'stage\tfigure\twhere\tvalue\nbaseline\tpitch\t-\t2.7\n' > "$report" ;;
     *.tsv) printf 'stage\tfigure\twhere\tvalue\n' > "$report" ;;
     *) echo "$target" > "$report" ;;
@@ -1086,13 +1104,13 @@ proc side_by_side {outcome first second} {
 
 set copy [release_copy digests]
 set measure $copy/build/rounds/start-full/summary.tsv
-set every [lsort [list start-full signoff-start-full workload-full $measure noise-full baseline-full run-full replay-full \
-  signoff-result-full signoff-baseline-full-2.7]]
+set every [lsort [list start-full signoff-start-own-full workload-full $measure noise-full baseline-full run-full \
+  replay-full signoff-result-full signoff-baseline-full-2.7]]
 set first [release_run $copy]
 check release.first_run {[dict get $first passed] && [release_targets $first] eq $every} \
   {release-full from an empty build/ ran [release_targets $first]: [string range [dict get $first log] end-600 end]}
 set wrong {}
-foreach {target earlier} [list signoff-start-full start-full workload-full start-full $measure workload-full \
+foreach {target earlier} [list signoff-start-own-full start-full workload-full start-full $measure workload-full \
     noise-full $measure baseline-full noise-full run-full baseline-full signoff-baseline-full-2.7 baseline-full \
     replay-full run-full signoff-result-full run-full] {
   if {![after_all $first $target $earlier]} {
@@ -1101,7 +1119,8 @@ foreach {target earlier} [list signoff-start-full start-full workload-full start
 }
 check release.order {![llength $wrong]} {steps ran before the steps they read: [join $wrong {, }]}
 set apart {}
-foreach pair [list {signoff-start-full workload-full} {run-full signoff-baseline-full-2.7} {replay-full signoff-result-full}] {
+foreach pair [list {signoff-start-own-full workload-full} {run-full signoff-baseline-full-2.7} \
+    {replay-full signoff-result-full}] {
   if {![side_by_side $first {*}$pair]} {
     lappend apart $pair
   }
@@ -1173,6 +1192,16 @@ file delete $copy/build/rounds/replay-full/summary.tsv
 set report [release_run $copy RELEASE_PITCHES=1.35]
 check release.missing_report {[release_targets $report] eq {replay-full}} \
   {with the replay's summary gone release-full ran [release_targets $report]}
+
+# a signoff report without a verdict stops the release and leaves no record, so the next release judges again
+file delete $copy/build/signoff-result-full/report.json
+set unjudged [release_run $copy RELEASE_PITCHES=1.35 RELEASE_STUB_NO_VERDICT=signoff-result-full]
+set unrecorded [expr {![file exists $copy/build/signoff-result-full/digest.tsv]}]
+set judged [release_run $copy RELEASE_PITCHES=1.35]
+check release.no_verdict {![dict get $unjudged passed] && [release_targets $unjudged] eq {signoff-result-full} &&
+  $unrecorded && [dict get $judged passed] && [release_targets $judged] eq {signoff-result-full}} \
+  {a result's signoff report without a verdict gave a release that [expr {[dict get $unjudged passed] ? "passed" :\
+  "failed"}] with [expr {$unrecorded ? "no record" : "a record"}], and the next release ran [release_targets $judged]}
 
 # a block that names a list made on another database replays it after the measured start and before the run,
 # and a changed list runs the replay again and every step after it, the baseline's not

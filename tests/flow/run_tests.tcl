@@ -165,7 +165,7 @@ if {$start_wns eq ""} {
 proc price {name} {
   set ok [run_script price.tcl $::work/$name.log [concat $::design ROUND_SPEF $::work/$name.spef \
     ROUND_START_WNS $::start_wns ROUND_ADDED $::work/$name.added ROUND_REACH $::work/$name.reach \
-    ROUND_PRICE_MIN_FF 0.001 ROUND_OUT $::work/$name]]
+    ROUND_PRICE_MIN_FF 0.001 ROUND_OUT $::work/$name ROUND_START_ELECTRICAL $::work/start.electrical]]
   if {!$ok} {
     return fail
   }

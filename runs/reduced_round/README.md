@@ -180,3 +180,50 @@ After pricing began to hold every net of a failing path critical in the plans th
 ## The round with the extractor's reach
 
 With pricing's reach and the planner's keep-out of listed nets taken from the extractor's context (five levels over and under, ten tracks beside; specification, Coupling reach), `make round-reduced-run` was run again at commit 752c27b on the same start (digest 25dd9c96). Pricing settled in two passes instead of three: 5 groups planned and 1 dropped, then 10 planned and none dropped, with 29 nets held critical. The round was accepted at the first round with no net ripped: VDD 32.53 to 24.58 mV (24.44%), VSS 35.39 to 27.22 mV (23.08%), agreement 0.005% and 0.001%, slow setup WNS +327.249 ps unchanged, fast +614.803 ps unchanged, hold unchanged, no router violation and no open net. The wider keep-out costs the reduced round 0.70 mV on VDD and 0.06 mV on VSS against the round before it, both still more than 20% below the start. `make replay-reduced` applied the 48-row list to a fresh copy of the start, and the copy's DEF and database had the same digests as the round's applied database (5ceb7e74 and af38d5f1).
+
+## A round that rips signal nets
+
+Every round above was accepted with no net ripped, so CI never ran the reroute, its pass rule or the supply check. The cause is the target. Without a baseline the reduced round plans each net to 80% of its start, less the planning margin (25.18 mV on VDD, 27.46 mV on VSS), and every standard cell already lies below that (19.80 and 22.41 mV at most at the start). The two SRAMs are the only hot spots, and the ten straps that serve them, over and beside the SRAMs, come within spacing of no signal wire. A full-size run plans to the lower of 80% and the baseline (the script at 0.675 um, 50% and 38% of the start), which took 4,196 groups and ripped 238 nets. The reduced block also keeps nearly all of its signal wiring below the strap layers. By the start's export, M2, M3 and M4 carry 4,757, 5,557 and 1,297 um of it, and M5, M6 and M7 only 268, 19 and 111 um.
+
+`make round-reduced-run` now plans to the owner's script at its coarsest pitch (2.7 um, `ROUND_REDUCED_PITCH`), measured on the start before any reroute by the baseline search's own step. A run's baseline is never higher than that pitch's drop, so no run of the reduced block has a shallower target. The round may also strap M4 (`ROUND_REDUCED_PLAN_ARGS`, `--layers M4,M5,M6,M7`), because that is where the reduced block's routing meets free track. The margins cover M4, whose coupling at minimum spacing is at most 0.113 fF/um in the kit's extraction rules. The make target then fails unless the round ripped a net, recorded its router passes and the supply check, recorded every figure that the acceptance reads at both corners, and was accepted (`tests/flow/rerouted_round.sh`).
+
+The settings were tried one at a time at commit 37d71e3 on the same start (digest 25dd9c96), with the recorded band:
+
+| target, strap layers | groups kept | nets marked, guarded, ripped | router passes | VDD / VSS cut | round time |
+| --- | --- | --- | --- | --- | --- |
+| 80% of the start, M5 to M7 (the round before) | 10 | 0, 0, 0 | none | 24.44% / 23.08% | 2.1 min |
+| 80% of the start, M4 to M7 | 10 | 0, 0, 0 | none | 24.44% / 23.08% | 2.2 min |
+| script at 2.7 um, M5 to M7 | 543 | 7, 7, 0 | none | 49.11% / 44.04% | 3.8 min |
+| script at 1.35 um, M5 to M7 | 404 | 8, 7, 1 | 9, 0 | 46.32% / 33.03% | 10.3 min |
+| script at 2.7 um, M4 to M7 (the new round) | 742 | 50, 34, 16 | 19, 1, 1, 0 | 53.43% / 44.44% | 5.3 min |
+
+On M5 to M7 alone even a target at the script's drop marks a handful of nets, and nearly all of them lie within coupling reach of a net that pricing holds critical, so the guard leaves them to the router's checker. The M4 straps are what put new metal beside the block's signal wires.
+
+The new round, run in a copy of commit 37d71e3 with these settings (`make round-reduced-run ROUND_PREREQUISITES_reduced=`), settled pricing in three passes (73 groups planned and 54 dropped, 573 and 130, 742 and 0, with 45 and then 66 nets held critical). The list has 742 straps (248 on M4, 243 on M5, 146 on M6, 105 on M7) and 2,179 vias. It marked 50 nets, of which 34 lay within coupling reach of a critical net and were left to the router's checker, which flagged none. The other 16 were ripped, and 14 came back with new wiring:
+
+```
+round1	router_pass_counts	-	19,1,1,0
+round1	supply_shapes	-	match
+round1	nets_ripped	-	16
+round1	nets_rewired	-	14
+round1	accepted	-	1
+```
+
+| figure (the rounds' own steps) | start | result |
+| --- | --- | --- |
+| target (the script at 2.7 um, analysis / engine) | | VDD 14.117 / 14.117 mV, VSS 15.177 / 15.177 mV |
+| worst drop VDD, analysis / engine | 32.532 / 32.532 mV (0.001%) | 15.151 / 15.151 mV (0.001%), 53.43% lower |
+| worst drop VSS, analysis / engine | 35.389 / 35.389 mV (0.001%) | 19.662 / 19.661 mV (0.004%), 44.44% lower |
+| setup WNS slow / fast | 327.249 / 614.803 ps | 327.443 / 614.816 ps |
+| setup TNS slow / fast | 0 / 0 | 0 / 0 |
+| hold WNS slow / fast, violations | 52.228 / 19.685 ps, 0 | 52.251 / 19.685 ps, 0 |
+| router violations (signoff's routing check), markers | 0, 32 | 0, 32 |
+| open nets, held nets changed | | 0, 0 |
+
+The round was accepted at the first round. It does not reach the script's drop. One hot spot on each net, at the SRAMs, is left with no free track (VDD 15.150 mV, VSS 19.660 mV), which a run would report against its baseline and which the round's acceptance does not judge. The make target took 7.1 minutes on a machine with a load average of 19 to 26 on 15 cores: the start measured again (1.0 minute, as CI measures it), the target (0.5) and the round (5.3, of which the detailed route took 2.0). The round it replaces took 2.1 minutes on the same machine.
+
+The same make target was then run in the working checkout, whose round also judges the electrical limits. With the recorded band it ripped the same 16 nets (746 groups, 33 guarded, passes 20, 1, 1 and 0, supply shapes matching) and stopped at the result's timing, because the recorded band has no electrical rows. `make noise-reduced` was run into a folder of its own (three reroutes of 20 nets, one after another, 12.1 minutes), which gave the recorded timing bands to the last digit and electrical bands of zero over no pin. With that band (`ROUND_BAND_reduced`) the round was accepted in 5.6 minutes with the start already measured: VDD 15.127 mV (53.50%), VSS 19.662 mV (44.44%), agreement 0.003% and 0.004%, slow setup WNS +327.440 ps, no pin over a limit at either corner. Its script target on VSS read 15.283 mV, against 15.177 mV at 37d71e3, from the engine changes in that checkout.
+
+The check was seen to fail on the summary of the make target run with the M5 to M7 layer list (`round1: no signal net was ripped, so the reroute, its pass rule and the supply check did not run`), and on copies of the new summary with `accepted 0`, without the fast corner's hold count, with `supply_shapes differ` and with an unparsed count of ripped nets.
+
+The recorded band was not measured again. Its three reroutes rip at least 20 nets each (`ROUND_NOISE_MIN_NETS_reduced`), more than the round's 16. Signoff was not run on the new result, and `make ci` was not run as a whole.
