@@ -197,6 +197,36 @@ The plan for the entropy coder and the netlist drop was read against the built p
      - Lane i looks up table i, with code and length in one word, so every lookup has its own macro port. A table write crosses by the register handshake and takes the port for one cycle in which the symbol input is not ready, and the coder's manual says which symbols see the new entry.
      - the coder's testbench run ``test=table_load`` (table writes at full input rate in mid-traffic, checked against the reference model), ``make smoke-coder``
 
+Review of the third release's plan
+==================================
+
+The plan for judging the bars as signoff judges them and for running the tool on an owner's block was read against the project's measured figures, with concrete cases worked through the whole-die deck, the electrical limits, the driver, replay with its reroute and the release of three blocks at one commit. Rows V4 and V5 come with the work on an owner's block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The flow streams the SRAMs as empty black boxes, so every V4 that the tool lands on an SRAM's M4 supply bar breaks V4.AUX.1, a rule outside signoff's stock class, and a round would remove the groups at all twelve line buffers. The other way, the stock class holds the M4 to M7 tip, notch and run rules that the engine's table does not check, so new markers at strap ends would only be counted and a rising DRC count would pass.
+     - high
+     - The deck's steps draw the black boxes' pins into a copy of the GDS and discard markers on them, as signoff does. A new marker that touches a shape of the change list fails whatever its rule, except V<n>.M<n+1>.AUX.2 on a via under a wider strap, which is counted apart; markers of rules outside the stock class fail wherever they lie.
+     - ``make test-deck`` (a planted strap-end spacing fault fails, a via onto an SRAM supply pin passes, each class exercised), ``runs/layout_deck``
+   * - V2
+     - The deck read in place sets deep mode, eight threads and a 1 mm tile, larger than the 140 um die, so it neither tiles nor threads; signoff's 40 of 196 windows took 694 to 1,024 s, so the whole die was expected at 45 to 85 minutes a database.
+     - high
+     - Generated copies under ``build/deck/`` run the device rules in one tile and the metal and via rules in 20 um tiles; in a round the M1-up copy runs on windows around the edits and the rerouted nets against the same windows of the start, and the whole die runs on the start, the chosen pitch and the handed-back result.
+     - ``runs/layout_deck`` (time and memory on the reduced and full-size starts and on a round's windows)
+   * - V3
+     - The image pipeline's start has 6, 3 and 8 pins over the 0.32 ns slew limit at slow, typical and fast. A rule of no rise at all fails rounds on reroute noise alone; a pending row for the start's pins fails signoff where a reroute clears them, and hides new failing pins while it stands.
+     - high
+     - The noise band gives a band of each limit from its reroutes; a pin newly over its limit fails the round, and a failing pin may rise by no more than the band. Each judged database gets its own signoff open items, written from its own failing pins.
+     - ``tests/flow/electrical_tests.tcl`` and ``tests/flow/signoff_pending_tests.tcl`` (CI's unit step; the judge's four cases fail on the code before the rule), the reduced band with its electrical rows, and the reduced round in CI
+
 Faults found while building
 ===========================
 
@@ -299,3 +329,13 @@ Faults found while building
      - high
      - Fixed for the reference-pin tree. Pricing that reads both clock trees and holds their nets critical was tried and taken out again: the image pipeline's pricing then still dropped groups after twelve passes, and the drop's result missed its baseline, because the clock nets' keep-out took the tracks over the clock buffers. A rollback after the reroute with a watch that acted on any load found the two nets but left round 2's pricing unsettled. Pricing now reads the clock nets of the failing paths' reference-pin trees when their own nets explain none of the loss and a corner stays below the start, removes the groups nearest to the loaded ones and watches them while a corner is below the start (specification, Timing pricing); the drop's run was then accepted at round 1 and meets every bar by the rounds' steps. A setup path's capturing tree is still read only after a rejected round. The README lists the gap.
      - flow tests ``tests/flow/clock_pricing_tests.tcl`` (three clock-tree checks fail and are listed misses) and ``tests/flow/clock_load_tests.tcl`` (38 checks; 11 of the first 16 fail on the code before the rollback, and 17 of the 22 on pricing's clock load fail on the code before it, the other 5 being their set-up), both in CI's unit step; ``runs/image_pipeline_filter_drop``, ``runs/image_pipeline_final``
+   * - B19
+     - The planner's edit check skipped the blockage and obstruction tests for a via landing inside its own net's metal, so a plan could land a V5 on a stock M6 stripe under the block's routing blockage; release 1.0's full-size list holds 14 such vias.
+     - medium
+     - The planner and replay hold such landings to routing blockages and macro obstructions; replay removes them with the reason ``under_blockage``. The baseline policy is left as recorded.
+     - engine tests ``replay.*blockage*`` (seven cases) and ``plan.*blockage*`` (five cases), ``rules.landing_*`` (``make test-unit``)
+   * - B20
+     - The deck found V4 and V6 bar cuts of one strap 0.024 and 0.032 um apart on the reduced round's result, against 0.033 and 0.045 um: the planner's finder checked each connection of a strap alone.
+     - medium
+     - The finder checks a strap's connections against each other and leaves out one that clashes; ``doily verify --rules`` checks every group.
+     - engine tests ``rules.bar_cuts_of_one_strap_v4``, ``rules.bar_cuts_of_one_strap_v6`` and ``verify.rules_*`` (``make test-unit``)

@@ -1,5 +1,6 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/markers.tcl
+source $flow/deck.tcl
 set modes {start run noise collect-noise baseline-applied baseline-search baseline collect bump violations replay
   replay-list}
 if {[llength $argv] != 2 || [lindex $argv 0] ni $modes} {
@@ -1676,6 +1677,22 @@ switch $mode {
       reroute $stage $applied $reroute_list [dict get $start dir]/held.txt $stage/result.odb [setting ROUND_THREADS 4]
       set result [measure $stage/result $stage/result.odb $start]
       lassign [judge $stage $start $result] failures nets clocks
+
+      # the deck from M1 up on windows around the edits and the rerouted nets, against the same windows of the
+      # start; its failing markers are rolled back as the router's are
+      set deck_failing [deck_round $stage [dict get $start db] $stage/result.odb $stage/changes.tsv \
+        $stage/reroute/ripped.txt [setting ROUND_THREADS 4]]
+      foreach {figure value} [string map {\t " " \n " "} [join [read_lines $stage/deck/compare/summary.tsv] \n]] {
+        if {[string match new* $figure] || [string match rerouted_own* $figure]} {
+          record round$number deck_$figure - $value
+        }
+      }
+      if {[llength $deck_failing]} {
+        set rules [lsort -unique [lmap identity $deck_failing { lindex $identity 1 }]]
+        lappend failures "[llength $deck_failing] deck markers that the start lacks ([join $rules {, }])"
+        write_lines $stage/result/new_markers.txt [concat [read_lines $stage/result/new_markers.txt] \
+          [lmap identity $deck_failing { join $identity \t }]]
+      }
       foreach failure $failures {
         note "round$number: $failure"
       }

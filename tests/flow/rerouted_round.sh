@@ -45,5 +45,14 @@ for figure in router_violations opens held_changed; do
     [ -n "$(value "$round/result" $figure -)" ] || fail "the result has no $figure"
 done
 
+for kind in slew capacitance fanout; do
+    for corner in slow fast; do
+        [ -n "$(value "$round/result" ${kind}_violators $corner)" ] || fail "the result has no ${kind}_violators at $corner"
+    done
+done
+for class in outside_stock via_under_strap change_list rerouted other; do
+    [[ $(value "$round" deck_new_$class -) =~ ^[0-9]+$ ]] || fail "the deck's count of new $class markers is not recorded"
+done
+
 [ "$accepted" = 1 ] || fail "the round was not accepted"
 exit $status

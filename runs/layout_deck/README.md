@@ -33,7 +33,7 @@ The round of `make round-reduced-run` that was on the machine (`build/rounds/rou
 | windows, 4 threads | 4, 1,179 of 1,251 um2 | 96 | 1,793 | 1,789 | 4 | 23 / 13 |
 | whole die, 4 threads | - | 210 in klayout | 1,793 | 1,789 | 4 | 23 / 13 |
 
-Both found the same new markers, and the same four failing ones, all on vias of the list: three V4.S.1-2-3 and one V6.S.1-2-3, rules outside the stock class. The engine's edit check let these vias through, and the round's judging does not yet run the deck.
+Both found the same new markers, and the same four failing ones, all on vias of the list: three V4.S.1-2-3 and one V6.S.1-2-3, rules outside the stock class. The engine's edit check let these vias through: the planner checked each connection of a strap alone. Once it checked them together, the same round, now judged with the deck on its windows, was accepted with 1,791 new markers, all counted as vias under wider straps, none failing, and the router's own markers in the windows 23 before and 13 after (`build/rounds/round-reduced/summary.tsv`, rows `deck_*`).
 
 ## Full size
 
@@ -48,3 +48,5 @@ Release 1.0's full-size list (29,169 rows) was drawn into a copy of that start a
 | M1-up copy on the result's cut, two threads | 1,048 s | 2,010 s | |
 
 The start's cut gave 38,084 markers, all of the stock class (V4.M5.AUX.2 18,822, V2.M3.AUX.2 7,596, V5.M6.AUX.2 6,770, V1.S.4 2,238, M4.S.5 1,802, M1.S.2 500, M5.S.5 144, M1.S.6 140, M4.S.3 49, M4.S.4 21, M1.S.4-5 2), and 1,644 markers on the pins of the twelve fakeram7_256x32 were discarded (M4.S.2 456, M4.S.3 804, M4.W.5 384). The result had 32,024 new markers: 32,016 V<n>.M<n+1>.AUX.2 on the list's vias, counted apart, and eight M5.S.5 at strap ends, which fail. The list was made on release 1.0's start, not on this one, so those eight say nothing of the release's own result.
+
+The whole copy over the full-size start (`make deck-result-full` pointed at that start, six threads) was stopped after 2 h 3 min with no result. It was still in the device rules, which run in their one tile on one thread: 122 CPU minutes and up to 7.4 GB at the end, against 170 s for them on the reduced start, whose die is 14 times smaller. The step then failed as it must (`deck: the deck stopped early`, exit 2). No full-size whole-die figure or marker count exists yet.
