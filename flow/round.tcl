@@ -1678,10 +1678,11 @@ switch $mode {
       set result [measure $stage/result $stage/result.odb $start]
       lassign [judge $stage $start $result] failures nets clocks
 
-      # the deck from M1 up on windows around the edits and the rerouted nets, against the same windows of the
-      # start; its failing markers are rolled back as the router's are
+      # the deck from M1 up on windows around the edits and the rewired nets, against the same windows of the
+      # start; its failing markers are rolled back as the router's are. The router also moves neighbours of the
+      # ripped nets, so the nets whose wiring changed are given, not the ripped ones
       set deck_failing [deck_round $stage [dict get $start db] $stage/result.odb $stage/changes.tsv \
-        $stage/reroute/ripped.txt [setting ROUND_THREADS 4]]
+        $stage/reroute/changed.txt [setting ROUND_THREADS 4]]
       foreach {figure value} [string map {\t " " \n " "} [join [read_lines $stage/deck/compare/summary.tsv] \n]] {
         if {[string match new* $figure] || [string match rerouted_own* $figure]} {
           record round$number deck_$figure - $value
