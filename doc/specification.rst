@@ -214,7 +214,7 @@ Comparison. ``deck.py compare`` compares a result's markers with the start's by 
 
 A marker touches a shape when its box, grown by the reach of its layer's rules, meets the shape on the rule's layer, or for a cut rule on the cut layer or either of its metals. The reach is 136 nm on M1 to M7 (the 40 nm tip rules between two ends that are each extended by 48 nm) and 1 um on M8 and M9. It is needed because a rule that outputs edges keeps each side of a pair as a marker of its own: a strap that ends beside a stripe's end on the next track gives one M5.S.5 marker on the strap's edge and one on the stripe's. The comparison also counts the stock markers that touch the rerouted nets at the start and in the result, and writes every rule's markers before and after, its new markers and their classes. Nothing new is left out of a class.
 
-Windows. In a round the deck runs on windows: every change-list shape and every wire and via of the rerouted nets, in the start and in the result, grown by 1 um (the largest reach of a rule) and merged, each merged part giving its bounding box as a window. The windows are cut from the start's GDS and from the result's: every shape on the metal and cut layers that touches the windows grown by another 1 um is written whole, joined with the shapes that it touches, so that no cut edge reads as a fault, and only markers that touch a window are compared. The result of a round is a database that has not been streamed. ``flow/deck_pins.tcl`` writes its DEF and the database's own technology and library LEFs, and ``deck.py windows`` reads the DEF through the platform's reader settings (``asap7.lyt``) with those LEFs by absolute path, and takes every cell's layout from the start's GDS, as the flow's own stream takes it from the kit's GDS. Streamed this way, the reduced start's database equals its ``6_final.gds`` on every metal and cut layer. A DEF that is read without its LEFs loses its vias with only a warning, so the two cuts must be equal everywhere but on the changed shapes and the rerouted nets, or the step stops. ``deck_round`` in ``flow/deck.tcl`` runs the whole step from a round's stage folder, start and result databases, change list and ripped nets, and returns the failing markers in the routing check's row form. The round calls it after the judge: each failing marker is a failure of the round and joins the router's new markers, so that the rollback removes the groups within coupling reach of it, and the counts of each class are recorded as ``deck_new_<class>`` rows of the round.
+Windows. In a round the deck runs on windows: every change-list shape and every wire and via of the rerouted nets (the nets whose wiring the reroute changed, ``reroute/changed.txt``, since the router also moves neighbours of the ripped nets), in the start and in the result, grown by 1 um (the largest reach of a rule) and merged, each merged part giving its bounding box as a window. The windows are cut from the start's GDS and from the result's: every shape on the metal and cut layers that touches the windows grown by another 1 um is written whole, joined with the shapes that it touches, so that no cut edge reads as a fault, and only markers that touch a window are compared. The result of a round is a database that has not been streamed. ``flow/deck_pins.tcl`` writes its DEF and the database's own technology and library LEFs, and ``deck.py windows`` reads the DEF through the platform's reader settings (``asap7.lyt``) with those LEFs by absolute path, and takes every cell's layout from the start's GDS, as the flow's own stream takes it from the kit's GDS. Streamed this way, the reduced start's database equals its ``6_final.gds`` on every metal and cut layer. A DEF that is read without its LEFs loses its vias with only a warning, so the two cuts must be equal everywhere but on the changed shapes and the rerouted nets, or the step stops. ``deck_round`` in ``flow/deck.tcl`` runs the whole step from a round's stage folder, start and result databases, change list and ripped nets, and returns the failing markers in the routing check's row form. The round calls it after the judge: each failing marker is a failure of the round and joins the router's new markers, so that the rollback removes the groups within coupling reach of it, and the counts of each class are recorded as ``deck_new_<class>`` rows of the round.
 
 Cost. The measurements are in ``runs/layout_deck``.
 

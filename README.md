@@ -18,9 +18,9 @@ The test command is
 
     bash .ci/run
 
-which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) are present, and runs `make ci`. That target builds the engine and runs its unit and command tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, runs the grid layer's openroad tests on it, runs one round on the reduced block with its invariants and the agreement check on the start and the result, replays a list that release 1.0 wrote on the reduced start against today's export (`make replay-release1-reduced`), lints the entropy coder and runs its bench (`make lint-coder smoke-coder`, about a minute), and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught. Steps that do not read each other's results run side by side. The round reads the noise band from `tests/cases/image_pipeline/noise_band_reduced.tsv` where the start's sha256 matches the one recorded there, and otherwise measures it first with `make noise-reduced` and says so in its log.
+which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) and a Python with the klayout module (`PYTHON_EXE`, by default /opt/eda/bin/python) are present, and runs `make ci`. That target builds the engine and runs its unit and command tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, runs the grid layer's openroad tests on it, runs one round on the reduced block with its invariants and the agreement check on the start and the result, replays a list that release 1.0 wrote on the reduced start against today's export (`make replay-release1-reduced`), lints the entropy coder and runs its bench (`make lint-coder smoke-coder`, about a minute), and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught. Steps that do not read each other's results run side by side. The round reads the noise band from `tests/cases/image_pipeline/noise_band_reduced.tsv` where the start's sha256 matches the one recorded there, and otherwise measures it first with `make noise-reduced` and says so in its log.
 
-On the machine that runs the project now, clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes, each beside three full-size stock flows, and d1bb35d in 26.9 minutes beside the coder's baseline reroutes. On the machine before it, which was replaced, clean clones passed in 17.5 (59448ee), 20.3 (bbfd21c), 16.6 (432766c), 16.3 (4ffe22d), 17.6 (dd32931) and 15.2 minutes (5c10654), each beside full-size runs. The step table below is of a clean clone of 77ea207 on the older machine beside full-size rounds (load average 8.2 on the mean), where `bash .ci/run` took 23.1 minutes (`runs/ci_budget`); its reduced stock flow alone took 15.1 of them.
+On the machine that runs the project now, a clean clone of a41762f, whose reduced round rips and reroutes 16 signal nets and runs the deck on its windows, passed in 24.8 minutes beside two full-size release runs, a full-size run and the deck; CI's time with nothing beside it has not been measured on this machine, and earlier machines' times are listed under Status. The step table below is of a clean clone of 77ea207 on an older machine beside full-size rounds (load average 8.2 on the mean), before the round rerouted, where `bash .ci/run` took 23.1 minutes (`runs/ci_budget`); its reduced stock flow alone took 15.1 of them, and the round's line now takes about 4 minutes more.
 
 | step | minutes | what it runs |
 |---|---|---|
@@ -73,7 +73,17 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 
 ## Status
 
-This is release 2.0 (`doily --version`; every change list it writes names it). Its figures come from these commits and runs.
+This is release 2.0 (`doily --version`; every change list it writes names it), with the first part of the third release's work on top of it. The tables below are release 2.0's, from the commits and runs listed after this part.
+
+Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
+
+- The round judges max slew, capacitance and fanout pin by pin against the start with a band per limit from the noise band's reroutes, pricing reads the same pins, and every judged database's signoff gets its own open items. Met in the flow tests (CI's unit step); on the full-size image pipeline's start the timing step lists the same slew pins as signoff's `electrical` check. The coder's full-size run with the rule is recorded in `runs/third_release_checks`.
+- The platform's KLayout deck runs from generated copies on the whole die or on a round's windows, with the black boxes' pins drawn in, and each round is judged by it on windows around its edits and rerouted nets. Met on the reduced block (whole die in 228 s; CI's round judged by it); **open** at full size for the whole die, where the single-threaded device rules had not finished after 2 h (known issue 6).
+- The planner and replay keep via landings out of routing blockages and macro obstructions even inside their own net's metal (known issue 24), and the planner checks a strap's connections against each other (known issue 14).
+- CI's reduced round rips and reroutes 16 signal nets and is judged by every acceptance rule (known issue 33).
+- `doily-flow` and `make install` run an owner's block from one configuration file, checked before any step (known issue 39); the make targets do not call it yet.
+- **Open:** the whole-die deck figures of the three blocks' starts, pitches and results, the netlist drop's replay again under the blockage rule, replay with its reroute, an owner's drop limit, the outside-folder run and release 3.0 itself.
+
 
 The commits 21b0b87, e366d54, 4ffe22d, 280b01c, dd32931 and 5c10654 that the run records name were made on a machine that was replaced before they were pushed, so they are not in this history. Their files came back with the checkout: the release's code landed as e9f94a1, with the files of 5c10654 (engine, grid layer and flow those of 21b0b87, on which the image pipeline's, the coder's and the drop's runs were made); the records and this README landed after it. 280b01c and dd32931, the clock-tree pricing that was tried and taken out again, are described in the run records only.
 
@@ -81,7 +91,7 @@ The commits 21b0b87, e366d54, 4ffe22d, 280b01c, dd32931 and 5c10654 that the run
 - the image pipeline from its start, band and baseline at 21b0b87, 4e466a3 and 5da6727 (`runs/image_pipeline_final`), set against release 1.0's run (`runs/release`, `runs/release1_full_list`), and its unsettled run with the tried pricing;
 - the entropy coder's start, band and baseline from 7b5647f to 9787e9f (`runs/entropy_coder_start`), the tool at release 1.0's code 31994a1 (`runs/entropy_coder_release1`), at 21b0b87 and at dd32931 (`runs/entropy_coder_final`), its release from a clean clone to its band at e366d54 on the earlier machine, and again from a clean clone of 4e466a3 on this one, where `make release-coder` reached its summary with every step at 4e466a3 and all 31 of this README's coder figures equal (`runs/entropy_coder_release_clean`);
 - the netlist drop's start from 5c0a31e (`runs/image_pipeline_filter_start`), its band, replay, baseline and first run at 21b0b87, its second run with the tried pricing of dd32931, its third at 4e466a3 and its fourth at 5da6727 (`runs/image_pipeline_filter_drop`), and its release target run to its summary from a clean clone of 0771b01 (the code of d0a644b) with an empty build folder, on the machine that replaced the earlier one, which measured its own start, band, replay, baseline and result (`runs/image_pipeline_filter_release_clean`);
-- CI on clean clones (`bash .ci/run`, with an empty home): on this machine 0771b01 passed in 13.8 minutes beside the start of the drop's release and c2aa867 in 19.1 minutes with nothing else running; on the machine before it e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows, d1bb35d in 26.9 minutes beside two full-size reroutes, and 749ab4c in 34.1 minutes beside two full-size runs and the coder's release, and d0a644b in 25.6 minutes; on the one before that 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
+- CI on clean clones (`bash .ci/run`, with an empty home): a41762f, with the reduced round that reroutes, passed in 24.8 minutes on this machine beside two full-size release runs, a full-size run and the deck; on the machine before it 0771b01 passed in 13.8 minutes beside the start of the drop's release and c2aa867 in 19.1 minutes with nothing else running; on the one before that e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows, d1bb35d in 26.9 minutes beside two full-size reroutes, and 749ab4c in 34.1 minutes beside two full-size runs and the coder's release, and d0a644b in 25.6 minutes; on an earlier one 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
 
 The test blocks' sources and settings match their digest files (`tests/cases/image_pipeline/FROZEN.sha256`, `tests/cases/entropy_coder/FROZEN.sha256`, `tests/cases/image_pipeline_filter/FROZEN.sha256`), each written before the tool first ran on the block.
 
@@ -178,10 +188,10 @@ The release target's run and the fourth run meet every bar by the rounds' steps 
 
 | requirement | state |
 |---|---|
-| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 145 passed and 2 failed (listed misses, known issues 12 and 26), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
+| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 165 passed and 2 failed (listed misses, known issues 12 and 26), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
 | via resistance by cut class | met: the stock M5 to M6 via counts 16 cuts (0.74 ohm), unit tests |
 | grid layer export, checked apply to a copy, bad inputs leave the database untouched | met: `make test-grid`, 10 passed on the reduced block |
-| one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: accepted at the first round, VDD 32.53 to 24.58 mV (24.44%), VSS 35.39 to 27.22 mV (23.08%), the replayed list gives the round's database byte for byte (`runs/reduced_round`) |
+| one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: CI's round plans to the owner's script at 2.7 um and may strap M4, rips 16 signal nets and is accepted, with the electrical rule and the deck on its windows (1,791 new markers, all vias under wider straps, none failing); VDD 32.53 to 15.15 mV, VSS 35.39 to 19.67 mV, setup above the start at both corners and hold no lower (`runs/reduced_round`, the run of a41762f) |
 | replay of a list on a changed block (trimming, cascade, keep rule, technology by its inputs) | met: seven engine tests written from the specification; CI replays release 1.0's reduced list on today's export (48 of 48 rows); at full size release 1.0's list replayed on the netlist drop (above) |
 | supply shapes after each reroute | met: every reroute that rips a net compares the result's supply shapes with the applied database's (`flow/supply_check.tcl`), seen to fail on a strap removed, a via moved, a doubled strap, a lost net and a changed net type (`tests/flow/supply_check_tests.tcl`, in CI) |
 | one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); and `make release-filter` from a clean clone of 0771b01 to its summary, 23 of 31 figures equal at first and all 31 once the README gave the release's own result (`runs/image_pipeline_filter_release_clean`) |
@@ -302,15 +312,15 @@ Current limits of release 2.0, each with what it means for a block owner. How ea
 
 Bars and evidence
 
-1. The tool does not price slew or capacitance, and the rounds' own judgement does not run signoff's `electrical` check. On the entropy coder the tool's result raised the FF slew of its worst pin from 0.3173 to 0.3178 ns (limit 0.32), and the owner's script at 0.675 um, which the baseline search took as passing, fails signoff's `electrical` on three pins at 0.3201 ns. Effect: an owner must run signoff's `electrical` check on the result; a block whose start has pins within a few picoseconds of their slew limit can come back with a slew violation that the round accepted. On the coder the baseline was kept at 0.675 um, the stricter target for the tool.
+1. The round judges max slew, max capacitance and max fanout at the slow and fast corners pin by pin against the start, with a band per limit from the noise band's reroutes, and pricing reads the same pins on the priced parasitics; signoff's `electrical` check also judges the typical corner, which the rounds do not time (the image pipeline's start has 3 slew pins over the limit there). Pricing lets no pin that already failed rise at all, stricter than the round's band. A failing pin on a clock net puts the whole clock net into the rollback and the critical list, not only the nearest groups. The baseline's owner judgement records each pitch's electrical verdict and does not use it: the coder's 0.675 um pitch fails signoff's `electrical` on three FF slew pins at 0.3201 ns (limit 0.32) and stays the baseline, the stricter target for the tool. The timer's full limit report marks pins that its violators report passes (54 capacitance pins of the reduced block under a trial 5 fF limit); the flow follows the violators report, as signoff does, and asks for one limit a call, since asking for all three at once crashed openroad where no fanout limit is set. The electrical rule was not yet run at full size. Effect: a typical-corner slew miss shows only in signoff; near a failing pin pricing gives up more track than the round's rule needs.
 2. Pricing times setup paths at the slow and fast corners; hold is judged only after the reroute, and the hold margin rests on a rerouted net losing coupling. The planning margin's 1% for a rise in currents is an estimate. Effect: a hold miss shows only in the round's measurement and costs a rollback.
 3. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count. A reroute under the pass rule can end short of zero violations; a round that ends so is rejected, while the band still counts it, since it judges slack alone. The noise band and the baseline pitches rip every marked net, so the band measures more reroute noise than a run with a critical list makes. Effect: the band is the spread of three reroutes, and a result within it at either corner is accepted.
 4. In a run, a marked net within coupling reach of a net held critical is left in its start wiring unless the router's checker flags it against supply metal (348 of 585 on the image pipeline's list). Such a net then stands beside new metal at the spacing that the engine's rules allow, and the engine's deck-rule table lacks some rules (item 14). Effect: a fault that the router's tiled checker misses shows only in signoff's routing check of the result, which then fails the round.
 5. Violations are compared with the start's by identity (layer, rule, box and sorted nets), so a violation whose box moves by a database unit counts as new. Router violations are judged by signoff's own routing check, 3 to 6 minutes on each full-size result. Effect: a round can be rolled back for a marker that only moved.
-6. Signoff's deck check ran on 40 of the full-size die's 196 windows on each database (its own note); the judged deck markers are from that sample. Effect: an owner who needs the whole die checked must run the deck check outside signoff.
+6. The whole-die deck runs the metal and via rules in 20 um tiles on several threads, but the device rules in one tile on one thread, because GATE.AUX.2 extends every gate by 1 mm and tiles then each read the whole die. The whole deck took 228 s on the reduced start; on the full-size image pipeline's start the device rules had not finished after 2 h 3 min and were stopped, and the deck's deep mode was slower than flat on the reduced start. So no block has whole-die figures yet, and signoff's sample of 40 of 196 windows stays the only full-size judge of the device rules. A round runs the deck from M1 up on windows around its edits and rerouted nets; at full size they cover about 97% of the die and take about 21 minutes on four threads (`runs/layout_deck`). Effect: an owner gets a whole-die judgement of the metal and via rules from each round, and of the device rules only on a small block.
 7. Every reroute gives the rerouted nets new M1 pin-access vias (VIA12), so signoff's `[frozen]` check no longer holds M1. The signoff grid-layer check, the round's comparison of cells and supply wiring and the supply-shape check cover what the frozen M1 check covered, except an M1 supply row that the grid-layer check would accept.
 8. The supply-shape check after each reroute compares the applied database's supply nets with the result's exactly, and it is not run where a reroute ripped no net (the result is then a copy). The replay check compares two applies of one list and does not see the router. Effect: none known; a check that stops the run for a flow fault rather than judging the list.
-9. A start's pending slew pins may no longer fail after a reroute (the image pipeline's 0.3375 and 0.16875 um results), and signoff then fails `electrical`, asking for the pending row to be removed. Effect: an owner edits the pending list by hand.
+9. Signoff on a start, a result or a pitch runs in a working folder whose open items are written from that database's own failing pins (`flow/signoff_pending.py`), so a cleared pin leaves no stale row and a new failing pin fails. A pin that failed at the start gets a row even where it rose beyond the band; the round's judge fails such a pin on a handed-back result, but a baseline pitch is not held to that rule. The block fragments' own `signoff-start-<variant>` targets, which are frozen, still read the committed list. Effect: on a baseline pitch a worsened start pin shows only in the pitch's electrical verdict.
 10. The keep rule and the bulk stage were tuned on the image pipeline's first full-size start. The rebuilt start gives the same figures to the last digit, but its byte identity with that first start is not shown, since the first digest was not recorded. The entropy coder and the netlist drop were frozen with their starts, bands and baselines before the tool ran on them, and nothing was changed for them. Effect: none known; the tool's figures on the two blocks it was not tuned on are the evidence of its generality.
 
 Engine and model
@@ -318,7 +328,7 @@ Engine and model
 11. The engine reproduces the flow's analysis's node merging, which moves nodes by up to half a node pitch (0.18 um on M1 and M2); a model with the real via positions read 4.5% higher on gcd. The analysis drops stripe segments beside off-centre V4 vias on SRAM pins; there the engine reads instances near the SRAM top edges up to 17 mV (7%) below it, and off-centre nodes of the stock grid are not modelled. Effect: the engine agrees with the flow's analysis (within 0.15% on every full-size start, pitch and result measured), not with a finer model.
 12. The engine puts its filler nodes on a net's top layer, as the flow's analysis does, so an M7 strap takes the fillers off the M6 pins and feeds each pin at its centre alone; one command test written from the specification fails for it (an M7 strap raises a test mesh's load-weighted drop from 0.194173 to 0.195074 mW, listed in `tests/known_misses.tsv`). Effect: added M7 metal can raise the drop locally, which the analysis does too.
 13. Solver limits: links of 2 milliohm or less are merged before the solve (at most 0.25 uV on the worst drop; a chain of such links is not handled); the 1e-10 residual can lie below the rounding floor for a very large mesh fed from one pad (a 1000 x 1000 mesh stalls at 1.25e-9, and the solve stops as not converged); warm starts save little, because the hierarchy is rebuilt for each confirming solve; the Gauss-Seidel smoother is serial; interpolation rows keep at most four weights on coarse levels. Effect: run time, and a failure rather than a wrong figure on a grid beyond these limits.
-14. The deck-rule table covers width, spacing, end and tip spacing, cut spacing and enclosure; notch and minimum-run rules (M*.S.4, M*.S.5), MINSIZE, end-of-line keep-out and corner spacing are not checked, and the tip rule is stricter than the deck. Each new V5 adds one V5.M6.AUX.2 deck marker, a rule that every stock V5 breaks and that signoff counts as stock. The technology export has no record for corner spacing, end-of-line keep-out or via generate rules, loses the type of an enclosure rule, and stops on TWOWIDTHS tables. Effect: the router or signoff catches what the table misses, at the cost of a rollback; another kit's deck needs its rows checked.
+14. The deck-rule table covers width, spacing, end and tip spacing, cut spacing and enclosure; notch and minimum-run rules (M*.S.4, M*.S.5), MINSIZE, end-of-line keep-out and corner spacing are not checked, and the tip rule is stricter than the deck. Each new V5 adds one V5.M6.AUX.2 deck marker, a rule that every stock V5 breaks and that signoff counts as stock. The technology export has no record for corner spacing, end-of-line keep-out or via generate rules, loses the type of an enclosure rule, and stops on TWOWIDTHS tables. Effect: the router or signoff catches what the table misses, at the cost of a rollback; another kit's deck needs its rows checked. The deck found V4 and V6 bar cuts of one strap closer than V4.S.1-2-3 and V6.S.1-2-3 allow on CI's round, because the finder checked each connection alone; it now checks a strap's connections together and leaves one out, the first along the strap rather than the better conductor, and the baseline policy still refuses such a strap whole. V7 has no row in the table, V2 and V3's corner rules S.2 and S.4 are checked as S.3's stricter 30 nm, and replay drops a group with two clashing vias whole rather than trimming one.
 15. Rail stacks are made only under M5 straps; M6 and M7 straps join the layers directly above and below, and strap pieces are cut at about 12 um. The planner keeps every edit a micron clear of the supply pin boxes, gives a split crossing via an odd cut count, and keeps no batch that leaves a new node off a wire's centre lines, so a 0.544 um M6 strap over a 0.12 um stripe gets one V5 bar (0.74 ohm) where two would fit. Effect: some free track near bumps and stripes goes unused.
 16. The keep rule lets an instance above the target rise by up to 5% of the served hot spot's gain, and one already given up on by up to 1% of the gain and never above the net's worst drop; its screen against rises at given-up instances is first order, and a hot spot can stay unfixed (`runs/keep_given_up_case`). Each kept group's gain in the change list is its share, by first-order estimate, of its batch's confirmed gain. Effect: the drop map can rise slightly away from the worst spot, and the gains in a list are estimates.
 17. One typical voltage serves every power net; `analyze_power_grid -corner` needs the supply set for that corner, or its currents come out 11% high. The workload run simulates every threshold flavour with its RVT cell model and the project's own flip-flop models. The kit's SRAMs have no real power data: their drop is judged with the currents that their views give, and signoff calls power and drop estimates for them. Effect: the drop near the SRAM macros of all three test blocks is an estimate.
@@ -334,7 +344,7 @@ Replay
 
 22. `doily replay` judges survivors in runs of consecutive groups of one net that named the same hot spot in the old list, split in halves down to single groups where a run fails, not strictly one group at a time. A group that lowers no instance of the new block is dropped (`no_gain`), `--layers` has no effect on replay, and a failing via stack is removed whole with its first failure's reason on every row. Effect: a replay keeps slightly fewer rows than a group-by-group judgement might.
 23. A release 1.0 list is replayed with `--origin`, an export of the database it was made on, so that database must exist or be rebuilt byte for byte; the netlist drop's release therefore builds and measures the image pipeline's start too. The image pipeline's stock flow has given its start byte for byte in every rebuild, while the drop's gave two digests from the same inputs (6dd92001 and eff88838) with the same figures to the last digit; whether their layouts differ was not checked. Effect: a list made on a block whose stock flow is not byte-repeatable must be replayed against an export of the database it was made on, kept by the owner, not against a rebuild. The technology inputs digest takes the technology LEF as openroad prints it, so an openroad update that prints it differently refuses every older list.
-24. Replay keeps a via landing that lies inside its own net's metal where a new routing blockage or macro obstruction now covers it; the specification's legality rule names only the macro supply pin exemption, and which is right is not decided. Effect: such a via passes replay and would be caught only by signoff.
+24. The planner and replay hold a via landing that lies inside its own net's metal to routing blockages and macro obstructions, with the edit check's spacing, so a landing beside a blockage is refused as well as one under it; replay removes such a connection with the reason `under_blockage`. Release 1.0's full-size list holds 14 V5 landings under the image pipeline's M6 blockage, which a replay now removes; the netlist drop's replay of that list was not run again. The baseline policy keeps such landings, as the owner's script was recorded. Effect: a list made before this rule loses these connections on replay, and the drop's replay figures above predate it.
 25. The tool has no mode that replays a list on a fresh copy and reroutes it; `make replay-<variant>` compares the applied copy with the run's database before the reroute, and the owner reroutes the ripped nets in their own flow.
 
 Baseline
@@ -352,7 +362,7 @@ Flow and targets
 
 Tests and CI
 
-33. The CI round rips no net, so no detailed routing runs in CI; the held reroute runs in `make noise-reduced`, `make test-rounds` (outside CI, about 40 minutes, whose held-net check was vacuous because no legal edit made the router rip a signal net) and at full size. The reduced band is read from a file keyed by the start's sha256 alone, so after a change to the reroute, extraction or timing steps `make noise-record-reduced` must be run again by hand. Rule tests use the test technology's values; critical and clock keep-outs, the deck-rule file, `--banned` and `--initial` have no unit test (`--initial` ran at full size on the netlist drop). The baseline policy's tests have no rails. The planted-fault draw skips deleting declarations. The grid tests read the stock flow's single SPEF for all three corners.
+33. CI's round plans to the owner's script at its coarsest pitch (2.7 um), measured on the start before any reroute, and may strap M4, because the reduced block keeps nearly all of its signal wiring below M5; planned to 80% of its start on M5 to M7 it ripped no net. It rips 16 nets, is judged by every acceptance rule (electrical limits and the deck on its windows included) and is accepted, but no full-size round straps M4, and the round ends above the script's drop (VDD 15.15 against 14.12 mV, VSS 19.67 against 15.18 mV: one SRAM hot spot a net has no free track), which a round does not judge. `make test-rounds` (outside CI, about 40 minutes) has a held-net check that was vacuous, because no legal edit made the router rip a signal net. The reduced band is read from a file keyed by the start's sha256 alone, so after a change to the reroute, extraction or timing steps `make noise-record-reduced` must be run again by hand. Rule tests use the test technology's values; critical and clock keep-outs, the deck-rule file, `--banned` and `--initial` have no unit test (`--initial` ran at full size on the netlist drop). The baseline policy's tests have no rails. The planted-fault draw skips deleting declarations. The grid tests read the stock flow's single SPEF for all three corners.
 34. The reduced block's slow-corner slack is 24% of its period, outside the 5% to 10% window, and the `ir` check of its start fails (VSS 5.06% against 5%), which is the tool's starting point. CI's time depends on the machine and its load; no breakdown by step was measured on this machine.
 
 Test blocks
@@ -360,3 +370,8 @@ Test blocks
 35. The entropy coder has 42,484 placed cells against the requirements' estimate of about 24,000: its 256-entry histogram holds 4,096 counter flops with an asynchronous reset, each with a tie cell. It was neither padded nor cut, so its grid carries about 1.8 times the load the estimate implies. Its period (800 ps) puts its slow-corner slack inside the 5% to 10% window only because repair stops short of its 100 ps margin; a rebuild whose repair reaches further can land above 10% (the 950 ps run read 11.4%).
 36. The netlist drop fills the fixed core to 67.0%, 3 points under the floorplan check's limit. Its floorplan check compares the rows and each net's supply shapes by a digest of their sorted lists, so a difference there names the group, not the shape. The drop's workload has 12 frames against the image pipeline's 9, so the two starts' drops are not from the same activity.
 37. The benches change settings between frames (the image pipeline and its drop) or check the table-write boundary only where the output has run free for 16 cycles (31 of the coder's 39 writes); the coder's 32-bit totals are not run to their wrap and its histogram is read only when idle; no bench runs four-state.
+
+Deck and driver
+
+38. The deck's comparison discards only markers inside a single black-box pin shape on its own layer, stricter than signoff, which discards those inside the bounding box of an instance's pins. It joins touching pieces of one rule that a tile edge cut, which can merge two markers of that rule that touch. The via-width exemption covers any via of the list whose metal above reaches beyond its cut array, because on V5 the deck measures along M6, and a marker counts as touching a shape of the list within 136 nm on M1 to M7 and 1 um on M8 and M9, which puts more markers in the failing change-list class. A round with no edit and no ripped net runs no deck. Effect: a marker can be classed more strictly than signoff would, never dropped unreported.
+39. `doily-flow` runs the start, the band, the baseline search, a run, a replay and a summary of an owner's block from one configuration file, but the make targets do not call it yet, so there are two paths; it keeps no step records and runs every step again; it refuses a power report as the activity, since the export reads a VCD only; its stock-flow keys are only checked, so it streams no result's GDS and runs no signoff; it finds Liberty cells by a text match, takes a database with any signal wiring as routed, reads a `#` after values as a value, and leaves its steps running if it is killed. Only `check` and `start` were shown to read nothing of a checkout. Effect: an owner outside the repository gets the rounds' figures but must stream and sign off the result in their own flow.
