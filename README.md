@@ -375,3 +375,5 @@ Deck and driver
 
 38. The deck's comparison discards only markers inside a single black-box pin shape on its own layer, stricter than signoff, which discards those inside the bounding box of an instance's pins. It joins touching pieces of one rule that a tile edge cut, which can merge two markers of that rule that touch. The via-width exemption covers any via of the list whose metal above reaches beyond its cut array, because on V5 the deck measures along M6, and a marker counts as touching a shape of the list within 136 nm on M1 to M7 and 1 um on M8 and M9, which puts more markers in the failing change-list class. A round with no edit and no ripped net runs no deck. Effect: a marker can be classed more strictly than signoff would, never dropped unreported.
 39. `doily-flow` runs the start, the band, the baseline search, a run, a replay and a summary of an owner's block from one configuration file, but the make targets do not call it yet, so there are two paths; it keeps no step records and runs every step again; it refuses a power report as the activity, since the export reads a VCD only; its stock-flow keys are only checked, so it streams no result's GDS and runs no signoff; it finds Liberty cells by a text match, takes a database with any signal wiring as routed, reads a `#` after values as a value, and leaves its steps running if it is killed. Only `check` and `start` were shown to read nothing of a checkout. Effect: an owner outside the repository gets the rounds' figures but must stream and sign off the result in their own flow.
+40. On the machine that runs the project now, the image pipeline's run at release 2.0's code, from a start, band and baseline equal to the records to the last digit, gave another list than release 1.0's (29,157 lines against 29,177) and VDD 25.093 and VSS 29.861 mV against 25.092 and 29.891, every bar still met (`runs/third_release_checks`). The cause, in planning or pricing, was not looked into. Effect: a list is not yet shown to be the same on every machine, so a replay check must use the run's own list, as it does.
+41. The deck on the windows of the rebuilt 0.675 um pitches fails on both blocks: 1,017 V5.M6.AUX.2 and 14 M5.S.5 markers touching the script's list on the image pipeline, 11 V5.M6.AUX.2 and one M4.S.3 on the coder, which signoff's sampled `drc` passed. Whether the V5.M6.AUX.2 markers at signal vias beside new straps are faults or a case that the class test misses was not looked into, and the baseline search does not run the deck, so both blocks keep their baseline. Effect: the owner's script at 0.675 um is not shown clean by the whole metal deck.

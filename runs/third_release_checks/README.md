@@ -30,3 +30,41 @@ The coder's electrical bands were measured by timing the three reroutes of its r
 ## Whole-die deck
 
 On the reduced start the whole deck took 228 s and found 3,511 markers, all of signoff's stock class (`runs/layout_deck`). On the rebuilt full-size image pipeline's start it was stopped after 2 h 3 min, still in the device rules, which run in one tile on one thread because GATE.AUX.2 extends every gate by 1 mm (122 CPU minutes, 7.4 GB). The deck's deep mode was tried on the reduced start as a way round and was slower than flat (still running after 8 minutes against 228 s), so it was stopped. No full-size block has whole-die figures yet (README, known issue 6).
+
+## The image pipeline's run at release 2.0's code on this machine
+
+The rebuilt release ran the tool from that start, band and baseline and was accepted at round 1 with 237 nets ripped: VDD 25.093 and VSS 29.861 mV (51.45% and 63.29% below the start), setup +81.843 and +462.985 ps, hold +49.343 and +15.354 ps. Release 2.0's record is 25.092 and 29.891 mV from release 1.0's list row for row; this run's list has 29,157 lines against that list's 29,177, and about 3,100 of their strap and via lines differ. The start, band and baseline were equal to the last digit, so the difference arises in planning or pricing on this machine; its cause was not looked into (README, known issue 40). Both lists meet every bar that the rounds judge.
+
+## The deck on the baseline pitches' windows
+
+`deck_round` of `flow/deck.tcl`, the step that now judges every round, was run on the rebuilt 0.675 um pitch of each block, the owner's script and the chosen baseline, with the script's list and the nets that its reroute rewired, four threads:
+
+| figure | image pipeline 0.675 um | entropy coder 0.675 um (after its repair) |
+|---|---|---|
+| wall time | 40 min 36 s | 36 min 38 s |
+| markers in the windows, start / pitch | 38,088 / 131,289 | 31,064 / 124,304 |
+| new, counted as vias under wider straps | 92,667 | 93,272 |
+| new on rewired signal nets, the router's own | 1,471 | 107 |
+| new touching the list, failing | 1,031 (1,017 V5.M6.AUX.2, 14 M5.S.5) | 11 (V5.M6.AUX.2) |
+| new touching neither, failing | 0 | 1 (M4.S.3) |
+| verdict | fails | fails |
+
+Both pitches fail the deck's rule, which signoff's sampled `drc` did not show (it passed both). The V5.M6.AUX.2 markers that touch the list but are not counted as vias under wider straps lie at signal vias beside the script's new M6 straps (for example at (13.49, 57.79) um on the coder, beside net8183); whether they mark a real fault or a case the class test misses was not looked into. The baseline keeps its choice, since the search's owner judgement does not run the deck, and the verdict is stated here (README, known issue 41).
+
+## The entropy coder's run with the electrical rule
+
+`make run-coder` at 2292262's code (the electrical rule, the deck in the round, the blockage and cut-spacing rules of the planner) ran from the coder's start measured again by the current steps, its rebuilt band with the electrical bands above, and the rebuilt 0.675 um baseline (18.0133 and 23.2368 mV by the engine), from 03:14 UTC. Pricing dropped 205 of 906 groups in its first pass and none of 1,342 in its second; no pin of a loaded net broke the electrical rule in either. The list has 11,973 lines against release 2.0's 11,966 from the same start and baseline, so the planner's new rules moved a few rows. The reroute ripped 70 nets, with 27 guarded, in four router passes (261, 8, 4 and 0 violations).
+
+| figure | start | result | release 2.0's result |
+|---|---|---|---|
+| drop VDD / VSS, analysis (mV) | 42.432 / 53.815 | 17.323 / 22.395 (59.17% / 58.38% below) | 17.333 / 22.461 |
+| engine against analysis | | 0.001% / 0.002% | |
+| setup WNS slow / fast (ps) | +68.808 / +261.258 | +69.105 / +261.399 | +69.105 / +261.399 |
+| hold WNS slow / fast (ps) | +44.169 / +13.098 | +44.168 / +13.472 | +44.177 / +13.472 |
+| pins over a slew, capacitance or fanout limit, slow and fast | 0 | 0 | - |
+| worst FF slew (ns, limit 0.32) | 0.31725 (`_45345_/A2`) | 0.31784, the same pin | 0.3178 |
+| router violations, opens, held nets changed | 0 | 0, 0, 0 | 0 |
+
+The worst FF pin rose by 0.58 ps, more than the fast slew band of 0.453 ps, but it stays under its limit, so the rule passes it: only a pin over its limit is held to the band. Every figure that the rounds judge before the deck meets its bar. The deck on the round's windows, the last step of the round's acceptance, was still running when these records were written; its verdict and the round's are in `build/rounds/run-coder/summary.tsv` and were not read here.
+
+`placement_coder_round1.png` shows the coder's placement with the round's list in red.
