@@ -312,7 +312,7 @@ Current limits of release 2.0, each with what it means for a block owner. How ea
 
 Bars and evidence
 
-1. The round judges max slew, max capacitance and max fanout at the slow and fast corners pin by pin against the start, with a band per limit from the noise band's reroutes, and pricing reads the same pins on the priced parasitics; signoff's `electrical` check also judges the typical corner, which the rounds do not time (the image pipeline's start has 3 slew pins over the limit there). Pricing lets no pin that already failed rise at all, stricter than the round's band. A failing pin on a clock net puts the whole clock net into the rollback and the critical list, not only the nearest groups. The baseline's owner judgement records each pitch's electrical verdict and does not use it: the coder's 0.675 um pitch fails signoff's `electrical` on three FF slew pins at 0.3201 ns (limit 0.32) and stays the baseline, the stricter target for the tool. The timer's full limit report marks pins that its violators report passes (54 capacitance pins of the reduced block under a trial 5 fF limit); the flow follows the violators report, as signoff does, and asks for one limit a call, since asking for all three at once crashed openroad where no fanout limit is set. The electrical rule was not yet run at full size. Effect: a typical-corner slew miss shows only in signoff; near a failing pin pricing gives up more track than the round's rule needs.
+1. The round judges max slew, max capacitance and max fanout at the slow and fast corners pin by pin against the start, with a band per limit from the noise band's reroutes, and pricing reads the same pins on the priced parasitics; signoff's `electrical` check also judges the typical corner, which the rounds do not time (the image pipeline's start has 3 slew pins over the limit there). Pricing lets no pin that already failed rise at all, stricter than the round's band. A failing pin on a clock net puts the whole clock net into the rollback and the critical list, not only the nearest groups. The baseline's owner judgement records each pitch's electrical verdict and does not use it: the coder's 0.675 um pitch fails signoff's `electrical` on three FF slew pins at 0.3201 ns (limit 0.32) and stays the baseline, the stricter target for the tool. The timer's full limit report marks pins that its violators report passes (54 capacitance pins of the reduced block under a trial 5 fF limit); the flow follows the violators report, as signoff does, and asks for one limit a call, since asking for all three at once crashed openroad where no fanout limit is set. On the coder's full-size run with the rule no pin went over a limit, and its worst FF slew pin rose from 0.31725 to 0.31784 ns, under the 0.32 ns limit, which the rule passes whatever the band (`runs/third_release_checks`). Effect: a typical-corner slew miss shows only in signoff; near a failing pin pricing gives up more track than the round's rule needs.
 2. Pricing times setup paths at the slow and fast corners; hold is judged only after the reroute, and the hold margin rests on a rerouted net losing coupling. The planning margin's 1% for a rise in currents is an estimate. Effect: a hold miss shows only in the round's measurement and costs a rollback.
 3. The noise band is measured over the start and three reroutes of different net sets, since this detailed router gives the same wiring for the same nets whatever its thread count. A reroute under the pass rule can end short of zero violations; a round that ends so is rejected, while the band still counts it, since it judges slack alone. The noise band and the baseline pitches rip every marked net, so the band measures more reroute noise than a run with a critical list makes. Effect: the band is the spread of three reroutes, and a result within it at either corner is accepted.
 4. In a run, a marked net within coupling reach of a net held critical is left in its start wiring unless the router's checker flags it against supply metal (348 of 585 on the image pipeline's list). Such a net then stands beside new metal at the spacing that the engine's rules allow, and the engine's deck-rule table lacks some rules (item 14). Effect: a fault that the router's tiled checker misses shows only in signoff's routing check of the result, which then fails the round.
