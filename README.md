@@ -77,7 +77,7 @@ This is release 2.0 (`doily --version`; every change list it writes names it), w
 
 Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
 
-- The round judges max slew, capacitance and fanout pin by pin against the start with a band per limit from the noise band's reroutes, pricing reads the same pins, and every judged database's signoff gets its own open items. Met in the flow tests (CI's unit step); on the full-size image pipeline's start the timing step lists the same slew pins as signoff's `electrical` check. The coder's full-size run with the rule is recorded in `runs/third_release_checks`.
+- The round judges max slew, capacitance and fanout pin by pin against the start with a band per limit from the noise band's reroutes, pricing reads the same pins, and every judged database's signoff gets its own open items. Met in the flow tests (CI's unit step); on the full-size image pipeline's start the timing step lists the same slew pins as signoff's `electrical` check. The coder's full-size run with the rule reached 17.323 and 22.395 mV with no pin over a limit and was then rejected at round 1 by the deck on 39 markers that are most likely misclassed (known issue 42), so it is **open** (`runs/third_release_checks`).
 - The platform's KLayout deck runs from generated copies on the whole die or on a round's windows, with the black boxes' pins drawn in, and each round is judged by it on windows around its edits and rerouted nets. Met on the reduced block (whole die in 228 s; CI's round judged by it); **open** at full size for the whole die, where the single-threaded device rules had not finished after 2 h (known issue 6).
 - The planner and replay keep via landings out of routing blockages and macro obstructions even inside their own net's metal (known issue 24), and the planner checks a strap's connections against each other (known issue 14).
 - CI's reduced round rips and reroutes 16 signal nets and is judged by every acceptance rule (known issue 33).
@@ -377,3 +377,4 @@ Deck and driver
 39. `doily-flow` runs the start, the band, the baseline search, a run, a replay and a summary of an owner's block from one configuration file, but the make targets do not call it yet, so there are two paths; it keeps no step records and runs every step again; it refuses a power report as the activity, since the export reads a VCD only; its stock-flow keys are only checked, so it streams no result's GDS and runs no signoff; it finds Liberty cells by a text match, takes a database with any signal wiring as routed, reads a `#` after values as a value, and leaves its steps running if it is killed. Only `check` and `start` were shown to read nothing of a checkout. Effect: an owner outside the repository gets the rounds' figures but must stream and sign off the result in their own flow.
 40. On the machine that runs the project now, the image pipeline's run at release 2.0's code, from a start, band and baseline equal to the records to the last digit, gave another list than release 1.0's (29,157 lines against 29,177) and VDD 25.093 and VSS 29.861 mV against 25.092 and 29.891, every bar still met (`runs/third_release_checks`). The cause, in planning or pricing, was not looked into. Effect: a list is not yet shown to be the same on every machine, so a replay check must use the run's own list, as it does.
 41. The deck on the windows of the rebuilt 0.675 um pitches fails on both blocks: 1,017 V5.M6.AUX.2 and 14 M5.S.5 markers touching the script's list on the image pipeline, 11 V5.M6.AUX.2 and one M4.S.3 on the coder, which signoff's sampled `drc` passed. Whether the V5.M6.AUX.2 markers at signal vias beside new straps are faults or a case that the class test misses was not looked into, and the baseline search does not run the deck, so both blocks keep their baseline. Effect: the owner's script at 0.675 um is not shown clean by the whole metal deck.
+42. The deck's comparison classes a new marker within 136 nm of a change-list shape as touching the list, and fails it, before it asks whether the marker lies on a rerouted net's own shape. A via-width marker (V5.M6.AUX.2) on a rewired signal net's V5 beside a new strap therefore fails the round although it depends on that via and its own M6 alone: the coder's full-size round 1 with the current rules was rejected on 39 such markers (`runs/third_release_checks`). The fix, a reach of zero for rules that mark a cut against its own metal, was not made. Effect: at full size a round can be rolled back for the router's own via markers, which costs a round and some track.

@@ -65,6 +65,6 @@ Both pitches fail the deck's rule, which signoff's sampled `drc` did not show (i
 | worst FF slew (ns, limit 0.32) | 0.31725 (`_45345_/A2`) | 0.31784, the same pin | 0.3178 |
 | router violations, opens, held nets changed | 0 | 0, 0, 0 | 0 |
 
-The worst FF pin rose by 0.58 ps, more than the fast slew band of 0.453 ps, but it stays under its limit, so the rule passes it: only a pin over its limit is held to the band. Every figure that the rounds judge before the deck meets its bar. The deck on the round's windows, the last step of the round's acceptance, was still running when these records were written; its verdict and the round's are in `build/rounds/run-coder/summary.tsv` and were not read here.
+The worst FF pin rose by 0.58 ps, more than the fast slew band of 0.453 ps, but it stays under its limit, so the rule passes it: only a pin over its limit is held to the band. Every figure that the rounds judge before the deck meets its bar. The deck on the round's windows then took about ten minutes and **rejected round 1**: 21,852 new markers, 21,735 counted as vias under wider straps, 78 counted as the router's own on rewired nets, and 39 V5.M6.AUX.2 that fail as touching the list. Those 39 lie on V5s of rewired signal nets (for example `register_addr[5]` at (56.74, 59.07) um, beside strap 10288 of the list), and the comparison puts a marker within 136 nm of a list shape in the failing class before it asks whether the marker lies on a rerouted net's own via. A via-width marker on a signal via depends on that via and its own M6 alone, so these are most likely the router's own markers misclassed, not faults of the list; the same may hold for the baseline pitches' V5.M6.AUX.2 markers above. This was not fixed in this work (README, known issue 42). The run went on to roll back the groups near the 39 markers and plan round 2, which had not finished when these records were written.
 
 `placement_coder_round1.png` shows the coder's placement with the round's list in red.
