@@ -25,7 +25,7 @@ Every table holds one 32-bit entry for each of the 256 symbols.
    * - 28:24
      - length, 0 to 24
    * - 31:29
-     - zero
+     - ignored
 
 Bits of the code above its length are ignored. A symbol whose length is 0 has no code and adds nothing to the stream, and a length above 24 is treated as 0. The macros have no reset, so every entry that a message can use must be written before the message is sent.
 
@@ -71,7 +71,7 @@ Table writes
 
 A bus write to a table address crosses to the processing domain by the register handshake. The write is applied in the processing cycle after the access arrives, and it takes the port of each table that it writes for exactly that cycle. ``in_ready`` is low in that cycle, so no lookup needs the port. A ``table_both`` write updates both tables in the same cycle.
 
-Every beat taken before the write cycle is looked up with the old entry, and every beat taken after it with the new entry. The write costs the input one cycle, and no symbol is lost when tables are written during traffic at the full input rate.
+Every beat taken before the write cycle is looked up with the old entry, and every beat taken after it with the new entry. The write costs the input one cycle, and no symbol is lost when tables are written during traffic at the full input rate. The response to a table write or a clear can come before the cycle that applies it, but every beat taken and every access made after the response sees the write or the clear.
 
 Counts
 ------
@@ -244,7 +244,7 @@ Each interface has a valid and ready handshake, and a transfer happens at a risi
 Registers
 =========
 
-The registers live in the processing domain. Every access, read or write, crosses to it through the register handshake and returns with its response. An access to an unused address reads zero and writes nothing, and a write to a read-only register changes nothing.
+The registers live in the processing domain. Every access, read or write, crosses to it through the register handshake and returns with its response. An access to an unused address reads zero and writes nothing, and a write to a read-only register changes nothing. Bits that no field names read zero, and a write to them changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ Clocks and resets
      - period
      - logic
    * - ``proc_clk``
-     - 1000 ps
+     - 800 ps
      - tables, pipeline, packer, output FIFO, registers, histogram
    * - ``bus_clk``
      - 2500 ps
@@ -347,19 +347,19 @@ Clock-domain crossings
      - reason for the bound
    * - register request and acknowledge toggles
      - two-stage synchronizer
-     - 1000
+     - 800
      - single bits, kept within one period of the faster receiving clock
    * - held access to the registers, the histogram read multiplexer and the captured table write or clear
      - qualified by the toggles
-     - 1000
+     - 800
      - the access is stable from its toggle until the answering toggle returns
    * - returned data to the port
      - qualified by the toggles
-     - 1000
+     - 800
      - as the held access
    * - ``proc_rst_n``, ``bus_rst_n``
      - reset synchronizers
-     - 1000
+     - 800
      - the raw reset reaches only the synchronizers' clear pins
 
 The bounds equal the processing period and follow it when the period is tuned. The read path of a histogram entry runs from the held address through the 256 to 1 multiplexer into the returned data, so it is the longest path under these bounds. Table writes and clears are captured in processing registers in the cycle of the access and applied in the next, so no bus-side signal reaches a macro port or a histogram counter.

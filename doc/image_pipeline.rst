@@ -7,7 +7,7 @@ The image pipeline is the test block on which doily-pdn is tuned and judged. It 
 Function
 ========
 
-The sensor delivers one beat a transfer. A beat holds ``LANES`` adjacent pixels of one line, each of ``CHANNELS`` channels of ``PIXEL_BITS`` bits, with lane 0 leftmost and channel 0 in the low bits of each pixel. The first beat of a frame carries ``pix_frame_start`` and the last beat of each line carries ``pix_line_end``. Every line of a frame must have the same number of beats, at most ``LINE_WORDS``.
+The sensor delivers one beat a transfer. A beat holds ``LANES`` adjacent pixels of one line, each of ``CHANNELS`` channels of ``PIXEL_BITS`` bits, with lane 0 leftmost and channel 0 in the low bits of each pixel. Lane l, channel k of a beat starts at bit (l x CHANNELS + k) x PIXEL_BITS of ``pix_data`` and ``out_data``, so lane 0 is in the low bits. The first beat of a frame carries ``pix_frame_start`` and the last beat of each line carries ``pix_line_end``. Every line of a frame must have the same number of beats, at most ``LINE_WORDS``.
 
 From the first frame start on, the block sends exactly one beat out for every beat taken in, in order and with the same markers. Beats taken before the first frame start after a reset are dropped. Output pixel (r, c) of channel k is computed from the window whose bottom-right corner is input pixel (r, c):
 
@@ -15,9 +15,9 @@ From the first frame start on, the block sends exactly one beat out for every be
 
    s = \sum_{i=0}^{2} \sum_{j=0}^{2} \mathrm{coef}_{3i+j} \cdot p_k(r-2+i,\ c-2+j)
 
-Pixels above the first line of the frame or left of the first column of a line read as zero. The sum is shifted right arithmetically by ``shift`` and clamped to 0 to 2^PIXEL_BITS - 1. With the threshold enabled, the clamped value becomes all ones if it is at least ``threshold`` and zero otherwise. With the filter disabled, the output is the input pixel (r, c) itself, still subject to the threshold. Settings take effect from the cycle in which the register write reaches the processing domain, so software changes them between frames.
+Pixels above the first line of the frame or left of the first column of a line read as zero. The sum is shifted right arithmetically by ``shift`` and clamped to 0 to 2^PIXEL_BITS - 1. With the threshold enabled, the clamped value becomes all ones if it is at least ``threshold`` and zero otherwise. With the filter disabled, the output is the input pixel (r, c) itself, still subject to the threshold. Settings take effect from the cycle in which the register write reaches the processing domain. A beat that is in the pipeline when a write arrives can be computed with a mix of the old and new settings, so software changes them only while no beat is in the pipeline, after the output has drained.
 
-A line longer than ``LINE_WORDS`` beats wraps in the line buffers and gives wrong pixels in the lines below it. The block then sets ``line_overflow`` in the status register.
+A line longer than ``LINE_WORDS`` beats wraps in the line buffers, so with the window filter on, its pixels from beat ``LINE_WORDS`` on (counting from 0) and those of the lines below it are wrong. The block then sets ``line_overflow`` in the status register.
 
 Configurations
 ==============
@@ -185,7 +185,7 @@ Each interface has a valid and ready handshake, and a transfer happens at a risi
 Registers
 =========
 
-The registers live in the processing domain. Every access, read or write, crosses to it through the register handshake and returns with its response. An access to an unused address reads zero and writes nothing.
+The registers live in the processing domain. Every access, read or write, crosses to it through the register handshake and returns with its response. An access to an unused address reads zero and writes nothing. In ``control``, ``threshold`` and ``status``, bits that no field names read zero, and a write to them changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ The registers live in the processing domain. Every access, read or write, crosse
    * - 0x2
      - ``status``
      - 0x0000
-     - bit 0 ``line_overflow`` (cleared by any write), bits 15:8 ``frame_count``, the frames started modulo 256 (read only)
+     - bit 0 ``line_overflow`` (cleared by any write to status), bits 15:8 ``frame_count``, the frame starts taken by the processing side, modulo 256 (read only)
    * - 0x3 to 0xB
      - ``coef0`` to ``coef8``
      - 0x0000

@@ -33,7 +33,7 @@ The stage adds no clock-domain crossing and no reset of its own. Its valid bits 
 Registers
 =========
 
-The registers 0x0 to 0xB are those of the image pipeline (Image pipeline test block, Registers). The stage adds two registers in the processing domain, reset by the processing reset like the others. A write takes effect from the cycle in which it reaches the processing domain, so software changes these settings between frames.
+The registers 0x0 to 0xB are those of the image pipeline (Image pipeline test block, Registers). The stage adds two registers in the processing domain, reset by the processing reset like the others. A write takes effect from the cycle in which it reaches the processing domain. A beat that is in the pipeline when a write arrives can be computed with a mix of the old and new settings, so software changes them only while no beat is in the pipeline, after the output has drained.
 
 .. list-table::
    :header-rows: 1
