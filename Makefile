@@ -21,6 +21,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # the second release's test blocks, each described by a fragment of its own as the user guide says
 -include tests/cases/entropy_coder/block.mk
 -include tests/cases/image_pipeline_filter/block.mk
+-include flow/reset_check.mk
 # the deck's targets name every variant's results, so they follow the fragments
 -include flow/deck.mk
 -include flow/install.mk
@@ -43,7 +44,7 @@ faults:
 ci:
 	mkdir -p build
 	rm -f build/faults/*.verdict
-	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-unit ci-unit-faults ci-start ci-coder
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-unit ci-unit-faults ci-start ci-coder reset-check test-reset-check
 	$(MAKE) --no-print-directory workload-reduced
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-round ci-grid
 	bash tests/faults/run.sh --verdict

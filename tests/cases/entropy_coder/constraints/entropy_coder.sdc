@@ -45,14 +45,19 @@ set_input_delay {*}$outside -min 0 $bus_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $bus_period}] $bus_outputs
 set_output_delay {*}$outside -min 0 $bus_outputs
 
-# resets are asserted at any time and released through a two-stage synchronizer in each domain,
-# so the raw reset only needs a bound to the synchronizers
+# resets are asserted at any time and reach each domain through a synchronizer, so the raw reset only
+# needs a bound to the synchronizers' capture stages
 set reset_ports [get_ports {proc_rst_n bus_rst_n}]
 set_max_delay -ignore_clock_latency $proc_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# register crossing: each toggle passes a two-stage synchronizer, and the bound keeps its latency
-# within one processing period
+# reset flag: the bus side clears its request toggle one bus cycle after raising the flag, so the flag
+# is bounded by one processing period
+set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_bus_side_reset.align*] -to [get_clocks proc_clk]
+set_false_path -hold -from [get_cells u_bus_side_reset.align*] -to [get_clocks proc_clk]
+
+# register crossing: the request toggle passes a three-stage synchronizer and the acknowledge a
+# two-stage one, and the bound keeps each toggle's latency within one processing period
 set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.request_toggle*] -to [get_clocks proc_clk]
 set_false_path -hold -from [get_cells u_register_crossing.request_toggle*] -to [get_clocks proc_clk]
 set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.acknowledge_toggle*] -to [get_clocks bus_clk]
@@ -60,7 +65,7 @@ set_false_path -hold -from [get_cells u_register_crossing.acknowledge_toggle*] -
 
 # register crossing: the held access is stable from the request toggle until the acknowledge returns,
 # and the returned data from before the acknowledge toggles, so each is bounded by one processing period
-set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.access_*] -to [get_clocks proc_clk]
-set_false_path -hold -from [get_cells u_register_crossing.access_*] -to [get_clocks proc_clk]
+set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.held_*] -to [get_clocks proc_clk]
+set_false_path -hold -from [get_cells u_register_crossing.held_*] -to [get_clocks proc_clk]
 set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.returned_rdata*] -to [get_clocks bus_clk]
 set_false_path -hold -from [get_cells u_register_crossing.returned_rdata*] -to [get_clocks bus_clk]

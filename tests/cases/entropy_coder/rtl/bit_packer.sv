@@ -51,7 +51,7 @@ module bit_packer #(
   assign second_entry = {1'b1, BITS_WIDTH'(overflow), lower};
   assign pending = held_count != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
       held_count <= '0;

@@ -44,17 +44,16 @@ module entropy_coder
   localparam int WORDS_PER_BEAT = 2;
   localparam int CREDIT_BITS = $clog2(FIFO_DEPTH_P + 3 * WORDS_PER_BEAT + 1);
 
-  // resets: both sides of the register crossing leave reset together
-  logic proc_core_rst_n, bus_side_rst_n, proc_bus_rst_n;
+  // resets: each domain's reset reaches its logic only at a clock edge (reset_synchronizer). The bus
+  // side is also cleared by the processing reset, and its own reset reaches the processing side through
+  // the register crossing's flag
+  logic proc_core_rst_n, bus_side_rst_n;
 
   reset_synchronizer u_proc_reset (
     .clk(proc_clk), .async_rst_n(proc_rst_n), .rst_n(proc_core_rst_n)
   );
   reset_synchronizer u_bus_side_reset (
     .clk(bus_clk), .async_rst_n(bus_rst_n && proc_rst_n), .rst_n(bus_side_rst_n)
-  );
-  reset_synchronizer u_proc_bus_reset (
-    .clk(proc_clk), .async_rst_n(bus_rst_n && proc_rst_n), .rst_n(proc_bus_rst_n)
   );
 
   // register crossing
@@ -67,7 +66,7 @@ module entropy_coder
     .reg_valid(bus_valid), .reg_ready(bus_ready), .reg_write(bus_write),
     .reg_addr(bus_addr), .reg_wdata(bus_wdata),
     .reg_resp_valid(bus_resp_valid), .reg_rdata(bus_rdata),
-    .proc_clk(proc_clk), .proc_side_rst_n(proc_bus_rst_n),
+    .proc_clk(proc_clk), .proc_side_rst_n(proc_core_rst_n),
     .access(register_access), .access_write(register_write), .access_addr(register_addr),
     .access_wdata(register_wdata), .access_rdata(register_rdata)
   );
@@ -87,7 +86,7 @@ module entropy_coder
   logic [SYMBOL_BITS-1:0] write_symbol;
   logic [TABLE_BITS-1:0]  write_entry;
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) begin
       write_pending <= 1'b0;
       clear_counts <= 1'b0;
@@ -112,7 +111,7 @@ module entropy_coder
   logic [USED_BITS-1:0]   used;
   logic                   l_valid, m_valid;
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) alive <= 1'b0;
     else alive <= 1'b1;
   end
@@ -123,7 +122,7 @@ module entropy_coder
     if (m_valid) reserved = reserved + CREDIT_BITS'(WORDS_PER_BEAT);
   end
 
-  assign in_ready = alive && !write_pending && reserved <= CREDIT_BITS'(FIFO_DEPTH_P);
+  assign in_ready = proc_core_rst_n && alive && !write_pending && reserved <= CREDIT_BITS'(FIFO_DEPTH_P);
   assign take = in_valid && in_ready;
 
   for (genvar lane = 0; lane < LANES_P; lane++) begin : gen_take
@@ -150,7 +149,7 @@ module entropy_coder
   logic                 l_count, l_last;
   logic [LANES_P-1:0]   l_lanes;
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) l_valid <= 1'b0;
     else l_valid <= take;
   end
@@ -199,7 +198,7 @@ module entropy_coder
   logic [CHUNK_LENGTH_BITS-1:0] m_length;
   logic                         m_last;
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) m_valid <= 1'b0;
     else m_valid <= l_valid;
   end
@@ -235,7 +234,7 @@ module entropy_coder
   logic [TOTAL_BITS_P-1:0] symbol_count, word_count, uncoded_count;
   logic [COUNT_BITS_P-1:0] histogram_count;
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) begin
       symbol_count <= '0;
       word_count <= '0;

@@ -30,7 +30,7 @@ module symbol_histogram #(
     end
 
     // saturate at all ones
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) counts[s] <= '0;
       else if (clear) counts[s] <= '0;
       else if (step != '0) counts[s] <= sum[COUNT_BITS] ? '1 : sum[COUNT_BITS-1:0];

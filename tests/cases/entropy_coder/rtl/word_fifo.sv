@@ -36,7 +36,7 @@ module word_fifo #(
     if (second_valid) storage[next_pointer] <= second_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;

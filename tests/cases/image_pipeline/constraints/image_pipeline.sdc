@@ -50,25 +50,34 @@ set_input_delay {*}$outside -min 0 $reg_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $reg_period}] $reg_outputs
 set_output_delay {*}$outside -min 0 $reg_outputs
 
-# resets are asserted at any time and released through a two-stage synchronizer in each domain,
-# so the raw reset only needs a bound to the synchronizers
+# resets are asserted at any time and reach each domain through a synchronizer, so the raw reset only
+# needs a bound to the synchronizers' capture stages
 set_max_delay -ignore_clock_latency $proc_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# pixel fifo: the gray pointers change one bit a write or read, and the bound keeps the bits within one
-# period of the receiving clock
-set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_pixel_fifo.write_gray*] -to [get_clocks proc_clk]
+# pixel fifo: the gray pointers change one bit a write or read, and their bits must reach the
+# synchronizer within the writer's period, so each is bounded by the shorter of the two periods
+set_max_delay -ignore_clock_latency $sensor_period -from [get_cells u_pixel_fifo.write_gray*] -to [get_clocks proc_clk]
 set_false_path -hold -from [get_cells u_pixel_fifo.write_gray*] -to [get_clocks proc_clk]
 set_max_delay -ignore_clock_latency $sensor_period -from [get_cells u_pixel_fifo.read_gray*] -to [get_clocks sensor_clk]
 set_false_path -hold -from [get_cells u_pixel_fifo.read_gray*] -to [get_clocks sensor_clk]
+
+# reset flags: a side clears its pointer or toggle one of its cycles after raising its flag, so the flag
+# must arrive within that cycle; the shorter period serves both fifo flags
+set_max_delay -ignore_clock_latency $sensor_period -from [get_cells u_sensor_side_reset.align*] -to [get_clocks proc_clk]
+set_false_path -hold -from [get_cells u_sensor_side_reset.align*] -to [get_clocks proc_clk]
+set_max_delay -ignore_clock_latency $sensor_period -from [get_cells u_pixel_fifo.read_flag*] -to [get_clocks sensor_clk]
+set_false_path -hold -from [get_cells u_pixel_fifo.read_flag*] -to [get_clocks sensor_clk]
+set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_reg_side_reset.align*] -to [get_clocks proc_clk]
+set_false_path -hold -from [get_cells u_reg_side_reset.align*] -to [get_clocks proc_clk]
 
 # pixel fifo: a word is written at least one processing period before its pointer leaves the
 # synchronizer, so its read path is bounded by that period
 set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_pixel_fifo.storage*] -to [get_clocks proc_clk]
 set_false_path -hold -from [get_cells u_pixel_fifo.storage*] -to [get_clocks proc_clk]
 
-# register crossing: each toggle passes a two-stage synchronizer, and the bound keeps its latency
-# within one period of the receiving clock
+# register crossing: the request toggle passes a three-stage synchronizer and the acknowledge a
+# two-stage one, and the bound keeps each toggle's latency within one period of the receiving clock
 set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.request_toggle*] -to [get_clocks proc_clk]
 set_false_path -hold -from [get_cells u_register_crossing.request_toggle*] -to [get_clocks proc_clk]
 set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.acknowledge_toggle*] -to [get_clocks reg_clk]
@@ -76,7 +85,7 @@ set_false_path -hold -from [get_cells u_register_crossing.acknowledge_toggle*] -
 
 # register crossing: the held access is stable from the request toggle until the acknowledge returns,
 # and the returned data from before the acknowledge toggles, so each is bounded by one period of its reader
-set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.access_*] -to [get_clocks proc_clk]
-set_false_path -hold -from [get_cells u_register_crossing.access_*] -to [get_clocks proc_clk]
+set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.held_*] -to [get_clocks proc_clk]
+set_false_path -hold -from [get_cells u_register_crossing.held_*] -to [get_clocks proc_clk]
 set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.returned_rdata*] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_cells u_register_crossing.returned_rdata*] -to [get_clocks reg_clk]

@@ -20,7 +20,7 @@ module line_buffer #(
   logic [LANES*PIXEL_WIDTH-1:0] held_data [2];
   logic                         fresh, fresh_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= 1'b0;
       fresh_select <= 1'b0;

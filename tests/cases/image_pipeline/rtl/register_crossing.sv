@@ -21,23 +21,28 @@ module register_crossing #(
   input  logic [DATA_BITS-1:0] access_rdata
 );
 
+  // Resets. The bus side owns the toggles' reset: its reset, which the processing reset also drives,
+  // clears the request toggle one cycle after it rises. The processing side never clears the acknowledge
+  // toggle. While it sees the bus side's reset it copies the request toggle into it without making an
+  // access, so a toggle cleared by a reset is never taken for a new request. The request toggle crosses
+  // through three stages and the bus side's reset through two, so the processing side sees the reset
+  // before the cleared toggle. The bus side takes a request only when both toggles agree.
+
   // register bus side
-  logic                 alive, busy, request_toggle, acknowledge_synced;
+  logic                 busy, request_toggle, acknowledge_synced;
   logic                 held_write;
   logic [ADDR_BITS-1:0] held_addr;
   logic [DATA_BITS-1:0] held_wdata;
   logic [DATA_BITS-1:0] returned_rdata;
 
-  assign reg_ready = alive && !busy;
+  assign reg_ready = reg_side_rst_n && !busy && acknowledge_synced == request_toggle;
 
-  always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
+  always_ff @(posedge reg_clk) begin
     if (!reg_side_rst_n) begin
-      alive <= 1'b0;
       busy <= 1'b0;
       request_toggle <= 1'b0;
       reg_resp_valid <= 1'b0;
     end else begin
-      alive <= 1'b1;
       reg_resp_valid <= 1'b0;
       if (reg_valid && reg_ready) begin
         busy <= 1'b1;
@@ -59,29 +64,41 @@ module register_crossing #(
     if (busy && acknowledge_synced == request_toggle) reg_rdata <= returned_rdata;
   end
 
-  synchronizer u_acknowledge_sync (
-    .clk(reg_clk), .rst_n(reg_side_rst_n), .async_in(acknowledge_toggle), .sync_out(acknowledge_synced)
+  synchronizer #(.STAGES(2)) u_acknowledge_sync (
+    .clk(reg_clk), .async_in(acknowledge_toggle), .sync_out(acknowledge_synced)
   );
 
   // processing side
-  logic request_synced, acknowledge_toggle;
+  logic request_synced, acknowledge_toggle, bus_running_seen;
+  logic proc_reset_before, bus_reset_witnessed, frozen;
 
-  assign access = request_synced != acknowledge_toggle;
+  synchronizer #(.STAGES(3)) u_request_sync (
+    .clk(proc_clk), .async_in(request_toggle), .sync_out(request_synced)
+  );
+  synchronizer #(.STAGES(2)) u_bus_reset_sync (
+    .clk(proc_clk), .async_in(reg_side_rst_n), .sync_out(bus_running_seen)
+  );
+
+  // the processing reset also resets the bus side; from the start of a processing reset until that
+  // reset has been seen here, a request is neither taken nor copied
+  always_ff @(posedge proc_clk) begin
+    proc_reset_before <= !proc_side_rst_n;
+    if (!proc_side_rst_n && !proc_reset_before) bus_reset_witnessed <= !bus_running_seen;
+    else if (!bus_running_seen) bus_reset_witnessed <= 1'b1;
+  end
+
+  assign frozen = !proc_side_rst_n || !bus_reset_witnessed || !bus_running_seen;
+  assign access = !frozen && request_synced != acknowledge_toggle;
   assign access_write = held_write;
   assign access_addr = held_addr;
   assign access_wdata = held_wdata;
 
-  always_ff @(posedge proc_clk or negedge proc_side_rst_n) begin
-    if (!proc_side_rst_n) acknowledge_toggle <= 1'b0;
-    else if (access) acknowledge_toggle <= request_synced;
+  always_ff @(posedge proc_clk) begin
+    if (access || !bus_running_seen) acknowledge_toggle <= request_synced;
   end
 
   always_ff @(posedge proc_clk) begin
     if (access) returned_rdata <= access_rdata;
   end
-
-  synchronizer u_request_sync (
-    .clk(proc_clk), .rst_n(proc_side_rst_n), .async_in(request_toggle), .sync_out(request_synced)
-  );
 
 endmodule

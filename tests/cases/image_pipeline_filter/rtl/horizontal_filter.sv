@@ -32,7 +32,7 @@ module horizontal_filter #(
 
   assign line_start = in_frame_start || !line_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) line_open <= 1'b0;
     else if (advance && in_valid) line_open <= !in_line_end;
   end
@@ -41,7 +41,7 @@ module horizontal_filter #(
   logic [PIXEL_WIDTH-1:0] window [WINDOW_WIDTH];
   logic                   q_valid, q_frame_start, q_line_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) q_valid <= 1'b0;
     else if (advance) q_valid <= in_valid;
   end
@@ -61,7 +61,7 @@ module horizontal_filter #(
   logic                       h_valid, h_frame_start, h_line_end;
   logic signed [SUM_BITS-1:0] h_sum [LANES][CHANNELS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) h_valid <= 1'b0;
     else if (advance) h_valid <= q_valid;
   end

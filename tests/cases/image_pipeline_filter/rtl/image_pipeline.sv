@@ -44,14 +44,13 @@ module image_pipeline
   localparam int SUM_BITS = PRODUCT_BITS + 4;
   localparam int WINDOW_WIDTH = LANES_P + 2;
 
-  // resets: each crossing's two sides leave reset together, so either domain's reset clears both
-  logic sensor_side_rst_n, stream_rst_n, proc_core_rst_n, reg_side_rst_n, proc_bus_rst_n;
+  // resets: each domain's reset reaches its logic only at a clock edge (reset_synchronizer). A
+  // crossing's sides are reset together: the sensor side and the bus side are also cleared by the
+  // processing reset, and their own resets reach the processing side through the crossings' flags
+  logic sensor_side_rst_n, proc_core_rst_n, reg_side_rst_n;
 
   reset_synchronizer u_sensor_side_reset (
     .clk(sensor_clk), .async_rst_n(sensor_rst_n && proc_rst_n), .rst_n(sensor_side_rst_n)
-  );
-  reset_synchronizer u_stream_reset (
-    .clk(proc_clk), .async_rst_n(sensor_rst_n && proc_rst_n), .rst_n(stream_rst_n)
   );
   reset_synchronizer u_proc_reset (
     .clk(proc_clk), .async_rst_n(proc_rst_n), .rst_n(proc_core_rst_n)
@@ -59,19 +58,16 @@ module image_pipeline
   reset_synchronizer u_reg_side_reset (
     .clk(reg_clk), .async_rst_n(reg_rst_n && proc_rst_n), .rst_n(reg_side_rst_n)
   );
-  reset_synchronizer u_proc_bus_reset (
-    .clk(proc_clk), .async_rst_n(reg_rst_n && proc_rst_n), .rst_n(proc_bus_rst_n)
-  );
 
   // pixel crossing
-  logic                 fifo_valid, fifo_take;
+  logic                 fifo_valid, fifo_take, stream_flush;
   logic [BEAT_BITS+1:0] fifo_data;
 
   async_fifo #(.WIDTH(BEAT_BITS + 2), .DEPTH(FIFO_DEPTH_P)) u_pixel_fifo (
     .write_clk(sensor_clk), .write_rst_n(sensor_side_rst_n),
     .write_valid(pix_valid), .write_ready(pix_ready),
     .write_data({pix_frame_start, pix_line_end, pix_data}),
-    .read_clk(proc_clk), .read_rst_n(stream_rst_n),
+    .read_clk(proc_clk), .read_rst_n(proc_core_rst_n), .read_flush(stream_flush),
     .read_valid(fifo_valid), .read_take(fifo_take), .read_data(fifo_data)
   );
 
@@ -85,7 +81,7 @@ module image_pipeline
     .reg_valid(reg_valid), .reg_ready(reg_ready), .reg_write(reg_write),
     .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_resp_valid(reg_resp_valid), .reg_rdata(reg_rdata),
-    .proc_clk(proc_clk), .proc_side_rst_n(proc_bus_rst_n),
+    .proc_clk(proc_clk), .proc_side_rst_n(proc_core_rst_n),
     .access(bus_access), .access_write(bus_write), .access_addr(bus_addr),
     .access_wdata(bus_wdata), .access_rdata(bus_rdata)
   );
@@ -112,7 +108,7 @@ module image_pipeline
       for (int tap = 0; tap < 3; tap++) bus_rdata[4*tap +: HTAP_BITS] = htap[tap];
   end
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) begin
       filter_enable <= 1'b0;
       threshold_enable <= 1'b0;
@@ -150,7 +146,7 @@ module image_pipeline
     end
   end
 
-  // stream position: cleared with the fifo, so a sensor reset drops the frame in progress
+  // stream position: cleared while the fifo flushes, so a sensor reset drops the frame in progress
   logic                 advance, take_beat, keep_beat;
   logic                 in_frame, bank_select;
   logic [1:0]           lines_seen;
@@ -175,8 +171,8 @@ module image_pipeline
     access_bank = bank_select;
   end
 
-  always_ff @(posedge proc_clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge proc_clk) begin
+    if (stream_flush) begin
       in_frame <= 1'b0;
       bank_select <= 1'b0;
       lines_seen <= '0;
@@ -209,7 +205,7 @@ module image_pipeline
   logic [1:0]           a_lines;
   logic [BEAT_BITS-1:0] a_pixels;
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) a_valid <= 1'b0;
     else if (advance) a_valid <= keep_beat;
   end
@@ -228,7 +224,7 @@ module image_pipeline
   logic [PIXEL_WIDTH-1:0] window [3][WINDOW_WIDTH];
   logic                   w_valid, w_frame_start, w_line_end;
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) w_valid <= 1'b0;
     else if (advance) w_valid <= a_valid;
   end
@@ -253,7 +249,7 @@ module image_pipeline
   logic                       s_valid, s_frame_start, s_line_end;
   logic signed [SUM_BITS-1:0] s_sum [LANES_P][CHANNELS_P];
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) s_valid <= 1'b0;
     else if (advance) s_valid <= w_valid;
   end
@@ -331,7 +327,7 @@ module image_pipeline
 
   assign advance = !out_valid || out_ready;
 
-  always_ff @(posedge proc_clk or negedge proc_core_rst_n) begin
+  always_ff @(posedge proc_clk) begin
     if (!proc_core_rst_n) out_valid <= 1'b0;
     else if (advance) out_valid <= h_valid;
   end

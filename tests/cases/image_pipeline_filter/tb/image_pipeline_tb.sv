@@ -108,7 +108,7 @@ module image_pipeline_tb;
     reg_write = write;
     reg_addr = 4'(address);
     reg_wdata = 16'(data);
-    do @(posedge reg_clk); while (!(reg_ready && reg_rst_n) && epoch == register_epoch);
+    do @(posedge reg_clk); while (!(reg_ready && reg_rst_n && proc_rst_n) && epoch == register_epoch);
     #0.01;
     reg_valid = 1'b0;
     if (epoch != register_epoch) begin
@@ -191,7 +191,8 @@ module image_pipeline_tb;
   typedef struct {
     logic [BEAT_BITS-1:0] data;
     logic                 frame_start, line_end, frame_end;
-    int                   epoch;
+    logic                 optional;
+    int                   index, epoch;
   } beat_t;
 
   beat_t expected [$];
@@ -252,6 +253,8 @@ module image_pipeline_tb;
     result.line_end = line_end;
     result.frame_end = line_end && line == FRAME_LINES - 1;
     result.epoch = stream_epoch;
+    result.optional = !(sensor_rst_n && proc_rst_n);
+    result.index = beats_sent;
     expected.push_back(result);
   endfunction
 
@@ -270,7 +273,7 @@ module image_pipeline_tb;
         pix_data = data;
         pix_frame_start = line == 0 && beat == 0;
         pix_line_end = beat == LINE_BEATS - 1;
-        do @(posedge sensor_clk); while (!(pix_ready && sensor_rst_n && proc_rst_n));
+        do @(posedge sensor_clk); while (!pix_ready);
         model_beat(line, beat, data, beat == LINE_BEATS - 1);
         beats_sent++;
         #0.01;
@@ -307,11 +310,30 @@ module image_pipeline_tb;
     end
   end
 
+  // which sensor transfers the fifo's read side took, by their order; a flush drops the rest
+  int   fifo_entries [$];
+  int   fifo_writes = 0;
+  logic read_taken [int];
+
+  always @(posedge sensor_clk)
+    if (dut.u_pixel_fifo.write_valid && dut.u_pixel_fifo.write_ready) fifo_entries.push_back(fifo_writes++);
+  always @(posedge proc_clk) begin
+    if (dut.u_pixel_fifo.read_flush) fifo_entries.delete();
+    else if (dut.take_beat && fifo_entries.size() != 0) read_taken[fifo_entries.pop_front()] = 1'b1;
+  end
+
   // output checker; after a stream reset the tail of the broken frame is skipped
   always @(posedge proc_clk) begin
     if (out_valid && out_ready) begin
       beat_t want;
-      if (resync && out_frame_start) begin
+      // a beat taken after a reset fell but before it reached the sensor side comes out only if the
+      // fifo's read side took it before flushing
+      while (expected.size() != 0 && expected[0].optional && !read_taken.exists(expected[0].index))
+        void'(expected.pop_front());
+      if (resync && out_frame_start && !(expected.size() != 0 && expected[0].epoch != stream_epoch
+                                         && expected[0].frame_start && read_taken.exists(expected[0].index))) begin
+        // a frame start taken before the reset reached the fifo's read side can still come out; any other
+        // is the first frame after the release
         while (expected.size() != 0 && !(expected[0].frame_start && expected[0].epoch == stream_epoch))
           void'(expected.pop_front());
         resync = 1'b0;
@@ -329,13 +351,22 @@ module image_pipeline_tb;
     end
   end
 
-  // no port takes a transfer while the logic behind it is in reset
-  always @(posedge sensor_clk)
-    if (pix_ready && !(sensor_rst_n && proc_rst_n)) fail("pix_ready high in reset");
-  always @(posedge reg_clk)
-    if (reg_ready && !(reg_rst_n && proc_rst_n)) fail("reg_ready high in reset");
-  always @(posedge proc_clk)
-    if (out_valid && !proc_rst_n) fail("out_valid high in reset");
+  // no port takes a transfer while the logic behind it is in reset: a reset reaches a domain's ports
+  // within three edges of its clock, and out_valid, a register, one edge later
+  int sensor_edges_in_reset = 0, reg_edges_in_reset = 0, proc_edges_in_reset = 0;
+
+  always @(posedge sensor_clk) begin
+    if (pix_ready && sensor_edges_in_reset >= 3) fail("pix_ready high in reset");
+    sensor_edges_in_reset = sensor_rst_n && proc_rst_n ? 0 : sensor_edges_in_reset + 1;
+  end
+  always @(posedge reg_clk) begin
+    if (reg_ready && reg_edges_in_reset >= 3) fail("reg_ready high in reset");
+    reg_edges_in_reset = reg_rst_n && proc_rst_n ? 0 : reg_edges_in_reset + 1;
+  end
+  always @(posedge proc_clk) begin
+    if (out_valid && proc_edges_in_reset >= 4) fail("out_valid high in reset");
+    proc_edges_in_reset = proc_rst_n ? 0 : proc_edges_in_reset + 1;
+  end
 
   // resets in mid-traffic, then an access in the first cycle after each ends
   task automatic reset_sensor();
