@@ -65,7 +65,7 @@ set_false_path -hold -from [get_cells u_register_crossing.acknowledge_toggle*] -
 
 # register crossing: the held access is stable from the request toggle until the acknowledge returns,
 # and the returned data from before the acknowledge toggles, so each is bounded by one processing period
-set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.held_*] -to [get_clocks proc_clk]
-set_false_path -hold -from [get_cells u_register_crossing.held_*] -to [get_clocks proc_clk]
+set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.access_*] -to [get_clocks proc_clk]
+set_false_path -hold -from [get_cells u_register_crossing.access_*] -to [get_clocks proc_clk]
 set_max_delay -ignore_clock_latency $proc_period -from [get_cells u_register_crossing.returned_rdata*] -to [get_clocks bus_clk]
 set_false_path -hold -from [get_cells u_register_crossing.returned_rdata*] -to [get_clocks bus_clk]
