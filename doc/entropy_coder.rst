@@ -319,7 +319,7 @@ Clocks and resets
      - 2500 ps
      - register port side of the handshake
 
-The two clocks are unrelated. The processing period is a starting value that the flow settings tune. Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears. Both sides of the register handshake are reset together, so the synchronizer of each side is cleared by either domain's reset. Logic that holds data (the symbols and codes in the pipeline, the captured table write and the FIFO storage) has no reset. Every valid, pointer, counter and register has one, as do the packer's accumulator and the histogram.
+The two clocks are unrelated. The processing period is a starting value that the flow settings tune. A reset can be asserted at any time and for any length. In every domain that it clears, a reset synchronizer (the image pipeline's, Image pipeline test block, Clocks and resets) catches it at once and hands both the assertion and the release to the logic at a clock edge, so a reset changes no register or macro input inside a clock cycle, and a table write in its write cycle either completes or never starts. The logic sees the reset from the third clock edge after it is asserted (the fourth where the synchronizer's first alignment stage goes metastable), stays in reset for at least four cycles, and leaves it at the sixth edge after the release. Every reset in the logic is synchronous. The bus side is also cleared by the processing reset, and the bus side's reset reaches the processing side of the register handshake as a flag, as in the image pipeline (Image pipeline test block, Clock-domain crossings). Logic that holds data (the symbols and codes in the pipeline, the captured table write and the FIFO storage) has no reset. Every valid, pointer, counter and register has one, as do the packer's accumulator and the histogram.
 
 .. list-table::
    :header-rows: 1
@@ -328,11 +328,11 @@ The two clocks are unrelated. The processing period is a starting value that the
    * - reset alone
      - effect
    * - ``proc_rst_n``
-     - Clears the pipeline, the packer, the output FIFO and port, the registers, the totals and the histogram, and both sides of the register handshake. A message in flight is lost, and after the release the next beat starts a new message at a word boundary. An access in flight gets no response. The table contents are kept.
+     - Clears the pipeline, the packer, the output FIFO and port, the registers, the totals and the histogram, and both sides of the register handshake. A message in flight is lost, and after the release the next beat starts a new message at a word boundary. An access still in flight when the reset reaches the bus side gets no response. The table contents are kept.
    * - ``bus_rst_n``
-     - Clears both sides of the register handshake. An access in flight gets no response, and a write in flight either takes effect whole or not at all. The stream, the registers and the tables are not touched.
+     - Clears both sides of the register handshake. An access still in flight when the reset reaches the bus side gets no response, and a write in flight either takes effect whole or not at all. The stream, the registers and the tables are not touched.
 
-No port takes a transfer while the logic behind it is in reset. ``in_ready`` is low while ``proc_rst_n`` is asserted and until its synchronized release. ``bus_ready`` is low while ``bus_rst_n`` or ``proc_rst_n`` is asserted and until the release has reached the bus domain. ``out_valid`` is low while ``proc_rst_n`` is asserted. A transfer offered in the first cycle after a release waits for ready and then completes normally.
+No port takes a transfer while the logic behind it is in reset. ``in_ready`` and ``bus_ready`` go low when a reset that clears their side reaches it, and a transfer before that completes normally. ``in_ready`` stays low until one cycle after the processing side has left reset, and ``bus_ready`` until the bus side has left reset and both toggles of the handshake agree. ``out_valid`` is low from the edge after the processing reset reaches the logic. A transfer offered in the first cycle after a release waits for ready and then completes normally.
 
 Clock-domain crossings
 ======================
@@ -346,9 +346,13 @@ Clock-domain crossings
      - bound (ps)
      - reason for the bound
    * - register request and acknowledge toggles
-     - two-stage synchronizer
+     - three-stage synchronizer to the processing side, two-stage to the bus side
      - 800
      - single bits, kept within one period of the faster receiving clock
+   * - bus side's reset to the processing side
+     - two-stage synchronizer
+     - 800
+     - the bus side clears its request toggle one bus cycle after its reset, so one processing period keeps the flag ahead
    * - held access to the registers, the histogram read multiplexer and the captured table write or clear
      - qualified by the toggles
      - 800
@@ -360,7 +364,7 @@ Clock-domain crossings
    * - ``proc_rst_n``, ``bus_rst_n``
      - reset synchronizers
      - 800
-     - the raw reset reaches only the synchronizers' clear pins
+     - the raw reset reaches only the synchronizers' capture stages
 
 The bounds equal the processing period and follow it when the period is tuned. The read path of a histogram entry runs from the held address through the 256 to 1 multiplexer into the returned data, so it is the longest path under these bounds. Table writes and clears are captured in processing registers in the cycle of the access and applied in the next, so no bus-side signal reaches a macro port or a histogram counter.
 
@@ -385,7 +389,7 @@ The testbench ``tb/entropy_coder_tb.sv`` drives both clocks and holds a referenc
 
 The model places a table write at the first processing edge after the bus handshake at which ``in_ready`` is low. Beats taken before that edge are coded with the old entry and beats taken after it with the new one. This placement is exact only when the output has been ready for at least 16 edges, because a low ``in_ready`` can otherwise be back pressure. Writes made under output stalls are therefore made while the traffic avoids the written symbol. On an output that has been ready for 16 edges, a cycle with a beat offered and ``in_ready`` low is an error unless it is the write cycle of a table write.
 
-A table write cut by a reset may land or not. The testbench then sends a one-beat message with that symbol in both lanes and accepts the word of the old entries or the word of the new ones, but never a mix. After a wrong word, the checker skips both streams to the end of their message, so a single fault does not misalign the rest of the run.
+A transfer at a port is a transfer whatever the raw reset does, because the logic takes transfers until the reset reaches it. The model clears its pipeline at the third processing edge after ``proc_rst_n`` falls, after checking that edge's word. A bus access taken before a reset reaches the bus side may respond up to that edge, and any later response is an error. A response to a table write shows that it landed. A table write cut by a reset may land or not. The testbench then sends a one-beat message with that symbol in both lanes and accepts the word of the old entries or the word of the new ones, but never a mix. After a wrong word, the checker skips both streams to the end of their message, so a single fault does not misalign the rest of the run.
 
 .. list-table::
    :header-rows: 1
@@ -398,12 +402,12 @@ A table write cut by a reset may land or not. The testbench then sends a one-bea
    * - ``test=table_load``
      - 39 table writes of all three kinds to six frequent symbols in mid-traffic, 31 of them in runs of one to three on a steady output and 8 under output stalls
    * - ``test=proc_reset``
-     - a processing reset in the second of three messages while a status read is in flight and, where possible, a word is held by a stall. The rest of the message is then coded as a new message, with the tables kept and the totals cleared.
+     - a processing reset in the second of three messages while a status read is in flight and, where possible, a word is held by a stall. The rest of the message is then coded as a new message, with the tables kept and the totals cleared. Then four table writes in traffic with a processing reset that reaches the logic 1 to 6 edges after their handshake, each followed by a probe message.
    * - ``test=bus_reset``
-     - a bus reset in the second of three messages while a status read is in flight, then four table writes in traffic with a bus reset 0 to 3 bus cycles after their handshake, each followed by a probe message
+     - a bus reset in the second of three messages while a status read is in flight, then four table writes in traffic with a bus reset that reaches the bus side 1 to 6 bus edges after their handshake, each followed by a probe message
    * - ``test=proc_reset_access``, ``test=bus_reset_access``
-     - a beat, a table write and a ready output offered through the reset, then a second reset after which a message and a table write are offered in the first cycle after the release
+     - a beat, a table write and a ready output offered through the reset (the write from the edge at which the reset reaches the bus side), then a second reset after which a message and a table write are offered in the first cycle after the release
    * - ``test=counters``
      - the totals and the whole histogram after three messages, reads of every register kind and of unused addresses, writes to read-only and unused addresses with their returned old value, ``clear_counts``, the ``busy`` bit with bits held in the packer, and histogram saturation with a symbol in both lanes at a count of 65534
 
-Every run checks that ``in_ready``, ``bus_ready`` and ``out_valid`` stay low in reset and that ``in_ready`` and ``bus_ready`` are still low at the first edge after the release. Every bus response must belong to an access in flight. The wrap of the 32-bit totals, reads of a histogram entry while it counts, the control bits other than ``clear_counts`` and the latency are not checked.
+Every run counts the edges of each port's clock from the fall of the raw reset of its domain (``bus_rst_n`` and ``proc_rst_n`` together for the bus port). It checks that ``in_ready`` is low from the third processing edge until the seventh edge after the release and high at the eighth, ``out_valid`` low from the fourth edge until the seventh after the release, and ``bus_ready`` low from the third bus edge until the sixth after the release and high at the seventh. Every bus response must belong to an access in flight. The wrap of the 32-bit totals, reads of a histogram entry while it counts, the control bits other than ``clear_counts`` and the latency are not checked.

@@ -231,7 +231,9 @@ Clocks and resets
      - 2500 ps
      - register port side of the handshake
 
-The three clocks are unrelated. Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears. A crossing's two sides are reset together, so the synchronizer of each side is cleared by either domain's reset. Logic that holds data (FIFO storage, line buffer read-back, window and sums) has no reset, and every valid, pointer, counter and register has one.
+The three clocks are unrelated. A reset can be asserted at any time and for any length. In every domain that it clears, a reset synchronizer catches it at once in four capture stages and hands both the assertion and the release to the logic through two alignment stages, so a reset changes no register or macro input inside a clock cycle. The logic sees the reset from the third clock edge after it is asserted (the fourth where the first alignment stage goes metastable), stays in reset for at least four cycles, and leaves it at the sixth edge after the release. Every reset in the logic is synchronous. Logic that holds data (FIFO storage, line buffer read-back, window and sums) has no reset, and every valid, pointer, counter and register has one.
+
+The sensor side and the register bus side are also cleared by the processing reset. Because the two sides of a crossing enter and leave reset at different times, each side of the FIFO and the bus side of the register handshake tell the other side of their reset with a flag (Clock-domain crossings).
 
 .. list-table::
    :header-rows: 1
@@ -242,11 +244,11 @@ The three clocks are unrelated. Each reset is asserted asynchronously and releas
    * - ``sensor_rst_n``
      - Empties the FIFO (both pointers) and clears the stream position, so the beats in the FIFO are lost. Beats already past the FIFO finish and are sent. After the release, the processing side drops beats until the next ``pix_frame_start``. The pipeline and the registers keep their state.
    * - ``proc_rst_n``
-     - Clears the pipeline, the output port, the registers (to the reset values above), the FIFO and both sides of the register handshake. An access in flight gets no response. After the release, beats are dropped until the next ``pix_frame_start``.
+     - Clears the pipeline, the output port, the registers (to the reset values above), the FIFO and both sides of the register handshake. An access still in flight when the reset reaches the register bus side gets no response. After the release, beats are dropped until the next ``pix_frame_start``.
    * - ``reg_rst_n``
-     - Clears both sides of the register handshake. An access in flight gets no response, and a write in flight either takes effect whole or not at all. The registers and the pixel stream are not touched.
+     - Clears both sides of the register handshake. An access still in flight when the reset reaches the register bus side gets no response, and a write in flight either takes effect whole or not at all. The registers and the pixel stream are not touched.
 
-No port takes a transfer while the logic behind it is in reset. ``pix_ready`` is low while ``sensor_rst_n`` or ``proc_rst_n`` is asserted and until both synchronized releases have reached the sensor domain. ``reg_ready`` is low while ``reg_rst_n`` or ``proc_rst_n`` is asserted and until the release has reached the register domain. ``out_valid`` is low while ``proc_rst_n`` is asserted. A transfer offered in the first cycle after a release waits for ready and then completes normally.
+No port takes a transfer while the logic behind it is in reset. ``pix_ready`` and ``reg_ready`` go low when a reset that clears their side reaches it, and a transfer before that completes normally. ``pix_ready`` stays low until the sensor side has left reset and no longer sees the FIFO read side's flag, and ``reg_ready`` until the register bus side has left reset and both toggles of the handshake agree. ``out_valid``, a register, is low from the edge after the processing reset reaches the logic. A transfer offered in the first cycle after a release waits for ready and then completes normally.
 
 Clock-domain crossings
 ======================
@@ -260,11 +262,11 @@ Clock-domain crossings
      - bound (ps)
      - reason for the bound
    * - FIFO write pointer to the processing side
-     - Gray code, two-stage synchronizer
-     - 1360
-     - one bit changes a write, and the bits must arrive within one receiving period
+     - Gray code, three-stage synchronizer
+     - 1250
+     - one bit changes a write, and the bits must reach the synchronizer within the writer's period, so the bound is the shorter period
    * - FIFO read pointer to the sensor side
-     - Gray code, two-stage synchronizer
+     - Gray code, three-stage synchronizer
      - 1250
      - as the write pointer
    * - FIFO words to the read side
@@ -272,9 +274,17 @@ Clock-domain crossings
      - 1360
      - a word is written at least one processing period before its pointer leaves the synchronizer
    * - register request and acknowledge toggles
-     - two-stage synchronizer
+     - three-stage synchronizer to the processing side, two-stage to the register bus side
      - 1360
      - single bits, kept within one period of either receiving clock
+   * - sensor side's reset and the FIFO read side's flag
+     - two-stage synchronizer
+     - 1250
+     - a side clears its pointer one of its cycles after raising its flag, so the flag must arrive within the shorter period
+   * - register bus side's reset to the processing side
+     - two-stage synchronizer
+     - 1360
+     - the bus side clears its request toggle one bus cycle after its reset, so one processing period keeps the flag ahead
    * - held access to the registers, returned data to the port
      - qualified by the toggles
      - 1360
@@ -282,7 +292,9 @@ Clock-domain crossings
    * - ``sensor_rst_n``, ``proc_rst_n``, ``reg_rst_n``
      - reset synchronizers
      - 1360
-     - the raw reset reaches only the synchronizers' clear pins
+     - the raw reset reaches only the synchronizers' capture stages
+
+A side of the FIFO clears its pointer one of its own cycles after raising its flag and keeps it cleared until it lowers the flag. Flags cross through two stages and pointers through three, so the other side sees the flag before the cleared pointer and ignores the pointer while it sees the flag: the write side takes no beat, and the read side sends none. The write side's flag is its reset. The read side raises its flag (``read_flag``) in its own reset and while it sees the write side's flag, and flushes meanwhile, which also clears the stream position. The register handshake has one flag, the bus side's reset, which clears the request toggle one bus cycle later. While the processing side sees that flag, it copies the request toggle into the acknowledge toggle without making an access, so a cleared toggle is never taken for a new access. From the start of a processing reset until it has seen the bus side's reset, it makes no access. The bus side takes a request only when both toggles agree. These orders rely on each flag staying up for more than one extra stage and one period of the receiving clock, which the four capture stages give at the periods above.
 
 Each bound is a ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` in ``constraints/image_pipeline.sdc``. The SDC has no clock groups, so any other path between clocks would be timed and reported.
 
@@ -346,7 +358,7 @@ The full-size pins of one net are 86.4 um apart along a row and those of differe
 Routing blockage and dont-touch net
 -----------------------------------
 
-A routing obstruction on M6 and M7 covers a square in the middle band of the core, at 35% of the core's width and half its height, away from the macros and the pins. Signal routes and any new strap must stay out of it. The net ``u_register_crossing.u_request_sync.first_stage``, between the two stages of the register request synchronizer, is set dont-touch after the floorplan (``flow/dont_touch.tcl``), so repair neither buffers nor resizes it and its wires must come through every later step unchanged.
+A routing obstruction on M6 and M7 covers a square in the middle band of the core, at 35% of the core's width and half its height, away from the macros and the pins. Signal routes and any new strap must stay out of it. The net ``u_register_crossing.u_request_sync.first_stage``, between the first two stages of the register request synchronizer, is set dont-touch after the floorplan (``flow/dont_touch.tcl``), so repair neither buffers nor resizes it and its wires must come through every later step unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +414,8 @@ The testbench ``tb/image_pipeline_tb.sv`` drives all three clocks, holds a refer
    * - ``test=reg_reset``
      - a register reset while status reads are in flight during a frame, a register read in the first cycle after the release, then two more frames
    * - ``test=sensor_reset_access``, ``test=proc_reset_access``
-     - the reset arrives while a beat is offered, and the beat stays offered into the first cycle after the release; the processing run also offers a register write through the reset
+     - the reset arrives while a beat is offered, which is taken before the reset reaches the sensor side or stays offered into the first cycle after the release; the processing run also offers a register write through the reset
    * - ``test=reg_reset_access``
      - a register write offered through the reset and into the first cycle after the release, then read back
 
-Every run checks that ``pix_ready``, ``reg_ready`` and ``out_valid`` stay low in reset. ``make smoke`` runs all of them at both sizes, and ``make lint`` lints the RTL at both sizes.
+Every run checks that ``pix_ready`` and ``reg_ready`` are low from the fourth edge of their clock after a reset of their side is asserted, and ``out_valid`` from the fifth, until the release. A beat taken before a reset reached the sensor side is expected at the output exactly when the FIFO's read side took it, which the testbench follows through the FIFO's ports. ``make smoke`` runs all of them at both sizes, and ``make lint`` lints the RTL at both sizes.

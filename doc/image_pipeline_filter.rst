@@ -94,7 +94,7 @@ After the first release, every run reads all sixteen addresses and compares them
    * - ``test=reg_reset``
      - a register reset while status reads are in flight during a frame with the stage on, a read of ``htaps`` in the first cycle after the release, then reprogramming and another frame
    * - ``test=sensor_reset_access``, ``test=proc_reset_access``
-     - the reset arrives while a beat is offered, and the beat stays offered into the first cycle after the release. The stage is on before the reset. The processing run also offers a write of ``htaps`` through the reset and enables the stage for its last frame.
+     - the reset arrives while a beat is offered, which is taken before the reset reaches the sensor side or stays offered into the first cycle after the release. The stage is on before the reset. The processing run also offers a write of ``htaps`` through the reset and enables the stage for its last frame.
    * - ``test=reg_reset_access``
      - a threshold write offered through the reset and into the first cycle after the release, then read back, with the stage on
    * - ``test=registers``

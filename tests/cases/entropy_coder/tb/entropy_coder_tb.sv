@@ -133,7 +133,7 @@ module entropy_coder_tb;
 
   // table write in flight
   logic        pending_active = 1'b0, pending_applied = 1'b0, pending_responded = 1'b0;
-  logic        pending_ambiguous = 1'b0;
+  logic        pending_ambiguous = 1'b0, pending_hidden = 1'b0;
   int          pending_symbol = 0, pending_grace = 0;
   logic [1:0]  pending_lanes = '0;
   logic [31:0] pending_entry = '0;
@@ -171,7 +171,8 @@ module entropy_coder_tb;
     unsettled_lanes = pending_lanes;
     unsettled_entry = pending_entry;
     pending_active = 1'b0;
-    landing_edges = 8;
+    landing_edges = pending_applied || pending_hidden ? 0 : 8;
+    pending_hidden = 1'b0;
   endfunction
 
   function automatic logic uses_entry(logic [15:0] symbols, logic count, int symbol, logic [1:0] lanes);
@@ -230,8 +231,8 @@ module entropy_coder_tb;
   endfunction
 
   // processing side checks
-  logic proc_released_before = 1'b0;
-  logic waking = 1'b1;
+  int   proc_since_fall = 0, proc_since_release = 0;
+  logic in_ready_reset = 1'b0;
   int   steady_cycles = 0;
   int   stall_left = 0, stall_percent = 10, stall_burst_per_mille = 5;
   logic force_ready = 1'b0;
@@ -242,16 +243,32 @@ module entropy_coder_tb;
     word_t want;
     write_cycle = 1'b0;
 
-    if (in_ready && !(proc_rst_n && proc_released_before)) fail("in_ready high in reset");
-    if (out_valid && !proc_rst_n) fail("out_valid high in reset");
-    proc_released_before = proc_rst_n;
+    // Edges since the raw reset fell and since it was released, both zero in normal operation. The reset
+    // reaches the logic at the third edge after the fall and leaves it after the sixth edge after the
+    // release. in_ready stays low one edge longer, until alive rises, and out_valid, a register, is low
+    // from the fourth edge.
+    if (!proc_rst_n) begin
+      proc_since_fall++;
+      proc_since_release = 0;
+    end else if (proc_since_fall != 0) begin
+      proc_since_fall++;
+      proc_since_release++;
+    end
+    if (proc_since_release > 8) begin
+      proc_since_fall = 0;
+      proc_since_release = 0;
+    end
+    in_ready_reset = proc_since_fall >= 3 && proc_since_release <= 7;
+    if (in_ready && in_ready_reset) fail("in_ready high in reset");
+    if (!in_ready && proc_since_release == 8) fail("in_ready low after the processing reset ended");
+    if (out_valid && proc_since_fall >= 4 && proc_since_release <= 7) fail("out_valid high in reset");
 
     if (!out_ready) steady_cycles = 0;
     else if (steady_cycles < STEADY) steady_cycles++;
 
-    if (pending_active && !pending_applied) begin
+    if (pending_active && !pending_applied && !pending_hidden) begin
       if (steady_cycles < STEADY) pending_ambiguous = 1'b1;
-      if (!in_ready && proc_rst_n) begin
+      if (!in_ready && !in_ready_reset) begin
         apply_pending();
         write_cycle = 1'b1;
         if (!pending_ambiguous) write_cycles_steady++;
@@ -267,23 +284,23 @@ module entropy_coder_tb;
 
     if (landing_edges > 0) begin
       landing_edges--;
-      if (!in_ready && proc_rst_n) begin
+      if (!in_ready && !in_ready_reset) begin
         write_cycle = 1'b1;
         landing_edges = 0;
       end
     end
 
-    if (proc_rst_n && in_ready) waking = 1'b0;
-    if (proc_rst_n && !waking && steady_cycles >= STEADY && in_valid && !in_ready && !write_cycle)
+    if (!in_ready_reset && proc_since_release != 8 && steady_cycles >= STEADY && in_valid && !in_ready &&
+        !write_cycle)
       fail("in_ready low at full input rate with the output ready");
 
-    if (in_valid && in_ready && proc_rst_n) begin
+    if (in_valid && in_ready) begin
       model_beat(in_symbols, in_count, in_last);
       beats_taken++;
     end
 
     // after a wrong word both streams skip to the end of their message to keep later checks aligned
-    if (out_valid && out_ready && proc_rst_n) begin
+    if (out_valid && out_ready) begin
       word_count++;
       while (skip_expected && expected.size() != 0) begin
         skip_expected = !expected[0].last;
@@ -319,6 +336,20 @@ module entropy_coder_tb;
       end
     end
 
+    // The reset clears the pipeline at its third edge, after the beats taken and the words sent before
+    // it. A table write made in the two edges before can still land then, hidden by the reset.
+    if (proc_since_fall == 3) begin
+      expected.delete();
+      skip_output = 1'b0;
+      skip_expected = 1'b0;
+      packed_bits = '0;
+      packed_count = 0;
+      boundary_open = 1'b0;
+      clear_totals();
+      if (pending_active && !pending_applied) pending_hidden = 1'b1;
+      steady_cycles = STEADY;
+    end
+
     if (force_ready) begin
       out_ready <= 1'b1;
     end else if (stall_left > 0) begin
@@ -332,27 +363,41 @@ module entropy_coder_tb;
     end
   end
 
-  // bus side checks
-  logic bus_released_before = 1'b0;
+  // bus side checks; the processing reset also resets the bus side
+  int   bus_since_fall = 0, bus_since_release = 0;
   logic bus_in_flight = 1'b0;
   int   register_epoch = 0;
 
   always @(posedge bus_clk) begin
-    if (bus_ready && !(bus_rst_n && proc_rst_n && bus_released_before)) fail("bus_ready high in reset");
-    bus_released_before = bus_rst_n && proc_rst_n;
+    // edges counted as on the processing side
+    if (!(bus_rst_n && proc_rst_n)) begin
+      bus_since_fall++;
+      bus_since_release = 0;
+    end else if (bus_since_fall != 0) begin
+      bus_since_fall++;
+      bus_since_release++;
+    end
+    if (bus_since_release > 8) begin
+      bus_since_fall = 0;
+      bus_since_release = 0;
+    end
+    if (bus_ready && bus_since_fall >= 3 && bus_since_release <= 6) fail("bus_ready high in reset");
+    if (!bus_ready && bus_since_release == 7) fail("bus_ready low after the bus side's reset ended");
 
+    // a write that answers has been made, so one whose write cycle a processing reset hid has landed
     if (bus_resp_valid) begin
       if (!bus_in_flight) fail("bus response with no access in flight");
       bus_in_flight = 1'b0;
       if (pending_active) begin
         pending_responded = 1'b1;
         pending_grace = 8;
+        if (pending_hidden) apply_pending();
       end
     end else if (bus_in_flight && bus_ready) begin
       fail("bus_ready high with an access in flight");
     end
 
-    if (bus_valid && bus_ready && bus_rst_n && proc_rst_n) begin
+    if (bus_valid && bus_ready) begin
       bus_in_flight = 1'b1;
       if (bus_write && table_lanes(int'(bus_addr)) != 2'b00) begin
         if (pending_active) begin
@@ -362,6 +407,7 @@ module entropy_coder_tb;
         pending_active = 1'b1;
         pending_applied = 1'b0;
         pending_responded = 1'b0;
+        pending_hidden = 1'b0;
         pending_ambiguous = steady_cycles < STEADY;
         pending_symbol = int'(bus_addr[7:0]);
         pending_lanes = table_lanes(int'(bus_addr));
@@ -370,28 +416,13 @@ module entropy_coder_tb;
         table_writes++;
       end
     end
-  end
 
-  // resets
-  always @(negedge proc_rst_n) begin
-    expected.delete();
-    skip_output = 1'b0;
-    skip_expected = 1'b0;
-    packed_bits = '0;
-    packed_count = 0;
-    boundary_open = 1'b0;
-    clear_totals();
-    abandon_pending();
-    bus_in_flight = 1'b0;
-    register_epoch++;
-    waking = 1'b1;
-    steady_cycles = STEADY;
-  end
-
-  always @(negedge bus_rst_n) begin
-    abandon_pending();
-    bus_in_flight = 1'b0;
-    register_epoch++;
+    // an access still in flight when the reset reaches the bus side gets no response
+    if (bus_since_fall == 3) begin
+      abandon_pending();
+      bus_in_flight = 1'b0;
+      register_epoch++;
+    end
   end
 
   // register bus
@@ -409,7 +440,7 @@ module entropy_coder_tb;
     bus_write = write;
     bus_addr = 12'(address);
     bus_wdata = data;
-    do @(posedge bus_clk); while (!(bus_ready && bus_rst_n && proc_rst_n));
+    do @(posedge bus_clk); while (!bus_ready);
     epoch = register_epoch;
     #0.01;
     bus_valid = 1'b0;
@@ -417,13 +448,11 @@ module entropy_coder_tb;
       @(posedge bus_clk);
       waited++;
     end while (!bus_resp_valid && epoch == register_epoch && waited < 64);
-    if (epoch == register_epoch) begin
-      if (bus_resp_valid) begin
-        rdata = bus_rdata;
-        done = 1'b1;
-      end else begin
-        fail($sformatf("no response to the access of address %h", address));
-      end
+    if (bus_resp_valid) begin
+      rdata = bus_rdata;
+      done = 1'b1;
+    end else if (epoch == register_epoch) begin
+      fail($sformatf("no response to the access of address %h", address));
     end
     register_busy--;
   endtask
@@ -650,7 +679,7 @@ module entropy_coder_tb;
     in_symbols = symbols;
     in_count = count;
     in_last = last;
-    do @(posedge proc_clk); while (!(in_ready && proc_rst_n));
+    do @(posedge proc_clk); while (!in_ready);
     #0.01;
     in_valid = 1'b0;
   endtask
@@ -785,7 +814,7 @@ module entropy_coder_tb;
     return 0;
   endfunction
 
-  string test = "workload";
+  string test = "workload", reset_name;
 
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -907,43 +936,53 @@ module entropy_coder_tb;
       register_check(CONTROL);
 
       // cut table writes
+      reset_name = test == "proc_reset" ? "processing" : "bus";
       start_traffic();
       send_message(120);
       drain();
-      if (test == "bus_reset") begin
-        for (int delay = 0; delay < 4; delay++) begin
-          automatic int symbol = draw(0);
-          excluded_symbol = symbol;
-          fork
-            begin
-              start_traffic();
-              send_message(100);
-            end
-            begin
-              logic [31:0] rdata;
-              logic        done;
-              repeat (20) @(posedge proc_clk);
-              fork
-                bus_access(1'b1, TABLE_BOTH + symbol, {3'b000, 5'(delay + 3), 24'h5a5a5a}, rdata, done);
-                begin
-                  wait (bus_in_flight);
-                  repeat (delay) @(posedge bus_clk);
-                  #(bus_period_ns * 0.3) bus_rst_n = 1'b0;
-                  repeat (5) @(posedge bus_clk);
-                  #(bus_period_ns * 0.3) bus_rst_n = 1'b1;
+      // The write is taken at the second bus edge below and the reset reaches the bus side delay + 1
+      // edges later, so for the first two delays the raw reset falls before the write is taken.
+      for (int delay = 0; delay < 6; delay++) begin
+        automatic int symbol = draw(0);
+        excluded_symbol = symbol;
+        fork
+          begin
+            start_traffic();
+            send_message(100);
+          end
+          begin
+            repeat (20) @(posedge proc_clk);
+            fork
+              // The processing reset keeps to its own clock's phase, because a bus phase can fall on a
+              // processing edge and race the synchronizer. It falls one processing edge later, so the
+              // third delay makes the access in the last edge before the reset and hides its write cycle.
+              begin
+                repeat (delay) @(posedge bus_clk);
+                if (test == "proc_reset") begin
+                  @(posedge bus_clk);
+                  @(posedge proc_clk);
+                  reset_proc();
+                end else begin
+                  reset_bus();
                 end
-              join
-              if (done) writes_answered++;
-            end
-          join
-          drain();
-          excluded_symbol = -1;
-          probe_beat(symbol);
-        end
-        $display("writes cut by a bus reset: %0d answered first, %0d landed, %0d did not", writes_answered,
-                 probes_new, probes_old);
-        check_totals();
+              end
+              begin
+                logic [31:0] rdata;
+                logic        done;
+                repeat (2) @(posedge bus_clk);
+                bus_access(1'b1, TABLE_BOTH + symbol, {3'b000, 5'(delay + 3), 24'h5a5a5a}, rdata, done);
+                if (done) writes_answered++;
+              end
+            join
+          end
+        join
+        drain();
+        excluded_symbol = -1;
+        probe_beat(symbol);
       end
+      $display("writes cut by a %s reset: %0d answered first, %0d landed, %0d did not", reset_name,
+               writes_answered, probes_new, probes_old);
+      check_totals();
 
     end else if (test == "proc_reset_access" || test == "bus_reset_access") begin
       // offers held through the reset
@@ -969,8 +1008,11 @@ module entropy_coder_tb;
         begin
           automatic int symbol = hot[1];
           focus_symbol = symbol;
+          // offered once the reset has reached the bus side, because the port still takes an access in
+          // the two edges before
           if (test == "proc_reset_access") @(negedge proc_rst_n);
           else @(negedge bus_rst_n);
+          wait (bus_since_fall >= 3);
           #0.001;
           register_write(TABLE1 + symbol, {3'b000, 5'd11, 24'h0007b5});
         end
@@ -992,8 +1034,10 @@ module entropy_coder_tb;
         begin
           automatic int symbol = hot[2];
           focus_symbol = symbol;
+          // a processing reset this short is released before it reaches the bus side
           if (test == "proc_reset_access") @(posedge proc_rst_n);
           else @(posedge bus_rst_n);
+          wait (bus_since_fall >= 3);
           register_write(TABLE_BOTH + symbol, {3'b000, 5'd5, 24'h000013});
           register_check(CONTROL);
         end

@@ -216,12 +216,15 @@ module image_pipeline_tb;
   int   fifo_writes = 0;
   logic read_taken [int];
 
+  // the routed netlist has no hierarchy, and its workload run has no reset in traffic
+`ifndef ROUTED_NETLIST
   always @(posedge sensor_clk)
     if (dut.u_pixel_fifo.write_valid && dut.u_pixel_fifo.write_ready) fifo_entries.push_back(fifo_writes++);
   always @(posedge proc_clk) begin
     if (dut.u_pixel_fifo.read_flush) fifo_entries.delete();
     else if (dut.take_beat && fifo_entries.size() != 0) read_taken[fifo_entries.pop_front()] = 1'b1;
   end
+`endif
 
   // output checker; after a stream reset the tail of the broken frame is skipped
   always @(posedge proc_clk) begin
