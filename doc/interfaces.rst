@@ -190,6 +190,7 @@ record                                                                          
 ``space <layer> <side|end|any> <value> <shortest_edge> <longest_edge> <rule>``     facing edges whose lengths both lie in the range (0 for no upper bound)
 ``corner_space <layer> <value> <rule>``                                           diagonal spacing, Euclidean
 ``tip_space <layer> <space> <reach> <rule>``                                      line ends on neighbouring tracks
+``run_length <layer> <space> <length> <rule>``                                    sides closer than space may run side by side only for length or more
 ``cut_space <cut_layer> <aligned|corner|any> <value> <rule>``                     spacing between cuts
 ``enclosure <cut_layer> <metal> <value> <opposite|one> <rule>``                   metal enclosure of a cut on two opposite sides or on one
 ``cut_width <cut_layer> <metal> <rule>``                                          the cut spans the metal's width

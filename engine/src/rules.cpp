@@ -35,7 +35,7 @@ const RecordShape record_shapes[] = {
     {"min_width", 4, 1, false, 1},     {"max_width", 4, 1, false, 1},   {"width_multiple", 5, 1, false, 2},
     {"min_length", 4, 1, false, 1},    {"min_area", 4, 1, false, 1},    {"space", 7, 1, true, 3},
     {"corner_space", 4, 1, false, 1},  {"cut_space", 5, 1, true, 1},    {"enclosure", 6, 2, false, 1},
-    {"tip_space", 5, 1, false, 2},
+    {"tip_space", 5, 1, false, 2},     {"run_length", 5, 1, false, 2},
     {"cut_width", 4, 2, false, 0},     {"cut_inside", 3, 1, false, 0},
 };
 
@@ -370,7 +370,8 @@ LayoutRules::LayoutRules(const Export& data, const DeckRules& deck, const std::s
         }
         for (const DeckRecord& record : deck_.records)
             if (record.layer == info.name && (record.kind == "space" || record.kind == "corner_space" ||
-                                              record.kind == "cut_space" || record.kind == "tip_space"))
+                                              record.kind == "cut_space" || record.kind == "tip_space" ||
+                                              record.kind == "run_length"))
                 reach = std::max(reach, record.kind == "tip_space" ? std::max(record.values[0], 2 * record.values[1])
                                                                    : record.values[0]);
         clearance_[id] = reach + 1;
@@ -526,6 +527,15 @@ Violation LayoutRules::check_deck_space(int layer, const Box& box, const Box& ot
     std::int64_t edge = vertical_edges ? box.height() : box.width();
     std::int64_t other_edge = vertical_edges ? other.height() : other.width();
     bool sides = vertical_edges != horizontal;
+
+    // sides on neighbouring tracks must run together for a minimum length or not at all
+    if (sides) {
+        std::int64_t run = parallel_run(box, other);
+        for (const DeckRecord* record : deck_.find("run_length", info.name))
+            if (gap < record->values[0] && run > 0 && run < record->values[1])
+                return fail(record->rule, "parallel run " + microns(run, dbu) + " " + where(box, dbu));
+    }
+
     for (const DeckRecord* record : deck_.find("space", info.name)) {
         if ((record->other == "side" && !sides) || (record->other == "end" && sides))
             continue;
