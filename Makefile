@@ -77,7 +77,6 @@ ci-start:
 ci-round:
 	$(MAKE) --no-print-directory round-reduced-run ROUND_PREREQUISITES_reduced= 2>&1 | tee build/ci-round-reduced.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || bash tests/known_misses.sh build/ci-round-reduced.log
-	$(MAKE) --no-print-directory replay-release1-reduced ROUND_PREREQUISITES_reduced=
 	tclsh tests/flow/supply_check_tests.tcl build/ci-supply-check \
 	  $$(dirname $$(readlink -f build/rounds/round-reduced/handback.odb))
 	bash tests/faults/run.sh --group timing

@@ -14,8 +14,9 @@ release1-list-reduced:
 	cp $(RELEASE1_WORK)/build/rounds/round-reduced/round1/changes.tsv $(RELEASE1_LISTS)/reduced_changes.tsv
 	sha256sum $(RELEASE1_LISTS)/reduced_changes.tsv
 
-# the reduced list, made on the start that CI builds, replays whole on today's export of that start. It has
-# no technology inputs digest, so without --origin replay must refuse it
+# the reduced list replays whole on today's export of the start it was made on. It has no technology inputs
+# digest, so without --origin replay must refuse it. That start is the reduced block of the RTL before the
+# reset mend (913f054), so the check holds at d5489c7 and CI no longer runs it
 release1_replay = $(ENGINE_BINARY) replay --export $(ROUNDS_DIR)/start-reduced/start/export \
   --changes $(RELEASE1_LISTS)/reduced_changes.tsv $(ROUND_PLAN_ARGS_reduced)
 
