@@ -20,7 +20,7 @@ build/workload/full/workload.vcd build/workload/reduced/workload.vcd: flow/workl
 	mkdir -p $(@D)
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(filter %6_final.v,$^) > $(@D)/netlist.v
 	verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
-	  --top-module workload_top --Mdir $(@D)/obj -o simulation -DROUTED_NETLIST $(workload_defines_$(variant)) \
+	  --top-module workload_top --Mdir $(@D)/obj -o simulation $(workload_defines_$(variant)) \
 	  $(IMAGE_PIPELINE)/rtl/image_pipeline_config.sv $(IMAGE_PIPELINE)/tb/fakeram_models.sv \
 	  $(IMAGE_PIPELINE)/tb/image_pipeline_tb.sv $(@D)/netlist.v $(workload_models) flow/workload_top.sv \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }

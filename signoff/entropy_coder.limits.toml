@@ -25,12 +25,17 @@ load_ff = 2.0
 [[crossing]]
 scheme = "reset"
 from = ["proc_rst_n", "bus_rst_n"]
-reason = "each domain's reset is asserted at any time and released through a two-stage synchronizer"
+reason = "each reset is asserted at any time, caught at once and handed to each domain's logic at clock edges by its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_crossing.request_toggle*", "u_register_crossing.acknowledge_toggle*"]
 reason = "request and acknowledge toggles of the register crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bus_side_reset.align*"]
+reason = "reset flag: the bus side's reset into the processing side"
 
 [[crossing]]
 scheme = "qualified"

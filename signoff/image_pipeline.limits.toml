@@ -30,7 +30,7 @@ load_ff = 2.0
 [[crossing]]
 scheme = "reset"
 from = ["sensor_rst_n", "proc_rst_n", "reg_rst_n"]
-reason = "each domain's reset is asserted at any time and released through a two-stage synchronizer"
+reason = "each reset is asserted at any time, caught at once and handed to each domain's logic at clock edges by its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -41,6 +41,11 @@ reason = "Gray pointers of the pixel FIFO"
 scheme = "synchroniser"
 from = ["u_register_crossing.request_toggle*", "u_register_crossing.acknowledge_toggle*"]
 reason = "request and acknowledge toggles of the register crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.read_flag", "u_sensor_side_reset.align*", "u_reg_side_reset.align*"]
+reason = "reset flags: the FIFO read side's flush and the sensor and bus sides' resets, each into the other side"
 
 [[crossing]]
 scheme = "qualified"

@@ -68,7 +68,7 @@ build/workload/coder/workload.vcd: $(BLOCK_RESULTS_coder)/6_final.v $(ENTROPY_CO
 	mkdir -p $(@D)
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $< > $(@D)/netlist.v
 	verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
-	  --top-module workload_top --Mdir $(@D)/obj -o simulation -DROUTED_NETLIST \
+	  --top-module workload_top --Mdir $(@D)/obj -o simulation \
 	  $(ENTROPY_CODER)/rtl/entropy_coder_config.sv $(entropy_coder_shared)/tb/fakeram_models.sv \
 	  $(entropy_coder_bench) $(@D)/netlist.v $(workload_models) $(ENTROPY_CODER)/flow/workload_top.sv \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }

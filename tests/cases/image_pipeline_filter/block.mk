@@ -87,7 +87,7 @@ build/workload/filter/workload.vcd: $(BLOCK_RESULTS_filter)/6_final.v flow/workl
 	mkdir -p $(@D)
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(BLOCK_RESULTS_filter)/6_final.v > $(@D)/netlist.v
 	verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
-	  --top-module workload_top --Mdir $(@D)/obj -o simulation -DROUTED_NETLIST \
+	  --top-module workload_top --Mdir $(@D)/obj -o simulation \
 	  $(filter_frozen)/rtl/image_pipeline_config.sv $(filter_frozen)/tb/fakeram_models.sv \
 	  $(IMAGE_PIPELINE_FILTER)/tb/image_pipeline_tb.sv $(@D)/netlist.v $(workload_models) flow/workload_top.sv \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }

@@ -11,7 +11,7 @@ bench = design["bench"]
 folder.mkdir(parents=True, exist_ok=True)
 
 build = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-j", "4",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-j", "4", "-DBENCH_PROBES",
          "--top-module", bench["top"], "--Mdir", str(folder / "obj"), "-o", "bench",
          *(f"-D{name}" for name in design.get("defines", [])),
          *design["files"], *bench["files"]]

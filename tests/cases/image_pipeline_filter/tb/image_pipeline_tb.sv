@@ -315,8 +315,9 @@ module image_pipeline_tb;
   int   fifo_writes = 0;
   logic read_taken [int];
 
-  // the routed netlist has no hierarchy, and its workload run has no reset in traffic
-`ifndef ROUTED_NETLIST
+  // the probes need the RTL's hierarchy, so only the RTL runs define BENCH_PROBES; without them a beat taken
+  // in a reset's first edges is expected never to come out, and the workload run has no reset in traffic
+`ifdef BENCH_PROBES
   always @(posedge sensor_clk)
     if (dut.u_pixel_fifo.write_valid && dut.u_pixel_fifo.write_ready) fifo_entries.push_back(fifo_writes++);
   always @(posedge proc_clk) begin
