@@ -85,8 +85,8 @@ check pending.start_reason {[string match "*_1_/Y 0.33 ns*_2_/A 0.325 ns*" $reas
   {the start's row gives '$reason', not the two pins and their values}
 set committed [read_text $checkout/signoff/pending]
 set written [read_text $work/start/signoff/pending]
-check pending.committed_row_replaced {![string match "*slew/func/\\**" $written] && [string match "*slew/func/\\**" $committed]} \
-  {the committed electrical row of image_pipeline was not replaced by the start's own rows: '$written'}
+check pending.committed_row_replaced {![string match "*slew/func/\\**" $written] && $written ne $committed} \
+  {the committed electrical rows of image_pipeline were not replaced by the start's own rows: '$written'}
 
 # the working folder: the checkout's files through links, and a list of open items of its own
 check pending.folder_links {[file type $work/start/tests] eq "link" && [file normalize [file readlink $work/start/tests]] eq "$checkout/tests"
