@@ -373,14 +373,14 @@ Constraints
 
 The SDC (``constraints/entropy_coder.sdc``) is in ps and fF and is arranged by clock and interface. ``proc_clk`` has a period of 800 ps and ``bus_clk`` 2,500 ps, each with 20 ps of setup and 10 ps of hold uncertainty. Cells and nets have 5% early and late derates, and the table macros 10%, because their Liberty has one view for every corner. Port delays count from the mean clock arrival at the registers and give the outside 30% of the port's clock period. The register handshake's toggles, held access and returned data are bounded as in the image pipeline (Image pipeline test block, Clock-domain crossings), with ``set_max_delay -ignore_clock_latency`` of one receiving period and ``set_false_path -hold``.
 
-The period was set from two full runs of the stock flow, whose netlist does not depend on it. At 950 ps repair reached its 100 ps margin at both stages and the routed block read +107.9 ps (11.4%). Repair ends at its margin wherever it can, and the margin is 11% to 12.5% of a period near 800 ps, so the period had to be short enough for repair to stop below it. At 800 ps the flow's final report reads +68.8 ps at the slow corner (8.6%), with no TNS.
+The period was set from two full runs of the stock flow, whose netlist does not depend on it. At 950 ps repair reached its 100 ps margin at both stages and the routed block read +107.9 ps (11.4%). Repair ends at its margin wherever it can, and the margin is 11% to 12.5% of a period near 800 ps, so the period had to be short enough for repair to stop below it. At 800 ps the flow's final report reads +76.7 ps at the slow corner (9.6%), with no TNS.
 
 Floorplan
 =========
 
-The core is square with a 2 um margin, sized by ``CORE_UTILIZATION`` 62, so that the floorplan check reads 64.7% (cells, taps and macros over the core) and the routed block 64.1%. The two tables stand against the right edge of the core with their pins, all on the left edge, facing the logic, one below and one above the middle. The supply pins are a 3 x 3 bump array at 40 um pitch on M6 (five VDD and four VSS pins), the routing blockage is a 7 um square on M6 and M7, and the dont-touch net is the first stage of the register request synchronizer, as in the image pipeline.
+The core is square with a 2 um margin, sized by ``CORE_UTILIZATION`` 62, so that the floorplan check reads 62.7% (cells, taps and macros over the core). The two tables stand against the right edge of the core with their pins, all on the left edge, facing the logic, one below and one above the middle. The supply pins are a 3 x 3 bump array at 40 um pitch on M6 (five VDD and four VSS pins), the routing blockage is a 7 um square on M6 and M7, and the dont-touch net is the first stage of the register request synchronizer, as in the image pipeline.
 
-Synthesis gives 39,896 cells and the routed block 42,484, against an expected 24,000. The histogram's 4,096 counter flops have an asynchronous reset, and each takes a tie cell for its unused set input, which is about a fifth of the cells. The design was neither padded nor cut to meet the estimate.
+Synthesis gives 39,196 cells and the routed block 36,338, against an expected 24,000. The histogram alone holds 4,096 counter flops. The design was neither padded nor cut to meet the estimate.
 
 Verification
 ============

@@ -52,8 +52,8 @@ One RTL serves both sizes. The package ``image_pipeline_config`` gives the full 
      - 8
      - 4
    * - cells after synthesis
-     - 48,905
-     - 3,457
+     - 48,306
+     - 3,678
 
 Each lane has one macro in each of two banks. A macro word holds one pixel, so the full size uses 16 of the 32 bits of a word and the reduced size 8 of 21. The size comes from the multipliers: each lane and channel has nine, and the full size has 108 of 8 by 7 bits.
 
@@ -390,7 +390,7 @@ The period was found from the flow's reports in two steps, each in the record of
 1. At the floorplan of ``floorplan-full`` with an 800 ps period, the path read -295.7 ps, which is 1,096 ps with setup time and uncertainty. On the reduced block, the same kind of path grew by 6% from the floorplan to global route. With that growth the full-size path comes to about 1,162 ps, and leaving 7.5% of the period gives 1,256 ps, so the first full-size run used 1,250 ps.
 2. That run read -119.8 ps after the clock tree. Repair then brought the path down to 1,275 ps and no further, which is the shortest that repair finds for this netlist. Adding the growth to global route and the gain of detailed routing gives about 1,265 ps for the routed path, which would have left WNS near zero. The period was corrected once, to 1,360 ps, for 95 ps (7.0%) of expected slack. Repair only works on paths below its margin, so ``SETUP_SLACK_MARGIN`` is 100 ps, which makes repair take the paths to the same limit at the longer period.
 
-In the run ``start-full`` at 1,360 ps, repair after the clock tree brought the worst processing path to +100.3 ps, its margin, and global route read +35.0 ps before its own repair and +91.7 ps (6.7%) after it. The reading itself is signoff's, on the routed database (``signoff-start-full``), and is kept in the record of the start runs with the other start figures.
+In the run ``start-full`` at 1,360 ps the routed block reads +82.7 ps (6.1%) at the slow corner, with no TNS (signoff, ``signoff-start-full``).
 
 The reduced block runs at the same period from the same SDC. Its multipliers are smaller, so its slack is wide: +327.3 ps at the end of the flow in the run ``start-reduced`` and +327.2 ps at SS in ``signoff-start-reduced``.
 

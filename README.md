@@ -73,7 +73,18 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 
 ## Status
 
-This is release 2.0 (`doily --version`; every change list it writes names it), with the first part of the third release's work on top of it. The tables below are release 2.0's, from the commits and runs listed after this part.
+This is release 2.0 (`doily --version`; every change list it writes names it), with the first part of the third release's work on top of it.
+
+**The test blocks were laid out again.** Their RTL changed at 913f054 so that every reset reaches its domain's logic only at a clock edge and the two sides of each crossing are reset by flags (the test blocks' manuals, Clocks and resets), and the FIFO write pointer's bound became 1,250 ps. The three blocks and the reduced block were then laid out again from that RTL by the same flow settings, and their frozen digests were written again (675b6e2, a98e554) before any tool run on them. Every block table below, and every run record up to d5489c7, comes from the layouts of the RTL before that change: those figures stand as the record of those runs and no longer describe the blocks. On the new layouts, from commit a98e554 (`runs/reset_mend`):
+
+| block | placed cells | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | signoff on the start |
+|---|---|---|---|---|---|
+| image pipeline | 48,410 | 52.312 / 82.198 (was 51.686 / 81.340) | +82.682 / +526.989 | +38.806 / +16.626 | every check but `ir` passes (52.3 mV, 7.48%; 82.2 mV, 11.75%); no pin over the slew limit, so the pending slew row was removed |
+| entropy coder | 36,338 | 41.446 / 52.432 (was 42.432 / 53.815) | +76.655 / +242.061 | +38.740 / +11.272 | every check but `ir` passes (41.4 mV, 5.92%; 52.3 mV, 7.47%), no electrical pin pending |
+| netlist drop | DROP_CELLS | DROP_DROPS | DROP_SETUP | DROP_HOLD | DROP_SIGNOFF |
+| reduced image pipeline (CI) | 3,732 | 30.006 / 29.828 | +330.871 / +602.516 | +38.692 / +16.344 | every check passes, `ir` included |
+
+Drops by the flow's analysis and slacks by the rounds' own timing (`make start-measure-<variant>`); signoff `--only timing,layout,decks,logic`. The noise bands, baselines and tool runs of the three full-size blocks on the new layouts are **open** (known issue 43); the image pipeline's band was being measured at landing. CI's reduced round runs on the new reduced block: its band was measured again (0.135 ps at the slow corner) and its round is accepted (VDD 30.01 to 11.51 mV, VSS 29.83 to 12.56 mV, setup and hold at the start's, 1 net ripped, 1,902 new deck markers of which 1,900 are vias under wider straps and none fails), after the engine learnt the deck's minimum parallel run on neighbouring tracks (056ab87), whose absence the new layout exposed.
 
 Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
 
@@ -105,7 +116,7 @@ What is met and what is open:
 
 Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; router violations by signoff's routing check; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`.
 
-### Image pipeline (1,360 ps; the block the tool was tuned on)
+### Image pipeline (1,360 ps; the block the tool was tuned on; layout of the RTL before 913f054)
 
 | item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
 |---|---|---|---|---|---|
@@ -130,7 +141,7 @@ Each block's table gives the start, every pitch of the owner's script, the basel
 
 The pitches other than 0.675 and 2.7 um were rerouted before the pass rule existed and stand as then recorded (`runs/image_pipeline_baseline`); 0.675 um has the lowest share of the start of all six, so their verdicts cannot change the baseline.
 
-### Entropy coder (800 ps; not tuned on)
+### Entropy coder (800 ps; not tuned on; layout of the RTL before 913f054)
 
 | item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
 |---|---|---|---|---|---|
@@ -155,7 +166,7 @@ The pitches other than 0.675 and 2.7 um were rerouted before the pass rule exist
 
 The coder's baseline is the owner's script at 0.675 um by the baseline search (specification, Baseline), and its targets, less the planning margin of 0.697 mV, are 17.317 and 22.540 mV; the result's VDD drop ended 0.016 mV above that planning target and 0.681 mV below the baseline. The search took 0.675 um as passing by the rounds' own judgement, which does not run the slew check (known issue 1). The two tables of the coder are SRAM macros whose power is only what their Liberty views give, so signoff calls power and drop near them estimates (known issue 17).
 
-### Netlist drop of the image pipeline (1,360 ps; not tuned on)
+### Netlist drop of the image pipeline (1,360 ps; not tuned on; layout of the RTL before 913f054)
 
 | item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
 |---|---|---|---|---|---|
@@ -191,16 +202,16 @@ The release target's run and the fourth run meet every bar by the rounds' steps 
 | engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 165 passed and 2 failed (listed misses, known issues 12 and 26), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
 | via resistance by cut class | met: the stock M5 to M6 via counts 16 cuts (0.74 ohm), unit tests |
 | grid layer export, checked apply to a copy, bad inputs leave the database untouched | met: `make test-grid`, 10 passed on the reduced block |
-| one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: CI's round plans to the owner's script at 2.7 um and may strap M4, rips 16 signal nets and is accepted, with the electrical rule and the deck on its windows (1,791 new markers, all vias under wider straps, none failing); VDD 32.53 to 15.15 mV, VSS 35.39 to 19.67 mV, setup above the start at both corners and hold no lower (`runs/reduced_round`, the run of a41762f) |
-| replay of a list on a changed block (trimming, cascade, keep rule, technology by its inputs) | met: seven engine tests written from the specification; CI replays release 1.0's reduced list on today's export (48 of 48 rows); at full size release 1.0's list replayed on the netlist drop (above) |
+| one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: CI's round plans to the owner's script at 2.7 um and may strap M4, and is accepted with the electrical rule and the deck on its windows. On the reduced block laid out again after the reset mend it rips 1 signal net, gives 1,902 new deck markers (1,900 vias under wider straps, 2 on the rerouted net, none failing), and takes VDD from 30.01 to 11.51 mV and VSS from 29.83 to 12.56 mV with setup and hold at the start's (`runs/reset_mend`, a trial clone of 11805db with the engine of 056ab87); on the earlier layout it ripped 16 nets (`runs/reduced_round`, a41762f) |
+| replay of a list on a changed block (trimming, cascade, keep rule, technology by its inputs) | met: seven engine tests written from the specification; release 1.0's reduced list replayed whole on the start it was made on (48 of 48 rows, in CI up to d5489c7; the reduced block has since been laid out again, known issue 43); at full size release 1.0's list replayed on the netlist drop (above) |
 | supply shapes after each reroute | met: every reroute that rips a net compares the result's supply shapes with the applied database's (`flow/supply_check.tcl`), seen to fail on a strap removed, a via moved, a doubled strap, a lost net and a changed net type (`tests/flow/supply_check_tests.tcl`, in CI) |
 | one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); and `make release-filter` from a clean clone of 0771b01 to its summary, 23 of 31 figures equal at first and all 31 once the README gave the release's own result (`runs/image_pipeline_filter_release_clean`) |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI |
 | CI within its budget | met: on this machine a clean clone of 0771b01 passed in 13.8 minutes beside two full-size stock flows; on the machine before it clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the one before that in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
-| noise band above zero | met on every block: reduced 0.053 ps (recorded for its start's digest), image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps, each from three 650-net reroutes under the pass rule |
+| noise band above zero | met on every block: reduced 0.135 ps on its new layout (recorded for its start's digest; 0.053 ps before), and on the earlier layouts image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps, each from three 650-net reroutes under the pass rule |
 | the user guide's netlist-drop procedure followed as a new user | met on the reduced block with a netlist change of its own (`runs/user_guide_netlist_drop`); the limits it found are known issue 30 |
 
-Start figures of the reduced image pipeline (signoff, `build/signoff-start-reduced`): setup WNS +327.2 ps at the slow corner and +614.7 ps at the fast one with no TNS, hold WNS +52.2 and +20.1 ps with no violation, no router marker, no judged deck marker, no open net, 3,614 placed cells, 61.6% utilization, worst drop 32.6 mV (4.65%) on VDD and 35.4 mV (5.06%) on VSS.
+Start figures of the reduced image pipeline laid out again after the reset mend (signoff at a98e554, `build/signoff-start-reduced`): every check passes; setup WNS +330.8 ps at the slow corner and +602.9 ps at the fast one with no TNS, hold WNS +38.7 and +16.3 ps with no violation, no router marker, 3,732 placed cells, 61.1% utilization, worst drop 30.0 mV (4.29%).
 
 ### Release figures
 
@@ -367,9 +378,13 @@ Tests and CI
 
 Test blocks
 
-35. The entropy coder has 42,484 placed cells against the requirements' estimate of about 24,000: its 256-entry histogram holds 4,096 counter flops with an asynchronous reset, each with a tie cell. It was neither padded nor cut, so its grid carries about 1.8 times the load the estimate implies. Its period (800 ps) puts its slow-corner slack inside the 5% to 10% window only because repair stops short of its 100 ps margin; a rebuild whose repair reaches further can land above 10% (the 950 ps run read 11.4%).
-36. The netlist drop fills the fixed core to 67.0%, 3 points under the floorplan check's limit. Its floorplan check compares the rows and each net's supply shapes by a digest of their sorted lists, so a difference there names the group, not the shape. The drop's workload has 12 frames against the image pipeline's 9, so the two starts' drops are not from the same activity.
+35. The entropy coder has 36,338 placed cells on its new layout (42,484 before the reset mend, whose asynchronous resets each took a tie cell) against the requirements' estimate of about 24,000: its 256-entry histogram holds 4,096 counter flops. It was neither padded nor cut, so its grid carries about 1.8 times the load the estimate implies. Its period (800 ps) puts its slow-corner slack inside the 5% to 10% window only because repair stops short of its 100 ps margin; a rebuild whose repair reaches further can land above 10% (the 950 ps run read 11.4%).
+36. The netlist drop fills the fixed core to 66.8% on its new floorplan (67.0% before), about 3 points under the floorplan check's limit. Its floorplan check compares the rows and each net's supply shapes by a digest of their sorted lists, so a difference there names the group, not the shape. The drop's workload has 12 frames against the image pipeline's 9, so the two starts' drops are not from the same activity.
 37. The benches change settings between frames (the image pipeline and its drop) or check the table-write boundary only where the output has run free for 16 cycles (31 of the coder's 39 writes); the coder's 32-bit totals are not run to their wrap and its histogram is read only when idle; no bench runs four-state.
+43. The three full-size blocks were laid out again after the reset mend, and so far only their starts are measured and signed off (Status). Their noise bands, baseline searches, tool runs, replays and release targets on the new layouts have not been run, so every bar of the Status tables is shown only on the earlier layouts. Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt.
+44. The reset check (`make reset-check`) is structural: it lists every register or macro pin reached through logic from an asynchronously cleared flop, including paths that can never carry a change, and it does not look at a flop's own reset, set or load pins or at the AND of two raw resets before a synchronizer. It reads Yosys's own synthesis without ABC, not the flow's netlist, and its allowlist names flops as yosys-slang names them. The order of flags and pointers at the crossings rests on the flags' width and the clock periods (the manuals' Clock-domain crossings), which no bench or proof checks with delays. The coder's bench does not fail when the processing side's freeze after a processing reset is removed, because at 800 and 2,500 ps no access made inside that reset can answer before the bus side's reset. The image pipeline's bench checks the ports in reset from the fourth edge (the manual's bound with a metastable capture), one later than the RTL gives, and does not check them after the release; its probes of the FIFO exist only in RTL runs, so on a netlist a beat taken in a reset's first edges would count as unexpected.
+45. The manual of the entropy coder calls its processing period "a starting value that the flow settings tune", while the SDC and every figure use 800 ps.
+46. CI's supply-shape test takes a round's applied database to be its last priced copy by folder name, so a folder left by an earlier run of the round in the same build folder would be compared instead (seen once on a reused trial folder, never on a clean clone).
 
 Deck and driver
 
