@@ -18,7 +18,7 @@ The test command is
 
     bash .ci/run
 
-which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) and a Python with the klayout module (`PYTHON_EXE`, by default /opt/eda/bin/python) are present, and runs `make ci`. That target builds the engine and runs its unit and command tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, runs the grid layer's openroad tests on it, runs one round on the reduced block with its invariants and the agreement check on the start and the result, replays a list that release 1.0 wrote on the reduced start against today's export (`make replay-release1-reduced`), lints the entropy coder and runs its bench (`make lint-coder smoke-coder`, about a minute), and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught. Steps that do not read each other's results run side by side. The round reads the noise band from `tests/cases/image_pipeline/noise_band_reduced.tsv` where the start's sha256 matches the one recorded there, and otherwise measures it first with `make noise-reduced` and says so in its log.
+which installs the distribution packages that it uses, checks that the flow's tools (openroad, yosys, verilator, signoff, klayout and ORFS in /opt/orfs/flow) and a Python with the klayout module (`PYTHON_EXE`, by default /opt/eda/bin/python) are present, and runs `make ci`. That target builds the engine and runs its unit and command tests (passing only if every failure is one that `tests/known_misses.tsv` lists), takes the reduced image pipeline from RTL through the stock flow, runs the grid layer's openroad tests on it, runs one round on the reduced block with its invariants and the agreement check on the start and the result, lists the register and macro pins of the four block variants that an asynchronously cleared flop reaches and shows that check failing on a bad design (`make reset-check test-reset-check`), lints the entropy coder and runs its bench (`make lint-coder smoke-coder`, about a minute), and plants the faults of `tests/faults/table.tsv` in copies of the project, each of which must be caught. Steps that do not read each other's results run side by side. The round reads the noise band from `tests/cases/image_pipeline/noise_band_reduced.tsv` where the start's sha256 matches the one recorded there, and otherwise measures it first with `make noise-reduced` and says so in its log.
 
 On the machine that runs the project now, a clean clone of a41762f, whose reduced round rips and reroutes 16 signal nets and runs the deck on its windows, passed in 24.8 minutes beside two full-size release runs, a full-size run and the deck; CI's time with nothing beside it has not been measured on this machine, and earlier machines' times are listed under Status. The step table below is of a clean clone of 77ea207 on an older machine beside full-size rounds (load average 8.2 on the mean), before the round rerouted, where `bash .ci/run` took 23.1 minutes (`runs/ci_budget`); its reduced stock flow alone took 15.1 of them, and the round's line now takes about 4 minutes more.
 
@@ -46,6 +46,7 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 | `make test-flow` | the pricing case of many small additions along one path, pricing of load on a path's clock trees, and on small written inputs the reroute's pass rule, violations by identity, the baseline choice, critical holding in pricing, the release summary, the replay check, the release target's steps (a changed replayed list included), the baseline search, the coupling reach and the reroute's guarded nets (the clock trees, the reach and the guarded nets also in CI's unit step) |
 | `make test-rounds` | the held-net and hold-rollback rounds on the reduced block |
 | `make lint`, `make smoke` | Verilator lint of the test block's RTL and its smoke benches, full and reduced |
+| `make reset-check`, `make test-reset-check` | every register or macro pin reached through logic from a flop that a reset clears asynchronously, in Yosys's synthesis of each block variant, failing on any not argued safe in the block's allowlist; and the check seen to fail on a bad design |
 | `make start-reduced`, `make start-full` | the stock flow to the routed database, every stage kept under `build/orfs/` |
 | `make signoff-start-reduced`, `make signoff-start-full` | signoff on the start, `--only timing,layout,decks,logic` |
 | `make judge-start-reduced`, `make judge-start-full` | the same, passing when only the drop and the pending items fail |
