@@ -66,11 +66,11 @@ Both configurations of the image pipeline apply unchanged, and ``IMAGE_PIPELINE_
 Floorplan
 =========
 
-A netlist drop keeps the floorplan of the block that it replaces. The die (133.616 um square), the core (2.052, 2.16 to 131.598, 131.49 um), the twelve line buffer macros, the 246 signal pins, the rows, the stock grid, the bump array, the routing blockage and the dont-touch net are those of the image pipeline. They are given to the flow as figures and committed files, written once by ``make eco-floorplan-filter`` from the image pipeline's floorplan and placed databases (``flow/floorplan.mk``, ``flow/macro_placement.tcl``, ``flow/pin_placement.tcl``), and never recomputed from the cell count. The bumps, the blockage and the dont-touch net come from the image pipeline's own scripts, which derive them from the core alone.
+A netlist drop keeps the floorplan of the block that it replaces. The die (133.501 um square), the core (2.052, 2.16 to 131.49, 131.49 um), the twelve line buffer macros, the 246 signal pins, the rows, the stock grid, the bump array, the routing blockage and the dont-touch net are those of the image pipeline. They are given to the flow as figures and committed files, written once by ``make eco-floorplan-filter`` from the image pipeline's floorplan and placed databases (``flow/floorplan.mk``, ``flow/macro_placement.tcl``, ``flow/pin_placement.tcl``), and never recomputed from the cell count. The bumps, the blockage and the dont-touch net come from the image pipeline's own scripts, which derive them from the core alone.
 
 The floorplan check (``check_floorplan.tcl``) applies the image pipeline's criteria and then describes the floorplan line by line (die, core, rows, macros with their orientation, every pin box, the supply shapes of each net and layer, the bumps, the obstructions and the dont-touch nets) and compares that description with ``flow/frozen_floorplan.txt``, the image pipeline's own. Any line that differs fails the check. A copy with one macro moved by 0.54 um and a copy with one VSS bump removed each fail it.
 
-The stage adds about 14% to the cells (55,800 after synthesis against 48,917), so the fixed core is fuller: the check reads 67.0% utilization against the image pipeline's 62.1%, and the routed block 66.9%. In the flow's final report the slow-corner setup WNS is +101.7 ps, 7.5% of the 1,360 ps period, with no TNS and no hold violation.
+The stage adds about 15% to the cells (55,457 after synthesis against 48,306), so the fixed core is fuller: the check reads 66.8% utilization against the image pipeline's 62.0%. In the flow's final report the slow-corner setup WNS is +89.6 ps, 6.6% of the 1,360 ps period, with no TNS and no hold violation.
 
 Verification
 ============
