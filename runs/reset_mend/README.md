@@ -45,6 +45,7 @@ The three blocks and the reduced block were laid out again by the unchanged flow
 |---|---|---|---|---|---|
 | image pipeline | 48,306 (48,905) | 48,410 | 52.312 / 82.198 (51.686 / 81.340) | +82.682 / +526.989 (+81.472 / +462.448) | +38.806 / +16.626 (+49.028 / +15.250) |
 | entropy coder | 39,196 (39,896) | 36,338 (42,484) | 41.446 / 52.432 (42.432 / 53.815) | +76.655 / +242.061 (+68.808 / +261.258) | +38.740 / +11.272 (+44.169 / +13.098) |
+| netlist drop | 55,457 (55,800) | 54,694 | 52.062 / 82.221 (52.561 / 81.940) | +89.564 / +429.704 (+101.723 / +533.998) | +38.912 / +16.671 (+53.019 / +18.116) |
 | reduced image pipeline | 3,678 (3,457) | 3,732 (3,614) | 30.006 / 29.828 | +330.871 / +602.516 (+327.2 / +614.7 by signoff) | +38.692 / +16.344 (+52.2 / +20.1 by signoff) |
 
 The coder lost 6,146 placed cells: the histogram's 4,096 counter flops no longer have an asynchronous reset, whose unused set input took a tie cell each.
@@ -53,6 +54,7 @@ Signoff on the starts:
 
 - Image pipeline: every check but `ir` passes (52.3 mV, 7.48%, at `clkbuf_leaf_18_sensor_clk`; 82.2 mV, 11.75%, at a line buffer macro). Its first run failed `crossings`, which listed the three flag crossings as unlisted, and errored on `power` and `ir`, because signoff builds the bench on the routed netlist, where the FIFO probes found no hierarchy. The limits file now names the flags, and the probes are compiled only for RTL runs (a98e554). Its `electrical` check then failed only for the pending slew row, under which nothing fails any more: the new start has no pin over the slew limit, so the row was removed (c1b9dd6).
 - Entropy coder: every check but `ir` passes (41.4 mV, 5.92%; 52.3 mV, 7.47%), `crossings` after the same limits fix (run again alone); `electrical` passes with nothing pending.
+- Netlist drop: every check but `ir` passes (52.1 mV, 7.44%; 82.3 mV, 11.76%), with the limits and bench fixes above in place from its first signoff run. Its floorplan check reads 66.8%.
 - Reduced image pipeline: every check passes, `ir` included (30.0 mV, 4.29%).
 
 ## CI's reduced round
