@@ -85,7 +85,7 @@ This is release 2.0 (`doily --version`; every change list it writes names it), w
 | netlist drop | 54,694 | 52.062 / 82.221 (was 52.561 / 81.940) | +89.564 / +429.704 | +38.912 / +16.671 | every check but `ir` passes (52.1 mV, 7.44%; 82.3 mV, 11.76%); 66.8% utilization on the floorplan generated again from the new image pipeline's |
 | reduced image pipeline (CI) | 3,732 | 30.006 / 29.828 | +330.871 / +602.516 | +38.692 / +16.344 | every check passes, `ir` included |
 
-Drops by the flow's analysis and slacks by the rounds' own timing (`make start-measure-<variant>`); signoff `--only timing,layout,decks,logic`. The noise bands, baselines and tool runs of the three full-size blocks on the new layouts are **open** (known issue 43); the image pipeline's band was being measured at landing. CI's reduced round runs on the new reduced block: its band was measured again (0.135 ps at the slow corner) and its round is accepted (VDD 30.01 to 11.51 mV, VSS 29.83 to 12.56 mV, setup and hold at the start's, 1 net ripped, 1,902 new deck markers of which 1,900 are vias under wider straps and none fails), after the engine learnt the deck's minimum parallel run on neighbouring tracks (056ab87), whose absence the new layout exposed.
+Drops by the flow's analysis and slacks by the rounds' own timing (`make start-measure-<variant>`); signoff `--only timing,layout,decks,logic`. The noise bands, baselines and tool runs of the three full-size blocks on the new layouts are **open** (known issue 43); the image pipeline's band had one of its three reroutes at landing (`runs/reset_mend`). CI's reduced round runs on the new reduced block: its band was measured again (0.135 ps at the slow corner) and its round is accepted (VDD 30.01 to 11.51 mV, VSS 29.83 to 12.56 mV, setup and hold at the start's, 1 net ripped, 1,902 new deck markers of which 1,900 are vias under wider straps and none fails), after the engine learnt the deck's minimum parallel run on neighbouring tracks (056ab87), whose absence the new layout exposed.
 
 Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
 

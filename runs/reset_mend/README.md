@@ -69,3 +69,7 @@ On a trial clone of 11805db the reduced round was rejected: the deck on its wind
 | new deck markers | | 1,902: 1,900 vias under wider straps, 2 on the rerouted net, none failing |
 
 The start changed, so the recorded band no longer named it and the round first measured it again (slow setup band 0.135 ps); the band was recorded for the new start (953b27d). Release 1.0's reduced list replays only on the start it was made on, which no longer exists, so CI no longer runs that replay. On the reused trial folder the supply-shape test compared a stale priced copy left by the rejected round; it passed once that folder was moved away.
+
+## What was not run
+
+The noise band of the new image pipeline was started at 17:59 (`make -j1 noise-full`, one reroute at a time for the memory). At landing one of its three reroutes had finished: 650 nets rerouted with no router violation, setup WNS +82.887 ps at the slow corner (+0.206 ps against the start) and +526.902 ps at the fast one (-0.087 ps), hold unchanged to 0.001 ps. The band needs all three, so it is not recorded. No band, baseline search, tool run, replay or release target ran on the coder's or the drop's new layout.
