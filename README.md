@@ -208,7 +208,7 @@ The release target's run and the fourth run meet every bar by the rounds' steps 
 | supply shapes after each reroute | met: every reroute that rips a net compares the result's supply shapes with the applied database's (`flow/supply_check.tcl`), seen to fail on a strap removed, a via moved, a doubled strap, a lost net and a changed net type (`tests/flow/supply_check_tests.tcl`, in CI) |
 | one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); and `make release-filter` from a clean clone of 0771b01 to its summary, 23 of 31 figures equal at first and all 31 once the README gave the release's own result (`runs/image_pipeline_filter_release_clean`) |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI |
-| CI within its budget | met on earlier clones; **open** for the current code, whose clean clone (a98e554) passed in 43.4 minutes beside full-size runs, with its time alone not measured. On this machine a clean clone of 0771b01 passed in 13.8 minutes beside two full-size stock flows; on the machine before it clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the one before that in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
+| CI within its budget | met on earlier clones; **open** for the current code, whose clean clones passed in 43.4 minutes (a98e554) and 44.7 minutes (4b04f44, the code of every later commit) beside full-size runs, with its time alone not measured. On this machine a clean clone of 0771b01 passed in 13.8 minutes beside two full-size stock flows; on the machine before it clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the one before that in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
 | noise band above zero | met on every block: reduced 0.135 ps on its new layout (recorded for its start's digest; 0.053 ps before), and on the earlier layouts image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps, each from three 650-net reroutes under the pass rule |
 | the user guide's netlist-drop procedure followed as a new user | met on the reduced block with a netlist change of its own (`runs/user_guide_netlist_drop`); the limits it found are known issue 30 |
 
