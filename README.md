@@ -76,7 +76,7 @@ Where the band must be measured, `make noise-reduced` adds about 14.5 minutes to
 
 This is release 2.0 (`doily --version`; every change list it writes names it), with the first part of the third release's work on top of it.
 
-**The test blocks were laid out again.** Their RTL changed at 913f054 so that every reset reaches its domain's logic only at a clock edge and the two sides of each crossing are reset by flags (the test blocks' manuals, Clocks and resets), and the FIFO write pointer's bound became 1,250 ps. The three blocks and the reduced block were then laid out again from that RTL by the same flow settings, and their frozen digests were written again (675b6e2, a98e554) before any tool run on them. Every block table below, and every run record up to d5489c7, comes from the layouts of the RTL before that change: those figures stand as the record of those runs and no longer describe the blocks. On the new layouts, from commit a98e554 (`runs/reset_mend`):
+**The test blocks were laid out again.** Their RTL changed at 913f054 so that every reset reaches its domain's logic only at a clock edge and the two sides of each crossing are reset by flags (the test blocks' manuals, Clocks and resets), and the FIFO write pointer's bound became 1,250 ps. The three blocks and the reduced block were then laid out again from that RTL by the same flow settings, and their frozen digests were written again (675b6e2, a98e554) before any tool run on them. The figures below are of these layouts. The tables, release figures and summary of the earlier layouts, as this README gave them up to a795da5, are kept in `runs/earlier_layouts`; the run records that they name stand as the record of those runs and no longer describe the blocks. The starts, from commit a98e554 (`runs/reset_mend`):
 
 | block | placed cells | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | signoff on the start |
 |---|---|---|---|---|---|
@@ -85,122 +85,61 @@ This is release 2.0 (`doily --version`; every change list it writes names it), w
 | netlist drop | 54,694 | 52.062 / 82.221 (was 52.561 / 81.940) | +89.564 / +429.704 | +38.912 / +16.671 | every check but `ir` passes (52.1 mV, 7.44%; 82.3 mV, 11.76%); 66.8% utilization on the floorplan generated again from the new image pipeline's |
 | reduced image pipeline (CI) | 3,732 | 30.006 / 29.828 | +330.871 / +602.516 | +38.692 / +16.344 | every check passes, `ir` included |
 
-Drops by the flow's analysis and slacks by the rounds' own timing (`make start-measure-<variant>`); signoff `--only timing,layout,decks,logic`. The noise bands, baselines and tool runs of the three full-size blocks on the new layouts are **open** (known issue 43); the image pipeline's band had one of its three reroutes at landing (`runs/reset_mend`). CI's reduced round runs on the new reduced block: its band was measured again (0.135 ps at the slow corner) and its round is accepted (VDD 30.01 to 11.51 mV, VSS 29.83 to 12.56 mV, setup and hold at the start's, 1 net ripped, 1,902 new deck markers of which 1,900 are vias under wider straps and none fails), after the engine learnt the deck's minimum parallel run on neighbouring tracks (056ab87), whose absence the new layout exposed.
+Drops by the flow's analysis and slacks by the rounds' own timing (`make start-measure-<variant>`); signoff `--only timing,layout,decks,logic`. CI's reduced round runs on the new reduced block: its band was measured again (0.135 ps at the slow corner) and its round is accepted (VDD 30.01 to 11.51 mV, VSS 29.83 to 12.56 mV, setup and hold at the start's, 1 net ripped, 1,902 new deck markers of which 1,900 are vias under wider straps and none fails), after the engine learnt the deck's minimum parallel run on neighbouring tracks (056ab87), whose absence the new layout exposed.
+
+The full-size bands, baseline searches and tool runs on these layouts ran with the engine of 056ab87 and the flow of a795da5, unchanged by every later commit, by the targets of the blocks (`runs/new_layouts`, which gives the commands); no release target ran on them (known issue 43). Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`. A pitch's share is the larger of its two drops over the start's, measured before its reroute; the search reroutes the coarsest pitch and the pitches in ascending share, two at a time, and stops once a pitch that passed has a share no higher than the lowest share left (specification, Baseline).
+
+### Image pipeline (1,360 ps; the block the tool was tuned on)
+
+| item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
+|---|---|---|---|---|---|
+| start | 52.312 / 82.198 | +82.682 / +526.989 | +38.806 / +16.626 | 0 | signoff: every check but `ir` passes (above) |
+| noise band | - | 0.486 / 0.087 | - | - | three 650-net reroutes under the pass rule (8, 6 and 4 threads), each with no router violation |
+| script 2.7 um | 39.077 / 47.885 | +80.751 / +525.847 | +38.806 / +16.627 | 0 | passes: the owner's judgement, no new violation (71 nets ripped); share 0.747 |
+| script 1.35 um | 30.089 / 36.414 before a reroute | - | - | - | not rerouted: share 0.575, above 0.675 um's |
+| script 0.675 um, the baseline | 25.798 / 34.334 | +80.288 / +518.596 | +38.807 / +16.632 | 0 | passes (408 nets ripped); share 0.492; signoff passes every check, `ir` 25.8 mV (3.69%) and 34.4 mV (4.91%) |
+| script 0.3375 um | 37.911 / 48.563 before a reroute | - | - | - | not rerouted (share 0.725) |
+| script 0.16875 um | 33.285 / 42.212 before a reroute | - | - | - | not rerouted (share 0.636) |
+| script 0.064 um | 30.075 / 36.442 before a reroute | - | - | - | not rerouted (share 0.575) |
+| tool | - | - | - | - | **open**: the run had planned and priced its first round and was in its reroute when this README was written; no result, so no bar of the tool is shown on this layout yet |
+
+The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which the owner's judgement allows (no new violation) and the tool's bars do not. The tool plans to the baseline, VDD 25.798 and VSS 34.334 mV less the planning margin, 49.3% and 41.8% of the start. Its first round's pricing settled in six passes: 2,499 groups with 465 dropped for 82 nets held critical, then 2,599 / 2 and 2,597 / 9 near a data net of the FIFO's storage that gained 0.005 fF with no group in reach, 2,586 / 53 and 2,556 / 25 near three loaded clock nets and then the two watched ones, and 2,529 / 0, priced at +82.922 and +527.034 ps, above the start at both corners (`runs/new_layouts`).
+
+### Entropy coder (800 ps; not tuned on)
+
+| item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
+|---|---|---|---|---|---|
+| start | 41.446 / 52.432 | +76.655 / +242.061 | +38.740 / +11.272 | 0 | signoff: every check but `ir` passes (above) |
+| noise band | - | 0.041 / 0.109 | - | - | three 650-net reroutes under the pass rule (8, 6 and 4 threads), each with no router violation |
+| script 2.7 um | 22.405 / 28.177 | +77.147 / +242.454 | +38.747 / +12.524 | 0 | passes (9 nets ripped); share 0.540 |
+| script 1.35 um | 18.964 / 20.312 before a reroute | - | - | - | not rerouted: share 0.458, above 0.675 um's |
+| script 0.675 um, the baseline | 17.947 / 21.804 | +77.148 / +242.783 | +38.745 / +14.698 | 0 | passes (55 nets ripped); share 0.432; signoff passes every check but `rtl`, which errored: Yosys's read of the RTL had not finished after 15 minutes beside the full-size runs; `ir` 18.0 mV (2.57%) and 21.8 mV (3.12%) |
+| script 0.3375 um | 26.969 / 34.799 before a reroute | - | - | - | not rerouted (share 0.664) |
+| script 0.16875 um | 24.328 / 30.259 before a reroute | - | - | - | not rerouted (share 0.587) |
+| script 0.064 um | 22.187 / 28.291 before a reroute | - | - | - | not rerouted (share 0.540) |
+| tool | - | - | - | - | **open**: the run's first round, priced above the start at both corners in one pass (957 groups, none dropped), was in its reroute when this README was written |
+
+### Netlist drop of the image pipeline (1,360 ps; not tuned on)
+
+The drop's band and baseline search were started beside the other two blocks' and stopped after 35 minutes, when the memory ran out (`runs/new_layouts`, known issue 29). Its six pitches had been measured before any reroute: 2.7 um 39.057 / 45.500 mV, 1.35 um 31.293 / 34.421, 0.675 um 26.804 / 30.772, 0.3375 um 38.047 / 49.028, 0.16875 um 33.894 / 41.327, 0.064 um 30.377 / 36.380. Its band, baseline, tool run and replay are **open**, and so is its replay of release 1.0's list, which needs the earlier full-size start as its origin (known issue 43).
+
 
 Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
 
-- The round judges max slew, capacitance and fanout pin by pin against the start with a band per limit from the noise band's reroutes, pricing reads the same pins, and every judged database's signoff gets its own open items. Met in the flow tests (CI's unit step); on the full-size image pipeline's start the timing step lists the same slew pins as signoff's `electrical` check. The coder's full-size run with the rule reached 17.323 and 22.395 mV with no pin over a limit and was then rejected at round 1 by the deck on 39 markers that are most likely misclassed (known issue 42), so it is **open** (`runs/third_release_checks`).
+- The round judges max slew, capacitance and fanout pin by pin against the start with a band per limit from the noise band's reroutes, pricing reads the same pins, and every judged database's signoff gets its own open items. Met in the flow tests (CI's unit step); on the full-size image pipeline's start the timing step lists the same slew pins as signoff's `electrical` check. On the coder's earlier layout, its full-size run with the rule reached 17.323 and 22.395 mV with no pin over a limit and was then rejected at round 1 by the deck on 39 markers that are most likely misclassed (known issue 42), so it is **open** (`runs/third_release_checks`).
 - The platform's KLayout deck runs from generated copies on the whole die or on a round's windows, with the black boxes' pins drawn in, and each round is judged by it on windows around its edits and rerouted nets. Met on the reduced block (whole die in 228 s; CI's round judged by it); **open** at full size for the whole die, where the single-threaded device rules had not finished after 2 h (known issue 6).
 - The planner and replay keep via landings out of routing blockages and macro obstructions even inside their own net's metal (known issue 24), and the planner checks a strap's connections against each other (known issue 14).
-- CI's reduced round rips and reroutes 16 signal nets and is judged by every acceptance rule (known issue 33).
+- CI's reduced round rips and reroutes signal nets (16 on the earlier reduced layout, 1 on the new one) and is judged by every acceptance rule (known issue 33).
 - `doily-flow` and `make install` run an owner's block from one configuration file, checked before any step (known issue 39); the make targets do not call it yet.
 - **Open:** the whole-die deck figures of the three blocks' starts, pitches and results, the netlist drop's replay again under the blockage rule, replay with its reroute, an owner's drop limit, the outside-folder run and release 3.0 itself.
 
-
-The commits 21b0b87, e366d54, 4ffe22d, 280b01c, dd32931 and 5c10654 that the run records name were made on a machine that was replaced before they were pushed, so they are not in this history. Their files came back with the checkout: the release's code landed as e9f94a1, with the files of 5c10654 (engine, grid layer and flow those of 21b0b87, on which the image pipeline's, the coder's and the drop's runs were made); the records and this README landed after it. 280b01c and dd32931, the clock-tree pricing that was tried and taken out again, are described in the run records only.
-
-- the code of the release: d0a644b, whose engine and grid layer are those of 21b0b87 and whose flow adds to 4e466a3 the drop's fourth fix, 5da6727: pricing reads the clock load of failing paths that their own nets do not explain, and watches the loaded clock nets only while a corner is priced below the start (`runs/image_pipeline_filter_drop`), and release targets that record a failing signoff's verdict (01292d6, d0a644b). 4e466a3 added the clock-load rollback after a rejected round. The image pipeline's and the coder's pricing reach neither change, since each is accepted at round 1 with its second pricing pass above the start at both corners; the image pipeline's run was made again at 4e466a3 with release 1.0's database byte for byte and again at 5da6727 with the same database (`runs/image_pipeline_final`), and the coder's release ran at 4e466a3. Commits 280b01c and dd32931 tried a pricing of clock trees after the netlist drop's first run missed, and 5c10654 took it out again (`runs/image_pipeline_filter_drop`, `runs/image_pipeline_final`);
-- the image pipeline from its start, band and baseline at 21b0b87, 4e466a3 and 5da6727 (`runs/image_pipeline_final`), set against release 1.0's run (`runs/release`, `runs/release1_full_list`), and its unsettled run with the tried pricing;
-- the entropy coder's start, band and baseline from 7b5647f to 9787e9f (`runs/entropy_coder_start`), the tool at release 1.0's code 31994a1 (`runs/entropy_coder_release1`), at 21b0b87 and at dd32931 (`runs/entropy_coder_final`), its release from a clean clone to its band at e366d54 on the earlier machine, and again from a clean clone of 4e466a3 on this one, where `make release-coder` reached its summary with every step at 4e466a3 and all 31 of this README's coder figures equal (`runs/entropy_coder_release_clean`);
-- the netlist drop's start from 5c0a31e (`runs/image_pipeline_filter_start`), its band, replay, baseline and first run at 21b0b87, its second run with the tried pricing of dd32931, its third at 4e466a3 and its fourth at 5da6727 (`runs/image_pipeline_filter_drop`), and its release target run to its summary from a clean clone of 0771b01 (the code of d0a644b) with an empty build folder, on the machine that replaced the earlier one, which measured its own start, band, replay, baseline and result (`runs/image_pipeline_filter_release_clean`);
-- CI on clean clones (`bash .ci/run`, with an empty home): a41762f, with the reduced round that reroutes, passed in 24.8 minutes on this machine beside two full-size release runs, a full-size run and the deck, and 2292262, the code of every later commit, in 30.8 minutes beside three full-size runs and two deck runs; on the machine before it 0771b01 passed in 13.8 minutes beside the start of the drop's release and c2aa867 in 19.1 minutes with nothing else running; on the one before that e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows, d1bb35d in 26.9 minutes beside two full-size reroutes, and 749ab4c in 34.1 minutes beside two full-size runs and the coder's release, and d0a644b in 25.6 minutes; on an earlier one 5c10654 passed in 15.2 minutes beside two full-size runs, dd32931 in 17.6 minutes beside three, and 4ffe22d, 432766c, bbfd21c and 59448ee in 16.3, 16.6, 20.3 and 17.5 minutes.
-
-The test blocks' sources and settings match their digest files (`tests/cases/image_pipeline/FROZEN.sha256`, `tests/cases/entropy_coder/FROZEN.sha256`, `tests/cases/image_pipeline_filter/FROZEN.sha256`), each written before the tool first ran on the block.
-
-What is met and what is open:
-
-- Image pipeline (tuned on): every bar, by the rounds' steps and by signoff; the run at the release's code gives release 1.0's list row for row and its handed-back database byte for byte.
-- Entropy coder (not tuned on, frozen with its start, band and baseline first): every bar at release 1.0's code as released and at the release's code, with the same database byte for byte at both; VDD and VSS 59.15% and 58.26% below the start and 0.68 and 0.78 mV below the owner's script at 0.675 um; signoff passes every check on the result, `ir` included (2.48% and 3.23%). The owner's script at 0.675 um itself fails signoff's slew check on three pins (known issue 1). Its release target ran from a clean clone of 4e466a3 with an empty build folder to its summary, every figure equal to the ones below.
-- Netlist drop (not tuned on): release 1.0's list replayed with trimming and the keep rule (1,326 groups kept, 813 trimmed, 2,057 dropped; 36.3% and 54.7% below the new start alone), the baseline by the search, and four runs from the replayed list, the fourth (5da6727) meeting every bar with its band and baseline given from their records. Its release target, run from a clean clone of 0771b01 with an empty build folder, measured start, band, replay and baseline itself and meets every bar by the rounds' own steps and by signoff in a fresh process: VDD 27.532 and VSS 29.844 mV, 47.62% and 63.58% below the start and under the baseline (28.327 and 30.733 mV), setup above the start at both corners, no hold violation, no router violation or open net, no cell changed, the list replaying byte for byte; signoff passes every check on the result (`ir` 3.93% and 4.26%).
-- Release targets: every block has one, with step records and stale-step reruns tested on stand-in steps. At full size release 1.0's `make release-full` ran from a clean clone, and on the machine before this one `make release-coder` ran from a clean clone of 4e466a3 with an empty build folder to its summary, in two sessions, with every step at 4e466a3 and every figure equal to the frozen ones. It stopped twice on signoff verdicts that the target did not take (the chosen pitch's FAIL and the result's PARTIAL), which 01292d6 and d0a644b fix (`runs/entropy_coder_release_clean`). `make release-filter` ran from a clean clone of 0771b01 with an empty build folder in one go of 4 h 35 min, every step at that commit; its summary matched 23 of the README's 31 figures and differed on the 8 result figures, which were the fourth run's (made with band and baseline given half a digit stricter); the README now gives the release's own result, and the summary run again matches all 31 (`runs/image_pipeline_filter_release_clean`). Its first try from a clean clone of 4e466a3 was lost with its machine after the band had started.
-- `doily --version` prints 2.0 and every change list names it; replay keeps what still applies (design review U1 to U3); every reroute ends with the supply-shape check.
-
-Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; router violations by signoff's routing check; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`.
-
-### Image pipeline (1,360 ps; the block the tool was tuned on; layout of the RTL before 913f054)
-
-| item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
-|---|---|---|---|---|---|
-| start | 51.686 / 81.340 | +81.472 / +462.448 | +49.028 / +15.250 | 0 | signoff: every check but `ir` passes (51.7 mV, 7.39%; 81.4 mV, 11.64%), a few slew pins pending (`runs/image_pipeline_start`) |
-| noise band | - | 0.209 / 0.711 | - | - | three 650-net reroutes under the pass rule |
-| script 2.7 um | 40.859 / 46.488 | +74.030 / +461.719 | +49.147 / +15.234 | 0 | passes (pass rule) |
-| script 1.35 um | 30.71 / 32.72 | +54.420 / +456.845 | +50.333 / +15.995 | 12 | fails (earlier three-pass reroute) |
-| script 0.675 um, the baseline | 25.972 / 30.789 | +80.486 / +458.305 | +50.016 / +15.861 | 0 | passes (pass rule); signoff passes every check but the start's pending slew pins, `ir` 3.71% and 4.40% |
-| script 0.3375 um | 36.72 / 47.20 | +68.909 / +457.954 | +50.101 / +15.390 | 41 | fails (earlier three-pass reroute) |
-| script 0.16875 um | 32.08 / 40.19 | +76.786 / +460.285 | +50.431 / +16.222 | 32 | fails (earlier three-pass reroute) |
-| script 0.064 um | 28.74 / 34.53 | +72.980 / +472.937 | +50.602 / +16.133 | 33 | fails (earlier three-pass reroute) |
-| tool, release 1.0 and release 2.0 code | **25.092 / 29.891** | +81.843 / +462.986 | +49.337 / +15.346 | 0 | accepted at round 1; the same rows and the same handed-back database at both codes (`runs/image_pipeline_final`) |
-| bar: at least 20% below the start | 51.45% / 63.25% | | | | met |
-| bar: no higher than the baseline | 25.092 < 25.972, 29.891 < 30.789 | | | | met |
-| bar: setup WNS and TNS within the band | | above the start at both corners, TNS 0 | | | met |
-| bar: no new hold violation | | | above the start at both corners | | met |
-| bar: no new router or deck violation, no open net | | | | 0 | met: signoff's routing and deck checks pass, 0 open nets |
-| bar: no cell moved or changed | | | | | met: signoff's `[frozen]` check passes (netlist, placement, pins, outline) |
-| bar: engine within 2% of the flow's analysis | start 0.128% / 0.000%, result 0.114% / 0.013% | | | | met |
-| bar: the list replays byte for byte | | | | | met: DEF 763eb3fd of the copy and of the run |
-| signoff's `ir` on the result | 25.1 mV (3.59%) / 29.9 mV (4.28%), at most 5% | | | | passes |
-
-The pitches other than 0.675 and 2.7 um were rerouted before the pass rule existed and stand as then recorded (`runs/image_pipeline_baseline`); 0.675 um has the lowest share of the start of all six, so their verdicts cannot change the baseline.
-
-### Entropy coder (800 ps; not tuned on; layout of the RTL before 913f054)
-
-| item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
-|---|---|---|---|---|---|
-| start | 42.432 / 53.815 | +68.808 / +261.258 | +44.169 / +13.098 | 0 | signoff: every check but `ir` passes (42.5 mV, 6.07%; 54.1 mV, 7.73%); slow setup WNS 8.6% of the period; 42,484 placed cells |
-| noise band | - | 1.328 / 0.050 | - | - | three 650-net reroutes under the pass rule |
-| script 2.7 um | 23.408 / 29.766 | +66.186 / +260.352 | +44.223 / +14.256 | 0 | passes |
-| script 1.35 um | 19.406 / 21.749 before a reroute | - | - | - | not rerouted: share of the start 0.457, above 0.675 um's |
-| script 0.675 um, the baseline | 18.014 / 23.237 | +59.982 / +259.723 | +44.359 / +14.233 | 3 new, 0 after one repair | passes after one repair; signoff fails `electrical` on three FF slew pins at 0.3201 ns (limit 0.32), `ir` 2.58% and 3.33% |
-| script 0.3375 um | 27.487 / 35.724 before a reroute | - | - | - | not rerouted (share 0.664) |
-| script 0.16875 um | 24.526 / 31.904 before a reroute | - | - | - | not rerouted (share 0.593) |
-| script 0.064 um | 22.200 / 29.484 before a reroute | - | - | - | not rerouted (share 0.548) |
-| tool, release 1.0 code as released, and release 2.0 code | **17.333 / 22.461** | +69.105 / +261.399 | +44.177 / +13.472 | 0 | accepted at round 1, 70 nets ripped; the same rows and the same handed-back database at both codes (`runs/entropy_coder_release1`, `runs/entropy_coder_final`) |
-| bar: at least 20% below the start | 59.15% / 58.26% | | | | met |
-| bar: no higher than the baseline | 17.333 < 18.014, 22.461 < 23.237 | | | | met |
-| bar: setup WNS and TNS within the band | | above the start at both corners, TNS 0 | | | met |
-| bar: no new hold violation | | | above the start at both corners | | met |
-| bar: no new router or deck violation, no open net | | | | 0 | met: signoff's routing and deck checks pass, 0 of 41,120 signal nets open |
-| bar: no cell moved or changed | | | | | met: signoff's `[frozen]` check passes |
-| bar: engine within 2% of the flow's analysis | start 0.000% / 0.000%, result 0.001% / 0.001% | | | | met |
-| bar: the list replays byte for byte | | | | | met: DEF d784b2e2 of the copy and of the run |
-| signoff's `ir` on the result | 17.4 mV (2.48%) / 22.6 mV (3.23%), at most 5% | | | | passes; every other check passes too |
-
-The coder's baseline is the owner's script at 0.675 um by the baseline search (specification, Baseline), and its targets, less the planning margin of 0.697 mV, are 17.317 and 22.540 mV; the result's VDD drop ended 0.016 mV above that planning target and 0.681 mV below the baseline. The search took 0.675 um as passing by the rounds' own judgement, which does not run the slew check (known issue 1). The two tables of the coder are SRAM macros whose power is only what their Liberty views give, so signoff calls power and drop near them estimates (known issue 17).
-
-### Netlist drop of the image pipeline (1,360 ps; not tuned on; layout of the RTL before 913f054)
-
-| item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
-|---|---|---|---|---|---|
-| start | 52.561 / 81.940 | +101.723 / +533.998 | +53.019 / +18.116 | 0 | signoff: every check but `ir` passes (52.5 mV, 7.50%; 81.9 mV, 11.70%), nothing pending; 67.0% utilization at the floorplan check, slow setup WNS 7.5% of the period; floorplan equal to the frozen block's (`runs/image_pipeline_filter_start`) |
-| noise band | - | 0.516 / 0.489 | - | - | three 650-net reroutes under the pass rule |
-| release 1.0's list replayed alone | 33.448 / 37.150 (36.3% / 54.7% below) | - | - | - | 1,326 groups kept, 813 trimmed, 2,057 dropped (rows 15,651 kept, 278 cut back, 13,240 removed), by reason in `runs/image_pipeline_filter_drop`; no reroute |
-| script 2.7 um | 40.365 / 46.129 | +101.066 / +531.711 | +53.134 / +19.034 | 0 | passes |
-| script 1.35 um | 31.254 / 36.388 before a reroute | - | - | - | not rerouted (share 0.595) |
-| script 0.675 um, the baseline | 28.327 / 30.733 | +100.900 / +524.940 | +54.636 / +19.349 | 0 | passes; signoff passes every check, `ir` 4.04% and 4.38% |
-| script 0.3375 um | 37.912 / 48.994 before a reroute | - | - | - | not rerouted (share 0.722) |
-| script 0.16875 um | 33.684 / 41.273 before a reroute | - | - | - | not rerouted (share 0.642) |
-| script 0.064 um | 29.998 / 35.977 before a reroute | - | - | - | not rerouted (share 0.572) |
-| tool, first run (21b0b87) | 27.525 / 29.867 | +102.916 / **+533.271** | +52.379 / +18.777 | 0 | rejected at round 1: fast setup 0.238 ps below the band, through load on the launching clock tree that pricing did not read; stopped in round 2 |
-| tool, second run with the clock-tree pricing (dd32931, not kept) | 29.419 / 32.185 | +101.624 / +533.988 | +53.038 / +17.742 | 0 | accepted by the rounds' checks, but above the baseline on both nets; signoff passes every check, `ir` 4.20% and 4.60% |
-| tool, third run with the clock load read after the reroute (4e466a3) | 27.525 / 29.867 (round 1) | +102.916 / **+533.271** (round 1) | +52.379 / +18.777 | 0 | round 1 as the first run's, rejected; the rollback found the two clock nets (155 groups removed), and round 2's pricing had not settled after eleven passes when it was stopped; no result |
-| tool, fourth run with pricing that reads the clock load (5da6727) | 27.536 / 29.806 | +102.577 / +534.179 | +52.346 / +18.757 | 0 | accepted at round 1 after four pricing passes (the second dropped 155 groups for four loaded clock nets); signoff passes every check, `ir` 27.5 mV (3.93%) and 29.8 mV (4.26%) |
-| tool, `make release-filter` from a clean clone (0771b01, code of d0a644b), band and baseline measured by the release | **27.532 / 29.844** | +102.576 / +534.188 | +52.346 / +18.757 | 0 | accepted at round 1 after four pricing passes (the second dropped 155 groups for four loaded clock nets); 284 nets ripped; signoff passes every check, `ir` 27.5 mV (3.93%) and 29.8 mV (4.26%) |
-| bar: at least 20% below the start | release 47.62% / 63.58%; first run 47.63% / 63.55%, second 44.03% / 60.72%, fourth 47.61% / 63.62% | | | | met |
-| bar: no higher than the baseline | release 27.532 < 28.327, 29.844 < 30.733; fourth run 27.536 and 29.806; first run 27.525 and 29.867, below; second 29.419 and 32.185, above | | | | met by the release and the fourth run; **missed** by the second |
-| bar: setup WNS and TNS within the band | | release and fourth run above the start at both corners, TNS 0; first run fast 0.727 ps below the start (band 0.489); second within it | | | met by the release and the fourth run; **missed** by the first |
-| bar: no new hold violation | | | none in any run | | met |
-| bar: no new router or deck violation, no open net | | | | 0 | met by every run; signoff's routing and deck checks pass on the release's result, the fourth and the second (0 of 55,614 signal nets open) |
-| bar: no cell moved or changed | | | | | met: signoff's `[frozen]` check passes on the release's, the fourth and the second run's results |
-| bar: engine within 2% of the flow's analysis | start 0.140% / 0.000%, replay alone 0.071% / 0.004%, results 0.409% / 0.015%, 0.186% / 0.000%, (fourth) 0.438% / 0.017% and (release) 0.448% / 0.016% | | | | met |
-| bar: the list replays byte for byte | | | | | met for the release (DEF 8d9581ab), the fourth run (DEF 8a075865) and the second (DEF 362eed91); the first was stopped before its replay |
-
-The release target's run and the fourth run meet every bar by the rounds' steps and by signoff in a fresh process. The first, at 21b0b87, lost 0.727 ps at the fast corner through load on a clock tree that pricing did not read; the second, with pricing that holds clock trees critical, held timing and stopped above the baseline. The third, at 4e466a3, found that load after its rejected first round and rolled it back, but its watch of the loaded clock nets acted on any load and round 2's pricing did not settle. The fourth reads the load in pricing, where it was already visible (the third attempt's second pass was priced 0.715 ps below the start at the fast corner with nothing dropped), and was accepted at once, with its band and baseline given as files, the recorded figures moved half a unit of their last digit towards the stricter bar (`runs/image_pipeline_filter_drop`). The release target measured them itself at full precision, so its planning targets lay about 0.001 mV higher; its first pricing pass is the fourth run's to the last digit and its second plans one group fewer, and its result differs from the fourth run's by 0.004 and 0.038 mV (`runs/image_pipeline_filter_release_clean`).
+The test blocks' sources and settings match their digest files (`tests/cases/image_pipeline/FROZEN.sha256`, `tests/cases/entropy_coder/FROZEN.sha256`, `tests/cases/image_pipeline_filter/FROZEN.sha256`), each written again for the new layouts before the tool first ran on them.
 
 ### Other requirements
 
 | requirement | state |
 |---|---|
-| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 165 passed and 2 failed (listed misses, known issues 12 and 26), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
+| engine: conductance matrix and own PCG with a matrix-coarsened V-cycle, Galerkin coarse operator, symmetric Gauss-Seidel and sparse Cholesky, residual 1e-10, load balance within one part per million | met: `make test-unit`, 169 passed and 2 failed at 056ab87 (listed misses, known issues 12 and 26), including the reference's 5 x 5 example (8.25 mV exact, 7.07 mV one pass, 0.2 A) |
 | via resistance by cut class | met: the stock M5 to M6 via counts 16 cuts (0.74 ohm), unit tests |
 | grid layer export, checked apply to a copy, bad inputs leave the database untouched | met: `make test-grid`, 10 passed on the reduced block |
 | one round on the reduced block in CI, with pricing, held reroute, extraction at three corners, timing at two, acceptance | met: CI's round plans to the owner's script at 2.7 um and may strap M4, and is accepted with the electrical rule and the deck on its windows. On the reduced block laid out again after the reset mend it rips 1 signal net, gives 1,902 new deck markers (1,900 vias under wider straps, 2 on the rerouted net, none failing), and takes VDD from 30.01 to 11.51 mV and VSS from 29.83 to 12.56 mV with setup and hold at the start's (`runs/reset_mend`, a trial clone of 11805db with the engine of 056ab87); on the earlier layout it ripped 16 nets (`runs/reduced_round`, a41762f) |
@@ -209,114 +148,69 @@ The release target's run and the fourth run meet every bar by the rounds' steps 
 | one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); and `make release-filter` from a clean clone of 0771b01 to its summary, 23 of 31 figures equal at first and all 31 once the README gave the release's own result (`runs/image_pipeline_filter_release_clean`) |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI |
 | CI within its budget | met on earlier clones; **open** for the current code, whose clean clones passed in 43.4 minutes (a98e554) and 44.7 minutes (4b04f44, the code of every later commit) beside full-size runs, with its time alone not measured. On this machine a clean clone of 0771b01 passed in 13.8 minutes beside two full-size stock flows; on the machine before it clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the one before that in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
-| noise band above zero | met on every block: reduced 0.135 ps on its new layout (recorded for its start's digest; 0.053 ps before), and on the earlier layouts image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps, each from three 650-net reroutes under the pass rule |
+| noise band above zero | met where measured: on the new layouts the image pipeline 0.486 / 0.087 ps, the coder 0.041 / 0.109 ps and the reduced block 0.135 ps at the slow corner (recorded for its start's digest), each from three reroutes (650 nets at full size) under the pass rule; the drop's is open; on the earlier layouts image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps |
 | the user guide's netlist-drop procedure followed as a new user | met on the reduced block with a netlist change of its own (`runs/user_guide_netlist_drop`); the limits it found are known issue 30 |
 
 Start figures of the reduced image pipeline laid out again after the reset mend (signoff at a98e554, `build/signoff-start-reduced`): every check passes; setup WNS +330.8 ps at the slow corner and +602.9 ps at the fast one with no TNS, hold WNS +38.7 and +16.3 ps with no violation, no router marker, 3,732 placed cells, 61.1% utilization, worst drop 30.0 mV (4.29%).
 
 ### Release figures
 
-Each block's release target ends with a table of its run's figures set against the figures below (specification, Release runs); a label is the summary's own, and a figure that the README does not give reads "not given" there.
+Each block's release target ends with a table of its run's figures set against the figures below (specification, Release runs); a label is the summary's own, and a figure that the README does not give reads "not given" there. No release target has run on the layouts of the reset mend (known issue 43). The tables give the figures of the runs of `runs/new_layouts`, made by the same steps one target at a time, which a release run must give again; the earlier layouts' tables are in `runs/earlier_layouts`.
 
-The image pipeline's, which `make release-full` gave from a clean clone at release 1.0 (`runs/release`) and which the tool's run at the current code gives again (`runs/image_pipeline_final`):
+The image pipeline's (its release takes the pitches 0.675 and 2.7 um):
 
 | figure | `make release-full` |
 |---|---|
-| start drop VDD (mV) | 51.686 |
-| start drop VSS (mV) | 81.340 |
-| start setup WNS slow (ps) | 81.472 |
-| start setup WNS fast (ps) | 462.448 |
-| start hold WNS slow (ps) | 49.028 |
-| start hold WNS fast (ps) | 15.25 |
-| noise band setup WNS slow (ps) | 0.209277 |
-| noise band setup WNS fast (ps) | 0.71132 |
+| start drop VDD (mV) | 52.312 |
+| start drop VSS (mV) | 82.198 |
+| start setup WNS slow (ps) | 82.6815 |
+| start setup WNS fast (ps) | 526.989 |
+| start hold WNS slow (ps) | 38.8063 |
+| start hold WNS fast (ps) | 16.6263 |
+| noise band setup WNS slow (ps) | 0.486278 |
+| noise band setup WNS fast (ps) | 0.0872635 |
 | baseline pitch (um) | 0.675 |
-| baseline drop VDD (mV) | 25.972 |
-| baseline drop VSS (mV) | 30.789 |
-| handed back | round1 |
-| result drop VDD (mV) | 25.092 |
-| result drop VSS (mV) | 29.891 |
-| result cut VDD (%) | 51.45 |
-| result cut VSS (%) | 63.25 |
-| result setup WNS slow (ps) | 81.8428 |
-| result setup WNS fast (ps) | 462.986 |
-| result hold WNS slow (ps) | 49.3369 |
-| result hold WNS fast (ps) | 15.3461 |
-| result router violations | 0 |
-| replay: copy's DEF equals the run's | yes |
+| pitch 0.675 um: owner's verdict, drop VDD / VSS (mV) | pass, 25.798 / 34.334 |
+| pitch 2.7 um: owner's verdict, drop VDD / VSS (mV) | pass, 39.077 / 47.885 |
+| baseline drop VDD (mV) | 25.798 |
+| baseline drop VSS (mV) | 34.334 |
+| signoff start: checks not passed | ir |
+| signoff baseline 0.675 um: checks not passed | none |
 
-The entropy coder's, from the runs of `runs/entropy_coder_start` and `runs/entropy_coder_final`, which `make release-coder` gave again from a clean clone of 4e466a3, all 31 equal (`runs/entropy_coder_release_clean`):
+The entropy coder's:
 
 | figure | `make release-coder` |
 |---|---|
-| start drop VDD (mV) | 42.432 |
-| start drop VSS (mV) | 53.815 |
-| start setup WNS slow (ps) | 68.808 |
-| start setup WNS fast (ps) | 261.258 |
-| start hold WNS slow (ps) | 44.1689 |
-| start hold WNS fast (ps) | 13.0977 |
-| noise band setup WNS slow (ps) | 1.32766 |
-| noise band setup WNS fast (ps) | 0.0502376 |
+| start drop VDD (mV) | 41.446 |
+| start drop VSS (mV) | 52.432 |
+| start setup WNS slow (ps) | 76.655 |
+| start setup WNS fast (ps) | 242.061 |
+| start hold WNS slow (ps) | 38.7401 |
+| start hold WNS fast (ps) | 11.272 |
+| noise band setup WNS slow (ps) | 0.0408562 |
+| noise band setup WNS fast (ps) | 0.108968 |
 | baseline pitch (um) | 0.675 |
-| pitch 0.064 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 22.200 / 29.484 |
-| pitch 0.16875 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 24.526 / 31.904 |
-| pitch 0.3375 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 27.487 / 35.724 |
-| pitch 0.675 um: owner's verdict, drop VDD / VSS (mV) | pass, 18.014 / 23.237 |
-| pitch 1.35 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 19.406 / 21.749 |
-| pitch 2.7 um: owner's verdict, drop VDD / VSS (mV) | pass, 23.408 / 29.766 |
-| baseline drop VDD (mV) | 18.014 |
-| baseline drop VSS (mV) | 23.237 |
-| handed back | round1 |
-| result drop VDD (mV) | 17.333 |
-| result drop VSS (mV) | 22.461 |
-| result cut VDD (%) | 59.15 |
-| result cut VSS (%) | 58.26 |
-| result setup WNS slow (ps) | 69.1051 |
-| result setup WNS fast (ps) | 261.399 |
-| result hold WNS slow (ps) | 44.1766 |
-| result hold WNS fast (ps) | 13.4718 |
-| result router violations | 0 |
-| replay: copy's DEF equals the run's | yes |
+| pitch 0.064 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 22.187 / 28.291 |
+| pitch 0.16875 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 24.328 / 30.259 |
+| pitch 0.3375 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 26.969 / 34.799 |
+| pitch 0.675 um: owner's verdict, drop VDD / VSS (mV) | pass, 17.947 / 21.804 |
+| pitch 1.35 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 18.964 / 20.312 |
+| pitch 2.7 um: owner's verdict, drop VDD / VSS (mV) | pass, 22.405 / 28.177 |
+| baseline drop VDD (mV) | 17.947 |
+| baseline drop VSS (mV) | 21.804 |
 | signoff start: checks not passed | ir |
-| signoff baseline 0.675 um: checks not passed | electrical |
-| signoff result: checks not passed | none |
 
-The netlist drop's, from the runs of `runs/image_pipeline_filter_start` and `runs/image_pipeline_filter_drop`, and the tool's result from `make release-filter` itself, run from a clean clone of 0771b01 (`runs/image_pipeline_filter_release_clean`); against the fourth run's result, which these rows gave before, its first summary differed on the eight result rows. The release's baseline search takes the pitches 0.675 and 2.7 um only (the drop's settings), so the other four pitches of the drop's table above are not among its figures:
+The netlist drop's, of its start alone; its band, baseline, replay and run are open (known issue 43):
 
 | figure | `make release-filter` |
 |---|---|
-| start drop VDD (mV) | 52.561 |
-| start drop VSS (mV) | 81.940 |
-| start setup WNS slow (ps) | 101.723 |
-| start setup WNS fast (ps) | 533.998 |
-| start hold WNS slow (ps) | 53.0189 |
-| start hold WNS fast (ps) | 18.1165 |
-| noise band setup WNS slow (ps) | 0.515921 |
-| noise band setup WNS fast (ps) | 0.489386 |
-| baseline pitch (um) | 0.675 |
-| pitch 0.675 um: owner's verdict, drop VDD / VSS (mV) | pass, 28.327 / 30.733 |
-| pitch 2.7 um: owner's verdict, drop VDD / VSS (mV) | pass, 40.365 / 46.129 |
-| baseline drop VDD (mV) | 28.327 |
-| baseline drop VSS (mV) | 30.733 |
-| replayed list groups kept / trimmed / dropped | 1326 / 813 / 2057 |
-| replayed list rows kept / trimmed / dropped | 15651 / 278 / 13240 |
-| replay alone drop VDD (mV) | 33.448 |
-| replay alone drop VSS (mV) | 37.150 |
-| handed back | round1 |
-| result drop VDD (mV) | 27.532 |
-| result cut VDD (%) | 47.62 |
-| result drop VSS (mV) | 29.844 |
-| result cut VSS (%) | 63.58 |
-| result setup WNS slow (ps) | 102.576 |
-| result hold WNS slow (ps) | 52.3463 |
-| result setup WNS fast (ps) | 534.188 |
-| result hold WNS fast (ps) | 18.7572 |
-| result router violations | 0 |
-| replay: copy's DEF equals the run's | yes |
+| start drop VDD (mV) | 52.062 |
+| start drop VSS (mV) | 82.221 |
+| start setup WNS slow (ps) | 89.5645 |
+| start setup WNS fast (ps) | 429.704 |
+| start hold WNS slow (ps) | 38.9121 |
+| start hold WNS fast (ps) | 16.6714 |
 | signoff start: checks not passed | ir |
-| signoff baseline 0.675 um: checks not passed | none |
-| signoff result: checks not passed | none |
-
 
 ## Known issues
 
@@ -367,7 +261,7 @@ Baseline
 Flow and targets
 
 28. A release step's record holds the checkout's files only: the tools and the kit are not recorded, so a tool update runs no step again. The records are coarse (every round step reads all of `flow/`, the engine and the grid layer), so some changes rerun steps that they do not affect. The release targets' tests run make with its steps replaced, so a recipe line that does real work without calling make would not be seen.
-29. Full-size reroutes take 13 to 16 GB each, and runs side by side share two router slots on the machine (`ROUND_SLOTS`); the band's three reroutes at once need about 42 GB of the machine's 47. Runs wait in the slots for each other: the coder's run at release 1.0's code waited 35 minutes behind the drop's noise reroutes. Each run process holds about 1.7 GB for its index of the export's shapes.
+29. Full-size reroutes take 13 to 16 GB each, and runs side by side share two router slots on the machine (`ROUND_SLOTS`); the band's three reroutes at once need about 42 GB of the machine's 47. Runs wait in the slots for each other: the coder's run at release 1.0's code waited 35 minutes behind the drop's noise reroutes, and with the bands and baselines of two blocks side by side the coder's four-thread noise reroute waited 2 h 44 min from its plan to the end of its prepare step, 12 minutes of it held back so that the image pipeline's steps took the slots first (`runs/new_layouts`). Each run process holds 1.1 to 1.8 GB for its index of the export's shapes, and the slots count router steps only. With the three blocks' bands and baseline searches started together (the drop given a router slot of its own, so three router steps at once beside fifteen run processes), the kernel ran out of memory and killed four reroutes in their routing step, 10 to 15 GB each; the drop was stopped and the killed reroutes were run again (`runs/new_layouts`). Effect: the slots keep two routers from running the machine out of memory, not the run processes around them; side by side, the bands and searches of more than two full-size blocks do not fit in 47 GB.
 30. The targets that call make again (`start-measure-`, `noise-`, `baseline-`, `judge-start-`, `release-<variant>`) read the repository's Makefile without an owner's fragment given by `-f`, so an owner outside the repository asks for the summary files by path and cannot run the baseline search or a release from an outside fragment. `run-<variant>` and the other run targets depend on the phony `start-*` and `workload-*` targets, so in a second checkout that shares the stage databases they must be called with `ROUND_PREREQUISITES_<variant>=`. Stage databases are kept under `build/orfs/`, and editing any file of a block's flow folder clears the runs from the floorplan on.
 31. `make signoff-start-<variant>` exits non-zero on the start's expected drop failure; `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail.
 32. `doily tracks` does not apply rules that depend on where a strap ends (9 of 2,636 pieces of the reduced start failed the deck's tip spacing), does not ask whether vias can join a strap, and its tests use only the test technology. `doily plan` and `doily replay` run on one thread unless `--threads` is given. After a failed apply that had begun creating shapes, via definitions stay in the session's memory. The handed-back database is an absolute symbolic link into the run folder, and the drop-map pictures have no colour legend.
@@ -382,7 +276,7 @@ Test blocks
 35. The entropy coder has 36,338 placed cells on its new layout (42,484 before the reset mend, whose asynchronous resets each took a tie cell) against the requirements' estimate of about 24,000: its 256-entry histogram holds 4,096 counter flops. It was neither padded nor cut, so its grid carries about 1.8 times the load the estimate implies. Its period (800 ps) puts its slow-corner slack inside the 5% to 10% window only because repair stops short of its 100 ps margin; a rebuild whose repair reaches further can land above 10% (the 950 ps run read 11.4%).
 36. The netlist drop fills the fixed core to 66.8% on its new floorplan (67.0% before), about 3 points under the floorplan check's limit. Its floorplan check compares the rows and each net's supply shapes by a digest of their sorted lists, so a difference there names the group, not the shape. The drop's workload has 12 frames against the image pipeline's 9, so the two starts' drops are not from the same activity.
 37. The benches change settings between frames (the image pipeline and its drop) or check the table-write boundary only where the output has run free for 16 cycles (31 of the coder's 39 writes); the coder's 32-bit totals are not run to their wrap and its histogram is read only when idle; no bench runs four-state.
-43. The three full-size blocks were laid out again after the reset mend, and so far only their starts are measured and signed off (Status). Their noise bands, baseline searches, tool runs, replays and release targets on the new layouts have not been run, so every bar of the Status tables is shown only on the earlier layouts. Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt.
+43. On the layouts of the reset mend the image pipeline's and the coder's bands and baseline searches are measured, and the baseline pitches signed off (Status), but no release target has run on them: the targets' step records were not written for the starts, which were built by `make start-<variant>`, so `make release-<variant>` would build every start again, and the README's release figures are those of the runs one target at a time (`runs/new_layouts`). The tool's runs on the image pipeline and the coder were in their first round's reroute when this was written, so no bar of the tool is shown on these layouts yet. The netlist drop's band, baseline search, run and replay are open: they were stopped for the memory (item 29). Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt. The drop's run on its new layout is therefore to plan from its start alone (`ROUND_REPLAY_LIST_filter=`) until that origin exists. Effect: on the layouts that the blocks now have, the tool's bars are shown only where its run is given in Status.
 44. The reset check (`make reset-check`) is structural: it lists every register or macro pin reached through logic from an asynchronously cleared flop, including paths that can never carry a change, and it does not look at a flop's own reset, set or load pins or at the AND of two raw resets before a synchronizer. It reads Yosys's own synthesis without ABC, not the flow's netlist, and its allowlist names flops as yosys-slang names them. The order of flags and pointers at the crossings rests on the flags' width and the clock periods (the manuals' Clock-domain crossings), which no bench or proof checks with delays. The coder's bench does not fail when the processing side's freeze after a processing reset is removed, because at 800 and 2,500 ps no access made inside that reset can answer before the bus side's reset. The image pipeline's bench checks the ports in reset from the fourth edge (the manual's bound with a metastable capture), one later than the RTL gives, and does not check them after the release; its probes of the FIFO exist only in RTL runs, so on a netlist a beat taken in a reset's first edges would count as unexpected.
 45. The manual of the entropy coder calls its processing period "a starting value that the flow settings tune", while the SDC and every figure use 800 ps.
 46. CI's supply-shape test takes a round's applied database to be its last priced copy by folder name, so a folder left by an earlier run of the round in the same build folder would be compared instead (seen once on a reused trial folder, never on a clean clone).
