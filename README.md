@@ -101,7 +101,7 @@ The full-size bands, baseline searches and tool runs on these layouts ran with t
 | script 0.3375 um | 37.911 / 48.563 before a reroute | - | - | - | not rerouted (share 0.725) |
 | script 0.16875 um | 33.285 / 42.212 before a reroute | - | - | - | not rerouted (share 0.636) |
 | script 0.064 um | 30.075 / 36.442 before a reroute | - | - | - | not rerouted (share 0.575) |
-| tool | - | - | - | - | **open**: the run had planned and priced its first round and was in its reroute when this README was written; no result, so no bar of the tool is shown on this layout yet |
+| tool | - | - | - | - | **open**: its first round (144 nets sent to the reroute, 197 marked nets guarded beside the critical ones) was in its reroute's second pass when this README was written (1,091 violations after the first); no result, so no bar of the tool is shown on this layout yet |
 
 The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which the owner's judgement allows (no new violation) and the tool's bars do not. The tool plans to the baseline, VDD 25.798 and VSS 34.334 mV less the planning margin, 49.3% and 41.8% of the start. Its first round's pricing settled in six passes: 2,499 groups with 465 dropped for 82 nets held critical, then 2,599 / 2 and 2,597 / 9 near a data net of the FIFO's storage that gained 0.005 fF with no group in reach, 2,586 / 53 and 2,556 / 25 near three loaded clock nets and then the two watched ones, and 2,529 / 0, priced at +82.922 and +527.034 ps, above the start at both corners (`runs/new_layouts`).
 
@@ -113,16 +113,23 @@ The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which t
 | noise band | - | 0.041 / 0.109 | - | - | three 650-net reroutes under the pass rule (8, 6 and 4 threads), each with no router violation |
 | script 2.7 um | 22.405 / 28.177 | +77.147 / +242.454 | +38.747 / +12.524 | 0 | passes (9 nets ripped); share 0.540 |
 | script 1.35 um | 18.964 / 20.312 before a reroute | - | - | - | not rerouted: share 0.458, above 0.675 um's |
-| script 0.675 um, the baseline | 17.947 / 21.804 | +77.148 / +242.783 | +38.745 / +14.698 | 0 | passes (55 nets ripped); share 0.432; signoff passes every check but `rtl`, which errored: Yosys's read of the RTL had not finished after 15 minutes beside the full-size runs; `ir` 18.0 mV (2.57%) and 21.8 mV (3.12%) |
+| script 0.675 um, the baseline | 17.947 / 21.804 | +77.148 / +242.783 | +38.745 / +14.698 | 0 | passes (55 nets ripped); share 0.432; signoff passes every check, `ir` 18.0 mV (2.57%) and 21.8 mV (3.12%); its `rtl` check errored at first, when Yosys's read of the RTL had not finished after 15 minutes beside the full-size runs, and passed run again on its own (`--only rtl`, 29 minutes) |
 | script 0.3375 um | 26.969 / 34.799 before a reroute | - | - | - | not rerouted (share 0.664) |
 | script 0.16875 um | 24.328 / 30.259 before a reroute | - | - | - | not rerouted (share 0.587) |
 | script 0.064 um | 22.187 / 28.291 before a reroute | - | - | - | not rerouted (share 0.540) |
-| tool | - | - | - | - | **open**: the run's first round, priced above the start at both corners in one pass (957 groups, none dropped), was in its reroute when this README was written |
+| tool, round 1 | 17.293 / 20.914 | +77.750 / +242.327 | +38.745 / +13.292 | 0 | **rejected** by the deck on its windows: 49 new V5.M6.AUX.2 markers at the V5 vias of rewired signal nets beside new straps, classed as touching the change list (known issue 42); every other rule of the round held it: 58.28% and 60.11% below the start, below the baseline, setup and hold above the start at both corners, 47 nets ripped and rewired with no router violation after 4 passes, engine within 0.002% |
+| tool, round 2 | - | - | - | - | **open**: after the rollback of the 22 groups nearest the markers it was planning when this README was written; no result handed back, so the tool's bars are not met on this layout yet |
 
 ### Netlist drop of the image pipeline (1,360 ps; not tuned on)
 
 The drop's band and baseline search were started beside the other two blocks' and stopped after 35 minutes, when the memory ran out (`runs/new_layouts`, known issue 29). Its six pitches had been measured before any reroute: 2.7 um 39.057 / 45.500 mV, 1.35 um 31.293 / 34.421, 0.675 um 26.804 / 30.772, 0.3375 um 38.047 / 49.028, 0.16875 um 33.894 / 41.327, 0.064 um 30.377 / 36.380. Its band, baseline, tool run and replay are **open**, and so is its replay of release 1.0's list, which needs the earlier full-size start as its origin (known issue 43).
 
+What is met and what is open on the new layouts, from the runs of `runs/new_layouts` at the code of a795da5:
+
+- Image pipeline: start, band and baseline measured, and the baseline signed off with every check passing. The tool's bars are **open**: its run settled its pricing and was rerouting its first round when these figures were written.
+- Entropy coder: start, band and baseline measured, and the baseline signed off. The tool's first round met every bar that the rounds judge but the deck's, whose rejection is known issue 42; its second round had begun, so the tool's bars are **open**.
+- Netlist drop: the start alone; band, baseline, run and replays are **open** (known issue 43).
+- Reduced block: CI's round is accepted (above).
 
 Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
 
@@ -199,6 +206,7 @@ The entropy coder's:
 | baseline drop VDD (mV) | 17.947 |
 | baseline drop VSS (mV) | 21.804 |
 | signoff start: checks not passed | ir |
+| signoff baseline 0.675 um: checks not passed | none |
 
 The netlist drop's, of its start alone; its band, baseline, replay and run are open (known issue 43):
 
@@ -276,7 +284,7 @@ Test blocks
 35. The entropy coder has 36,338 placed cells on its new layout (42,484 before the reset mend, whose asynchronous resets each took a tie cell) against the requirements' estimate of about 24,000: its 256-entry histogram holds 4,096 counter flops. It was neither padded nor cut, so its grid carries about 1.8 times the load the estimate implies. Its period (800 ps) puts its slow-corner slack inside the 5% to 10% window only because repair stops short of its 100 ps margin; a rebuild whose repair reaches further can land above 10% (the 950 ps run read 11.4%).
 36. The netlist drop fills the fixed core to 66.8% on its new floorplan (67.0% before), about 3 points under the floorplan check's limit. Its floorplan check compares the rows and each net's supply shapes by a digest of their sorted lists, so a difference there names the group, not the shape. The drop's workload has 12 frames against the image pipeline's 9, so the two starts' drops are not from the same activity.
 37. The benches change settings between frames (the image pipeline and its drop) or check the table-write boundary only where the output has run free for 16 cycles (31 of the coder's 39 writes); the coder's 32-bit totals are not run to their wrap and its histogram is read only when idle; no bench runs four-state.
-43. On the layouts of the reset mend the image pipeline's and the coder's bands and baseline searches are measured, and the baseline pitches signed off (Status), but no release target has run on them: the targets' step records were not written for the starts, which were built by `make start-<variant>`, so `make release-<variant>` would build every start again, and the README's release figures are those of the runs one target at a time (`runs/new_layouts`). The tool's runs on the image pipeline and the coder were in their first round's reroute when this was written, so no bar of the tool is shown on these layouts yet. The netlist drop's band, baseline search, run and replay are open: they were stopped for the memory (item 29). Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt. The drop's run on its new layout is therefore to plan from its start alone (`ROUND_REPLAY_LIST_filter=`) until that origin exists. Effect: on the layouts that the blocks now have, the tool's bars are shown only where its run is given in Status.
+43. On the layouts of the reset mend the image pipeline's and the coder's bands and baseline searches are measured, and the baseline pitches signed off (Status), but no release target has run on them: the targets' step records were not written for the starts, which were built by `make start-<variant>`, so `make release-<variant>` would build every start again, and the README's release figures are those of the runs one target at a time (`runs/new_layouts`). The tool's runs had handed back nothing when this was written: the image pipeline's was in its first round's reroute, and the coder's first round was rejected by the deck (item 42) and its second round had begun, so no bar of the tool is shown as met on these layouts. The netlist drop's band, baseline search, run and replay are open: they were stopped for the memory (item 29). Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt. The drop's run on its new layout is therefore to plan from its start alone (`ROUND_REPLAY_LIST_filter=`) until that origin exists. Effect: on the layouts that the blocks now have, the tool's bars are shown only where its run is given in Status.
 44. The reset check (`make reset-check`) is structural: it lists every register or macro pin reached through logic from an asynchronously cleared flop, including paths that can never carry a change, and it does not look at a flop's own reset, set or load pins or at the AND of two raw resets before a synchronizer. It reads Yosys's own synthesis without ABC, not the flow's netlist, and its allowlist names flops as yosys-slang names them. The order of flags and pointers at the crossings rests on the flags' width and the clock periods (the manuals' Clock-domain crossings), which no bench or proof checks with delays. The coder's bench does not fail when the processing side's freeze after a processing reset is removed, because at 800 and 2,500 ps no access made inside that reset can answer before the bus side's reset. The image pipeline's bench checks the ports in reset from the fourth edge (the manual's bound with a metastable capture), one later than the RTL gives, and does not check them after the release; its probes of the FIFO exist only in RTL runs, so on a netlist a beat taken in a reset's first edges would count as unexpected.
 45. The manual of the entropy coder calls its processing period "a starting value that the flow settings tune", while the SDC and every figure use 800 ps.
 46. CI's supply-shape test takes a round's applied database to be its last priced copy by folder name, so a folder left by an earlier run of the round in the same build folder would be compared instead (seen once on a reused trial folder, never on a clean clone).
@@ -287,4 +295,4 @@ Deck and driver
 39. `doily-flow` runs the start, the band, the baseline search, a run, a replay and a summary of an owner's block from one configuration file, but the make targets do not call it yet, so there are two paths; it keeps no step records and runs every step again; it refuses a power report as the activity, since the export reads a VCD only; its stock-flow keys are only checked, so it streams no result's GDS and runs no signoff; it finds Liberty cells by a text match, takes a database with any signal wiring as routed, reads a `#` after values as a value, and leaves its steps running if it is killed. Only `check` and `start` were shown to read nothing of a checkout. Effect: an owner outside the repository gets the rounds' figures but must stream and sign off the result in their own flow.
 40. On the machine that runs the project now, the image pipeline's run at release 2.0's code, from a start, band and baseline equal to the records to the last digit, gave another list than release 1.0's (29,157 lines against 29,177) and VDD 25.093 and VSS 29.861 mV against 25.092 and 29.891, every bar still met (`runs/third_release_checks`). The cause, in planning or pricing, was not looked into. Effect: a list is not yet shown to be the same on every machine, so a replay check must use the run's own list, as it does.
 41. The deck on the windows of the rebuilt 0.675 um pitches fails on both blocks: 1,017 V5.M6.AUX.2 and 14 M5.S.5 markers touching the script's list on the image pipeline, 11 V5.M6.AUX.2 and one M4.S.3 on the coder, which signoff's sampled `drc` passed. Whether the V5.M6.AUX.2 markers at signal vias beside new straps are faults or a case that the class test misses was not looked into, and the baseline search does not run the deck, so both blocks keep their baseline. Effect: the owner's script at 0.675 um is not shown clean by the whole metal deck.
-42. The deck's comparison classes a new marker within 136 nm of a change-list shape as touching the list, and fails it, before it asks whether the marker lies on a rerouted net's own shape. A via-width marker (V5.M6.AUX.2) on a rewired signal net's V5 beside a new strap therefore fails the round although it depends on that via and its own M6 alone: the coder's full-size round 1 with the current rules was rejected on 39 such markers (`runs/third_release_checks`). The fix, a reach of zero for rules that mark a cut against its own metal, was not made. Effect: at full size a round can be rolled back for the router's own via markers, which costs a round and some track.
+42. The deck's comparison classes a new marker within 136 nm of a change-list shape as touching the list, and fails it, before it asks whether the marker lies on a rerouted net's own shape. A via-width marker (V5.M6.AUX.2) on a rewired signal net's V5 beside a new strap therefore fails the round although it depends on that via and its own M6 alone: the coder's full-size round 1 with the current rules was rejected on 39 such markers (`runs/third_release_checks`). On the coder's new layout the run's round 1 was rejected the same way, on 49 such markers at the V5 vias of rewired bus nets beside new straps, with every other rule passing (Status, `runs/new_layouts`). The fix, a reach of zero for rules that mark a cut against its own metal, was not made. Effect: at full size a round can be rolled back for the router's own via markers, which costs a round and some track.

@@ -36,7 +36,42 @@ Band: the start and three 650-net reroutes, setup WNS slow +76.655 (start), +76.
 
 Baseline search: order 0.675 (0.432), 1.35 (0.458), 0.064 (0.540), 2.7 (0.540), 0.16875 (0.587), 0.3375 um (0.664). The first batch, 2.7 and 0.675 um, passed (9 and 55 nets ripped, no router violation), and 0.675 um's share after its reroute, 0.433, is below 1.35 um's 0.458, so the search stopped at 00:38 on 25 December. Baseline 0.675 um: VDD 17.947, VSS 21.804 mV; setup WNS +77.148 and +242.783 ps, hold +38.745 and +14.698 ps.
 
+Signoff on the coder's baseline (`make signoff-baseline-coder-0.675`, 00:45 to 01:13): every check of timing, layout, decks and logic passes but `rtl`, which errored: signoff's Yosys read of the RTL (read_slang) had not finished after 15 minutes beside the full-size runs, and its fallback reader does not take the RTL's package import. Run again on its own in the pitch's working folder (`signoff run <pitch file> --only rtl`, 01:16 to 01:45), `rtl` passed 6 of 6 items in 1,726 s; its Yosys took 11 GB. `ir`: 18.0 mV (2.57%) and 21.8 mV (3.12%), both at `clkbuf_1_0__f_proc_clk`.
+
 ## Netlist drop
 
 Stopped at 21:33 for the memory, with its six pitches measured before their reroutes (VDD / VSS, mV): 2.7 um 39.057 / 45.500, 1.35 um 31.293 / 34.421, 0.675 um 26.804 / 30.772, 0.3375 um 38.047 / 49.028, 0.16875 um 33.894 / 41.327, 0.064 um 30.377 / 36.380. None of its band's reroutes finished. Its run was to plan from the start alone (`ROUND_REPLAY_LIST_filter=`), since release 1.0's list replays only against the earlier full-size start, which was not rebuilt.
 
+## Tool runs
+
+Image pipeline (`make run-full`, from 23:53): round 1 planned to the baseline less the planning margin. Pricing settled in six passes, each of about 11 minutes:
+
+| pass | groups planned | dropped | why | priced setup WNS slow / fast (ps) |
+|---|---|---|---|---|
+| 1 | 2,499 | 465 | failing paths at the slow corner, 82 nets held critical | +81.056 / +524.851 |
+| 2 | 2,599 | 2 | a FIFO storage data net (`_45181_`) on three failing fast paths gained 0.005 fF with no group in reach | +82.922 / +526.750 |
+| 3 | 2,597 | 9 | the same net | +82.922 / +526.751 |
+| 4 | 2,586 | 53 | no path net loaded; three loaded clock nets | +82.922 / +526.753 |
+| 5 | 2,556 | 25 | two watched clock nets loaded | +82.922 / +526.843 |
+| 6 | 2,529 | 0 | | +82.922 / +527.034 |
+
+Its reroute (144 nets sent, 197 marked nets guarded) began at 01:24 and had 1,091 violations after its first pass when the records were written; it handed back nothing.
+
+Entropy coder (`make run-coder`, from 00:38): round 1 priced above the start at both corners in one pass (957 groups, none dropped, +78.159 / +242.712 ps), ripped and rewired 47 nets (router passes 406, 10, 2, 0 violations; supply shapes match) and measured:
+
+| figure | start | round 1 |
+|---|---|---|
+| drop VDD / VSS (mV) | 41.446 / 52.432 | 17.293 / 20.914 (58.28% / 60.11% below; baseline 17.947 / 21.804) |
+| agreement VDD / VSS | 0.000% / 0.000% | 0.002% / 0.002% |
+| setup WNS slow / fast (ps) | +76.655 / +242.061 | +77.750 / +242.327 |
+| hold WNS slow / fast (ps) | +38.740 / +11.272 | +38.745 / +13.292 |
+| router violations | 0 | 0 |
+
+The deck on its window (one window of 9,757 um2 of the 10,041 um2 die, 01:38 to 02:03) found 21,679 new markers: 21,577 vias under wider straps, 53 on rerouted nets' own shapes and 49 V5.M6.AUX.2 markers classed as touching the change list, for example at (88.464, 59.392) on `bus_rdata[9]` beside strap 5732 and at (89.088, 65.216) on `bus_valid` beside strap 5739. These are the markers of known issue 42: the via-width rule marks a rewired net's V5 against its own M6, and the comparison fails them because a strap lies within 136 nm. The round was rejected at 02:03 and rolled back the 22 groups nearest the markers; round 2 had begun when the records were written. `placement_coder_round1.png` shows round 1's list (red) over the coder's placement, drawn by `flow/picture.py` from the start's export.
+
+## What was not run
+
+- The image pipeline's tool run past its first reroute, its replay and signoff on its result.
+- The coder's round 2 and any later round, its replay and signoff on its result.
+- The drop's band, baseline, run and replay (stopped for the memory), and its replay of release 1.0's list (no origin on this layout).
+- Any release target, and CI on a clean clone of these commits, which change only documents and records since 4b04f44 (a clean clone of 4b04f44 passed CI in 44.7 minutes; README, Other requirements).
