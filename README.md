@@ -87,7 +87,7 @@ This is release 2.0 (`doily --version`; every change list it writes names it), w
 
 Drops by the flow's analysis and slacks by the rounds' own timing (`make start-measure-<variant>`); signoff `--only timing,layout,decks,logic`. CI's reduced round runs on the new reduced block: its band was measured again (0.135 ps at the slow corner) and its round is accepted (VDD 30.01 to 11.51 mV, VSS 29.83 to 12.56 mV, setup and hold at the start's, 1 net ripped, 1,902 new deck markers of which 1,900 are vias under wider straps and none fails), after the engine learnt the deck's minimum parallel run on neighbouring tracks (056ab87), whose absence the new layout exposed.
 
-The full-size bands, baseline searches and tool runs on these layouts ran with the engine of 056ab87 and the flow of a795da5, unchanged by every later commit, by the targets of the blocks (`runs/new_layouts`, which gives the commands); no release target ran on them (known issue 43). Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`. A pitch's share is the larger of its two drops over the start's, measured before its reroute; the search reroutes the coarsest pitch and the pitches in ascending share, two at a time, and stops once a pitch that passed has a share no higher than the lowest share left (specification, Baseline).
+The full-size bands, baseline searches and tool runs on these layouts ran with the engine of 056ab87 and the flow of a795da5, unchanged by every later commit, by the targets of the blocks (`runs/new_layouts`, which gives the commands); no release target ran on them (known issue 43). The tool runs were started twice: the first start was stopped with its session, and the second, on 25 December from the kept bands and baselines, gives the tool's rows below. Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`. A pitch's share is the larger of its two drops over the start's, measured before its reroute; the search reroutes the coarsest pitch and the pitches in ascending share, two at a time, and stops once a pitch that passed has a share no higher than the lowest share left (specification, Baseline).
 
 ### Image pipeline (1,360 ps; the block the tool was tuned on)
 
@@ -101,9 +101,11 @@ The full-size bands, baseline searches and tool runs on these layouts ran with t
 | script 0.3375 um | 37.911 / 48.563 before a reroute | - | - | - | not rerouted (share 0.725) |
 | script 0.16875 um | 33.285 / 42.212 before a reroute | - | - | - | not rerouted (share 0.636) |
 | script 0.064 um | 30.075 / 36.442 before a reroute | - | - | - | not rerouted (share 0.575) |
-| tool | - | - | - | - | **open**: its first round (144 nets sent to the reroute, 197 marked nets guarded beside the critical ones) was in its reroute's second pass when this README was written (1,091 violations after the first); no result, so no bar of the tool is shown on this layout yet |
+| tool, round 1 | 24.780 / 33.390 | +82.795 / +527.034 | +38.807 / +16.632 | 0 | **rejected** by the deck on its windows: 298 new markers classed as touching the change list, 296 V5.M6.AUX.2 at the V5 vias of rewired signal nets and 2 M5.S.5 edges of a 1 nm parallel run between two rerouted nets (known issue 42); every other rule of the round held it: 52.63% and 59.38% below the start, below the baseline, setup and hold above the start at both corners, no pin over a limit, 144 nets ripped and rewired with no router violation after 4 passes, engine within 0.024%; 186 groups rolled back |
+| tool, round 2 | 24.704 / 33.485 | +82.795 / +527.034 | +38.807 / +16.632 | 0 | **rejected** by the deck on 48 V5.M6.AUX.2 markers at rewired nets' V5 vias (known issue 42); every other rule held it: 52.78% and 59.26% below the start, below the baseline, setup and hold at or above the start's, no pin over a limit, 2,514 groups priced in one pass, 100 nets ripped and rewired with no router violation after 4 passes, engine within 0.023%; 35 groups rolled back |
+| tool, round 3 | - | - | - | - | **open**: the run's last round began at 08:09 and was pricing when this README was written |
 
-The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which the owner's judgement allows (no new violation) and the tool's bars do not. The tool plans to the baseline, VDD 25.798 and VSS 34.334 mV less the planning margin, 49.3% and 41.8% of the start. Its first round's pricing settled in six passes: 2,499 groups with 465 dropped for 82 nets held critical, then 2,599 / 2 and 2,597 / 9 near a data net of the FIFO's storage that gained 0.005 fF with no group in reach, 2,586 / 53 and 2,556 / 25 near three loaded clock nets and then the two watched ones, and 2,529 / 0, priced at +82.922 and +527.034 ps, above the start at both corners (`runs/new_layouts`).
+The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which the owner's judgement allows (no new violation) and the tool's bars do not. The tool plans to the baseline, VDD 25.798 and VSS 34.334 mV less the planning margin, 49.3% and 41.8% of the start. Its first round's pricing settled in six passes: 2,491 groups with 464 dropped for 82 nets held critical (2,499 and 465 in the first start, known issue 40), then 2,599 / 2 and 2,597 / 9 near a data net of the FIFO's storage that gained 0.005 fF with no group in reach, 2,586 / 53 and 2,556 / 25 near three loaded clock nets and then the two watched ones, and 2,529 / 0, priced at +82.922 and +527.034 ps, above the start at both corners (`runs/new_layouts`, which also has a picture of the round's list over the placement).
 
 ### Entropy coder (800 ps; not tuned on)
 
@@ -117,18 +119,31 @@ The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which t
 | script 0.3375 um | 26.969 / 34.799 before a reroute | - | - | - | not rerouted (share 0.664) |
 | script 0.16875 um | 24.328 / 30.259 before a reroute | - | - | - | not rerouted (share 0.587) |
 | script 0.064 um | 22.187 / 28.291 before a reroute | - | - | - | not rerouted (share 0.540) |
-| tool, round 1 | 17.293 / 20.914 | +77.750 / +242.327 | +38.745 / +13.292 | 0 | **rejected** by the deck on its windows: 49 new V5.M6.AUX.2 markers at the V5 vias of rewired signal nets beside new straps, classed as touching the change list (known issue 42); every other rule of the round held it: 58.28% and 60.11% below the start, below the baseline, setup and hold above the start at both corners, 47 nets ripped and rewired with no router violation after 4 passes, engine within 0.002% |
-| tool, round 2 | - | - | - | - | **open**: after the rollback of the 22 groups nearest the markers it was planning when this README was written; no result handed back, so the tool's bars are not met on this layout yet |
+| tool, round 1 | 17.293 / 20.914 | +77.750 / +242.327 | +38.745 / +13.292 | 0 | **rejected** by the deck on its windows: 49 new V5.M6.AUX.2 markers at the V5 vias of rewired signal nets beside new straps, classed as touching the change list (known issue 42); every other rule of the round held it: 58.28% and 60.11% below the start, below the baseline, setup and hold above the start at both corners, 47 nets ripped and rewired with no router violation after 4 passes, engine within 0.002%; the same figures in both starts; 22 groups rolled back |
+| tool, round 2 | 17.294 / 21.123 | +77.806 / +242.374 | +38.745 / +13.162 | 0 | **rejected** by the deck on 18 V5.M6.AUX.2 markers of the same kind; every other rule held it (58.27% and 59.71% below the start, 46 nets ripped and rewired); 10 groups rolled back |
+| tool, round 3 | 17.302 / 21.144 | +78.288 / +242.752 | +38.746 / +13.109 | 0 | **rejected** by the deck on 12 V5.M6.AUX.2 markers of the same kind; every other rule held it (58.25% and 59.67% below the start, 38 nets ripped and rewired). The run's last round (three rounds at most), so the run handed back the start unchanged: the tool's bars are **not met** on this layout, for the deck's misclass alone (known issue 42) |
 
 ### Netlist drop of the image pipeline (1,360 ps; not tuned on)
 
-The drop's band and baseline search were started beside the other two blocks' and stopped after 35 minutes, when the memory ran out (`runs/new_layouts`, known issue 29). Its six pitches had been measured before any reroute: 2.7 um 39.057 / 45.500 mV, 1.35 um 31.293 / 34.421, 0.675 um 26.804 / 30.772, 0.3375 um 38.047 / 49.028, 0.16875 um 33.894 / 41.327, 0.064 um 30.377 / 36.380. Its band, baseline, tool run and replay are **open**, and so is its replay of release 1.0's list, which needs the earlier full-size start as its origin (known issue 43).
+| item | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | router violations | state |
+|---|---|---|---|---|---|
+| start | 52.062 / 82.221 | +89.564 / +429.704 | +38.912 / +16.671 | 0 | signoff: every check but `ir` passes (above) |
+| noise band | - | 0.617 / 10.731 | - | - | three 650-net reroutes under the pass rule (8, 6 and 4 threads), each with no router violation; the four-thread reroute's fast setup WNS is 10.7 ps above the start's |
+| script 2.7 um | 39.082 / 45.519 | +87.369 / +427.663 | +38.939 / +16.674 | 0 | passes (82 nets ripped); share 0.751 |
+| script 1.35 um | 31.293 / 34.421 before a reroute | - | - | - | not rerouted (share 0.601) |
+| script 0.675 um, the baseline | 26.868 / 30.872 | +83.046 / +422.661 | +38.952 / +16.677 | 0 | passes (416 nets ripped); share 0.516; signoff passes every check, `ir` 26.9 mV (3.84%) and 30.9 mV (4.41%) |
+| script 0.3375 um | 38.047 / 49.028 before a reroute | - | - | - | not rerouted (share 0.731) |
+| script 0.16875 um | 33.894 / 41.327 before a reroute | - | - | - | not rerouted (share 0.651) |
+| script 0.064 um | 30.377 / 36.380 before a reroute | - | - | - | not rerouted (share 0.584) |
+| tool | - | - | - | - | **open**: its run, planned from the start alone, began at 07:37 and was in its first round's pricing (fourth pass) when this README was written; no result |
 
-What is met and what is open on the new layouts, from the runs of `runs/new_layouts` at the code of a795da5:
+The first start of its band and search was stopped for the memory after 35 minutes (known issue 29); the figures above are the second start's, whose pitches measured the same before their reroutes (`runs/new_layouts`). The baseline's setup WNS is 6.5 and 7.0 ps under the start's, which the owner's judgement allows and the tool's bars do not. Its replay of release 1.0's list is **open**: it needs the earlier full-size start as its origin (known issue 43).
 
-- Image pipeline: start, band and baseline measured, and the baseline signed off with every check passing. The tool's bars are **open**: its run settled its pricing and was rerouting its first round when these figures were written.
-- Entropy coder: start, band and baseline measured, and the baseline signed off. The tool's first round met every bar that the rounds judge but the deck's, whose rejection is known issue 42; its second round had begun, so the tool's bars are **open**.
-- Netlist drop: the start alone; band, baseline, run and replays are **open** (known issue 43).
+What is met and what is open on the new layouts, from the runs of `runs/new_layouts` at the code of a795da5, which no later commit changes:
+
+- Image pipeline: start, band and baseline measured, and the baseline signed off with every check passing. The tool's bars are **open**: rounds 1 and 2 each reached a drop below the baseline and more than 52% and 59% below the start with setup and hold at or above the start's and no router violation, and each was rejected by the deck on markers that a probe shows to be the router's own but for two M5.S.5 edges between rerouted nets (known issue 42). Its third and last round had begun when these figures were written.
+- Entropy coder: start, band and baseline measured, and the baseline signed off. The tool's bars are **not met**: each of its three rounds met every bar that the rounds judge but the deck's, whose rejection of all three is known issue 42, so the run handed back the start unchanged.
+- Netlist drop: start, band and baseline measured (0.675 um, 26.868 / 30.872 mV). Its baseline is signed off with every check passing. The tool's run, planned from the start alone, was pricing its first round when these figures were written, so its bars are **open**. Its replay of release 1.0's list is **open** (known issue 43).
 - Reduced block: CI's round is accepted (above).
 
 Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
@@ -155,7 +170,7 @@ The test blocks' sources and settings match their digest files (`tests/cases/ima
 | one release target a block, steps side by side, stale steps rerun by digest | met on stand-in steps (`make test-flow`, including a changed rules table rerunning the baseline, seen to fail before the change, and a changed replayed list rerunning the replay and the run); at full size `make release-full` ran from a clean clone at release 1.0 (`runs/release`) and `make release-coder` from a clean clone of 4e466a3 to its summary, all 31 figures equal (`runs/entropy_coder_release_clean`); and `make release-filter` from a clean clone of 0771b01 to its summary, 23 of 31 figures equal at first and all 31 once the README gave the release's own result (`runs/image_pipeline_filter_release_clean`) |
 | planted faults, one in the constraints | met: four faults (two in the engine, one in the grid layer, one in the SDC), each caught in CI |
 | CI within its budget | met on earlier clones; **open** for the current code, whose clean clones passed in 43.4 minutes (a98e554) and 44.7 minutes (4b04f44, the code of every later commit) beside full-size runs, with its time alone not measured. On this machine a clean clone of 0771b01 passed in 13.8 minutes beside two full-size stock flows; on the machine before it clean clones of e9f94a1 and 4e466a3 passed in 31.5 and 35.5 minutes beside three full-size stock flows; on the one before that in 15.2 to 20.3 minutes beside full-size runs (`runs/ci_budget` has an older machine's step table, 23.1 minutes) |
-| noise band above zero | met where measured: on the new layouts the image pipeline 0.486 / 0.087 ps, the coder 0.041 / 0.109 ps and the reduced block 0.135 ps at the slow corner (recorded for its start's digest), each from three reroutes (650 nets at full size) under the pass rule; the drop's is open; on the earlier layouts image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps |
+| noise band above zero | met where measured: on the new layouts the image pipeline 0.486 / 0.087 ps, the coder 0.041 / 0.109 ps, the drop 0.617 / 10.731 ps and the reduced block 0.135 ps at the slow corner (recorded for its start's digest), each from three reroutes (650 nets at full size) under the pass rule; on the earlier layouts image pipeline 0.209 / 0.711 ps, coder 1.328 / 0.050 ps, drop 0.516 / 0.489 ps |
 | the user guide's netlist-drop procedure followed as a new user | met on the reduced block with a netlist change of its own (`runs/user_guide_netlist_drop`); the limits it found are known issue 30 |
 
 Start figures of the reduced image pipeline laid out again after the reset mend (signoff at a98e554, `build/signoff-start-reduced`): every check passes; setup WNS +330.8 ps at the slow corner and +602.9 ps at the fast one with no TNS, hold WNS +38.7 and +16.3 ps with no violation, no router marker, 3,732 placed cells, 61.1% utilization, worst drop 30.0 mV (4.29%).
@@ -208,7 +223,7 @@ The entropy coder's:
 | signoff start: checks not passed | ir |
 | signoff baseline 0.675 um: checks not passed | none |
 
-The netlist drop's, of its start alone; its band, baseline, replay and run are open (known issue 43):
+The netlist drop's, of its start, band and baseline; its replay and run are open (known issue 43):
 
 | figure | `make release-filter` |
 |---|---|
@@ -218,7 +233,19 @@ The netlist drop's, of its start alone; its band, baseline, replay and run are o
 | start setup WNS fast (ps) | 429.704 |
 | start hold WNS slow (ps) | 38.9121 |
 | start hold WNS fast (ps) | 16.6714 |
+| noise band setup WNS slow (ps) | 0.617395 |
+| noise band setup WNS fast (ps) | 10.7311 |
+| baseline pitch (um) | 0.675 |
+| pitch 0.064 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 30.377 / 36.380 |
+| pitch 0.16875 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 33.894 / 41.327 |
+| pitch 0.3375 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 38.047 / 49.028 |
+| pitch 0.675 um: owner's verdict, drop VDD / VSS (mV) | pass, 26.868 / 30.872 |
+| pitch 1.35 um: owner's verdict, drop VDD / VSS (mV) | not rerouted, before a reroute 31.293 / 34.421 |
+| pitch 2.7 um: owner's verdict, drop VDD / VSS (mV) | pass, 39.082 / 45.519 |
+| baseline drop VDD (mV) | 26.868 |
+| baseline drop VSS (mV) | 30.872 |
 | signoff start: checks not passed | ir |
+| signoff baseline 0.675 um: checks not passed | none |
 
 ## Known issues
 
@@ -269,7 +296,7 @@ Baseline
 Flow and targets
 
 28. A release step's record holds the checkout's files only: the tools and the kit are not recorded, so a tool update runs no step again. The records are coarse (every round step reads all of `flow/`, the engine and the grid layer), so some changes rerun steps that they do not affect. The release targets' tests run make with its steps replaced, so a recipe line that does real work without calling make would not be seen.
-29. Full-size reroutes take 13 to 16 GB each, and runs side by side share two router slots on the machine (`ROUND_SLOTS`); the band's three reroutes at once need about 42 GB of the machine's 47. Runs wait in the slots for each other: the coder's run at release 1.0's code waited 35 minutes behind the drop's noise reroutes, and with the bands and baselines of two blocks side by side the coder's four-thread noise reroute waited 2 h 44 min from its plan to the end of its prepare step, 12 minutes of it held back so that the image pipeline's steps took the slots first (`runs/new_layouts`). Each run process holds 1.1 to 1.8 GB for its index of the export's shapes, and the slots count router steps only. With the three blocks' bands and baseline searches started together (the drop given a router slot of its own, so three router steps at once beside fifteen run processes), the kernel ran out of memory and killed four reroutes in their routing step, 10 to 15 GB each; the drop was stopped and the killed reroutes were run again (`runs/new_layouts`). Effect: the slots keep two routers from running the machine out of memory, not the run processes around them; side by side, the bands and searches of more than two full-size blocks do not fit in 47 GB.
+29. Full-size reroutes take 13 to 16 GB each, and runs side by side share two router slots on the machine (`ROUND_SLOTS`); the band's three reroutes at once need about 42 GB of the machine's 47. Runs wait in the slots for each other: the coder's run at release 1.0's code waited 35 minutes behind the drop's noise reroutes, and with the bands and baselines of two blocks side by side the coder's four-thread noise reroute waited 2 h 44 min from its plan to the end of its prepare step, 12 minutes of it held back so that the image pipeline's steps took the slots first (`runs/new_layouts`). Each run process holds 1.1 to 1.8 GB for its index of the export's shapes, and the slots count router steps only. With the three blocks' bands and baseline searches started together (the drop given a router slot of its own, so three router steps at once beside fifteen run processes), the kernel ran out of memory and killed four reroutes in their routing step, 10 to 15 GB each; the drop was stopped and the killed reroutes were run again (`runs/new_layouts`). In the tool runs' second start, with the drop's band beside them, a memory watch outside the flow held the drop's six-thread noise reroute at 6 GB free (04:26) while it held one of the two slots and the drop's four-thread reroute held the other, and it was let go by hand at 04:44; the image pipeline's round-1 reroute waited for a slot from 04:39 until about 05:09, when that reroute ended; held or not, a reroute keeps its slot. No process was killed in that start (`runs/new_layouts`). Effect: the slots keep two routers from running the machine out of memory, not the run processes around them; side by side, the bands and searches of more than two full-size blocks do not fit in 47 GB, and a slot held by a lower-priority block's reroute delays the others by the length of that reroute.
 30. The targets that call make again (`start-measure-`, `noise-`, `baseline-`, `judge-start-`, `release-<variant>`) read the repository's Makefile without an owner's fragment given by `-f`, so an owner outside the repository asks for the summary files by path and cannot run the baseline search or a release from an outside fragment. `run-<variant>` and the other run targets depend on the phony `start-*` and `workload-*` targets, so in a second checkout that shares the stage databases they must be called with `ROUND_PREREQUISITES_<variant>=`. Stage databases are kept under `build/orfs/`, and editing any file of a block's flow folder clears the runs from the floorplan on.
 31. `make signoff-start-<variant>` exits non-zero on the start's expected drop failure; `make judge-start-<variant>` passes such a start when only `ir` and the pending list's items fail.
 32. `doily tracks` does not apply rules that depend on where a strap ends (9 of 2,636 pieces of the reduced start failed the deck's tip spacing), does not ask whether vias can join a strap, and its tests use only the test technology. `doily plan` and `doily replay` run on one thread unless `--threads` is given. After a failed apply that had begun creating shapes, via definitions stay in the session's memory. The handed-back database is an absolute symbolic link into the run folder, and the drop-map pictures have no colour legend.
@@ -284,7 +311,7 @@ Test blocks
 35. The entropy coder has 36,338 placed cells on its new layout (42,484 before the reset mend, whose asynchronous resets each took a tie cell) against the requirements' estimate of about 24,000: its 256-entry histogram holds 4,096 counter flops. It was neither padded nor cut, so its grid carries about 1.8 times the load the estimate implies. Its period (800 ps) puts its slow-corner slack inside the 5% to 10% window only because repair stops short of its 100 ps margin; a rebuild whose repair reaches further can land above 10% (the 950 ps run read 11.4%).
 36. The netlist drop fills the fixed core to 66.8% on its new floorplan (67.0% before), about 3 points under the floorplan check's limit. Its floorplan check compares the rows and each net's supply shapes by a digest of their sorted lists, so a difference there names the group, not the shape. The drop's workload has 12 frames against the image pipeline's 9, so the two starts' drops are not from the same activity.
 37. The benches change settings between frames (the image pipeline and its drop) or check the table-write boundary only where the output has run free for 16 cycles (31 of the coder's 39 writes); the coder's 32-bit totals are not run to their wrap and its histogram is read only when idle; no bench runs four-state.
-43. On the layouts of the reset mend the image pipeline's and the coder's bands and baseline searches are measured, and the baseline pitches signed off (Status), but no release target has run on them: the targets' step records were not written for the starts, which were built by `make start-<variant>`, so `make release-<variant>` would build every start again, and the README's release figures are those of the runs one target at a time (`runs/new_layouts`). The tool's runs had handed back nothing when this was written: the image pipeline's was in its first round's reroute, and the coder's first round was rejected by the deck (item 42) and its second round had begun, so no bar of the tool is shown as met on these layouts. The netlist drop's band, baseline search, run and replay are open: they were stopped for the memory (item 29). Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt. The drop's run on its new layout is therefore to plan from its start alone (`ROUND_REPLAY_LIST_filter=`) until that origin exists. Effect: on the layouts that the blocks now have, the tool's bars are shown only where its run is given in Status.
+43. On the layouts of the reset mend the three full-size blocks' bands and baseline searches are measured, and the baseline pitches signed off (Status), but no release target has run on them: the targets' step records were not written for the starts, which were built by `make start-<variant>`, so `make release-<variant>` would build every start again, and the README's release figures are those of the runs one target at a time (`runs/new_layouts`). In the tool runs on them, the coder's run handed back its start after three rounds rejected by the deck (item 42), the image pipeline's had two rounds rejected the same way and its third under way, and the netlist drop's, after its band and baseline, was pricing its first round when this was written; none has reached a replay or a signoff on a result. Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt. The drop's run on its new layout is therefore to plan from its start alone (`ROUND_REPLAY_LIST_filter=`) until that origin exists. Effect: on the layouts that the blocks now have, the tool's bars are shown only where its run is given in Status.
 44. The reset check (`make reset-check`) is structural: it lists every register or macro pin reached through logic from an asynchronously cleared flop, including paths that can never carry a change, and it does not look at a flop's own reset, set or load pins or at the AND of two raw resets before a synchronizer. It reads Yosys's own synthesis without ABC, not the flow's netlist, and its allowlist names flops as yosys-slang names them. The order of flags and pointers at the crossings rests on the flags' width and the clock periods (the manuals' Clock-domain crossings), which no bench or proof checks with delays. The coder's bench does not fail when the processing side's freeze after a processing reset is removed, because at 800 and 2,500 ps no access made inside that reset can answer before the bus side's reset. The image pipeline's bench checks the ports in reset from the fourth edge (the manual's bound with a metastable capture), one later than the RTL gives, and does not check them after the release; its probes of the FIFO exist only in RTL runs, so on a netlist a beat taken in a reset's first edges would count as unexpected.
 45. The manual of the entropy coder calls its processing period "a starting value that the flow settings tune", while the SDC and every figure use 800 ps.
 46. CI's supply-shape test takes a round's applied database to be its last priced copy by folder name, so a folder left by an earlier run of the round in the same build folder would be compared instead (seen once on a reused trial folder, never on a clean clone).
@@ -295,4 +322,4 @@ Deck and driver
 39. `doily-flow` runs the start, the band, the baseline search, a run, a replay and a summary of an owner's block from one configuration file, but the make targets do not call it yet, so there are two paths; it keeps no step records and runs every step again; it refuses a power report as the activity, since the export reads a VCD only; its stock-flow keys are only checked, so it streams no result's GDS and runs no signoff; it finds Liberty cells by a text match, takes a database with any signal wiring as routed, reads a `#` after values as a value, and leaves its steps running if it is killed. Only `check` and `start` were shown to read nothing of a checkout. Effect: an owner outside the repository gets the rounds' figures but must stream and sign off the result in their own flow.
 40. On the machine that runs the project now, the image pipeline's run at release 2.0's code, from a start, band and baseline equal to the records to the last digit, gave another list than release 1.0's (29,157 lines against 29,177) and VDD 25.093 and VSS 29.861 mV against 25.092 and 29.891, every bar still met (`runs/third_release_checks`). The cause, in planning or pricing, was not looked into. Effect: a list is not yet shown to be the same on every machine, so a replay check must use the run's own list, as it does.
 41. The deck on the windows of the rebuilt 0.675 um pitches fails on both blocks: 1,017 V5.M6.AUX.2 and 14 M5.S.5 markers touching the script's list on the image pipeline, 11 V5.M6.AUX.2 and one M4.S.3 on the coder, which signoff's sampled `drc` passed. Whether the V5.M6.AUX.2 markers at signal vias beside new straps are faults or a case that the class test misses was not looked into, and the baseline search does not run the deck, so both blocks keep their baseline. Effect: the owner's script at 0.675 um is not shown clean by the whole metal deck.
-42. The deck's comparison classes a new marker within 136 nm of a change-list shape as touching the list, and fails it, before it asks whether the marker lies on a rerouted net's own shape. A via-width marker (V5.M6.AUX.2) on a rewired signal net's V5 beside a new strap therefore fails the round although it depends on that via and its own M6 alone: the coder's full-size round 1 with the current rules was rejected on 39 such markers (`runs/third_release_checks`). On the coder's new layout the run's round 1 was rejected the same way, on 49 such markers at the V5 vias of rewired bus nets beside new straps, with every other rule passing (Status, `runs/new_layouts`). The fix, a reach of zero for rules that mark a cut against its own metal, was not made. Effect: at full size a round can be rolled back for the router's own via markers, which costs a round and some track.
+42. The deck's comparison classes a new marker within 136 nm of a change-list shape as touching the list, and fails it, before it asks whether the marker lies on a rerouted net's own shapes. A via-width marker (V5.M6.AUX.2) on a rewired signal net's V5 beside a new strap therefore fails the round although it depends on that via and its own M6 alone, and so does a spacing marker whose two edges both lie on rerouted signal nets. On the coder's earlier layout its full-size round 1 was rejected on 39 such markers (`runs/third_release_checks`). On the new layouts every full-size round that reached the deck was rejected on them alone: the coder's three rounds on 49, 18 and 12 V5.M6.AUX.2 markers at the V5 vias of rewired nets, so that its run handed back the start unchanged,, and the image pipeline's round 1 on 296 V5.M6.AUX.2 markers and the two edges of a 1 nm M5.S.5 parallel run between two rerouted nets on neighbouring tracks, with straps 48 nm and more away (Status, `runs/new_layouts`). A probe outside the flow (`runs/new_layouts/reach_probe.py`), the flow's comparison with a reach of zero for the rules that mark a cut against its own metal, classes every one of the coder's markers as the rerouted nets' own, so that all three rounds pass the deck, and leaves the image pipeline's round with the two M5.S.5 edges. The fix, a reach of zero for those rules and a class of its own for a marker whose edges all lie on rerouted nets, was not made, nor its test. Effect: at full size the rounds are rolled back for the router's own markers, each costing a round and some track, and on the new layouts no full-size run of the tool has had a round accepted.

@@ -16,6 +16,8 @@ The three blocks' bands and baseline searches were started together at 20:41 to 
 
 The drop was stopped at 21:33, its six pitches measured before their reroutes (below), and the three killed reroutes were run again from their plans in new folders. The watch was set to hold the youngest reroute below 7 GB free and to let it go on at 15 GB; it held one reroute once, for 2.5 minutes, and no process was killed after that. The image pipeline's steps were given the slots first for 12 minutes by holding the coder's waiting steps (22:33 to 22:45). This is known issue 29.
 
+Second start (25 December, from 03:17): the image pipeline's and the coder's tool runs and the drop's band ran side by side in the two shared slots, with a watch that held the drop's waiting steps while another block's step waited for a slot. The drop's two noise reroutes took both slots while the image pipeline was pricing, and at 04:26 the memory watch (hold below 7 GB free) held the younger of them, the six-thread reroute at 13.9 GB, which kept its slot while held. It was let go by hand at 04:44, when 11 GB were free, and the watch was set to hold below 5 GB and let go at 10 GB. The image pipeline's round-1 reroute waited for a slot from 04:39 to about 05:09. The drop's baseline search was started only once its band was done, no more than one router ran and 18 GB were free (05:52). No process was killed.
+
 ## Image pipeline
 
 Band, from the start and three reroutes of 650 nets each (none of them with a router violation):
@@ -40,11 +42,38 @@ Signoff on the coder's baseline (`make signoff-baseline-coder-0.675`, 00:45 to 0
 
 ## Netlist drop
 
-Stopped at 21:33 for the memory, with its six pitches measured before their reroutes (VDD / VSS, mV): 2.7 um 39.057 / 45.500, 1.35 um 31.293 / 34.421, 0.675 um 26.804 / 30.772, 0.3375 um 38.047 / 49.028, 0.16875 um 33.894 / 41.327, 0.064 um 30.377 / 36.380. None of its band's reroutes finished. Its run was to plan from the start alone (`ROUND_REPLAY_LIST_filter=`), since release 1.0's list replays only against the earlier full-size start, which was not rebuilt.
+First start, 24 December: stopped at 21:33 for the memory, with its six pitches measured before their reroutes (VDD / VSS, mV): 2.7 um 39.057 / 45.500, 1.35 um 31.293 / 34.421, 0.675 um 26.804 / 30.772, 0.3375 um 38.047 / 49.028, 0.16875 um 33.894 / 41.327, 0.064 um 30.377 / 36.380. None of its band's reroutes finished.
+
+Second start, 25 December from 03:21, beside the other two blocks' tool runs (Memory, second start). Its runs plan from the start alone (`ROUND_REPLAY_LIST_filter=`), since release 1.0's list replays only against the earlier full-size start, which was not rebuilt. Band, from the start and three reroutes of 650 nets each, none with a router violation:
+
+| reroute | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | nets rewired | router passes |
+|---|---|---|---|---|
+| start | +89.564 / +429.704 | +38.912 / +16.671 | | |
+| 8 threads | +90.182 / +430.235 | +38.911 / +16.671 | 415 | 629, 17, 2, 0 |
+| 6 threads | +89.668 / +430.038 | +38.912 / +16.671 | 420 | 749, 17, 3, 0 |
+| 4 threads | +89.862 / +440.435 | +38.912 / +16.671 | 416 | 800, 38, 10, 0 |
+| band | 0.617 / 10.731 | | | |
+
+The fast corner's band is wide because the four-thread reroute moved the fast corner's worst path: its setup WNS there is 10.7 ps above the start's, the other two within 0.6 ps. The band takes the widest spread, as the specification's noise band does. Six pins over the slew limit's band at the fast corner set a slew band of 0.000329 ns; no capacitance or fanout pin moved.
+
+Baseline search (`make -j3 baseline-filter`, from 05:52): the six pitches were measured again before their reroutes, to the same figures as the first start's, and ordered by share 0.675 (0.515), 0.064 (0.583), 1.35 (0.601), 0.16875 (0.651), 0.3375 (0.731), 2.7 um (0.750). The first batch, 2.7 and 0.675 um, was rerouted (82 and 416 nets ripped; router passes 1,451, 39, 12, 0 and 6,598, 258, 145, 7, 0 violations), both passed the owner's judgement with no pin over a limit, and 0.675 um's share after its reroute, 0.516, is below 0.064 um's 0.584, so the search stopped after one batch at 07:33:
+
+| pitch | drop VDD / VSS (mV) | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | nets ripped |
+|---|---|---|---|---|
+| start | 52.062 / 82.221 | +89.564 / +429.704 | +38.912 / +16.671 | |
+| 2.7 um | 39.082 / 45.519 | +87.369 / +427.663 | +38.939 / +16.674 | 82 |
+| 0.675 um, the baseline | 26.868 / 30.872 | +83.046 / +422.661 | +38.952 / +16.677 | 416 |
+
+The baseline's setup WNS is 6.5 ps under the start's at the slow corner and 7.0 ps at the fast one, which the owner's judgement allows (no new violation) and the tool's bars do not. Signoff on the baseline (`make signoff-baseline-filter-0.675`, 07:44 to 08:00, six cores): every check of timing, layout, decks and logic passes, `antenna` not applicable; `ir` 26.9 mV (3.84%) at `clkbuf_2_3_0_sensor_clk` and 30.9 mV (4.41%) at `clkbuf_leaf_4_sensor_clk`.
+
+The drop's tool run (`make run-filter ROUND_REPLAY_LIST_filter=`) began at 07:37. Its first round's pricing planned 2,241 groups and dropped 609 for 143 nets held critical, then 3,718 / 37, 3,871 / 1 and 3,871 in the fourth pass, priced at +89.720 / +429.381 ps after the third; it was still pricing when these records were written.
 
 ## Tool runs
 
-Image pipeline (`make run-full`, from 23:53): round 1 planned to the baseline less the planning margin. Pricing settled in six passes, each of about 11 minutes:
+### First start (24 and 25 December, stopped)
+
+
+Image pipeline (`make run-full`, from 23:53 on 24 December): round 1 planned to the baseline less the planning margin. Pricing settled in six passes, each of about 11 minutes:
 
 | pass | groups planned | dropped | why | priced setup WNS slow / fast (ps) |
 |---|---|---|---|---|
@@ -55,9 +84,9 @@ Image pipeline (`make run-full`, from 23:53): round 1 planned to the baseline le
 | 5 | 2,556 | 25 | two watched clock nets loaded | +82.922 / +526.843 |
 | 6 | 2,529 | 0 | | +82.922 / +527.034 |
 
-Its reroute (144 nets sent, 197 marked nets guarded) began at 01:24 and had 1,091 violations after its first pass when the records were written; it handed back nothing.
+Its reroute (144 nets sent, 197 marked nets guarded) began at 01:24 and had 1,091 violations after its first pass when the records were written; it handed back nothing, and the run was stopped with it.
 
-Entropy coder (`make run-coder`, from 00:38): round 1 priced above the start at both corners in one pass (957 groups, none dropped, +78.159 / +242.712 ps), ripped and rewired 47 nets (router passes 406, 10, 2, 0 violations; supply shapes match) and measured:
+Entropy coder (`make run-coder`, from 00:38 on 25 December): round 1 priced above the start at both corners in one pass (957 groups, none dropped, +78.159 / +242.712 ps), ripped and rewired 47 nets (router passes 406, 10, 2, 0 violations; supply shapes match) and measured:
 
 | figure | start | round 1 |
 |---|---|---|
@@ -67,11 +96,61 @@ Entropy coder (`make run-coder`, from 00:38): round 1 priced above the start at 
 | hold WNS slow / fast (ps) | +38.740 / +11.272 | +38.745 / +13.292 |
 | router violations | 0 | 0 |
 
-The deck on its window (one window of 9,757 um2 of the 10,041 um2 die, 01:38 to 02:03) found 21,679 new markers: 21,577 vias under wider straps, 53 on rerouted nets' own shapes and 49 V5.M6.AUX.2 markers classed as touching the change list, for example at (88.464, 59.392) on `bus_rdata[9]` beside strap 5732 and at (89.088, 65.216) on `bus_valid` beside strap 5739. These are the markers of known issue 42: the via-width rule marks a rewired net's V5 against its own M6, and the comparison fails them because a strap lies within 136 nm. The round was rejected at 02:03 and rolled back the 22 groups nearest the markers; round 2 had begun when the records were written. `placement_coder_round1.png` shows round 1's list (red) over the coder's placement, drawn by `flow/picture.py` from the start's export.
+The deck on its window (one window of 9,757 um2 of the 10,041 um2 die, 01:38 to 02:03) found 21,679 new markers: 21,577 vias under wider straps, 53 on rerouted nets' own shapes and 49 V5.M6.AUX.2 markers classed as touching the change list, for example at (88.464, 59.392) on `bus_rdata[9]` beside strap 5732 and at (89.088, 65.216) on `bus_valid` beside strap 5739. These are the markers of known issue 42: the via-width rule marks a rewired net's V5 against its own M6, and the comparison fails them because a strap lies within 136 nm. The round was rejected at 02:03 and rolled back the 22 groups nearest the markers; round 2 had begun when the records were written, and the run was stopped with it. `placement_coder_round1.png` shows round 1's list (red) over the coder's placement, drawn by `flow/picture.py` from the start's export.
+
+### Second start (25 December, from 03:17)
+
+Both runs were started again from the kept bands and baselines, in new folders, with the same code and the same make targets.
+
+Image pipeline (`make run-full`, from 03:17). Round 1's pricing planned 2,491 groups and dropped 464 in its first pass, against 2,499 and 465 in the first start, for the same 82 nets held critical; passes 2 to 6 planned and dropped the same counts as the first start's and priced the same setup WNS, +82.922 / +527.034 ps after pass 6. That the first pass differs by eight groups from one start to the next is known issue 40. The reroute (144 nets sent, 197 marked nets guarded) waited from 04:39 for a router slot, which the drop's noise reroutes held, and routed from 05:17 to 05:42 on eight threads, with router passes of 1,091, 29, 9 and 0 violations; every net was rewired and the supply shapes match. Measured:
+
+| figure | start | round 1 |
+|---|---|---|
+| drop VDD / VSS (mV) | 52.312 / 82.198 | 24.780 / 33.390 (52.63% / 59.38% below; baseline 25.798 / 34.334) |
+| agreement VDD / VSS | | 0.024% / 0.002% |
+| setup WNS slow / fast (ps) | +82.682 / +526.989 | +82.795 / +527.034 |
+| hold WNS slow / fast (ps) | +38.806 / +16.626 | +38.807 / +16.632 |
+| pins over a slew or capacitance limit | 0 | 0 |
+| router violations | 0 | 0 |
+
+The deck on its windows (06:05 to 06:32) found 36,949 markers in the start's windows and 61,965 in the result's: 25,341 new, of which 24,804 are vias under wider straps, 239 lie on rerouted nets' own shapes, and 298 are classed as touching the change list: 296 V5.M6.AUX.2 at rewired nets' V5 vias and 2 M5.S.5. The round was rejected at 06:32 and rolled back the 186 groups nearest the markers. The two M5.S.5 markers are the two edges of a 1 nm parallel run at (38.664 to 38.688, 98.357) between two rerouted nets on neighbouring M5 tracks, `net5384` (from y 98.357 up) and `s_sum[0][9]` (up to y 98.358); the nearest change-list shapes, strap 20134 and its V4 via (48 nm away) and strap 8873, belong to neither edge. `placement_full_round1.png` shows round 1's list (red) over the placement, drawn by `flow/picture.py` from the start's export. 
+
+Round 2 priced 2,514 groups above the start at both corners in one pass (+82.889 / +527.034 ps, none dropped, 178 marked nets guarded), ripped and rewired 100 nets (router passes 853, 26, 14, 0; supply shapes match) and measured VDD 24.704 and VSS 33.485 mV (52.78% and 59.26% below the start, agreement 0.023% and 0.000%), setup WNS +82.795 / +527.034 ps and hold WNS +38.807 / +16.632 ps, with no pin over a limit. The deck found 22,525 new markers: 22,240 vias under wider straps, 237 on rerouted nets' own shapes and 48 V5.M6.AUX.2 markers classed as touching the change list. The round was rejected at 08:09 and rolled back 35 groups; round 3, the run's last, was pricing when these records were written.
+
+Entropy coder (`make run-coder`, from 03:17):
+
+| figure | start | round 1 | round 2 | round 3 |
+|---|---|---|---|---|
+| groups planned, dropped by pricing | | 957, 0 | 961, 0 | 952, 0 |
+| priced setup WNS slow / fast (ps) | | +78.159 / +242.712 | +78.211 / +242.756 | +78.211 / +242.757 |
+| nets ripped and rewired | | 47 | 46 | 38 |
+| router passes (violations) | | 406, 10, 2, 0 | 431, 17, 4, 1, 1, 0 | 406, 13, 3, 1, 1, 0 |
+| drop VDD / VSS (mV) | 41.446 / 52.432 | 17.293 / 20.914 | 17.294 / 21.123 | 17.302 / 21.144 |
+| setup WNS slow / fast (ps) | +76.655 / +242.061 | +77.750 / +242.327 | +77.806 / +242.374 | +78.288 / +242.752 |
+| hold WNS slow / fast (ps) | +38.740 / +11.272 | +38.745 / +13.292 | +38.745 / +13.162 | +38.746 / +13.109 |
+| new deck markers: vias under wider straps, rerouted nets' own, touching the change list | | 21,577, 53, 49 | 20,882, 55, 18 | 20,643, 44, 12 |
+| verdict | | rejected (49 V5.M6.AUX.2), 22 groups rolled back | rejected (18 V5.M6.AUX.2), 10 groups rolled back | rejected (12 V5.M6.AUX.2), 4 groups rolled back; the run's last round |
+
+Round 1 gave the first start's figures to the last digit and was rejected on the same 49 markers. Every round met each bar that the rounds judge but the deck's: the drop below the baseline and at least 20% below the start, setup and hold above the start at both corners, no pin over a limit, no router violation, supply shapes matching. With round 3, the last of three that a run may make, rejected at 07:46, the run handed back the start unchanged and ended without a result, so no replay or signoff on a result followed.
+
+### Reach probe
+
+Known issue 42 says that the comparison fails a via-width marker on a rewired net's own V5 because a strap lies within its reach of 136 nm. To see whether that alone rejected these rounds, `reach_probe.py` (in this folder) ran the flow's comparison again on the kept markers of three rounds with a reach of zero for the rules that mark a cut against its own metal (V<n>.M<m>.AUX.2) and nothing else changed. It is a probe outside the flow and changes no verdict:
+
+| round | touching the change list, flow's reach | with a reach of zero for V<n>.M<m>.AUX.2 | rerouted nets' own | verdict under the probe |
+|---|---|---|---|---|
+| image pipeline, round 1 | 298 (296 V5.M6.AUX.2, 2 M5.S.5) | 2 (the two M5.S.5) | 535 | fail |
+| coder, round 1 | 49 | 0 | 102 | pass |
+| coder, round 2 | 18 | 0 | 73 | pass |
+| coder, round 3 | 12 | 0 | 56 | pass |
+| image pipeline, round 2 | 48 | 0 | 285 | pass |
+
+So with the reach of zero each of the coder's three rounds and the image pipeline's second round pass the deck, and the image pipeline's first round fails only on the two M5.S.5 edges between two rerouted nets, which a reach of zero for cut rules does not cover: they are classed as touching the list because straps lie within 136 nm of an edge pair that belongs to two signal nets alone.
 
 ## What was not run
 
-- The image pipeline's tool run past its first reroute, its replay and signoff on its result.
-- The coder's round 2 and any later round, its replay and signoff on its result.
-- The drop's band, baseline, run and replay (stopped for the memory), and its replay of release 1.0's list (no origin on this layout).
+- The image pipeline's round 3 past its pricing, its replay and signoff on its result: the run was still going when these records were written.
+- The coder's replay and signoff on a result: its run handed back the start.
+- The drop's tool run past its first round's pricing, its replay and signoff on its result, and its replay of release 1.0's list (no origin on this layout).
+- A fix of the deck comparison's reach (known issue 42); the probe above changes no verdict of the flow.
 - Any release target, and CI on a clean clone of these commits, which change only documents and records since 4b04f44 (a clean clone of 4b04f44 passed CI in 44.7 minutes; README, Other requirements).
