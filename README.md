@@ -87,7 +87,7 @@ This is release 2.0 (`doily --version`; every change list it writes names it), w
 
 Drops by the flow's analysis and slacks by the rounds' own timing (`make start-measure-<variant>`); signoff `--only timing,layout,decks,logic`. CI's reduced round runs on the new reduced block: its band was measured again (0.135 ps at the slow corner) and its round is accepted (VDD 30.01 to 11.51 mV, VSS 29.83 to 12.56 mV, setup and hold at the start's, 1 net ripped, 1,902 new deck markers of which 1,900 are vias under wider straps and none fails), after the engine learnt the deck's minimum parallel run on neighbouring tracks (056ab87), whose absence the new layout exposed.
 
-The full-size bands, baseline searches and tool runs on these layouts ran with the engine of 056ab87 and the flow of a795da5, unchanged by every later commit, by the targets of the blocks (`runs/new_layouts`, which gives the commands); no release target ran on them (known issue 43). The tool runs were started twice: the first start was stopped with its session, and the second, on 25 December from the kept bands and baselines, gives the tool's rows below. Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`. A pitch's share is the larger of its two drops over the start's, measured before its reroute; the search reroutes the coarsest pitch and the pitches in ascending share, two at a time, and stops once a pitch that passed has a share no higher than the lowest share left (specification, Baseline).
+The full-size bands, baseline searches and tool runs on these layouts ran with the engine of 056ab87 and the flow of a795da5, unchanged by every later commit, by the targets of the blocks (`runs/new_layouts`, which gives the commands); no release target ran on them (known issue 43). The tool runs were started three times from the kept bands and baselines: the first and second starts were stopped with their sessions, the coder's run having ended in the second, and the third (25 December, from 09:07) ran the image pipeline's and the drop's runs again from their starts, since the flow does not resume a run. The coder's tool rows below are the second start's, the other two blocks' the third start's. Each block's table gives the start, every pitch of the owner's script, the baseline, the tool's result and each bar. Drops are worst drops by the flow's analysis (`analyze_power_grid`) unless marked; slack by the rounds' own timing with the 5% derate; "signoff" is a run in a fresh process with the start `[frozen]`, `--only timing,layout,decks,logic`. A pitch's share is the larger of its two drops over the start's, measured before its reroute; the search reroutes the coarsest pitch and the pitches in ascending share, two at a time, and stops once a pitch that passed has a share no higher than the lowest share left (specification, Baseline).
 
 ### Image pipeline (1,360 ps; the block the tool was tuned on)
 
@@ -101,11 +101,11 @@ The full-size bands, baseline searches and tool runs on these layouts ran with t
 | script 0.3375 um | 37.911 / 48.563 before a reroute | - | - | - | not rerouted (share 0.725) |
 | script 0.16875 um | 33.285 / 42.212 before a reroute | - | - | - | not rerouted (share 0.636) |
 | script 0.064 um | 30.075 / 36.442 before a reroute | - | - | - | not rerouted (share 0.575) |
-| tool, round 1 | 24.780 / 33.390 | +82.795 / +527.034 | +38.807 / +16.632 | 0 | **rejected** by the deck on its windows: 298 new markers classed as touching the change list, 296 V5.M6.AUX.2 at the V5 vias of rewired signal nets and 2 M5.S.5 edges of a 1 nm parallel run between two rerouted nets (known issue 42); every other rule of the round held it: 52.63% and 59.38% below the start, below the baseline, setup and hold above the start at both corners, no pin over a limit, 144 nets ripped and rewired with no router violation after 4 passes, engine within 0.024%; 186 groups rolled back |
-| tool, round 2 | 24.704 / 33.485 | +82.795 / +527.034 | +38.807 / +16.632 | 0 | **rejected** by the deck on 48 V5.M6.AUX.2 markers at rewired nets' V5 vias (known issue 42); every other rule held it: 52.78% and 59.26% below the start, below the baseline, setup and hold at or above the start's, no pin over a limit, 2,514 groups priced in one pass, 100 nets ripped and rewired with no router violation after 4 passes, engine within 0.023%; 35 groups rolled back |
-| tool, round 3 | - | - | - | - | **open**: the run's last round began at 08:09 and was pricing when this README was written |
+| tool, round 1 | 24.780 / 33.390 | +82.795 / +527.034 | +38.807 / +16.632 | 0 | **rejected** by the deck on its windows: 298 new markers classed as touching the change list, 296 V5.M6.AUX.2 at the V5 vias of rewired signal nets and 2 M5.S.5 edges of a 1 nm parallel run between two rerouted nets (known issue 42); every other rule of the round held it: 52.63% and 59.38% below the start, below the baseline, setup and hold above the start at both corners, no pin over a limit, 144 nets ripped and rewired with no router violation after 4 passes, engine within 0.024%; 186 groups rolled back; the second and third starts gave these figures to the last digit |
+| tool, round 2 | 24.704 / 33.485 | +82.795 / +527.034 | +38.807 / +16.632 | 0 | **rejected** by the deck on 48 V5.M6.AUX.2 markers at rewired nets' V5 vias (known issue 42); every other rule held it: 52.78% and 59.26% below the start, below the baseline, setup and hold at or above the start's, no pin over a limit, 2,514 groups priced in one pass, 100 nets ripped and rewired with no router violation after 4 passes, engine within 0.023%; 35 groups rolled back; the same in the second and third starts |
+| tool, round 3 | 24.774 / 33.485 | +82.795 / +527.034 | +38.807 / +16.632 | 0 | **rejected** by the deck on 41 V5.M6.AUX.2 markers at rewired nets' V5 vias (known issue 42); every other rule held it (52.64% and 59.26% below the start, below the baseline, setup and hold at or above the start's, no pin over a limit, 2,498 groups priced in one pass, 93 nets ripped and 92 rewired with no router violation after 4 passes, engine within 0.068%). The run's last round, so the run handed back the start unchanged: the tool's bars are **not met** on this layout, for the deck's misclass alone (known issue 42) |
 
-The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which the owner's judgement allows (no new violation) and the tool's bars do not. The tool plans to the baseline, VDD 25.798 and VSS 34.334 mV less the planning margin, 49.3% and 41.8% of the start. Its first round's pricing settled in six passes: 2,491 groups with 464 dropped for 82 nets held critical (2,499 and 465 in the first start, known issue 40), then 2,599 / 2 and 2,597 / 9 near a data net of the FIFO's storage that gained 0.005 fF with no group in reach, 2,586 / 53 and 2,556 / 25 near three loaded clock nets and then the two watched ones, and 2,529 / 0, priced at +82.922 and +527.034 ps, above the start at both corners (`runs/new_layouts`, which also has a picture of the round's list over the placement).
+The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which the owner's judgement allows (no new violation) and the tool's bars do not. The tool plans to the baseline, VDD 25.798 and VSS 34.334 mV less the planning margin, 49.3% and 41.8% of the start. Its first round's pricing settled in six passes: 2,499 groups with 465 dropped for 82 nets held critical in the first and third starts (2,491 and 464 in the second, known issue 40), then 2,599 / 2 and 2,597 / 9 near a data net of the FIFO's storage that gained 0.005 fF with no group in reach, 2,586 / 53 and 2,556 / 25 near three loaded clock nets and then the two watched ones, and 2,529 / 0, priced at +82.922 and +527.034 ps, above the start at both corners (`runs/new_layouts`, which also has a picture of the round's list over the placement).
 
 ### Entropy coder (800 ps; not tuned on)
 
@@ -135,15 +135,17 @@ The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which t
 | script 0.3375 um | 38.047 / 49.028 before a reroute | - | - | - | not rerouted (share 0.731) |
 | script 0.16875 um | 33.894 / 41.327 before a reroute | - | - | - | not rerouted (share 0.651) |
 | script 0.064 um | 30.377 / 36.380 before a reroute | - | - | - | not rerouted (share 0.584) |
-| tool | - | - | - | - | **open**: its run, planned from the start alone, began at 07:37 and was in its first round's pricing (fourth pass) when this README was written; no result |
+| tool, round 1 | 25.964 / 30.681 | +89.734 / +429.805 | +38.945 / +16.675 | 0 | **rejected** by the deck on its windows: 342 new markers classed as touching the change list, 336 V5.M6.AUX.2 at the V5 vias of rewired signal nets and 6 M5.S.5 edges of three short parallel runs between a rerouted net's new M5 and an unchanged neighbour's, with straps 48 to 114 nm away and part of none of them (known issue 42); every other rule of the round held it: 50.13% and 62.68% below the start, below the baseline, setup and hold above the start at both corners, no pin over a limit, 193 nets ripped and 195 rewired with no router violation after 6 passes, engine within 0.023%; 200 groups rolled back |
+| tool, round 2 | 26.168 / 31.313 | +89.714 / +429.670 | +38.939 / +16.674 | 0 | **rejected** by the deck on 216 V5.M6.AUX.2 markers at rewired nets' V5 vias (known issue 42); every rule that the round judges but the deck held it: setup 0.034 ps under the start's at the fast corner, inside the band, hold above the start, no pin over a limit, 174 nets ripped and 175 rewired with no router violation after 6 passes, engine within 0.032%. Its VSS drop is 0.441 mV **above the baseline**, which a round's acceptance does not judge (known issue 47): with round 1's 200 groups banned, its plan left 92 hot spots above the target and ended at 31.266 mV by the engine. 149 groups rolled back |
+| tool, round 3 | - | - | - | - | **open**: the run's last round began at 13:45 and was in its pricing (third pass; 5,071 groups planned and 227 dropped in the first, 5,446 planned in the second) when this README was written |
 
 The first start of its band and search was stopped for the memory after 35 minutes (known issue 29); the figures above are the second start's, whose pitches measured the same before their reroutes (`runs/new_layouts`). The baseline's setup WNS is 6.5 and 7.0 ps under the start's, which the owner's judgement allows and the tool's bars do not. Its replay of release 1.0's list is **open**: it needs the earlier full-size start as its origin (known issue 43).
 
 What is met and what is open on the new layouts, from the runs of `runs/new_layouts` at the code of a795da5, which no later commit changes:
 
-- Image pipeline: start, band and baseline measured, and the baseline signed off with every check passing. The tool's bars are **open**: rounds 1 and 2 each reached a drop below the baseline and more than 52% and 59% below the start with setup and hold at or above the start's and no router violation, and each was rejected by the deck on markers that a probe shows to be the router's own but for two M5.S.5 edges between rerouted nets (known issue 42). Its third and last round had begun when these figures were written.
+- Image pipeline: start, band and baseline measured, and the baseline signed off with every check passing. The tool's bars are **not met**: each of its three rounds reached a drop below the baseline and more than 52% and 59% below the start with setup and hold at or above the start's and no router violation, and each was rejected by the deck on markers that a probe shows to be the router's own but for two M5.S.5 edges between rerouted nets in round 1 (known issue 42), so the run handed back the start unchanged.
 - Entropy coder: start, band and baseline measured, and the baseline signed off. The tool's bars are **not met**: each of its three rounds met every bar that the rounds judge but the deck's, whose rejection of all three is known issue 42, so the run handed back the start unchanged.
-- Netlist drop: start, band and baseline measured (0.675 um, 26.868 / 30.872 mV). Its baseline is signed off with every check passing. The tool's run, planned from the start alone, was pricing its first round when these figures were written, so its bars are **open**. Its replay of release 1.0's list is **open** (known issue 43).
+- Netlist drop: start, band and baseline measured (0.675 um, 26.868 / 30.872 mV). Its baseline is signed off with every check passing. The tool's bars are **open**: round 1 reached 25.964 / 30.681 mV, below the baseline and 50% and 63% below the start, with setup and hold above the start's and no router violation, and was rejected by the deck on V5.M6.AUX.2 markers and six M5.S.5 edges between a rerouted net and an unchanged one (known issue 42); round 2 ended 0.441 mV above the baseline on VSS, which the round does not judge (known issue 47), and was rejected by the deck on V5.M6.AUX.2 markers alone; its third and last round was pricing when these figures were written. Its replay of release 1.0's list is **open** (known issue 43).
 - Reduced block: CI's round is accepted (above).
 
 Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
@@ -311,10 +313,11 @@ Test blocks
 35. The entropy coder has 36,338 placed cells on its new layout (42,484 before the reset mend, whose asynchronous resets each took a tie cell) against the requirements' estimate of about 24,000: its 256-entry histogram holds 4,096 counter flops. It was neither padded nor cut, so its grid carries about 1.8 times the load the estimate implies. Its period (800 ps) puts its slow-corner slack inside the 5% to 10% window only because repair stops short of its 100 ps margin; a rebuild whose repair reaches further can land above 10% (the 950 ps run read 11.4%).
 36. The netlist drop fills the fixed core to 66.8% on its new floorplan (67.0% before), about 3 points under the floorplan check's limit. Its floorplan check compares the rows and each net's supply shapes by a digest of their sorted lists, so a difference there names the group, not the shape. The drop's workload has 12 frames against the image pipeline's 9, so the two starts' drops are not from the same activity.
 37. The benches change settings between frames (the image pipeline and its drop) or check the table-write boundary only where the output has run free for 16 cycles (31 of the coder's 39 writes); the coder's 32-bit totals are not run to their wrap and its histogram is read only when idle; no bench runs four-state.
-43. On the layouts of the reset mend the three full-size blocks' bands and baseline searches are measured, and the baseline pitches signed off (Status), but no release target has run on them: the targets' step records were not written for the starts, which were built by `make start-<variant>`, so `make release-<variant>` would build every start again, and the README's release figures are those of the runs one target at a time (`runs/new_layouts`). In the tool runs on them, the coder's run handed back its start after three rounds rejected by the deck (item 42), the image pipeline's had two rounds rejected the same way and its third under way, and the netlist drop's, after its band and baseline, was pricing its first round when this was written; none has reached a replay or a signoff on a result. Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt. The drop's run on its new layout is therefore to plan from its start alone (`ROUND_REPLAY_LIST_filter=`) until that origin exists. Effect: on the layouts that the blocks now have, the tool's bars are shown only where its run is given in Status.
+43. On the layouts of the reset mend the three full-size blocks' bands and baseline searches are measured, and the baseline pitches signed off (Status), but no release target has run on them: the targets' step records were not written for the starts, which were built by `make start-<variant>`, so `make release-<variant>` would build every start again, and the README's release figures are those of the runs one target at a time (`runs/new_layouts`). In the tool runs on them, the coder's run handed back its start after three rounds rejected by the deck (item 42), the image pipeline's likewise after three, and the netlist drop's had two rounds rejected the same way and its third under way when this was written (Status); none has reached a replay or a signoff on a result. Release 1.0's lists were made on the earlier layouts: the reduced one replays whole only on the reduced start it was made on, so `make replay-release1-reduced` holds at d5489c7 and CI no longer runs it, and the drop's replay of the full-size list needs the earlier full-size start as its origin (`make release1-list-full` builds it at release 1.0's code), which was not rebuilt. The drop's run on its new layout therefore starts with no replayed list (`ROUND_REPLAY_LIST_filter=`) until that origin exists, and plans to its baseline like the other blocks' runs. Effect: on the layouts that the blocks now have, the tool's bars are shown only where its run is given in Status.
 44. The reset check (`make reset-check`) is structural: it lists every register or macro pin reached through logic from an asynchronously cleared flop, including paths that can never carry a change, and it does not look at a flop's own reset, set or load pins or at the AND of two raw resets before a synchronizer. It reads Yosys's own synthesis without ABC, not the flow's netlist, and its allowlist names flops as yosys-slang names them. The order of flags and pointers at the crossings rests on the flags' width and the clock periods (the manuals' Clock-domain crossings), which no bench or proof checks with delays. The coder's bench does not fail when the processing side's freeze after a processing reset is removed, because at 800 and 2,500 ps no access made inside that reset can answer before the bus side's reset. The image pipeline's bench checks the ports in reset from the fourth edge (the manual's bound with a metastable capture), one later than the RTL gives, and does not check them after the release; its probes of the FIFO exist only in RTL runs, so on a netlist a beat taken in a reset's first edges would count as unexpected.
 45. The manual of the entropy coder calls its processing period "a starting value that the flow settings tune", while the SDC and every figure use 800 ps.
 46. CI's supply-shape test takes a round's applied database to be its last priced copy by folder name, so a folder left by an earlier run of the round in the same build folder would be compared instead (seen once on a reused trial folder, never on a clean clone).
+47. A round's acceptance does not judge the drop bars (Rounds and acceptance in the specification): the drop at least 20% below the start and no higher than the baseline is judged by signoff's `ir` check on a handed-back result only against its own percentage limit, and otherwise read off the run's summary. The planner hands back a list that leaves hot spots above the target when it finds no more gain, and pricing and the reroute go on with it. The drop's round 2 on its new layout planned, with round 1's 200 groups banned, to 31.266 mV on VSS with 92 hot spots left, and measured 31.313 mV, 0.441 mV above the baseline's 30.872 mV; the deck rejected it (item 42), but had the deck passed, the round would have been accepted and handed back above the baseline (`runs/new_layouts`). Effect: a run can hand back a result that misses the baseline bar, and the owner must read its drops against the baseline.
 
 Deck and driver
 
@@ -322,4 +325,4 @@ Deck and driver
 39. `doily-flow` runs the start, the band, the baseline search, a run, a replay and a summary of an owner's block from one configuration file, but the make targets do not call it yet, so there are two paths; it keeps no step records and runs every step again; it refuses a power report as the activity, since the export reads a VCD only; its stock-flow keys are only checked, so it streams no result's GDS and runs no signoff; it finds Liberty cells by a text match, takes a database with any signal wiring as routed, reads a `#` after values as a value, and leaves its steps running if it is killed. Only `check` and `start` were shown to read nothing of a checkout. Effect: an owner outside the repository gets the rounds' figures but must stream and sign off the result in their own flow.
 40. On the machine that runs the project now, the image pipeline's run at release 2.0's code, from a start, band and baseline equal to the records to the last digit, gave another list than release 1.0's (29,157 lines against 29,177) and VDD 25.093 and VSS 29.861 mV against 25.092 and 29.891, every bar still met (`runs/third_release_checks`). The cause, in planning or pricing, was not looked into. Effect: a list is not yet shown to be the same on every machine, so a replay check must use the run's own list, as it does.
 41. The deck on the windows of the rebuilt 0.675 um pitches fails on both blocks: 1,017 V5.M6.AUX.2 and 14 M5.S.5 markers touching the script's list on the image pipeline, 11 V5.M6.AUX.2 and one M4.S.3 on the coder, which signoff's sampled `drc` passed. Whether the V5.M6.AUX.2 markers at signal vias beside new straps are faults or a case that the class test misses was not looked into, and the baseline search does not run the deck, so both blocks keep their baseline. Effect: the owner's script at 0.675 um is not shown clean by the whole metal deck.
-42. The deck's comparison classes a new marker within 136 nm of a change-list shape as touching the list, and fails it, before it asks whether the marker lies on a rerouted net's own shapes. A via-width marker (V5.M6.AUX.2) on a rewired signal net's V5 beside a new strap therefore fails the round although it depends on that via and its own M6 alone, and so does a spacing marker whose two edges both lie on rerouted signal nets. On the coder's earlier layout its full-size round 1 was rejected on 39 such markers (`runs/third_release_checks`). On the new layouts every full-size round that reached the deck was rejected on them alone: the coder's three rounds on 49, 18 and 12 V5.M6.AUX.2 markers at the V5 vias of rewired nets, so that its run handed back the start unchanged,, and the image pipeline's round 1 on 296 V5.M6.AUX.2 markers and the two edges of a 1 nm M5.S.5 parallel run between two rerouted nets on neighbouring tracks, with straps 48 nm and more away (Status, `runs/new_layouts`). A probe outside the flow (`runs/new_layouts/reach_probe.py`), the flow's comparison with a reach of zero for the rules that mark a cut against its own metal, classes every one of the coder's markers as the rerouted nets' own, so that all three rounds pass the deck, and leaves the image pipeline's round with the two M5.S.5 edges. The fix, a reach of zero for those rules and a class of its own for a marker whose edges all lie on rerouted nets, was not made, nor its test. Effect: at full size the rounds are rolled back for the router's own markers, each costing a round and some track, and on the new layouts no full-size run of the tool has had a round accepted.
+42. The deck's comparison classes a new marker as touching the change list, and fails it, when a list shape lies within 136 nm of it, before it asks whether the marker lies on a rerouted net's own shapes. A via-width marker (V5.M6.AUX.2) on a rewired signal net's V5 beside a new strap therefore fails the round although it depends on that via and its own M6 alone, and so does a short-run spacing marker (M5.S.5) whose two edges are both signal wiring with a strap nearby. On the coder's earlier layout its full-size round 1 was rejected on 39 such markers (`runs/third_release_checks`). On the new layouts every full-size round that reached the deck was rejected on them alone: the coder's three rounds on 49, 18 and 12 V5.M6.AUX.2 markers, so that its run handed back the start unchanged; the image pipeline's three rounds on 296, 48 and 41 V5.M6.AUX.2 markers, so that its run handed back the start too, round 1 also on the two edges of a 1 nm M5.S.5 parallel run between two rerouted nets; and the drop's round 1 on 336 V5.M6.AUX.2 markers and the six edges of three M5.S.5 runs of 1 to 26 nm between a rerouted net's new M5 and an unchanged neighbour's, round 2 on 216 V5.M6.AUX.2 markers (Status, `runs/new_layouts`). A probe outside the flow (`runs/new_layouts/reach_probe.py`), the flow's comparison with a reach of zero for the rules that mark a cut against its own metal, classes every V5.M6.AUX.2 marker of these rounds as the rerouted nets' own, so that the coder's three rounds, the image pipeline's rounds 2 and 3 and the drop's round 2 pass the deck; it leaves the image pipeline's round 1 with its two M5.S.5 edges and the drop's round 1 with its six, whose nearest list shapes lie 48 to 114 nm from the edges and form none of them. The fix was not made, nor its test: a reach of zero for those cut rules, and for an edge-pair rule such as M5.S.5 a test of whether an edge lies on a list shape rather than near one. A class for markers whose edges all lie on rerouted nets, as this item said before the drop's run, would not cover the drop's markers, one edge of each being an unchanged net's. Effect: at full size the rounds are rolled back for the router's own markers, each costing a round and some track, and on the new layouts no full-size run of the tool has had a round accepted.

@@ -44,7 +44,7 @@ Signoff on the coder's baseline (`make signoff-baseline-coder-0.675`, 00:45 to 0
 
 First start, 24 December: stopped at 21:33 for the memory, with its six pitches measured before their reroutes (VDD / VSS, mV): 2.7 um 39.057 / 45.500, 1.35 um 31.293 / 34.421, 0.675 um 26.804 / 30.772, 0.3375 um 38.047 / 49.028, 0.16875 um 33.894 / 41.327, 0.064 um 30.377 / 36.380. None of its band's reroutes finished.
 
-Second start, 25 December from 03:21, beside the other two blocks' tool runs (Memory, second start). Its runs plan from the start alone (`ROUND_REPLAY_LIST_filter=`), since release 1.0's list replays only against the earlier full-size start, which was not rebuilt. Band, from the start and three reroutes of 650 nets each, none with a router violation:
+Second start, 25 December from 03:21, beside the other two blocks' tool runs (Memory, second start). Its runs start with no replayed list (`ROUND_REPLAY_LIST_filter=`), since release 1.0's list replays only against the earlier full-size start, which was not rebuilt. Band, from the start and three reroutes of 650 nets each, none with a router violation:
 
 | reroute | setup WNS slow / fast (ps) | hold WNS slow / fast (ps) | nets rewired | router passes |
 |---|---|---|---|---|
@@ -66,7 +66,7 @@ Baseline search (`make -j3 baseline-filter`, from 05:52): the six pitches were m
 
 The baseline's setup WNS is 6.5 ps under the start's at the slow corner and 7.0 ps at the fast one, which the owner's judgement allows (no new violation) and the tool's bars do not. Signoff on the baseline (`make signoff-baseline-filter-0.675`, 07:44 to 08:00, six cores): every check of timing, layout, decks and logic passes, `antenna` not applicable; `ir` 26.9 mV (3.84%) at `clkbuf_2_3_0_sensor_clk` and 30.9 mV (4.41%) at `clkbuf_leaf_4_sensor_clk`.
 
-The drop's tool run (`make run-filter ROUND_REPLAY_LIST_filter=`) began at 07:37. Its first round's pricing planned 2,241 groups and dropped 609 for 143 nets held critical, then 3,718 / 37, 3,871 / 1 and 3,871 in the fourth pass, priced at +89.720 / +429.381 ps after the third; it was still pricing when these records were written.
+The drop's tool run (`make run-filter ROUND_REPLAY_LIST_filter=`), planned to this baseline less the planning margin, began at 07:37 in the second start and was stopped with its session in its first round's pricing; it was run again in the third start (Tool runs).
 
 ## Tool runs
 
@@ -115,7 +115,7 @@ Image pipeline (`make run-full`, from 03:17). Round 1's pricing planned 2,491 gr
 
 The deck on its windows (06:05 to 06:32) found 36,949 markers in the start's windows and 61,965 in the result's: 25,341 new, of which 24,804 are vias under wider straps, 239 lie on rerouted nets' own shapes, and 298 are classed as touching the change list: 296 V5.M6.AUX.2 at rewired nets' V5 vias and 2 M5.S.5. The round was rejected at 06:32 and rolled back the 186 groups nearest the markers. The two M5.S.5 markers are the two edges of a 1 nm parallel run at (38.664 to 38.688, 98.357) between two rerouted nets on neighbouring M5 tracks, `net5384` (from y 98.357 up) and `s_sum[0][9]` (up to y 98.358); the nearest change-list shapes, strap 20134 and its V4 via (48 nm away) and strap 8873, belong to neither edge. `placement_full_round1.png` shows round 1's list (red) over the placement, drawn by `flow/picture.py` from the start's export. 
 
-Round 2 priced 2,514 groups above the start at both corners in one pass (+82.889 / +527.034 ps, none dropped, 178 marked nets guarded), ripped and rewired 100 nets (router passes 853, 26, 14, 0; supply shapes match) and measured VDD 24.704 and VSS 33.485 mV (52.78% and 59.26% below the start, agreement 0.023% and 0.000%), setup WNS +82.795 / +527.034 ps and hold WNS +38.807 / +16.632 ps, with no pin over a limit. The deck found 22,525 new markers: 22,240 vias under wider straps, 237 on rerouted nets' own shapes and 48 V5.M6.AUX.2 markers classed as touching the change list. The round was rejected at 08:09 and rolled back 35 groups; round 3, the run's last, was pricing when these records were written.
+Round 2 priced 2,514 groups above the start at both corners in one pass (+82.889 / +527.034 ps, none dropped, 178 marked nets guarded), ripped and rewired 100 nets (router passes 853, 26, 14, 0; supply shapes match) and measured VDD 24.704 and VSS 33.485 mV (52.78% and 59.26% below the start, agreement 0.023% and 0.000%), setup WNS +82.795 / +527.034 ps and hold WNS +38.807 / +16.632 ps, with no pin over a limit. The deck found 22,525 new markers: 22,240 vias under wider straps, 237 on rerouted nets' own shapes and 48 V5.M6.AUX.2 markers classed as touching the change list. The round was rejected at 08:09 and rolled back 35 groups; round 3, the run's last, priced 2,498 groups in one pass and was stopped with its session at 08:25, when its reroute's prepare step had ended.
 
 Entropy coder (`make run-coder`, from 03:17):
 
@@ -133,6 +133,39 @@ Entropy coder (`make run-coder`, from 03:17):
 
 Round 1 gave the first start's figures to the last digit and was rejected on the same 49 markers. Every round met each bar that the rounds judge but the deck's: the drop below the baseline and at least 20% below the start, setup and hold above the start at both corners, no pin over a limit, no router violation, supply shapes matching. With round 3, the last of three that a run may make, rejected at 07:46, the run handed back the start unchanged and ended without a result, so no replay or signoff on a result followed.
 
+### Third start (25 December, from 09:07)
+
+The image pipeline's and the drop's runs were started again in new folders, with the same code, make targets, bands and baselines, since the second start's image pipeline run (in its round 3) and drop run (in its first round's pricing) were stopped with their session and the flow does not resume a run. The two ran side by side in the two shared slots, with no other block's step and no memory watch holding anything; the least free memory seen was 12 GB, with both reroutes running at 14 and 15 GB. No process was killed.
+
+Image pipeline (`make run-full`, from 09:07). Round 1 planned and priced 2,499 / 465, 2,599 / 2, 2,597 / 9, 2,586 / 53, 2,556 / 25 and 2,529 / 0 groups planned / dropped in its six passes, the first start's counts (the second start's first pass had 2,491 / 464; known issue 40), priced at +82.922 / +527.034 ps after the last. From there on it gave the second start's figures to the last digit: 144 nets ripped and rewired (router passes 1,091, 29, 9, 0; supply shapes match), VDD 24.780 and VSS 33.390 mV, setup WNS +82.795 / +527.034 ps, hold WNS +38.807 / +16.632 ps, no pin over a limit, and the deck's 25,341 new markers in the same classes (24,804 vias under wider straps, 239 on rerouted nets' own shapes, 298 touching the change list: 296 V5.M6.AUX.2 and the two M5.S.5 edges). Rejected at 11:29, 186 groups rolled back. Round 2 likewise repeated the second start's round 2 (2,514 groups in one pass, 100 nets, 24.704 / 33.485 mV, 48 V5.M6.AUX.2 markers) and was rejected at 13:07, 35 groups rolled back. Round 3 priced 2,498 groups in one pass (none dropped, +82.890 / +527.034 ps, 178 marked nets guarded), ripped 93 nets and rewired 92 (router passes 783, 34, 14, 0; supply shapes match) and measured VDD 24.774 and VSS 33.485 mV (52.64% and 59.26% below the start, agreement 0.068% and 0.001%), setup WNS +82.795 / +527.034 ps and hold WNS +38.807 / +16.632 ps, with no pin over a limit. The deck (14:21 to 14:52) found 21,944 new markers: 21,699 vias under wider straps, 204 on rerouted nets' own shapes and 41 V5.M6.AUX.2 markers classed as touching the change list. With its last round rejected, the run handed back the start unchanged; no replay or signoff on a result followed.
+
+Netlist drop (`make run-filter ROUND_REPLAY_LIST_filter=`, from 09:08): with no replayed list, planned to its baseline (26.868 / 30.872 mV) less the planning margin of 0.926 mV. Round 1's pricing gave the second start's counts for the three passes that both reached, and settled in seven:
+
+| pass | groups planned | dropped | why | priced setup WNS slow / fast (ps) |
+|---|---|---|---|---|
+| 1 | 2,241 | 609 | failing paths, 143 nets held critical | +87.533 / +424.206 |
+| 2 | 3,718 | 37 | failing paths | +89.751 / +429.445 |
+| 3 | 3,871 | 1 | failing paths | +89.720 / +429.381 |
+| 4 | 3,871 | 18 | failing paths | +89.720 / +429.381 |
+| 5 | 3,792 | 2 | failing paths | +89.698 / +429.454 |
+| 6 | 3,801 | 189 | failing paths and four loaded clock nets | +89.698 / +429.474 |
+| 7 | 4,420 | 0 | | +89.704 / +429.862 |
+
+| figure | start | round 1 | round 2 |
+|---|---|---|---|
+| groups planned, dropped by pricing | | 4,420, 0 (seventh pass) | 4,441, 0 (one pass) |
+| marked nets guarded, nets ripped, nets rewired | | 335, 193, 195 | 358, 174, 175 |
+| router passes (violations) | | 1,590, 72, 38, 2, 2, 0 | 1,462, 68, 36, 6, 6, 0 |
+| drop VDD / VSS (mV) | 52.062 / 82.221 | 25.964 / 30.681 (50.13% / 62.68% below; baseline 26.868 / 30.872) | 26.168 / 31.313 |
+| agreement VDD / VSS | | 0.023% / 0.000% | 0.032% / 0.002% |
+| setup WNS slow / fast (ps) | +89.564 / +429.704 | +89.734 / +429.805 | +89.714 / +429.670 |
+| hold WNS slow / fast (ps) | +38.912 / +16.671 | +38.945 / +16.675 | +38.939 / +16.674 |
+| pins over a slew or capacitance limit | 0 | 0 | 0 |
+| new deck markers: vias under wider straps, rerouted nets' own, touching the change list | | 26,416, 379, 342 (336 V5.M6.AUX.2, 6 M5.S.5) | 24,468, 402, 216 (all V5.M6.AUX.2) |
+| verdict | | rejected by the deck alone, 200 groups rolled back | rejected by the deck, 149 groups rolled back; VSS above the baseline, which the round does not judge |
+
+Round 1 met every bar that the rounds judge but the deck's: the drop below the baseline and at least 20% below the start, setup and hold above the start at both corners, no pin over a limit, no router violation, supply shapes matching. Its six M5.S.5 markers are three 24 nm gaps between a rerouted net's new M5 and an unchanged neighbour's M5 on the adjacent track, with 1 nm, 14 nm and 26 nm of parallel run: `net6636` (rerouted) beside the VIA56 landing of `net5534` (marked, but guarded as a neighbour of a critical net and so left in its start wiring) at (54.600 to 54.624, 12.341), `net6636` beside another neighbour at (54.648 to 54.672, 12.021 to 12.035), and `out_data[44]` (rerouted) at (116.280 to 116.304, 107.999 to 108.025). The nearest change-list shapes, straps 11575 and 22266 and strap 7363 with its V5 via 7382, lie 48 to 114 nm from the edges and are part of none of them; both edges of each marker are signal wiring (`result_nets.tsv` and `result.def` of the round's deck folder). Round 2 planned 4,441 groups with round 1's 200 banned, and its plan left 92 hot spots above the target and ended at 26.114 / 31.266 mV by the engine (target 25.941 / 29.946); it measured 26.168 / 31.313 mV, so its VSS drop lies 0.441 mV above the baseline. The round's acceptance does not judge the drop (known issue 47), and the deck rejected it on 216 V5.M6.AUX.2 markers alone; its setup WNS at the fast corner is 0.034 ps under the start's, inside the band. Round 3, the run's last, began at 13:45; its first pricing pass planned 5,071 groups and dropped 227 (+89.692 / +429.615 ps), its second planned 5,446, and it was in its third pass when these records were written.
+
 ### Reach probe
 
 Known issue 42 says that the comparison fails a via-width marker on a rewired net's own V5 because a strap lies within its reach of 136 nm. To see whether that alone rejected these rounds, `reach_probe.py` (in this folder) ran the flow's comparison again on the kept markers of three rounds with a reach of zero for the rules that mark a cut against its own metal (V<n>.M<m>.AUX.2) and nothing else changed. It is a probe outside the flow and changes no verdict:
@@ -144,13 +177,16 @@ Known issue 42 says that the comparison fails a via-width marker on a rewired ne
 | coder, round 2 | 18 | 0 | 73 | pass |
 | coder, round 3 | 12 | 0 | 56 | pass |
 | image pipeline, round 2 | 48 | 0 | 285 | pass |
+| drop, round 1 (third start) | 342 (336 V5.M6.AUX.2, 6 M5.S.5) | 6 (the six M5.S.5) | 715 | fail |
+| drop, round 2 (third start) | 216 | 0 | 618 | pass |
+| image pipeline, round 3 (third start) | 41 | 0 | 245 | pass |
 
-So with the reach of zero each of the coder's three rounds and the image pipeline's second round pass the deck, and the image pipeline's first round fails only on the two M5.S.5 edges between two rerouted nets, which a reach of zero for cut rules does not cover: they are classed as touching the list because straps lie within 136 nm of an edge pair that belongs to two signal nets alone.
+So with the reach of zero each of the coder's three rounds and the image pipeline's second round pass the deck, and the image pipeline's first round fails only on the two M5.S.5 edges between two rerouted nets, which a reach of zero for cut rules does not cover: they are classed as touching the list because straps lie within 136 nm of an edge pair that belongs to two signal nets alone. The drop's round 1 keeps its six M5.S.5 edges in the same way, and in each of its three runs one edge is an unchanged neighbour's (Third start), so a class for markers whose edges all lie on rerouted nets would not pass them either; a test of whether an edge lies on a change-list shape would. The probe's outputs were written outside the repository, and the drop's two rounds and the image pipeline's round 3 were probed on 25 December after their decks.
 
 ## What was not run
 
-- The image pipeline's round 3 past its pricing, its replay and signoff on its result: the run was still going when these records were written.
+- The rounds past those given in the third start: the drop's round 3, which was pricing, and its replay and signoff on a result; the session's stop ends it.
 - The coder's replay and signoff on a result: its run handed back the start.
-- The drop's tool run past its first round's pricing, its replay and signoff on its result, and its replay of release 1.0's list (no origin on this layout).
-- A fix of the deck comparison's reach (known issue 42); the probe above changes no verdict of the flow.
+- The drop's replay of release 1.0's list (no origin on this layout).
+- A fix of the deck comparison's class test (known issue 42); the probe above changes no verdict of the flow.
 - Any release target, and CI on a clean clone of these commits, which change only documents and records since 4b04f44 (a clean clone of 4b04f44 passed CI in 44.7 minutes; README, Other requirements).
