@@ -137,7 +137,7 @@ The baseline's setup WNS at the fast corner is 8.4 ps under the start's, which t
 | script 0.064 um | 30.377 / 36.380 before a reroute | - | - | - | not rerouted (share 0.584) |
 | tool, round 1 | 25.964 / 30.681 | +89.734 / +429.805 | +38.945 / +16.675 | 0 | **rejected** by the deck on its windows: 342 new markers classed as touching the change list, 336 V5.M6.AUX.2 at the V5 vias of rewired signal nets and 6 M5.S.5 edges of three short parallel runs between a rerouted net's new M5 and an unchanged neighbour's, with straps 48 to 114 nm away and part of none of them (known issue 42); every other rule of the round held it: 50.13% and 62.68% below the start, below the baseline, setup and hold above the start at both corners, no pin over a limit, 193 nets ripped and 195 rewired with no router violation after 6 passes, engine within 0.023%; 200 groups rolled back |
 | tool, round 2 | 26.168 / 31.313 | +89.714 / +429.670 | +38.939 / +16.674 | 0 | **rejected** by the deck on 216 V5.M6.AUX.2 markers at rewired nets' V5 vias (known issue 42); every rule that the round judges but the deck held it: setup 0.034 ps under the start's at the fast corner, inside the band, hold above the start, no pin over a limit, 174 nets ripped and 175 rewired with no router violation after 6 passes, engine within 0.032%. Its VSS drop is 0.441 mV **above the baseline**, which a round's acceptance does not judge (known issue 47): with round 1's 200 groups banned, its plan left 92 hot spots above the target and ended at 31.266 mV by the engine. 149 groups rolled back |
-| tool, round 3 | - | - | - | - | **open**: the run's last round began at 13:45 and was in its pricing (third pass; 5,071 groups planned and 227 dropped in the first, 5,446 planned in the second) when this README was written |
+| tool, round 3 | - | - | - | - | **open**: the run's last round began at 13:45 and had settled its pricing in three passes (5,071 / 227, 5,446 / 417 and 5,256 / 0 groups planned / dropped) and begun its reroute when this README was written |
 
 The first start of its band and search was stopped for the memory after 35 minutes (known issue 29); the figures above are the second start's, whose pitches measured the same before their reroutes (`runs/new_layouts`). The baseline's setup WNS is 6.5 and 7.0 ps under the start's, which the owner's judgement allows and the tool's bars do not. Its replay of release 1.0's list is **open**: it needs the earlier full-size start as its origin (known issue 43).
 

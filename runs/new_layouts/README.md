@@ -164,7 +164,7 @@ Netlist drop (`make run-filter ROUND_REPLAY_LIST_filter=`, from 09:08): with no 
 | new deck markers: vias under wider straps, rerouted nets' own, touching the change list | | 26,416, 379, 342 (336 V5.M6.AUX.2, 6 M5.S.5) | 24,468, 402, 216 (all V5.M6.AUX.2) |
 | verdict | | rejected by the deck alone, 200 groups rolled back | rejected by the deck, 149 groups rolled back; VSS above the baseline, which the round does not judge |
 
-Round 1 met every bar that the rounds judge but the deck's: the drop below the baseline and at least 20% below the start, setup and hold above the start at both corners, no pin over a limit, no router violation, supply shapes matching. Its six M5.S.5 markers are three 24 nm gaps between a rerouted net's new M5 and an unchanged neighbour's M5 on the adjacent track, with 1 nm, 14 nm and 26 nm of parallel run: `net6636` (rerouted) beside the VIA56 landing of `net5534` (marked, but guarded as a neighbour of a critical net and so left in its start wiring) at (54.600 to 54.624, 12.341), `net6636` beside another neighbour at (54.648 to 54.672, 12.021 to 12.035), and `out_data[44]` (rerouted) at (116.280 to 116.304, 107.999 to 108.025). The nearest change-list shapes, straps 11575 and 22266 and strap 7363 with its V5 via 7382, lie 48 to 114 nm from the edges and are part of none of them; both edges of each marker are signal wiring (`result_nets.tsv` and `result.def` of the round's deck folder). Round 2 planned 4,441 groups with round 1's 200 banned, and its plan left 92 hot spots above the target and ended at 26.114 / 31.266 mV by the engine (target 25.941 / 29.946); it measured 26.168 / 31.313 mV, so its VSS drop lies 0.441 mV above the baseline. The round's acceptance does not judge the drop (known issue 47), and the deck rejected it on 216 V5.M6.AUX.2 markers alone; its setup WNS at the fast corner is 0.034 ps under the start's, inside the band. Round 3, the run's last, began at 13:45; its first pricing pass planned 5,071 groups and dropped 227 (+89.692 / +429.615 ps), its second planned 5,446, and it was in its third pass when these records were written.
+Round 1 met every bar that the rounds judge but the deck's: the drop below the baseline and at least 20% below the start, setup and hold above the start at both corners, no pin over a limit, no router violation, supply shapes matching. Its six M5.S.5 markers are three 24 nm gaps between a rerouted net's new M5 and an unchanged neighbour's M5 on the adjacent track, with 1 nm, 14 nm and 26 nm of parallel run: `net6636` (rerouted) beside the VIA56 landing of `net5534` (marked, but guarded as a neighbour of a critical net and so left in its start wiring) at (54.600 to 54.624, 12.341), `net6636` beside another neighbour at (54.648 to 54.672, 12.021 to 12.035), and `out_data[44]` (rerouted) at (116.280 to 116.304, 107.999 to 108.025). The nearest change-list shapes, straps 11575 and 22266 and strap 7363 with its V5 via 7382, lie 48 to 114 nm from the edges and are part of none of them; both edges of each marker are signal wiring (`result_nets.tsv` and `result.def` of the round's deck folder). Round 2 planned 4,441 groups with round 1's 200 banned, and its plan left 92 hot spots above the target and ended at 26.114 / 31.266 mV by the engine (target 25.941 / 29.946); it measured 26.168 / 31.313 mV, so its VSS drop lies 0.441 mV above the baseline. The round's acceptance does not judge the drop (known issue 47), and the deck rejected it on 216 V5.M6.AUX.2 markers alone; its setup WNS at the fast corner is 0.034 ps under the start's, inside the band. Round 3, the run's last, began at 13:45; its pricing planned and dropped 5,071 / 227 (+89.692 / +429.615 ps), 5,446 / 417 and 5,256 / 0 groups in three passes, and its reroute had begun when these records were written.
 
 ### Reach probe
 
@@ -185,7 +185,7 @@ So with the reach of zero each of the coder's three rounds and the image pipelin
 
 ## What was not run
 
-- The rounds past those given in the third start: the drop's round 3, which was pricing, and its replay and signoff on a result; the session's stop ends it.
+- The rounds past those given in the third start: the drop's round 3 past its pricing, and its replay and signoff on a result; the session's stop ends it.
 - The coder's replay and signoff on a result: its run handed back the start.
 - The drop's replay of release 1.0's list (no origin on this layout).
 - A fix of the deck comparison's class test (known issue 42); the probe above changes no verdict of the flow.
