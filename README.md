@@ -145,7 +145,7 @@ What is met and what is open on the new layouts, from the runs of `runs/new_layo
 
 - Image pipeline: start, band and baseline measured, and the baseline signed off with every check passing. The tool's bars are **not met**: each of its three rounds reached a drop below the baseline and more than 52% and 59% below the start with setup and hold at or above the start's and no router violation, and each was rejected by the deck on markers that a probe shows to be the router's own but for two M5.S.5 edges between rerouted nets in round 1 (known issue 42), so the run handed back the start unchanged.
 - Entropy coder: start, band and baseline measured, and the baseline signed off. The tool's bars are **not met**: each of its three rounds met every bar that the rounds judge but the deck's, whose rejection of all three is known issue 42, so the run handed back the start unchanged.
-- Netlist drop: start, band and baseline measured (0.675 um, 26.868 / 30.872 mV). Its baseline is signed off with every check passing. The tool's bars are **open**: round 1 reached 25.964 / 30.681 mV, below the baseline and 50% and 63% below the start, with setup and hold above the start's and no router violation, and was rejected by the deck on V5.M6.AUX.2 markers and six M5.S.5 edges between a rerouted net and an unchanged one (known issue 42); round 2 ended 0.441 mV above the baseline on VSS, which the round does not judge (known issue 47), and was rejected by the deck on V5.M6.AUX.2 markers alone; its third and last round was pricing when these figures were written. Its replay of release 1.0's list is **open** (known issue 43).
+- Netlist drop: start, band and baseline measured (0.675 um, 26.868 / 30.872 mV). Its baseline is signed off with every check passing. The tool's bars are **open**: round 1 reached 25.964 / 30.681 mV, below the baseline and 50% and 63% below the start, with setup and hold above the start's and no router violation, and was rejected by the deck on V5.M6.AUX.2 markers and six M5.S.5 edges between a rerouted net and an unchanged one (known issue 42); round 2 ended 0.441 mV above the baseline on VSS, which the round does not judge (known issue 47), and was rejected by the deck on V5.M6.AUX.2 markers alone; its third and last round had begun its reroute when these figures were written. Its replay of release 1.0's list is **open** (known issue 43).
 - Reduced block: CI's round is accepted (above).
 
 Since release 2.0 (commits 6b49ecc to the head of this history; figures in `runs/third_release_checks`, `runs/layout_deck` and `runs/reduced_round`):
